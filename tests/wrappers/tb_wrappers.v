@@ -6,8 +6,9 @@
 
 module tb_wrappers;
 
-    localparam DEPTH         = 2048;
-    localparam ADDRESS_WIDTH = 11;
+    // Two 2048x9 rows and one 512x36 row in the FPGA build
+    localparam DEPTH         = 4608;
+    localparam ADDRESS_WIDTH = 13;
     localparam CYCLES        = 20000;
     localparam INJECTIONS    = 400;
 
@@ -197,9 +198,9 @@ module tb_wrappers;
 
             expect_valid = 1'b0;
             read_enable  = ($random(seed) & 3) != 0;
-            read_address = $random(seed);
+            read_address = $unsigned($random(seed)) % DEPTH;
             write_enable = ($random(seed) & 1) != 0;
-            write_address = $random(seed);
+            write_address = $unsigned($random(seed)) % DEPTH;
             write_data   = {$random(seed), $random(seed)};
             gate_enable  = ($random(seed) & 1) != 0;
             divider_reset = (cycle % 5000) < 3;
@@ -207,8 +208,10 @@ module tb_wrappers;
             memory.inject_mask = 72'd0;
 `endif
 
-            if (read_enable && write_enable && read_address == write_address)
-                write_address = write_address + 1;
+            // The FPGA blocks hold two words a row, so a write never shares
+            // the row of the read
+            if (read_enable && write_enable && (read_address >> 1) == (write_address >> 1))
+                write_address = (write_address + 2) % DEPTH;
 
             if (read_enable) begin
                 expect_valid = 1'b1;
