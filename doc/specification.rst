@@ -1175,8 +1175,17 @@ most 12 grants (section 3.2).
 8.7 Block RAM
 -------------
 
-The block RAMs of each unit are listed below. Every buffer memory is built of
-512 x 72 pairs of 512 x 36 blocks.
+The block RAMs of each unit are listed below. In a buffer memory every whole
+row of 2,048 words is built of eight 2048 x 9 blocks, and the remainder of
+512 x 72 pairs of 512 x 36 blocks. Both shapes hold 18 Kbit of data a block,
+so the count is the same, and the decap slot memory needs a two-way row
+select instead of an eight-way one. A 2048 x 9 block keeps two words in one
+row of its array, so a read must never address the other word of a row that
+is written in the same cycle. The slot and payload memories meet this because
+a slot or buffer is never read while it is written. The SA context can read
+and write neighbouring words in consecutive operations, so its memory keeps
+the 512 x 36 shape. The FPGA wrapper stops the simulation when the rule is
+broken.
 
 ==========================  =====  ===========  ==================  ======  ========
 Unit                        Count  Each         Memory              Total   Estimate
@@ -1246,11 +1255,12 @@ bytes) holds 0.35 s of that traffic. Trace capture to SDRAM is not built.
 ---------------
 
 The drain loop starts at the block RAM output and ends at its read address.
-At grade 8 the B-port clock-to-output of a 512 x 36 block is 4.26 ns and the
-address setup 0.17 ns (the A port would give 4.07 ns, but the read leaves on
-the B port). At 50 MHz this leaves 20 - 4.26 - 0.17 = 15.57 ns for the ECC
-correction, the parsing, the next-address choice, the output multiplexer of
-the eight block pairs and the routing. The out-of-context target of 66.7 MHz
+At grade 8 the B-port clock-to-output of a block is 4.26 ns and the
+address setup 0.17 ns, the same for every port width in the timing data (the
+A port would give 4.07 ns, but the read leaves on the B port). At 50 MHz this
+leaves 20 - 4.26 - 0.17 = 15.57 ns for the ECC correction, the parsing, the
+next-address choice, the two-way row select of the 2048 x 9 blocks and the
+routing. The out-of-context target of 66.7 MHz
 leaves 15.0 - 4.43 = 10.57 ns.
 
 8.12 Clock rates

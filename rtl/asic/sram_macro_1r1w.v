@@ -5,7 +5,11 @@
 module sram_macro_1r1w #(
     parameter DEPTH         = 512,
     parameter ADDRESS_WIDTH = 9,
-    parameter WIDTH         = 72
+    parameter WIDTH         = 72,
+    // Taken by the FPGA build only
+    /* verilator lint_off UNUSEDPARAM */
+    parameter SHARED_ROWS   = 0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire                     clk,
     input  wire                     write_enable,

@@ -4,7 +4,8 @@
 
 module sram_1r1w_ecc #(
     parameter DEPTH         = 512,
-    parameter ADDRESS_WIDTH = 9
+    parameter ADDRESS_WIDTH = 9,
+    parameter SHARED_ROWS   = 0
 ) (
     input  wire                     clk,
     input  wire                     write_enable,
@@ -39,7 +40,8 @@ module sram_1r1w_ecc #(
     sram_macro_1r1w #(
         .DEPTH         (DEPTH),
         .ADDRESS_WIDTH (ADDRESS_WIDTH),
-        .WIDTH         (72)
+        .WIDTH         (72),
+        .SHARED_ROWS   (SHARED_ROWS)
     ) macro (
         .clk           (clk),
         .write_enable  (write_enable),

@@ -214,9 +214,11 @@ module sa_context (
     wire        memory_corrected;
     wire        memory_uncorrectable;
 
+    // Consecutive operations can read and write neighbouring words
     sram_1r1w_ecc #(
         .DEPTH         (2048),
-        .ADDRESS_WIDTH (11)
+        .ADDRESS_WIDTH (11),
+        .SHARED_ROWS   (1)
     ) store (
         .clk                (clk),
         .write_enable       (clock_enable && (clear_active || write_valid)),

@@ -5,7 +5,9 @@
 module sram_macro_1r1w #(
     parameter DEPTH         = 512,
     parameter ADDRESS_WIDTH = 9,
-    parameter WIDTH         = 72
+    parameter WIDTH         = 72,
+    // A read may address the other word of a row written in the same cycle
+    parameter SHARED_ROWS   = 0
 ) (
     input  wire                     clk,
     input  wire                     write_enable,
@@ -24,7 +26,7 @@ module sram_macro_1r1w #(
     // per block, so the block count is unchanged, and a 4,096-word memory
     // needs a two-way row select instead of an eight-way one.
 
-    localparam NARROW      = (WIDTH % 36 == 0) && (DEPTH >= 2048);
+    localparam NARROW      = (WIDTH % 36 == 0) && (DEPTH >= 2048) && !SHARED_ROWS;
     localparam DEEP_ROWS   = NARROW ? DEPTH / 2048 : 0;
     localparam DEEP_WORDS  = DEEP_ROWS * 2048;
     localparam WIDE_ROWS   = (DEPTH - DEEP_WORDS + 511) / 512;
@@ -235,7 +237,8 @@ module sram_macro_1r1w #(
     // the block's behaviour for it is not documented.
     always @(posedge clk) begin
         if (DEEP_ROWS > 0 && read_enable && write_enable &&
-            read_address < DEEP_WORDS && write_address < DEEP_WORDS &&
+            {{(32 - ADDRESS_WIDTH){1'b0}}, read_address} < DEEP_WORDS &&
+            {{(32 - ADDRESS_WIDTH){1'b0}}, write_address} < DEEP_WORDS &&
             (read_address >> 1) == (write_address >> 1)) begin
             $display("ERROR: %m: read of address %0d in the row of written address %0d at %0t",
                      read_address, write_address, $time);
