@@ -22,14 +22,14 @@ SIM_SOURCES := $(shell python3 flow/sources.py --sim 2>/dev/null)
 YOSYS_VERSION   := $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
-.PHONY: all help lint pins synth pack pnr release-pnr bitstream ooc flow-test check-constraints clean FORCE
+.PHONY: all help lint pins synth units pack pnr release-pnr bitstream ooc flow-test check-constraints clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
 
-all: lint synth pack
+all: lint synth units pack
 
 help:
-	@echo "make lint | synth | pack | pnr [SEED=n] | release-pnr | bitstream | ooc UNIT=name | flow-test"
+	@echo "make lint | synth | units | pack | pnr [SEED=n] | release-pnr | bitstream | ooc UNIT=name | flow-test"
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -51,13 +51,26 @@ lint: pins
 $(FLOW)/synth.hash: FORCE
 	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(SOURCES)" $(SOURCES) flow/synth.tcl
 
+$(FLOW)/units.hash: FORCE
+	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(SOURCES)" $(SOURCES) flow/synth_units.tcl
+
 $(FLOW)/$(TOP).json: $(FLOW)/synth.hash
 	@python3 flow/sources.py >/dev/null
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(FLOW) SYNTH_SOURCES="$(SOURCES)" \
 	    yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl
-	python3 flow/unit_report.py $(FLOW)/hierarchy_stat.json | tee $(FLOW)/units.txt
+
+$(FLOW)/units.txt: $(FLOW)/units.hash
+	@python3 flow/sources.py >/dev/null
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(FLOW) SYNTH_SOURCES="$(SOURCES)" \
+	    yosys -q -l $(FLOW)/synth_units.log -c flow/synth_units.tcl
+	python3 flow/unit_report.py $(FLOW)/hierarchy_stat.json > $@.new
+	mv $@.new $@
 
 synth: $(FLOW)/$(TOP).json
+	grep -E "LUT4|CCU2C|DPR16X4|TRELLIS_FF|DP16KD" $(FLOW)/flat_stat.txt
+
+units: $(FLOW)/units.txt
+	cat $(FLOW)/units.txt
 
 # ---------------------------------------------------------------------------
 # Packing check

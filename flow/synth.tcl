@@ -17,18 +17,12 @@ read_verilog -defer {*}$sources
 hierarchy -check -top $top
 
 # ---------------------------------------------------------------------------
-# Map with hierarchy kept for the per-unit report
+# Map flat
 # ---------------------------------------------------------------------------
 
-synth_ecp5 -nowidelut -noflatten -top $top
-tee -q -o $out/hierarchy_stat.txt stat -top $top
-tee -q -o $out/hierarchy_stat.json stat -json -top $top
-
-# ---------------------------------------------------------------------------
-# Flatten and write the netlist
-# ---------------------------------------------------------------------------
-
-flatten
+# Flattened before mapping, so constants and unused outputs are removed
+# across unit boundaries
+synth_ecp5 -nowidelut -top $top
 opt_clean -purge
 tee -q -o $out/flat_stat.txt stat
 check -assert

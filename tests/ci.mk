@@ -4,7 +4,7 @@
 
 # Steps run five at a time, longest first; packing reads the synthesis
 # netlist, so it runs after the others
-CI_STEPS = test-top-short test-faults synth lint test-core-units test-decap-ecc \
+CI_STEPS = synth test-top-short test-faults units lint test-core-units test-decap-ecc \
            test-wrappers test-port-counters test-trace test-subsystem-short \
            test-rgmii test-model check-constraints pack:serial
 
