@@ -196,16 +196,18 @@ module encap_packer (
     // Slot lookup and close candidates
     // -----------------------------------------------------------------------
 
-    reg [7:0] sa_match;
-    reg [7:0] quiesce_match;
-    integer   k;
+    // A pending quiesce is served before any lookup, so both share one set
+    // of comparators.
+    wire [7:0] match_sa = quiesce_pending ? quiesce_target : in_sa;
+    reg  [7:0] sa_match;
+    integer    k;
 
     always @* begin
-        for (k = 0; k < 8; k = k + 1) begin
-            sa_match[k]      = slot_valid[k] && (slot_sa[k] == in_sa);
-            quiesce_match[k] = slot_valid[k] && (slot_sa[k] == quiesce_target);
-        end
+        for (k = 0; k < 8; k = k + 1)
+            sa_match[k] = slot_valid[k] && (slot_sa[k] == match_sa);
     end
+
+    wire [7:0] quiesce_match = sa_match;
 
     // Record: buffer, write position, size in words, packets ended
     wire [33:0] record_read   = slot_record[slot_index];
@@ -256,17 +258,26 @@ module encap_packer (
     wire [11:0] bytes_placed = received - {9'd0, remainder};
     wire [11:0] block_offset = {1'b0, cur_length} - bytes_placed;
 
-    wire [63:0]  left_keep      = ~({64{1'b1}} >> {position[2:0], 3'b000});
-    wire [127:0] merge_wide     = {hold & left_keep, 64'h0} | ({in_data, 64'h0} >> {position[2:0], 3'b000});
-    wire         merge_complete = ({1'b0, position[2:0]} + in_count) > 4'd7;
-    wire [63:0]  merge_word     = merge_wide[127:64];
-    wire [63:0]  merge_hold     = merge_complete ? merge_wide[63:0] : merge_word;
+    // Input word rotated right by the write offset. Bytes above the offset
+    // complete the word and the rest carry into the next one.
+    wire [63:0]  rotate_half    = remainder[2] ? {in_data[31:0], in_data[63:32]} : in_data;
+    wire [63:0]  rotate_quarter = remainder[1] ? {rotate_half[15:0], rotate_half[63:16]} : rotate_half;
+    wire [63:0]  merge_rotated  = remainder[0] ? {rotate_quarter[7:0], rotate_quarter[63:8]} :
+                                                 rotate_quarter;
+    wire [7:0]   keep_bytes     = ~(8'hFF >> remainder);
+    wire         merge_complete = ({1'b0, remainder} + in_count) > 4'd7;
+
+    reg  [63:0]  merge_word;
+    integer      w;
+    always @* begin
+        for (w = 0; w < 8; w = w + 1)
+            merge_word[8*w +: 8] = keep_bytes[w] ? hold[8*w +: 8] : merge_rotated[8*w +: 8];
+    end
 
     // A split puts the AGGFRAG header of the new buffer ahead of the bytes
     // left over from the word that filled the old one.
     wire [63:0]  split_word     = {16'h0000, 4'h0, block_offset, hold[63:32]};
     wire         split_complete = remainder[2];
-    wire [63:0]  split_hold     = split_complete ? {hold[31:0], 32'h0} : split_word;
     wire [11:0]  split_position = {9'd0, remainder} + 12'd4;
 
     wire         would_overrun = ({1'b0, received} + {9'd0, in_count}) > {2'b00, cur_length};
@@ -280,6 +291,7 @@ module encap_packer (
     wire do_hit    = (state == S_LOOKUP) && outer_link_up && lookup_hit;
     wire do_split  = (state == S_STREAM) && stream_full && (remainder != 3'd0 || !ended) && any_free;
     wire do_accept = (state == S_STREAM) && !stream_full && !ended && in_valid;
+    wire do_merge  = do_accept && !overrun && !would_overrun;
 
     wire end_error = packet_error || overrun || (received != {1'b0, cur_length});
 
@@ -356,15 +368,6 @@ module encap_packer (
     reg [17:0] allocate_onehot;
     reg [17:0] free_by_packer;
     reg [17:0] continuation_buffers;
-    integer    m;
-
-    // Buffers opened for the current packet after its first one
-    always @* begin
-        continuation_buffers = onehot18(cur_buffer);
-        for (m = 0; m < 4; m = m + 1)
-            if (m + 1 < split_count)
-                continuation_buffers = continuation_buffers | onehot18(middle_buffer[m]);
-    end
 
     always @* begin
         lru_touch       = do_hit || do_open;
@@ -417,6 +420,14 @@ module encap_packer (
     // Free buffers
     // -----------------------------------------------------------------------
 
+    // Buffers opened for the current packet after its first one
+    always @(posedge clk) begin
+        if (reset || (clock_enable && state == S_LOOKUP))
+            continuation_buffers <= 18'd0;
+        else if (clock_enable && do_split)
+            continuation_buffers <= continuation_buffers | allocate_onehot;
+    end
+
     always @(posedge clk) begin
         if (reset)
             free_mask <= {BUFFERS{1'b1}};
@@ -457,7 +468,7 @@ module encap_packer (
     end
 
     wire        hold_write = do_open || commit_end || commit_last;
-    wire [63:0] hold_data  = do_open ? 64'h0 : hold;
+    wire [63:0] hold_data  = hold;
     wire        stamp_write = do_open || commit_end || commit_last ||
                               ((state == S_END) && end_error && split_count == 3'd0);
 
@@ -470,6 +481,58 @@ module encap_packer (
             if (stamp_write)
                 slot_stamp[slot_index] <= now;
         end
+    end
+
+    // -----------------------------------------------------------------------
+    // Partial word and memory write data
+    // -----------------------------------------------------------------------
+
+    // Cleared bytes use the flip-flop reset, which leaves one data input
+    // per bit. The partial word of a new slot is cleared at lookup, so it
+    // is already zero when the slot is opened and saved.
+    reg [7:0]  hold_load;
+    reg [7:0]  hold_clear;
+    reg [63:0] hold_next;
+
+    always @* begin
+        hold_load  = 8'h00;
+        hold_clear = 8'h00;
+        hold_next  = merge_rotated;
+        if (state == S_LOOKUP) begin
+            hold_load  = do_hit ? 8'hFF : 8'h00;
+            hold_clear = do_hit ? 8'h00 : 8'hFF;
+            hold_next  = hold_read;
+        end else if (do_split) begin
+            hold_load  = split_complete ? 8'hF0 : 8'hFF;
+            hold_clear = split_complete ? 8'h0F : 8'h00;
+            hold_next  = split_complete ? {hold[31:0], hold[63:32]} : split_word;
+        end else if (do_merge) begin
+            hold_load  = merge_complete ? keep_bytes : ~keep_bytes;
+            hold_clear = merge_complete ? ~keep_bytes : 8'h00;
+        end
+    end
+
+    genvar h;
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : hold_byte
+            always @(posedge clk) begin
+                if (reset || (clock_enable && hold_clear[h]))
+                    hold[8*h +: 8] <= 8'd0;
+                else if (clock_enable && hold_load[h])
+                    hold[8*h +: 8] <= hold_next[8*h +: 8];
+            end
+        end
+    endgenerate
+
+    wire write_close = do_close && (slot_position[2:0] != 3'd0);
+    wire write_split = do_split && split_complete;
+    wire write_merge = do_merge && merge_complete;
+
+    always @(posedge clk) begin
+        if (reset)
+            memory_write_data <= 64'd0;
+        else if (clock_enable && (write_close || write_split || write_merge))
+            memory_write_data <= write_close ? hold_read : write_split ? split_word : merge_word;
     end
 
     // -----------------------------------------------------------------------
@@ -494,7 +557,6 @@ module encap_packer (
             cur_size             <= 9'd0;
             cur_buffer           <= 5'd0;
             position             <= 12'd0;
-            hold                 <= 64'd0;
             received             <= 12'd0;
             split_count          <= 3'd0;
             end_index            <= 2'd0;
@@ -516,7 +578,6 @@ module encap_packer (
             idle_index           <= 3'd0;
             memory_write_enable  <= 1'b0;
             memory_write_address <= 13'd0;
-            memory_write_data    <= 64'd0;
             packet_packed        <= 1'b0;
         end else if (clock_enable) begin
             memory_write_enable <= 1'b0;
@@ -561,7 +622,6 @@ module encap_packer (
                         if (slot_position[2:0] != 3'd0) begin
                             memory_write_enable  <= 1'b1;
                             memory_write_address <= {slot_buffer, slot_position[10:3]};
-                            memory_write_data    <= hold_read;
                         end
                         slot_valid[slot_index]   <= 1'b0;
                         slot_expired[slot_index] <= 1'b0;
@@ -590,7 +650,6 @@ module encap_packer (
                         cur_size   <= slot_size;
                         cur_buffer <= slot_buffer;
                         position   <= slot_position;
-                        hold       <= hold_read;
                         state      <= S_STREAM;
                     end else begin
                         state <= S_READ_STATE;
@@ -648,7 +707,6 @@ module encap_packer (
                         cur_size                <= open_size;
                         cur_buffer              <= free_lowest;
                         position                <= 12'd4;
-                        hold                    <= 64'd0;
                         state                   <= S_STREAM;
                     end
                 end
@@ -658,9 +716,7 @@ module encap_packer (
                         if (split_complete) begin
                             memory_write_enable  <= 1'b1;
                             memory_write_address <= {free_lowest, 8'd0};
-                            memory_write_data    <= split_word;
                         end
-                        hold     <= split_hold;
                         position <= split_position;
                         if (split_count != 3'd0)
                             middle_buffer[split_count[1:0] - 2'd1] <= cur_buffer;
@@ -678,9 +734,7 @@ module encap_packer (
                             if (merge_complete) begin
                                 memory_write_enable  <= 1'b1;
                                 memory_write_address <= {cur_buffer, position[10:3]};
-                                memory_write_data    <= merge_word;
                             end
-                            hold     <= merge_hold;
                             position <= position + {8'd0, in_count};
                             received <= received + {8'd0, in_count};
                         end
