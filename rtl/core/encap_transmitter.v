@@ -116,12 +116,18 @@ module encap_transmitter (
     wire [7:0] read_mask = (read_index < fill[11:3]) ? 8'hFF :
                            (read_index == fill[11:3]) ? ~(8'hFF >> fill[2:0]) : 8'h00;
 
-    reg [63:0] byte_mask;
-    integer    b;
-    always @* begin
-        for (b = 0; b < 8; b = b + 1)
-            byte_mask[63 - 8*b -: 8] = {8{returned_mask[7 - b]}};
-    end
+    // Padding bytes are cleared through the flip-flop reset as they return
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : returned_byte
+            always @(posedge clk) begin
+                if (reset || (clock_enable && !inflight_mask[b]))
+                    returned_data[8*b +: 8] <= 8'd0;
+                else if (clock_enable)
+                    returned_data[8*b +: 8] <= memory_read_data[8*b +: 8];
+            end
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Output words
@@ -172,7 +178,6 @@ module encap_transmitter (
             inflight_mask      <= 8'd0;
             returned           <= 1'b0;
             returned_mask      <= 8'd0;
-            returned_data      <= 64'd0;
             returned_corrected <= 1'b0;
             returned_uncorrectable <= 1'b0;
             queue_write        <= 2'd0;
@@ -206,11 +211,10 @@ module encap_transmitter (
             end
             returned               <= inflight;
             returned_mask          <= inflight_mask;
-            returned_data          <= memory_read_data;
             returned_corrected     <= memory_read_corrected;
             returned_uncorrectable <= memory_read_uncorrectable;
             if (returned) begin
-                word_queue[queue_write] <= returned_data & byte_mask;
+                word_queue[queue_write] <= returned_data;
                 queue_write             <= queue_write + 2'd1;
                 if (returned_mask != 8'd0) begin
                     ecc_corrected     <= returned_corrected;
