@@ -163,7 +163,7 @@ module encap_packer (
     reg [4:0]  cur_buffer;
     reg [11:0] position;
     reg [63:0] hold;
-    reg [11:0] received;
+    reg [10:0] remaining;
     reg [2:0]  split_count;
     reg [4:0]  middle_buffer [0:3];
     reg [1:0]  end_index;
@@ -255,8 +255,7 @@ module encap_packer (
     wire        stream_full  = (position[11:3] == cur_size);
     wire [2:0]  remainder    = position[2:0];
     wire [3:0]  in_count     = (in_last && in_bytes != 3'd0) ? {1'b0, in_bytes} : 4'd8;
-    wire [11:0] bytes_placed = received - {9'd0, remainder};
-    wire [11:0] block_offset = {1'b0, cur_length} - bytes_placed;
+    wire [11:0] block_offset = {1'b0, remaining} + {9'd0, remainder};
 
     // Input word rotated right by the write offset. Bytes above the offset
     // complete the word and the rest carry into the next one.
@@ -267,20 +266,13 @@ module encap_packer (
     wire [7:0]   keep_bytes     = ~(8'hFF >> remainder);
     wire         merge_complete = ({1'b0, remainder} + in_count) > 4'd7;
 
-    reg  [63:0]  merge_word;
-    integer      w;
-    always @* begin
-        for (w = 0; w < 8; w = w + 1)
-            merge_word[8*w +: 8] = keep_bytes[w] ? hold[8*w +: 8] : merge_rotated[8*w +: 8];
-    end
-
     // A split puts the AGGFRAG header of the new buffer ahead of the bytes
     // left over from the word that filled the old one.
     wire [63:0]  split_word     = {16'h0000, 4'h0, block_offset, hold[63:32]};
     wire         split_complete = remainder[2];
     wire [11:0]  split_position = {9'd0, remainder} + 12'd4;
 
-    wire         would_overrun = ({1'b0, received} + {9'd0, in_count}) > {2'b00, cur_length};
+    wire         would_overrun = {7'd0, in_count} > remaining;
 
     // -----------------------------------------------------------------------
     // Step conditions
@@ -293,7 +285,7 @@ module encap_packer (
     wire do_accept = (state == S_STREAM) && !stream_full && !ended && in_valid;
     wire do_merge  = do_accept && !overrun && !would_overrun;
 
-    wire end_error = packet_error || overrun || (received != {1'b0, cur_length});
+    wire end_error = packet_error || overrun || (remaining != 11'd0);
 
     assign in_ready     = (state == S_DROP) || ((state == S_STREAM) && !stream_full && !ended);
     // Word 2 is read only after every queued close has taken its sequence
@@ -490,22 +482,25 @@ module encap_packer (
     // Cleared bytes use the flip-flop reset, which leaves one data input
     // per bit. The partial word of a new slot is cleared at lookup, so it
     // is already zero when the slot is opened and saved.
+    // Lookup and close take the saved word, a split its header word and a
+    // merge the rotated input
+    wire        in_stream   = (state == S_STREAM);
+    wire [63:0] stream_word = !in_stream ? hold_read : stream_full ? split_word : merge_rotated;
+
     reg [7:0]  hold_load;
     reg [7:0]  hold_clear;
-    reg [63:0] hold_next;
+    wire [63:0] hold_next = {(in_stream && stream_full && split_complete) ? hold[31:0] :
+                             stream_word[63:32], stream_word[31:0]};
 
     always @* begin
         hold_load  = 8'h00;
         hold_clear = 8'h00;
-        hold_next  = merge_rotated;
         if (state == S_LOOKUP) begin
             hold_load  = do_hit ? 8'hFF : 8'h00;
             hold_clear = do_hit ? 8'h00 : 8'hFF;
-            hold_next  = hold_read;
         end else if (do_split) begin
             hold_load  = split_complete ? 8'hF0 : 8'hFF;
             hold_clear = split_complete ? 8'h0F : 8'h00;
-            hold_next  = split_complete ? {hold[31:0], hold[63:32]} : split_word;
         end else if (do_merge) begin
             hold_load  = merge_complete ? keep_bytes : ~keep_bytes;
             hold_clear = merge_complete ? ~keep_bytes : 8'h00;
@@ -528,11 +523,20 @@ module encap_packer (
     wire write_split = do_split && split_complete;
     wire write_merge = do_merge && merge_complete;
 
+    // A completed merge keeps the bytes already held below the offset
+    reg [63:0] write_next;
+    integer    w;
+    always @* begin
+        for (w = 0; w < 8; w = w + 1)
+            write_next[8*w +: 8] = (in_stream && !stream_full && keep_bytes[w]) ? hold[8*w +: 8] :
+                                   stream_word[8*w +: 8];
+    end
+
     always @(posedge clk) begin
         if (reset)
             memory_write_data <= 64'd0;
         else if (clock_enable && (write_close || write_split || write_merge))
-            memory_write_data <= write_close ? hold_read : write_split ? split_word : merge_word;
+            memory_write_data <= write_next;
     end
 
     // -----------------------------------------------------------------------
@@ -557,7 +561,7 @@ module encap_packer (
             cur_size             <= 9'd0;
             cur_buffer           <= 5'd0;
             position             <= 12'd0;
-            received             <= 12'd0;
+            remaining            <= 11'd0;
             split_count          <= 3'd0;
             end_index            <= 2'd0;
             ended                <= 1'b0;
@@ -638,7 +642,7 @@ module encap_packer (
                 end
 
                 S_LOOKUP: begin
-                    received     <= 12'd0;
+                    remaining    <= cur_length;
                     split_count  <= 3'd0;
                     ended        <= 1'b0;
                     packet_error <= 1'b0;
@@ -736,7 +740,7 @@ module encap_packer (
                                 memory_write_address <= {cur_buffer, position[10:3]};
                             end
                             position <= position + {8'd0, in_count};
-                            received <= received + {8'd0, in_count};
+                            remaining <= remaining - {7'd0, in_count};
                         end
                         if (in_last) begin
                             ended        <= 1'b1;
