@@ -100,7 +100,7 @@ module encap_closer (
         .full         (close_full)
     );
 
-    wire [10:0] pad_length = {size_words[7:0], 3'b000} - 11'd4 - data_length;
+    wire [10:0] pad_length = {size_words[7:0] - 8'd1, 3'b100} - data_length;
     wire        closed_early = (reason != 3'd0);
 
     assign sa_index = sa;
