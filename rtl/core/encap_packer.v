@@ -302,8 +302,8 @@ module encap_packer (
                               (state_size_words > SIZE_WORDS_MAX) ? SIZE_WORDS_MAX : state_size_words;
 
     // Modulo 2,048, so that P = 2,048 gives 2,044
-    wire [10:0] full_length = {cur_size[7:0], 3'b000} - 11'd4;
-    wire [10:0] slot_length = slot_position[10:0] - 11'd4;
+    wire [10:0] full_length = {cur_size[7:0] - 8'd1, 3'b100};
+    wire [10:0] slot_length = {slot_position[10:2] - 9'd1, slot_position[1:0]};
 
     // -----------------------------------------------------------------------
     // Close queue entries
