@@ -80,11 +80,11 @@ module encap_transmitter (
     reg [31:0] source_ip;
     reg [31:0] destination_ip;
     reg [18:0] checksum_sum;
-    reg [15:0] checksum;
 
     wire [15:0] total_length = {4'd0, size_words, 3'b000} + 16'd32;
     wire [16:0] fold_once    = {1'b0, checksum_sum[15:0]} + {14'd0, checksum_sum[18:16]};
     wire [15:0] fold_twice   = fold_once[15:0] + {15'd0, fold_once[16]};
+    wire [15:0] checksum     = ~fold_twice;
 
     // -----------------------------------------------------------------------
     // Buffer reads
@@ -158,6 +158,39 @@ module encap_transmitter (
     end
 
     // -----------------------------------------------------------------------
+    // Header checksum
+    // -----------------------------------------------------------------------
+
+    // One term is added per cycle from T_SUM to the emission of header word
+    // 2. Header words are emitted one per cycle at most, so the sum is
+    // complete before word 3 is loaded and is folded on the way out.
+    reg [15:0] checksum_term;
+    always @* begin
+        case (state)
+            T_SUM:   checksum_term = total_length;
+            T_FOLD:  checksum_term = source_ip[31:16];
+            default: begin
+                case (word_index[1:0])
+                    2'd0:    checksum_term = source_ip[15:0];
+                    2'd1:    checksum_term = destination_ip[31:16];
+                    default: checksum_term = destination_ip[15:0];
+                endcase
+            end
+        endcase
+    end
+
+    wire checksum_add = (state == T_SUM) || (state == T_FOLD) || (emit && word_index < 9'd3);
+
+    always @(posedge clk) begin
+        if (reset)
+            checksum_sum <= 19'd0;
+        else if (clock_enable && pop)
+            checksum_sum <= {3'd0, HEADER_CONSTANT_SUM};
+        else if (clock_enable && checksum_add)
+            checksum_sum <= checksum_sum + {3'd0, checksum_term};
+    end
+
+    // -----------------------------------------------------------------------
     // Control
     // -----------------------------------------------------------------------
 
@@ -171,8 +204,6 @@ module encap_transmitter (
             spi                <= 32'd0;
             source_ip          <= 32'd0;
             destination_ip     <= 32'd0;
-            checksum_sum       <= 19'd0;
-            checksum           <= 16'd0;
             read_index         <= 9'd0;
             inflight           <= 1'b0;
             inflight_mask      <= 8'd0;
@@ -278,15 +309,11 @@ module encap_transmitter (
                 end
 
                 T_SUM: begin
-                    checksum_sum <= {3'd0, HEADER_CONSTANT_SUM} + {3'd0, total_length} +
-                                    {3'd0, source_ip[31:16]} + {3'd0, source_ip[15:0]} +
-                                    {3'd0, destination_ip[31:16]} + {3'd0, destination_ip[15:0]};
-                    state        <= T_FOLD;
+                    state <= T_FOLD;
                 end
 
                 T_FOLD: begin
-                    checksum <= ~fold_twice;
-                    state    <= T_SEND;
+                    state <= T_SEND;
                 end
 
                 T_SEND: begin
