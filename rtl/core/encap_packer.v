@@ -309,43 +309,55 @@ module encap_packer (
     // Close queue entries
     // -----------------------------------------------------------------------
 
-    // Entry: buffer, SA, reason, data length, size in words, packets ended
+    // Entry: buffer, SA, reason, data length, size in words, packets ended.
+    // From lookup to the last close of a packet the slot record and SA
+    // match the current packet, and its buffer is the current one until
+    // the first split.
+    reg [4:0]  entry_buffer;
+    reg [2:0]  entry_reason;
+    reg [10:0] entry_length;
+    reg [7:0]  entry_packets;
+
     always @* begin
-        close_push  = 1'b0;
-        close_entry = {slot_buffer, slot_sa[slot_index], close_reason, slot_length,
-                       slot_size, slot_packets};
+        close_push    = 1'b0;
+        entry_buffer  = slot_buffer;
+        entry_reason  = REASON_FULL;
+        entry_length  = full_length;
+        entry_packets = slot_packets;
         case (state)
             S_CLOSE: begin
-                close_push = 1'b1;
+                close_push   = 1'b1;
+                entry_reason = close_reason;
+                entry_length = slot_length;
             end
             S_END: begin
                 if (end_error) begin
-                    close_push  = (split_count != 3'd0);
-                    close_entry = {slot_buffer, cur_sa, REASON_ROLLBACK, slot_length,
-                                   cur_size, slot_packets};
+                    close_push   = (split_count != 3'd0);
+                    entry_reason = REASON_ROLLBACK;
+                    entry_length = slot_length;
                 end else if (split_count == 3'd0) begin
-                    close_push  = stream_full;
-                    close_entry = {cur_buffer, cur_sa, REASON_FULL, full_length, cur_size,
-                                   slot_packets + 8'd1};
+                    close_push    = stream_full;
+                    entry_packets = slot_packets + 8'd1;
                 end else begin
-                    close_push  = 1'b1;
-                    close_entry = {slot_buffer, cur_sa, REASON_FULL, full_length,
-                                   cur_size, slot_packets};
+                    close_push = 1'b1;
                 end
             end
             S_END_MIDDLE: begin
-                close_push  = 1'b1;
-                close_entry = {middle_buffer[end_index], cur_sa, REASON_FULL, full_length,
-                               cur_size, 8'd0};
+                close_push    = 1'b1;
+                entry_buffer  = middle_buffer[end_index];
+                entry_packets = 8'd0;
             end
             S_END_LAST: begin
-                close_push  = stream_full;
-                close_entry = {cur_buffer, cur_sa, REASON_FULL, full_length, cur_size, 8'd1};
+                close_push    = stream_full;
+                entry_buffer  = cur_buffer;
+                entry_packets = 8'd1;
             end
             default: begin
                 close_push = 1'b0;
             end
         endcase
+        close_entry = {entry_buffer, slot_sa[slot_index], entry_reason, entry_length,
+                       slot_size, entry_packets};
         if (close_full)
             close_push = 1'b0;
     end
@@ -454,7 +466,7 @@ module encap_packer (
         if (do_open)
             record_data = {free_lowest, 12'd4, open_size, 8'd0};
         else if (commit_end)
-            record_data = {slot_buffer, position, slot_size, slot_packets + 8'd1};
+            record_data = {cur_buffer, position, slot_size, slot_packets + 8'd1};
         else
             record_data = {cur_buffer, position, slot_size, 8'd1};
     end
