@@ -151,6 +151,8 @@ module encap_packer (
     reg [33:0] slot_record [0:7];
     reg [24:0] slot_stamp  [0:7];
     reg [63:0] slot_hold   [0:7];
+    // Slot SAs again, read at slot_index for close entries without a wide mux
+    reg [7:0]  slot_sa_memory [0:7];
     reg [2:0]  slot_index;
 
     reg [2:0]  lru_order [0:7];
@@ -356,7 +358,7 @@ module encap_packer (
                 close_push = 1'b0;
             end
         endcase
-        close_entry = {entry_buffer, slot_sa[slot_index], entry_reason, entry_length,
+        close_entry = {entry_buffer, slot_sa_memory[slot_index], entry_reason, entry_length,
                        slot_size, entry_packets};
         if (close_full)
             close_push = 1'b0;
@@ -484,6 +486,8 @@ module encap_packer (
                 slot_hold[slot_index] <= hold_data;
             if (stamp_write)
                 slot_stamp[slot_index] <= now;
+            if (do_open)
+                slot_sa_memory[slot_index] <= cur_sa;
         end
     end
 
