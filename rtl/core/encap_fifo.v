@@ -21,38 +21,33 @@ module encap_fifo #(
     localparam DEPTH = 1 << POINTER_WIDTH;
 
     reg [WIDTH-1:0]         storage [0:DEPTH-1];
-    reg [POINTER_WIDTH-1:0] write_pointer;
-    reg [POINTER_WIDTH-1:0] read_pointer;
-    reg [POINTER_WIDTH:0]   count;
+    // Pointers carry one wrap bit, so that full and empty need no count
+    reg [POINTER_WIDTH:0] write_pointer;
+    reg [POINTER_WIDTH:0] read_pointer;
 
     wire write_taken = push && !full;
     wire read_taken  = pop && !empty;
 
-    assign head  = storage[read_pointer];
-    assign empty = (count == 0);
-    assign full  = (count == DEPTH[POINTER_WIDTH:0]);
+    assign head  = storage[read_pointer[POINTER_WIDTH-1:0]];
+    assign empty = (write_pointer == read_pointer);
+    assign full  = (write_pointer == {~read_pointer[POINTER_WIDTH], read_pointer[POINTER_WIDTH-1:0]});
 
     // Storage, no reset so that it maps to distributed RAM
     always @(posedge clk) begin
         if (clock_enable && write_taken)
-            storage[write_pointer] <= push_data;
+            storage[write_pointer[POINTER_WIDTH-1:0]] <= push_data;
     end
 
     // Pointers
     always @(posedge clk) begin
         if (reset) begin
-            write_pointer <= {POINTER_WIDTH{1'b0}};
-            read_pointer  <= {POINTER_WIDTH{1'b0}};
-            count         <= {(POINTER_WIDTH+1){1'b0}};
+            write_pointer <= {(POINTER_WIDTH+1){1'b0}};
+            read_pointer  <= {(POINTER_WIDTH+1){1'b0}};
         end else if (clock_enable) begin
             if (write_taken)
                 write_pointer <= write_pointer + 1'b1;
             if (read_taken)
                 read_pointer <= read_pointer + 1'b1;
-            if (write_taken && !read_taken)
-                count <= count + 1'b1;
-            else if (read_taken && !write_taken)
-                count <= count - 1'b1;
         end
     end
 
