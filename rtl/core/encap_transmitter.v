@@ -133,14 +133,17 @@ module encap_transmitter (
     // Output words
     // -----------------------------------------------------------------------
 
-    reg [8:0]  word_index;
+    reg [2:0]  word_index;
     reg [15:0] carry;
     reg        uncorrectable_seen;
 
     wire [63:0] queue_head  = word_queue[queue_read];
     wire        load_ok     = !out_valid || out_ready;
-    wire        header_word = (word_index < 9'd5);
-    wire        data_word   = !header_word && (word_index < size_words + 9'd5);
+    // Header words are counted up to 5. Data words remain until every word
+    // has been read and nothing is left in flight or in the queue.
+    wire        header_word = (word_index < 3'd5);
+    wire        data_word   = !header_word && ((read_index != size_words) || inflight || returned ||
+                                               queue_count != 3'd0);
     wire        emit        = (state == T_SEND) && load_ok &&
                               (header_word || !data_word || queue_count != 3'd0);
     wire        queue_pop   = emit && data_word;
@@ -148,7 +151,7 @@ module encap_transmitter (
 
     reg [63:0] header_data;
     always @* begin
-        case (word_index[2:0])
+        case (word_index)
             3'd0:    header_data = {outer_destination_mac, outer_source_mac[47:32]};
             3'd1:    header_data = {outer_source_mac[31:0], 16'h0800, 16'h4500};
             3'd2:    header_data = {total_length, 16'h0000, 16'h4000, 8'd64, 8'd50};
@@ -179,7 +182,7 @@ module encap_transmitter (
         endcase
     end
 
-    wire checksum_add = (state == T_SUM) || (state == T_FOLD) || (emit && word_index < 9'd3);
+    wire checksum_add = (state == T_SUM) || (state == T_FOLD) || (emit && word_index < 3'd3);
 
     always @(posedge clk) begin
         if (reset)
@@ -214,7 +217,7 @@ module encap_transmitter (
             queue_write        <= 2'd0;
             queue_read         <= 2'd0;
             queue_count        <= 3'd0;
-            word_index         <= 9'd0;
+            word_index         <= 3'd0;
             carry              <= 16'd0;
             uncorrectable_seen <= 1'b0;
             out_data           <= 64'd0;
@@ -269,7 +272,8 @@ module encap_transmitter (
                 out_last   <= 1'b0;
                 out_bytes  <= 3'd0;
                 out_error  <= 1'b0;
-                word_index <= word_index + 9'd1;
+                if (header_word)
+                    word_index <= word_index + 3'd1;
                 if (header_word) begin
                     out_data <= header_data;
                 end else if (data_word) begin
@@ -296,7 +300,7 @@ module encap_transmitter (
                         source_ip            <= head[63:32];
                         destination_ip       <= head[31:0];
                         read_index           <= 9'd0;
-                        word_index           <= 9'd0;
+                        word_index           <= 3'd0;
                         carry                <= head[111:96];
                         uncorrectable_seen   <= 1'b0;
                         if (outer_link_up) begin
