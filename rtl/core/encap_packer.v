@@ -498,6 +498,7 @@ module encap_packer (
     // Cleared bytes use the flip-flop reset, which leaves one data input
     // per bit. The partial word of a new slot is cleared at lookup, so it
     // is already zero when the slot is opened and saved.
+
     // Lookup and close take the saved word, a split its header word and a
     // merge the rotated input
     wire        in_stream   = (state == S_STREAM);
