@@ -80,11 +80,11 @@ module encap_transmitter (
     reg [31:0] source_ip;
     reg [31:0] destination_ip;
     reg [18:0] checksum_sum;
-    reg [15:0] checksum;
 
     wire [15:0] total_length = {4'd0, size_words, 3'b000} + 16'd32;
     wire [16:0] fold_once    = {1'b0, checksum_sum[15:0]} + {14'd0, checksum_sum[18:16]};
     wire [15:0] fold_twice   = fold_once[15:0] + {15'd0, fold_once[16]};
+    wire [15:0] checksum     = ~fold_twice;
 
     // -----------------------------------------------------------------------
     // Buffer reads
@@ -116,25 +116,34 @@ module encap_transmitter (
     wire [7:0] read_mask = (read_index < fill[11:3]) ? 8'hFF :
                            (read_index == fill[11:3]) ? ~(8'hFF >> fill[2:0]) : 8'h00;
 
-    reg [63:0] byte_mask;
-    integer    b;
-    always @* begin
-        for (b = 0; b < 8; b = b + 1)
-            byte_mask[63 - 8*b -: 8] = {8{returned_mask[7 - b]}};
-    end
+    // Padding bytes are cleared through the flip-flop reset as they return
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : returned_byte
+            always @(posedge clk) begin
+                if (reset || (clock_enable && !inflight_mask[b]))
+                    returned_data[8*b +: 8] <= 8'd0;
+                else if (clock_enable)
+                    returned_data[8*b +: 8] <= memory_read_data[8*b +: 8];
+            end
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Output words
     // -----------------------------------------------------------------------
 
-    reg [8:0]  word_index;
+    reg [2:0]  word_index;
     reg [15:0] carry;
     reg        uncorrectable_seen;
 
     wire [63:0] queue_head  = word_queue[queue_read];
     wire        load_ok     = !out_valid || out_ready;
-    wire        header_word = (word_index < 9'd5);
-    wire        data_word   = !header_word && (word_index < size_words + 9'd5);
+    // Header words are counted up to 5. Data words remain until every word
+    // has been read and nothing is left in flight or in the queue.
+    wire        header_word = (word_index < 3'd5);
+    wire        data_word   = !header_word && ((read_index != size_words) || inflight || returned ||
+                                               queue_count != 3'd0);
     wire        emit        = (state == T_SEND) && load_ok &&
                               (header_word || !data_word || queue_count != 3'd0);
     wire        queue_pop   = emit && data_word;
@@ -142,13 +151,46 @@ module encap_transmitter (
 
     reg [63:0] header_data;
     always @* begin
-        case (word_index[2:0])
+        case (word_index)
             3'd0:    header_data = {outer_destination_mac, outer_source_mac[47:32]};
             3'd1:    header_data = {outer_source_mac[31:0], 16'h0800, 16'h4500};
             3'd2:    header_data = {total_length, 16'h0000, 16'h4000, 8'd64, 8'd50};
             3'd3:    header_data = {checksum, source_ip, destination_ip[31:16]};
             default: header_data = {destination_ip[15:0], spi, sequence_high};
         endcase
+    end
+
+    // -----------------------------------------------------------------------
+    // Header checksum
+    // -----------------------------------------------------------------------
+
+    // One term is added per cycle from T_SUM to the emission of header word
+    // 2. Header words are emitted one per cycle at most, so the sum is
+    // complete before word 3 is loaded and is folded on the way out.
+    reg [15:0] checksum_term;
+    always @* begin
+        case (state)
+            T_SUM:   checksum_term = total_length;
+            T_FOLD:  checksum_term = source_ip[31:16];
+            default: begin
+                case (word_index[1:0])
+                    2'd0:    checksum_term = source_ip[15:0];
+                    2'd1:    checksum_term = destination_ip[31:16];
+                    default: checksum_term = destination_ip[15:0];
+                endcase
+            end
+        endcase
+    end
+
+    wire checksum_add = (state == T_SUM) || (state == T_FOLD) || (emit && word_index < 3'd3);
+
+    always @(posedge clk) begin
+        if (reset)
+            checksum_sum <= 19'd0;
+        else if (clock_enable && pop)
+            checksum_sum <= {3'd0, HEADER_CONSTANT_SUM};
+        else if (clock_enable && checksum_add)
+            checksum_sum <= checksum_sum + {3'd0, checksum_term};
     end
 
     // -----------------------------------------------------------------------
@@ -165,20 +207,17 @@ module encap_transmitter (
             spi                <= 32'd0;
             source_ip          <= 32'd0;
             destination_ip     <= 32'd0;
-            checksum_sum       <= 19'd0;
-            checksum           <= 16'd0;
             read_index         <= 9'd0;
             inflight           <= 1'b0;
             inflight_mask      <= 8'd0;
             returned           <= 1'b0;
             returned_mask      <= 8'd0;
-            returned_data      <= 64'd0;
             returned_corrected <= 1'b0;
             returned_uncorrectable <= 1'b0;
             queue_write        <= 2'd0;
             queue_read         <= 2'd0;
             queue_count        <= 3'd0;
-            word_index         <= 9'd0;
+            word_index         <= 3'd0;
             carry              <= 16'd0;
             uncorrectable_seen <= 1'b0;
             out_data           <= 64'd0;
@@ -206,11 +245,10 @@ module encap_transmitter (
             end
             returned               <= inflight;
             returned_mask          <= inflight_mask;
-            returned_data          <= memory_read_data;
             returned_corrected     <= memory_read_corrected;
             returned_uncorrectable <= memory_read_uncorrectable;
             if (returned) begin
-                word_queue[queue_write] <= returned_data & byte_mask;
+                word_queue[queue_write] <= returned_data;
                 queue_write             <= queue_write + 2'd1;
                 if (returned_mask != 8'd0) begin
                     ecc_corrected     <= returned_corrected;
@@ -234,7 +272,8 @@ module encap_transmitter (
                 out_last   <= 1'b0;
                 out_bytes  <= 3'd0;
                 out_error  <= 1'b0;
-                word_index <= word_index + 9'd1;
+                if (header_word)
+                    word_index <= word_index + 3'd1;
                 if (header_word) begin
                     out_data <= header_data;
                 end else if (data_word) begin
@@ -261,7 +300,7 @@ module encap_transmitter (
                         source_ip            <= head[63:32];
                         destination_ip       <= head[31:0];
                         read_index           <= 9'd0;
-                        word_index           <= 9'd0;
+                        word_index           <= 3'd0;
                         carry                <= head[111:96];
                         uncorrectable_seen   <= 1'b0;
                         if (outer_link_up) begin
@@ -274,15 +313,11 @@ module encap_transmitter (
                 end
 
                 T_SUM: begin
-                    checksum_sum <= {3'd0, HEADER_CONSTANT_SUM} + {3'd0, total_length} +
-                                    {3'd0, source_ip[31:16]} + {3'd0, source_ip[15:0]} +
-                                    {3'd0, destination_ip[31:16]} + {3'd0, destination_ip[15:0]};
-                    state        <= T_FOLD;
+                    state <= T_FOLD;
                 end
 
                 T_FOLD: begin
-                    checksum <= ~fold_twice;
-                    state    <= T_SEND;
+                    state <= T_SEND;
                 end
 
                 T_SEND: begin
