@@ -133,7 +133,10 @@ module async_fifo #(
     // =======================================================================
     // Write side
     // =======================================================================
-    wire [POINTER_WIDTH-1:0] write_used   = write_pointer - read_pointer_seen;
+    // Free space is the read pointer less the write pointer with the top bit
+    // inverted, and the FIFO is full when that is zero
+    wire [POINTER_WIDTH-1:0] write_room   = read_pointer_seen - write_pointer;
+    wire                     write_full   = write_room[ADDR_WIDTH] & ~|write_room[ADDR_WIDTH-1:0];
     wire                     write_accept = wr_valid & wr_ready;
 
     // Words written while wr_publish is low stay invisible to the reader
@@ -144,15 +147,20 @@ module async_fifo #(
         (wr_publish | publish_previous) ? write_pointer : write_start;
     wire publish_step = (write_published != publish_target);
 
-    assign wr_ready = ~wr_hold & ~write_used[ADDR_WIDTH];
+    assign wr_ready = ~wr_hold & ~write_full;
 
     always @(posedge wr_clk) begin
         if (write_accept)
             memory[write_pointer[ADDR_WIDTH-1:0]] <= wr_data;
     end
 
-    always @(posedge wr_clk or posedge wr_reset) begin
-        if (wr_reset) begin
+    // The write side takes the hold as a synchronous clear and has no
+    // asynchronous reset. The reset raises write_request at once, so the
+    // hold covers the reset and several clocks after it, and wr_ready is
+    // masked while the registers catch up.
+    always @(posedge wr_clk) begin
+        if (wr_hold) begin
+            wr_free              <= DEPTH[POINTER_WIDTH-1:0];
             write_pointer        <= {POINTER_WIDTH{1'b0}};
             write_start          <= {POINTER_WIDTH{1'b0}};
             publish_previous     <= 1'b1;
@@ -163,22 +171,9 @@ module async_fifo #(
             read_gray_stage1     <= {POINTER_WIDTH{1'b0}};
             read_gray_stage2     <= {POINTER_WIDTH{1'b0}};
             read_pointer_seen    <= {POINTER_WIDTH{1'b0}};
-            wr_free              <= DEPTH[POINTER_WIDTH-1:0];
-        end else if (wr_hold) begin
-            write_pointer        <= {POINTER_WIDTH{1'b0}};
-            write_start          <= {POINTER_WIDTH{1'b0}};
-            publish_previous     <= 1'b1;
-            write_published      <= {POINTER_WIDTH{1'b0}};
-            write_published_gray <= {POINTER_WIDTH{1'b0}};
-            write_mark_count     <= {POINTER_WIDTH{1'b0}};
-            write_mark_gray      <= {POINTER_WIDTH{1'b0}};
-            read_gray_stage1     <= {POINTER_WIDTH{1'b0}};
-            read_gray_stage2     <= {POINTER_WIDTH{1'b0}};
-            read_pointer_seen    <= {POINTER_WIDTH{1'b0}};
-            wr_free              <= DEPTH[POINTER_WIDTH-1:0];
         end else begin
             // Free space, one clock behind the pointers
-            wr_free <= DEPTH[POINTER_WIDTH-1:0] - write_used;
+            wr_free <= {~write_room[ADDR_WIDTH], write_room[ADDR_WIDTH-1:0]};
 
             // Write pointer
             if (wr_rewind)
@@ -227,38 +222,41 @@ module async_fifo #(
             output_data <= memory[read_pointer[ADDR_WIDTH-1:0]];
     end
 
+    // Registers behind rd_fill and rd_valid keep the asynchronous reset
     always @(posedge rd_clk or posedge rd_reset) begin
         if (rd_reset) begin
             read_pointer       <= {POINTER_WIDTH{1'b0}};
-            read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
-            read_mark_count    <= {POINTER_WIDTH{1'b0}};
-            read_mark_gray     <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage2  <= {POINTER_WIDTH{1'b0}};
             write_pointer_seen <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage1   <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage2   <= {POINTER_WIDTH{1'b0}};
             output_valid       <= 1'b0;
         end else if (rd_hold) begin
             read_pointer       <= {POINTER_WIDTH{1'b0}};
-            read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
-            read_mark_count    <= {POINTER_WIDTH{1'b0}};
-            read_mark_gray     <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage2  <= {POINTER_WIDTH{1'b0}};
             write_pointer_seen <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage1   <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage2   <= {POINTER_WIDTH{1'b0}};
             output_valid       <= 1'b0;
         end else begin
             // Fetch and output stage
             if (fetch) begin
-                read_pointer      <= read_pointer + 1'b1;
-                read_pointer_gray <= to_gray(read_pointer + 1'b1);
-                output_valid      <= 1'b1;
+                read_pointer <= read_pointer + 1'b1;
+                output_valid <= 1'b1;
             end else if (rd_ready) begin
-                output_valid      <= 1'b0;
+                output_valid <= 1'b0;
             end
+
+            write_pointer_seen <= to_binary(write_gray_stage2);
+        end
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_hold) begin
+            read_pointer_gray <= {POINTER_WIDTH{1'b0}};
+            read_mark_count   <= {POINTER_WIDTH{1'b0}};
+            read_mark_gray    <= {POINTER_WIDTH{1'b0}};
+            write_gray_stage1 <= {POINTER_WIDTH{1'b0}};
+            write_gray_stage2 <= {POINTER_WIDTH{1'b0}};
+            mark_gray_stage1  <= {POINTER_WIDTH{1'b0}};
+            mark_gray_stage2  <= {POINTER_WIDTH{1'b0}};
+        end else begin
+            if (fetch)
+                read_pointer_gray <= to_gray(read_pointer + 1'b1);
 
             // Marks
             if (rd_mark_take & rd_mark_pending) begin
@@ -267,11 +265,10 @@ module async_fifo #(
             end
 
             // Write pointer and mark crossing
-            write_gray_stage1  <= write_published_gray;
-            write_gray_stage2  <= write_gray_stage1;
-            write_pointer_seen <= to_binary(write_gray_stage2);
-            mark_gray_stage1   <= write_mark_gray;
-            mark_gray_stage2   <= mark_gray_stage1;
+            write_gray_stage1 <= write_published_gray;
+            write_gray_stage2 <= write_gray_stage1;
+            mark_gray_stage1  <= write_mark_gray;
+            mark_gray_stage2  <= mark_gray_stage1;
         end
     end
 
