@@ -121,11 +121,26 @@ module rgmii_rx_mac #(
     wire hold_drops    = fifo_hold & ((state == STATE_FRAME) | (state == STATE_END))
                                    & (words_written | write_due);
 
+    // Count and FCS restart between frames, and a reset only ever leaves
+    // through STATE_IDLE, so they need no reset
+    always @(posedge rx_clk) begin
+        if (state == STATE_IDLE || state == STATE_PREAMBLE) begin
+            byte_count <= 12'd0;
+            crc        <= 32'hFFFFFFFF;
+        end else if (frame_byte && !hold_drops) begin
+            byte_count <= byte_count + 12'd1;
+            crc        <= crc_next;
+        end
+    end
+
+    // Octet count, drained by one and topped up in one adder
+    wire        octets_busy  = (octets_pending != 12'd0);
+    wire [11:0] octets_drain = octets_pending - {11'd0, octets_busy};
+    wire [11:0] octets_add   = event_frame ? byte_count : 12'd0;
+
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
             state              <= STATE_DISCARD;
-            byte_count         <= 12'd0;
-            crc                <= 32'hFFFFFFFF;
             crc_match          <= 1'b0;
             delay_line         <= 32'd0;
             delay_count        <= 3'd0;
@@ -163,11 +178,8 @@ module rgmii_rx_mac #(
             crc_match          <= (crc == CRC_RESIDUE);
 
             // Octets of good frames, counted out one per clock
-            event_octet <= (octets_pending != 12'd0);
-            if (event_frame)
-                octets_pending <= octets_pending + byte_count - {11'd0, octets_pending != 12'd0};
-            else if (octets_pending != 12'd0)
-                octets_pending <= octets_pending - 12'd1;
+            event_octet    <= octets_busy;
+            octets_pending <= octets_drain + octets_add;
 
             // In-band status between frames
             if (!data_valid && !data_error)
@@ -189,8 +201,6 @@ module rgmii_rx_mac #(
                     else
                         state <= STATE_DISCARD;
 
-                    byte_count    <= 12'd0;
-                    crc           <= 32'hFFFFFFFF;
                     delay_count   <= 3'd0;
                     pack_count    <= 2'd0;
                     pending_valid <= 1'b0;
@@ -206,8 +216,6 @@ module rgmii_rx_mac #(
 
                 STATE_FRAME: begin
                     if (frame_byte) begin
-                        byte_count <= byte_count + 12'd1;
-                        crc        <= crc_next;
                         delay_line <= {delay_line[23:0], byte_in};
                         if (delay_count != 3'd4)
                             delay_count <= delay_count + 3'd1;

@@ -124,6 +124,16 @@ module rgmii_tx_mac (
         endcase
     end
 
+    // Octet count, drained by one and topped up by length plus one. The sum
+    // is one bit wider so that event_frame enters as the carry, which keeps
+    // it to one adder; its low bit is not used.
+    wire        octets_busy  = (octets_pending != 12'd0);
+    wire [11:0] octets_drain = octets_pending - {11'd0, octets_busy};
+    wire [11:0] octets_add   = event_frame ? frame_length : 12'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [12:0] octets_sum   = {octets_drain, 1'b1} + {octets_add, event_frame};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire start_control = pause_request;
     wire start_data    = ~transmit_paused & fifo_mark_pending & fifo_valid & ~discard;
 
@@ -133,7 +143,6 @@ module rgmii_tx_mac (
             step              <= 4'd0;
             lane              <= 2'd0;
             body_count        <= 6'd0;
-            frame_length      <= 12'd0;
             octets_pending    <= 12'd0;
             event_octet       <= 1'b0;
             body_short        <= 1'b1;
@@ -163,17 +172,8 @@ module rgmii_tx_mac (
             event_pause       <= 1'b0;
 
             // Octets of good data frames, counted out one per clock
-            event_octet <= (octets_pending != 12'd0);
-            if (event_frame)
-                octets_pending <= octets_pending + frame_length + 12'd1 - {11'd0, octets_pending != 12'd0};
-            else if (octets_pending != 12'd0)
-                octets_pending <= octets_pending - 12'd1;
-
-            // Frame length from destination address to FCS
-            if (next_enable && next_kind != KIND_PREAMBLE)
-                frame_length <= frame_length + 12'd1;
-            else if (state == STATE_IDLE)
-                frame_length <= 12'd0;
+            event_octet    <= octets_busy;
+            octets_pending <= octets_sum[12:1];
 
             // Word buffer. Words of a frame being discarded also pass through
             // it, so that the block RAM output only ever feeds a register.
@@ -305,6 +305,15 @@ module rgmii_tx_mac (
         end
     end
 
+    // Frame length from destination address to FCS. The reset leaves the
+    // sequencer idle, which clears the length, so it needs no reset.
+    always @(posedge tx_clk) begin
+        if (next_enable && next_kind != KIND_PREAMBLE)
+            frame_length <= frame_length + 12'd1;
+        else if (state == STATE_IDLE)
+            frame_length <= 12'd0;
+    end
+
     // =======================================================================
     // FCS stage
     // =======================================================================
@@ -329,19 +338,21 @@ module rgmii_tx_mac (
             fcs_kind   <= KIND_PREAMBLE;
             fcs_index  <= 2'd0;
             fcs_invert <= 1'b0;
-            crc        <= 32'hFFFFFFFF;
         end else begin
             fcs_enable <= next_enable;
             fcs_byte   <= next_byte;
             fcs_kind   <= next_kind;
             fcs_index  <= next_fcs_index;
             fcs_invert <= invert_fcs;
-
-            if (fcs_kind == KIND_PREAMBLE)
-                crc <= 32'hFFFFFFFF;
-            else if (fcs_kind == KIND_BODY && fcs_enable)
-                crc <= crc_next;
         end
+    end
+
+    // The reset sets fcs_kind to KIND_PREAMBLE, which loads the FCS
+    always @(posedge tx_clk) begin
+        if (fcs_kind == KIND_PREAMBLE)
+            crc <= 32'hFFFFFFFF;
+        else if (fcs_kind == KIND_BODY && fcs_enable)
+            crc <= crc_next;
     end
 
     // =======================================================================
