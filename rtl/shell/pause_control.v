@@ -32,18 +32,23 @@ module pause_control #(
 
     always @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
-            xoff_sent     <= 1'b0;
-            refresh_count <= {REFRESH_BITS{1'b0}};
-            refresh_due   <= 1'b0;
+            xoff_sent   <= 1'b0;
+            refresh_due <= 1'b0;
         end else if (send_started) begin
-            xoff_sent     <= send_was_xoff;
-            refresh_count <= {REFRESH_BITS{1'b0}};
-            refresh_due   <= 1'b0;
-        end else if (xoff_sent) begin
-            refresh_count <= refresh_count + 1'b1;
-            if (&refresh_count)
-                refresh_due <= 1'b1;
+            xoff_sent   <= send_was_xoff;
+            refresh_due <= 1'b0;
+        end else if (xoff_sent && &refresh_count) begin
+            refresh_due <= 1'b1;
         end
+    end
+
+    // The count only runs once a PAUSE has started, which clears it, so it
+    // needs no reset
+    always @(posedge tx_clk) begin
+        if (send_started)
+            refresh_count <= {REFRESH_BITS{1'b0}};
+        else if (xoff_sent)
+            refresh_count <= refresh_count + 1'b1;
     end
 
     // =======================================================================
@@ -54,17 +59,20 @@ module pause_control #(
     reg [5:0]  quantum_clock;
 
     always @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset) begin
-            quanta_left   <= 16'd0;
+        if (tx_reset)
+            quanta_left <= 16'd0;
+        else if (quanta_valid)
+            quanta_left <= quanta;
+        else if (quanta_left != 16'd0 && &quantum_clock)
+            quanta_left <= quanta_left - 16'd1;
+    end
+
+    // Runs only while quanta are left, which a load clears first
+    always @(posedge tx_clk) begin
+        if (quanta_valid)
             quantum_clock <= 6'd0;
-        end else if (quanta_valid) begin
-            quanta_left   <= quanta;
-            quantum_clock <= 6'd0;
-        end else if (quanta_left != 16'd0) begin
+        else if (quanta_left != 16'd0)
             quantum_clock <= quantum_clock + 6'd1;
-            if (&quantum_clock)
-                quanta_left <= quanta_left - 16'd1;
-        end
     end
 
     assign transmit_paused = (quanta_left != 16'd0);
