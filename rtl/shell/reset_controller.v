@@ -61,24 +61,26 @@ module reset_controller #(
 
     always @(posedge osc_clk or posedge board_reset)
         if (board_reset) begin
-            main_lock_sync  <= 2'b00;
-            usb_lock_sync   <= 2'b00;
-            main_lock_count <= {LOCK_BITS{1'b0}};
-            usb_lock_count  <= {LOCK_BITS{1'b0}};
+            main_lock_sync <= 2'b00;
+            usb_lock_sync  <= 2'b00;
         end else begin
             main_lock_sync <= {main_lock_sync[0], main_locked};
             usb_lock_sync  <= {usb_lock_sync[0], usb_locked};
-
-            if (!main_lock_sync[1])
-                main_lock_count <= {LOCK_BITS{1'b0}};
-            else if (main_lock_count != LOCK_LAST)
-                main_lock_count <= main_lock_count + 1'b1;
-
-            if (!usb_lock_sync[1])
-                usb_lock_count <= {LOCK_BITS{1'b0}};
-            else if (usb_lock_count != LOCK_LAST)
-                usb_lock_count <= usb_lock_count + 1'b1;
         end
+
+    // The counts clear synchronously only. The board reset clears the lock
+    // synchronizers, which then clear the counts on the following clocks.
+    always @(posedge osc_clk) begin
+        if (!main_lock_sync[1])
+            main_lock_count <= {LOCK_BITS{1'b0}};
+        else if (main_lock_count != LOCK_LAST)
+            main_lock_count <= main_lock_count + 1'b1;
+
+        if (!usb_lock_sync[1])
+            usb_lock_count <= {LOCK_BITS{1'b0}};
+        else if (usb_lock_count != LOCK_LAST)
+            usb_lock_count <= usb_lock_count + 1'b1;
+    end
 
     wire main_stable = main_lock_count == LOCK_LAST;
     wire usb_stable  = usb_lock_count == LOCK_LAST;
@@ -129,25 +131,28 @@ module reset_controller #(
 
             always @(posedge osc_clk or posedge board_reset)
                 if (board_reset) begin
-                    toggle_meta  <= 1'b0;
-                    toggle_sync  <= 1'b0;
-                    toggle_seen  <= 1'b0;
-                    silent_count <= {LOSS_BITS{1'b0}};
-                    lost         <= 1'b1;
+                    toggle_meta <= 1'b0;
+                    toggle_sync <= 1'b0;
+                    toggle_seen <= 1'b0;
+                    lost        <= 1'b1;
                 end else begin
                     toggle_meta <= divider[3];
                     toggle_sync <= toggle_meta;
                     toggle_seen <= toggle_sync;
 
-                    if (toggle_sync != toggle_seen) begin
-                        silent_count <= {LOSS_BITS{1'b0}};
-                        lost         <= 1'b0;
-                    end else if (silent_count != LOSS_LAST) begin
-                        silent_count <= silent_count + 1'b1;
-                    end else begin
-                        lost         <= 1'b1;
-                    end
+                    if (toggle_sync != toggle_seen)
+                        lost <= 1'b0;
+                    else if (silent_count == LOSS_LAST)
+                        lost <= 1'b1;
                 end
+
+            // No reset, because lost is set until the first change clears
+            // the count
+            always @(posedge osc_clk)
+                if (toggle_sync != toggle_seen)
+                    silent_count <= {LOSS_BITS{1'b0}};
+                else if (silent_count != LOSS_LAST)
+                    silent_count <= silent_count + 1'b1;
 
             assign clock_lost[port] = lost;
         end
@@ -177,17 +182,20 @@ module reset_controller #(
             reg active;
 
             always @(posedge osc_clk or posedge board_reset)
-                if (board_reset) begin
-                    count  <= {HOLD_BITS{1'b0}};
+                if (board_reset)
                     active <= 1'b1;
-                end else if (hold_source[domain]) begin
-                    count  <= {HOLD_BITS{1'b0}};
+                else if (hold_source[domain])
                     active <= 1'b1;
-                end else if (count != HOLD_LAST) begin
-                    count  <= count + 1'b1;
-                end else begin
+                else if (count == HOLD_LAST)
                     active <= 1'b0;
-                end
+
+            // Every source is asserted in the first clock after the board
+            // reset, so the count needs no reset of its own
+            always @(posedge osc_clk)
+                if (hold_source[domain])
+                    count <= {HOLD_BITS{1'b0}};
+                else if (count != HOLD_LAST)
+                    count <= count + 1'b1;
 
             assign hold[domain] = active;
         end
@@ -240,17 +248,20 @@ module reset_controller #(
             );
 
             always @(posedge rx_clk[lane] or posedge hold[4 + lane])
-                if (hold[4 + lane]) begin
-                    settle_count  <= {RX_COUNT_BITS{1'b0}};
+                if (hold[4 + lane])
                     settled_reset <= 1'b1;
-                end else if (sync_reset) begin
-                    settle_count  <= {RX_COUNT_BITS{1'b0}};
+                else if (sync_reset)
                     settled_reset <= 1'b1;
-                end else if (settle_count != RX_LAST) begin
-                    settle_count  <= settle_count + 1'b1;
-                end else begin
+                else if (settle_count == RX_LAST)
                     settled_reset <= 1'b0;
-                end
+
+            // The hold sets sync_reset, which clears the count on the two
+            // clocks before it falls
+            always @(posedge rx_clk[lane])
+                if (sync_reset)
+                    settle_count <= {RX_COUNT_BITS{1'b0}};
+                else if (settle_count != RX_LAST)
+                    settle_count <= settle_count + 1'b1;
 
             assign rx_reset[lane] = settled_reset;
         end
