@@ -133,6 +133,15 @@ module sdram_controller #(
         count_down = current == 4'd0 ? 4'd0 : current - 4'd1;
     endfunction
 
+    reg [31:0] write_word;
+    always @(*) begin
+        case (write_left)
+            2'd3:    write_word = write_words[95:64];
+            2'd2:    write_word = write_words[63:32];
+            default: write_word = write_words[31:0];
+        endcase
+    end
+
     integer bank;
 
     always @(posedge clk) begin
@@ -291,11 +300,11 @@ module sdram_controller #(
                 end
             end
 
-            // Write data, first word with the command
+            // Write data, first word with the command. The words stay in place
+            // and write_left picks the next one, to avoid a 96-bit shift.
             if (!(issue_access && request_write)) begin
                 if (write_left != 2'd0) begin
-                    sdram_dq_out <= write_words[95:64];
-                    write_words  <= {write_words[63:0], 32'd0};
+                    sdram_dq_out <= write_word;
                     write_left   <= write_left - 2'd1;
                 end else begin
                     sdram_dq_oe <= 1'b0;
