@@ -133,6 +133,19 @@ module rgmii_rx_mac #(
         end
     end
 
+    // The first byte of a word clears the rest of it, and a frame always
+    // starts a new word, so the packing word needs no reset
+    always @(posedge rx_clk) begin
+        if (byte_exits && !hold_drops) begin
+            case (pack_count)
+                2'd0:    pack_word <= {exit_byte, 24'd0};
+                2'd1:    pack_word[23:16] <= exit_byte;
+                2'd2:    pack_word[15:8]  <= exit_byte;
+                default: pack_word[7:0]   <= exit_byte;
+            endcase
+        end
+    end
+
     // Octet count, drained by one and topped up in one adder
     wire        octets_busy  = (octets_pending != 12'd0);
     wire [11:0] octets_drain = octets_pending - {11'd0, octets_busy};
@@ -144,7 +157,6 @@ module rgmii_rx_mac #(
             crc_match          <= 1'b0;
             delay_line         <= 32'd0;
             delay_count        <= 3'd0;
-            pack_word          <= 32'd0;
             pack_count         <= 2'd0;
             pending_word       <= 32'd0;
             pending_valid      <= 1'b0;
@@ -243,12 +255,6 @@ module rgmii_rx_mac #(
 
                     // Packing
                     if (byte_exits) begin
-                        case (pack_count)
-                            2'd0: pack_word <= {exit_byte, 24'd0};
-                            2'd1: pack_word[23:16] <= exit_byte;
-                            2'd2: pack_word[15:8]  <= exit_byte;
-                            default: pack_word[7:0] <= exit_byte;
-                        endcase
                         pack_count <= pack_count + 2'd1;
                         if (pack_count == 2'd3) begin
                             pending_word  <= {pack_word[31:8], exit_byte};
