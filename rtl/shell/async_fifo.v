@@ -222,41 +222,36 @@ module async_fifo #(
             output_data <= memory[read_pointer[ADDR_WIDTH-1:0]];
     end
 
-    // Registers behind rd_fill and rd_valid keep the asynchronous reset
     always @(posedge rd_clk or posedge rd_reset) begin
-        if (rd_reset) begin
-            read_pointer       <= {POINTER_WIDTH{1'b0}};
-            write_pointer_seen <= {POINTER_WIDTH{1'b0}};
-            output_valid       <= 1'b0;
-        end else if (rd_hold) begin
-            read_pointer       <= {POINTER_WIDTH{1'b0}};
-            write_pointer_seen <= {POINTER_WIDTH{1'b0}};
-            output_valid       <= 1'b0;
-        end else begin
-            // Fetch and output stage
-            if (fetch) begin
-                read_pointer <= read_pointer + 1'b1;
-                output_valid <= 1'b1;
-            end else if (rd_ready) begin
-                output_valid <= 1'b0;
-            end
-
-            write_pointer_seen <= to_binary(write_gray_stage2);
-        end
+        if (rd_reset)
+            output_valid <= 1'b0;
+        else if (rd_hold)
+            output_valid <= 1'b0;
+        else if (fetch)
+            output_valid <= 1'b1;
+        else if (rd_ready)
+            output_valid <= 1'b0;
     end
 
+    // As on the write side, the hold clears the pointers. rd_fill is stale
+    // only between the reset edge and the next clock, while the reader is
+    // itself in reset.
     always @(posedge rd_clk) begin
         if (rd_hold) begin
-            read_pointer_gray <= {POINTER_WIDTH{1'b0}};
-            read_mark_count   <= {POINTER_WIDTH{1'b0}};
-            read_mark_gray    <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage1 <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage2 <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage1  <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage2  <= {POINTER_WIDTH{1'b0}};
+            read_pointer       <= {POINTER_WIDTH{1'b0}};
+            write_pointer_seen <= {POINTER_WIDTH{1'b0}};
+            read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
+            read_mark_count    <= {POINTER_WIDTH{1'b0}};
+            read_mark_gray     <= {POINTER_WIDTH{1'b0}};
+            write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
+            write_gray_stage2  <= {POINTER_WIDTH{1'b0}};
+            mark_gray_stage1   <= {POINTER_WIDTH{1'b0}};
+            mark_gray_stage2   <= {POINTER_WIDTH{1'b0}};
         end else begin
-            if (fetch)
+            if (fetch) begin
+                read_pointer      <= read_pointer + 1'b1;
                 read_pointer_gray <= to_gray(read_pointer + 1'b1);
+            end
 
             // Marks
             if (rd_mark_take & rd_mark_pending) begin
@@ -265,10 +260,11 @@ module async_fifo #(
             end
 
             // Write pointer and mark crossing
-            write_gray_stage1 <= write_published_gray;
-            write_gray_stage2 <= write_gray_stage1;
-            mark_gray_stage1  <= write_mark_gray;
-            mark_gray_stage2  <= mark_gray_stage1;
+            write_gray_stage1  <= write_published_gray;
+            write_gray_stage2  <= write_gray_stage1;
+            write_pointer_seen <= to_binary(write_gray_stage2);
+            mark_gray_stage1   <= write_mark_gray;
+            mark_gray_stage2   <= mark_gray_stage1;
         end
     end
 
