@@ -223,7 +223,6 @@ module rgmii_port #(
         if (core_reset) begin
             rx_high_word     <= 32'd0;
             rx_high_valid    <= 1'b0;
-            rx_out_data      <= 64'd0;
             rx_out_last      <= 1'b0;
             rx_out_bytes     <= 3'd0;
             rx_out_error     <= 1'b0;
@@ -240,7 +239,6 @@ module rgmii_port #(
             if (rx_abort_pending) begin
                 // Close the open frame with one empty word carrying the error
                 if (rx_load_free) begin
-                    rx_out_data      <= 64'd0;
                     rx_out_last      <= 1'b1;
                     rx_out_bytes     <= 3'd0;
                     rx_out_error     <= 1'b1;
@@ -261,15 +259,26 @@ module rgmii_port #(
                 rx_out_last    <= rx_word_last;
                 rx_out_error   <= rx_word_last & rx_word_error;
                 rx_stream_open <= ~rx_word_last;
-                if (rx_high_valid) begin
-                    rx_out_data  <= {rx_high_word, rx_read_data[31:0]};
+                if (rx_high_valid)
                     rx_out_bytes <= (rx_word_last && rx_word_count != 2'd0)
                                     ? {1'b1, rx_word_count} : 3'd0;
-                end else begin
-                    rx_out_data  <= {rx_read_data[31:0], 32'd0};
+                else
                     rx_out_bytes <= {rx_word_count == 2'd0, rx_word_count};
-                end
             end
+        end
+    end
+
+    // Qualified by rx_out_valid, so no reset, and the zero halves come from
+    // the synchronous clear of the flops
+    always @(posedge core_clk) begin
+        if (rx_abort_pending) begin
+            if (rx_load_free)
+                rx_out_data <= 64'd0;
+        end else if (!rx_read_hold && rx_take_out) begin
+            if (rx_high_valid)
+                rx_out_data <= {rx_high_word, rx_read_data[31:0]};
+            else
+                rx_out_data <= {rx_read_data[31:0], 32'd0};
         end
     end
 
