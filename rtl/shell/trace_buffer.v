@@ -247,17 +247,18 @@ module trace_buffer #(
     // Every outcome of the controller's accept is prepared from registers,
     // so the accept, which comes late from the controller's row compare,
     // only selects.
+    // The request in the register decides whether the count rises or falls,
+    // so one adder serves both directions
     wire [22:0] write_pointer_step = write_pointer + 23'd1;
     wire [22:0] read_pointer_step  = read_pointer + 23'd1;
-    wire [22:0] used_up            = used + 23'd1;
-    wire [22:0] used_down          = used - 23'd1;
+    wire [22:0] used_step          = used + {{22{!request_write}}, 1'b1};
     wire        grows              = write_accept && !bump_ready;
 
     wire [22:0] write_pointer_next = write_accept ? write_pointer_step : write_pointer;
     wire [22:0] read_pointer_next  = (read_accept || bump) ? read_pointer_step : read_pointer;
-    wire [22:0] used_next          = read_accept ? used_down : grows ? used_up : used;
-    wire        full_next          = read_accept ? used_down == RING_RECORDS :
-                                     grows       ? used_up == RING_RECORDS : used == RING_RECORDS;
+    wire [22:0] used_next          = (read_accept || grows) ? used_step : used;
+    wire        full_next          = (read_accept || grows) ? used_step == RING_RECORDS
+                                                            : used == RING_RECORDS;
 
     wire [15:0] used_clipped = used[22:16] != 7'd0 ? 16'hFFFF : used[15:0];
     wire [15:0] answer_count = readout_count < used_clipped ? readout_count : used_clipped;
