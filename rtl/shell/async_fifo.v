@@ -3,7 +3,9 @@
 // ---------------------------------------------------------------------------
 module async_fifo #(
     parameter WIDTH      = 36,
-    parameter ADDR_WIDTH = 9
+    parameter ADDR_WIDTH = 9,
+    // 0 where wr_publish is tied high and wr_rewind low
+    parameter PUBLISH    = 1
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_reset,
@@ -185,8 +187,12 @@ module async_fifo #(
             if (publish_previous & ~wr_publish)
                 write_start <= write_pointer;
 
-            // Published pointer
-            if (publish_step) begin
+            // Published pointer. Without publish control it is the write
+            // pointer one clock late, which also moves one step at a time.
+            if (PUBLISH == 0) begin
+                write_published      <= write_pointer;
+                write_published_gray <= to_gray(write_pointer);
+            end else if (publish_step) begin
                 write_published      <= write_published + 1'b1;
                 write_published_gray <= to_gray(write_published + 1'b1);
             end

@@ -537,7 +537,8 @@ module rgmii_port #(
 
     async_fifo #(
         .WIDTH      (36),
-        .ADDR_WIDTH (TX_ADDR_WIDTH)
+        .ADDR_WIDTH (TX_ADDR_WIDTH),
+        .PUBLISH    (0)
     ) transmit_fifo (
         .wr_clk          (core_clk),
         .wr_reset        (core_reset),
