@@ -122,21 +122,24 @@ module rgmii_rx_mac #(
                                    & (words_written | write_due);
 
     // Count and FCS restart between frames, and a reset only ever leaves
-    // through STATE_IDLE, so they need no reset
+    // through STATE_IDLE, so they need no reset. A frame that the hold drops
+    // is never used, so hold_drops is left out of the enable.
     always @(posedge rx_clk) begin
         if (state == STATE_IDLE || state == STATE_PREAMBLE) begin
             byte_count <= 12'd0;
             crc        <= 32'hFFFFFFFF;
-        end else if (frame_byte && !hold_drops) begin
+        end else if (frame_byte) begin
             byte_count <= byte_count + 12'd1;
             crc        <= crc_next;
         end
     end
 
     // The first byte of a word clears the rest of it, and a frame always
-    // starts a new word, so the packing word needs no reset
+    // starts a new word, so the packing word needs no reset. Bytes of a
+    // frame that the hold drops may still land, because the next frame
+    // starts a new word, and leaving hold_drops out keeps it off the clear.
     always @(posedge rx_clk) begin
-        if (byte_exits && !hold_drops) begin
+        if (byte_exits) begin
             case (pack_count)
                 2'd0:    pack_word <= {exit_byte, 24'd0};
                 2'd1:    pack_word[23:16] <= exit_byte;
