@@ -122,8 +122,8 @@ module rgmii_rx_mac #(
                                    & (words_written | write_due);
 
     // Count and FCS restart between frames, and a reset only ever leaves
-    // through STATE_IDLE, so they need no reset. A frame that the hold drops
-    // is never used, so hold_drops is left out of the enable.
+    // through STATE_IDLE, so they need no reset. The enable leaves out the
+    // late hold_drops, which is safe because a dropped frame is never read.
     always @(posedge rx_clk) begin
         if (state == STATE_IDLE || state == STATE_PREAMBLE) begin
             byte_count <= 12'd0;
@@ -135,9 +135,8 @@ module rgmii_rx_mac #(
     end
 
     // The first byte of a word clears the rest of it, and a frame always
-    // starts a new word, so the packing word needs no reset. Bytes of a
-    // frame that the hold drops may still land, because the next frame
-    // starts a new word, and leaving hold_drops out keeps it off the clear.
+    // starts a new word, so the packing word needs no reset. hold_drops is
+    // left out of the enable for the same reason as above.
     always @(posedge rx_clk) begin
         if (byte_exits) begin
             case (pack_count)
