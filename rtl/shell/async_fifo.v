@@ -3,7 +3,9 @@
 // ---------------------------------------------------------------------------
 module async_fifo #(
     parameter WIDTH      = 36,
-    parameter ADDR_WIDTH = 9
+    parameter ADDR_WIDTH = 9,
+    // 0 where wr_publish is tied high and wr_rewind low
+    parameter PUBLISH    = 1
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_reset,
@@ -133,7 +135,10 @@ module async_fifo #(
     // =======================================================================
     // Write side
     // =======================================================================
-    wire [POINTER_WIDTH-1:0] write_used   = write_pointer - read_pointer_seen;
+    // Free space is the read pointer less the write pointer with the top bit
+    // inverted, and the FIFO is full when that is zero
+    wire [POINTER_WIDTH-1:0] write_room   = read_pointer_seen - write_pointer;
+    wire                     write_full   = write_room[ADDR_WIDTH] & ~|write_room[ADDR_WIDTH-1:0];
     wire                     write_accept = wr_valid & wr_ready;
 
     // Words written while wr_publish is low stay invisible to the reader
@@ -144,15 +149,20 @@ module async_fifo #(
         (wr_publish | publish_previous) ? write_pointer : write_start;
     wire publish_step = (write_published != publish_target);
 
-    assign wr_ready = ~wr_hold & ~write_used[ADDR_WIDTH];
+    assign wr_ready = ~wr_hold & ~write_full;
 
     always @(posedge wr_clk) begin
         if (write_accept)
             memory[write_pointer[ADDR_WIDTH-1:0]] <= wr_data;
     end
 
-    always @(posedge wr_clk or posedge wr_reset) begin
-        if (wr_reset) begin
+    // The write side takes the hold as a synchronous clear and has no
+    // asynchronous reset. The reset raises write_request at once, so the
+    // hold covers the reset and several clocks after it, and wr_ready is
+    // masked while the registers catch up.
+    always @(posedge wr_clk) begin
+        if (wr_hold) begin
+            wr_free              <= DEPTH[POINTER_WIDTH-1:0];
             write_pointer        <= {POINTER_WIDTH{1'b0}};
             write_start          <= {POINTER_WIDTH{1'b0}};
             publish_previous     <= 1'b1;
@@ -163,22 +173,9 @@ module async_fifo #(
             read_gray_stage1     <= {POINTER_WIDTH{1'b0}};
             read_gray_stage2     <= {POINTER_WIDTH{1'b0}};
             read_pointer_seen    <= {POINTER_WIDTH{1'b0}};
-            wr_free              <= DEPTH[POINTER_WIDTH-1:0];
-        end else if (wr_hold) begin
-            write_pointer        <= {POINTER_WIDTH{1'b0}};
-            write_start          <= {POINTER_WIDTH{1'b0}};
-            publish_previous     <= 1'b1;
-            write_published      <= {POINTER_WIDTH{1'b0}};
-            write_published_gray <= {POINTER_WIDTH{1'b0}};
-            write_mark_count     <= {POINTER_WIDTH{1'b0}};
-            write_mark_gray      <= {POINTER_WIDTH{1'b0}};
-            read_gray_stage1     <= {POINTER_WIDTH{1'b0}};
-            read_gray_stage2     <= {POINTER_WIDTH{1'b0}};
-            read_pointer_seen    <= {POINTER_WIDTH{1'b0}};
-            wr_free              <= DEPTH[POINTER_WIDTH-1:0];
         end else begin
             // Free space, one clock behind the pointers
-            wr_free <= DEPTH[POINTER_WIDTH-1:0] - write_used;
+            wr_free <= {~write_room[ADDR_WIDTH], write_room[ADDR_WIDTH-1:0]};
 
             // Write pointer
             if (wr_rewind)
@@ -190,8 +187,12 @@ module async_fifo #(
             if (publish_previous & ~wr_publish)
                 write_start <= write_pointer;
 
-            // Published pointer
-            if (publish_step) begin
+            // Published pointer. Without publish control it is the write
+            // pointer one clock late, which also moves one step at a time.
+            if (PUBLISH == 0) begin
+                write_published      <= write_pointer;
+                write_published_gray <= to_gray(write_pointer);
+            end else if (publish_step) begin
                 write_published      <= write_published + 1'b1;
                 write_published_gray <= to_gray(write_published + 1'b1);
             end
@@ -228,36 +229,34 @@ module async_fifo #(
     end
 
     always @(posedge rd_clk or posedge rd_reset) begin
-        if (rd_reset) begin
+        if (rd_reset)
+            output_valid <= 1'b0;
+        else if (rd_hold)
+            output_valid <= 1'b0;
+        else if (fetch)
+            output_valid <= 1'b1;
+        else if (rd_ready)
+            output_valid <= 1'b0;
+    end
+
+    // As on the write side, the hold clears the pointers. rd_fill is stale
+    // only between the reset edge and the next clock, while the reader is
+    // itself in reset.
+    always @(posedge rd_clk) begin
+        if (rd_hold) begin
             read_pointer       <= {POINTER_WIDTH{1'b0}};
+            write_pointer_seen <= {POINTER_WIDTH{1'b0}};
             read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
             read_mark_count    <= {POINTER_WIDTH{1'b0}};
             read_mark_gray     <= {POINTER_WIDTH{1'b0}};
             write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
             write_gray_stage2  <= {POINTER_WIDTH{1'b0}};
-            write_pointer_seen <= {POINTER_WIDTH{1'b0}};
             mark_gray_stage1   <= {POINTER_WIDTH{1'b0}};
             mark_gray_stage2   <= {POINTER_WIDTH{1'b0}};
-            output_valid       <= 1'b0;
-        end else if (rd_hold) begin
-            read_pointer       <= {POINTER_WIDTH{1'b0}};
-            read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
-            read_mark_count    <= {POINTER_WIDTH{1'b0}};
-            read_mark_gray     <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
-            write_gray_stage2  <= {POINTER_WIDTH{1'b0}};
-            write_pointer_seen <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage1   <= {POINTER_WIDTH{1'b0}};
-            mark_gray_stage2   <= {POINTER_WIDTH{1'b0}};
-            output_valid       <= 1'b0;
         end else begin
-            // Fetch and output stage
             if (fetch) begin
                 read_pointer      <= read_pointer + 1'b1;
                 read_pointer_gray <= to_gray(read_pointer + 1'b1);
-                output_valid      <= 1'b1;
-            end else if (rd_ready) begin
-                output_valid      <= 1'b0;
             end
 
             // Marks
