@@ -97,17 +97,7 @@ module decap_realign (
     wire [63:0] rotate_two  = rotation[1] ? {rotate_one[15:0], rotate_one[63:16]} : rotate_one;
     wire [63:0] rotated     = rotation[2] ? {rotate_two[31:0], rotate_two[63:32]} : rotate_two;
 
-    // Held bytes first, then the rotated entry bytes
-    reg  [63:0] merged;
     integer lane;
-    always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            if (lane < fill)
-                merged[63 - 8*lane -: 8] = held[63 - 8*lane -: 8];
-            else
-                merged[63 - 8*lane -: 8] = rotated[63 - 8*lane -: 8];
-        end
-    end
 
     wire [15:0] ether_type  = head_ipv6 ? 16'h86DD : 16'h0800;
 
@@ -118,12 +108,65 @@ module decap_realign (
                              (entry_step == STEP_BODY && !(body_last && total > 5'd8) && !head_valid);
     assign pop = advance && entry_done;
 
+    // ------------------------------------------------------------------------
+    // Held bytes
+    // ------------------------------------------------------------------------
+
+    // Lanes below the fill keep their bytes while a word is merged, so held
+    // is loaded per lane from the rotated entry and never from the merge.
+    wire        held_merge  = (entry_step == STEP_HEAD || (entry_step == STEP_BODY && !body_last)) &&
+                              !total[3];
+    wire        held_rotate = total[3] && (entry_step == STEP_HEAD ||
+                                           (entry_step == STEP_BODY && (!body_last || total[2:0] != 3'd0)));
+    wire        held_header = (entry_step == STEP_HEADER);
+    wire [63:0] held_next   = held_header ? {inner_source_mac[31:0], ether_type, 16'd0} : rotated;
+    reg  [7:0]  held_load;
+
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1)
+            held_load[lane] = advance && !empty &&
+                              (held_header || held_rotate || (held_merge && lane >= fill));
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            held <= 64'd0;
+        end else if (clock_enable) begin
+            for (lane = 0; lane < 8; lane = lane + 1)
+                if (held_load[lane])
+                    held[63 - 8*lane -: 8] <= held_next[63 - 8*lane -: 8];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output word
+    // ------------------------------------------------------------------------
+
+    wire        out_load   = advance && !empty &&
+                             (entry_step == STEP_FLUSH || entry_step == STEP_HEADER || total[3] ||
+                              (entry_step == STEP_BODY && body_last));
+    reg  [63:0] out_next;
+
+    // Held bytes first, then the rotated entry bytes
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1)
+            out_next[63 - 8*lane -: 8] = (entry_step == STEP_FLUSH || lane < fill) ?
+                                         held[63 - 8*lane -: 8] : rotated[63 - 8*lane -: 8];
+        if (entry_step == STEP_HEADER)
+            out_next = {inner_destination_mac, inner_source_mac[47:32]};
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            out_data <= 64'd0;
+        else if (clock_enable && out_load)
+            out_data <= out_next;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             step       <= STEP_BODY;
-            held       <= 64'd0;
             fill       <= 3'd0;
-            out_data   <= 64'd0;
             out_last   <= 1'b0;
             out_bytes  <= 3'd0;
             out_error  <= 1'b0;
@@ -139,13 +182,11 @@ module decap_realign (
                     STEP_BODY: begin
                         if (body_last) begin
                             out_valid <= 1'b1;
-                            out_data  <= merged;
                             out_error <= body_error;
                             if (total > 5'd8) begin
                                 // Frame ends in a second word
                                 out_last  <= 1'b0;
                                 out_bytes <= 3'd0;
-                                held      <= rotated;
                                 fill      <= total[2:0];
                                 step      <= STEP_FLUSH;
                             end else begin
@@ -156,21 +197,17 @@ module decap_realign (
                             end
                         end else if (total[3]) begin
                             out_valid <= 1'b1;
-                            out_data  <= merged;
                             out_last  <= 1'b0;
                             out_error <= 1'b0;
                             out_bytes <= 3'd0;
-                            held      <= rotated;
                             fill      <= total[2:0];
                         end else begin
-                            held      <= merged;
                             fill      <= total[2:0];
                         end
                     end
 
                     STEP_FLUSH: begin
                         out_valid <= 1'b1;
-                        out_data  <= held;
                         out_last  <= 1'b1;
                         out_bytes <= fill;
                         out_error <= body_error;
@@ -180,11 +217,9 @@ module decap_realign (
 
                     STEP_HEADER: begin
                         out_valid <= 1'b1;
-                        out_data  <= {inner_destination_mac, inner_source_mac[47:32]};
                         out_last  <= 1'b0;
                         out_error <= 1'b0;
                         out_bytes <= 3'd0;
-                        held      <= {inner_source_mac[31:0], ether_type, 16'd0};
                         fill      <= 3'd6;
                         step      <= STEP_HEAD;
                     end
@@ -192,13 +227,9 @@ module decap_realign (
                     default: begin
                         if (total[3]) begin
                             out_valid <= 1'b1;
-                            out_data  <= merged;
                             out_last  <= 1'b0;
                             out_error <= 1'b0;
                             out_bytes <= 3'd0;
-                            held      <= rotated;
-                        end else begin
-                            held      <= merged;
                         end
                         fill <= total[2:0];
                         step <= STEP_BODY;
