@@ -164,6 +164,12 @@ module decap_window #(
     reg  [39:0] slot_label  [0:15];
     reg  [10:0] slot_resume [0:15];
 
+    // Entry of each slot again, for the reads at one slot
+    reg  [3:0]  slot_owner  [0:15];
+    wire [3:0]  follow_entry  = slot_owner[follow_slot];
+    wire [3:0]  release_entry = slot_owner[release_slot];
+    wire [3:0]  wait_entry    = slot_owner[wait_slot];
+
     // ------------------------------------------------------------------------
     // SA entries
     // ------------------------------------------------------------------------
@@ -197,7 +203,7 @@ module decap_window #(
         if (slot_linked[follow_slot])
             follow_state = slot_contiguous[follow_slot] ? FOLLOW_HELD : FOLLOW_LOST;
         else
-            follow_state = entry_tail[slot_entry[follow_slot]] ? FOLLOW_PENDING : FOLLOW_LOST;
+            follow_state = entry_tail[follow_entry] ? FOLLOW_PENDING : FOLLOW_LOST;
     end
 
     assign walk_length = slot_length[follow_slot];
@@ -320,6 +326,9 @@ module decap_window #(
 
     reg  [15:0] entry_busy;
     reg  [15:0] entry_idle;
+    reg  [15:0] entry_free;         // may be allocated
+    reg  [15:0] entry_settled;      // idle with its head written back
+    reg  [15:0] entry_to_write;     // idle with its head to write back
     reg         allocate_any;
     reg  [3:0]  allocate_entry;
 
@@ -331,12 +340,14 @@ module decap_window #(
                             (header_state != HEADER_IDLE && header_entry == k[3:0] &&
                              header_state >= HEADER_TEST);
             entry_idle[k] = entry_valid[k] && !entry_busy[k];
+            entry_settled[k]  = entry_idle[k] && !entry_dirty[k] && !entry_writing[k];
+            entry_to_write[k] = entry_idle[k] && entry_dirty[k] && !entry_writing[k];
+            entry_free[k]     = !entry_valid[k] || (entry_settled[k] && !entry_disabled[k]);
         end
         allocate_any   = 1'b0;
         allocate_entry = 4'd0;
         for (k = 15; k >= 0; k = k - 1) begin
-            if (!entry_valid[k] || (entry_idle[k] && !entry_dirty[k] && !entry_writing[k] &&
-                                    !entry_disabled[k])) begin
+            if (entry_free[k]) begin
                 allocate_any   = 1'b1;
                 allocate_entry = k[3:0];
             end
@@ -344,7 +355,7 @@ module decap_window #(
         writeback_any   = 1'b0;
         writeback_entry = 4'd0;
         for (k = 15; k >= 0; k = k - 1) begin
-            if (entry_idle[k] && entry_dirty[k] && !entry_writing[k]) begin
+            if (entry_to_write[k]) begin
                 writeback_any   = 1'b1;
                 writeback_entry = k[3:0];
             end
@@ -364,12 +375,8 @@ module decap_window #(
 
     // Head write-back, only while nothing else needs the information port
     reg  [3:0]  writing_entry;
-    wire        writeback_ready = writeback_chosen && entry_idle[writeback_choice] && entry_dirty[writeback_choice] &&
-                                  !entry_writing[writeback_choice];
-    wire        allocate_ready  = allocate_chosen &&
-                                  (!entry_valid[allocate_choice] ||
-                                   (entry_idle[allocate_choice] && !entry_dirty[allocate_choice] &&
-                                    !entry_writing[allocate_choice] && !entry_disabled[allocate_choice]));
+    wire        writeback_ready = writeback_chosen && entry_to_write[writeback_choice];
+    wire        allocate_ready  = allocate_chosen && entry_free[allocate_choice];
     wire        info_on_header  = (info_address == header_entry);
 
     assign writeback_valid = writeback_ready && !engine_busy && !header_uses_info && !operation_request &&
@@ -404,11 +411,21 @@ module decap_window #(
     wire        commit_dup    = commit_inside && (duplicate_match != 16'd0);
     wire        commit_refuse = (held_count >= 5'd15);
 
-    always @(*) begin : duplicate_search
+    // One search serves the commit and the engine, which never run together.
+    // It finds the window slot of an entry that holds a sequence number.
+    wire [3:0]  search_entry    = engine_busy ? engine_entry : header_entry;
+    wire [3:0]  search_sequence = engine_busy ? engine_head[3:0] : header_sequence[3:0];
+    reg  [15:0] search_owner;
+    reg  [15:0] search_match;
+
+    always @(*) begin : window_search
         integer k;
-        for (k = 0; k < 16; k = k + 1)
-            duplicate_match[k] = (slot_state[k] == SLOT_WINDOW) && (slot_entry[k] == header_entry) &&
-                                 (slot_sequence[k] == header_sequence[3:0]);
+        for (k = 0; k < 16; k = k + 1) begin
+            search_owner[k] = (slot_entry[k] == search_entry);
+            search_match[k] = (slot_state[k] == SLOT_WINDOW) && search_owner[k] &&
+                              (slot_sequence[k] == search_sequence);
+        end
+        duplicate_match = search_match;
     end
 
     // ------------------------------------------------------------------------
@@ -462,8 +479,7 @@ module decap_window #(
     end
     wire        quiesce_clear = (quiesce_count != 3'd0) &&
                                 (!quiesce_entry_found ||
-                                 (entry_idle[quiesce_entry] && !entry_dirty[quiesce_entry] &&
-                                  !entry_writing[quiesce_entry])) &&
+                                 entry_settled[quiesce_entry]) &&
                                 !(header_state != HEADER_IDLE && header_sa == quiesce_head) &&
                                 requests_idle && !tally_valid && !count_push && events_room;
 
@@ -512,15 +528,13 @@ module decap_window #(
                                !commit_go && events_room && count_room && !count_push;
 
     // A release of a slot of the engine's entry holds the engine for a cycle
-    wire        engine_hold  = release_valid && (slot_entry[release_slot] == engine_entry);
+    wire        engine_hold  = release_valid && (release_entry == engine_entry);
     reg  [15:0] engine_held0;
     reg         held0_any;
     reg  [3:0]  held0_slot;
     always @(*) begin : head_search
         integer k;
-        for (k = 0; k < 16; k = k + 1)
-            engine_held0[k] = (slot_state[k] == SLOT_WINDOW) && (slot_entry[k] == engine_entry) &&
-                              (slot_sequence[k] == engine_head[3:0]);
+        engine_held0 = search_match;
         held0_any  = 1'b0;
         held0_slot = 4'd0;
         for (k = 15; k >= 0; k = k - 1) begin
@@ -830,6 +844,7 @@ module decap_window #(
                     // Slot enters the table, placed in the window by the engine
                     slot_state[frame_slot_q]  <= SLOT_PENDING;
                     slot_entry[frame_slot_q]  <= header_entry;
+                    slot_owner[frame_slot_q]  <= header_entry;
                     slot_blocked[frame_slot_q] <= entry_blocked[header_entry];
                     slot_sequence[frame_slot_q] <= header_sequence[3:0];
                     slot_length[frame_slot_q] <= header_length;
@@ -866,7 +881,7 @@ module decap_window #(
                 engine_declared   <= 1'b0;
                 engine_first_lost <= info_head[31:0];
                 engine_stepped    <= 1'b0;
-                engine_held       <= entry_queued[operation_entry] || (entry_window[operation_entry] != 4'd0);
+                engine_held       <= held_entries[operation_entry];
                 if (operation_flush)
                     entry_flush[operation_entry] <= 1'b0;
                 else
@@ -969,7 +984,7 @@ module decap_window #(
             if (engine_run && (step_shift || step_jump || engine_phase == PHASE_FINISH)) begin
                 entry_blocked[engine_entry] <= 1'b0;
                 for (k = 0; k < 16; k = k + 1)
-                    if (slot_entry[k] == engine_entry)
+                    if (search_owner[k])
                         slot_blocked[k] <= 1'b0;
             end
 
@@ -984,19 +999,19 @@ module decap_window #(
                 if (slot_linked[release_slot]) begin
                     slot_first[slot_next[release_slot]]   <= 1'b1;
                 end else begin
-                    entry_queued[slot_entry[release_slot]] <= 1'b0;
+                    entry_queued[release_entry] <= 1'b0;
                 end
             end
 
             if (wait_valid) begin
                 slot_resume[wait_slot] <= wait_position;
                 if (wait_block && !chain_changed &&
-                    !(engine_run && engine_entry == slot_entry[wait_slot] &&
+                    !(engine_run && engine_entry == wait_entry &&
                       (step_shift || step_jump || engine_phase == PHASE_FINISH)))
                 begin
-                    entry_blocked[slot_entry[wait_slot]] <= 1'b1;
+                    entry_blocked[wait_entry] <= 1'b1;
                     for (k = 0; k < 16; k = k + 1)
-                        if (slot_entry[k] == slot_entry[wait_slot])
+                        if (slot_entry[k] == wait_entry)
                             slot_blocked[k] <= 1'b1;
                 end
             end
