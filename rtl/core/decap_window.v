@@ -668,7 +668,6 @@ module decap_window #(
             count_word         <= 3'd0;
             count_data         <= 64'd0;
             control_count      <= 2'd0;
-            control_event      <= 72'd0;
             drain_event_valid  <= 1'b0;
             drain_event        <= 72'd0;
             event_valid        <= 1'b0;
@@ -825,8 +824,6 @@ module decap_window #(
                     entry_arriving[header_entry] <= 1'b0;
 
                 control_count <= 2'd1;
-                control_event <= {EVENT_FRAME, commit_status, sa_known ? header_sa : 8'd0,
-                                     sa_known ? header_sequence : 32'd0, frame_length_q};
 
                 // Counters of the SA
                 if (sa_known && counted_word != 3'd0) begin
@@ -875,7 +872,6 @@ module decap_window #(
                 engine_phase      <= PHASE_DECLARE;
                 engine_entry      <= operation_entry;
                 engine_head       <= info_head;
-                engine_target     <= info_head;
                 engine_start      <= info_head[31:0];
                 engine_appended   <= 5'd0;
                 engine_declared   <= 1'b0;
@@ -921,10 +917,8 @@ module decap_window #(
                             entry_head[engine_entry] <= engine_head;
                             if (engine_op == OP_FLUSH)
                                 entry_tail[engine_entry] <= 1'b0;
-                            if (finish_event_valid) begin
-                                control_count    <= 2'd1;
-                                control_event <= finish_event;
-                            end
+                            if (finish_event_valid)
+                                control_count <= 2'd1;
                             if (engine_declared) begin
                                 count_push <= 1'b1;
                                 count_sa   <= entry_label[engine_entry];
@@ -1127,7 +1121,6 @@ module decap_window #(
                     entry_disabled[quiesce_entry] <= 1'b0;
                 end
                 control_count    <= 2'd1;
-                control_event <= {EVENT_QUIESCED, 8'd0, quiesce_head, 32'd0, 16'd0};
             end
 
             // ----------------------------------------------------------------
@@ -1142,8 +1135,42 @@ module decap_window #(
             end else if (control_count != 2'd0) begin
                 event_valid      <= 1'b1;
                 event_record     <= {control_event[71:48], PORT, 4'd0, control_event[47:0], 16'd0};
-                control_event    <= {EVENT_REFUSED, 8'd0, control_event[55:16], 16'd0};
                 control_count    <= control_count - 2'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Control event
+    // ------------------------------------------------------------------------
+
+    // The sources never load in one cycle, and a refusal record keeps the SA
+    // and sequence number of its frame record.
+    wire        event_commit  = commit_go;
+    wire        event_finish  = engine_run && engine_phase == PHASE_FINISH && events_room && count_room &&
+                                !count_push && !commit_go && finish_event_valid;
+    wire        event_quiesce = quiesce_clear && !quiesce_request && !commit_go &&
+                                !(engine_run && engine_phase == PHASE_FINISH);
+    wire        event_shift   = !drain_event_valid && control_count != 2'd0;
+    wire        event_load    = event_commit || event_finish || event_quiesce;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            control_event <= 72'd0;
+        end else if (clock_enable) begin
+            if (event_load || event_shift) begin
+                control_event[71:56] <= event_commit  ? {EVENT_FRAME, commit_status} :
+                                        event_finish  ? finish_event[71:56] :
+                                        event_quiesce ? {EVENT_QUIESCED, 8'd0} : {EVENT_REFUSED, 8'd0};
+                control_event[15:0]  <= event_commit ? frame_length_q :
+                                        event_finish ? finish_event[15:0] : 16'd0;
+            end
+            if (event_load) begin
+                control_event[55:48] <= ({8{event_commit && sa_known}} & header_sa) |
+                                        ({8{event_finish}} & finish_event[55:48]) |
+                                        ({8{event_quiesce}} & quiesce_head);
+                control_event[47:16] <= ({32{event_commit && sa_known}} & header_sequence) |
+                                        ({32{event_finish}} & finish_event[47:16]);
             end
         end
     end
