@@ -193,8 +193,12 @@ module decap_drain (
     reg  [15:0] pair;
     integer     lane;
 
-    wire [15:0] fetch_bound       = fetch_ipv6 ? room_ipv6 : room;
     wire        fetch_bound_valid = !fetch_ipv6 || room_ipv6_valid;
+
+    // Lengths at bytes 0 to 3 are tested against the fetch bound during a
+    // fetch and against the room otherwise, so one comparison serves both.
+    wire [15:0] low_bound         = (fetch && fetch_ipv6) ? room_ipv6 : room;
+    reg  [3:0]  low_fits_at;
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
@@ -202,10 +206,14 @@ module decap_drain (
             lane_ipv4[lane] = (word_data[63 - 8*lane -: 4] == 4'd4);
             lane_ipv6[lane] = (word_data[63 - 8*lane -: 4] == 4'd6);
         end
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            pair = word_data[63 - 8*lane -: 16];
+            low_fits_at[lane] = (pair <= low_bound);
+        end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
             ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
-            ipv4_fits_at[lane]  = (pair <= room);
+            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : (pair <= room);
         end
         for (lane = 0; lane < 3; lane = lane + 1) begin
             pair = word_data[31 - 8*lane -: 16];
@@ -214,13 +222,13 @@ module decap_drain (
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
             pair_valid_at[lane] = fetch_ipv6 || (pair >= IPV4_MINIMUM);
-            pair_fits_at[lane]  = fetch_bound_valid && (pair <= fetch_bound);
+            pair_fits_at[lane]  = fetch_bound_valid && low_fits_at[lane];
         end
     end
 
     wire [15:0] joined        = {fetch_high, word_data[63:56]};
     wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
-    wire        joined_fits   = fetch_bound_valid && (joined <= fetch_bound);
+    wire        joined_fits   = fetch_bound_valid && (joined <= low_bound);
 
     // One-hot lanes, and per lane whether the whole length is in the word
     wire [7:0]  start_select = 8'd1 << start_lane;
