@@ -86,7 +86,6 @@ module trace_capture #(
     reg         capture_enable;
     reg [15:0]  port_enable;
     reg [63:0]  event_enable;
-    reg [255:0] sa_enable;
     reg [31:0]  start_trigger;
     reg [15:0]  start_mask;
     reg [31:0]  stop_trigger;
@@ -106,6 +105,40 @@ module trace_capture #(
     wire        register_aligned = trace_reg_address[1:0] == 2'b00;
 
     // =======================================================================
+    // SA enables
+    // =======================================================================
+    // Two copies in distributed RAM, one read by the tap and one by the host.
+    // A word reads as all ones until it is written after reset, because the
+    // RAM itself has no reset.
+    reg [31:0] sa_enable_tap  [0:7];
+    reg [31:0] sa_enable_host [0:7];
+    reg [7:0]  sa_enable_written;
+
+    wire sa_enable_access = trace_reg_request && !trace_reg_done && register_aligned &&
+                            register_offset >= 8'h40 && register_offset <= 8'h5C;
+    wire sa_enable_write  = clock_enable && !reset && sa_enable_access && trace_reg_write;
+
+    always @(posedge clk) begin
+        if (sa_enable_write) begin
+            sa_enable_tap[register_offset[4:2]]  <= trace_reg_write_data;
+            sa_enable_host[register_offset[4:2]] <= trace_reg_write_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            sa_enable_written <= 8'd0;
+        else if (sa_enable_write)
+            sa_enable_written[register_offset[4:2]] <= 1'b1;
+    end
+
+    wire [31:0] sa_enable_tap_word  = sa_enable_tap[trace_record[79:77]];
+    wire [31:0] sa_enable_host_word = sa_enable_host[register_offset[4:2]] |
+                                      {32{!sa_enable_written[register_offset[4:2]]}};
+    wire        sa_enabled          = sa_enable_tap_word[trace_record[76:72]] ||
+                                      !sa_enable_written[trace_record[79:77]];
+
+    // =======================================================================
     // Record tap: filters and triggers
     // =======================================================================
     // The filter and trigger results are registered with the record, so the
@@ -118,7 +151,7 @@ module trace_capture #(
 
     wire tap_passes_in = tap_type == EVENT_RECORDS_LOST ||
                          (port_enable[tap_port] && tap_type[7:6] == 2'b00 &&
-                          event_enable[tap_type[5:0]] && sa_enable[tap_sa]);
+                          event_enable[tap_type[5:0]] && sa_enabled);
     wire start_match_in = start_trigger[31] && tap_type == start_trigger[23:16] &&
                           ((tap_status ^ start_trigger[15:8]) & start_mask[15:8]) == 8'd0 &&
                           ((tap_sa ^ start_trigger[7:0]) & start_mask[7:0]) == 8'd0;
@@ -201,7 +234,6 @@ module trace_capture #(
             capture_enable     <= 1'b1;
             port_enable        <= 16'hFFFF;
             event_enable       <= {64{1'b1}};
-            sa_enable          <= {256{1'b1}};
             start_trigger      <= 32'd0;
             start_mask         <= 16'd0;
             stop_trigger       <= 32'd0;
@@ -286,10 +318,8 @@ module trace_capture #(
                 if (!register_aligned) begin
                     trace_reg_status <= STATUS_NO_SUCH;
                 end else if (register_offset >= 8'h40 && register_offset <= 8'h5C) begin
-                    if (trace_reg_write)
-                        sa_enable[{register_offset[4:2], 5'd0} +: 32] <= trace_reg_write_data;
-                    else
-                        trace_reg_read_data <= sa_enable[{register_offset[4:2], 5'd0} +: 32];
+                    if (!trace_reg_write)
+                        trace_reg_read_data <= sa_enable_host_word;
                 end else begin
                     case (register_offset)
                         8'h00: if (trace_reg_write) begin
