@@ -138,19 +138,28 @@ module event_counters (
             default: lane_slot = 4'd15;
         endcase
     end
-    reg [1:0] answer_tunnel;
-    reg [3:0] answer_slot;
+    // Lane words are chosen by a registered one-hot select, as an AND-OR
+    // over the 44 values, which costs fewer LUTs than a binary mux tree.
+    reg [43:0] lane_select;
+    reg [43:0] answer_select;
+    reg        answer_memory;
 
-    reg  [11*32-1:0] answer_values;
-    wire [31:0]      answer_lane_value = answer_values[{answer_slot, 5'd0} +: 32];
-
+    integer tunnel;
+    integer slot;
     always @(*) begin
-        case (answer_tunnel)
-            2'd0:    answer_values = lane_values[0*11*32 +: 11*32];
-            2'd1:    answer_values = lane_values[1*11*32 +: 11*32];
-            2'd2:    answer_values = lane_values[2*11*32 +: 11*32];
-            default: answer_values = lane_values[3*11*32 +: 11*32];
-        endcase
+        for (tunnel = 0; tunnel < 4; tunnel = tunnel + 1)
+            for (slot = 0; slot < 11; slot = slot + 1)
+                lane_select[tunnel*11 + slot] = host_tunnel == tunnel[1:0] &&
+                                                lane_slot == slot[3:0];
+    end
+
+    reg [31:0] answer_lane_value;
+    integer    lane;
+    always @(*) begin
+        answer_lane_value = answer_memory ? memory_data : 32'd0;
+        for (lane = 0; lane < 44; lane = lane + 1)
+            answer_lane_value = answer_lane_value |
+                                (lane_values[lane*32 +: 32] & {32{answer_select[lane]}});
     end
 
     always @(posedge clk) begin
@@ -165,8 +174,8 @@ module event_counters (
             write_data       <= 32'd0;
             host_pending     <= 1'b0;
             host_read        <= 1'b0;
-            answer_tunnel    <= 2'd0;
-            answer_slot      <= 4'd15;
+            answer_select    <= 44'd0;
+            answer_memory    <= 1'b1;
             read_done        <= 1'b0;
             read_data        <= 32'd0;
         end else if (clock_enable) begin
@@ -185,8 +194,8 @@ module event_counters (
             host_read <= host_take;
             if (host_take) begin
                 host_pending  <= 1'b1;
-                answer_tunnel <= host_tunnel;
-                answer_slot   <= lane_slot;
+                answer_select <= lane_select;
+                answer_memory <= lane_slot == 4'd15;
             end
 
             // Stage 2: write back
@@ -199,7 +208,7 @@ module event_counters (
             // Host answer
             if (host_read) begin
                 read_done <= 1'b1;
-                read_data <= answer_slot != 4'd15 ? answer_lane_value : memory_data;
+                read_data <= answer_lane_value;
             end
             if (read_done && !read_request) begin
                 read_done    <= 1'b0;
