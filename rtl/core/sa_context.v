@@ -235,7 +235,9 @@ module sa_context (
 
     // Enabled bit of every SA, for the refusal test of words 1 to 7. It is a
     // small memory rather than flops, cleared with the store after reset.
-    reg         enabled_shadow [0:255];
+    // Four SAs share a word, which is rewritten whole with its own read,
+    // so that the memory is four bits wide and a quarter as deep.
+    reg  [3:0]  enabled_shadow [0:63];
 
     // The word as left by every earlier operation. An operation two or three
     // ahead on the same word replaces the memory's word, and the one just
@@ -258,7 +260,8 @@ module sa_context (
     wire        disabling     = old_value[BIT_ENABLED] && !merged[BIT_ENABLED];
 
     wire        host_write    = host_request && (compute_op == OP_WRITE);
-    wire        enabled_shadow_bit = enabled_shadow[compute_sa];
+    wire [3:0]  enabled_group      = enabled_shadow[compute_sa[7:2]];
+    wire        enabled_shadow_bit = enabled_group[compute_sa[1:0]];
     wire        refused       = host_write &&
                                 (word_zero ? (old_value[BIT_ENABLED] && merged[BIT_ENABLED] && (|field_change))
                                            : enabled_shadow_bit);
@@ -381,12 +384,19 @@ module sa_context (
     end
 
     // Enabled bits
+    reg [3:0] enabled_update;
+
+    always @(*) begin
+        enabled_update = enabled_group;
+        enabled_update[compute_sa[1:0]] = new_value[BIT_ENABLED];
+    end
+
     always @(posedge clk) begin
         if (clock_enable) begin
             if (clear_active)
-                enabled_shadow[clear_address[7:0]] <= 1'b0;
+                enabled_shadow[clear_address[7:2]] <= 4'd0;
             else if (compute_valid && word_zero)
-                enabled_shadow[compute_sa] <= new_value[BIT_ENABLED];
+                enabled_shadow[compute_sa[7:2]] <= enabled_update;
         end
     end
 
