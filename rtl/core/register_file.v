@@ -168,6 +168,45 @@ module register_file (
     wire        port_read_done = port_counter_done[port_read_port];
     wire [31:0] port_read_data = port_counter_data[{port_read_port, 5'd0} +: 32];
 
+    // Read copy of the array and staging words
+    // The station, next-hop, peer, default SA and rule words are read back
+    // from a copy in distributed RAM instead of a mux over the flops behind
+    // them. A word of the copy reads as its reset value until written.
+    reg [31:0] copy_memory [0:47];
+    reg [47:0] copy_written;
+
+    wire        copy_station  = in_port && (port_offset == 6'h00 || port_offset == 6'h04);
+    wire        copy_tunnel   = in_tunnel && tunnel_offset[7:4] == 4'h0 &&
+                                tunnel_offset[1:0] == 2'b00;
+    wire        copy_default  = in_tunnel && tunnel_offset == 8'h10;
+    wire        copy_rule     = in_rule && rule_word <= 3'd4;
+    wire        copy_high     = (copy_station || copy_tunnel) && reg_address[2];
+    wire [5:0]  copy_address  = in_port      ? {2'b00, port_index, reg_address[2]} :
+                                copy_default ? {4'b1010, tunnel_index} :
+                                in_tunnel    ? {2'b01, tunnel_index, reg_address[3:2]} :
+                                               {3'b100, rule_word};
+    wire        copy_write    = !reset && divided_enable && access_state == ACCESS_IDLE &&
+                                reg_request && !reg_done && aligned && reg_write &&
+                                (copy_station || copy_tunnel || copy_default || copy_rule);
+    wire [31:0] copy_reset    = copy_address[5:4] != 2'b00 ? 32'd0 :
+                                copy_address[0]            ? 32'h00000200 : {29'd0, port_index};
+    wire [31:0] copy_value    = copy_written[copy_address] ? copy_memory[copy_address]
+                                                           : copy_reset;
+
+    always @(posedge divided_clk) begin
+        if (copy_write)
+            copy_memory[copy_address] <= copy_high    ? {16'd0, reg_write_data[15:0]} :
+                                         copy_default ? {23'd0, reg_write_data[8:0]} :
+                                                        reg_write_data;
+    end
+
+    always @(posedge divided_clk) begin
+        if (reset)
+            copy_written <= 48'd0;
+        else if (copy_write)
+            copy_written[copy_address] <= 1'b1;
+    end
+
     integer index;
 
     always @(posedge divided_clk) begin
@@ -251,10 +290,10 @@ module register_file (
                         end else if (in_port) begin
                             if (port_offset == 6'h00) begin
                                 if (reg_write) station[port_index][31:0] <= reg_write_data;
-                                else reg_read_data <= station[port_index][31:0];
+                                else reg_read_data <= copy_value;
                             end else if (port_offset == 6'h04) begin
                                 if (reg_write) station[port_index][47:32] <= reg_write_data[15:0];
-                                else reg_read_data <= {16'd0, station[port_index][47:32]};
+                                else reg_read_data <= copy_value;
                             end else if (port_offset <= 6'h34) begin
                                 if (reg_write) begin
                                     reg_status <= STATUS_REFUSED;
@@ -270,15 +309,15 @@ module register_file (
                         end else if (in_tunnel) begin
                             case (tunnel_offset)
                                 8'h00: if (reg_write) next_hop[tunnel_index][31:0] <= reg_write_data;
-                                       else reg_read_data <= next_hop[tunnel_index][31:0];
+                                       else reg_read_data <= copy_value;
                                 8'h04: if (reg_write) next_hop[tunnel_index][47:32] <= reg_write_data[15:0];
-                                       else reg_read_data <= {16'd0, next_hop[tunnel_index][47:32]};
+                                       else reg_read_data <= copy_value;
                                 8'h08: if (reg_write) peer[tunnel_index][31:0] <= reg_write_data;
-                                       else reg_read_data <= peer[tunnel_index][31:0];
+                                       else reg_read_data <= copy_value;
                                 8'h0C: if (reg_write) peer[tunnel_index][47:32] <= reg_write_data[15:0];
-                                       else reg_read_data <= {16'd0, peer[tunnel_index][47:32]};
+                                       else reg_read_data <= copy_value;
                                 8'h10: if (reg_write) default_setting[tunnel_index] <= reg_write_data[8:0];
-                                       else reg_read_data <= {23'd0, default_setting[tunnel_index]};
+                                       else reg_read_data <= copy_value;
                                 default: begin
                                     if (tunnel_offset < 8'h40 || tunnel_counter_reserved)
                                         reg_status <= STATUS_NO_SUCH;
@@ -309,13 +348,7 @@ module register_file (
                                     end
                                 endcase
                             end else begin
-                                case (rule_word)
-                                    3'd1: reg_read_data <= rule_stage[127:96];
-                                    3'd2: reg_read_data <= rule_stage[95:64];
-                                    3'd3: reg_read_data <= rule_stage[63:32];
-                                    3'd4: reg_read_data <= rule_stage[31:0];
-                                    default: reg_read_data <= rule_data[159:128];
-                                endcase
+                                reg_read_data <= copy_value;
                             end
                         end else if (in_sa) begin
                             if (reg_write && !sa_high) begin
