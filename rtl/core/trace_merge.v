@@ -13,7 +13,9 @@ module trace_merge #(
 
     input  wire [31:0]           timestamp,
     input  wire [SOURCES-1:0]    event_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [SOURCES*96-1:0] event_record,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg                   record_valid,
     output reg  [127:0]          record,
@@ -39,7 +41,10 @@ module trace_merge #(
     genvar source;
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : queue
-            wire [127:0] arriving = {timestamp, event_record[source*96 +: 96]};
+            // Bits 67:64 of a record are reserved as zero, so they are not
+            // stored.
+            wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 4'd0,
+                                     event_record[source*96 +: 64]};
 
             if (DEEP[source]) begin : two_entries
                 reg [127:0] entry_0;
