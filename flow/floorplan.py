@@ -5,8 +5,9 @@
 import collections
 import os
 
-# Logic rows per region, the same for every lane, so that each lane of one
-# kind gets the same rectangle on its own block-RAM row
+# Logic rows per region at least. A tunnel whose lanes do not fit at the
+# FILL share gets more rows, up to the rows nearer its block-RAM row than
+# any other.
 REGION_ROWS = 16
 
 # Share of a region's LUTs that its own unit may fill, for the lanes, the
@@ -16,16 +17,16 @@ FILL = 0.80
 BRIDGE_FILL = 0.90
 RING_FILL = 0.50
 
+# FLOORPLAN=off leaves every cell free, for diagnostic runs only
+enabled = os.environ.get("FLOORPLAN", "on") != "off"
+unplaced = []
+
 # Lanes in their order along each row, with the instance path of tunnel t
 LANES = [
     ("classify", "subsystem.classify[{t}]."),
     ("encap",    "subsystem.encap[{t}]."),
     ("decap",    "subsystem.decap[{t}]."),
 ]
-
-# Space held for a lane whatever the netlist holds (LUTs, block RAMs).
-# The decap lane is held at its planned size while a stub stands in for it.
-RESERVED = {"decap": (5000, 16)}
 
 # ---------------------------------------------------------------------------
 # Logic and block-RAM sites from the chip database
@@ -49,9 +50,23 @@ logic_columns = sorted({x for (x, y) in luts_at})
 first_column, last_column = logic_columns[0], logic_columns[-1]
 
 
+# Summed-area table of the LUT sites, for rectangle counts in constant time
+width_of_grid = max(x for x, _ in luts_at) + 2
+height_of_grid = max(y for _, y in luts_at) + 2
+summed = [[0] * (width_of_grid + 1) for _ in range(height_of_grid + 1)]
+for y in range(height_of_grid):
+    for x in range(width_of_grid):
+        summed[y + 1][x + 1] = (luts_at.get((x, y), 0) + summed[y][x + 1] +
+                                summed[y + 1][x] - summed[y][x])
+
+
 def luts_in(left, top, right, bottom):
-    return sum(count for (x, y), count in luts_at.items()
-               if left <= x <= right and top <= y <= bottom)
+    left, top = max(left, 0), max(top, 0)
+    right, bottom = min(right, width_of_grid - 1), min(bottom, height_of_grid - 1)
+    if left > right or top > bottom:
+        return 0
+    return (summed[bottom + 1][right + 1] - summed[top][right + 1] -
+            summed[bottom + 1][left] + summed[top][left])
 
 
 # ---------------------------------------------------------------------------
@@ -79,24 +94,22 @@ size = {}
 for name, _ in LANES:
     luts = max(luts_of[(name, tunnel)] for tunnel in range(4))
     blocks = max(blocks_of[(name, tunnel)] for tunnel in range(4))
-    reserved_luts, reserved_blocks = RESERVED.get(name, (0, 0))
-    size[name] = (max(luts, reserved_luts), max(blocks, reserved_blocks))
+    size[name] = (luts, blocks)
 
 # ---------------------------------------------------------------------------
 # Rows of each tunnel
 # ---------------------------------------------------------------------------
 
 # Tunnel t may use the rows nearer its block-RAM row than any other, and its
-# regions take the REGION_ROWS logic rows of those that lie nearest the row.
-row_span = {}
+# regions take the logic rows of those that lie nearest the row.
+band_of = {}
 for tunnel, ebr_row in enumerate(ebr_rows):
     upper = 0 if tunnel == 0 else (ebr_rows[tunnel - 1] + ebr_row) // 2 + 1
     lower = logic_rows[-1] if tunnel == 3 else (ebr_row + ebr_rows[tunnel + 1]) // 2
     band = [y for y in logic_rows if upper <= y <= lower]
-    nearest = sorted(band, key=lambda y: (abs(y - ebr_row), y))[:REGION_ROWS]
-    if len(nearest) < REGION_ROWS:
-        raise RuntimeError(f"floorplan: tunnel {tunnel} has only {len(nearest)} logic rows")
-    row_span[tunnel] = (min(nearest), max(nearest))
+    band_of[tunnel] = sorted(band, key=lambda y: (abs(y - ebr_row), y))
+    if len(band) < REGION_ROWS:
+        raise RuntimeError(f"floorplan: tunnel {tunnel} has only {len(band)} logic rows")
 
 # ---------------------------------------------------------------------------
 # Port bridges beside their pins
@@ -190,30 +203,13 @@ for group in groups:
         luts_of[(name, None)] += bridge_luts[port]
 
 # ---------------------------------------------------------------------------
-# Trace ring and SDRAM controller at the top edge
-# ---------------------------------------------------------------------------
-
-# The ring's SDRAM side runs at 100 MHz through the controller to pins along
-# the whole top edge. Its logic is held in a block at the top centre, above
-# the lane regions of tunnel 0, and its FIFO blocks take free sites nearby.
-centre = (first_column + last_column) // 2
-top, bottom = logic_rows[0], row_span[0][0] - 1
-half = 1
-while luts_in(centre - half, top, centre + half, bottom) * RING_FILL < ring_luts:
-    half += 1
-regions[("ring", None)] = (centre - half, top, centre + half, bottom)
-size["ring"] = (ring_luts, 0)
-cells_of[("ring", None)] = ring_cells
-luts_of[("ring", None)] = ring_luts
-
-# ---------------------------------------------------------------------------
 # Regions along each row
 # ---------------------------------------------------------------------------
 
 # The lanes sit side by side between the bridge regions. A region is widened
 # column by column until it holds its lane's block RAMs and its LUTs at the
 # FILL share, and the last lane takes the columns left up to the right-hand
-# bridges.
+# bridges, which must hold it at the FILL share as well.
 left_limit = max(right for (name, _), (left, top, right, bottom) in regions.items()
                  if name.startswith("bridges_") and left == first_column) + 1
 right_limit = min(left for (name, _), (left, top, right, bottom) in regions.items()
@@ -224,9 +220,9 @@ def sites_in(row, left, right):
     return sum(1 for x in columns_of_row[row] if left <= x <= right)
 
 
-for tunnel in range(4):
-    top, bottom = row_span[tunnel]
+def lane_regions(tunnel, top, bottom):
     ebr_row = ebr_rows[tunnel]
+    placed = {}
     left = left_limit
     for number, (name, _) in enumerate(LANES):
         luts, blocks = size[name]
@@ -234,19 +230,66 @@ for tunnel in range(4):
             right = right_limit
         else:
             right = left
-            while sites_in(ebr_row, left, right) < blocks or luts_in(left, top, right, bottom) * FILL < luts:
+            while right <= right_limit and (sites_in(ebr_row, left, right) < blocks or
+                                            luts_in(left, top, right, bottom) * FILL < luts):
                 right += 1
-        if right > right_limit or sites_in(ebr_row, left, right) < blocks_of[(name, tunnel)]:
-            raise RuntimeError(f"floorplan: {name}_{tunnel} does not fit between the bridge regions")
-        regions[(name, tunnel)] = (left, top, right, bottom)
+        if (right > right_limit or sites_in(ebr_row, left, right) < blocks_of[(name, tunnel)] or
+                luts_in(left, top, right, bottom) * FILL < luts):
+            return None
+        placed[(name, tunnel)] = (left, top, right, bottom)
         left = right + 1
+    return placed
+
+
+row_span = {}
+for tunnel in range(4):
+    for count in range(REGION_ROWS, len(band_of[tunnel]) + 1):
+        nearest = band_of[tunnel][:count]
+        top, bottom = min(nearest), max(nearest)
+        placed = lane_regions(tunnel, top, bottom)
+        if placed:
+            row_span[tunnel] = (top, bottom)
+            regions.update(placed)
+            break
+    else:
+        top, bottom = min(band_of[tunnel]), max(band_of[tunnel])
+        needed = sum(size[name][0] for name, _ in LANES)
+        message = (f"the lanes of tunnel {tunnel} ({needed} LUTs) do not fit in its "
+                   f"{len(band_of[tunnel])} rows at fill {FILL:.2f}, which hold "
+                   f"{luts_in(left_limit, top, right_limit, bottom)} LUTs between the "
+                   f"bridge regions")
+        if enabled:
+            raise RuntimeError(f"floorplan: {message}")
+        unplaced.append(message)
+        row_span[tunnel] = (top, bottom)
+
+# ---------------------------------------------------------------------------
+# Trace ring and SDRAM controller at the top edge
+# ---------------------------------------------------------------------------
+
+# The ring's SDRAM side runs at 100 MHz through the controller to pins along
+# the whole top edge. Its logic is held in a block at the top centre, above
+# the lane regions of tunnel 0, and its FIFO blocks take free sites nearby.
+centre = (first_column + last_column) // 2
+top, bottom = logic_rows[0], row_span[0][0] - 1
+half = 1
+while (centre - half >= left_limit and
+       luts_in(centre - half, top, centre + half, bottom) * RING_FILL < ring_luts):
+    half += 1
+if centre - half >= left_limit:
+    regions[("ring", None)] = (centre - half, top, centre + half, bottom)
+    size["ring"] = (ring_luts, 0)
+    cells_of[("ring", None)] = ring_cells
+    luts_of[("ring", None)] = ring_luts
+elif enabled:
+    raise RuntimeError(f"floorplan: the trace ring ({ring_luts} LUTs) does not fit in rows "
+                       f"{top} to {bottom} above tunnel 0")
+else:
+    unplaced.append(f"the trace ring ({ring_luts} LUTs) does not fit above tunnel 0")
 
 # ---------------------------------------------------------------------------
 # Cell constraints
 # ---------------------------------------------------------------------------
-
-# FLOORPLAN=off leaves every cell free, for diagnostic runs only
-enabled = os.environ.get("FLOORPLAN", "on") != "off"
 
 if enabled:
     for (name, tunnel), (left, top, right, bottom) in regions.items():
@@ -260,9 +303,11 @@ if enabled:
 # ---------------------------------------------------------------------------
 
 lines = [f"block-RAM rows {ebr_rows}, logic columns {first_column} to {last_column}, "
-         f"{REGION_ROWS} logic rows per region, fill {FILL:.2f}"]
+         f"logic rows per tunnel {[row_span[t][1] - row_span[t][0] + 1 for t in range(4)]}, "
+         f"fill {FILL:.2f}"]
 if not enabled:
     lines.append("DIAGNOSTIC RUN, regions not applied (FLOORPLAN=off)")
+lines.extend(unplaced)
 lines.append(f"{'region':<11} {'x':>9} {'y':>9} {'LUTs':>6} {'EBRs':>5} "
              f"{'lane LUTs':>9} {'lane EBRs':>9} {'held':>6} {'fill':>5} {'cells':>6}")
 for (name, tunnel), (left, top, right, bottom) in regions.items():
