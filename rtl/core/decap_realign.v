@@ -98,6 +98,7 @@ module decap_realign (
     wire [63:0] rotated     = rotation[2] ? {rotate_two[31:0], rotate_two[63:32]} : rotate_two;
 
     integer lane;
+    integer load_lane;
 
     wire [15:0] ether_type  = head_ipv6 ? 16'h86DD : 16'h0800;
 
@@ -132,9 +133,9 @@ module decap_realign (
         if (reset) begin
             held <= 64'd0;
         end else if (clock_enable) begin
-            for (lane = 0; lane < 8; lane = lane + 1)
-                if (held_load[lane])
-                    held[63 - 8*lane -: 8] <= held_next[63 - 8*lane -: 8];
+            for (load_lane = 0; load_lane < 8; load_lane = load_lane + 1)
+                if (held_load[load_lane])
+                    held[63 - 8*load_lane -: 8] <= held_next[63 - 8*load_lane -: 8];
         end
     end
 
