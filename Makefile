@@ -101,7 +101,8 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
 	    --placer static --router $(ROUTER) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
-	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q
+	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || \
+	    { cp $@ $(FLOW)/seed$*/failed_report.json 2>/dev/null; exit 1; }
 
 $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	python3 flow/placement_map.py $(FLOW)/seed$*/routed.json $(FLOW)/seed$*/placement.png \
@@ -150,7 +151,8 @@ $(OOC)/$(UNIT)/report.json: $(OOC)/$(UNIT)/$(UNIT).json
 	OOC_UNIT=$(UNIT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $< \
 	    --pre-pack flow/ooc_clocks.py --placer static --seed $(SEED) \
 	    --report $@ --detailed-timing-report --write $(OOC)/$(UNIT)/routed.json \
-	    --log $(OOC)/$(UNIT)/nextpnr.log -q
+	    --log $(OOC)/$(UNIT)/nextpnr.log -q || \
+	    { cp $@ $(OOC)/$(UNIT)/failed_report.json 2>/dev/null; exit 1; }
 
 ooc: $(OOC)/$(UNIT)/report.json
 	python3 flow/check_timing.py --report $< --routed $(OOC)/$(UNIT)/routed.json \
