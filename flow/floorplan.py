@@ -6,14 +6,14 @@ import collections
 import os
 
 # Logic rows per region at least. A tunnel whose lanes do not fit at the
-# FILL share gets more rows, up to the rows nearer its block-RAM row than
-# any other.
+# FILL share gets more rows.
 REGION_ROWS = 16
 
 # Share of a region's LUTs that its own unit may fill, for the lanes, the
 # port bridges at the edges and the trace ring, whose flip-flops nearly
-# match its LUTs
-FILL = 0.80
+# match its LUTs. At 0.80 the lane regions of the four tunnels take every
+# row and leave none for the ring.
+FILL = 0.85
 BRIDGE_FILL = 0.90
 RING_FILL = 0.50
 
@@ -95,21 +95,6 @@ for name, _ in LANES:
     luts = max(luts_of[(name, tunnel)] for tunnel in range(4))
     blocks = max(blocks_of[(name, tunnel)] for tunnel in range(4))
     size[name] = (luts, blocks)
-
-# ---------------------------------------------------------------------------
-# Rows of each tunnel
-# ---------------------------------------------------------------------------
-
-# Tunnel t may use the rows nearer its block-RAM row than any other, and its
-# regions take the logic rows of those that lie nearest the row.
-band_of = {}
-for tunnel, ebr_row in enumerate(ebr_rows):
-    upper = 0 if tunnel == 0 else (ebr_rows[tunnel - 1] + ebr_row) // 2 + 1
-    lower = logic_rows[-1] if tunnel == 3 else (ebr_row + ebr_rows[tunnel + 1]) // 2
-    band = [y for y in logic_rows if upper <= y <= lower]
-    band_of[tunnel] = sorted(band, key=lambda y: (abs(y - ebr_row), y))
-    if len(band) < REGION_ROWS:
-        raise RuntimeError(f"floorplan: tunnel {tunnel} has only {len(band)} logic rows")
 
 # ---------------------------------------------------------------------------
 # Port bridges beside their pins
@@ -241,10 +226,19 @@ def lane_regions(tunnel, top, bottom):
     return placed
 
 
+# Tunnels are given rows from the bottom edge up, because the two lower
+# block-RAM rows lie closest together. Each takes the fewest rows nearest its
+# own block-RAM row that hold its lanes, between the block-RAM row above and
+# the rows of the tunnel below.
 row_span = {}
-for tunnel in range(4):
-    for count in range(REGION_ROWS, len(band_of[tunnel]) + 1):
-        nearest = band_of[tunnel][:count]
+for tunnel in reversed(range(4)):
+    ebr_row = ebr_rows[tunnel]
+    upper = logic_rows[0] if tunnel == 0 else ebr_rows[tunnel - 1] + 1
+    lower = logic_rows[-1] if tunnel == 3 else row_span[tunnel + 1][0] - 1
+    band = sorted((y for y in logic_rows if upper <= y <= lower),
+                  key=lambda y: (abs(y - ebr_row), y))
+    for count in range(REGION_ROWS, len(band) + 1):
+        nearest = band[:count]
         top, bottom = min(nearest), max(nearest)
         placed = lane_regions(tunnel, top, bottom)
         if placed:
@@ -252,10 +246,10 @@ for tunnel in range(4):
             regions.update(placed)
             break
     else:
-        top, bottom = min(band_of[tunnel]), max(band_of[tunnel])
+        top, bottom = min(band), max(band)
         needed = sum(size[name][0] for name, _ in LANES)
         message = (f"the lanes of tunnel {tunnel} ({needed} LUTs) do not fit in its "
-                   f"{len(band_of[tunnel])} rows at fill {FILL:.2f}, which hold "
+                   f"{len(band)} rows at fill {FILL:.2f}, which hold "
                    f"{luts_in(left_limit, top, right_limit, bottom)} LUTs between the "
                    f"bridge regions")
         if enabled:
