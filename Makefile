@@ -85,7 +85,6 @@ $(FLOW)/pack/report.json: $(FLOW)/pack/inputs.hash
 
 pack: $(FLOW)/pack/report.json
 	python3 flow/utilization.py $<
-	@if [ -f $(FLOW)/seed$(SEED)/$(TOP).config ]; then $(MAKE) --no-print-directory bitstream; fi
 
 # ---------------------------------------------------------------------------
 # Place and route, one folder per seed
