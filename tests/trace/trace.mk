@@ -37,20 +37,26 @@ ooc-trace:
 	    yosys -q -l $(TRACE_OOC)/sdram_controller/synth.log -c flow/synth_ooc.tcl
 	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(TRACE_OOC)/sdram_controller/sdram_controller.json \
 	    --freq 133.3 --placer static --seed 1 --report $(TRACE_OOC)/sdram_controller/report.json \
-	    --detailed-timing-report --log $(TRACE_OOC)/sdram_controller/nextpnr.log -q
-	python3 flow/check_timing.py --report $(TRACE_OOC)/sdram_controller/report.json --expect clk=133.3
+	    --detailed-timing-report --write $(TRACE_OOC)/sdram_controller/routed.json \
+	    --log $(TRACE_OOC)/sdram_controller/nextpnr.log -q
+	python3 flow/check_timing.py --report $(TRACE_OOC)/sdram_controller/report.json \
+	    --routed $(TRACE_OOC)/sdram_controller/routed.json --expect clk=133.3
 	SYNTH_TOP=trace_capture SYNTH_OUT=$(TRACE_OOC)/trace_capture \
-	    SYNTH_SOURCES="rtl/core/trace_capture.v" \
+	    SYNTH_SOURCES="rtl/core/trace_capture.v rtl/core/trace_merge.v" \
 	    yosys -q -l $(TRACE_OOC)/trace_capture/synth.log -c flow/synth_ooc.tcl
 	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(TRACE_OOC)/trace_capture/trace_capture.json \
 	    --freq 66.7 --placer static --seed 1 --report $(TRACE_OOC)/trace_capture/report.json \
-	    --detailed-timing-report --log $(TRACE_OOC)/trace_capture/nextpnr.log -q
-	python3 flow/check_timing.py --report $(TRACE_OOC)/trace_capture/report.json --expect clk=66.7
+	    --detailed-timing-report --write $(TRACE_OOC)/trace_capture/routed.json \
+	    --log $(TRACE_OOC)/trace_capture/nextpnr.log -q
+	python3 flow/check_timing.py --report $(TRACE_OOC)/trace_capture/report.json \
+	    --routed $(TRACE_OOC)/trace_capture/routed.json --expect clk=66.7
 	SYNTH_TOP=trace_buffer SYNTH_OUT=$(TRACE_OOC)/trace_buffer \
 	    SYNTH_SOURCES="rtl/shell/trace_buffer.v rtl/shell/trace_fifo.v rtl/shell/sdram_controller.v rtl/shell/cdc_bit_sync.v" \
 	    yosys -q -l $(TRACE_OOC)/trace_buffer/synth.log -c flow/synth_ooc.tcl
 	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(TRACE_OOC)/trace_buffer/trace_buffer.json \
 	    --freq 133.3 --placer static --seed 1 --report $(TRACE_OOC)/trace_buffer/report.json \
-	    --detailed-timing-report --log $(TRACE_OOC)/trace_buffer/nextpnr.log -q
+	    --detailed-timing-report --write $(TRACE_OOC)/trace_buffer/routed.json \
+	    --log $(TRACE_OOC)/trace_buffer/nextpnr.log -q
 	python3 flow/check_timing.py --report $(TRACE_OOC)/trace_buffer/report.json \
+	    --routed $(TRACE_OOC)/trace_buffer/routed.json \
 	    --expect core_clk=133.3 --expect sdram_clk=133.3 --expect usb_clk=133.3
