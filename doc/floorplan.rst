@@ -59,59 +59,47 @@ between groups and a wider gap between columns 64 and 69 at the centre.
 3.1 Rows
 --------
 
-Tunnel t may use the rows nearer its block-RAM row than any other row, and
-its regions take the 16 logic rows of those that lie nearest. Rows 70 and 82
-are only 12 rows apart, so the split midway between them leaves tunnel 3 the
-logic rows 77 to 81 and 83 to 93, which is 16 rows, and tunnel 2 the logic rows
-59 to 69 and 71 to 76, which is 17. Sixteen is therefore the largest height
-that every tunnel can give a lane, and all regions use it. The row spans are
-listed below.
+Each tunnel takes the fewest logic rows, at least 16, that lie nearest its
+block-RAM row and hold its three lanes at the fill of section 3.2. The rows
+are given from the bottom edge up, because rows 70 and 82 are only 12 rows
+apart. Tunnel 3 may use the rows below block-RAM row 70, and every other
+tunnel the rows between the block-RAM row above it and the rows of the
+tunnel below. A split midway between the block-RAM rows left tunnels 2 and 3
+only 17 and 16 logic rows, in which their lanes could not be placed at any
+fill. The row spans for the netlist of commit 86d515e are listed below.
 
-======  ============  ==========  ====================================
+======  =============  ==========  ==========
 Tunnel  Block-RAM row  Rows        Logic rows
-======  ============  ==========  ====================================
-0       22            14 to 30    14 to 21, 23 to 30
-1       46            38 to 54    38 to 45, 47 to 54
-2       70            60 to 76    60 to 69, 71 to 76
-3       82            77 to 93    77 to 81, 83 to 93
-======  ============  ==========  ====================================
+======  =============  ==========  ==========
+0       22             6 to 27     21
+1       46             28 to 49    21
+2       70             50 to 71    21
+3       82             72 to 92    20
+======  =============  ==========  ==========
 
 3.2 Widths
 ----------
 
 The lanes lie side by side along the row between the bridge regions (section
-4), classifier, encap lane and decap lane from the left. The classifier and
-encap regions are widened one tile column at a time until each holds the
-block RAMs of its lane and 80 % of its LUTs hold the lane. The decap region
-takes the columns that are left up to the right-hand bridges. A lane's size
-is its LUT cells after packing plus two LUTs for every distributed-RAM write
-port, whose slice it blocks. The largest lane of a kind over the four tunnels
-sets the size for all four.
+4), classifier, encap lane and decap lane from the left. Each region is
+widened one tile column at a time until it holds the block RAMs of its lane
+and 85 % of its LUTs hold the lane. The decap region takes the columns that
+are left up to the right-hand bridges, and must hold its lane at 85 % as
+well. A lane's size is its LUT cells after packing plus two LUTs for every
+distributed-RAM write port, whose slice it blocks. The largest lane of a kind
+over the four tunnels sets the size for all four. At 80 % the four tunnels
+need every logic row and leave none for the trace ring.
 
-The widths with the netlist of the stub runs are derived below. The columns
-between the bridge regions are 16 to 111, which is 96.
-
-==========  ==========  ==================  =======  =====  ============
-Lane        Lane LUTs   LUTs needed at 80%  Columns  EBRs   Region LUTs
-==========  ==========  ==================  =======  =====  ============
-classifier  1,503       1,879               15       5      1,920
-encap       4,886       6,108               48       18     6,144
-decap       5,000 held  6,250               33 left  16     4,224
-==========  ==========  ==================  =======  =====  ============
-
-The decap region is the 33 columns that remain. It holds 15 block-RAM sites
-and 4,224 LUTs, which is less than the 5,000 LUTs held for the lane and one
-block short of its 16. The plan is therefore legal only for the bring-up stub
-of the decap lane (section 5).
-
-The rectangles are listed below as written by the run record.
+The rectangles for the netlist of commit 86d515e are listed below as written
+by the run record. The encap region is set by its 18 block RAMs, so its fill
+is low.
 
 ==========  ==========  ========  ======  ====  =====
 Region      Columns     Rows      LUTs    EBRs  Fill
 ==========  ==========  ========  ======  ====  =====
-classify_t  16 to 30    as 3.1    1,920   6     78 %
-encap_t     31 to 78    as 3.1    6,144   21    80 %
-decap_t     79 to 111   as 3.1    4,224   15    118 %
+classify_t  12 to 22    as 3.1    1,760   5     82 %
+encap_t     23 to 62    as 3.1    6,400   18    59 %
+decap_t     63 to 114   as 3.1    8,320   22    82 %
 ==========  ==========  ========  ======  ====  =====
 
 The cell prefixes are the instance paths of shoal_top and iptfs_subsystem
@@ -157,56 +145,29 @@ ring has nearly as many flip-flops as LUTs (1,169 and 1,300) under many
 clock enables. Its six FIFO blocks are left free in the same way as the
 bridges'.
 
-The regions of the stub netlist are listed below.
+The bridge and ring regions for the netlist of commit 86d515e are listed
+below.
 
 ===========  ============  ==========  ======  =====
 Region       Columns       Rows        LUTs    Fill
 ===========  ============  ==========  ======  =====
-bridges_1_0  2 to 15       2 to 56     5,712   70 %
-bridges_3_2  2 to 15       35 to 93    6,160   65 %
-bridges_5_4  112 to 124    2 to 56     5,304   73 %
-bridges_7_6  112 to 124    35 to 93    5,720   68 %
-ring         48 to 78      2 to 13     2,728   49 %
+bridges_1_0  2 to 11       2 to 56     4,080   74 %
+bridges_3_2  2 to 11       35 to 93    4,400   68 %
+bridges_5_4  115 to 124    2 to 56     4,080   72 %
+bridges_7_6  115 to 124    35 to 93    4,400   65 %
+ring         18 to 108     2 to 5      2,912   50 %
 ===========  ============  ==========  ======  =====
-
-The left columns 2 to 15 hold 9,520 LUTs over all rows for the 7,972 of the
-four inner bridges (84 %), and the right columns 112 to 124 hold 8,840 for the
-7,796 of the outer bridges (88 %).
-
-With these columns every transmit and receive clock passed after placement,
-but router2 did not converge on any of three runs, and its overuse grew from
-iteration 27 on (run record 2026-12-21-bridge-columns). The bridge columns
-are the likely cause, and the share held in them must come down before a
-release run.
 
 5 Capacity
 ==========
 
-The plan above holds the lanes at the sizes of the stub run. The decap lane
-as built synthesizes to about 8,550 LUTs (hierarchical report), against the
-3,500 of the estimate and the 5,000 held, and the whole design packs to
-91,877 LUT cells against the 83,640 of the device (110 %). No floorplan can
-place that netlist, and ``make pack`` fails on it.
-
-The lane arithmetic with the decap lane as built is given below for one
-tunnel on a 16-row region, with the decap lane's 8,968 LUTs after packing.
-
-==========  =========  ===============  ==================
-Lane        LUTs       Columns at 80 %  Columns at 100 %
-==========  =========  ===============  ==================
-classifier  1,503      15               12
-encap       4,886      48               39
-decap       8,968      88               71
-total       15,357     151              122
-==========  =========  ===============  ==================
-
-Even at 100 % fill the three lanes of tunnel 3 need 122 of the 123 columns,
-against the 96 that the bridge columns leave. The one-row-per-tunnel plan
-then holds only if tunnels 2 and 3 take taller regions from the rows of
-tunnels 0 and 1, which the block-RAM rows 70 and 82 do not allow while every
-lane keeps its blocks beside it. The first version of this plan, with the
-lanes centred on the row and the bridges unconstrained, gave the decap lane
-49 columns (6,272 LUTs), which is still short of the lane as built.
+The netlist of commit 86d515e packs to 69,373 LUT cells and 1,048
+distributed-RAM write ports, which block 2,096 more LUTs, so 71,469 of the
+83,640 LUTs (85 %) are taken. The lane regions cover columns 12 to 114 and
+rows 6 to 92, and the other 10,000 LUTs (SA context, register file, trace
+capture, event counters, host bridge and reset controller) are placed in what
+the lanes leave inside them (about 17,700 LUTs, most of it in the encap
+regions).
 
 6 Diagnostic runs
 =================
