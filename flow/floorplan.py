@@ -11,9 +11,8 @@ REGION_ROWS = 16
 
 # Share of a region's LUTs that its own unit may fill, for the lanes, the
 # port bridges at the edges and the trace ring, whose flip-flops nearly
-# match its LUTs. At 0.80 the lane regions of the four tunnels take every
-# row and leave none for the ring.
-FILL = 0.85
+# match its LUTs
+FILL = 0.75
 BRIDGE_FILL = 0.90
 RING_FILL = 0.50
 
@@ -21,9 +20,10 @@ RING_FILL = 0.50
 enabled = os.environ.get("FLOORPLAN", "on") != "off"
 unplaced = []
 
-# Lanes in their order along each row, with the instance path of tunnel t
+# Lanes in their order along each row, with the instance path of tunnel t.
+# The classifiers are left free: with their regions beside the lanes the
+# four tunnels needed every logic row at a fill of 0.85.
 LANES = [
-    ("classify", "subsystem.classify[{t}]."),
     ("encap",    "subsystem.encap[{t}]."),
     ("decap",    "subsystem.decap[{t}]."),
 ]

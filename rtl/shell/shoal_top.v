@@ -8,6 +8,11 @@ module shoal_top #(
     input  wire        osc_clk,
     input  wire        board_reset_n,
 
+    // nextpnr gives only eight global networks to clocks that reach block
+    // RAMs or logic, and the thirteen such clocks would leave the core and
+    // transmit clocks on general routing. Each receive clock therefore stays
+    // on general routing beside its pins.
+    (* noglobal *)
     input  wire [7:0]  rgmii_rxc,
     input  wire [31:0] rgmii_rxd,
     input  wire [7:0]  rgmii_rx_ctl,
@@ -74,6 +79,7 @@ module shoal_top #(
     wire [7:0]  rx_clk;
     wire [11:0] soft_reset_request;
     wire        core_reset;
+    wire        core_reset_local;
     wire        tx_reset;
     wire        sdram_reset;
     wire        usb_reset;
@@ -93,12 +99,20 @@ module shoal_top #(
         .usb_clk            (usb_clk),
         .rx_clk             (rx_clk),
         .soft_reset_request (soft_reset_request),
-        .core_reset         (core_reset),
+        .core_reset         (core_reset_local),
         .tx_reset           (tx_reset),
         .sdram_reset        (sdram_reset),
         .usb_reset          (usb_reset),
         .rx_reset           (rx_reset),
         .phy_reset_n        (phy_reset_n)
+    );
+
+    // The core reset reaches about 21,000 flip-flops, so it is carried on a
+    // global network
+    DCCA core_reset_buffer (
+        .CLKI (core_reset_local),
+        .CE   (1'b1),
+        .CLKO (core_reset)
     );
 
     // -----------------------------------------------------------------------
