@@ -8,9 +8,16 @@ shoal-iptfs Clock and Reset Plan
 The 25 MHz board oscillator enters on ULC_GPLL0T_IN (A4) and feeds the main
 PLL and the reset controller. The USB bridge chip drives its 60 MHz CLKOUT
 onto URC_GPLL1T_IN (A19), and a second PLL deskews it. Each PHY drives its
-RXC onto a PCLKT pin of its own bank, from which the receive clock runs on the
-primary network without a PLL. Every clock is treated as asynchronous to every
-other, including two outputs of one PLL.
+RXC onto a PCLKT pin of its own bank, from which the receive clock runs
+without a PLL. Every clock is treated as asynchronous to every other,
+including two outputs of one PLL.
+
+nextpnr routes at most eight clocks on primary networks when they reach
+block RAMs or logic, and thirteen clocks of this design do. The receive
+clocks are therefore marked noglobal at the top-level port and run on general
+routing inside their port bridge regions beside their pins. The core,
+transmit, SDRAM, USB and oscillator clocks, the forwarded SDRAM clock and the
+core reset (section 3) use the primary networks.
 
 The clocks are listed below. The nets are named as they appear after
 synthesis, which is also the name used in the LPF.
@@ -85,6 +92,9 @@ usb_reset    usb_clk           board reset, bridge PLL not locked, soft reset bi
 rx_reset[n]  rx_clk[n]         board reset, receive clock n lost, soft reset bit 4+n
 phy_reset_n  osc_clk           board reset only, released after 262,144 osc_clk cycles
 ===========  ================  ==========================================================
+
+The core reset reaches about 21,000 flip-flops, so the FPGA build carries it
+from the controller's output flop through a DCCA on a primary network.
 
 A PLL counts as locked after its LOCK output has been high for 256 osc_clk
 cycles (10.2 us) without a drop. Every domain reset is asserted

@@ -159,8 +159,8 @@ The findings of the review of the plan are listed below.
      - One encoder per write port and one decoder per read port, nine pairs
        and 2,205 LUTs in all, with the arithmetic recorded beside the
        estimate (section 8.8).
-     - Per-unit synthesis report. Each memory wrapper takes about 690 LUTs
-       with its row select, a known issue in the README.
+     - Per-unit synthesis report. Each encap buffer wrapper takes about 455
+       LUTs with its three-way row select (commit 86d515e).
    * - 12
      - A hashed table of 512 entries in one 36-bit block cannot hold an IPv6
        key, cannot tell a miss, and for 64 destinations has a collision with
@@ -177,9 +177,11 @@ The findings of the review of the plan are listed below.
        address setup.
      - minor
      - The budget is 15.57 ns at 50 MHz (section 8.11).
-     - make ooc UNIT=decap_lane reports the drain-loop path (52.9 MHz, record
-       2026-12-21-decap-reduced). The decoder left the loop (section 5.5),
-       which the README lists as a deviation.
+     - make ooc UNIT=decap_lane reached 52.9 MHz with the drain loop as its
+       worst path (record 2026-12-21-decap-reduced) and 56.3 MHz at commit
+       f084c61, where the worst path of seed 1 runs through the head engine
+       of the window (record 2026-12-21-full-size). The decoder left the loop
+       (section 5.5), which the README lists as a deviation.
 
 1.2 Review of the revised plan
 ------------------------------

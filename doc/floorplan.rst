@@ -6,9 +6,8 @@ shoal-iptfs Floorplan
 ========
 
 Each tunnel is placed along one row of block RAMs. The LFE5U-85F has four
-block-RAM rows, and tunnel t takes row t, so the classifier, encap lane and
-decap lane of a tunnel sit beside the blocks that hold their rules, buffers
-and slots. Every lane has its own rectangular region, and every lane of one
+block-RAM rows, and tunnel t takes row t, so the encap lane and decap lane of
+a tunnel sit beside the blocks that hold their buffers and slots. Every lane has its own rectangular region, and every lane of one
 kind gets a rectangle of the same size on its own row. A lane that closes
 timing in one tunnel then meets the same distances in the others, which is
 the approach of the placement constraints in "Firmware implementation of a
@@ -18,9 +17,9 @@ liquid argon calorimeter of the ATLAS experiment", section 4.2.
 The port bridges sit in columns of their own at the left and right edges
 beside their pins, and the lanes of every row lie between them. The trace
 ring and the SDRAM controller sit in a block at the top centre, below the
-SDRAM pins and above the lanes of tunnel 0. The SA context, register file,
-trace capture and host bridge are not constrained and take the space that the
-regions leave. No two regions overlap, because the static placer does not
+SDRAM pins and above the lanes of tunnel 0. The classifiers, SA context,
+register file, trace capture and host bridge are not constrained and take
+the space that the regions leave. No two regions overlap, because the static placer does not
 converge where two regions share tiles that together they would overfill.
 
 The regions are set by flow/floorplan.py, which nextpnr runs before placement
@@ -60,46 +59,49 @@ between groups and a wider gap between columns 64 and 69 at the centre.
 --------
 
 Each tunnel takes the fewest logic rows, at least 16, that lie nearest its
-block-RAM row and hold its three lanes at the fill of section 3.2. The rows
-are given from the bottom edge up, because rows 70 and 82 are only 12 rows
-apart. Tunnel 3 may use the rows below block-RAM row 70, and every other
-tunnel the rows between the block-RAM row above it and the rows of the
-tunnel below. A split midway between the block-RAM rows left tunnels 2 and 3
-only 17 and 16 logic rows, in which their lanes could not be placed at any
-fill. The row spans for the netlist of commit 86d515e are listed below.
+block-RAM row and hold its two lanes at the fill of section 3.2. The rows are
+given from the bottom edge up, because rows 70 and 82 are only 12 rows apart.
+Tunnel 3 may use the rows below block-RAM row 70, and every other tunnel the
+rows between the block-RAM row above it and the rows of the tunnel below. A
+split midway between the block-RAM rows left tunnels 2 and 3 only 17 and 16
+logic rows, in which their lanes could not be placed. The row spans for the
+netlist of commit 342bbb0 are listed below.
 
 ======  =============  ==========  ==========
 Tunnel  Block-RAM row  Rows        Logic rows
 ======  =============  ==========  ==========
-0       22             6 to 27     21
-1       46             28 to 49    21
-2       70             50 to 71    21
-3       82             72 to 92    20
+0       22             9 to 29     20
+1       46             30 to 50    20
+2       70             51 to 71    20
+3       82             72 to 91    19
 ======  =============  ==========  ==========
 
 3.2 Widths
 ----------
 
 The lanes lie side by side along the row between the bridge regions (section
-4), classifier, encap lane and decap lane from the left. Each region is
-widened one tile column at a time until it holds the block RAMs of its lane
-and 85 % of its LUTs hold the lane. The decap region takes the columns that
-are left up to the right-hand bridges, and must hold its lane at 85 % as
-well. A lane's size is its LUT cells after packing plus two LUTs for every
-distributed-RAM write port, whose slice it blocks. The largest lane of a kind
-over the four tunnels sets the size for all four. At 80 % the four tunnels
-need every logic row and leave none for the trace ring.
+4), the encap lane on the left and the decap lane on the right. The encap
+region is widened one tile column at a time until it holds the block RAMs of
+its lane and 75 % of its LUTs hold the lane. The decap region takes the
+columns that are left up to the right-hand bridges, and must hold its lane at
+75 % as well. A lane's size is its LUT cells after packing plus two LUTs for
+every distributed-RAM write port, whose slice it blocks. The largest lane of a
+kind over the four tunnels sets the size for all four.
 
-The rectangles for the netlist of commit 86d515e are listed below as written
+The classifiers have no region. With a classifier region beside each encap
+region, the four tunnels needed every logic row at a fill of 0.85, and the
+static placer did not finish legalising the dense regions within 45 minutes.
+A classifier's five block RAMs then take free sites near its logic.
+
+The rectangles for the netlist of commit 342bbb0 are listed below as written
 by the run record. The encap region is set by its 18 block RAMs, so its fill
-is low.
+is the lower.
 
 ==========  ==========  ========  ======  ====  =====
 Region      Columns     Rows      LUTs    EBRs  Fill
 ==========  ==========  ========  ======  ====  =====
-classify_t  12 to 22    as 3.1    1,760   5     82 %
-encap_t     23 to 62    as 3.1    6,400   18    59 %
-decap_t     63 to 114   as 3.1    8,320   22    82 %
+encap_t     12 to 51    as 3.1    6,080   18    62 %
+decap_t     52 to 114   as 3.1    9,576   27    71 %
 ==========  ==========  ========  ======  ====  =====
 
 The cell prefixes are the instance paths of shoal_top and iptfs_subsystem
@@ -108,7 +110,6 @@ after flattening, listed below.
 ============  ==============================
 Region        Cell prefix
 ============  ==============================
-classify_t    ``subsystem.classify[t].``
 encap_t       ``subsystem.encap[t].``
 decap_t       ``subsystem.decap[t].``
 bridges_*     ``rgmii[n].bridge.``
@@ -145,7 +146,7 @@ ring has nearly as many flip-flops as LUTs (1,169 and 1,300) under many
 clock enables. Its six FIFO blocks are left free in the same way as the
 bridges'.
 
-The bridge and ring regions for the netlist of commit 86d515e are listed
+The bridge and ring regions for the netlist of commit 342bbb0 are listed
 below.
 
 ===========  ============  ==========  ======  =====
@@ -155,7 +156,7 @@ bridges_1_0  2 to 11       2 to 56     4,080   74 %
 bridges_3_2  2 to 11       35 to 93    4,400   68 %
 bridges_5_4  115 to 124    2 to 56     4,080   72 %
 bridges_7_6  115 to 124    35 to 93    4,400   65 %
-ring         18 to 108     2 to 5      2,912   50 %
+ring         37 to 89      2 to 8      2,968   49 %
 ===========  ============  ==========  ======  =====
 
 5 Capacity
@@ -164,10 +165,11 @@ ring         18 to 108     2 to 5      2,912   50 %
 The netlist of commit 86d515e packs to 69,373 LUT cells and 1,048
 distributed-RAM write ports, which block 2,096 more LUTs, so 71,469 of the
 83,640 LUTs (85 %) are taken. The lane regions cover columns 12 to 114 and
-rows 6 to 92, and the other 10,000 LUTs (SA context, register file, trace
-capture, event counters, host bridge and reset controller) are placed in what
-the lanes leave inside them (about 17,700 LUTs, most of it in the encap
-regions).
+rows 9 to 91 and hold 42,400 LUTs of lanes in 62,624. The other 15,800 LUTs
+(classifiers, SA context, register file, trace capture, event counters, host
+bridge and reset controller) are placed in what the regions leave: about
+20,200 LUTs inside the lane regions, 5,200 inside the bridge regions and
+1,100 outside every region.
 
 6 Diagnostic runs
 =================
