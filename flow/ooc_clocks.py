@@ -13,7 +13,7 @@ TARGETS = {
     "rgmii_port":       {"rgmii_rxc": MAC, "tx_clk": MAC, "core_clk": CORE},
     "host_bridge":      {"usb_clk": 80.0, "core_clk": CORE},
     "sdram_controller": {"clk": 133.3},
-    "register_file":    {"divided_clk": CORE},
+    "register_file":    {"divided_clk": CORE, "clk": CORE},
 }
 
 
