@@ -171,6 +171,14 @@ bridge and reset controller) are placed in what the regions leave: about
 20,200 LUTs inside the lane regions, 5,200 inside the bridge regions and
 1,100 outside every region.
 
+No placement with these regions has finished (record 2026-12-21-full-size).
+The static placer did not end its strict legalisation within 60 minutes on
+two seeds, and HeAP found no legal site for a carry chain. Without regions
+the design is placed, and router2 then stalls on one area beside the inner
+receive pins, where the four free classifiers gather. Classifier regions on
+the left columns of each tunnel's rows, shared with the encap region, would
+spread them, and were tried with HeAP only.
+
 6 Diagnostic runs
 =================
 
