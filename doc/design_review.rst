@@ -305,3 +305,34 @@ work.
        which fails the run check. It was seen once, in a denser lossy run
        than section 8.5 allows, and not since the drain change.
      - Subsystem lossy_dense.
+   * - 4
+     - Thirteen clocks reach block RAMs, and nextpnr gives such clocks only
+       eight global networks, routing the largest last. The core clock with
+       31,000 loads, the transmit and SDRAM clocks and three receive clocks
+       were left on general routing.
+     - serious
+     - The receive clocks stay on general routing beside their pins
+       (noglobal), and the core reset takes a global through a DCCA
+       (Clock and Reset Plan, section 1).
+     - Record 2026-12-21-full-size lists the globals of the next run.
+       Receive-clock skew inside a port bridge is not checked against the
+       0.1 ns hold margin.
+   * - 5
+     - A 2048 x 9 block keeps two words in one row, and the SA context reads
+       and writes neighbouring words in consecutive operations. Its FPGA
+       unit bench stopped on such a read once the store took that shape.
+     - serious
+     - The 2048 x 9 shape is used only for the slot and payload memories,
+       which never read a buffer while it is written. The SA context keeps
+       512 x 36 blocks (section 8.7), and the FPGA wrapper stops the
+       simulation on the case.
+     - make test-wrappers with the encap shape, make test-core-units and
+       tb_top:write_enabled_sa_refused pass.
+   * - 6
+     - The four classifiers gather beside the inner receive pins, and that
+       area holds 68 % of router2's overuse in 4 % of the device.
+     - serious
+     - None yet. Classifier regions spread over the four tunnels are the
+       next step, but no placer of nextpnr 0.11 legalised a region set of
+       the fitted netlist.
+     - Record 2026-12-21-full-size. The design is not routed.
