@@ -16,6 +16,9 @@ JOBS          ?= 2
 # FLOORPLAN=off places without lane regions, for diagnostic runs only
 FLOORPLAN ?= on
 ROUTER    ?= router2
+# router2's default weights let its overuse grow again after about 20
+# iterations on the full design; the alternate weights keep it falling
+ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
 SIM_SOURCES := $(shell python3 flow/sources.py --sim 2>/dev/null)
@@ -91,14 +94,14 @@ pack: $(FLOW)/pack/report.json
 # ---------------------------------------------------------------------------
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) $(ROUTER) $(NEXTPNR_VERSION)" \
+	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
 	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py
 
 $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/timing.ok
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
-	    --placer static --router $(ROUTER) --seed $* --pre-place flow/floorplan.py \
+	    --placer static --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || \
 	    { cp $@ $(FLOW)/seed$*/failed_report.json 2>/dev/null; exit 1; }
