@@ -118,8 +118,12 @@ core reset on globals 0 to 6.
 5 Place and route
 =================
 
-Every attempt is listed below. All used seed 1. Without a floorplan the
-static placer placed the whole design in about 15 minutes. No attempt routed.
+Every attempt is listed below. All used seed 1 unless another is named.
+Without a floorplan the static placer placed the whole design in about 15
+minutes. No attempt routed. With router2's alternate weights the overuse
+kept falling where the default weights let it grow, so the flow now uses
+them (``make pnr``), but it settled between 600 and 1,600 overused wires on
+both seeds.
 The overuse is the count of overused wires that router2 reports after each
 iteration, router1's figure the arcs still to route.
 
@@ -140,14 +144,24 @@ Netlist     Placer and regions         Router            Result
                                                          after 10,001 attempts
 342bbb0     static, none               router2           overuse 1,713 at 20, 6,791 at 46,
                                                          stopped
-342bbb0     static, none               router2, alter-   overuse 2,855 at 75, falling by
-                                       nate weights      about 30 an iteration
+342bbb0     static, none               router2, alter-   overuse 2,855 at 75, then between
+                                       nate weights      630 and 1,200 from iteration 250
+                                                         to 590, stopped
+342bbb0     static, none, seed 2       router2, alter-   overuse 1,141 at 190, then between
+                                       nate weights      630 and 1,630 to 390, stopped
+342bbb0     static, none, not timing-  none              global placement not finished
+            driven                                       after 22 minutes, stopped
 342bbb0     HeAP, none, beta 0.65      router2           overuse 6,350 at 13, 6,428 at 14,
                                                          stopped
 342bbb0     static, lanes at 0.75      none              strict legalisation not finished
             (make pnr, seeds 1 and 2)                    after 60 minutes, stopped
+342bbb0     static, classifiers only   none              strict legalisation not finished
+                                                         after 40 minutes, stopped
 342bbb0     HeAP, lanes at 0.75        none              no legal site for a carry chain
 342bbb0     HeAP, classifiers only     none              no legal site for a carry chain
+342bbb0     HeAP, lanes and            none              analytical placer not finished
+            classifiers, no placement                    after 30 minutes, stopped
+            timeout
 ==========  =========================  ================  ====================================
 
 The static placement of commit 342bbb0 without regions is shown in
