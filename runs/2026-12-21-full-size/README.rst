@@ -205,7 +205,38 @@ with HeAP only, whose legaliser then found no site for a carry chain. The
 static placer, which the flow uses, did not finish legalising any floorplan
 of this netlist.
 
-7 Not checked
+7 Out of context
+================
+
+The units changed here were run out of context (``make ooc``, ``make
+ooc-rgmii``, ``make ooc-trace``, seed 1) against a third above their clock.
+The results are listed below.
+
+==================  =======  ==================================  ==========  =========
+Unit                Commit   Clock                               MHz         Hold (ns)
+==================  =======  ==================================  ==========  =========
+decap_lane          f084c61  clk (target 66.7)                   56.33 FAIL  not run
+encap_lane          f084c61  clk (66.7)                          77.32       0.313
+sa_context          9db5795  clk (66.7)                          78.89       0.307
+register_file       39e68f0  divided_clk, clk (66.7)             159.85,     0.307
+                                                                 345.90
+trace_capture       7f66fb1  clk (66.7)                          115.30      0.307
+sdram_controller    7f66fb1  clk (133.3)                         143.88      0.310
+trace_buffer        7f66fb1  sdram_clk (133.3)                   116.28 FAIL not run
+rgmii_port, inner   8760c9e  rx, tx (166.7), core (66.7)         180.6,      met
+                                                                 178.7,
+                                                                 123.8
+rgmii_port, outer   8760c9e  rx, tx (166.7), core (66.7)         187.3,      met
+                                                                 180.5,
+                                                                 113.9
+==================  =======  ==================================  ==========  =========
+
+The decap lane's worst path (17.75 ns) runs from the window's header entry
+through the shared slot search and the held-slot priority to the head
+engine; with the x9 row select alone, before the lane's own changes, it was
+the drain loop at 57.87 MHz. A failing run stops before the hold check.
+
+8 Not checked
 =============
 
 No routed timing, hold or crossing figure exists for the fitted design, and
