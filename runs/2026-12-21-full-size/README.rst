@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 Whole design at full size: area, packing, place and route
-=====================================================
+=========================================================
 
 1 Runs
 ======
@@ -212,24 +212,19 @@ The units changed here were run out of context (``make ooc``, ``make
 ooc-rgmii``, ``make ooc-trace``, seed 1) against a third above their clock.
 The results are listed below.
 
-==================  =======  ==================================  ==========  =========
-Unit                Commit   Clock                               MHz         Hold (ns)
-==================  =======  ==================================  ==========  =========
-decap_lane          f084c61  clk (target 66.7)                   56.33 FAIL  not run
-encap_lane          f084c61  clk (66.7)                          77.32       0.313
-sa_context          9db5795  clk (66.7)                          78.89       0.307
-register_file       39e68f0  divided_clk, clk (66.7)             159.85,     0.307
-                                                                 345.90
-trace_capture       7f66fb1  clk (66.7)                          115.30      0.307
-sdram_controller    7f66fb1  clk (133.3)                         143.88      0.310
-trace_buffer        7f66fb1  sdram_clk (133.3)                   116.28 FAIL not run
-rgmii_port, inner   8760c9e  rx, tx (166.7), core (66.7)         180.6,      met
-                                                                 178.7,
-                                                                 123.8
-rgmii_port, outer   8760c9e  rx, tx (166.7), core (66.7)         187.3,      met
-                                                                 180.5,
-                                                                 113.9
-==================  =======  ==================================  ==========  =========
+=================  =======  ===========================  ===================  =========
+Unit               Commit   Clock                        MHz                  Hold (ns)
+=================  =======  ===========================  ===================  =========
+decap_lane         f084c61  clk (target 66.7)            56.33 FAIL           not run
+encap_lane         f084c61  clk (66.7)                   77.32                0.313
+sa_context         9db5795  clk (66.7)                   78.89                0.307
+register_file      39e68f0  divided_clk, clk (66.7)      159.85, 345.90       0.307
+trace_capture      7f66fb1  clk (66.7)                   115.30               0.307
+sdram_controller   7f66fb1  clk (133.3)                  143.88               0.310
+trace_buffer       7f66fb1  sdram_clk (133.3)            116.28 FAIL          not run
+rgmii_port, inner  8760c9e  rx, tx (166.7), core (66.7)  180.6, 178.7, 123.8  met
+rgmii_port, outer  8760c9e  rx, tx (166.7), core (66.7)  187.3, 180.5, 113.9  met
+=================  =======  ===========================  ===================  =========
 
 The decap lane's worst path (17.75 ns) runs from the window's header entry
 through the shared slot search and the held-slot priority to the head
