@@ -90,7 +90,7 @@ kind over the four tunnels sets the size for all four.
 
 The classifiers have no region. With a classifier region beside each encap
 region, the four tunnels needed every logic row at a fill of 0.85, and the
-static placer did not finish legalising the dense regions within 45 minutes.
+static placer did not finish legalising the dense regions within 18 minutes.
 A classifier's five block RAMs then take free sites near its logic.
 
 The rectangles for the netlist of commit 342bbb0 are listed below as written
@@ -172,7 +172,7 @@ bridge and reset controller) are placed in what the regions leave: about
 1,100 outside every region.
 
 No placement with these regions has finished (record 2026-12-21-full-size).
-The static placer did not end its strict legalisation within 60 minutes on
+The static placer did not end its strict legalisation within 58 minutes on
 two seeds, and HeAP found no legal site for a carry chain. Without regions
 the design is placed, and router2 then stalls on one area beside the inner
 receive pins, where the four free classifiers gather. Classifier regions on

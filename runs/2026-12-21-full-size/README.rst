@@ -139,7 +139,7 @@ Netlist     Placer and regions         Router            Result
 86d515e     HeAP, none                 router1           300,429 arcs left after 34,000,
                                                          stopped
 86d515e     static, lanes and          none              strict legalisation not finished
-            classifiers at fill 0.85                     after 45 minutes, stopped
+            classifiers at fill 0.85                     after 18 minutes, stopped
 86d515e     HeAP, the same             none              no legal site for a carry chain
                                                          after 10,001 attempts
 342bbb0     static, none               router2           overuse 1,713 at 20, 6,791 at 46,
@@ -154,9 +154,9 @@ Netlist     Placer and regions         Router            Result
 342bbb0     HeAP, none, beta 0.65      router2           overuse 6,350 at 13, 6,428 at 14,
                                                          stopped
 342bbb0     static, lanes at 0.75      none              strict legalisation not finished
-            (make pnr, seeds 1 and 2)                    after 60 minutes, stopped
+            (make pnr, seeds 1 and 2)                    after 58 minutes, stopped
 342bbb0     static, classifiers only   none              strict legalisation not finished
-                                                         after 40 minutes, stopped
+                                                         after 21 minutes, stopped
 342bbb0     HeAP, lanes at 0.75        none              no legal site for a carry chain
 342bbb0     HeAP, classifiers only     none              no legal site for a carry chain
 342bbb0     HeAP, lanes and            none              analytical placer not finished
