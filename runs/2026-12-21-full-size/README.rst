@@ -162,6 +162,8 @@ Netlist     Placer and regions         Router            Result
 342bbb0     HeAP, lanes and            none              analytical placer not finished
             classifiers, no placement                    after 30 minutes, stopped
             timeout
+342bbb0     HeAP, classifier regions   none              no legal site for the same carry
+            of 49 columns (18 % fill)                    cell as with the dense regions
 ==========  =========================  ================  ====================================
 
 The static placement of commit 342bbb0 without regions is shown in
@@ -199,11 +201,14 @@ iteration 8, against their 8 % of the logic::
 
 The four classifiers, each with five block RAMs and a 160-bit rule compare,
 are pulled together beside the inner port bridges that feed them. The lane
-regions alone leave them free, and a floorplan that spreads them over the
-four tunnels (regions on the left columns of each tunnel's rows) was tried
-with HeAP only, whose legaliser then found no site for a carry chain. The
-static placer, which the flow uses, did not finish legalising any floorplan
-of this netlist.
+regions alone leave them free. Regions that spread them over the four
+tunnels were tried with both placers: the static placer did not finish its
+strict legalisation, and HeAP found no site for one carry cell
+(``$nextpnr_CCU2C_542``), the same cell with regions at 74 % and at 18 %
+fill, so the failure is not one of density. Its cause was not found. The
+static placer did not finish legalising any region set of this netlist,
+while the same flow legalised the regions of the stand-in netlist
+(record 2026-12-21-full-first).
 
 7 Out of context
 ================
