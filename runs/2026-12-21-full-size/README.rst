@@ -120,10 +120,11 @@ core reset on globals 0 to 6.
 
 Every attempt is listed below. All used seed 1 unless another is named.
 Without a floorplan the static placer placed the whole design in about 15
-minutes. No attempt routed. With router2's alternate weights the overuse
-kept falling where the default weights let it grow, so the flow now uses
-them (``make pnr``), but it settled between 600 and 1,600 overused wires on
-both seeds.
+minutes. No attempt has routed. With router2's alternate weights the
+overuse kept falling where the default weights let it grow, so the flow now
+uses them (``make pnr``). On seed 1 it came down to 76 to 150 overused wires
+after about 1,400 iterations (95 minutes of routing); the seed 2 run was
+stopped by its time limit at 803.
 The overuse is the count of overused wires that router2 reports after each
 iteration, router1's figure the arcs still to route.
 
@@ -144,11 +145,13 @@ Netlist     Placer and regions         Router            Result
                                                          after 10,001 attempts
 342bbb0     static, none               router2           overuse 1,713 at 20, 6,791 at 46,
                                                          stopped
-342bbb0     static, none               router2, alter-   overuse 2,855 at 75, then between
-                                       nate weights      630 and 1,200 from iteration 250
-                                                         to 590, stopped
+342bbb0     static, none               router2, alter-   overuse 2,855 at 75, 630 to 1,200
+                                       nate weights      from 250 to 590, 76 to 150 from
+                                                         1,327 to 1,447, still running
+                                                         when this record was written
 342bbb0     static, none, seed 2       router2, alter-   overuse 1,141 at 190, then between
-                                       nate weights      630 and 1,630 to 390, stopped
+                                       nate weights      630 and 1,630, and 803 at 892 when
+                                                         its time limit stopped it
 342bbb0     static, none, not timing-  none              global placement not finished
             driven                                       after 22 minutes, stopped
 342bbb0     HeAP, none, beta 0.65      router2           overuse 6,350 at 13, 6,428 at 14,
