@@ -123,8 +123,9 @@ Without a floorplan the static placer placed the whole design in about 15
 minutes. No attempt has routed. With router2's alternate weights the
 overuse kept falling where the default weights let it grow, so the flow now
 uses them (``make pnr``). On seed 1 it came down to 76 to 150 overused wires
-after about 1,400 iterations (95 minutes of routing); the seed 2 run was
-stopped by its time limit at 803.
+after about 1,400 iterations (95 minutes of routing) and rose again to 410 by
+iteration 1,545, so it has not converged. The seed 2 run was stopped by its
+time limit at 803.
 The overuse is the count of overused wires that router2 reports after each
 iteration, router1's figure the arcs still to route.
 
@@ -147,8 +148,9 @@ Netlist     Placer and regions         Router            Result
                                                          stopped
 342bbb0     static, none               router2, alter-   overuse 2,855 at 75, 630 to 1,200
                                        nate weights      from 250 to 590, 76 to 150 from
-                                                         1,327 to 1,447, still running
-                                                         when this record was written
+                                                         1,327 to 1,447, 410 at 1,545,
+                                                         still running when this record
+                                                         was written
 342bbb0     static, none, seed 2       router2, alter-   overuse 1,141 at 190, then between
                                        nate weights      630 and 1,630, and 803 at 892 when
                                                          its time limit stopped it
