@@ -13,7 +13,7 @@ SEED          ?= $(shell cat flow/seed)
 RELEASE_SEEDS := $(SEED) 2 3 4
 JOBS          ?= 2
 
-# FLOORPLAN=off places without lane regions, for diagnostic runs only
+# FLOORPLAN=off places without the classifier anchors, for diagnostic runs only
 FLOORPLAN ?= on
 ROUTER    ?= router2
 # router2's default weights let its overuse grow again after about 20

@@ -1207,7 +1207,9 @@ total                                                               192     132
 The device has 208 block RAMs in four rows of 52. Tunnel t is placed on row t
 and needs 3 + 2 + 5 + 18 + 16 = 44 of its blocks. The shared units need 8 +
 2 + 6 = 16 blocks, placed in the 4 x 8 = 32 left over, so 16 blocks of the
-device stay free. The rows and regions are given in the floorplan.
+device stay free. Only the classifier rule blocks are bound to a row before
+placement, as given in the floorplan, and the other blocks take the sites
+that the placer gives them.
 
 8.8 ECC logic
 -------------
