@@ -21,8 +21,14 @@ hierarchy -check -top $top
 # ---------------------------------------------------------------------------
 
 # Flattened before mapping, so constants and unused outputs are removed
-# across unit boundaries
+# across unit boundaries. The reset releases are mapped on their own and
+# flattened afterwards, because the merge of equal flops would otherwise
+# leave one release flop driving the transmitters of all eight ports.
+setattr -mod -set keep_hierarchy 1 reset_release
 synth_ecp5 -nowidelut -top $top
+setattr -mod -unset keep_hierarchy reset_release
+flatten
+hierarchy -top $top
 opt_clean -purge
 tee -q -o $out/flat_stat.txt stat
 check -assert
