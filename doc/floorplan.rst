@@ -75,13 +75,19 @@ energy deposited in the liquid argon calorimeter of the ATLAS experiment",
 section 4.2, were the first floorplan. No placement of the fitted netlist
 with any region set finished, for the two reasons below.
 
-The static placer does not use region constraints in its global placement.
-Only its strict legaliser tests them, and it moves each constrained cell from
-its global position to a random legal site within a search radius that grows
-until the region is reached, ripping up free cells on the way. With lane
-regions the legaliser did not finish within 58 minutes, and with classifier
-regions alone (27 % fill) not within 55 minutes, where the same netlist
-without regions is legalised in under a minute.
+In the source of the static placer (the public nextpnr repository, read for
+this purpose and not compared line by line with release 0.11.1), global
+placement does not use region constraints. Only the strict legaliser tests
+them, and it moves each constrained cell from its global position to a
+random legal site within a search radius that grows until the region is
+reached, ripping up free cells on the way. The runs agree: with classifier
+regions the global placement ended as without them, and the legalisation
+then did not end. With lane regions the legaliser did not finish within 58
+minutes, and with classifier regions alone (27 % fill) not within 55
+minutes, where the same netlist without regions is legalised in under a
+minute. With lane regions and whole carry chains (below), the logic overlap
+of the global placement stayed at about 21 % from iteration 600 to 2,288, where it
+ends at 10 %, so that run did not reach the legaliser at all.
 
 The packer adds feed-in and feed-out cells to carry chains
 (``$nextpnr_CCU2C_n``), 3,332 in this netlist. Their names match no instance

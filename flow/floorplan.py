@@ -57,7 +57,8 @@ for tunnel in INNER_PORTS:
 # classifier's rule blocks are bound instead to every other site of its own
 # block-RAM row, in the order of its port's pins from the top edge, and its
 # logic follows them. Region constraints do not do this: the static placer
-# ignores them in global placement and only its legaliser honours them.
+# leaves them out of global placement, and its legaliser then did not finish
+# carrying the constrained cells into their regions.
 order = sorted(INNER_PORTS, key=lambda port: sum(pin_rows[port]) / len(pin_rows[port]))
 anchors = {}
 for rank, tunnel in enumerate(order):
