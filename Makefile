@@ -17,7 +17,8 @@ JOBS          ?= 2
 FLOORPLAN ?= on
 ROUTER    ?= router2
 # router2's default weights let its overuse grow again after about 20
-# iterations on the full design; the alternate weights keep it falling
+# iterations on the full design; the alternate weights keep it falling, and
+# flow/route_settings.py lets their congestion weight grow so that it ends
 ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
@@ -95,12 +96,13 @@ pack: $(FLOW)/pack/report.json
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
-	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py
+	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
 
 $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/timing.ok
+	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
 	    --placer static --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || \

@@ -64,5 +64,11 @@ expect pass bitstream_released   python3 flow/check_bitstream.py $cases/unpacked
 expect fail bitstream_enabled    python3 flow/check_bitstream.py $cases/unpacked_port_enabled.config --bank8-pios 2
 expect fail bitstream_few_pios   python3 flow/check_bitstream.py $cases/unpacked_released.config
 
+# Router settings
+expect pass route_settings_top    python3 flow/route_settings.py $cases/netlist_top.json /tmp/route_settings_$$.json
+expect fail route_settings_no_top python3 flow/route_settings.py $cases/netlist_no_top.json /tmp/route_settings_$$.json
+expect fail route_settings_absent python3 flow/route_settings.py $cases/absent.json /tmp/route_settings_$$.json
+rm -f /tmp/route_settings_$$.json
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# route_settings.py  Router settings written into the netlist
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import sys
+
+# nextpnr takes router2's weights only from the settings of the top module,
+# so they are added to a copy of the synthesised netlist.
+#
+# With the alternate weights the present-congestion weight stays at 5.0, and
+# on the full design the overuse settled at 30 to 400 wires and did not
+# reach zero in 2,000 iterations. Letting it grow by 0.05 an iteration
+# brings the same placement to no overuse in 346 iterations.
+SETTINGS = {
+    "router2/currCongWeightMult": "0.050000",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Add router settings to a nextpnr input netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    try:
+        with open(args.netlist) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"route_settings: FAIL, cannot read {args.netlist}: {error}")
+        return 1
+
+    tops = [module for module in design.get("modules", {}).values()
+            if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+    if len(tops) != 1:
+        print(f"route_settings: FAIL, {len(tops)} top modules in {args.netlist}")
+        return 1
+    tops[0].setdefault("settings", {}).update(SETTINGS)
+
+    with open(args.output, "w") as handle:
+        json.dump(design, handle)
+    print("route_settings: " + ", ".join(f"{name} = {value}" for name, value in SETTINGS.items()))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
