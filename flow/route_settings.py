@@ -10,10 +10,11 @@ import sys
 # nextpnr takes router2's weights only from the settings of the top module,
 # so they are added to a copy of the synthesised netlist.
 #
-# With the alternate weights the present-congestion weight stays at 5.0, and
-# on the full design the overuse settled at 30 to 400 wires and did not
-# reach zero in 2,000 iterations. Letting it grow by 0.05 an iteration
-# brings the same placement to no overuse in 346 iterations.
+# With the alternate weights the present-congestion weight stays at 5.0. On
+# the full design the overuse then hovered between about 20 and 500 wires
+# for over 1,000 iterations on four placements, and reached zero on a fifth
+# only after 2,354 iterations (83 minutes). Letting the weight grow by 0.05
+# an iteration routed the anchored placement of seed 1 in 346 iterations.
 SETTINGS = {
     "router2/currCongWeightMult": "0.050000",
 }
