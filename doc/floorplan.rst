@@ -5,11 +5,13 @@ shoal-iptfs Floorplan
 1 Design
 ========
 
-The whole design is placed by the static placer of nextpnr with one set of
-fixed cells: the five rule blocks of each classifier are bound to sites of a
-block-RAM row of their own before placement, and every other cell is free.
-The classifier logic then gathers around its blocks, so the four classifiers
-are placed in four groups down the left side of the device instead of one.
+The whole design is placed by the static placer of nextpnr with a few fixed
+cells: the five rule blocks of each classifier are bound to sites of a
+block-RAM row of their own, and the block of each transmit FIFO to a site
+beside its port's transmit pins, before placement. Every other cell is
+free. The classifier logic then gathers around its blocks, so the four
+classifiers are placed in four groups down the left side of the device
+instead of one.
 
 The anchors are set by flow/floorplan.py, which nextpnr runs before
 placement (``--pre-place``). The script reads the block-RAM sites and the
@@ -62,8 +64,26 @@ Classifier  Receive pins   Block-RAM row   Columns
 3           rows 47 to 53  82              13, 17, 22, 26, 31
 ==========  =============  ==============  ====================
 
-The script stops the run if a classifier does not have exactly five blocks
-or its row has too few sites, so a renamed instance shows at once.
+The transmit FIFO of each port has one block, written by the lane at 50 MHz
+and read by the transmit MAC beside the port's transmit pins at 125 MHz.
+Left free, it was placed near the lane, up to 60 columns from the MAC, and
+the worst tx_clk path of the first routed run was 9.2 ns of routing from the
+FIFO's read request to that block. Each transmit FIFO block is therefore
+bound to the block-RAM row nearest its port's transmit pins, at the end of
+the row on the pins' side, every other site, as listed below.
+
+=====  ==================  =============  ======
+Port   Transmit pins       Block-RAM row  Column
+=====  ==================  =============  ======
+0, 1   left, rows 11-20    22             4, 8
+2, 3   left, rows 83-89    82             4, 8
+4, 5   right, rows 11-20   22             120, 116
+6, 7   right, rows 83-89   82             120, 116
+=====  ==================  =============  ======
+
+The script stops the run if a classifier does not have exactly five blocks,
+a transmit FIFO not exactly one, or a row too few sites, so a renamed
+instance shows at once.
 
 4 Placement regions
 ===================
