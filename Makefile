@@ -20,6 +20,9 @@ ROUTER    ?= router2
 # iterations on the full design; the alternate weights keep it falling, and
 # flow/route_settings.py lets their congestion weight grow so that it ends
 ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
+# A placement whose block-RAM overlap stops falling never ends (seed 2 of
+# commit c3a8c72), so every run is stopped and failed after this limit
+PNR_TIME_LIMIT ?= 3h
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
 SIM_SOURCES := $(shell python3 flow/sources.py --sim 2>/dev/null)
@@ -102,7 +105,7 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/timing.ok
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
 	    --placer static --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || \
