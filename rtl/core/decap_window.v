@@ -411,21 +411,24 @@ module decap_window #(
     wire        commit_dup    = commit_inside && (duplicate_match != 16'd0);
     wire        commit_refuse = (held_count >= 5'd15);
 
-    // One search serves the commit and the engine, which never run together.
-    // It finds the window slot of an entry that holds a sequence number.
-    wire [3:0]  search_entry    = engine_busy ? engine_entry : header_entry;
-    wire [3:0]  search_sequence = engine_busy ? engine_head[3:0] : header_sequence[3:0];
-    reg  [15:0] search_owner;
-    reg  [15:0] search_match;
+    // Window slots of the header entry and of the engine entry that hold a
+    // sequence number. The owner flags are registered, so neither search
+    // compares entries. The header flags are one cycle old, which is exact
+    // at a commit, because the header entry and the slot entries cannot
+    // change in the cycle before a commit that reads them. The engine flags
+    // are loaded for the entry that the engine takes when it starts.
+    reg  [15:0] header_owner;
+    reg  [15:0] engine_owner;
+    reg  [15:0] engine_match;
 
     always @(*) begin : window_search
         integer k;
         for (k = 0; k < 16; k = k + 1) begin
-            search_owner[k] = (slot_entry[k] == search_entry);
-            search_match[k] = (slot_state[k] == SLOT_WINDOW) && search_owner[k] &&
-                              (slot_sequence[k] == search_sequence);
+            duplicate_match[k] = (slot_state[k] == SLOT_WINDOW) && header_owner[k] &&
+                                 (slot_sequence[k] == header_sequence[3:0]);
+            engine_match[k]    = (slot_state[k] == SLOT_WINDOW) && engine_owner[k] &&
+                                 (slot_sequence[k] == engine_head[3:0]);
         end
-        duplicate_match = search_match;
     end
 
     // ------------------------------------------------------------------------
@@ -529,20 +532,33 @@ module decap_window #(
 
     // A release of a slot of the engine's entry holds the engine for a cycle
     wire        engine_hold  = release_valid && (release_entry == engine_entry);
-    reg  [15:0] engine_held0;
+
+    // Lowest matching slot, found in groups of four and then across the
+    // groups, to keep the priority chain to two levels
+    reg  [3:0]  group_any;
+    reg  [3:0]  group_select;
+    reg  [1:0]  group_low [0:3];
+    reg  [15:0] group_first;
+    reg  [15:0] held0_first;
     reg         held0_any;
     reg  [3:0]  held0_slot;
     always @(*) begin : head_search
-        integer k;
-        engine_held0 = search_match;
-        held0_any  = 1'b0;
-        held0_slot = 4'd0;
-        for (k = 15; k >= 0; k = k - 1) begin
-            if (engine_held0[k]) begin
-                held0_any  = 1'b1;
-                held0_slot = k[3:0];
-            end
+        integer q;
+        for (q = 0; q < 4; q = q + 1) begin
+            group_any[q]         = |engine_match[4*q +: 4];
+            group_first[4*q +: 4] = engine_match[4*q +: 4] &
+                                    ~{|engine_match[4*q +: 3], |engine_match[4*q +: 2], engine_match[4*q], 1'b0};
+            group_low[q]         = engine_match[4*q]     ? 2'd0 :
+                                   engine_match[4*q + 1] ? 2'd1 :
+                                   engine_match[4*q + 2] ? 2'd2 : 2'd3;
         end
+        group_select = group_any & ~{|group_any[2:0], |group_any[1:0], group_any[0], 1'b0};
+        held0_any    = |group_any;
+        held0_slot   = group_any[0] ? {2'd0, group_low[0]} :
+                       group_any[1] ? {2'd1, group_low[1]} :
+                       group_any[2] ? {2'd2, group_low[2]} : {2'd3, group_low[3]};
+        for (q = 0; q < 4; q = q + 1)
+            held0_first[4*q +: 4] = group_first[4*q +: 4] & {4{group_select[q]}};
     end
 
     wire [3:0]  engine_window = entry_window[engine_entry];
@@ -566,6 +582,53 @@ module decap_window #(
     // Every head step is either a declaration or an append, so the count lost
     // is the distance moved less the payloads appended
     wire [31:0] engine_lost = engine_head[31:0] - engine_start - {27'd0, engine_appended};
+
+    // ------------------------------------------------------------------------
+    // Decoded indices of the state update
+    // ------------------------------------------------------------------------
+
+    function [15:0] one_hot;
+        input [3:0] index;
+        integer i;
+        begin
+            for (i = 0; i < 16; i = i + 1)
+                one_hot[i] = (index == i[3:0]);
+        end
+    endfunction
+
+    // Single bits of the 16-bit vectors are written through these, because
+    // a bit write at a variable index is built as a shift with a negated
+    // index, which maps to a carry chain.
+    wire [15:0] header_select        = one_hot(header_entry);
+    wire [15:0] allocate_select      = one_hot(allocate_choice);
+    wire [15:0] frame_select         = one_hot(frame_slot_q);
+    wire [15:0] operation_select     = one_hot(operation_entry);
+    wire [15:0] engine_select        = one_hot(engine_entry);
+    wire [15:0] last_select          = one_hot(engine_last);
+    wire [15:0] release_select       = one_hot(release_slot);
+    wire [15:0] successor_select     = one_hot(slot_next[release_slot]);
+    wire [15:0] release_entry_select = one_hot(release_entry);
+    wire [15:0] wait_select          = one_hot(wait_entry);
+    wire [15:0] writeback_select     = one_hot(writeback_choice);
+    wire [15:0] writing_select       = one_hot(writing_entry);
+    wire [15:0] scan_select          = one_hot(scan);
+    wire [15:0] quiesce_select       = one_hot(quiesce_entry);
+
+    // Owner flags of the window searches
+    always @(posedge clk) begin : owner_flags
+        integer k;
+        if (reset) begin
+            header_owner <= 16'hffff;
+            engine_owner <= 16'hffff;
+        end else if (clock_enable) begin
+            for (k = 0; k < 16; k = k + 1) begin
+                header_owner[k] <= (slot_entry[k] == header_entry);
+                if (!engine_busy)
+                    engine_owner[k] <= commit_go ? (frame_select[k] || slot_entry[k] == header_entry) :
+                                                   (slot_entry[k] == operation_entry);
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Main state update
@@ -795,7 +858,9 @@ module decap_window #(
                         else if (commit_late)
                             header_status <= STATUS_REPLAY;
                         else
-                            entry_arriving[header_entry] <= 1'b1;
+                            for (k = 0; k < 16; k = k + 1)
+                                if (header_select[k])
+                                    entry_arriving[k] <= 1'b1;
                     end
                 end
 
@@ -804,11 +869,14 @@ module decap_window #(
 
             // New entry from the SA context words
             if (header_state == HEADER_ENTRY && header_status == 8'd0 && allocate_ready && !engine_busy) begin
-                entry_valid[allocate_choice]    <= 1'b1;
+                for (k = 0; k < 16; k = k + 1)
+                    if (allocate_select[k]) begin
+                        entry_valid[k]    <= 1'b1;
+                        entry_disabled[k] <= 1'b0;
+                        entry_dirty[k]    <= 1'b0;
+                    end
                 entry_sa[allocate_choice]       <= header_sa;
                 entry_label[allocate_choice]    <= header_sa;
-                entry_disabled[allocate_choice] <= 1'b0;
-                entry_dirty[allocate_choice]    <= 1'b0;
                 entry_head[allocate_choice]     <= header_head;
                 entry_meta[allocate_choice]     <= {header_window, header_spi[31:8]};
             end
@@ -817,11 +885,25 @@ module decap_window #(
             // Commit
             // ----------------------------------------------------------------
 
+            // Start values of the engine are loaded in every idle cycle, so
+            // that they do not wait for the commit decision
+            if (!engine_busy) begin
+                engine_head       <= info_head;
+                engine_target     <= {1'b0, header_sequence} - window_less_one;
+                engine_start      <= info_head[31:0];
+                engine_appended   <= 5'd0;
+                engine_declared   <= 1'b0;
+                engine_first_lost <= info_head[31:0];
+                engine_stepped    <= 1'b0;
+            end
+
             if (commit_go) begin
                 end_pending  <= 1'b0;
                 header_state <= HEADER_IDLE;
                 if (header_state == HEADER_DONE && header_status == 8'd0)
-                    entry_arriving[header_entry] <= 1'b0;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (header_select[k])
+                            entry_arriving[k] <= 1'b0;
 
                 control_count <= 2'd1;
 
@@ -842,11 +924,16 @@ module decap_window #(
                     slot_state[frame_slot_q]  <= SLOT_PENDING;
                     slot_entry[frame_slot_q]  <= header_entry;
                     slot_owner[frame_slot_q]  <= header_entry;
-                    slot_blocked[frame_slot_q] <= entry_blocked[header_entry];
+                    for (k = 0; k < 16; k = k + 1)
+                        if (frame_select[k])
+                            slot_blocked[k] <= entry_blocked[header_entry];
                     slot_sequence[frame_slot_q] <= header_sequence[3:0];
                     slot_length[frame_slot_q] <= header_length;
-                    slot_first[frame_slot_q]  <= 1'b0;
-                    slot_linked[frame_slot_q] <= 1'b0;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (frame_select[k]) begin
+                            slot_first[k] <= 1'b0;
+                            slot_linked[k] <= 1'b0;
+                        end
                     slot_label[frame_slot_q]  <= {header_sa, header_sequence};
                     slot_resume[frame_slot_q] <= (header_offset >= {5'd0, header_length}) ?
                                                  header_length : header_offset[10:0];
@@ -856,13 +943,6 @@ module decap_window #(
                     engine_phase      <= commit_inside ? PHASE_INSERT : PHASE_DECLARE;
                     engine_entry      <= header_entry;
                     engine_slot       <= frame_slot_q;
-                    engine_head       <= info_head;
-                    engine_target     <= {1'b0, header_sequence} - window_less_one;
-                    engine_start      <= info_head[31:0];
-                    engine_appended   <= 5'd0;
-                    engine_declared   <= 1'b0;
-                    engine_first_lost <= info_head[31:0];
-                    engine_stepped    <= 1'b0;
                     engine_held       <= 1'b1;
                 end
             end else if (operation_go) begin
@@ -871,18 +951,17 @@ module decap_window #(
                 engine_op         <= operation_flush ? OP_FLUSH : OP_GAP;
                 engine_phase      <= PHASE_DECLARE;
                 engine_entry      <= operation_entry;
-                engine_head       <= info_head;
-                engine_start      <= info_head[31:0];
-                engine_appended   <= 5'd0;
-                engine_declared   <= 1'b0;
-                engine_first_lost <= info_head[31:0];
-                engine_stepped    <= 1'b0;
                 engine_held       <= held_entries[operation_entry];
-                if (operation_flush)
-                    entry_flush[operation_entry] <= 1'b0;
-                else
-                    gap_due[operation_entry] <= 1'b0;
-                entry_armed[operation_entry] <= 1'b0;
+                for (k = 0; k < 16; k = k + 1)
+                    if (operation_select[k]) begin
+                        if (operation_flush)
+                            entry_flush[k] <= 1'b0;
+                        else
+                            gap_due[k] <= 1'b0;
+                    end
+                for (k = 0; k < 16; k = k + 1)
+                    if (operation_select[k])
+                        entry_armed[k] <= 1'b0;
             end
 
             // ----------------------------------------------------------------
@@ -916,7 +995,9 @@ module decap_window #(
                             chain_changed <= 1'b1;
                             entry_head[engine_entry] <= engine_head;
                             if (engine_op == OP_FLUSH)
-                                entry_tail[engine_entry] <= 1'b0;
+                                for (k = 0; k < 16; k = k + 1)
+                                    if (engine_select[k])
+                                        entry_tail[k] <= 1'b0;
                             if (finish_event_valid)
                                 control_count <= 2'd1;
                             if (engine_declared) begin
@@ -932,18 +1013,25 @@ module decap_window #(
                 if (step_shift) begin
                     engine_stepped <= 1'b1;
                     engine_head    <= engine_head + 33'd1;
-                    entry_dirty[engine_entry] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (engine_select[k])
+                            entry_dirty[k] <= 1'b1;
                     chain_changed  <= 1'b1;
                 end
 
                 if (step_jump) begin
-                    entry_tail[engine_entry]  <= 1'b0;
-                    entry_dirty[engine_entry] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (engine_select[k]) begin
+                            entry_tail[k] <= 1'b0;
+                            entry_dirty[k] <= 1'b1;
+                        end
                     chain_changed <= 1'b1;
                 end
 
                 if (step_declare) begin
-                    entry_tail[engine_entry] <= 1'b0;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (engine_select[k])
+                            entry_tail[k] <= 1'b0;
                     if (!engine_declared)
                         engine_first_lost <= engine_head[31:0];
                 end
@@ -960,14 +1048,23 @@ module decap_window #(
                     entry_window[engine_entry] <= entry_window[engine_entry] - 4'd1;
                     if (entry_queued[engine_entry]) begin
                         slot_next[engine_last]       <= held0_slot;
-                        slot_linked[engine_last]     <= 1'b1;
-                        slot_contiguous[engine_last] <= entry_tail[engine_entry];
+                        for (k = 0; k < 16; k = k + 1)
+                            if (last_select[k]) begin
+                                slot_linked[k] <= 1'b1;
+                                slot_contiguous[k] <= entry_tail[engine_entry];
+                            end
                     end else begin
-                        slot_first[held0_slot]    <= 1'b1;
-                        entry_queued[engine_entry] <= 1'b1;
+                        for (k = 0; k < 16; k = k + 1)
+                            if (held0_first[k])
+                                slot_first[k] <= 1'b1;
+                        for (k = 0; k < 16; k = k + 1)
+                            if (engine_select[k])
+                                entry_queued[k] <= 1'b1;
                     end
                     entry_last[engine_entry] <= held0_slot;
-                    entry_tail[engine_entry] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (engine_select[k])
+                            entry_tail[k] <= 1'b1;
                 end
 
                 if (engine_phase == PHASE_INSERT)
@@ -976,9 +1073,11 @@ module decap_window #(
 
             // Any change of an entry ends a drain wait on it
             if (engine_run && (step_shift || step_jump || engine_phase == PHASE_FINISH)) begin
-                entry_blocked[engine_entry] <= 1'b0;
                 for (k = 0; k < 16; k = k + 1)
-                    if (search_owner[k])
+                    if (engine_select[k])
+                        entry_blocked[k] <= 1'b0;
+                for (k = 0; k < 16; k = k + 1)
+                    if (engine_owner[k])
                         slot_blocked[k] <= 1'b0;
             end
 
@@ -988,12 +1087,19 @@ module decap_window #(
 
             if (release_valid) begin
                 slot_state[release_slot]  <= SLOT_FREE;
-                slot_first[release_slot]  <= 1'b0;
-                slot_linked[release_slot] <= 1'b0;
+                for (k = 0; k < 16; k = k + 1)
+                    if (release_select[k]) begin
+                        slot_first[k] <= 1'b0;
+                        slot_linked[k] <= 1'b0;
+                    end
                 if (slot_linked[release_slot]) begin
-                    slot_first[slot_next[release_slot]]   <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (successor_select[k])
+                            slot_first[k] <= 1'b1;
                 end else begin
-                    entry_queued[release_entry] <= 1'b0;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (release_entry_select[k])
+                            entry_queued[k] <= 1'b0;
                 end
             end
 
@@ -1003,7 +1109,9 @@ module decap_window #(
                     !(engine_run && engine_entry == wait_entry &&
                       (step_shift || step_jump || engine_phase == PHASE_FINISH)))
                 begin
-                    entry_blocked[wait_entry] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (wait_select[k])
+                            entry_blocked[k] <= 1'b1;
                     for (k = 0; k < 16; k = k + 1)
                         if (slot_entry[k] == wait_entry)
                             slot_blocked[k] <= 1'b1;
@@ -1053,12 +1161,17 @@ module decap_window #(
             // ----------------------------------------------------------------
 
             if (writeback_taken) begin
-                entry_dirty[writeback_choice]   <= 1'b0;
-                entry_writing[writeback_choice] <= 1'b1;
+                for (k = 0; k < 16; k = k + 1)
+                    if (writeback_select[k]) begin
+                        entry_dirty[k] <= 1'b0;
+                        entry_writing[k] <= 1'b1;
+                    end
                 writing_entry                   <= writeback_choice;
             end
             if (writeback_done)
-                entry_writing[writing_entry] <= 1'b0;
+                for (k = 0; k < 16; k = k + 1)
+                    if (writing_select[k])
+                        entry_writing[k] <= 1'b0;
 
             // ----------------------------------------------------------------
             // Gap timer, one entry checked per cycle
@@ -1072,19 +1185,26 @@ module decap_window #(
                 end
             if (gap_condition[scan]) begin
                 if (!entry_armed[scan]) begin
-                    entry_armed[scan] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (scan_select[k])
+                            entry_armed[k] <= 1'b1;
                     entry_since[scan] <= now;
                 end else if (now - entry_since[scan] >= gap_cycles &&
                              !(operation_go && operation_entry == scan)) begin
-                    gap_due[scan] <= 1'b1;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (scan_select[k])
+                            gap_due[k] <= 1'b1;
                 end
             end
 
             // Restart on a head move only. A commit that leaves the head in
             // place must keep the timer running.
             if (engine_run && (step_shift || step_jump)) begin
-                entry_armed[engine_entry] <= 1'b0;
-                gap_due[engine_entry]     <= 1'b0;
+                for (k = 0; k < 16; k = k + 1)
+                    if (engine_select[k]) begin
+                        entry_armed[k] <= 1'b0;
+                        gap_due[k] <= 1'b0;
+                    end
             end
 
             // ----------------------------------------------------------------
@@ -1117,8 +1237,11 @@ module decap_window #(
                     quiesce_queue[k] <= quiesce_queue[k + 1];
                 quiesce_count <= quiesce_count - 3'd1;
                 if (quiesce_entry_found) begin
-                    entry_valid[quiesce_entry]    <= 1'b0;
-                    entry_disabled[quiesce_entry] <= 1'b0;
+                    for (k = 0; k < 16; k = k + 1)
+                        if (quiesce_select[k]) begin
+                            entry_valid[k] <= 1'b0;
+                            entry_disabled[k] <= 1'b0;
+                        end
                 end
                 control_count    <= 2'd1;
             end
