@@ -197,6 +197,9 @@ module decap_drain (
 
     // Lengths at bytes 0 to 3 are tested against the fetch bound during a
     // fetch and against the room otherwise, so one comparison serves both.
+    // A length fits when the bound is not below it. That is written as a
+    // less-than, which maps to the carry chain alone, because a
+    // less-or-equal adds a 16-bit equality test in LUTs beside the chain.
     wire [15:0] low_bound         = (fetch && fetch_ipv6) ? room_ipv6 : room;
     reg  [3:0]  low_fits_at;
 
@@ -208,16 +211,16 @@ module decap_drain (
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
-            low_fits_at[lane] = (pair <= low_bound);
+            low_fits_at[lane] = !(low_bound < pair);
         end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
             ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
-            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : (pair <= room);
+            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(room < pair);
         end
         for (lane = 0; lane < 3; lane = lane + 1) begin
             pair = word_data[31 - 8*lane -: 16];
-            ipv6_fits_at[lane]  = room_ipv6_valid && (pair <= room_ipv6);
+            ipv6_fits_at[lane]  = room_ipv6_valid && !(room_ipv6 < pair);
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
@@ -228,7 +231,7 @@ module decap_drain (
 
     wire [15:0] joined        = {fetch_high, word_data[63:56]};
     wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
-    wire        joined_fits   = fetch_bound_valid && (joined <= low_bound);
+    wire        joined_fits   = fetch_bound_valid && !(low_bound < joined);
 
     // One-hot lanes, and per lane whether the whole length is in the word
     wire [7:0]  start_select = 8'd1 << start_lane;
