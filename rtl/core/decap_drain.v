@@ -121,14 +121,14 @@ module decap_drain (
     // ------------------------------------------------------------------------
 
     // Data lengths are 4 modulo 8, so the last word of a slot holds 4 bytes
-    wire        last_word   = !peek && ({word, 3'd0} + 11'd4 == length);
+    wire        last_word   = !peek && ({word, 3'b100} == length);
     wire [3:0]  word_top    = last_word ? 4'd4 : 4'd8;
     wire [15:0] word_base   = peek ? {5'd0, length} : {5'd0, word, 3'd0};
     wire [15:0] word_end    = word_base + {12'd0, word_top};
     wire [3:0]  end_lane    = start[3:0] - word_base[3:0];
     wire [2:0]  start_lane  = end_lane[2:0];
     wire        start_here  = (start < word_end);
-    wire        ends_here   = in_packet && (start <= word_end);
+    wire        ends_here   = in_packet && !(word_end < start);
 
     // A new packet starts inside this word
     wire        parse_here  = !first_word && !fetch && start_here;
@@ -274,6 +274,15 @@ module decap_drain (
                                (version_ipv6 ? parsed[31:16] : parsed[47:32]);
     wire [15:0] packet_length = test_ipv6 ? test_length + 16'd40 : test_length;
 
+    // Start sums for each header kind, selected by the version afterwards,
+    // which keeps the version test off the adders
+    wire [15:0] after_fetch    = (fetch_ipv6 ? start_ipv6 : start) + fetched_length;
+    wire [15:0] after_ipv4     = start + parsed[47:32];
+    wire [15:0] after_ipv6     = start_ipv6 + parsed[31:16];
+    wire [15:0] crossed_fetch  = (fetch_ipv6 ? start_ipv6_rebased : start_rebased) + fetched_length;
+    wire [15:0] crossed_ipv4   = start_rebased + parsed[47:32];
+    wire [15:0] crossed_ipv6   = start_ipv6_rebased + parsed[31:16];
+
     // Outcomes of a decision word
     wire        fetch_decide      = fetch && fetch_complete;
     wire        parse_known       = parse_here && start_send;
@@ -343,12 +352,14 @@ module decap_drain (
     wire        stop_wait    = run && (decide_wait || fetch_wait);
     wire        skip_chain   = decide_lost && (chain_hops != 4'd0);
     wire [15:0] start_after  = !decide_send ? start :
-                               ((test_ipv6 ? start_ipv6 : start) + test_length);
+                               fetch        ? after_fetch :
+                               version_ipv6 ? after_ipv6 : after_ipv4;
 
     // Start after a move to the successor, in the successor's own positions.
     // The rebased starts are registered copies, valid when the room is.
     wire [15:0] start_crossed = !decide_send ? start - {5'd0, length} :
-                                ((test_ipv6 ? start_ipv6_rebased : start_rebased) + test_length);
+                                fetch         ? crossed_fetch :
+                                version_ipv6  ? crossed_ipv6 : crossed_ipv4;
 
     // Starts are refused while an outcome is reported, so that a start never
     // acts on slot state from before that outcome
