@@ -4,6 +4,10 @@
 
 `default_nettype none
 
+// Kept as its own module in synthesis. The LUT mapper takes a block-RAM
+// output as ready at the clock edge, so in a flat lane it lets the cones
+// from the slot memory grow to the depth of the longest cone in the window.
+(* keep_hierarchy *)
 module decap_drain (
     input  wire         clk,
     input  wire         reset,

@@ -4,6 +4,9 @@
 
 `default_nettype none
 
+// Kept as its own module in synthesis, so that its long cones do not set
+// the depth to which the drain is mapped
+(* keep_hierarchy *)
 module decap_window #(
     parameter TUNNEL = 0
 ) (
