@@ -264,8 +264,6 @@ module decap_drain (
     wire        fetch_valid  = fetch_have_high ? joined_valid : |(fetch_select & pair_valid_at);
     wire        fetch_fits   = fetch_have_high ? joined_fits  : |(fetch_select & pair_fits_at);
 
-    wire        test_ipv6    = fetch ? fetch_ipv6 : version_ipv6;
-
     // Length value for the start update, through a byte rotator off the
     // decision path
     wire [2:0]  rotation    = fetch ? fetch_lane : start_lane;
@@ -274,9 +272,9 @@ module decap_drain (
     wire [63:16] parsed     = rotation[2] ? {rotate_two[31:0], rotate_two[63:48]} : rotate_two[63:16];
 
     wire [15:0] fetched_length = fetch_have_high ? {fetch_high, parsed[63:56]} : parsed[63:48];
-    wire [15:0] test_length  = fetch ? fetched_length :
-                               (version_ipv6 ? parsed[31:16] : parsed[47:32]);
-    wire [15:0] packet_length = test_ipv6 ? test_length + 16'd40 : test_length;
+    wire [15:0] fetched_packet = fetch_ipv6 ? fetched_length + 16'd40 : fetched_length;
+    wire [15:0] ipv6_packet    = parsed[31:16] + 16'd40;
+    wire [15:0] packet_length  = fetch ? fetched_packet : (version_ipv6 ? ipv6_packet : parsed[47:32]);
 
     // Start sums for each header kind, selected by the version afterwards,
     // which keeps the version test off the adders
@@ -355,15 +353,19 @@ module decap_drain (
     wire        stop_release = run && (slot_done || decide_lost || fetch_lost);
     wire        stop_wait    = run && (decide_wait || fetch_wait);
     wire        skip_chain   = decide_lost && (chain_hops != 4'd0);
-    wire [15:0] start_after  = !decide_send ? start :
-                               fetch        ? after_fetch :
-                               version_ipv6 ? after_ipv6 : after_ipv4;
 
-    // Start after a move to the successor, in the successor's own positions.
-    // The rebased starts are registered copies, valid when the room is.
-    wire [15:0] start_crossed = !decide_send ? start - {5'd0, length} :
-                                fetch         ? crossed_fetch :
-                                version_ipv6  ? crossed_ipv6 : crossed_ipv4;
+    // Start for the next word, formed for a sent packet and for none, so
+    // that the send decision is the last select. A fetch and a packet start
+    // never share a word, so the move to the successor is known early for
+    // either outcome. After a move the start is in the successor's own
+    // positions, and the rebased starts are registered copies, valid when
+    // the room is.
+    wire        moves_unsent = last_word && (first_word || (body_valid && !ends_here));
+    wire [15:0] start_sent   = fetch        ? (moves_unsent ? crossed_fetch : after_fetch) :
+                               last_word    ? (version_ipv6 ? crossed_ipv6 : crossed_ipv4) :
+                                              (version_ipv6 ? after_ipv6 : after_ipv4);
+    wire [15:0] start_unsent = moves_unsent ? start - {5'd0, length} : start;
+    wire [15:0] start_next   = decide_send ? start_sent : start_unsent;
 
     // Starts are refused while an outcome is reported, so that a start never
     // acts on slot state from before that outcome
@@ -457,10 +459,11 @@ module decap_drain (
                             packet_error <= packet_error || word_error;
                         end
 
+                        start <= start_next;
+
                         if (decide_send) begin
                             sent_valid <= 1'b1;
                             in_packet  <= 1'b1;
-                            start      <= start_after;
                         end else if (body_last) begin
                             in_packet  <= 1'b0;
                         end
@@ -509,7 +512,6 @@ module decap_drain (
                             release_valid <= 1'b1;
                             slot          <= successor;
                             word          <= 8'd0;
-                            start         <= start_crossed;
                         end
 
                         if (stop_release) begin
