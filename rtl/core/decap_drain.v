@@ -4,6 +4,10 @@
 
 `default_nettype none
 
+// Kept as its own module in synthesis. The LUT mapper takes a block-RAM
+// output as ready at the clock edge, so in a flat lane it lets the cones
+// from the slot memory grow to the depth of the longest cone in the window.
+(* keep_hierarchy *)
 module decap_drain (
     input  wire         clk,
     input  wire         reset,
@@ -121,14 +125,14 @@ module decap_drain (
     // ------------------------------------------------------------------------
 
     // Data lengths are 4 modulo 8, so the last word of a slot holds 4 bytes
-    wire        last_word   = !peek && ({word, 3'd0} + 11'd4 == length);
+    wire        last_word   = !peek && ({word, 3'b100} == length);
     wire [3:0]  word_top    = last_word ? 4'd4 : 4'd8;
     wire [15:0] word_base   = peek ? {5'd0, length} : {5'd0, word, 3'd0};
     wire [15:0] word_end    = word_base + {12'd0, word_top};
     wire [3:0]  end_lane    = start[3:0] - word_base[3:0];
     wire [2:0]  start_lane  = end_lane[2:0];
     wire        start_here  = (start < word_end);
-    wire        ends_here   = in_packet && (start <= word_end);
+    wire        ends_here   = in_packet && !(word_end < start);
 
     // A new packet starts inside this word
     wire        parse_here  = !first_word && !fetch && start_here;
@@ -197,6 +201,9 @@ module decap_drain (
 
     // Lengths at bytes 0 to 3 are tested against the fetch bound during a
     // fetch and against the room otherwise, so one comparison serves both.
+    // A length fits when the bound is not below it. That is written as a
+    // less-than, which maps to the carry chain alone, because a
+    // less-or-equal adds a 16-bit equality test in LUTs beside the chain.
     wire [15:0] low_bound         = (fetch && fetch_ipv6) ? room_ipv6 : room;
     reg  [3:0]  low_fits_at;
 
@@ -208,16 +215,16 @@ module decap_drain (
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
-            low_fits_at[lane] = (pair <= low_bound);
+            low_fits_at[lane] = !(low_bound < pair);
         end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
             ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
-            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : (pair <= room);
+            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(room < pair);
         end
         for (lane = 0; lane < 3; lane = lane + 1) begin
             pair = word_data[31 - 8*lane -: 16];
-            ipv6_fits_at[lane]  = room_ipv6_valid && (pair <= room_ipv6);
+            ipv6_fits_at[lane]  = room_ipv6_valid && !(room_ipv6 < pair);
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
@@ -228,7 +235,7 @@ module decap_drain (
 
     wire [15:0] joined        = {fetch_high, word_data[63:56]};
     wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
-    wire        joined_fits   = fetch_bound_valid && (joined <= low_bound);
+    wire        joined_fits   = fetch_bound_valid && !(low_bound < joined);
 
     // One-hot lanes, and per lane whether the whole length is in the word
     wire [7:0]  start_select = 8'd1 << start_lane;
@@ -257,8 +264,6 @@ module decap_drain (
     wire        fetch_valid  = fetch_have_high ? joined_valid : |(fetch_select & pair_valid_at);
     wire        fetch_fits   = fetch_have_high ? joined_fits  : |(fetch_select & pair_fits_at);
 
-    wire        test_ipv6    = fetch ? fetch_ipv6 : version_ipv6;
-
     // Length value for the start update, through a byte rotator off the
     // decision path
     wire [2:0]  rotation    = fetch ? fetch_lane : start_lane;
@@ -267,9 +272,18 @@ module decap_drain (
     wire [63:16] parsed     = rotation[2] ? {rotate_two[31:0], rotate_two[63:48]} : rotate_two[63:16];
 
     wire [15:0] fetched_length = fetch_have_high ? {fetch_high, parsed[63:56]} : parsed[63:48];
-    wire [15:0] test_length  = fetch ? fetched_length :
-                               (version_ipv6 ? parsed[31:16] : parsed[47:32]);
-    wire [15:0] packet_length = test_ipv6 ? test_length + 16'd40 : test_length;
+    wire [15:0] fetched_packet = fetch_ipv6 ? fetched_length + 16'd40 : fetched_length;
+    wire [15:0] ipv6_packet    = parsed[31:16] + 16'd40;
+    wire [15:0] packet_length  = fetch ? fetched_packet : (version_ipv6 ? ipv6_packet : parsed[47:32]);
+
+    // Start sums for each header kind, selected by the version afterwards,
+    // which keeps the version test off the adders
+    wire [15:0] after_fetch    = (fetch_ipv6 ? start_ipv6 : start) + fetched_length;
+    wire [15:0] after_ipv4     = start + parsed[47:32];
+    wire [15:0] after_ipv6     = start_ipv6 + parsed[31:16];
+    wire [15:0] crossed_fetch  = (fetch_ipv6 ? start_ipv6_rebased : start_rebased) + fetched_length;
+    wire [15:0] crossed_ipv4   = start_rebased + parsed[47:32];
+    wire [15:0] crossed_ipv6   = start_ipv6_rebased + parsed[31:16];
 
     // Outcomes of a decision word
     wire        fetch_decide      = fetch && fetch_complete;
@@ -339,13 +353,19 @@ module decap_drain (
     wire        stop_release = run && (slot_done || decide_lost || fetch_lost);
     wire        stop_wait    = run && (decide_wait || fetch_wait);
     wire        skip_chain   = decide_lost && (chain_hops != 4'd0);
-    wire [15:0] start_after  = !decide_send ? start :
-                               ((test_ipv6 ? start_ipv6 : start) + test_length);
 
-    // Start after a move to the successor, in the successor's own positions.
-    // The rebased starts are registered copies, valid when the room is.
-    wire [15:0] start_crossed = !decide_send ? start - {5'd0, length} :
-                                ((test_ipv6 ? start_ipv6_rebased : start_rebased) + test_length);
+    // Start for the next word, formed for a sent packet and for none, so
+    // that the send decision is the last select. A fetch and a packet start
+    // never share a word, so the move to the successor is known early for
+    // either outcome. After a move the start is in the successor's own
+    // positions, and the rebased starts are registered copies, valid when
+    // the room is.
+    wire        moves_unsent = last_word && (first_word || (body_valid && !ends_here));
+    wire [15:0] start_sent   = fetch        ? (moves_unsent ? crossed_fetch : after_fetch) :
+                               last_word    ? (version_ipv6 ? crossed_ipv6 : crossed_ipv4) :
+                                              (version_ipv6 ? after_ipv6 : after_ipv4);
+    wire [15:0] start_unsent = moves_unsent ? start - {5'd0, length} : start;
+    wire [15:0] start_next   = decide_send ? start_sent : start_unsent;
 
     // Starts are refused while an outcome is reported, so that a start never
     // acts on slot state from before that outcome
@@ -439,10 +459,11 @@ module decap_drain (
                             packet_error <= packet_error || word_error;
                         end
 
+                        start <= start_next;
+
                         if (decide_send) begin
                             sent_valid <= 1'b1;
                             in_packet  <= 1'b1;
-                            start      <= start_after;
                         end else if (body_last) begin
                             in_packet  <= 1'b0;
                         end
@@ -491,7 +512,6 @@ module decap_drain (
                             release_valid <= 1'b1;
                             slot          <= successor;
                             word          <= 8'd0;
-                            start         <= start_crossed;
                         end
 
                         if (stop_release) begin
