@@ -5,18 +5,20 @@ shoal-iptfs Floorplan
 1 Design
 ========
 
-The whole design is placed by the static placer of nextpnr with a few fixed
-cells: the five rule blocks of each classifier are bound to sites of a
-block-RAM row of their own, and the block of each transmit FIFO to a site
-beside its port's transmit pins, before placement. Every other cell is
-free. The classifier logic then gathers around its blocks, so the four
-classifiers are placed in four groups down the left side of the device
-instead of one.
+The whole design is placed by the static placer of nextpnr after every
+block RAM has been bound to a site of a plan. Each tunnel takes one
+block-RAM row for its classifier, encap lane and decap lane, each port's
+FIFO blocks sit at the end of the row nearest its pins, and the shared units
+take what the rows leave. All other cells are free, and the logic of each
+unit gathers around its blocks, so the plan of the blocks is the floorplan
+of the design.
 
-The anchors are set by flow/floorplan.py, which nextpnr runs before
-placement (``--pre-place``). The script reads the block-RAM sites and the
-placed receive pins of the inner ports through nextpnr, binds the blocks and
-writes the anchor sites into floorplan.txt in the build folder of the run.
+The plan is set by flow/floorplan.py, which nextpnr runs before placement
+(``--pre-place``). The script reads the block-RAM sites and the placed RGMII
+pins through nextpnr, binds every block and writes the sites of each group
+into floorplan.txt in the build folder of the run. It stops the run if a
+block belongs to no group, if a group has the wrong number of blocks or if
+a row has too few sites, so a renamed instance shows at once.
 
 The receive pins of all four inner ports lie on the left edge within rows 38
 to 53, and each classifier is fed by its port bridge there. Left free, the
@@ -45,45 +47,45 @@ DSP rows                       10, 34, 58
 The block-RAM columns come in groups of four with a gap of one tile column
 between groups and a wider gap between columns 64 and 69 at the centre.
 
-3 Classifier anchors
-====================
+3 Block-RAM plan
+================
 
-The inner ports are ordered by the mean row of their receive pins, and the
-classifier of the n-th port from the top edge takes the n-th block-RAM row.
-Its five blocks, sorted by instance name, are bound to every other site of
-that row from column 12, right of the inner port bridges. Every other site
-is used so that the blocks of the other units can take the sites between
-them. The anchors for the pins of the constraints file are listed below.
+The tunnels take the block-RAM rows in the order of their inner receive
+pins from the top edge. Along each row the classifier and encap lane lie to
+the left, nearer the inner ports, and the decap lane to the right, nearer
+the outer ports. A port's receive and transmit FIFO blocks go to the end of
+the row nearest their pins, on the pins' side. The trace ring and host
+bridge take the top row, below the SDRAM pins, and the SA context and event
+counters the rows with the most sites left. A memory's blocks are laid
+column by column, with the blocks of its rows side by side, so that the row
+select of each bit sees two neighbouring blocks. The plan for the pins of
+the constraints file is listed below (left to right, block counts in
+parentheses).
 
-==========  =============  ==============  ====================
-Classifier  Receive pins   Block-RAM row   Columns
-==========  =============  ==============  ====================
-1           rows 38 to 44  22              13, 17, 22, 26, 31
-0           rows 41 to 44  46              13, 17, 22, 26, 31
-2           rows 47 to 50  70              13, 17, 22, 26, 31
-3           rows 47 to 53  82              13, 17, 22, 26, 31
-==========  =============  ==============  ====================
+====  ======  ===========================================================
+Row   Tunnel  Groups
+====  ======  ===========================================================
+22    1       transmit 0, 1 (1 each), classifier (5), encap (18), trace
+              ring (6), host bridge (2), decap (16), transmit 4, 5
+46    0       receive 0 to 3 (2 each), classifier (5), encap (18), decap
+              (16), receive 4 to 7 (1 each)
+70    2       classifier (5), encap (18), SA context (8), decap (16)
+82    3       transmit 2, 3, classifier (5), encap (18), event counters
+              (1), decap (16), transmit 6, 7
+====  ======  ===========================================================
 
-The transmit FIFO of each port has one block, written by the lane at 50 MHz
-and read by the transmit MAC beside the port's transmit pins at 125 MHz.
-Left free, it was placed near the lane, up to 60 columns from the MAC, and
-the worst tx_clk path of the first routed run was 9.2 ns of routing from the
-FIFO's read request to that block. Each transmit FIFO block is therefore
-bound to the block-RAM row nearest its port's transmit pins, at the end of
-the row on the pins' side, every other site, as listed below.
+The transmit FIFO of each port is written by the lane at 50 MHz and read by
+the transmit MAC beside the port's transmit pins at 125 MHz. Left free, it
+was placed near the lane, up to 60 columns from the MAC, and the worst
+tx_clk path of the first routed run was 9.2 ns of routing from the FIFO's
+read request to its block (record 2026-12-22-full-size). The decap lanes'
+slot blocks, left free, landed up to 40 rows from their drain logic, and the
+lanes' logic spread over the device width.
 
-=====  ==================  =============  ======
-Port   Transmit pins       Block-RAM row  Column
-=====  ==================  =============  ======
-0, 1   left, rows 11-20    22             4, 8
-2, 3   left, rows 83-89    82             4, 8
-4, 5   right, rows 11-20   22             120, 116
-6, 7   right, rows 83-89   82             120, 116
-=====  ==================  =============  ======
-
-The script stops the run if a classifier does not have exactly five blocks,
-a transmit FIFO not exactly one, or a row too few sites, so a renamed
-instance shows at once.
+Binding every block also keeps the static placer from stalling. With only
+the classifier and transmit FIFO blocks bound, the block-RAM overlap of its
+global placement held at 19.4 % on some seeds, above the 15 % at which it
+legalises the blocks, and the placement never ended.
 
 4 Placement regions
 ===================
@@ -117,10 +119,10 @@ region of their named cells, which removes that failure. HeAP then fails on
 free cells at the 83 % fill of the device instead.
 
 A block bound before placement is a fixed cell in the global placement, and
-the nets to it pull its logic as any other fixed cell does, which is what the
-anchors of section 3 use. Anchors on adjacent sites of a row kept the
-block-RAM overlap of the static placer at 18.5 % and its global placement
-did not end, so the anchors take every other site.
+the nets to it pull its logic as any other fixed cell does, which is what
+the plan of section 3 uses. With part of the blocks bound, the free blocks
+sometimes could not spread below the overlap at which the blocks are
+legalised (18.5 % and 19.4 % on the runs of record 2026-12-22-full-size).
 
 5 Capacity
 ==========
@@ -134,5 +136,5 @@ of the device is placed at about the same density.
 6 Diagnostic runs
 =================
 
-``make pnr FLOORPLAN=off`` places without the anchors, and its floorplan.txt
-says so. It is a diagnostic run only, and ``make release-pnr`` refuses it.
+``make pnr FLOORPLAN=off`` places without binding the blocks, and its
+floorplan.txt says so. It is a diagnostic run only, and ``make release-pnr`` refuses it.

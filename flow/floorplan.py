@@ -1,26 +1,33 @@
 # ---------------------------------------------------------------------------
-# floorplan.py  nextpnr pre-place anchors for chosen block RAMs
+# floorplan.py  nextpnr pre-place block-RAM plan
 # ---------------------------------------------------------------------------
 
 import collections
 import os
 
-# First column of the anchors, right of the inner port bridges at the left
-# edge, and the spacing in block-RAM sites between two anchored blocks
-FIRST_COLUMN = 12
-SITE_STEP = 2
-BLOCKS_PER_CLASSIFIER = 5
-
 # FLOORPLAN=off leaves every cell free, for diagnostic runs only
 enabled = os.environ.get("FLOORPLAN", "on") != "off"
 
-INNER_PORTS = range(4)
+TUNNELS = range(4)
 PORTS = range(8)
-CLASSIFIER = "subsystem.classify[{t}]."
-TRANSMIT_FIFO = "rgmii[{n}].bridge.transmit_fifo."
+
+# Block groups by instance path, with their expected block counts
+LANE_GROUPS = [
+    ("classify_{t}", "subsystem.classify[{t}].", 5),
+    ("encap_{t}",    "subsystem.encap[{t}].",    18),
+    ("decap_{t}",    "subsystem.decap[{t}].",    16),
+]
+SHARED_GROUPS = [
+    ("ring",     "ring.",                6),
+    ("host",     "host.",                2),
+    ("sa",       "subsystem.sa.",        8),
+    ("counters", "subsystem.counters.",  1),
+]
+RECEIVE_FIFO = ("receive_{n}", "rgmii[{n}].bridge.receive_fifo.")
+TRANSMIT_FIFO = ("transmit_{n}", "rgmii[{n}].bridge.transmit_fifo.")
 
 # ---------------------------------------------------------------------------
-# Block-RAM sites and inner receive pins
+# Block-RAM sites and port pins
 # ---------------------------------------------------------------------------
 
 sites_of_row = collections.defaultdict(list)
@@ -29,103 +36,142 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         sites_of_row[location.y].append((location.x, bel))
 ebr_rows = sorted(sites_of_row)
-if len(ebr_rows) != len(INNER_PORTS):
-    raise RuntimeError(f"floorplan: expected {len(INNER_PORTS)} block-RAM rows, found {ebr_rows}")
+if len(ebr_rows) != len(TUNNELS):
+    raise RuntimeError(f"floorplan: expected {len(TUNNELS)} block-RAM rows, found {ebr_rows}")
+first_site = min(x for row in ebr_rows for x, _ in sites_of_row[row])
+last_site = max(x for row in ebr_rows for x, _ in sites_of_row[row])
 
-pin_rows = collections.defaultdict(list)
+receive_pins = collections.defaultdict(list)
 transmit_pins = collections.defaultdict(list)
-blocks_of = collections.defaultdict(list)
-transmit_blocks = collections.defaultdict(list)
+blocks = []
 for cell_name, cell in ctx.cells:
-    if cell_name.startswith("rgmii_rxd[") and cell_name.endswith("$tr_io"):
-        port = int(cell_name[len("rgmii_rxd["):].split("]")[0]) // 4
-        pin_rows[port].append(int(cell.attrs["BEL"].split("/")[1][1:]))
-    elif cell_name.startswith("rgmii_txd[") and cell_name.endswith("$tr_io"):
-        port = int(cell_name[len("rgmii_txd["):].split("]")[0]) // 4
-        x, y = (int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2])
-        transmit_pins[port].append((x, y))
-    elif cell.type == "DP16KD":
-        for tunnel in INNER_PORTS:
-            if cell_name.startswith(CLASSIFIER.format(t=tunnel)):
-                blocks_of[tunnel].append((cell_name, cell))
-        for port in PORTS:
-            if cell_name.startswith(TRANSMIT_FIFO.format(n=port)):
-                transmit_blocks[port].append((cell_name, cell))
-for tunnel in INNER_PORTS:
-    if not pin_rows[tunnel]:
-        raise RuntimeError(f"floorplan: no placed receive pins for inner port {tunnel}")
-    if len(blocks_of[tunnel]) != BLOCKS_PER_CLASSIFIER:
-        raise RuntimeError(f"floorplan: classifier {tunnel} has {len(blocks_of[tunnel])} block RAMs, "
-                           f"expected {BLOCKS_PER_CLASSIFIER}")
+    for pins, prefix in ((receive_pins, "rgmii_rxd["), (transmit_pins, "rgmii_txd[")):
+        if cell_name.startswith(prefix) and cell_name.endswith("$tr_io"):
+            port = int(cell_name[len(prefix):].split("]")[0]) // 4
+            x, y = (int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2])
+            pins[port].append((x, y))
+    if cell.type == "DP16KD":
+        blocks.append((cell_name, cell))
 for port in PORTS:
-    if not transmit_pins[port]:
-        raise RuntimeError(f"floorplan: no placed transmit pins for port {port}")
-    if len(transmit_blocks[port]) != 1:
-        raise RuntimeError(f"floorplan: transmit FIFO of port {port} has {len(transmit_blocks[port])} "
-                           f"block RAMs, expected 1")
+    if not receive_pins[port] or not transmit_pins[port]:
+        raise RuntimeError(f"floorplan: no placed RGMII pins for port {port}")
+
+groups = collections.defaultdict(list)
+expected = {}
+patterns = [(name.format(t=t), prefix.format(t=t), count) for t in TUNNELS
+            for name, prefix, count in LANE_GROUPS] + SHARED_GROUPS
+patterns += [(name.format(n=n), prefix.format(n=n), None) for n in PORTS
+             for name, prefix in (RECEIVE_FIFO, TRANSMIT_FIFO)]
+for cell_name, cell in blocks:
+    for name, prefix, count in patterns:
+        if cell_name.startswith(prefix):
+            groups[name].append((cell_name, cell))
+            expected[name] = count
+            break
+    else:
+        raise RuntimeError(f"floorplan: block {cell_name} belongs to no group of the plan")
+for name, count in expected.items():
+    if count is not None and len(groups[name]) != count:
+        raise RuntimeError(f"floorplan: {name} has {len(groups[name])} blocks, expected {count}")
 
 # ---------------------------------------------------------------------------
-# Anchors
+# Plan
 # ---------------------------------------------------------------------------
 
-# The receive pins of the four inner ports lie within 16 rows of each other
-# on the left edge, so the classifiers, left free, gather in the same few
-# tiles beside them and router2 does not resolve the congestion there. Each
-# classifier's rule blocks are bound instead to every other site of its own
-# block-RAM row, in the order of its port's pins from the top edge, and its
-# logic follows them. Region constraints do not do this: the static placer
-# leaves them out of global placement, and its legaliser then did not finish
-# carrying the constrained cells into their regions.
-order = sorted(INNER_PORTS, key=lambda port: sum(pin_rows[port]) / len(pin_rows[port]))
-anchors = {}
-for rank, tunnel in enumerate(order):
-    row = ebr_rows[rank]
-    sites = sorted(site for site in sites_of_row[row] if site[0] >= FIRST_COLUMN)[::SITE_STEP]
-    blocks = sorted(blocks_of[tunnel], key=lambda item: item[0])
-    if len(sites) < len(blocks):
-        raise RuntimeError(f"floorplan: row {row} has {len(sites)} anchor sites for classifier {tunnel}")
-    anchors[tunnel] = (row, [x for x, _ in sites[:len(blocks)]])
-    if enabled:
-        for (cell_name, cell), (x, bel) in zip(blocks, sites):
+# Every block RAM is bound before placement, and the logic of each unit
+# gathers around its blocks. Tunnels take one block-RAM row each, in the
+# order of their inner receive pins from the top edge, because the four
+# inner ports have their receive pins within 16 rows of each other and the
+# classifiers, left free, gathered in one area beside them. Along a row the
+# classifier and encap lane lie to the left, nearer the inner ports, and the
+# decap lane to the right, nearer the outer ports. Each port's FIFO blocks go
+# to the end of the row nearest its pins on its own side: the transmit FIFO,
+# read at 125 MHz by the MAC beside the transmit pins, was otherwise placed
+# near the lane that writes it. Binding every block also keeps the static
+# placer from stalling on block-RAM overlap, which it did on some seeds with
+# only part of the blocks bound.
+
+
+def pin_centre(pins):
+    return (sum(x for x, _ in pins) / len(pins), sum(y for _, y in pins) / len(pins))
+
+
+def nearest_row(y):
+    return min(ebr_rows, key=lambda row: abs(row - y))
+
+
+order = sorted(TUNNELS, key=lambda t: pin_centre(receive_pins[t])[1])
+tunnel_of_row = {ebr_rows[rank]: tunnel for rank, tunnel in enumerate(order)}
+
+ends = {(row, side): [] for row in ebr_rows for side in ("left", "right")}
+for port in PORTS:
+    for name, pins in ((RECEIVE_FIFO[0], receive_pins[port]), (TRANSMIT_FIFO[0], transmit_pins[port])):
+        x, y = pin_centre(pins)
+        side = "left" if x - first_site < last_site - x else "right"
+        ends[(nearest_row(y), side)].append(name.format(n=port))
+
+middle = {row: [f"classify_{tunnel_of_row[row]}", f"encap_{tunnel_of_row[row]}"] for row in ebr_rows}
+tail = {row: [f"decap_{tunnel_of_row[row]}"] for row in ebr_rows}
+
+
+def used(row):
+    names = ends[(row, "left")] + middle[row] + tail[row] + ends[(row, "right")]
+    return sum(len(groups[name]) for name in names)
+
+
+# The trace ring and host bridge go to the top row, below the SDRAM pins,
+# and the other shared units to the row with the most sites left
+for name, _, _ in SHARED_GROUPS:
+    row = ebr_rows[0] if name in ("ring", "host") else \
+        max(ebr_rows, key=lambda candidate: (len(sites_of_row[candidate]) - used(candidate), -candidate))
+    middle[row].append(name)
+
+placed = {}
+for row in ebr_rows:
+    sites = sorted(sites_of_row[row])
+    if used(row) > len(sites):
+        raise RuntimeError(f"floorplan: row {row} needs {used(row)} block-RAM sites of {len(sites)}")
+    left = ends[(row, "left")] + middle[row] + tail[row]
+    right = list(reversed(ends[(row, "right")]))
+    position = 0
+    for name in left:
+        placed[name] = (row, sites[position:position + len(groups[name])])
+        position += len(groups[name])
+    position = len(sites)
+    for name in right:
+        placed[name] = (row, sites[position - len(groups[name]):position])
+        position -= len(groups[name])
+
+# A memory's blocks are laid column by column with the rows of one column
+# side by side, so that the row select of each data bit sees neighbours
+
+
+def block_order(item):
+    name = item[0]
+    fields = []
+    for key in ("block_column[", "block_row["):
+        start = name.find(key)
+        fields.append(int(name[start + len(key):].split("]")[0]) if start >= 0 else 0)
+    return fields + [name]
+
+
+if enabled:
+    for name, (row, sites) in placed.items():
+        for (cell_name, cell), (x, bel) in zip(sorted(groups[name], key=block_order), sites):
             ctx.bindBel(bel, cell, STRENGTH_USER)
-
-# The transmit FIFO of a port is read at 125 MHz by the MAC beside the
-# transmit pins, but its block was placed near the lane that writes it, up
-# to 60 columns away (9.2 ns of routing on the worst tx_clk path). Each
-# block is bound instead to the block-RAM row nearest the port's transmit
-# pins, at the end of the row on the pins' side, every other site.
-edge_column = min(x for row in ebr_rows for x, _ in sites_of_row[row])
-taken = collections.Counter()
-transmit_anchors = {}
-for port in PORTS:
-    pin_x = sum(x for x, _ in transmit_pins[port]) / len(transmit_pins[port])
-    pin_y = sum(y for _, y in transmit_pins[port]) / len(transmit_pins[port])
-    row = min(ebr_rows, key=lambda candidate: abs(candidate - pin_y))
-    left = abs(pin_x - edge_column) < abs(pin_x - max(x for x, _ in sites_of_row[row]))
-    sites = sorted(sites_of_row[row], reverse=not left)[::SITE_STEP]
-    x, bel = sites[taken[(row, left)]]
-    taken[(row, left)] += 1
-    transmit_anchors[port] = (row, x)
-    if enabled:
-        cell_name, cell = transmit_blocks[port][0]
-        ctx.bindBel(bel, cell, STRENGTH_USER)
 
 # ---------------------------------------------------------------------------
 # Record
 # ---------------------------------------------------------------------------
 
-lines = ["inner receive pin rows " +
-         ", ".join(f"{port}: {min(pin_rows[port])}-{max(pin_rows[port])}" for port in INNER_PORTS)]
+lines = ["tunnel of block-RAM row " + ", ".join(f"{row}: {tunnel_of_row[row]}" for row in ebr_rows)]
 if not enabled:
-    lines.append("DIAGNOSTIC RUN, anchors not applied (FLOORPLAN=off)")
-lines.append(f"{'anchor':<11} {'x':>9} {'y':>9} {'blocks':>6} {'columns'}")
-for tunnel in INNER_PORTS:
-    row, columns = anchors[tunnel]
-    lines.append(f"classify_{tunnel} {min(columns):>4}-{max(columns):<4} {row:>4}-{row:<4} "
-                 f"{len(columns) if enabled else 0:>6} {' '.join(str(x) for x in columns)}")
-for port in PORTS:
-    row, x = transmit_anchors[port]
-    lines.append(f"transmit_{port} {x:>4}-{x:<4} {row:>4}-{row:<4} {1 if enabled else 0:>6} {x}")
+    lines.append("DIAGNOSTIC RUN, blocks not bound (FLOORPLAN=off)")
+lines.append(f"{'group':<11} {'x':>9} {'y':>9} {'blocks':>6}")
+for name, (row, sites) in sorted(placed.items(), key=lambda item: (item[1][0], item[1][1][0][0])):
+    columns = [x for x, _ in sites]
+    lines.append(f"{name:<11} {min(columns):>4}-{max(columns):<4} {row:>4}-{row:<4} "
+                 f"{len(columns) if enabled else 0:>6}")
 for line in lines:
     print(f"floorplan: {line}")
 record = os.environ.get("FLOORPLAN_RECORD")
