@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# rgmii.mk  RGMII port smoke bench and out-of-context timing
+# rgmii.mk  RGMII port benches and out-of-context timing
 # ---------------------------------------------------------------------------
 
 RGMII_BUILD   := build/rgmii
 RGMII_RTL     := rtl/shell/rgmii_port.v rtl/shell/rgmii_io.v rtl/shell/rgmii_rx_mac.v \
+                 rtl/shell/rgmii_rx_elastic.v \
                  rtl/shell/rgmii_tx_mac.v rtl/shell/pause_control.v rtl/shell/crc32_d8.v \
                  rtl/shell/async_fifo.v rtl/shell/cdc_bit_sync.v rtl/shell/cdc_handshake.v \
                  rtl/shell/cdc_stat_counter.v rtl/shell/port_counter_bank.v \
@@ -23,6 +24,23 @@ test-rgmii:
 	    tests/unit/rgmii/rgmii_port_tb.v $(RGMII_RTL) $(RGMII_MODELS)
 	vvp -n $(RGMII_BUILD)/smoke.vvp > $(RGMII_BUILD)/smoke.log
 	grep -q '^PASS' $(RGMII_BUILD)/smoke.log
+	iverilog -g2005 -o $(RGMII_BUILD)/drift.vvp -s rgmii_drift_tb \
+	    tests/unit/rgmii/rgmii_drift_tb.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/drift.vvp +faster > $(RGMII_BUILD)/drift_faster.log
+	grep -q '^PASS' $(RGMII_BUILD)/drift_faster.log
+	vvp -n $(RGMII_BUILD)/drift.vvp +slower > $(RGMII_BUILD)/drift_slower.log
+	grep -q '^PASS' $(RGMII_BUILD)/drift_slower.log
+	mkdir -p $(RGMII_BUILD)/planted
+	sed 's/~(deletable & (write_fill > HALF))/~(1'"'"'b0)/' \
+	    rtl/shell/rgmii_rx_elastic.v > $(RGMII_BUILD)/planted/rgmii_rx_elastic.v
+	! cmp -s rtl/shell/rgmii_rx_elastic.v $(RGMII_BUILD)/planted/rgmii_rx_elastic.v
+	iverilog -g2005 -o $(RGMII_BUILD)/planted/drift.vvp -s rgmii_drift_tb \
+	    tests/unit/rgmii/rgmii_drift_tb.v $(RGMII_MODELS) \
+	    $(subst rtl/shell/rgmii_rx_elastic.v,$(RGMII_BUILD)/planted/rgmii_rx_elastic.v,$(RGMII_RTL))
+	vvp -n $(RGMII_BUILD)/planted/drift.vvp +faster > $(RGMII_BUILD)/planted/drift_faster.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/drift_faster.log; then \
+	    echo "rgmii drift: planted fault not caught"; exit 1; \
+	else echo "rgmii drift: planted fault caught"; fi
 
 # The ports have no I/O cells out of context, so fabric registers stand in
 # for the DDR and delay cells (IO_REGISTERS 0).

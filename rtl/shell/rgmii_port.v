@@ -104,7 +104,52 @@ module rgmii_port #(
     );
 
     // =======================================================================
-    // Receive MAC (rx_clk)
+    // Receive samples (rx_clk to tx_clk)
+    // =======================================================================
+    // Only the pin capture, the sample buffer write side and the clock
+    // presence divider run on the receive clock, so that the clock reaches
+    // no block RAM and can take a primary network.
+    wire       receive_reset;
+    wire       sample_valid;
+    wire [3:0] sample_data_rise;
+    wire [3:0] sample_data_fall;
+    wire       sample_ctl_rise;
+    wire       sample_ctl_fall;
+
+    reset_release receive_release (
+        .clk   (tx_clk),
+        .hold  (rx_reset),
+        .reset (receive_reset)
+    );
+
+    rgmii_rx_elastic sample_buffer (
+        .rx_clk           (rgmii_rxc),
+        .rx_reset         (rx_reset),
+        .rx_data_rise     (rx_data_rise),
+        .rx_data_fall     (rx_data_fall),
+        .rx_ctl_rise      (rx_ctl_rise),
+        .rx_ctl_fall      (rx_ctl_fall),
+        .clk              (tx_clk),
+        .reset            (receive_reset),
+        .sample_valid     (sample_valid),
+        .sample_data_rise (sample_data_rise),
+        .sample_data_fall (sample_data_fall),
+        .sample_ctl_rise  (sample_ctl_rise),
+        .sample_ctl_fall  (sample_ctl_fall)
+    );
+
+    // Free-running divider for the clock presence check
+    reg [2:0] rx_divider;
+
+    always @(posedge rgmii_rxc or posedge rx_reset) begin
+        if (rx_reset)
+            rx_divider <= 3'd0;
+        else
+            rx_divider <= rx_divider + 3'd1;
+    end
+
+    // =======================================================================
+    // Receive MAC (tx_clk)
     // =======================================================================
     wire                   rx_write_valid;
     wire [35:0]            rx_write_data;
@@ -127,12 +172,13 @@ module rgmii_port #(
         .MAX_FRAME  (FRAME_LIMIT),
         .ADDR_WIDTH (RX_ADDR_WIDTH)
     ) receiver (
-        .rx_clk             (rgmii_rxc),
-        .rx_reset           (rx_reset),
-        .rx_data_rise       (rx_data_rise),
-        .rx_data_fall       (rx_data_fall),
-        .rx_ctl_rise        (rx_ctl_rise),
-        .rx_ctl_fall        (rx_ctl_fall),
+        .clk                (tx_clk),
+        .reset              (receive_reset),
+        .sample_valid       (sample_valid),
+        .rx_data_rise       (sample_data_rise),
+        .rx_data_fall       (sample_data_fall),
+        .rx_ctl_rise        (sample_ctl_rise),
+        .rx_ctl_fall        (sample_ctl_fall),
         .fifo_valid         (rx_write_valid),
         .fifo_data          (rx_write_data),
         .fifo_publish       (rx_write_publish),
@@ -150,18 +196,8 @@ module rgmii_port #(
         .event_overflow     (rx_event_overflow)
     );
 
-    // Free-running divider for the clock presence check
-    reg [2:0] rx_divider;
-
-    always @(posedge rgmii_rxc or posedge rx_reset) begin
-        if (rx_reset)
-            rx_divider <= 3'd0;
-        else
-            rx_divider <= rx_divider + 3'd1;
-    end
-
     // =======================================================================
-    // Receive FIFO (rx_clk to core_clk)
+    // Receive FIFO (tx_clk to core_clk)
     // =======================================================================
     wire                   rx_read_valid;
     wire [35:0]            rx_read_data;
@@ -174,8 +210,8 @@ module rgmii_port #(
         .WIDTH      (36),
         .ADDR_WIDTH (RX_ADDR_WIDTH)
     ) receive_fifo (
-        .wr_clk          (rgmii_rxc),
-        .wr_reset        (rx_reset),
+        .wr_clk          (tx_clk),
+        .wr_reset        (receive_reset),
         .wr_valid        (rx_write_valid),
         .wr_data         (rx_write_data),
         .wr_ready        (rx_write_ready),
@@ -349,8 +385,8 @@ module rgmii_port #(
     end
 
     cdc_handshake #(.WIDTH(16)) receive_quanta (
-        .src_clk   (rgmii_rxc),
-        .src_reset (rx_reset),
+        .src_clk   (tx_clk),
+        .src_reset (receive_reset),
         .src_valid (rx_pause_valid),
         .src_data  (rx_pause_quanta),
         .src_ready (rx_pause_ready),
@@ -618,8 +654,8 @@ module rgmii_port #(
     // Counts from a side that is in reset, or whose FIFO handshake is still
     // running, are not added, so a reset never shows as a jump.
     port_counter_bank counter_bank (
-        .rx_clk        (rgmii_rxc),
-        .rx_reset      (rx_reset),
+        .rx_clk        (tx_clk),
+        .rx_reset      (receive_reset),
         .rx_events     ({rx_event_overflow, rx_event_length_error, rx_event_fcs_error,
                          rx_event_octet, rx_event_frame}),
         .tx_clk        (tx_clk),

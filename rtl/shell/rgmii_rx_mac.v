@@ -5,9 +5,10 @@ module rgmii_rx_mac #(
     parameter [11:0] MAX_FRAME = 12'd1518,
     parameter ADDR_WIDTH = 10
 ) (
-    input  wire                rx_clk,
-    input  wire                rx_reset,
+    input  wire                clk,
+    input  wire                reset,
 
+    input  wire                sample_valid,
     input  wire [3:0]          rx_data_rise,
     input  wire [3:0]          rx_data_fall,
     input  wire                rx_ctl_rise,
@@ -48,21 +49,27 @@ module rgmii_rx_mac #(
     // =======================================================================
     // Pin sample
     // =======================================================================
+    // Every state below advances only on a clock that follows a sample
     reg [7:0] byte_in;
     reg       data_valid;
     reg       data_error;
+    reg       step;
 
-    always @(posedge rx_clk or posedge rx_reset) begin
+    always @(posedge clk or posedge reset) begin
         // Reset as if in mid-frame, so a frame start is only taken after
         // RX_CTL has been seen low
-        if (rx_reset) begin
+        if (reset) begin
             byte_in    <= 8'd0;
             data_valid <= 1'b1;
             data_error <= 1'b0;
+            step       <= 1'b0;
         end else begin
-            byte_in    <= {rx_data_fall, rx_data_rise};
-            data_valid <= rx_ctl_rise;
-            data_error <= rx_ctl_rise ^ rx_ctl_fall;
+            step <= sample_valid;
+            if (sample_valid) begin
+                byte_in    <= {rx_data_fall, rx_data_rise};
+                data_valid <= rx_ctl_rise;
+                data_error <= rx_ctl_rise ^ rx_ctl_fall;
+            end
         end
     end
 
@@ -95,7 +102,7 @@ module rgmii_rx_mac #(
         .crc_out (crc_next)
     );
 
-    wire in_frame    = (state == STATE_FRAME);
+    wire in_frame    = step & (state == STATE_FRAME);
     wire frame_byte  = in_frame & data_valid & (byte_count != MAX_FRAME);
     wire frame_ends  = in_frame & ~(data_valid & (byte_count != MAX_FRAME));
     wire byte_exits  = frame_byte & (delay_count == 3'd4) & ~control_frame;
@@ -118,13 +125,13 @@ module rgmii_rx_mac #(
     // A frame that starts while the FIFO handshake is still running is kept
     // unless it needs to write before the handshake ends.
     wire write_due     = push_pending | ((state == STATE_END) & ~control_frame & end_has_data);
-    wire hold_drops    = fifo_hold & ((state == STATE_FRAME) | (state == STATE_END))
+    wire hold_drops    = step & fifo_hold & ((state == STATE_FRAME) | (state == STATE_END))
                                    & (words_written | write_due);
 
     // Count and FCS restart between frames, and a reset only ever leaves
     // through STATE_IDLE, so they need no reset. The enable leaves out the
     // late hold_drops, which is safe because a dropped frame is never read.
-    always @(posedge rx_clk) begin
+    always @(posedge clk) begin
         if (state == STATE_IDLE || state == STATE_PREAMBLE) begin
             byte_count <= 12'd0;
             crc        <= 32'hFFFFFFFF;
@@ -137,7 +144,7 @@ module rgmii_rx_mac #(
     // The first byte of a word clears the rest of it, and a frame always
     // starts a new word, so the packing word needs no reset. hold_drops is
     // left out of the enable for the same reason as above.
-    always @(posedge rx_clk) begin
+    always @(posedge clk) begin
         if (byte_exits) begin
             case (pack_count)
                 2'd0:    pack_word <= {exit_byte, 24'd0};
@@ -153,8 +160,8 @@ module rgmii_rx_mac #(
     wire [11:0] octets_drain = octets_pending - {11'd0, octets_busy};
     wire [11:0] octets_add   = event_frame ? byte_count : 12'd0;
 
-    always @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
             state              <= STATE_DISCARD;
             crc_match          <= 1'b0;
             delay_line         <= 32'd0;
@@ -195,132 +202,134 @@ module rgmii_rx_mac #(
             event_octet    <= octets_busy;
             octets_pending <= octets_drain + octets_add;
 
-            // In-band status between frames
-            if (!data_valid && !data_error)
-                link_status <= byte_in[0];
+            if (step) begin
+                // In-band status between frames
+                if (!data_valid && !data_error)
+                    link_status <= byte_in[0];
 
-            if (hold_drops) begin
-                state        <= STATE_DISCARD;
-                fifo_publish <= 1'b1;
-            end else begin
-                case (state)
+                if (hold_drops) begin
+                    state        <= STATE_DISCARD;
+                    fifo_publish <= 1'b1;
+                end else begin
+                    case (state)
 
-                STATE_IDLE, STATE_PREAMBLE: begin
-                    if (!data_valid)
-                        state <= STATE_IDLE;
-                    else if (byte_in == SFD)
-                        state <= STATE_FRAME;
-                    else if (byte_in == PREAMBLE)
-                        state <= STATE_PREAMBLE;
-                    else
-                        state <= STATE_DISCARD;
+                    STATE_IDLE, STATE_PREAMBLE: begin
+                        if (!data_valid)
+                            state <= STATE_IDLE;
+                        else if (byte_in == SFD)
+                            state <= STATE_FRAME;
+                        else if (byte_in == PREAMBLE)
+                            state <= STATE_PREAMBLE;
+                        else
+                            state <= STATE_DISCARD;
 
-                    delay_count   <= 3'd0;
-                    pack_count    <= 2'd0;
-                    pending_valid <= 1'b0;
-                    words_written <= 1'b0;
-                    truncated     <= 1'b0;
-                    symbol_error  <= 1'b0;
-                    control_frame <= 1'b0;
-                    pause_opcode  <= 1'b0;
+                        delay_count   <= 3'd0;
+                        pack_count    <= 2'd0;
+                        pending_valid <= 1'b0;
+                        words_written <= 1'b0;
+                        truncated     <= 1'b0;
+                        symbol_error  <= 1'b0;
+                        control_frame <= 1'b0;
+                        pause_opcode  <= 1'b0;
 
-                    // Hold the new frame back until its type is known
-                    fifo_publish  <= ~(data_valid & (byte_in == SFD));
-                end
+                        // Hold the new frame back until its type is known
+                        fifo_publish  <= ~(data_valid & (byte_in == SFD));
+                    end
 
-                STATE_FRAME: begin
-                    if (frame_byte) begin
-                        delay_line <= {delay_line[23:0], byte_in};
-                        if (delay_count != 3'd4)
-                            delay_count <= delay_count + 3'd1;
-                        if (data_error)
-                            symbol_error <= 1'b1;
+                    STATE_FRAME: begin
+                        if (frame_byte) begin
+                            delay_line <= {delay_line[23:0], byte_in};
+                            if (delay_count != 3'd4)
+                                delay_count <= delay_count + 3'd1;
+                            if (data_error)
+                                symbol_error <= 1'b1;
 
-                        // Header fields
-                        case (byte_count)
-                            12'd12: header_byte <= byte_in;
-                            12'd13: begin
-                                if ({header_byte, byte_in} == CONTROL_TYPE) begin
-                                    control_frame <= 1'b1;
-                                    fifo_rewind   <= 1'b1;
-                                end else begin
-                                    fifo_publish  <= 1'b1;
+                            // Header fields
+                            case (byte_count)
+                                12'd12: header_byte <= byte_in;
+                                12'd13: begin
+                                    if ({header_byte, byte_in} == CONTROL_TYPE) begin
+                                        control_frame <= 1'b1;
+                                        fifo_rewind   <= 1'b1;
+                                    end else begin
+                                        fifo_publish  <= 1'b1;
+                                    end
                                 end
+                                12'd14: header_byte <= byte_in;
+                                12'd15: pause_opcode <= ({header_byte, byte_in} == PAUSE_OPCODE);
+                                12'd16: pause_quanta[15:8] <= byte_in;
+                                12'd17: pause_quanta[7:0]  <= byte_in;
+                                default: ;
+                            endcase
+                        end
+
+                        // Packing
+                        if (byte_exits) begin
+                            pack_count <= pack_count + 2'd1;
+                            if (pack_count == 2'd3) begin
+                                pending_word  <= {pack_word[31:8], exit_byte};
+                                pending_valid <= 1'b1;
+                            end else if (pack_count == 2'd0) begin
+                                pending_valid <= 1'b0;
                             end
-                            12'd14: header_byte <= byte_in;
-                            12'd15: pause_opcode <= ({header_byte, byte_in} == PAUSE_OPCODE);
-                            12'd16: pause_quanta[15:8] <= byte_in;
-                            12'd17: pause_quanta[7:0]  <= byte_in;
-                            default: ;
-                        endcase
-                    end
+                        end
 
-                    // Packing
-                    if (byte_exits) begin
-                        pack_count <= pack_count + 2'd1;
-                        if (pack_count == 2'd3) begin
-                            pending_word  <= {pack_word[31:8], exit_byte};
-                            pending_valid <= 1'b1;
-                        end else if (pack_count == 2'd0) begin
-                            pending_valid <= 1'b0;
+                        // Data word, or the closing word of an overflow
+                        if (push_pending) begin
+                            if (!overflow) begin
+                                fifo_valid    <= 1'b1;
+                                fifo_data     <= {1'b0, 1'b0, 2'd0, pending_word};
+                                words_written <= 1'b1;
+                            end else begin
+                                fifo_valid     <= words_written & room_for_last;
+                                fifo_data      <= {1'b1, 1'b1, 2'd0, pending_word};
+                                fifo_publish   <= 1'b1;
+                                event_overflow <= 1'b1;
+                                state          <= STATE_DISCARD;
+                            end
+                        end
+
+                        if (frame_ends) begin
+                            state <= STATE_END;
+                            if (data_valid)
+                                truncated <= 1'b1;
                         end
                     end
 
-                    // Data word, or the closing word of an overflow
-                    if (push_pending) begin
-                        if (!overflow) begin
-                            fifo_valid    <= 1'b1;
-                            fifo_data     <= {1'b0, 1'b0, 2'd0, pending_word};
-                            words_written <= 1'b1;
-                        end else begin
-                            fifo_valid     <= words_written & room_for_last;
-                            fifo_data      <= {1'b1, 1'b1, 2'd0, pending_word};
-                            fifo_publish   <= 1'b1;
-                            event_overflow <= 1'b1;
-                            state          <= STATE_DISCARD;
-                        end
-                    end
+                    STATE_END: begin
+                        state        <= truncated ? STATE_DISCARD : STATE_IDLE;
+                        fifo_publish <= 1'b1;
 
-                    if (frame_ends) begin
-                        state <= STATE_END;
-                        if (data_valid)
-                            truncated <= 1'b1;
-                    end
-                end
-
-                STATE_END: begin
-                    state        <= truncated ? STATE_DISCARD : STATE_IDLE;
-                    fifo_publish <= 1'b1;
-
-                    if (control_frame) begin
-                        if (frame_error) begin
+                        if (control_frame) begin
+                            if (frame_error) begin
+                                event_length_error <= length_error;
+                                event_fcs_error    <= ~length_error;
+                            end else if (pause_opcode) begin
+                                pause_valid <= pause_ready;
+                            end
+                        end else if (end_has_data && room_for_last) begin
+                            fifo_valid         <= 1'b1;
+                            fifo_data          <= (pack_count != 2'd0)
+                                                  ? {1'b1, frame_error, pack_count, pack_word}
+                                                  : {1'b1, frame_error, 2'd0, pending_word};
+                            event_frame        <= ~frame_error;
                             event_length_error <= length_error;
-                            event_fcs_error    <= ~length_error;
-                        end else if (pause_opcode) begin
-                            pause_valid <= pause_ready;
+                            event_fcs_error    <= ~length_error & fcs_error;
+                        end else if (end_has_data) begin
+                            event_overflow     <= 1'b1;
+                        end else begin
+                            event_length_error <= 1'b1;
                         end
-                    end else if (end_has_data && room_for_last) begin
-                        fifo_valid         <= 1'b1;
-                        fifo_data          <= (pack_count != 2'd0)
-                                              ? {1'b1, frame_error, pack_count, pack_word}
-                                              : {1'b1, frame_error, 2'd0, pending_word};
-                        event_frame        <= ~frame_error;
-                        event_length_error <= length_error;
-                        event_fcs_error    <= ~length_error & fcs_error;
-                    end else if (end_has_data) begin
-                        event_overflow     <= 1'b1;
-                    end else begin
-                        event_length_error <= 1'b1;
                     end
-                end
 
-                default: begin
-                    fifo_publish <= 1'b1;
-                    if (!data_valid)
-                        state <= STATE_IDLE;
-                end
+                    default: begin
+                        fifo_publish <= 1'b1;
+                        if (!data_valid)
+                            state <= STATE_IDLE;
+                    end
 
-                endcase
+                    endcase
+                end
             end
         end
     end
