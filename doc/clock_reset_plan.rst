@@ -12,12 +12,23 @@ RXC onto a PCLKT pin of its own bank, from which the receive clock runs
 without a PLL. Every clock is treated as asynchronous to every other,
 including two outputs of one PLL.
 
-nextpnr routes at most eight clocks on primary networks when they reach
-block RAMs or logic, and thirteen clocks of this design do. The receive
-clocks are therefore marked noglobal at the top-level port and run on general
-routing inside their port bridge regions beside their pins. The core,
-transmit, SDRAM, USB and oscillator clocks, the forwarded SDRAM clock and the
-core reset (section 3) use the primary networks.
+A receive clock drives only the pin capture of its port, the write side of the
+receive sample buffer (section 4.1), the clock-presence divider and the
+receive reset release. The receive MAC and everything behind it run on tx_clk,
+so no receive clock reaches a block RAM or a logic input. The receive clocks
+are nevertheless kept off the primary networks by a noglobal attribute at the
+top-level port, and run on general routing beside their pins. nextpnr gives a
+clock with other than clock loads one of networks 0 to 7, but it assigns the
+networks in turn, starting from the clock with the fewest clock loads, and a
+clock with only clock loads takes the lowest free network. The eight receive
+clocks, with about 60 loads each, would therefore take networks 0 to 7 before
+the core, transmit, SDRAM and USB clocks are reached, and those would fall
+back to general routing. A test design with eight receive-style clocks
+(IDDRX1F, flip-flops and a TRELLIS_DPR16X4 write port each) and six block-RAM
+clocks of 300 flip-flops each shows exactly that: the receive clocks get
+networks 0 to 7 and no block-RAM clock gets a network. The core, transmit,
+SDRAM, USB and oscillator clocks, the forwarded SDRAM clock and the core reset
+(section 3) use the primary networks.
 
 The clocks are listed below. The nets are named as they appear after
 synthesis, which is also the name used in the LPF.
@@ -27,7 +38,9 @@ Clock             Frequency  Source                          Net                
 ================  =========  ==============================  ===========================  =====================
 osc_clk           25 MHz     oscillator, A4                  osc_clk                      main PLL, reset
                                                                                           controller
-tx_clk            125 MHz    main PLL CLKOP                  clocks.tx_clk                RGMII transmitters
+tx_clk            125 MHz    main PLL CLKOP                  clocks.tx_clk                RGMII transmitters,
+                                                                                          receive MACs and
+                                                                                          receive FIFO writes
 sdram_clk         100 MHz    main PLL CLKOS                  clocks.sdram_clk             SDRAM controller,
                                                                                           SDRAM reset
 core_clk          50 MHz     main PLL CLKOS2                 clocks.core_clk              subsystem, FIFO core
@@ -35,8 +48,9 @@ core_clk          50 MHz     main PLL CLKOS2                 clocks.core_clk    
 sdram_clk_shift   100 MHz    main PLL CLKOS3, 270 degrees    clocks.sdram_clk_shift       forwarded SDRAM clock
 usb_clk           60 MHz     bridge PLL CLKOP                clocks.usb_clk               host bridge
 usb_clkout        60 MHz     bridge chip, A19                usb_clkout                   bridge PLL only
-rx_clk[n]         125 MHz    PHY n RXC, PCLKT pin            rgmii_rxc[n]                 receiver n, clock-loss
-                                                                                          detector n
+rx_clk[n]         125 MHz    PHY n RXC, PCLKT pin            rgmii_rxc[n]                 pin capture and sample
+                                                                                          buffer writes n,
+                                                                                          clock-loss detector n
 ================  =========  ==============================  ===========================  =====================
 
 The register clock of the subsystem is core_clk with a one-in-two enable in the
@@ -94,7 +108,11 @@ phy_reset_n  osc_clk           board reset only, released after 262,144 osc_clk 
 ===========  ================  ==========================================================
 
 The core reset reaches about 21,000 flip-flops, so the FPGA build carries it
-from the controller's output flop through a DCCA on a primary network.
+from the controller's output flop through a DCCA on a primary network. Each
+port bridge also releases a copy of rx_reset[n] on tx_clk through a two-flop
+synchronizer, for the part of its receive path that runs on tx_clk (section
+4.1). The copy is asserted together with rx_reset[n] and released two or
+three tx_clk cycles after it.
 
 A PLL counts as locked after its LOCK output has been high for 256 osc_clk
 cycles (10.2 us) without a drop. Every domain reset is asserted
@@ -150,17 +168,19 @@ no routed bound. They enter osc_clk through two-flop synchronizers.
 ===============  ===============  ====================================================  ==============================  =====
 From             To               Capture cells                                         Signals                         Bound
 ===============  ===============  ====================================================  ==============================  =====
-rx_clk[n]        core_clk         rgmii[n].bridge.receive_fifo.sync_*                   receive FIFO reset handshake    20 ns
-rx_clk[n]        core_clk         rgmii[n].bridge.receive_fifo.*                        receive FIFO write pointer      8 ns
-rx_clk[n]        core_clk         rgmii[n].bridge.receive_quanta.sync_*                 PAUSE quanta toggle             20 ns
-rx_clk[n]        core_clk         rgmii[n].bridge.receive_quanta.*                      PAUSE quanta, held              8 ns
-rx_clk[n]        core_clk         rgmii[n].bridge.sync_link.*                           link level                      20 ns
-                                  rgmii[n].bridge.sync_rx_divider.*                     and clock-present level
-rx_clk[n]        core_clk         rgmii[n].bridge.count_*                               receive event counts, gray      8 ns
+rx_clk[n]        tx_clk           rgmii[n].bridge.receive_release.*                     receive reset hold              8 ns
+rx_clk[n]        tx_clk           rgmii[n].bridge.sample_buffer.*                       sample buffer write pointer     8 ns
+tx_clk           rx_clk[n]        rgmii[n].bridge.sample_buffer.*                       sample buffer read pointer      8 ns
+rx_clk[n]        core_clk         rgmii[n].bridge.sync_rx_divider.*                     clock-present level             20 ns
 rx_clk[n]        core_clk         status_meta*                                          receive reset state             20 ns
-core_clk         rx_clk[n]        rgmii[n].bridge.receive_fifo.sync_*                   receive FIFO reset handshake    8 ns
-core_clk         rx_clk[n]        rgmii[n].bridge.receive_fifo.*                        receive FIFO read pointer       8 ns
-core_clk         rx_clk[n]        rgmii[n].bridge.receive_quanta.sync_*                 PAUSE quanta acknowledge        8 ns
+tx_clk           core_clk         rgmii[n].bridge.receive_fifo.sync_*                   receive FIFO reset handshake    20 ns
+tx_clk           core_clk         rgmii[n].bridge.receive_fifo.*                        receive FIFO write pointer      8 ns
+tx_clk           core_clk         rgmii[n].bridge.receive_quanta.sync_*                 PAUSE quanta toggle             20 ns
+tx_clk           core_clk         rgmii[n].bridge.receive_quanta.*                      PAUSE quanta, held              8 ns
+tx_clk           core_clk         rgmii[n].bridge.sync_link.*                           link level                      20 ns
+core_clk         tx_clk           rgmii[n].bridge.receive_fifo.sync_*                   receive FIFO reset handshake    8 ns
+core_clk         tx_clk           rgmii[n].bridge.receive_fifo.*                        receive FIFO read pointer       8 ns
+core_clk         tx_clk           rgmii[n].bridge.receive_quanta.sync_*                 PAUSE quanta acknowledge        8 ns
 core_clk         tx_clk           rgmii[n].bridge.transmit_fifo.sync_*                  transmit FIFO reset handshake   8 ns
 core_clk         tx_clk           rgmii[n].bridge.transmit_fifo.*                       transmit FIFO write pointer     8 ns
 core_clk         tx_clk           rgmii[n].bridge.settings.sync_*                       port settings toggle            8 ns
@@ -169,7 +189,7 @@ core_clk         tx_clk           rgmii[n].bridge.sync_xoff.*                   
 tx_clk           core_clk         rgmii[n].bridge.transmit_fifo.sync_*                  transmit FIFO reset handshake   20 ns
 tx_clk           core_clk         rgmii[n].bridge.transmit_fifo.*                       transmit FIFO read pointer      8 ns
 tx_clk           core_clk         rgmii[n].bridge.settings.sync_*                       port settings acknowledge       20 ns
-tx_clk           core_clk         rgmii[n].bridge.count_*                               transmit event counts, gray     8 ns
+tx_clk           core_clk         rgmii[n].bridge.count_*                               port event counts, gray         8 ns
 tx_clk           core_clk         status_meta*                                          transmit reset state            20 ns
 usb_clk          core_clk         host.core_request_meta*                               register request level          20 ns
 usb_clk          core_clk         host.*                                                register address and data,      16.7 ns
@@ -207,6 +227,61 @@ from this document. It fails a run when a crossing path matches no row, when
 a row matches no path of the routed design (a crossing that cannot be
 measured), or when a path is longer than its row's bound. ``make pnr`` runs it
 on every seed.
+
+4.1 Receive sample buffer
+-------------------------
+
+Each port captures RXD and RX_CTL on rx_clk[n] in its IDDRX1F cells and
+writes the ten bits of every receive clock cycle into a 16-entry distributed
+RAM, with gray-coded write and read pointers crossing through two-flop
+synchronizers. The read side runs on tx_clk and hands one sample to the
+receive MAC on each cycle in which the buffer is not empty. The MAC advances
+only on those cycles. The receive reset rx_reset[n] clears the write side,
+and a copy released through a two-flop synchronizer on tx_clk clears the read
+side, the MAC, the write side of the receive FIFO, the PAUSE quanta handshake
+and the receive counter sources.
+
+When the receive clock is slower than tx_clk, the read side finds the buffer
+empty about once in 10,000 cycles and the MAC simply waits. When it is
+faster, the write side deletes idle samples (RX_CTL low on both edges) while
+its fill count is above 8, half of the buffer. The first two idle samples
+after a non-idle one are always written, because the MAC spends the first on
+ending the frame and may need the second to leave its discard state. A
+sample that is not idle is never deleted, so no sample inside a frame is
+lost or repeated. The write side also refuses a write to a full buffer, which
+the bound below never reaches.
+
+The fill count of the write side includes entries that the read side has
+already taken, because it sees the read pointer up to three rx_clk cycles
+late. The specification allows the two clocks to differ by 100 ppm. Between
+two deletable idle samples there are at most the largest outer frame of 2,098
+bytes, its 8 bytes of preamble and SFD and the two idle samples that are kept,
+2,108 samples in all. Over that stretch a receive clock 100 ppm above tx_clk
+writes 0.21 samples more than tx_clk reads, so at most one. The fill count
+therefore stays at or below 8 + 1 + 1 = 10 of 16 entries, the last one for a
+sample in flight through the synchronizer, and six entries are spare. While
+the count is above 8, every gap of three or more idle samples deletes at least
+one sample, which exceeds the 0.21 sample gained per frame. The drift test of
+the RGMII bench runs 64 back-to-back frames of 2,098 bytes with 12-byte gaps
+with the receive clock 100 ppm above and below tx_clk, and once more with
+deletion disabled, which must fail. The results are listed below, with the
+samples that the write side did not write and the peak of its fill count.
+
+======================  ======  =======  =========  ============================
+Receive clock           Frames  Deleted  Peak fill  Result
+======================  ======  =======  =========  ============================
+100 ppm faster          64      11       9          pass
+100 ppm slower          64      0        5          pass
+faster, no deletion     64      4        16         3 frames corrupted, as
+                                                    planted
+======================  ======  =======  =========  ============================
+
+The sample words themselves cross through the distributed RAM. An entry is
+written on the rx_clk edge that advances the write pointer, and the read side
+uses it no earlier than the third tx_clk edge after that, so it has at least
+two tx_clk periods (16 ns) to settle. nextpnr does not time the RAM from its
+write clock to its read output, so this path has no row in the crossing
+table.
 
 5 Timing checks
 ===============

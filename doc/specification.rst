@@ -77,14 +77,18 @@ osc_clk          25 MHz     board oscillator                   main PLL, reset c
 core_clk         50 MHz     main PLL                           subsystem, FIFO core sides,
                                                                register bus
 register clock   25 MHz     core_clk divided by two            register file
-tx_clk           125 MHz    main PLL                           eight RGMII transmitters
-rx_clk[n]        125 MHz    RXC of PHY n, independent          RGMII receiver n
+tx_clk           125 MHz    main PLL                           eight RGMII transmitters and
+                                                               receive MACs
+rx_clk[n]        125 MHz    RXC of PHY n, independent          RGMII pin capture n
 sdram_clk        100 MHz    main PLL, and a shifted copy       SDRAM controller
 usb_clk          60 MHz     bridge chip, deskewed by a PLL     host bridge
 ===============  =========  =================================  ==============================
 
-The PLL settings, the clock crossings and their bounds are given in the clock
-and reset plan.
+Each receive clock drives only the pin capture of its port and the write
+side of a 16-entry sample buffer. The receive MAC reads the buffer on tx_clk
+and advances only on cycles that bring a sample. The buffer size, its idle
+deletion rule, the PLL settings, the clock crossings and their bounds are
+given in the clock and reset plan.
 
 
 2 Formats
@@ -916,18 +920,20 @@ core       every core-domain flop: lanes,          nothing of the core domain. T
 tx         the eight transmitters and the tx       every register, counter, SA and
            sides of the transmit FIFOs. Frames     buffer. The lanes keep their
            on the wire are cut.                    payloads and resume sending after
-                                                   the release.
+                                                   the release. The receivers run on
+                                                   tx_clk but keep running, because
+                                                   only their own resets clear them.
 sdram      the SDRAM controller and the sdram      everything in the core domain. Trace
            side of the trace FIFO                  records written meanwhile are lost
                                                    and counted (event 0x3F).
 usb        the USB side of the host bridge and     every register. An access already
            of its command and answer FIFOs         passed to the register file is
                                                    carried out, and its answer is lost.
-rx n       receiver n and the rx side of its       everything in the core domain. The
-           receive FIFO                            link of port n is down until the
-                                                   release, with the outcomes of a link
-                                                   loss (sections 4.5 and 5.8) when n
-                                                   is an outer port.
+rx n       the pin capture and sample buffer of    everything in the core domain. The
+           port n, and through a copy of the       link of port n is down until the
+           reset released on tx_clk, receiver n    release, with the outcomes of a link
+           and the write side of its receive       loss (sections 4.5 and 5.8) when n
+           FIFO                                    is an outer port.
 board      every domain, and the PHYs are reset    nothing
 =========  ======================================  ======================================
 
@@ -943,10 +949,10 @@ outcome for each FIFO is listed below.
 ===============  =====================================  =====================================
 FIFO             Write side resets or loses its clock   Read side resets
 ===============  =====================================  =====================================
-receive          The core side ends the open frame      rx_valid stays low. The rx side drops
-(rx_clk[n] to    with one extra last word with error    the frame it is writing and discards
-core_clk)        set, counted in RX_ABORTED. After      bytes until the next frame start.
-                 the release the rx side discards
+receive          The core side ends the open frame      rx_valid stays low. The receiver
+(tx_clk to       with one extra last word with error    drops the frame it is writing and
+core_clk)        set, counted in RX_ABORTED. After      discards bytes until the next frame
+                 the release the receiver discards      start.
                  bytes until the next frame start.
 transmit         The tx side ends the frame on the      tx_ready stays low for new frames.
 (core_clk to     wire with an inverted FCS, and         The rest of an open frame is taken
@@ -1337,13 +1343,13 @@ core events        40 ns    6       --      3      7      RX_ABORTED, TX_DROPPED
                                                           PAUSE_RECEIVED
 =================  =======  ======  ======  =====  =====  ==================================
 
-The receive MAC needs three rx_clk cycles from one frame start to the next
-(the SFD, the end and the status), which sets the period of a runt. A frame
-of 64 bytes or more takes 84 byte times with its preamble and gap. Core
-events are taken as one per two core cycles, well above their real rate of one
-per frame or per reset. One block RAM for all 96 counters would visit each
-counter once in 96 cycles (1.92 us), and the octet and runt counts would then
-need 9 and 8 bits.
+The receive MAC needs three samples from one frame start to the next (the SFD,
+the end and the status), and it takes at most one sample per tx_clk cycle,
+which sets the period of a runt. A frame of 64 bytes or more takes 84 byte
+times with its preamble and gap. Core events are taken as one per two core
+cycles, well above their real rate of one per frame or per reset. One block
+RAM for all 96 counters would visit each counter once in 96 cycles (1.92 us),
+and the octet and runt counts would then need 9 and 8 bits.
 
 
 9 Protocol model check
