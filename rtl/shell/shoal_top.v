@@ -8,10 +8,10 @@ module shoal_top #(
     input  wire        osc_clk,
     input  wire        board_reset_n,
 
-    // nextpnr gives only eight global networks to clocks that reach block
-    // RAMs or logic, and the thirteen such clocks would leave the core and
-    // transmit clocks on general routing. Each receive clock therefore stays
-    // on general routing beside its pins.
+    // nextpnr hands out global networks starting from the clock with the
+    // fewest loads, so the receive clocks would take networks 0 to 7 ahead of
+    // the core and transmit clocks, which need them for their block RAMs.
+    // Each receive clock therefore stays on general routing beside its pins.
     (* noglobal *)
     input  wire [7:0]  rgmii_rxc,
     input  wire [31:0] rgmii_rxd,
