@@ -107,8 +107,8 @@ module rgmii_port #(
     // Receive samples (rx_clk to tx_clk)
     // =======================================================================
     // Only the pin capture, the sample buffer write side and the clock
-    // presence divider run on the receive clock, so that the clock reaches
-    // no block RAM and can take a primary network.
+    // presence divider run on the receive clock, so that its skew on general
+    // routing touches a few flops and no block RAM.
     wire       receive_reset;
     wire       sample_valid;
     wire [3:0] sample_data_rise;

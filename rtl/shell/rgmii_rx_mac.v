@@ -78,6 +78,7 @@ module rgmii_rx_mac #(
     // =======================================================================
     reg [2:0]  state;
     reg [11:0] byte_count;
+    reg        byte_limit;
     reg [31:0] crc;
     reg        crc_match;
     reg [31:0] delay_line;
@@ -103,8 +104,8 @@ module rgmii_rx_mac #(
     );
 
     wire in_frame    = step & (state == STATE_FRAME);
-    wire frame_byte  = in_frame & data_valid & (byte_count != MAX_FRAME);
-    wire frame_ends  = in_frame & ~(data_valid & (byte_count != MAX_FRAME));
+    wire frame_byte  = in_frame & data_valid & ~byte_limit;
+    wire frame_ends  = in_frame & ~(data_valid & ~byte_limit);
     wire byte_exits  = frame_byte & (delay_count == 3'd4) & ~control_frame;
     wire [7:0] exit_byte = delay_line[31:24];
 
@@ -134,9 +135,11 @@ module rgmii_rx_mac #(
     always @(posedge clk) begin
         if (state == STATE_IDLE || state == STATE_PREAMBLE) begin
             byte_count <= 12'd0;
+            byte_limit <= 1'b0;
             crc        <= 32'hFFFFFFFF;
         end else if (frame_byte) begin
             byte_count <= byte_count + 12'd1;
+            byte_limit <= (byte_count == MAX_FRAME - 12'd1);
             crc        <= crc_next;
         end
     end
