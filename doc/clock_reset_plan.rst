@@ -185,11 +185,14 @@ core_clk         tx_clk           rgmii[n].bridge.transmit_fifo.sync_*          
 core_clk         tx_clk           rgmii[n].bridge.transmit_fifo.*                       transmit FIFO write pointer     8 ns
 core_clk         tx_clk           rgmii[n].bridge.settings.sync_*                       port settings toggle            8 ns
 core_clk         tx_clk           rgmii[n].bridge.settings.*                            port settings, held             8 ns
+core_clk         tx_clk           rgmii[n].bridge.transmitter.*                         port settings, held, at their   8 ns
+                                  rgmii[n].bridge.flow_control.*                        users
 core_clk         tx_clk           rgmii[n].bridge.sync_xoff.*                           PAUSE request level             8 ns
+core_clk         tx_clk           rgmii[n].bridge.counter_bank.*                        counter reset hold              8 ns
 tx_clk           core_clk         rgmii[n].bridge.transmit_fifo.sync_*                  transmit FIFO reset handshake   20 ns
 tx_clk           core_clk         rgmii[n].bridge.transmit_fifo.*                       transmit FIFO read pointer      8 ns
 tx_clk           core_clk         rgmii[n].bridge.settings.sync_*                       port settings acknowledge       20 ns
-tx_clk           core_clk         rgmii[n].bridge.count_*                               port event counts, gray         8 ns
+tx_clk           core_clk         rgmii[n].bridge.counter_bank.*                        port event counts, gray         8 ns
 tx_clk           core_clk         status_meta*                                          transmit reset state            20 ns
 usb_clk          core_clk         host.core_request_meta*                               register request level          20 ns
 usb_clk          core_clk         host.*                                                register address and data,      16.7 ns
