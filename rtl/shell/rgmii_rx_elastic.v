@@ -54,8 +54,9 @@ module rgmii_rx_elastic #(
     reg  [POINTER_WIDTH-1:0] read_gray;
     (* keep *) reg [POINTER_WIDTH-1:0] read_gray_meta;
     reg  [POINTER_WIDTH-1:0] read_gray_sync;
+    reg  [POINTER_WIDTH-1:0] read_pointer_seen;
 
-    wire [POINTER_WIDTH-1:0] write_fill = write_pointer - to_binary(read_gray_sync);
+    wire [POINTER_WIDTH-1:0] write_fill = write_pointer - read_pointer_seen;
 
     // RX_CTL low on both edges is idle between frames. Two such samples
     // after every frame are always kept, because the MAC spends the first
@@ -66,17 +67,19 @@ module rgmii_rx_elastic #(
 
     always @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset) begin
-            capture        <= 10'd0;
-            idle_history   <= 2'b00;
-            write_pointer  <= {POINTER_WIDTH{1'b0}};
-            write_gray     <= {POINTER_WIDTH{1'b0}};
-            read_gray_meta <= {POINTER_WIDTH{1'b0}};
-            read_gray_sync <= {POINTER_WIDTH{1'b0}};
+            capture           <= 10'd0;
+            idle_history      <= 2'b00;
+            write_pointer     <= {POINTER_WIDTH{1'b0}};
+            write_gray        <= {POINTER_WIDTH{1'b0}};
+            read_gray_meta    <= {POINTER_WIDTH{1'b0}};
+            read_gray_sync    <= {POINTER_WIDTH{1'b0}};
+            read_pointer_seen <= {POINTER_WIDTH{1'b0}};
         end else begin
-            capture        <= {rx_ctl_fall, rx_ctl_rise, rx_data_fall, rx_data_rise};
-            idle_history   <= {idle_history[0], capture_idle};
-            read_gray_meta <= read_gray;
-            read_gray_sync <= read_gray_meta;
+            capture           <= {rx_ctl_fall, rx_ctl_rise, rx_data_fall, rx_data_rise};
+            idle_history      <= {idle_history[0], capture_idle};
+            read_gray_meta    <= read_gray;
+            read_gray_sync    <= read_gray_meta;
+            read_pointer_seen <= to_binary(read_gray_sync);
             if (write_enable) begin
                 write_pointer <= write_pointer + 1'b1;
                 write_gray    <= to_gray(write_pointer + 1'b1);

@@ -54,6 +54,7 @@ module rgmii_rx_mac #(
     reg       data_valid;
     reg       data_error;
     reg       step;
+    reg       byte_step;
 
     always @(posedge clk or posedge reset) begin
         // Reset as if in mid-frame, so a frame start is only taken after
@@ -63,8 +64,10 @@ module rgmii_rx_mac #(
             data_valid <= 1'b1;
             data_error <= 1'b0;
             step       <= 1'b0;
+            byte_step  <= 1'b0;
         end else begin
-            step <= sample_valid;
+            step      <= sample_valid;
+            byte_step <= sample_valid & rx_ctl_rise;
             if (sample_valid) begin
                 byte_in    <= {rx_data_fall, rx_data_rise};
                 data_valid <= rx_ctl_rise;
@@ -104,17 +107,29 @@ module rgmii_rx_mac #(
     );
 
     wire in_frame    = step & (state == STATE_FRAME);
-    wire frame_byte  = in_frame & data_valid & ~byte_limit;
+    wire frame_byte  = byte_step & (state == STATE_FRAME) & ~byte_limit;
     wire frame_ends  = in_frame & ~(data_valid & ~byte_limit);
     wire byte_exits  = frame_byte & (delay_count == 3'd4) & ~control_frame;
     wire [7:0] exit_byte = delay_line[31:24];
 
     // A data word needs room for itself and for the closing word, so an
-    // overflowing frame can always be ended with its error flag. fifo_free
-    // trails the writes by two clocks, which is safe because data words are
-    // four clocks apart and the closing word uses the spare word.
-    wire room_for_data = (fifo_free > {{ADDR_WIDTH{1'b0}}, 1'b1});
-    wire room_for_last = (fifo_free != {(ADDR_WIDTH+1){1'b0}});
+    // overflowing frame can always be ended with its error flag. The room
+    // flags trail the writes by three clocks, which is safe because data
+    // words are at least four clocks apart and the closing word uses the
+    // spare word.
+    reg room_for_data;
+    reg room_for_last;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            room_for_data <= 1'b0;
+            room_for_last <= 1'b0;
+        end else begin
+            room_for_data <= (fifo_free > {{ADDR_WIDTH{1'b0}}, 1'b1});
+            room_for_last <= (fifo_free != {(ADDR_WIDTH+1){1'b0}});
+        end
+    end
+
     wire push_pending  = byte_exits & (pack_count == 2'd0) & pending_valid;
     wire overflow      = push_pending & ~room_for_data;
 
