@@ -255,27 +255,28 @@ lost or repeated. The write side also refuses a write to a full buffer, which
 the bound below never reaches.
 
 The fill count of the write side includes entries that the read side has
-already taken, because it sees the read pointer up to three rx_clk cycles
-late. The specification allows the two clocks to differ by 100 ppm. Between
-two deletable idle samples there are at most the largest outer frame of 2,098
+already taken, because it sees the read pointer up to four rx_clk cycles late.
+The specification allows the two clocks to differ by 100 ppm. Between two
+deletable idle samples there are at most the largest outer frame of 2,098
 bytes, its 8 bytes of preamble and SFD and the two idle samples that are kept,
 2,108 samples in all. Over that stretch a receive clock 100 ppm above tx_clk
 writes 0.21 samples more than tx_clk reads, so at most one. The fill count
-therefore stays at or below 8 + 1 + 1 = 10 of 16 entries, the last one for a
-sample in flight through the synchronizer, and six entries are spare. While
-the count is above 8, every gap of three or more idle samples deletes at least
-one sample, which exceeds the 0.21 sample gained per frame. The drift test of
-the RGMII bench runs 64 back-to-back frames of 2,098 bytes with 12-byte gaps
-with the receive clock 100 ppm above and below tx_clk, and once more with
-deletion disabled, which must fail. The results are listed below, with the
-samples that the write side did not write and the peak of its fill count.
+therefore stays at or below 10 of 16 entries, 8 for the threshold, one for an
+idle sample written at exactly the threshold and one for the sample gained
+over a frame, and six entries are spare. While the count is above 8, every gap
+of three or more idle samples deletes at least one sample, which exceeds the
+0.21 sample gained per frame. The drift test of the RGMII bench runs 64
+back-to-back frames of 2,098 bytes with 12-byte gaps with the receive clock
+100 ppm above and below tx_clk, and once more with deletion disabled, which
+must fail. The results are listed below, with the samples that the write side
+did not write and the peak of its fill count.
 
 ======================  ======  =======  =========  ============================
 Receive clock           Frames  Deleted  Peak fill  Result
 ======================  ======  =======  =========  ============================
-100 ppm faster          64      11       9          pass
-100 ppm slower          64      0        5          pass
-faster, no deletion     64      4        16         3 frames corrupted, as
+100 ppm faster          64      12       9          pass
+100 ppm slower          64      0        6          pass
+faster, no deletion     64      5        16         5 frames corrupted, as
                                                     planted
 ======================  ======  =======  =========  ============================
 
