@@ -9,6 +9,7 @@ import re
 import sys
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+CLOCK_ROW = re.compile(r"^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+(PASS|FAIL)")
 
 
 def main():
@@ -33,11 +34,12 @@ def main():
             hold = ""
             with open(summary) as handle:
                 for line in handle:
-                    fields = line.split()
-                    if len(fields) >= 5 and fields[1].replace(".", "").isdigit() and fields[2] != "--":
-                        margin = float(fields[2]) / float(fields[1])
+                    row = CLOCK_ROW.match(line)
+                    if row:
+                        name, target, achieved = row.group(1), row.group(2), row.group(3)
+                        margin = float(achieved) / float(target)
                         if worst is None or margin < worst[0]:
-                            worst = (margin, fields[0], fields[2], fields[1])
+                            worst = (margin, name, achieved, target)
                     if line.startswith("hold:"):
                         hold = line.split(",")[1].strip() if "," in line else line.strip()
             if worst:

@@ -64,6 +64,10 @@ expect pass bitstream_released   python3 flow/check_bitstream.py $cases/unpacked
 expect fail bitstream_enabled    python3 flow/check_bitstream.py $cases/unpacked_port_enabled.config --bank8-pios 2
 expect fail bitstream_few_pios   python3 flow/check_bitstream.py $cases/unpacked_released.config
 
+# Release summary over the seeds
+expect pass summary_met           python3 flow/release_summary.py --flow $cases/summary_met --committed 1 --seeds "1 2"
+expect fail summary_missed        python3 flow/release_summary.py --flow $cases/summary_missed --committed 1 --seeds "1 2"
+
 # Router settings
 expect pass route_settings_top    python3 flow/route_settings.py $cases/netlist_top.json /tmp/route_settings_$$.json
 expect fail route_settings_no_top python3 flow/route_settings.py $cases/netlist_no_top.json /tmp/route_settings_$$.json
