@@ -266,8 +266,11 @@ Flow hold check                  5 at -0.010 ns   1 at -0.010 ns   2 at -0.010 n
 ===================  ==========  ===============  ===============  ===============  ===============
 
 The core clock met its target on seeds 1 and 3. Its worst paths on seeds 2
-and 4 (20.48 and 20.41 ns) leave the decap lanes for the host bridge and
-the register file. The transmit clock's worst paths on seeds 3 and 4 start
+and 4 (20.48 and 20.41 ns) join the quiesce handshake of the SA context, in
+the middle of row 70, and the decap lane of tunnel 1, at the top right:
+from the lane's quiesce request on seed 2 and from the SA context's
+pending quiesce into the lane's control event on seed 4, with 4.8 and 5.0
+ns of routing in one net. The transmit clock's worst paths on seeds 3 and 4 start
 at the transmit FIFOs' write pointer synchronizers, 10 logic levels deep,
 and the receive clocks fail on every seed as before. The crossing check
 finds the same 16 unmeasured rows and 40 unlisted paths as in section 5.
