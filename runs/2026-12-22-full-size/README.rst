@@ -277,6 +277,13 @@ finds the same 16 unmeasured rows and 40 unlisted paths as in section 5.
 The placement of seed 1 is shown in placement_c75f604_seed1.png, with the
 block groups of the plan outlined.
 
+The configuration of seed 1 was packed by hand with ``ecppack`` (2.4 MB,
+not kept) to see the bank 8 check on the whole design, because ``make
+bitstream`` needs a seed that meets timing. flow/check_bitstream.py read it
+back through ``ecpunpack``: ``PASS, no sysCONFIG port enabled, 13 bank 8 PIOs
+configured``. The design misses timing, so this bitstream is not one to
+load.
+
 8 Not checked
 =============
 
