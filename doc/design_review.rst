@@ -312,11 +312,17 @@ work.
        were left on general routing.
      - serious
      - The receive clocks stay on general routing beside their pins
-       (noglobal), and the core reset takes a global through a DCCA
-       (Clock and Reset Plan, section 1).
-     - Record 2026-12-21-full-size lists the globals of the next run.
-       Receive-clock skew inside a port bridge is not checked against the
-       0.1 ns hold margin.
+       (noglobal), and the core reset takes a global through a DCCA. The
+       receive MAC and FIFO write side run on tx_clk behind a 16-entry
+       sample buffer, so a receive clock drives only its pin capture, the
+       buffer's write side and the clock-presence divider (Clock and Reset
+       Plan, sections 1 and 4.1).
+     - Record 2026-12-21-full-size lists the globals. Record
+       2026-12-22-full-size shows the hold violations that the receive
+       clocks on general routing caused before the sample buffer (127 to
+       306 per seed, worst -1.13 ns), and 10 to 24 per seed at commit
+       4ec98d9, still on the receive clocks. The drift bench of ``make test-rgmii`` checks the buffer at 100 ppm
+       either way, with a planted fault caught.
    * - 5
      - A 2048 x 9 block keeps two words in one row, and the SA context reads
        and writes neighbouring words in consecutive operations. Its FPGA

@@ -284,11 +284,66 @@ back through ``ecpunpack``: ``PASS, no sysCONFIG port enabled, 13 bank 8 PIOs
 configured``. The design misses timing, so this bitstream is not one to
 load.
 
-8 Not checked
+8 Release runs with the receive path on tx_clk
+==============================================
+
+Commit 4ec98d9 moves the receive MAC and the receive FIFO's write side onto
+tx_clk behind a 16-entry sample buffer in distributed RAM, so each receive
+clock drives only its pin capture, the buffer's write side and the
+clock-presence divider. The netlist packs to 71,286 LUT cells (85.2 %),
+38,938 flip-flops, 1,072 distributed-RAM write ports and 193 block RAMs.
+``make release-pnr JOBS=4`` at that commit placed and routed all four seeds,
+and the checks were run by hand on the failed reports as before. The
+release summary reads ``release-pnr: FAIL, committed seed missed, 0 of 3
+other seeds met``. The results are listed below.
+
+===================  ==========  ==============  ==============  ==============  ==============
+Clock                Target MHz  Seed 1          Seed 2          Seed 3          Seed 4
+===================  ==========  ==============  ==============  ==============  ==============
+core_clk             50          52.41           54.12           55.06           54.70
+tx_clk               125         93.32 FAIL      96.38 FAIL      104.03 FAIL     86.11 FAIL
+sdram_clk            100         82.20 FAIL      91.90 FAIL      81.31 FAIL      94.65 FAIL
+rgmii_rxc[0..7]      125         126.0-189.7     123.8-193.6     141.2-211.3     130.1-185.8
+                                                 rxc[3] FAIL
+usb_clk              60          103.85          99.63           99.56           100.13
+osc_clk              25          200.48          154.15          145.92          199.72
+Routed at iteration              468             441             468             327
+nextpnr hold errors              10              24              24              11
+Flow hold check                  2 at -0.010 ns  1 at -0.010 ns  1 at -0.010 ns  1 at -0.010 ns
+===================  ==========  ==============  ==============  ==============  ==============
+
+The core clock meets 50 MHz on all four seeds and the receive clocks on
+three, with rgmii_rxc[3] at 123.75 MHz on seed 2. nextpnr's hold errors
+fell from 127 to 306 a seed to 10 to 24. They remain on the receive clocks,
+whose general routing still reaches the buffer's capture flip-flops with up
+to 2.6 ns of skew where the placer put them several tiles from the pins
+(rgmii[4].bridge.sample_buffer.capture at (111,37), 15 columns in, on seed 4).
+
+tx_clk now fails on every seed. Its worst paths run through the receive
+logic that moved onto it: the receive FIFO's read pointer synchronizer and
+its gray-to-binary decode (10 logic levels, seeds 2 and 4) and the receive
+MAC's state into the FIFO write (seeds 1 and 3), 9.6 to 11.6 ns against 8.
+sdram_clk fails as before on the record FIFO's read path.
+
+The crossing plan of the merge names the counter and settings crossings by
+their real cells, and the 16 unmeasured rows and 40 unlisted paths of the
+earlier runs are gone. Three paths from usb_clk to core_clk into the
+register file and the trace capture's SA enable copy match no listed
+crossing, and on seed 2 the receive reset copy of port 3 crosses to tx_clk
+in 8.131 ns against its 8.0 ns bound. The placement of seed 3 is shown in
+placement_4ec98d9_seed3.png.
+
+9 Not checked
 =============
 
-The diagnostic runs have no hold check of the flow (check_timing.py needs
-the detailed net timings) and no bitstream. Only nextpnr's own hold
-analysis was read for them. The claim about the static placer's region
-handling rests on reading the public source, which was not compared with
-release 0.11.1 line by line.
+The diagnostic runs before section 6 have no hold check of the flow
+(check_timing.py needs the detailed net timings) and no bitstream. Only
+nextpnr's own hold analysis was read for them. The claim about the static
+placer's region handling rests on reading the public source, which was not
+compared with release 0.11.1 line by line. No seed of any run meets every
+clock, so ``make pnr`` fails and no bitstream is released. The asynchronous
+preset path of the transmit reset releases is argued from the structure of
+the synchronizer, not excepted in the tool. The I/O budgets were not redone
+on the routed design, and the sample buffer's distributed-RAM read, which
+nextpnr does not time from its write clock, is argued in the Clock and
+Reset Plan, not measured.
