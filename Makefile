@@ -116,8 +116,8 @@ $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	    --floorplan $(FLOW)/seed$*/floorplan.txt
 	python3 flow/check_timing.py --report $< --lpf $(LPF) --routed $(FLOW)/seed$*/routed.json \
 	    --summary $(FLOW)/seed$*/timing.txt
-	python3 flow/check_crossings.py --report $< --plan doc/clock_reset_plan.rst \
-	    --summary $(FLOW)/seed$*/crossings.txt
+	python3 flow/check_crossings.py --report $< --routed $(FLOW)/seed$*/routed.json \
+	    --plan doc/clock_reset_plan.rst --summary $(FLOW)/seed$*/crossings.txt
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt >> $(FLOW)/seed$*/timing.txt
 	touch $@
 

@@ -149,14 +149,21 @@ destination has taken it. nextpnr ignores set_false_path, so the crossings are
 left unconstrained in the placer and their routed delays are bounded after
 routing instead.
 
-Two bounds are used. A gray-code pointer, a gray event count or a held data
+Three bounds are used. A gray-code pointer, a gray event count or a held data
 word must arrive within the period of the faster clock of the pair, so that
 two bits of one value never land in different destination cycles and a held
 word is settled before the synchronized toggle that releases it. A level into
-a two-flop synchronizer, including a reset hold into its release synchronizer,
-must arrive within one destination period. The measured delay runs from the
-launching clock edge to the capturing flop's input, clock-to-output and any
-logic in front of the flop included.
+a two-flop synchronizer must arrive within one destination period. A reset
+hold into a release synchronizer is not a data path. It asserts the
+synchronizer asynchronously, and its release may fall anywhere in the
+destination cycle, so its routed delay only adds to the release latency. Such
+a row is bounded by the latency that its domain can accept, which is taken as
+one destination period unless a longer one is derived (section 4.2). What
+protects a release synchronizer against metastability is the time that its
+first stage has to resolve, which is checked on the stage-to-stage path
+(section 4.2). The measured delay runs from the launching clock edge to the
+capturing flop's input, clock-to-output and any logic in front of the flop
+included.
 
 The crossings are listed below by the cells that capture them, after
 flattening (``*`` matches any text, ``[n]`` stands for port n, 0 to 7). A path
@@ -168,7 +175,7 @@ no routed bound. They enter osc_clk through two-flop synchronizers.
 ===============  ===============  ====================================================  ==============================  =====
 From             To               Capture cells                                         Signals                         Bound
 ===============  ===============  ====================================================  ==============================  =====
-rx_clk[n]        tx_clk           rgmii[n].bridge.receive_release.*                     receive reset hold              8 ns
+rx_clk[n]        tx_clk           rgmii[n].bridge.receive_release.*                     receive reset hold              40 ns
 rx_clk[n]        tx_clk           rgmii[n].bridge.sample_buffer.*                       sample buffer write pointer     8 ns
 tx_clk           rx_clk[n]        rgmii[n].bridge.sample_buffer.*                       sample buffer read pointer      8 ns
 rx_clk[n]        core_clk         rgmii[n].bridge.sync_rx_divider.*                     clock-present level             20 ns
@@ -197,6 +204,10 @@ tx_clk           core_clk         status_meta*                                  
 usb_clk          core_clk         host.core_request_meta*                               register request level          20 ns
 usb_clk          core_clk         host.*                                                register address and data,      16.7 ns
                                                                                         held
+usb_clk          core_clk         subsystem.registers.sa_high_TRELLIS_FF_Q              register address bit 2, held,   16.7 ns
+                                                                                        register file copy
+usb_clk          core_clk         subsystem.trace.sa_enable_host.*_RAD_TRELLIS_FF_Q*    register address bits 2 to 4,   16.7 ns
+                                                                                        held, trace capture copy
 core_clk         usb_clk          host.cross_done_meta*                                 register done level             16.7 ns
 core_clk         usb_clk          host.*                                                register status and answer,     16.7 ns
                                                                                         held
@@ -225,11 +236,32 @@ usb_clk          osc_clk          resets.soft_meta*                             
 sdram_clk        sdram_clk_shift  sdram_pins.clock_run*                                 forwarded clock enable reset    10 ns
 ===============  ===============  ====================================================  ==============================  =====
 
-flow/check_crossings.py reads this table and the clock table of section 1
-from this document. It fails a run when a crossing path matches no row, when
-a row matches no path of the routed design (a crossing that cannot be
-measured), or when a path is longer than its row's bound. ``make pnr`` runs it
-on every seed.
+Two rows name their cells after aliases in the flattened netlist. Synthesis
+keeps a second copy of bits 2 to 4 of the core-side register address
+(reg_address of the host bridge). It names bit 2 after the register file's
+sa_high, and the copies after the read address of the trace capture's SA
+enable RAM (sa_enable_host), which they drive. All are loaded from
+cross_address under the same enable as the other reg_address bits. The usb side sets
+cross_address on the edge that raises cross_request and holds it until it has
+seen done, and the core loads it only while core_request_sync is high, at
+least two core_clk edges after the request. The copies therefore follow the
+held-word protocol of the host bridge and carry its 16.7 ns bound. If these
+bits are later resynchronized in the RTL, the two rows change with them.
+
+flow/check_crossings.py reads this table, the tables of sections 4.1 and 4.2
+and the clock table of section 1 from this document, together with the
+routed report and netlist of a seed. It fails a run when a crossing path
+matches no row, when a row matches no path of the routed design (a crossing
+that cannot be measured), or when a path is longer than its row's bound.
+``make pnr`` runs it on every seed.
+
+nextpnr's report lists an input once for each clock that launches a path to
+it, but writes a single launch clock for each net, that of its first input.
+The check therefore finds the launching clocks of every input in the routed
+netlist, by tracing back through combinational cells to registers, block RAM
+outputs and I/O registers. An input that two or more clocks reach is given,
+for each of them, the latest arrival that the report lists for it, which can
+only overstate a crossing.
 
 4.1 Receive sample buffer
 -------------------------
@@ -281,11 +313,88 @@ faster, no deletion     64      5        16         5 frames corrupted, as
 ======================  ======  =======  =========  ============================
 
 The sample words themselves cross through the distributed RAM. An entry is
-written on the rx_clk edge that advances the write pointer, and the read side
-uses it no earlier than the third tx_clk edge after that, so it has at least
-two tx_clk periods (16 ns) to settle. nextpnr does not time the RAM from its
-write clock to its read output, so this path has no row in the crossing
-table.
+written on the rx_clk edge that also advances write_gray. The read side
+captures write_gray in write_gray_meta no earlier than the first tx_clk edge
+after that, in write_gray_sync one edge later, and the MAC takes the sample on
+the edge after that, the third. The entry is therefore stable for at least two
+tx_clk periods (16 ns) before it is used, plus the routed delay of the write
+pointer, which covers the skew of rx_clk between the RAM and the pointer
+flops. In the other direction, an entry is rewritten only after the write
+side has seen the read pointer move past it, at least two rx_clk periods
+after the read.
+
+nextpnr times the RAM write inputs against rx_clk and the read address
+against tx_clk, but not the RAM from its write clock to its read output. The
+crossing check measures both halves, and the RAM rows are listed below.
+
+==========  ==========  ================================================  ===========  ==========
+Write clock Read clock  RAM cells                                         Write bound  Read bound
+==========  ==========  ================================================  ===========  ==========
+rx_clk[n]   tx_clk      rgmii[n].bridge.sample_buffer.samples.*           8 ns         16 ns
+==========  ==========  ================================================  ===========  ==========
+
+The write side is the latest arrival at a RAM write input (data, address and
+write enable) after the rx_clk edge, plus its setup from the Trellis timing
+database (0.266 ns for the write enable). It must fit in one rx_clk period,
+which rx_clk's own constraint also covers. The read side is the RAM's
+write-clock-to-output time from the Trellis database (0.717 ns) plus the
+latest arrival, with setup, at every tx_clk register that the RAM output
+reaches. nextpnr measures that arrival from the tx_clk edge through the read
+pointer and the RAM's read address, so it overstates the path from the RAM
+output, and the check stays on the safe side. It must fit in the 16 ns of the
+protocol.
+
+4.2 Reset release synchronizers
+-------------------------------
+
+rx_reset[n] clears the write side of the sample buffer on rx_clk[n] and,
+through the receive_release synchronizer on tx_clk, the read side. After the
+release the write side can start writing at once, in mid-frame, while the
+read side waits for its own release. A refused write loses a sample, so the
+read side must start reading before the write side's fill count reaches 16.
+From the release of the write side, the write side sees the first read after
+the sum of these delays:
+
+* the routed delay d of rx_reset[n] to receive_release,
+* three tx_clk periods through the synchronizer, one of them for a
+  metastable first stage (24 ns),
+* two tx_clk periods for the read side to see the write pointer (16 ns),
+* four rx_clk periods for the write side to see the read pointer (32 ns).
+
+The fill count may reach 15 before a write, and one entry is kept for the
+sample gained over a frame when rx_clk runs 100 ppm fast (section 4.1), so 14
+entries (112 ns) are available. d must therefore stay below 112 - 24 - 16 -
+32 = 40 ns, which is the bound of the receive reset hold in section 4. The
+earlier bound of 8 ns took the hold as a level into a synchronizer. It was
+missed by 0.131 ns on seed 2 of the routed design at commit 4ec98d9, where
+the hold net (resets.rx_domain[3].settled_reset) also drives every write-side
+flop of port 3, and it protects nothing. The other reset hold rows keep one
+destination period, which is stricter than their domains need.
+
+The first stage of a release synchronizer can go metastable when the release
+falls close to a clock edge. It has the rest of the period after its
+clock-to-output, its route to the second stage and the second stage's setup
+(0.287 ns) to resolve. The Trellis database gives no metastability figures
+for the ECP5, so the required resolution time rests on assumed ones: a
+resolution time constant of 50 ps and a capture window of 100 ps, a 125 MHz
+clock and one release a microsecond, far more often than any reset. A mean
+time between failures of 1,000 years (3.2e10 s) then needs
+e^(t/0.05 ns) >= 3.2e10 x 1e-10 x 1.25e8 x 1e6 = 3.9e14, that is t >= 1.7 ns,
+and 2 ns is required of every synchronizer. The check finds the stage pairs
+among the listed cells by their connection and prints the resolution time
+of each row. The synchronizers are listed below.
+
+==========  ==============================================  ==========
+Clock       Synchronizer cells                              Resolution
+==========  ==============================================  ==========
+tx_clk      rgmii[n].bridge.receive_release.*               2 ns
+rx_clk[n]   resets.rx_domain[n].release_sync.*              2 ns
+tx_clk      rgmii[n].tx_release.*                           2 ns
+core_clk    resets.core_release.*                           2 ns
+tx_clk      resets.tx_release.*                             2 ns
+sdram_clk   resets.sdram_release.*                          2 ns
+usb_clk     resets.usb_release.*                            2 ns
+==========  ==============================================  ==========
 
 5 Timing checks
 ===============

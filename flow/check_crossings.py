@@ -8,6 +8,35 @@ import json
 import os
 import re
 import sys
+from collections import defaultdict
+
+TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
+
+# Cell inputs with a combinational arc to an output of the same cell
+COMBINATIONAL = {
+    "TRELLIS_COMB": {"A", "B", "C", "D", "FCI", "FXA", "FXB", "M"},
+    "TRELLIS_RAMW": {"A0", "A1", "B0", "B1", "C0", "C1", "D0", "D1"},
+    "DCCA":         {"CLKI"},
+}
+
+# Write port block of a distributed RAM, one input for each output
+RAMW_ARCS = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
+             "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
+RAM_WRITE_PORTS = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
+
+# Setup family of each endpoint cell type in the Trellis database
+SETUP_FAMILY = {
+    "TRELLIS_FF":   "SLOGICB",
+    "TRELLIS_COMB": "SDPRAME",
+    "DP16KD":       "DP16KD:",
+    "IOLOGIC":      "IOLOGIC:",
+    "SIOLOGIC":     "IOLOGIC:",
+}
+
+
+class PlanError(ValueError):
+    pass
+
 
 # ---------------------------------------------------------------------------
 # Clock and reset plan tables
@@ -55,11 +84,11 @@ def table_with(tables, *columns):
     for header, rows in tables:
         if all(column in header for column in columns):
             return [dict(zip(header, row)) for row in rows]
-    raise KeyError(f"no table with columns {', '.join(columns)}")
+    raise PlanError(f"no table with columns {', '.join(columns)}")
 
 
 def expand(text, index):
-    return text.replace("[n]", f"[{index}]")
+    return text.replace("[n]", f"[{index}]") if index is not None else text
 
 
 def pattern(text):
@@ -67,34 +96,221 @@ def pattern(text):
     return re.compile("^" + ".*".join(re.escape(part) for part in text.split("*")) + "$")
 
 
-def crossings(plan):
+def nanoseconds(text, where):
+    match = re.match(r"^([0-9.]+)\s*ns$", text)
+    if not match:
+        raise PlanError(f"bound '{text}' of {where} is not in ns")
+    return float(match.group(1))
+
+
+def indices(*texts):
+    return range(8) if any("[n]" in text for text in texts) else [None]
+
+
+def read_plan(plan):
     tables = simple_tables(plan)
+
     nets = {}
-    for row in table_with(tables, "Clock", "Net"):
-        for index in range(8) if "[n]" in row["Clock"] else [None]:
-            clock = expand(row["Clock"], index) if index is not None else row["Clock"]
-            net = expand(row["Net"], index) if index is not None else row["Net"]
-            nets[net] = clock
-    rows = []
-    for row in table_with(tables, "From", "To", "Capture cells", "Bound"):
-        match = re.match(r"^([0-9.]+)\s*ns$", row["Bound"])
+    periods = {}
+    for row in table_with(tables, "Clock", "Net", "Frequency"):
+        match = re.match(r"^([0-9.]+)\s*MHz$", row["Frequency"])
         if not match:
-            raise ValueError(f"bound '{row['Bound']}' of {row['From']} to {row['To']} is not in ns")
-        indices = range(8) if "[n]" in row["From"] + row["To"] + row["Capture cells"] else [None]
-        for index in indices:
-            def fill(text):
-                return expand(text, index) if index is not None else text
-            rows.append({
-                "from": fill(row["From"]),
-                "to": fill(row["To"]),
-                "cells": [pattern(fill(text)) for text in row["Capture cells"].split()],
-                "cell_text": fill(row["Capture cells"]),
-                "signals": row.get("Signals", ""),
-                "bound": float(match.group(1)),
+            raise PlanError(f"frequency '{row['Frequency']}' of {row['Clock']} is not in MHz")
+        for index in indices(row["Clock"]):
+            clock = expand(row["Clock"], index)
+            nets[expand(row["Net"], index)] = clock
+            periods[clock] = 1000.0 / float(match.group(1))
+
+    crossings = []
+    for row in table_with(tables, "From", "To", "Capture cells", "Bound"):
+        bound = nanoseconds(row["Bound"], f"{row['From']} to {row['To']}")
+        for index in indices(row["From"], row["To"], row["Capture cells"]):
+            text = expand(row["Capture cells"], index)
+            crossings.append({
+                "from": expand(row["From"], index),
+                "to": expand(row["To"], index),
+                "cells": [pattern(part) for part in text.split()],
+                "cell_text": text,
+                "bound": bound,
                 "endpoints": 0,
                 "worst": None,
             })
-    return nets, rows
+
+    memories = []
+    for row in table_with(tables, "Write clock", "Read clock", "RAM cells", "Write bound", "Read bound"):
+        where = f"RAM {row['RAM cells']}"
+        write_bound = nanoseconds(row["Write bound"], where)
+        read_bound = nanoseconds(row["Read bound"], where)
+        for index in indices(row["Write clock"], row["RAM cells"]):
+            memories.append({
+                "write": expand(row["Write clock"], index),
+                "read": expand(row["Read clock"], index),
+                "cells": pattern(expand(row["RAM cells"], index)),
+                "cell_text": expand(row["RAM cells"], index),
+                "write_bound": write_bound,
+                "read_bound": read_bound,
+            })
+
+    synchronizers = []
+    for row in table_with(tables, "Clock", "Synchronizer cells", "Resolution"):
+        bound = nanoseconds(row["Resolution"], f"synchronizer {row['Synchronizer cells']}")
+        for index in indices(row["Clock"], row["Synchronizer cells"]):
+            synchronizers.append({
+                "clock": expand(row["Clock"], index),
+                "cells": pattern(expand(row["Synchronizer cells"], index)),
+                "cell_text": expand(row["Synchronizer cells"], index),
+                "bound": bound,
+            })
+
+    return nets, periods, crossings, memories, synchronizers
+
+
+# ---------------------------------------------------------------------------
+# Routed netlist
+# ---------------------------------------------------------------------------
+
+
+def normalise(name):
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    for suffix in ("$TRELLIS_IO_IN", "$TRELLIS_IO_OUT"):
+        if name.endswith(suffix):
+            name = name[:-len(suffix)]
+    return name
+
+
+class Netlist:
+    """Cells of the routed design with the launching clocks of every net."""
+
+    def __init__(self, routed, nets):
+        modules = routed.get("modules", {})
+        if len(modules) != 1:
+            raise ValueError("routed netlist does not hold exactly one module")
+        module = next(iter(modules.values()))
+        self.cells = module["cells"]
+        self.clock_of_bit = {}
+        for name, info in module["netnames"].items():
+            clock = nets.get(normalise(name))
+            for bit in info["bits"]:
+                if not isinstance(bit, int):
+                    continue
+                if clock is not None:
+                    self.clock_of_bit[bit] = clock
+                else:
+                    self.clock_of_bit.setdefault(bit, normalise(name))
+        self.drivers = {}
+        self.sinks = defaultdict(list)
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if cell["port_directions"].get(port) == "output":
+                        self.drivers[bit] = (name, port)
+                    else:
+                        self.sinks[bit].append((name, port))
+        self.launch_memo = {}
+
+    def bit(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def clock(self, cell, port):
+        bit = self.bit(cell, port)
+        return None if bit is None else self.clock_of_bit.get(bit)
+
+    def is_combinational(self, cell, port):
+        kind = self.cells[cell]["type"]
+        if kind not in COMBINATIONAL:
+            return False
+        return port in COMBINATIONAL[kind]
+
+    def launches(self, bit):
+        """Clocks whose registers reach this net through combinational cells.
+        Pads, PLL outputs and constants launch nothing."""
+        if bit in self.launch_memo:
+            return self.launch_memo[bit]
+        stack = [(bit, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.launch_memo:
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.launch_memo[current] = frozenset()
+                continue
+            cell, port = driver
+            kind = self.cells[cell]["type"]
+            if kind == "TRELLIS_FF":
+                self.launch_memo[current] = frozenset({self.clock(cell, "CLK")})
+            elif kind == "DP16KD":
+                # A 36-bit block reads both output halves on port B
+                side = re.match(r"^DO([AB])\d+$", port)
+                wide = any(int(self.cells[cell]["parameters"].get(name, "0"), 2) == 36
+                           for name in ("DATA_WIDTH_A", "DATA_WIDTH_B"))
+                clock = "CLKB" if wide else "CLK" + side.group(1) if side else None
+                self.launch_memo[current] = frozenset({self.clock(cell, clock)}) if clock else frozenset()
+            elif kind in ("IOLOGIC", "SIOLOGIC"):
+                clocked = port.startswith("RXDATA") or port == "INFF"
+                self.launch_memo[current] = frozenset({self.clock(cell, "CLK")}) if clocked else frozenset()
+            elif kind in COMBINATIONAL:
+                if kind == "TRELLIS_RAMW":
+                    names = [RAMW_ARCS.get(port)]
+                else:
+                    names = [name for name in self.cells[cell]["connections"]
+                             if self.cells[cell]["port_directions"].get(name) == "input"
+                             and self.is_combinational(cell, name)]
+                inputs = [self.bit(cell, name) for name in names if name]
+                inputs = [value for value in inputs if value is not None]
+                pending = [value for value in inputs if value not in self.launch_memo]
+                if pending and not expanded:
+                    stack.append((current, True))
+                    stack.extend((value, False) for value in pending)
+                    continue
+                result = set()
+                for value in inputs:
+                    result |= self.launch_memo.get(value, frozenset())
+                self.launch_memo[current] = frozenset(result)
+            else:
+                self.launch_memo[current] = frozenset()
+        return self.launch_memo[bit]
+
+    def endpoints_from(self, bit):
+        """Clocked inputs reached from a net through combinational cells."""
+        found, seen, queue = set(), {bit}, [bit]
+        while queue:
+            current = queue.pop()
+            for cell, port in self.sinks.get(current, []):
+                if not self.is_combinational(cell, port):
+                    found.add((cell, port))
+                    continue
+                for out_port, bits in self.cells[cell]["connections"].items():
+                    if self.cells[cell]["port_directions"].get(out_port) != "output":
+                        continue
+                    if self.cells[cell]["type"] == "TRELLIS_RAMW" and RAMW_ARCS.get(out_port) != port:
+                        continue
+                    for out_bit in bits:
+                        if isinstance(out_bit, int) and out_bit not in seen:
+                            seen.add(out_bit)
+                            queue.append(out_bit)
+        return found
+
+
+def setup_times(path):
+    """Largest setup of each endpoint family, and the RAM write-to-read time."""
+    with open(path) as handle:
+        cells = json.load(handle)
+    setups = {}
+    for kind, family in SETUP_FAMILY.items():
+        values = [max(entry["setup"]) for name, entries in cells.items()
+                  if name == family or (family.endswith(":") and name.startswith(family))
+                  for entry in entries if entry["type"] == "SetupHold"]
+        setups[kind] = max(values) / 1000.0 if values else 0.0
+    ram_setup = {entry["pin"]: max(entry["setup"]) / 1000.0
+                 for entry in cells["SDPRAME"] if entry["type"] == "SetupHold" and "WCK" in entry["clock"]}
+    write_to_read = max(max(entry["rising"] + entry["falling"]) for entry in cells["SDPRAME"]
+                        if entry["type"] == "IOPath" and entry["from_pin"] == "WCK") / 1000.0
+    return setups, ram_setup, write_to_read
 
 
 # ---------------------------------------------------------------------------
@@ -106,60 +322,211 @@ def clock_of(event, nets):
     """Clock name of a report event such as 'posedge $glbnet$clocks.core_clk'."""
     if event == "<async>":
         return None
-    name = event.split()[-1]
-    if name.startswith("$glbnet$"):
-        name = name[len("$glbnet$"):]
-    for suffix in ("$TRELLIS_IO_IN", "$TRELLIS_IO_OUT"):
-        if name.endswith(suffix):
-            name = name[:-len(suffix)]
+    name = normalise(event.split()[-1])
     return nets.get(name, name)
+
+
+def arrivals(report, nets, netlist):
+    """Latest arrival at every clocked input, per launching clock.
+
+    nextpnr lists an input once per launching clock, but writes one launch
+    event per net, taken from its first input. The launching clocks are
+    therefore found in the routed netlist, and where an input has more than
+    one, each is given the latest arrival of them all."""
+    listed = defaultdict(list)
+    first = {}
+    for entry in report["detailed_net_timings"]:
+        for position, endpoint in enumerate(entry["endpoints"]):
+            capture = clock_of(endpoint["event"], nets)
+            if capture is None:
+                continue
+            key = (endpoint["cell"], endpoint["port"], capture)
+            if position == 0:
+                first[key] = clock_of(entry["event"], nets)
+            listed[key].append((max(endpoint["delay"]), entry["net"], clock_of(entry["event"], nets)))
+
+    result = {}
+    problems = []
+    for (cell, port, capture), items in listed.items():
+        if cell not in netlist.cells:
+            problems.append(f"{cell}.{port} of the report is not in the routed netlist")
+            continue
+        bit = netlist.bit(cell, port)
+        launches = netlist.launches(bit) if bit is not None else frozenset()
+        clocked = [item for item in items if item[2] is not None]
+        if not launches:
+            driver = netlist.drivers.get(bit) if bit is not None else None
+            if driver and netlist.cells[driver[0]]["type"] in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+                continue
+            if clocked:
+                problems.append(f"{cell}.{port} is launched by {clocked[0][2]} in the report "
+                                f"but by no register in the routed netlist")
+            continue
+        if len(clocked) == 1 and len(launches) == 1 and clocked[0][2] not in launches:
+            problems.append(f"{cell}.{port} is launched by {clocked[0][2]} in the report "
+                            f"and by {next(iter(launches))} in the routed netlist")
+            continue
+        # The net's launch event belongs to the first entry of its first input
+        if len(launches) == 2 and len(items) == 2 and first.get((cell, port, capture)) in launches:
+            known = first[(cell, port, capture)]
+            other = next(iter(launches - {known}))
+            result[(cell, port, known, capture)] = (items[0][0], items[0][1], False)
+            result[(cell, port, other, capture)] = (items[1][0], items[1][1], False)
+            continue
+        worst = max(items, key=lambda item: item[0])
+        for launch in launches:
+            result[(cell, port, launch, capture)] = (worst[0], worst[1], len(launches) > 1)
+    return result, problems
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+
+def check_paths(paths, rows):
+    unlisted = []
+    measured = 0
+    for (cell, port, launch, capture), (delay, net, shared) in sorted(paths.items()):
+        if launch == capture:
+            continue
+        measured += 1
+        place = f"{cell}.{port}"
+        for row in rows:
+            if row["from"] == launch and row["to"] == capture and any(cells.match(cell) for cells in row["cells"]):
+                row["endpoints"] += 1
+                if row["worst"] is None or delay > row["worst"][0]:
+                    row["worst"] = (delay, place + (" (shared input)" if shared else ""), net)
+                break
+        else:
+            unlisted.append((launch, capture, delay, place, net))
+    return measured, unlisted
+
+
+def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read):
+    """Write side: latest arrival at the RAM write inputs plus their setup.
+    Read side: RAM write-to-read time plus the latest arrival, plus setup, at
+    every register reached from the RAM output. That arrival runs from the
+    read-clock edge through the read address, so it bounds the path from the
+    RAM output from above."""
+    results = []
+    for row in memories:
+        cells = [name for name, cell in netlist.cells.items()
+                 if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM"
+                 and row["cells"].match(name)]
+        result = dict(row, rams=len(cells), write_worst=None, read_worst=None, problem=None)
+        if not cells:
+            result["problem"] = "no distributed RAM cell matches"
+            results.append(result)
+            continue
+        for cell in cells:
+            clock = netlist.clock(cell, "WCK")
+            if clock != row["write"]:
+                result["problem"] = f"{cell} is written on {clock}, not {row['write']}"
+                break
+            for port in RAM_WRITE_PORTS:
+                bit = netlist.bit(cell, port)
+                if bit is None or not netlist.launches(bit):
+                    continue
+                found = paths.get((cell, port, row["write"], row["write"]))
+                if found is None:
+                    result["problem"] = f"{cell}.{port} has no routed path from {row['write']}"
+                    break
+                delay = found[0] + ram_setup.get(port, ram_setup.get(port.rstrip("0123"), 0.0))
+                if result["write_worst"] is None or delay > result["write_worst"][0]:
+                    result["write_worst"] = (delay, f"{cell}.{port}")
+            if result["problem"]:
+                break
+            output = netlist.bit(cell, "F")
+            if output is None:
+                continue
+            for sink, port in netlist.endpoints_from(output):
+                found = paths.get((sink, port, row["read"], row["read"]))
+                if found is None:
+                    continue
+                kind = netlist.cells[sink]["type"]
+                delay = write_to_read + found[0] + setups.get(kind, 0.0)
+                if result["read_worst"] is None or delay > result["read_worst"][0]:
+                    result["read_worst"] = (delay, f"{sink}.{port}")
+        if not result["problem"] and result["write_worst"] is None:
+            result["problem"] = "no write path measured"
+        if not result["problem"] and result["read_worst"] is None:
+            result["problem"] = f"no {row['read']} register reached from the RAM output"
+        results.append(result)
+    return results
+
+
+def check_synchronizers(synchronizers, netlist, paths, periods, setups):
+    """Delay from the first stage to the second, which sets the time left
+    for a metastable first stage to resolve."""
+    results = []
+    for row in synchronizers:
+        stages = {name for name, cell in netlist.cells.items()
+                  if cell["type"] == "TRELLIS_FF" and row["cells"].match(name)}
+        result = dict(row, pairs=0, worst=None, problem=None)
+        for name in sorted(stages):
+            for port in ("DI", "M"):
+                bit = netlist.bit(name, port)
+                driver = netlist.drivers.get(bit) if bit is not None else None
+                if driver is None or driver[0] not in stages:
+                    continue
+                found = paths.get((name, port, row["clock"], row["clock"]))
+                if found is None:
+                    result["problem"] = f"{name}.{port} has no routed path from {driver[0]}"
+                    break
+                result["pairs"] += 1
+                if result["worst"] is None or found[0] > result["worst"][0]:
+                    result["worst"] = (found[0], f"{name}.{port}")
+        if not result["problem"] and result["pairs"] == 0:
+            result["problem"] = "no pair of stages found"
+        if result["worst"] is not None:
+            if row["clock"] not in periods:
+                result["problem"] = f"clock {row['clock']} has no period in the clock table"
+            else:
+                result["resolution"] = periods[row["clock"]] - result["worst"][0] - setups["TRELLIS_FF"]
+        results.append(result)
+    return results
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the routed delay of every clock crossing")
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
+    parser.add_argument("--routed", help="routed netlist, by default routed.json beside the report")
     parser.add_argument("--plan", default="doc/clock_reset_plan.rst",
                         help="clock and reset plan holding the clock and crossing tables")
+    parser.add_argument("--timing-db", default=TIMING_DB)
     parser.add_argument("--summary", help="write the summary here as well")
     args = parser.parse_args()
 
     try:
-        nets, rows = crossings(args.plan)
-    except (OSError, KeyError, ValueError, IndexError) as error:
-        print(f"check_crossings: FAIL, cannot read the crossing table of {args.plan}: {error}")
+        nets, periods, rows, memories, synchronizers = read_plan(args.plan)
+    except (OSError, PlanError, IndexError) as error:
+        print(f"check_crossings: FAIL, cannot read the crossing tables of {args.plan}: {error}")
         return 1
     if not rows:
         print(f"check_crossings: FAIL, {args.plan} lists no crossing")
         return 1
+    routed_path = args.routed or os.path.join(os.path.dirname(args.report), "routed.json")
     try:
         with open(args.report) as handle:
             report = json.load(handle)
-        timings = report["detailed_net_timings"]
-    except (OSError, ValueError, KeyError) as error:
-        print(f"check_crossings: FAIL, cannot read detailed net timings from {args.report}: {error}")
+        report["detailed_net_timings"]
+        with open(routed_path) as handle:
+            netlist = Netlist(json.load(handle), nets)
+        setups, ram_setup, write_to_read = setup_times(args.timing_db)
+        paths, problems = arrivals(report, nets, netlist)
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        print(f"check_crossings: FAIL, cannot read the report, routed netlist or timing database: {error}")
         return 1
 
-    # Every endpoint launched by one clock and captured by another
-    unlisted = []
-    measured = 0
-    for entry in timings:
-        launch = clock_of(entry["event"], nets)
-        for endpoint in entry["endpoints"]:
-            capture = clock_of(endpoint["event"], nets)
-            if launch is None or capture is None or launch == capture:
-                continue
-            measured += 1
-            delay = max(endpoint["delay"])
-            place = f"{endpoint['cell']}.{endpoint['port']}"
-            for row in rows:
-                if row["from"] == launch and row["to"] == capture and \
-                        any(cells.match(endpoint["cell"]) for cells in row["cells"]):
-                    row["endpoints"] += 1
-                    if row["worst"] is None or delay > row["worst"][0]:
-                        row["worst"] = (delay, place, entry["net"])
-                    break
-            else:
-                unlisted.append((launch, capture, delay, place, entry["net"]))
+    measured, unlisted = check_paths(paths, rows)
+    ram_results = check_memories(memories, netlist, paths, setups, ram_setup, write_to_read)
+    sync_results = check_synchronizers(synchronizers, netlist, paths, periods, setups)
 
     lines = []
     failures = []
@@ -168,6 +535,7 @@ def main():
         lines.append(text)
         print(text)
 
+    # Crossing rows
     say(f"{'From':<11} {'To':<11} {'Capture cells':<46} {'Paths':>5} {'Worst ns':>8} {'Bound ns':>8}  Result")
     for row in rows:
         if row["worst"] is None:
@@ -189,12 +557,61 @@ def main():
         failures.append(f"{len(unlisted)} crossing paths match no listed crossing")
     if measured == 0:
         failures.append("the report holds no path between two clocks")
+    shared = sum(1 for key, value in paths.items() if value[2] and key[2] != key[3])
+    say(f"{shared} crossing paths end at inputs that more than one clock reaches, "
+        f"each given the latest arrival of all")
+
+    # Distributed RAM crossings
+    say("")
+    say(f"{'Write':<11} {'Read':<11} {'RAM cells':<40} {'RAMs':>4} {'Write ns':>8} {'Bound':>6} "
+        f"{'Read ns':>8} {'Bound':>6}  Result")
+    for result in ram_results:
+        write = f"{result['write_worst'][0]:.3f}" if result["write_worst"] else "--"
+        read = f"{result['read_worst'][0]:.3f}" if result["read_worst"] else "--"
+        verdict = "PASS"
+        if result["problem"]:
+            verdict = f"FAIL {result['problem']}"
+            failures.append(f"RAM {result['cell_text']}: {result['problem']}")
+        elif result["write_worst"][0] > result["write_bound"]:
+            verdict = f"FAIL write at {result['write_worst'][1]}"
+            failures.append(f"RAM {result['cell_text']} write side {write} ns over {result['write_bound']:.1f} ns")
+        elif result["read_worst"][0] > result["read_bound"]:
+            verdict = f"FAIL read at {result['read_worst'][1]}"
+            failures.append(f"RAM {result['cell_text']} read side {read} ns over {result['read_bound']:.1f} ns")
+        say(f"{result['write']:<11} {result['read']:<11} {result['cell_text'][:40]:<40} {result['rams']:>4} "
+            f"{write:>8} {result['write_bound']:>6.1f} {read:>8} {result['read_bound']:>6.1f}  {verdict}")
+    if not ram_results:
+        say("no distributed RAM crossing listed")
+
+    # Release synchronizer stages
+    say("")
+    say(f"{'Clock':<11} {'Synchronizer cells':<46} {'Pairs':>5} {'Stage ns':>8} {'Resolve ns':>10} "
+        f"{'Bound':>6}  Result")
+    for result in sync_results:
+        worst = f"{result['worst'][0]:.3f}" if result["worst"] else "--"
+        resolve = f"{result['resolution']:.3f}" if "resolution" in result else "--"
+        verdict = "PASS"
+        if result["problem"]:
+            verdict = f"FAIL {result['problem']}"
+            failures.append(f"synchronizer {result['cell_text']}: {result['problem']}")
+        elif result["resolution"] < result["bound"]:
+            verdict = f"FAIL at {result['worst'][1]}"
+            failures.append(f"synchronizer {result['cell_text']} resolves in {resolve} ns, under "
+                            f"{result['bound']:.1f} ns")
+        say(f"{result['clock']:<11} {result['cell_text'][:46]:<46} {result['pairs']:>5} {worst:>8} "
+            f"{resolve:>10} {result['bound']:>6.1f}  {verdict}")
+
+    for problem in problems[:20]:
+        say(f"unattributed input: {problem}")
+    if problems:
+        failures.append(f"{len(problems)} report inputs could not be matched to the routed netlist")
 
     if failures:
         say(f"check_crossings: FAIL, {'; '.join(failures[:6])}"
             + (f" and {len(failures) - 6} more" if len(failures) > 6 else ""))
     else:
-        say(f"check_crossings: PASS, {measured} crossing paths in {len(rows)} listed crossings, every one within its bound")
+        say(f"check_crossings: PASS, {measured} crossing paths in {len(rows)} listed crossings, "
+            f"{len(ram_results)} RAM crossings and {len(sync_results)} synchronizers, every one within its bound")
     if args.summary:
         os.makedirs(os.path.dirname(args.summary) or ".", exist_ok=True)
         with open(args.summary, "w") as handle:

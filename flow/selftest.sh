@@ -36,13 +36,25 @@ expect fail timing_no_report     python3 flow/check_timing.py --report $cases/ab
 
 # Crossing checker
 crossings() {
-    python3 flow/check_crossings.py --report "$cases/$1" --plan $cases/crossing_plan.rst
+    python3 flow/check_crossings.py --report "$cases/$1" --routed $cases/crossing_routed.json \
+        --plan $cases/crossing_plan.rst
 }
 expect pass crossings_good       crossings crossings_good.json
 expect fail crossings_over_bound crossings crossings_over_bound.json
 expect fail crossings_unlisted   crossings crossings_unlisted.json
 expect fail crossings_unmeasured crossings crossings_unmeasured.json
-expect fail crossings_no_plan    python3 flow/check_crossings.py --report $cases/crossings_good.json --plan $cases/absent.rst
+expect fail crossings_no_plan    python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/crossing_routed.json --plan $cases/absent.rst
+
+# Crossing checker, launch clocks, RAM and synchronizer stages
+expect fail crossings_shared_unlisted crossings crossings_shared_unlisted.json
+expect fail crossings_ram_write_late  crossings crossings_ram_write_late.json
+expect fail crossings_ram_read_late   crossings crossings_ram_read_late.json
+expect fail crossings_slow_stage      crossings crossings_slow_stage.json
+expect fail crossings_no_routed       python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/absent.json --plan $cases/crossing_plan.rst
+expect fail crossings_no_ram_table    python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/crossing_routed.json --plan $cases/timing.lpf
 
 # Clock constraints against the plan
 clocks() {
