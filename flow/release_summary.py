@@ -12,6 +12,19 @@ FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS
 CLOCK_ROW = re.compile(r"^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+(PASS|FAIL)")
 
 
+def last_result(path):
+    """PASS or FAIL from the closing line of a check summary."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError:
+        return "not run"
+    for line in reversed(lines):
+        if ": PASS" in line or ": FAIL" in line:
+            return "PASS" if ": PASS" in line else "FAIL"
+    return "unparsed"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarise the release place-and-route seeds")
     parser.add_argument("--flow", default="build/flow")
@@ -44,6 +57,8 @@ def main():
                         hold = line.split(",")[1].strip() if "," in line else line.strip()
             if worst:
                 detail = f"{worst[1]} ({worst[2]} of {worst[3]}), {hold}"
+            detail += f", crossings {last_result(os.path.join(folder, 'crossings.txt'))}"
+            detail += f", lanes {last_result(os.path.join(folder, 'lanes.txt'))}"
         elif os.path.exists(os.path.join(folder, "nextpnr.log")):
             with open(os.path.join(folder, "nextpnr.log")) as handle:
                 failing = [m.group(1) for m in FMAX.finditer(handle.read()) if m.group(3) == "FAIL"]

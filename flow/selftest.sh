@@ -56,6 +56,16 @@ expect fail crossings_no_routed       python3 flow/check_crossings.py --report $
 expect fail crossings_no_ram_table    python3 flow/check_crossings.py --report $cases/crossings_good.json \
     --routed $cases/crossing_routed.json --plan $cases/timing.lpf
 
+# Lane slack table
+lanes() {
+    python3 flow/lane_slack.py --report "$cases/lanes_$1_report.json" --routed "$cases/lanes_$2_routed.json"
+}
+expect pass lanes_good           lanes good good
+expect fail lanes_missing        lanes missing missing
+expect fail lanes_truncated      lanes truncated good
+expect fail lanes_no_routed      python3 flow/lane_slack.py --report $cases/lanes_good_report.json \
+    --routed $cases/absent.json
+
 # Clock constraints against the plan
 clocks() {
     python3 flow/check_clocks.py --lpf "$cases/$1" --plan $cases/crossing_plan.rst
