@@ -50,6 +50,11 @@ iddr_hold              0.197    IDDRX1F data hold from its clock
 oddr_output_min        0.739    ODDRX1F clock to I/O buffer, fastest
 oddr_output_max        0.743    ODDRX1F clock to I/O buffer, slowest
 oreg_txdata_setup      0.113    I/O output register data setup
+oreg_output            1.018    I/O output register clock to I/O buffer
+tsreg_setup            0.155    I/O enable register data setup
+tsreg_output           0.763    I/O enable register clock to I/O buffer
+ireg_setup             0.317    I/O input register data setup
+ireg_hold              0.258    I/O input register data hold
 slice_setup_max        0.287    slice input setup, largest (LSR)
 slice_hold_max         0.232    slice input hold, largest
 =====================  =======  ===============================================
@@ -66,9 +71,12 @@ delay, which is added below as an assumed figure.
 
 Each PHY sends RXD and RX_CTL on both edges of RXC and delays RXC inside the
 PHY, so the clock arrives near the middle of the data eye. RXC enters on a
-PCLKT pin and drives the primary clock network. Each data pin is captured in
-its own I/O cell by an IDDRX1F, after a DELAYG whose routed setting is read
-from the routed netlist.
+PCLKT pin and reaches the I/O cells either over a primary clock network or
+over general routing. The check finds which one from the clock net of each
+routed I/O cell and takes the insertion delay of that kind, both assumed,
+because nextpnr does not time clock nets. Each data pin is captured in its own
+I/O cell by an IDDRX1F, after a DELAYG whose routed setting is read from the
+routed netlist.
 
 The receive figures are listed below.
 
@@ -84,6 +92,9 @@ board_skew             0.100    trace mismatch of clock and data, assumed
 clock_insertion_min    1.000    PCLKT pin buffer to I/O cell over the primary
                                 network, fastest, assumed
 clock_insertion_max    2.000    as above, slowest, assumed
+general_insertion_min  0.500    PCLKT pin buffer to I/O cell over general
+                                routing, fastest, assumed
+general_insertion_max  2.500    as above, slowest, assumed
 delay_tap              0.025    DELAYG step, assumed
 =====================  =======  ===============================================
 
@@ -101,23 +112,30 @@ IDDRX1F delay r and the DELAYG setting d. The clock path is the pad buffer
 and the clock insertion delay.
 
 * Data path: 0.826 + r + d to 0.876 + r + d.
-* Clock path: 0.826 + 1.000 = 1.826 to 0.876 + 2.000 = 2.876.
+* Clock path on a primary network: 0.826 + 1.000 = 1.826 to 0.876 + 2.000 =
+  2.876.
 * Setup margin: 1.200 - 0.305 - (0.876 + r + d - 1.826) = 1.845 - r - d.
 * Hold margin: 0.800 - 0.197 - (2.876 - 0.826 - r - d) = r + d - 1.447.
+* Clock path on general routing: 0.826 + 0.500 = 1.326 to 0.876 + 2.500 =
+  3.376, so the setup margin is 1.345 - r - d and the hold margin r + d -
+  1.947.
+
+On general routing the two margins add to -0.602 ns, so no data delay closes
+both under these assumptions. The spread of the insertion delay would have to
+shrink by 0.602 ns, or the receive clocks would have to move to primary
+networks.
 
 The Trellis database gives the IDDRX1F window against the rising edge only,
 and the same window is taken for the falling edge.
 
-The routed run gives r = 0.600 ns for every receive pin and a DELAYG setting
-of 0 taps. The RTL asks for DEL_MODE SCLK_CENTERED, but the routed I/O cells
-hold DELAY.DEL_VALUE 0, so that preset does not reach the bitstream in this
-flow, and a data delay has to be set as USER_DEFINED with a DEL_VALUE. The margins are then 1.245 ns for setup and -0.847 ns for hold, so
-the receive interface does not close under these assumptions. The primary
-clock reaches the I/O cell later than the data, and nothing delays the data
-to match. A data delay between 0.847 ns and 1.245 ns closes both sides, and
-42 taps (1.050 ns) leave 0.195 ns of setup and 0.203 ns of hold margin. The
-delay tap and the clock insertion delay are both assumed, so the setting must
-be confirmed on the board.
+The RTL asks for DEL_MODE SCLK_CENTERED, but the routed I/O cells hold
+DELAY.DEL_VALUE 0, so that preset does not reach the bitstream in this flow,
+and a data delay has to be set as USER_DEFINED with a DEL_VALUE. On a primary
+network a data delay between 0.847 ns and 1.245 ns closes both sides at r =
+0.600 ns, and 42 taps (1.050 ns) leave 0.195 ns of setup and 0.203 ns of hold
+margin. The delay tap and the clock insertion delay are both assumed, so the
+setting must be confirmed on the board. The routed figures are given in
+section 9.
 
 4 RGMII transmit
 ================
@@ -165,7 +183,11 @@ arrangement.
 -------------
 
 The bridge chip drives a 60 MHz CLKOUT and samples and drives every bridge
-signal on its rising edge. CLKOUT enters the bridge PLL, whose feedback is
+signal on its rising edge. An output whose I/O cell holds an output or enable
+register (OREG or TSREG mode) is launched from that register, and the check
+then takes the register's clock-to-output from the Trellis database in place
+of a routed delay and checks the fabric path into the register against the
+usb_clk period. An output without one is timed over its routed path. CLKOUT enters the bridge PLL, whose feedback is
 taken from the usb_clk network, so the usb_clk registers see CLKOUT delayed
 by the pad buffer and the PLL phase error. The device outputs (RD#, WR#, OE#,
 SIWU# and the data) are launched by usb_clk and must reach the chip before
@@ -207,44 +229,74 @@ the usb_clk edge, and b the latest arrival at a register after the pad buffer.
 * Input hold: 0.500 + 1.000 + 0.921 + b must be at least 1.670 + 0.232, so
   b may be as small as -0.519 ns.
 
-5.3 Routed figures
-------------------
+5.3 Output registers
+--------------------
 
-The routed run of seed 1 gives the figures below for the outputs. The decap
-lane of that run is still a bring-up stub, but the bridge logic is complete.
-
-==========================  ==========  =======  ========  ======================
-Output                      Routed a    Limit    Margin    Path
-==========================  ==========  =======  ========  ======================
-usb_oe_n                    3.955       4.304    0.349     register to pad
-usb_rd_n                    4.318       4.304    -0.014    register to pad
-usb_wr_n                    4.523       4.304    -0.219    register to pad
-usb_siwu_n                  5.564       4.304    -1.260    register to pad
-usb_data (worst, bit 4)     9.932       4.304    -5.628    block RAM output,
-                                                           multiplexer, pad
-usb_data enable (worst)     5.585       3.955    -1.630    register, inverter,
-                                                           pad
-==========================  ==========  =======  ========  ======================
-
-The bridge outputs are launched from fabric registers placed far from bank 8,
-and the data is driven straight from the answer memory through a
-multiplexer. Under the assumed chip setup of 8.000 ns only usb_oe_n closes.
-Output registers in the I/O cells of bank 8 (OFS1P3DX, with the data
-register ahead of the multiplexer) would remove the routing from the budget.
-The inputs close. The latest input arrival is 7.162 ns, at the usb_oe_n
-register behind usb_rxf_n and usb_txe_n, which leaves 1.819 ns. The report
-gives one arrival per register input, the latest from any source, so this
-figure is pessimistic for a single pad.
+With the outputs in I/O registers, a = 1.018 ns for data and the strobes and
+0.763 ns for the data enables, which leaves 3.286 and 3.192 ns of setup
+margin. The fabric path into the register must arrive within 16.667 - 0.113 =
+16.554 ns (16.512 ns for an enable register).
 
 6 SDRAM
 =======
 
-The SDRAM interface budget is part of the shoal-iptfs Trace Capture and
-Readout document (section on the SDRAM interface), which derives the phase of
-the forwarded clock
-sdram_clk_shift from it. The SDRAM pins are not checked by io_budget.py.
+6.1 Interface
+-------------
 
-7 Report check
+The controller and every SDRAM pin register run on sdram_clk. The SDRAM
+clock leaves through an ODDRX1F on sdram_clk_shift, a later phase of the same
+PLL, so its edge at the device follows sdram_clk by the phase p plus the
+forwarding delay. Commands, addresses, masks and write data leave from output
+registers in the I/O cells, and read data is caught by input registers in the
+I/O cells two sdram_clk cycles after the device edge that launched it. The
+check reads p from the CLKOS and CLKOS3 settings of the routed PLL.
+
+The SDRAM figures are listed below. The SDRAM and board figures are those of
+the shoal-iptfs Trace Capture and Readout document (section on SDRAM
+interface timing), and are assumed.
+
+=====================  =======  ===============================================
+Key                    Value    Figure
+=====================  =======  ===============================================
+sdram_period           10.000   sdram_clk period
+osc_frequency          25.000   main PLL reference, MHz
+sdram_pins             56       SDRAM pins besides the clock
+pll_output_skew        0.300    skew between two outputs of the PLL, assumed
+sdram_board_min        0.400    every SDRAM trace, shortest, assumed
+sdram_board_max        0.600    every SDRAM trace, longest, assumed
+sdram_setup            1.500    SDRAM input setup, assumed
+sdram_hold             0.800    SDRAM input hold, assumed
+sdram_access           6.000    SDRAM access time at CAS latency 2, assumed
+sdram_output_hold      2.500    SDRAM output hold, assumed
+=====================  =======  ===============================================
+
+6.2 Budget
+----------
+
+The device clock edge arrives E = p - 0.300 + 0.739 + 1.819 + 0.400 = p +
+2.658 to p + 0.300 + 0.743 + 2.193 + 0.600 = p + 3.836 ns after the sdram_clk
+edge, and commands and write data 1.018 + 1.819 + 0.400 = 3.237 to 1.018 +
+2.193 + 0.600 = 3.811 ns after it.
+
+* Write setup: (p + 2.658) - 3.811 - 1.500 = p - 2.653.
+* Write hold: 10.000 + 3.237 - (p + 3.836) - 0.800 = 8.601 - p.
+* Read setup: 20.000 - 0.317 - (p + 3.836 + 6.000 + 0.600 + 0.970) = 8.277 - p.
+* Read hold: (p + 2.658) + 10.000 + 2.500 + 0.400 + 0.921 - 20.000 - 0.258 =
+  p - 3.779.
+
+Inside the device, the routed arrival at every output register must leave
+its setup within the sdram_clk period, and every register fed by an input
+register must be reached within the period less the slice setup.
+
+7 MDIO
+======
+
+MDIO management is not fitted. MDC is held low and MDIO is released, so
+neither pin has a timed path. The check fails when MDC is driven by anything
+but a constant or MDIO is driven or sampled, because the management interface
+then needs a budget of its own.
+
+8 Report check
 ==============
 
 tests/release/io_budget.py reads the figures of this document and a routed
@@ -262,10 +314,57 @@ line per port and direction. It fails in any of these cases:
    for RGMII, LVCMOS33 for the bridge),
 6. a routed path that a budget needs is missing (a receive pin without its
    pad to IDDRX1F path, an output or enable without a path from usb_clk, a
-   bridge input without a path from its pad),
-7. any margin of sections 3 to 5 is negative.
+   bridge input without a path from its pad, an SDRAM register without its
+   fabric path),
+7. the SDRAM clock is not forwarded from sdram_clk_shift through an ODDRX1F,
+   the routed PLL settings cannot be read, fewer SDRAM pins than listed are
+   routed, or an SDRAM pin has no output register or another clock,
+8. an MDIO pin is driven or sampled,
+9. any margin of sections 3 to 7 is negative.
 
-The check was seen to fail on two inputs in tests/cases/release/ (written by
-make_budget_cases.py), one with the receive path of rgmii_rxd[5] removed and
-one with usb_wr_n arriving late, and to pass on a third built to meet every
-budget.
+``make io-budget`` runs the check on cases written by
+tests/cases/release/make_budget_cases.py and then on the committed seed. It
+must pass on the passing case and on a case with RD# in an I/O register, and
+must fail, with the expected line, on each of these: the receive path of
+rgmii_rxd[5] removed, WR# arriving late, an SDRAM output register reached
+late, the receive clock of port 2 on general routing, MDC driven from a
+register, and RD#'s I/O register reached late.
+
+9 Routed figures
+================
+
+The check was run on seed 1 of the routed design at commit 4ec98d9
+(``python3 tests/release/io_budget.py --report
+build/flow/seed1/report.json``, with the commit's routed results). It gives
+69 passing and 31 failing lines, summarized below.
+
+=====================  =====================  ===========  ====================
+Interface              Check                  Worst ns     Cause
+=====================  =====================  ===========  ====================
+RGMII receive          setup                  -0.792       general routing,
+                                                           port 4 rx_ctl
+RGMII receive          hold                   -1.147       general routing,
+                                                           no data delay
+RGMII transmit         skew                   0.266        --
+RGMII transmit         register               5.993        --
+USB outputs            setup, strobes         -3.153       fabric registers
+USB outputs            setup, data            -8.342       answer memory to
+                                                           pad
+USB outputs            setup, enables         -4.990       fabric registers
+USB inputs             setup                  1.157        --
+USB inputs             hold                   1.525        --
+SDRAM                  write setup            4.847        --
+SDRAM                  write hold             1.101        --
+SDRAM                  read setup             0.777        --
+SDRAM                  read hold              3.721        --
+SDRAM                  register paths         4.732        --
+MDIO                   not fitted             --           --
+=====================  =====================  ===========  ====================
+
+Every receive clock of that run is on general routing, and every data pin has
+0 delay taps. The routed PLL sets sdram_clk_shift 7.500 ns behind sdram_clk
+(CLKOS3_CPHASE 7, CLKOS3_FPHASE 6), the 270-degree setting of the Clock and
+Reset Plan (section 2), and not the 6.0 ns chosen in the Trace Capture and
+Readout document. The SDRAM margins above are for 7.500 ns. The assumed
+figures are marked in sections 3 to 6, and none of them has been measured on
+a board.

@@ -36,6 +36,11 @@ DATABASE = {
     "oddr_output_min":     ("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO", 0),
     "oddr_output_max":     ("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO", 2),
     "oreg_txdata_setup":   ("IOLOGIC:MODE=OREG", "SetupHold", "TXDATA0", "setup", 2),
+    "oreg_output":         ("IOLOGIC:MODE=OREG", "IOPath", "CLK", "IOLDO", 2),
+    "tsreg_setup":         ("IOLOGIC:MODE=TSREG", "SetupHold", "TSDATA0", "setup", 2),
+    "tsreg_output":        ("IOLOGIC:MODE=TSREG", "IOPath", "CLK", "IOLTO", 2),
+    "ireg_setup":          ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "setup", 2),
+    "ireg_hold":           ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "hold", 2),
     "slice_setup_max":     ("SLOGICB", "SetupHold", "*", "setup", 2),
     "slice_hold_max":      ("SLOGICB", "SetupHold", "*", "hold", 2),
 }
@@ -185,6 +190,18 @@ class Design:
                                 queue.append(out_bit)
         return found
 
+    def io_register(self, pin, port, clock, period, figure):
+        """Margin of the fabric path into the output or enable register of a
+        pin's I/O cell, or None when the pin has no such register."""
+        iol = self.cells.get(pin + "$tr_io$IOL")
+        if iol is None or "OREG" not in iol["parameters"].get("MODE", ""):
+            return None
+        if clock not in (self.connection(pin + "$tr_io$IOL", "CLK") or ""):
+            raise CheckError("%s$tr_io$IOL is not clocked by %s" % (pin, clock))
+        net, _, late, _ = self.endpoint(pin + "$tr_io$IOL", port)
+        setup = figure["tsreg_setup" if port.startswith("TS") else "oreg_txdata_setup"]
+        return period - setup - late, "%s.%s arrives %.3f ns after the clock" % (pin, port, late)
+
     def endpoint(self, cell_name, port):
         """Earliest and latest arrival at a cell input, from its launching edge."""
         found = [(net, endpoint) for net, endpoint in self.arrivals
@@ -222,14 +239,12 @@ def rgmii_receive(design, figure, results):
                     - figure["phy_rx_skew"] - figure["board_skew"])
     window_hold = (figure["rx_half_period_min"] - figure["phy_rx_delay"]
                    - figure["phy_rx_delay_spread"] - figure["phy_rx_skew"] - figure["board_skew"])
-    clock_min = figure["pio25_in_min"] + figure["clock_insertion_min"]
-    clock_max = figure["pio25_in_max"] + figure["clock_insertion_max"]
-
     for port in PORTS:
         name = "rgmii receive port %d" % port
         pins = ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]
         worst_setup = worst_hold = None
         try:
+            networks = set()
             for pin in pins:
                 iol = pin + "$tr_io$IOL"
                 design.io_type(pin, "LVCMOS25")
@@ -237,6 +252,13 @@ def rgmii_receive(design, figure, results):
                 clock = design.connection(iol, "CLK") or ""
                 if "rgmii_rxc[%d]" % port not in clock:
                     raise CheckError("%s is clocked by %s, not rgmii_rxc[%d]" % (iol, clock, port))
+
+                # A receive clock on a primary network or on general routing
+                network = "primary" if clock.startswith("$glbnet$") else "general"
+                networks.add(network)
+                insertion = "clock_insertion" if network == "primary" else "general_insertion"
+                clock_min = figure["pio25_in_min"] + figure[insertion + "_min"]
+                clock_max = figure["pio25_in_max"] + figure[insertion + "_max"]
                 net, route_min, route_max, _ = design.endpoint(iol, "DI")
                 if net["driver"] != iol or net["port"] != "INDD":
                     raise CheckError("%s.DI is not fed from its own pad" % iol)
@@ -253,10 +275,11 @@ def rgmii_receive(design, figure, results):
         except CheckError as error:
             results.problem(name, str(error))
             continue
+        routing = "/".join(sorted(networks)) + " clock routing"
         results.margin(name + " setup", worst_setup[0],
-                       "%s, routed %.3f ns, %d delay taps" % worst_setup[1:])
+                       "%s, routed %.3f ns, %d delay taps, %s" % (worst_setup[1:] + (routing,)))
         results.margin(name + " hold", worst_hold[0],
-                       "%s, routed %.3f ns, %d delay taps" % worst_hold[1:])
+                       "%s, routed %.3f ns, %d delay taps, %s" % (worst_hold[1:] + (routing,)))
 
 
 def rgmii_transmit(design, figure, results):
@@ -313,17 +336,25 @@ def usb_bridge(design, figure, results):
             try:
                 cell = pin + "$tr_io"
                 design.io_type(pin, "LVCMOS33")
-                net, early, late, _ = design.endpoint(cell, port)
-                if "clocks.usb_clk" not in net["event"]:
-                    raise CheckError("launched by %s, not usb_clk" % net["event"])
+                registered = design.io_register(pin, "TSDATA0" if port == "T" else "TXDATA0",
+                                                "clocks.usb_clk", figure["usb_period"], figure)
+                if registered is not None:
+                    early = late = figure["tsreg_output" if port == "T" else "oreg_output"]
+                else:
+                    net, early, late, _ = design.endpoint(cell, port)
+                    if "clocks.usb_clk" not in net["event"]:
+                        raise CheckError("launched by %s, not usb_clk" % net["event"])
             except CheckError as error:
                 results.problem(name, str(error))
                 continue
+            if registered is not None:
+                results.margin(name + " register", registered[0], registered[1])
             arrival = clock_max + late + figure[buffer] + figure["board_delay"]
             hold = (clock_min + early + figure["pio33_out_min"] + figure["board_delay"]
                     - figure["chip_hold"])
-            results.margin(name + " setup", required - arrival, "routed %.3f ns" % late)
-            results.margin(name + " hold", hold, "routed %.3f ns" % early)
+            source = "I/O register %.3f ns" if registered is not None else "routed %.3f ns"
+            results.margin(name + " setup", required - arrival, source % late)
+            results.margin(name + " hold", hold, source % early)
 
     # Inputs, each traced through the routed netlist to the registers it
     # reaches. The arrival at a register is the latest from any source.
@@ -355,6 +386,114 @@ def usb_bridge(design, figure, results):
         results.margin(name + " hold", hold, "routed %.3f ns to %s" % early)
 
 
+def pll_phase(design, figure):
+    """Phase of sdram_clk_shift behind sdram_clk, from the routed PLL."""
+    cell = design.cell("clocks.main_pll", "EHXPLLL")
+
+    def number(key):
+        try:
+            return int(cell["parameters"][key], 2)
+        except (KeyError, ValueError):
+            raise CheckError("clocks.main_pll has no readable %s" % key)
+
+    vco = figure["osc_frequency"] * number("CLKFB_DIV") * number("CLKOP_DIV") / number("CLKI_DIV")
+    step = 1000.0 / vco
+
+    def phase(output):
+        return (number(output + "_CPHASE") - number(output + "_DIV") + 1 + number(output + "_FPHASE") / 8.0) * step
+
+    return phase("CLKOS3") - phase("CLKOS"), vco
+
+
+def sdram(design, figure, results):
+    name = "sdram"
+    period = figure["sdram_period"]
+    try:
+        shift, vco = pll_phase(design, figure)
+        clock_pin = design.cell("sdram_clk$tr_io$IOL", "SIOLOGIC")
+        if "clocks.sdram_clk_shift" not in (design.connection("sdram_clk$tr_io$IOL", "CLK") or ""):
+            raise CheckError("sdram_clk is not forwarded from sdram_clk_shift")
+        if "ODDRX1" not in clock_pin["parameters"].get("MODE", ""):
+            raise CheckError("sdram_clk does not leave through an ODDRX1F")
+    except CheckError as error:
+        results.problem(name, str(error))
+        return
+
+    # Device clock edge and command arrival after the sdram_clk edge
+    edge_min = (shift - figure["pll_output_skew"] + figure["oddr_output_min"] + figure["pio33_out_min"]
+                + figure["sdram_board_min"])
+    edge_max = (shift + figure["pll_output_skew"] + figure["oddr_output_max"] + figure["pio33_out_max"]
+                + figure["sdram_board_max"])
+    data_min = figure["oreg_output"] + figure["pio33_out_min"] + figure["sdram_board_min"]
+    data_max = figure["oreg_output"] + figure["pio33_out_max"] + figure["sdram_board_max"]
+    detail = "clock shift %.3f ns from the routed PLL (VCO %.0f MHz)" % (shift, vco)
+    results.margin("sdram write setup", edge_min - data_max - figure["sdram_setup"], detail)
+    results.margin("sdram write hold", period + data_min - edge_max - figure["sdram_hold"], detail)
+    read_latest = edge_max + figure["sdram_access"] + figure["sdram_board_max"] + figure["pio33_in_max"]
+    read_earliest = edge_min + period + figure["sdram_output_hold"] + figure["sdram_board_min"] + figure["pio33_in_min"]
+    results.margin("sdram read setup", 2 * period - figure["ireg_setup"] - read_latest, detail)
+    results.margin("sdram read hold", read_earliest - 2 * period - figure["ireg_hold"], detail)
+
+    # Every other SDRAM pin has its registers in its I/O cell
+    pins = sorted(cell for cell, entry in design.cells.items()
+                  if entry["type"] == "TRELLIS_IO" and cell.startswith("sdram") and cell != "sdram_clk$tr_io")
+    if len(pins) < figure["sdram_pins"]:
+        results.problem(name, "%d SDRAM pins in the routed design, %d expected" % (len(pins), figure["sdram_pins"]))
+        return
+    worst_out = worst_in = None
+    try:
+        for pin in pins:
+            iol = pin + "$IOL"
+            mode = design.cell(iol, "SIOLOGIC")["parameters"].get("MODE", "")
+            if "clocks.sdram_clk" not in (design.connection(iol, "CLK") or ""):
+                raise CheckError("%s is not clocked by sdram_clk" % iol)
+            if "OREG" not in mode:
+                raise CheckError("%s has no output register" % pin)
+            for port in ("TXDATA0", "TSDATA0"):
+                if design.connection(iol, port) in (None, "$PACKER_VCC_NET", "$PACKER_GND_NET"):
+                    continue
+                _, _, late, _ = design.endpoint(iol, port)
+                setup = figure["tsreg_setup" if port == "TSDATA0" else "oreg_txdata_setup"]
+                if worst_out is None or period - setup - late < worst_out[0]:
+                    worst_out = (period - setup - late, "%s.%s" % (pin, port))
+            if "IREG" in mode:
+                for register in design.registers_from(design.connection(iol, "INFF")):
+                    _, _, late, event = design.endpoint(*register)
+                    if "clocks.sdram_clk" not in event:
+                        raise CheckError("%s.%s takes read data on %s" % (register + (event,)))
+                    margin = period - figure["slice_setup_max"] - late
+                    if worst_in is None or margin < worst_in[0]:
+                        worst_in = (margin, "%s.%s" % register)
+        if worst_out is None or worst_in is None:
+            raise CheckError("no routed path into an output register or out of an input register")
+    except CheckError as error:
+        results.problem(name, str(error))
+        return
+    results.margin("sdram output registers", worst_out[0], "worst at %s, %d pins" % (worst_out[1], len(pins)))
+    results.margin("sdram input registers", worst_in[0], "worst at %s" % worst_in[1])
+
+
+def mdio(design, results):
+    """MDIO is not fitted. Its pins must stay constant, or they need a budget."""
+    for side in ("left", "right"):
+        name = "mdio %s" % side
+        try:
+            clock = design.cell("phy_mdc_%s$tr_io" % side, "TRELLIS_IO")
+            data = design.cell("phy_mdio_%s$tr_io" % side, "TRELLIS_IO")
+            driver = design.connection("phy_mdc_%s$tr_io" % side, "I")
+            if driver not in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
+                raise CheckError("MDC is driven by %s, so MDIO needs a timing budget" % driver)
+            if data["parameters"].get("DIR") != "INPUT":
+                raise CheckError("MDIO is driven, so it needs a timing budget")
+            if design.registers_from("phy_mdio_%s$TRELLIS_IO_IN" % side):
+                raise CheckError("MDIO is sampled, so it needs a timing budget")
+        except CheckError as error:
+            results.problem(name, str(error))
+            continue
+        results.passed += 1
+        print("PASS %s: not fitted, MDC constant and MDIO released (%s)" % (name, clock["type"]))
+
+
 # ===========================================================================
 # Main
 # ===========================================================================
@@ -378,6 +517,8 @@ def main():
         rgmii_receive(design, figure, results)
         rgmii_transmit(design, figure, results)
         usb_bridge(design, figure, results)
+        sdram(design, figure, results)
+        mdio(design, results)
     except CheckError as error:
         results.problem("io budget", str(error))
     except KeyError as error:

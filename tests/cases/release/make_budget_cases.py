@@ -11,6 +11,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 TX_CLOCK = "$glbnet$clocks.tx_clk"
 USB_CLOCK = "$glbnet$clocks.usb_clk"
+SDRAM_CLOCK = "$glbnet$clocks.sdram_clk"
+SDRAM_SHIFT_CLOCK = "$glbnet$clocks.sdram_clk_shift"
 RECEIVE_TAPS = 42
 
 
@@ -122,6 +124,37 @@ def passing_run():
             run.cell(register, "TRELLIS_FF", {}, {"DI": ("input", pad_net)})
             run.timing(pad_net, pin + "$tr_io", "O", "<async>",
                        [(register, "DI", "posedge " + USB_CLOCK, [3.0, 3.0])])
+
+    # SDRAM clock forwarded on the shifted PLL output, every other pin registered
+    run.cell("clocks.main_pll", "EHXPLLL",
+             {"CLKI_DIV": format(1, "032b"), "CLKFB_DIV": format(5, "032b"), "CLKOP_DIV": format(4, "032b"),
+              "CLKOS_DIV": format(5, "032b"), "CLKOS_CPHASE": format(4, "032b"), "CLKOS_FPHASE": format(0, "032b"),
+              "CLKOS3_DIV": format(5, "032b"), "CLKOS3_CPHASE": format(7, "032b"),
+              "CLKOS3_FPHASE": format(0, "032b")}, {})
+    run.cell("sdram_clk$tr_io", "TRELLIS_IO", {"DIR": "OUTPUT"}, {"B": ("inout", "sdram_clk")})
+    run.cell("sdram_clk$tr_io$IOL", "SIOLOGIC", {"MODE": "IDDRX1_ODDRX1"},
+             {"CLK": ("input", SDRAM_SHIFT_CLOCK)})
+    for number in range(56):
+        pin = "sdram_pin%d$tr_io" % number
+        data = number < 32
+        run.cell(pin, "TRELLIS_IO", {"DIR": "BIDIR" if data else "OUTPUT"}, {"B": ("inout", pin)})
+        ports = {"CLK": ("input", SDRAM_CLOCK), "TXDATA0": ("input", pin + "_out")}
+        if data:
+            ports["INFF"] = ("output", pin + "_in")
+        run.cell(pin + "$IOL", "SIOLOGIC", {"MODE": "IREG_OREG" if data else "OREG"}, ports)
+        run.timing(pin + "_out", pin + "_out_register", "Q", "posedge " + SDRAM_CLOCK,
+                   [(pin + "$IOL", "TXDATA0", "posedge " + SDRAM_CLOCK, [1.9, 2.0])])
+        if data:
+            run.cell(pin + "_read", "TRELLIS_FF", {}, {"M": ("input", pin + "_in")})
+            run.timing(pin + "_in", pin + "$IOL", "INFF", "posedge " + SDRAM_CLOCK,
+                       [(pin + "_read", "M", "posedge " + SDRAM_CLOCK, [1.4, 1.5])])
+
+    # MDIO not fitted
+    for side in ("left", "right"):
+        run.cell("phy_mdc_%s$tr_io" % side, "TRELLIS_IO", {"DIR": "OUTPUT"},
+                 {"I": ("input", "$PACKER_GND_NET"), "B": ("inout", "phy_mdc_" + side)})
+        run.cell("phy_mdio_%s$tr_io" % side, "TRELLIS_IO", {"DIR": "INPUT"},
+                 {"O": ("output", "phy_mdio_%s$TRELLIS_IO_IN" % side), "B": ("inout", "phy_mdio_" + side)})
     return run
 
 
@@ -147,6 +180,50 @@ def main():
         if net["net"] == "usb_wr_n$TRELLIS_IO_OUT":
             net["endpoints"][0]["delay"] = [5.4, 5.5]
     write("budget_slow_output_report.json", slow)
+
+    # One SDRAM output register reached 10.5 ns after sdram_clk
+    late = copy.deepcopy(report)
+    for net in late["detailed_net_timings"]:
+        if net["net"] == "sdram_pin40$tr_io_out":
+            net["endpoints"][0]["delay"] = [10.4, 10.5]
+    write("budget_sdram_late_report.json", late)
+
+    # Receive clock of port 2 moved to general routing
+    general = copy.deepcopy(routed)
+    cells = general["modules"]["top"]["cells"]
+    netnames = general["modules"]["top"]["netnames"]
+    netnames["rgmii_rxc[2]$TRELLIS_IO_IN"] = {"bits": [9999]}
+    for name, cell in cells.items():
+        if name.startswith(("rgmii_rxd[8]", "rgmii_rxd[9]", "rgmii_rxd[10]", "rgmii_rxd[11]",
+                            "rgmii_rx_ctl[2]")) and cell["type"] == "IOLOGIC":
+            cell["connections"]["CLK"] = [9999]
+    write("budget_general_clock_routed.json", general)
+
+    # RD# from the output register of its I/O cell, arriving 14 ns after usb_clk
+    registered = copy.deepcopy(routed)
+    netnames = registered["modules"]["top"]["netnames"]
+    netnames["usb_rd_n_register_in"] = {"bits": [9997]}
+    netnames[USB_CLOCK] = netnames.get(USB_CLOCK, {"bits": [9996]})
+    registered["modules"]["top"]["cells"]["usb_rd_n$tr_io$IOL"] = {
+        "type": "SIOLOGIC", "attributes": {}, "parameters": {"MODE": "OREG"},
+        "port_directions": {"CLK": "input", "TXDATA0": "input"},
+        "connections": {"CLK": netnames[USB_CLOCK]["bits"], "TXDATA0": [9997]}}
+    write("budget_usb_register_routed.json", registered)
+    register_report = copy.deepcopy(report)
+    register_report["detailed_net_timings"].append({
+        "net": "usb_rd_n_register_in", "driver": "host.rd_n_next", "port": "F", "event": "posedge " + USB_CLOCK,
+        "endpoints": [{"cell": "usb_rd_n$tr_io$IOL", "port": "TXDATA0", "event": "posedge " + USB_CLOCK,
+                       "delay": [13.9, 14.0]}]})
+    write("budget_usb_register_report.json", register_report)
+    late_register = copy.deepcopy(register_report)
+    late_register["detailed_net_timings"][-1]["endpoints"][0]["delay"] = [16.6, 16.7]
+    write("budget_usb_register_late_report.json", late_register)
+
+    # MDC driven from a register
+    driven = copy.deepcopy(routed)
+    driven["modules"]["top"]["netnames"]["mdc_register_q"] = {"bits": [9998]}
+    driven["modules"]["top"]["cells"]["phy_mdc_left$tr_io"]["connections"]["I"] = [9998]
+    write("budget_mdc_driven_routed.json", driven)
 
 
 if __name__ == "__main__":
