@@ -343,7 +343,8 @@ def arrivals(report, nets, netlist):
             key = (endpoint["cell"], endpoint["port"], capture)
             if position == 0:
                 first[key] = clock_of(entry["event"], nets)
-            listed[key].append((max(endpoint["delay"]), entry["net"], clock_of(entry["event"], nets)))
+            listed[key].append((max(endpoint["delay"]), entry["net"], clock_of(entry["event"], nets),
+                                min(endpoint["delay"])))
 
     result = {}
     problems = []
@@ -370,12 +371,13 @@ def arrivals(report, nets, netlist):
         if len(launches) == 2 and len(items) == 2 and first.get((cell, port, capture)) in launches:
             known = first[(cell, port, capture)]
             other = next(iter(launches - {known}))
-            result[(cell, port, known, capture)] = (items[0][0], items[0][1], False)
-            result[(cell, port, other, capture)] = (items[1][0], items[1][1], False)
+            result[(cell, port, known, capture)] = (items[0][0], items[0][1], False, items[0][3])
+            result[(cell, port, other, capture)] = (items[1][0], items[1][1], False, items[1][3])
             continue
         worst = max(items, key=lambda item: item[0])
+        earliest = min(item[3] for item in items)
         for launch in launches:
-            result[(cell, port, launch, capture)] = (worst[0], worst[1], len(launches) > 1)
+            result[(cell, port, launch, capture)] = (worst[0], worst[1], len(launches) > 1, earliest)
     return result, problems
 
 
@@ -387,7 +389,7 @@ def arrivals(report, nets, netlist):
 def check_paths(paths, rows):
     unlisted = []
     measured = 0
-    for (cell, port, launch, capture), (delay, net, shared) in sorted(paths.items()):
+    for (cell, port, launch, capture), (delay, net, shared, _) in sorted(paths.items()):
         if launch == capture:
             continue
         measured += 1

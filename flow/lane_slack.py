@@ -8,10 +8,9 @@ import json
 import os
 import re
 import sys
-from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_crossings import Netlist, normalise  # noqa: E402
+from check_crossings import Netlist, arrivals, normalise  # noqa: E402
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 CLOCK = "clocks.core_clk"
@@ -84,25 +83,15 @@ def main():
         print(f"lane_slack: FAIL, cannot read the report, routed netlist or timing database: {error}")
         return 1
 
-    # Earliest and latest core_clk arrival at every core_clk input
-    arrivals = defaultdict(lambda: [None, None])
-    for entry in timings:
-        for endpoint in entry["endpoints"]:
-            if normalise(endpoint["event"].split()[-1]) != CLOCK:
-                continue
-            slot = arrivals[(endpoint["cell"], endpoint["port"])]
-            early, late = endpoint["delay"]
-            slot[0] = early if slot[0] is None else min(slot[0], early)
-            slot[1] = late if slot[1] is None else max(slot[1], late)
-
-    # Setup and hold slack of every input that core_clk launches
+    # Setup and hold slack of every core_clk input that core_clk launches
+    paths, problems = arrivals(report, {CLOCK: CLOCK}, netlist)
+    if problems:
+        print(f"lane_slack: FAIL, {len(problems)} report inputs not matched to the routed netlist: {problems[0]}")
+        return 1
     slacks = {}
     try:
-        for (cell, port), (early, late) in arrivals.items():
-            if cell not in netlist.cells:
-                raise LaneError(f"{cell} of the report is not in the routed netlist")
-            bit = netlist.bit(cell, port)
-            if bit is None or CLOCK not in netlist.launches(bit):
+        for (cell, port, launch, capture), (late, _, _, early) in paths.items():
+            if launch != CLOCK or capture != CLOCK:
                 continue
             setup, hold = pin_limits(table, netlist.cells[cell]["type"], port)
             slacks[(cell, port)] = (period - setup - late, early - hold - args.skew_margin)
@@ -126,25 +115,28 @@ def main():
     say(f"Lane slack on core_clk ({period:.1f} ns), hold with {args.skew_margin:.2f} ns skew margin assumed, "
         f"from {args.report}")
     say("")
-    say(f"{'Lane':<9} {'Inputs':>6} {'Setup ns':>9} {'Hold ns':>8}  Worst setup input")
+    say(f"{'Lane':<9} {'Inputs':>6} {'Setup':>9} {'MHz':>7} {'Hold':>8}  Worst setup input (slacks in ns)")
     rows = {}
     for kind, index in LANES:
         prefix = f"subsystem.{kind}[{index}]."
         inside = {key: value for key, value in slacks.items() if key[0].startswith(prefix)}
         if not inside:
             failures.append(f"{kind} lane {index} has no timed input")
-            say(f"{kind} {index:<3} {0:>6} {'--':>9} {'--':>8}  FAIL no timed input")
+            say(f"{kind} {index:<3} {0:>6} {'--':>9} {'--':>7} {'--':>8}  FAIL no timed input")
             continue
         setup_key = min(inside, key=lambda key: inside[key][0])
         hold_key = min(inside, key=lambda key: inside[key][1])
         rows[(kind, index)] = (inside[setup_key][0], inside[hold_key][1])
-        say(f"{kind} {index:<3} {len(inside):>6} {inside[setup_key][0]:>9.3f} {inside[hold_key][1]:>8.3f}  "
+        frequency = 1000.0 / (period - inside[setup_key][0])
+        say(f"{kind} {index:<3} {len(inside):>6} {inside[setup_key][0]:>9.3f} {frequency:>7.1f} "
+            f"{inside[hold_key][1]:>8.3f}  "
             f"{setup_key[0][len(prefix):]}.{setup_key[1]}")
 
     # Drain loop: slot memory output to the drain's registers, and the
     # drain's registers to the slot read address
     say("")
-    say(f"{'Lane':<9} {'Decision ns':>11} {'Address ns':>10} {'Output to address':>17}  Worst decision input")
+    say(f"{'Lane':<9} {'Decision':>11} {'Address':>10} {'Output to address':>17}  Worst decision input "
+        f"(drain loop slacks in ns)")
     for index in range(4):
         prefix = f"subsystem.decap[{index}].unit.slots."
         blocks = [name for name, cell in netlist.cells.items()
