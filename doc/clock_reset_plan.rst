@@ -241,10 +241,10 @@ keeps a second copy of bits 2 to 4 of the core-side register address
 (reg_address of the host bridge). It names bit 2 after the register file's
 sa_high, and the copies after the read address of the trace capture's SA
 enable RAM (sa_enable_host), which they drive. All are loaded from
-cross_address under the same enable as the other reg_address bits. The usb side sets
-cross_address on the edge that raises cross_request and holds it until it has
-seen done, and the core loads it only while core_request_sync is high, at
-least two core_clk edges after the request. The copies therefore follow the
+cross_address under the same enable as the other reg_address bits. The usb
+side sets cross_address on the edge that raises cross_request and holds it
+until it has seen done, and the core loads it only while core_request_sync is
+high, at least two core_clk edges after the request. The copies therefore follow the
 held-word protocol of the host bridge and carry its 16.7 ns bound. If these
 bits are later resynchronized in the RTL, the two rows change with them.
 
@@ -327,11 +327,11 @@ nextpnr times the RAM write inputs against rx_clk and the read address
 against tx_clk, but not the RAM from its write clock to its read output. The
 crossing check measures both halves, and the RAM rows are listed below.
 
-==========  ==========  ================================================  ===========  ==========
-Write clock Read clock  RAM cells                                         Write bound  Read bound
-==========  ==========  ================================================  ===========  ==========
-rx_clk[n]   tx_clk      rgmii[n].bridge.sample_buffer.samples.*           8 ns         16 ns
-==========  ==========  ================================================  ===========  ==========
+===========  ==========  ===============================================  ===========  ==========
+Write clock  Read clock  RAM cells                                        Write bound  Read bound
+===========  ==========  ===============================================  ===========  ==========
+rx_clk[n]    tx_clk      rgmii[n].bridge.sample_buffer.samples.*          8 ns         16 ns
+===========  ==========  ===============================================  ===========  ==========
 
 The write side is the latest arrival at a RAM write input (data, address and
 write enable) after the rx_clk edge, plus its setup from the Trellis timing
@@ -368,8 +368,9 @@ entries (112 ns) are available. d must therefore stay below 112 - 24 - 16 -
 earlier bound of 8 ns took the hold as a level into a synchronizer. It was
 missed by 0.131 ns on seed 2 of the routed design at commit 4ec98d9, where
 the hold net (resets.rx_domain[3].settled_reset) also drives every write-side
-flop of port 3, and it protects nothing. The other reset hold rows keep one
-destination period, which is stricter than their domains need.
+flop of port 3. That bound guarded nothing that the design relies on. The
+other reset hold rows keep one destination period, which is stricter than
+their domains need.
 
 The first stage of a release synchronizer can go metastable when the release
 falls close to a clock edge. It has the rest of the period after its
