@@ -336,7 +336,11 @@ rx_clk[n]    tx_clk      rgmii[n].bridge.sample_buffer.samples.*          8 ns  
 The write side is the latest arrival at a RAM write input (data, address and
 write enable) after the rx_clk edge, plus its setup from the Trellis timing
 database (0.266 ns for the write enable). It must fit in one rx_clk period,
-which rx_clk's own constraint also covers. The read side is the RAM's
+which rx_clk's own constraint also covers. The check also prints the hold
+slack of the write inputs, their earliest arrival less the largest hold of
+the Trellis database (0.278 ns), and fails when it is negative. Clocks are
+ideal in that figure, so it is the skew of rx_clk between the write registers
+and the RAM that the write side tolerates. The read side is the RAM's
 write-clock-to-output time from the Trellis database (0.717 ns) plus the
 latest arrival, with setup, at every tx_clk register that the RAM output
 reaches. nextpnr measures that arrival from the tx_clk edge through the read

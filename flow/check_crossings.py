@@ -306,7 +306,7 @@ def setup_times(path):
                   if name == family or (family.endswith(":") and name.startswith(family))
                   for entry in entries if entry["type"] == "SetupHold"]
         setups[kind] = max(values) / 1000.0 if values else 0.0
-    ram_setup = {entry["pin"]: max(entry["setup"]) / 1000.0
+    ram_setup = {entry["pin"]: (max(entry["setup"]) / 1000.0, max(entry["hold"]) / 1000.0)
                  for entry in cells["SDPRAME"] if entry["type"] == "SetupHold" and "WCK" in entry["clock"]}
     write_to_read = max(max(entry["rising"] + entry["falling"]) for entry in cells["SDPRAME"]
                         if entry["type"] == "IOPath" and entry["from_pin"] == "WCK") / 1000.0
@@ -416,7 +416,7 @@ def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read):
         cells = [name for name, cell in netlist.cells.items()
                  if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM"
                  and row["cells"].match(name)]
-        result = dict(row, rams=len(cells), write_worst=None, read_worst=None, problem=None)
+        result = dict(row, rams=len(cells), write_worst=None, read_worst=None, hold_worst=None, problem=None)
         if not cells:
             result["problem"] = "no distributed RAM cell matches"
             results.append(result)
@@ -434,9 +434,12 @@ def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read):
                 if found is None:
                     result["problem"] = f"{cell}.{port} has no routed path from {row['write']}"
                     break
-                delay = found[0] + ram_setup.get(port, ram_setup.get(port.rstrip("0123"), 0.0))
+                setup, hold = ram_setup.get(port, ram_setup.get(port + "0", (0.0, 0.0)))
+                delay = found[0] + setup
                 if result["write_worst"] is None or delay > result["write_worst"][0]:
                     result["write_worst"] = (delay, f"{cell}.{port}")
+                if result["hold_worst"] is None or found[3] - hold < result["hold_worst"][0]:
+                    result["hold_worst"] = (found[3] - hold, f"{cell}.{port}")
             if result["problem"]:
                 break
             output = netlist.bit(cell, "F")
@@ -566,10 +569,11 @@ def main():
     # Distributed RAM crossings
     say("")
     say(f"{'Write':<11} {'Read':<11} {'RAM cells':<40} {'RAMs':>4} {'Write ns':>8} {'Bound':>6} "
-        f"{'Read ns':>8} {'Bound':>6}  Result")
+        f"{'Hold ns':>7} {'Read ns':>8} {'Bound':>6}  Result")
     for result in ram_results:
         write = f"{result['write_worst'][0]:.3f}" if result["write_worst"] else "--"
         read = f"{result['read_worst'][0]:.3f}" if result["read_worst"] else "--"
+        hold = f"{result['hold_worst'][0]:.3f}" if result["hold_worst"] else "--"
         verdict = "PASS"
         if result["problem"]:
             verdict = f"FAIL {result['problem']}"
@@ -577,11 +581,14 @@ def main():
         elif result["write_worst"][0] > result["write_bound"]:
             verdict = f"FAIL write at {result['write_worst'][1]}"
             failures.append(f"RAM {result['cell_text']} write side {write} ns over {result['write_bound']:.1f} ns")
+        elif result["hold_worst"][0] < 0.0:
+            verdict = f"FAIL write hold at {result['hold_worst'][1]}"
+            failures.append(f"RAM {result['cell_text']} write hold slack {hold} ns")
         elif result["read_worst"][0] > result["read_bound"]:
             verdict = f"FAIL read at {result['read_worst'][1]}"
             failures.append(f"RAM {result['cell_text']} read side {read} ns over {result['read_bound']:.1f} ns")
         say(f"{result['write']:<11} {result['read']:<11} {result['cell_text'][:40]:<40} {result['rams']:>4} "
-            f"{write:>8} {result['write_bound']:>6.1f} {read:>8} {result['read_bound']:>6.1f}  {verdict}")
+            f"{write:>8} {result['write_bound']:>6.1f} {hold:>7} {read:>8} {result['read_bound']:>6.1f}  {verdict}")
     if not ram_results:
         say("no distributed RAM crossing listed")
 

@@ -50,6 +50,7 @@ expect fail crossings_no_plan    python3 flow/check_crossings.py --report $cases
 expect fail crossings_shared_unlisted crossings crossings_shared_unlisted.json
 expect fail crossings_ram_write_late  crossings crossings_ram_write_late.json
 expect fail crossings_ram_read_late   crossings crossings_ram_read_late.json
+expect fail crossings_ram_write_hold  crossings crossings_ram_write_hold.json
 expect fail crossings_slow_stage      crossings crossings_slow_stage.json
 expect fail crossings_no_routed       python3 flow/check_crossings.py --report $cases/crossings_good.json \
     --routed $cases/absent.json --plan $cases/crossing_plan.rst

@@ -98,6 +98,7 @@ CASES = {
     "crossings_shared_unlisted.json": report(mixed=True),
     "crossings_ram_write_late.json":  report(ram_write=9.9),
     "crossings_ram_read_late.json":   report(ram_read=39.5),
+    "crossings_ram_write_hold.json":  report(ram_write=0.4),
     "crossings_slow_stage.json":      report(stage=8.5),
     "crossing_routed.json":           routed(),
 }
