@@ -102,7 +102,8 @@ $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
 
 $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
-	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt
+	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
+	    $(FLOW)/seed$*/route_delays.json
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
@@ -114,13 +115,16 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	python3 flow/placement_map.py $(FLOW)/seed$*/routed.json $(FLOW)/seed$*/placement.png \
 	    --floorplan $(FLOW)/seed$*/floorplan.txt
+	ROUTE_DELAYS=$(FLOW)/seed$*/route_delays.json nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/routed.json \
+	    --run flow/route_delays.py -q
 	status=0; \
 	python3 flow/check_timing.py --report $< --lpf $(LPF) --routed $(FLOW)/seed$*/routed.json \
 	    --summary $(FLOW)/seed$*/timing.txt || status=1; \
 	python3 flow/check_crossings.py --report $< --routed $(FLOW)/seed$*/routed.json \
-	    --plan doc/clock_reset_plan.rst --summary $(FLOW)/seed$*/crossings.txt || status=1; \
+	    --route-delays $(FLOW)/seed$*/route_delays.json --plan doc/clock_reset_plan.rst \
+	    --summary $(FLOW)/seed$*/crossings.txt || status=1; \
 	python3 flow/lane_slack.py --report $< --routed $(FLOW)/seed$*/routed.json \
-	    --output $(FLOW)/seed$*/lanes.txt || status=1; \
+	    --route-delays $(FLOW)/seed$*/route_delays.json --output $(FLOW)/seed$*/lanes.txt || status=1; \
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
 	    >> $(FLOW)/seed$*/timing.txt; \
 	exit $$status

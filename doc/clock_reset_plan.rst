@@ -250,7 +250,7 @@ bits are later resynchronized in the RTL, the two rows change with them.
 
 flow/check_crossings.py reads this table, the tables of sections 4.1 and 4.2
 and the clock table of section 1 from this document, together with the
-routed report and netlist of a seed. It fails a run when a crossing path
+routed report, the routed netlist and the route delays of a seed. It fails a run when a crossing path
 matches no row, when a row matches no path of the routed design (a crossing
 that cannot be measured), or when a path is longer than its row's bound.
 ``make pnr`` runs it on every seed.
@@ -262,6 +262,28 @@ netlist, by tracing back through combinational cells to registers, block RAM
 outputs and I/O registers. An input that two or more clocks reach is given,
 for each of them, the latest arrival that the report lists for it, which can
 only overstate a crossing.
+
+The check was run on the routed results of the four release seeds at commit
+4ec98d9 (``python3 flow/check_crossings.py --report
+build/flow/seedN/report.json``, with the tables of this document and the
+route delays dumped from each routed netlist). The results are listed below,
+with the worst figure of each kind over the eight ports, in ns.
+
+====  ========  =============  ==========  =========  ==========  ==========  ======
+Seed  Unlisted  Receive reset  RAM write   RAM write  RAM read    Resolution  Result
+                hold (40 ns)   (8 ns)      hold       (16 ns)     (2 ns)
+====  ========  =============  ==========  =========  ==========  ==========  ======
+1     0         6.828          6.170       1.163      2.183       2.802       pass
+2     0         8.131          7.368       1.514      2.311       2.344       pass
+3     0         7.183          6.350       1.246      2.280       1.633       fail
+4     0         7.327          7.226       1.152      2.558       1.984       fail
+====  ========  =============  ==========  =========  ==========  ==========  ======
+
+Seeds 3 and 4 fail on the receive domain release of one port each
+(resets.rx_domain[1] and resets.rx_domain[0]), whose two stages were placed
+6.080 and 5.729 ns apart on rx_clk. The fix is a placement constraint that
+keeps both stages of every release synchronizer in one slice, which the
+placer does not do on its own.
 
 4.1 Receive sample buffer
 -------------------------
@@ -342,11 +364,15 @@ the Trellis database (0.278 ns), and fails when it is negative. Clocks are
 ideal in that figure, so it is the skew of rx_clk between the write registers
 and the RAM that the write side tolerates. The read side is the RAM's
 write-clock-to-output time from the Trellis database (0.717 ns) plus the
-latest arrival, with setup, at every tx_clk register that the RAM output
-reaches. nextpnr measures that arrival from the tx_clk edge through the read
-pointer and the RAM's read address, so it overstates the path from the RAM
-output, and the check stays on the safe side. It must fit in the 16 ns of the
-protocol.
+longest path from the RAM output, setup included, to every register that it
+reaches, each of which must be clocked by tx_clk. It must fit in the 16 ns of
+the protocol. nextpnr reports no arrival for that path, because it starts at
+a combinational output, so the check times it itself from nextpnr's routed
+delay of every net (flow/route_delays.py, run inside nextpnr on the routed
+netlist) and the cell delays of the Trellis database, slowest corner, split
+between the two halves of a slice as nextpnr's chip database splits them.
+lane_slack.py checks on every run that this timing reproduces nextpnr's own
+arrival at every core_clk input.
 
 4.2 Reset release synchronizers
 -------------------------------

@@ -10,11 +10,13 @@ import re
 import sys
 from collections import defaultdict
 
+from routed_timing import RoutedTiming, TimingError
+
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 
 # Cell inputs with a combinational arc to an output of the same cell
 COMBINATIONAL = {
-    "TRELLIS_COMB": {"A", "B", "C", "D", "FCI", "FXA", "FXB", "M"},
+    "TRELLIS_COMB": {"A", "B", "C", "D", "FCI", "FXA", "FXB", "M", "F1"},
     "TRELLIS_RAMW": {"A0", "A1", "B0", "B1", "C0", "C1", "D0", "D1"},
     "DCCA":         {"CLKI"},
 }
@@ -65,8 +67,12 @@ def simple_tables(path):
             return result
 
         header = cells(lines[index + 1])
+        index += 2
+        while index < len(lines) and lines[index].strip() != border.strip():
+            header = [f"{old} {new}".strip() for old, new in zip(header, cells(lines[index]))]
+            index += 1
         rows = []
-        index += 3
+        index += 1
         while index < len(lines) and lines[index].strip() != border.strip():
             if lines[index].strip():
                 row = cells(lines[index])
@@ -405,12 +411,10 @@ def check_paths(paths, rows):
     return measured, unlisted
 
 
-def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read):
+def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read, timing):
     """Write side: latest arrival at the RAM write inputs plus their setup.
-    Read side: RAM write-to-read time plus the latest arrival, plus setup, at
-    every register reached from the RAM output. That arrival runs from the
-    read-clock edge through the read address, so it bounds the path from the
-    RAM output from above."""
+    Read side: RAM write-to-read time plus the routed path, with setup, to
+    every read-clock register that the RAM output reaches."""
     results = []
     for row in memories:
         cells = [name for name, cell in netlist.cells.items()
@@ -442,17 +446,23 @@ def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read):
                     result["hold_worst"] = (found[3] - hold, f"{cell}.{port}")
             if result["problem"]:
                 break
-            output = netlist.bit(cell, "F")
-            if output is None:
+            if netlist.bit(cell, "F") is None:
                 continue
-            for sink, port in netlist.endpoints_from(output):
-                found = paths.get((sink, port, row["read"], row["read"]))
-                if found is None:
-                    continue
+            reached, _ = timing.forward({(cell, "F"): write_to_read})
+            for (sink, port), arrival in reached.items():
                 kind = netlist.cells[sink]["type"]
-                delay = write_to_read + found[0] + setups.get(kind, 0.0)
+                clock = {"TRELLIS_FF": "CLK", "DP16KD": "CLK" + port[-1] if port[-1] in "AB" else "CLKA",
+                         "IOLOGIC": "CLK", "SIOLOGIC": "CLK"}.get(kind)
+                if clock is None or netlist.is_combinational(sink, port) or port.startswith("CLK"):
+                    continue
+                if netlist.clock(sink, clock) != row["read"]:
+                    result["problem"] = f"RAM output reaches {sink}.{port}, not clocked by {row['read']}"
+                    break
+                delay = arrival + setups.get(kind, 0.0)
                 if result["read_worst"] is None or delay > result["read_worst"][0]:
                     result["read_worst"] = (delay, f"{sink}.{port}")
+            if result["problem"]:
+                break
         if not result["problem"] and result["write_worst"] is None:
             result["problem"] = "no write path measured"
         if not result["problem"] and result["read_worst"] is None:
@@ -502,6 +512,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the routed delay of every clock crossing")
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
     parser.add_argument("--routed", help="routed netlist, by default routed.json beside the report")
+    parser.add_argument("--route-delays", help="route delay dump of flow/route_delays.py, "
+                        "by default route_delays.json beside the report")
     parser.add_argument("--plan", default="doc/clock_reset_plan.rst",
                         help="clock and reset plan holding the clock and crossing tables")
     parser.add_argument("--timing-db", default=TIMING_DB)
@@ -525,12 +537,19 @@ def main():
             netlist = Netlist(json.load(handle), nets)
         setups, ram_setup, write_to_read = setup_times(args.timing_db)
         paths, problems = arrivals(report, nets, netlist)
-    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
-        print(f"check_crossings: FAIL, cannot read the report, routed netlist or timing database: {error}")
+        timing = RoutedTiming(netlist, args.route_delays or os.path.join(os.path.dirname(args.report),
+                                                                         "route_delays.json"), args.timing_db)
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, TimingError) as error:
+        print(f"check_crossings: FAIL, cannot read the report, routed netlist, route delays or timing database: "
+              f"{error}")
         return 1
 
     measured, unlisted = check_paths(paths, rows)
-    ram_results = check_memories(memories, netlist, paths, setups, ram_setup, write_to_read)
+    try:
+        ram_results = check_memories(memories, netlist, paths, setups, ram_setup, write_to_read, timing)
+    except TimingError as error:
+        print(f"check_crossings: FAIL, {error}")
+        return 1
     sync_results = check_synchronizers(synchronizers, netlist, paths, periods, setups)
 
     lines = []

@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_crossings import Netlist, arrivals, normalise  # noqa: E402
+from routed_timing import RoutedTiming, TimingError  # noqa: E402
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 CLOCK = "clocks.core_clk"
@@ -58,10 +59,23 @@ def pin_limits(table, kind, port):
     return table[(kind, pin)]
 
 
+def path_inputs(pin, before):
+    """Cell inputs along the recorded path into a pin."""
+    inputs = []
+    while pin in before:
+        previous = before[pin]
+        if previous[0] != pin[0]:
+            inputs.append(pin)
+        pin = previous
+    return inputs
+
+
 def main():
     parser = argparse.ArgumentParser(description="Worst setup and hold slack of each lane on core_clk")
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
     parser.add_argument("--routed", help="routed netlist, by default routed.json beside the report")
+    parser.add_argument("--route-delays", help="route delay dump of flow/route_delays.py, "
+                        "by default route_delays.json beside the report")
     parser.add_argument("--timing-db", default=TIMING_DB)
     parser.add_argument("--skew-margin", type=float, default=0.1,
                         help="assumed clock skew taken off the hold slack, as in check_timing.py")
@@ -75,12 +89,14 @@ def main():
         clocks = {normalise(name): values for name, values in report["fmax"].items()}
         period = 1000.0 / clocks[CLOCK]["constraint"]
         achieved = clocks[CLOCK]["achieved"]
-        timings = report["detailed_net_timings"]
+        report["detailed_net_timings"]
         with open(routed_path) as handle:
             netlist = Netlist(json.load(handle), {CLOCK: CLOCK})
         table = constraints(args.timing_db)
-    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
-        print(f"lane_slack: FAIL, cannot read the report, routed netlist or timing database: {error}")
+        timing = RoutedTiming(netlist, args.route_delays or os.path.join(os.path.dirname(args.report),
+                                                                         "route_delays.json"), args.timing_db)
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, TimingError) as error:
+        print(f"lane_slack: FAIL, cannot read the report, routed netlist, route delays or timing database: {error}")
         return 1
 
     # Setup and hold slack of every core_clk input that core_clk launches
@@ -132,37 +148,72 @@ def main():
             f"{inside[hold_key][1]:>8.3f}  "
             f"{setup_key[0][len(prefix):]}.{setup_key[1]}")
 
+    # Arrivals from every core_clk start point must be nextpnr's own
+    starts = {}
+    for name, cell in netlist.cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "output" or not bits or not isinstance(bits[0], int):
+                continue
+            if (cell["type"] == "TRELLIS_FF" or (cell["type"] == "DP16KD" and port.startswith("DO"))) \
+                    and netlist.launches(bits[0]) == frozenset({CLOCK}):
+                starts[(name, port)] = timing.clock_to_output(name, port)
+    try:
+        reached, _ = timing.forward(starts)
+    except TimingError as error:
+        print(f"lane_slack: FAIL, {error}")
+        return 1
+    compared = mismatched = 0
+    for (cell, port, launch, capture), (late, _, shared, _) in paths.items():
+        if launch != CLOCK or capture != CLOCK or shared:
+            continue
+        compared += 1
+        if abs(reached.get((cell, port), -100.0) - late) > 0.002:
+            mismatched += 1
+    if compared == 0 or mismatched:
+        failures.append(f"the routed delays give another arrival than nextpnr at {mismatched} of {compared} inputs")
+
     # Drain loop: slot memory output to the drain's registers, and the
     # drain's registers to the slot read address
     say("")
-    say(f"{'Lane':<9} {'Decision':>11} {'Address':>10} {'Output to address':>17}  Worst decision input "
-        f"(drain loop slacks in ns)")
+    say(f"{'Lane':<9} {'Decision':>9} {'Logic':>6} {'Route':>6} {'Levels':>6} {'Address':>8} "
+        f"{'Output to address':>17}  Worst decision input (drain loop, ns)")
     for index in range(4):
         prefix = f"subsystem.decap[{index}].unit.slots."
         blocks = [name for name, cell in netlist.cells.items()
                   if cell["type"] == "DP16KD" and name.startswith(prefix)]
-        if not blocks:
-            failures.append(f"decap lane {index} has no slot memory block")
-            say(f"decap {index:<3} {'--':>11} {'--':>10} {'--':>17}  FAIL no slot memory block")
-            continue
-        decision = set()
-        for block in blocks:
-            for port, bits in netlist.cells[block]["connections"].items():
-                if re.match(r"^DO[AB]\d+$", port) and bits and isinstance(bits[0], int):
-                    decision |= netlist.endpoints_from(bits[0])
+        outputs = {(block, port): timing.clock_to_output(block, port) for block in blocks
+                   for port, bits in netlist.cells[block]["connections"].items()
+                   if re.match(r"^DO[AB]\d+$", port) and bits and isinstance(bits[0], int)}
         address = {(block, port) for block in blocks for port in netlist.cells[block]["connections"]
                    if re.match(r"^AD[AB]\d+$", port) and netlist.bit(block, port) is not None}
-        timed_decision = [key for key in decision if key in slacks]
         timed_address = [key for key in address if key in slacks]
-        if not timed_decision or not timed_address:
-            failures.append(f"decap lane {index} drain loop has no timed path")
-            say(f"decap {index:<3} {'--':>11} {'--':>10} {'--':>17}  FAIL drain loop not timed")
+        if not outputs or not timed_address:
+            failures.append(f"decap lane {index} drain loop has no slot memory or no timed read address")
+            say(f"decap {index:<3} {'--':>9} {'--':>6} {'--':>6} {'--':>6} {'--':>8} {'--':>17}  FAIL not found")
             continue
-        worst_decision = min(timed_decision, key=lambda key: slacks[key][0])
-        worst_address = min(timed_address, key=lambda key: slacks[key][0])
-        through = "yes" if decision & address else "no"
-        say(f"decap {index:<3} {slacks[worst_decision][0]:>11.3f} {slacks[worst_address][0]:>10.3f} "
-            f"{through:>17}  {worst_decision[0]}.{worst_decision[1]}")
+        try:
+            loop, before = timing.forward(outputs)
+        except TimingError as error:
+            print(f"lane_slack: FAIL, {error}")
+            return 1
+        decision = {}
+        for key, time in loop.items():
+            cell = netlist.cells[key[0]]
+            if key in slacks or (cell["type"] in ("TRELLIS_FF", "DP16KD") and key[1] not in ("CLK", "CLKA", "CLKB")):
+                setup = pin_limits(table, cell["type"], key[1])[0]
+                decision[key] = period - setup - time
+        if not decision:
+            failures.append(f"decap lane {index} slot memory output reaches no register")
+            continue
+        worst = min(decision, key=decision.get)
+        inputs = path_inputs(worst, before)
+        route = sum(timing.route[key] for key in inputs)
+        logic = loop[worst] - route
+        levels = len(inputs) - 1
+        through = "yes" if address & set(loop) else "no"
+        say(f"decap {index:<3} {decision[worst]:>9.3f} {logic:>6.3f} {route:>6.3f} {levels:>6} "
+            f"{slacks[min(timed_address, key=lambda key: slacks[key][0])][0]:>8.3f} {through:>17}  "
+            f"{worst[0]}.{worst[1]}")
 
     say("")
     if failures:

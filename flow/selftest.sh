@@ -37,35 +37,41 @@ expect fail timing_no_report     python3 flow/check_timing.py --report $cases/ab
 # Crossing checker
 crossings() {
     python3 flow/check_crossings.py --report "$cases/$1" --routed $cases/crossing_routed.json \
-        --plan $cases/crossing_plan.rst
+        --route-delays "$cases/${2:-crossing_route_delays.json}" --plan $cases/crossing_plan.rst
 }
 expect pass crossings_good       crossings crossings_good.json
 expect fail crossings_over_bound crossings crossings_over_bound.json
 expect fail crossings_unlisted   crossings crossings_unlisted.json
 expect fail crossings_unmeasured crossings crossings_unmeasured.json
 expect fail crossings_no_plan    python3 flow/check_crossings.py --report $cases/crossings_good.json \
-    --routed $cases/crossing_routed.json --plan $cases/absent.rst
+    --routed $cases/crossing_routed.json --route-delays $cases/crossing_route_delays.json --plan $cases/absent.rst
 
 # Crossing checker, launch clocks, RAM and synchronizer stages
 expect fail crossings_shared_unlisted crossings crossings_shared_unlisted.json
 expect fail crossings_ram_write_late  crossings crossings_ram_write_late.json
-expect fail crossings_ram_read_late   crossings crossings_ram_read_late.json
+expect fail crossings_ram_read_late   crossings crossings_good.json crossing_route_delays_slow_read.json
 expect fail crossings_ram_write_hold  crossings crossings_ram_write_hold.json
 expect fail crossings_slow_stage      crossings crossings_slow_stage.json
 expect fail crossings_no_routed       python3 flow/check_crossings.py --report $cases/crossings_good.json \
-    --routed $cases/absent.json --plan $cases/crossing_plan.rst
+    --routed $cases/absent.json --route-delays $cases/crossing_route_delays.json --plan $cases/crossing_plan.rst
+expect fail crossings_no_delays       python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/crossing_routed.json --route-delays $cases/absent.json --plan $cases/crossing_plan.rst
 expect fail crossings_no_ram_table    python3 flow/check_crossings.py --report $cases/crossings_good.json \
-    --routed $cases/crossing_routed.json --plan $cases/timing.lpf
+    --routed $cases/crossing_routed.json --route-delays $cases/crossing_route_delays.json --plan $cases/timing.lpf
 
 # Lane slack table
 lanes() {
-    python3 flow/lane_slack.py --report "$cases/lanes_$1_report.json" --routed "$cases/lanes_$2_routed.json"
+    python3 flow/lane_slack.py --report "$cases/lanes_$1_report.json" --routed "$cases/lanes_$2_routed.json" \
+        --route-delays "$cases/lanes_$3_route_delays.json"
 }
-expect pass lanes_good           lanes good good
-expect fail lanes_missing        lanes missing missing
-expect fail lanes_truncated      lanes truncated good
+expect pass lanes_good           lanes good good good
+expect fail lanes_missing        lanes missing missing missing
+expect fail lanes_truncated      lanes truncated good good
+expect fail lanes_other_delays   lanes good good other
 expect fail lanes_no_routed      python3 flow/lane_slack.py --report $cases/lanes_good_report.json \
-    --routed $cases/absent.json
+    --routed $cases/absent.json --route-delays $cases/lanes_good_route_delays.json
+expect fail lanes_no_delays      python3 flow/lane_slack.py --report $cases/lanes_good_report.json \
+    --routed $cases/lanes_good_routed.json --route-delays $cases/absent.json
 
 # Clock constraints against the plan
 clocks() {

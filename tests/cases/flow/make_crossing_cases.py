@@ -90,6 +90,24 @@ def routed():
     return {"comment": NOTE, "modules": {"top": {"netnames": netnames, "cells": cells}}}
 
 
+def route_delays(design, slow=()):
+    """Route delay dump of the netlist, 500 ps to every sink, and the given
+    sinks much later."""
+    module = design["modules"]["top"]
+    names = {info["bits"][0]: name for name, info in module["netnames"].items()}
+    nets = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                nets.setdefault(names[bits[0]], [name, port, []])[:2] = [name, port]
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input" and names[bits[0]] in nets:
+                delay = 40000 if (name, port) in slow else 500
+                nets[names[bits[0]]][2].append([name, port, delay])
+    return {"comment": NOTE, "unit": "ps", "nets": nets}
+
+
 CASES = {
     "crossings_good.json":            report(),
     "crossings_over_bound.json":      report(pointer=10.5),
@@ -97,10 +115,11 @@ CASES = {
     "crossings_unmeasured.json":      report(pointer_path=False),
     "crossings_shared_unlisted.json": report(mixed=True),
     "crossings_ram_write_late.json":  report(ram_write=9.9),
-    "crossings_ram_read_late.json":   report(ram_read=39.5),
     "crossings_ram_write_hold.json":  report(ram_write=0.4),
     "crossings_slow_stage.json":      report(stage=8.5),
     "crossing_routed.json":           routed(),
+    "crossing_route_delays.json":     route_delays(routed()),
+    "crossing_route_delays_slow_read.json": route_delays(routed(), slow={("ram_capture", "M")}),
 }
 
 LPFS = {

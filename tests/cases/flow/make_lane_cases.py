@@ -30,36 +30,42 @@ def design(lanes):
                             **{port: [bit(value)] for port, value in outputs.items()}},
         }
 
-    def timing(net, driver, port, sink, sink_port, early, late):
+    # Slowest clock-to-output of a slice register and of a block RAM B port
+    clock_to_output = {"TRELLIS_FF": 0.395, "DP16KD": 4.263}
+    delays = {}
+
+    def timing(net, driver, port, sink, sink_port, route):
+        arrival = round(clock_to_output[cells[driver]["type"]] + route, 3)
         timings.append({"net": net, "driver": driver, "port": port, "event": "posedge " + CLOCK,
                         "endpoints": [{"cell": sink, "port": sink_port, "event": "posedge " + CLOCK,
-                                       "delay": [early, late]}]})
+                                       "delay": [arrival, arrival]}]})
+        delays[net] = [driver, port, [[sink, sink_port, round(route * 1000)]]]
 
     for lane in lanes:
         cell(f"{lane}.first", "TRELLIS_FF", {"CLK": CLOCK, "DI": f"{lane}.second_q"}, {"Q": f"{lane}.first_q"})
         cell(f"{lane}.second", "TRELLIS_FF", {"CLK": CLOCK, "DI": f"{lane}.first_q"}, {"Q": f"{lane}.second_q"})
-        timing(f"{lane}.first_q", f"{lane}.first", "Q", f"{lane}.second", "DI", 0.6, 12.0)
-        timing(f"{lane}.second_q", f"{lane}.second", "Q", f"{lane}.first", "DI", 0.7, 3.0)
+        timing(f"{lane}.first_q", f"{lane}.first", "Q", f"{lane}.second", "DI", 11.605)
+        timing(f"{lane}.second_q", f"{lane}.second", "Q", f"{lane}.first", "DI", 2.605)
         if "decap" in lane:
             block = f"{lane}.unit.slots.block"
             cell(block, "DP16KD", {"CLKB": CLOCK, "ADB5": f"{lane}.address"}, {"DOB0": f"{lane}.word"})
             cell(f"{lane}.unit.drain.word", "TRELLIS_FF", {"CLK": CLOCK, "DI": f"{lane}.word"},
                  {"Q": f"{lane}.address"})
-            timing(f"{lane}.word", block, "DOB0", f"{lane}.unit.drain.word", "DI", 4.5, 15.0)
-            timing(f"{lane}.address", f"{lane}.unit.drain.word", "Q", block, "ADB5", 0.8, 6.0)
+            timing(f"{lane}.word", block, "DOB0", f"{lane}.unit.drain.word", "DI", 10.737)
+            timing(f"{lane}.address", f"{lane}.unit.drain.word", "Q", block, "ADB5", 5.605)
 
     report = {"comment": NOTE, "fmax": {CLOCK: {"achieved": 1000.0 / 15.0, "constraint": 50}},
               "critical_paths": [], "utilization": {}, "detailed_net_timings": timings}
     routed = {"comment": NOTE, "modules": {"top": {
         "netnames": {name: {"bits": [value]} for name, value in bits.items()}, "cells": cells}}}
-    return report, routed
+    return report, routed, {"comment": NOTE, "unit": "ps", "nets": delays}
 
 
 def main():
     cases = {"lanes_good": LANES, "lanes_missing": LANES[:-1]}
     for name, lanes in cases.items():
-        report, routed = design(lanes)
-        for suffix, content in (("report", report), ("routed", routed)):
+        report, routed, delays = design(lanes)
+        for suffix, content in (("report", report), ("routed", routed), ("route_delays", delays)):
             with open(os.path.join(HERE, f"{name}_{suffix}.json"), "w") as handle:
                 json.dump(content, handle, indent=1)
                 handle.write("\n")
@@ -67,6 +73,13 @@ def main():
         text = handle.read()
     with open(os.path.join(HERE, "lanes_truncated_report.json"), "w") as handle:
         handle.write(text[:len(text) // 2])
+
+    # Route delays that do not reproduce the report's arrivals
+    report, routed, delays = design(LANES)
+    delays["nets"]["subsystem.decap[2].word"][2][0][2] += 300
+    with open(os.path.join(HERE, "lanes_other_route_delays.json"), "w") as handle:
+        json.dump(delays, handle, indent=1)
+        handle.write("\n")
 
 
 if __name__ == "__main__":
