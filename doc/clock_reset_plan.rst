@@ -161,9 +161,9 @@ a row is bounded by the latency that its domain can accept, which is taken as
 one destination period unless a longer one is derived (section 4.2). What
 protects a release synchronizer against metastability is the time that its
 first stage has to resolve, which is checked on the stage-to-stage path
-(section 4.2). The measured delay runs from the launching clock edge to the
-capturing flop's input, clock-to-output and any logic in front of the flop
-included.
+(section 4.2). The measured delay runs from the launching clock edge at its
+source to the capturing flop's input, the routed delay of a clock on general
+routing, clock-to-output and any logic in front of the flop included.
 
 The crossings are listed below by the cells that capture them, after
 flattening (``*`` matches any text, ``[n]`` stands for port n, 0 to 7). A path
@@ -273,17 +273,20 @@ with the worst figure of each kind over the eight ports, in ns.
 Seed  Unlisted  Receive reset  RAM write   RAM write  RAM read    Resolution  Result
                 hold (40 ns)   (8 ns)      hold       (16 ns)     (2 ns)
 ====  ========  =============  ==========  =========  ==========  ==========  ======
-1     0         6.828          6.170       1.163      2.183       2.802       pass
-2     0         8.131          7.368       1.514      2.311       2.344       pass
-3     0         7.183          6.350       1.246      2.280       1.633       fail
-4     0         7.327          7.226       1.152      2.558       1.984       fail
+1     0         6.828          6.170       0.014      2.361       6.561       pass
+2     0         8.131          7.368       -0.175     2.846       4.817       fail
+3     0         7.183          6.350       -0.186     3.014       4.601       fail
+4     0         7.327          7.226       -0.252     2.822       3.938       fail
 ====  ========  =============  ==========  =========  ==========  ==========  ======
 
-Seeds 3 and 4 fail on the receive domain release of one port each
-(resets.rx_domain[1] and resets.rx_domain[0]), whose two stages were placed
-6.080 and 5.729 ns apart on rx_clk. The fix is a placement constraint that
-keeps both stages of every release synchronizer in one slice, which the
-placer does not do on its own.
+Seeds 2 to 4 fail on the hold of the sample buffer's RAM write inputs, on two
+ports each. The RAM's write clock arrives later over general routing than the
+clock of the registers that drive its address and data, by more than their
+path delay less the RAM's hold time. This is the same skew of the receive
+clocks that causes nextpnr's hold violations on the capture registers, and
+it has the same fixes: the receive clocks on primary networks, or the write
+side of the sample buffer placed on one branch of its clock. The crossings
+themselves pass on every seed.
 
 4.1 Receive sample buffer
 -------------------------
@@ -359,13 +362,16 @@ The write side is the latest arrival at a RAM write input (data, address and
 write enable) after the rx_clk edge, plus its setup from the Trellis timing
 database (0.266 ns for the write enable). It must fit in one rx_clk period,
 which rx_clk's own constraint also covers. The check also prints the hold
-slack of the write inputs, their earliest arrival less the largest hold of
-the Trellis database (0.278 ns), and fails when it is negative. Clocks are
-ideal in that figure, so it is the skew of rx_clk between the write registers
-and the RAM that the write side tolerates. The read side is the RAM's
-write-clock-to-output time from the Trellis database (0.717 ns) plus the
-longest path from the RAM output, setup included, to every register that it
-reaches, each of which must be clocked by tx_clk. It must fit in the 16 ns of
+slack of the write inputs and fails when it is negative. nextpnr's arrivals
+start at the clock pin, so on general routing they include the routed delay
+of rx_clk to the launching register. The hold slack is therefore the
+earliest arrival less the routed delay of rx_clk to the RAM and less the
+largest hold of the Trellis database for the pin (up to 0.278 ns). The read
+side is the RAM's write-clock-to-output time from the Trellis database
+(0.717 ns), plus any lateness of the RAM's write clock against the earliest
+rx_clk[n] register, plus the longest path from the RAM output, setup
+included, to every register that it reaches, each of which must be clocked by
+tx_clk. It must fit in the 16 ns of
 the protocol. nextpnr reports no arrival for that path, because it starts at
 a combinational output, so the check times it itself from nextpnr's routed
 delay of every net (flow/route_delays.py, run inside nextpnr on the routed
@@ -405,8 +411,11 @@ their domains need.
 The first stage of a release synchronizer can go metastable when the release
 falls close to a clock edge. It has the rest of the period after its
 clock-to-output, its route to the second stage and the second stage's setup
-(0.287 ns) to resolve. The Trellis database gives no metastability figures
-for the ECP5, so the required resolution time rests on assumed ones: a
+(0.287 ns) to resolve, plus any lateness of the second stage's clock against
+the first's. The report's arrival at the second stage starts at the first
+stage's clock pin, so the check takes off that routed clock delay to find the
+stage delay. The Trellis database gives no metastability figures for the
+ECP5, so the required resolution time rests on assumed ones: a
 resolution time constant of 50 ps and a capture window of 100 ps, a 125 MHz
 clock and one release a microsecond, far more often than any reset. A mean
 time between failures of 1,000 years (3.2e10 s) then needs

@@ -73,8 +73,12 @@ Each PHY sends RXD and RX_CTL on both edges of RXC and delays RXC inside the
 PHY, so the clock arrives near the middle of the data eye. RXC enters on a
 PCLKT pin and reaches the I/O cells either over a primary clock network or
 over general routing. The check finds which one from the clock net of each
-routed I/O cell and takes the insertion delay of that kind, both assumed,
-because nextpnr does not time clock nets. Each data pin is captured in its own
+routed I/O cell. nextpnr takes a primary network as ideal, so its insertion
+delay is assumed. On general routing the clock has a routed delay c to each
+I/O cell, which the check takes from nextpnr's route delay dump
+(flow/route_delays.py, the same dump as the crossing check uses). nextpnr
+gives one delay, at the slow corner, so the fast corner is taken as c less an
+assumed spread. Each data pin is captured in its own
 I/O cell by an IDDRX1F, after a DELAYG whose routed setting is read from the
 routed netlist.
 
@@ -92,9 +96,8 @@ board_skew             0.100    trace mismatch of clock and data, assumed
 clock_insertion_min    1.000    PCLKT pin buffer to I/O cell over the primary
                                 network, fastest, assumed
 clock_insertion_max    2.000    as above, slowest, assumed
-general_insertion_min  0.500    PCLKT pin buffer to I/O cell over general
-                                routing, fastest, assumed
-general_insertion_max  2.500    as above, slowest, assumed
+general_clock_spread   0.300    shortening of a routed receive clock at the
+                                fast corner, assumed
 delay_tap              0.025    DELAYG step, assumed
 =====================  =======  ===============================================
 
@@ -109,21 +112,25 @@ hold window after it.
 
 Inside the device the data path is the pad buffer, the routed pad to
 IDDRX1F delay r and the DELAYG setting d. The clock path is the pad buffer
-and the clock insertion delay.
+and the clock insertion delay. r is taken from the route delay dump, because
+nextpnr's arrival at the IDDRX1F input starts at the receive clock pin. It
+holds the clock's own routed delay and 0.5 ns of clock-to-output that nextpnr
+gives the pad path, which the pad buffer figure above already covers.
 
 * Data path: 0.826 + r + d to 0.876 + r + d.
 * Clock path on a primary network: 0.826 + 1.000 = 1.826 to 0.876 + 2.000 =
   2.876.
 * Setup margin: 1.200 - 0.305 - (0.876 + r + d - 1.826) = 1.845 - r - d.
 * Hold margin: 0.800 - 0.197 - (2.876 - 0.826 - r - d) = r + d - 1.447.
-* Clock path on general routing: 0.826 + 0.500 = 1.326 to 0.876 + 2.500 =
-  3.376, so the setup margin is 1.345 - r - d and the hold margin r + d -
-  1.947.
+* Clock path on general routing: 0.826 + c - 0.300 to 0.876 + c, so the
+  setup margin is 1.200 - 0.305 - (0.876 + r + d - 0.526 - c) = 0.545 - r -
+  d + c and the hold margin 0.800 - 0.197 - (0.876 + c - 0.826 - r - d) =
+  0.553 + r + d - c.
 
-On general routing the two margins add to -0.602 ns, so no data delay closes
-both under these assumptions. The spread of the insertion delay would have to
-shrink by 0.602 ns, or the receive clocks would have to move to primary
-networks.
+On general routing the clock reaches the I/O cells in its own bank quickly,
+so the data paths must be kept short instead. The two margins add to 1.098
+ns whatever r, d and c are, so a window exists, but the routed data delay r
+differs from pin to pin.
 
 The Trellis database gives the IDDRX1F window against the rising edge only,
 and the same window is taken for the falling edge.
@@ -131,9 +138,10 @@ and the same window is taken for the falling edge.
 The RTL asks for DEL_MODE SCLK_CENTERED, but the routed I/O cells hold
 DELAY.DEL_VALUE 0, so that preset does not reach the bitstream in this flow,
 and a data delay has to be set as USER_DEFINED with a DEL_VALUE. On a primary
-network a data delay between 0.847 ns and 1.245 ns closes both sides at r =
-0.600 ns, and 42 taps (1.050 ns) leave 0.195 ns of setup and 0.203 ns of hold
-margin. The delay tap and the clock insertion delay are both assumed, so the
+network a data delay between 1.347 ns and 1.745 ns closes both sides at r =
+0.100 ns, and 62 taps (1.550 ns) leave 0.195 ns of setup and 0.203 ns of hold
+margin. On general routing each pin needs its own delay, from 0 up to 0.545 +
+c - r, and at least c - r - 0.553. The delay tap and the clock insertion delay are both assumed, so the
 setting must be confirmed on the board. The routed figures are given in
 section 9.
 
@@ -335,16 +343,17 @@ register, and RD#'s I/O register reached late.
 
 The check was run on seed 1 of the routed design at commit 4ec98d9
 (``python3 tests/release/io_budget.py --report
-build/flow/seed1/report.json``, with the commit's routed results). It gives
-69 passing and 31 failing lines, summarized below.
+build/flow/seed1/report.json``, with the commit's routed results and the
+route delays dumped from its routed netlist). It gives 76 passing and 24
+failing lines, summarized below.
 
 =====================  =====================  ===========  ====================
 Interface              Check                  Worst ns     Cause
 =====================  =====================  ===========  ====================
-RGMII receive          setup                  -0.792       general routing,
-                                                           port 4 rx_ctl
-RGMII receive          hold                   -1.147       general routing,
-                                                           no data delay
+RGMII receive          setup                  0.645        --
+RGMII receive          hold                   -0.884       clock 1.537 ns late
+                                                           at rx_ctl[4], no
+                                                           data delay
 RGMII transmit         skew                   0.266        --
 RGMII transmit         register               5.993        --
 USB outputs            setup, strobes         -3.153       fabric registers
@@ -362,7 +371,9 @@ MDIO                   not fitted             --           --
 =====================  =====================  ===========  ====================
 
 Every receive clock of that run is on general routing, and every data pin has
-0 delay taps. The routed PLL sets sdram_clk_shift 7.500 ns behind sdram_clk
+0 delay taps. The receive clock reaches the I/O cells of its own port 0.200
+to 1.537 ns after its pad, and five of the eight ports miss hold (ports 1,
+3, 4, 6 and 7, by 0.031 to 0.884 ns). The routed PLL sets sdram_clk_shift 7.500 ns behind sdram_clk
 (CLKOS3_CPHASE 7, CLKOS3_FPHASE 6), the 270-degree setting of the Clock and
 Reset Plan (section 2), and not the 6.0 ns chosen in the Trace Capture and
 Readout document. The SDRAM margins above are for 7.500 ns. The assumed

@@ -414,13 +414,21 @@ def check_paths(paths, rows):
 def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read, timing):
     """Write side: latest arrival at the RAM write inputs plus their setup.
     Read side: RAM write-to-read time plus the routed path, with setup, to
-    every read-clock register that the RAM output reaches."""
+    every read-clock register that the RAM output reaches, plus any lateness
+    of the RAM's write clock against the write clock's earliest register.
+
+    nextpnr's arrivals include the routed delay of a clock on general routing
+    to the launching register, but not to the capturing one, so the hold
+    slack of the write inputs takes off the delay of the RAM's own clock."""
     results = []
     for row in memories:
         cells = [name for name, cell in netlist.cells.items()
                  if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM"
                  and row["cells"].match(name)]
         result = dict(row, rams=len(cells), write_worst=None, read_worst=None, hold_worst=None, problem=None)
+        earliest = min((timing.route.get((name, "CLK"), 0.0) for name, cell in netlist.cells.items()
+                        if cell["type"] == "TRELLIS_FF" and netlist.clock(name, "CLK") == row["write"]),
+                       default=0.0)
         if not cells:
             result["problem"] = "no distributed RAM cell matches"
             results.append(result)
@@ -442,13 +450,15 @@ def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read, t
                 delay = found[0] + setup
                 if result["write_worst"] is None or delay > result["write_worst"][0]:
                     result["write_worst"] = (delay, f"{cell}.{port}")
-                if result["hold_worst"] is None or found[3] - hold < result["hold_worst"][0]:
-                    result["hold_worst"] = (found[3] - hold, f"{cell}.{port}")
+                slack = found[3] - timing.route.get((cell, "WCK"), 0.0) - hold
+                if result["hold_worst"] is None or slack < result["hold_worst"][0]:
+                    result["hold_worst"] = (slack, f"{cell}.{port}")
             if result["problem"]:
                 break
             if netlist.bit(cell, "F") is None:
                 continue
-            reached, _ = timing.forward({(cell, "F"): write_to_read})
+            late_write = max(0.0, timing.route.get((cell, "WCK"), 0.0) - earliest)
+            reached, _ = timing.forward({(cell, "F"): write_to_read + late_write})
             for (sink, port), arrival in reached.items():
                 kind = netlist.cells[sink]["type"]
                 clock = {"TRELLIS_FF": "CLK", "DP16KD": "CLK" + port[-1] if port[-1] in "AB" else "CLKA",
@@ -471,9 +481,11 @@ def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read, t
     return results
 
 
-def check_synchronizers(synchronizers, netlist, paths, periods, setups):
+def check_synchronizers(synchronizers, netlist, paths, periods, setups, timing):
     """Delay from the first stage to the second, which sets the time left
-    for a metastable first stage to resolve."""
+    for a metastable first stage to resolve. The report's arrival includes
+    the routed clock delay to the first stage, and the second stage's own
+    clock delay adds to the time left."""
     results = []
     for row in synchronizers:
         stages = {name for name, cell in netlist.cells.items()
@@ -489,16 +501,19 @@ def check_synchronizers(synchronizers, netlist, paths, periods, setups):
                 if found is None:
                     result["problem"] = f"{name}.{port} has no routed path from {driver[0]}"
                     break
+                if row["clock"] not in periods:
+                    result["problem"] = f"clock {row['clock']} has no period in the clock table"
+                    break
+                first_clock = timing.route.get((driver[0], "CLK"), 0.0)
+                second_clock = timing.route.get((name, "CLK"), 0.0)
+                stage = found[0] - first_clock
+                resolution = periods[row["clock"]] - stage - setups["TRELLIS_FF"] + second_clock - first_clock
                 result["pairs"] += 1
-                if result["worst"] is None or found[0] > result["worst"][0]:
-                    result["worst"] = (found[0], f"{name}.{port}")
+                if result["worst"] is None or resolution < result["resolution"]:
+                    result["worst"] = (stage, f"{name}.{port}")
+                    result["resolution"] = resolution
         if not result["problem"] and result["pairs"] == 0:
             result["problem"] = "no pair of stages found"
-        if result["worst"] is not None:
-            if row["clock"] not in periods:
-                result["problem"] = f"clock {row['clock']} has no period in the clock table"
-            else:
-                result["resolution"] = periods[row["clock"]] - result["worst"][0] - setups["TRELLIS_FF"]
         results.append(result)
     return results
 
@@ -550,7 +565,7 @@ def main():
     except TimingError as error:
         print(f"check_crossings: FAIL, {error}")
         return 1
-    sync_results = check_synchronizers(synchronizers, netlist, paths, periods, setups)
+    sync_results = check_synchronizers(synchronizers, netlist, paths, periods, setups, timing)
 
     lines = []
     failures = []

@@ -116,7 +116,9 @@ def check_database(figures, database):
 class Design:
     """Routed timing and placed I/O cells."""
 
-    def __init__(self, report_path, routed_path):
+    def __init__(self, report_path, routed_path, delays_path):
+        self.delays_path = delays_path
+        self.delays = None
         try:
             report = json.loads(report_path.read_text())
             routed = json.loads(routed_path.read_text())
@@ -190,6 +192,19 @@ class Design:
                                 queue.append(out_bit)
         return found
 
+    def route_delay(self, cell, port):
+        """nextpnr's routed delay into a cell input, from the route delay dump."""
+        if self.delays is None:
+            try:
+                dump = json.loads(self.delays_path.read_text())
+                self.delays = {(sink, sink_port): delay / 1000.0
+                               for _, (_, _, sinks) in dump["nets"].items() for sink, sink_port, delay in sinks}
+            except (OSError, ValueError, KeyError, TypeError) as error:
+                raise CheckError("cannot read the route delays %s: %s" % (self.delays_path, error))
+        if (cell, port) not in self.delays:
+            raise CheckError("no routed delay for %s.%s" % (cell, port))
+        return self.delays[(cell, port)]
+
     def io_register(self, pin, port, clock, period, figure):
         """Margin of the fabric path into the output or enable register of a
         pin's I/O cell, or None when the pin has no such register."""
@@ -254,32 +269,42 @@ def rgmii_receive(design, figure, results):
                     raise CheckError("%s is clocked by %s, not rgmii_rxc[%d]" % (iol, clock, port))
 
                 # A receive clock on a primary network or on general routing
-                network = "primary" if clock.startswith("$glbnet$") else "general"
-                networks.add(network)
-                insertion = "clock_insertion" if network == "primary" else "general_insertion"
-                clock_min = figure["pio25_in_min"] + figure[insertion + "_min"]
-                clock_max = figure["pio25_in_max"] + figure[insertion + "_max"]
-                net, route_min, route_max, _ = design.endpoint(iol, "DI")
+                if clock.startswith("$glbnet$"):
+                    routed_clock = None
+                    networks.add("primary")
+                    clock_min = figure["pio25_in_min"] + figure["clock_insertion_min"]
+                    clock_max = figure["pio25_in_max"] + figure["clock_insertion_max"]
+                else:
+                    networks.add("general")
+                    routed_clock = design.route_delay(iol, "CLK")
+                    clock_min = figure["pio25_in_min"] + routed_clock - figure["general_clock_spread"]
+                    clock_max = figure["pio25_in_max"] + routed_clock
+                # The report's arrival here holds the clock's own routed delay and a
+                # clock-to-output that nextpnr gives the pad path, so the data route
+                # is taken from the route delays instead.
+                net, _, _, _ = design.endpoint(iol, "DI")
                 if net["driver"] != iol or net["port"] != "INDD":
                     raise CheckError("%s.DI is not fed from its own pad" % iol)
+                route_min = route_max = design.route_delay(iol, "DI")
                 taps = int(cell["parameters"].get("DELAY.DEL_VALUE", "0"), 2)
                 delay = taps * figure["delay_tap"]
                 data_min = figure["pio25_in_min"] + route_min + delay
                 data_max = figure["pio25_in_max"] + route_max + delay
                 setup = window_setup - figure["iddr_setup"] - (data_max - clock_min)
                 hold = window_hold - figure["iddr_hold"] - (clock_max - data_min)
+                clock_text = "assumed" if routed_clock is None else "%.3f ns" % routed_clock
                 if worst_setup is None or setup < worst_setup[0]:
-                    worst_setup = (setup, pin, route_max, taps)
+                    worst_setup = (setup, pin, route_max, taps, clock_text)
                 if worst_hold is None or hold < worst_hold[0]:
-                    worst_hold = (hold, pin, route_min, taps)
+                    worst_hold = (hold, pin, route_min, taps, clock_text)
         except CheckError as error:
             results.problem(name, str(error))
             continue
         routing = "/".join(sorted(networks)) + " clock routing"
         results.margin(name + " setup", worst_setup[0],
-                       "%s, routed %.3f ns, %d delay taps, %s" % (worst_setup[1:] + (routing,)))
+                       "%s, data %.3f ns, %d delay taps, clock %s, %s" % (worst_setup[1:] + (routing,)))
         results.margin(name + " hold", worst_hold[0],
-                       "%s, routed %.3f ns, %d delay taps, %s" % (worst_hold[1:] + (routing,)))
+                       "%s, data %.3f ns, %d delay taps, clock %s, %s" % (worst_hold[1:] + (routing,)))
 
 
 def rgmii_transmit(design, figure, results):
@@ -504,6 +529,8 @@ def main():
                         help="nextpnr report with detailed net timings")
     parser.add_argument("--routed", type=pathlib.Path,
                         help="routed netlist, by default routed.json beside the report")
+    parser.add_argument("--route-delays", type=pathlib.Path,
+                        help="route delay dump of flow/route_delays.py, by default route_delays.json beside the report")
     parser.add_argument("--figures", type=pathlib.Path, default=DOCUMENT)
     parser.add_argument("--database", type=pathlib.Path, default=TRELLIS)
     options = parser.parse_args()
@@ -513,7 +540,8 @@ def main():
     try:
         figure = read_figures(options.figures)
         check_database(figure, options.database)
-        design = Design(options.report, routed)
+        design = Design(options.report, routed,
+                        options.route_delays or options.report.parent / "route_delays.json")
         rgmii_receive(design, figure, results)
         rgmii_transmit(design, figure, results)
         usb_bridge(design, figure, results)

@@ -64,26 +64,34 @@ coverage:
 io-budget:
 	mkdir -p $(RELEASE)
 	python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json > $(RELEASE)/io_budget_passing.txt
+	    --routed $(RELEASE_CASES)/budget_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_passing.txt
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_missing_path_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json > $(RELEASE)/io_budget_missing_path.txt
+	    --routed $(RELEASE_CASES)/budget_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_missing_path.txt
 	grep -q 'FAIL rgmii receive port 1: no routed path' $(RELEASE)/io_budget_missing_path.txt
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_slow_output_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json > $(RELEASE)/io_budget_slow_output.txt
+	    --routed $(RELEASE_CASES)/budget_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_slow_output.txt
 	grep -q 'FAIL usb output usb_wr_n setup' $(RELEASE)/io_budget_slow_output.txt
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_sdram_late_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json > $(RELEASE)/io_budget_sdram_late.txt
+	    --routed $(RELEASE_CASES)/budget_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_sdram_late.txt
 	grep -q 'FAIL sdram output registers' $(RELEASE)/io_budget_sdram_late.txt
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
-	    --routed $(RELEASE_CASES)/budget_general_clock_routed.json > $(RELEASE)/io_budget_general_clock.txt
-	grep -q 'FAIL rgmii receive port 2 hold.*general clock routing' $(RELEASE)/io_budget_general_clock.txt
+	    --routed $(RELEASE_CASES)/budget_general_clock_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_general_clock.txt
+	grep -q 'FAIL rgmii receive port 2 setup.*general clock routing' $(RELEASE)/io_budget_general_clock.txt
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
-	    --routed $(RELEASE_CASES)/budget_mdc_driven_routed.json > $(RELEASE)/io_budget_mdc_driven.txt
+	    --routed $(RELEASE_CASES)/budget_mdc_driven_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_mdc_driven.txt
 	grep -q 'FAIL mdio left' $(RELEASE)/io_budget_mdc_driven.txt
 	python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_usb_register_report.json \
-	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json > $(RELEASE)/io_budget_usb_register.txt
+	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_usb_register.txt
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_usb_register_late_report.json \
-	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json > $(RELEASE)/io_budget_usb_register_late.txt
+	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_usb_register_late.txt
 	grep -q 'FAIL usb output usb_rd_n register' $(RELEASE)/io_budget_usb_register_late.txt
 	python3 tests/release/io_budget.py --report $(FLOW)/seed$(SEED)/report.json \
 	    > $(RELEASE)/io_budget.txt; status=$$?; cat $(RELEASE)/io_budget.txt; exit $$status

@@ -13,7 +13,7 @@ TX_CLOCK = "$glbnet$clocks.tx_clk"
 USB_CLOCK = "$glbnet$clocks.usb_clk"
 SDRAM_CLOCK = "$glbnet$clocks.sdram_clk"
 SDRAM_SHIFT_CLOCK = "$glbnet$clocks.sdram_clk_shift"
-RECEIVE_TAPS = 42
+RECEIVE_TAPS = 62
 
 
 def receive_clock(port):
@@ -167,6 +167,15 @@ def main():
     report, routed = passing_run().files()
     write("budget_routed.json", routed)
     write("budget_passing_report.json", report)
+
+    # Route delays of the receive pins, 0.1 ns pad to IDDRX1F and 0.3 ns of
+    # receive clock where it runs on general routing
+    sinks = []
+    for port in range(8):
+        for pin in ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]:
+            sinks.append([pin + "$tr_io$IOL", "DI", 100])
+            sinks.append([pin + "$tr_io$IOL", "CLK", 300])
+    write("budget_route_delays.json", {"unit": "ps", "nets": {"receive_pins": ["pads", "O", sinks]}})
 
     # The receive path of one data pin is missing from the report
     missing = copy.deepcopy(report)
