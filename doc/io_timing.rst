@@ -314,8 +314,9 @@ line per port and direction. It fails in any of these cases:
 1. a figure of this document is missing, given twice or cannot be read,
 2. a device figure differs from the Trellis database, or the database cannot
    be read,
-3. a report or routed netlist is missing, cannot be parsed, or has no
-   detailed net timings,
+3. a report, routed netlist or route delay dump is missing or cannot be
+   parsed, the report has no detailed net timings, or the dump has no delay
+   for a receive pin that needs one,
 4. an RGMII data pin has no I/O cell, is not captured or launched in it, or
    is clocked by another clock than its own RXC or tx_clk,
 5. a pin has another I/O standard than the one its budget takes (LVCMOS25

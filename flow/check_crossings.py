@@ -10,7 +10,7 @@ import re
 import sys
 from collections import defaultdict
 
-from routed_timing import RoutedTiming, TimingError
+from routed_timing import RAMW_ARCS, RoutedTiming, TimingError
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 
@@ -20,10 +20,6 @@ COMBINATIONAL = {
     "TRELLIS_RAMW": {"A0", "A1", "B0", "B1", "C0", "C1", "D0", "D1"},
     "DCCA":         {"CLKI"},
 }
-
-# Write port block of a distributed RAM, one input for each output
-RAMW_ARCS = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
-             "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
 RAM_WRITE_PORTS = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
 
 # Setup family of each endpoint cell type in the Trellis database

@@ -5,10 +5,13 @@
 
 import json
 import re
-from collections import defaultdict
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 LUT_INPUTS = ("A", "B", "C", "D")
+
+# Write port block of a distributed RAM, one input for each output
+RAMW_ARCS = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
+             "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
 
 
 class TimingError(Exception):
@@ -31,12 +34,18 @@ class RoutedTiming:
                 self.route[(cell, port)] = delay / 1000.0
         with open(database) as handle:
             cells = json.load(handle)
-        self.paths = defaultdict(float)
+        self.delays = {}
         for family, entries in cells.items():
             for entry in entries:
                 if entry["type"] == "IOPath":
                     key = (family, entry["from_pin"], entry["to_pin"])
-                    self.paths[key] = max(self.paths[key], max(entry["rising"] + entry["falling"]) / 1000.0)
+                    value = max(entry["rising"] + entry["falling"]) / 1000.0
+                    self.delays[key] = max(self.delays.get(key, 0.0), value)
+
+    def cell_delay(self, key):
+        if key not in self.delays:
+            raise TimingError(f"the Trellis database has no {key[0]} delay from {key[1]} to {key[2]}")
+        return self.delays[key]
 
     def half(self, cell):
         bel = self.netlist.cells[cell].get("attributes", {}).get("NEXTPNR_BEL", "")
@@ -57,42 +66,42 @@ class RoutedTiming:
         result = []
         if mode == "DPRAM":
             if port in LUT_INPUTS:
-                result.append(("F", self.paths[("SDPRAME", f"RAD{LUT_INPUTS.index(port)}", "F0")]))
+                result.append(("F", self.cell_delay(("SDPRAME", f"RAD{LUT_INPUTS.index(port)}", "F0"))))
             return result
         if mode == "CCU2":
             # A slice's carry is split between its two halves as nextpnr's
             # chip database splits it: the lower half takes FCI to FCO.
             if port in LUT_INPUTS:
-                result.append(("F", self.paths[("SCCU2C", f"{port}{index}", f"F{index}")]))
-                result.append(("FCO", self.paths[("SCCU2C", f"{port}{index}", "FCO")]))
+                result.append(("F", self.cell_delay(("SCCU2C", f"{port}{index}", f"F{index}"))))
+                result.append(("FCO", self.cell_delay(("SCCU2C", f"{port}{index}", "FCO"))))
             elif port == "FCI" and index == "0":
-                result.append(("F", self.paths[("SCCU2C", "FCI", "F0")]))
-                result.append(("FCO", self.paths[("SCCU2C", "FCI", "FCO")]))
+                result.append(("F", self.cell_delay(("SCCU2C", "FCI", "F0"))))
+                result.append(("FCO", self.cell_delay(("SCCU2C", "FCI", "FCO"))))
             elif port == "FCI":
-                result.append(("F", self.paths[("SCCU2C", "FCI", "F1")] - self.paths[("SCCU2C", "FCI", "FCO")]))
+                result.append(("F", self.cell_delay(("SCCU2C", "FCI", "F1")) - self.cell_delay(("SCCU2C", "FCI", "FCO"))))
                 result.append(("FCO", 0.0))
             return result
         if port in LUT_INPUTS:
-            result.append(("F", self.paths[("SLOGICB", f"{port}0", "F0")]))
-            result.append(("OFX", self.paths[("SLOGICB", f"{port}0", "OFX0")]))
+            result.append(("F", self.cell_delay(("SLOGICB", f"{port}0", "F0"))))
+            result.append(("OFX", self.cell_delay(("SLOGICB", f"{port}0", "OFX0"))))
         elif port == "M":
-            result.append(("OFX", self.paths[("SLOGICB", "M0", "OFX0")]))
+            result.append(("OFX", self.cell_delay(("SLOGICB", "M0", "OFX0"))))
         elif port in ("FXA", "FXB"):
-            result.append(("OFX", self.paths[("SLOGICB", port, "OFX1")]))
+            result.append(("OFX", self.cell_delay(("SLOGICB", port, "OFX1"))))
         elif port == "F1":
-            result.append(("OFX", self.paths[("SLOGICB", "A1", "OFX0")] - self.paths[("SLOGICB", "A1", "F1")]))
+            result.append(("OFX", self.cell_delay(("SLOGICB", "A1", "OFX0")) - self.cell_delay(("SLOGICB", "A1", "F1"))))
         return result
 
     def clock_to_output(self, cell, port):
         entry = self.netlist.cells[cell]
         kind = entry["type"]
         if kind == "TRELLIS_FF":
-            return self.paths[("SLOGICB", "CLK", "Q0")]
+            return self.cell_delay(("SLOGICB", "CLK", "Q0"))
         if kind == "DP16KD":
             side = re.match(r"^DO([AB])\d+$", port).group(1)
             modes = f"REGMODE_A={entry['parameters'].get('REGMODE_A', 'NOREG')}," \
                     f"REGMODE_B={entry['parameters'].get('REGMODE_B', 'NOREG')}"
-            return self.paths[(f"DP16KD:{modes}", f"CLK{side}", f"DO{side}0")]
+            return self.cell_delay((f"DP16KD:{modes}", f"CLK{side}", f"DO{side}0"))
         raise TimingError(f"{cell}.{port} is not a start point")
 
     def forward(self, starts):
@@ -126,6 +135,3 @@ class RoutedTiming:
                         order.append(((sink, output), total))
         return arrival, before
 
-
-RAMW_ARCS = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
-             "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
