@@ -244,16 +244,17 @@ enable RAM (sa_enable_host), which they drive. All are loaded from
 cross_address under the same enable as the other reg_address bits. The usb
 side sets cross_address on the edge that raises cross_request and holds it
 until it has seen done, and the core loads it only while core_request_sync is
-high, at least two core_clk edges after the request. The copies therefore follow the
-held-word protocol of the host bridge and carry its 16.7 ns bound. If these
-bits are later resynchronized in the RTL, the two rows change with them.
+high, at least two core_clk edges after the request. The copies therefore
+follow the held-word protocol of the host bridge and carry its 16.7 ns bound.
+If these bits are later resynchronized in the RTL, the two rows change with
+them.
 
 flow/check_crossings.py reads this table, the tables of sections 4.1 and 4.2
 and the clock table of section 1 from this document, together with the
-routed report, the routed netlist and the route delays of a seed. It fails a run when a crossing path
-matches no row, when a row matches no path of the routed design (a crossing
-that cannot be measured), or when a path is longer than its row's bound.
-``make pnr`` runs it on every seed.
+routed report, the routed netlist and the route delays of a seed. It fails a
+run when a crossing path matches no row, when a row matches no path of the
+routed design (a crossing that cannot be measured), or when a path is longer
+than its row's bound. ``make pnr`` runs it on every seed.
 
 nextpnr's report lists an input once for each clock that launches a path to
 it, but writes a single launch clock for each net, that of its first input.
