@@ -124,7 +124,8 @@ $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	    --route-delays $(FLOW)/seed$*/route_delays.json --plan doc/clock_reset_plan.rst \
 	    --summary $(FLOW)/seed$*/crossings.txt || status=1; \
 	python3 flow/lane_slack.py --report $< --routed $(FLOW)/seed$*/routed.json \
-	    --route-delays $(FLOW)/seed$*/route_delays.json --output $(FLOW)/seed$*/lanes.txt || status=1; \
+	    --route-delays $(FLOW)/seed$*/route_delays.json --output $(FLOW)/seed$*/lanes.txt \
+	    --rst $(FLOW)/seed$*/lanes.rst || status=1; \
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
 	    >> $(FLOW)/seed$*/timing.txt; \
 	exit $$status

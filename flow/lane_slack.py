@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--skew-margin", type=float, default=0.1,
                         help="assumed clock skew taken off the hold slack, as in check_timing.py")
     parser.add_argument("--output", help="write the table here as well")
+    parser.add_argument("--rst", help="write the table here as a reStructuredText table for a run record")
     args = parser.parse_args()
 
     routed_path = args.routed or os.path.join(os.path.dirname(args.report), "routed.json")
@@ -177,6 +178,7 @@ def main():
     say("")
     say(f"{'Lane':<9} {'Decision':>9} {'Logic':>6} {'Route':>6} {'Levels':>6} {'Address':>8} "
         f"{'Output to address':>17}  Worst decision input (drain loop, ns)")
+    drains = {}
     for index in range(4):
         prefix = f"subsystem.decap[{index}].unit.slots."
         blocks = [name for name, cell in netlist.cells.items()
@@ -211,6 +213,7 @@ def main():
         logic = loop[worst] - route
         levels = len(inputs) - 1
         through = "yes" if address & set(loop) else "no"
+        drains[index] = (decision[worst], levels, slacks[min(timed_address, key=lambda key: slacks[key][0])][0])
         say(f"decap {index:<3} {decision[worst]:>9.3f} {logic:>6.3f} {route:>6.3f} {levels:>6} "
             f"{slacks[min(timed_address, key=lambda key: slacks[key][0])][0]:>8.3f} {through:>17}  "
             f"{worst[0]}.{worst[1]}")
@@ -224,7 +227,26 @@ def main():
         os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
         with open(args.output, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+    if args.rst:
+        write_rst(args.rst, rows, drains, period)
     return 1 if failures else 0
+
+
+def write_rst(path, rows, drains, period):
+    """Slack table in the layout of the run records."""
+    rule = "=======  =======  =====  =======  ========  ======  =======\n"
+    text = rule + "Lane     Setup    MHz    Hold     Decision  Levels  Address\n" + rule
+    for (kind, index), (setup, hold) in sorted(rows.items()):
+        drain = drains.get(index) if kind == "decap" else None
+        decision = f"{drain[0]:.3f}" if drain else "--"
+        levels = str(drain[1]) if drain else "--"
+        address = f"{drain[2]:.3f}" if drain else "--"
+        text += (f"{kind} {index}  {setup:<7.3f}  {1000.0 / (period - setup):<5.1f}  {hold:<7.3f}  "
+                 f"{decision:<8}  {levels:<6}  {address}\n")
+    text += rule
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 if __name__ == "__main__":
