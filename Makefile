@@ -103,7 +103,7 @@ $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 
 $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/route_delays.json
+	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/route_delays.json
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
