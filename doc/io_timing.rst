@@ -331,7 +331,9 @@ line per port and direction. It fails in any of these cases:
 8. an MDIO pin is driven or sampled,
 9. any margin of sections 3 to 7 is negative.
 
-``make io-budget`` runs the check on cases written by
+With ``--table`` the check also writes the worst margin of each interface
+and check as a table for a run record. ``make io-budget`` writes it to
+build/release/io_budget.rst. It runs the check on cases written by
 tests/cases/release/make_budget_cases.py and then on the committed seed. It
 must pass on the passing case and on a case with RD# in an I/O register, and
 must fail, with the expected line, on each of these: the receive path of

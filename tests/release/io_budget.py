@@ -231,12 +231,28 @@ class Design:
 # Budgets
 # ===========================================================================
 
+# Interface of a result line, by the start of its name
+INTERFACES = (("rgmii receive", "RGMII receive"), ("rgmii transmit", "RGMII transmit"),
+              ("usb output", "USB outputs"), ("usb input", "USB inputs"), ("sdram", "SDRAM"),
+              ("mdio", "MDIO"))
+
+
 class Results:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.worst = {}
 
     def margin(self, name, margin, detail):
+        interface = next((title for prefix, title in INTERFACES if name.startswith(prefix)), name)
+        check = name.split()[-1]
+        if name.startswith("usb output") and name.endswith("enable " + check):
+            check = "enable " + check
+        elif name.startswith("sdram "):
+            check = name[len("sdram "):]
+        key = (interface, check)
+        if key not in self.worst or margin < self.worst[key][0]:
+            self.worst[key] = (margin, name)
         if margin >= 0.0:
             self.passed += 1
             print("PASS %s: margin %.3f ns (%s)" % (name, margin, detail))
@@ -246,7 +262,19 @@ class Results:
 
     def problem(self, name, text):
         self.failed += 1
+        self.worst[(name, "not checked")] = (None, text)
         print("FAIL %s: %s" % (name, text))
+
+    def table(self, path):
+        """Worst margin of each interface and check, for a run record."""
+        rule = "%s  %s  %s  %s\n" % ("=" * 16, "=" * 24, "=" * 9, "=" * 40)
+        text = rule + "%-16s  %-24s  %-9s  %s\n" % ("Interface", "Check", "Worst ns", "Where") + rule
+        for (interface, check), (margin, where) in self.worst.items():
+            value = ("FAIL" if check == "not checked" else "--") if margin is None else "%.3f" % margin
+            text += "%-16s  %-24s  %-9s  %s\n" % (interface[:16], check[:24], value, where[:40])
+        text += rule
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
 
 
 def rgmii_receive(design, figure, results):
@@ -516,6 +544,7 @@ def mdio(design, results):
             results.problem(name, str(error))
             continue
         results.passed += 1
+        results.worst[("MDIO " + side, "not fitted")] = (None, "MDC constant, MDIO released")
         print("PASS %s: not fitted, MDC constant and MDIO released (%s)" % (name, clock["type"]))
 
 
@@ -531,6 +560,7 @@ def main():
                         help="routed netlist, by default routed.json beside the report")
     parser.add_argument("--route-delays", type=pathlib.Path,
                         help="route delay dump of flow/route_delays.py, by default route_delays.json beside the report")
+    parser.add_argument("--table", type=pathlib.Path, help="write the worst margins here as a table")
     parser.add_argument("--figures", type=pathlib.Path, default=DOCUMENT)
     parser.add_argument("--database", type=pathlib.Path, default=TRELLIS)
     options = parser.parse_args()
@@ -552,6 +582,8 @@ def main():
     except KeyError as error:
         results.problem("io budget", "figure %s missing from the document" % error)
     print("%d passed, %d failed" % (results.passed, results.failed))
+    if options.table:
+        results.table(options.table)
     return 1 if results.failed else 0
 
 

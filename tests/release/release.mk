@@ -93,7 +93,7 @@ io-budget:
 	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json \
 	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_usb_register_late.txt
 	grep -q 'FAIL usb output usb_rd_n register' $(RELEASE)/io_budget_usb_register_late.txt
-	python3 tests/release/io_budget.py --report $(FLOW)/seed$(SEED)/report.json \
+	python3 tests/release/io_budget.py --report $(FLOW)/seed$(SEED)/report.json --table $(RELEASE)/io_budget.rst \
 	    > $(RELEASE)/io_budget.txt; status=$$?; cat $(RELEASE)/io_budget.txt; exit $$status
 
 # ---------------------------------------------------------------------------
