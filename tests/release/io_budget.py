@@ -36,6 +36,11 @@ DATABASE = {
     "oddr_output_min":     ("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO", 0),
     "oddr_output_max":     ("IOLOGIC:MODE=ODDRX1F", "IOPath", "CLK", "IOLDO", 2),
     "oreg_txdata_setup":   ("IOLOGIC:MODE=OREG", "SetupHold", "TXDATA0", "setup", 2),
+    "oreg_output":         ("IOLOGIC:MODE=OREG", "IOPath", "CLK", "IOLDO", 2),
+    "tsreg_setup":         ("IOLOGIC:MODE=TSREG", "SetupHold", "TSDATA0", "setup", 2),
+    "tsreg_output":        ("IOLOGIC:MODE=TSREG", "IOPath", "CLK", "IOLTO", 2),
+    "ireg_setup":          ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "setup", 2),
+    "ireg_hold":           ("IOLOGIC:MODE=IREG", "SetupHold", "DI", "hold", 2),
     "slice_setup_max":     ("SLOGICB", "SetupHold", "*", "setup", 2),
     "slice_hold_max":      ("SLOGICB", "SetupHold", "*", "hold", 2),
 }
@@ -111,7 +116,9 @@ def check_database(figures, database):
 class Design:
     """Routed timing and placed I/O cells."""
 
-    def __init__(self, report_path, routed_path):
+    def __init__(self, report_path, routed_path, delays_path):
+        self.delays_path = delays_path
+        self.delays = None
         try:
             report = json.loads(report_path.read_text())
             routed = json.loads(routed_path.read_text())
@@ -185,6 +192,31 @@ class Design:
                                 queue.append(out_bit)
         return found
 
+    def route_delay(self, cell, port):
+        """nextpnr's routed delay into a cell input, from the route delay dump."""
+        if self.delays is None:
+            try:
+                dump = json.loads(self.delays_path.read_text())
+                self.delays = {(sink, sink_port): delay / 1000.0
+                               for _, (_, _, sinks) in dump["nets"].items() for sink, sink_port, delay in sinks}
+            except (OSError, ValueError, KeyError, TypeError) as error:
+                raise CheckError("cannot read the route delays %s: %s" % (self.delays_path, error))
+        if (cell, port) not in self.delays:
+            raise CheckError("no routed delay for %s.%s" % (cell, port))
+        return self.delays[(cell, port)]
+
+    def io_register(self, pin, port, clock, period, figure):
+        """Margin of the fabric path into the output or enable register of a
+        pin's I/O cell, or None when the pin has no such register."""
+        iol = self.cells.get(pin + "$tr_io$IOL")
+        if iol is None or "OREG" not in iol["parameters"].get("MODE", ""):
+            return None
+        if clock not in (self.connection(pin + "$tr_io$IOL", "CLK") or ""):
+            raise CheckError("%s$tr_io$IOL is not clocked by %s" % (pin, clock))
+        net, _, late, _ = self.endpoint(pin + "$tr_io$IOL", port)
+        setup = figure["tsreg_setup" if port.startswith("TS") else "oreg_txdata_setup"]
+        return period - setup - late, "%s.%s arrives %.3f ns after the clock" % (pin, port, late)
+
     def endpoint(self, cell_name, port):
         """Earliest and latest arrival at a cell input, from its launching edge."""
         found = [(net, endpoint) for net, endpoint in self.arrivals
@@ -199,12 +231,28 @@ class Design:
 # Budgets
 # ===========================================================================
 
+# Interface of a result line, by the start of its name
+INTERFACES = (("rgmii receive", "RGMII receive"), ("rgmii transmit", "RGMII transmit"),
+              ("usb output", "USB outputs"), ("usb input", "USB inputs"), ("sdram", "SDRAM"),
+              ("mdio", "MDIO"))
+
+
 class Results:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.worst = {}
 
     def margin(self, name, margin, detail):
+        interface = next((title for prefix, title in INTERFACES if name.startswith(prefix)), name)
+        check = name.split()[-1]
+        if name.startswith("usb output") and name.endswith("enable " + check):
+            check = "enable " + check
+        elif name.startswith("sdram "):
+            check = name[len("sdram "):]
+        key = (interface, check)
+        if key not in self.worst or margin < self.worst[key][0]:
+            self.worst[key] = (margin, name)
         if margin >= 0.0:
             self.passed += 1
             print("PASS %s: margin %.3f ns (%s)" % (name, margin, detail))
@@ -214,7 +262,19 @@ class Results:
 
     def problem(self, name, text):
         self.failed += 1
+        self.worst[(name, "not checked")] = (None, text)
         print("FAIL %s: %s" % (name, text))
+
+    def table(self, path):
+        """Worst margin of each interface and check, for a run record."""
+        rule = "%s  %s  %s  %s\n" % ("=" * 16, "=" * 24, "=" * 9, "=" * 40)
+        text = rule + "%-16s  %-24s  %-9s  %s\n" % ("Interface", "Check", "Worst ns", "Where") + rule
+        for (interface, check), (margin, where) in self.worst.items():
+            value = ("FAIL" if check == "not checked" else "--") if margin is None else "%.3f" % margin
+            text += "%-16s  %-24s  %-9s  %s\n" % (interface[:16], check[:24], value, where[:40])
+        text += rule
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
 
 
 def rgmii_receive(design, figure, results):
@@ -222,14 +282,12 @@ def rgmii_receive(design, figure, results):
                     - figure["phy_rx_skew"] - figure["board_skew"])
     window_hold = (figure["rx_half_period_min"] - figure["phy_rx_delay"]
                    - figure["phy_rx_delay_spread"] - figure["phy_rx_skew"] - figure["board_skew"])
-    clock_min = figure["pio25_in_min"] + figure["clock_insertion_min"]
-    clock_max = figure["pio25_in_max"] + figure["clock_insertion_max"]
-
     for port in PORTS:
         name = "rgmii receive port %d" % port
         pins = ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]
         worst_setup = worst_hold = None
         try:
+            networks = set()
             for pin in pins:
                 iol = pin + "$tr_io$IOL"
                 design.io_type(pin, "LVCMOS25")
@@ -237,26 +295,44 @@ def rgmii_receive(design, figure, results):
                 clock = design.connection(iol, "CLK") or ""
                 if "rgmii_rxc[%d]" % port not in clock:
                     raise CheckError("%s is clocked by %s, not rgmii_rxc[%d]" % (iol, clock, port))
-                net, route_min, route_max, _ = design.endpoint(iol, "DI")
+
+                # A receive clock on a primary network or on general routing
+                if clock.startswith("$glbnet$"):
+                    routed_clock = None
+                    networks.add("primary")
+                    clock_min = figure["pio25_in_min"] + figure["clock_insertion_min"]
+                    clock_max = figure["pio25_in_max"] + figure["clock_insertion_max"]
+                else:
+                    networks.add("general")
+                    routed_clock = design.route_delay(iol, "CLK")
+                    clock_min = figure["pio25_in_min"] + routed_clock - figure["general_clock_spread"]
+                    clock_max = figure["pio25_in_max"] + routed_clock
+                # The report's arrival here holds the clock's own routed delay and a
+                # clock-to-output that nextpnr gives the pad path, so the data route
+                # is taken from the route delays instead.
+                net, _, _, _ = design.endpoint(iol, "DI")
                 if net["driver"] != iol or net["port"] != "INDD":
                     raise CheckError("%s.DI is not fed from its own pad" % iol)
+                route_min = route_max = design.route_delay(iol, "DI")
                 taps = int(cell["parameters"].get("DELAY.DEL_VALUE", "0"), 2)
                 delay = taps * figure["delay_tap"]
                 data_min = figure["pio25_in_min"] + route_min + delay
                 data_max = figure["pio25_in_max"] + route_max + delay
                 setup = window_setup - figure["iddr_setup"] - (data_max - clock_min)
                 hold = window_hold - figure["iddr_hold"] - (clock_max - data_min)
+                clock_text = "assumed" if routed_clock is None else "%.3f ns" % routed_clock
                 if worst_setup is None or setup < worst_setup[0]:
-                    worst_setup = (setup, pin, route_max, taps)
+                    worst_setup = (setup, pin, route_max, taps, clock_text)
                 if worst_hold is None or hold < worst_hold[0]:
-                    worst_hold = (hold, pin, route_min, taps)
+                    worst_hold = (hold, pin, route_min, taps, clock_text)
         except CheckError as error:
             results.problem(name, str(error))
             continue
+        routing = "/".join(sorted(networks)) + " clock routing"
         results.margin(name + " setup", worst_setup[0],
-                       "%s, routed %.3f ns, %d delay taps" % worst_setup[1:])
+                       "%s, data %.3f ns, %d delay taps, clock %s, %s" % (worst_setup[1:] + (routing,)))
         results.margin(name + " hold", worst_hold[0],
-                       "%s, routed %.3f ns, %d delay taps" % worst_hold[1:])
+                       "%s, data %.3f ns, %d delay taps, clock %s, %s" % (worst_hold[1:] + (routing,)))
 
 
 def rgmii_transmit(design, figure, results):
@@ -313,17 +389,25 @@ def usb_bridge(design, figure, results):
             try:
                 cell = pin + "$tr_io"
                 design.io_type(pin, "LVCMOS33")
-                net, early, late, _ = design.endpoint(cell, port)
-                if "clocks.usb_clk" not in net["event"]:
-                    raise CheckError("launched by %s, not usb_clk" % net["event"])
+                registered = design.io_register(pin, "TSDATA0" if port == "T" else "TXDATA0",
+                                                "clocks.usb_clk", figure["usb_period"], figure)
+                if registered is not None:
+                    early = late = figure["tsreg_output" if port == "T" else "oreg_output"]
+                else:
+                    net, early, late, _ = design.endpoint(cell, port)
+                    if "clocks.usb_clk" not in net["event"]:
+                        raise CheckError("launched by %s, not usb_clk" % net["event"])
             except CheckError as error:
                 results.problem(name, str(error))
                 continue
+            if registered is not None:
+                results.margin(name + " register", registered[0], registered[1])
             arrival = clock_max + late + figure[buffer] + figure["board_delay"]
             hold = (clock_min + early + figure["pio33_out_min"] + figure["board_delay"]
                     - figure["chip_hold"])
-            results.margin(name + " setup", required - arrival, "routed %.3f ns" % late)
-            results.margin(name + " hold", hold, "routed %.3f ns" % early)
+            source = "I/O register %.3f ns" if registered is not None else "routed %.3f ns"
+            results.margin(name + " setup", required - arrival, source % late)
+            results.margin(name + " hold", hold, source % early)
 
     # Inputs, each traced through the routed netlist to the registers it
     # reaches. The arrival at a register is the latest from any source.
@@ -355,6 +439,115 @@ def usb_bridge(design, figure, results):
         results.margin(name + " hold", hold, "routed %.3f ns to %s" % early)
 
 
+def pll_phase(design, figure):
+    """Phase of sdram_clk_shift behind sdram_clk, from the routed PLL."""
+    cell = design.cell("clocks.main_pll", "EHXPLLL")
+
+    def number(key):
+        try:
+            return int(cell["parameters"][key], 2)
+        except (KeyError, ValueError):
+            raise CheckError("clocks.main_pll has no readable %s" % key)
+
+    vco = figure["osc_frequency"] * number("CLKFB_DIV") * number("CLKOP_DIV") / number("CLKI_DIV")
+    step = 1000.0 / vco
+
+    def phase(output):
+        return (number(output + "_CPHASE") - number(output + "_DIV") + 1 + number(output + "_FPHASE") / 8.0) * step
+
+    return phase("CLKOS3") - phase("CLKOS"), vco
+
+
+def sdram(design, figure, results):
+    name = "sdram"
+    period = figure["sdram_period"]
+    try:
+        shift, vco = pll_phase(design, figure)
+        clock_pin = design.cell("sdram_clk$tr_io$IOL", "SIOLOGIC")
+        if "clocks.sdram_clk_shift" not in (design.connection("sdram_clk$tr_io$IOL", "CLK") or ""):
+            raise CheckError("sdram_clk is not forwarded from sdram_clk_shift")
+        if "ODDRX1" not in clock_pin["parameters"].get("MODE", ""):
+            raise CheckError("sdram_clk does not leave through an ODDRX1F")
+    except CheckError as error:
+        results.problem(name, str(error))
+        return
+
+    # Device clock edge and command arrival after the sdram_clk edge
+    edge_min = (shift - figure["pll_output_skew"] + figure["oddr_output_min"] + figure["pio33_out_min"]
+                + figure["sdram_board_min"])
+    edge_max = (shift + figure["pll_output_skew"] + figure["oddr_output_max"] + figure["pio33_out_max"]
+                + figure["sdram_board_max"])
+    data_min = figure["oreg_output"] + figure["pio33_out_min"] + figure["sdram_board_min"]
+    data_max = figure["oreg_output"] + figure["pio33_out_max"] + figure["sdram_board_max"]
+    detail = "clock shift %.3f ns from the routed PLL (VCO %.0f MHz)" % (shift, vco)
+    results.margin("sdram write setup", edge_min - data_max - figure["sdram_setup"], detail)
+    results.margin("sdram write hold", period + data_min - edge_max - figure["sdram_hold"], detail)
+    read_latest = edge_max + figure["sdram_access"] + figure["sdram_board_max"] + figure["pio33_in_max"]
+    read_earliest = edge_min + period + figure["sdram_output_hold"] + figure["sdram_board_min"] + figure["pio33_in_min"]
+    results.margin("sdram read setup", 2 * period - figure["ireg_setup"] - read_latest, detail)
+    results.margin("sdram read hold", read_earliest - 2 * period - figure["ireg_hold"], detail)
+
+    # Every other SDRAM pin has its registers in its I/O cell
+    pins = sorted(cell for cell, entry in design.cells.items()
+                  if entry["type"] == "TRELLIS_IO" and cell.startswith("sdram") and cell != "sdram_clk$tr_io")
+    if len(pins) < figure["sdram_pins"]:
+        results.problem(name, "%d SDRAM pins in the routed design, %d expected" % (len(pins), figure["sdram_pins"]))
+        return
+    worst_out = worst_in = None
+    try:
+        for pin in pins:
+            iol = pin + "$IOL"
+            mode = design.cell(iol, "SIOLOGIC")["parameters"].get("MODE", "")
+            if "clocks.sdram_clk" not in (design.connection(iol, "CLK") or ""):
+                raise CheckError("%s is not clocked by sdram_clk" % iol)
+            if "OREG" not in mode:
+                raise CheckError("%s has no output register" % pin)
+            for port in ("TXDATA0", "TSDATA0"):
+                if design.connection(iol, port) in (None, "$PACKER_VCC_NET", "$PACKER_GND_NET"):
+                    continue
+                _, _, late, _ = design.endpoint(iol, port)
+                setup = figure["tsreg_setup" if port == "TSDATA0" else "oreg_txdata_setup"]
+                if worst_out is None or period - setup - late < worst_out[0]:
+                    worst_out = (period - setup - late, "%s.%s" % (pin, port))
+            if "IREG" in mode:
+                for register in design.registers_from(design.connection(iol, "INFF")):
+                    _, _, late, event = design.endpoint(*register)
+                    if "clocks.sdram_clk" not in event:
+                        raise CheckError("%s.%s takes read data on %s" % (register + (event,)))
+                    margin = period - figure["slice_setup_max"] - late
+                    if worst_in is None or margin < worst_in[0]:
+                        worst_in = (margin, "%s.%s" % register)
+        if worst_out is None or worst_in is None:
+            raise CheckError("no routed path into an output register or out of an input register")
+    except CheckError as error:
+        results.problem(name, str(error))
+        return
+    results.margin("sdram output registers", worst_out[0], "worst at %s, %d pins" % (worst_out[1], len(pins)))
+    results.margin("sdram input registers", worst_in[0], "worst at %s" % worst_in[1])
+
+
+def mdio(design, results):
+    """MDIO is not fitted. Its pins must stay constant, or they need a budget."""
+    for side in ("left", "right"):
+        name = "mdio %s" % side
+        try:
+            clock = design.cell("phy_mdc_%s$tr_io" % side, "TRELLIS_IO")
+            data = design.cell("phy_mdio_%s$tr_io" % side, "TRELLIS_IO")
+            driver = design.connection("phy_mdc_%s$tr_io" % side, "I")
+            if driver not in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
+                raise CheckError("MDC is driven by %s, so MDIO needs a timing budget" % driver)
+            if data["parameters"].get("DIR") != "INPUT":
+                raise CheckError("MDIO is driven, so it needs a timing budget")
+            if design.registers_from("phy_mdio_%s$TRELLIS_IO_IN" % side):
+                raise CheckError("MDIO is sampled, so it needs a timing budget")
+        except CheckError as error:
+            results.problem(name, str(error))
+            continue
+        results.passed += 1
+        results.worst[("MDIO " + side, "not fitted")] = (None, "MDC constant, MDIO released")
+        print("PASS %s: not fitted, MDC constant and MDIO released (%s)" % (name, clock["type"]))
+
+
 # ===========================================================================
 # Main
 # ===========================================================================
@@ -365,6 +558,9 @@ def main():
                         help="nextpnr report with detailed net timings")
     parser.add_argument("--routed", type=pathlib.Path,
                         help="routed netlist, by default routed.json beside the report")
+    parser.add_argument("--route-delays", type=pathlib.Path,
+                        help="route delay dump of flow/route_delays.py, by default route_delays.json beside the report")
+    parser.add_argument("--table", type=pathlib.Path, help="write the worst margins here as a table")
     parser.add_argument("--figures", type=pathlib.Path, default=DOCUMENT)
     parser.add_argument("--database", type=pathlib.Path, default=TRELLIS)
     options = parser.parse_args()
@@ -374,15 +570,20 @@ def main():
     try:
         figure = read_figures(options.figures)
         check_database(figure, options.database)
-        design = Design(options.report, routed)
+        design = Design(options.report, routed,
+                        options.route_delays or options.report.parent / "route_delays.json")
         rgmii_receive(design, figure, results)
         rgmii_transmit(design, figure, results)
         usb_bridge(design, figure, results)
+        sdram(design, figure, results)
+        mdio(design, results)
     except CheckError as error:
         results.problem("io budget", str(error))
     except KeyError as error:
         results.problem("io budget", "figure %s missing from the document" % error)
     print("%d passed, %d failed" % (results.passed, results.failed))
+    if options.table:
+        results.table(options.table)
     return 1 if results.failed else 0
 
 
