@@ -101,16 +101,27 @@ $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
 	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
 
+# nextpnr exits 1 on a timing or hold error after writing the routed design,
+# so a completed run keeps its report and the checks of timing.ok still run
+# and fail it. Any other failure stops here.
 $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/route_delays.json
+	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
+	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
-	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
+	status=0; FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
 	    --placer static --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
-	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || \
-	    { cp $@ $(FLOW)/seed$*/failed_report.json 2>/dev/null; exit 1; }
+	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
+	echo $$status > $(FLOW)/seed$*/nextpnr.status; \
+	if [ $$status -ne 0 ]; then \
+	    cp $@ $(FLOW)/seed$*/failed_report.json 2>/dev/null; \
+	    if [ $$status -eq 1 ] && [ -s $@ ] && [ -s $(FLOW)/seed$*/routed.json ] && \
+	       [ -s $(FLOW)/seed$*/$(TOP).config ] && grep -q 'Program finished normally' $(FLOW)/seed$*/nextpnr.log; then \
+	        echo "pnr seed $*: nextpnr reported errors on a routed design, checks follow"; \
+	    else rm -f $@; exit 1; fi; \
+	fi
 
 $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	python3 flow/placement_map.py $(FLOW)/seed$*/routed.json $(FLOW)/seed$*/placement.png \
@@ -128,6 +139,9 @@ $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	    --rst $(FLOW)/seed$*/lanes.rst || status=1; \
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
 	    >> $(FLOW)/seed$*/timing.txt; \
+	if [ "$$(cat $(FLOW)/seed$*/nextpnr.status)" != 0 ]; then \
+	    echo "FAIL nextpnr exited with status $$(cat $(FLOW)/seed$*/nextpnr.status)" | tee -a $(FLOW)/seed$*/timing.txt; status=1; \
+	fi; \
 	exit $$status
 	touch $@
 
