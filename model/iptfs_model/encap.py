@@ -9,6 +9,15 @@ from .frames import outer_frame
 
 MAXIMUM_OPEN = 8
 SEQUENCE_LAST = 0xFFFFFFFF
+BUFFERS = 18
+
+# Age limit against the far end's gap timer, in core cycles
+IDLE_CYCLES_RESET = 50000
+AGE_CYCLES_RESET = 60000
+AGE_SCAN_CYCLES = 8
+LONGEST_PACKET_CYCLES = 616
+WIRE_CYCLES_LARGEST = 848
+OWN_FRAME_CYCLES = 1000
 
 
 @dataclass
@@ -77,6 +86,8 @@ class Payload:
     block_offset: int
     data: bytearray = field(default_factory=bytearray)
     stamp: int = 0
+    opened: int = None
+    written: int = None
 
     def room(self):
         return self.data_size - len(self.data)
@@ -139,24 +150,52 @@ class EncapLane:
         return close
 
     def close(self, sa, reason):
-        """Timed close (idle, flush, link down, disable) of the open payload."""
+        """Timed close (idle, age, flush, link down, disable) of the open
+        payload."""
         payload = self.open.pop(sa)
         return self._close(payload, reason)
+
+    def due(self, sa, now, idle_cycles, age_cycles):
+        """Reason for which the open payload of sa is due to close at core
+        cycle now, or None. Idle wins when both limits have passed, and a
+        limit of 0 is off."""
+        payload = self.open[sa]
+        if idle_cycles and now - payload.written >= idle_cycles:
+            return trace.CLOSE_IDLE
+        if age_cycles and now - payload.opened >= age_cycles:
+            return trace.CLOSE_AGE
+        return None
+
+    def expire(self, now, idle_cycles=IDLE_CYCLES_RESET,
+               age_cycles=AGE_CYCLES_RESET):
+        """Close every open payload that is due at core cycle now, idle
+        closes ahead of age closes. Packets must have been given their
+        times."""
+        reasons = {sa: self.due(sa, now, idle_cycles, age_cycles)
+                   for sa in self.open}
+        closes = []
+        for reason in (trace.CLOSE_IDLE, trace.CLOSE_AGE):
+            for sa in sorted(sa for sa in reasons if reasons[sa] == reason):
+                closes.append(self.close(sa, reason))
+        return closes
 
     # -----------------------------------------------------------------------
     # Packing
     # -----------------------------------------------------------------------
 
-    def _open(self, sa, block_offset):
+    def _open(self, sa, block_offset, now=None):
         size = self.sas[sa].payload_size
-        payload = Payload(sa=sa, data_size=size - 4, block_offset=block_offset)
+        payload = Payload(sa=sa, data_size=size - 4, block_offset=block_offset,
+                          opened=now, written=now)
         self.open[sa] = payload
         return payload
 
-    def packet(self, sa, data, errored=False, length=None):
+    def packet(self, sa, data, errored=False, length=None, now=None):
         """Pack one packet and return the closes or the drop it causes, in
         order. length is the IP length of an aborted packet whose data is
-        cut short."""
+        cut short. now, in core cycles, times the payloads for expire(). A
+        payload opened for the continuation of a split is as old as the
+        packet that split."""
         if length is None:
             length = len(data)
         closes = []
@@ -174,7 +213,7 @@ class EncapLane:
                 victim = min(self.open.values(), key=lambda entry: entry.stamp)
                 del self.open[victim.sa]
                 closes.append(self._close(victim, trace.CLOSE_EVICTED))
-            payload = self._open(sa, 0)
+            payload = self._open(sa, 0, now)
 
         start = len(payload.data)
         chain = [payload]
@@ -186,9 +225,10 @@ class EncapLane:
             if not remaining:
                 break
             del self.open[sa]
-            payload = self._open(sa, len(remaining))
+            payload = self._open(sa, len(remaining), now)
             chain.append(payload)
         payload.stamp = self.clock
+        payload.written = now
 
         # Rollback
         if errored:
@@ -211,6 +251,24 @@ class EncapLane:
             del self.open[sa]
             closes.append(self._close(payload, trace.CLOSE_FULL))
         return closes
+
+
+def far_end_wait(age_cycles, reorder_cycles=0):
+    """Longest time, in core cycles, from the start of the far end's gap
+    timer to the arrival of a payload that a split packet runs into, with
+    the payload closed on its age. The timer starts no earlier than the
+    opening of that payload. The payload then waits for its close, for
+    every other buffer of the lane sent ahead of it at the largest payload
+    size, for its own frame and for the channel's reorder."""
+    close = age_cycles + AGE_SCAN_CYCLES + LONGEST_PACKET_CYCLES
+    queue = (BUFFERS - 1) * WIRE_CYCLES_LARGEST
+    return close + queue + OWN_FRAME_CYCLES + reorder_cycles
+
+
+def largest_age_cycles(gap_cycles, reorder_cycles=0):
+    """Largest age limit whose payloads always reach the far end within its
+    gap timer."""
+    return gap_cycles - far_end_wait(0, reorder_cycles) - 1
 
 
 # ---------------------------------------------------------------------------

@@ -250,6 +250,105 @@ def test_replay_optional_packet_follows_the_drop_records():
     assert len(lane.drops) == 1 and lane.open == {}
 
 
+def test_replay_places_age_close():
+    records = [trace.record(trace.EVENT_PAYLOAD_CLOSED, 0x27, sa=2,
+                            sequence=1, length=200),
+               trace.record(trace.EVENT_PAYLOAD_CLOSED, 0x20, sa=1,
+                            sequence=1, length=508)]
+    lane = replay_lane()
+    encap.replay(lane, packets_for_replay(), records)
+    assert [(close.sa, close.reason) for close in lane.closes] == [
+        (2, 0x27), (1, 0x20)]
+
+
+# ---------------------------------------------------------------------------
+# Encap idle and age closes in time
+# ---------------------------------------------------------------------------
+
+GAP_CYCLES = 100000
+LOSSY_HOLD_CYCLES = 17156
+
+
+SPLIT_CYCLE = 50000
+
+
+def slow_sa_run(age_cycles, until=260000, step=100):
+    """One SA with 100-byte packets into 2,044-byte data areas. Packets come
+    every 2,500 cycles until packet 20 splits at cycle 50,000, then every
+    6,000 cycles, less than the idle time. Returns the closes with their
+    times."""
+    lane = encap.EncapLane({1: encap.EncapSA(1, 0x101, 1, 2)})
+    packet = bytes([0x45]) + bytes(99)
+    times = set(range(0, SPLIT_CYCLE + 1, 2500)) | set(
+        range(SPLIT_CYCLE + 6000, until, 6000))
+    closes = []
+    for now in range(0, until, step):
+        if now in times:
+            for close in lane.packet(1, packet, now=now):
+                closes.append((now, close))
+        for close in lane.expire(now, encap.IDLE_CYCLES_RESET, age_cycles):
+            closes.append((now, close))
+    return closes
+
+
+def test_slow_sa_outlasts_the_gap_timer_without_age_close():
+    closes = slow_sa_run(age_cycles=0)
+    now, full = closes[0]
+    assert now == SPLIT_CYCLE and full.reason == trace.CLOSE_FULL
+    # The continuation fills only after the far end's gap timer has run out
+    now, continuation = closes[1]
+    assert continuation.block_offset == 56
+    assert continuation.reason == trace.CLOSE_FULL
+    assert now - SPLIT_CYCLE > GAP_CYCLES
+
+
+def test_slow_sa_closed_on_age_from_the_split():
+    closes = slow_sa_run(age_cycles=encap.AGE_CYCLES_RESET)
+    now, full = closes[0]
+    assert now == SPLIT_CYCLE and full.reason == trace.CLOSE_FULL
+    now, continuation = closes[1]
+    assert continuation.reason == trace.CLOSE_AGE
+    assert continuation.block_offset == 56
+    assert now == SPLIT_CYCLE + encap.AGE_CYCLES_RESET
+    assert continuation.sequence == full.sequence + 1
+    assert continuation.length == 56 + 10 * 100
+    assert now - SPLIT_CYCLE + encap.far_end_wait(0, LOSSY_HOLD_CYCLES) \
+        < GAP_CYCLES
+
+
+def test_default_age_limit_fits_the_default_gap_timer():
+    assert encap.far_end_wait(encap.AGE_CYCLES_RESET,
+                              LOSSY_HOLD_CYCLES) < GAP_CYCLES
+    assert encap.far_end_wait(encap.largest_age_cycles(GAP_CYCLES)) \
+        < GAP_CYCLES
+    assert encap.far_end_wait(encap.largest_age_cycles(GAP_CYCLES) + 1) \
+        >= GAP_CYCLES
+    # The idle time alone does not bound a slow SA
+    assert encap.far_end_wait(0) + encap.IDLE_CYCLES_RESET < GAP_CYCLES
+
+
+def test_idle_close_wins_when_both_limits_pass():
+    lane = encap.EncapLane({1: encap.EncapSA(1, 0x101, 1, 2)})
+    lane.packet(1, bytes([0x45]) + bytes(99), now=0)
+    assert lane.due(1, 999, 1000, 1000) is None
+    closes = lane.expire(1000, idle_cycles=1000, age_cycles=1000)
+    assert [close.reason for close in closes] == [trace.CLOSE_IDLE]
+
+
+def test_age_close_ignores_writes_and_zero_turns_it_off():
+    lane = encap.EncapLane({1: encap.EncapSA(1, 0x101, 1, 2),
+                            2: encap.EncapSA(2, 0x102, 1, 2)})
+    for now in range(0, 3000, 500):
+        lane.packet(1, bytes([0x45]) + bytes(19), now=now)
+        lane.packet(2, bytes([0x45]) + bytes(19), now=now)
+    assert lane.due(1, 2999, 1000, 3000) is None
+    assert lane.due(1, 3000, 1000, 3000) == trace.CLOSE_AGE
+    assert lane.due(1, 100000, 0, 0) is None
+    closes = lane.expire(3000, idle_cycles=1000, age_cycles=3000)
+    assert [(close.sa, close.reason) for close in closes] == [
+        (1, trace.CLOSE_AGE), (2, trace.CLOSE_AGE)]
+
+
 # ---------------------------------------------------------------------------
 # Decap header tests
 # ---------------------------------------------------------------------------
