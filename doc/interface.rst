@@ -221,10 +221,39 @@ Offset   Name                Access  Reset        Content
 0x0028   SA_ECC_CORRECTED    RO      0            counter of corrected SA context reads
 0x002C   SA_ECC_UNCORRECTED  RO      0            counter of uncorrectable SA context
                                                   reads
+0x0030   ENCAP_AGE_CYCLES    RW      60,000       23:0 age limit of an open payload in
+                                                  core cycles, 0 turns the age close off
+0x0034   CLOCK_GATE_ENABLE   RW      0            4:0 gate g may close when idle
+0x0038   CLOCK_GATE_STATUS   RO      0            5:0 gate g is closed
 =======  ==================  ======  ===========  ========================================
 
-The reset values are 0x0000C350 for ENCAP_IDLE_CYCLES (1 ms) and 0x000186A0
-for GAP_TIMER_CYCLES (2 ms).
+The reset values are 0x0000C350 for ENCAP_IDLE_CYCLES (1 ms), 0x000186A0
+for GAP_TIMER_CYCLES (2 ms) and 0x0000EA60 for ENCAP_AGE_CYCLES (1.2 ms).
+ENCAP_AGE_CYCLES must be set against the gap timer of the far end by the
+rule of the specification's payload age limit section: the age limit plus
+16,040 cycles plus the network's reorder must stay below the far end's
+GAP_TIMER_CYCLES.
+
+The gate bits of CLOCK_GATE_ENABLE and CLOCK_GATE_STATUS are listed below.
+What each gate stops, its idle condition and its wake request are given in
+the specification's clock gate section. A gate opens in the cycle after its
+enable bit is cleared.
+
+======  ==================  ================================================
+Bit     Gate                Closes when enabled and
+======  ==================  ================================================
+3:0     encap lane t in     the lane holds no payload and is at rest, and
+        bit t               classifier t offers no word
+4       SA context          no request, response or quiesce for 8 cycles,
+                            and the reset clear has ended
+5       trace capture       never, so bit 5 of CLOCK_GATE_STATUS reads 0 and
+                            CLOCK_GATE_ENABLE has no bit 5
+======  ==================  ================================================
+
+Gating changes no frame, record, counter or register value, only their
+timing. A frame, response or record that meets a closed gate is delayed by
+one core cycle for each such gate. A read of CLOCK_GATE_STATUS is a snapshot
+taken in one cycle, and a gate can open or close in the next.
 
 The fields of SOFT_RESET are listed below. Each bit asserts the reset of one
 clock domain, as the specification describes for that domain. The bit order
@@ -356,6 +385,7 @@ Offset   Name                      Source  Content
 0x98     ENCAP_OPEN_PAYLOADS       encap   gauge, open payloads (0 to 8)
 0x9C     ENCAP_ECC_CORRECTED       encap   buffer reads corrected
 0xA0     ENCAP_ECC_UNCORRECTED     encap   buffer reads uncorrectable
+0xA4     ENCAP_CLOSED_AGE          encap   payloads closed, reason 0x27
 0xC0     DECAP_KEPT                decap   outer frames with status 0x10
 0xC4     DECAP_KEPT_BEYOND         decap   outer frames with status 0x11
 0xC8     DECAP_LATE                decap   outer frames with status 0x12

@@ -53,7 +53,8 @@ The ASIC build and the FPGA build differ only in the SRAM macro, clock gate
 and clock divider wrappers (rtl/asic and rtl/fpga). Both builds must give the
 same core-domain behaviour cycle for cycle. In the FPGA build a clock gate
 becomes a clock enable and the divider becomes a one-in-two enable, so
-core_clk is the only clock inside the subsystem.
+core_clk is the only clock inside the subsystem. The gates are described in
+section 1.4.
 
 1.2 Numbering
 -------------
@@ -89,6 +90,71 @@ side of a 16-entry sample buffer. The receive MAC reads the buffer on tx_clk
 and advances only on cycles that bring a sample. The buffer size, its idle
 deletion rule, the PLL settings, the clock crossings and their bounds are
 given in the clock and reset plan.
+
+1.4 Clock gates
+---------------
+
+The subsystem has six clock gates. A gate stops its unit only when the host
+allows it in CLOCK_GATE_ENABLE and the unit is idle, so that nothing can reach
+the unit while it is stopped. Each gate is driven by its own flip-flop on
+core_clk (gate_open). In the ASIC build that flip-flop drives the clock gate
+cell, and in the FPGA build it is the clock enable of every flip-flop and
+block RAM of the unit. Every gate is open during a core reset, so gated units
+see their reset, and after it until the host sets the gate's bit. The gates
+are listed below.
+
+====  ==============  ==========================================  ==============================
+Gate  Unit stopped    Idle condition                              Wake request
+====  ==============  ==========================================  ==============================
+0-3   encap lane t    no open, full or closed payload, every      word offered by classifier t,
+                      state machine of the lane at rest, no SA    quiesce request for encap
+                      context request, event, counter strobe or   lane t
+                      quiesce under way, no word offered by
+                      classifier t
+4     SA context      the reset clear has ended (2,056 cycles     request offered on any of the
+                      after the release), no quiesce is           13 requester ports
+                      outstanding, and for the last 8 cycles
+                      no request, response, quiesce request,
+                      quiesce acknowledge or rekey event
+5     trace capture   never                                       --
+====  ==============  ==========================================  ==============================
+
+A gate closes in the cycle after its bit, its idle condition and the absence
+of a wake request hold together, and it opens in the cycle after a wake
+request. The wake latency is one core cycle per closed gate that a request
+meets. The requester is held meanwhile as follows:
+
+* A word offered to a stopped encap lane waits in the classifier, because
+  the lane holds in_ready low while it is idle.
+* A request to a stopped SA context sees req_ready low, because the
+  subsystem ANDs each grant with gate_open, and it is granted one cycle later
+  at the earliest.
+* A quiesce strobe for a stopped encap lane is held in the subsystem and
+  given to the lane in its first running cycle. The SA context keeps
+  quiesce_sa until quiesce_done, so the SA index is still valid.
+* A flush strobe for a stopped encap lane is dropped, because a lane with no
+  open payload has nothing to flush. A change of the outer link has no effect
+  on an idle lane.
+
+The 8-cycle quiet time of the SA context covers its pipeline, in which a
+granted request writes its word and updates its counters four cycles after
+the grant, and the internal word 0 write that follows a quiesce acknowledge
+ends five cycles after it.
+
+Gating never changes the content or order of a frame, trace record, counter
+or register value. It can delay them by the wake latency, so a run with
+gating on is not cycle-identical to one with gating off. An encap lane's
+timers count only while its clock runs, and because the gate closes only when
+no payload is open, the idle and age of every payload are counted in full.
+The position of the lane's slot scan can differ by up to seven slots from an
+ungated run, which moves an idle or age close by up to seven cycles. The two
+builds gate in the same cycles for any setting, so they stay cycle-identical
+to each other.
+
+The inner classifiers and decap lanes run on the ungated core clock, because
+they report no idle state. Trace capture keeps the record timestamp and the
+merge whose records the tunnel counters count, and both must run in every
+cycle, so its gate never closes.
 
 
 2 Formats
@@ -300,6 +366,7 @@ Code  Meaning
 0x24  payload closed by outer link down
 0x25  payload closed by SA disable
 0x26  payload closed after rollback
+0x27  payload closed by the age limit
 ====  ======================================================================
 
 2.7 Data blocks
@@ -521,14 +588,25 @@ SA s:
    closed at once.
 
 An open payload is also closed when no byte has been written to it for the
-idle time (reason 0x21, register ENCAP_IDLE_CYCLES), on a host flush (0x23),
+idle time (reason 0x21, register ENCAP_IDLE_CYCLES), when it has been open
+for the age limit (0x27, register ENCAP_AGE_CYCLES), on a host flush (0x23),
 when the outer link goes down (0x24) and on SA disable (0x25). Closing takes
 the next sequence number with OP_NEXT_SEQ and pads the payload. A payload
 whose SA is stopped is freed and counted and raises a rekey event. Closed
 payloads are sent in the order they were closed.
 
-A close for idle, flush, link down or disable of the payload that the current
-packet is still filling takes effect when that packet ends.
+A close for idle, age, flush, link down or disable of the payload that the
+current packet is still filling takes effect when that packet ends.
+
+The age of a payload counts from the cycle in which it is opened, and for a
+payload opened for the continuation of a split packet, from the split.
+Packets appended later do not restart it. The lane tests one of its eight
+slots per cycle against both limits, so a close is found at most eight
+cycles after its limit. A payload that has passed both limits is closed as
+idle (0x21). A limit of 0 turns its close off. Ages are counted modulo
+2^25 cycles, so an age limit set while a payload is already older than
+2^25 cycles (0.67 s) can close that payload up to 2^25 cycles late. The age
+limit is derived against the far end's gap timer in section 8.15.
 
 Before step 2 the lane reads words 0 and 2 of the SA. A packet of an SA that
 is not enabled is dropped with status 0x05, and a packet of a stopped SA with
@@ -692,16 +770,10 @@ moves as after a keep. The declaration is written to the trace (event 0x10).
 The second case covers a split packet whose next payload has not arrived,
 even when nothing above the head is held.
 
-The gap timer must be longer than the far end's idle time plus the time a
-closed payload can wait to be sent, or a packet that runs into a payload that
-the far end is still filling is declared lost on a lossless link. The far end
-holds at most 16 closed payloads of 858 core cycles each on the wire, about
-13,700 cycles, so with ENCAP_IDLE_CYCLES at 50,000 the gap timer needs more
-than 63,700 cycles, and its default is 100,000 (2 ms). A payload that keeps
-receiving a packet more often than the idle time but too slowly to fill
-within the gap timer can still outlast it, and the packet that spans into it
-is then lost. Only a close on the age of a payload, rather than on its idle
-time, would bound that case.
+The gap timer must be longer than the longest time for which the far end can
+keep a payload open and then queue it, or a packet that runs into that
+payload is declared lost on a lossless link. The far end's age limit bounds
+that time, and section 8.15 gives the rule that relates the two.
 
 The timer starts when the condition first holds and restarts only when the
 head moves, so later commits of the same SA do not delay it. The lost range
@@ -793,6 +865,7 @@ outer_link_up             in     1       outer port link status
 outer_source_mac          in     48      station address of port TUNNEL+4
 outer_destination_mac     in     48      tunnel next-hop address
 idle_cycles               in     24      idle time, 0 disables
+age_cycles                in     24      age limit, 0 disables
 flush_request             in     1       one-cycle host flush strobe
 quiesce_request           in     1       one-cycle disable strobe
 quiesce_sa                in     8       SA being disabled
@@ -800,7 +873,13 @@ quiesce_done              out    1       one-cycle acknowledge
 sa_*                      --     --      SA context requester
 event_*                   out    --      events
 counters                  out    --      encap counters and gauges
+idle                      out    1       idle condition of the lane's clock
+                                         gate (section 1.4)
 ========================  =====  ======  ======================================
+
+The lane's clock_enable is the gate's enable. The gate closes only when idle
+is high, and idle is high only when in_ready, out_valid, sa_req_valid,
+event_valid and quiesce_done are low and every counter is steady.
 
 6.3 decap_lane #(TUNNEL)
 ------------------------
@@ -830,7 +909,9 @@ counters                  out    --      decap counters and gauges
 The SA context carries thirteen requester ports as flattened buses (port n in
 bits n*W+W-1 : n*W of each bus), quiesce_request[7:0] (bit t for encap lane t,
 bit t+4 for decap lane t) with one quiesce_sa[7:0], quiesce_done[7:0], a
-refused-write counter and a rekey event port.
+refused-write counter and a rekey event port. Its req_ready is a
+combinational grant, which the subsystem ANDs with the gate's enable before
+it reaches the requesters (section 1.4).
 
 6.5 sram_1r1w_ecc #(DEPTH, ADDRESS_WIDTH)
 -----------------------------------------
@@ -1350,6 +1431,54 @@ times with its preamble and gap. Core events are taken as one per two core
 cycles, well above their real rate of one per frame or per reset. One block
 RAM for all 96 counters would visit each counter once in 96 cycles (1.92 us),
 and the octet and runt counts would then need 9 and 8 bits.
+
+8.15 Payload age limit
+----------------------
+
+A packet that splits opens its continuation payload at the split. The far
+end cannot start its gap timer for that payload any earlier, because it
+waits either at the split packet, whose first payload closes after the
+split, or on a later payload of the SA, which closes after the continuation.
+The continuation must then arrive within the far end's gap timer G. Its
+longest path at P = 2,048 is listed below for an age limit A and a network
+that reorders a payload by up to R. One byte time is 0.4 core cycles.
+
+=====================================  =====================================  ===========
+Step                                   Arithmetic                             Core cycles
+=====================================  =====================================  ===========
+age limit                              ENCAP_AGE_CYCLES                       A
+slot scan                              one of eight slots per cycle           8
+packet still being appended            1,538 byte times x 0.4                 616
+closed payloads sent ahead             17 other buffers x 2,118 byte times    14,416
+                                       x 0.4
+own frame, FIFOs, MACs, PHYs and       2,118 x 0.4 = 848, plus 152 assumed    1,000
+cable
+network reorder                        --                                     R
+total                                                                         A + 16,040 + R
+=====================================  =====================================  ===========
+
+The rule is therefore A + 16,040 + R < G. With the reset values A = 60,000
+and G = 100,000 the network may hold a payload back by up to 23,959 cycles
+(479 us). The lossy runs hold one for at most 17,156 cycles (section 8.5),
+which leaves 6,803 cycles. The largest limit for a gap timer G is
+G - 16,041 - R, which is 83,959 cycles with no reorder. The reference model
+computes both figures, and its unit tests check the reset values against
+them.
+
+The idle timer cannot give this bound, because a payload that is written
+once in every idle time never goes idle. Without the age limit an SA that
+writes a 100-byte packet every 6,000 cycles keeps a 2,044-byte payload open
+for about 120,000 cycles, past the default gap timer.
+
+The limit is a register, ENCAP_AGE_CYCLES, rather than a figure derived from
+GAP_TIMER_CYCLES, because the timer that matters is the far end's, set on
+another device for its own network, while the local GAP_TIMER_CYCLES times
+this device's decap lanes. The register is set like ENCAP_IDLE_CYCLES, in
+core cycles, from the peer's gap timer and the network's reorder with the
+rule above. A limit below ENCAP_IDLE_CYCLES is allowed, but then every close
+of a sparse SA is an age close. The queue term assumes that the outer port
+is not paused. A PAUSE from the next hop can stop the outer transmitter for
+up to 65,535 quanta (33.6 ms), which no age limit bounds.
 
 
 9 Protocol model check

@@ -35,7 +35,8 @@ module encap_closer (
 
     output reg  [17:0]  free_onehot,
     output reg          close_done,
-    output reg          sequence_taken
+    output reg          sequence_taken,
+    output wire         idle
 );
 
     localparam [2:0] OP_READ     = 3'd0,
@@ -145,6 +146,9 @@ module encap_closer (
             end
         endcase
     end
+
+    assign idle = (state == C_IDLE) && close_empty && !waiting && !event_pending &&
+                  (free_onehot == 18'd0) && !close_done && !sequence_taken;
 
     // Entry: buffer, size in words, data length, sequence number, SPI, addresses
     assign transmit_push  = (state == C_PUSH) && !transmit_full && !event_pending;

@@ -29,6 +29,7 @@ module encap_lane #(
     input  wire [47:0]  outer_source_mac,
     input  wire [47:0]  outer_destination_mac,
     input  wire [23:0]  idle_cycles,
+    input  wire [23:0]  age_cycles,
     input  wire         flush_request,
     input  wire         quiesce_request,
     input  wire [7:0]   quiesce_sa,
@@ -51,7 +52,8 @@ module encap_lane #(
     output reg          event_valid,
     output reg  [95:0]  event_record,
 
-    output wire [17*32-1:0] counters
+    output wire [18*32-1:0] counters,
+    output wire         idle
 );
 
     // -----------------------------------------------------------------------
@@ -76,7 +78,8 @@ module encap_lane #(
     localparam COUNTER_OPEN_PAYLOADS        = 14;
     localparam COUNTER_ECC_CORRECTED        = 15;
     localparam COUNTER_ECC_UNCORRECTED      = 16;
-    localparam COUNTERS                     = 17;
+    localparam COUNTER_CLOSED_AGE           = 17;
+    localparam COUNTERS                     = 18;
 
     localparam [3:0] OUTER_PORT = TUNNEL + 4;
 
@@ -143,6 +146,9 @@ module encap_lane #(
     wire         payload_discarded;
     wire         ecc_corrected;
     wire         ecc_uncorrectable;
+    wire         packer_idle;
+    wire         closer_idle;
+    wire         transmitter_idle;
 
     reg  [1:0]   owner;
     reg  [1:0]   requester_state;
@@ -165,6 +171,7 @@ module encap_lane #(
         .in_length            (in_length),
         .outer_link_up        (outer_link_up),
         .idle_cycles          (idle_cycles),
+        .age_cycles           (age_cycles),
         .flush_request        (flush_request),
         .quiesce_request      (quiesce_request),
         .quiesce_sa           (quiesce_sa),
@@ -193,7 +200,8 @@ module encap_lane #(
         .free_by_closer       (free_by_closer),
         .buffers_in_use       (buffers_in_use),
         .open_payloads        (open_payloads),
-        .packet_packed        (packet_packed)
+        .packet_packed        (packet_packed),
+        .idle                 (packer_idle)
     );
 
     encap_closer closer (
@@ -224,7 +232,8 @@ module encap_lane #(
         .event_taken      (closer_event_request),
         .free_onehot      (free_by_closer),
         .close_done       (close_done),
-        .sequence_taken   (sequence_taken)
+        .sequence_taken   (sequence_taken),
+        .idle             (closer_idle)
     );
 
     encap_transmitter transmitter (
@@ -252,7 +261,8 @@ module encap_lane #(
         .payload_sent              (payload_sent),
         .payload_discarded         (payload_discarded),
         .ecc_corrected             (ecc_corrected),
-        .ecc_uncorrectable         (ecc_uncorrectable)
+        .ecc_uncorrectable         (ecc_uncorrectable),
+        .idle                      (transmitter_idle)
     );
 
     // Buffer b holds words 256b to 256b+255
@@ -524,6 +534,7 @@ module encap_lane #(
         counter_step[COUNTER_CLOSED_LINK_DOWN]   = close_push && close_reason == 3'd4;
         counter_step[COUNTER_CLOSED_DISABLE]     = close_push && close_reason == 3'd5;
         counter_step[COUNTER_CLOSED_ROLLBACK]    = close_push && close_reason == 3'd6;
+        counter_step[COUNTER_CLOSED_AGE]         = close_push && close_reason == 3'd7;
         counter_step[COUNTER_ECC_CORRECTED]      = ecc_corrected;
         counter_step[COUNTER_ECC_UNCORRECTED]    = ecc_uncorrectable;
     end
@@ -543,6 +554,17 @@ module encap_lane #(
             counter_value[COUNTER_OPEN_PAYLOADS]  <= {28'd0, open_payloads};
         end
     end
+
+    // -----------------------------------------------------------------------
+    // Idle for the clock gate
+    // -----------------------------------------------------------------------
+
+    // Every registered strobe must have landed, so that a closed gate
+    // loses no count, event or acknowledge
+    assign idle = packer_idle && closer_idle && transmitter_idle && !in_valid &&
+                  (requester_state == R_IDLE) && !sa_req_valid && !drop_pending &&
+                  !drop_event_pending && !quiesce_event_pending && (quiesce_phase == Q_IDLE) &&
+                  !quiesce_done && !event_valid;
 
     genvar g;
     generate

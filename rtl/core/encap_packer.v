@@ -18,6 +18,7 @@ module encap_packer (
 
     input  wire        outer_link_up,
     input  wire [23:0] idle_cycles,
+    input  wire [23:0] age_cycles,
     input  wire        flush_request,
     input  wire        quiesce_request,
     input  wire [7:0]  quiesce_sa,
@@ -52,7 +53,8 @@ module encap_packer (
 
     output wire [4:0]  buffers_in_use,
     output wire [3:0]  open_payloads,
-    output reg         packet_packed
+    output reg         packet_packed,
+    output wire        idle
 );
 
     // -----------------------------------------------------------------------
@@ -84,7 +86,8 @@ module encap_packer (
                      REASON_FLUSH     = 3'd3,
                      REASON_LINK_DOWN = 3'd4,
                      REASON_DISABLE   = 3'd5,
-                     REASON_ROLLBACK  = 3'd6;
+                     REASON_ROLLBACK  = 3'd6,
+                     REASON_AGE       = 3'd7;
 
     localparam [7:0] STATUS_ERROR     = 8'h01,
                      STATUS_DISABLED  = 8'h05,
@@ -147,9 +150,11 @@ module encap_packer (
     // scan at slot_index
     reg [7:0]  slot_valid;
     reg [7:0]  slot_expired;
+    reg [7:0]  slot_aged;
     reg [7:0]  slot_sa     [0:7];
     reg [33:0] slot_record [0:7];
     reg [24:0] slot_stamp  [0:7];
+    reg [24:0] slot_opened [0:7];
     reg [63:0] slot_hold   [0:7];
     // Slot SAs again, read at slot_index for close entries without a wide mux
     reg [7:0]  slot_sa_memory [0:7];
@@ -193,6 +198,7 @@ module encap_packer (
     // Idle timer
     reg [24:0] now;
     reg [2:0]  idle_index;
+    reg [24:0] split_stamp;
 
     // -----------------------------------------------------------------------
     // Slot lookup and close candidates
@@ -220,6 +226,7 @@ module encap_packer (
     wire [63:0] hold_read     = slot_hold[slot_index];
 
     wire [7:0] expired_valid = slot_valid & slot_expired;
+    wire [7:0] aged_valid    = slot_valid & slot_aged;
     wire [7:0] flush_valid   = slot_valid & flush_mask;
     wire [2:0] lru_tail      = lru_order[7];
 
@@ -245,6 +252,10 @@ module encap_packer (
             idle_close        = 1'b1;
             idle_close_slot   = lowest8(expired_valid);
             idle_close_reason = REASON_IDLE;
+        end else if (|aged_valid) begin
+            idle_close        = 1'b1;
+            idle_close_slot   = lowest8(aged_valid);
+            idle_close_reason = REASON_AGE;
         end
     end
 
@@ -453,6 +464,11 @@ module encap_packer (
     end
     assign open_payloads = open_count;
 
+    // Nothing open, closed or queued, and no step under way
+    assign idle = (state == S_IDLE) && (slot_valid == 8'd0) && (flush_mask == 8'd0) &&
+                  (free_mask == {BUFFERS{1'b1}}) && !quiesce_pending && !quiesce_closed &&
+                  !packet_packed && !memory_write_enable;
+
     // -----------------------------------------------------------------------
     // Slot records, partial words and write stamps
     // -----------------------------------------------------------------------
@@ -478,6 +494,10 @@ module encap_packer (
     wire        stamp_write = do_open || commit_end || commit_last ||
                               ((state == S_END) && end_error && split_count == 3'd0);
 
+    // A continuation payload is as old as the split that opened it
+    wire        opened_write = do_open || commit_last;
+    wire [24:0] opened_data  = do_open ? now : split_stamp;
+
     always @(posedge clk) begin
         if (clock_enable) begin
             if (record_write)
@@ -486,6 +506,8 @@ module encap_packer (
                 slot_hold[slot_index] <= hold_data;
             if (stamp_write)
                 slot_stamp[slot_index] <= now;
+            if (opened_write)
+                slot_opened[slot_index] <= opened_data;
             if (do_open)
                 slot_sa_memory[slot_index] <= cur_sa;
         end
@@ -561,6 +583,7 @@ module encap_packer (
     // -----------------------------------------------------------------------
 
     wire [24:0] idle_age = now - slot_stamp[idle_index];
+    wire [24:0] open_age = now - slot_opened[idle_index];
     integer     r;
 
     always @(posedge clk) begin
@@ -568,6 +591,8 @@ module encap_packer (
             state                <= S_IDLE;
             slot_valid           <= 8'd0;
             slot_expired         <= 8'd0;
+            slot_aged            <= 8'd0;
+            split_stamp          <= 25'd0;
             for (r = 0; r < 8; r = r + 1)
                 slot_sa[r]       <= 8'd0;
             slot_index           <= 3'd0;
@@ -610,6 +635,8 @@ module encap_packer (
             idle_index <= idle_index + 3'd1;
             if (slot_valid[idle_index] && idle_cycles != 24'd0 && idle_age >= {1'b0, idle_cycles})
                 slot_expired[idle_index] <= 1'b1;
+            if (slot_valid[idle_index] && age_cycles != 24'd0 && open_age >= {1'b0, age_cycles})
+                slot_aged[idle_index] <= 1'b1;
 
             // Host strobes
             if (flush_request)
@@ -646,6 +673,7 @@ module encap_packer (
                         end
                         slot_valid[slot_index]   <= 1'b0;
                         slot_expired[slot_index] <= 1'b0;
+                        slot_aged[slot_index]    <= 1'b0;
                         flush_mask[slot_index]   <= 1'b0;
                         state                    <= close_return;
                     end
@@ -723,6 +751,7 @@ module encap_packer (
                     if (any_free) begin
                         slot_valid[slot_index]   <= 1'b1;
                         slot_expired[slot_index] <= 1'b0;
+                        slot_aged[slot_index]    <= 1'b0;
                         flush_mask[slot_index]   <= 1'b0;
                         slot_sa[slot_index]      <= cur_sa;
                         cur_size                <= open_size;
@@ -743,6 +772,7 @@ module encap_packer (
                             middle_buffer[split_count[1:0] - 2'd1] <= cur_buffer;
                         cur_buffer  <= free_lowest;
                         split_count <= split_count + 3'd1;
+                        split_stamp <= now;
                     end else if (stream_full) begin
                         if (ended && remainder == 3'd0)
                             state <= S_END;
@@ -775,6 +805,7 @@ module encap_packer (
                         end else if (!close_full) begin
                             slot_valid[slot_index]   <= 1'b0;
                             slot_expired[slot_index] <= 1'b0;
+                            slot_aged[slot_index]    <= 1'b0;
                             flush_mask[slot_index]   <= 1'b0;
                             state                  <= S_DROP_WAIT;
                         end
@@ -786,6 +817,7 @@ module encap_packer (
                         end else if (!close_full) begin
                             slot_valid[slot_index]   <= 1'b0;
                             slot_expired[slot_index] <= 1'b0;
+                            slot_aged[slot_index]    <= 1'b0;
                             flush_mask[slot_index]   <= 1'b0;
                             packet_packed          <= 1'b1;
                             state                  <= S_IDLE;
@@ -808,11 +840,13 @@ module encap_packer (
                 S_END_LAST: begin
                     if (!stream_full) begin
                         slot_expired[slot_index]  <= 1'b0;
+                        slot_aged[slot_index]     <= 1'b0;
                         flush_mask[slot_index]    <= 1'b0;
                         state                   <= S_IDLE;
                     end else if (!close_full) begin
                         slot_valid[slot_index]   <= 1'b0;
                         slot_expired[slot_index] <= 1'b0;
+                        slot_aged[slot_index]    <= 1'b0;
                         flush_mask[slot_index]   <= 1'b0;
                         state                  <= S_IDLE;
                     end

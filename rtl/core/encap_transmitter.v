@@ -32,7 +32,8 @@ module encap_transmitter (
     output reg          payload_sent,
     output reg          payload_discarded,
     output reg          ecc_corrected,
-    output reg          ecc_uncorrectable
+    output reg          ecc_uncorrectable,
+    output wire         idle
 );
 
     localparam [1:0] T_IDLE = 2'd0,
@@ -192,6 +193,10 @@ module encap_transmitter (
         else if (clock_enable && checksum_add)
             checksum_sum <= checksum_sum + {3'd0, checksum_term};
     end
+
+    assign idle = (state == T_IDLE) && empty && !inflight && !returned && (queue_count == 3'd0) &&
+                  !out_valid && (free_onehot == 18'd0) && !payload_sent && !payload_discarded &&
+                  !ecc_corrected && !ecc_uncorrectable;
 
     // -----------------------------------------------------------------------
     // Control

@@ -64,6 +64,8 @@ module event_counters (
             EVENT_PAYLOAD_CLOSED:
                 if (record_status >= 8'h20 && record_status <= 8'h26)
                     word = 6'd14 + {3'd0, record_status[2:0]};
+                else if (record_status == 8'h27)
+                    word = 6'd25;
             EVENT_PACKET_LOST:
                 word = 6'd44;
             EVENT_GAP_DECLARED, EVENT_WINDOW_MOVED, EVENT_WINDOW_FLUSHED: begin

@@ -53,7 +53,7 @@ module iptfs_subsystem (
     input  wire               ring_full
 );
 
-    localparam ENCAP_COUNTER_BITS = 17 * 32;
+    localparam ENCAP_COUNTER_BITS = 18 * 32;
     localparam DECAP_COUNTER_BITS = 4 * 32;
 
     // SA context requester ports: classifiers 0-3, encap 4-7, decap 8-11,
@@ -64,17 +64,18 @@ module iptfs_subsystem (
     // Clock gates and the register clock
     // -----------------------------------------------------------------------
 
-    // Gates: tunnels 0 to 3, SA context, trace. No gating control is defined
-    // yet, so every gate is held open.
+    // Gates: encap lanes 0 to 3, SA context, trace. Each enable leaves a
+    // flip-flop, which is also the FPGA clock-enable net.
     wire [5:0] gated_clk;
     wire [5:0] gated_enable;
+    reg  [5:0] gate_open;
 
     genvar gate_index;
     generate
         for (gate_index = 0; gate_index < 6; gate_index = gate_index + 1) begin : gate
             clock_gate unit (
                 .clk_in     (clk),
-                .enable     (1'b1),
+                .enable     (gate_open[gate_index]),
                 .clk_out    (gated_clk[gate_index]),
                 .enable_out (gated_enable[gate_index])
             );
@@ -98,6 +99,7 @@ module iptfs_subsystem (
 
     wire [REQUESTERS-1:0]      sa_req_valid;
     wire [REQUESTERS-1:0]      sa_req_ready;
+    wire [REQUESTERS-1:0]      sa_grant;
     wire [REQUESTERS*3-1:0]    sa_req_op;
     wire [REQUESTERS*8-1:0]    sa_req_sa;
     wire [REQUESTERS*3-1:0]    sa_req_word;
@@ -115,6 +117,10 @@ module iptfs_subsystem (
     wire [7:0]                 quiesce_done;
 
     wire [23:0]                encap_idle_cycles;
+    wire [23:0]                encap_age_cycles;
+    wire [4:0]                 clock_gate_enable;
+    wire [3:0]                 encap_idle;
+    wire [3:0]                 encap_quiesce;
     wire [23:0]                gap_timer_cycles;
     wire [4*48-1:0]            outer_next_hop;
     wire [4*48-1:0]            inner_peer;
@@ -177,9 +183,9 @@ module iptfs_subsystem (
             inner_classifier #(
                 .TUNNEL (tunnel)
             ) unit (
-                .clk               (gated_clk[tunnel]),
+                .clk               (clk),
                 .reset             (reset),
-                .clock_enable      (gated_enable[tunnel]),
+                .clock_enable      (1'b1),
                 .in_data           (rx_data[64*tunnel +: 64]),
                 .in_last           (rx_last[tunnel]),
                 .in_bytes          (rx_bytes[3*tunnel +: 3]),
@@ -240,8 +246,9 @@ module iptfs_subsystem (
                 .outer_source_mac      (station_address[48*(tunnel+4) +: 48]),
                 .outer_destination_mac (outer_next_hop[48*tunnel +: 48]),
                 .idle_cycles           (encap_idle_cycles),
+                .age_cycles            (encap_age_cycles),
                 .flush_request         (flush_request[tunnel]),
-                .quiesce_request       (quiesce_request[tunnel]),
+                .quiesce_request       (encap_quiesce[tunnel]),
                 .quiesce_sa            (quiesce_sa),
                 .quiesce_done          (quiesce_done[tunnel]),
                 .sa_req_valid          (sa_req_valid[tunnel+4]),
@@ -256,7 +263,8 @@ module iptfs_subsystem (
                 .sa_rsp_refused        (sa_rsp_refused[tunnel+4]),
                 .event_valid           (event_valid[tunnel+4]),
                 .event_record          (event_record[96*(tunnel+4) +: 96]),
-                .counters              (encap_counters[tunnel*ENCAP_COUNTER_BITS +: ENCAP_COUNTER_BITS])
+                .counters              (encap_counters[tunnel*ENCAP_COUNTER_BITS +: ENCAP_COUNTER_BITS]),
+                .idle                  (encap_idle[tunnel])
             );
         end
 
@@ -264,9 +272,9 @@ module iptfs_subsystem (
             decap_lane #(
                 .TUNNEL (tunnel)
             ) unit (
-                .clk                   (gated_clk[tunnel]),
+                .clk                   (clk),
                 .reset                 (reset),
-                .clock_enable          (gated_enable[tunnel]),
+                .clock_enable          (1'b1),
                 .in_data               (rx_data[64*(tunnel+4) +: 64]),
                 .in_last               (rx_last[tunnel+4]),
                 .in_bytes              (rx_bytes[3*(tunnel+4) +: 3]),
@@ -314,7 +322,7 @@ module iptfs_subsystem (
         .reset           (reset),
         .clock_enable    (gated_enable[4]),
         .req_valid       (sa_req_valid),
-        .req_ready       (sa_req_ready),
+        .req_ready       (sa_grant),
         .req_op          (sa_req_op),
         .req_sa          (sa_req_sa),
         .req_word        (sa_req_word),
@@ -330,6 +338,68 @@ module iptfs_subsystem (
         .event_valid     (event_valid[12]),
         .event_record    (event_record[96*12 +: 96])
     );
+
+    // -----------------------------------------------------------------------
+    // Gate control
+    // -----------------------------------------------------------------------
+
+    // A gate closes one cycle after its enable bit and its idle condition
+    // hold with no wake request, and opens one cycle after a wake request.
+    // Every gate is open in reset, so that gated units see their reset.
+    assign sa_req_ready = sa_grant & {REQUESTERS{gate_open[4]}};
+
+    // Encap lanes: a quiesce strobe that meets a closed gate is held until
+    // the lane runs, because the SA context keeps quiesce_sa until done
+    reg  [3:0] quiesce_held;
+    wire [3:0] encap_wake = packet_valid | quiesce_request[3:0] | quiesce_held;
+
+    assign encap_quiesce = (quiesce_request[3:0] | quiesce_held) & gate_open[3:0];
+
+    // SA context: no request, response, quiesce or rekey event for more
+    // cycles than its pipeline holds, and never during the reset clear
+    localparam SA_QUIET_CYCLES = 4'd8;
+    localparam SA_CLEAR_CYCLES = 12'd2056;
+
+    reg        quiesce_waiting;
+    reg [3:0]  sa_quiet;
+    reg [11:0] sa_clear_wait;
+
+    wire sa_wake     = |sa_req_valid;
+    wire sa_activity = sa_wake || (|sa_rsp_valid) || (|quiesce_request) || (|quiesce_done) ||
+                       event_valid[12] || quiesce_waiting;
+    wire sa_idle     = (sa_quiet == SA_QUIET_CYCLES) && (sa_clear_wait == SA_CLEAR_CYCLES) &&
+                       !sa_activity;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            gate_open       <= 6'b111111;
+            quiesce_held    <= 4'd0;
+            quiesce_waiting <= 1'b0;
+            sa_quiet        <= 4'd0;
+            sa_clear_wait   <= 12'd0;
+        end else begin
+            gate_open[3:0] <= ~(clock_gate_enable[3:0] & encap_idle & ~encap_wake);
+            gate_open[4]   <= !(clock_gate_enable[4] && sa_idle);
+            // Trace capture keeps the timestamp and the record merge, which
+            // run in every cycle, so its gate never closes
+            gate_open[5]   <= 1'b1;
+
+            quiesce_held <= (quiesce_held | quiesce_request[3:0]) & ~gate_open[3:0];
+
+            if (|quiesce_request)
+                quiesce_waiting <= 1'b1;
+            else if (|quiesce_done)
+                quiesce_waiting <= 1'b0;
+
+            if (sa_activity)
+                sa_quiet <= 4'd0;
+            else if (sa_quiet != SA_QUIET_CYCLES)
+                sa_quiet <= sa_quiet + 4'd1;
+
+            if (sa_clear_wait != SA_CLEAR_CYCLES)
+                sa_clear_wait <= sa_clear_wait + 12'd1;
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Register bus split
@@ -390,6 +460,9 @@ module iptfs_subsystem (
         .reg_status           (file_status),
         .reg_read_data        (file_read_data),
         .encap_idle_cycles    (encap_idle_cycles),
+        .encap_age_cycles     (encap_age_cycles),
+        .clock_gate_enable    (clock_gate_enable),
+        .clock_gate_closed    (~gate_open),
         .gap_timer_cycles     (gap_timer_cycles),
         .pause_enable         (pause_enable),
         .station_address      (station_address),

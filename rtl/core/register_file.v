@@ -22,8 +22,11 @@ module register_file (
 
     // Settings
     output reg  [23:0]       encap_idle_cycles,
+    output reg  [23:0]       encap_age_cycles,
     output reg  [23:0]       gap_timer_cycles,
     output reg  [7:0]        pause_enable,
+    output reg  [4:0]        clock_gate_enable,
+    input  wire [5:0]        clock_gate_closed,
     output wire [8*48-1:0]   station_address,
     output wire [4*48-1:0]   outer_next_hop,
     output wire [4*48-1:0]   inner_peer,
@@ -138,7 +141,7 @@ module register_file (
     wire        sa_high       = reg_address[2];
 
     wire tunnel_counter_reserved = tunnel_word == 6'd6 || tunnel_word == 6'd7 ||
-                                   (tunnel_word >= 6'd25 && tunnel_word <= 6'd31);
+                                   (tunnel_word >= 6'd26 && tunnel_word <= 6'd31);
 
     wire [31:0] status_word = {8'd0, rx_in_reset, link_up, 4'd0, sdram_in_reset, tx_in_reset,
                                pll_locked[1], pll_locked[0]};
@@ -216,6 +219,8 @@ module register_file (
             reg_read_data     <= 32'd0;
             scratch           <= 32'd0;
             encap_idle_cycles <= 24'd50000;
+            encap_age_cycles  <= 24'd60000;
+            clock_gate_enable <= 5'd0;
             gap_timer_cycles  <= 24'd100000;
             pause_enable      <= 8'hFF;
             flush_hold        <= 4'd0;
@@ -285,6 +290,12 @@ module register_file (
                                        else reg_read_data <= sa_ecc_corrected;
                                 8'h2C: if (reg_write) reg_status <= STATUS_REFUSED;
                                        else reg_read_data <= sa_ecc_uncorrected;
+                                8'h30: if (reg_write) encap_age_cycles <= reg_write_data[23:0];
+                                       else reg_read_data <= {8'd0, encap_age_cycles};
+                                8'h34: if (reg_write) clock_gate_enable <= reg_write_data[4:0];
+                                       else reg_read_data <= {27'd0, clock_gate_enable};
+                                8'h38: if (reg_write) reg_status <= STATUS_REFUSED;
+                                       else reg_read_data <= {26'd0, clock_gate_closed};
                                 default: reg_status <= STATUS_NO_SUCH;
                             endcase
                         end else if (in_port) begin
