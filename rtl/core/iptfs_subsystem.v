@@ -401,6 +401,40 @@ module iptfs_subsystem (
         end
     end
 
+`ifndef SYNTHESIS
+    // Gate checks
+    // A stopped unit keeps its outputs, so each of them must be at rest, and
+    // nothing may be handed to it while it is stopped.
+    reg [REQUESTERS-1:0] sa_outstanding;
+    integer              check_index;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sa_outstanding <= {REQUESTERS{1'b0}};
+        end else begin
+            sa_outstanding <= (sa_outstanding | (sa_req_valid & sa_req_ready)) & ~sa_rsp_valid;
+
+            for (check_index = 0; check_index < 4; check_index = check_index + 1) begin
+                if (!gate_open[check_index] &&
+                    (packet_ready[check_index] || tx_valid[check_index+4] ||
+                     sa_req_valid[check_index+4] || sa_outstanding[check_index+4] ||
+                     sa_rsp_valid[check_index+4] || event_valid[check_index+4] ||
+                     quiesce_done[check_index])) begin
+                    $display("ERROR: encap lane %0d active behind its closed clock gate",
+                             check_index);
+                    $stop;
+                end
+            end
+
+            if (!gate_open[4] && ((|sa_outstanding) || (|sa_rsp_valid) || (|sa_req_ready) ||
+                                  (|quiesce_request) || (|quiesce_done) || event_valid[12])) begin
+                $display("ERROR: SA context active behind its closed clock gate");
+                $stop;
+            end
+        end
+    end
+`endif
+
     // -----------------------------------------------------------------------
     // Register bus split
     // -----------------------------------------------------------------------
