@@ -1448,10 +1448,10 @@ Step                                   Arithmetic                             Co
 =====================================  =====================================  ===========
 age limit                              ENCAP_AGE_CYCLES                       A
 slot scan                              one of eight slots per cycle           8
-packet still being appended            1,538 byte times x 0.4                 616
-closed payloads sent ahead             17 other buffers x 2,118 byte times    14,416
-                                       x 0.4
-own frame, FIFOs, MACs, PHYs and       2,118 x 0.4 = 848, plus 152 assumed    1,000
+packet still being appended            1,538 byte times x 0.4, rounded up     616
+closed payloads sent ahead             17 other buffers x 848 (2,118 byte     14,416
+                                       times x 0.4, rounded up)
+own frame, FIFOs, MACs, PHYs and       848, plus 152 assumed                  1,000
 cable
 network reorder                        --                                     R
 total                                                                         A + 16,040 + R
