@@ -60,6 +60,12 @@ records matched the model. No case of the short subsystem or top-level sets
 gives an age close, because no payload in them stays open for 60,000 cycles,
 so their captures hold no record with status 0x27.
 
+With gating off, the captures of the 26 short subsystem cases are unchanged.
+The same stimuli were run on a subsystem bench built from the RTL of commit
+55cc385 (``run_cases.py short --jobs 1``), and every trace, transmit,
+counter and host log file of the 26 cases, 286 files in all, was
+byte-identical to that of commit 7d79d65.
+
 4 Gating in subsystem runs
 ==========================
 
@@ -91,10 +97,13 @@ The planted build stopped with::
 
 These gating stimuli and the age close stimulus are not committed, and no
 make target runs them. No run compares a gated run with an ungated one,
-because gating may delay a frame by a cycle. The gate enable of each encap
-lane now drives the clock enables of the whole lane from one flip-flop in the
-FPGA build. It is not replicated, and its routed delay in the whole design is
-given in section 5 only if that run finished. The decap lane, SA context and
+because gating may delay a frame by a cycle.
+
+In the flat netlist of ``make pnr SEED=1`` at commit 7d79d65, each encap
+lane's enable leaves one flip-flop and reaches 314 to 321 inputs (234
+flip-flop CE pins, the rest LUT inputs where Yosys merged the enable into
+the next-state logic). The SA context's enable reaches 54 inputs. The
+enables are not replicated. The decap lane, SA context and
 trace capture were not run out of context again, because their RTL and their
 clock_enable ports are unchanged, and the out-of-context runs already take
 clock_enable from a port.
