@@ -30,7 +30,15 @@ make test-wrappers                         7d79d65  pass, both planted faults ca
 make test-wrapper-builds                   7d79d65  3 passed, planted difference caught
 make ooc UNIT=encap_lane SEED=1            b2a810b  77.51 MHz, 2 hold misses
 make ooc UNIT=encap_lane SEED=2            7d79d65  78.46 MHz, hold met
+make ooc UNIT=sa_context SEED=1            1423fa5  78.89 MHz, hold met
+make ooc UNIT=trace_capture SEED=1         1423fa5  118.81 MHz, hold met
+make ooc UNIT=decap_lane SEED=1            1423fa5  63.77 MHz, fails 66.7 MHz
 =========================================  =======  ==================================
+
+The SA context, trace capture and decap lane RTL is unchanged, and their
+out-of-context runs already took clock_enable from a port, so these three
+runs only confirm the earlier figures. The decap lane's miss is known issue 4
+of the README (63.8 MHz on seed 1).
 
 The out-of-context figures of the encap lane are listed below, against
 66.7 MHz. The lane reached 77.3 MHz before the change.
@@ -103,7 +111,4 @@ In the flat netlist of ``make pnr SEED=1`` at commit 7d79d65, each encap
 lane's enable leaves one flip-flop and reaches 314 to 321 inputs (234
 flip-flop CE pins, the rest LUT inputs where Yosys merged the enable into
 the next-state logic). The SA context's enable reaches 54 inputs. The
-enables are not replicated. The decap lane, SA context and
-trace capture were not run out of context again, because their RTL and their
-clock_enable ports are unchanged, and the out-of-context runs already take
-clock_enable from a port.
+enables are not replicated. 
