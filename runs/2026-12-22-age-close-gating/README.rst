@@ -64,7 +64,12 @@ A sparse stimulus with one SA per tunnel was made with
 after the write of ENCAP_IDLE_CYCLES in its host.txt. The subsystem bench ran
 it on the ASIC build of b2a810b, and the run checker passed it. All 91
 payload closes of the run were age closes (status 0x27), and the frames and
-records matched the model. No case of the short subsystem or top-level sets
+records matched the model. Each close came 2,486 to 3,024 cycles after the
+frame-received record of the first packet that followed the tunnel's
+previous close. That record is written when the frame ends, and the payload
+is opened when the packet's first word reaches the lane, up to about 600
+cycles earlier for a long frame, so the spread fits a limit of 3,000 cycles.
+The run checker itself does not check when an age or idle close happens. No case of the short subsystem or top-level sets
 gives an age close, because no payload in them stays open for 60,000 cycles,
 so their captures hold no record with status 0x27.
 
