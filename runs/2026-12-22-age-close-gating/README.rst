@@ -116,4 +116,19 @@ In the flat netlist of ``make pnr SEED=1`` at commit 7d79d65, each encap
 lane's enable leaves one flip-flop and reaches 314 to 321 inputs (234
 flip-flop CE pins, the rest LUT inputs where Yosys merged the enable into
 the next-state logic). The SA context's enable reaches 54 inputs. The
-enables are not replicated. 
+enables are not replicated.
+
+5 Whole design
+==============
+
+``make pnr SEED=1`` at commit 7d79d65 synthesized and placed the whole
+design, but router2 did not converge. Overuse fell to 161 wires by
+iteration 311 and then rose again, to 2,245 wires at iteration 604 after
+about 60 minutes, when the run was stopped by hand. The placement estimate
+of core_clk was 49.69 MHz. No routed figure of the gate enables or of
+core_clk exists for this change, and whether the change or the seed caused
+the divergence was not checked. The lines below are from the router log::
+
+    Info:     iter=311 wires=1391720 overused=161 overuse=161 archfail=NA
+    Info:     iter=491 wires=1399444 overused=902 overuse=903 archfail=NA
+    Info:     iter=604 wires=1409094 overused=2238 overuse=2245 archfail=NA
