@@ -15,6 +15,9 @@ from iptfs_model import channel, decap, encap, trace  # noqa: E402
 from iptfs_model import classifier as classify_module  # noqa: E402
 from iptfs_model.setup import RunSetup, decap_sa, encap_sa  # noqa: E402
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import reset_epochs  # noqa: E402
+
 TUNNELS = 4
 PORTS = 8
 CORE_PERIOD_PS = 20000
@@ -273,8 +276,18 @@ class Run:
                 if event["domain"] == "tx":
                     for port in range(PORTS):
                         windows[port].append((time, time))
-                else:
+                elif event["domain"] == "core":
+                    for port in range(PORTS):
+                        windows[port].append((time, 1 << 40))
+                elif event["domain"].startswith("rx"):
                     windows[int(event["domain"][2:])].append((time, time))
+            elif kind in ("core_reset", "board_reset") or (
+                    kind == "pll" and event["pll"] == "main"):
+                # Checked up to the reset here, and past it by reset_epochs
+                for port in range(PORTS):
+                    windows[port].append((time, 1 << 40))
+            elif kind in ("pll", "first"):
+                pass
             else:
                 raise FileError("event %s is not supported by the checker"
                                 % kind)
@@ -384,7 +397,9 @@ def check_classify(run, port, records):
         elif result.passed:
             packets.append(encap.Packet(result.sa, result.packet))
         index += 1
-    if index < len(frames):
+    # Frames after the last record may meet a reset that never ends here
+    last = records[-1].timestamp if records else 0
+    if index < len(frames) and not run.touched(port, last, 1 << 40):
         problems.append("%d frames have no record" % (len(frames) - index))
     return problems, packets
 
@@ -894,6 +909,10 @@ def lane_of_record(run, record):
 
 
 def check(stimulus, capture):
+    return reset_epochs.check(sys.modules[__name__], stimulus, capture)
+
+
+def check_plain(stimulus, capture):
     results = Results()
     try:
         run = Run(stimulus, capture)

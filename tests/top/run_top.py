@@ -72,8 +72,26 @@ SHORT = [
      "--payload-size 512 --minimum 526 --maximum 526 --inner-pause 1000 "
      "--break-before 20:60000", "", None),
     ("rekey_under_traffic", "--seed 30 --frames 200 --load 50 --rekey-at 30000", "", None),
+    ("rx_reset_mid_frame", "gen:rx_reset_mid_frame", "", None),
+    ("core_reset_mid_traffic", "gen:core_reset_mid_traffic", "", None),
+    ("core_reset_first_cycle", "gen:core_reset_first_cycle", "", None),
+    ("board_reset_mid_traffic", "gen:board_reset_mid_traffic", "", None),
+    ("main_pll_unlock", "gen:main_pll_unlock", "", None),
+    ("main_pll_receive_reset", "gen:main_pll_receive_reset", "", None),
+    ("bridge_pll_unlock", "gen:bridge_pll_unlock", "", None),
+    ("sdram_reset_mid_traffic", "gen:sdram_reset_mid_traffic", "", None),
+    ("usb_reset_mid_command", "gen:usb_reset_mid_command", "", None),
+    ("usb_reset_first_cycle", "gen:usb_reset_first_cycle", "", None),
+    ("outer_rxc_loss_line_rate", "gen:outer_rxc_loss_line_rate", "", None),
+    ("outer_link_loss_line_rate", "gen:outer_link_loss_line_rate", "", None),
+    ("inner_rxc_loss_line_rate", "gen:inner_rxc_loss_line_rate", "", None),
+    ("inner_link_loss_line_rate", "gen:inner_link_loss_line_rate", "", None),
     ("planted_bit_error", "--seed 1 --frames 30 --load 50", "+plant_bit_error=4",
      "outer 0"),
+    ("planted_reset_transfer", "gen:usb_reset_mid_command", "+plant_reset_check=2",
+     "assertions"),
+    ("planted_epoch_bit_error", "gen:core_reset_mid_traffic", "+plant_bit_error=4",
+     "epoch 0 outer 0"),
     ("planted_missing_clocks", "--seed 1 --frames 4 --load 50 remove:clocks.txt", "",
      "files"),
 ]
@@ -104,6 +122,12 @@ def make_stimulus(options, work):
     directory = work / "stimulus"
     if directory.exists():
         shutil.rmtree(directory)
+    if options.startswith("gen:"):
+        directory.mkdir(parents=True)
+        sys.path.insert(0, str(GENERATOR.parent))
+        import reset_cases
+        reset_cases.build(options[4:], directory)
+        return directory
     if options.startswith("dir:"):
         source = DIRECTORY_CASES / options[4:]
         if not source.is_dir():
@@ -132,7 +156,7 @@ def run_case(case, simulator, build, timeout):
     capture.mkdir()
     try:
         stimulus = make_stimulus(options, work)
-    except RuntimeError as error:
+    except (RuntimeError, OSError, ValueError) as error:
         return name, False, str(error), []
 
     command = [str(simulator), "+stimulus=%s" % stimulus, "+capture=%s" % capture]
@@ -152,10 +176,12 @@ def run_case(case, simulator, build, timeout):
     (work / "check.txt").write_text(check.stdout + check.stderr)
     lines = check.stdout.splitlines()
     summary = lines[-1] if lines else "no output from check_run.py"
+    assertion = check_assertions(capture)
+    lines.insert(max(0, len(lines) - 1), assertion)
     failing = [line for line in lines if line.startswith("FAIL ")]
 
     if planted is not None:
-        caught = check.returncode == 1 and any(
+        caught = any(
             line.startswith("FAIL %s:" % planted) or line == "FAIL %s" % planted
             or line.startswith("FAIL %s " % planted) for line in failing)
         if caught:
@@ -165,10 +191,25 @@ def run_case(case, simulator, build, timeout):
 
     if not simulated:
         return name, False, "simulator exit %d, %s" % (result.returncode, summary), lines
-    if check.returncode != 0:
+    if check.returncode != 0 or failing:
         detail = failing[0] if failing else summary
         return name, False, "%s; %s" % (summary, detail), lines
     return name, True, summary, lines
+
+
+def check_assertions(capture):
+    """Result line of the reset assertions that tb_reset_watch.v writes."""
+    path = capture / "assertions.txt"
+    if not path.is_file():
+        return "FAIL assertions: assertions.txt is missing"
+    lines = path.read_text().splitlines()
+    summary = [line for line in lines if line.startswith("violations ")]
+    if len(summary) != 1:
+        return "FAIL assertions: assertions.txt has no summary line"
+    if summary[0] != "violations 0":
+        first = next(line for line in lines if line.startswith("violation "))
+        return "FAIL assertions: %s, first %s" % (summary[0], first)
+    return "PASS assertions"
 
 
 # ---------------------------------------------------------------------------
@@ -251,7 +292,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = [pool.submit(run_case, case, simulator, build, timeout) for case in cases]
         for future in futures:
-            name, good, message, _ = future.result()
+            name, good, message, lines = future.result()
             bad, word = known_misses.judge("tb_top", name, good, misses)
             print("%s tb_top:%s: %s" % (word, name, message))
             if bad:
@@ -263,6 +304,9 @@ def main():
             if arguments.set != "short":
                 for line in figures(build, name):
                     print("    " + line)
+            for line in lines:
+                if line.startswith("info rate") or line.startswith("info trace"):
+                    print("    " + line[5:])
     if listed:
         print("%d listed misses (tests/known_misses.txt)" % listed)
     print("%d passed, %d failed" % (passed, failed))

@@ -320,6 +320,7 @@ module tb_rgmii_source #(
     reg       frame_bad;
     reg       frame_ready;
     reg       input_done;
+    reg       start_held;
     integer   inner_file;
 
     integer   state;
@@ -332,6 +333,7 @@ module tb_rgmii_source #(
 
     initial begin
         frame_ready = 1'b0;
+        start_held  = 1'b0;
         input_done  = OUTER;
         inner_file  = 0;
         if (!OUTER) begin
@@ -392,7 +394,8 @@ module tb_rgmii_source #(
                 for (copy = 0; copy < frame_length; copy = copy + 1)
                     frame[copy] = slot_byte[slot*SLOT_BYTES + copy];
                 slot_used[slot] = 1'b0;
-                frame_ready = 1'b1;
+                // A frame cut in its preamble has no byte to send
+                frame_ready = frame_length > 0;
             end
         end
     endtask
@@ -407,7 +410,7 @@ module tb_rgmii_source #(
             STATE_GAP: begin
                 if (!frame_ready && traffic)
                     frame_fetch;
-                if (frame_ready && count >= frame_gap) begin
+                if (frame_ready && count >= frame_gap && !start_held) begin
                     if (!link_up || !phy_reset_n) begin
                         if (OUTER)
                             frame_ready = 1'b0;

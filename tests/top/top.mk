@@ -4,7 +4,7 @@
 
 TOP_BUILD := build/tb
 TOP_BENCH := tests/top/tb_top.v tests/top/tb_rgmii_source.v tests/top/tb_rgmii_sink.v \
-             tests/top/tb_usb_host.v sim/sdram_model.v
+             tests/top/tb_usb_host.v tests/top/tb_reset_watch.v sim/sdram_model.v
 TOP_JOBS  ?= 2
 
 # Bring-up stubs are never used here, so a missing unit fails the build

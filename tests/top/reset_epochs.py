@@ -1,0 +1,496 @@
+# ---------------------------------------------------------------------------
+# reset_epochs.py  Run checks across core resets, and reset outcomes
+# ---------------------------------------------------------------------------
+
+import contextlib
+import io
+import json
+import pathlib
+import shutil
+
+CORE_PERIOD_PS = 20000
+SETUP_SETTLE = 300
+FIRST_FRAME_WINDOW = 6000
+WIRE_OVERHEAD = 8 + 4 + 12
+BYTE_PS = 8000
+
+# A stall of one payload time (858 cycles) costs about 7 points of a
+# 12,000-cycle window, and a rebuilt packet may wait up to one payload
+# time (2,145 byte times) for the payload that completes it
+RATE_FLOOR = 93.0
+IDLE_LIMIT = 2200
+
+EVENT_FRAME_RECEIVED = 0x01
+INNER_ERROR = 0x01
+INNER_NO_RULE = 0x04
+INNER_SA_REFUSED = 0x05
+OUTER_ERROR = 0x15
+OUTER_MALFORMED = 0x16
+OUTER_SA_MISMATCH = 0x17
+
+# Statuses of a frame that meets a core in reset or before its setup is
+# written again, and the tunnel counter that each one counts in
+TAIL_COUNTERS = {
+    (True, INNER_ERROR): "INNER_ERRORED",
+    (True, INNER_NO_RULE): "INNER_NO_RULE",
+    (True, INNER_SA_REFUSED): "INNER_SA_REFUSED",
+    (False, OUTER_ERROR): "DECAP_ERRORED",
+    (False, OUTER_MALFORMED): "DECAP_MALFORMED",
+    (False, OUTER_SA_MISMATCH): "DECAP_SA_MISMATCH",
+}
+
+
+class ResetLog:
+    """resets.txt of the capture: domain transitions and first-cycle
+    frames, each with its core cycle, time and trace position."""
+
+    def __init__(self, module, capture):
+        self.transitions = []
+        self.firsts = []
+        for number, text in module.lines_of(capture / "resets.txt"):
+            words = text.split()
+            try:
+                if words[0] == "first" and len(words) == 6:
+                    self.firsts.append(dict(port=int(words[1]), domain=words[2],
+                                            cycle=int(words[3]), ps=int(words[4]),
+                                            length=int(words[5])))
+                elif len(words) == 5 and words[1] in ("assert", "release"):
+                    self.transitions.append(dict(domain=words[0], asserted=words[1] == "assert",
+                                                 cycle=int(words[2]), ps=int(words[3]),
+                                                 trace=int(words[4])))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise module.FileError("resets.txt line %d: not understood" % number) from None
+
+    def core_resets(self):
+        """(assert, release) pairs after the first release, which is the
+        origin of the run."""
+        # Transitions at time 0 are the power-on values of the reset net
+        core = [entry for entry in self.transitions
+                if entry["domain"] == "core" and entry["ps"] > 0]
+        origin = next((index for index, entry in enumerate(core) if not entry["asserted"]), None)
+        if origin is None:
+            return []
+        pairs = []
+        pending = None
+        for entry in core[origin + 1:]:
+            if entry["asserted"]:
+                pending = entry
+            elif pending is not None:
+                pairs.append((pending, entry))
+                pending = None
+        return pairs
+
+
+class Timeline:
+    """Trace timestamps restart at every core release, so a record's cycle
+    since the origin is its timestamp plus the release cycle of its epoch."""
+
+    def __init__(self, resets, origin_ps):
+        self.bases = [(0, 0, origin_ps)]
+        for _, release in resets:
+            self.bases.append((release["trace"], release["cycle"], release["ps"]))
+
+    def epoch_of(self, index):
+        epoch = 0
+        for number, (first, _, _) in enumerate(self.bases):
+            if index >= first:
+                epoch = number
+        return epoch
+
+    def cycle(self, index, timestamp):
+        return timestamp + self.bases[self.epoch_of(index)][1]
+
+    def cycle_of_ps(self, time):
+        _, cycle, ps = self.bases[0]
+        for _, base_cycle, base_ps in self.bases:
+            if time >= base_ps:
+                cycle, ps = base_cycle, base_ps
+        return cycle + (time - ps) // CORE_PERIOD_PS
+
+    def ps_of_cycle(self, cycle):
+        _, base_cycle, base_ps = self.bases[0]
+        for _, release_cycle, release_ps in self.bases:
+            if cycle >= release_cycle:
+                base_cycle, base_ps = release_cycle, release_ps
+        return base_ps + (cycle - base_cycle) * CORE_PERIOD_PS
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+def raw_lines(path):
+    return [line for line in path.read_text().splitlines()
+            if line.split("#", 1)[0].strip()]
+
+
+def command_cycles(capture):
+    cycles = []
+    for line in raw_lines(capture / "host_log.txt"):
+        cycles.append(int(line.split()[0][1:]))
+    return cycles
+
+
+def resetup_ends(stimulus):
+    """Index of the last command of each setup written after a reset."""
+    ends = {}
+    for index, line in enumerate(raw_lines(stimulus / "host.txt")):
+        if "# resetup " in line:
+            ends[int(line.split("# resetup ")[1].split()[0])] = index
+    return ends
+
+
+def counter_values(module, capture):
+    values = {}
+    for name, words in module.parse_pairs(capture / "counters.txt").items():
+        try:
+            values[name] = int(words[0], 0)
+        except ValueError:
+            pass
+    return values
+
+
+def retimed(record_text, cycle):
+    return "%08x%s" % (cycle & 0xFFFFFFFF, record_text.strip()[8:])
+
+
+# ---------------------------------------------------------------------------
+# Epochs
+# ---------------------------------------------------------------------------
+
+def check_epochs(module, config, stimulus, capture, results):
+    plan = config["reset_plan"]
+    log = ResetLog(module, capture)
+    resets = log.core_resets()
+    run = module.parse_pairs(capture / "run.txt")
+    start = int(run["start"][0])
+    origin_ps = int(run["origin_ps"][0])
+    if len(resets) != len(plan):
+        results.report("reset outcome", ["%d core resets seen, %d planned" % (len(resets),
+                                                                             len(plan))])
+        return
+    timeline = Timeline(resets, origin_ps)
+    records = raw_lines(capture / "trace.txt")
+    cycles = command_cycles(capture)
+    ends = resetup_ends(stimulus)
+    inner = [raw_lines(stimulus / ("inner%d.txt" % port)) for port in range(4)]
+    channels = [raw_lines(stimulus / ("channel%d.txt" % tunnel)) for tunnel in range(4)]
+    transmitted = [raw_lines(capture / ("tx%d.txt" % port)) for port in range(8)]
+
+    # Setup written again: traffic of the next epoch is checked from there
+    settled = []
+    for entry in plan:
+        index = ends.get(entry["number"])
+        if index is None or index >= len(cycles):
+            results.report("reset outcome", ["setup after reset %d was not sent"
+                                             % entry["number"]])
+            return
+        settled.append(start + cycles[index] + SETUP_SETTLE)
+
+    bounds = [0] + [release["trace"] for _, release in resets] + [len(records)]
+    frame_bounds = [[0] * 4] + [entry["next_frames"] for entry in plan] + \
+        [[len(lines) for lines in inner]]
+    ps_bounds = [-1] + [timeline.ps_of_cycle(cycle) for cycle in settled] + [1 << 62]
+    tails = []
+
+    for epoch in range(len(plan) + 1):
+        folder = capture / ("epoch%d" % epoch)
+        if folder.exists():
+            shutil.rmtree(folder)
+        derived_stimulus = folder / "stimulus"
+        derived_capture = folder / "capture"
+        derived_stimulus.mkdir(parents=True)
+        derived_capture.mkdir()
+        last = epoch == len(plan)
+
+        # Trace records of the epoch, on the cycle count of the run
+        kept = []
+        tail = []
+        for index in range(bounds[epoch], bounds[epoch + 1]):
+            record = module.trace.Record.from_hex(records[index])
+            cycle = timeline.cycle(index, record.timestamp)
+            if epoch and cycle < settled[epoch - 1]:
+                tail.append(record)
+            else:
+                kept.append(retimed(records[index], cycle))
+        if epoch:
+            tails.append(tail)
+        (derived_capture / "trace.txt").write_text("".join(line + "\n" for line in kept))
+
+        # Frames and channel actions
+        for port in range(4):
+            lines = inner[port][frame_bounds[epoch][port]:frame_bounds[epoch + 1][port]]
+            (derived_stimulus / ("inner%d.txt" % port)).write_text(
+                "".join(line + "\n" for line in lines))
+        for port in range(8):
+            lines = [line for line in transmitted[port]
+                     if ps_bounds[epoch] <= int(line.split()[0]) < ps_bounds[epoch + 1]]
+            (derived_capture / ("tx%d.txt" % port)).write_text(
+                "".join(line + "\n" for line in lines))
+        for tunnel in range(4):
+            before = sum(1 for line in transmitted[tunnel + 4]
+                         if int(line.split()[0]) < ps_bounds[epoch]
+                         and not pause_line(line))
+            (derived_stimulus / ("channel%d.txt" % tunnel)).write_text(
+                "".join(line + "\n" for line in channels[tunnel][before:]))
+
+        # Events of the epoch, and the next reset as an open disturbance
+        derived = dict(config)
+        derived.pop("reset_plan")
+        begin = settled[epoch - 1] if epoch else 0
+        finish = resets[epoch][0]["cycle"] if not last else 1 << 62
+        derived["events"] = [event for event in config["events"]
+                             if begin <= start + event["time"] < finish
+                             and event["kind"] != "board_reset"
+                             and not (event["kind"] == "soft_reset"
+                                      and event["domain"] == "core")]
+        if not last:
+            derived["events"].append(dict(kind="core_reset", time=finish - start))
+        (derived_stimulus / "config.json").write_text(json.dumps(derived))
+
+        for name in ("host.txt", "clocks.txt"):
+            shutil.copy(stimulus / name, derived_stimulus / name)
+        for name in ("host_log.txt", "pause.txt", "occupancy.txt"):
+            if (capture / name).exists():
+                shutil.copy(capture / name, derived_capture / name)
+
+        # The counters restart at a core reset, so only the last epoch has
+        # them, less what the frames before its setup counted
+        if last:
+            shutil.copy(stimulus / "readback.txt", derived_stimulus / "readback.txt")
+            values = counter_values(module, capture)
+            for (inner_port, status), name in TAIL_COUNTERS.items():
+                for record in tail:
+                    if record.event == EVENT_FRAME_RECEIVED and record.status == status \
+                            and (record.port < 4) == inner_port:
+                        key = "t%d.%s" % (record.port % 4, name)
+                        if key in values:
+                            values[key] -= 1
+            (derived_capture / "counters.txt").write_text("".join(
+                "%s 0x%08x\n" % (name, value & 0xFFFFFFFF) for name, value in values.items()))
+        else:
+            (derived_stimulus / "readback.txt").write_text("")
+            (derived_capture / "counters.txt").write_text("")
+
+        origin = origin_ps if not epoch else \
+            resets[epoch - 1][1]["ps"] - resets[epoch - 1][1]["cycle"] * CORE_PERIOD_PS
+        end = int(run["end"][0]) if last else finish - start
+        (derived_capture / "run.txt").write_text(
+            "origin_ps %d\nstart %d\nend %d\nstatus %s\n" % (origin, start, end,
+                                                            " ".join(run["status"])))
+
+        output = io.StringIO()
+        with contextlib.redirect_stdout(output):
+            derived_results = module.check_plain(derived_stimulus, derived_capture)
+        for line in output.getvalue().splitlines():
+            word, _, rest = line.partition(" ")
+            print("%s epoch %d %s" % (word, epoch, rest))
+        results.passed += derived_results.passed
+        results.failed += derived_results.failed
+
+    for number, ((asserted, released), tail) in enumerate(zip(resets, tails), 1):
+        # The monitor samples trace_valid before the edge, so a record of
+        # the cycle in which the reset asserts is still seen
+        problems = []
+        for index in range(asserted["trace"], released["trace"]):
+            record = module.trace.Record.from_hex(records[index])
+            if timeline.cycle(index, record.timestamp) > asserted["cycle"] + 1:
+                problems.append("%s written while the core was in reset" % record.describe())
+        for record in tail:
+            allowed = (INNER_ERROR, INNER_NO_RULE, INNER_SA_REFUSED) if record.port < 4 \
+                else (OUTER_ERROR, OUTER_MALFORMED, OUTER_SA_MISMATCH)
+            if record.event != EVENT_FRAME_RECEIVED or record.status not in allowed:
+                problems.append("%s before the setup was written again" % record.describe())
+        results.report("reset %d outcome" % number, problems)
+        print("info reset %d: core in reset at cycle %d, released at %d, %d records before "
+              "the setup at cycle %d" % (number, asserted["cycle"], released["cycle"],
+                                         len(tail), settled[number - 1]))
+
+
+def pause_line(line):
+    words = line.split()
+    return len(words) >= 2 and len(words[1]) >= 28 and words[1][24:28].lower() == "8808"
+
+
+# ---------------------------------------------------------------------------
+# Outcomes of single resets
+# ---------------------------------------------------------------------------
+
+def check_first_frames(module, log, timeline, records, results):
+    problems = []
+    for first in log.firsts:
+        where = "port %d after the %s release at cycle %d" % (first["port"], first["domain"],
+                                                              first["cycle"])
+        if first["length"] == 0:
+            problems.append("%s: no frame was waiting" % where)
+            continue
+        found = None
+        for index, record in enumerate(records):
+            cycle = timeline.cycle(index, record.timestamp)
+            if record.event == EVENT_FRAME_RECEIVED and record.port == first["port"] \
+                    and first["cycle"] <= cycle <= first["cycle"] + FIRST_FRAME_WINDOW:
+                found = record
+                break
+        if found is None:
+            problems.append("%s: the frame has no record" % where)
+        elif first["domain"] == "core":
+            if found.status not in (INNER_NO_RULE, INNER_SA_REFUSED) \
+                    or found.length != first["length"]:
+                problems.append("%s: %s, expected status 0x04 or 0x05 and length %d"
+                                % (where, found.describe(), first["length"]))
+        elif first["port"] < 4:
+            if found.status == INNER_ERROR or found.length != first["length"]:
+                problems.append("%s: %s, expected a good frame of length %d"
+                                % (where, found.describe(), first["length"]))
+        elif found.status in (OUTER_ERROR, OUTER_MALFORMED):
+            problems.append("%s: %s, expected a good frame" % (where, found.describe()))
+    results.report("first cycle", problems)
+
+
+def check_receive_reset(config, log, results):
+    """A main PLL loss must also reset the tx_clk side of every receive
+    path."""
+    problems = []
+    resets = log.core_resets()
+    if not resets:
+        problems.append("no core reset after the start")
+    for asserted, released in resets:
+        for port in range(8):
+            if not any(entry["domain"] == "rx_copy%d" % port and entry["asserted"]
+                       and asserted["ps"] <= entry["ps"] <= released["ps"]
+                       for entry in log.transitions):
+                problems.append("receive path of port %d on tx_clk not reset by the main "
+                                "PLL loss at %d ps" % (port, asserted["ps"]))
+    results.report("receive reset", problems)
+
+
+def check_trace_loss(module, config, capture, records, results):
+    values = counter_values(module, capture)
+    written = values.get("trace.RECORDS_WRITTEN")
+    lost = values.get("trace.RECORDS_LOST")
+    if written is None or lost is None:
+        results.report("trace loss", ["RECORDS_WRITTEN and RECORDS_LOST were not read back"])
+        return
+    print("info trace: %d records offered, %d written, %d lost" % (len(records), written, lost))
+
+    # Every offered record is written or lost, and each run of losses adds
+    # at most one records-lost record per sdram reset
+    resets = sum(1 for event in config["events"]
+                 if event["kind"] == "soft_reset" and event["domain"] == "sdram")
+    problems = []
+    if not len(records) <= written + lost <= len(records) + resets:
+        problems.append("%d written and %d lost do not account for %d records"
+                        % (written, lost, len(records)))
+    results.report("trace accounting", problems)
+
+
+def check_registers(module, config, capture, results):
+    values = counter_values(module, capture)
+    problems = []
+    for name, expected in sorted(config["expect_registers"].items()):
+        if name not in values:
+            problems.append("%s was not read back" % name)
+        elif values[name] != expected:
+            problems.append("%s = %d, expected %d" % (name, values[name], expected))
+    results.report("registers", problems)
+
+
+def port_share(frames, begin_ps, end_ps):
+    """Frames, share of line rate and longest idle time in byte times."""
+    inside = sorted((int(line.split()[0]), len(line.split()[1]) // 2) for line in frames
+                    if begin_ps <= int(line.split()[0]) <= end_ps)
+    if len(inside) < 2:
+        return len(inside), 0.0, 1 << 30
+    wire = sum(max(length, 60) + WIRE_OVERHEAD for _, length in inside[:-1])
+    idle = max((after - before) // BYTE_PS - max(length, 60) - WIRE_OVERHEAD
+               for (before, length), (after, _) in zip(inside, inside[1:]))
+    return len(inside), 100.0 * wire * BYTE_PS / (inside[-1][0] - inside[0][0]), idle
+
+
+def check_rates(config, capture, timeline, start, results):
+    problems = []
+    floor = config.get("rate_floor", RATE_FLOOR)
+    for window in config["rate_windows"]:
+        lost = window["port"] % 4
+        begin_ps = timeline.ps_of_cycle(start + window["begin"])
+        end_ps = timeline.ps_of_cycle(start + window["end"])
+        for port in range(8):
+            frames = raw_lines(capture / ("tx%d.txt" % port))
+            if port % 4 == lost:
+                resumed = sum(1 for line in frames if int(line.split()[0]) > end_ps)
+                print("info rate port %d: %d frames after the loss" % (port, resumed))
+                if not resumed:
+                    problems.append("port %d sent nothing after the loss" % port)
+                continue
+            count, share, idle = port_share(frames, begin_ps, end_ps)
+            print("info rate port %d: %d frames, %.1f %% of line rate over the loss, "
+                  "longest idle %d byte times" % (port, count, share, idle))
+            if share < floor:
+                problems.append("port %d carried %.1f %% over the loss, floor %.1f %%"
+                                % (port, share, floor))
+            if idle > IDLE_LIMIT:
+                problems.append("port %d idle for %d byte times over the loss, limit %d"
+                                % (port, idle, IDLE_LIMIT))
+    results.report("rates", problems)
+
+
+# ---------------------------------------------------------------------------
+# Entry
+# ---------------------------------------------------------------------------
+
+def check(module, stimulus, capture):
+    try:
+        config = json.loads((stimulus / "config.json").read_text())
+    except (OSError, ValueError):
+        return module.check_plain(stimulus, capture)
+    needs_log = bool(config.get("reset_plan")) or config.get("require_receive_reset") \
+        or any(event["kind"] in ("first", "pll", "board_reset") for event in config["events"])
+    if not needs_log:
+        results = module.Results()
+        plain = module.check_plain(stimulus, capture)
+        results.passed, results.failed = plain.passed, plain.failed
+    else:
+        results = module.Results()
+        try:
+            log = ResetLog(module, capture)
+        except module.FileError as error:
+            results.report("files", [str(error)])
+            return results
+        if config.get("reset_plan"):
+            try:
+                check_epochs(module, config, stimulus, capture, results)
+            except (module.FileError, KeyError, ValueError, IndexError) as error:
+                results.report("reset outcome", ["%s: %s" % (type(error).__name__, error)])
+                return results
+        else:
+            plain = module.check_plain(stimulus, capture)
+            results.passed += plain.passed
+            results.failed += plain.failed
+
+    try:
+        run = module.parse_pairs(capture / "run.txt")
+        start = int(run["start"][0])
+        log = ResetLog(module, capture) if (capture / "resets.txt").exists() else None
+        timeline = Timeline(log.core_resets() if log else [], int(run["origin_ps"][0]))
+        records = [module.trace.Record.from_hex(line)
+                   for line in raw_lines(capture / "trace.txt")]
+    except (module.FileError, KeyError, ValueError) as error:
+        results.report("files", [str(error)])
+        return results
+
+    if any(event["kind"] == "first" for event in config["events"]):
+        if log is None:
+            results.report("first cycle", ["resets.txt is missing"])
+        else:
+            check_first_frames(module, log, timeline, records, results)
+    if config.get("require_receive_reset"):
+        check_receive_reset(config, log, results)
+    if config.get("trace_accounting"):
+        check_trace_loss(module, config, capture, records, results)
+    if config.get("expect_registers"):
+        check_registers(module, config, capture, results)
+    if config.get("rate_windows"):
+        check_rates(config, capture, timeline, start, results)
+    return results
