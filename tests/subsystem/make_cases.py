@@ -249,9 +249,40 @@ def payload_size_504_refused():
     return case.write("encap SA enabled with P = 504")
 
 
+def slow_sa_lossless():
+    # Packet 2 fills payload 1 and spans 956 bytes into payload 2, which
+    # then gets a 50-byte packet every 2,400 cycles. That is inside the idle
+    # time of 3,000 cycles, so payload 2 stays open for about 52,000 cycles,
+    # far past the gap timer of 10,000 at the far end. The channel loses
+    # nothing, so any packet lost fails the case.
+    case = Case("slow_sa_lossless",
+                "--seed 38 --frames 4 --load 30 --sas 1 --rules 0 "
+                "--idle-cycles 3000 --gap-cycles 10000")
+    for tunnel in range(4):
+        lines = ["12 %s" % ipv4_frame(tunnel, 1500, 1).hex(),
+                 "12 %s" % ipv4_frame(tunnel, 1500, 2).hex()]
+        lines += ["6000 %s" % ipv4_frame(tunnel, 50, 3 + serial).hex()
+                  for serial in range(30)]
+        case.set_lines("inner%d.txt" % tunnel, lines)
+        count = len(case.lines("channel%d.txt" % tunnel))
+        case.set_lines("channel%d.txt" % tunnel, ["pass"] * max(count, 40))
+    # A no-op event after the last idle close keeps the top-level bench
+    # from reading the counters before it, since that bench measures its
+    # settling time from the last port activity
+    byte_times = sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                     for line in case.lines("inner0.txt"))
+    time = int(byte_times * gen_stimulus.BYTE_TIME_CYCLES) + 8000
+    case.append("clocks.txt", ["@%d link 0 up" % time])
+    case.config["events"].append(dict(time=time, kind="link", port=0, state="up"))
+    case.config["expect_registers"] = {
+        "t%d.%s" % (tunnel, name): 0 for tunnel in range(4)
+        for name in ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST")}
+    return case.write("slow SA on a lossless channel")
+
+
 CASES = [payload_512_straddle_error, write_enabled_sa_refused, host_flush,
          replay_far_behind, duplicate_late_replay, gap_timer_split_packet,
-         payload_size_504_refused]
+         payload_size_504_refused, slow_sa_lossless]
 
 
 def main():

@@ -67,6 +67,12 @@ SHORT = [
     ("dir:duplicate_late_replay", None),
     ("dir:gap_timer_split_packet", None),
     ("dir:payload_size_504_refused", None),
+    ("dir:slow_sa_lossless", None),
+    # The order across SAs is free, so the case checks only that each SA
+    # keeps its own order and that both drain without loss
+    ("drain_two_sas_ready", "--seed 39 --frames 60 --load 90 --sas 2 --rules 2 "
+                            "--round-robin --gap-cycles 40000 --channel-actions "
+                            "pass*4;hold:8;hold:8"),
 ]
 
 LONG = [
@@ -98,6 +104,7 @@ ZERO_COUNTERS = {
     "line_rate": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST",
                   "DECAP_EXHAUSTED"),
     "lossy": ("DECAP_EXHAUSTED",),
+    "drain_two_sas_ready": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
 }
 
 

@@ -328,6 +328,32 @@ def usb_reset_first_cycle(directory):
     stimulus.write()
 
 
+def pause_obeyed(directory):
+    """A PAUSE frame from the PHY of inner port 2 in mid-traffic, whose
+    quanta the port's transmitter must wait out after its frame."""
+    stimulus = Stimulus(directory, "--seed 55 --frames 50 " + BASE)
+    index = stimulus.first_from(2, stimulus.duration() * 0.5)
+    stimulus.inner[2].insert(index, ["12", gen_stimulus.pause_frame(2, 200).hex()])
+    stimulus.config["pause_obeyed"] = [2]
+    stimulus.expect_register("p2.PAUSE_RECEIVED", port_register(2, 0x34), 1)
+    stimulus.write()
+
+
+def inner_pause_headroom(directory):
+    """Sixteen SAs of tunnel 0 in turn with 64-byte frames at line rate:
+    every packet evicts a payload, so the outer port cannot keep up, the
+    encap buffers fill and inner port 0 must send PAUSE. The PHY obeys it
+    after the frame it is sending, and no frame may overflow the FIFO."""
+    stimulus = Stimulus(directory, "--seed 56 --frames 400 --load 100 --minimum 64 "
+                        "--maximum 64 --sas 16 --rules 16 --round-robin --allow-pause "
+                        "--idle-cycles 3000")
+    stimulus.config["pause_sent"] = [0]
+    for port in range(4):
+        stimulus.expect_register("p%d.RX_OVERFLOW_DROPS" % port,
+                                 port_register(port, 0x18), 0)
+    stimulus.write()
+
+
 def link_loss(directory, seed, port, kind):
     stimulus = Stimulus(directory, "--seed %d --frames 110 --load 100 --sas 2 --rules 4 "
                         "--idle-cycles 3000 --gap-cycles 8000" % seed)
@@ -363,7 +389,7 @@ def inner_link_loss_line_rate(directory):
 CASES = {builder.__name__: builder for builder in (
     rx_reset_mid_frame, core_reset_mid_traffic, core_reset_first_cycle, board_reset_mid_traffic, main_pll_unlock,
     main_pll_receive_reset, bridge_pll_unlock, sdram_reset_mid_traffic, usb_reset_mid_command,
-    usb_reset_first_cycle,
+    usb_reset_first_cycle, pause_obeyed, inner_pause_headroom,
     outer_rxc_loss_line_rate, outer_link_loss_line_rate, inner_rxc_loss_line_rate,
     inner_link_loss_line_rate)}
 

@@ -47,10 +47,14 @@ class ResetLog:
     def __init__(self, module, capture):
         self.transitions = []
         self.firsts = []
+        self.pauses = []
         for number, text in module.lines_of(capture / "resets.txt"):
             words = text.split()
             try:
-                if words[0] == "first" and len(words) == 6:
+                if words[0] == "pause" and len(words) == 4:
+                    self.pauses.append(dict(port=int(words[1]), ps=int(words[2]),
+                                            quanta=int(words[3])))
+                elif words[0] == "first" and len(words) == 6:
                     self.firsts.append(dict(port=int(words[1]), domain=words[2],
                                             cycle=int(words[3]), ps=int(words[4]),
                                             length=int(words[5])))
@@ -386,6 +390,41 @@ def check_trace_loss(module, config, capture, records, results):
     results.report("trace accounting", problems)
 
 
+def check_pause_obeyed(config, log, capture, results):
+    """No frame starts on a port while a PAUSE that it received runs,
+    except in the first 100 ns, and the port sends again after it."""
+    problems = []
+    for port in config["pause_obeyed"]:
+        pauses = [entry for entry in log.pauses if entry["port"] == port and entry["quanta"]]
+        if not pauses:
+            problems.append("port %d received no PAUSE" % port)
+        starts = [int(line.split()[0]) for line in raw_lines(capture / ("tx%d.txt" % port))]
+        for entry in pauses:
+            end = entry["ps"] + entry["quanta"] * 512000
+            inside = [start for start in starts if entry["ps"] + 100000 <= start < end]
+            after = [start for start in starts if start >= end]
+            print("info pause port %d: %d quanta at %d ps, %d frames started inside, "
+                  "next frame %d ns after its end" % (
+                      port, entry["quanta"], entry["ps"], len(inside),
+                      (after[0] - end) // 1000 if after else -1))
+            if inside:
+                problems.append("port %d started a frame at %d ps inside the PAUSE of %d ps"
+                                % (port, inside[0], entry["ps"]))
+            if not after:
+                problems.append("port %d sent nothing after the PAUSE" % port)
+    results.report("pause obeyed", problems)
+
+
+def check_pause_sent(module, config, capture, results):
+    problems = []
+    counts = module.parse_pairs(capture / "pause.txt", 8)
+    for port in config["pause_sent"]:
+        print("info pause port %d sent %s PAUSE frames" % (port, counts[str(port)][0]))
+        if counts[str(port)][0] == "0":
+            problems.append("port %d sent no PAUSE" % port)
+    results.report("pause sent", problems)
+
+
 def check_registers(module, config, capture, results):
     values = counter_values(module, capture)
     problems = []
@@ -446,6 +485,7 @@ def check(module, stimulus, capture):
     except (OSError, ValueError):
         return module.check_plain(stimulus, capture)
     needs_log = bool(config.get("reset_plan")) or config.get("require_receive_reset") \
+        or config.get("pause_obeyed") \
         or any(event["kind"] in ("first", "pll", "board_reset") for event in config["events"])
     if not needs_log:
         results = module.Results()
@@ -491,6 +531,10 @@ def check(module, stimulus, capture):
         check_trace_loss(module, config, capture, records, results)
     if config.get("expect_registers"):
         check_registers(module, config, capture, results)
+    if config.get("pause_obeyed"):
+        check_pause_obeyed(config, log, capture, results)
+    if config.get("pause_sent"):
+        check_pause_sent(module, config, capture, results)
     if config.get("rate_windows"):
         check_rates(config, capture, timeline, start, results)
     return results

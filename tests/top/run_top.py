@@ -82,6 +82,9 @@ SHORT = [
     ("sdram_reset_mid_traffic", "gen:sdram_reset_mid_traffic", "", None),
     ("usb_reset_mid_command", "gen:usb_reset_mid_command", "", None),
     ("usb_reset_first_cycle", "gen:usb_reset_first_cycle", "", None),
+    ("pause_obeyed", "gen:pause_obeyed", "", None),
+    ("inner_pause_headroom", "gen:inner_pause_headroom", "+honour_pause", None),
+    ("slow_sa_lossless", "dir:slow_sa_lossless", "", None),
     ("outer_rxc_loss_line_rate", "gen:outer_rxc_loss_line_rate", "", None),
     ("outer_link_loss_line_rate", "gen:outer_link_loss_line_rate", "", None),
     ("inner_rxc_loss_line_rate", "gen:inner_rxc_loss_line_rate", "", None),
@@ -305,7 +308,7 @@ def main():
                 for line in figures(build, name):
                     print("    " + line)
             for line in lines:
-                if line.startswith("info rate") or line.startswith("info trace"):
+                if line.startswith(("info rate", "info trace", "info pause")):
                     print("    " + line[5:])
     if listed:
         print("%d listed misses (tests/known_misses.txt)" % listed)

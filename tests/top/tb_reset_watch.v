@@ -211,6 +211,54 @@ module tb_reset_watch;
     endgenerate
 
     // -----------------------------------------------------------------------
+    // PAUSE frames received by the design, and obeyed by the PHY models
+    // -----------------------------------------------------------------------
+
+    reg honour_pause;
+
+    initial honour_pause = $test$plusargs("honour_pause");
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : pause
+            reg [15:0] quanta;
+            reg        waiting;
+            real       pause_end;
+
+            initial waiting = 1'b0;
+
+            always @(posedge tb_top.dut.tx_clk)
+                if (tb_top.dut.rgmii[port].bridge.rx_pause_valid
+                    && tb_top.dut.rgmii[port].bridge.rx_pause_ready && resets_file != 0)
+                    $fwrite(resets_file, "pause %0d %0d %0d\n", port, $realtime * 1000.0,
+                            tb_top.dut.rgmii[port].bridge.rx_pause_quanta);
+
+            // The PHY finishes the frame it is sending, then waits the quanta
+            // of 512 bit times each, and a zero quanta ends the wait
+            always @(tb_top.phy[port].sink.pause_count)
+                if (honour_pause && tb_top.traffic) begin
+                    quanta    = {tb_top.phy[port].sink.raw[24], tb_top.phy[port].sink.raw[25]};
+                    pause_end = $realtime + quanta * 512.0;
+                    waiting   = quanta != 16'd0;
+                    tb_top.phy[port].source.start_held = waiting;
+                    if (checks_file != 0)
+                        $fwrite(checks_file, "pause_obeyed %0d at %0d ps, quanta %0d\n", port,
+                                $realtime * 1000.0, quanta);
+                end
+
+            // Polled every 64 ns, which lengthens the reaction by at most that
+            initial
+                if (honour_pause)
+                    forever begin
+                        #64.0;
+                        if (waiting && $realtime >= pause_end) begin
+                            waiting = 1'b0;
+                            tb_top.phy[port].source.start_held = 1'b0;
+                        end
+                    end
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
     // No transfer accepted while the logic behind a port is in reset
     // -----------------------------------------------------------------------
 
