@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# reset_cases.py  Stimulus of the reset and link-loss cases
+# reset_cases.py  Stimulus of the reset, PLL, PAUSE and link-loss cases
 # ---------------------------------------------------------------------------
 
 import argparse

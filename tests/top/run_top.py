@@ -9,6 +9,7 @@ import pathlib
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = ROOT / "tests" / "top" / "gen_stimulus.py"
@@ -200,6 +201,13 @@ def run_case(case, simulator, build, timeout):
     return name, True, summary, lines
 
 
+def timed_case(case, simulator, build, timeout, seconds):
+    begin = time.monotonic()
+    result = run_case(case, simulator, build, timeout)
+    seconds[case[0]] = time.monotonic() - begin
+    return result
+
+
 def check_assertions(capture):
     """Result line of the reset assertions that tb_reset_watch.v writes."""
     path = capture / "assertions.txt"
@@ -292,12 +300,14 @@ def main():
     import known_misses
     misses = known_misses.load()
     passed = failed = listed = 0
+    seconds = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_case, case, simulator, build, timeout) for case in cases]
+        futures = [pool.submit(timed_case, case, simulator, build, timeout, seconds)
+                   for case in cases]
         for future in futures:
             name, good, message, lines = future.result()
             bad, word = known_misses.judge("tb_top", name, good, misses)
-            print("%s tb_top:%s: %s" % (word, name, message))
+            print("%s tb_top:%s: %s (%d s)" % (word, name, message, seconds[name]))
             if bad:
                 failed += 1
             elif good:
