@@ -1402,9 +1402,12 @@ classifier_ipv6_minimum        minimum IPv6 frames at 100 % load matching      n
 classifier_rules               IPv4 and IPv6 rules, overlapping prefixes,      every status as the model
                                DSCP match, miss to the default SA, miss with
                                no default, non-IP and malformed frames
-inner_pause_headroom           outer port paused by the testbench until the    PAUSE sent, RX_OVERFLOW_DROPS 0
-                               encap lane has no buffer, longest PAUSE
-                               reaction in the PHY model
+inner_pause_headroom           16 SAs per tunnel in turn with 64-byte frames   PAUSE sent, RX_OVERFLOW_DROPS 0
+                               at 100 % load, so every packet evicts and the
+                               encap lane runs out of buffers, PHY model
+                               obeying PAUSE after its frame
+pause_obeyed                   PAUSE of 200 quanta from an inner PHY in        no frame started within the quanta,
+                               traffic                                         PAUSE_RECEIVED 1
 rollback_mid_word              errored inner frame starting mid-word after     restored word as the model
                                another packet
 payload_512_straddle_error     P = 512, 1,500-byte packet from the last byte   rollback over four payloads, then the
@@ -1429,12 +1432,24 @@ window15_reorder14_straddle    W = 15, reorder depth 14, a packet straddling   n
                                into the delayed payload
 late_copy_races_gap_timer      late copy of the head payload arriving as the   one outcome, late or kept, slot freed
                                gap timer fires
+slow_sa_lossless               packet spanning into a payload that the far     no packet lost
+                               end fills every 2,400 cycles, idle time 3,000,
+                               gap timer 10,000, lossless channel
+drain_two_sas_ready            two SAs with a backlog for the drain at once    each SA's order kept, both drain, no
+                               (subsystem bench)                               loss; order across SAs free
 beyond_window_bad_fcs          beyond-window frame with a bad FCS              status 0x15, window unchanged
 duplicate_late_replay          duplicates inside and below the window          statuses 0x13, 0x12 and 0x14
 gap_timer_split_packet         split packet waiting, nothing held above the    gap declared for the head alone
                                head
 outer_link_down_flush          link down and up on one outer port in traffic   closes 0x24, drops 0x07, flush 0x13,
                                                                                resync, other tunnels untouched
+outer_rxc_loss_line_rate       outer RXC stopped for longer than the gap       losses as the model, other tunnels at
+                               timer at 100 % load on all ports                93 % of line rate or more with no idle
+                                                                               time above 2,200 byte times, no PAUSE,
+                                                                               the tunnel sends again after
+outer_link_loss_line_rate      as above with the in-band link down             as above
+inner_rxc_loss_line_rate       as above on an inner port                       as above
+inner_link_loss_line_rate      as above on an inner port, in-band link down    as above
 outer_rxc_stop_mid_frame       outer RXC stops 700 bytes into a payload,       no spliced frame, status 0x15, frame in
                                frame offered in the first cycle after          the first cycle accepted
                                release
@@ -1443,12 +1458,20 @@ tx_reset_mid_frame             tx soft reset in mid-frame on all ports,        T
                                frame offered in the first cycle after
                                release
 rx_reset_mid_frame             rx soft reset of one port in mid-frame          RX_ABORTED counts, other ports untouched
-core_reset_mid_traffic         core soft reset in traffic, access in the       reset values read, traffic after
-                               first cycle after release                       reconfiguration as the model
+core_reset_mid_traffic         core soft reset in traffic                      reset values read, traffic after
+                                                                               reconfiguration as the model
+core_reset_first_cycle         as above, frame in the first receive clock      frame dropped with status 0x04 or 0x05
+                               after the release                               and counted
 sdram_reset_mid_traffic        sdram soft reset in traffic                     traffic untouched
-usb_reset_mid_command          usb soft reset, command in the first cycle      answer to the new command correct
-                               after release
+usb_reset_mid_command          usb soft reset, next command sent as soon as    answer to the new command correct
+                               the answer arrives
+usb_reset_first_cycle          usb soft reset, command waiting in the bridge   answer to the new command correct,
+                               chip at the release                             registers kept
 board_reset_mid_traffic        board_reset_n pulsed in traffic                 as core_reset_mid_traffic
+main_pll_unlock                main PLL input stopped in traffic               as core_reset_mid_traffic
+main_pll_receive_reset         as above                                        tx_clk side of every receive path reset
+bridge_pll_unlock              bridge PLL input stopped, command sent during   registers kept, answer correct, traffic
+                               the loss                                        untouched
 host_protocol                  unknown commands, 0xA3, unaligned, unmapped     statuses as the interface, realignment
                                and read-only addresses, GAP_TIMER_CYCLES 0,    by seven 0x00 bytes
                                back-to-back commands

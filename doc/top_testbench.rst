@@ -27,6 +27,14 @@ tb_rgmii_source.v      PHY receive model of one port, with the channel of an
 tb_rgmii_sink.v        PHY transmit capture of one port and its frame check
 tb_usb_host.v          bridge chip model and host command stream
 tb_text.vh             line reading, parsing and the FCS function
+tb_reset_watch.v       PLL loss events, frames held for the first cycle
+                       after a release, PAUSE obeyed by the PHY models, the
+                       reset log and the reset assertions (bound into
+                       tb_top)
+reset_cases.py         stimulus of the reset, PLL, PAUSE and link-loss
+                       cases
+reset_epochs.py        checks of runs past a core reset and of the outcome
+                       of each reset
 run_top.py             case lists and the stimulus, simulation and check of
                        each case
 top.mk                 make targets
@@ -93,6 +101,61 @@ writes run.txt. A run that passes ``+max_cycles`` (4,000,000 traffic cycles unle
 given) ends with status ``timeout``, and a run with a missing or unreadable
 stimulus file ends with status ``error``.
 
+2.5 Resets, PLLs and PAUSE
+--------------------------
+
+A PLL loses lock when the testbench holds its input low with a force on the
+PLL's CLKI for the time that clocks.txt gives. The PLL model drops LOCK after
+1.5 input periods and stops its outputs, so a main PLL loss also stops
+core_clk, tx_clk and sdram_clk until the PLL has locked again and the reset
+controller has released their resets. A board reset pulses board_reset_n.
+
+A first-cycle frame is held in its PHY model from the cycle that clocks.txt
+gives until the next rx reset of its port, or the next core reset, has
+ended. The release is synchronous to the receive clock, so the PHY model
+puts the first preamble nibble on the pins before the first rising edge
+after it. The log records the held frame, and the check requires its record.
+A held outer frame waits in the channel queue, so its hold starts earlier to
+make sure that a frame is waiting.
+
+With ``+honour_pause`` each PHY model obeys the PAUSE frames that its port
+sends. It finishes the frame on the wire, starts no frame until the quanta
+have run out, and ends the wait at once on a zero quanta. The wait is polled
+every 64 ns.
+
+2.6 Reset assertions
+--------------------
+
+tb_reset_watch.v checks at every port that no transfer is accepted while the
+logic behind the port is in reset. It reads design signals by hierarchical
+reference, so it runs on the RTL only. The checks are listed below. Each
+samples its signals before the clock edge, as the design's flops do.
+
+=====================  ===============================  =========================
+Check                  Transfer                         Reset
+=====================  ===============================  =========================
+rx_sample <n>          sample buffer write pointer      rx_reset[n]
+                       advances
+rx_fifo_write <n>      receive FIFO write               tx_clk copy of rx_reset
+rx_stream <n>          rx_valid and rx_ready            core_reset
+tx_stream <n>          tx_valid and tx_ready            core_reset
+tx_start <n>           TX_CTL rises at the MAC          port copy of tx_reset
+host_read, host_write  usb_rd_n or usb_wr_n falls       usb_reset
+register_bus           reg_request with reg_done        core_reset
+trace_store            store_valid and store_ready      core_reset
+sa_request             any SA context grant             core_reset
+trace_fifo_read        trace record FIFO read           sdram_reset
+sdram_request          SDRAM controller request taken   sdram_reset
+sdram_command          a command other than NOP on the  sdram_reset
+                       pins, at the forwarded clock
+=====================  ===============================  =========================
+
+The transmit FIFO's read side is not checked, because the specification lets
+it take the rest of a frame open at a tx reset. The power-on reset is not
+excluded. With ``+plant_reset_check=<k>`` the k-th check of the table (from
+0, with host_read and host_write as one) sees its reset asserted over the
+whole traffic phase, which the case planted_reset_transfer uses.
+
 3 Runs
 ======
 
@@ -102,8 +165,9 @@ line ``N passed, N failed``, and fails when any case fails.
 =====================  ====================================================
 Target                 Cases
 =====================  ====================================================
-test-top-short         short cases with stalls, errors, resets, link loss
-                       and drifting clocks, and two planted faults (CI)
+test-top-short         short cases with stalls, errors, resets of every
+                       domain, PLL losses, link loss, PAUSE and drifting
+                       clocks, and four planted faults (CI)
 test-top-line-rate     1,000 frames per inner port at 100 % load, frame
                        sizes 64 to 1,518 bytes, eight SAs per tunnel, channel
                        in order, inner receive clocks at or below tx_clk
@@ -151,6 +215,56 @@ tb_top:planted_bit_error        one bit of the first frame on port 4
 tb_top:planted_missing_clocks   clocks.txt removed; check files must fail
 ==============================  =============================================
 
+The reset, PLL, PAUSE and link-loss cases are listed below. Their stimulus is
+written by reset_cases.py, and each run is checked by the run checker with the
+checks that the case's config.json names (tests/top/README.rst, section 4).
+
+==============================  =============================================
+Case                            Content
+==============================  =============================================
+tb_top:rx_reset_mid_frame       rx soft reset of port 1 inside a long frame,
+                                RX_ABORTED 1 on port 1 and 0 elsewhere, then
+                                first-cycle frames after rx resets of ports
+                                5 and 1
+tb_top:core_reset_mid_traffic   core soft reset in traffic, reset values read
+                                after the SA clear, setup written again, the
+                                later traffic checked as its own epoch
+tb_top:core_reset_first_cycle   as above, with a frame on port 0 in the first
+                                receive clock after the core release
+tb_top:board_reset_mid_traffic  board_reset_n low for 50 osc_clk cycles in
+                                traffic, checked as a core reset
+tb_top:main_pll_unlock          main PLL input stopped for 400 ns in traffic,
+                                checked as a core reset
+tb_top:main_pll_receive_reset   as above, and every tx_clk copy of the
+                                receive resets asserted by the loss
+tb_top:bridge_pll_unlock        bridge PLL input stopped for 400 ns, a read
+                                sent during the loss, registers kept
+tb_top:sdram_reset_mid_traffic  sdram soft reset in traffic, traffic checked
+                                without disturbance, trace records accounted
+tb_top:usb_reset_mid_command    usb soft reset, then a read sent as soon as
+                                its answer arrives
+tb_top:usb_reset_first_cycle    usb soft reset, then a read sent 60 cycles
+                                later, which waits in the chip for the
+                                release
+tb_top:pause_obeyed             PAUSE of 200 quanta from the PHY of inner
+                                port 2 in traffic
+tb_top:inner_pause_headroom     16 SAs of each tunnel in turn with 64-byte
+                                frames at line rate, PHYs obeying PAUSE, no
+                                receive FIFO overflow
+tb_top:slow_sa_lossless         subsystem case directory
+tb_top:outer_rxc_loss_line_rate RXC of port 5 stopped for 12,000 cycles at
+                                line rate, gap timer 8,000
+tb_top:outer_link_loss_line_rate in-band link of port 6 down for 12,000
+                                cycles at line rate
+tb_top:inner_rxc_loss_line_rate RXC of port 2 stopped for 12,000 cycles
+tb_top:inner_link_loss_line_rate in-band link of port 1 down for 12,000
+                                cycles
+tb_top:planted_reset_transfer   usb_reset_mid_command with the rx_stream
+                                check planted; check assertions must fail
+tb_top:planted_epoch_bit_error  core_reset_mid_traffic with a bit of port 4
+                                flipped; check epoch 0 outer 0 must fail
+==============================  =============================================
+
 4 Limits
 ========
 
@@ -158,5 +272,9 @@ The testbench does not model the PHY management interface, RGMII setup and
 hold margins, or any speed other than 1 Gb/s. Trace records are taken from
 inside the design, not read back over the host bridge, because trace readout
 is not built. A mid-frame clock stop depends on the seed, and only the log
-shows whether a frame was cut. Board reset events are carried out, but
-check_run.py does not check runs that contain them.
+shows whether a frame was cut. A first-cycle access is forced only for a
+receive frame and, through the bridge chip, for a host command. For trace
+records, SDRAM requests and lane requests the log gives the cycles from each
+release to the first transfer, which are not checked. PAUSE frames are never
+looped through the channel, and the SDRAM model's protocol errors are
+printed in the log but do not fail a run.
