@@ -13,6 +13,8 @@ TARGETS = {
     "rgmii_port":       {"rgmii_rxc": MAC, "tx_clk": MAC, "core_clk": CORE},
     "host_bridge":      {"usb_clk": 80.0, "core_clk": CORE},
     "sdram_controller": {"clk": 133.3},
+    "trace_buffer":     {"core_clk": CORE, "sdram_clk": 133.3, "usb_clk": 80.0},
+    "trace_fifo":       {"write_clk": 133.3, "read_clk": 133.3},
     "register_file":    {"divided_clk": CORE, "clk": CORE},
 }
 

@@ -101,6 +101,24 @@ module sdram_controller #(
     wire        request_open   = bank_open[request_bank];
     wire        request_hit    = request_open && bank_row[request_bank] == request_row;
 
+    // The row compare and the bank's timers are registered and used one
+    // clock later, because the accept they feed fans out to the pointers of
+    // the ring. The request must be steady while request_valid is high and
+    // must follow a clock with request_valid low. Every timer that is
+    // reloaded also changes the bank state or ends the request, so a held
+    // result is stale only in the first clock of a request or after a
+    // command, and then the choice waits one clock. A timer at 1 or 0 one
+    // clock earlier is at 0 now.
+    reg request_hit_held;
+    reg request_open_held;
+    reg access_open_held;
+    reg precharge_open_held;
+    reg activate_open_held;
+    reg spacing_open_held;
+    reg write_open_held;
+    reg read_open_held;
+    reg decision_fresh;
+
     // The zero flag is kept beside the counter, because a 15-bit compare in
     // front of every command choice misses 133 MHz
     wire running        = state == STATE_RUN && wait_zero;
@@ -108,15 +126,15 @@ module sdram_controller #(
                           precharge_wait[2] == 4'd0 && precharge_wait[3] == 4'd0;
     wire all_precharged = activate_wait[0] == 4'd0 && activate_wait[1] == 4'd0 &&
                           activate_wait[2] == 4'd0 && activate_wait[3] == 4'd0;
-    wire serve          = running && !refresh_pending && request_valid;
-    wire access_allowed = access_wait[request_bank] == 4'd0 &&
-                          (request_write ? write_wait == 4'd0 : read_wait == 4'd0);
+    wire serve          = running && !refresh_pending && request_valid && decision_fresh;
+    wire access_allowed = access_open_held &&
+                          (request_write ? write_open_held : read_open_held);
 
-    wire issue_access    = serve && request_hit && access_allowed;
-    wire issue_precharge = serve && request_open && !request_hit &&
-                           precharge_wait[request_bank] == 4'd0;
-    wire issue_activate  = serve && !request_open && activate_wait[request_bank] == 4'd0 &&
-                           activate_spacing == 4'd0;
+    wire issue_access    = serve && request_hit_held && access_allowed;
+    wire issue_precharge = serve && request_open_held && !request_hit_held &&
+                           precharge_open_held;
+    wire issue_activate  = serve && !request_open_held && activate_open_held &&
+                           spacing_open_held;
     wire close_all       = running && refresh_pending && all_may_close && bank_open != 4'd0;
     wire issue_refresh   = running && refresh_pending && bank_open == 4'd0 && all_precharged;
 
@@ -143,6 +161,19 @@ module sdram_controller #(
     end
 
     integer bank;
+
+    always @(posedge clk) begin
+        request_hit_held    <= request_hit;
+        request_open_held   <= request_open;
+        access_open_held    <= access_wait[request_bank] <= 4'd1;
+        precharge_open_held <= precharge_wait[request_bank] <= 4'd1;
+        activate_open_held  <= activate_wait[request_bank] <= 4'd1;
+        spacing_open_held   <= activate_spacing <= 4'd1;
+        write_open_held     <= write_wait <= 4'd1;
+        read_open_held      <= read_wait <= 4'd1;
+        decision_fresh    <= !reset && request_valid && !issue_access && !issue_precharge &&
+                             !issue_activate && !close_all;
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -321,5 +352,29 @@ module sdram_controller #(
                 read_data <= sdram_dq_in;
         end
     end
+
+`ifndef SYNTHESIS
+    // Request rules of the port
+    reg        previous_valid;
+    reg        previous_accept;
+    reg [21:0] previous_address;
+    reg        previous_write;
+
+    always @(posedge clk) begin
+        previous_valid   <= !reset && request_valid;
+        previous_accept  <= issue_access;
+        previous_address <= request_address;
+        previous_write   <= request_write;
+        if (!reset && request_valid && previous_valid && !previous_accept &&
+            (request_address != previous_address || request_write != previous_write)) begin
+            $display("ERROR: %m: request changed before its accept at %0t", $time);
+            $stop;
+        end
+        if (!reset && request_valid && previous_valid && previous_accept) begin
+            $display("ERROR: %m: request follows an accept without a gap at %0t", $time);
+            $stop;
+        end
+    end
+`endif
 
 endmodule

@@ -104,8 +104,10 @@ module trace_buffer #(
     assign store_lost_count = {{(15 - RECORD_FIFO_WIDTH){1'b0}}, lost_count};
 
     // Head register after the block RAM, whose output is too late at
-    // 133 MHz for the choice of the next request
-    assign fifo_take = fifo_valid && (!record_valid || record_take);
+    // 133 MHz for the choice of the next request. The head reloads only
+    // once it is empty, so its 130-bit load never waits on that choice.
+    // A record leaves at most every second clock, against one per burst.
+    assign fifo_take = fifo_valid && !record_valid;
 
     always @(posedge sdram_clk) begin
         if (sdram_reset || record_hold) begin
@@ -210,9 +212,15 @@ module trace_buffer #(
     // =======================================================================
     // Readout request, USB to SDRAM
     // =======================================================================
-    // The count is steady while the request is high, and the SDRAM side reads
-    // it only after seeing the request through the synchronizer.
-    wire readout_request_sync;
+    // The count is steady while the request is high, and the SDRAM side uses
+    // its sample only after seeing the request through the synchronizer.
+    // The sample register is the only sdram_clk flop behind the count, so
+    // the crossing bound covers a single route.
+    wire        readout_request_sync;
+    reg  [15:0] readout_count_sample;
+
+    always @(posedge sdram_clk)
+        readout_count_sample <= readout_count;
 
     cdc_bit_sync #(.STAGES(2), .RESET_VALUE(1'b0)) readout_request_crossing (
         .clk      (sdram_clk),
@@ -233,6 +241,10 @@ module trace_buffer #(
     reg  [1:0]  fill_word;
     reg         read_mode;
     reg  [4:0]  batch_count;
+    reg         write_first;
+    reg         used_nonzero;
+    reg         remaining_nonzero;
+    reg         commit_pending;
 
     // The request register is reloaded only once it is empty, so no choice
     // below waits on the controller's accept in the same clock. Bursts are
@@ -261,7 +273,9 @@ module trace_buffer #(
                                                             : used == RING_RECORDS;
 
     wire [15:0] used_clipped = used[22:16] != 7'd0 ? 16'hFFFF : used[15:0];
-    wire [15:0] answer_count = readout_count < used_clipped ? readout_count : used_clipped;
+    wire [15:0] answer_count = readout_count_sample < used_clipped ? readout_count_sample
+                                                                   : used_clipped;
+    wire        answer_some  = readout_count_sample != 16'd0 && used_nonzero;
     wire        start        = readout_request_sync && !request_seen && !sdram_answer_hold &&
                                !reading && !discarding;
 
@@ -277,19 +291,28 @@ module trace_buffer #(
 
     wire head_is_clear = record_valid && record_entry[129:128] == KIND_CLEAR;
     wire want_write    = record_valid && !head_is_clear && initialised;
-    wire want_read     = reading && !filling && read_remaining != 16'd0 && read_room &&
-                         used != 23'd0 && !sdram_answer_hold;
+    wire want_read     = reading && !filling && remaining_nonzero && read_room &&
+                         used_nonzero && !sdram_answer_hold;
 
     // Write or read next, with a batch of reads so that a readout does not
     // turn the bus round on every burst
     wire batch_open   = batch_count != READ_BATCH[4:0];
     wire choose_read  = want_read && (read_mode ? batch_open || !want_write : !want_write) &&
-                        record_fill < WRITE_PRIORITY[RECORD_FIFO_WIDTH:0];
+                        !write_first;
     wire choose_write = want_write && !choose_read;
     wire take_clear   = head_is_clear && !request_valid;
 
     assign record_take   = (request_free && choose_write) || take_clear;
-    assign record_commit = write_accept || take_clear;
+    assign record_commit = commit_pending;
+
+    // Zero flags of the count and the fill, prepared beside them so that the
+    // choice of the next request reads single registers
+    wire used_nonzero_next = take_clear  ? 1'b0 :
+                             read_accept ? used != 23'd1 :
+                             grows       ? 1'b1 : used_nonzero;
+    wire fill_push         = filling && !read_valid && reads_in_flight == 5'd0 &&
+                             !(request_valid && !request_write) && answer_ready && !answer_push;
+    wire remaining_drop    = read_accept || (fill_push && fill_word == 2'd3);
 
     always @(posedge sdram_clk) begin
         if (sdram_reset) begin
@@ -315,8 +338,17 @@ module trace_buffer #(
             answer_push     <= 1'b0;
             answer_word     <= 32'd0;
             read_room       <= 1'b0;
+            write_first     <= 1'b0;
+            used_nonzero    <= 1'b0;
+            remaining_nonzero <= 1'b0;
+            commit_pending  <= 1'b0;
         end else begin
-            read_room <= room_next;
+            read_room      <= room_next;
+            write_first    <= record_fill >= WRITE_PRIORITY[RECORD_FIFO_WIDTH:0];
+            used_nonzero   <= used_nonzero_next;
+            commit_pending <= write_accept || take_clear;
+            if (remaining_drop)
+                remaining_nonzero <= read_remaining != 16'd1;
             answer_push    <= 1'b0;
             write_pointer <= write_pointer_next;
             read_pointer  <= read_pointer_next;
@@ -364,9 +396,10 @@ module trace_buffer #(
                 answer_push  <= 1'b1;
                 fill_word    <= 2'd0;
                 if (initialised) begin
-                    answer_word    <= {READOUT_DONE, 8'd0, answer_count};
-                    read_remaining <= answer_count;
-                    reading        <= answer_count != 16'd0;
+                    answer_word       <= {READOUT_DONE, 8'd0, answer_count};
+                    read_remaining    <= answer_count;
+                    remaining_nonzero <= answer_some;
+                    reading           <= answer_some;
                 end else begin
                     answer_word <= {READOUT_NOT_READY, 24'd0};
                 end
@@ -387,8 +420,7 @@ module trace_buffer #(
             end
 
             // Zero records for what a clear took away
-            if (filling && !read_valid && reads_in_flight == 5'd0 &&
-                !(request_valid && !request_write) && answer_ready && !answer_push) begin
+            if (fill_push) begin
                 answer_push <= 1'b1;
                 answer_word <= 32'd0;
                 fill_word   <= fill_word + 2'd1;

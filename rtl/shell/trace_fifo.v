@@ -12,7 +12,7 @@ module trace_fifo #(
     input  wire [WIDTH-1:0]         write_data,
     output wire                     write_ready,
     output wire                     write_hold,
-    output wire [ADDRESS_WIDTH:0]   write_free,
+    output reg  [ADDRESS_WIDTH:0]   write_free,
     output reg                      write_lost_valid,
     output reg  [ADDRESS_WIDTH:0]   write_lost_count,
 
@@ -120,7 +120,10 @@ module trace_fifo #(
     wire                     write_accept = write_valid && write_ready;
 
     assign write_ready = !write_hold && !write_used[ADDRESS_WIDTH];
-    assign write_free  = DEPTH[POINTER_WIDTH-1:0] - write_used;
+
+    // Free space one clock late, so it may be one word too high
+    always @(posedge write_clk)
+        write_free <= DEPTH[POINTER_WIDTH-1:0] - write_used;
 
     always @(posedge write_clk)
         if (write_accept)
