@@ -9,15 +9,13 @@ module host_bridge #(
     // USB FIFO bridge pins
     input  wire        usb_clk,
     input  wire        usb_reset,
-    input  wire [7:0]  usb_data_in,
-    output wire [7:0]  usb_data_out,
-    output reg         usb_data_drive,
+    inout  wire [7:0]  usb_data,
     input  wire        usb_rxf_n,
     input  wire        usb_txe_n,
-    output reg         usb_rd_n,
-    output reg         usb_wr_n,
-    output reg         usb_oe_n,
-    output reg         usb_siwu_n,
+    output wire        usb_rd_n,
+    output wire        usb_wr_n,
+    output wire        usb_oe_n,
+    output wire        usb_siwu_n,
 
     // Soft reset requests, usb domain, level
     output reg  [11:0] soft_reset_request,
@@ -85,88 +83,191 @@ module host_bridge #(
     // =======================================================================
     // Bus phases
     // =======================================================================
+    // Every bridge output leaves from a register in its I/O cell, and the
+    // fabric keeps a copy of each for the protocol. The data bytes from the
+    // chip are caught in input registers and written one clock later.
     localparam [1:0] BUS_IDLE  = 2'd0;
     localparam [1:0] BUS_READ  = 2'd1;
     localparam [1:0] BUS_TURN  = 2'd2;
     localparam [1:0] BUS_WRITE = 2'd3;
 
     reg [1:0] bus_state;
+    reg       read_strobe_n;
+    reg       write_strobe_n;
+    reg       output_enable_n;
+    reg       data_drive;
     reg       out_valid;
-    reg [8:0] out_byte;
+    reg [7:0] out_byte;
+    reg       out_last;
+    reg       taken_held;
+    wire [7:0] data_in_held;
+
+    // Response prefetch, the block RAM's output register
+    reg       next_valid;
+    reg [8:0] next_byte;
 
     wire command_space = command_count < FIFO_DEPTH - 4;
-    wire byte_taken    = !usb_rd_n && !usb_rxf_n;
-    wire byte_given    = !usb_wr_n && !usb_txe_n;
-    wire want_write    = out_valid || !response_empty;
+    wire byte_taken    = !read_strobe_n && !usb_rxf_n;
+    wire byte_given    = !write_strobe_n && !usb_txe_n;
+    wire want_write    = out_valid || next_valid || !response_empty;
 
-    // Byte on the bus while writing
-    wire response_load  = bus_state == BUS_WRITE && !response_empty && (!out_valid || byte_given);
+    wire response_load  = bus_state == BUS_WRITE && next_valid && (!out_valid || byte_given);
     wire out_valid_next = response_load || (out_valid && !byte_given);
+    wire next_fetch     = !response_empty && (!next_valid || response_load);
 
-    assign usb_data_out = out_byte[7:0];
+    wire [7:0] out_byte_next = response_load ? next_byte[7:0] : out_byte;
+    wire       out_last_next = response_load ? next_byte[8] : out_last;
+    wire       wake_n_next   = !(byte_given && out_last);
+
+    reg [1:0] bus_state_next;
+    reg       read_strobe_n_next;
+    reg       write_strobe_n_next;
+    reg       output_enable_n_next;
+    reg       data_drive_next;
+
+    always @(*) begin
+        bus_state_next       = bus_state;
+        read_strobe_n_next   = read_strobe_n;
+        write_strobe_n_next  = write_strobe_n;
+        output_enable_n_next = output_enable_n;
+        data_drive_next      = data_drive;
+        case (bus_state)
+            BUS_IDLE: begin
+                if (want_write && !usb_txe_n) begin
+                    bus_state_next  = BUS_WRITE;
+                    data_drive_next = 1'b1;
+                end else if (!usb_rxf_n && command_space) begin
+                    bus_state_next       = BUS_READ;
+                    output_enable_n_next = 1'b0;
+                end
+            end
+            BUS_READ: begin
+                // OE# leads RD# by one clock
+                if ((want_write && !usb_txe_n) || !command_space || usb_rxf_n) begin
+                    read_strobe_n_next   = 1'b1;
+                    output_enable_n_next = 1'b1;
+                    bus_state_next       = BUS_TURN;
+                end else begin
+                    read_strobe_n_next = 1'b0;
+                end
+            end
+            BUS_TURN: begin
+                bus_state_next = BUS_IDLE;
+            end
+            default: begin
+                // BUS_WRITE holds the byte while the chip is full
+                write_strobe_n_next = !out_valid_next;
+                if (!out_valid_next) begin
+                    data_drive_next = 1'b0;
+                    bus_state_next  = BUS_TURN;
+                end
+            end
+        endcase
+    end
 
     always @(posedge usb_clk) begin
         if (usb_reset) begin
             bus_state              <= BUS_IDLE;
-            usb_rd_n               <= 1'b1;
-            usb_wr_n               <= 1'b1;
-            usb_oe_n               <= 1'b1;
-            usb_siwu_n             <= 1'b1;
-            usb_data_drive         <= 1'b0;
+            read_strobe_n          <= 1'b1;
+            write_strobe_n         <= 1'b1;
+            output_enable_n        <= 1'b1;
+            data_drive             <= 1'b0;
             out_valid              <= 1'b0;
-            out_byte               <= 9'd0;
+            out_byte               <= 8'd0;
+            out_last               <= 1'b0;
+            taken_held             <= 1'b0;
+            next_valid             <= 1'b0;
             command_write_pointer  <= 0;
             response_read_pointer  <= 0;
         end else begin
-            usb_siwu_n <= !(byte_given && out_byte[8]);
+            bus_state       <= bus_state_next;
+            read_strobe_n   <= read_strobe_n_next;
+            write_strobe_n  <= write_strobe_n_next;
+            output_enable_n <= output_enable_n_next;
+            data_drive      <= data_drive_next;
+            out_valid       <= out_valid_next;
+            out_byte        <= out_byte_next;
+            out_last        <= out_last_next;
 
             // Bytes from the chip
-            if (byte_taken) begin
-                command_memory[command_write_pointer[POINTER_WIDTH-1:0]] <= usb_data_in;
+            taken_held <= byte_taken;
+            if (taken_held) begin
+                command_memory[command_write_pointer[POINTER_WIDTH-1:0]] <= data_in_held;
                 command_write_pointer <= command_write_pointer + 1'b1;
             end
 
             // Bytes to the chip
-            out_valid <= out_valid_next;
-            if (response_load) begin
-                out_byte <= response_memory[response_read_pointer[POINTER_WIDTH-1:0]];
+            if (next_fetch) begin
+                next_byte             <= response_memory[response_read_pointer[POINTER_WIDTH-1:0]];
+                next_valid            <= 1'b1;
                 response_read_pointer <= response_read_pointer + 1'b1;
+            end else if (response_load) begin
+                next_valid <= 1'b0;
             end
-
-            case (bus_state)
-                BUS_IDLE: begin
-                    if (want_write && !usb_txe_n) begin
-                        bus_state      <= BUS_WRITE;
-                        usb_data_drive <= 1'b1;
-                    end else if (!usb_rxf_n && command_space) begin
-                        bus_state <= BUS_READ;
-                        usb_oe_n  <= 1'b0;
-                    end
-                end
-                BUS_READ: begin
-                    // OE# leads RD# by one clock
-                    if ((want_write && !usb_txe_n) || !command_space || usb_rxf_n) begin
-                        usb_rd_n  <= 1'b1;
-                        usb_oe_n  <= 1'b1;
-                        bus_state <= BUS_TURN;
-                    end else begin
-                        usb_rd_n <= 1'b0;
-                    end
-                end
-                BUS_TURN: begin
-                    bus_state <= BUS_IDLE;
-                end
-                default: begin
-                    // BUS_WRITE holds the byte while the chip is full
-                    usb_wr_n <= !out_valid_next;
-                    if (!out_valid_next) begin
-                        usb_data_drive <= 1'b0;
-                        bus_state      <= BUS_TURN;
-                    end
-                end
-            endcase
         end
     end
+
+    // =======================================================================
+    // Pin registers
+    // =======================================================================
+    // The registers of one data pin share the I/O cell's LSR, so all three
+    // take the usb reset. The strobes are preset, so the pins are high from
+    // configuration on and while the usb domain is in reset.
+    wire [3:0] strobe_next = {read_strobe_n_next, write_strobe_n_next,
+                              output_enable_n_next, wake_n_next};
+    wire [3:0] strobe_pin;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : strobe_register
+            OFS1P3BX pin_register (
+                .SCLK (usb_clk),
+                .SP   (1'b1),
+                .PD   (usb_reset),
+                .D    (strobe_next[bit_index]),
+                .Q    (strobe_pin[bit_index])
+            );
+        end
+
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : data_register
+            wire data_out;
+            wire data_tristate;
+            wire data_pad;
+
+            OFS1P3DX out_register (
+                .SCLK (usb_clk),
+                .SP   (1'b1),
+                .CD   (usb_reset),
+                .D    (out_byte_next[bit_index]),
+                .Q    (data_out)
+            );
+
+            OFS1P3BX tristate_register (
+                .SCLK (usb_clk),
+                .SP   (1'b1),
+                .PD   (usb_reset),
+                .D    (!data_drive_next),
+                .Q    (data_tristate)
+            );
+
+            BB buffer (
+                .I (data_out),
+                .T (data_tristate),
+                .O (data_pad),
+                .B (usb_data[bit_index])
+            );
+
+            IFS1P3DX in_register (
+                .SCLK (usb_clk),
+                .SP   (1'b1),
+                .CD   (usb_reset),
+                .D    (data_pad),
+                .Q    (data_in_held[bit_index])
+            );
+        end
+    endgenerate
+
+    assign {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n} = strobe_pin;
 
     // =======================================================================
     // Command parser
@@ -378,7 +479,7 @@ module host_bridge #(
                 if (reset_hold == 8'd1)
                     soft_reset_request <= 12'd0;
             end else if (reset_pending != 12'd0 && parse_state == PARSE_COMMAND &&
-                         response_empty && !response_push && !out_valid) begin
+                         response_empty && !response_push && !next_valid && !out_valid) begin
                 soft_reset_request <= reset_pending;
                 reset_pending      <= 12'd0;
                 reset_hold         <= RESET_HOLD_CYCLES[7:0];
@@ -430,5 +531,35 @@ module host_bridge #(
                 core_done_level <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // The core samples the request fields without a synchronizer. Synthesis
+    // may duplicate that sample register into the register file and the
+    // trace capture, so the rule is checked here for all of them: the
+    // fields change only when the request rises, and they have been steady
+    // for a core clock whenever the core takes them.
+    wire [48:0] request_fields = {cross_write, cross_address, cross_write_data};
+    reg  [48:0] fields_usb;
+    reg  [48:0] fields_core;
+    reg         request_usb;
+
+    always @(posedge usb_clk) begin
+        fields_usb  <= request_fields;
+        request_usb <= cross_request;
+        if (!usb_reset && request_usb && request_fields != fields_usb) begin
+            $display("ERROR: %m: register request fields changed while requested at %0t", $time);
+            $stop;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        fields_core <= request_fields;
+        if (!core_reset && core_request_sync && !core_done_level && !reg_request && !reg_done &&
+            (!cross_request || request_fields != fields_core)) begin
+            $display("ERROR: %m: register request fields not steady at the core sample at %0t", $time);
+            $stop;
+        end
+    end
+`endif
 
 endmodule

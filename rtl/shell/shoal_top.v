@@ -198,9 +198,6 @@ module shoal_top #(
     // Host bridge
     // -----------------------------------------------------------------------
 
-    wire [7:0]  usb_data_in;
-    wire [7:0]  usb_data_out;
-    wire        usb_data_drive;
     wire        reg_request;
     wire        reg_write;
     wire [15:0] reg_address;
@@ -218,9 +215,7 @@ module shoal_top #(
     host_bridge host (
         .usb_clk            (usb_clk),
         .usb_reset          (usb_reset),
-        .usb_data_in        (usb_data_in),
-        .usb_data_out       (usb_data_out),
-        .usb_data_drive     (usb_data_drive),
+        .usb_data           (usb_data),
         .usb_rxf_n          (usb_rxf_n),
         .usb_txe_n          (usb_txe_n),
         .usb_rd_n           (usb_rd_n),
@@ -244,9 +239,6 @@ module shoal_top #(
         .readout_take       (readout_take),
         .readout_hold       (readout_hold)
     );
-
-    assign usb_data    = usb_data_drive ? usb_data_out : 8'bz;
-    assign usb_data_in = usb_data;
 
     // -----------------------------------------------------------------------
     // Status into the core domain

@@ -230,8 +230,7 @@ module tb_trace;
     reg  [7:0]  host_queue [0:255];
     integer     host_head;
     integer     host_tail;
-    wire [7:0]  usb_data_out;
-    wire        usb_data_drive;
+    wire [7:0]  usb_data;
     wire        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
     wire [11:0] soft_reset_request;
     wire        usb_rxf_n = host_head == host_tail;
@@ -246,9 +245,7 @@ module tb_trace;
     host_bridge host (
         .usb_clk            (usb_clk),
         .usb_reset          (usb_reset),
-        .usb_data_in        (host_queue[host_head[7:0]]),
-        .usb_data_out       (usb_data_out),
-        .usb_data_drive     (usb_data_drive),
+        .usb_data           (usb_data),
         .usb_rxf_n          (usb_rxf_n),
         .usb_txe_n          (usb_txe_n),
         .usb_rd_n           (usb_rd_n),
@@ -275,6 +272,8 @@ module tb_trace;
 
     always @(posedge core_clk) reg_done <= reg_request;
 
+    assign usb_data = usb_oe_n ? 8'bz : host_queue[host_head[7:0]];
+
     reg  [7:0]  answer_queue [0:2097151];
     integer     answer_count;
     integer     txe_pattern;
@@ -283,7 +282,7 @@ module tb_trace;
         if (!usb_rd_n && !usb_rxf_n)
             host_head <= host_head + 1;
         if (!usb_wr_n && !usb_txe_n) begin
-            answer_queue[answer_count] <= usb_data_out;
+            answer_queue[answer_count] <= usb_data;
             answer_count <= answer_count + 1;
         end
         // The chip is busy one clock in sixteen
@@ -486,6 +485,48 @@ module tb_trace;
         end
     endtask
 
+    // One 0xA1 write or 0xA2 read through the bridge to the stub register
+    // bus, which answers status 0x02
+    reg [15:0] bus_address;
+    reg [31:0] bus_data;
+    reg        bus_write;
+    task host_access;
+        input        write;
+        input [15:0] address;
+        input [31:0] data;
+        integer start;
+        integer length;
+        integer timeout;
+        begin
+            start  = answer_count;
+            length = write ? 1 : 5;
+            @(posedge usb_clk);
+            host_queue[host_tail[7:0]]        = write ? 8'hA1 : 8'hA2;
+            host_queue[(host_tail + 1) % 256] = address[15:8];
+            host_queue[(host_tail + 2) % 256] = address[7:0];
+            if (write) begin
+                host_queue[(host_tail + 3) % 256] = data[31:24];
+                host_queue[(host_tail + 4) % 256] = data[23:16];
+                host_queue[(host_tail + 5) % 256] = data[15:8];
+                host_queue[(host_tail + 6) % 256] = data[7:0];
+            end
+            host_tail = host_tail + (write ? 7 : 3);
+            timeout = 0;
+            while (answer_count < start + length && timeout < 20000) begin
+                @(posedge usb_clk);
+                timeout = timeout + 1;
+            end
+            answer_status = answer_queue[start];
+        end
+    endtask
+
+    always @(posedge core_clk)
+        if (reg_request && !reg_done) begin
+            bus_address <= reg_address;
+            bus_data    <= reg_write_data;
+            bus_write   <= reg_write;
+        end
+
     // Read the whole ring back in commands of up to 512 records
     task drain;
         reg [31:0] pointers;
@@ -571,6 +612,25 @@ module tb_trace;
     real       rate;
     integer    index;
 
+    // A change of the request address while the request is up must stop
+    // the run in the bridge's own check
+    reg [15:0] planted_address;
+    initial begin
+        wait (plant == 2 && host.cross_request);
+        @(posedge usb_clk);
+        planted_address = ~host.cross_address;
+        force host.cross_address = planted_address;
+    end
+
+    // The same change just ahead of the core's sample, with the usb side
+    // check held off so that the core side check is seen alone
+    initial begin
+        wait (plant == 3 && host.core_request_sync);
+        force host.request_usb = 1'b0;
+        planted_address = ~host.cross_address;
+        force host.cross_address = planted_address;
+    end
+
     initial begin
         passed = 0;
         failed = 0;
@@ -632,6 +692,12 @@ module tb_trace;
         check(trace_reg_status == 8'h01, "write to a counter refused");
         register_read(8'h0C, value);
         check(trace_reg_status == 8'h02, "unmapped offset answers no such register");
+        host_access(1'b1, 16'h8123, 32'h5A5AC3C3);
+        check(answer_status == 8'h02 && bus_write && bus_address == 16'h8123 &&
+              bus_data == 32'h5A5AC3C3, "register write crosses the bridge");
+        host_access(1'b0, 16'h0456, 32'd0);
+        check(answer_status == 8'h02 && !bus_write && bus_address == 16'h0456,
+              "register read crosses the bridge");
         wait (buffer.initialised);
         repeat (20) @(posedge core_clk);
         register_read(8'h04, value);

@@ -5,10 +5,10 @@
 TRACE_BUILD        := build/trace
 TRACE_RATE_MICRONS ?= 250
 
-.PHONY: test-trace test-trace-planted test-trace-full ooc-trace
+.PHONY: test-trace test-trace-planted test-trace-crossing test-trace-full ooc-trace
 
-# Clean run, after the planted fault has been caught
-test-trace: test-trace-planted
+# Clean run, after the planted faults have been caught
+test-trace: test-trace-planted test-trace-crossing
 	tests/trace/run_trace.sh $(TRACE_BUILD)/unit $(TRACE_RATE_MICRONS)
 
 # One word of the SDRAM flipped behind the controller must fail the
@@ -19,6 +19,17 @@ test-trace-planted:
 	if [ $$status -eq 0 ]; then echo "trace: planted SDRAM word not caught"; exit 1; \
 	elif [ $$status -ne 1 ]; then echo "trace: planted run did not complete"; exit 1; \
 	else echo "trace: planted SDRAM word caught"; fi
+
+# A register address changed while its request is up, or just ahead of the
+# core's sample, must stop the run in the bridge's crossing checks
+test-trace-crossing:
+	tests/trace/run_trace.sh $(TRACE_BUILD)/crossing_usb $(TRACE_RATE_MICRONS) +plant=2 +quick=1; \
+	if ! grep -q "register request fields changed" $(TRACE_BUILD)/crossing_usb/run.log; then \
+	    echo "trace: planted change on the usb side not caught"; exit 1; fi
+	tests/trace/run_trace.sh $(TRACE_BUILD)/crossing_core $(TRACE_RATE_MICRONS) +plant=3 +quick=1; \
+	if ! grep -q "register request fields not steady" $(TRACE_BUILD)/crossing_core/run.log; then \
+	    echo "trace: planted change at the core sample not caught"; exit 1; fi
+	@echo "trace: planted crossing changes caught"
 
 # Long line-rate run, outside CI
 test-trace-full:
