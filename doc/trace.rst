@@ -32,6 +32,7 @@ trace_fifo          two         dual-clock FIFO with commit pointer and reset
 sdram_controller    sdram       power-up, refresh, open-row bursts of four words
 sdram_io            sdram       pin registers in the I/O cells, forwarded clock
 host_bridge         usb, core   readout command and answer bytes
+usb_io              usb         bridge pin registers in the I/O cells
 ==================  ==========  =====================================================
 
 
@@ -107,6 +108,40 @@ pre-trigger record is written while the ring already holds PRE_TRIGGER_COUNT
 records. A normal record waits while the ring is full, so the FIFO fills and
 later records are dropped and counted. The ring therefore never overwrites a
 record that has not been read, except a pre-trigger record.
+
+2.5 Ring writer and reader timing
+---------------------------------
+
+The record at the front of the record FIFO waits in a head register. The head
+register is reloaded from the FIFO only when it is empty, so its 130-bit load
+never depends on the choice of the next request. A record can therefore leave
+the FIFO every second sdram_clk cycle, against one burst every four cycles.
+
+The choice between a write and a read uses only registered flags, which are
+listed below.
+
+=======================  ===============================================  ===========
+Flag                     Meaning                                          Age
+=======================  ===============================================  ===========
+write_first              record FIFO holds 256 records or more            1 cycle late
+used_nonzero             ring holds at least one record                   exact
+remaining_nonzero        records of the current answer still to read      exact
+read_room                readout FIFO has room for every word promised,   2 cycles late
+                         one more burst and 8 spare words
+=======================  ===============================================  ===========
+
+The exact flags are prepared from the next value of their count, with the
+controller's accept selecting between the candidates. The free space of the
+readout FIFO is itself registered, which makes read_room two cycles old. At most one word is pushed per cycle, so the 8 spare words cover
+that age. A record is committed to the record FIFO one cycle after the
+controller accepts it, which delays the free space seen by the core side by
+one cycle and nothing else. The order of the records, the loss count and the
+behaviour of the ring are the same as without the registers.
+
+The readout count from the usb domain is sampled every sdram_clk cycle by one
+register, and the sample is used only after the request has passed its
+synchronizer. The count changes only together with a rising request, so the
+sample is steady by then.
 
 
 3 Registers
@@ -236,6 +271,16 @@ sequential, CAS latency 2). A refresh is requested every 741 cycles
 (7.41 us) and served after the burst in progress, with a PRECHARGE ALL when
 a row is open.
 
+The controller decides on a request from its row compare and bank timers as
+registered in the previous cycle. A timer that was at 0 or 1 then is at 0
+now, because every reload of a timer comes with a command. A request must
+stay steady while request_valid is high, and request_valid must be low for
+at least one cycle between two requests. The decision therefore waits one
+cycle in the first cycle of each request and after each command. At a burst
+spacing of four cycles this costs 8 of 5,000 data cycles in the saturated run
+of the trace bench (section 7). A simulation check in the controller stops
+the run when a request breaks either rule.
+
 A record address a (22 bits) maps to column {a[6:0], 00}, bank a[8:7] and
 row a[21:9], so consecutive 2 KB rows rotate over the four banks. Each bank
 keeps its row open until a request needs another row or a refresh closes it.
@@ -292,7 +337,10 @@ holds 4,194,304 / 11,904,760 = 0.35 s of records.
 
 The figures measured by the trace bench are listed below. The line-rate run
 offers eight sources of 1,488,095 records a second each for 2 ms, and the
-saturated run offers one record every core cycle (800 MB/s).
+saturated run offers one record every core cycle (800 MB/s). The bus
+efficiency is from make test-trace at commit 7052517. The line-rate rows
+come from make test-trace-full before the registered request decision of
+section 6.1, which moves the first access of a request by at most one cycle.
 
 =======================================  ============================
 Figure                                   Result
@@ -303,7 +351,7 @@ refreshes and activates, line-rate run   270 and 455
 record FIFO high-water mark              4 records of 512
 records lost, line-rate run              0
 read back and compared                   23,809, all equal and in order
-bus efficiency, FIFO never empty         98.3 % (4,916 of 5,000 cycles)
+bus efficiency, FIFO never empty         98.2 % (4,908 of 5,000 cycles)
 longest refresh interval seen            7.56 us
 =======================================  ============================
 
@@ -446,7 +494,9 @@ SDRAM power-up, 250 us of records at line rate read back through 0xA3 and
 compared record for record, a saturated run with the bus efficiency and the
 loss count checked against the records-lost records, the three filters, both
 triggers with pre- and post-trigger counts, readouts during capture, an sdram
-reset in traffic and a core reset. The SDRAM model checks every command
+reset in traffic and a core reset. It also sends one register write (0xA1)
+and one register read (0xA2) through the bridge to a stub register bus and
+checks the address, data and status that cross. The SDRAM model checks every command
 against the timing parameters and the power-up sequence, the pin setup and
 hold times, bus contention and the refresh interval. The run is planted with
 one flipped SDRAM word first, and must fail. The 2 ms line-rate run of
@@ -454,3 +504,45 @@ section 7 is make test-trace-full, outside CI.
 
 The bench drives the trace registers directly and not through the register
 file, and a usb reset during an answer is not exercised.
+
+The register request crosses from usb_clk to core_clk without a synchronizer
+on its fields, which the usb side holds from the rising request until it
+sees done. Two simulation checks in host_bridge stop any run in which the
+fields change while the request is high, or in which they have not been
+steady for one core_clk cycle when the core takes them. Synthesis may copy
+the core's sample register into the register file and the trace capture,
+and the checks cover those copies because they load under the same
+condition. make test-trace-crossing plants a change of the address in each
+of the two windows and requires the matching check to stop the run.
+
+
+11 Timing closure
+=================
+
+The sdram_clk logic is closed out of context at 133.3 MHz, a third above
+its 100 MHz clock, with flow/ooc_clocks.py setting core_clk to 66.7 MHz and
+usb_clk to 80 MHz. The read path of the ring is kept short by the registered
+flags of section 2.5 and the registered row compare of section 6.1. The
+results of make ooc UNIT=<unit> SEED=<n> at commit b3fb360 are listed below.
+The hold check is that of flow/check_timing.py, which adds 0.1 ns of clock
+skew to nextpnr's figures.
+
+================  ====  ==============  ===========  ==============================
+Unit              Seed  sdram_clk MHz   Worst hold   Hold result
+================  ====  ==============  ===========  ==============================
+trace_buffer      1     156.0           0.297 ns     met
+trace_buffer      2     146.6           -0.010 ns    1 violation, block-RAM address
+trace_buffer      3     147.3           0.300 ns     met
+trace_buffer      4     146.3           -0.010 ns    1 violation, block-RAM address
+sdram_controller  1     183.8           0.308 ns     met
+trace_fifo        1     221.6 (read),   0.297 ns     met
+                        225.0 (write)
+================  ====  ==============  ===========  ==============================
+
+Before these changes trace_buffer reached 116.3 MHz on seed 1 (commit
+55cc385), through the request address, the controller's row compare, the
+accept and the record FIFO's commit pointer. The two hold violations are
+a FIFO pointer driving a block-RAM address input directly, 0.010 ns inside
+the assumed skew margin. nextpnr reports no hold violation on any of the
+four seeds.
+

@@ -6,16 +6,18 @@ module host_bridge #(
     parameter FIFO_DEPTH        = 512,
     parameter RESET_HOLD_CYCLES = 64
 ) (
-    // USB FIFO bridge pins
+    // USB FIFO bridge, through the pin registers of usb_io
     input  wire        usb_clk,
     input  wire        usb_reset,
-    inout  wire [7:0]  usb_data,
     input  wire        usb_rxf_n,
     input  wire        usb_txe_n,
-    output wire        usb_rd_n,
-    output wire        usb_wr_n,
-    output wire        usb_oe_n,
-    output wire        usb_siwu_n,
+    input  wire [7:0]  usb_data_held,
+    output wire [7:0]  usb_data_next,
+    output wire        usb_release_next,
+    output wire        usb_rd_n_next,
+    output wire        usb_wr_n_next,
+    output wire        usb_oe_n_next,
+    output wire        usb_siwu_n_next,
 
     // Soft reset requests, usb domain, level
     output reg  [11:0] soft_reset_request,
@@ -83,9 +85,10 @@ module host_bridge #(
     // =======================================================================
     // Bus phases
     // =======================================================================
-    // Every bridge output leaves from a register in its I/O cell, and the
-    // fabric keeps a copy of each for the protocol. The data bytes from the
-    // chip are caught in input registers and written one clock later.
+    // Every bridge output leaves from a register in its I/O cell, loaded
+    // with the next value below, and the fabric keeps a copy of each for the
+    // protocol. The data bytes from the chip are caught in input registers
+    // and written one clock later.
     localparam [1:0] BUS_IDLE  = 2'd0;
     localparam [1:0] BUS_READ  = 2'd1;
     localparam [1:0] BUS_TURN  = 2'd2;
@@ -100,7 +103,6 @@ module host_bridge #(
     reg [7:0] out_byte;
     reg       out_last;
     reg       taken_held;
-    wire [7:0] data_in_held;
 
     // Response prefetch, the block RAM's output register
     reg       next_valid;
@@ -192,7 +194,7 @@ module host_bridge #(
             // Bytes from the chip
             taken_held <= byte_taken;
             if (taken_held) begin
-                command_memory[command_write_pointer[POINTER_WIDTH-1:0]] <= data_in_held;
+                command_memory[command_write_pointer[POINTER_WIDTH-1:0]] <= usb_data_held;
                 command_write_pointer <= command_write_pointer + 1'b1;
             end
 
@@ -207,67 +209,12 @@ module host_bridge #(
         end
     end
 
-    // =======================================================================
-    // Pin registers
-    // =======================================================================
-    // The registers of one data pin share the I/O cell's LSR, so all three
-    // take the usb reset. The strobes are preset, so the pins are high from
-    // configuration on and while the usb domain is in reset.
-    wire [3:0] strobe_next = {read_strobe_n_next, write_strobe_n_next,
-                              output_enable_n_next, wake_n_next};
-    wire [3:0] strobe_pin;
-
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : strobe_register
-            OFS1P3BX pin_register (
-                .SCLK (usb_clk),
-                .SP   (1'b1),
-                .PD   (usb_reset),
-                .D    (strobe_next[bit_index]),
-                .Q    (strobe_pin[bit_index])
-            );
-        end
-
-        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : data_register
-            wire data_out;
-            wire data_tristate;
-            wire data_pad;
-
-            OFS1P3DX out_register (
-                .SCLK (usb_clk),
-                .SP   (1'b1),
-                .CD   (usb_reset),
-                .D    (out_byte_next[bit_index]),
-                .Q    (data_out)
-            );
-
-            OFS1P3BX tristate_register (
-                .SCLK (usb_clk),
-                .SP   (1'b1),
-                .PD   (usb_reset),
-                .D    (!data_drive_next),
-                .Q    (data_tristate)
-            );
-
-            BB buffer (
-                .I (data_out),
-                .T (data_tristate),
-                .O (data_pad),
-                .B (usb_data[bit_index])
-            );
-
-            IFS1P3DX in_register (
-                .SCLK (usb_clk),
-                .SP   (1'b1),
-                .CD   (usb_reset),
-                .D    (data_pad),
-                .Q    (data_in_held[bit_index])
-            );
-        end
-    endgenerate
-
-    assign {usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n} = strobe_pin;
+    assign usb_data_next    = out_byte_next;
+    assign usb_release_next = !data_drive_next;
+    assign usb_rd_n_next    = read_strobe_n_next;
+    assign usb_wr_n_next    = write_strobe_n_next;
+    assign usb_oe_n_next    = output_enable_n_next;
+    assign usb_siwu_n_next  = wake_n_next;
 
     // =======================================================================
     // Command parser

@@ -198,6 +198,13 @@ module shoal_top #(
     // Host bridge
     // -----------------------------------------------------------------------
 
+    wire [7:0]  usb_data_held;
+    wire [7:0]  usb_data_next;
+    wire        usb_release_next;
+    wire        usb_rd_n_next;
+    wire        usb_wr_n_next;
+    wire        usb_oe_n_next;
+    wire        usb_siwu_n_next;
     wire        reg_request;
     wire        reg_write;
     wire [15:0] reg_address;
@@ -215,13 +222,15 @@ module shoal_top #(
     host_bridge host (
         .usb_clk            (usb_clk),
         .usb_reset          (usb_reset),
-        .usb_data           (usb_data),
         .usb_rxf_n          (usb_rxf_n),
         .usb_txe_n          (usb_txe_n),
-        .usb_rd_n           (usb_rd_n),
-        .usb_wr_n           (usb_wr_n),
-        .usb_oe_n           (usb_oe_n),
-        .usb_siwu_n         (usb_siwu_n),
+        .usb_data_held      (usb_data_held),
+        .usb_data_next      (usb_data_next),
+        .usb_release_next   (usb_release_next),
+        .usb_rd_n_next      (usb_rd_n_next),
+        .usb_wr_n_next      (usb_wr_n_next),
+        .usb_oe_n_next      (usb_oe_n_next),
+        .usb_siwu_n_next    (usb_siwu_n_next),
         .soft_reset_request (soft_reset_request),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
@@ -238,6 +247,23 @@ module shoal_top #(
         .readout_data       (readout_data),
         .readout_take       (readout_take),
         .readout_hold       (readout_hold)
+    );
+
+    usb_io usb_pins (
+        .clk          (usb_clk),
+        .reset        (usb_reset),
+        .data_next    (usb_data_next),
+        .release_next (usb_release_next),
+        .rd_n_next    (usb_rd_n_next),
+        .wr_n_next    (usb_wr_n_next),
+        .oe_n_next    (usb_oe_n_next),
+        .siwu_n_next  (usb_siwu_n_next),
+        .data_held    (usb_data_held),
+        .usb_data     (usb_data),
+        .usb_rd_n     (usb_rd_n),
+        .usb_wr_n     (usb_wr_n),
+        .usb_oe_n     (usb_oe_n),
+        .usb_siwu_n   (usb_siwu_n)
     );
 
     // -----------------------------------------------------------------------

@@ -106,7 +106,7 @@ module trace_buffer #(
     // Head register after the block RAM, whose output is too late at
     // 133 MHz for the choice of the next request. The head reloads only
     // once it is empty, so its 130-bit load never waits on that choice.
-    // A record leaves at most every second clock, against one per burst.
+    // A record can leave every second clock, and a burst takes four.
     assign fifo_take = fifo_valid && !record_valid;
 
     always @(posedge sdram_clk) begin
@@ -337,11 +337,11 @@ module trace_buffer #(
             batch_count     <= 5'd0;
             answer_push     <= 1'b0;
             answer_word     <= 32'd0;
-            read_room       <= 1'b0;
-            write_first     <= 1'b0;
-            used_nonzero    <= 1'b0;
+            read_room         <= 1'b0;
+            write_first       <= 1'b0;
+            used_nonzero      <= 1'b0;
             remaining_nonzero <= 1'b0;
-            commit_pending  <= 1'b0;
+            commit_pending    <= 1'b0;
         end else begin
             read_room      <= room_next;
             write_first    <= record_fill >= WRITE_PRIORITY[RECORD_FIFO_WIDTH:0];

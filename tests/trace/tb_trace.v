@@ -231,6 +231,10 @@ module tb_trace;
     integer     host_head;
     integer     host_tail;
     wire [7:0]  usb_data;
+    wire [7:0]  usb_data_held;
+    wire [7:0]  usb_data_next;
+    wire        usb_release_next;
+    wire        usb_rd_n_next, usb_wr_n_next, usb_oe_n_next, usb_siwu_n_next;
     wire        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
     wire [11:0] soft_reset_request;
     wire        usb_rxf_n = host_head == host_tail;
@@ -245,13 +249,15 @@ module tb_trace;
     host_bridge host (
         .usb_clk            (usb_clk),
         .usb_reset          (usb_reset),
-        .usb_data           (usb_data),
         .usb_rxf_n          (usb_rxf_n),
         .usb_txe_n          (usb_txe_n),
-        .usb_rd_n           (usb_rd_n),
-        .usb_wr_n           (usb_wr_n),
-        .usb_oe_n           (usb_oe_n),
-        .usb_siwu_n         (usb_siwu_n),
+        .usb_data_held      (usb_data_held),
+        .usb_data_next      (usb_data_next),
+        .usb_release_next   (usb_release_next),
+        .usb_rd_n_next      (usb_rd_n_next),
+        .usb_wr_n_next      (usb_wr_n_next),
+        .usb_oe_n_next      (usb_oe_n_next),
+        .usb_siwu_n_next    (usb_siwu_n_next),
         .soft_reset_request (soft_reset_request),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
@@ -268,6 +274,23 @@ module tb_trace;
         .readout_data       (readout_data),
         .readout_take       (readout_take),
         .readout_hold       (readout_hold)
+    );
+
+    usb_io usb_pins (
+        .clk          (usb_clk),
+        .reset        (usb_reset),
+        .data_next    (usb_data_next),
+        .release_next (usb_release_next),
+        .rd_n_next    (usb_rd_n_next),
+        .wr_n_next    (usb_wr_n_next),
+        .oe_n_next    (usb_oe_n_next),
+        .siwu_n_next  (usb_siwu_n_next),
+        .data_held    (usb_data_held),
+        .usb_data     (usb_data),
+        .usb_rd_n     (usb_rd_n),
+        .usb_wr_n     (usb_wr_n),
+        .usb_oe_n     (usb_oe_n),
+        .usb_siwu_n   (usb_siwu_n)
     );
 
     always @(posedge core_clk) reg_done <= reg_request;
