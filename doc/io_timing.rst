@@ -167,10 +167,27 @@ arrangement.
 The bridge chip drives a 60 MHz CLKOUT and samples and drives every bridge
 signal on its rising edge. CLKOUT enters the bridge PLL, whose feedback is
 taken from the usb_clk network, so the usb_clk registers see CLKOUT delayed
-by the pad buffer and the PLL phase error. The device outputs (RD#, WR#, OE#,
-SIWU# and the data) are launched by usb_clk and must reach the chip before
-its setup time. The chip outputs (RXF#, TXE# and the data) are captured by
-usb_clk in the next cycle.
+by the pad buffer and the PLL phase error. Every device output (RD#, WR#,
+OE#, SIWU#, the data and the data enables) leaves from a register in its own
+I/O cell, and the data from the chip is caught by an input register in the
+same cell. RXF# and TXE# are used in the fabric in the cycle they arrive,
+because the write strobe and the byte for the next cycle depend on them.
+
+The pin registers of usb_io are listed below. Each is loaded every usb_clk
+cycle with the next value that host_bridge computes for its fabric copy, so
+the pins show the same sequence as the copies.
+
+==============  ===================  ===========  ==========================
+Pin             Register             Reset        Loaded with
+==============  ===================  ===========  ==========================
+usb_rd_n        OFS1P3BX             1 (preset)   next read strobe
+usb_wr_n        OFS1P3BX             1 (preset)   next write strobe
+usb_oe_n        OFS1P3BX             1 (preset)   next output enable
+usb_siwu_n      OFS1P3BX             1 (preset)   next send-immediate pulse
+usb_data out    OFS1P3DX per bit     0            next answer byte
+usb_data T      OFS1P3BX per bit     1, released  next drive, inverted
+usb_data in     IFS1P3DX per bit     0            pad, written one cycle later
+==============  ===================  ===========  ==========================
 
 The chip figures below are assumed, with values typical of a USB 2.0
 high-speed bridge chip in 245-style synchronous FIFO mode. The board and PLL
@@ -186,55 +203,73 @@ chip_output_min        1.000    CLKOUT to chip output, fastest, assumed
 chip_output_max        7.150    CLKOUT to chip output, slowest, assumed
 board_delay            0.500    every bridge trace, assumed
 pll_phase_error        0.200    bridge PLL static phase error, assumed
+oreg_output            1.018    I/O output register, clock to buffer
+tsreg_output           0.763    I/O enable register, clock to buffer
+tsreg_tsdata_setup     0.155    I/O enable register data setup
+ireg_setup             0.317    I/O input register data setup
+ireg_hold              0.258    I/O input register data hold
 =====================  =======  ===============================================
+
+The last five figures are from the Trellis database (IOLOGIC modes OREG,
+TSREG and IREG, speed grade 8). The report check of section 7 does not yet
+compare them with the database.
 
 5.2 Budget
 ----------
 
 Times are taken from a CLKOUT edge at the chip. The usb_clk registers are
 clocked 0.500 + 0.921 - 0.200 = 1.221 ns to 0.500 + 0.970 + 0.200 = 1.670 ns
-after it. A routed arrival a is the latest arrival at the output buffer after
-the usb_clk edge, and b the latest arrival at a register after the pad buffer.
+after it. The margins at the pins are fixed by the I/O cells and are listed
+below.
 
-* Output setup: 1.670 + a + 2.193 + 0.500 must not exceed
-  16.667 - 8.000 = 8.667, so a may be at most 4.304 ns.
-* Output enable setup (data pins): a may be at most 3.955 ns, because the
-  enable buffer takes 2.542 ns.
-* Output hold: 1.221 + a + 1.819 + 0.500 must be at least 0, which every
-  routed path meets.
-* Input setup: 0.500 + 7.150 + 0.970 + b + 0.287 must not exceed
-  16.667 + 1.221, so b may be at most 8.981 ns.
-* Input hold: 0.500 + 1.000 + 0.921 + b must be at least 1.670 + 0.232, so
-  b may be as small as -0.519 ns.
+==================  ================================================  =======
+Check               Arithmetic                                        Margin
+==================  ================================================  =======
+output setup        16.667 - 8.000 - (1.670 + 1.018 + 2.193 + 0.500)  3.286
+output hold         1.221 + 1.018 + 1.819 + 0.500 - 0.000             4.558
+enable setup        16.667 - 8.000 - (1.670 + 0.763 + 2.542 + 0.500)  3.192
+data input setup    16.667 + 1.221 - (0.500 + 7.150 + 0.970 + 0.317)  8.951
+data input hold     0.500 + 1.000 + 0.921 - (1.670 + 0.258)           0.493
+==================  ================================================  =======
+
+Two fabric paths remain. The I/O registers must meet usb_clk at the I/O
+cell, so the routed arrival at an output register may be at most
+16.667 - 0.113 = 16.554 ns and at an enable register 16.667 - 0.155 =
+16.512 ns. RXF# and TXE# pass the pad buffer and the fabric to registers
+in the slices and in the I/O cells. Their routed arrival b after the pad
+buffer must meet 0.500 + 7.150 + 0.970 + b + 0.287 <= 16.667 + 1.221, so b
+may be at most 8.981 ns, and their hold needs b of at least -0.519 ns.
 
 5.3 Routed figures
 ------------------
 
-The routed run of seed 1 gives the figures below for the outputs. The decap
-lane of that run is still a bring-up stub, but the bridge logic is complete.
+The routed run of seed 1 (make pnr SEED=1 on the RTL of commit 7052517,
+with the checks run by hand because nextpnr stopped on tx_clk and on the
+receive hold) gives the latest arrivals at the pin registers listed below.
+They are read from the detailed net timings, because nextpnr's usb_clk
+figure (76.1 MHz) does not include the data inputs of the I/O registers.
 
 ==========================  ==========  =======  ========  ======================
-Output                      Routed a    Limit    Margin    Path
+Register input              Routed      Limit    Margin    Source
 ==========================  ==========  =======  ========  ======================
-usb_oe_n                    3.955       4.304    0.349     register to pad
-usb_rd_n                    4.318       4.304    -0.014    register to pad
-usb_wr_n                    4.523       4.304    -0.219    register to pad
-usb_siwu_n                  5.564       4.304    -1.260    register to pad
-usb_data (worst, bit 4)     9.932       4.304    -5.628    block RAM output,
-                                                           multiplexer, pad
-usb_data enable (worst)     5.585       3.955    -1.630    register, inverter,
-                                                           pad
+usb_data out (bit 0)        14.842      16.554   1.712     usb_clk
+usb_wr_n                    14.407      16.554   2.147     usb_clk
+usb_rd_n                    13.903      16.554   2.651     usb_clk
+usb_oe_n                    13.543      16.554   3.011     usb_clk
+usb_data enable (bit 6)     16.099      16.512   0.413     usb_clk
+usb_siwu_n                  9.661       9.155    -0.506    TXE# pad
 ==========================  ==========  =======  ========  ======================
 
-The bridge outputs are launched from fabric registers placed far from bank 8,
-and the data is driven straight from the answer memory through a
-multiplexer. Under the assumed chip setup of 8.000 ns only usb_oe_n closes.
-Output registers in the I/O cells of bank 8 (OFS1P3DX, with the data
-register ahead of the multiplexer) would remove the routing from the budget.
-The inputs close. The latest input arrival is 7.162 ns, at the usb_oe_n
-register behind usb_rxf_n and usb_txe_n, which leaves 1.819 ns. The report
-gives one arrival per register input, the latest from any source, so this
-figure is pessimistic for a single pad.
+The send-immediate pin sits on the top edge and TXE# on the bottom edge, so
+the path from the pad across the die to its register missed. The register
+is now loaded from a fabric register one clock later, and the enable and
+data paths no longer pass the response pointer compare. Neither change has
+been routed yet. The arrivals from RXF# and TXE# to the other registers are
+hidden in the report behind the later usb_clk arrivals at the same inputs,
+so their budget was not checked. tests/release/io_budget.py still expects
+the bridge outputs to be driven from the fabric and the data pads to be
+named after the pins, and fails on every bridge pin of this run for that
+reason.
 
 6 SDRAM
 =======

@@ -546,3 +546,12 @@ a FIFO pointer driving a block-RAM address input directly, 0.010 ns inside
 the assumed skew margin. nextpnr reports no hold violation on any of the
 four seeds.
 
+In the routed full design (make pnr SEED=1 on the RTL of commit 7052517)
+sdram_clk reaches 117.2 MHz against 100 MHz, with no hold violation in the
+sdram domain, where commit 4ec98d9 reached 82.2 MHz on the same seed. Its
+worst path runs from the ring count through the clipped count compare to
+the remaining-record counter of a new answer (9.54 ns, 7.42 ns of it
+routing). The usb_clk to sdram_clk crossing of the readout count now takes
+1.837 ns against its 10 ns bound (9.265 ns at 4ec98d9). Only seed 1 was
+routed.
+

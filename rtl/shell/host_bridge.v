@@ -111,7 +111,9 @@ module host_bridge #(
     wire command_space = command_count < FIFO_DEPTH - 4;
     wire byte_taken    = !read_strobe_n && !usb_rxf_n;
     wire byte_given    = !write_strobe_n && !usb_txe_n;
-    wire want_write    = out_valid || next_valid || !response_empty;
+    // The prefetch register follows the response FIFO within a clock, so
+    // the pointer compare stays off the paths to the pin registers
+    wire want_write    = out_valid || next_valid;
 
     wire response_load  = bus_state == BUS_WRITE && next_valid && (!out_valid || byte_given);
     wire out_valid_next = response_load || (out_valid && !byte_given);
@@ -119,7 +121,11 @@ module host_bridge #(
 
     wire [7:0] out_byte_next = response_load ? next_byte[7:0] : out_byte;
     wire       out_last_next = response_load ? next_byte[8] : out_last;
-    wire       wake_n_next   = !(byte_given && out_last);
+
+    // The send-immediate pin is on the far side of the die from TXE#, so
+    // its pulse is taken from a fabric register one clock later
+    reg        wake_pending;
+    wire       wake_n_next   = !wake_pending;
 
     reg [1:0] bus_state_next;
     reg       read_strobe_n_next;
@@ -178,6 +184,7 @@ module host_bridge #(
             out_byte               <= 8'd0;
             out_last               <= 1'b0;
             taken_held             <= 1'b0;
+            wake_pending           <= 1'b0;
             next_valid             <= 1'b0;
             command_write_pointer  <= 0;
             response_read_pointer  <= 0;
@@ -190,6 +197,7 @@ module host_bridge #(
             out_valid       <= out_valid_next;
             out_byte        <= out_byte_next;
             out_last        <= out_last_next;
+            wake_pending    <= byte_given && out_last;
 
             // Bytes from the chip
             taken_held <= byte_taken;
