@@ -37,13 +37,33 @@ module async_fifo #(
         to_gray = binary ^ (binary >> 1);
     endfunction
 
-    function [POINTER_WIDTH-1:0] to_binary;
+    // Gray to binary in two register stages of one LUT each. The first
+    // stage folds each bit with the bits above it inside its group of four,
+    // the second adds the parities of the groups above.
+    localparam GROUP = 4;
+
+    function [POINTER_WIDTH-1:0] fold_groups;
         input [POINTER_WIDTH-1:0] gray;
         integer i;
         begin
-            to_binary[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
-            for (i = POINTER_WIDTH - 2; i >= 0; i = i - 1)
-                to_binary[i] = to_binary[i+1] ^ gray[i];
+            for (i = POINTER_WIDTH - 1; i >= 0; i = i - 1)
+                if ((POINTER_WIDTH - 1 - i) % GROUP == 0)
+                    fold_groups[i] = gray[i];
+                else
+                    fold_groups[i] = fold_groups[i+1] ^ gray[i];
+        end
+    endfunction
+
+    function [POINTER_WIDTH-1:0] join_groups;
+        input [POINTER_WIDTH-1:0] folded;
+        integer i;
+        integer group;
+        begin
+            for (i = 0; i < POINTER_WIDTH; i = i + 1) begin
+                join_groups[i] = folded[i];
+                for (group = 0; group < (POINTER_WIDTH - 1 - i) / GROUP; group = group + 1)
+                    join_groups[i] = join_groups[i] ^ folded[POINTER_WIDTH - GROUP * (group + 1)];
+            end
         end
     endfunction
 
@@ -59,7 +79,9 @@ module async_fifo #(
     reg  [POINTER_WIDTH-1:0] write_mark_gray;
     reg  [POINTER_WIDTH-1:0] read_gray_stage1;
     reg  [POINTER_WIDTH-1:0] read_gray_stage2;
+    reg  [POINTER_WIDTH-1:0] read_gray_folded;
     reg  [POINTER_WIDTH-1:0] read_pointer_seen;
+    reg                      write_open;
 
     // Read pointers
     reg  [POINTER_WIDTH-1:0] read_pointer;
@@ -68,9 +90,13 @@ module async_fifo #(
     reg  [POINTER_WIDTH-1:0] read_mark_count;
     reg  [POINTER_WIDTH-1:0] write_gray_stage1;
     reg  [POINTER_WIDTH-1:0] write_gray_stage2;
+    reg  [POINTER_WIDTH-1:0] write_gray_folded;
     reg  [POINTER_WIDTH-1:0] write_pointer_seen;
+    reg                      read_open;
+    reg  [POINTER_WIDTH-1:0] read_mark_gray_following;
     reg  [POINTER_WIDTH-1:0] mark_gray_stage1;
     reg  [POINTER_WIDTH-1:0] mark_gray_stage2;
+    reg                      mark_waiting;
     reg                      output_valid;
     reg  [WIDTH-1:0]         output_data;
 
@@ -129,16 +155,40 @@ module async_fifo #(
             read_request <= 1'b0;
     end
 
-    assign wr_hold = write_request | write_sees_read_request | write_sees_read_ack;
-    assign rd_hold = read_request | read_sees_write_request | read_sees_write_ack;
+    // Each hold is registered so that its users see one flop. It rises one
+    // clock after the other side's request arrives and falls one clock after
+    // the acknowledge drops, which only lengthens the handshake.
+    reg write_hold;
+    reg read_hold;
+
+    always @(posedge wr_clk or posedge wr_reset) begin
+        if (wr_reset)
+            write_hold <= 1'b1;
+        else
+            write_hold <= write_request | write_sees_read_request | write_sees_read_ack;
+    end
+
+    always @(posedge rd_clk or posedge rd_reset) begin
+        if (rd_reset)
+            read_hold <= 1'b1;
+        else
+            read_hold <= read_request | read_sees_write_request | read_sees_write_ack;
+    end
+
+    assign wr_hold = write_hold;
+    assign rd_hold = read_hold;
 
     // =======================================================================
     // Write side
     // =======================================================================
     // Free space is the read pointer less the write pointer with the top bit
-    // inverted, and the FIFO is full when that is zero
+    // inverted. write_open is registered from the free space of this clock
+    // less this clock's write. It ignores a read seen on the same clock, so
+    // it can only report full one clock too long, never too short.
     wire [POINTER_WIDTH-1:0] write_room   = read_pointer_seen - write_pointer;
-    wire                     write_full   = write_room[ADDR_WIDTH] & ~|write_room[ADDR_WIDTH-1:0];
+    wire [POINTER_WIDTH-1:0] write_space  = {~write_room[ADDR_WIDTH], write_room[ADDR_WIDTH-1:0]};
+    wire                     space_many   = |write_space[POINTER_WIDTH-1:1];
+    wire                     space_one    = (write_space == {{ADDR_WIDTH{1'b0}}, 1'b1});
     wire                     write_accept = wr_valid & wr_ready;
 
     // Words written while wr_publish is low stay invisible to the reader
@@ -149,7 +199,7 @@ module async_fifo #(
         (wr_publish | publish_previous) ? write_pointer : write_start;
     wire publish_step = (write_published != publish_target);
 
-    assign wr_ready = ~wr_hold & ~write_full;
+    assign wr_ready = ~wr_hold & write_open;
 
     always @(posedge wr_clk) begin
         if (write_accept)
@@ -172,10 +222,13 @@ module async_fifo #(
             write_mark_gray      <= {POINTER_WIDTH{1'b0}};
             read_gray_stage1     <= {POINTER_WIDTH{1'b0}};
             read_gray_stage2     <= {POINTER_WIDTH{1'b0}};
+            read_gray_folded     <= {POINTER_WIDTH{1'b0}};
             read_pointer_seen    <= {POINTER_WIDTH{1'b0}};
+            write_open           <= 1'b1;
         end else begin
             // Free space, one clock behind the pointers
-            wr_free <= {~write_room[ADDR_WIDTH], write_room[ADDR_WIDTH-1:0]};
+            wr_free    <= write_space;
+            write_open <= space_many | (space_one & ~write_accept);
 
             // Write pointer
             if (wr_rewind)
@@ -203,24 +256,29 @@ module async_fifo #(
                 write_mark_gray  <= to_gray(write_mark_count + 1'b1);
             end
 
-            // Read pointer crossing
+            // Read pointer crossing and decode
             read_gray_stage1  <= read_pointer_gray;
             read_gray_stage2  <= read_gray_stage1;
-            read_pointer_seen <= to_binary(read_gray_stage2);
+            read_gray_folded  <= fold_groups(read_gray_stage2);
+            read_pointer_seen <= join_groups(read_gray_folded);
         end
     end
 
     // =======================================================================
     // Read side
     // =======================================================================
-
-    wire memory_empty = (read_pointer == write_pointer_seen);
-    wire fetch        = ~rd_hold & ~memory_empty & (~output_valid | rd_ready);
+    // read_open and mark_waiting are registered in the same way as
+    // write_open. They may report a word or mark one clock late, never early.
+    wire [POINTER_WIDTH-1:0] read_words = write_pointer_seen - read_pointer;
+    wire words_many = |read_words[POINTER_WIDTH-1:1];
+    wire words_one  = (read_words == {{ADDR_WIDTH{1'b0}}, 1'b1});
+    wire fetch      = ~rd_hold & read_open & (~output_valid | rd_ready);
+    wire mark_take  = rd_mark_take & rd_mark_pending;
 
     assign rd_valid        = output_valid;
     assign rd_data         = output_data;
-    assign rd_fill         = (write_pointer_seen - read_pointer) + {{ADDR_WIDTH{1'b0}}, output_valid};
-    assign rd_mark_pending = ~rd_hold & (mark_gray_stage2 != read_mark_gray);
+    assign rd_fill         = read_words + {{ADDR_WIDTH{1'b0}}, output_valid};
+    assign rd_mark_pending = ~rd_hold & mark_waiting;
 
     // Block RAM output register, so no reset
     always @(posedge rd_clk) begin
@@ -247,28 +305,37 @@ module async_fifo #(
             read_pointer       <= {POINTER_WIDTH{1'b0}};
             write_pointer_seen <= {POINTER_WIDTH{1'b0}};
             read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
+            read_open          <= 1'b0;
             read_mark_count    <= {POINTER_WIDTH{1'b0}};
             read_mark_gray     <= {POINTER_WIDTH{1'b0}};
+            read_mark_gray_following <= {{ADDR_WIDTH{1'b0}}, 1'b1};
             write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
             write_gray_stage2  <= {POINTER_WIDTH{1'b0}};
+            write_gray_folded  <= {POINTER_WIDTH{1'b0}};
             mark_gray_stage1   <= {POINTER_WIDTH{1'b0}};
             mark_gray_stage2   <= {POINTER_WIDTH{1'b0}};
+            mark_waiting       <= 1'b0;
         end else begin
+            read_open <= words_many | (words_one & ~fetch);
             if (fetch) begin
                 read_pointer      <= read_pointer + 1'b1;
                 read_pointer_gray <= to_gray(read_pointer + 1'b1);
             end
 
             // Marks
-            if (rd_mark_take & rd_mark_pending) begin
-                read_mark_count <= read_mark_count + 1'b1;
-                read_mark_gray  <= to_gray(read_mark_count + 1'b1);
+            mark_waiting <= mark_take ? (mark_gray_stage2 != read_mark_gray_following)
+                                      : (mark_gray_stage2 != read_mark_gray);
+            if (mark_take) begin
+                read_mark_count          <= read_mark_count + 1'b1;
+                read_mark_gray           <= read_mark_gray_following;
+                read_mark_gray_following <= to_gray(read_mark_count + 2'd2);
             end
 
-            // Write pointer and mark crossing
+            // Write pointer and mark crossing and decode
             write_gray_stage1  <= write_published_gray;
             write_gray_stage2  <= write_gray_stage1;
-            write_pointer_seen <= to_binary(write_gray_stage2);
+            write_gray_folded  <= fold_groups(write_gray_stage2);
+            write_pointer_seen <= join_groups(write_gray_folded);
             mark_gray_stage1   <= write_mark_gray;
             mark_gray_stage2   <= mark_gray_stage1;
         end
