@@ -40,21 +40,39 @@ module rgmii_rx_mac #(
     localparam [15:0] CONTROL_TYPE = 16'h8808;
     localparam [15:0] PAUSE_OPCODE = 16'h0001;
 
-    localparam [2:0] STATE_IDLE     = 3'd0;
-    localparam [2:0] STATE_PREAMBLE = 3'd1;
-    localparam [2:0] STATE_FRAME    = 3'd2;
-    localparam [2:0] STATE_END      = 3'd3;
-    localparam [2:0] STATE_DISCARD  = 3'd4;
+    // One-hot frame state. Idle and preamble behave alike, so they share
+    // the waiting state.
+    localparam WAIT    = 0;
+    localparam FRAME   = 1;
+    localparam END     = 2;
+    localparam DISCARD = 3;
+
+    localparam [3:0] STATE_WAIT    = 4'b0001;
+    localparam [3:0] STATE_FRAME   = 4'b0010;
+    localparam [3:0] STATE_END     = 4'b0100;
+    localparam [3:0] STATE_DISCARD = 4'b1000;
 
     // =======================================================================
     // Pin sample
     // =======================================================================
     // Every state below advances only on a clock that follows a sample
-    reg [7:0] byte_in;
-    reg       data_valid;
-    reg       data_error;
-    reg       step;
-    reg       byte_step;
+    reg [7:0]  byte_in;
+    reg [31:0] byte_term;
+    reg        data_valid;
+    reg        data_error;
+    reg        step;
+    reg        byte_step;
+
+    wire [7:0]  sample_byte = {rx_data_fall, rx_data_rise};
+    wire [31:0] sample_term;
+
+    // The FCS is linear in its state and its data, so the share of each
+    // byte is computed here, a clock ahead of the loop that adds it
+    crc32_d8 byte_crc (
+        .crc_in  (32'd0),
+        .data    (sample_byte),
+        .crc_out (sample_term)
+    );
 
     always @(posedge clk or posedge reset) begin
         // Reset as if in mid-frame, so a frame start is only taken after
@@ -69,23 +87,31 @@ module rgmii_rx_mac #(
             step      <= sample_valid;
             byte_step <= sample_valid & rx_ctl_rise;
             if (sample_valid) begin
-                byte_in    <= {rx_data_fall, rx_data_rise};
+                byte_in    <= sample_byte;
                 data_valid <= rx_ctl_rise;
                 data_error <= rx_ctl_rise ^ rx_ctl_fall;
             end
         end
     end
 
+    // Used only with byte_step, which needs a sample first
+    always @(posedge clk) begin
+        if (sample_valid)
+            byte_term <= sample_term;
+    end
+
     // =======================================================================
     // Frame state
     // =======================================================================
-    reg [2:0]  state;
+    reg [3:0]  state;
     reg [11:0] byte_count;
     reg        byte_limit;
+    reg [5:0]  header_at;
+    reg        long_enough;
     reg [31:0] crc;
     reg        crc_match;
     reg [31:0] delay_line;
-    reg [2:0]  delay_count;
+    reg [3:0]  delay_fill;
     reg [31:0] pack_word;
     reg [1:0]  pack_count;
     reg [31:0] pending_word;
@@ -94,22 +120,23 @@ module rgmii_rx_mac #(
     reg        truncated;
     reg        symbol_error;
     reg        control_frame;
-    reg [7:0]  header_byte;
+    reg        type_high_match;
+    reg        opcode_high_match;
     reg        pause_opcode;
     reg [11:0] octets_pending;
 
-    wire [31:0] crc_next;
+    wire [31:0] crc_shifted;
 
     crc32_d8 frame_crc (
         .crc_in  (crc),
-        .data    (byte_in),
-        .crc_out (crc_next)
+        .data    (8'd0),
+        .crc_out (crc_shifted)
     );
 
-    wire in_frame    = step & (state == STATE_FRAME);
-    wire frame_byte  = byte_step & (state == STATE_FRAME) & ~byte_limit;
+    wire in_frame    = step & state[FRAME];
+    wire frame_byte  = byte_step & state[FRAME] & ~byte_limit;
     wire frame_ends  = in_frame & ~(data_valid & ~byte_limit);
-    wire byte_exits  = frame_byte & (delay_count == 3'd4) & ~control_frame;
+    wire byte_exits  = frame_byte & delay_fill[3] & ~control_frame;
     wire [7:0] exit_byte = delay_line[31:24];
 
     // A data word needs room for itself and for the closing word, so an
@@ -133,34 +160,41 @@ module rgmii_rx_mac #(
     wire push_pending  = byte_exits & (pack_count == 2'd0) & pending_valid;
     wire overflow      = push_pending & ~room_for_data;
 
-    wire length_error  = truncated | (byte_count[11:6] == 6'd0);
+    wire length_error  = truncated | ~long_enough;
     wire fcs_error     = ~crc_match | symbol_error;
     wire frame_error   = length_error | fcs_error;
     wire end_has_data  = (pack_count != 2'd0) | pending_valid;
 
     // A frame that starts while the FIFO handshake is still running is kept
-    // unless it needs to write before the handshake ends.
-    wire write_due     = push_pending | ((state == STATE_END) & ~control_frame & end_has_data);
-    wire hold_drops    = step & fifo_hold & ((state == STATE_FRAME) | (state == STATE_END))
-                                   & (words_written | write_due);
+    // unless it needs to write before the handshake ends. The test is split
+    // by state so that the end-of-frame decisions do not wait for the
+    // packing logic.
+    wire hold_in_frame = fifo_hold & (words_written | push_pending);
+    wire hold_at_end   = fifo_hold & (words_written | (~control_frame & end_has_data));
 
-    // Count and FCS restart between frames, and a reset only ever leaves
-    // through STATE_IDLE, so they need no reset. The enable leaves out the
-    // late hold_drops, which is safe because a dropped frame is never read.
+    // Count, header flags and FCS restart between frames, and a reset only
+    // ever leaves through the waiting state, so they need no reset. The
+    // enable leaves out the late hold test, which is safe because a dropped
+    // frame is never read. The header flags are a shift register, so that
+    // no field capture compares the count.
     always @(posedge clk) begin
-        if (state == STATE_IDLE || state == STATE_PREAMBLE) begin
-            byte_count <= 12'd0;
-            byte_limit <= 1'b0;
-            crc        <= 32'hFFFFFFFF;
+        if (state[WAIT]) begin
+            byte_count  <= 12'd0;
+            byte_limit  <= 1'b0;
+            header_at   <= 6'd0;
+            long_enough <= 1'b0;
+            crc         <= 32'hFFFFFFFF;
         end else if (frame_byte) begin
-            byte_count <= byte_count + 12'd1;
-            byte_limit <= (byte_count == MAX_FRAME - 12'd1);
-            crc        <= crc_next;
+            byte_count  <= byte_count + 12'd1;
+            byte_limit  <= (byte_count == MAX_FRAME - 12'd1);
+            header_at   <= {header_at[4:0], byte_count == 12'd11};
+            long_enough <= long_enough | (byte_count == 12'd63);
+            crc         <= crc_shifted ^ byte_term;
         end
     end
 
     // The first byte of a word clears the rest of it, and a frame always
-    // starts a new word, so the packing word needs no reset. hold_drops is
+    // starts a new word, so the packing word needs no reset. The hold test is
     // left out of the enable for the same reason as above.
     always @(posedge clk) begin
         if (byte_exits) begin
@@ -173,28 +207,93 @@ module rgmii_rx_mac #(
         end
     end
 
-    // Octet count, drained by one and topped up in one adder
-    wire        octets_busy  = (octets_pending != 12'd0);
-    wire [11:0] octets_drain = octets_pending - {11'd0, octets_busy};
-    wire [11:0] octets_add   = event_frame ? byte_count : 12'd0;
+    // =======================================================================
+    // Frame contents
+    // =======================================================================
+    // These registers follow the bytes whether or not the hold ends the
+    // frame, because a dropped frame goes to the discard state and the
+    // waiting state clears them before the next frame.
+    always @(posedge clk or posedge reset) begin
+        if (reset) begin
+            delay_line        <= 32'd0;
+            delay_fill        <= 4'd0;
+            pack_count        <= 2'd0;
+            pending_word      <= 32'd0;
+            pending_valid     <= 1'b0;
+            words_written     <= 1'b0;
+            truncated         <= 1'b0;
+            symbol_error      <= 1'b0;
+            control_frame     <= 1'b0;
+            type_high_match   <= 1'b0;
+            opcode_high_match <= 1'b0;
+            pause_opcode      <= 1'b0;
+            pause_quanta      <= 16'd0;
+        end else if (state[WAIT]) begin
+            delay_fill        <= 4'd0;
+            pack_count        <= 2'd0;
+            pending_valid     <= 1'b0;
+            words_written     <= 1'b0;
+            truncated         <= 1'b0;
+            symbol_error      <= 1'b0;
+            control_frame     <= 1'b0;
+            pause_opcode      <= 1'b0;
+        end else begin
+            if (frame_byte) begin
+                delay_line <= {delay_line[23:0], byte_in};
+                delay_fill <= {delay_fill[2:0], 1'b1};
+                if (data_error)
+                    symbol_error <= 1'b1;
+            end
+
+            // Header fields
+            if (frame_byte && header_at[0])
+                type_high_match <= (byte_in == CONTROL_TYPE[15:8]);
+            if (frame_byte && header_at[1] && type_high_match && byte_in == CONTROL_TYPE[7:0])
+                control_frame <= 1'b1;
+            if (frame_byte && header_at[2])
+                opcode_high_match <= (byte_in == PAUSE_OPCODE[15:8]);
+            if (frame_byte && header_at[3])
+                pause_opcode <= opcode_high_match & (byte_in == PAUSE_OPCODE[7:0]);
+            if (frame_byte && header_at[4])
+                pause_quanta[15:8] <= byte_in;
+            if (frame_byte && header_at[5])
+                pause_quanta[7:0] <= byte_in;
+
+            // Packing
+            if (byte_exits) begin
+                pack_count <= pack_count + 2'd1;
+                if (pack_count == 2'd3) begin
+                    pending_word  <= {pack_word[31:8], exit_byte};
+                    pending_valid <= 1'b1;
+                end else if (pack_count == 2'd0) begin
+                    pending_valid <= 1'b0;
+                end
+            end
+
+            if (push_pending && room_for_data)
+                words_written <= 1'b1;
+
+            if (frame_ends && data_valid)
+                truncated <= 1'b1;
+        end
+    end
+
+    // =======================================================================
+    // FIFO writes, PAUSE and events
+    // =======================================================================
+    // Octets of good frames are counted out one per clock. The count is
+    // topped up on the clock after a good frame and drained on the others,
+    // and octets_busy is registered, so that each clock runs one adder.
+    reg octets_busy;
+
+    wire type_is_control = type_high_match & (byte_in == CONTROL_TYPE[7:0]);
 
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             state              <= STATE_DISCARD;
             crc_match          <= 1'b0;
-            delay_line         <= 32'd0;
-            delay_count        <= 3'd0;
-            pack_count         <= 2'd0;
-            pending_word       <= 32'd0;
-            pending_valid      <= 1'b0;
-            words_written      <= 1'b0;
-            truncated          <= 1'b0;
-            symbol_error       <= 1'b0;
-            control_frame      <= 1'b0;
-            header_byte        <= 8'd0;
-            pause_opcode       <= 1'b0;
             octets_pending     <= 12'd0;
-            pause_quanta       <= 16'd0;
+            octets_busy        <= 1'b0;
             pause_valid        <= 1'b0;
             fifo_valid         <= 1'b0;
             fifo_data          <= 36'd0;
@@ -216,107 +315,77 @@ module rgmii_rx_mac #(
             event_overflow     <= 1'b0;
             crc_match          <= (crc == CRC_RESIDUE);
 
-            // Octets of good frames, counted out one per clock
-            event_octet    <= octets_busy;
-            octets_pending <= octets_drain + octets_add;
+            // Octet count
+            event_octet <= octets_busy & ~event_frame;
+            octets_busy <= event_frame | (|octets_pending[11:1]);
+            if (event_frame)
+                octets_pending <= octets_pending + byte_count;
+            else
+                octets_pending <= octets_pending - {11'd0, octets_busy};
+
+            // Word for the FIFO, loaded on every clock and qualified by
+            // fifo_valid, so that it has no enable
+            if (state[END])
+                fifo_data <= (pack_count != 2'd0)
+                             ? {1'b1, frame_error, pack_count, pack_word}
+                             : {1'b1, frame_error, 2'd0, pending_word};
+            else
+                fifo_data <= {~room_for_data, ~room_for_data, 2'd0, pending_word};
 
             if (step) begin
                 // In-band status between frames
                 if (!data_valid && !data_error)
                     link_status <= byte_in[0];
 
-                if (hold_drops) begin
-                    state        <= STATE_DISCARD;
-                    fifo_publish <= 1'b1;
-                end else begin
-                    case (state)
+                if (state[WAIT]) begin
+                    if (!data_valid)
+                        state <= STATE_WAIT;
+                    else if (byte_in == SFD)
+                        state <= STATE_FRAME;
+                    else if (byte_in == PREAMBLE)
+                        state <= STATE_WAIT;
+                    else
+                        state <= STATE_DISCARD;
 
-                    STATE_IDLE, STATE_PREAMBLE: begin
-                        if (!data_valid)
-                            state <= STATE_IDLE;
-                        else if (byte_in == SFD)
-                            state <= STATE_FRAME;
-                        else if (byte_in == PREAMBLE)
-                            state <= STATE_PREAMBLE;
-                        else
-                            state <= STATE_DISCARD;
+                    // Hold the new frame back until its type is known
+                    fifo_publish <= ~(data_valid & (byte_in == SFD));
+                end
 
-                        delay_count   <= 3'd0;
-                        pack_count    <= 2'd0;
-                        pending_valid <= 1'b0;
-                        words_written <= 1'b0;
-                        truncated     <= 1'b0;
-                        symbol_error  <= 1'b0;
-                        control_frame <= 1'b0;
-                        pause_opcode  <= 1'b0;
-
-                        // Hold the new frame back until its type is known
-                        fifo_publish  <= ~(data_valid & (byte_in == SFD));
-                    end
-
-                    STATE_FRAME: begin
-                        if (frame_byte) begin
-                            delay_line <= {delay_line[23:0], byte_in};
-                            if (delay_count != 3'd4)
-                                delay_count <= delay_count + 3'd1;
-                            if (data_error)
-                                symbol_error <= 1'b1;
-
-                            // Header fields
-                            case (byte_count)
-                                12'd12: header_byte <= byte_in;
-                                12'd13: begin
-                                    if ({header_byte, byte_in} == CONTROL_TYPE) begin
-                                        control_frame <= 1'b1;
-                                        fifo_rewind   <= 1'b1;
-                                    end else begin
-                                        fifo_publish  <= 1'b1;
-                                    end
-                                end
-                                12'd14: header_byte <= byte_in;
-                                12'd15: pause_opcode <= ({header_byte, byte_in} == PAUSE_OPCODE);
-                                12'd16: pause_quanta[15:8] <= byte_in;
-                                12'd17: pause_quanta[7:0]  <= byte_in;
-                                default: ;
-                            endcase
-                        end
-
-                        // Packing
-                        if (byte_exits) begin
-                            pack_count <= pack_count + 2'd1;
-                            if (pack_count == 2'd3) begin
-                                pending_word  <= {pack_word[31:8], exit_byte};
-                                pending_valid <= 1'b1;
-                            end else if (pack_count == 2'd0) begin
-                                pending_valid <= 1'b0;
-                            end
+                if (state[FRAME]) begin
+                    if (hold_in_frame) begin
+                        state        <= STATE_DISCARD;
+                        fifo_publish <= 1'b1;
+                    end else begin
+                        if (frame_byte && header_at[1]) begin
+                            if (type_is_control)
+                                fifo_rewind  <= 1'b1;
+                            else
+                                fifo_publish <= 1'b1;
                         end
 
                         // Data word, or the closing word of an overflow
                         if (push_pending) begin
                             if (!overflow) begin
-                                fifo_valid    <= 1'b1;
-                                fifo_data     <= {1'b0, 1'b0, 2'd0, pending_word};
-                                words_written <= 1'b1;
+                                fifo_valid     <= 1'b1;
                             end else begin
                                 fifo_valid     <= words_written & room_for_last;
-                                fifo_data      <= {1'b1, 1'b1, 2'd0, pending_word};
                                 fifo_publish   <= 1'b1;
                                 event_overflow <= 1'b1;
                                 state          <= STATE_DISCARD;
                             end
                         end
 
-                        if (frame_ends) begin
+                        if (frame_ends)
                             state <= STATE_END;
-                            if (data_valid)
-                                truncated <= 1'b1;
-                        end
                     end
+                end
 
-                    STATE_END: begin
-                        state        <= truncated ? STATE_DISCARD : STATE_IDLE;
-                        fifo_publish <= 1'b1;
+                if (state[END]) begin
+                    fifo_publish <= 1'b1;
+                    if (hold_at_end) begin
+                        state <= STATE_DISCARD;
+                    end else begin
+                        state <= truncated ? STATE_DISCARD : STATE_WAIT;
 
                         if (control_frame) begin
                             if (frame_error) begin
@@ -327,9 +396,6 @@ module rgmii_rx_mac #(
                             end
                         end else if (end_has_data && room_for_last) begin
                             fifo_valid         <= 1'b1;
-                            fifo_data          <= (pack_count != 2'd0)
-                                                  ? {1'b1, frame_error, pack_count, pack_word}
-                                                  : {1'b1, frame_error, 2'd0, pending_word};
                             event_frame        <= ~frame_error;
                             event_length_error <= length_error;
                             event_fcs_error    <= ~length_error & fcs_error;
@@ -339,14 +405,12 @@ module rgmii_rx_mac #(
                             event_length_error <= 1'b1;
                         end
                     end
+                end
 
-                    default: begin
-                        fifo_publish <= 1'b1;
-                        if (!data_valid)
-                            state <= STATE_IDLE;
-                    end
-
-                    endcase
+                if (state[DISCARD]) begin
+                    fifo_publish <= 1'b1;
+                    if (!data_valid)
+                        state <= STATE_WAIT;
                 end
             end
         end

@@ -124,14 +124,14 @@ module rgmii_tx_mac (
         endcase
     end
 
-    // Octet count, drained by one and topped up by length plus one. The sum
-    // is one bit wider so that event_frame enters as the carry, which keeps
-    // it to one adder; its low bit is not used.
-    wire        octets_busy  = (octets_pending != 12'd0);
-    wire [11:0] octets_drain = octets_pending - {11'd0, octets_busy};
-    wire [11:0] octets_add   = event_frame ? frame_length : 12'd0;
+    // Octets of good data frames are counted out one per clock. The count
+    // is topped up by the length plus one on the clock after a good frame
+    // and drained on the others, and octets_busy is registered, so that
+    // each clock runs one adder. The low bits of 1 in octets_topped add the
+    // one as a carry.
+    reg         octets_busy;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] octets_sum   = {octets_drain, 1'b1} + {octets_add, event_frame};
+    wire [12:0] octets_topped = {octets_pending, 1'b1} + {frame_length, 1'b1};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire start_control = pause_request;
@@ -144,6 +144,7 @@ module rgmii_tx_mac (
             lane              <= 2'd0;
             body_count        <= 6'd0;
             octets_pending    <= 12'd0;
+            octets_busy       <= 1'b0;
             event_octet       <= 1'b0;
             body_short        <= 1'b1;
             invert_fcs        <= 1'b0;
@@ -171,9 +172,13 @@ module rgmii_tx_mac (
             event_bad_fcs     <= 1'b0;
             event_pause       <= 1'b0;
 
-            // Octets of good data frames, counted out one per clock
-            event_octet    <= octets_busy;
-            octets_pending <= octets_sum[12:1];
+            // Octet count
+            event_octet <= octets_busy & ~event_frame;
+            octets_busy <= event_frame | (|octets_pending[11:1]);
+            if (event_frame)
+                octets_pending <= octets_topped[12:1];
+            else
+                octets_pending <= octets_pending - {11'd0, octets_busy};
 
             // Word buffer. Words of a frame being discarded also pass through
             // it, so that the block RAM output only ever feeds a register.
