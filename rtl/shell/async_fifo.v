@@ -328,7 +328,7 @@ module async_fifo #(
             if (mark_take) begin
                 read_mark_count          <= read_mark_count + 1'b1;
                 read_mark_gray           <= read_mark_gray_following;
-                read_mark_gray_following <= to_gray(read_mark_count + 2'd2);
+                read_mark_gray_following <= to_gray(read_mark_count + {{(POINTER_WIDTH-2){1'b0}}, 2'd2});
             end
 
             // Write pointer and mark crossing and decode
