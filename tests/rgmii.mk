@@ -41,6 +41,18 @@ test-rgmii:
 	if grep -q '^PASS' $(RGMII_BUILD)/planted/drift_faster.log; then \
 	    echo "rgmii drift: planted fault not caught"; exit 1; \
 	else echo "rgmii drift: planted fault caught"; fi
+	iverilog -g2005 -o $(RGMII_BUILD)/pll_loss.vvp -s rgmii_pll_loss_tb \
+	    tests/unit/rgmii/rgmii_pll_loss_tb.v rtl/shell/reset_controller.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/pll_loss.vvp > $(RGMII_BUILD)/pll_loss.log
+	grep -q '^PASS' $(RGMII_BUILD)/pll_loss.log
+	sed 's/ | {8{!main_stable}};/;/' rtl/shell/reset_controller.v > $(RGMII_BUILD)/planted/reset_controller.v
+	! cmp -s rtl/shell/reset_controller.v $(RGMII_BUILD)/planted/reset_controller.v
+	iverilog -g2005 -o $(RGMII_BUILD)/planted/pll_loss.vvp -s rgmii_pll_loss_tb \
+	    tests/unit/rgmii/rgmii_pll_loss_tb.v $(RGMII_BUILD)/planted/reset_controller.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/planted/pll_loss.vvp > $(RGMII_BUILD)/planted/pll_loss.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/pll_loss.log; then \
+	    echo "rgmii PLL loss: planted fault not caught"; exit 1; \
+	else echo "rgmii PLL loss: planted fault caught"; fi
 
 # The ports have no I/O cells out of context, so fabric registers stand in
 # for the DDR and delay cells (IO_REGISTERS 0).

@@ -162,13 +162,15 @@ module reset_controller #(
     // Domain hold requests
     // -----------------------------------------------------------------------
 
-    // Order: core, tx, sdram, usb, rx 0 to 7
+    // Order: core, tx, sdram, usb, rx 0 to 7. The receive domains also
+    // follow the main PLL, because each port's receive MAC and sample
+    // buffer read side run on tx_clk and are reset only through rx_reset.
     wire [11:0] hold_source;
     assign hold_source[0]    = !main_stable || soft_sync[0];
     assign hold_source[1]    = !main_stable || soft_sync[1];
     assign hold_source[2]    = !main_stable || soft_sync[2];
     assign hold_source[3]    = !usb_stable  || soft_sync[3];
-    assign hold_source[11:4] = soft_sync[11:4] | clock_lost;
+    assign hold_source[11:4] = soft_sync[11:4] | clock_lost | {8{!main_stable}};
 
     localparam HOLD_BITS = $clog2(HOLD_CYCLES + 1);
     localparam [HOLD_BITS-1:0] HOLD_LAST = HOLD_CYCLES;
