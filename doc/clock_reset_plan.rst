@@ -103,7 +103,8 @@ core_reset   core_clk          board reset, main PLL not locked, soft reset bit 
 tx_reset     tx_clk            board reset, main PLL not locked, soft reset bit 1
 sdram_reset  sdram_clk         board reset, main PLL not locked, soft reset bit 2
 usb_reset    usb_clk           board reset, bridge PLL not locked, soft reset bit 3
-rx_reset[n]  rx_clk[n]         board reset, receive clock n lost, soft reset bit 4+n
+rx_reset[n]  rx_clk[n]         board reset, main PLL not locked, receive clock n lost,
+                               soft reset bit 4+n
 phy_reset_n  osc_clk           board reset only, released after 262,144 osc_clk cycles
 ===========  ================  ==========================================================
 
@@ -112,7 +113,8 @@ from the controller's output flop through a DCCA on a primary network. Each
 port bridge also releases a copy of rx_reset[n] on tx_clk through a two-flop
 synchronizer, for the part of its receive path that runs on tx_clk (section
 4.1). The copy is asserted together with rx_reset[n] and released two or
-three tx_clk cycles after it.
+three tx_clk cycles after it. Because that part runs on a main PLL output,
+the main PLL is also a source of every rx_reset[n] (section 3.2).
 
 A PLL counts as locked after its LOCK output has been high for 256 osc_clk
 cycles (10.2 us) without a drop. Every domain reset is asserted
@@ -139,6 +141,67 @@ and present again at the first change after that. A lost clock asserts
 rx_reset[n] asynchronously. Because the receive domain has no clock while it
 is lost, its reset is released only after the clock returns, through the
 two-flop synchronizer and the 64-cycle count above.
+
+3.2 Main PLL loss of lock
+-------------------------
+
+tx_clk, core_clk and sdram_clk come from the main PLL and may stop or glitch
+while it is unlocked. A loss of lock therefore asserts core_reset, tx_reset,
+sdram_reset and all eight rx_reset[n] together, each asynchronously on the
+fourth osc_clk edge after LOCK falls (120 to 160 ns), or one edge later if
+the first lock synchronizer flop resolves late. The edges are two for the
+lock synchronizer, one for the lock count and one for the hold flop.
+rx_reset[n] also holds the tx_clk side of port n's receive path through its
+copy, so the sample buffer, the receive MAC, the write side of the receive
+FIFO, the PAUSE quanta handshake source and the receive counter sources are
+all held, on both clocks, until the PLL is stable again. usb_reset and
+phy_reset_n are not asserted. A flop on tx_clk that a glitch upsets before
+its reset arrives is cleared by that reset. Registers without a reset of
+their own are cleared synchronously while their reset is held, and every
+hold lasts until the PLL has been locked for 256 osc_clk cycles, so they are
+cleared on a stable clock.
+
+The releases follow a stable lock of 256 osc_clk cycles and the 16-cycle
+stretch, as listed below. The cycle counts are those of the release
+synchronizers and are exact to one cycle of the target clock.
+
+==========================  ========================================
+Reset                       Released after the hold drops
+==========================  ========================================
+core_reset                  2 core_clk cycles
+tx_reset                    2 tx_clk cycles
+sdram_reset                 2 sdram_clk cycles
+rx_reset[n]                 66 rx_clk[n] cycles
+tx_clk copy of rx_reset[n]  2 or 3 tx_clk cycles after rx_reset[n]
+==========================  ========================================
+
+The outcome at the ports and registers is listed below. The counters live in
+the core domain, so the core reset clears them, and nothing that the loss of
+lock cuts is counted.
+
+==================  ============================================================
+Item                Outcome
+==================  ============================================================
+receive, in flight  On every port the frames in the receive FIFO, the frame
+                    being received and the samples in the sample buffer are
+                    dropped. A frame that was being delivered on rx_valid
+                    ends there without a last word, because its consumer is
+                    reset with it. Nothing of these frames is delivered after
+                    the release, and none is counted in RX_ABORTED.
+receive, after      Each port discards bytes after its rx_reset[n] release
+                    until RX_CTL has been seen low, and takes the next frame
+                    start whole. Its link reads down until the receive FIFO
+                    handshake has ended after the later of the core release
+                    and the tx_clk copy release, and the PHY's in-band status
+                    has been seen between frames.
+transmit            Frames queued in the transmit FIFOs are discarded and a
+                    frame on the wire is cut without its FCS. After the
+                    release nothing is sent until the core sends a new frame.
+core domain         Cleared as after a core reset (Interface, section 5).
+                    Every port counter reads 0 after the release.
+kept                The usb domain with its command and answer FIFOs, and
+                    the PHYs, whose reset is not asserted.
+==================  ============================================================
 
 4 Clock crossings
 =================

@@ -891,11 +891,16 @@ core       core_clk     board reset, main PLL unlocked, SOFT_RESET bit 0
 tx         tx_clk       board reset, main PLL unlocked, SOFT_RESET bit 1
 sdram      sdram_clk    board reset, main PLL unlocked, SOFT_RESET bit 2
 usb        usb_clk      board reset, bridge PLL unlocked, SOFT_RESET bit 3
-rx n       rx_clk[n]    board reset, receive clock n lost, SOFT_RESET bit 4+n
+rx n       rx_clk[n]    board reset, main PLL unlocked, receive clock n lost,
+                        SOFT_RESET bit 4+n
 =========  ===========  =========================================================
 
 A receive domain whose clock has stopped is released a fixed number of
-rx_clk cycles after the clock returns. The register clock is derived from
+rx_clk cycles after the clock returns. The receive domains follow the main
+PLL because the receive MAC of each port runs on tx_clk behind a copy of its
+rx reset. A loss of lock therefore resets the core, tx, sdram and every rx
+domain together, and its outcome is given in the Clock and Reset Plan,
+section 3.2. The register clock is derived from
 core_clk and shares the core reset. The osc domain holds only the reset
 controller, so its reset is the board reset and resets every domain.
 
@@ -1102,6 +1107,48 @@ must therefore be at least 3,576 bytes of free space, which is a request when
 more than 520 bytes are held. At line rate the classifier holds back about 132
 bytes (section 8.3), so PAUSE is sent only when the encap lane stops taking
 packets, for example when it has no free buffer.
+
+The request is raised from the fill that the core side sees, which trails
+the words written by the receive MAC. The stages of that loop are listed
+below, with their worst case.
+
+=================================================  ===========  ============
+Stage                                              Cycles       Time (ns)
+=================================================  ===========  ============
+MAC decision to FIFO write                         1 tx_clk     8
+write pointer to published gray pointer            1 tx_clk     8
+pointer synchronizer, with the sampling phase      3 core_clk   60
+gray decode in two one-LUT stages                  2 core_clk   40
+fill compare to xoff_level                         1 core_clk   20
+xoff_level synchronizer, with the sampling phase   3 tx_clk     24
+PAUSE request to the transmitter's decision        1 tx_clk     8
+total                                                           168
+=================================================  ===========  ============
+
+The loop adds 168 ns, 21 byte times, to the 3,576 of the table above, of
+which the second decode stage adds 20 ns. The first word of a frame is
+published up to 5 byte times later still, when the type field has shown
+that the frame is not a PAUSE frame. A maximum frame of 1,518 bytes
+writes 379 words (its 1,514 bytes before the FCS) in 1,538 byte times. The
+XOFF request is raised at a fill of 131 words and leaves 893 words free. In
+3,597 byte times at most two whole maximum frames and 521 byte times of a
+third arrive, which write 2 x 379 + 131 = 889 words, and a mix of smaller
+frames writes no more, because every frame spends 20 byte times on preamble
+and gap. The headroom therefore holds with 4 words to spare. The loop may
+grow to 38 byte times (304 ns) before the 893 words are reached, which also
+covers the 26 byte times of a frame's first word.
+
+The registered full, empty and mark flags of the FIFOs delay a word or a
+mark by at most one clock when the FIFO is within one word of full or empty,
+and never limit the rate while more words are held. The receive FIFO's core
+side reads one word per core_clk cycle (200 MB/s) against at most 125 MB/s
+written, and the transmit FIFO's core side writes one word per core_clk
+cycle against 125 MB/s read, so line rate holds without PAUSE. A word of
+the transmit FIFO reaches its read side at most one core_clk and six tx_clk
+cycles (68 ns) after it is written, two tx_clk cycles later than before,
+and a release mark written with it arrives about four tx_clk cycles earlier.
+The transmitter needs the second word of a frame 13 tx_clk cycles after it
+sees the mark, so a released frame does not underrun.
 
 An outer receive FIFO holds 2,048 bytes in one block RAM, which is less than
 this headroom and less than a 2,098-byte outer frame. PAUSE cannot protect
