@@ -207,9 +207,9 @@ module async_fifo #(
     end
 
     // The write side takes the hold as a synchronous clear and has no
-    // asynchronous reset. The reset raises write_request at once, so the
-    // hold covers the reset and several clocks after it, and wr_ready is
-    // masked while the registers catch up.
+    // asynchronous reset. The reset sets write_hold at once, so the hold
+    // covers the reset and several clocks after it, and wr_ready is masked
+    // while the registers catch up.
     always @(posedge wr_clk) begin
         if (wr_hold) begin
             wr_free              <= DEPTH[POINTER_WIDTH-1:0];

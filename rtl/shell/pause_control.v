@@ -54,17 +54,24 @@ module pause_control #(
     // =======================================================================
     // Received PAUSE
     // =======================================================================
-    // One quantum is 512 bit times, 64 byte clocks at 1 Gb/s.
+    // One quantum is 512 bit times, 64 byte clocks at 1 Gb/s. The paused
+    // flag trails the count by one clock, which adds one byte time to the
+    // reaction to a received PAUSE and to its end.
     reg [15:0] quanta_left;
     reg [5:0]  quantum_clock;
+    reg        paused;
 
     always @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset)
+        if (tx_reset) begin
             quanta_left <= 16'd0;
-        else if (quanta_valid)
-            quanta_left <= quanta;
-        else if (quanta_left != 16'd0 && &quantum_clock)
-            quanta_left <= quanta_left - 16'd1;
+            paused      <= 1'b0;
+        end else begin
+            paused <= (quanta_left != 16'd0);
+            if (quanta_valid)
+                quanta_left <= quanta;
+            else if (quanta_left != 16'd0 && &quantum_clock)
+                quanta_left <= quanta_left - 16'd1;
+        end
     end
 
     // Runs only while quanta are left, which a load clears first
@@ -75,6 +82,6 @@ module pause_control #(
             quantum_clock <= quantum_clock + 6'd1;
     end
 
-    assign transmit_paused = (quanta_left != 16'd0);
+    assign transmit_paused = paused;
 
 endmodule

@@ -327,14 +327,29 @@ module rgmii_tx_mac (
     reg  [1:0]  fcs_kind;
     reg  [1:0]  fcs_index;
     reg         fcs_invert;
+    reg  [31:0] fcs_term;
     reg  [31:0] crc;
-    wire [31:0] crc_next;
+    wire [31:0] next_term;
+    wire [31:0] crc_shifted;
+
+    // The FCS is linear in its state and its data, so each byte's share is
+    // registered with the byte and added in the loop below
+    crc32_d8 byte_crc (
+        .crc_in  (32'd0),
+        .data    (next_byte),
+        .crc_out (next_term)
+    );
 
     crc32_d8 frame_crc (
         .crc_in  (crc),
-        .data    (fcs_byte),
-        .crc_out (crc_next)
+        .data    (8'd0),
+        .crc_out (crc_shifted)
     );
+
+    // Used only with the byte that loads it
+    always @(posedge tx_clk) begin
+        fcs_term <= next_term;
+    end
 
     always @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
@@ -357,7 +372,7 @@ module rgmii_tx_mac (
         if (fcs_kind == KIND_PREAMBLE)
             crc <= 32'hFFFFFFFF;
         else if (fcs_kind == KIND_BODY && fcs_enable)
-            crc <= crc_next;
+            crc <= crc_shifted ^ fcs_term;
     end
 
     // =======================================================================
