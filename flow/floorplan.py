@@ -5,8 +5,10 @@
 import collections
 import os
 
-# FLOORPLAN=off leaves every cell free, for diagnostic runs only
-enabled = os.environ.get("FLOORPLAN", "on") != "off"
+# FLOORPLAN=off leaves every cell free, for diagnostic runs only.
+# FLOORPLAN=networks replays the global networks alone, for test designs.
+mode = os.environ.get("FLOORPLAN", "on")
+enabled = mode == "on"
 
 TUNNELS = range(4)
 PORTS = range(8)
@@ -27,151 +29,195 @@ RECEIVE_FIFO = ("receive_{n}", "rgmii[{n}].bridge.receive_fifo.")
 TRANSMIT_FIFO = ("transmit_{n}", "rgmii[{n}].bridge.transmit_fifo.")
 
 # ---------------------------------------------------------------------------
+# Global networks
+# ---------------------------------------------------------------------------
+
+# nextpnr 0.11.1 gives each clock buffer (DCCA) a network when it routes the
+# globals, in the order of its cell store, which is the order that this
+# script iterates: the buffers it inserted itself first, then instantiated
+# ones in descending order of name. A buffer with any load other than a
+# clock pin (a block RAM, a PLL input, an LSR) can take only networks 0 to 7.
+# One that finds them taken is skipped without a message and its net is left
+# unrouted, so the assignment is replayed here and a starved buffer stops
+# the run before placement.
+CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
+
+free_networks = list(range(16))
+networks = []
+for cell_name, cell in ctx.cells:
+    if cell.type != "DCCA":
+        continue
+    net = cell.ports["CLKO"].net
+    if net is None:
+        raise RuntimeError(f"floorplan: clock buffer {cell_name} drives nothing")
+    fabric = False
+    for user in net.users:
+        fabric = fabric or (str(user.cell.type), str(user.port)) not in CLOCK_PINS
+    usable = [network for network in free_networks if network < 8 or not fabric]
+    if not usable:
+        raise RuntimeError(f"floorplan: clock buffer {cell_name} ({net.name}) has logic or block-RAM loads "
+                           f"and finds networks 0 to 7 taken by {[name for name, _, _ in networks[:8]]}")
+    free_networks.remove(usable[0])
+    networks.append((net.name, usable[0], fabric))
+
+for cell_name, cell in ctx.cells:
+    if cell.type == "DP16KD":
+        for port in ("CLKA", "CLKB"):
+            net = cell.ports[port].net
+            if net is not None and net.driver.cell is not None and net.driver.cell.type != "DCCA":
+                raise RuntimeError(f"floorplan: block RAM {cell_name}.{port} is clocked by {net.name}, "
+                                   f"which is not on a global network")
+
+# ---------------------------------------------------------------------------
 # Block-RAM sites and port pins
 # ---------------------------------------------------------------------------
 
-sites_of_row = collections.defaultdict(list)
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD":
-        location = ctx.getBelLocation(bel)
-        sites_of_row[location.y].append((location.x, bel))
-ebr_rows = sorted(sites_of_row)
-if len(ebr_rows) != len(TUNNELS):
-    raise RuntimeError(f"floorplan: expected {len(TUNNELS)} block-RAM rows, found {ebr_rows}")
-first_site = min(x for row in ebr_rows for x, _ in sites_of_row[row])
-last_site = max(x for row in ebr_rows for x, _ in sites_of_row[row])
+if mode != "networks":
+    sites_of_row = collections.defaultdict(list)
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            sites_of_row[location.y].append((location.x, bel))
+    ebr_rows = sorted(sites_of_row)
+    if len(ebr_rows) != len(TUNNELS):
+        raise RuntimeError(f"floorplan: expected {len(TUNNELS)} block-RAM rows, found {ebr_rows}")
+    first_site = min(x for row in ebr_rows for x, _ in sites_of_row[row])
+    last_site = max(x for row in ebr_rows for x, _ in sites_of_row[row])
 
-receive_pins = collections.defaultdict(list)
-transmit_pins = collections.defaultdict(list)
-blocks = []
-for cell_name, cell in ctx.cells:
-    for pins, prefix in ((receive_pins, "rgmii_rxd["), (transmit_pins, "rgmii_txd[")):
-        if cell_name.startswith(prefix) and cell_name.endswith("$tr_io"):
-            port = int(cell_name[len(prefix):].split("]")[0]) // 4
-            x, y = (int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2])
-            pins[port].append((x, y))
-    if cell.type == "DP16KD":
-        blocks.append((cell_name, cell))
-for port in PORTS:
-    if not receive_pins[port] or not transmit_pins[port]:
-        raise RuntimeError(f"floorplan: no placed RGMII pins for port {port}")
+    receive_pins = collections.defaultdict(list)
+    transmit_pins = collections.defaultdict(list)
+    blocks = []
+    for cell_name, cell in ctx.cells:
+        for pins, prefix in ((receive_pins, "rgmii_rxd["), (transmit_pins, "rgmii_txd[")):
+            if cell_name.startswith(prefix) and cell_name.endswith("$tr_io"):
+                port = int(cell_name[len(prefix):].split("]")[0]) // 4
+                x, y = (int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2])
+                pins[port].append((x, y))
+        if cell.type == "DP16KD":
+            blocks.append((cell_name, cell))
+    for port in PORTS:
+        if not receive_pins[port] or not transmit_pins[port]:
+            raise RuntimeError(f"floorplan: no placed RGMII pins for port {port}")
 
-groups = collections.defaultdict(list)
-expected = {}
-patterns = [(name.format(t=t), prefix.format(t=t), count) for t in TUNNELS
-            for name, prefix, count in LANE_GROUPS] + SHARED_GROUPS
-patterns += [(name.format(n=n), prefix.format(n=n), None) for n in PORTS
-             for name, prefix in (RECEIVE_FIFO, TRANSMIT_FIFO)]
-for cell_name, cell in blocks:
-    for name, prefix, count in patterns:
-        if cell_name.startswith(prefix):
-            groups[name].append((cell_name, cell))
-            expected[name] = count
-            break
-    else:
-        raise RuntimeError(f"floorplan: block {cell_name} belongs to no group of the plan")
-for name, count in expected.items():
-    if count is not None and len(groups[name]) != count:
-        raise RuntimeError(f"floorplan: {name} has {len(groups[name])} blocks, expected {count}")
+    groups = collections.defaultdict(list)
+    expected = {}
+    patterns = [(name.format(t=t), prefix.format(t=t), count) for t in TUNNELS
+                for name, prefix, count in LANE_GROUPS] + SHARED_GROUPS
+    patterns += [(name.format(n=n), prefix.format(n=n), None) for n in PORTS
+                 for name, prefix in (RECEIVE_FIFO, TRANSMIT_FIFO)]
+    for cell_name, cell in blocks:
+        for name, prefix, count in patterns:
+            if cell_name.startswith(prefix):
+                groups[name].append((cell_name, cell))
+                expected[name] = count
+                break
+        else:
+            raise RuntimeError(f"floorplan: block {cell_name} belongs to no group of the plan")
+    for name, count in expected.items():
+        if count is not None and len(groups[name]) != count:
+            raise RuntimeError(f"floorplan: {name} has {len(groups[name])} blocks, expected {count}")
 
 # ---------------------------------------------------------------------------
 # Plan
 # ---------------------------------------------------------------------------
 
-# Every block RAM is bound before placement, and the logic of each unit
-# gathers around its blocks. Tunnels take one block-RAM row each, in the
-# order of their inner receive pins from the top edge, because the four
-# inner ports have their receive pins within 16 rows of each other and the
-# classifiers, left free, gathered in one area beside them. Along a row the
-# classifier and encap lane lie to the left, nearer the inner ports, and the
-# decap lane to the right, nearer the outer ports. Each port's FIFO blocks go
-# to the end of the row nearest its pins on its own side: the transmit FIFO,
-# read at 125 MHz by the MAC beside the transmit pins, was otherwise placed
-# near the lane that writes it. Binding every block also keeps the static
-# placer from stalling on block-RAM overlap, which it did on some seeds with
-# only part of the blocks bound.
+    # Every block RAM is bound before placement, and the logic of each unit
+    # gathers around its blocks. Tunnels take one block-RAM row each, in the
+    # order of their inner receive pins from the top edge, because the four
+    # inner ports have their receive pins within 16 rows of each other and the
+    # classifiers, left free, gathered in one area beside them. Along a row the
+    # classifier and encap lane lie to the left, nearer the inner ports, and the
+    # decap lane to the right, nearer the outer ports. Each port's FIFO blocks go
+    # to the end of the row nearest its pins on its own side: the transmit FIFO,
+    # read at 125 MHz by the MAC beside the transmit pins, was otherwise placed
+    # near the lane that writes it. Binding every block also keeps the static
+    # placer from stalling on block-RAM overlap, which it did on some seeds with
+    # only part of the blocks bound.
 
 
-def pin_centre(pins):
-    return (sum(x for x, _ in pins) / len(pins), sum(y for _, y in pins) / len(pins))
+    def pin_centre(pins):
+        return (sum(x for x, _ in pins) / len(pins), sum(y for _, y in pins) / len(pins))
 
 
-def nearest_row(y):
-    return min(ebr_rows, key=lambda row: abs(row - y))
+    def nearest_row(y):
+        return min(ebr_rows, key=lambda row: abs(row - y))
 
 
-order = sorted(TUNNELS, key=lambda t: pin_centre(receive_pins[t])[1])
-tunnel_of_row = {ebr_rows[rank]: tunnel for rank, tunnel in enumerate(order)}
+    order = sorted(TUNNELS, key=lambda t: pin_centre(receive_pins[t])[1])
+    tunnel_of_row = {ebr_rows[rank]: tunnel for rank, tunnel in enumerate(order)}
 
-ends = {(row, side): [] for row in ebr_rows for side in ("left", "right")}
-for port in PORTS:
-    for name, pins in ((RECEIVE_FIFO[0], receive_pins[port]), (TRANSMIT_FIFO[0], transmit_pins[port])):
-        x, y = pin_centre(pins)
-        side = "left" if x - first_site < last_site - x else "right"
-        ends[(nearest_row(y), side)].append(name.format(n=port))
+    ends = {(row, side): [] for row in ebr_rows for side in ("left", "right")}
+    for port in PORTS:
+        for name, pins in ((RECEIVE_FIFO[0], receive_pins[port]), (TRANSMIT_FIFO[0], transmit_pins[port])):
+            x, y = pin_centre(pins)
+            side = "left" if x - first_site < last_site - x else "right"
+            ends[(nearest_row(y), side)].append(name.format(n=port))
 
-middle = {row: [f"classify_{tunnel_of_row[row]}", f"encap_{tunnel_of_row[row]}"] for row in ebr_rows}
-tail = {row: [f"decap_{tunnel_of_row[row]}"] for row in ebr_rows}
-
-
-def used(row):
-    names = ends[(row, "left")] + middle[row] + tail[row] + ends[(row, "right")]
-    return sum(len(groups[name]) for name in names)
+    middle = {row: [f"classify_{tunnel_of_row[row]}", f"encap_{tunnel_of_row[row]}"] for row in ebr_rows}
+    tail = {row: [f"decap_{tunnel_of_row[row]}"] for row in ebr_rows}
 
 
-# The trace ring and host bridge go to the top row, below the SDRAM pins,
-# and the other shared units to the row with the most sites left
-for name, _, _ in SHARED_GROUPS:
-    row = ebr_rows[0] if name in ("ring", "host") else \
-        max(ebr_rows, key=lambda candidate: (len(sites_of_row[candidate]) - used(candidate), -candidate))
-    middle[row].append(name)
-
-placed = {}
-for row in ebr_rows:
-    sites = sorted(sites_of_row[row])
-    if used(row) > len(sites):
-        raise RuntimeError(f"floorplan: row {row} needs {used(row)} block-RAM sites of {len(sites)}")
-    left = ends[(row, "left")] + middle[row] + tail[row]
-    right = list(reversed(ends[(row, "right")]))
-    position = 0
-    for name in left:
-        placed[name] = (row, sites[position:position + len(groups[name])])
-        position += len(groups[name])
-    position = len(sites)
-    for name in right:
-        placed[name] = (row, sites[position - len(groups[name]):position])
-        position -= len(groups[name])
-
-# A memory's blocks are laid column by column with the rows of one column
-# side by side, so that the row select of each data bit sees neighbours
+    def used(row):
+        names = ends[(row, "left")] + middle[row] + tail[row] + ends[(row, "right")]
+        return sum(len(groups[name]) for name in names)
 
 
-def block_order(item):
-    name = item[0]
-    fields = []
-    for key in ("block_column[", "block_row["):
-        start = name.find(key)
-        fields.append(int(name[start + len(key):].split("]")[0]) if start >= 0 else 0)
-    return fields + [name]
+    # The trace ring and host bridge go to the top row, below the SDRAM pins,
+    # and the other shared units to the row with the most sites left
+    for name, _, _ in SHARED_GROUPS:
+        row = ebr_rows[0] if name in ("ring", "host") else \
+            max(ebr_rows, key=lambda candidate: (len(sites_of_row[candidate]) - used(candidate), -candidate))
+        middle[row].append(name)
+
+    placed = {}
+    for row in ebr_rows:
+        sites = sorted(sites_of_row[row])
+        if used(row) > len(sites):
+            raise RuntimeError(f"floorplan: row {row} needs {used(row)} block-RAM sites of {len(sites)}")
+        left = ends[(row, "left")] + middle[row] + tail[row]
+        right = list(reversed(ends[(row, "right")]))
+        position = 0
+        for name in left:
+            placed[name] = (row, sites[position:position + len(groups[name])])
+            position += len(groups[name])
+        position = len(sites)
+        for name in right:
+            placed[name] = (row, sites[position - len(groups[name]):position])
+            position -= len(groups[name])
+
+    # A memory's blocks are laid column by column with the rows of one column
+    # side by side, so that the row select of each data bit sees neighbours
 
 
-if enabled:
-    for name, (row, sites) in placed.items():
-        for (cell_name, cell), (x, bel) in zip(sorted(groups[name], key=block_order), sites):
-            ctx.bindBel(bel, cell, STRENGTH_USER)
+    def block_order(item):
+        name = item[0]
+        fields = []
+        for key in ("block_column[", "block_row["):
+            start = name.find(key)
+            fields.append(int(name[start + len(key):].split("]")[0]) if start >= 0 else 0)
+        return fields + [name]
+
+
+    if enabled:
+        for name, (row, sites) in placed.items():
+            for (cell_name, cell), (x, bel) in zip(sorted(groups[name], key=block_order), sites):
+                ctx.bindBel(bel, cell, STRENGTH_USER)
 
 # ---------------------------------------------------------------------------
 # Record
 # ---------------------------------------------------------------------------
 
-lines = ["tunnel of block-RAM row " + ", ".join(f"{row}: {tunnel_of_row[row]}" for row in ebr_rows)]
-if not enabled:
-    lines.append("DIAGNOSTIC RUN, blocks not bound (FLOORPLAN=off)")
-lines.append(f"{'group':<11} {'x':>9} {'y':>9} {'blocks':>6}")
-for name, (row, sites) in sorted(placed.items(), key=lambda item: (item[1][0], item[1][1][0][0])):
-    columns = [x for x, _ in sites]
-    lines.append(f"{name:<11} {min(columns):>4}-{max(columns):<4} {row:>4}-{row:<4} "
-                 f"{len(columns) if enabled else 0:>6}")
+lines = [f"global network {network:>2}  {name}{'  (logic loads)' if fabric else ''}"
+         for name, network, fabric in sorted(networks, key=lambda item: item[1])]
+if mode != "networks":
+    lines.append("tunnel of block-RAM row " + ", ".join(f"{row}: {tunnel_of_row[row]}" for row in ebr_rows))
+    if not enabled:
+        lines.append("DIAGNOSTIC RUN, blocks not bound (FLOORPLAN=off)")
+    lines.append(f"{'group':<11} {'x':>9} {'y':>9} {'blocks':>6}")
+    for name, (row, sites) in sorted(placed.items(), key=lambda item: (item[1][0], item[1][1][0][0])):
+        columns = [x for x, _ in sites]
+        lines.append(f"{name:<11} {min(columns):>4}-{max(columns):<4} {row:>4}-{row:<4} "
+                     f"{len(columns) if enabled else 0:>6}")
 for line in lines:
     print(f"floorplan: {line}")
 record = os.environ.get("FLOORPLAN_RECORD")

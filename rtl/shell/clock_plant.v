@@ -1,19 +1,22 @@
 // ---------------------------------------------------------------------------
-// clock_plant.v  Main and bridge PLLs
+// clock_plant.v  PLLs and receive clock buffers
 // ---------------------------------------------------------------------------
 
 module clock_plant (
-    input  wire osc_clk,
-    input  wire usb_clkout,
+    input  wire       osc_clk,
+    input  wire       usb_clkout,
+    input  wire [7:0] rgmii_rxc,
 
-    output wire tx_clk,
-    output wire sdram_clk,
-    output wire core_clk,
-    output wire sdram_clk_shift,
-    output wire main_locked,
+    output wire       tx_clk,
+    output wire       sdram_clk,
+    output wire       core_clk,
+    output wire       sdram_clk_shift,
+    output wire       main_locked,
 
-    output wire usb_clk,
-    output wire usb_locked
+    output wire       usb_clk,
+    output wire       usb_locked,
+
+    output wire [7:0] rx_clk
 );
 
     // -----------------------------------------------------------------------
@@ -138,5 +141,27 @@ module clock_plant (
         .REFCLK       (),
         .CLKINTFB     ()
     );
+
+    // -----------------------------------------------------------------------
+    // Receive clock buffers
+    // -----------------------------------------------------------------------
+
+    // nextpnr 0.11.1 hands out global networks first to the buffers that it
+    // inserts itself, then to instantiated buffers in descending order of
+    // name, and a clock with any load other than a clock pin can take only
+    // networks 0 to 7. These buffers drive clock pins only, and their names
+    // (clocks.receive[n]) sort below core_reset_buffer, so they are served
+    // last and take networks 8 and up. flow/floorplan.py stops the run if
+    // the order ever starves a block-RAM clock or the core reset.
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : receive
+            DCCA buffer (
+                .CLKI (rgmii_rxc[port]),
+                .CE   (1'b1),
+                .CLKO (rx_clk[port])
+            );
+        end
+    endgenerate
 
 endmodule

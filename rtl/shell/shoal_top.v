@@ -8,11 +8,6 @@ module shoal_top #(
     input  wire        osc_clk,
     input  wire        board_reset_n,
 
-    // nextpnr hands out global networks starting from the clock with the
-    // fewest loads, so the receive clocks would take networks 0 to 7 ahead of
-    // the core and transmit clocks, which need them for their block RAMs.
-    // Each receive clock therefore stays on general routing beside its pins.
-    (* noglobal *)
     input  wire [7:0]  rgmii_rxc,
     input  wire [31:0] rgmii_rxd,
     input  wire [7:0]  rgmii_rx_ctl,
@@ -60,23 +55,29 @@ module shoal_top #(
     wire main_locked;
     wire usb_locked;
 
+    // Kept so that the buffered receive clocks reach nextpnr as rx_clk[n],
+    // the name of the clock plan and the crossing check
+    (* keep *)
+    wire [7:0] rx_clk;
+
     clock_plant clocks (
         .osc_clk         (osc_clk),
         .usb_clkout      (usb_clkout),
+        .rgmii_rxc       (rgmii_rxc),
         .tx_clk          (tx_clk),
         .sdram_clk       (sdram_controller_clk),
         .core_clk        (core_clk),
         .sdram_clk_shift (sdram_clk_shift),
         .main_locked     (main_locked),
         .usb_clk         (usb_clk),
-        .usb_locked      (usb_locked)
+        .usb_locked      (usb_locked),
+        .rx_clk          (rx_clk)
     );
 
     // -----------------------------------------------------------------------
     // Resets
     // -----------------------------------------------------------------------
 
-    wire [7:0]  rx_clk;
     wire [11:0] soft_reset_request;
     wire        core_reset;
     wire        core_reset_local;
@@ -108,7 +109,9 @@ module shoal_top #(
     );
 
     // The core reset reaches about 21,000 flip-flops, so it is carried on a
-    // global network
+    // global network. Its LSR loads restrict it to networks 0 to 7, and its
+    // buffer name must sort above the receive clock buffers (clocks.receive)
+    // so that nextpnr serves it before them.
     DCCA core_reset_buffer (
         .CLKI (core_reset_local),
         .CE   (1'b1),
@@ -159,7 +162,7 @@ module shoal_top #(
                 .MAX_FRAME     (port < 4 ? 1518 : 2098),
                 .RX_FIFO_BYTES (port < 4 ? 4096 : 2048)
             ) bridge (
-                .rgmii_rxc       (rgmii_rxc[port]),
+                .rgmii_rxc       (rx_clk[port]),
                 .rgmii_rxd       (rgmii_rxd[4*port +: 4]),
                 .rgmii_rx_ctl    (rgmii_rx_ctl[port]),
                 .rgmii_txc       (rgmii_txc[port]),
@@ -170,7 +173,7 @@ module shoal_top #(
                 .rx_reset        (rx_reset[port]),
                 .tx_reset        (port_tx_reset),
                 .core_reset      (core_reset),
-                .rx_clk          (rx_clk[port]),
+                .rx_clk          (),
                 .rx_data         (rx_data[64*port +: 64]),
                 .rx_last         (rx_last[port]),
                 .rx_bytes        (rx_bytes[3*port +: 3]),
