@@ -24,15 +24,47 @@ expect() {
 
 # Timing checker
 timing() {
-    python3 flow/check_timing.py --report "$cases/$1" --lpf $cases/timing.lpf --routed $cases/routed.json
+    local report=$1
+    shift
+    python3 flow/check_timing.py --report "$cases/$report" --lpf $cases/timing.lpf --routed $cases/routed.json \
+        --log $cases/nextpnr_hold_none.txt "$@"
 }
-expect pass timing_good          timing timing_good.json
-expect fail timing_setup_fail    timing timing_setup_fail.json
-expect fail timing_missing_clock timing timing_missing_clock.json
-expect fail timing_hold_fail     timing timing_hold_fail.json
-expect fail timing_truncated     timing timing_truncated.json
-expect fail timing_no_routed     python3 flow/check_timing.py --report $cases/timing_good.json --lpf $cases/timing.lpf
-expect fail timing_no_report     python3 flow/check_timing.py --report $cases/absent.json --lpf $cases/timing.lpf --routed $cases/routed.json
+agreed=(--log $cases/nextpnr_hold_two.txt)
+expect pass timing_good             timing timing_good.json
+expect fail timing_setup_fail       timing timing_setup_fail.json
+expect fail timing_missing_clock    timing timing_missing_clock.json
+expect fail timing_hold_fail        timing timing_hold_fail.json "${agreed[@]}"
+expect pass timing_ram_address      timing timing_ram_address.json
+expect fail timing_ram_write_enable timing timing_ram_write_enable.json "${agreed[@]}"
+expect fail timing_nextpnr_hold     timing timing_good.json "${agreed[@]}"
+expect fail timing_no_log           timing timing_good.json --log $cases/absent.log
+expect fail timing_truncated        timing timing_truncated.json
+expect fail timing_no_routed        python3 flow/check_timing.py --report $cases/timing_good.json --lpf $cases/timing.lpf \
+                                        --log $cases/nextpnr_hold_none.txt
+expect fail timing_no_report        python3 flow/check_timing.py --report $cases/absent.json --lpf $cases/timing.lpf --routed $cases/routed.json
+
+# Global networks of the routed netlist
+networks() {
+    python3 flow/check_timing.py --report $cases/timing_good.json --lpf $cases/timing.lpf --routed "$cases/$1" \
+        --log $cases/nextpnr_hold_none.txt
+}
+expect fail networks_general_clock    networks routed_general.json
+expect fail networks_unrouted_global  networks routed_unrouted_global.json
+expect fail networks_block_ram_high   networks routed_high_network.json
+
+# Global network replay of the floorplan on a small design
+replay() {
+    local netlist=/tmp/global_networks_$$_$1.json
+    shift
+    TMPDIR=/tmp yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+        read_verilog $* $cases/global_networks.v rtl/shell/clock_plant.v; \
+        synth_ecp5 -nowidelut -top global_networks; write_json $netlist" &&
+    FLOORPLAN=networks nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $netlist \
+        --lpf constraints/shoal_top.lpf --run $cases/replay_networks.py -q
+}
+expect pass networks_replay_plant    replay plant
+expect fail networks_replay_starved  replay starved -DSTARVED
+rm -f /tmp/global_networks_$$_*.json
 
 # Crossing checker
 crossings() {
