@@ -64,6 +64,7 @@ replay() {
 }
 expect pass networks_replay_plant    replay plant
 expect fail networks_replay_starved  replay starved -DSTARVED
+expect fail networks_replay_promoted replay promoted -DPROMOTED
 rm -f /tmp/global_networks_$$_*.json
 
 # Crossing checker

@@ -148,11 +148,14 @@ module global_networks (
         for (port = 0; port < 8; port = port + 1) begin : rgmii
             wire receive_clk;
 
-            // STARVED buffers each receive clock again under a name that
-            // sorts above core_reset_buffer, which nextpnr then serves
-            // after the receive clocks and leaves without a network
+            // STARVED buffers each receive clock under a name that sorts
+            // above core_reset_buffer, and PROMOTED leaves the buffering to
+            // nextpnr. Either way the receive clocks are served first and
+            // a clock with logic loads is left without a network.
 `ifdef STARVED
             DCCA receive_buffer (.CLKI(rgmii_rxc[port]), .CE(1'b1), .CLKO(receive_clk));
+`elsif PROMOTED
+            assign receive_clk = rgmii_rxc[port];
 `else
             assign receive_clk = rx_clk[port];
 `endif
