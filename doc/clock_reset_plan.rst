@@ -15,23 +15,14 @@ including two outputs of one PLL.
 A receive clock drives only the pin capture of its port, the write side of the
 receive sample buffer (section 4.1), the clock-presence divider and the
 receive reset release. The receive MAC and everything behind it run on tx_clk,
-so no receive clock reaches a block RAM or a logic input. The receive clocks
-are nevertheless kept off the primary networks by a noglobal attribute at the
-top-level port, and run on general routing beside their pins. nextpnr gives a
-clock with other than clock loads one of networks 0 to 7, but it assigns the
-networks in turn, starting from the clock with the fewest clock loads, and a
-clock with only clock loads takes the lowest free network. The eight receive
-clocks, with about 60 loads each, would therefore take networks 0 to 7 before
-the core, transmit, SDRAM and USB clocks are reached, and those would fall
-back to general routing. A test design with eight receive-style clocks
-(IDDRX1F, flip-flops and a TRELLIS_DPR16X4 write port each) and six block-RAM
-clocks of 300 flip-flops each shows exactly that: the receive clocks get
-networks 0 to 7 and no block-RAM clock gets a network. The core, transmit,
-SDRAM, USB and oscillator clocks, the forwarded SDRAM clock and the core reset
-(section 3) use the primary networks.
+so no receive clock reaches a block RAM or a logic input. Each RXC is buffered
+by a DCCA in clock_plant (clocks.receive[n].buffer) and reaches its loads as
+rx_clk[n] on a primary network, as every other clock does (section 1.1).
 
 The clocks are listed below. The nets are named as they appear after
-synthesis, which is also the name used in the LPF.
+synthesis, which is also the name used in the LPF. A receive clock is
+constrained at its pin (rgmii_rxc[n]), and nextpnr carries the constraint
+through the buffer to rx_clk[n].
 
 ================  =========  ==============================  ===========================  =====================
 Clock             Frequency  Source                          Net                          Users
@@ -48,7 +39,7 @@ core_clk          50 MHz     main PLL CLKOS2                 clocks.core_clk    
 sdram_clk_shift   100 MHz    main PLL CLKOS3, 270 degrees    clocks.sdram_clk_shift       forwarded SDRAM clock
 usb_clk           60 MHz     bridge PLL CLKOP                clocks.usb_clk               host bridge
 usb_clkout        60 MHz     bridge chip, A19                usb_clkout                   bridge PLL only
-rx_clk[n]         125 MHz    PHY n RXC, PCLKT pin            rgmii_rxc[n]                 pin capture and sample
+rx_clk[n]         125 MHz    PHY n RXC, PCLKT pin, DCCA      rgmii_rxc[n]                 pin capture and sample
                                                                                           buffer writes n,
                                                                                           clock-loss detector n
 ================  =========  ==============================  ===========================  =====================
@@ -57,6 +48,81 @@ The register clock of the subsystem is core_clk with a one-in-two enable in the
 FPGA build, so it is not a separate net. The SDRAM clock pin (sdram_clk) is
 clocks.sdram_clk_shift forwarded through an ODDRX1F in the SDRAM pin block, as
 given in shoal-iptfs Trace Capture and Readout, section 9.2.
+
+1.1 Global networks
+-------------------
+
+Every clock and the core reset run on the sixteen primary networks, and
+nextpnr 0.11.1 assigns them. It promotes every instantiated DCCA and every
+other net with at least five clock loads, and gives each buffer a network
+when it routes the globals. It takes the buffers in the order of its cell
+store: first those that it inserted itself, from the clock with the fewest
+clock loads, then the instantiated ones in descending order of name. Each
+takes the lowest free network. A buffer with any load other than a clock
+pin (a block-RAM clock, a PLL reference input, an LSR) can take only
+networks 0 to 7. One that finds them taken is skipped without a message,
+and its net is left unrouted.
+
+Six buffers have logic loads, and the forwarded SDRAM clock, served first,
+takes one more of networks 0 to 7. The receive buffers must therefore be
+served last. Their names sort below core_reset_buffer, so they take
+networks 7 to 14. Promoted by nextpnr itself, with 120 weighted clock loads
+each (an I/O register counts 11), they would be served before the USB,
+SDRAM, transmit and core clocks and take their networks. flow/floorplan.py
+replays the assignment before placement and stops a run that would leave a
+buffer without a network (shoal-iptfs Floorplan, section 6).
+
+The order was taken from nextpnr's logs on the small design
+tests/cases/flow/global_networks.v, which has the clock plant, eight
+receive-style clocks with IDDRX1F cells, flip-flops and a distributed-RAM
+write port each, four block-RAM clocks with 300 flip-flops each, the core
+reset buffer and the forwarded SDRAM clock. It was synthesized with
+``synth_ecp5 -nowidelut`` in three arrangements and routed with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf
+constraints/shoal_top.lpf --placer static --seed 1`` at commit 8040851. The
+networks are listed below.
+
+================================  ===========================  =============================
+Receive clock buffers             Networks                     Global nets left unrouted
+================================  ===========================  =============================
+none, promoted by nextpnr         osc_clk 0, SDRAM clock out   usb_clk, tx_clk, sdram_clk,
+(``-DPROMOTED``)                  1, receive clocks 2 to 9     core_clk, core_reset
+instantiated as                   oscillator, SDRAM clock out  core_reset
+rgmii[n].receive_buffer           and block-RAM clocks 0 to
+(``-DSTARVED``)                   5, receive clocks 6 to 13
+clock_plant,                      oscillator, SDRAM clock out  none
+clocks.receive[n].buffer          and block-RAM clocks 0 to
+                                  5, core reset 6, receive
+                                  clocks 7 to 14
+================================  ===========================  =============================
+
+nextpnr ended normally in every arrangement. It gives an unrouted global
+net no delay, so in the first arrangement it reported the starved block-RAM
+clocks above 500 MHz.
+flow/check_timing.py fails the first two on the unrouted nets.
+
+The networks of the whole design are listed below from the routed netlist
+of ``make pnr SEED=1`` and ``make pnr SEED=2`` at commit 816b016, read by
+flow/check_timing.py at commit 766d90b. Both seeds have the same networks,
+and they are the ones that flow/floorplan.py predicted.
+
+=======  ======================  ============================================
+Network  Net                     Loads other than clock pins
+=======  ======================  ============================================
+0        clocks.sdram_clk_shift  none
+1        osc_clk                 main PLL reference input
+2        clocks.usb_clk          6 block-RAM clock ports
+3        clocks.sdram_clk        6 block-RAM clock ports
+4        clocks.tx_clk           20 block-RAM clock ports
+5        clocks.core_clk         354 block-RAM clock ports
+6        core_reset              20,097 LSR, 987 CE and 776 LUT inputs
+7 to 14  rx_clk[7] to rx_clk[0]  none
+15       free
+=======  ======================  ============================================
+
+nextpnr gives a global net no routing delay, so its hold analysis sees no
+skew on any of these clocks. The real skew of a primary network is not
+modelled (section 5).
 
 2 PLL settings
 ==============
@@ -299,16 +365,37 @@ flow/check_timing.py then fails the run in any of these cases:
 3. a clock misses its target, or its constraint in the report differs from
    the LPF,
 4. the report holds a clock that the LPF does not constrain,
-5. a hold check fails, or the hold check could not run.
+5. a global net is not routed on exactly one network, a net with logic loads
+   is on network 8 or above, or a block RAM is clocked from a net that is not
+   global,
+6. a hold check fails, its verdict differs from nextpnr's, or it could not
+   run.
 
-nextpnr does not analyse hold for this device, so the checker does it. The
-detailed net timings give the earliest arrival of every clocked input after
-the launching edge, clock-to-output included. Each input launched from the
-same clock must arrive after its hold time from the Trellis timing database
-for grade 8 (the largest hold of the cell type is used) plus a clock skew
-margin of 0.1 ns. The margin is assumed, because nextpnr models the clock
-network as ideal. Paths between clocks are not checked for hold, as they are
-asynchronous.
+A clock that reaches its loads through an instantiated DCCA is reported
+under the buffer's output net (rx_clk[n]) and matched to the LPF constraint
+of the buffer's input (rgmii_rxc[n]).
+
+nextpnr checks hold after routing and logs each violation, and logs nothing
+when there is none. The checker repeats the calculation. The detailed net
+timings give the earliest arrival of every clocked input, counted from the
+clock source and including the launch clock's routing and the
+clock-to-output time. nextpnr gives a global net no routing delay, so on a
+clock that runs on a global network the slack is that arrival less the hold
+time of the input pin, from the Trellis timing database for grade 8 (the
+largest value of the cell's modes). The checker fails when it finds a
+violation and nextpnr's log does not, or the reverse. The report does not
+give the capture clock's routing of a clock on general routing, so the
+inputs of such a clock are not checked and the run fails. Paths between
+clocks are not checked for hold, as they are asynchronous.
+
+The real skew of a primary network is modelled neither by nextpnr nor by
+the checker. The checker therefore also reports the number of inputs with
+less than 0.1 ns of hold slack. Until commit 766d90b the checker took the
+largest hold of each cell type (0.323 ns, the block RAM's WEB) for every
+input plus an assumed skew of 0.1 ns, and found block-RAM address inputs
+0.010 ns short (record 2026-12-22-full-size, section 8). Checked again with
+commit 766d90b, the worst of them (ADB4 of an encap buffer block, seed 4 of
+commit 4ec98d9) has 0.327 ns of slack against its own hold of 0.086 ns.
 
 flow/check_clocks.py compares every FREQUENCY constraint of the LPF with the
 clock table of section 1 and fails on a missing, extra, repeated or wrong

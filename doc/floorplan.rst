@@ -14,9 +14,10 @@ unit gathers around its blocks, so the plan of the blocks is the floorplan
 of the design.
 
 The plan is set by flow/floorplan.py, which nextpnr runs before placement
-(``--pre-place``). The script reads the block-RAM sites and the placed RGMII
-pins through nextpnr, binds every block and writes the sites of each group
-into floorplan.txt in the build folder of the run. It stops the run if a
+(``--pre-place``). The script checks the assignment of the global networks
+(section 6), reads the block-RAM sites and the placed RGMII pins through
+nextpnr, binds every block and writes the networks and the sites of each
+group into floorplan.txt in the build folder of the run. It stops the run if a
 block belongs to no group, if a group has the wrong number of blocks or if
 a row has too few sites, so a renamed instance shows at once.
 
@@ -133,8 +134,34 @@ distributed-RAM write ports, which block 2,096 more LUTs, so 71,469 of the
 placer inserts no filler cells above its target fill of 70 %, so every part
 of the device is placed at about the same density.
 
-6 Diagnostic runs
+6 Global networks
+=================
+
+Before it binds the blocks, flow/floorplan.py replays the assignment of the
+sixteen primary networks that nextpnr 0.11.1 makes later, when it routes the
+globals. nextpnr takes the clock buffers (DCCA) in the order of its cell
+store, which is the order in which the script sees them: first the buffers
+that it inserted itself, from the clock with the fewest clock loads, then
+the instantiated buffers in descending order of name. Each takes the lowest
+free network. A buffer whose net has any load other than a clock pin (a
+block-RAM clock, a PLL input, an LSR) can take only networks 0 to 7, and
+one that finds them taken is skipped without a message, which leaves its net
+unrouted. The script stops the run before placement when a buffer would be
+skipped or when a block RAM is clocked from a net without a buffer, and
+writes the assignment into floorplan.txt. The networks of the design are
+listed in shoal-iptfs Clock and Reset Plan, section 1.
+
+The replay was compared with nextpnr's own log (``routing clock net ... using
+global n``) on the small design tests/cases/flow/global_networks.v and on the
+whole design, and agreed on every network. ``make flow-test`` runs it on the
+small design twice. With the receive buffers of clock_plant it passes, and
+with receive buffers named to sort above core_reset_buffer (``-DSTARVED``)
+it stops on the core reset.
+
+7 Diagnostic runs
 =================
 
 ``make pnr FLOORPLAN=off`` places without binding the blocks, and its
 floorplan.txt says so. It is a diagnostic run only, and ``make release-pnr`` refuses it.
+``FLOORPLAN=networks`` replays the global networks and binds nothing, for
+test designs that have no block-RAM plan.
