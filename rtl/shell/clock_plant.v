@@ -146,13 +146,11 @@ module clock_plant (
     // Receive clock buffers
     // -----------------------------------------------------------------------
 
-    // nextpnr 0.11.1 hands out global networks first to the buffers that it
-    // inserts itself, then to instantiated buffers in descending order of
-    // name, and a clock with any load other than a clock pin can take only
-    // networks 0 to 7. These buffers drive clock pins only, and their names
-    // (clocks.receive[n]) sort below core_reset_buffer, so they are served
-    // last and take networks 8 and up. flow/floorplan.py stops the run if
-    // the order ever starves a block-RAM clock or the core reset.
+    // nextpnr 0.11.1 serves its own clock buffers first and instantiated
+    // ones in descending order of name, and a clock with logic loads finds
+    // only networks 0 to 7. These names sort below core_reset_buffer, so the
+    // receive clocks are served last and take networks 7 to 14.
+    // flow/floorplan.py stops a run whose order would starve a clock.
     genvar port;
     generate
         for (port = 0; port < 8; port = port + 1) begin : receive
