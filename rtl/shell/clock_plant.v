@@ -1,19 +1,22 @@
 // ---------------------------------------------------------------------------
-// clock_plant.v  Main and bridge PLLs
+// clock_plant.v  PLLs and receive clock buffers
 // ---------------------------------------------------------------------------
 
 module clock_plant (
-    input  wire osc_clk,
-    input  wire usb_clkout,
+    input  wire       osc_clk,
+    input  wire       usb_clkout,
+    input  wire [7:0] rgmii_rxc,
 
-    output wire tx_clk,
-    output wire sdram_clk,
-    output wire core_clk,
-    output wire sdram_clk_shift,
-    output wire main_locked,
+    output wire       tx_clk,
+    output wire       sdram_clk,
+    output wire       core_clk,
+    output wire       sdram_clk_shift,
+    output wire       main_locked,
 
-    output wire usb_clk,
-    output wire usb_locked
+    output wire       usb_clk,
+    output wire       usb_locked,
+
+    output wire [7:0] rx_clk
 );
 
     // -----------------------------------------------------------------------
@@ -138,5 +141,25 @@ module clock_plant (
         .REFCLK       (),
         .CLKINTFB     ()
     );
+
+    // -----------------------------------------------------------------------
+    // Receive clock buffers
+    // -----------------------------------------------------------------------
+
+    // nextpnr 0.11.1 serves its own clock buffers first and instantiated
+    // ones in descending order of name, and a clock with logic loads finds
+    // only networks 0 to 7. These names sort below core_reset_buffer, so the
+    // receive clocks are served last and take networks 7 to 14.
+    // flow/floorplan.py stops a run whose order would starve a clock.
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : receive
+            DCCA buffer (
+                .CLKI (rgmii_rxc[port]),
+                .CE   (1'b1),
+                .CLKO (rx_clk[port])
+            );
+        end
+    endgenerate
 
 endmodule
