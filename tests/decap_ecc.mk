@@ -20,7 +20,7 @@ endef
 .PHONY: test-decap-ecc
 
 # A corrected word must leave every case passing. The planted drain parses
-# the word before correction without the stall, and must fail.
+# the word before correction, and must fail.
 test-decap-ecc:
 	$(call decap_ecc_build,$(DECAP_ECC_BUILD)/clean,)
 	for name in $(DECAP_ECC_CASES); do \
@@ -29,7 +29,7 @@ test-decap-ecc:
 	done
 	rm -rf $(DECAP_ECC_BUILD)/planted/rtl
 	mkdir -p $(DECAP_ECC_BUILD)/planted/rtl
-	sed 's/&& !fixed_valid && read_flagged;/\&\& 1'"'"'b0;/' rtl/core/decap_drain.v \
+	sed 's/wire \[63:0\] word_data = loop_word;/wire [63:0] word_data = read_raw[63:0];/' rtl/core/decap_drain.v \
 	    > $(DECAP_ECC_BUILD)/planted/rtl/decap_drain.v
 	! cmp -s rtl/core/decap_drain.v $(DECAP_ECC_BUILD)/planted/rtl/decap_drain.v
 	$(call decap_ecc_build,$(DECAP_ECC_BUILD)/planted,$(DECAP_ECC_BUILD)/planted/rtl)
