@@ -29,9 +29,9 @@ test-decap-ecc:
 	done
 	rm -rf $(DECAP_ECC_BUILD)/planted/rtl
 	mkdir -p $(DECAP_ECC_BUILD)/planted/rtl
-	sed 's/= raw ^ (syndrome == column);/= raw;/' rtl/common/secded_leading.v \
-	    > $(DECAP_ECC_BUILD)/planted/rtl/secded_leading.v
-	! cmp -s rtl/common/secded_leading.v $(DECAP_ECC_BUILD)/planted/rtl/secded_leading.v
+	sed 's/wire \[63:0\] word_data = loop_word;/wire [63:0] word_data = read_raw[63:0];/' rtl/core/decap_drain.v \
+	    > $(DECAP_ECC_BUILD)/planted/rtl/decap_drain.v
+	! cmp -s rtl/core/decap_drain.v $(DECAP_ECC_BUILD)/planted/rtl/decap_drain.v
 	$(call decap_ecc_build,$(DECAP_ECC_BUILD)/planted,$(DECAP_ECC_BUILD)/planted/rtl)
 	if python3 tests/subsystem/run_cases.py short $(DECAP_ECC_BUILD)/planted/tb_subsystem \
 	       --build $(DECAP_ECC_BUILD)/planted/runs --only smoke; then \

@@ -168,70 +168,112 @@ module decap_drain (
     // Word under parse
     // ------------------------------------------------------------------------
 
-    // The decision reads at most six bytes from the start or fetch lane, and
-    // that lane comes from registers. The raw word is rotated to it while the
-    // syndrome forms, and only those six bytes are corrected in the loop. The
-    // segment data and its error flag come from the full decoder beside it.
-    wire [2:0]  rotation = fetch ? fetch_lane : start_lane;
-    wire [63:16] parsed;
+    // The parse takes a corrected copy of its own, built without the error
+    // flags, so that synthesis can fold each column match into the tests
+    // that read the bit. The segment data and its error flag come from the
+    // full decoder beside the loop.
+    wire [63:0] loop_word;
 
-    secded_leading #(
-        .BYTES        (6)
-    ) loop_correct (
-        .data         (read_raw[63:0]),
-        .check        (read_raw[71:64]),
-        .rotation     (rotation),
-        .leading_data (parsed)
+    secded_correct loop_correct (
+        .data           (read_raw[63:0]),
+        .check          (read_raw[71:64]),
+        .corrected_data (loop_word)
     );
+
+    wire [63:0] word_data = loop_word;
 
     // ------------------------------------------------------------------------
     // Parse
     // ------------------------------------------------------------------------
 
-    // Header fields at the decision lane
-    wire [3:0]  version     = parsed[63:60];
-    wire [15:0] ipv4_length = parsed[47:32];
-    wire [15:0] ipv6_length = parsed[31:16];
-    wire [15:0] pair        = parsed[63:48];
-    wire [15:0] joined      = {fetch_high, parsed[63:56]};
-
-    wire        version_pad  = (version == 4'd0);
-    wire        version_ipv4 = (version == 4'd4);
-    wire        version_ipv6 = (version == 4'd6);
-
-    // Whether the whole length is in the word, from registers only
-    wire        ipv4_whole = last_word ? (start_lane == 3'd0) : (start_lane < 3'd5);
-    wire        ipv6_whole = !last_word && (start_lane < 3'd3);
+    // Per-lane tests, taken straight from the word and selected afterwards by
+    // one-hot lanes that depend on registers only, to keep the parse shallow.
+    reg  [7:0]  lane_pad;
+    reg  [7:0]  lane_ipv4;
+    reg  [7:0]  lane_ipv6;
+    reg  [4:0]  ipv4_valid_at;
+    reg  [4:0]  ipv4_fits_at;
+    reg  [2:0]  ipv6_fits_at;
+    reg  [3:0]  pair_valid_at;
+    reg  [3:0]  pair_fits_at;
+    reg  [15:0] pair;
+    integer     lane;
 
     wire        fetch_bound_valid = !fetch_ipv6 || room_ipv6_valid;
-    wire [15:0] fetch_bound       = fetch_ipv6 ? room_ipv6 : room;
 
+    // Lengths at bytes 0 to 3 are tested against the fetch bound during a
+    // fetch and against the room otherwise, so one comparison serves both.
     // A length fits when the bound is not below it. That is written as a
     // less-than, which maps to the carry chain alone, because a
     // less-or-equal adds a 16-bit equality test in LUTs beside the chain.
-    wire        ipv4_valid = (ipv4_length >= IPV4_MINIMUM);
-    wire        ipv4_fits  = !(room < ipv4_length);
-    wire        ipv6_fits  = room_ipv6_valid && !(room_ipv6 < ipv6_length);
+    wire [15:0] low_bound         = (fetch && fetch_ipv6) ? room_ipv6 : room;
+    reg  [3:0]  low_fits_at;
 
-    // Outcome of a packet start
-    wire        known_ipv4     = version_ipv4 && ipv4_whole;
-    wire        known_ipv6     = version_ipv6 && ipv6_whole;
-    wire        start_send     = (known_ipv4 && ipv4_valid && ipv4_fits) || (known_ipv6 && ipv6_fits);
-    wire        start_short    = (known_ipv4 && ipv4_valid && !ipv4_fits) || (known_ipv6 && !ipv6_fits);
-    wire        start_deferred = (version_ipv4 && !ipv4_whole) || (version_ipv6 && !ipv6_whole);
-    wire        start_stop     = version_pad || !(version_ipv4 || version_ipv6) || (known_ipv4 && !ipv4_valid);
-    wire        start_pad      = version_pad;
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            lane_pad[lane]  = (word_data[63 - 8*lane -: 4] == 4'd0);
+            lane_ipv4[lane] = (word_data[63 - 8*lane -: 4] == 4'd4);
+            lane_ipv6[lane] = (word_data[63 - 8*lane -: 4] == 4'd6);
+        end
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            pair = word_data[63 - 8*lane -: 16];
+            low_fits_at[lane] = !(low_bound < pair);
+        end
+        for (lane = 0; lane < 5; lane = lane + 1) begin
+            pair = word_data[47 - 8*lane -: 16];
+            ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
+            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(room < pair);
+        end
+        for (lane = 0; lane < 3; lane = lane + 1) begin
+            pair = word_data[31 - 8*lane -: 16];
+            ipv6_fits_at[lane]  = room_ipv6_valid && !(room_ipv6 < pair);
+        end
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            pair = word_data[63 - 8*lane -: 16];
+            pair_valid_at[lane] = fetch_ipv6 || (pair >= IPV4_MINIMUM);
+            pair_fits_at[lane]  = fetch_bound_valid && low_fits_at[lane];
+        end
+    end
 
-    // Outcome of a fetched length, tested with and without a high byte
-    // already held and selected afterwards
-    wire        pair_valid   = fetch_ipv6 || (pair >= IPV4_MINIMUM);
-    wire        pair_fits    = fetch_bound_valid && !(fetch_bound < pair);
-    wire        joined_valid = fetch_ipv6 || (joined >= IPV4_MINIMUM);
-    wire        joined_fits  = fetch_bound_valid && !(fetch_bound < joined);
-    wire        fetch_valid  = fetch_have_high ? joined_valid : pair_valid;
-    wire        fetch_fits   = fetch_have_high ? joined_fits  : pair_fits;
+    wire [15:0] joined        = {fetch_high, word_data[63:56]};
+    wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
+    wire        joined_fits   = fetch_bound_valid && !(low_bound < joined);
 
-    wire [15:0] fetched_length = fetch_have_high ? joined : pair;
+    // One-hot lanes, and per lane whether the whole length is in the word
+    wire [7:0]  start_select = 8'd1 << start_lane;
+    wire [3:0]  fetch_select = 4'd1 << fetch_lane[1:0];
+    wire [7:0]  ipv4_whole   = last_word ? 8'b0000_0001 : 8'b0001_1111;
+    wire [7:0]  ipv6_whole   = last_word ? 8'b0000_0000 : 8'b0000_0111;
+
+    // Outcome of a packet start at each lane, then selected
+    wire [7:0]  known_ipv4   = lane_ipv4 & ipv4_whole;
+    wire [7:0]  known_ipv6   = lane_ipv6 & ipv6_whole;
+    wire [7:0]  send_at      = (known_ipv4 & {3'd0, ipv4_valid_at & ipv4_fits_at}) |
+                               (known_ipv6 & {5'd0, ipv6_fits_at});
+    wire [7:0]  invalid_at   = known_ipv4 & {3'd0, ~ipv4_valid_at};
+    wire [7:0]  short_at     = (known_ipv4 & {3'd0, ipv4_valid_at & ~ipv4_fits_at}) |
+                               (known_ipv6 & {5'd0, ~ipv6_fits_at});
+    wire [7:0]  deferred_at  = (lane_ipv4 & ~ipv4_whole) | (lane_ipv6 & ~ipv6_whole);
+    wire [7:0]  stop_at      = lane_pad | ~(lane_pad | lane_ipv4 | lane_ipv6) | invalid_at;
+
+    wire        version_ipv6 = |(start_select & lane_ipv6);
+    wire        start_send     = |(start_select & send_at);
+    wire        start_short    = |(start_select & short_at);
+    wire        start_deferred = |(start_select & deferred_at);
+    wire        start_stop     = |(start_select & stop_at);
+    wire        start_pad      = |(start_select & lane_pad);
+
+    wire        fetch_valid  = fetch_have_high ? joined_valid : |(fetch_select & pair_valid_at);
+    wire        fetch_fits   = fetch_have_high ? joined_fits  : |(fetch_select & pair_fits_at);
+
+    // Length value for the start update, through a byte rotator off the
+    // decision path
+    wire [2:0]  rotation    = fetch ? fetch_lane : start_lane;
+    wire [63:0] rotate_one  = rotation[0] ? {word_data[55:0], word_data[63:56]} : word_data;
+    wire [63:0] rotate_two  = rotation[1] ? {rotate_one[47:0], rotate_one[63:48]} : rotate_one;
+    wire [63:16] parsed     = rotation[2] ? {rotate_two[31:0], rotate_two[63:48]} : rotate_two[63:16];
+
+    wire [15:0] fetched_length = fetch_have_high ? {fetch_high, parsed[63:56]} : parsed[63:48];
     wire [15:0] fetched_packet = fetch_ipv6 ? fetched_length + 16'd40 : fetched_length;
     wire [15:0] ipv6_packet    = parsed[31:16] + 16'd40;
     wire [15:0] packet_length  = fetch ? fetched_packet : (version_ipv6 ? ipv6_packet : parsed[47:32]);

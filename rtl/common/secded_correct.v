@@ -1,14 +1,11 @@
 // ---------------------------------------------------------------------------
-// secded_leading.v  Hsiao (72,64) correction of a byte-rotated word's lead
+// secded_correct.v  Hsiao (72,64) correction without error flags
 // ---------------------------------------------------------------------------
 
-module secded_leading #(
-    parameter BYTES = 6
-) (
-    input  wire [63:0]          data,
-    input  wire [7:0]           check,
-    input  wire [2:0]           rotation,
-    output wire [8*BYTES-1:0]   leading_data
+module secded_correct (
+    input  wire [63:0] data,
+    input  wire [7:0]  check,
+    output wire [63:0] corrected_data
 );
 
     // ------------------------------------------------------------------------
@@ -54,9 +51,11 @@ module secded_leading #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Syndrome
+    // Syndrome and correction
     // ------------------------------------------------------------------------
 
+    // Every syndrome bit is its own XOR tree over its members, and every data
+    // bit compares the syndrome with its own column, so no term is shared.
     wire [7:0] syndrome;
 
     genvar check_index, index;
@@ -65,31 +64,9 @@ module secded_leading #(
             localparam [63:0] MEMBERS = members(check_index);
             assign syndrome[check_index] = check[check_index] ^ (^(data & MEMBERS));
         end
-    endgenerate
 
-    // ------------------------------------------------------------------------
-    // Rotated bits and their columns
-    // ------------------------------------------------------------------------
-
-    // The rotation comes from registers, so each output bit's data select
-    // and column are settled while the syndrome is still being formed.
-    generate
-        for (index = 64 - 8*BYTES; index < 64; index = index + 1) begin : leading_bit
-            reg        raw;
-            reg  [7:0] column;
-            integer    shift;
-
-            always @(*) begin
-                raw    = 1'b0;
-                column = 8'd0;
-                for (shift = 0; shift < 8; shift = shift + 1)
-                    if (rotation == shift[2:0]) begin
-                        raw    = data[(index - 8*shift) & 63];
-                        column = COLUMNS[8*((index - 8*shift) & 63) +: 8];
-                    end
-            end
-
-            assign leading_data[index - (64 - 8*BYTES)] = raw ^ (syndrome == column);
+        for (index = 0; index < 64; index = index + 1) begin : column_match
+            assign corrected_data[index] = data[index] ^ (syndrome == COLUMNS[8*index +: 8]);
         end
     endgenerate
 
