@@ -54,8 +54,7 @@ module secded_correct (
     // Syndrome and correction
     // ------------------------------------------------------------------------
 
-    // Every syndrome bit is its own XOR tree over its members, and every data
-    // bit compares the syndrome with its own column, so no term is shared.
+    // One XOR tree per syndrome bit and one column compare per data bit
     wire [7:0] syndrome;
 
     genvar check_index, index;

@@ -168,10 +168,9 @@ module decap_drain (
     // Word under parse
     // ------------------------------------------------------------------------
 
-    // The parse takes a corrected copy of its own, built without the error
-    // flags, so that synthesis can fold each column match into the tests
-    // that read the bit. The segment data and its error flag come from the
-    // full decoder beside the loop.
+    // The parse takes a corrected copy of its own from a decoder without
+    // error flags, so the flags and the queue's fanout stay off the loop.
+    // The segment data and its error flag come from the full decoder beside it.
     wire [63:0] loop_word;
 
     secded_correct loop_correct (
