@@ -668,16 +668,17 @@ offset of the next held payload. When a payload that it spans is at or above
 the head, the lane waits for it. A payload is freed when its last byte has been
 sent or skipped.
 
-The drain loop reads one word of the head slot per cycle, corrects it,
-parses it and chooses the next read address in the same cycle, with the
-memory's one-cycle read latency and no output register. The next read address
-itself comes from registered state only. The parse takes the word as
-corrected by a SECDED decoder of its own inside the loop, which has no error
-flags (section 2.2). The bytes that are queued for the inner packet, and the
-uncorrectable flag of the word, come from the full decoder beside the loop.
-Every word that is read is parsed in the cycle after its address, so a word
-with a corrected error takes one cycle, like a clean one. Because a packet is
-sent only when all of it is held, the inner transmitter never underruns.
+The drain loop reads one word of the head slot per cycle, parses it and
+chooses the next read address in the same cycle, with the memory's one-cycle
+read latency and no output register. The next read address itself comes from
+registered state only. The parse uses the word as the memory gives it, and
+the SECDED syndrome is checked beside it. A word with a nonzero syndrome
+stalls the loop for one cycle, its read address is repeated, and it is parsed
+in the next cycle from a registered copy of the corrected word, so a clean
+word takes one cycle and a corrected word two. The correction of the plan
+inside the one-cycle loop reached 42.3 MHz out of context, below the core
+clock, which is why the decoder left the loop. Because a packet is sent only
+when all of it is held, the inner transmitter never underruns.
 
 5.6 Gap timer
 -------------

@@ -17,33 +17,11 @@ define decap_ecc_build
 	    || { grep -E '%Error' $(1)/build.log | head -20; echo "decap-ecc: build in $(1) failed"; exit 1; }
 endef
 
-.PHONY: test-decap-ecc test-secded-correct
-
-DECAP_ECC_UNIT    := $(DECAP_ECC_BUILD)/unit
-DECAP_ECC_DECODER := rtl/common/secded_encode.v rtl/common/secded_decode.v
-
-# The loop decoder must agree with the full decoder on every single flip and
-# on a double flip per bit. The planted copy compares each bit with the
-# column of its neighbour, and must fail.
-test-secded-correct:
-	mkdir -p $(DECAP_ECC_UNIT)
-	iverilog -g2005 -s tb_secded_correct -o $(DECAP_ECC_UNIT)/clean.vvp \
-	    tests/unit/secded_correct/tb_secded_correct.v rtl/common/secded_correct.v $(DECAP_ECC_DECODER)
-	vvp -n $(DECAP_ECC_UNIT)/clean.vvp > $(DECAP_ECC_UNIT)/clean.log
-	grep '^PASS tb_secded_correct' $(DECAP_ECC_UNIT)/clean.log
-	sed 's/(syndrome == COLUMNS\[8\*index +: 8\])/(syndrome == COLUMNS[8*(index ^ 1) +: 8])/' \
-	    rtl/common/secded_correct.v > $(DECAP_ECC_UNIT)/planted.v
-	! cmp -s rtl/common/secded_correct.v $(DECAP_ECC_UNIT)/planted.v
-	iverilog -g2005 -s tb_secded_correct -o $(DECAP_ECC_UNIT)/planted.vvp \
-	    tests/unit/secded_correct/tb_secded_correct.v $(DECAP_ECC_UNIT)/planted.v $(DECAP_ECC_DECODER)
-	vvp -n $(DECAP_ECC_UNIT)/planted.vvp > $(DECAP_ECC_UNIT)/planted.log
-	if grep -q '^FAIL tb_secded_correct' $(DECAP_ECC_UNIT)/planted.log; then \
-	    echo "secded-correct: planted column swap caught"; \
-	else echo "secded-correct: FAIL, planted column swap not caught"; exit 1; fi
+.PHONY: test-decap-ecc
 
 # A corrected word must leave every case passing. The planted drain parses
-# the word before correction, and must fail.
-test-decap-ecc: test-secded-correct
+# the word before correction without the stall, and must fail.
+test-decap-ecc:
 	$(call decap_ecc_build,$(DECAP_ECC_BUILD)/clean,)
 	for name in $(DECAP_ECC_CASES); do \
 	    python3 tests/subsystem/run_cases.py short $(DECAP_ECC_BUILD)/clean/tb_subsystem \
@@ -51,7 +29,7 @@ test-decap-ecc: test-secded-correct
 	done
 	rm -rf $(DECAP_ECC_BUILD)/planted/rtl
 	mkdir -p $(DECAP_ECC_BUILD)/planted/rtl
-	sed 's/wire \[63:0\] word_data = loop_word;/wire [63:0] word_data = read_raw[63:0];/' rtl/core/decap_drain.v \
+	sed 's/&& !fixed_valid && read_flagged;/\&\& 1'"'"'b0;/' rtl/core/decap_drain.v \
 	    > $(DECAP_ECC_BUILD)/planted/rtl/decap_drain.v
 	! cmp -s rtl/core/decap_drain.v $(DECAP_ECC_BUILD)/planted/rtl/decap_drain.v
 	$(call decap_ecc_build,$(DECAP_ECC_BUILD)/planted,$(DECAP_ECC_BUILD)/planted/rtl)

@@ -31,8 +31,9 @@ module decap_drain (
     // Slot memory read port
     output wire         read_enable,
     output wire [11:0]  read_address,
-    input  wire [71:0]  read_raw,
+    input  wire [63:0]  read_raw,
     input  wire [63:0]  read_data,
+    input  wire         read_flagged,
     input  wire         read_uncorrectable,
 
     // Outcomes, one cycle each
@@ -168,18 +169,16 @@ module decap_drain (
     // Word under parse
     // ------------------------------------------------------------------------
 
-    // The parse takes a corrected copy of its own from a decoder without
-    // error flags, so the flags and the queue's fanout stay off the loop.
-    // The segment data and its error flag come from the full decoder beside it.
-    wire [63:0] loop_word;
+    // The parse takes the word before correction. A word with a nonzero
+    // syndrome stalls the loop for a cycle and is parsed from its corrected
+    // copy in the next, which keeps the decoder off the loop. The address
+    // chosen in the stalled cycle is chosen again, so no read is lost.
+    reg         fixed_valid;
+    reg  [63:0] fixed_word;
+    reg         fixed_error;
 
-    secded_correct loop_correct (
-        .data           (read_raw[63:0]),
-        .check          (read_raw[71:64]),
-        .corrected_data (loop_word)
-    );
-
-    wire [63:0] word_data = loop_word;
+    wire [63:0] word_data  = fixed_valid ? fixed_word : read_raw;
+    wire        fix_needed = (mode == MODE_RUN) && !fixed_valid && read_flagged;
 
     // ------------------------------------------------------------------------
     // Parse
@@ -317,14 +316,31 @@ module decap_drain (
     wire        body_slot_end = body_last && last_word && (end_lane == 4'd4);
     wire        slot_done     = body_slot_end || (parse_here && start_stop) || decide_malformed;
 
-    wire        word_error = read_uncorrectable;
+    wire        word_error = fixed_valid && fixed_error;
 
-    wire        run = (mode == MODE_RUN) && !hold;
+    wire        run = (mode == MODE_RUN) && !hold && !fix_needed;
+
+    // Corrected copy of a flagged word
+    always @(posedge clk) begin
+        if (reset) begin
+            fixed_valid <= 1'b0;
+            fixed_word  <= 64'd0;
+            fixed_error <= 1'b0;
+        end else if (clock_enable) begin
+            if (fix_needed) begin
+                fixed_valid <= 1'b1;
+                fixed_word  <= read_data;
+                fixed_error <= read_uncorrectable;
+            end else if (run) begin
+                fixed_valid <= 1'b0;
+            end
+        end
+    end
 
     // Every word that runs is queued, and the realigner passes over the
     // ones that carry no bytes, to keep the parse off the queue write.
     assign segment_valid = run;
-    assign segment = {read_data,
+    assign segment = {word_data,
                       body_valid, body_top, body_last, packet_error || word_error,
                       head_valid, head_lane, last_word, head_ipv6};
 

@@ -73,7 +73,7 @@ module decap_lane #(
     wire [71:0]  macro_word;
 
     // The SECDED wrapper is assembled here from its parts, because the drain
-    // corrects its own copy of the macro output inside its loop.
+    // parses the word before correction and needs the macro output as well.
     secded_encode encoder (
         .data  (write_data),
         .check (write_check)
@@ -337,8 +337,9 @@ module decap_lane #(
         .start_ready        (start_ready),
         .read_enable        (read_enable),
         .read_address       (read_address),
-        .read_raw           (slot_word),
+        .read_raw           (slot_word[63:0]),
         .read_data          (read_data),
+        .read_flagged       (read_corrected || read_uncorrectable),
         .read_uncorrectable (read_uncorrectable),
         .release_valid      (release_valid),
         .release_slot       (release_slot),
