@@ -675,10 +675,14 @@ registered state only. The parse uses the word as the memory gives it, and
 the SECDED syndrome is checked beside it. A word with a nonzero syndrome
 stalls the loop for one cycle, its read address is repeated, and it is parsed
 in the next cycle from a registered copy of the corrected word, so a clean
-word takes one cycle and a corrected word two. The correction of the plan
-inside the one-cycle loop reached 42.3 MHz out of context, below the core
-clock, which is why the decoder left the loop. Because a packet is sent only
-when all of it is held, the inner transmitter never underruns.
+word takes one cycle and a corrected word two. The decoder is kept out of
+the loop because no design with the correction inside has met the core clock
+with margin. The first reached 42.3 MHz out of context. Two later designs on
+the present lane, one correcting the whole word and one correcting only the
+six bytes at the decision lane, reached 51.5 to 53.5 MHz out of context, and
+the first of them 47.6 MHz on core_clk in the whole design on seed 1 (record
+2026-12-22-drain-ecc). Because a packet is sent only when all of it is held,
+the inner transmitter never underruns.
 
 5.6 Gap timer
 -------------
