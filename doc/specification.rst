@@ -680,7 +680,7 @@ the loop because no design with the correction inside has met the core clock
 with margin. The first reached 42.3 MHz out of context. Two later designs on
 the present lane, one correcting the whole word and one correcting only the
 six bytes at the decision lane, reached 51.5 to 53.5 MHz out of context, and
-the first of them 45.4 to 47.6 MHz on core_clk in the whole design (record
+the first of them 45.4 to 48.1 MHz on core_clk in the whole design (record
 2026-12-22-drain-ecc). Because a packet is sent only when all of it is held,
 the inner transmitter never underruns.
 

@@ -143,7 +143,7 @@ Seed  4ec98d9 placement   4ec98d9 routed      A placement         A routed
 ====  ==================  ==================  ==================  ===================
 1     49.02               52.41               42.56               47.61 FAIL
 2     50.09               54.12               46.41               45.35 FAIL
-3     49.32               55.06               45.18               not finished
+3     49.32               55.06               45.18               48.09 FAIL
 ====  ==================  ==================  ==================  ===================
 
 The placement columns are the estimates that nextpnr prints after placement,
@@ -151,31 +151,31 @@ and the routed columns its final figures (MHz). The figures of commit
 4ec98d9 are read from the logs of its release runs.
 
 On seed 1 the worst core_clk path is not in the drain. It runs from the
-quiesce request flip-flop of decap lane 1 through the window's entry search
-to a control event enable, 21.00 ns with 17.91 ns of routing, 6.62 ns of it
-on the first net. On seed 2 it is the drain loop of decap lane 1, from the
-slot block (block_row[1].deep.block_column[7], DOB3) to the enable of
-in_packet, 22.05 ns with 7.33 ns of logic and 14.72 ns of routing, 13 LUT4
-levels and one carry chain. The estimates after placement are 3.9 to 6.5
-MHz below those of commit 4ec98d9 on every seed. At that commit the drain
-loop was the worst core_clk path on seeds 2 to 4, at 18.16 to 18.48 ns
-against 15.68 ns out of context. Design A's loop grows from 18.7 ns out of
-context to 22.05 ns in the whole design, by about the same 3 ns.
+quiesce request flip-flop of decap lane 1 through the window's entry search to
+a control event enable, 21.00 ns with 17.91 ns of routing, 6.62 ns of it on
+the first net. On seed 2 it is the drain loop of decap lane 1, from the slot
+block (block_row[1].deep.block_column[7], DOB3) to the enable of in_packet,
+22.05 ns with 7.33 ns of logic and 14.72 ns of routing, 13 LUT4 levels and one
+carry chain. On seed 3 it is the drain loop of decap lane 3, 20.79 ns (7.51 ns
+of logic, 13.28 ns of routing). The estimates after placement are 3.9 to 6.5
+MHz below those of commit 4ec98d9 on each seed. At that commit the drain loop
+was the worst core_clk path on seeds 2 to 4, at 18.16 to 18.48 ns against
+15.68 ns out of context. Design A's loop grows from 18.7 ns out of context to
+20.79 and 22.05 ns in the whole design, by 2 to 3.3 ns.
 
-Design A therefore loses the core clock on seeds 1 and 2, where the
-design with the stall meets it, and the stall is kept (commit 50b250c). The
-correction inside the loop needs about 3 ns more than the lane has in the
-whole design. Section 4 gives its cause, the depth that the mapper chooses
-for the syndrome, and routing that takes 0.8 ns a level.
+Design A therefore loses the core clock on seeds 1 to 3, where the design with
+the stall meets it, and the stall is kept (commit 50b250c). The correction
+inside the loop needs about 3 ns more than the lane has in the whole design.
+Section 4 gives its cause, the depth that the mapper chooses for the syndrome,
+and routing that takes 0.8 ns a level.
 
 7 Not checked
 =============
 
 The 66.7 MHz guide is not met by either design. Design B was not placed and
-routed in the whole design, and design A to the end only on seeds 1 and 2
-(seed 3 was still routing when this record was written). On seed 1 the
-in-context delay of the drain loop was not extracted, because the report
-names only the worst path of each clock. No formal equivalence check was run, and the
-corrected path is exercised only by the single-bit pattern of the ECC bench,
-with no double error in the slot memory. The subsystem long set, the top-level
-cases and the four-state run were not run for either design.
+routed in the whole design, and design A not on seed 4. On seed 1 the
+in-context delay of the drain loop was not extracted, because the report names
+only the worst path of each clock. No formal equivalence check was run, and
+the corrected path is exercised only by the single-bit pattern of the ECC
+bench, with no double error in the slot memory. The subsystem long set, the
+top-level cases and the four-state run were not run for either design.
