@@ -7,8 +7,8 @@ Receive clocks on primary networks
 
 Commit 816b016 buffers each RXC with a DCCA in clock_plant
 (clocks.receive[n].buffer) and removes the noglobal attribute from the
-receive clock pins. ``make pnr SEED=1`` and ``make pnr SEED=2`` placed and
-routed that commit with nextpnr-ecp5 0.11.1 (static placer, router2), and
+receive clock pins. ``make pnr SEED=1``, ``SEED=2`` and ``SEED=3`` placed
+and routed that commit with nextpnr-ecp5 0.11.1 (static placer, router2), and
 flow/check_timing.py and flow/check_crossings.py of commit 766d90b were run
 by hand on each failed_report.json, as the Makefile leaves them when
 nextpnr stops on a failing clock. The netlist packs to 71,179 LUT cells,
@@ -35,7 +35,7 @@ logic loads finds only networks 0 to 7. A buffer left without a network is
 skipped silently and its net stays unrouted. The receive buffers are named
 to sort below core_reset_buffer, so they come last and take networks 7 to
 14, and flow/floorplan.py replays the assignment before placement. The
-routed logs of both seeds read::
+routed logs of every seed read::
 
     routing clock net core_reset using global 6
     routing clock net rx_clk[7] using global 7
@@ -54,26 +54,29 @@ seed 1 it reads::
 3 Results
 =========
 
-The results before and after the change are listed below.
+The results before and after the change are listed below, one row per
+seed, in MHz against the targets of 125 (receive), 50 (core), 125 (tx) and
+100 (SDRAM). Hold is given as nextpnr's count of violations and the flow
+check's count and worst slack.
 
-====================  ==========  ==============  ==============  ==============  ==============
-Clock                 Target MHz  4ec98d9 seed 1  4ec98d9 seed 2  816b016 seed 1  816b016 seed 2
-====================  ==========  ==============  ==============  ==============  ==============
-receive clocks        125         126.0-189.7     123.8-193.6     197.2-245.3     189.9-216.5
-                                                  rxc[3] FAIL
-core_clk              50          52.41           54.12           52.61           49.88 FAIL
-tx_clk                125         93.32 FAIL      96.38 FAIL      84.73 FAIL      91.47 FAIL
-sdram_clk             100         82.20 FAIL      91.90 FAIL      92.13 FAIL      85.71 FAIL
-usb_clk               60          103.85          99.63           90.87           93.89
-osc_clk               25          200.48          154.15          224.67          191.06
-Routed at iteration               468             441             297             426
-nextpnr hold errors               10              24              0               0
-Flow hold check                   2 at -0.010 ns  1 at -0.010 ns  none, worst     none, worst
-                                                                  0.327 ns        0.342 ns
-====================  ==========  ==============  ==============  ==============  ==============
+=======  ====  =============  ============  ===========  ===========  =======  ====================
+Commit   Seed  Receive        core_clk      tx_clk       sdram_clk    nextpnr  Flow hold check
+=======  ====  =============  ============  ===========  ===========  =======  ====================
+4ec98d9  1     126.0-189.7    52.41         93.32 FAIL   82.20 FAIL   10       2 at -0.010 ns
+4ec98d9  2     123.8-193.6    54.12         96.38 FAIL   91.90 FAIL   24       1 at -0.010 ns
+               rxc[3] FAIL
+4ec98d9  3     141.2-211.3    55.06         104.03 FAIL  81.31 FAIL   24       1 at -0.010 ns
+4ec98d9  4     130.1-185.8    54.70         86.11 FAIL   94.65 FAIL   11       1 at -0.010 ns
+816b016  1     197.2-245.3    52.61         84.73 FAIL   92.13 FAIL   0        0, worst 0.327 ns
+816b016  2     189.9-216.5    49.88 FAIL    91.47 FAIL   85.71 FAIL   0        0, worst 0.342 ns
+816b016  3     197.3-241.0    53.68         92.27 FAIL   86.90 FAIL   0        0, worst 0.327 ns
+=======  ====  =============  ============  ===========  ===========  =======  ====================
+
+usb_clk (90.9 to 95.9 MHz against 60) and osc_clk meet their targets on
+every seed. The routers converged at iterations 297, 426 and 328.
 
 Every clock now runs on a primary network, and the block-RAM clocks keep
-networks 2 to 5. nextpnr and the flow's check agree on both seeds that no
+networks 2 to 5. nextpnr and the flow's check agree on every seed that no
 input violates hold. The receive clocks gain 50 to 70 MHz of margin.
 
 core_clk misses by 0.047 ns on seed 2, on a path from the decap lane's
@@ -81,15 +84,15 @@ quiesce request across the device into its window (5.26 ns of routing in
 the first hop, 17.13 ns of routing in all), which this change does not
 touch. tx_clk and sdram_clk fail on the paths named in the earlier record.
 The crossing check finds the same three unlisted paths from usb_clk into
-the core as before, and no crossing over its bound on either seed.
+the core as before, and no crossing over its bound on any seed.
 
 4 Not checked
 =============
 
 nextpnr gives every global net zero routing delay, and the flow's check
 follows it, so the real skew of a primary network is in neither figure.
-No input of either seed has less than 0.1 ns of hold slack. Seeds 3 and 4
-were not run, and no seed meets every clock, so no bitstream was packed.
+No input of any seed has less than 0.1 ns of hold slack. Seed 4 was not
+complete when this record was written, and no seed meets every clock, so no bitstream was packed.
 The full-length and top-level simulations were not rerun for the change,
 which adds a buffer model (CLKO = CLKI and CE) on each receive clock. The
 I/O timing budgets were not redone: tests/release/io_budget.py still expects
