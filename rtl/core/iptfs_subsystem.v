@@ -176,6 +176,14 @@ module iptfs_subsystem (
         end
     endgenerate
 
+    // Port streams wait while the event counters clear after a core
+    // release, because a record raised during the clear would be lost
+    wire       counters_clearing;
+    wire [7:0] rx_taken;
+    wire [7:0] rx_offered = rx_valid & {8{!counters_clearing}};
+
+    assign rx_ready = rx_taken & {8{!counters_clearing}};
+
     // Instance names classify[t], encap[t] and decap[t] give the placer
     // regions their cell prefixes
     generate
@@ -190,8 +198,8 @@ module iptfs_subsystem (
                 .in_last           (rx_last[tunnel]),
                 .in_bytes          (rx_bytes[3*tunnel +: 3]),
                 .in_error          (rx_error[tunnel]),
-                .in_valid          (rx_valid[tunnel]),
-                .in_ready          (rx_ready[tunnel]),
+                .in_valid          (rx_offered[tunnel]),
+                .in_ready          (rx_taken[tunnel]),
                 .out_data          (packet_data[64*tunnel +: 64]),
                 .out_last          (packet_last[tunnel]),
                 .out_bytes         (packet_bytes[3*tunnel +: 3]),
@@ -279,8 +287,8 @@ module iptfs_subsystem (
                 .in_last               (rx_last[tunnel+4]),
                 .in_bytes              (rx_bytes[3*(tunnel+4) +: 3]),
                 .in_error              (rx_error[tunnel+4]),
-                .in_valid              (rx_valid[tunnel+4]),
-                .in_ready              (rx_ready[tunnel+4]),
+                .in_valid              (rx_offered[tunnel+4]),
+                .in_ready              (rx_taken[tunnel+4]),
                 .out_data              (tx_data[64*tunnel +: 64]),
                 .out_last              (tx_last[tunnel]),
                 .out_bytes             (tx_bytes[3*tunnel +: 3]),
@@ -578,7 +586,6 @@ module iptfs_subsystem (
     );
 
     // Every merged record is counted, whether or not it is stored
-    wire counters_clearing;
 
     event_counters counters (
         .clk           (gated_clk[5]),
@@ -595,7 +602,7 @@ module iptfs_subsystem (
     );
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire status_unused = (|timestamp) | (|records_lost) | counters_clearing;
+    wire status_unused = (|timestamp) | (|records_lost);
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -104,6 +104,11 @@ module host_bridge #(
     reg       out_last;
     reg       taken_held;
 
+    // No byte is taken from the chip between a soft reset command and the
+    // end of its hold, so a command sent after the answer waits for the
+    // bridge reset instead of being discarded by it
+    reg       reads_held;
+
     // Response prefetch, the block RAM's output register
     reg       next_valid;
     reg [8:0] next_byte;
@@ -144,14 +149,14 @@ module host_bridge #(
                 if (want_write && !usb_txe_n) begin
                     bus_state_next  = BUS_WRITE;
                     data_drive_next = 1'b1;
-                end else if (!usb_rxf_n && command_space) begin
+                end else if (!usb_rxf_n && command_space && !reads_held) begin
                     bus_state_next       = BUS_READ;
                     output_enable_n_next = 1'b0;
                 end
             end
             BUS_READ: begin
                 // OE# leads RD# by one clock
-                if ((want_write && !usb_txe_n) || !command_space || usb_rxf_n) begin
+                if ((want_write && !usb_txe_n) || !command_space || usb_rxf_n || reads_held) begin
                     read_strobe_n_next   = 1'b1;
                     output_enable_n_next = 1'b1;
                     bus_state_next       = BUS_TURN;
@@ -289,6 +294,7 @@ module host_bridge #(
             answer                 <= 40'd0;
             reset_pending          <= 12'd0;
             reset_hold             <= 8'd0;
+            reads_held             <= 1'b0;
             soft_reset_request     <= 12'd0;
             cross_request          <= 1'b0;
             cross_write            <= 1'b0;
@@ -429,6 +435,7 @@ module host_bridge #(
             endcase
 
             // Soft reset after the answer has left
+            reads_held <= reset_pending != 12'd0 || reset_hold != 8'd0;
             if (reset_hold != 8'd0) begin
                 reset_hold <= reset_hold - 1'b1;
                 if (reset_hold == 8'd1)

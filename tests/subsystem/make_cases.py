@@ -251,17 +251,20 @@ def payload_size_504_refused():
 
 def slow_sa_lossless():
     # Packet 2 fills payload 1 and spans 956 bytes into payload 2, which
-    # then gets a 50-byte packet every 2,400 cycles. That is inside the idle
-    # time of 3,000 cycles, so payload 2 stays open for about 52,000 cycles,
-    # far past the gap timer of 10,000 at the far end. The channel loses
-    # nothing, so any packet lost fails the case.
+    # then gets a 50-byte packet every 5,000 cycles (12,500 byte times).
+    # That is inside the idle time of 6,000 cycles, so without the age limit
+    # payload 2 would stay open for about 110,000 cycles, past the far end's
+    # gap timer of 100,000. The age limit keeps its reset value of 60,000,
+    # which meets the rule of the specification's age limit derivation
+    # (60,000 + 16,040 < 100,000). The channel loses nothing, so any packet
+    # lost fails the case.
     case = Case("slow_sa_lossless",
                 "--seed 38 --frames 4 --load 30 --sas 1 --rules 0 "
-                "--idle-cycles 3000 --gap-cycles 10000")
+                "--idle-cycles 6000 --gap-cycles 100000")
     for tunnel in range(4):
         lines = ["12 %s" % ipv4_frame(tunnel, 1500, 1).hex(),
                  "12 %s" % ipv4_frame(tunnel, 1500, 2).hex()]
-        lines += ["6000 %s" % ipv4_frame(tunnel, 50, 3 + serial).hex()
+        lines += ["12500 %s" % ipv4_frame(tunnel, 50, 3 + serial).hex()
                   for serial in range(30)]
         case.set_lines("inner%d.txt" % tunnel, lines)
         count = len(case.lines("channel%d.txt" % tunnel))

@@ -324,7 +324,12 @@ module tb_reset_watch;
             // Receive FIFO write, tx_clk. A frame that the MAC drops on the
             // FIFO hold is logged, because it shows where a reset cut it.
             always @(posedge tb_top.dut.tx_clk) begin
-                if (tb_top.dut.rgmii[port].bridge.receiver.hold_drops && checks_file != 0)
+                if (tb_top.dut.rgmii[port].bridge.receiver.step
+                    && ((tb_top.dut.rgmii[port].bridge.receiver.state[1]
+                         && tb_top.dut.rgmii[port].bridge.receiver.hold_in_frame)
+                        || (tb_top.dut.rgmii[port].bridge.receiver.state[2]
+                            && tb_top.dut.rgmii[port].bridge.receiver.hold_at_end))
+                    && checks_file != 0)
                     $fwrite(checks_file, "hold_drop %0d at %0d ps, core cycle %0d\n", port,
                             $realtime * 1000.0, tb_top.core_cycle);
                 if (tb_top.dut.rgmii[port].bridge.rx_write_valid
