@@ -79,7 +79,8 @@ def main():
         # The netlist bench with the cell library, then the RTL bench with
         # the same FPGA wrappers and primitive models
         netlist_build = VERILATOR + [
-            "-Wno-MODDUP", "-CFLAGS", "-O1", "-Mdir", str(build / "netlist" / "obj"),
+            "-Wno-MODDUP", "-DNO_GATE_PROBES", "-CFLAGS", "-O1",
+            "-Mdir", str(build / "netlist" / "obj"),
             "-o", "../tb_subsystem", "-I%s" % YOSYS_ECP5] + BENCH + [
             str(netlist), "sim/ecp5/DP16KD.v", "tests/release/models/MULT18X18D.v",
             "-v", str(YOSYS_ECP5 / "cells_sim.v")]

@@ -249,9 +249,209 @@ def payload_size_504_refused():
     return case.write("encap SA enabled with P = 504")
 
 
+# ---------------------------------------------------------------------------
+# Clock gate cases
+# ---------------------------------------------------------------------------
+
+SCRATCH = 0x0010
+FLUSH = 0x001C
+CLOCK_GATE_ENABLE = 0x0034
+CLOCK_GATE_STATUS = 0x0038
+INNER_FORWARDED_0 = gen_stimulus.tunnel_register(0, 0x40)
+RX_FRAMES_0 = 0x0108
+TX_FRAMES_5 = 0x0100 + 0x40 * 5 + 0x20
+
+# From the end of an inner frame to the last rebuilt frame of its payload:
+# the outer frame, its decap and the inner frame, with margin
+PAYLOAD_TRIP_CYCLES = 4000
+
+
+def word_answer(value):
+    return "00 " + " ".join("%02X" % byte for byte in value.to_bytes(4, "big"))
+
+
+def open_read(address, time):
+    return "@%d A2 %02X %02X" % (time, address >> 8, address & 0xFF)
+
+
+def frame_times(lines):
+    """Start and end of each inner frame in traffic cycles."""
+    times = []
+    now = 0.0
+    for line in lines:
+        gap, data = line.split()[:2]
+        start = now + int(gap) * gen_stimulus.BYTE_TIME_CYCLES
+        now = start + (8 + len(data) // 2 + 4) * gen_stimulus.BYTE_TIME_CYCLES
+        times.append((start, now))
+    return times
+
+
+def align_breaks(case, serials, cycles):
+    """Starts frame k of every tunnel at one time, `cycles` after the latest
+    end of frame k-1, and returns the quiet spans in which every encap lane
+    has closed and sent its payloads."""
+    inner = [case.lines("inner%d.txt" % tunnel) for tunnel in range(4)]
+    quiet = []
+    for serial in serials:
+        ends = [frame_times(lines)[serial - 1][1] for lines in inner]
+        restart = max(ends) + cycles
+        for tunnel, lines in enumerate(inner):
+            words = lines[serial].split()
+            gap = round((restart - ends[tunnel])
+                        / gen_stimulus.BYTE_TIME_CYCLES)
+            lines[serial] = " ".join([str(gap)] + words[1:])
+        begin = int(max(ends)) + case.config["idle_cycles"] \
+            + PAYLOAD_TRIP_CYCLES
+        quiet.append((begin, int(restart)))
+    for tunnel, lines in enumerate(inner):
+        case.set_lines("inner%d.txt" % tunnel, lines)
+    last = max(frame_times(lines)[-1][1] for lines in inner)
+    return quiet, int(last) + case.config["idle_cycles"] + PAYLOAD_TRIP_CYCLES
+
+
+def merge_timed(case, lines):
+    """Adds timed host lines in time order, after those of equal time."""
+    host = case.lines("host.txt")
+    setup = [line for line in host if not line.startswith("@")]
+    timed = [line for line in host if line.startswith("@")] + list(lines)
+    timed.sort(key=lambda line: int(line.split()[0][1:]))
+    case.set_lines("host.txt", setup + timed)
+
+
+def gate_setting(value, time):
+    return [write_command(CLOCK_GATE_ENABLE, value, "00", time),
+            read_command(CLOCK_GATE_ENABLE, word_answer(value), time)]
+
+
+def gate_status(value, time):
+    if value is None:
+        return open_read(CLOCK_GATE_STATUS, time)
+    return read_command(CLOCK_GATE_STATUS, word_answer(value), time)
+
+
+def counter_reads(time):
+    # Values depend on timing, so only the two builds are compared on them
+    return [open_read(INNER_FORWARDED_0, time), open_read(RX_FRAMES_0, time),
+            open_read(TX_FRAMES_5, time),
+            write_command(INNER_FORWARDED_0, 0x5A5A5A5A, "01", time)]
+
+
+def flush_all(time):
+    return write_command(FLUSH, 0xF, "00", time)
+
+
+def scratch(value, time):
+    return [write_command(SCRATCH, value, "00", time),
+            read_command(SCRATCH, word_answer(value), time)]
+
+
+def gate_toggle_traffic():
+    # Three bursts with two quiet spans between them. CLOCK_GATE_ENABLE is
+    # rewritten in traffic and in the quiet spans, where every gate closes
+    # and the next burst, a host SA read and a link change meet closed gates.
+    case = Case("gate_toggle_traffic",
+                "--seed 41 --frames 48 --load 40 --idle-cycles 1500 "
+                "--gap-cycles 10000")
+    (first, second), end = align_breaks(case, [16, 32], 12000)
+    encap = case.config["encap_sas"][0]
+    lines = []
+
+    # First burst, whose first packets meet closed lane gates
+    lines += gate_setting(0x1F, 0)
+    busy = first[0] - case.config["idle_cycles"] - PAYLOAD_TRIP_CYCLES
+    for step, value in enumerate((0x00, 0x15, 0x0A, 0x1F), 1):
+        time = busy * step // 5
+        lines += gate_setting(value, time)
+        lines += counter_reads(time + 1)
+        lines += scratch(0x1000 + step, time + 1)
+        lines.append(flush_all(time + 1))
+        lines.append(gate_status(None, time + 1))
+
+    # First quiet span: SA read and flush at closed gates, all gates opened
+    # and closed again before the second burst
+    time = first[0]
+    lines += gate_setting(0x1F, time)
+    lines.append(gate_status(0x1F, time))
+    lines.append(read_command(gen_stimulus.sa_register(encap["index"], 1),
+                              word_answer(encap["destination_ip"]), time))
+    lines.append(gate_status(None, time))
+    lines.append(flush_all(time))
+    lines.append(gate_status(0x1F, time))
+    lines += gate_setting(0x00, time)
+    lines.append(gate_status(0x00, time))
+    lines += counter_reads(time)
+    lines += gate_setting(0x1F, time + 1)
+    lines.append(gate_status(0x1F, time + 1))
+
+    # Second burst
+    busy_begin = first[1]
+    busy = second[0] - case.config["idle_cycles"] - PAYLOAD_TRIP_CYCLES
+    for step, value in enumerate((0x13, 0x0C, 0x1F), 1):
+        time = busy_begin + (busy - busy_begin) * step // 4
+        lines += gate_setting(value, time)
+        lines += counter_reads(time)
+        lines.append(flush_all(time))
+        lines.append(gate_status(None, time))
+
+    # Second quiet span: outer link 5 down and up behind closed gates, then
+    # the SA gate and the lane gates alone
+    time = second[0]
+    lines.append(gate_status(0x1F, time))
+    link_down, link_up = time + 300, time + 1300
+    time = link_up + 1200
+    lines.append(gate_status(0x1F, time))
+    lines += gate_setting(0x10, time)
+    lines.append(gate_status(0x10, time))
+    lines += gate_setting(0x0F, time + 1)
+    lines.append(gate_status(0x0F, time + 1))
+    lines += scratch(0x2000, time + 1)
+    lines += gate_setting(0x1F, time + 1)
+    if time + 1000 > second[1]:
+        raise SystemExit("gate_toggle_traffic: second quiet span too short")
+
+    # After the last burst, with every gate closed for the read-back
+    lines += gate_setting(0x00, end)
+    lines += gate_setting(0x1F, end + 1)
+    lines.append(gate_status(0x1F, end + 1))
+    lines += counter_reads(end + 1)
+    merge_timed(case, lines)
+
+    events = [dict(time=link_down, kind="link", port=5, state="down"),
+              dict(time=link_up, kind="link", port=5, state="up")]
+    case.config["events"] = events
+    clocks = [line for line in case.lines("clocks.txt")
+              if not line.startswith("@")]
+    clocks += ["@%d link %d %s" % (event["time"], event["port"],
+                                   event["state"]) for event in events]
+    case.set_lines("clocks.txt", clocks)
+    case.append("readback.txt", ["CLOCK_GATE_ENABLE 0034",
+                                 "CLOCK_GATE_STATUS 0038"])
+    return case.write("clock gates switched in traffic and in quiet spans")
+
+
+def gate_rekey_quiesce():
+    # The encap SAs are disabled in a quiet span, so each quiesce request
+    # meets a closed lane gate and must wake it
+    arguments = ("--seed 42 --frames 200 --load 50 --idle-cycles 1500 "
+                 "--gap-cycles 10000")
+    probe = Case("gate_rekey_quiesce", arguments)
+    (quiet,), _ = align_breaks(probe, [40], 12000)
+    disable = quiet[0] + 200
+    case = Case("gate_rekey_quiesce", arguments + " --rekey-at %d" % disable)
+    align_breaks(case, [40], 12000)
+
+    lines = gate_setting(0x1F, 0)
+    lines.append(gate_status(0x1F, disable - 100))
+    for time in (disable // 3, disable + 30000, disable + 60000):
+        lines += gate_setting(0x00, time)
+        lines += gate_setting(0x1F, time + 2000)
+    merge_timed(case, lines)
+    return case.write("SA disables at closed encap lane gates")
+
+
 CASES = [payload_512_straddle_error, write_enabled_sa_refused, host_flush,
          replay_far_behind, duplicate_late_replay, gap_timer_split_packet,
-         payload_size_504_refused]
+         payload_size_504_refused, gate_toggle_traffic, gate_rekey_quiesce]
 
 
 def main():

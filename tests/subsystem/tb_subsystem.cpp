@@ -8,6 +8,7 @@
 #include <cstring>
 #include <deque>
 #include <fstream>
+#include <map>
 #include <memory>
 #include <sstream>
 #include <string>
@@ -48,6 +49,8 @@ static const int     STORE_CLEAR      = 2;
 static const uint16_t SOFT_RESET      = 0x0008;
 static const uint16_t ENCAP_IDLE      = 0x0014;
 static const uint16_t GAP_TIMER       = 0x0018;
+static const uint16_t GATE_STATUS     = 0x0038;
+static const int      GATES           = 6;
 static const int64_t IDLE_RESET_VALUE = 50000;
 static const int64_t GAP_RESET_VALUE  = 25000;
 
@@ -672,12 +675,35 @@ struct Bench {
     FILE   *host_log = nullptr;
     int     commands_logged = 0;
 
-    enum { BUS_IDLE, BUS_WAIT, BUS_REQUEST, BUS_RELEASE } bus = BUS_IDLE;
+    enum { BUS_IDLE, BUS_WAIT, BUS_REQUEST, BUS_HOLD, BUS_RELEASE } bus = BUS_IDLE;
     int      bus_wait = 0;
     Access   bus_access{};
     uint8_t  bus_status = 0;
     uint32_t bus_data = 0;
     bool     bus_finished = false;
+
+    // Phase sweep: the n-th access to one address in one direction rises on
+    // core cycle parity n and holds its request one cycle past done when
+    // bit 1 of n is set, so repeated accesses meet both register clock phases
+    bool     phase_sweep = false;
+    std::map<std::pair<bool, uint16_t>, int> access_number;
+    int      access_parity = 0;
+    bool     access_hold = false;
+
+    // Register accesses as the register file saw them
+    FILE    *access_file = nullptr;
+    bool     request_seen = false;
+    int64_t  request_rise = 0;
+    int      rise_phase = 0;
+    std::vector<uint32_t> closed_seen;
+    uint32_t last_closed = 0;
+
+    // Gate records
+    int64_t  gate_closed_cycles[GATES] = {};
+    int64_t  gate_closings[GATES] = {};
+    int64_t  gate_wakes[GATES] = {};
+    uint32_t last_gate_open = (1u << GATES) - 1;
+    uint32_t last_gate_enable = 0;
 
     int64_t reset_until = RESET_CYCLES;
     int64_t idle_timer = IDLE_RESET_VALUE;
@@ -846,7 +872,8 @@ struct Bench {
         trace_file = fopen((capture + "/trace.txt").c_str(), "w");
         host_log = fopen((capture + "/host_log.txt").c_str(), "w");
         counters_file = fopen((capture + "/counters.txt").c_str(), "w");
-        if (!trace_file || !host_log || !counters_file)
+        access_file = fopen((capture + "/accesses.txt").c_str(), "w");
+        if (!trace_file || !host_log || !counters_file || !access_file)
             fail("cannot write the capture directory " + capture);
     }
 
@@ -936,15 +963,21 @@ struct Bench {
         case BUS_IDLE:
             break;
         case BUS_WAIT:
-            if (--bus_wait <= 0)
-                bus = BUS_REQUEST;
+            if (--bus_wait > 0)
+                break;
+            if (phase_sweep && ((cycle + 1 - origin) & 1) != access_parity)
+                break;
+            bus = BUS_REQUEST;
             break;
         case BUS_REQUEST:
             if (done) {
                 bus_status = status;
                 bus_data = read_data;
-                bus = BUS_RELEASE;
+                bus = phase_sweep && access_hold ? BUS_HOLD : BUS_RELEASE;
             }
+            break;
+        case BUS_HOLD:
+            bus = BUS_RELEASE;
             break;
         case BUS_RELEASE:
             if (!done) {
@@ -960,6 +993,9 @@ struct Bench {
         bus_access = access;
         bus = BUS_WAIT;
         bus_wait = BRIDGE_CYCLES;
+        int number = access_number[{access.write, access.address}]++;
+        access_parity = number & 1;
+        access_hold = number >> 1 & 1;
     }
 
     // Written at the end, because setup lines are timed from traffic start
@@ -1107,6 +1143,81 @@ struct Bench {
     }
 
     // -----------------------------------------------------------------------
+    // Gates and register phases
+    // -----------------------------------------------------------------------
+
+    // A gate closes only in the cycle after its enable bit was set, and one
+    // that opens while its bit is still set was woken by a request
+    void watch_gates(uint32_t open, uint32_t enable)
+    {
+        for (int gate = 0; gate < GATES; gate++) {
+            bool closed = !(open >> gate & 1);
+            bool was_closed = !(last_gate_open >> gate & 1);
+            bool was_enabled = last_gate_enable >> gate & 1;
+            if (closed && !was_enabled) {
+                char text[96];
+                snprintf(text, sizeof text, "cycle %lld gate %d closed with its enable bit clear",
+                         (long long)(cycle - origin), gate);
+                fail(text);
+            }
+            if (closed) {
+                gate_closed_cycles[gate]++;
+                if (!was_closed)
+                    gate_closings[gate]++;
+            } else if (was_closed && was_enabled)
+                gate_wakes[gate]++;
+        }
+        last_gate_open = open;
+        last_gate_enable = enable;
+    }
+
+    // A status read must return a gate state that was seen while the
+    // access ran
+    void watch_access(bool request, bool phase, uint32_t open)
+    {
+        uint32_t closed = ~open & ((1u << GATES) - 1);
+        if (request && !request_seen) {
+            request_rise = cycle;
+            rise_phase = phase;
+            closed_seen.assign(1, last_closed);
+        }
+        if (request)
+            closed_seen.push_back(closed);
+        if (!request && request_seen) {
+            fprintf(access_file, "%lld %c %04x %d %d %02x\n", (long long)(request_rise - origin),
+                    bus_access.write ? 'W' : 'R', bus_access.address, rise_phase, (int)phase,
+                    bus_status);
+            bool found = false;
+            for (uint32_t value : closed_seen)
+                found |= value == bus_data;
+            if (!bus_access.write && bus_access.address == GATE_STATUS && bus_status == 0x00
+                && !found) {
+                char text[128];
+                snprintf(text, sizeof text, "cycle %lld CLOCK_GATE_STATUS read 0x%02x, a state "
+                         "never seen during the access", (long long)(request_rise - origin),
+                         bus_data);
+                fail(text);
+            }
+        }
+        request_seen = request;
+        last_closed = closed;
+    }
+
+    void write_gates()
+    {
+        FILE *file = fopen((capture + "/gates.txt").c_str(), "w");
+        if (!file)
+            fail("cannot write gates.txt");
+        if (!dut->gate_probes)
+            fprintf(file, "probes none\n");
+        for (int gate = 0; gate < GATES; gate++)
+            fprintf(file, "gate %d closed %lld closings %lld wakes %lld\n", gate,
+                    (long long)gate_closed_cycles[gate], (long long)gate_closings[gate],
+                    (long long)gate_wakes[gate]);
+        fclose(file);
+    }
+
+    // -----------------------------------------------------------------------
     // One core cycle
     // -----------------------------------------------------------------------
 
@@ -1145,7 +1256,7 @@ struct Bench {
         for (int port = 0; port < PORTS; port++)
             top.port_counter_data[port] = counter_data[port];
 
-        bool request = bus == BUS_REQUEST;
+        bool request = bus == BUS_REQUEST || bus == BUS_HOLD;
         top.reg_request = request;
         top.reg_write = request && bus_access.write;
         top.reg_address = request ? bus_access.address : 0;
@@ -1195,6 +1306,14 @@ struct Bench {
         uint8_t status = top.reg_status;
         uint32_t read_data = top.reg_read_data;
         uint32_t pause_enable = top.pause_enable;
+        if (!in_reset && origin >= 0) {
+            watch_gates(top.gate_open, top.gate_enable);
+            watch_access(top.reg_request, top.register_phase, top.gate_open);
+        } else {
+            last_gate_open = (1u << GATES) - 1;
+            last_gate_enable = 0;
+            request_seen = false;
+        }
 
         // Clock edge
         top.clk = 1;
@@ -1276,6 +1395,8 @@ struct Bench {
         }
         fclose(host_log);
         fclose(counters_file);
+        fclose(access_file);
+        write_gates();
         if (hash_file)
             fclose(hash_file);
 
@@ -1308,7 +1429,7 @@ int main(int argc, char **argv)
     value = context->commandArgsPlusMatch("stimulus=");
     if (!value || !*value)
         fail("usage: tb_subsystem +stimulus=DIR +capture=DIR [+hash=FILE | +observed=FILE] "
-             "[+timeout=CYCLES]");
+             "[+timeout=CYCLES] [+phase_sweep]");
     bench.stimulus = std::string(value).substr(strlen("+stimulus="));
     value = context->commandArgsPlusMatch("capture=");
     if (!value || !*value)
@@ -1333,6 +1454,8 @@ int main(int argc, char **argv)
         if (!bench.hash_file)
             fail("cannot write " + path);
     }
+    value = context->commandArgsPlusMatch("phase_sweep");
+    bench.phase_sweep = value && *value;
     value = context->commandArgsPlusMatch("timeout=");
     if (value && *value)
         bench.timeout = number(std::string(value).substr(strlen("+timeout=")), "+timeout");

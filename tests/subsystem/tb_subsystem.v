@@ -43,6 +43,11 @@ module tb_subsystem #(
     output wire [127:0]      store_record,
     output wire [7:0]        pause_enable,
 
+    output wire              gate_probes,
+    output wire [5:0]        gate_open,
+    output wire [4:0]        gate_enable,
+    output wire              register_phase,
+
     output wire [OBSERVED_WIDTH-1:0] observed
 );
 
@@ -92,6 +97,21 @@ module tb_subsystem #(
         .ring_ready         (1'b1),
         .ring_full          (1'b0)
     );
+
+    // Gate and register clock state, counted by the harness and not hashed.
+    // A synthesized netlist need not keep these names, so its bench is built
+    // with NO_GATE_PROBES, and the harness then reports the probes missing.
+`ifndef NO_GATE_PROBES
+    assign gate_probes    = 1'b1;
+    assign gate_open      = subsystem.gate_open;
+    assign gate_enable    = subsystem.clock_gate_enable;
+    assign register_phase = subsystem.register_phase;
+`else
+    assign gate_probes    = 1'b0;
+    assign gate_open      = 6'h3F;
+    assign gate_enable    = 5'h00;
+    assign register_phase = 1'b0;
+`endif
 
     // Every core-domain output, hashed by the harness each cycle
     assign observed = {tx_data, tx_last, tx_error, tx_valid, rx_ready,
