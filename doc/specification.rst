@@ -753,10 +753,14 @@ registered state only. The parse uses the word as the memory gives it, and
 the SECDED syndrome is checked beside it. A word with a nonzero syndrome
 stalls the loop for one cycle, its read address is repeated, and it is parsed
 in the next cycle from a registered copy of the corrected word, so a clean
-word takes one cycle and a corrected word two. The correction of the plan
-inside the one-cycle loop reached 42.3 MHz out of context, below the core
-clock, which is why the decoder left the loop. Because a packet is sent only
-when all of it is held, the inner transmitter never underruns.
+word takes one cycle and a corrected word two. The decoder is kept out of
+the loop because no design with the correction inside has met the core clock
+with margin. The first reached 42.3 MHz out of context. Two later designs on
+the present lane, one correcting the whole word and one correcting only the
+six bytes at the decision lane, reached 51.5 to 53.5 MHz out of context, and
+the first of them 45.4 to 48.1 MHz on core_clk in the whole design (record
+2026-12-22-drain-ecc). Because a packet is sent only when all of it is held,
+the inner transmitter never underruns.
 
 5.6 Gap timer
 -------------
@@ -972,11 +976,16 @@ core       core_clk     board reset, main PLL unlocked, SOFT_RESET bit 0
 tx         tx_clk       board reset, main PLL unlocked, SOFT_RESET bit 1
 sdram      sdram_clk    board reset, main PLL unlocked, SOFT_RESET bit 2
 usb        usb_clk      board reset, bridge PLL unlocked, SOFT_RESET bit 3
-rx n       rx_clk[n]    board reset, receive clock n lost, SOFT_RESET bit 4+n
+rx n       rx_clk[n]    board reset, main PLL unlocked, receive clock n lost,
+                        SOFT_RESET bit 4+n
 =========  ===========  =========================================================
 
 A receive domain whose clock has stopped is released a fixed number of
-rx_clk cycles after the clock returns. The register clock is derived from
+rx_clk cycles after the clock returns. The receive domains follow the main
+PLL because the receive MAC of each port runs on tx_clk behind a copy of its
+rx reset. A loss of lock therefore resets the core, tx, sdram and every rx
+domain together, and its outcome is given in the Clock and Reset Plan,
+section 3.2. The register clock is derived from
 core_clk and shares the core reset. The osc domain holds only the reset
 controller, so its reset is the board reset and resets every domain.
 
@@ -1183,6 +1192,48 @@ must therefore be at least 3,576 bytes of free space, which is a request when
 more than 520 bytes are held. At line rate the classifier holds back about 132
 bytes (section 8.3), so PAUSE is sent only when the encap lane stops taking
 packets, for example when it has no free buffer.
+
+The request is raised from the fill that the core side sees, which trails
+the words written by the receive MAC. The stages of that loop are listed
+below, with their worst case.
+
+=================================================  ===========  ============
+Stage                                              Cycles       Time (ns)
+=================================================  ===========  ============
+MAC decision to FIFO write                         1 tx_clk     8
+write pointer to published gray pointer            1 tx_clk     8
+pointer synchronizer, with the sampling phase      3 core_clk   60
+gray decode in two one-LUT stages                  2 core_clk   40
+fill compare to xoff_level                         1 core_clk   20
+xoff_level synchronizer, with the sampling phase   3 tx_clk     24
+PAUSE request to the transmitter's decision        1 tx_clk     8
+total                                                           168
+=================================================  ===========  ============
+
+The loop adds 168 ns, 21 byte times, to the 3,576 of the table above, of
+which the second decode stage adds 20 ns. The first word of a frame is
+published up to 5 byte times later still, when the type field has shown
+that the frame is not a PAUSE frame. A maximum frame of 1,518 bytes
+writes 379 words (its 1,514 bytes before the FCS) in 1,538 byte times. The
+XOFF request is raised at a fill of 131 words and leaves 893 words free. In
+3,597 byte times at most two whole maximum frames and 521 byte times of a
+third arrive, which write 2 x 379 + 131 = 889 words, and a mix of smaller
+frames writes no more, because every frame spends 20 byte times on preamble
+and gap. The headroom therefore holds with 4 words to spare. The loop may
+grow to 38 byte times (304 ns) before the 893 words are reached, which also
+covers the 26 byte times of a frame's first word.
+
+The registered full, empty and mark flags of the FIFOs delay a word or a
+mark by at most one clock when the FIFO is within one word of full or empty,
+and never limit the rate while more words are held. The receive FIFO's core
+side reads one word per core_clk cycle (200 MB/s) against at most 125 MB/s
+written, and the transmit FIFO's core side writes one word per core_clk
+cycle against 125 MB/s read, so line rate holds without PAUSE. A word of
+the transmit FIFO reaches its read side at most one core_clk and six tx_clk
+cycles (68 ns) after it is written, two tx_clk cycles later than before,
+and a release mark written with it arrives about four tx_clk cycles earlier.
+The transmitter needs the second word of a frame 13 tx_clk cycles after it
+sees the mark, so a released frame does not underrun.
 
 An outer receive FIFO holds 2,048 bytes in one block RAM, which is less than
 this headroom and less than a 2,098-byte outer frame. PAUSE cannot protect
@@ -1531,9 +1582,12 @@ classifier_ipv6_minimum        minimum IPv6 frames at 100 % load matching      n
 classifier_rules               IPv4 and IPv6 rules, overlapping prefixes,      every status as the model
                                DSCP match, miss to the default SA, miss with
                                no default, non-IP and malformed frames
-inner_pause_headroom           outer port paused by the testbench until the    PAUSE sent, RX_OVERFLOW_DROPS 0
-                               encap lane has no buffer, longest PAUSE
-                               reaction in the PHY model
+inner_pause_headroom           16 SAs per tunnel in turn with 64-byte frames   PAUSE sent, RX_OVERFLOW_DROPS 0
+                               at 100 % load, so every packet evicts and the
+                               encap lane runs out of buffers, PHY model
+                               obeying PAUSE after its frame
+pause_obeyed                   PAUSE of 200 quanta from an inner PHY in        no frame started within the quanta,
+                               traffic                                         PAUSE_RECEIVED 1
 rollback_mid_word              errored inner frame starting mid-word after     restored word as the model
                                another packet
 payload_512_straddle_error     P = 512, 1,500-byte packet from the last byte   rollback over four payloads, then the
@@ -1558,12 +1612,24 @@ window15_reorder14_straddle    W = 15, reorder depth 14, a packet straddling   n
                                into the delayed payload
 late_copy_races_gap_timer      late copy of the head payload arriving as the   one outcome, late or kept, slot freed
                                gap timer fires
+slow_sa_lossless               packet spanning into a payload that the far     no packet lost
+                               end fills every 2,400 cycles, idle time 3,000,
+                               gap timer 10,000, lossless channel
+drain_two_sas_ready            two SAs with a backlog for the drain at once    each SA's order kept, both drain, no
+                               (subsystem bench)                               loss; order across SAs free
 beyond_window_bad_fcs          beyond-window frame with a bad FCS              status 0x15, window unchanged
 duplicate_late_replay          duplicates inside and below the window          statuses 0x13, 0x12 and 0x14
 gap_timer_split_packet         split packet waiting, nothing held above the    gap declared for the head alone
                                head
 outer_link_down_flush          link down and up on one outer port in traffic   closes 0x24, drops 0x07, flush 0x13,
                                                                                resync, other tunnels untouched
+outer_rxc_loss_line_rate       outer RXC stopped for longer than the gap       losses as the model, other tunnels at
+                               timer at 100 % load on all ports                93 % of line rate or more with no idle
+                                                                               time above 2,200 byte times, no PAUSE,
+                                                                               the tunnel sends again after
+outer_link_loss_line_rate      as above with the in-band link down             as above
+inner_rxc_loss_line_rate       as above on an inner port                       as above
+inner_link_loss_line_rate      as above on an inner port, in-band link down    as above
 outer_rxc_stop_mid_frame       outer RXC stops 700 bytes into a payload,       no spliced frame, status 0x15, frame in
                                frame offered in the first cycle after          the first cycle accepted
                                release
@@ -1572,12 +1638,20 @@ tx_reset_mid_frame             tx soft reset in mid-frame on all ports,        T
                                frame offered in the first cycle after
                                release
 rx_reset_mid_frame             rx soft reset of one port in mid-frame          RX_ABORTED counts, other ports untouched
-core_reset_mid_traffic         core soft reset in traffic, access in the       reset values read, traffic after
-                               first cycle after release                       reconfiguration as the model
+core_reset_mid_traffic         core soft reset in traffic                      reset values read, traffic after
+                                                                               reconfiguration as the model
+core_reset_first_cycle         as above, frame in the first receive clock      frame dropped with status 0x04 or 0x05
+                               after the release                               and counted
 sdram_reset_mid_traffic        sdram soft reset in traffic                     traffic untouched
-usb_reset_mid_command          usb soft reset, command in the first cycle      answer to the new command correct
-                               after release
+usb_reset_mid_command          usb soft reset, next command sent as soon as    answer to the new command correct
+                               the answer arrives
+usb_reset_first_cycle          usb soft reset, command waiting in the bridge   answer to the new command correct,
+                               chip at the release                             registers kept
 board_reset_mid_traffic        board_reset_n pulsed in traffic                 as core_reset_mid_traffic
+main_pll_unlock                main PLL input stopped in traffic               as core_reset_mid_traffic
+main_pll_receive_reset         as above                                        tx_clk side of every receive path reset
+bridge_pll_unlock              bridge PLL input stopped, command sent during   registers kept, answer correct, traffic
+                               the loss                                        untouched
 host_protocol                  unknown commands, 0xA3, unaligned, unmapped     statuses as the interface, realignment
                                and read-only addresses, GAP_TIMER_CYCLES 0,    by seven 0x00 bytes
                                back-to-back commands

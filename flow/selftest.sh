@@ -24,25 +24,87 @@ expect() {
 
 # Timing checker
 timing() {
-    python3 flow/check_timing.py --report "$cases/$1" --lpf $cases/timing.lpf --routed $cases/routed.json
+    local report=$1
+    shift
+    python3 flow/check_timing.py --report "$cases/$report" --lpf $cases/timing.lpf --routed $cases/routed.json \
+        --log $cases/nextpnr_hold_none.txt "$@"
 }
-expect pass timing_good          timing timing_good.json
-expect fail timing_setup_fail    timing timing_setup_fail.json
-expect fail timing_missing_clock timing timing_missing_clock.json
-expect fail timing_hold_fail     timing timing_hold_fail.json
-expect fail timing_truncated     timing timing_truncated.json
-expect fail timing_no_routed     python3 flow/check_timing.py --report $cases/timing_good.json --lpf $cases/timing.lpf
-expect fail timing_no_report     python3 flow/check_timing.py --report $cases/absent.json --lpf $cases/timing.lpf --routed $cases/routed.json
+agreed=(--log $cases/nextpnr_hold_two.txt)
+expect pass timing_good             timing timing_good.json
+expect fail timing_setup_fail       timing timing_setup_fail.json
+expect fail timing_missing_clock    timing timing_missing_clock.json
+expect fail timing_hold_fail        timing timing_hold_fail.json "${agreed[@]}"
+expect pass timing_ram_address      timing timing_ram_address.json
+expect fail timing_ram_write_enable timing timing_ram_write_enable.json "${agreed[@]}"
+expect fail timing_nextpnr_hold     timing timing_good.json "${agreed[@]}"
+expect fail timing_no_log           timing timing_good.json --log $cases/absent.log
+expect fail timing_truncated        timing timing_truncated.json
+expect fail timing_no_routed        python3 flow/check_timing.py --report $cases/timing_good.json --lpf $cases/timing.lpf \
+                                        --log $cases/nextpnr_hold_none.txt
+expect fail timing_no_report        python3 flow/check_timing.py --report $cases/absent.json --lpf $cases/timing.lpf --routed $cases/routed.json
+
+# Global networks of the routed netlist
+networks() {
+    python3 flow/check_timing.py --report $cases/timing_good.json --lpf $cases/timing.lpf --routed "$cases/$1" \
+        --log $cases/nextpnr_hold_none.txt
+}
+expect fail networks_general_clock    networks routed_general.json
+expect fail networks_unrouted_global  networks routed_unrouted_global.json
+expect fail networks_block_ram_high   networks routed_high_network.json
+
+# Global network replay of the floorplan on a small design
+replay() {
+    local netlist=/tmp/global_networks_$$_$1.json
+    shift
+    TMPDIR=/tmp yosys -q -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
+        read_verilog $* $cases/global_networks.v rtl/shell/clock_plant.v; \
+        synth_ecp5 -nowidelut -top global_networks; write_json $netlist" &&
+    FLOORPLAN=networks nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $netlist \
+        --lpf constraints/shoal_top.lpf --run $cases/replay_networks.py -q
+}
+expect pass networks_replay_plant    replay plant
+expect fail networks_replay_starved  replay starved -DSTARVED
+expect fail networks_replay_promoted replay promoted -DPROMOTED
+rm -f /tmp/global_networks_$$_*.json
 
 # Crossing checker
 crossings() {
-    python3 flow/check_crossings.py --report "$cases/$1" --plan $cases/crossing_plan.rst
+    python3 flow/check_crossings.py --report "$cases/$1" --routed $cases/crossing_routed.json \
+        --route-delays "$cases/${2:-crossing_route_delays.json}" --plan $cases/crossing_plan.rst
 }
 expect pass crossings_good       crossings crossings_good.json
 expect fail crossings_over_bound crossings crossings_over_bound.json
 expect fail crossings_unlisted   crossings crossings_unlisted.json
 expect fail crossings_unmeasured crossings crossings_unmeasured.json
-expect fail crossings_no_plan    python3 flow/check_crossings.py --report $cases/crossings_good.json --plan $cases/absent.rst
+expect fail crossings_no_plan    python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/crossing_routed.json --route-delays $cases/crossing_route_delays.json --plan $cases/absent.rst
+
+# Crossing checker, launch clocks, RAM and synchronizer stages
+expect fail crossings_shared_unlisted crossings crossings_shared_unlisted.json
+expect fail crossings_ram_write_late  crossings crossings_ram_write_late.json
+expect fail crossings_ram_read_late   crossings crossings_good.json crossing_route_delays_slow_read.json
+expect fail crossings_ram_write_hold  crossings crossings_ram_write_hold.json
+expect fail crossings_slow_stage      crossings crossings_slow_stage.json
+expect fail crossings_no_routed       python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/absent.json --route-delays $cases/crossing_route_delays.json --plan $cases/crossing_plan.rst
+expect fail crossings_no_delays       python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/crossing_routed.json --route-delays $cases/absent.json --plan $cases/crossing_plan.rst
+expect fail crossings_no_ram_table    python3 flow/check_crossings.py --report $cases/crossings_good.json \
+    --routed $cases/crossing_routed.json --route-delays $cases/crossing_route_delays.json --plan $cases/timing.lpf
+
+# Lane slack table
+lanes() {
+    python3 flow/lane_slack.py --report "$cases/lanes_$1_report.json" --routed "$cases/lanes_$2_routed.json" \
+        --route-delays "$cases/lanes_$3_route_delays.json"
+}
+expect pass lanes_good           lanes good good good
+expect fail lanes_missing        lanes missing missing missing
+expect fail lanes_truncated      lanes truncated good good
+expect fail lanes_other_delays   lanes good good other
+expect fail lanes_no_routed      python3 flow/lane_slack.py --report $cases/lanes_good_report.json \
+    --routed $cases/absent.json --route-delays $cases/lanes_good_route_delays.json
+expect fail lanes_no_delays      python3 flow/lane_slack.py --report $cases/lanes_good_report.json \
+    --routed $cases/lanes_good_routed.json --route-delays $cases/absent.json
 
 # Clock constraints against the plan
 clocks() {

@@ -8,11 +8,6 @@ module shoal_top #(
     input  wire        osc_clk,
     input  wire        board_reset_n,
 
-    // nextpnr hands out global networks starting from the clock with the
-    // fewest loads, so the receive clocks would take networks 0 to 7 ahead of
-    // the core and transmit clocks, which need them for their block RAMs.
-    // Each receive clock therefore stays on general routing beside its pins.
-    (* noglobal *)
     input  wire [7:0]  rgmii_rxc,
     input  wire [31:0] rgmii_rxd,
     input  wire [7:0]  rgmii_rx_ctl,
@@ -60,23 +55,29 @@ module shoal_top #(
     wire main_locked;
     wire usb_locked;
 
+    // Kept so that the buffered receive clocks reach nextpnr as rx_clk[n],
+    // the name of the clock plan and the crossing check
+    (* keep *)
+    wire [7:0] rx_clk;
+
     clock_plant clocks (
         .osc_clk         (osc_clk),
         .usb_clkout      (usb_clkout),
+        .rgmii_rxc       (rgmii_rxc),
         .tx_clk          (tx_clk),
         .sdram_clk       (sdram_controller_clk),
         .core_clk        (core_clk),
         .sdram_clk_shift (sdram_clk_shift),
         .main_locked     (main_locked),
         .usb_clk         (usb_clk),
-        .usb_locked      (usb_locked)
+        .usb_locked      (usb_locked),
+        .rx_clk          (rx_clk)
     );
 
     // -----------------------------------------------------------------------
     // Resets
     // -----------------------------------------------------------------------
 
-    wire [7:0]  rx_clk;
     wire [11:0] soft_reset_request;
     wire        core_reset;
     wire        core_reset_local;
@@ -108,7 +109,9 @@ module shoal_top #(
     );
 
     // The core reset reaches about 21,000 flip-flops, so it is carried on a
-    // global network
+    // global network. Its LSR loads restrict it to networks 0 to 7, and its
+    // buffer name must sort above the receive clock buffers (clocks.receive)
+    // so that nextpnr serves it before them.
     DCCA core_reset_buffer (
         .CLKI (core_reset_local),
         .CE   (1'b1),
@@ -159,7 +162,7 @@ module shoal_top #(
                 .MAX_FRAME     (port < 4 ? 1518 : 2098),
                 .RX_FIFO_BYTES (port < 4 ? 4096 : 2048)
             ) bridge (
-                .rgmii_rxc       (rgmii_rxc[port]),
+                .rgmii_rxc       (rx_clk[port]),
                 .rgmii_rxd       (rgmii_rxd[4*port +: 4]),
                 .rgmii_rx_ctl    (rgmii_rx_ctl[port]),
                 .rgmii_txc       (rgmii_txc[port]),
@@ -170,7 +173,7 @@ module shoal_top #(
                 .rx_reset        (rx_reset[port]),
                 .tx_reset        (port_tx_reset),
                 .core_reset      (core_reset),
-                .rx_clk          (rx_clk[port]),
+                .rx_clk          (),
                 .rx_data         (rx_data[64*port +: 64]),
                 .rx_last         (rx_last[port]),
                 .rx_bytes        (rx_bytes[3*port +: 3]),
@@ -198,9 +201,13 @@ module shoal_top #(
     // Host bridge
     // -----------------------------------------------------------------------
 
-    wire [7:0]  usb_data_in;
-    wire [7:0]  usb_data_out;
-    wire        usb_data_drive;
+    wire [7:0]  usb_data_held;
+    wire [7:0]  usb_data_next;
+    wire        usb_release_next;
+    wire        usb_rd_n_next;
+    wire        usb_wr_n_next;
+    wire        usb_oe_n_next;
+    wire        usb_siwu_n_next;
     wire        reg_request;
     wire        reg_write;
     wire [15:0] reg_address;
@@ -218,15 +225,15 @@ module shoal_top #(
     host_bridge host (
         .usb_clk            (usb_clk),
         .usb_reset          (usb_reset),
-        .usb_data_in        (usb_data_in),
-        .usb_data_out       (usb_data_out),
-        .usb_data_drive     (usb_data_drive),
         .usb_rxf_n          (usb_rxf_n),
         .usb_txe_n          (usb_txe_n),
-        .usb_rd_n           (usb_rd_n),
-        .usb_wr_n           (usb_wr_n),
-        .usb_oe_n           (usb_oe_n),
-        .usb_siwu_n         (usb_siwu_n),
+        .usb_data_held      (usb_data_held),
+        .usb_data_next      (usb_data_next),
+        .usb_release_next   (usb_release_next),
+        .usb_rd_n_next      (usb_rd_n_next),
+        .usb_wr_n_next      (usb_wr_n_next),
+        .usb_oe_n_next      (usb_oe_n_next),
+        .usb_siwu_n_next    (usb_siwu_n_next),
         .soft_reset_request (soft_reset_request),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
@@ -245,8 +252,22 @@ module shoal_top #(
         .readout_hold       (readout_hold)
     );
 
-    assign usb_data    = usb_data_drive ? usb_data_out : 8'bz;
-    assign usb_data_in = usb_data;
+    usb_io usb_pins (
+        .clk          (usb_clk),
+        .reset        (usb_reset),
+        .data_next    (usb_data_next),
+        .release_next (usb_release_next),
+        .rd_n_next    (usb_rd_n_next),
+        .wr_n_next    (usb_wr_n_next),
+        .oe_n_next    (usb_oe_n_next),
+        .siwu_n_next  (usb_siwu_n_next),
+        .data_held    (usb_data_held),
+        .usb_data     (usb_data),
+        .usb_rd_n     (usb_rd_n),
+        .usb_wr_n     (usb_wr_n),
+        .usb_oe_n     (usb_oe_n),
+        .usb_siwu_n   (usb_siwu_n)
+    );
 
     // -----------------------------------------------------------------------
     // Status into the core domain

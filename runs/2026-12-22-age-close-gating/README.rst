@@ -30,7 +30,15 @@ make test-wrappers                         7d79d65  pass, both planted faults ca
 make test-wrapper-builds                   7d79d65  3 passed, planted difference caught
 make ooc UNIT=encap_lane SEED=1            b2a810b  77.51 MHz, 2 hold misses
 make ooc UNIT=encap_lane SEED=2            7d79d65  78.46 MHz, hold met
+make ooc UNIT=sa_context SEED=1            1423fa5  78.89 MHz, hold met
+make ooc UNIT=trace_capture SEED=1         1423fa5  118.81 MHz, hold met
+make ooc UNIT=decap_lane SEED=1            1423fa5  63.77 MHz, fails 66.7 MHz
 =========================================  =======  ==================================
+
+The SA context, trace capture and decap lane RTL is unchanged, and their
+out-of-context runs already took clock_enable from a port, so these three
+runs only confirm the earlier figures. The decap lane's miss is known issue 4
+of the README (63.8 MHz on seed 1).
 
 The out-of-context figures of the encap lane are listed below, against
 66.7 MHz. The lane reached 77.3 MHz before the change.
@@ -56,9 +64,20 @@ A sparse stimulus with one SA per tunnel was made with
 after the write of ENCAP_IDLE_CYCLES in its host.txt. The subsystem bench ran
 it on the ASIC build of b2a810b, and the run checker passed it. All 91
 payload closes of the run were age closes (status 0x27), and the frames and
-records matched the model. No case of the short subsystem or top-level sets
+records matched the model. Each close came 2,486 to 3,024 cycles after the
+frame-received record of the first packet that followed the tunnel's
+previous close. That record is written when the frame ends, and the payload
+is opened when the packet's first word reaches the lane, up to about 600
+cycles earlier for a long frame, so the spread fits a limit of 3,000 cycles.
+The run checker itself does not check when an age or idle close happens. No case of the short subsystem or top-level sets
 gives an age close, because no payload in them stays open for 60,000 cycles,
 so their captures hold no record with status 0x27.
+
+With gating off, the captures of the 26 short subsystem cases are unchanged.
+The same stimuli were run on a subsystem bench built from the RTL of commit
+55cc385 (``run_cases.py short --jobs 1``), and every trace, transmit,
+counter and host log file of the 26 cases, 286 files in all, was
+byte-identical to that of commit 7d79d65.
 
 4 Gating in subsystem runs
 ==========================
@@ -91,10 +110,25 @@ The planted build stopped with::
 
 These gating stimuli and the age close stimulus are not committed, and no
 make target runs them. No run compares a gated run with an ungated one,
-because gating may delay a frame by a cycle. The gate enable of each encap
-lane now drives the clock enables of the whole lane from one flip-flop in the
-FPGA build. It is not replicated, and its routed delay in the whole design is
-given in section 5 only if that run finished. The decap lane, SA context and
-trace capture were not run out of context again, because their RTL and their
-clock_enable ports are unchanged, and the out-of-context runs already take
-clock_enable from a port.
+because gating may delay a frame by a cycle.
+
+In the flat netlist of ``make pnr SEED=1`` at commit 7d79d65, each encap
+lane's enable leaves one flip-flop and reaches 314 to 321 inputs (234
+flip-flop CE pins, the rest LUT inputs where Yosys merged the enable into
+the next-state logic). The SA context's enable reaches 54 inputs. The
+enables are not replicated.
+
+5 Whole design
+==============
+
+``make pnr SEED=1`` at commit 7d79d65 synthesized and placed the whole
+design, but router2 did not converge. Overuse fell to 161 wires by
+iteration 311 and then rose again, to 2,245 wires at iteration 604 after
+about 60 minutes, when the run was stopped by hand. The placement estimate
+of core_clk was 49.69 MHz. No routed figure of the gate enables or of
+core_clk exists for this change, and whether the change or the seed caused
+the divergence was not checked. The lines below are from the router log::
+
+    Info:     iter=311 wires=1391720 overused=161 overuse=161 archfail=NA
+    Info:     iter=491 wires=1399444 overused=902 overuse=903 archfail=NA
+    Info:     iter=604 wires=1409094 overused=2238 overuse=2245 archfail=NA
