@@ -73,6 +73,7 @@ SHORT = [
     ("drain_two_sas_ready", "--seed 39 --frames 60 --load 90 --sas 2 --rules 2 "
                             "--round-robin --gap-cycles 40000 --channel-actions "
                             "pass*4;hold:8;hold:8"),
+    ("dir:gate_toggle_traffic", None),
 ]
 
 LONG = [
@@ -94,9 +95,28 @@ WRAPPERS = [
     ("smoke", "--seed 1 --frames 40 --load 50"),
     ("lossy_short", "--seed 3 --frames 80 --load 80 --channel lossy"),
     ("outer_link_down_flush", "--seed 7 --frames 60 --load 60 --link-down 2"),
+    ("dir:gate_toggle_traffic", None),
+    ("dir:gate_rekey_quiesce", None),
 ]
 
 SETS = {"short": SHORT, "long": LONG, "wrappers": WRAPPERS}
+
+# Clock gate cases run with the bench's phase sweep. Each must show every
+# gate but the trace gate closed and woken, and the named register accesses
+# rising and falling on both phases of the register clock.
+GATED = (0, 1, 2, 3, 4)
+NEVER_GATED = (5,)
+PHASE_ACCESSES = (("W", 0x0034, "CLOCK_GATE_ENABLE write"),
+                  ("R", 0x0034, "CLOCK_GATE_ENABLE read"),
+                  ("R", 0x0038, "CLOCK_GATE_STATUS read"),
+                  ("W", 0x0010, "SCRATCH write"),
+                  ("W", 0x001C, "FLUSH write"),
+                  ("R", 0x0010, "SCRATCH read"),
+                  ("R", 0x0440, "INNER_FORWARDED read"),
+                  ("W", 0x0440, "INNER_FORWARDED write"),
+                  ("R", 0x0108, "RX_FRAMES read"))
+GATE_CASES = {"gate_toggle_traffic": PHASE_ACCESSES,
+              "gate_rekey_quiesce": ()}
 
 # Pass conditions of the test plan beyond the run checker, as tunnel
 # counters that must read zero on every tunnel
@@ -128,12 +148,15 @@ def stimulus_for(name, options, work):
     return directory
 
 
-def simulate(binary, stimulus, capture, timeout, hash_file=None):
+def simulate(binary, stimulus, capture, timeout, hash_file=None,
+             sweep=False):
     if capture.exists():
         shutil.rmtree(capture)
     capture.mkdir(parents=True)
     command = [str(binary), "+stimulus=%s" % stimulus,
                "+capture=%s" % capture]
+    if sweep:
+        command.append("+phase_sweep")
     if hash_file:
         command.append("+hash=%s" % hash_file)
     log = capture / "simulation.log"
@@ -182,15 +205,73 @@ def zero_counters(label, capture):
     return "; ".join(problems) or None
 
 
+def gate_closures(capture):
+    """Gates that never closed or never woke, from the bench's gates.txt."""
+    path = capture / "gates.txt"
+    if not path.is_file():
+        return "gates.txt is missing"
+    closed = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words == ["probes", "none"]:
+            return "bench built without gate probes"
+        if len(words) != 8 or words[0] != "gate":
+            return "gates.txt: cannot parse %r" % line
+        closed[int(words[1])] = (int(words[3]), int(words[7]))
+    problems = []
+    for gate in GATED:
+        cycles, wakes = closed.get(gate, (0, 0))
+        if not cycles:
+            problems.append("gate %d never closed" % gate)
+        elif not wakes:
+            problems.append("gate %d never woken" % gate)
+    for gate in NEVER_GATED:
+        if closed.get(gate, (1, 0))[0]:
+            problems.append("gate %d closed" % gate)
+    return "; ".join(problems) or None
+
+
+def phase_coverage(capture, accesses):
+    """Register accesses whose request never rose or fell on one phase of
+    the register clock, from the bench's accesses.txt."""
+    path = capture / "accesses.txt"
+    if not path.is_file():
+        return "accesses.txt is missing"
+    seen = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) != 6:
+            return "accesses.txt: cannot parse %r" % line
+        key = (words[1], int(words[2], 16))
+        seen.setdefault(key, set()).update({("rise", words[3]),
+                                            ("fall", words[4])})
+    problems = []
+    for direction, address, name in accesses:
+        for edge in ("rise", "fall"):
+            missing = [phase for phase in "01"
+                       if (edge, phase) not in seen.get((direction, address),
+                                                        ())]
+            if missing:
+                problems.append("%s never %ss on phase %s" % (
+                    name, edge, " or ".join(missing)))
+    return "; ".join(problems) or None
+
+
+def gate_coverage(capture, accesses):
+    problems = [gate_closures(capture), phase_coverage(capture, accesses)]
+    return "; ".join(text for text in problems if text) or None
+
+
 def first_difference(first, second):
+    """First cycle whose hashes differ, and whether both runs reached it."""
     with open(first) as one, open(second) as two:
         number = 0
         while True:
             line_one, line_two = one.readline(), two.readline()
             if line_one != line_two:
-                return number
+                return number, bool(line_one and line_two)
             if not line_one:
-                return None
+                return None, True
             number += 1
 
 
@@ -203,32 +284,54 @@ def run_case(name, options, binaries, build, timeout):
     except RuntimeError as error:
         return label, str(error)
 
+    sweep = label in GATE_CASES
     if len(binaries) == 1:
-        problem = simulate(binaries[0], stimulus, work / "capture", timeout)
+        capture = work / "capture"
+        problem = simulate(binaries[0], stimulus, capture, timeout,
+                           sweep=sweep)
         if problem:
             return label, problem
-        problems = [check(stimulus, work / "capture"),
-                    zero_counters(label, work / "capture")]
+        problems = [check(stimulus, capture), zero_counters(label, capture)]
+        if sweep:
+            problems.append(gate_coverage(capture, GATE_CASES[label]))
         return label, "; ".join(text for text in problems if text) or None
 
-    # Wrapper comparison: the same stimulus through each build
+    # Wrapper comparison: the same stimulus through each build, each
+    # capture also checked against the model. The hashes are compared even
+    # when a simulation stopped, so that its first difference is reported.
     hashes = []
+    problems = []
     for binary in binaries:
         tag = binary.parent.name
         hash_file = work / ("%s.hash" % tag)
-        problem = simulate(binary, stimulus, work / ("capture_%s" % tag),
-                           timeout, hash_file)
-        if problem:
-            return label, "%s: %s" % (tag, problem)
+        capture = work / ("capture_%s" % tag)
+        problem = simulate(binary, stimulus, capture, timeout, hash_file,
+                           sweep)
         hashes.append(hash_file)
-    difference = first_difference(*hashes)
-    if difference is not None:
-        return label, ("outputs differ first in cycle %d after the first "
-                       "release of core reset" % difference)
-    cycles = sum(1 for _ in open(hashes[0]))
-    if cycles == 0:
-        return label, "no cycles recorded"
-    return label, None
+        if problem:
+            problems.append("%s: %s" % (tag, problem))
+            continue
+        problem = check(stimulus, capture)
+        if problem:
+            problems.append("%s check: %s" % (tag, problem))
+        if sweep:
+            problem = gate_coverage(capture, GATE_CASES[label])
+            if problem:
+                problems.append("%s: %s" % (tag, problem))
+    if all(path.is_file() for path in hashes):
+        difference, both = first_difference(*hashes)
+        if difference is not None and both:
+            problems.insert(0, "outputs differ first in cycle %d after the "
+                            "first release of core reset" % difference)
+        elif difference is not None:
+            problems.insert(0, "outputs equal until one run ended in cycle "
+                            "%d after the first release of core reset"
+                            % difference)
+        elif not sum(1 for _ in open(hashes[0])):
+            problems.append("no cycles recorded")
+    else:
+        problems.append("a hash file is missing")
+    return label, "; ".join(problems) or None
 
 
 def planted_capture(build, label):
@@ -255,6 +358,22 @@ def planted_capture(build, label):
     return None
 
 
+def planted_coverage(build, results, binaries):
+    """The gate and phase checks must fail on smoke, which never gates."""
+    if "smoke" not in results or not any(label in GATE_CASES
+                                         for label in results):
+        return "not run, because smoke or a clock gate case was left out"
+    if results["smoke"]:
+        return "not run, because smoke failed"
+    tag = "" if len(binaries) == 1 else "_%s" % binaries[0].parent.name
+    capture = build / "smoke" / ("capture%s" % tag)
+    if gate_closures(capture) is None:
+        return "smoke passed the gate check"
+    if phase_coverage(capture, PHASE_ACCESSES) is None:
+        return "smoke passed the phase check"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run subsystem cases.")
     parser.add_argument("set", choices=sorted(SETS))
@@ -267,6 +386,9 @@ def main():
     parser.add_argument("--planted-capture", action="store_true",
                         help="also check that a changed capture of the "
                         "first case fails")
+    parser.add_argument("--planted-coverage", action="store_true",
+                        help="also check that the gate and phase checks "
+                        "fail on smoke")
     options = parser.parse_args()
 
     for binary in options.binary:
@@ -315,6 +437,15 @@ def main():
         else:
             passed += 1
             print("PASS planted_capture: changed byte caught")
+    if options.planted_coverage:
+        problem = planted_coverage(options.build, results, options.binary)
+        if problem:
+            failed += 1
+            print("FAIL planted_coverage: %s" % problem)
+        else:
+            passed += 1
+            print("PASS planted_coverage: smoke fails the gate and phase "
+                  "checks")
     if listed:
         print("%d listed misses (tests/known_misses.txt)" % listed)
     print("%d passed, %d failed" % (passed, failed))
