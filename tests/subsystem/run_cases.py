@@ -74,6 +74,7 @@ SHORT = [
                             "--round-robin --gap-cycles 40000 --channel-actions "
                             "pass*4;hold:8;hold:8"),
     ("dir:gate_toggle_traffic", None),
+    ("dir:gate_rekey_quiesce", None),
 ]
 
 LONG = [
@@ -275,8 +276,10 @@ def first_difference(first, second):
             number += 1
 
 
-def run_case(name, options, binaries, build, timeout):
+def run_case(name, options, binaries, build, timeout, compare=None):
     label = name[4:] if name.startswith("dir:") else name
+    if compare and label in GATE_CASES:
+        binaries = list(binaries) + [compare]
     work = build / label
     work.mkdir(parents=True, exist_ok=True)
     try:
@@ -382,6 +385,9 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--compare", type=pathlib.Path,
+                        help="second simulator, compared with the first on "
+                        "the clock gate cases of the set")
     parser.add_argument("--only", help="run the named case alone")
     parser.add_argument("--planted-capture", action="store_true",
                         help="also check that a changed capture of the "
@@ -391,7 +397,8 @@ def main():
                         "fail on smoke")
     options = parser.parse_args()
 
-    for binary in options.binary:
+    for binary in options.binary + ([options.compare] if options.compare
+                                    else []):
         if not binary.is_file():
             print("FAIL build: %s is missing" % binary)
             print("0 passed, 1 failed")
@@ -411,7 +418,8 @@ def main():
     results = {}
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         futures = [pool.submit(run_case, name, arguments, options.binary,
-                               options.build, options.timeout)
+                               options.build, options.timeout,
+                               options.compare)
                    for name, arguments in cases]
         for future in futures:
             label, problem = future.result()

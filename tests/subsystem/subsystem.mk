@@ -70,9 +70,11 @@ $(SUBSYS_BUILD)/planted_latch/tb_subsystem: $(SUBSYS_BENCH) $(SUBSYS_SOURCES) $(
 
 .PHONY: test-subsystem-short test-subsystem-long test-wrapper-builds
 
-test-subsystem-short: $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_CASES)
+# The clock gate cases also run on the FPGA build and are compared with the
+# ASIC build cycle for cycle
+test-subsystem-short: $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem $(SUBSYS_CASES)
 	$(SUBSYS_RUN) short $(SUBSYS_BUILD)/asic/tb_subsystem --build $(SUBSYS_BUILD)/short \
-	    --planted-capture --planted-coverage
+	    --compare $(SUBSYS_BUILD)/fpga/tb_subsystem --planted-capture --planted-coverage
 
 test-subsystem-long: $(SUBSYS_BUILD)/asic/tb_subsystem
 	$(SUBSYS_RUN) long $(SUBSYS_BUILD)/asic/tb_subsystem --build $(SUBSYS_BUILD)/long \
@@ -97,5 +99,9 @@ test-wrapper-builds: $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_s
 	$(SUBSYS_RUN) wrappers $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem \
 	    --build $(SUBSYS_BUILD)/wrappers --planted-coverage
 	$(call subsys_planted,planted,smoke)
+	$(call subsys_planted,planted,lossy_short)
+	$(call subsys_planted,planted,outer_link_down_flush)
 	$(call subsys_planted,planted_gate,gate_toggle_traffic)
+	$(call subsys_planted,planted_gate,gate_rekey_quiesce)
 	$(call subsys_planted,planted_latch,gate_toggle_traffic)
+	$(call subsys_planted,planted_latch,gate_rekey_quiesce)
