@@ -342,3 +342,174 @@ work.
        next step, but no placer of nextpnr 0.11 legalised a region set of
        the fitted netlist.
      - Record 2026-12-21-full-size. The design is not routed.
+
+1.4 Review of the drain loop and the clock plan
+-----------------------------------------------
+
+The changed specification of the drain loop (section 5.5 and its budget in
+section 8.11) and the Clock and Reset Plan were reviewed against the
+requirements alone, by an engineer who had no part in the changes and read
+only the requirements, the specification and the Clock and Reset Plan. No
+simulation or run was made for the review. The findings are listed below
+with what was done about each before the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 14 35 20 18
+
+   * - No.
+     - Severity
+     - Section
+     - Finding
+     - Action
+     - Test or run
+   * - R1
+     - error
+     - 5.5, 8.11
+     - The drain corrects a word with an ECC error in a second cycle, so the single-cycle correcting loop of the requirements is not met. It must stand as a missed target with its best figure, not as a changed definition of the loop.
+     - Listed in the README known issues (drain loop, 48.1 MHz best in the whole design). No change.
+     - Record 2026-12-22-drain-ecc
+   * - R2
+     - gap
+     - 5.5
+     - On a stall only the repeated read is stated. Whether the parse of the raw word can meanwhile end the payload, drop it as malformed, free the slot, raise event 0x14, count, send a word or move the drain is not said.
+     - Open.
+     - Bit errors planted on the version nibble, length and a payload-end word, checked against the model (not built)
+   * - R3
+     - gap
+     - 5.5, 2.2
+     - The repeated read returns the same faulty word. That its syndrome is ignored in the second cycle, and that the corrected-read counter counts it once, is not stated.
+     - Open.
+     - Persistent single-bit error, two cycles and a count of one (not built)
+   * - R4
+     - gap
+     - 5.5, 2.2
+     - Whether a check-bit-only or an uncorrectable syndrome stalls, which copy is parsed, and how the model represents such words is not stated.
+     - Open.
+     - Check-bit and double-bit errors in a length field (not built)
+   * - R5
+     - error
+     - 6.5, 5.5
+     - The SRAM wrapper's port list gives only decoded data, while the drain parses the raw word.
+     - Open. The port list of section 6.5 is to be checked against the wrapper.
+     - Port check of decap_lane (not run)
+   * - R6
+     - gap
+     - 5.5, 8.11
+     - The start and end points of the loop path that must meet 50 MHz are not defined consistently.
+     - Open.
+     - Timing report with named start and end points
+   * - R7
+     - gap
+     - 8.11
+     - The budget still counts ECC correction and omits the syndrome tree, zero test and stall enable. The 66.7 MHz out-of-context target is not derived.
+     - Open.
+     - make ooc UNIT=decap_lane path check
+   * - R8
+     - error
+     - 8.7, 10.2
+     - The decap slot blocks are not in lane regions, and the drain is checked per lane only out of context.
+     - Open. flow/lane_slack.py writes a per-lane table on each routed seed, but no seed of the current design routed.
+     - release-pnr, lanes.txt per seed
+   * - R9
+     - gap
+     - 5.5, 8.5
+     - 'The lane waits' in 5.5 conflicts with 8.5, which assumes other SAs keep draining. Where the drain resumes is not stated.
+     - Open.
+     - Two SAs, one waiting and one drainable (not built)
+   * - R10
+     - note
+     - 8.5, 8.15
+     - 16 x 858 / 0.8 is 17,160, not 17,156, and the margin of 8.15 is then 6,799, not 6,803.
+     - Open.
+     - Model unit test of the reset values
+   * - R11
+     - gap
+     - Clock and Reset Plan 1, 1.3
+     - The delay of the DCCA and primary network on RXC, modelled as zero by nextpnr, shifts the RGMII capture window and has no figure.
+     - Open.
+     - I/O budget row with the Trellis delay (make io-budget)
+   * - R12
+     - gap
+     - Clock and Reset Plan 1.1, 3, 5
+     - core_reset on a global net feeds 20,097 LSR, 987 CE and 776 LUT inputs with zero modelled delay, so its release paths are timed optimistically.
+     - Open.
+     - check_timing with the global delay added
+   * - R13
+     - note
+     - Clock and Reset Plan 5
+     - The 0.1 ns skew allowance was dropped, and inputs under 0.1 ns are reported, not failed.
+     - Open.
+     - A skew allowance that fails the run
+   * - R14
+     - gap
+     - Clock and Reset Plan 4
+     - No crossing results exist for the primary-network change.
+     - Record 2026-12-22-global-networks gives crossing results for seeds 1 to 3 of commit 816b016. No seed of the current design routed.
+     - release-pnr with check_crossings
+   * - R15
+     - gap
+     - Clock and Reset Plan 4.1, 7.3
+     - The sample-buffer bound assumes frames of at most 2,098 bytes. Jumbo frames, babble or false carrier could fill it and splice frames.
+     - Open.
+     - RGMII bench with a 9,000-byte frame and a false-carrier burst (not built)
+   * - R16
+     - error
+     - 8.4, Clock and Reset Plan 4.1
+     - The PAUSE loop leaves out the sample-buffer stage (about 13 byte times), which puts it at about 39 byte times against 38.
+     - Open. inner_pause_headroom passes at the nominal clock.
+     - inner_pause_headroom with RXC at +100 ppm (not run)
+   * - R17
+     - note
+     - Clock and Reset Plan 1.1, 8.7
+     - The network table gives 386 block-RAM clock ports, more than 192 blocks can have.
+     - Open.
+     - DP16KD count of the routed netlist
+   * - R18
+     - gap
+     - Clock and Reset Plan 3.2, 4, 7.2, 7.3
+     - The outcome of a register access in flight at a core reset or PLL loss is not stated, and the documents differ on which FIFOs cross into the core.
+     - Open.
+     - main_pll_unlock and a core soft reset with an access in flight
+   * - R19
+     - gap
+     - 7.2, 8.10
+     - The fate of trace records in SDRAM after an sdram reset or PLL loss is not stated, and 8.10 still calls trace capture to SDRAM not built.
+     - Open.
+     - sdram_reset_mid_traffic with the readout compared
+   * - R20
+     - gap
+     - 5.8, 7.2
+     - What the inner transmitter does with decap frames on inner link or clock loss is not stated.
+     - Open.
+     - inner_link_loss_line_rate with decap traffic
+   * - R21
+     - gap
+     - 9
+     - That the header test uses the held head register rather than a stale word is not stated.
+     - Open.
+     - Directed stale-head case
+   * - R22
+     - note
+     - Clock and Reset Plan 3.1
+     - The clock-loss detector's outcome at 2.5 and 25 MHz receive clocks is not stated.
+     - Open.
+     - RGMII bench at 2.5 and 25 MHz
+   * - R23
+     - note
+     - 1.3
+     - 'The receive clock drives only' is contradicted by the presence divider, the reset release and the receive-clock crossings.
+     - Open.
+     - Wording
+   * - R24
+     - note
+     - 8.8
+     - 'About 100 x 245' does not match the 136 buffers of the specification.
+     - Open.
+     - Arithmetic
+   * - R25
+     - note
+     - 5.5
+     - The closure figures have no commit or seed.
+     - Open.
+     - Wording

@@ -1075,8 +1075,18 @@ Every port accepts a frame start or a command in the first cycle after the
 release of the logic behind it, and the unit then behaves as after a board
 reset. After a core release, SA context requests wait for the 2,048-cycle
 clear, so a frame that arrives meanwhile waits for its SA read and is then
-dropped (status 0x04 or 0x05), because no SA is enabled. The register-level
-outcomes are given in the interface document.
+dropped (status 0x04 or 0x05), because no SA is enabled. The classifiers
+and decap lanes take no port stream while the event counters clear their
+192 words after a core release (192 cycles, 3.84 us), so every record of a
+frame taken after the release is counted. The port receive FIFOs hold the
+frames meanwhile, below their PAUSE threshold.
+
+After the host bridge answers a soft reset command it takes no byte from
+the bridge chip until the reset request's hold of 64 usb_clk cycles ends.
+A command that the host sends after that answer therefore waits in the
+chip and is answered after the reset. A command sent before the answer
+arrives can be lost in a usb reset, so the host waits for the answer. The
+register-level outcomes are given in the interface document.
 
 
 8 Derivations
