@@ -107,7 +107,9 @@ module decap_receive (
                 if (!in_last && word != 9'd511)
                     word <= word + 9'd1;
 
-                // Header fields
+                // Header fields. A frame cut by a reset or a lost clock ends
+                // with an empty errored word, so an errored last word is never
+                // taken as header bytes.
                 case (word)
                     9'd1: type_bad <= (in_data[31:16] != 16'h0800) || (in_data[15:8] != 8'h45);
                     9'd2: begin
@@ -124,7 +126,7 @@ module decap_receive (
                         block_offset     <= in_data[31:16];
                         subtype_bad      <= (in_data[47:40] != 8'd0);
                         header_malformed <= type_bad;
-                        header_valid     <= 1'b1;
+                        header_valid     <= !(in_last && in_error);
                         length_bad       <= !size_valid;
                         data_length      <= payload_size[10:0] - 11'd4;
                         frame_slot       <= arrival_slot;
@@ -145,7 +147,7 @@ module decap_receive (
                 if (in_last) begin
                     end_valid        <= 1'b1;
                     end_error        <= in_error;
-                    end_header_seen  <= (length_now >= 16'd46);
+                    end_header_seen  <= (length_now >= 16'd46) && !(in_error && word == 9'd5);
                     end_inconsistent <= (word < 9'd6) || length_bad || overrun ||
                                         (length_now != total_length + 16'd14) || !trailer_good;
                     frame_length     <= length_now;

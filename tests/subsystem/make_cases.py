@@ -283,6 +283,26 @@ def slow_sa_lossless():
     return case.write("slow SA on a lossless channel")
 
 
+def outer_rxc_stop_in_header():
+    # The stop falls 45 bytes into payload 3 of SA 160 on this bench, so 40
+    # bytes have reached the lane when the frame is closed, and the closing
+    # word takes the place of frame bytes 40 to 47, which hold the low half
+    # of the sequence number. The header check fails the case if a change
+    # of the bench's timing moves the stop out of the header.
+    case = Case("outer_rxc_stop_in_header", "--seed 13 --frames 50 --load 60")
+    stop = 6303
+    events = [dict(time=stop, kind="rxclock", port=5, state="stop"),
+              dict(time=stop + 500, kind="rxclock", port=5, state="start")]
+    case.config["events"] = events
+    clocks = [line for line in case.lines("clocks.txt")
+              if not line.startswith("@")]
+    clocks += ["@%d rxclock %d %s" % (event["time"], event["port"],
+                                      event["state"]) for event in events]
+    case.set_lines("clocks.txt", clocks)
+    case.config["cut_in_header"] = [5]
+    return case.write("outer receive clock stopped inside a header")
+
+
 # ---------------------------------------------------------------------------
 # Clock gate cases
 # ---------------------------------------------------------------------------
@@ -486,7 +506,7 @@ def gate_rekey_quiesce():
 CASES = [payload_512_straddle_error, write_enabled_sa_refused, host_flush,
          replay_far_behind, duplicate_late_replay, gap_timer_split_packet,
          payload_size_504_refused, slow_sa_lossless, gate_toggle_traffic,
-         gate_rekey_quiesce]
+         gate_rekey_quiesce, outer_rxc_stop_in_header]
 
 
 def main():

@@ -68,6 +68,7 @@ SHORT = [
     ("dir:gap_timer_split_packet", None),
     ("dir:payload_size_504_refused", None),
     ("dir:slow_sa_lossless", None),
+    ("dir:outer_rxc_stop_in_header", None),
     # The order across SAs is free, so the case checks only that each SA
     # keeps its own order and that both drain without loss
     ("drain_two_sas_ready", "--seed 39 --frames 60 --load 90 --sas 2 --rules 2 "

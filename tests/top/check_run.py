@@ -520,6 +520,13 @@ def check_channel(run, tunnel, captured, records):
             if errored and record.status in (trace.STATUS_OUTER_ERROR,
                                              trace.STATUS_OUTER_MALFORMED):
                 break
+            # A frame cut inside its header names no SA, and is the first
+            # arrival left when the disturbance met it
+            if (record.status == trace.STATUS_OUTER_ERROR
+                    and (record.sa, record.sequence) == (0, 0)
+                    and run.near(port, record.timestamp)
+                    and run.near(port, sent)):
+                break
             if not run.near(port, record.timestamp) and \
                     not run.near(port, sent):
                 problems.append("record %s, channel gives seq %s" % (
@@ -987,6 +994,14 @@ def check_plain(stimulus, capture):
     occupancy = check_occupancy(run, capture)
     if occupancy is not None:
         results.report("occupancy", occupancy)
+    for port in run.config.get("cut_in_header", []):
+        cut = [record for record in run.trace
+               if record.event == trace.EVENT_FRAME_RECEIVED
+               and record.port == port
+               and record.status == trace.STATUS_OUTER_ERROR
+               and (record.sa, record.sequence) == (0, 0)]
+        results.report("header cut %d" % port, [] if cut else [
+            "no record of status 0x15 without an SA on port %d" % port])
     if run.config["options"].get("no_exhaustion"):
         results.report("exhaustion", ["%s refused" % record.describe()
                                       for record in run.trace
