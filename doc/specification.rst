@@ -702,6 +702,15 @@ sequence number. A sequence number of 0 is dropped with status 0x19. A
 sequence number below the head is dropped as a replay with status 0x14. Any
 other payload streams into the free slot.
 
+The header is frame bytes 0 to 45, and an errored last word supplies none of
+them, because the word that closes a frame cut by a reset or a lost receive
+clock holds no received bytes (section 7.3). The frame record of a frame
+that ends before its header has been received carries SA 0 and sequence
+number 0, no SA counter is updated, and its length counts the closing word
+as eight bytes. For example, an outer receive clock that stops
+when 40 bytes of a payload have reached the lane gives a record of status
+0x15, SA 0, sequence number 0 and length 48.
+
 5.4 Commit
 ----------
 
@@ -1040,10 +1049,12 @@ outcome for each FIFO is listed below.
 FIFO             Write side resets or loses its clock   Read side resets
 ===============  =====================================  =====================================
 receive          The core side ends the open frame      rx_valid stays low. The receiver
-(tx_clk to       with one extra last word with error    drops the frame it is writing and
-core_clk)        set, counted in RX_ABORTED. After      discards bytes until the next frame
-                 the release the receiver discards      start.
-                 bytes until the next frame start.
+(tx_clk to       with one extra last word of eight      drops the frame it is writing and
+core_clk)        zero bytes with error set, counted in  discards bytes until the next frame
+                 RX_ABORTED. A half word already read   start.
+                 is dropped. After the release the
+                 receiver discards bytes until the
+                 next frame start.
 transmit         The tx side ends the frame on the      tx_ready stays low for new frames.
 (core_clk to     wire with an inverted FCS, and         The rest of an open frame is taken
 tx_clk)          discards words until the next frame    and discarded, counted in TX_DROPPED.
@@ -1643,6 +1654,8 @@ inner_link_loss_line_rate      as above on an inner port, in-band link down    a
 outer_rxc_stop_mid_frame       outer RXC stops 700 bytes into a payload,       no spliced frame, status 0x15, frame in
                                frame offered in the first cycle after          the first cycle accepted
                                release
+outer_rxc_stop_in_header       outer RXC stops when 40 bytes of a payload      status 0x15 with SA 0 and sequence
+                               have reached the lane (subsystem bench)         number 0, window unchanged
 inner_rxc_stop_mid_frame       as above on an inner port                       rollback, no spliced packet
 tx_reset_mid_frame             tx soft reset in mid-frame on all ports,        TX_DROPPED counts, no spliced frame
                                frame offered in the first cycle after
