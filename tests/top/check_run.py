@@ -24,6 +24,7 @@ CORE_PERIOD_PS = 20000
 DISTURBANCE_CYCLES = 4000
 ETHERTYPE_PAUSE = 0x8808
 OUTER_HEADER_BYTES = 46
+HEADERLESS_BYTES = 48
 ETHERNET_HEADER = 14
 GAP_SLACK_CYCLES = 100
 SLOT_LIMIT = decap.SLOTS - 1
@@ -521,9 +522,11 @@ def check_channel(run, tunnel, captured, records):
                                              trace.STATUS_OUTER_MALFORMED):
                 break
             # A frame cut inside its header names no SA, and is the first
-            # arrival left when the disturbance met it
+            # arrival left when the disturbance met it. With the closing
+            # word its length is at most six words.
             if (record.status == trace.STATUS_OUTER_ERROR
                     and (record.sa, record.sequence) == (0, 0)
+                    and record.length <= HEADERLESS_BYTES
                     and run.near(port, record.timestamp)
                     and run.near(port, sent)):
                 break
