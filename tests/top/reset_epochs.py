@@ -517,7 +517,9 @@ def check(module, stimulus, capture):
         records = [module.trace.Record.from_hex(line)
                    for line in raw_lines(capture / "trace.txt")]
     except (module.FileError, KeyError, ValueError) as error:
-        results.report("files", [str(error)])
+        # The plain check has already failed on the same missing or bad file
+        if not results.failed:
+            results.report("files", [str(error)])
         return results
 
     if any(event["kind"] == "first" for event in config["events"]):
