@@ -168,10 +168,10 @@ Target                 Cases
 test-top-short         short cases with stalls, errors, resets of every
                        domain, PLL losses, link loss, PAUSE and drifting
                        clocks, and four planted faults (CI)
-test-top-line-rate     1,000 frames per inner port at 100 % load, frame
+test-top-line-rate     10,000 frames per inner port at 100 % load, frame
                        sizes 64 to 1,518 bytes, eight SAs per tunnel, channel
                        in order, inner receive clocks at or below tx_clk
-test-top-lossy         1,000 frames per inner port at 80 % load, window 8,
+test-top-lossy         10,000 frames per inner port at 80 % load, window 8,
                        eight SAs per tunnel, lossy channel
 coverage-top           the short cases built with line coverage, reported
                        per RTL file against the 90 % target
