@@ -15,6 +15,10 @@ JOBS          ?= 2
 
 # FLOORPLAN=off places without the classifier anchors, for diagnostic runs only
 FLOORPLAN ?= on
+# The static placer packs the inner port bridges and classifiers against the
+# left edge, where router2 kept about 1,000 overused wires; HeAP spreads them
+# and the same netlist routes (record 2026-12-22-heap-placer)
+PLACER    ?= heap
 ROUTER    ?= router2
 # router2's default weights let its overuse grow again after about 20
 # iterations on the full design; the alternate weights keep it falling, and
@@ -98,7 +102,7 @@ pack: $(FLOW)/pack/report.json
 # ---------------------------------------------------------------------------
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
+	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
 	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
 
 # nextpnr exits 1 on a timing or hold error after writing the routed design,
@@ -111,7 +115,7 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	status=0; FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
-	    --placer static --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
+	    --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
 	echo $$status > $(FLOW)/seed$*/nextpnr.status; \

@@ -24,10 +24,9 @@ hierarchy -check -top $top
 # across unit boundaries. The reset releases are mapped on their own and
 # flattened afterwards, because the merge of equal flops would otherwise
 # leave one release flop driving the transmitters of all eight ports. The
-# decap drain and window carry keep_hierarchy in their source and stay
-# modules of their own in the netlist, which nextpnr flattens on reading.
-# The RGMII port bridges are flat, because keeping them cost 646 LUTs and
-# the router no longer converged at that fill.
+# decap drain and window and the RGMII port bridges carry keep_hierarchy in
+# their source and stay modules of their own in the netlist, which nextpnr
+# flattens on reading.
 setattr -mod -set keep_hierarchy 1 reset_release
 synth_ecp5 -nowidelut -top $top
 setattr -mod -unset keep_hierarchy reset_release

@@ -2,6 +2,10 @@
 // rgmii_port.v  RGMII port bridge between PHY and core streams
 // ---------------------------------------------------------------------------
 
+// Kept as its own module in synthesis. The LUT mapper sets one depth target
+// for the whole module it maps, so in the flat design it lets the tx_clk
+// cones grow to the depth of the deepest core_clk cone.
+(* keep_hierarchy *)
 module rgmii_port #(
     // PORT only names the instance in netlists and reports
     /* verilator lint_off UNUSEDPARAM */

@@ -63,6 +63,21 @@ module trace_buffer #(
     localparam [7:0] READOUT_NOT_READY = 8'h01;
 
     // =======================================================================
+    // Ring reset
+    // =======================================================================
+    // The ring and its controller release one clock after the SDRAM pins,
+    // from a copy of the domain reset that is placed among their own loads.
+    // The shared release flop sits between the pins and the ring, and its
+    // route alone took 6 ns of the 10 ns clock to the record FIFO's clear.
+    (* keep *) reg ring_reset;
+
+    always @(posedge sdram_clk or posedge sdram_reset)
+        if (sdram_reset)
+            ring_reset <= 1'b1;
+        else
+            ring_reset <= 1'b0;
+
+    // =======================================================================
     // Record FIFO, core to SDRAM
     // =======================================================================
     wire         fifo_valid;
@@ -92,7 +107,7 @@ module trace_buffer #(
         .write_lost_valid (store_lost_valid),
         .write_lost_count (lost_count),
         .read_clk         (sdram_clk),
-        .read_reset       (sdram_reset),
+        .read_reset       (ring_reset),
         .read_valid       (fifo_valid),
         .read_data        (fifo_entry),
         .read_take        (fifo_take),
@@ -110,7 +125,7 @@ module trace_buffer #(
     assign fifo_take = fifo_valid && !record_valid;
 
     always @(posedge sdram_clk) begin
-        if (sdram_reset || record_hold) begin
+        if (ring_reset || record_hold) begin
             record_valid <= 1'b0;
             record_entry <= 130'd0;
         end else if (fifo_take) begin
@@ -153,7 +168,7 @@ module trace_buffer #(
         .REFRESH_CYCLES (REFRESH_CYCLES)
     ) controller (
         .clk             (sdram_clk),
-        .reset           (sdram_reset),
+        .reset           (ring_reset),
         .request_valid   (offer),
         .request_ready   (request_ready),
         .request_write   (request_write),
@@ -190,7 +205,7 @@ module trace_buffer #(
         .ADDRESS_WIDTH (READOUT_FIFO_WIDTH)
     ) readout_fifo (
         .write_clk        (sdram_clk),
-        .write_reset      (sdram_reset),
+        .write_reset      (ring_reset),
         .write_valid      (answer_push),
         .write_data       (answer_word),
         .write_ready      (answer_ready),
@@ -224,7 +239,7 @@ module trace_buffer #(
 
     cdc_bit_sync #(.STAGES(2), .RESET_VALUE(1'b0)) readout_request_crossing (
         .clk      (sdram_clk),
-        .reset    (sdram_reset),
+        .reset    (ring_reset),
         .data_in  (readout_request),
         .data_out (readout_request_sync)
     );
@@ -315,7 +330,7 @@ module trace_buffer #(
     wire remaining_drop    = read_accept || (fill_push && fill_word == 2'd3);
 
     always @(posedge sdram_clk) begin
-        if (sdram_reset) begin
+        if (ring_reset) begin
             request_valid   <= 1'b0;
             request_write   <= 1'b0;
             request_address <= 22'd0;
@@ -461,7 +476,7 @@ module trace_buffer #(
 
     cdc_bit_sync #(.STAGES(2), .RESET_VALUE(1'b0)) snapshot_ack_crossing (
         .clk      (sdram_clk),
-        .reset    (sdram_reset),
+        .reset    (ring_reset),
         .data_in  (core_snapshot_echo),
         .data_out (snapshot_ack)
     );
@@ -474,7 +489,7 @@ module trace_buffer #(
     );
 
     always @(posedge sdram_clk) begin
-        if (sdram_reset) begin
+        if (ring_reset) begin
             snapshot        <= 48'd0;
             snapshot_toggle <= 1'b0;
         end else if (snapshot_ack == snapshot_toggle) begin
