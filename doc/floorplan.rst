@@ -5,7 +5,7 @@ shoal-iptfs Floorplan
 1 Design
 ========
 
-The whole design is placed by the static placer of nextpnr after every
+The whole design is placed by the HeAP placer of nextpnr after every
 block RAM has been bound to a site of a plan. Each tunnel takes one
 block-RAM row for its classifier, encap lane and decap lane, each port's
 FIFO blocks sit at the end of the row nearest its pins, and the shared units
@@ -26,6 +26,12 @@ to 53, and each classifier is fed by its port bridge there. Left free, the
 four classifiers with their 20 block RAMs and 160-bit rule compares were
 placed in one area of columns 3 to 25 and rows 38 to 58, which held 68 % of
 router2's overused wires in 4 % of the device (record 2026-12-21-full-size).
+With the classifier blocks bound, the static placer still packed the inner
+port bridges and classifiers against the left edge at the full density of
+the device, and on the merged design router2 kept about 1,000 overused
+wires there. HeAP spreads them by its own density limit, and the same
+netlist routes (record 2026-12-22-heap-placer). Sections 3 and 4 describe
+runs with the static placer.
 
 2 Device grid
 =============
