@@ -182,6 +182,12 @@ synchronizer, for the part of its receive path that runs on tx_clk (section
 three tx_clk cycles after it. Because that part runs on a main PLL output,
 the main PLL is also a source of every rx_reset[n] (section 3.2).
 
+The trace ring and its SDRAM controller take their own copy of sdram_reset,
+asserted with it and released one sdram_clk cycle after it, so that the
+copy is placed among their loads. The SDRAM pin registers use sdram_reset
+itself. The pins stay idle during that cycle, because the controller's
+outputs are still held in their reset state.
+
 A PLL counts as locked after its LOCK output has been high for 256 osc_clk
 cycles (10.2 us) without a drop. Every domain reset is asserted
 asynchronously as soon as one of its sources is seen on osc_clk, stays
@@ -237,6 +243,7 @@ Reset                       Released after the hold drops
 core_reset                  2 core_clk cycles
 tx_reset                    2 tx_clk cycles
 sdram_reset                 2 sdram_clk cycles
+ring copy of sdram_reset    3 sdram_clk cycles
 rx_reset[n]                 66 rx_clk[n] cycles
 tx_clk copy of rx_reset[n]  2 or 3 tx_clk cycles after rx_reset[n]
 ==========================  ========================================
