@@ -102,14 +102,14 @@ SHORT = [
 
 LINE_RATE = [
     ("line_rate", "--seed 101 --frames 10000 --load 100 --sas 8 --rules 8 "
-                  "--idle-cycles 50000 --gap-cycles 100000", "", None),
+                  "--idle-cycles 50000 --gap-cycles 100000", "+max_cycles=12000000", None),
 ]
 
 LOSSY = [
     ("lossy", "--seed 102 --frames 10000 --load 80 --window 8 --sas 8 --rules 8 "
               "--idle-cycles 50000 --gap-cycles 100000 --channel-period 640 "
               "--channel-actions pass*63;drop;pass*127;dup;pass*127;corrupt;"
-              "pass*127;hold:6;pass*127;hold:12", "", None),
+              "pass*127;hold:6;pass*127;hold:12", "+max_cycles=12000000", None),
 ]
 
 SETS = {"short": (SHORT, 1800), "line-rate": (LINE_RATE, 6 * 3600),
