@@ -19,13 +19,25 @@ endef
 
 .PHONY: test-decap-ecc
 
-# A corrected word must leave every case passing. The planted drain parses
-# the word before correction without the stall, and must fail.
+# Each pattern of flips must leave every case passing, with each stalled
+# word counted once. Pattern 0 is bit 20 at addresses of 5 modulo 8, pattern
+# 1 a rotating data bit in every word, pattern 2 a check bit in every word.
+# The planted drain parses the word before correction without the stall, and
+# must fail.
+DECAP_ECC_PATTERNS := 0 1 2
+DECAP_ECC_NEED     := stalls stalls,versions,lengths,ends stalls
+
 test-decap-ecc:
 	$(call decap_ecc_build,$(DECAP_ECC_BUILD)/clean,)
-	for name in $(DECAP_ECC_CASES); do \
-	    python3 tests/subsystem/run_cases.py short $(DECAP_ECC_BUILD)/clean/tb_subsystem \
-	        --build $(DECAP_ECC_BUILD)/clean/runs --only $$name || exit 1; \
+	set -- $(DECAP_ECC_NEED); for pattern in $(DECAP_ECC_PATTERNS); do \
+	    rm -rf $(DECAP_ECC_BUILD)/clean/pattern$$pattern; \
+	    for name in $(DECAP_ECC_CASES); do \
+	        python3 tests/subsystem/run_cases.py short $(DECAP_ECC_BUILD)/clean/tb_subsystem \
+	            --build $(DECAP_ECC_BUILD)/clean/pattern$$pattern --only $$name \
+	            --plusarg +decap_ecc_pattern=$$pattern || exit 1; \
+	    done; \
+	    python3 tests/subsystem/check_decap_ecc.py $(DECAP_ECC_BUILD)/clean/pattern$$pattern --need $$1 || exit 1; \
+	    shift; \
 	done
 	rm -rf $(DECAP_ECC_BUILD)/planted/rtl
 	mkdir -p $(DECAP_ECC_BUILD)/planted/rtl

@@ -35,6 +35,8 @@ module decap_drain (
     input  wire [63:0]  read_data,
     input  wire         read_flagged,
     input  wire         read_uncorrectable,
+    output wire         word_corrected,
+    output wire         word_uncorrectable,
 
     // Outcomes, one cycle each
     output reg          release_valid,
@@ -179,6 +181,11 @@ module decap_drain (
 
     wire [63:0] word_data  = fixed_valid ? fixed_word : read_raw;
     wire        fix_needed = (mode == MODE_RUN) && !fixed_valid && read_flagged;
+
+    // Counted once per stall. The word read in the stalled cycle and words
+    // read again under a hold are never parsed raw, so they are not counted.
+    assign word_corrected     = fix_needed && !read_uncorrectable;
+    assign word_uncorrectable = fix_needed && read_uncorrectable;
 
     // ------------------------------------------------------------------------
     // Parse

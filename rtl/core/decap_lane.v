@@ -94,12 +94,31 @@ module decap_lane #(
     );
 
 `ifdef DECAP_ECC_INJECT
-    // Test-only flip of data bit 20 in every word at an address of 5 modulo 8
-    reg  [2:0]   inject_low;
+    // Test-only flips in the word as read, chosen by the read address and by
+    // +decap_ecc_pattern: 0 data bit 20 at addresses of 5 modulo 8, 1 data
+    // bit (address modulo 64) in every word, 2 check bit (address modulo 8)
+    // in every word. An address gives the same flip on every read.
+    integer      inject_pattern;
+    reg  [11:0]  inject_address;
+    reg  [71:0]  inject_mask;
+
+    initial
+        if (!$value$plusargs("decap_ecc_pattern=%d", inject_pattern))
+            inject_pattern = 0;
+
     always @(posedge clk)
         if (read_enable && clock_enable)
-            inject_low <= read_address[2:0];
-    wire [71:0]  slot_word = macro_word ^ {51'd0, inject_low == 3'd5, 20'd0};
+            inject_address <= read_address;
+
+    always @(*) begin
+        case (inject_pattern)
+            1:       inject_mask = 72'd1 << inject_address[5:0];
+            2:       inject_mask = 72'd1 << (7'd64 + {4'd0, inject_address[2:0]});
+            default: inject_mask = {51'd0, inject_address[2:0] == 3'd5, 20'd0};
+        endcase
+    end
+
+    wire [71:0]  slot_word = macro_word ^ inject_mask;
 `else
     wire [71:0]  slot_word = macro_word;
 `endif
@@ -319,6 +338,8 @@ module decap_lane #(
     wire [76:0]  segment;
     wire         segment_full;
     wire         frame_sent;
+    wire         word_corrected;
+    wire         word_uncorrectable;
 
     decap_drain drain (
         .clk                (clk),
@@ -341,6 +362,8 @@ module decap_lane #(
         .read_data          (read_data),
         .read_flagged       (read_corrected || read_uncorrectable),
         .read_uncorrectable (read_uncorrectable),
+        .word_corrected     (word_corrected),
+        .word_uncorrectable (word_uncorrectable),
         .release_valid      (release_valid),
         .release_slot       (release_slot),
         .wait_valid         (wait_valid),
@@ -379,24 +402,21 @@ module decap_lane #(
     // Lane counters
     // ------------------------------------------------------------------------
 
-    reg          read_issued;
     reg  [31:0]  packets_sent;
     reg  [31:0]  reads_corrected;
     reg  [31:0]  reads_uncorrectable;
 
     always @(posedge clk) begin
         if (reset) begin
-            read_issued         <= 1'b0;
             packets_sent        <= 32'd0;
             reads_corrected     <= 32'd0;
             reads_uncorrectable <= 32'd0;
         end else if (clock_enable) begin
-            read_issued <= read_enable;
             if (frame_sent)
                 packets_sent <= packets_sent + 32'd1;
-            if (read_issued && read_corrected)
+            if (word_corrected)
                 reads_corrected <= reads_corrected + 32'd1;
-            if (read_issued && read_uncorrectable)
+            if (word_uncorrectable)
                 reads_uncorrectable <= reads_uncorrectable + 32'd1;
         end
     end

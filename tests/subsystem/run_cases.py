@@ -15,6 +15,9 @@ GENERATOR = ROOT / "tests" / "top" / "gen_stimulus.py"
 CHECKER = ROOT / "tests" / "top" / "check_run.py"
 CASES = ROOT / "tests" / "cases" / "subsystem"
 
+# Given to every simulation, set by --plusarg
+PLUSARGS = []
+
 # ---------------------------------------------------------------------------
 # Case lists
 # ---------------------------------------------------------------------------
@@ -160,6 +163,7 @@ def simulate(binary, stimulus, capture, timeout, hash_file=None,
         command.append("+phase_sweep")
     if hash_file:
         command.append("+hash=%s" % hash_file)
+    command += PLUSARGS
     log = capture / "simulation.log"
     with open(log, "w") as output:
         try:
@@ -395,7 +399,11 @@ def main():
     parser.add_argument("--planted-coverage", action="store_true",
                         help="also check that the gate and phase checks "
                         "fail on smoke")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="added to every simulation command, for "
+                        "example +decap_ecc_pattern=1")
     options = parser.parse_args()
+    PLUSARGS.extend(options.plusarg)
 
     for binary in options.binary + ([options.compare] if options.compare
                                     else []):

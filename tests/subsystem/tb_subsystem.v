@@ -120,4 +120,74 @@ module tb_subsystem #(
                        station_address, port_counter_request,
                        port_counter_index};
 
+`ifdef DECAP_ECC_INJECT
+    // -----------------------------------------------------------------------
+    // Drain ECC monitor
+    // -----------------------------------------------------------------------
+
+    // Each lane reports its stalls, the words its counters counted, the
+    // cycles a corrected word waited other than for a hold, and how often the
+    // flipped bit of a corrected word lay in a version nibble or a length
+    // field that the parse read, or in the last word of a slot.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : ecc_monitor
+            reg  [63:0] raw_word;
+            reg  [63:0] flipped;
+            integer     stalls = 0;
+            integer     waits = 0;
+            integer     versions = 0;
+            integer     lengths = 0;
+            integer     ends = 0;
+            integer     position;
+            integer     first;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    stalls = 0;
+                    waits = 0;
+                end else begin
+                    if (subsystem.decap[lane].unit.drain.fix_needed) begin
+                        stalls = stalls + 1;
+                        raw_word <= subsystem.decap[lane].unit.drain.read_raw;
+                    end
+                    if (subsystem.decap[lane].unit.drain.fixed_valid &&
+                        !subsystem.decap[lane].unit.drain.run &&
+                        !subsystem.decap[lane].unit.drain.hold)
+                        waits = waits + 1;
+                    if (subsystem.decap[lane].unit.drain.fixed_valid &&
+                        subsystem.decap[lane].unit.drain.run) begin
+                        flipped = raw_word ^ subsystem.decap[lane].unit.drain.fixed_word;
+                        first = subsystem.decap[lane].unit.drain.fetch ?
+                                subsystem.decap[lane].unit.drain.fetch_lane :
+                                subsystem.decap[lane].unit.drain.start_lane;
+                        for (position = 0; position < 64; position = position + 1)
+                            if (flipped[63 - position]) begin
+                                if (subsystem.decap[lane].unit.drain.parse_here &&
+                                    position / 8 == first && position % 8 < 4)
+                                    versions = versions + 1;
+                                if ((subsystem.decap[lane].unit.drain.parse_here &&
+                                     (subsystem.decap[lane].unit.drain.version_ipv6 ?
+                                      (position / 8 == first + 4 || position / 8 == first + 5) :
+                                      (position / 8 == first + 2 || position / 8 == first + 3))) ||
+                                    (subsystem.decap[lane].unit.drain.fetch &&
+                                     position / 8 >= first && position / 8 <= first + 1))
+                                    lengths = lengths + 1;
+                            end
+                        if (subsystem.decap[lane].unit.drain.last_word)
+                            ends = ends + 1;
+                    end
+                end
+            end
+
+            final
+                $display("decap_ecc lane %0d: stalls %0d counted %0d waits %0d versions %0d lengths %0d ends %0d",
+                         lane, stalls,
+                         subsystem.decap[lane].unit.reads_corrected +
+                         subsystem.decap[lane].unit.reads_uncorrectable,
+                         waits, versions, lengths, ends);
+        end
+    endgenerate
+`endif
+
 endmodule
