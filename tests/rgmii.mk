@@ -10,6 +10,7 @@ RGMII_RTL     := rtl/shell/rgmii_port.v rtl/shell/rgmii_io.v rtl/shell/rgmii_rx_
                  rtl/shell/cdc_stat_counter.v rtl/shell/port_counter_bank.v \
                  rtl/shell/reset_release.v
 RGMII_MODELS  := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
+RGMII_CLOCK_RTL := rtl/shell/reset_controller.v rtl/shell/cdc_bit_sync.v rtl/shell/reset_release.v
 RGMII_SEED    ?= 1
 
 .PHONY: test-rgmii ooc-rgmii
@@ -19,7 +20,7 @@ RGMII_SEED    ?= 1
 RGMII_CLOCKS  := --expect rx_clk=166.7 --expect tx_clk=166.7 --expect core_clk=66.7
 
 test-rgmii:
-	mkdir -p $(RGMII_BUILD)
+	mkdir -p $(RGMII_BUILD)/planted
 	iverilog -g2005 -o $(RGMII_BUILD)/smoke.vvp -s rgmii_port_tb \
 	    tests/unit/rgmii/rgmii_port_tb.v $(RGMII_RTL) $(RGMII_MODELS)
 	vvp -n $(RGMII_BUILD)/smoke.vvp > $(RGMII_BUILD)/smoke.log
@@ -30,7 +31,37 @@ test-rgmii:
 	grep -q '^PASS' $(RGMII_BUILD)/drift_faster.log
 	vvp -n $(RGMII_BUILD)/drift.vvp +slower > $(RGMII_BUILD)/drift_slower.log
 	grep -q '^PASS' $(RGMII_BUILD)/drift_slower.log
+	iverilog -g2005 -o $(RGMII_BUILD)/long_stream.vvp -s rgmii_long_stream_tb \
+	    tests/unit/rgmii/rgmii_long_stream_tb.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/long_stream.vvp > $(RGMII_BUILD)/long_stream.log
+	grep -q '^PASS' $(RGMII_BUILD)/long_stream.log
+	iverilog -g2005 -o $(RGMII_BUILD)/clock_speed.vvp -s rgmii_clock_speed_tb \
+	    tests/unit/rgmii/rgmii_clock_speed_tb.v $(RGMII_CLOCK_RTL)
+	vvp -n $(RGMII_BUILD)/clock_speed.vvp > $(RGMII_BUILD)/clock_speed.log
+	grep -q '^PASS' $(RGMII_BUILD)/clock_speed.log
+	iverilog -g2005 -DPLANTED_LOSS_CYCLES=4 -o $(RGMII_BUILD)/planted/clock_speed.vvp -s rgmii_clock_speed_tb \
+	    tests/unit/rgmii/rgmii_clock_speed_tb.v $(RGMII_CLOCK_RTL)
+	vvp -n $(RGMII_BUILD)/planted/clock_speed.vvp > $(RGMII_BUILD)/planted/clock_speed.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/clock_speed.log; then \
+	    echo "rgmii clock speeds: planted fault not caught"; exit 1; \
+	else echo "rgmii clock speeds: planted fault caught"; fi
+	iverilog -g2005 -o $(RGMII_BUILD)/pause_loop.vvp -s rgmii_pause_loop_tb \
+	    tests/unit/rgmii/rgmii_pause_loop_tb.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/pause_loop.vvp +faster > $(RGMII_BUILD)/pause_loop_faster.log
+	grep -q '^PASS' $(RGMII_BUILD)/pause_loop_faster.log
+	vvp -n $(RGMII_BUILD)/pause_loop.vvp +slower > $(RGMII_BUILD)/pause_loop_slower.log
+	grep -q '^PASS' $(RGMII_BUILD)/pause_loop_slower.log
 	mkdir -p $(RGMII_BUILD)/planted
+	sed 's/localparam LOOP_BYTES     = 24;/localparam LOOP_BYTES     = 0;/' \
+	    rtl/shell/rgmii_port.v > $(RGMII_BUILD)/planted/rgmii_port.v
+	! cmp -s rtl/shell/rgmii_port.v $(RGMII_BUILD)/planted/rgmii_port.v
+	iverilog -g2005 -o $(RGMII_BUILD)/planted/pause_loop.vvp -s rgmii_pause_loop_tb \
+	    tests/unit/rgmii/rgmii_pause_loop_tb.v $(RGMII_MODELS) \
+	    $(subst rtl/shell/rgmii_port.v,$(RGMII_BUILD)/planted/rgmii_port.v,$(RGMII_RTL))
+	vvp -n $(RGMII_BUILD)/planted/pause_loop.vvp +faster > $(RGMII_BUILD)/planted/pause_loop_faster.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/pause_loop_faster.log; then \
+	    echo "rgmii PAUSE loop: planted fault not caught"; exit 1; \
+	else echo "rgmii PAUSE loop: planted fault caught"; fi
 	sed 's/~(deletable & (write_fill > HALF))/~(1'"'"'b0)/' \
 	    rtl/shell/rgmii_rx_elastic.v > $(RGMII_BUILD)/planted/rgmii_rx_elastic.v
 	! cmp -s rtl/shell/rgmii_rx_elastic.v $(RGMII_BUILD)/planted/rgmii_rx_elastic.v

@@ -64,7 +64,12 @@ module rgmii_port #(
     // round trip and a frame from the partner. It is raised once more than
     // RX_FIFO_BYTES - HEADROOM_BYTES are held. Where the FIFO is smaller than
     // the headroom, PAUSE cannot protect it and XOFF is raised at half full.
-    localparam HEADROOM_BYTES = 2 * (MAX_FRAME + 20) + 72 + 128 + 300;
+    // LOOP_BYTES moves the inner XOFF from 131 to 125 words, which leaves
+    // room for 64 byte times from the pins to the transmitter's decision
+    // (44 measured, plus 5 for a frame's first word) and still holds the 480
+    // bytes of a stream stopped for the 3.84 us counter clear below XOFF.
+    localparam LOOP_BYTES     = 24;
+    localparam HEADROOM_BYTES = 2 * (MAX_FRAME + 20) + 72 + 128 + 300 + LOOP_BYTES;
     localparam XOFF_WORDS     = (RX_FIFO_BYTES > HEADROOM_BYTES)
                                 ? (RX_FIFO_BYTES - HEADROOM_BYTES) / 4 + 1 : RX_DEPTH / 2;
     localparam XON_WORDS      = XOFF_WORDS / 2;
