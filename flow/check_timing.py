@@ -11,6 +11,10 @@ import sys
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 
+# Hold slack kept for the skew of a primary network, which neither nextpnr
+# nor this check models
+SKEW_ALLOWANCE = 0.1
+
 # nextpnr cell type to Trellis timing family
 FAMILY = {
     "TRELLIS_FF":   ("SLOGICB",),
@@ -340,15 +344,17 @@ def main():
             checks.sort()
             violations = [check for check in checks if check[0] < 0.0]
             worst = checks[0]
-            near = sum(1 for check in checks if check[0] < 0.1)
+            near = sum(1 for check in checks if check[0] < SKEW_ALLOWANCE)
             say(f"hold: {len(checks)} endpoints ({registers} registers), worst slack {worst[0]:.3f} ns "
                 f"({worst[2]}.{worst[3]} on {normalise(worst[4].split()[-1])}), "
-                f"{len(violations)} violations, {near} endpoints below 0.1 ns, "
+                f"{len(violations)} violations, {near} endpoints below {SKEW_ALLOWANCE} ns, "
                 f"nextpnr reports {reported_violations}")
             for slack, net, cell, port, clock in violations[:20]:
                 say(f"  hold violation {slack:.3f} ns at {cell}.{port} from net {net}")
             if violations:
                 failures.append(f"{len(violations)} hold violations")
+            elif near:
+                failures.append(f"{near} endpoints inside the {SKEW_ALLOWANCE} ns skew allowance")
             if not unchecked and bool(violations) != bool(reported_violations):
                 failures.append(f"hold verdict differs from nextpnr ({reported_violations} violations in {log})")
         if unchecked:

@@ -34,7 +34,8 @@ expect pass timing_good             timing timing_good.json
 expect fail timing_setup_fail       timing timing_setup_fail.json
 expect fail timing_missing_clock    timing timing_missing_clock.json
 expect fail timing_hold_fail        timing timing_hold_fail.json "${agreed[@]}"
-expect pass timing_ram_address      timing timing_ram_address.json
+expect fail timing_ram_address      timing timing_ram_address.json
+expect pass timing_ram_address_margin timing timing_ram_address_margin.json
 expect fail timing_ram_write_enable timing timing_ram_write_enable.json "${agreed[@]}"
 expect fail timing_nextpnr_hold     timing timing_good.json "${agreed[@]}"
 expect fail timing_no_log           timing timing_good.json --log $cases/absent.log

@@ -101,13 +101,15 @@ def report(achieved_a=180.0, achieved_b=90.0, hold_arrival=0.9, address_arrival=
 
 
 # The block RAM's address hold is 0.086 ns and its write-enable hold 0.323 ns
-# (speed 8 timing database), so an arrival of 0.15 ns meets the first only
+# (speed 8 timing database). An arrival of 0.15 ns meets the first only, and
+# inside the 0.1 ns skew allowance, and one of 0.2 ns meets it outside.
 CASES = {
     "timing_good.json": report(),
     "timing_setup_fail.json": report(achieved_b=45.0),
     "timing_missing_clock.json": report(clocks=("clk_a",)),
     "timing_hold_fail.json": report(hold_arrival=0.2),
     "timing_ram_address.json": report(address_arrival=0.15),
+    "timing_ram_address_margin.json": report(address_arrival=0.2),
     "timing_ram_write_enable.json": report(write_enable_arrival=0.15),
     "routed.json": ROUTED,
     "routed_general.json": routed_variant(general_routing),
