@@ -266,7 +266,13 @@ def test_replay_places_age_close():
 # ---------------------------------------------------------------------------
 
 GAP_CYCLES = 100000
-LOSSY_HOLD_CYCLES = 17156
+
+# The lossy runs hold a payload behind at most 16 frames of 858 core cycles
+# at 80 % load
+LOSSY_HOLD_FRAMES = 16
+PAYLOAD_CYCLES = 858
+LOSSY_LOAD = 0.8
+LOSSY_HOLD_CYCLES = round(LOSSY_HOLD_FRAMES * PAYLOAD_CYCLES / LOSSY_LOAD)
 
 
 SPLIT_CYCLE = 50000
@@ -325,6 +331,16 @@ def test_default_age_limit_fits_the_default_gap_timer():
         >= GAP_CYCLES
     # The idle time alone does not bound a slow SA
     assert encap.far_end_wait(0) + encap.IDLE_CYCLES_RESET < GAP_CYCLES
+
+
+def test_reset_value_arithmetic():
+    # Payload age limit derivation of the specification, at the reset values
+    assert LOSSY_HOLD_CYCLES == 17160
+    assert encap.far_end_wait(0) == 16040
+    largest_reorder = GAP_CYCLES - encap.far_end_wait(encap.AGE_CYCLES_RESET) - 1
+    assert largest_reorder == 23959
+    assert largest_reorder - LOSSY_HOLD_CYCLES == 6799
+    assert encap.largest_age_cycles(GAP_CYCLES) == 83959
 
 
 def test_idle_close_wins_when_both_limits_pass():
