@@ -6,6 +6,7 @@
 import argparse
 import concurrent.futures
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -76,6 +77,11 @@ SHORT = [
     ("drain_two_sas_ready", "--seed 39 --frames 60 --load 90 --sas 2 --rules 2 "
                             "--round-robin --gap-cycles 40000 --channel-actions "
                             "pass*4;hold:8;hold:8"),
+    # One SA's payload is held while a packet spans into it, so that SA's
+    # drain waits and the other SA of the tunnel must drain meanwhile
+    ("drain_one_sa_waiting", "--seed 40 --frames 60 --load 60 --sas 2 --rules 2 "
+                             "--round-robin --gap-cycles 40000 --channel-actions "
+                             "pass*6;hold:10"),
     ("dir:gate_toggle_traffic", None),
     ("dir:gate_rekey_quiesce", None),
 ]
@@ -122,6 +128,11 @@ PHASE_ACCESSES = (("W", 0x0034, "CLOCK_GATE_ENABLE write"),
 GATE_CASES = {"gate_toggle_traffic": PHASE_ACCESSES,
               "gate_rekey_quiesce": ()}
 
+# Cases in which the drain must start a run for one SA while another SA of
+# the same lane waits for a payload, from the bench's drain lines
+WAIT_CASES = ("drain_one_sa_waiting",)
+DRAIN_LINE = re.compile(r"drain lane (\d): waits \d+ starts while an SA waits (\d+)$")
+
 # Pass conditions of the test plan beyond the run checker, as tunnel
 # counters that must read zero on every tunnel
 ZERO_COUNTERS = {
@@ -129,6 +140,7 @@ ZERO_COUNTERS = {
                   "DECAP_EXHAUSTED"),
     "lossy": ("DECAP_EXHAUSTED",),
     "drain_two_sas_ready": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
+    "drain_one_sa_waiting": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
 }
 
 
@@ -208,6 +220,23 @@ def zero_counters(label, capture):
             elif int(values[key], 0) != 0:
                 problems.append("%s = %d" % (key, int(values[key], 0)))
     return "; ".join(problems) or None
+
+
+def drain_beside_wait(label, capture):
+    """The drain must have served another SA while one waited."""
+    if label not in WAIT_CASES:
+        return None
+    path = capture / "simulation.log"
+    starts = {}
+    for line in path.read_text().splitlines() if path.is_file() else []:
+        match = DRAIN_LINE.match(line.strip())
+        if match:
+            starts[match.group(1)] = int(match.group(2))
+    if len(starts) != 4:
+        return "drain lines for %d lanes in simulation.log" % len(starts)
+    if not sum(starts.values()):
+        return "no drain run started while an SA waited"
+    return None
 
 
 def gate_closures(capture):
@@ -298,7 +327,8 @@ def run_case(name, options, binaries, build, timeout, compare=None):
                            sweep=sweep)
         if problem:
             return label, problem
-        problems = [check(stimulus, capture), zero_counters(label, capture)]
+        problems = [check(stimulus, capture), zero_counters(label, capture),
+                    drain_beside_wait(label, capture)]
         if sweep:
             problems.append(gate_coverage(capture, GATE_CASES[label]))
         return label, "; ".join(text for text in problems if text) or None

@@ -120,6 +120,36 @@ module tb_subsystem #(
                        station_address, port_counter_request,
                        port_counter_index};
 
+`ifndef NO_GATE_PROBES
+    // -----------------------------------------------------------------------
+    // Drain waits
+    // -----------------------------------------------------------------------
+
+    // Drain runs started while another SA of the lane waits for a payload,
+    // reported per lane for the run checks
+    genvar wait_lane;
+    generate
+        for (wait_lane = 0; wait_lane < 4; wait_lane = wait_lane + 1) begin : wait_monitor
+            integer starts = 0;
+            integer waits = 0;
+
+            always @(posedge clk)
+                if (!reset) begin
+                    if (subsystem.decap[wait_lane].unit.drain.wait_valid)
+                        waits = waits + 1;
+                    if (subsystem.decap[wait_lane].unit.drain.start_valid &&
+                        subsystem.decap[wait_lane].unit.drain.start_ready &&
+                        subsystem.decap[wait_lane].unit.window.entry_blocked != 16'd0)
+                        starts = starts + 1;
+                end
+
+            final
+                $display("drain lane %0d: waits %0d starts while an SA waits %0d",
+                         wait_lane, waits, starts);
+        end
+    endgenerate
+`endif
+
 `ifdef DECAP_ECC_INJECT
     // -----------------------------------------------------------------------
     // Drain ECC monitor
