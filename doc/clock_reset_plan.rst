@@ -120,9 +120,21 @@ Network  Net                     Loads other than clock pins
 15       free
 =======  ======================  ============================================
 
+Each block RAM has two clock ports, so the 386 block-RAM clock ports are
+those of the 193 blocks of the netlist.
+
 nextpnr gives a global net no routing delay, so its hold analysis sees no
 skew on any of these clocks. The real skew of a primary network is not
-modelled (section 5).
+modelled (section 5). Nor is its insertion delay, which the Trellis timing
+database does not give either. On a receive clock it is the delay of the
+DCCA and the network from the PCLKT pin to the IDDRX1F cells, which delays
+the capture clock against RXD and moves the receive window. The shoal-iptfs
+I/O Timing Budgets take it as 1.0 to 2.0 ns, assumed (section 3.1 of that
+document), and the receive rows have not been recomputed on a routed run
+with the receive clocks on primary networks. On core_reset it delays the
+release at 20,097 LSR, 987 CE and 776 LUT inputs, whose recovery paths
+nextpnr therefore times as if the network took no time. No routed run has
+checked those paths with an added delay.
 
 2 PLL settings
 ==============
@@ -203,7 +215,17 @@ Each receive clock drives a free-running four-bit divider. Bit 3 of it holds
 each level for 8 rx_clk cycles (64 ns), which is longer than one osc_clk
 period, so the osc_clk sampler sees every change. The detector marks the clock
 lost when no change is seen for 16 osc_clk cycles (640 ns, 80 rx_clk cycles),
-and present again at the first change after that. A lost clock asserts
+and present again at the first change after that.
+
+The ports run at 1000 Mb/s only, so the PHYs must not link at a lower
+speed. A PHY linked at 100 Mb/s gives a 25 MHz RXC, whose divider holds each
+level for 320 ns, and the detector takes the clock as present. At 10 Mb/s
+the 2.5 MHz RXC holds each level for 3.2 us, so the clock is marked lost
+within every level and the port stays in receive reset, because its
+release needs 66 rx_clk cycles (26 us) without a loss. The RGMII bench
+(rgmii_clock_speed_tb) checks both outcomes and a stopped clock. Frames at
+100 Mb/s are not received correctly, because the MAC takes a byte from both
+edges of every clock, and this is not simulated. A lost clock asserts
 rx_reset[n] asynchronously. Because the receive domain has no clock while it
 is lost, its reset is released only after the clock returns, through the
 two-flop synchronizer and the 64-cycle count above.
@@ -441,6 +463,20 @@ sample that is not idle is never deleted, so no sample inside a frame is
 lost or repeated. The write side also refuses a write to a full buffer, which
 the bound below never reaches.
 
+A stretch of samples with no idle sample cannot be shortened. A jumbo
+frame of 9,000 bytes at 100 ppm gains 0.9 samples, and the buffer stays
+within the bound below. The MAC ends such a frame with an error at its
+length limit. A stretch of more than about 60,000 samples without idle
+(babble or a long false carrier) at 100 ppm fills the buffer, and the write
+side then refuses one sample in about 10,000. The refused samples lie inside
+the stretch, which is already an errored frame or no frame, and the buffer
+drains again in the idle after it, so the frames that follow are received
+whole. The RGMII bench (rgmii_long_stream_tb) sends a 9,000-byte frame and
+an 80,000-sample false carrier with the receive clock 100 ppm fast, and
+checks that no sample of the jumbo frame is refused, that the false carrier
+fills the buffer, and that every frame around them is received unchanged.
+A babble of that length with RX_DV high is not simulated.
+
 The fill count of the write side includes entries that the read side has
 already taken, because it sees the read pointer up to four rx_clk cycles late.
 The specification allows the two clocks to differ by 100 ppm. Between two
@@ -582,7 +618,9 @@ flow/check_timing.py then fails the run in any of these cases:
    is on network 8 or above, or a block RAM is clocked from a net that is not
    global,
 6. a hold check fails, its verdict differs from nextpnr's, or it could not
-   run.
+   run,
+7. an input has less than 0.1 ns of hold slack, which is kept for the skew
+   of a primary network.
 
 A clock that reaches its loads through an instantiated DCCA is reported
 under the buffer's output net (rx_clk[n]) and matched to the LPF constraint
@@ -602,13 +640,17 @@ inputs of such a clock are not checked and the run fails. Paths between
 clocks are not checked for hold, as they are asynchronous.
 
 The real skew of a primary network is modelled neither by nextpnr nor by
-the checker. The checker therefore also reports the number of inputs with
-less than 0.1 ns of hold slack. Until commit 766d90b the checker took the
-largest hold of each cell type (0.323 ns, the block RAM's WEB) for every
-input plus an assumed skew of 0.1 ns, and found block-RAM address inputs
-0.010 ns short (record 2026-12-22-full-size, section 8). Checked again with
-commit 766d90b, the worst of them (ADB4 of an encap buffer block, seed 4 of
-commit 4ec98d9) has 0.327 ns of slack against its own hold of 0.086 ns.
+the checker, so the checker keeps an allowance of 0.1 ns of hold slack for
+it (item 7). Until commit 766d90b the checker took the largest hold of each
+cell type (0.323 ns, the block RAM's WEB) for every input plus the 0.1 ns,
+and found block-RAM address inputs 0.010 ns short (record
+2026-12-22-full-size, section 8). Checked again with commit 766d90b, the
+worst of them (ADB4 of an encap buffer block, seed 4 of commit 4ec98d9) has
+0.327 ns of slack against its own hold of 0.086 ns. From then until the
+allowance was made a failure, inputs under 0.1 ns were only counted. The
+flow self-test (make flow-test) has a block-RAM address input with 0.064 ns
+of slack, which must fail, and one with 0.114 ns, which must pass. No
+routed run of the current design has been checked with the allowance.
 
 flow/check_clocks.py compares every FREQUENCY constraint of the LPF with the
 clock table of section 1 and fails on a missing, extra, repeated or wrong

@@ -350,8 +350,11 @@ The changed specification of the drain loop (section 5.5 and its budget in
 section 8.11) and the Clock and Reset Plan were reviewed against the
 requirements alone, by an engineer who had no part in the changes and read
 only the requirements, the specification and the Clock and Reset Plan. No
-simulation or run was made for the review. The findings are listed below
-with what was done about each before the release.
+simulation or run was made for the review. Each finding was then checked
+against the documents and the RTL. The findings are listed below with the
+outcome of that check and the change made, and with the case or run that
+covers each, the commit at which it passed, or the note that it was not run
+or not built.
 
 .. list-table::
    :header-rows: 1
@@ -367,149 +370,254 @@ with what was done about each before the release.
      - error
      - 5.5, 8.11
      - The drain corrects a word with an ECC error in a second cycle, so the single-cycle correcting loop of the requirements is not met. It must stand as a missed target with its best figure, not as a changed definition of the loop.
-     - Listed in the README known issues (drain loop, 48.1 MHz best in the whole design). No change.
+     - Holds. The correcting single-cycle loop of the requirements is a
+       missed target after three designs. Section 5.5 now says so, with the
+       best correcting loop at 45.4 to 48.1 MHz on core_clk in the whole
+       design (commit 6ccb03a, seeds 1 to 3), where the design with the stall
+       met 50 MHz. The stall is kept and the RTL is unchanged.
      - Record 2026-12-22-drain-ecc
    * - R2
      - gap
      - 5.5
      - On a stall only the repeated read is stated. Whether the parse of the raw word can meanwhile end the payload, drop it as malformed, free the slot, raise event 0x14, count, send a word or move the drain is not said.
-     - Open.
-     - Bit errors planted on the version nibble, length and a payload-end word, checked against the model (not built)
+     - Holds. Section 5.5 now states that the raw word of a stalled cycle has
+       no effect: nothing is sent, queued, counted, freed or reported and the
+       parse state is unchanged. The RTL already gated every outcome with the
+       stall.
+     - make test-decap-ecc pattern 1, a data bit flipped in every slot word,
+       on five cases checked against the model: pass at e9c802c, with 121,621
+       stalls, 82 flips in a version nibble, 388 in a length field and 622 in
+       the last word of a slot
    * - R3
      - gap
      - 5.5, 2.2
      - The repeated read returns the same faulty word. That its syndrome is ignored in the second cycle, and that the corrected-read counter counts it once, is not stated.
-     - Open.
-     - Persistent single-bit error, two cycles and a count of one (not built)
+     - Holds in part. The faulty word is not read again. It is parsed from
+       its registered copy, and the next word, read in the stalled cycle, is
+       read again and parsed once (section 5.5). The lane counted every
+       flagged read, including that repeated read and reads under a hold. It
+       now counts each stalled word once (commit edfe0d4), as sections 2.2
+       and 5.5 and the interface document state.
+     - make test-decap-ecc, three patterns: each stall counted once and no
+       corrected word waiting other than for a hold, pass at e9c802c. The
+       previous counter fails the check (smoke, pattern 1: 29,032 counted for
+       14,486 stalls)
    * - R4
      - gap
      - 5.5, 2.2
      - Whether a check-bit-only or an uncorrectable syndrome stalls, which copy is parsed, and how the model represents such words is not stated.
-     - Open.
-     - Check-bit and double-bit errors in a length field (not built)
+     - Holds. Sections 2.2 and 5.5 now state that check-bit and uncorrectable
+       errors stall like data-bit errors, that the copy parsed is the data as
+       read, that every packet with bytes in an uncorrectable word is sent
+       with error set, and that the model has no slot memory errors.
+     - make test-decap-ecc pattern 2, a check bit flipped in every word,
+       passes against the model at e9c802c. Double-bit errors in a length
+       field: not built, because the model cannot predict the parse of an
+       uncorrectable word
    * - R5
      - error
      - 6.5, 5.5
      - The SRAM wrapper's port list gives only decoded data, while the drain parses the raw word.
-     - Open. The port list of section 6.5 is to be checked against the wrapper.
-     - Port check of decap_lane (not run)
+     - Holds. The decap lane does not use sram_1r1w_ecc. It builds its slot
+       memory from the wrapper's encoder, macro and decoder and gives the
+       drain the raw word with the corrected word and flags. Sections 1.1 and
+       6.5 now say so, and the wrapper count is 5.
+     - make lint, clean at e9c802c
    * - R6
      - gap
      - 5.5, 8.11
      - The start and end points of the loop path that must meet 50 MHz are not defined consistently.
-     - Open.
-     - Timing report with named start and end points
+     - Holds. Section 8.11 now defines the loop as the path from the slot
+       block's output to the drain's state registers, with the stall enable
+       beside it, and the next read address as a separate path from those
+       registers.
+     - make ooc UNIT=decap_lane SEED=1 at edfe0d4: slot block DOB8 to the
+       in_packet enable, 16.71 ns
    * - R7
      - gap
      - 8.11
      - The budget still counts ECC correction and omits the syndrome tree, zero test and stall enable. The 66.7 MHz out-of-context target is not derived.
-     - Open.
-     - make ooc UNIT=decap_lane path check
+     - Holds. Section 8.11 now budgets the loop without correction, names the
+       syndrome tree, zero test and stall enable, and derives the 66.7 MHz
+       target from the 2.5 to 3.3 ns that the loop gained in the whole
+       design. The lane reaches 59.84 MHz out of context, short of the
+       target.
+     - make ooc UNIT=decap_lane SEED=1 at edfe0d4: fails at 59.84 MHz against
+       66.7 MHz, stall enable at 15.02 ns, address path 11.52 ns
    * - R8
      - error
      - 8.7, 10.2
      - The decap slot blocks are not in lane regions, and the drain is checked per lane only out of context.
-     - Open. flow/lane_slack.py writes a per-lane table on each routed seed, but no seed of the current design routed.
-     - release-pnr, lanes.txt per seed
+     - Holds. No seed of the current design routes, so no lane has an
+       in-context figure. flow/lane_slack.py writes the drain slack of every
+       lane on each routed seed, and the routed run will give it. Out of
+       context the lane reaches 59.84 MHz (edfe0d4, seed 1).
+     - release-pnr, lanes.txt per seed (not run)
    * - R9
      - gap
      - 5.5, 8.5
      - 'The lane waits' in 5.5 conflicts with 8.5, which assumes other SAs keep draining. Where the drain resumes is not stated.
-     - Open.
-     - Two SAs, one waiting and one drainable (not built)
+     - Holds. The RTL drains the other SAs while one waits. Section 5.5 now
+       states it: only the waiting SA's payloads are blocked, and the drain
+       resumes at the recorded packet start when that SA's window changes.
+     - drain_one_sa_waiting, with the drain's runs for one SA counted while
+       the other waits, passes at e9c802c (18 such runs in each lane). The
+       check fails on rollback_mid_word, which has one SA per tunnel
    * - R10
      - note
      - 8.5, 8.15
      - 16 x 858 / 0.8 is 17,160, not 17,156, and the margin of 8.15 is then 6,799, not 6,803.
-     - Open.
-     - Model unit test of the reset values
+     - Holds. Sections 8.5 and 8.15 now give 17,160 and 6,799.
+     - test_reset_value_arithmetic of make test-model, pass at e9c802c. It
+       fails with the former 17,156
    * - R11
      - gap
      - Clock and Reset Plan 1, 1.3
      - The delay of the DCCA and primary network on RXC, modelled as zero by nextpnr, shifts the RGMII capture window and has no figure.
-     - Open.
-     - I/O budget row with the Trellis delay (make io-budget)
+     - Holds in part. The I/O Timing Budgets take the insertion delay of the
+       PCLKT buffer, DCCA and primary network as 1.0 to 2.0 ns, assumed,
+       because neither nextpnr nor the Trellis database gives one. The Clock
+       and Reset Plan now says so. The receive rows have not been recomputed
+       with the receive clocks on primary networks, which needs a routed run
+       of the current design.
+     - I/O budget row with the assumed insertion delay (make io-budget, not
+       run)
    * - R12
      - gap
      - Clock and Reset Plan 1.1, 3, 5
      - core_reset on a global net feeds 20,097 LSR, 987 CE and 776 LUT inputs with zero modelled delay, so its release paths are timed optimistically.
-     - Open.
-     - check_timing with the global delay added
+     - Holds. The Clock and Reset Plan, section 1.1, now states that the
+       release paths of core_reset are timed with no network delay. The
+       routed run is to check them with an added insertion delay, which no
+       flow script does yet.
+     - check_timing with the global delay added (not built)
    * - R13
      - note
      - Clock and Reset Plan 5
      - The 0.1 ns skew allowance was dropped, and inputs under 0.1 ns are reported, not failed.
-     - Open.
-     - A skew allowance that fails the run
+     - Holds. flow/check_timing.py now fails a run with any input under 0.1
+       ns of hold slack (Clock and Reset Plan, section 5, item 7).
+     - make flow-test at e9c802c: an input with 0.064 ns of slack fails and
+       one with 0.114 ns passes. No routed run of the current design was
+       checked
    * - R14
      - gap
      - Clock and Reset Plan 4
      - No crossing results exist for the primary-network change.
-     - Record 2026-12-22-global-networks gives crossing results for seeds 1 to 3 of commit 816b016. No seed of the current design routed.
-     - release-pnr with check_crossings
+     - Holds. Record 2026-12-22-global-networks gives crossing results for
+       seeds 1 to 3 of commit 816b016. No seed of the current design routes,
+       so the routed run will give the crossings of the current design.
+     - release-pnr with check_crossings (not run)
    * - R15
      - gap
      - Clock and Reset Plan 4.1, 7.3
      - The sample-buffer bound assumes frames of at most 2,098 bytes. Jumbo frames, babble or false carrier could fill it and splice frames.
-     - Open.
-     - RGMII bench with a 9,000-byte frame and a false-carrier burst (not built)
+     - Holds in part. A 9,000-byte frame at 100 ppm gains under one sample,
+       and the MAC ends it with an error at its length limit. A stretch of
+       more than about 60,000 samples without idle fills the buffer, but the
+       refused samples lie inside that stretch and the frames after it are
+       received whole (Clock and Reset Plan, section 4.1). No change to the
+       RTL.
+     - rgmii_long_stream_tb in make test-rgmii, pass at e9c802c: no sample of
+       the jumbo frame refused, the 80,000-sample false carrier fills the
+       buffer, every frame around them unchanged. A babble with RX_DV high is
+       not simulated
    * - R16
      - error
      - 8.4, Clock and Reset Plan 4.1
      - The PAUSE loop leaves out the sample-buffer stage (about 13 byte times), which puts it at about 39 byte times against 38.
-     - Open. inner_pause_headroom passes at the nominal clock.
-     - inner_pause_headroom with RXC at +100 ppm (not run)
+     - Holds, and the loop was longer than stated. The stages in front of the
+       MAC's decision were missing (section 8.4 lists them). Measured on the
+       RGMII bench, the loop is 44 byte times from the pins (49 with a
+       frame's first word), against 40 allowed by the 131-word threshold (38
+       in the former derivation). LOOP_BYTES now moves XOFF to 125 words,
+       which allows 64 byte times and keeps the counter clear after a core
+       release below the threshold. Section 8.4 gives the derivation.
+     - rgmii_pause_loop_tb in make test-rgmii, RXC 100 ppm above and below
+       tx_clk, pass at e9c802c (44 and 40 byte times). It fails with the
+       former threshold. tb_top:inner_pause_headroom (RXC at nominal, 106
+       PAUSE frames, no overflow) and core_reset_first_cycle pass at e9c802c.
+       inner_pause_headroom with RXC at +100 ppm: not run
    * - R17
      - note
      - Clock and Reset Plan 1.1, 8.7
      - The network table gives 386 block-RAM clock ports, more than 192 blocks can have.
-     - Open.
-     - DP16KD count of the routed netlist
+     - Does not hold as stated. A block RAM has two clock ports, so the 386
+       ports are those of the 193 blocks of the netlist. The block count of
+       section 8.7 left out the event counter block (256 x 32 on core_clk),
+       which the 354 block-RAM clock ports of core_clk show against the 352
+       of the listed units, and now gives 193.
+     - Block-RAM count of the flat netlist, record 2026-12-22-full-size: 193
    * - R18
      - gap
      - Clock and Reset Plan 3.2, 4, 7.2, 7.3
      - The outcome of a register access in flight at a core reset or PLL loss is not stated, and the documents differ on which FIFOs cross into the core.
-     - Open.
-     - main_pll_unlock and a core soft reset with an access in flight
+     - Holds. Sections 7.2 and 7.3 now state that an access in flight at a
+       core reset or main PLL loss is carried out again after the release and
+       answered, and that the host bridge crosses into the core as a held
+       word, with its command and answer FIFOs on usb_clk, as the Clock and
+       Reset Plan lists.
+     - tb_top:main_pll_unlock and core_reset_mid_traffic pass at e9c802c, but
+       neither forces an access in flight. A core soft reset with an access
+       in flight: not built
    * - R19
      - gap
      - 7.2, 8.10
      - The fate of trace records in SDRAM after an sdram reset or PLL loss is not stated, and 8.10 still calls trace capture to SDRAM not built.
-     - Open.
-     - sdram_reset_mid_traffic with the readout compared
+     - Holds. Section 7.2 now states that an sdram reset, alone or from a PLL
+       loss, restarts the ring empty and that its records are not read again,
+       as the Trace Capture and Readout document gives. Section 8.10 no
+       longer calls trace capture not built.
+     - make test-trace, an sdram reset in traffic with the ring read back and
+       compared, pass at e9c802c. tb_top:sdram_reset_mid_traffic passes at
+       e9c802c without reading the ring back
    * - R20
      - gap
      - 5.8, 7.2
      - What the inner transmitter does with decap frames on inner link or clock loss is not stated.
-     - Open.
-     - inner_link_loss_line_rate with decap traffic
+     - Holds. Section 7.2 now states that the inner link and receive clock
+       bear only on the receive side, so the decap lane keeps sending to the
+       port's transmitter, which sends at line rate.
+     - tb_top:inner_link_loss_line_rate and inner_rxc_loss_line_rate, whose
+       captures hold every frame sent on the inner port during the loss, pass
+       at e9c802c
    * - R21
      - gap
      - 9
      - That the header test uses the held head register rather than a stale word is not stated.
-     - Open.
-     - Directed stale-head case
+     - Holds. Section 5.3 now states that the replay test takes the head from
+       the lane's head register when it holds one, and from word 2 only
+       otherwise, which the RTL does.
+     - Directed stale-head case on the RTL (not built). The Murphi pipeline
+       model's counterexample runs on the reference model only (make
+       test-model)
    * - R22
      - note
      - Clock and Reset Plan 3.1
      - The clock-loss detector's outcome at 2.5 and 25 MHz receive clocks is not stated.
-     - Open.
-     - RGMII bench at 2.5 and 25 MHz
+     - Holds. The Clock and Reset Plan, section 3.1, now states that the
+       ports run at 1000 Mb/s only: a 25 MHz RXC is taken as present, and at
+       2.5 MHz the port stays in receive reset.
+     - rgmii_clock_speed_tb in make test-rgmii, pass at e9c802c. It fails
+       with a 4-cycle loss count
    * - R23
      - note
      - 1.3
      - 'The receive clock drives only' is contradicted by the presence divider, the reset release and the receive-clock crossings.
-     - Open.
+     - Holds. Section 1.3 now lists the divider and the reset release among
+       the receive clock's loads.
      - Wording
    * - R24
      - note
      - 8.8
      - 'About 100 x 245' does not match the 136 buffers of the specification.
-     - Open.
+     - Holds. Section 8.8 now gives 136 x 245 = 33,320 LUTs.
      - Arithmetic
    * - R25
      - note
      - 5.5
      - The closure figures have no commit or seed.
-     - Open.
+     - Holds. Section 5.5 now names the commit and seeds of each figure, and
+       section 8.11 those of the present lane. The first design's 42.3 MHz
+       was taken before commit 7d6cfcb, and no record or seed of it was kept.
      - Wording

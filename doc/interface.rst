@@ -401,8 +401,10 @@ Offset   Name                      Source  Content
 0xF0     DECAP_PACKETS_LOST        decap   inner packets lost across a gap (event 0x14)
 0xF4     DECAP_PAYLOADS_LOST       decap   sequence numbers declared lost (events 0x10,
                                            0x11 and 0x13)
-0xF8     DECAP_ECC_CORRECTED       decap   slot reads corrected
-0xFC     DECAP_ECC_UNCORRECTED     decap   slot reads uncorrectable
+0xF8     DECAP_ECC_CORRECTED       decap   slot words that stalled the drain with a
+                                           correctable error, once per stall
+0xFC     DECAP_ECC_UNCORRECTED     decap   slot words that stalled the drain with an
+                                           uncorrectable error, once per stall
 =======  ========================  ======  ======================================================
 
 Every tunnel counter and gauge is read-only with reset value 0. Offsets not

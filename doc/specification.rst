@@ -44,13 +44,15 @@ Encap lane                                    encap_lane           4      subsys
 Decap lane                                    decap_lane           4      subsystem
 Register file                                 register_file        1      subsystem
 Trace capture                                 trace_capture        1      subsystem
-SRAM wrapper with SECDED                      sram_1r1w_ecc        9      both builds
+SRAM wrapper with SECDED                      sram_1r1w_ecc        5      both builds
 Clock gate, clock divider                     clock_gate,          6, 1   both builds
                                               clock_divider
 ============================================  ===================  =====  ==========
 
-The ASIC build and the FPGA build differ only in the SRAM macro, clock gate
-and clock divider wrappers (rtl/asic and rtl/fpga). Both builds must give the
+The four decap lanes build their slot memories from the wrapper's macro,
+encoder and decoder without the wrapper itself (section 6.5). The ASIC build
+and the FPGA build differ only in the SRAM macro, clock gate and clock
+divider wrappers (rtl/asic and rtl/fpga). Both builds must give the
 same core-domain behaviour cycle for cycle. In the FPGA build a clock gate
 becomes a clock enable and the divider becomes a one-in-two enable, so
 core_clk is the only clock inside the subsystem. The gates are described in
@@ -80,15 +82,18 @@ core_clk         50 MHz     main PLL                           subsystem, FIFO c
 register clock   25 MHz     core_clk divided by two            register file
 tx_clk           125 MHz    main PLL                           eight RGMII transmitters and
                                                                receive MACs
-rx_clk[n]        125 MHz    RXC of PHY n, independent          RGMII pin capture n
+rx_clk[n]        125 MHz    RXC of PHY n, independent          pin capture, sample buffer
+                                                               writes, clock-loss divider
+                                                               and reset release of port n
 sdram_clk        100 MHz    main PLL, and a shifted copy       SDRAM controller
 usb_clk          60 MHz     bridge chip, deskewed by a PLL     host bridge
 ===============  =========  =================================  ==============================
 
-Each receive clock drives only the pin capture of its port and the write
-side of a 16-entry sample buffer. The receive MAC reads the buffer on tx_clk
-and advances only on cycles that bring a sample. The buffer size, its idle
-deletion rule, the PLL settings, the clock crossings and their bounds are
+Each receive clock drives the pin capture of its port, the write side of a
+16-entry sample buffer, the clock-presence divider of the clock-loss detector
+and the release of its receive reset. The receive MAC reads the buffer on
+tx_clk and advances only on cycles that bring a sample. The buffer size, its
+idle deletion rule, the PLL settings, the clock crossings and their bounds are
 given in the clock and reset plan.
 
 1.4 Clock gates
@@ -213,8 +218,11 @@ Bits     +0    +1    +2    +3    +4    +5    +6    +7
 
 Check bits 0 to 7 therefore cover 28, 28, 28, 27, 27, 26, 23 and 21 data
 bits. A corrected read and an uncorrectable read are counted (see the
-interface document). An uncorrectable word is used as read, and no other
-action is taken.
+interface document). A check-bit error counts as corrected. In the decap
+slot memory a word is counted once each time it stalls the drain (section
+5.5). An uncorrectable word is used as read. A frame or rebuilt packet with
+bytes in it is sent with error set on its last word, so it leaves with a bad
+FCS, and the SA context takes no action beyond the count.
 
 2.3 Outer frame
 ---------------
@@ -700,7 +708,11 @@ IHL 5, protocol 50, no fragment), the ESP SPI against word 0 of SA SPI[7:0]
 (enabled, decap, tunnel and the whole SPI), the AGGFRAG sub-type 0, and the
 sequence number. A sequence number of 0 is dropped with status 0x19. A
 sequence number below the head is dropped as a replay with status 0x14. Any
-other payload streams into the free slot.
+other payload streams into the free slot. The replay test takes the head
+from the lane's head register of the SA when the lane holds one, and from
+word 2 of the SA context only when it does not. A head register is released
+only after its value has been written back to word 2 (section 9), so the
+test never sees an older head than the lane has used.
 
 5.4 Commit
 ----------
@@ -743,24 +755,46 @@ lane sends a packet only when every payload that it spans is held. When a
 payload that it spans is below the head and not held, it has been declared
 lost, so the packet is lost (event 0x14) and draining resumes at the block
 offset of the next held payload. When a payload that it spans is at or above
-the head, the lane waits for it. A payload is freed when its last byte has been
-sent or skipped.
+the head, the drain of that SA waits for it. The drain records the start of
+the waiting packet, blocks the SA's payloads and drains the other SAs
+meanwhile. Any change of the SA's window (a keep, a gap declaration or a
+flush) unblocks it, and the drain resumes at the recorded start. A payload
+is freed when its last byte has been sent or skipped.
 
 The drain loop reads one word of the head slot per cycle, parses it and
 chooses the next read address in the same cycle, with the memory's one-cycle
 read latency and no output register. The next read address itself comes from
 registered state only. The parse uses the word as the memory gives it, and
-the SECDED syndrome is checked beside it. A word with a nonzero syndrome
-stalls the loop for one cycle, its read address is repeated, and it is parsed
-in the next cycle from a registered copy of the corrected word, so a clean
-word takes one cycle and a corrected word two. The decoder is kept out of
-the loop because no design with the correction inside has met the core clock
-with margin. The first reached 42.3 MHz out of context. Two later designs on
-the present lane, one correcting the whole word and one correcting only the
-six bytes at the decision lane, reached 51.5 to 53.5 MHz out of context, and
-the first of them 45.4 to 48.1 MHz on core_clk in the whole design (record
-2026-12-22-drain-ecc). Because a packet is sent only when all of it is held,
-the inner transmitter never underruns.
+the SECDED syndrome is checked beside it. A clean word takes one cycle.
+
+A word with a nonzero syndrome (a data-bit, check-bit or uncorrectable error)
+stalls the loop for one cycle. In that cycle the raw word has no effect:
+nothing is sent, queued, counted, freed or reported, no event is raised and
+the parse state is unchanged. The read address chosen from that state is
+issued, and the decoder output of the word is registered. In the next cycle
+the word is parsed from that registered copy, the memory output is ignored,
+and the same read address is issued again, so the word after it is read twice
+and parsed once. The stalled word is counted once in DECAP_ECC_CORRECTED or
+DECAP_ECC_UNCORRECTED. The registered copy of a check-bit error is the data as
+read, and that of an uncorrectable word is the data as read with an error
+mark, so every packet with bytes in the word is sent with error set. A wrong
+version or length in an uncorrectable word is parsed as read, which can drop
+the rest of the payload as malformed or misplace the packet starts up to the
+next payload's block offset. The reference model has no slot memory errors, so
+only runs with correctable errors can be checked against it.
+
+The requirements ask for a single-cycle loop that also corrects the word. That
+target is not met. Three designs with the correction inside the loop were
+built, and none met the core clock with margin. The first reached 42.3 MHz out
+of context on the lane before commit 7d6cfcb, and no record or seed of that
+run was kept. Two later designs on the present lane, one correcting the whole
+word (commit 6ccb03a) and one correcting only the six bytes at the decision
+lane (commit 47c242c), reached 51.5 to 53.5 MHz out of context on seeds 1 to
+4. The better of them, the whole-word design, reached 45.4 to 48.1 MHz on
+core_clk in the whole design on seeds 1 to 3, where the design with the stall
+met 50 MHz (record 2026-12-22-drain-ecc). The stall is therefore kept. Because
+a packet is sent only when all of it is held, the inner transmitter never
+underruns.
 
 5.6 Gap timer
 -------------
@@ -927,6 +961,12 @@ read_enable, decoded combinationally from the macro output, which has no
 output register. A read of the address being written in the same cycle is
 illegal and is caught by an assertion in simulation.
 
+The decap lane does not use the wrapper. Its drain parses the word before
+correction (section 5.5), so the lane instantiates the wrapper's parts
+itself: the encoder on the write data, the macro, and the decoder on the
+macro output, whose corrected data and flags go to the drain beside the raw
+word. The SA context and the encap lanes use the wrapper.
+
 6.6 Register bus
 ----------------
 
@@ -993,7 +1033,14 @@ controller, so its reset is the board reset and resets every domain.
 ------------------------------
 
 The table below gives what a reset of one domain clears and what it keeps.
-Every other domain keeps running.
+Every other domain keeps running. A main PLL loss resets the core, tx,
+sdram and rx domains together (Clock and Reset Plan, section 3.2).
+
+The inner link and receive clock of a port bear only on its receive side.
+While the inner port of tunnel t has no link or no receive clock, decap
+lane t keeps rebuilding packets and the port's transmitter sends them at
+line rate, where a PHY without link drops them. The decap lane is never
+held by the inner link state.
 
 =========  ======================================  ======================================
 Reset      Clears                                  Keeps
@@ -1006,38 +1053,48 @@ core       every core-domain flop: lanes,          nothing of the core domain. T
            and without taking sequence numbers.    core domain.
            After release the SA context and the
            rules are cleared (sections 3.5 and
-           4.1).
+           4.1). A register access in flight
+           is carried out again after the
+           release, because the host bridge
+           holds its request until it sees
+           done. Its answer is that of the
+           access after the release.
 tx         the eight transmitters and the tx       every register, counter, SA and
            sides of the transmit FIFOs. Frames     buffer. The lanes keep their
            on the wire are cut.                    payloads and resume sending after
                                                    the release. The receivers run on
                                                    tx_clk but keep running, because
                                                    only their own resets clear them.
-sdram      the SDRAM controller and the sdram      everything in the core domain. Trace
-           side of the trace FIFO                  records written meanwhile are lost
-                                                   and counted (event 0x3F).
+sdram      the SDRAM controller, the sdram side    everything in the core domain. Trace
+           of the trace FIFO and the ring          records written meanwhile are lost
+           pointers. The ring restarts empty       and counted (event 0x3F).
+           after the SDRAM power-up sequence,
+           and records already in it are not
+           read again.
 usb        the USB side of the host bridge and     every register. An access already
            of its command and answer FIFOs         passed to the register file is
                                                    carried out, and its answer is lost.
-rx n       the pin capture and sample buffer of    everything in the core domain. The
-           port n, and through a copy of the       link of port n is down until the
-           reset released on tx_clk, receiver n    release, with the outcomes of a link
-           and the write side of its receive       loss (sections 4.5 and 5.8) when n
-           FIFO                                    is an outer port.
+rx n       the pin capture and sample buffer of    everything in the core domain and
+           port n, and through a copy of the       the transmit side of port n. The
+           reset released on tx_clk, receiver n    link of port n is down until the
+           and the write side of its receive       release, with the outcomes of a link
+           FIFO                                    loss (sections 4.5 and 5.8) when n
+                                                   is an outer port.
 board      every domain, and the PHYs are reset    nothing
 =========  ======================================  ======================================
 
 7.3 Transfers across a reset
 ----------------------------
 
-No port accepts a transfer while the logic behind it is in reset. Each side
+No port accepts a transfer while the logic behind it is in reset. The
+crossings are listed in the Clock and Reset Plan, section 4. Each side
 of an asynchronous FIFO tells the other side, through a synchronizer, that it
 is in reset or has lost its clock. When one side of a FIFO enters reset or
 loses its clock in mid-frame, the other side ends the open frame itself. The
 outcome for each FIFO is listed below.
 
 ===============  =====================================  =====================================
-FIFO             Write side resets or loses its clock   Read side resets
+Crossing         Write side resets or loses its clock   Read side resets
 ===============  =====================================  =====================================
 receive          The core side ends the open frame      rx_valid stays low. The receiver
 (tx_clk to       with one extra last word with error    drops the frame it is writing and
@@ -1048,14 +1105,13 @@ transmit         The tx side ends the frame on the      tx_ready stays low for n
 (core_clk to     wire with an inverted FCS, and         The rest of an open frame is taken
 tx_clk)          discards words until the next frame    and discarded, counted in TX_DROPPED.
                  start after the release.
-command          The core side discards a partly        The USB side takes no byte from the
-(usb_clk to      received command.                      chip. A command sent meanwhile waits
-core_clk)                                               in the chip and runs after the
-                                                        release. Bytes held at the reset are
-                                                        discarded.
-answer           The USB side discards a partly         The core side holds the answer until
-(core_clk to     sent answer.                           the release, then drops it.
-usb_clk)
+register         The request falls. An access already   The core drops the access in
+request          passed to the register file is         progress. The usb side keeps its
+(usb_clk to      carried out, and its answer is lost.   request and goes on taking command
+core_clk, held   A partly received command and the      bytes into its FIFO, so the access
+word)            bytes in the command and answer        is carried out again after the
+                 FIFOs, which are on usb_clk, are       release and answered.
+                 discarded.
 trace            Records are dropped and counted        The core side drops records and
 (core_clk to     (event 0x3F after the release).        counts them.
 sdram_clk)
@@ -1198,14 +1254,16 @@ total                                              3,576
 =================================================  ============
 
 The partner reaction time is taken from IEEE 802.3, Annex 31B. The threshold
-must therefore be at least 3,576 bytes of free space, which is a request when
-more than 520 bytes are held. At line rate the classifier holds back about 132
-bytes (section 8.3), so PAUSE is sent only when the encap lane stops taking
-packets, for example when it has no free buffer.
+must therefore be at least 3,576 bytes of free space. The port adds 24
+bytes (LOOP_BYTES) to it for the request loop below, so XOFF is requested
+when more than 496 bytes (124 words) are held. At line rate the
+classifier holds back about 132 bytes (section 8.3), so PAUSE is sent only
+when the encap lane stops taking packets, for example when it has no free
+buffer.
 
 The request is raised from the fill that the core side sees, which trails
-the words written by the receive MAC. The stages of that loop are listed
-below, with their worst case.
+the bytes at the pins. The stages from the receive MAC's decision to write a
+word are listed below, with their worst case.
 
 =================================================  ===========  ============
 Stage                                              Cycles       Time (ns)
@@ -1220,18 +1278,36 @@ PAUSE request to the transmitter's decision        1 tx_clk     8
 total                                                           168
 =================================================  ===========  ============
 
-The loop adds 168 ns, 21 byte times, to the 3,576 of the table above, of
-which the second decode stage adds 20 ns. The first word of a frame is
-published up to 5 byte times later still, when the type field has shown
-that the frame is not a PAUSE frame. A maximum frame of 1,518 bytes
-writes 379 words (its 1,514 bytes before the FCS) in 1,538 byte times. The
-XOFF request is raised at a fill of 131 words and leaves 893 words free. In
-3,597 byte times at most two whole maximum frames and 521 byte times of a
-third arrive, which write 2 x 379 + 131 = 889 words, and a mix of smaller
-frames writes no more, because every frame spends 20 byte times on preamble
-and gap. The headroom therefore holds with 4 words to spare. The loop may
-grow to 38 byte times (304 ns) before the 893 words are reached, which also
-covers the 26 byte times of a frame's first word.
+These stages add 21 byte times. In front of them the receive path holds the
+bytes of the word in the pin capture and sample registers, the sample buffer
+(up to 10 entries at its peak fill, Clock and Reset Plan section 4.1), the
+buffer's write pointer synchronizer, the MAC's byte register, its 4-byte FCS
+delay line and the word being packed. The whole loop is measured by the
+RGMII bench (rgmii_pause_loop_tb) from the pin time of the byte that
+completes the XOFF word to the first cycle of the PAUSE request. It is 44
+byte times with the receive clock 100 ppm above tx_clk, where the sample
+buffer reaches a fill of 9, and 40 byte times 100 ppm below it (make
+test-rgmii at commit e9c802c). The stages
+in front of the MAC decision therefore add about 23 byte times. The first
+word of a frame is published up to 5 byte times later still, when the type
+field has shown that the frame is not a PAUSE frame, so the loop is at most
+49 byte times.
+
+A maximum frame of 1,518 bytes writes 379 words (its 1,514 bytes before the
+FCS) in 1,538 byte times. The XOFF request is raised at a fill of 125 words
+and leaves 899 words free. In 3,576 + 49 = 3,625 byte times at most two
+whole maximum frames and 549 byte times of a third arrive, which write 2 x
+379 + 138 = 896 words, and a mix of smaller frames writes no more, because
+every frame spends 20 byte times on preamble and gap. The headroom therefore
+holds with 3 words to spare, and the loop may grow to 64 byte times before
+the 899 words are reached. The bench fails when the measured loop and the 5
+byte times of a first word exceed that limit. The earlier threshold of 131
+words allowed 40 byte times, which the loop exceeds.
+
+The threshold must also stay above what a port holds while its stream waits
+for the event counter clear after a core release (section 7.4). The receive
+FIFO restarts empty at the release, and 3.84 us of line rate bring at most
+480 bytes (120 words), 5 words below the threshold.
 
 The registered full, empty and mark flags of the FIFOs delay a word or a
 mark by at most one clock when the FIFO is within one word of full or empty,
@@ -1298,7 +1374,7 @@ gap timer in payload times             100,000 x 0.8 / 858               93.2
 stall                                  min(8 x 8, 93.2)                  64
 backlog clearing                       8 x 0.8 / 0.2                     32
 event spacing needed                   64 + 32                           96 <= 128
-longest hold                           16 x 858 / 0.8 cycles             17,156 <
+longest hold                           16 x 858 / 0.8 cycles             17,160 <
                                                                          100,000
 clock drift, 100 ppm                   against 20 % spare                negligible
 =====================================  ================================  ===========
@@ -1349,13 +1425,14 @@ Decap lane                  4      16           4,096 x 72          64      64
 Host bridge                 1      2            command, answer     2       2
 Trace capture               1      6            record and          6       6
                                                 readout FIFOs
-total                                                               192     132
+Event counters              1      1            256 x 32            1       0
+total                                                               193     132
 ==========================  =====  ===========  ==================  ======  ========
 
 The device has 208 block RAMs in four rows of 52. Tunnel t is placed on row t
 and needs 3 + 2 + 5 + 18 + 16 = 44 of its blocks. The shared units need 8 +
-2 + 6 = 16 blocks, placed in the 4 x 8 = 32 left over, so 16 blocks of the
-device stay free. Only the classifier rule blocks are bound to a row before
+2 + 6 + 1 = 17 blocks, placed in the 4 x 8 = 32 left over, so 15 blocks of
+the device stay free. Only the classifier rule blocks are bound to a row before
 placement, as given in the floorplan, and the other blocks take the sites
 that the placer gives them.
 
@@ -1367,7 +1444,8 @@ per memory, nine in all (four encap lanes, four decap lanes and the SA
 context), which is 9 x 245 = 2,205 LUTs of the 3,000-LUT estimate for the
 wrapper set. The clock gates and the divider take most of the remaining 795
 in the ASIC build and almost none in the FPGA build, where they are enables.
-A pair per 2 KB buffer would have cost about 100 x 245 = 24,500 LUTs.
+A pair per 2 KB buffer, 72 encap and 64 decap buffers, would have cost
+about 136 x 245 = 33,320 LUTs.
 
 8.9 Pins
 --------
@@ -1399,19 +1477,50 @@ One 16-byte record per minimum frame on all eight ports is 8 x 1,488,095 x
 16 = 190.5 MB/s. The SDRAM gives 400 MB/s, of which 70 % (280 MB/s) is taken
 as usable, so the records use 68 % of it. Refresh every 7.8 us and a row
 change every 2 KB cost about 2 % of the bus. The 64 MB ring (67,108,864
-bytes) holds 0.35 s of that traffic. Trace capture to SDRAM is not built.
+bytes) holds 0.35 s of that traffic.
 
 8.11 Drain loop
 ---------------
 
-The drain loop starts at the block RAM output and ends at its read address.
-At grade 8 the B-port clock-to-output of a block is 4.26 ns and the
-address setup 0.17 ns, the same for every port width in the timing data (the
-A port would give 4.07 ns, but the read leaves on the B port). At 50 MHz this
-leaves 20 - 4.26 - 0.17 = 15.57 ns for the ECC correction, the parsing, the
-next-address choice, the two-way row select of the 2048 x 9 blocks and the
-routing. The out-of-context target of 66.7 MHz
-leaves 15.0 - 4.43 = 10.57 ns.
+The drain loop runs from the slot block's output through the row select of
+the 2048 x 9 blocks, the choice between the raw word and its registered
+copy, the parse and the drain decision into the drain's state registers
+(start, word, slot, mode, fetch, in_packet and the outcome strobes). Beside
+it the syndrome tree (an XOR of 21 to 29 bits per check bit), its zero test
+and the stall enable reach the clock enables of the same registers. The
+next read address is formed from those registers in the following cycle,
+on a separate and shorter path to the block's address inputs, so the
+correction no longer lies on the loop.
+
+At grade 8 the B-port clock-to-output of a block is 4.26 ns, the same for
+every port width in the timing data (the A port would give 4.07 ns, but the
+read leaves on the B port), and nextpnr gives a flip-flop's clock enable no
+setup time. At 50 MHz this leaves 15.74 ns for the logic and the routing of
+the loop. Out of context the lane must meet 66.7 MHz (15.0 ns), which leaves
+10.74 ns. The margin of 5 ns is kept for the routing that the lane gains in
+the whole design, where the loop grew by 2.5 to 2.8 ns over its
+out-of-context delay on seeds 2 to 4 of commit 4ec98d9, and by up to 3.3 ns
+in a design with the correction in the loop (record 2026-12-22-drain-ecc,
+section 6).
+
+The loop paths of ``make ooc UNIT=decap_lane SEED=1`` at commit edfe0d4 are
+listed below. The lane reaches 59.84 MHz, short of the out-of-context
+target.
+
+==========================================  ============  ==================
+Path                                        Arrival (ns)  Levels
+==========================================  ============  ==================
+slot block DOB8 to in_packet clock enable   16.71         11 LUT4, one carry
+                                                          chain
+slot block to fixed_valid clock enable      15.02         --
+(stall enable)
+drain registers to slot block address       11.52         --
+(ADB13)
+==========================================  ============  ==================
+
+The worst path takes 6.98 ns of logic and 9.73 ns of routing. Its carry
+chain is a 16-bit length compare.
+
 
 8.12 Clock rates
 ----------------
@@ -1520,8 +1629,8 @@ total                                                                         A 
 
 The rule is therefore A + 16,040 + R < G. With the reset values A = 60,000
 and G = 100,000 the network may hold a payload back by up to 23,959 cycles
-(479 us). The lossy runs hold one for at most 17,156 cycles (section 8.5),
-which leaves 6,803 cycles. The largest limit for a gap timer G is
+(479 us). The lossy runs hold one for at most 17,160 cycles (section 8.5),
+which leaves 6,799 cycles. The largest limit for a gap timer G is
 G - 16,041 - R, which is 83,959 cycles with no reorder. The reference model
 computes both figures, and its unit tests check the reset values against
 them.
