@@ -385,7 +385,7 @@ or not built.
        parse state is unchanged. The RTL already gated every outcome with the
        stall.
      - make test-decap-ecc pattern 1, a data bit flipped in every slot word,
-       on five cases checked against the model: pass at e9c802c, with 121,621
+       on five cases checked against the model: pass at 5b112ac, with 121,621
        stalls, 82 flips in a version nibble, 388 in a length field and 622 in
        the last word of a slot
    * - R3
@@ -399,7 +399,7 @@ or not built.
        now counts each stalled word once (commit edfe0d4), as sections 2.2
        and 5.5 and the interface document state.
      - make test-decap-ecc, three patterns: each stall counted once and no
-       corrected word waiting other than for a hold, pass at e9c802c. The
+       corrected word waiting other than for a hold, pass at 5b112ac. The
        previous counter fails the check (smoke, pattern 1: 29,032 counted for
        14,486 stalls)
    * - R4
@@ -411,7 +411,7 @@ or not built.
        read, that every packet with bytes in an uncorrectable word is sent
        with error set, and that the model has no slot memory errors.
      - make test-decap-ecc pattern 2, a check bit flipped in every word,
-       passes against the model at e9c802c. Double-bit errors in a length
+       passes against the model at 5b112ac. Double-bit errors in a length
        field: not built, because the model cannot predict the parse of an
        uncorrectable word
    * - R5
@@ -422,7 +422,7 @@ or not built.
        memory from the wrapper's encoder, macro and decoder and gives the
        drain the raw word with the corrected word and flags. Sections 1.1 and
        6.5 now say so, and the wrapper count is 5.
-     - make lint, clean at e9c802c
+     - make lint, clean at 5b112ac
    * - R6
      - gap
      - 5.5, 8.11
@@ -461,14 +461,14 @@ or not built.
        states it: only the waiting SA's payloads are blocked, and the drain
        resumes at the recorded packet start when that SA's window changes.
      - drain_one_sa_waiting, with the drain's runs for one SA counted while
-       the other waits, passes at e9c802c (18 such runs in each lane). The
+       the other waits, passes at 5b112ac (18 such runs in each lane). The
        check fails on rollback_mid_word, which has one SA per tunnel
    * - R10
      - note
      - 8.5, 8.15
      - 16 x 858 / 0.8 is 17,160, not 17,156, and the margin of 8.15 is then 6,799, not 6,803.
      - Holds. Sections 8.5 and 8.15 now give 17,160 and 6,799.
-     - test_reset_value_arithmetic of make test-model, pass at e9c802c. It
+     - test_reset_value_arithmetic of make test-model, pass at 5b112ac. It
        fails with the former 17,156
    * - R11
      - gap
@@ -497,7 +497,7 @@ or not built.
      - The 0.1 ns skew allowance was dropped, and inputs under 0.1 ns are reported, not failed.
      - Holds. flow/check_timing.py now fails a run with any input under 0.1
        ns of hold slack (Clock and Reset Plan, section 5, item 7).
-     - make flow-test at e9c802c: an input with 0.064 ns of slack fails and
+     - make flow-test at 5b112ac: an input with 0.064 ns of slack fails and
        one with 0.114 ns passes. No routed run of the current design was
        checked
    * - R14
@@ -518,7 +518,7 @@ or not built.
        refused samples lie inside that stretch and the frames after it are
        received whole (Clock and Reset Plan, section 4.1). No change to the
        RTL.
-     - rgmii_long_stream_tb in make test-rgmii, pass at e9c802c: no sample of
+     - rgmii_long_stream_tb in make test-rgmii, pass at 5b112ac: no sample of
        the jumbo frame refused, the 80,000-sample false carrier fills the
        buffer, every frame around them unchanged. A babble with RX_DV high is
        not simulated
@@ -534,9 +534,9 @@ or not built.
        which allows 64 byte times and keeps the counter clear after a core
        release below the threshold. Section 8.4 gives the derivation.
      - rgmii_pause_loop_tb in make test-rgmii, RXC 100 ppm above and below
-       tx_clk, pass at e9c802c (44 and 40 byte times). It fails with the
+       tx_clk, pass at 5b112ac (44 and 40 byte times). It fails with the
        former threshold. tb_top:inner_pause_headroom (RXC at nominal, 106
-       PAUSE frames, no overflow) and core_reset_first_cycle pass at e9c802c.
+       PAUSE frames, no overflow) and core_reset_first_cycle pass at 5b112ac.
        inner_pause_headroom with RXC at +100 ppm: not run
    * - R17
      - note
@@ -557,7 +557,7 @@ or not built.
        answered, and that the host bridge crosses into the core as a held
        word, with its command and answer FIFOs on usb_clk, as the Clock and
        Reset Plan lists.
-     - tb_top:main_pll_unlock and core_reset_mid_traffic pass at e9c802c, but
+     - tb_top:main_pll_unlock and core_reset_mid_traffic pass at 5b112ac, but
        neither forces an access in flight. A core soft reset with an access
        in flight: not built
    * - R19
@@ -569,8 +569,8 @@ or not built.
        as the Trace Capture and Readout document gives. Section 8.10 no
        longer calls trace capture not built.
      - make test-trace, an sdram reset in traffic with the ring read back and
-       compared, pass at e9c802c. tb_top:sdram_reset_mid_traffic passes at
-       e9c802c without reading the ring back
+       compared, pass at 5b112ac. tb_top:sdram_reset_mid_traffic passes at
+       5b112ac without reading the ring back
    * - R20
      - gap
      - 5.8, 7.2
@@ -580,7 +580,7 @@ or not built.
        port's transmitter, which sends at line rate.
      - tb_top:inner_link_loss_line_rate and inner_rxc_loss_line_rate, whose
        captures hold every frame sent on the inner port during the loss, pass
-       at e9c802c
+       at 5b112ac
    * - R21
      - gap
      - 9
@@ -598,7 +598,7 @@ or not built.
      - Holds. The Clock and Reset Plan, section 3.1, now states that the
        ports run at 1000 Mb/s only: a 25 MHz RXC is taken as present, and at
        2.5 MHz the port stays in receive reset.
-     - rgmii_clock_speed_tb in make test-rgmii, pass at e9c802c. It fails
+     - rgmii_clock_speed_tb in make test-rgmii, pass at 5b112ac. It fails
        with a 4-cycle loss count
    * - R23
      - note

@@ -1287,7 +1287,7 @@ RGMII bench (rgmii_pause_loop_tb) from the pin time of the byte that
 completes the XOFF word to the first cycle of the PAUSE request. It is 44
 byte times with the receive clock 100 ppm above tx_clk, where the sample
 buffer reaches a fill of 9, and 40 byte times 100 ppm below it (make
-test-rgmii at commit e9c802c). The stages
+test-rgmii at commit 5b112ac). The stages
 in front of the MAC decision therefore add about 23 byte times. The first
 word of a frame is published up to 5 byte times later still, when the type
 field has shown that the frame is not a PAUSE frame, so the loop is at most
