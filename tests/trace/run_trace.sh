@@ -22,7 +22,7 @@ mkdir -p "$output" || exit 1
 iverilog -g2005 -s tb_trace -Ptb_trace.RATE_MICRONS="$rate" -o "$output/tb_trace.vvp" \
     "$root/tests/trace/tb_trace.v" \
     "$root/rtl/core/trace_capture.v" "$root/rtl/core/trace_merge.v" \
-    "$root/rtl/shell/host_bridge.v" \
+    "${TRACE_HOST_BRIDGE:-$root/rtl/shell/host_bridge.v}" \
     "$root/rtl/shell/usb_io.v" \
     "$root/rtl/shell/trace_buffer.v" \
     "$root/rtl/shell/trace_fifo.v" \

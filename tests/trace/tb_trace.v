@@ -293,7 +293,18 @@ module tb_trace;
         .usb_siwu_n   (usb_siwu_n)
     );
 
-    always @(posedge core_clk) reg_done <= reg_request;
+    // The stub can hold an access open, so that a core reset meets it
+    reg         bus_stall = 1'b0;
+    reg         bus_request_seen = 1'b0;
+    integer     bus_requests = 0;
+    integer     requests_before;
+
+    always @(posedge core_clk) begin
+        reg_done <= reg_request && !bus_stall;
+        bus_request_seen <= reg_request;
+        if (reg_request && !bus_request_seen)
+            bus_requests = bus_requests + 1;
+    end
 
     assign usb_data = usb_oe_n ? 8'bz : host_queue[host_head[7:0]];
 
@@ -721,6 +732,27 @@ module tb_trace;
         host_access(1'b0, 16'h0456, 32'd0);
         check(answer_status == 8'h02 && !bus_write && bus_address == 16'h0456,
               "register read crosses the bridge");
+
+        // Core reset with a register access in flight: the bridge holds its
+        // request, so the access runs again after the release and is answered
+        bus_stall = 1'b1;
+        requests_before = bus_requests;
+        fork
+            host_access(1'b1, 16'h8124, 32'hC3C35A5A);
+            begin
+                wait (reg_request);
+                repeat (4) @(posedge core_clk);
+                core_reset <= 1'b1;
+                repeat (8) @(posedge core_clk);
+                core_reset <= 1'b0;
+                bus_stall = 1'b0;
+            end
+        join
+        check(answer_status == 8'h02 && bus_requests == requests_before + 2 && bus_write &&
+              bus_address == 16'h8124 && bus_data == 32'hC3C35A5A,
+              "access in flight at a core reset runs again after the release");
+        $display("access in flight: %0d requests on the register bus, answer 0x%02h",
+                 bus_requests - requests_before, answer_status[7:0]);
         wait (buffer.initialised);
         repeat (20) @(posedge core_clk);
         register_read(8'h04, value);

@@ -5,10 +5,10 @@
 TRACE_BUILD        := build/trace
 TRACE_RATE_MICRONS ?= 250
 
-.PHONY: test-trace test-trace-planted test-trace-crossing test-trace-full ooc-trace
+.PHONY: test-trace test-trace-planted test-trace-crossing test-trace-in-flight test-trace-full ooc-trace
 
 # Clean run, after the planted faults have been caught
-test-trace: test-trace-planted test-trace-crossing
+test-trace: test-trace-planted test-trace-crossing test-trace-in-flight
 	tests/trace/run_trace.sh $(TRACE_BUILD)/unit $(TRACE_RATE_MICRONS)
 
 # One word of the SDRAM flipped behind the controller must fail the
@@ -30,6 +30,21 @@ test-trace-crossing:
 	if ! grep -q "register request fields not steady" $(TRACE_BUILD)/crossing_core/run.log; then \
 	    echo "trace: planted change at the core sample not caught"; exit 1; fi
 	@echo "trace: planted crossing changes caught"
+
+# A bridge whose core side ends an access cut by a core reset, instead of
+# running it again, must fail the access-in-flight check
+test-trace-in-flight:
+	mkdir -p $(TRACE_BUILD)/in_flight
+	awk '/if \(core_reset\) begin/ { armed = 1 } \
+	     armed && /core_done_level <= 1.b0;/ { sub(/1.b0/, "1'"'"'b1"); armed = 0 } { print }' \
+	    rtl/shell/host_bridge.v > $(TRACE_BUILD)/in_flight/host_bridge.v
+	! cmp -s rtl/shell/host_bridge.v $(TRACE_BUILD)/in_flight/host_bridge.v
+	TRACE_HOST_BRIDGE=$(CURDIR)/$(TRACE_BUILD)/in_flight/host_bridge.v \
+	    tests/trace/run_trace.sh $(TRACE_BUILD)/in_flight/run $(TRACE_RATE_MICRONS) +quick=1; \
+	status=$$?; \
+	if ! grep -q "FAIL access in flight" $(TRACE_BUILD)/in_flight/run/run.log; then \
+	    echo "trace: planted end of an access at a core reset not caught (exit $$status)"; exit 1; \
+	else echo "trace: planted end of an access at a core reset caught"; fi
 
 # Long line-rate run, outside CI
 test-trace-full:
