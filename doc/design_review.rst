@@ -557,9 +557,10 @@ or not built.
        answered, and that the host bridge crosses into the core as a held
        word, with its command and answer FIFOs on usb_clk, as the Clock and
        Reset Plan lists.
-     - tb_top:main_pll_unlock and core_reset_mid_traffic pass at 5b112ac, but
-       neither forces an access in flight. A core soft reset with an access
-       in flight: not built
+     - make test-trace: a core reset with an access held open on the stub
+       register bus, which must reach the bus again and be answered, passes
+       at f80e509, and a bridge that ends the access at the reset fails. tb_top:main_pll_unlock and core_reset_mid_traffic pass at
+       5b112ac, but neither forces an access in flight
    * - R19
      - gap
      - 7.2, 8.10
