@@ -1791,6 +1791,11 @@ wrapper comparison               the same traffic through the ASIC and FPGA SRAM
                                  cycle for cycle, single and double bit errors (make test-wrappers)
 synthesis report                 LUTs and block RAMs per unit against section 8.7 (make synth)
 out-of-context decap lane        drain-loop path at 66.7 MHz (make ooc UNIT=decap_lane)
+slot memory errors               data-bit and check-bit flips in every decap slot word, checked
+                                 against the model, each stall counted once (make test-decap-ecc)
+RGMII port benches               PAUSE loop from the pins with RXC 100 ppm fast and slow, a
+                                 9,000-byte frame and a long false carrier into the sample buffer,
+                                 clock-loss detector at 125, 25 and 2.5 MHz (make test-rgmii)
 four-state run                   Icarus run with no unknown control output after reset
 netlist smoke                    smoke on the synthesized netlist
 ===============================  ===================================================================
