@@ -137,6 +137,27 @@ module port_counter_bank (
         .reset (tx_core_reset)
     );
 
+    // Each side takes its source reset from one local flop, released one
+    // clock after the later of its two resets. Taken straight from the OR,
+    // the port's transmit release flop reached the crossings through a LUT
+    // and up to 7 ns of routing on the full device.
+    wire rx_source_hold = rx_reset | rx_core_reset;
+    wire tx_source_hold = tx_reset | tx_core_reset;
+    reg  rx_source_reset;
+    reg  tx_source_reset;
+
+    always @(posedge rx_clk or posedge rx_source_hold)
+        if (rx_source_hold)
+            rx_source_reset <= 1'b1;
+        else
+            rx_source_reset <= 1'b0;
+
+    always @(posedge tx_clk or posedge tx_source_hold)
+        if (tx_source_hold)
+            tx_source_reset <= 1'b1;
+        else
+            tx_source_reset <= 1'b0;
+
     wire [2:1] side_hold = {tx_hold, rx_hold};
     wire [2:0] side_frozen;
     reg  [2:0] side_frozen_previous;
@@ -200,7 +221,7 @@ module port_counter_bank (
             end else if (SIDE == SIDE_RX) begin : from_rx
                 cdc_stat_counter #(.WIDTH(WIDTH)) crossing (
                     .src_clk    (rx_clk),
-                    .src_reset  (rx_reset | rx_core_reset),
+                    .src_reset  (rx_source_reset),
                     .src_event  (rx_events[BIT]),
                     .dst_clk    (core_clk),
                     .dst_reset  (core_reset),
@@ -210,7 +231,7 @@ module port_counter_bank (
             end else begin : from_tx
                 cdc_stat_counter #(.WIDTH(WIDTH)) crossing (
                     .src_clk    (tx_clk),
-                    .src_reset  (tx_reset | tx_core_reset),
+                    .src_reset  (tx_source_reset),
                     .src_event  (tx_events[BIT]),
                     .dst_clk    (core_clk),
                     .dst_reset  (core_reset),
