@@ -264,8 +264,10 @@ module sa_context (
     wire        host_write    = host_request && (compute_op == OP_WRITE);
     wire [3:0]  enabled_group      = enabled_shadow[compute_sa[7:2]];
     wire        enabled_shadow_bit = enabled_group[compute_sa[1:0]];
+    // A word 0 write to an enabled SA may change only enabled, whether it
+    // keeps the SA enabled or disables it
     wire        refused       = host_write &&
-                                (word_zero ? (old_value[BIT_ENABLED] && merged[BIT_ENABLED] && (|field_change))
+                                (word_zero ? (old_value[BIT_ENABLED] && (|field_change))
                                            : enabled_shadow_bit);
     wire        quiesce_now   = host_write && word_zero && disabling;
 

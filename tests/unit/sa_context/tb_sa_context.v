@@ -85,7 +85,7 @@ module tb_sa_context;
                         merged = (old_word & ~mask) | (data & mask);
                         if (port == 12 && address[2:0] == 3'd0) begin
                             changed = (old_word ^ data) & mask & ~(64'd1 << 58) & ~(64'd1 << 63);
-                            if (old_word[63] && merged[63] && changed != 64'd0) begin
+                            if (old_word[63] && changed != 64'd0) begin
                                 refused = 1'b1;
                             end else begin
                                 new_word     = merged;
