@@ -21,18 +21,21 @@ The parts of the testbench are listed below.
 File                   Content
 =====================  ====================================================
 tb_top.v               oscillator, board reset, device, SDRAM model, core
-                       cycle count, trace and occupancy monitors, end of run
+                       cycle count, occupancy monitor, end of run
 tb_rgmii_source.v      PHY receive model of one port, with the channel of an
                        outer port
 tb_rgmii_sink.v        PHY transmit capture of one port and its frame check
-tb_usb_host.v          bridge chip model and host command stream
+tb_usb_host.v          bridge chip model, host command stream, trace readout
+                       and register read-back
 tb_text.vh             line reading, parsing and the FCS function
 tb_reset_watch.v       PLL loss events, frames held for the first cycle
                        after a release, PAUSE obeyed by the PHY models, the
                        reset log and the reset assertions (bound into
                        tb_top)
-reset_cases.py         stimulus of the reset, PLL, PAUSE and link-loss
-                       cases
+reset_cases.py         stimulus of the reset, PLL, PAUSE, link-loss and
+                       host protocol cases
+readback_list.py       every counter of the register map, added to the
+                       read-back list of each case
 reset_epochs.py        checks of runs past a core reset and of the outcome
                        of each reset
 run_top.py             case lists and the stimulus, simulation and check of
@@ -83,25 +86,94 @@ The host sends the commands of host.txt one at a time and waits for the
 answer length that the command bytes give (one byte for a write or an
 unknown byte, five for a read). A command with a time waits for that traffic
 cycle. The first timed command ends the setup phase, and traffic starts in
-the next core cycle. After the run the host reads the registers of
-readback.txt into counters.txt.
+the next core cycle. After the run the host reads the trace ring to its end
+and the registers of readback.txt into counters.txt (section 2.4). The chip
+holds at most 4,096 bytes for the host and raises usb_txe_n while fewer than
+four places are free, so a long readout answer is never cut by the model.
 
-2.4 Monitors and end of run
+2.4 Trace readout
+-----------------
+
+The checker reads the trace that the host reads back over the bridge pins,
+never a signal inside the design. Before the first command of host.txt the
+host reads the trace STATUS register until the ring is ready (the SDRAM
+power-up takes 200 us), writes CONTROL = 0x3 (ENABLE and ARM, no start
+trigger) and reads STATUS until the ARM has reached the ring. Every filter
+keeps its reset value, so every record is stored. A core reset keeps the
+ring and leaves capture triggered with every filter open, so the setup
+written after it does not arm the trace again.
+
+During the traffic the host polls the ring with the readout command 0xA3
+while it waits for a timed command. A poll starts only when its answer can
+end before the next timed command or clock event of clocks.txt, and none
+starts within 2,000 cycles after a clock event. Once the run is quiet the
+host reads the ring to its end and then reads the registers of
+readback.txt. Every record goes to trace.txt and every poll to readout.txt.
+The figures of the readout are listed below.
+
+=======================================  ===============================
+Figure                                   Value
+=======================================  ===============================
+records a poll asks for, at most         64
+core cycles allowed a record             40
+spare cycles before a timed command      400
+wait after an empty answer               500 core cycles
+records an end-of-run answer asks for    4,096
+=======================================  ===============================
+
+The trace at each reset is checked as the specification's reset section and
+the resets section of shoal-iptfs Trace Capture and Readout state it. The
+outcome that the checker expects is listed below.
+
+==============  ==============================================================
+Reset           Trace read back
+==============  ==============================================================
+core            The ring is kept. Records still in the core side of the
+                record FIFO are lost, so an epoch that ends in a core reset
+                may miss its last records, and the model's closes and drops
+                left over at its end are not required. Timestamps restart at
+                0, and a fall of more than 64 cycles starts an epoch.
+sdram, board,   The ring is emptied. The run is checked against the model up
+main PLL        to the last poll before the reset that emptied the ring (an
+                answer with fewer records than asked for), less 50 cycles.
+                RECORDS_LOST must equal the counts of the records-lost
+                records read back.
+usb, bridge     No poll runs across a usb reset or a bridge PLL loss, so no
+PLL             answer is cut and every record is read back.
+tx, rx          no effect on the trace
+==============  ==============================================================
+
+After a reset of the sdram domain alone the run is not checked against the
+model past that poll, because the model cannot follow the lanes across the
+records that the reset discards. The records read after it must come from
+known units, in timestamp order.
+
+2.5 Monitors and end of run
 ---------------------------
 
-The trace monitor writes every record of ``dut.subsystem.trace_valid`` and
-``trace_record`` to trace.txt. The occupancy monitor takes the encap buffer
-and open payload gauges and the decap slot gauge of every tunnel in every core
-cycle, and writes their maximum and mean to occupancy.txt. A run ends when
-every command and clock event has been issued and no port has sent or
-received for 20,000 core cycles, or for the idle and gap timers that the host
-wrote plus 1,000 cycles when that is longer, so that the last timed closes
-and gap declarations are captured. It then reads back the registers and
-writes run.txt. A run that passes ``+max_cycles`` (4,000,000 traffic cycles unless
-given) ends with status ``timeout``, and a run with a missing or unreadable
+With ``+trace_tap`` the unfiltered record stream inside the design
+(``dut.subsystem.trace_valid`` and ``trace_record``) is also written to
+trace_tap.txt, for debugging only. The checker never reads it. The occupancy
+monitor takes the encap buffer and open payload gauges and the decap slot
+gauge of every tunnel in every core cycle, and writes their maximum and mean
+to occupancy.txt. Each PHY model counts the frames that it sent into
+phy.txt: good ones, PAUSE frames, errored ones, those shorter than 64 bytes
+and those cut by a clock stop.
+
+A run ends when every command and clock event has been issued and no port
+has sent or received for 20,000 core cycles, or for the idle and gap timers
+that the host wrote plus 1,000 cycles when that is longer, so that the last
+timed closes and gap declarations are captured. The host then reads the
+ring to its end and reads back the registers, and the bench writes run.txt.
+A run that passes ``+max_cycles`` (4,000,000 traffic cycles unless given)
+ends with status ``timeout``, and a run with a missing or unreadable
 stimulus file ends with status ``error``.
 
-2.5 Resets, PLLs and PAUSE
+The bench built with ``-DNETLIST`` runs on the netlist that the flow
+synthesizes from shoal_top. It counts core cycles on the core clock net of
+the netlist, has no occupancy monitor and leaves tb_reset_watch.v out.
+
+2.6 Resets, PLLs and PAUSE
 --------------------------
 
 A PLL loses lock when the testbench holds its input low with a force on the
@@ -123,7 +195,7 @@ sends. It finishes the frame on the wire, starts no frame until the quanta
 have run out, and ends the wait at once on a zero quanta. The wait is polled
 every 64 ns.
 
-2.6 Reset assertions
+2.7 Reset assertions
 --------------------
 
 tb_reset_watch.v checks at every port that no transfer is accepted while the
@@ -167,12 +239,17 @@ Target                 Cases
 =====================  ====================================================
 test-top-short         short cases with stalls, errors, resets of every
                        domain, PLL losses, link loss, PAUSE and drifting
-                       clocks, and four planted faults (CI)
+                       clocks, minimum-size frames at line rate on every
+                       port, every register word, and seven planted faults
+                       (CI)
 test-top-line-rate     1,000 frames per inner port at 100 % load, frame
                        sizes 64 to 1,518 bytes, eight SAs per tunnel, channel
                        in order, inner receive clocks at or below tx_clk
 test-top-lossy         1,000 frames per inner port at 80 % load, window 8,
                        eight SAs per tunnel, lossy channel
+test-top-trace-long    5,000 64-byte frames into every port at line rate,
+                       every frame traced (190.5 MB/s of records) and read
+                       back over the bridge
 coverage-top           the short cases built with line coverage, reported
                        per RTL file against the 90 % target
 =====================  ====================================================
@@ -209,10 +286,22 @@ tb_top:host_flush               subsystem case directory
 tb_top:replay_far_behind        subsystem case directory
 tb_top:duplicate_late_replay    subsystem case directory
 tb_top:gap_timer_split_packet   subsystem case directory
+tb_top:trace_line_rate_minimum  500 64-byte frames into every port at line
+                                rate, the outer ones with a bad trailer
+                                (status 0x16), every frame traced and read
+                                back
+tb_top:host_protocol            every register word written and read back
+                                after the traffic (section 3.1)
 tb_top:planted_bit_error        one bit of the first frame on port 4
                                 flipped in the capture; check outer 0 must
                                 fail
 tb_top:planted_missing_clocks   clocks.txt removed; check files must fail
+tb_top:planted_trace_byte       a status bit of the 11th record read back
+                                flipped; check classify 1 must fail
+tb_top:planted_trace_lost       the 11th record read back dropped; check
+                                trace readout must fail
+tb_top:planted_counter          bit 0 of p0.RX_FRAMES flipped as it is read
+                                back; check counters must fail
 ==============================  =============================================
 
 The reset, PLL, PAUSE and link-loss cases are listed below. Their stimulus is
@@ -265,13 +354,67 @@ tb_top:planted_epoch_bit_error  core_reset_mid_traffic with a bit of port 4
                                 flipped; check epoch 0 outer 0 must fail
 ==============================  =============================================
 
+3.1 Register and trace cases
+----------------------------
+
+The case host_protocol runs 20 frames per inner port at 40 % load and then,
+once every timer has run out, sends 1,624 commands with their expected
+answers. The words that it covers are listed below. Every written value is
+read back at once and the value of the setup is written again afterwards.
+
+=======================  =====================================================
+Words                    Commands
+=======================  =====================================================
+global registers         reset or setup value read, two patterns written and
+                         read back with the unused bits zero, GAP_TIMER_CYCLES
+                         = 0 refused, FLUSH and SOFT_RESET read as 0, a write
+                         to every read-only word refused and the value kept
+station addresses        both words of every port, each written with two
+                         patterns and read back from its distributed-RAM copy
+port counters            a write to each of the twelve refused
+tunnel words             next hop, peer and DEFAULT_SA of every tunnel, read
+                         back from their distributed-RAM copies, and a write
+                         to every counter and gauge refused
+rule staging             words 4 to 1 of every rule of every tunnel written,
+                         read back at its own address and at another rule's,
+                         word 0 of rule 15 written and read back at rule 0,
+                         offsets 0x14 answered 0x02
+SA context               all eight words of a free SA written and read in both
+                         halves, a write to word 1 of an enabled SA refused,
+                         a disable with a new SPI refused, enables with a
+                         payload size of 504 bytes and with window 0 refused,
+                         one enable accepted, REFUSED_SA_WRITES read as 4
+trace registers          CONTROL read and written with ENABLE, every filter,
+                         trigger and count word written and read back (the
+                         trigger enables clear, so capture never stops), a
+                         write to every read-only word refused
+unmapped                 twenty addresses, unaligned ones among them, read and
+                         written with status 0x02, and the unknown command
+                         byte 0x55 answered 0xFF
+=======================  =====================================================
+
+The case trace_line_rate_minimum sends 64-byte frames at line rate into all
+eight ports. The inner frames classify to eight SAs per tunnel, and the
+outer ones come from outer<t>.txt, each with the tunnel's SPI, a sequence
+number one above the last and a trailer that is not 0x90, so that the decap
+lane traces every one as malformed and keeps no slot. The frames of the
+channel are discarded. The eight ports offer 8 x 1,488,095 records a second,
+190.5 MB/s, which is four times what the bridge reads, so the ring fills
+during the traffic and is read to its end afterwards. The run must read back
+every record that RECORDS_WRITTEN counts, with RECORDS_LOST and MERGE_LOST
+at 0, one frame record for every frame sent, and every record as the model
+gives it.
+
 4 Limits
 ========
 
 The testbench does not model the PHY management interface, RGMII setup and
-hold margins, or any speed other than 1 Gb/s. Trace records are taken from
-inside the design, not read back over the host bridge, because trace readout
-is not built. A mid-frame clock stop depends on the seed, and only the log
+hold margins, or any speed other than 1 Gb/s. The host never polls the
+ring across a usb reset, so an answer cut by one is not exercised, and the
+lanes are not checked against the model past a reset of the sdram domain
+alone (section 2.4). The occupancy gauges are read inside the design, so
+the netlist build has no occupancy check. A mid-frame clock stop depends on
+the seed, and only the log
 shows whether a frame was cut. A first-cycle access is forced only for a
 receive frame and, through the bridge chip, for a host command. For trace
 records, SDRAM requests and lane requests the log gives the cycles from each

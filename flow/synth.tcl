@@ -14,7 +14,15 @@ set sources $::env(SYNTH_SOURCES)
 
 read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 read_verilog -defer {*}$sources
-hierarchy -check -top $top
+
+# Parameters of the top changed for a simulation netlist, as name value pairs
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach {name value} $::env(SYNTH_PARAMETERS) {
+        lappend parameters -chparam $name $value
+    }
+}
+hierarchy -check -top $top {*}$parameters
 
 # ---------------------------------------------------------------------------
 # Map flat

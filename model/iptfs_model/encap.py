@@ -298,7 +298,7 @@ class ReplayError(Exception):
 TIMED_DROPS = (trace.STATUS_LINK_DOWN, trace.STATUS_SA_DISABLED)
 
 
-def replay(lane, packets, records, rekeys=None):
+def replay(lane, packets, records, rekeys=None, open_end=False):
     """Run the packets through the lane, placing the timed closes and drops
     where the lane's records put them.
 
@@ -309,8 +309,11 @@ def replay(lane, packets, records, rekeys=None):
     A packet marked optional (an aborted frame that may or may not have
     reached the lane) is packed only when the next drop record is its
     rollback. rekeys maps an SA to the list of entries that replace it at
-    each quiesce. Returns the list of packets dropped by timed drops.
-    Raises ReplayError at the first record that the model cannot place."""
+    each quiesce. With open_end the records end at a core reset, which
+    discards the lane's payloads and the records not yet stored, so model
+    events left over at the end are not an error. Returns the list of
+    packets dropped by timed drops. Raises ReplayError at the first record
+    that the model cannot place."""
     rekeys = {sa: list(entries) for sa, entries in (rekeys or {}).items()}
     drop_records = [record for record in records
                     if record.event == trace.EVENT_PACKET_DROPPED]
@@ -399,7 +402,7 @@ def replay(lane, packets, records, rekeys=None):
     while state["index"] < len(packets):
         step()
     leftover = closes + drops
-    if leftover:
+    if leftover and not open_end:
         raise ReplayError("model event never traced: %s" %
                           leftover[0].describe())
     return dropped

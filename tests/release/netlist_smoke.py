@@ -14,7 +14,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 YOSYS_ECP5 = pathlib.Path("/usr/local/share/yosys/ecp5")
 BENCH = ["tests/subsystem/tb_subsystem.v", "tests/subsystem/tb_subsystem.cpp"]
 RUN_CASES = [sys.executable, "tests/subsystem/run_cases.py"]
-TOP_BENCH = ROOT / "tests" / "top" / "tb_top.v"
+RUN_TOP = [sys.executable, "tests/top/run_top.py"]
+
+# The reset assertions read design signals by hierarchy and stay out of the
+# netlist build
+TOP_BENCH = ["tests/top/tb_top.v", "tests/top/tb_rgmii_source.v", "tests/top/tb_rgmii_sink.v",
+             "tests/top/tb_usb_host.v", "sim/sdram_model.v"]
+PRIMITIVES = ["sim/ecp5/%s.v" % name for name in (
+    "BB", "DCCA", "DELAYG", "DP16KD", "EHXPLLL", "IDDRX1F", "IFS1P3DX", "ODDRX1F", "OFS1P3BX",
+    "OFS1P3DX")]
 
 # Design warnings belong to lint, so they do not stop the bench builds
 VERILATOR = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--top-module", "tb_subsystem",
@@ -54,16 +62,64 @@ def sources():
     return paths
 
 
+def top_smoke(build, timeout, times):
+    """Synthesizes shoal_top with the short PHY reset of the bench, builds
+    the top-level bench on its netlist and runs the smoke case, which reads
+    the trace and the counters back over the bridge pins."""
+    build.mkdir(parents=True, exist_ok=True)
+    netlist = build / "shoal_top_netlist.v"
+    try:
+        environment = dict(os.environ, SYNTH_TOP="shoal_top", SYNTH_OUT=str(build),
+                           SYNTH_SOURCES=" ".join(sources()),
+                           SYNTH_PARAMETERS="PHY_RESET_CYCLES 64")
+        seconds = run(["yosys", "-q", "-l", str(build / "synth.log"), "-c", "flow/synth.tcl"],
+                      build / "synth.out", timeout, environment)
+        seconds += run(["yosys", "-q", "-p", "read_json %s; write_verilog -noattr %s"
+                        % (build / "shoal_top.json", netlist)],
+                       build / "write_verilog.log", timeout)
+        times.append(("top synthesis", seconds))
+        command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "tb_top",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-MODDUP",
+                   "-DNETLIST", "-Itests/top", "-CFLAGS", "-O1", "-Mdir", str(build / "obj"),
+                   "-o", "tb_top", "-I%s" % YOSYS_ECP5] + TOP_BENCH + [str(netlist)] + \
+            PRIMITIVES + ["-v", str(YOSYS_ECP5 / "cells_sim.v")]
+        times.append(("top netlist bench build", run(command, build / "build.log", timeout)))
+    except StepError as error:
+        print("FAIL top-level smoke on the netlist: %s" % error)
+        return False
+
+    command = RUN_TOP + ["short", "--only", "smoke", "--netlist", "--simulator",
+                         str(build / "obj" / "tb_top"), "--build", str(build / "run"),
+                         "--jobs", "1", "--timeout", str(timeout)]
+    start = time.time()
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    times.append(("top smoke on the netlist", time.time() - start))
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    if result.returncode == 0 and len(lines) == 1 and lines[0].startswith("PASS tb_top:smoke"):
+        print("PASS top-level smoke on the netlist: %s" % lines[0][len("PASS tb_top:smoke: "):])
+        return True
+    print("FAIL top-level smoke on the netlist: %s" % ("; ".join(lines)
+                                                       or result.stderr.strip()[-300:]))
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Smoke case on the subsystem netlist.")
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--top-only", action="store_true",
+                        help="run the top-level smoke case on the shoal_top netlist alone")
     options = parser.parse_args()
     build = options.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     netlist = build / "iptfs_subsystem_netlist.v"
     times = []
     failed = 0
+    if options.top_only:
+        passed = top_smoke(build / "top", options.timeout, times)
+        for step, seconds in times:
+            print("time %-24s %7.1f s" % (step, seconds))
+        return 0 if passed else 1
 
     try:
         # Synthesis with the project flow, netlist written from its JSON
@@ -123,14 +179,9 @@ def main():
         failed += 1
         print("FAIL netlist and RTL outputs: %s" % ("; ".join(lines) or result.stderr.strip()[-300:]))
 
-    # Top-level smoke case, which needs the top-level bench
-    failed += 1
-    if not TOP_BENCH.is_file():
-        print("FAIL top-level smoke on the netlist: %s is not in the tree"
-              % TOP_BENCH.relative_to(ROOT))
-    else:
-        print("FAIL top-level smoke on the netlist: %s reads design signals by hierarchical "
-              "reference, which the flattened netlist does not keep" % TOP_BENCH.relative_to(ROOT))
+    # Top-level smoke case through the pins of the shoal_top netlist
+    if not top_smoke(build / "top", options.timeout, times):
+        failed += 1
 
     for step, seconds in times:
         print("time %-22s %7.1f s" % (step, seconds))

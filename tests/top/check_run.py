@@ -27,6 +27,11 @@ OUTER_HEADER_BYTES = 46
 ETHERNET_HEADER = 14
 GAP_SLACK_CYCLES = 100
 SLOT_LIMIT = decap.SLOTS - 1
+SA_WINDOW = (0x4000, 0x8000)
+
+# Set by --top: the run comes from the top-level bench, whose trace is read
+# back over the host bridge and whose PHY models count their frames
+TOP_BENCH = False
 
 
 class FileError(Exception):
@@ -196,6 +201,10 @@ class Run:
                       for port in range(TUNNELS)]
         self.channel = [parse_channel(stimulus / ("channel%d.txt" % tunnel))
                         for tunnel in range(TUNNELS)]
+        # Frames sent into an outer port in place of its channel
+        self.outer = [parse_inner(stimulus / ("outer%d.txt" % tunnel))
+                      if (stimulus / ("outer%d.txt" % tunnel)).is_file()
+                      else None for tunnel in range(TUNNELS)]
         lines_of(stimulus / "clocks.txt")
         self.readback = parse_pairs(stimulus / "readback.txt")
 
@@ -408,8 +417,12 @@ def check_encap(run, tunnel, packets, records):
     lane = encap.EncapLane(run.setup.encap_sas(),
                            run.setup.tunnels[tunnel]["outer_source_mac"],
                            run.setup.tunnels[tunnel]["outer_next_hop"])
+    # An epoch that ends in a core reset loses the records not yet stored
+    open_end = TOP_BENCH and any(event["kind"] == "core_reset"
+                                 for event in run.config["events"])
     try:
-        dropped = encap.replay(lane, packets, records, run.rekeyed_encap())
+        dropped = encap.replay(lane, packets, records, run.rekeyed_encap(),
+                               open_end)
     except encap.ReplayError as error:
         return [str(error)], lane, []
     return [], lane, dropped
@@ -502,9 +515,13 @@ def check_channel(run, tunnel, captured, records):
     a frame that reaches a receiver whose link is down is discarded."""
     port = tunnel + 4
     problems = []
-    arrivals = channel.apply([(frame["data"], frame["errored"],
-                               run.cycle_of_ps(frame["time"]))
-                              for frame in captured], run.channel[tunnel])
+    if run.outer[tunnel] is not None:
+        arrivals = [(None, (data, errored or abort is not None, 0), False)
+                    for data, errored, abort in run.outer[tunnel]]
+    else:
+        arrivals = channel.apply([(frame["data"], frame["errored"],
+                                   run.cycle_of_ps(frame["time"]))
+                                  for frame in captured], run.channel[tunnel])
     paired = []
     index = 0
     for record in records:
@@ -763,7 +780,7 @@ def expected_counters(run, tunnel, classify_records, encap_lane, dropped,
     closes = [close for close in encap_lane.closes if close.sa in lane_sas]
     for name, code in (("FULL", 0x20), ("IDLE", 0x21), ("EVICTED", 0x22),
                        ("FLUSH", 0x23), ("LINK_DOWN", 0x24),
-                       ("DISABLE", 0x25), ("ROLLBACK", 0x26)):
+                       ("DISABLE", 0x25), ("ROLLBACK", 0x26), ("AGE", 0x27)):
         figures["t%d.ENCAP_CLOSED_%s" % (tunnel, name)] = sum(
             1 for close in closes if close.reason == code)
     figures["t%d.ENCAP_PACKETS" % tunnel] = sum(
@@ -801,13 +818,36 @@ def expected_counters(run, tunnel, classify_records, encap_lane, dropped,
         for word, high, low in ((3, "kept", "sent"),
                                 (4, "payloads_lost", "late"),
                                 (5, "duplicate", "replay"),
-                                (6, "exhausted", "packets_lost")):
+                                (6, "exhausted", "packets_lost"),
+                                (7, "malformed", "errored")):
             figures["sa%d.w%d.high" % (index, word)] = getattr(statistics,
                                                                high)
             figures["sa%d.w%d.low" % (index, word)] = getattr(statistics, low)
     figures["t%d.DECAP_PACKETS_SENT" % tunnel] = sent
     figures["t%d.DECAP_PACKETS_LOST" % tunnel] = lost
     figures["t%d.DECAP_PAYLOADS_LOST" % tunnel] = declared
+
+    # Encap SA counters, added by the closer for every payload it closes. A
+    # rekey writes them again, so a rekeyed SA is not compared.
+    rekeyed = {plan["encap"]["index"] for plan in run.rekeys}
+    for sa in sorted(lane_sas - rekeyed):
+        entry = run.setup.encap_entries[sa]
+        size = entry["payload_size"]
+        sent = [close for close in closes if close.sa == sa and not close.dropped]
+        figures["sa%d.w3.high" % sa] = encap_lane.packets_packed.get(sa, 0)
+        figures["sa%d.w4.high" % sa] = len(sent)
+        figures["sa%d.w4.low" % sa] = sum(1 for close in sent
+                                          if close.reason != trace.CLOSE_FULL)
+        figures["sa%d.w5.high" % sa] = sum(close.length for close in sent)
+        figures["sa%d.w5.low" % sa] = sum(size - 4 - close.length for close in sent)
+        figures["sa%d.w3.low" % sa] = sum(
+            1 for drop in list(encap_lane.drops) + list(dropped)
+            if drop.sa == sa)
+
+    # Lane ECC counters stay at zero, because no bench run injects an error
+    for name in ("ENCAP_ECC_CORRECTED", "ENCAP_ECC_UNCORRECTED",
+                 "DECAP_ECC_CORRECTED", "DECAP_ECC_UNCORRECTED"):
+        figures["t%d.%s" % (tunnel, name)] = 0
     return figures
 
 
@@ -829,6 +869,82 @@ def check_counters(run, figures):
         if name in figures and value != figures[name] & 0xFFFFFFFF:
             problems.append("%s = %d, model %d" % (name, value,
                                                    figures[name]))
+    return problems
+
+
+def parse_phy(path):
+    counts = {}
+    for number, text in lines_of(path):
+        words = text.split()
+        if len(words) != 7 or not all(word.isdigit() for word in words):
+            raise FileError("%s line %d: needs a port and six counts" % (
+                path.name, number))
+        counts[int(words[0])] = dict(zip(("good", "octets", "pause", "bad",
+                                          "short", "cut"),
+                                         map(int, words[1:])))
+    if sorted(counts) != list(range(PORTS)):
+        raise FileError("%s needs one line per port" % path.name)
+    return counts
+
+
+def port_figures(run, capture):
+    """MAC counters of every port that no event touched, from the frames
+    that the PHY models sent and the capture models saw. A core reset
+    clears them, so runs split at a core reset are not compared."""
+    figures = {}
+    if run.config.get("epoch") is not None or not TOP_BENCH:
+        return figures
+    counts = parse_phy(capture / "phy.txt")
+    allow_pause = run.config["options"].get("allow_pause")
+    for port in range(PORTS):
+        if run.disturbed(port):
+            continue
+        sent = counts[port]
+        prefix = "p%d." % port
+        figures[prefix + "RX_FRAMES"] = sent["good"]
+        figures[prefix + "RX_OCTETS"] = sent["octets"]
+        figures[prefix + "RX_FCS_ERRORS"] = sent["bad"]
+        figures[prefix + "RX_LENGTH_ERRORS"] = sent["short"]
+        figures[prefix + "RX_ABORTED"] = sent["cut"]
+        figures[prefix + "PAUSE_RECEIVED"] = sent["pause"]
+        if not allow_pause:
+            figures[prefix + "RX_OVERFLOW_DROPS"] = 0
+        frames = without_pause(run.tx[port])
+        good = [frame for frame in frames if not frame["errored"]]
+        figures[prefix + "TX_FRAMES"] = len(good)
+        figures[prefix + "TX_OCTETS"] = sum(len(frame["data"]) + 4
+                                            for frame in good)
+        figures[prefix + "TX_UNDERRUNS"] = len(frames) - len(good)
+        figures[prefix + "TX_DROPPED"] = 0
+        figures[prefix + "PAUSE_SENT"] = int(run.pause[str(port)][0])
+
+    # Refused SA context writes, counted from the host's own log
+    figures["g.REFUSED_SA_WRITES"] = sum(
+        1 for command, answer in run.host_log
+        if len(command) == 7 and command[0] == 0xA1
+        and SA_WINDOW[0] <= (command[1] << 8 | command[2]) < SA_WINDOW[1]
+        and answer == [0x01])
+    figures["g.SA_ECC_CORRECTED"] = 0
+    figures["g.SA_ECC_UNCORRECTED"] = 0
+    return figures
+
+
+def check_frame_records(run, capture):
+    """One frame-received record for every frame that the PHY model of an
+    undisturbed port sent, PAUSE frames excepted."""
+    counts = parse_phy(capture / "phy.txt")
+    problems = []
+    for port in range(PORTS):
+        if run.disturbed(port):
+            continue
+        sent = counts[port]
+        expected = sent["good"] + sent["bad"] + sent["short"]
+        seen = sum(1 for record in run.trace
+                   if record.event == trace.EVENT_FRAME_RECEIVED
+                   and record.port == port)
+        if seen != expected:
+            problems.append("port %d: %d frame records, %d frames sent" % (
+                port, seen, expected))
     return problems
 
 
@@ -929,7 +1045,10 @@ def check_plain(stimulus, capture):
     unknown = []
     for record in run.trace:
         if record.event == trace.EVENT_RECORDS_LOST:
-            unknown.append("trace capture lost %d records" % record.length)
+            # The ring restarts after an sdram reset, and the records
+            # offered meanwhile are counted in one records-lost record
+            if not run.config.get("trace_restart"):
+                unknown.append("trace capture lost %d records" % record.length)
             continue
         lane = lane_of_record(run, record)
         if lane is None:
@@ -982,7 +1101,16 @@ def check_plain(stimulus, capture):
                                          encap_lane, dropped, decap_result,
                                          decap_lane))
 
+    try:
+        figures.update(port_figures(run, capture))
+    except FileError as error:
+        results.report("port counters", [str(error)])
     results.report("counters", check_counters(run, figures))
+    if TOP_BENCH and run.config.get("epoch") is None:
+        try:
+            results.report("frame records", check_frame_records(run, capture))
+        except FileError as error:
+            results.report("frame records", [str(error)])
     results.report("pause", check_pause(run))
     occupancy = check_occupancy(run, capture)
     if occupancy is not None:
@@ -1002,7 +1130,11 @@ def main():
         description="Check a top-level run against the reference model.")
     parser.add_argument("stimulus", type=pathlib.Path)
     parser.add_argument("capture", type=pathlib.Path)
+    parser.add_argument("--top", action="store_true",
+                        help="top-level run: trace read back over the bridge")
     options = parser.parse_args()
+    global TOP_BENCH
+    TOP_BENCH = options.top
     try:
         results = check(options.stimulus, options.capture)
     except Exception as error:  # a crash is a failed check, never a pass

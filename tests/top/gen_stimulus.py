@@ -551,6 +551,9 @@ def main():
                         "and enabled")
     parser.add_argument("--no-exhaustion", action="store_true",
                         help="fail the run on any slot exhaustion refusal")
+    parser.add_argument("--outer-minimum", type=int, default=0,
+                        help="64-byte outer frames sent into every outer "
+                        "port at line rate, in place of the channel")
     options = parser.parse_args()
 
     if not 64 <= options.minimum <= options.maximum <= 1518:
@@ -593,11 +596,31 @@ def main():
         (output / ("channel%d.txt" % tunnel)).write_text(
             "\n".join(channel_lines(options, estimate, generator)) + "\n")
 
+    # Minimum-size outer frames, each with a trailer that is not 0x90, so
+    # that every one is traced as malformed and the window stays put
+    for tunnel in range(TUNNELS if options.outer_minimum else 0):
+        entry = next(entry for entry in decap_entries
+                     if entry["tunnel"] == tunnel)
+        lines = []
+        for number in range(options.outer_minimum):
+            frame = bytearray(frames.outer_frame(
+                tunnels[tunnel]["outer_source_mac"],
+                tunnels[tunnel]["outer_next_hop"], 0, 0, entry["spi"],
+                entry["head"] + number, 0, bytes(10)))
+            frame[-1] = 0x00
+            lines.append("12 %s" % frame.hex())
+        (output / ("outer%d.txt" % tunnel)).write_text("\n".join(lines)
+                                                       + "\n")
+        duration = max(duration, int(options.outer_minimum * 84
+                                     * BYTE_TIME_CYCLES))
+
     # Clocks and timed events
     events = timed_events(options, max(duration, 10000), generator)
     clocks = []
     for port in range(PORTS):
-        if options.load >= 100 and port < 4:
+        line_rate = port < 4 and options.load >= 100 or \
+            port >= 4 and options.outer_minimum
+        if line_rate:
             offset = -generator.randrange(0, options.ppm + 1)
         else:
             offset = generator.randrange(-options.ppm, options.ppm + 1)

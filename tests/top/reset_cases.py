@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# reset_cases.py  Stimulus of the reset, PLL, PAUSE and link-loss cases
+# reset_cases.py  Stimulus of the reset, link-loss and host protocol cases
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -296,9 +296,6 @@ def bridge_pll_unlock(directory):
 def sdram_reset_mid_traffic(directory):
     stimulus = Stimulus(directory, "--seed 46 --frames 60 " + BASE)
     stimulus.soft_reset(int(stimulus.duration() * 0.4), "sdram")
-    stimulus.readback.append("trace.RECORDS_WRITTEN 8030")
-    stimulus.readback.append("trace.RECORDS_LOST 8034")
-    stimulus.config["trace_accounting"] = True
     stimulus.write()
 
 
@@ -386,12 +383,231 @@ def inner_link_loss_line_rate(directory):
     link_loss(directory, 54, 1, "link")
 
 
+# ---------------------------------------------------------------------------
+# Host protocol
+# ---------------------------------------------------------------------------
+
+GLOBAL_WORDS = [
+    # address, name, access, reset or kept value, bits that can be written
+    (0x0000, "ID", "RO", gen_stimulus.ID_VALUE, 0),
+    (0x0004, "VERSION", "RO", 0x00010000, 0),
+    (0x000C, "STATUS", "RO", 0x0000FF03, 0),
+    (0x0010, "SCRATCH", "RW", 0, 0xFFFFFFFF),
+    (0x0014, "ENCAP_IDLE_CYCLES", "RW", None, 0x00FFFFFF),
+    (0x0018, "GAP_TIMER_CYCLES", "RW", None, 0x00FFFFFF),
+    (0x0020, "PAUSE_ENABLE", "RW", 0xFF, 0xFF),
+    (0x0028, "SA_ECC_CORRECTED", "RO", 0, 0),
+    (0x002C, "SA_ECC_UNCORRECTED", "RO", 0, 0),
+    (0x0030, "ENCAP_AGE_CYCLES", "RW", 0x0000EA60, 0x00FFFFFF),
+    (0x0034, "CLOCK_GATE_ENABLE", "RW", 0, 0x1F),
+]
+
+TRACE_WORDS = [
+    (0x8008, "PORT_ENABLE", 0x0000FFFF, 0x0000FFFF),
+    (0x8010, "EVENT_ENABLE_LOW", 0xFFFFFFFF, 0xFFFFFFFF),
+    (0x8014, "EVENT_ENABLE_HIGH", 0xFFFFFFFF, 0xFFFFFFFF),
+    (0x8018, "START_TRIGGER", 0, 0x80FFFFFF),
+    (0x801C, "START_MASK", 0, 0x0000FFFF),
+    (0x8020, "STOP_TRIGGER", 0, 0x80FFFFFF),
+    (0x8024, "STOP_MASK", 0, 0x0000FFFF),
+    (0x8028, "PRE_TRIGGER_COUNT", 0, 0x007FFFFF),
+    (0x802C, "POST_TRIGGER_COUNT", 0, 0x00FFFFFF),
+] + [(0x8040 + 4 * n, "SA_ENABLE_%d" % n, 0xFFFFFFFF, 0xFFFFFFFF) for n in range(8)]
+
+TRACE_READ_ONLY = [0x8004, 0x8030, 0x8034, 0x8038, 0x8060, 0x8064]
+
+# Values that differ in every byte and in both halves
+PATTERNS = (0xA5C3E10F, 0x5A3C1EF0)
+
+UNMAPPED = [0x0001, 0x0003, 0x003C, 0x00FC, 0x0138, 0x02FC, 0x0300, 0x03FC, 0x0414, 0x045C,
+            0x04B0, 0x0814, 0x081C, 0x1000, 0x3FFC, 0x8003, 0x803C, 0x8068, 0x8100, 0xFFFC]
+
+FREE_SAS = (200, 201, 202, 203)
+
+
+def read_any(address):
+    """A read whose value depends on timing: status only."""
+    return "A2 %02X %02X" % (address >> 8, address & 0xFF)
+
+
+def answer(address, status, value=0):
+    return "A2 %02X %02X = %02X %02X %02X %02X %02X" % (
+        address >> 8, address & 0xFF, status, (value >> 24) & 0xFF, (value >> 16) & 0xFF,
+        (value >> 8) & 0xFF, value & 0xFF)
+
+
+def write_status(address, value, status):
+    return gen_stimulus.write(address, value)[:-2] + "%02X" % status
+
+
+def host_protocol(directory):
+    """Every register word written and read back over the bridge after the
+    traffic, the distributed-RAM copies among them, with refused writes,
+    unmapped addresses and an unknown command byte."""
+    stimulus = Stimulus(directory, "--seed 70 --frames 20 --load 40 --sas 2 --rules 2")
+    options = stimulus.config["options"]
+    time = stimulus.duration() + options["idle_cycles"] + options["gap_cycles"] + 5000
+    lines = []
+    refused = 0
+
+    # Global registers
+    kept = {0x0014: options["idle_cycles"], 0x0018: options["gap_cycles"]}
+    for address, name, access, value, bits in GLOBAL_WORDS:
+        value = kept.get(address, value)
+        lines.append(gen_stimulus.read(address, value))
+        if access == "RO":
+            lines.append(write_status(address, 0xFFFFFFFF, 0x01))
+            lines.append(gen_stimulus.read(address, value))
+            continue
+        for pattern in PATTERNS:
+            if address == 0x0034:
+                pattern &= 0x1F
+            lines.append(gen_stimulus.write(address, pattern))
+            lines.append(gen_stimulus.read(address, pattern & bits))
+        lines.append(gen_stimulus.write(address, value))
+        lines.append(gen_stimulus.read(address, value))
+    lines.append(write_status(0x0018, 0, 0x01))
+    lines.append(gen_stimulus.read(0x0018, options["gap_cycles"]))
+    lines.append(gen_stimulus.write(0x001C, 0))
+    lines.append(gen_stimulus.read(0x001C, 0))
+    lines.append(gen_stimulus.read(0x0008, 0))
+    lines.append(read_any(0x0038))
+
+    # Station addresses of the ports, and every counter refusing a write
+    for port in range(8):
+        base = 0x0100 + 0x40 * port
+        station = gen_stimulus.inner_port_mac(port)
+        for offset, value, bits in ((0x00, station & 0xFFFFFFFF, 0xFFFFFFFF),
+                                    (0x04, station >> 32, 0xFFFF)):
+            lines.append(gen_stimulus.read(base + offset, value))
+            for pattern in PATTERNS:
+                lines.append(gen_stimulus.write(base + offset, pattern ^ port))
+                lines.append(gen_stimulus.read(base + offset, (pattern ^ port) & bits))
+            lines.append(gen_stimulus.write(base + offset, value))
+            lines.append(gen_stimulus.read(base + offset, value))
+        for offset in range(0x08, 0x38, 4):
+            lines.append(write_status(base + offset, 0x12345678, 0x01))
+
+    # Tunnel addresses and default SA, and the counters refusing a write
+    for tunnel, settings in enumerate(stimulus.config["tunnels"]):
+        base = gen_stimulus.tunnel_register(tunnel, 0)
+        default = 0 if settings["default_sa"] is None else 0x100 | settings["default_sa"]
+        for offset, value, bits in ((0x00, settings["outer_next_hop"] & 0xFFFFFFFF, 0xFFFFFFFF),
+                                    (0x04, settings["outer_next_hop"] >> 32, 0xFFFF),
+                                    (0x08, settings["inner_peer"] & 0xFFFFFFFF, 0xFFFFFFFF),
+                                    (0x0C, settings["inner_peer"] >> 32, 0xFFFF),
+                                    (0x10, default, 0x1FF)):
+            lines.append(gen_stimulus.read(base + offset, value))
+            for pattern in PATTERNS:
+                lines.append(gen_stimulus.write(base + offset, pattern ^ tunnel))
+                lines.append(gen_stimulus.read(base + offset, (pattern ^ tunnel) & bits))
+            lines.append(gen_stimulus.write(base + offset, value))
+            lines.append(gen_stimulus.read(base + offset, value))
+        for offset in gen_stimulus.TUNNEL_COUNTERS.values():
+            lines.append(write_status(base + offset, 0x12345678, 0x01))
+
+    # Rule staging: one copy serves every rule, and a read returns it
+    # whatever the rule address. Word 0 is written for the last rule of
+    # each tunnel, which no case here uses, so the commit is harmless.
+    for tunnel in range(4):
+        for rule in range(16):
+            for word in (4, 3, 2, 1):
+                value = (PATTERNS[word % 2] ^ (tunnel << 12 | rule << 4 | word)) & 0xFFFFFFFF
+                lines.append(gen_stimulus.write(gen_stimulus.rule_register(tunnel, rule, word),
+                                                value))
+                lines.append(gen_stimulus.read(gen_stimulus.rule_register(tunnel, rule, word),
+                                               value))
+                other = gen_stimulus.rule_register(3 - tunnel, 15 - rule, word)
+                lines.append(gen_stimulus.read(other, value))
+            lines.append(answer(gen_stimulus.rule_register(tunnel, rule, 0) + 0x14, 0x02))
+        lines.append(gen_stimulus.write(gen_stimulus.rule_register(tunnel, 15, 0), tunnel))
+        lines.append(gen_stimulus.read(gen_stimulus.rule_register(0, 0, 0), tunnel))
+
+    # SA context: every word of a free SA written and read in both halves
+    free = FREE_SAS[0]
+    for word in range(8):
+        value = (PATTERNS[0] << 32 | PATTERNS[1]) ^ (word << 8)
+        if word == 0:
+            value = 2 << 60 | 0x00ABCDEF
+        elif word == 2:
+            value = 0x12345678 << 32 | 0xA5
+        address = gen_stimulus.sa_register(free, word)
+        lines.append(gen_stimulus.write(address, value & 0xFFFFFFFF))
+        lines.append(gen_stimulus.write(address + 4, value >> 32))
+        lines.append(gen_stimulus.read(address, value & 0xFFFFFFFF))
+        lines.append(gen_stimulus.read(address + 4, value >> 32))
+
+    # Refused SA writes, each counted in REFUSED_SA_WRITES
+    encap = stimulus.config["encap_sas"][0]
+    address = gen_stimulus.sa_register(encap["index"], 1)
+    word = encap["source_ip"] << 32 | encap["destination_ip"]
+    lines.append(gen_stimulus.write(address, 0x01020304))
+    lines.append(write_status(address + 4, 0x05060708, 0x01))
+    refused += 1
+    lines.append(gen_stimulus.read(address, word & 0xFFFFFFFF))
+    lines.append(gen_stimulus.read(address + 4, word >> 32))
+
+    word0 = 1 << 63 | encap["tunnel"] << 60 | encap["spi"]
+    address = gen_stimulus.sa_register(encap["index"], 0)
+    lines.append(gen_stimulus.write(address, (encap["spi"] ^ 0x40000000) & 0xFFFFFFFF))
+    lines.append(write_status(address + 4, (word0 >> 32) & ~(1 << 31), 0x01))
+    refused += 1
+    lines.append(gen_stimulus.read(address, word0 & 0xFFFFFFFF))
+
+    for sa, direction, word2 in ((FREE_SAS[1], 0, 1 << 32 | 63),
+                                 (FREE_SAS[2], 1, 0 << 36 | 1)):
+        lines += [line + "" for line in gen_stimulus.write_sa_word(sa, 2, word2)]
+        address = gen_stimulus.sa_register(sa, 0)
+        lines.append(gen_stimulus.write(address, 0x00010000 | sa))
+        lines.append(write_status(address + 4, 1 << 31 | direction << 30, 0x01))
+        refused += 1
+        lines.append(gen_stimulus.read(address, 0))
+        lines.append(gen_stimulus.read(address + 4, 0))
+
+    # An accepted enable. The SA stays enabled, because a disable would
+    # trace a quiesce of an SA that the run setup does not hold.
+    sa = FREE_SAS[3]
+    lines += gen_stimulus.write_sa_word(sa, 2, 1 << 32 | 64)
+    lines += gen_stimulus.write_sa_word(sa, 0, 1 << 63 | 0x00010000 | sa)
+    lines.append(gen_stimulus.read(gen_stimulus.sa_register(sa, 0), 0x00010000 | sa))
+    lines.append(gen_stimulus.read(gen_stimulus.sa_register(sa, 0) + 4, 1 << 31))
+    lines.append(gen_stimulus.read(0x0024, refused))
+
+    # Trace registers, with no ARM or CLEAR, which would empty the ring
+    lines.append(gen_stimulus.read(0x8000, 1))
+    lines.append(gen_stimulus.write(0x8000, 1))
+    for address, name, value, bits in TRACE_WORDS:
+        lines.append(gen_stimulus.read(address, value))
+        for pattern in PATTERNS:
+            if name.startswith("STOP") or name.startswith("START"):
+                pattern &= 0x7FFFFFFF
+            lines.append(gen_stimulus.write(address, pattern))
+            lines.append(gen_stimulus.read(address, pattern & bits))
+        lines.append(gen_stimulus.write(address, value))
+        lines.append(gen_stimulus.read(address, value))
+    for address in TRACE_READ_ONLY:
+        lines.append(read_any(address))
+        lines.append(write_status(address, 0, 0x01))
+
+    # Addresses outside the map, and an unknown command byte
+    for address in UNMAPPED:
+        lines.append(answer(address, 0x02))
+        lines.append(write_status(address, 0x11223344, 0x02))
+    lines.append("55 = FF")
+    lines.append(gen_stimulus.read(gen_stimulus.ID, gen_stimulus.ID_VALUE))
+
+    for line in lines:
+        stimulus.command(time, line)
+    stimulus.config["host_protocol_refused"] = refused
+    stimulus.write()
+
+
 CASES = {builder.__name__: builder for builder in (
     rx_reset_mid_frame, core_reset_mid_traffic, core_reset_first_cycle, board_reset_mid_traffic, main_pll_unlock,
     main_pll_receive_reset, bridge_pll_unlock, sdram_reset_mid_traffic, usb_reset_mid_command,
     usb_reset_first_cycle, pause_obeyed, inner_pause_headroom,
     outer_rxc_loss_line_rate, outer_link_loss_line_rate, inner_rxc_loss_line_rate,
-    inner_link_loss_line_rate)}
+    inner_link_loss_line_rate, host_protocol)}
 
 
 def build(name, directory):

@@ -21,6 +21,10 @@ RATE_FLOOR = 93.0
 IDLE_LIMIT = 2200
 
 EVENT_FRAME_RECEIVED = 0x01
+EVENT_RECORDS_LOST = 0x3F
+
+# Core resets that also reset the sdram domain, which empties the ring
+RING_RESETS = ("board", "main_pll")
 INNER_ERROR = 0x01
 INNER_NO_RULE = 0x04
 INNER_SA_REFUSED = 0x05
@@ -42,7 +46,7 @@ TAIL_COUNTERS = {
 
 class ResetLog:
     """resets.txt of the capture: domain transitions and first-cycle
-    frames, each with its core cycle, time and trace position."""
+    frames, each with its core cycle and time."""
 
     def __init__(self, module, capture):
         self.transitions = []
@@ -91,10 +95,11 @@ class Timeline:
     """Trace timestamps restart at every core release, so a record's cycle
     since the origin is its timestamp plus the release cycle of its epoch."""
 
-    def __init__(self, resets, origin_ps):
+    def __init__(self, resets, origin_ps, starts=None):
         self.bases = [(0, 0, origin_ps)]
-        for _, release in resets:
-            self.bases.append((release["trace"], release["cycle"], release["ps"]))
+        starts = starts if starts is not None else [0] * len(resets)
+        for (_, release), first in zip(resets, starts):
+            self.bases.append((first, release["cycle"], release["ps"]))
 
     def epoch_of(self, index):
         epoch = 0
@@ -156,6 +161,50 @@ def counter_values(module, capture):
     return values
 
 
+def epoch_starts(records):
+    """Index of the first record of every epoch after the first. The trace
+    is read back over the bridge and carries no reset marks, but its
+    timestamps restart at every core release. The merge queues of the
+    units can store a record a few cycles behind a later one, so only a
+    fall of more than MERGE_SKEW cycles starts an epoch."""
+    starts = []
+    highest = None
+    for index, text in enumerate(records):
+        stamp = int(text.strip()[:8], 16)
+        if highest is not None and stamp + MERGE_SKEW < highest:
+            starts.append(index)
+            highest = stamp
+        highest = stamp if highest is None else max(highest, stamp)
+    return starts
+
+
+def sdram_losses(config):
+    """Events that reset the sdram domain and so empty the trace ring."""
+    return [event for event in config["events"]
+            if (event["kind"] == "soft_reset" and event["domain"] == "sdram")
+            or event["kind"] == "board_reset"
+            or (event["kind"] == "pll" and event.get("pll") == "main")]
+
+
+READOUT_MARGIN = 50
+MERGE_SKEW = 64
+
+
+def readout_cut(capture, start, time):
+    """Run cycle up to which every record was read back before the ring
+    was emptied at the given traffic time. A poll whose answer holds fewer
+    records than it asked for emptied the ring as it was when the poll
+    started, less the records still on their way to it."""
+    polls = []
+    for line in raw_lines(capture / "readout.txt"):
+        words = line.split()
+        if words[0].startswith("@") and len(words) == 4:
+            polls.append((int(words[0][1:]), int(words[1]), int(words[2]), int(words[3])))
+    emptied = [cycle for cycle, wanted, status, count in polls
+               if cycle < time and status == 0 and count < wanted]
+    return start + max(emptied, default=0) - READOUT_MARGIN
+
+
 def retimed(record_text, cycle):
     return "%08x%s" % (cycle & 0xFFFFFFFF, record_text.strip()[8:])
 
@@ -175,8 +224,13 @@ def check_epochs(module, config, stimulus, capture, results):
         results.report("reset outcome", ["%d core resets seen, %d planned" % (len(resets),
                                                                              len(plan))])
         return
-    timeline = Timeline(resets, origin_ps)
     records = raw_lines(capture / "trace.txt")
+    starts = epoch_starts(records)
+    if len(starts) != len(resets):
+        results.report("reset outcome", ["timestamps of the read-back trace restart %d times, "
+                                         "%d core resets seen" % (len(starts), len(resets))])
+        return
+    timeline = Timeline(resets, origin_ps, starts)
     cycles = command_cycles(capture)
     ends = resetup_ends(stimulus)
     inner = [raw_lines(stimulus / ("inner%d.txt" % port)) for port in range(4)]
@@ -193,11 +247,16 @@ def check_epochs(module, config, stimulus, capture, results):
             return
         settled.append(start + cycles[index] + SETUP_SETTLE)
 
-    bounds = [0] + [release["trace"] for _, release in resets] + [len(records)]
+    bounds = [0] + starts + [len(records)]
     frame_bounds = [[0] * 4] + [entry["next_frames"] for entry in plan] + \
         [[len(lines) for lines in inner]]
     ps_bounds = [-1] + [timeline.ps_of_cycle(cycle) for cycle in settled] + [1 << 62]
     tails = []
+
+    # A reset of the sdram domain empties the ring, so an epoch that ends in
+    # one is checked up to the last readout that emptied the ring
+    cuts = [readout_cut(capture, start, entry["time"]) if entry["kind"] in RING_RESETS
+            else None for entry in plan] + [None]
 
     for epoch in range(len(plan) + 1):
         folder = capture / ("epoch%d" % epoch)
@@ -217,7 +276,7 @@ def check_epochs(module, config, stimulus, capture, results):
             cycle = timeline.cycle(index, record.timestamp)
             if epoch and cycle < settled[epoch - 1]:
                 tail.append(record)
-            else:
+            elif cuts[epoch] is None or cycle < cuts[epoch]:
                 kept.append(retimed(records[index], cycle))
         if epoch:
             tails.append(tail)
@@ -228,9 +287,11 @@ def check_epochs(module, config, stimulus, capture, results):
             lines = inner[port][frame_bounds[epoch][port]:frame_bounds[epoch + 1][port]]
             (derived_stimulus / ("inner%d.txt" % port)).write_text(
                 "".join(line + "\n" for line in lines))
+        upper = ps_bounds[epoch + 1] if cuts[epoch] is None else \
+            timeline.ps_of_cycle(cuts[epoch])
         for port in range(8):
             lines = [line for line in transmitted[port]
-                     if ps_bounds[epoch] <= int(line.split()[0]) < ps_bounds[epoch + 1]]
+                     if ps_bounds[epoch] <= int(line.split()[0]) < upper]
             (derived_capture / ("tx%d.txt" % port)).write_text(
                 "".join(line + "\n" for line in lines))
         for tunnel in range(4):
@@ -245,6 +306,8 @@ def check_epochs(module, config, stimulus, capture, results):
         derived.pop("reset_plan")
         begin = settled[epoch - 1] if epoch else 0
         finish = resets[epoch][0]["cycle"] if not last else 1 << 62
+        if cuts[epoch] is not None:
+            finish = min(finish, cuts[epoch])
         derived["events"] = [event for event in config["events"]
                              if begin <= start + event["time"] < finish
                              and event["kind"] != "board_reset"
@@ -252,6 +315,8 @@ def check_epochs(module, config, stimulus, capture, results):
                                       and event["domain"] == "core")]
         if not last:
             derived["events"].append(dict(kind="core_reset", time=finish - start))
+        derived["trace_restart"] = bool(epoch) and plan[epoch - 1]["kind"] in RING_RESETS
+        derived["epoch"] = epoch
         (derived_stimulus / "config.json").write_text(json.dumps(derived))
 
         for name in ("host.txt", "clocks.txt"):
@@ -295,16 +360,19 @@ def check_epochs(module, config, stimulus, capture, results):
         results.failed += derived_results.failed
 
     for number, ((asserted, released), tail) in enumerate(zip(resets, tails), 1):
-        # The monitor samples trace_valid before the edge, so a record of
-        # the cycle in which the reset asserts is still seen
+        # A record of the cycle in which the reset asserts may still be
+        # timestamped before it
         problems = []
-        for index in range(asserted["trace"], released["trace"]):
+        for index in range(bounds[number - 1], bounds[number]):
             record = module.trace.Record.from_hex(records[index])
             if timeline.cycle(index, record.timestamp) > asserted["cycle"] + 1:
                 problems.append("%s written while the core was in reset" % record.describe())
+        ring_reset = plan[number - 1]["kind"] in RING_RESETS
         for record in tail:
             allowed = (INNER_ERROR, INNER_NO_RULE, INNER_SA_REFUSED) if record.port < 4 \
                 else (OUTER_ERROR, OUTER_MALFORMED, OUTER_SA_MISMATCH)
+            if ring_reset and record.event == EVENT_RECORDS_LOST:
+                continue
             if record.event != EVENT_FRAME_RECEIVED or record.status not in allowed:
                 problems.append("%s before the setup was written again" % record.describe())
         results.report("reset %d outcome" % number, problems)
@@ -370,24 +438,106 @@ def check_receive_reset(config, log, results):
     results.report("receive reset", problems)
 
 
-def check_trace_loss(module, config, capture, records, results):
+def check_trace_readout(module, config, capture, records, starts, results):
+    """Every record written to the ring is read back, unless an sdram reset
+    emptied the ring. The counters restart at a core reset, so they are
+    compared with the records of the last epoch."""
     values = counter_values(module, capture)
-    written = values.get("trace.RECORDS_WRITTEN")
-    lost = values.get("trace.RECORDS_LOST")
-    if written is None or lost is None:
-        results.report("trace loss", ["RECORDS_WRITTEN and RECORDS_LOST were not read back"])
+    names = ("trace.RECORDS_WRITTEN", "trace.RECORDS_LOST", "trace.MERGE_LOST")
+    missing = [name for name in names if name not in values]
+    if missing:
+        results.report("trace readout", ["%s not read back" % " and ".join(missing)])
         return
-    print("info trace: %d records offered, %d written, %d lost" % (len(records), written, lost))
-
-    # Every offered record is written or lost, and each run of losses adds
-    # at most one records-lost record per sdram reset
-    resets = sum(1 for event in config["events"]
-                 if event["kind"] == "soft_reset" and event["domain"] == "sdram")
+    written, lost, merge_lost = (values[name] for name in names)
+    last = records[starts[-1]:] if starts else records
+    reported = sum(record.length for record in last if record.event == EVENT_RECORDS_LOST)
+    losses = sdram_losses(config)
+    print("info trace: %d records read back, %d in the last epoch, RECORDS_WRITTEN %d, "
+          "RECORDS_LOST %d, MERGE_LOST %d" % (len(records), len(last), written, lost,
+                                             merge_lost))
     problems = []
-    if not len(records) <= written + lost <= len(records) + resets:
-        problems.append("%d written and %d lost do not account for %d records"
-                        % (written, lost, len(records)))
-    results.report("trace accounting", problems)
+    if merge_lost:
+        problems.append("MERGE_LOST %d" % merge_lost)
+    if lost != reported:
+        problems.append("RECORDS_LOST %d, records-lost records report %d" % (lost, reported))
+    if losses:
+        # Records in the ring at an sdram reset are discarded uncounted
+        if len(last) > written:
+            problems.append("%d records read back, %d written" % (len(last), written))
+    elif len(last) != written:
+        problems.append("%d records read back, %d written" % (len(last), written))
+    results.report("trace readout", problems)
+
+
+def check_sdram_cut(module, config, stimulus, capture, results):
+    """An sdram reset empties the ring and drops the records offered until
+    the SDRAM is ready again. The run is checked against the model up to
+    the reset, with the reset as a disturbance of every port that never
+    ends, and the records read after it are checked for their units."""
+    run = module.parse_pairs(capture / "run.txt")
+    start = int(run["start"][0])
+    origin_ps = int(run["origin_ps"][0])
+    reset = min(event["time"] for event in sdram_losses(config))
+    cut = readout_cut(capture, start, reset)
+    cut_ps = origin_ps + cut * CORE_PERIOD_PS
+    records = raw_lines(capture / "trace.txt")
+    before = [line for line in records if int(line.strip()[:8], 16) < cut]
+    after = records[len(before):]
+
+    folder = capture / "before_sdram_reset"
+    if folder.exists():
+        shutil.rmtree(folder)
+    derived_stimulus = folder / "stimulus"
+    derived_capture = folder / "capture"
+    derived_stimulus.mkdir(parents=True)
+    derived_capture.mkdir()
+    (derived_capture / "trace.txt").write_text("".join(line + "\n" for line in before))
+    for port in range(8):
+        lines = [line for line in raw_lines(capture / ("tx%d.txt" % port))
+                 if int(line.split()[0]) < cut_ps]
+        (derived_capture / ("tx%d.txt" % port)).write_text("".join(line + "\n"
+                                                                  for line in lines))
+    for name in ["inner%d.txt" % port for port in range(4)] + \
+            ["channel%d.txt" % tunnel for tunnel in range(4)] + ["host.txt", "clocks.txt"]:
+        shutil.copy(stimulus / name, derived_stimulus / name)
+    for name in ("host_log.txt", "pause.txt", "occupancy.txt"):
+        if (capture / name).exists():
+            shutil.copy(capture / name, derived_capture / name)
+    derived = dict(config)
+    derived["events"] = [event for event in config["events"] if start + event["time"] < cut]
+    derived["events"].append(dict(kind="core_reset", time=cut - start))
+    derived["epoch"] = 0
+    (derived_stimulus / "config.json").write_text(json.dumps(derived))
+    (derived_stimulus / "readback.txt").write_text("")
+    (derived_capture / "counters.txt").write_text("")
+    (derived_capture / "run.txt").write_text(
+        "origin_ps %d\nstart %d\nend %d\nstatus %s\n" % (origin_ps, start, cut - start,
+                                                         " ".join(run["status"])))
+
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        derived_results = module.check_plain(derived_stimulus, derived_capture)
+    for line in output.getvalue().splitlines():
+        word, _, rest = line.partition(" ")
+        print("%s before sdram reset %s" % (word, rest))
+    results.passed += derived_results.passed
+    results.failed += derived_results.failed
+
+    # Records after the restart
+    problems = []
+    setup = module.RunSetup(config)
+    holder = type("Setup", (), {"setup": setup})()
+    highest = cut
+    for text in after:
+        record = module.trace.Record.from_hex(text)
+        if record.timestamp + MERGE_SKEW < highest:
+            problems.append("%s out of order" % record.describe())
+        highest = max(highest, record.timestamp)
+        if record.event != EVENT_RECORDS_LOST and module.lane_of_record(holder, record) is None:
+            problems.append("record not from a known unit: %s" % record.describe())
+    print("info trace: %d records before the last readout at cycle %d ahead of the sdram "
+          "reset at cycle %d, %d after" % (len(before), cut, start + reset, len(after)))
+    results.report("after sdram reset", problems)
 
 
 def check_pause_obeyed(config, log, capture, results):
@@ -485,7 +635,7 @@ def check(module, stimulus, capture):
     except (OSError, ValueError):
         return module.check_plain(stimulus, capture)
     needs_log = bool(config.get("reset_plan")) or config.get("require_receive_reset") \
-        or config.get("pause_obeyed") \
+        or config.get("pause_obeyed") or sdram_losses(config) \
         or any(event["kind"] in ("first", "pll", "board_reset") for event in config["events"])
     if not needs_log:
         results = module.Results()
@@ -504,6 +654,8 @@ def check(module, stimulus, capture):
             except (module.FileError, KeyError, ValueError, IndexError) as error:
                 results.report("reset outcome", ["%s: %s" % (type(error).__name__, error)])
                 return results
+        elif sdram_losses(config):
+            check_sdram_cut(module, config, stimulus, capture, results)
         else:
             plain = module.check_plain(stimulus, capture)
             results.passed += plain.passed
@@ -513,9 +665,11 @@ def check(module, stimulus, capture):
         run = module.parse_pairs(capture / "run.txt")
         start = int(run["start"][0])
         log = ResetLog(module, capture) if (capture / "resets.txt").exists() else None
-        timeline = Timeline(log.core_resets() if log else [], int(run["origin_ps"][0]))
-        records = [module.trace.Record.from_hex(line)
-                   for line in raw_lines(capture / "trace.txt")]
+        lines = raw_lines(capture / "trace.txt")
+        starts = epoch_starts(lines)
+        timeline = Timeline(log.core_resets() if log else [], int(run["origin_ps"][0]),
+                            starts)
+        records = [module.trace.Record.from_hex(line) for line in lines]
     except (module.FileError, KeyError, ValueError) as error:
         results.report("files", [str(error)])
         return results
@@ -527,8 +681,8 @@ def check(module, stimulus, capture):
             check_first_frames(module, log, timeline, records, results)
     if config.get("require_receive_reset"):
         check_receive_reset(config, log, results)
-    if config.get("trace_accounting"):
-        check_trace_loss(module, config, capture, records, results)
+    if module.TOP_BENCH:
+        check_trace_readout(module, config, capture, records, starts, results)
     if config.get("expect_registers"):
         check_registers(module, config, capture, results)
     if config.get("pause_obeyed"):

@@ -23,6 +23,10 @@ WIRE_OVERHEAD = 4 + 8 + 12
 # Case lists
 # ---------------------------------------------------------------------------
 
+# 64-byte frames at line rate into all eight ports, every one of them traced
+TRACE_MINIMUM = "--seed 60 --frames %d --load 100 --minimum 64 --maximum 64 --sas 8 " \
+    "--rules 8 --outer-minimum %d"
+
 # Each case gives its stimulus (generator options, or dir:<name> for a
 # directory of tests/cases/subsystem), simulator plusargs, and the check that
 # must fail when the case plants a fault (None when the run must pass).
@@ -90,6 +94,8 @@ SHORT = [
     ("outer_link_loss_line_rate", "gen:outer_link_loss_line_rate", "", None),
     ("inner_rxc_loss_line_rate", "gen:inner_rxc_loss_line_rate", "", None),
     ("inner_link_loss_line_rate", "gen:inner_link_loss_line_rate", "", None),
+    ("trace_line_rate_minimum", TRACE_MINIMUM % (500, 500), "", None),
+    ("host_protocol", "gen:host_protocol", "", None),
     ("planted_bit_error", "--seed 1 --frames 30 --load 50", "+plant_bit_error=4",
      "outer 0"),
     ("planted_reset_transfer", "gen:usb_reset_mid_command", "+plant_reset_check=2",
@@ -98,6 +104,11 @@ SHORT = [
      "epoch 0 outer 0"),
     ("planted_missing_clocks", "--seed 1 --frames 4 --load 50 remove:clocks.txt", "",
      "files"),
+    ("planted_trace_byte", "--seed 1 --frames 10 --load 50", "+plant_trace_byte=10",
+     "classify 1"),
+    ("planted_trace_lost", "--seed 1 --frames 10 --load 50", "+plant_trace_lost=10",
+     "trace readout"),
+    ("planted_counter", "--seed 1 --frames 10 --load 50", "+plant_counter=0108", "counters"),
 ]
 
 LINE_RATE = [
@@ -112,8 +123,12 @@ LOSSY = [
               "pass*127;hold:6;pass*127;hold:12", "", None),
 ]
 
+TRACE_LONG = [
+    ("trace_line_rate_minimum_long", TRACE_MINIMUM % (5000, 5000), "", None),
+]
+
 SETS = {"short": (SHORT, 1800), "line-rate": (LINE_RATE, 6 * 3600),
-        "lossy": (LOSSY, 6 * 3600)}
+        "lossy": (LOSSY, 6 * 3600), "trace-long": (TRACE_LONG, 6 * 3600)}
 
 
 # ---------------------------------------------------------------------------
@@ -121,8 +136,20 @@ SETS = {"short": (SHORT, 1800), "line-rate": (LINE_RATE, 6 * 3600),
 # ---------------------------------------------------------------------------
 
 def make_stimulus(options, work):
-    """Stimulus directory of a case. A remove:<file> word deletes that file
-    from the generated stimulus."""
+    """Stimulus directory of a case, with every counter added to its
+    read-back list. A remove:<file> word deletes that file from the
+    generated stimulus."""
+    directory = write_stimulus(options, work)
+    sys.path.insert(0, str(GENERATOR.parent))
+    import readback_list
+    readback_list.complete(directory)
+    for word in options.split():
+        if word.startswith("remove:"):
+            (directory / word[7:]).unlink()
+    return directory
+
+
+def write_stimulus(options, work):
     directory = work / "stimulus"
     if directory.exists():
         shutil.rmtree(directory)
@@ -138,19 +165,15 @@ def make_stimulus(options, work):
             raise RuntimeError("case directory %s is missing" % source)
         shutil.copytree(source, directory)
         return directory
-    words = options.split()
-    removed = [word[7:] for word in words if word.startswith("remove:")]
-    words = [word for word in words if not word.startswith("remove:")]
+    words = [word for word in options.split() if not word.startswith("remove:")]
     result = subprocess.run([sys.executable, str(GENERATOR), str(directory)] + words,
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError("gen_stimulus failed: %s" % result.stderr.strip()[-300:])
-    for name in removed:
-        (directory / name).unlink()
     return directory
 
 
-def run_case(case, simulator, build, timeout):
+def run_case(case, simulator, build, timeout, extra="", netlist=False):
     name, options, plusargs, planted = case
     work = build / name
     work.mkdir(parents=True, exist_ok=True)
@@ -164,7 +187,7 @@ def run_case(case, simulator, build, timeout):
         return name, False, str(error), []
 
     command = [str(simulator), "+stimulus=%s" % stimulus, "+capture=%s" % capture]
-    command += plusargs.split()
+    command += plusargs.split() + extra.split()
     try:
         with open(work / "sim.log", "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
@@ -175,12 +198,14 @@ def run_case(case, simulator, build, timeout):
     except OSError as error:
         return name, False, "simulator did not start: %s" % error, []
 
-    check = subprocess.run([sys.executable, str(CHECKER), str(stimulus), str(capture)],
+    check = subprocess.run([sys.executable, str(CHECKER), "--top", str(stimulus), str(capture)],
                            capture_output=True, text=True)
     (work / "check.txt").write_text(check.stdout + check.stderr)
     lines = check.stdout.splitlines()
     summary = lines[-1] if lines else "no output from check_run.py"
-    assertion = check_assertions(capture)
+    # The reset assertions read design signals, so a netlist build has none
+    assertion = "info assertions not run on a netlist build" if netlist \
+        else check_assertions(capture)
     lines.insert(max(0, len(lines) - 1), assertion)
     failing = [line for line in lines if line.startswith("FAIL ")]
 
@@ -201,9 +226,9 @@ def run_case(case, simulator, build, timeout):
     return name, True, summary, lines
 
 
-def timed_case(case, simulator, build, timeout, seconds):
+def timed_case(case, simulator, build, timeout, seconds, extra, netlist):
     begin = time.monotonic()
-    result = run_case(case, simulator, build, timeout)
+    result = run_case(case, simulator, build, timeout, extra, netlist)
     seconds[case[0]] = time.monotonic() - begin
     return result
 
@@ -283,9 +308,16 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--plusargs", default="",
+                        help="simulator plusargs added to every case")
+    parser.add_argument("--netlist", action="store_true",
+                        help="the simulator is built on the synthesized netlist")
+    parser.add_argument("--timeout", type=int, default=None,
+                        help="seconds per case, in place of the set's limit")
     arguments = parser.parse_args()
 
     cases, timeout = SETS[arguments.set]
+    timeout = arguments.timeout or timeout
     if arguments.only:
         cases = [case for case in cases if case[0] in arguments.only]
     if not arguments.simulator.is_file():
@@ -302,7 +334,8 @@ def main():
     passed = failed = listed = 0
     seconds = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(timed_case, case, simulator, build, timeout, seconds)
+        futures = [pool.submit(timed_case, case, simulator, build, timeout, seconds,
+                               arguments.plusargs, arguments.netlist)
                    for case in cases]
         for future in futures:
             name, good, message, lines = future.result()

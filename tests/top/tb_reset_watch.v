@@ -62,7 +62,7 @@ module tb_reset_watch;
             if (resets_file != 0)
                 $fwrite(resets_file, "%0s %0s %0d %0d %0d\n", domain,
                         asserted ? "assert" : "release", tb_top.core_cycle,
-                        $realtime * 1000.0, tb_top.trace_count);
+                        $realtime * 1000.0, tb_top.host.records_read);
         end
     endtask
 

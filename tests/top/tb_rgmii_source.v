@@ -21,7 +21,14 @@ module tb_rgmii_source #(
     output reg  [3:0]               rxd,
     output reg                      rx_ctl,
     output reg                      busy,
-    output reg                      failed
+    output reg                      failed,
+
+    output reg  [31:0]              frames_good,
+    output reg  [31:0]              octets_good,
+    output reg  [31:0]              frames_pause,
+    output reg  [31:0]              frames_bad,
+    output reg  [31:0]              frames_short,
+    output reg  [31:0]              frames_cut
 );
 
     `include "tb_text.vh"
@@ -244,6 +251,8 @@ module tb_rgmii_source #(
     endtask
 
     always @(sent_count) begin
+        if (from_file)
+            taken_count = sent_count;
         while (OUTER && taken_count != sent_count) begin
             taken_count = taken_count + 1;
             last_sent_cycle = traffic_cycle;
@@ -331,17 +340,29 @@ module tb_rgmii_source #(
     reg       data_error;
     integer   byte_count;
 
+    // An outer port with its own frame file sends those frames, and the
+    // frames of its channel are discarded
+    reg       from_file;
+
     initial begin
         frame_ready = 1'b0;
         start_held  = 1'b0;
         input_done  = OUTER;
         inner_file  = 0;
+        from_file   = !OUTER;
         if (!OUTER) begin
             $sformat(file_name, "%0s/inner%0d.txt", stimulus, PORT);
             inner_file = $fopen(file_name, "r");
             if (inner_file == 0) begin
                 fail("inner file missing");
                 input_done = 1'b1;
+            end
+        end else begin
+            $sformat(file_name, "%0s/outer%0d.txt", stimulus, PORT - 4);
+            inner_file = $fopen(file_name, "r");
+            if (inner_file != 0) begin
+                from_file  = 1'b1;
+                input_done = 1'b0;
             end
         end
     end
@@ -351,7 +372,7 @@ module tb_rgmii_source #(
         integer flag;
         begin
             frame_ready = 1'b0;
-            if (!OUTER && !input_done) begin
+            if (from_file && !input_done) begin
                 text_read(inner_file, found);
                 if (!found) begin
                     input_done = 1'b1;
@@ -383,7 +404,7 @@ module tb_rgmii_source #(
                         frame_ready = 1'b1;
                     end
                 end
-            end else if (OUTER && queue_count > 0) begin
+            end else if (OUTER && !from_file && queue_count > 0) begin
                 slot = queue[queue_head];
                 queue_head  = (queue_head + 1) % SLOTS;
                 queue_count = queue_count - 1;
@@ -443,6 +464,10 @@ module tb_rgmii_source #(
                     data_error = 1'b1;
                     value      = 8'h00;
                     state      = STATE_ABORT;
+                    if (count + 1 < 64)
+                        frames_short = frames_short + 1;
+                    else
+                        frames_bad = frames_bad + 1;
                 end else begin
                     data_valid = 1'b1;
                     value      = frame[count];
@@ -459,8 +484,19 @@ module tb_rgmii_source #(
                 data_valid = 1'b1;
                 value      = crc[8*count +: 8];
                 count      = count + 1;
-                if (count == 4)
+                if (count == 4) begin
                     state = STATE_ABORT;
+                    if (frame_bad && frame_length + 4 < 64)
+                        frames_short = frames_short + 1;
+                    else if (frame_bad)
+                        frames_bad = frames_bad + 1;
+                    else if (frame_length >= 14 && frame[12] == 8'h88 && frame[13] == 8'h08)
+                        frames_pause = frames_pause + 1;
+                    else begin
+                        frames_good = frames_good + 1;
+                        octets_good = octets_good + frame_length + 4;
+                    end
+                end
             end
             STATE_ABORT: begin
                 state       = STATE_GAP;
@@ -480,6 +516,7 @@ module tb_rgmii_source #(
             if (state != STATE_GAP) begin
                 $display("tb_top: port %0d: frame cut by a clock stop at traffic cycle %0d",
                          PORT, traffic_cycle);
+                frames_cut = frames_cut + 1;
                 state       = STATE_GAP;
                 frame_ready = 1'b0;
             end
@@ -495,6 +532,12 @@ module tb_rgmii_source #(
         rxd    = 4'b0000;
         rx_ctl = 1'b0;
         busy   = 1'b0;
+        frames_good  = 0;
+        octets_good  = 0;
+        frames_pause = 0;
+        frames_bad   = 0;
+        frames_short = 0;
+        frames_cut   = 0;
         state  = STATE_GAP;
         count  = 0;
         crc    = 32'hFFFFFFFF;

@@ -65,9 +65,14 @@ module tb_top;
     wire        usb_wr_n;
     wire        usb_oe_n;
 
+    // The netlist is synthesized with the short PHY reset already set
+`ifdef NETLIST
+    shoal_top dut (
+`else
     shoal_top #(
         .PHY_RESET_CYCLES (64)
     ) dut (
+`endif
         .osc_clk           (osc_clk),
         .board_reset_n     (board_reset_n),
         .rgmii_rxc         (rgmii_rxc),
@@ -119,6 +124,20 @@ module tb_top;
     // Core cycles and traffic time
     // -----------------------------------------------------------------------
 
+    // The count runs on the core clock net and starts at the first release
+    // of the core reset. The flattened netlist keeps the clock under the
+    // name of the clock unit's port. No checked value is taken from inside
+    // the design.
+    wire core_clk;
+    wire core_reset;
+
+`ifdef NETLIST
+    assign core_clk   = dut.\clocks.core_clk ;
+`else
+    assign core_clk   = dut.core_clk;
+`endif
+    assign core_reset = dut.core_reset;
+
     reg        origin_seen;
     reg [63:0] origin_ps;
     reg [63:0] core_cycle;
@@ -136,13 +155,13 @@ module tb_top;
         traffic_cycle = 0;
     end
 
-    always @(negedge dut.core_reset)
+    always @(negedge core_reset)
         if (!origin_seen) begin
             origin_seen = 1'b1;
             origin_ps   = $realtime * 1000.0;
         end
 
-    always @(posedge dut.core_clk)
+    always @(posedge core_clk)
         if (origin_seen) begin
             core_cycle = core_cycle + 1;
             if (!traffic && setup_done) begin
@@ -167,6 +186,7 @@ module tb_top;
     wire [8*32-1:0]            bad_count;
     wire [8*64-1:0]            last_cycle;
     wire [7:0]                 sink_active;
+    wire [8*6*32-1:0]          phy_count;
     reg                        closing;
 
     initial closing = 1'b0;
@@ -189,7 +209,13 @@ module tb_top;
                 .rxd           (rgmii_rxd[4*port +: 4]),
                 .rx_ctl        (rgmii_rx_ctl[port]),
                 .busy          (source_busy[port]),
-                .failed        (source_failed[port])
+                .failed        (source_failed[port]),
+                .frames_good   (phy_count[192*port +: 32]),
+                .octets_good   (phy_count[192*port + 32 +: 32]),
+                .frames_pause  (phy_count[192*port + 64 +: 32]),
+                .frames_bad    (phy_count[192*port + 96 +: 32]),
+                .frames_short  (phy_count[192*port + 128 +: 32]),
+                .frames_cut    (phy_count[192*port + 160 +: 32])
             );
 
             tb_rgmii_sink #(
@@ -244,29 +270,31 @@ module tb_top;
     );
 
     // -----------------------------------------------------------------------
-    // Trace monitor
+    // Trace tap
     // -----------------------------------------------------------------------
 
+    // The checker reads the trace that the host reads back over the bridge.
+    // With +trace_tap the unfiltered record stream is also written to
+    // trace_tap.txt for debugging.
     integer trace_file;
-    integer trace_count;
 
     initial begin
-        trace_count = 0;
+        trace_file = 0;
         if (!$value$plusargs("stimulus=%s", stimulus))
             stimulus = ".";
         if (!$value$plusargs("capture=%s", capture))
             capture = ".";
-        $sformat(file_name, "%0s/trace.txt", capture);
-        trace_file = $fopen(file_name, "w");
-        if (trace_file == 0)
-            $display("tb_top: cannot write %0s", file_name);
+        if ($test$plusargs("trace_tap")) begin
+            $sformat(file_name, "%0s/trace_tap.txt", capture);
+            trace_file = $fopen(file_name, "w");
+        end
     end
 
-    always @(posedge dut.core_clk)
-        if (dut.subsystem.trace_valid === 1'b1 && trace_file != 0) begin
+`ifndef NETLIST
+    always @(posedge core_clk)
+        if (dut.subsystem.trace_valid === 1'b1 && trace_file != 0)
             $fwrite(trace_file, "%032x\n", dut.subsystem.trace_record);
-            trace_count = trace_count + 1;
-        end
+`endif
 
     // -----------------------------------------------------------------------
     // Buffer and slot occupancy
@@ -292,7 +320,9 @@ module tb_top;
         end
     end
 
-    always @(posedge dut.core_clk)
+    // The gauges are read inside the design, so the netlist build has none
+`ifndef NETLIST
+    always @(posedge core_clk)
         if (traffic) begin
             for (gauge = 0; gauge < 4; gauge = gauge + 1) begin
                 gauge_value[3*gauge]   = dut.subsystem.encap_counters[(gauge*ENCAP_WORDS + 13)*32 +: 32];
@@ -306,9 +336,11 @@ module tb_top;
             end
             gauge_samples = gauge_samples + 1;
         end
+`endif
 
     task write_occupancy;
         begin
+`ifndef NETLIST
             $sformat(file_name, "%0s/occupancy.txt", capture);
             occupancy_file = $fopen(file_name, "w");
             for (gauge = 0; gauge < 4; gauge = gauge + 1)
@@ -319,6 +351,7 @@ module tb_top;
                         gauge_max[3*gauge+1], gauge_sum[3*gauge+1] * 1.0 / (gauge_samples + 1),
                         gauge_max[3*gauge+2], gauge_sum[3*gauge+2] * 1.0 / (gauge_samples + 1));
             $fclose(occupancy_file);
+`endif
         end
     endtask
 
@@ -406,6 +439,14 @@ module tb_top;
             for (scan = 0; scan < 8; scan = scan + 1)
                 $fwrite(pause_file, "%0d %0d\n", scan, pause_count[32*scan +: 32]);
             $fclose(pause_file);
+            $sformat(file_name, "%0s/phy.txt", capture);
+            pause_file = $fopen(file_name, "w");
+            for (scan = 0; scan < 8; scan = scan + 1)
+                $fwrite(pause_file, "%0d %0d %0d %0d %0d %0d %0d\n", scan,
+                        phy_count[192*scan +: 32], phy_count[192*scan + 32 +: 32],
+                        phy_count[192*scan + 64 +: 32], phy_count[192*scan + 96 +: 32],
+                        phy_count[192*scan + 128 +: 32], phy_count[192*scan + 160 +: 32]);
+            $fclose(pause_file);
             closing = 1'b1;
             #1.0;
             if (trace_file != 0)
@@ -418,8 +459,8 @@ module tb_top;
             $fwrite(run_file, "end %0d\n", traffic_cycle);
             $fwrite(run_file, "status %0s\n", status);
             $fclose(run_file);
-            $display("tb_top: %0s at traffic cycle %0d, %0d trace records", status,
-                     traffic_cycle, trace_count);
+            $display("tb_top: %0s at traffic cycle %0d, %0d trace records read back", status,
+                     traffic_cycle, host.records_read);
             for (scan = 0; scan < 8; scan = scan + 1)
                 $display("tb_top: port %0d sent %0d frames, %0d bad, %0d PAUSE", scan,
                          sent_count[32*scan +: 32] + pause_count[32*scan +: 32],
@@ -436,7 +477,7 @@ module tb_top;
         // Every port idle for the quiet time after the last command and event
         quiet = 1'b0;
         while (!quiet && !timed_out) begin
-            @(posedge dut.core_clk);
+            @(posedge core_clk);
             last_activity = 0;
             for (scan = 0; scan < 8; scan = scan + 1)
                 if (last_cycle[64*scan +: 64] > last_activity)
@@ -457,7 +498,7 @@ module tb_top;
         if (!timed_out) begin
             readback_request = 1'b1;
             while (!readback_done && !timed_out) begin
-                @(posedge dut.core_clk);
+                @(posedge core_clk);
                 timed_out = traffic_cycle > max_cycles + 100000;
             end
         end

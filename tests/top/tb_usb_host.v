@@ -33,8 +33,8 @@ module tb_usb_host (
     localparam      FIFO_BYTES    = 4096;
     localparam      ANSWER_CYCLES = 20000;
 
-    // The bridge pins of the device have no value until the bridge PLL locks
-    // and the usb reset reaches them, so the chip ignores them until then.
+    // The bridge pins of the device have no value horizon the bridge PLL locks
+    // and the usb reset reaches them, so the chip ignores them horizon then.
     localparam      CHIP_START    = 300;
 
     // -----------------------------------------------------------------------
@@ -94,7 +94,7 @@ module tb_usb_host (
             #2.0;
             usb_rxf_n = (to_count == 0);
             chip_byte = to_device[to_head];
-            usb_txe_n = clock_count <= CHIP_START
+            usb_txe_n = clock_count <= CHIP_START || from_count >= FIFO_BYTES - 4
                         || (stall_period > 0 && (clock_count % stall_period) < 3);
             #(HALF_PERIOD - 2.0);
             usb_clkout = 1'b0;
@@ -117,6 +117,8 @@ module tb_usb_host (
     reg [7:0]  command  [0:63];
     reg [7:0]  expected [0:63];
     reg [7:0]  answer   [0:63];
+    reg [7:0]  line_command [0:63];
+    integer    line_length;
     integer    command_length;
     integer    expected_length;
     integer    answer_length;
@@ -184,7 +186,257 @@ module tb_usb_host (
         end
     endtask
 
+    // -----------------------------------------------------------------------
+    // Trace readout
+    // -----------------------------------------------------------------------
+
+    // A poll of the ring reads at most POLL_RECORDS, and one record takes
+    // about 40 core cycles with the chip stalling, so a poll starts only
+    // when its answer ends before the next timed command or clock event.
+    localparam POLL_RECORDS  = 64;
+    localparam RECORD_CYCLES = 40;
+    localparam POLL_SPARE    = 400;
+    localparam POLL_WAIT     = 500;
+    localparam DRAIN_RECORDS = 4096;
+    localparam DRAIN_RETRIES = 400;
+    localparam READY_POLLS   = 2000;
+    localparam CLOCK_EVENTS  = 64;
+
+    localparam [15:0] TRACE_CONTROL = 16'h8000;
+    localparam [15:0] TRACE_STATUS  = 16'h8004;
+
+    integer    trace_file;
+    integer    readout_file;
+    reg [63:0] records_read;
+    reg [63:0] polls;
+    reg [63:0] next_poll;
+    reg [63:0] event_time [0:CLOCK_EVENTS-1];
+    integer    event_total;
+    integer    readout_status;
+
+    // Planted faults: a status bit of one record flipped, one record
+    // dropped, or bit 0 of one register read back flipped
+    reg [63:0] plant_byte_record;
+    reg [63:0] plant_lost_record;
+    reg [15:0] plant_counter;
+
+    initial begin
+        if (!$value$plusargs("plant_trace_byte=%d", plant_byte_record))
+            plant_byte_record = 64'hFFFFFFFFFFFFFFFF;
+        if (!$value$plusargs("plant_trace_lost=%d", plant_lost_record))
+            plant_lost_record = 64'hFFFFFFFFFFFFFFFF;
+        if (!$value$plusargs("plant_counter=%h", plant_counter))
+            plant_counter = 16'hFFFF;
+    end
+    integer    readout_count;
+    reg [127:0] record;
+    integer    record_byte;
+
+    // Answer of 0xA3: status and count, then the records into trace.txt
+    task readout;
+        input integer wanted;
+        integer position;
+        integer total;
+        begin
+            command[0]     = 8'hA3;
+            command[1]     = wanted[15:8];
+            command[2]     = wanted[7:0];
+            command_length = 3;
+            for (position = 0; position < command_length; position = position + 1) begin
+                to_device[(to_head + to_count) % FIFO_BYTES] = command[position];
+                to_count = to_count + 1;
+            end
+            sent_cycle     = traffic ? traffic_cycle : 64'd0;
+            readout_status = -1;
+            readout_count  = 0;
+            total          = 3;
+            received       = 0;
+            waited         = 0;
+            record_byte    = 0;
+            while (received < total && waited < ANSWER_CYCLES) begin
+                @(posedge usb_clkout);
+                while (from_count > 0 && received < total) begin
+                    if (received < 3) begin
+                        answer[received] = from_device[from_head];
+                        if (received == 2) begin
+                            readout_status = answer[0];
+                            readout_count  = {answer[1], answer[2]};
+                            total          = 3 + 16 * readout_count;
+                        end
+                    end else begin
+                        record = {record[119:0], from_device[from_head]};
+                        record_byte = record_byte + 1;
+                        if (record_byte == 16) begin
+                            if (records_read == plant_byte_record)
+                                record[87:80] = record[87:80] ^ 8'h01;
+                            if (trace_file != 0 && records_read != plant_lost_record)
+                                $fwrite(trace_file, "%032x\n", record);
+                            records_read = records_read + 1;
+                            record_byte  = 0;
+                        end
+                    end
+                    from_head  = (from_head + 1) % FIFO_BYTES;
+                    from_count = from_count - 1;
+                    received   = received + 1;
+                    waited     = 0;
+                end
+                waited = waited + 1;
+            end
+            polls = polls + 1;
+            if (readout_file != 0)
+                $fwrite(readout_file, "@%0d %0d %0d %0d%0s\n", sent_cycle, wanted,
+                        readout_status, readout_count, received < total ? " cut" : "");
+            if (received < total) begin
+                $display("tb_top: host: readout at @%0d answered %0d of %0d bytes",
+                         sent_cycle, received, total);
+                failed = 1'b1;
+            end
+            if (trace_file != 0)
+                $fflush(trace_file);
+        end
+    endtask
+
+    // Records a poll may read before the given traffic cycle
+    task poll_room;
+        input  [63:0] limit;
+        output integer room;
+        integer scan;
+        reg [63:0] horizon;
+        begin
+            horizon = limit;
+            for (scan = 0; scan < event_total; scan = scan + 1)
+                if (event_time[scan] + 2000 > traffic_cycle && event_time[scan] < horizon)
+                    horizon = event_time[scan];
+            room = 0;
+            if (horizon > traffic_cycle + POLL_SPARE + RECORD_CYCLES)
+                room = (horizon - traffic_cycle - POLL_SPARE) / RECORD_CYCLES;
+            if (room > POLL_RECORDS)
+                room = POLL_RECORDS;
+        end
+    endtask
+
+    // One poll of the ring while waiting, or one core cycle
+    task poll_or_wait;
+        input [63:0] limit;
+        integer room;
+        begin
+            poll_room(limit, room);
+            if (traffic && traffic_cycle >= next_poll && room > 0) begin
+                readout(room);
+                if (readout_count == 0)
+                    next_poll = traffic_cycle + POLL_WAIT;
+            end else begin
+                @(traffic_cycle);
+            end
+        end
+    endtask
+
+    // Arm once the ring is ready: ENABLE and ARM, then wait for the command
+    // to reach the FIFO
+    task arm_trace;
+        integer tries;
+        begin
+            tries = 0;
+            answer[4] = 8'h00;
+            while (answer[4][3] !== 1'b1 && tries < READY_POLLS) begin
+                command[0] = 8'hA2;
+                command[1] = TRACE_STATUS[15:8];
+                command[2] = TRACE_STATUS[7:0];
+                command_length = 3;
+                exchange;
+                if (received != 5 || answer[0] != 8'h00)
+                    answer[4] = 8'h00;
+                tries = tries + 1;
+                if (answer[4][3] !== 1'b1)
+                    repeat (100) @(posedge usb_clkout);
+            end
+            if (answer[4][3] !== 1'b1)
+                fail("trace ring never ready");
+            command[0] = 8'hA1;
+            command[1] = TRACE_CONTROL[15:8];
+            command[2] = TRACE_CONTROL[7:0];
+            command[3] = 8'h00;
+            command[4] = 8'h00;
+            command[5] = 8'h00;
+            command[6] = 8'h03;
+            command_length = 7;
+            exchange;
+            if (received != 1 || answer[0] != 8'h00)
+                fail("trace arm refused");
+            answer[4] = 8'h20;
+            tries = 0;
+            while (answer[4][5] !== 1'b0 && tries < READY_POLLS) begin
+                command[0] = 8'hA2;
+                command[1] = TRACE_STATUS[15:8];
+                command[2] = TRACE_STATUS[7:0];
+                command_length = 3;
+                exchange;
+                if (received != 5 || answer[0] != 8'h00)
+                    answer[4] = 8'h20;
+                tries = tries + 1;
+            end
+            if (answer[4][5] !== 1'b0)
+                fail("trace arm never reached the ring");
+            if (readout_file != 0)
+                $fwrite(readout_file, "armed status 0x%02x\n", answer[4]);
+        end
+    endtask
+
+    // Ring read to the end after the traffic
+    task drain_trace;
+        integer attempts;
+        begin
+            attempts = 0;
+            readout_count = 1;
+            while ((readout_count != 0 || readout_status != 0) && attempts < DRAIN_RETRIES) begin
+                readout(DRAIN_RECORDS);
+                if (readout_status != 0) begin
+                    attempts = attempts + 1;
+                    repeat (1000) @(posedge usb_clkout);
+                end
+            end
+            if (readout_status != 0)
+                fail("trace ring not ready for the final readout");
+            if (readout_file != 0)
+                $fwrite(readout_file, "read %0d records in %0d polls\n", records_read, polls);
+        end
+    endtask
+
+    // Times of clocks.txt events, around which no poll runs
+    integer clocks_file;
+
+    initial begin
+        event_total = 0;
+        if (!$value$plusargs("stimulus=%s", stimulus))
+            stimulus = ".";
+        $sformat(file_name, "%0s/clocks.txt", stimulus);
+        clocks_file = $fopen(file_name, "r");
+        if (clocks_file != 0) begin
+            text_read(clocks_file, found);
+            while (found) begin
+                text_skip_blanks;
+                if (text_char(text_position) == "@" && event_total < CLOCK_EVENTS) begin
+                    text_position = text_position + 1;
+                    text_number(number, ok);
+                    if (ok) begin
+                        event_time[event_total] = number;
+                        event_total = event_total + 1;
+                    end
+                end
+                text_read(clocks_file, found);
+            end
+            $fclose(clocks_file);
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Commands of host.txt
+    // -----------------------------------------------------------------------
+
+    integer         readback_file;
+    integer         counters_file;
+    reg [8*32-1:0]  name;
+
     initial begin
         setup_done    = 1'b0;
         commands_done = 1'b0;
@@ -193,6 +445,9 @@ module tb_usb_host (
         mismatches    = 0;
         idle_cycles   = 50000;
         gap_cycles    = 25000;
+        records_read  = 0;
+        polls         = 0;
+        next_poll     = 0;
         if (!$value$plusargs("stimulus=%s", stimulus))
             stimulus = ".";
         if (!$value$plusargs("capture=%s", capture))
@@ -201,12 +456,19 @@ module tb_usb_host (
         host_file = $fopen(file_name, "r");
         $sformat(file_name, "%0s/host_log.txt", capture);
         log_file = $fopen(file_name, "w");
+        $sformat(file_name, "%0s/trace.txt", capture);
+        trace_file = $fopen(file_name, "w");
+        $sformat(file_name, "%0s/readout.txt", capture);
+        readout_file = $fopen(file_name, "w");
         if (host_file == 0)
             fail("host.txt missing");
         if (log_file == 0)
             fail("cannot write host_log.txt");
+        if (trace_file == 0 || readout_file == 0)
+            fail("cannot write trace.txt or readout.txt");
 
         repeat (CHIP_START + 100) @(posedge usb_clkout);
+        arm_trace;
 
         found = 0;
         if (host_file != 0)
@@ -244,6 +506,9 @@ module tb_usb_host (
                     end
                 end
             end
+            for (index = 0; index < command_length; index = index + 1)
+                line_command[index] = command[index];
+            line_length = command_length;
 
             // The first timed command ends the setup phase
             if (timed && !setup_done) begin
@@ -251,10 +516,14 @@ module tb_usb_host (
                 @(posedge traffic);
             end
             while (timed && traffic_cycle < send_time)
-                @(traffic_cycle);
+                poll_or_wait(send_time);
+            for (index = 0; index < line_length; index = index + 1)
+                command[index] = line_command[index];
+            command_length = line_length;
 
             sent_cycle = traffic ? traffic_cycle : 64'd0;
             exchange;
+            next_poll = traffic_cycle + POLL_WAIT;
 
             // Timer settings decide how long the end of a run must wait
             if (command_length == 7 && command[0] == 8'hA1 && command[1] == 8'h00
@@ -292,18 +561,16 @@ module tb_usb_host (
             $fclose(host_file);
         if (log_file != 0)
             $fflush(log_file);
-    end
 
-    // -----------------------------------------------------------------------
-    // Read-back of readback.txt into counters.txt
-    // -----------------------------------------------------------------------
+        // Ring polled horizon the end of the run, then read to its end
+        while (readback_request !== 1'b1)
+            poll_or_wait(64'hFFFFFFFFFFFFFFFF);
+        drain_trace;
+        if (trace_file != 0)
+            $fclose(trace_file);
+        trace_file = 0;
 
-    integer         readback_file;
-    integer         counters_file;
-    reg [8*32-1:0]  name;
-
-    initial begin
-        @(posedge readback_request);
+        // Registers of readback.txt into counters.txt
         $sformat(file_name, "%0s/readback.txt", stimulus);
         readback_file = $fopen(file_name, "r");
         $sformat(file_name, "%0s/counters.txt", capture);
@@ -335,6 +602,8 @@ module tb_usb_host (
             command[2]     = number[7:0];
             command_length = 3;
             exchange;
+            if (received == 5 && number[15:0] == plant_counter)
+                answer[4] = answer[4] ^ 8'h01;
             if (received == 5) begin
                 $fwrite(counters_file, "%0s 0x%02x%02x%02x%02x", name, answer[1], answer[2],
                         answer[3], answer[4]);
@@ -350,6 +619,8 @@ module tb_usb_host (
             $fclose(counters_file);
         if (log_file != 0)
             $fclose(log_file);
+        if (readout_file != 0)
+            $fclose(readout_file);
         readback_done = 1'b1;
     end
 
