@@ -16,7 +16,7 @@ ci:
 # Full-size release runs, outside CI
 # ---------------------------------------------------------------------------
 
-RELEASE_STEPS = model test-top-line-rate test-top-lossy test-subsystem-long \
+RELEASE_STEPS = model test-top-line-rate test-top-lossy test-top-trace-long test-subsystem-long \
                 test-wrapper-builds release-pnr release-checks:serial bitstream:serial
 
 .PHONY: release
