@@ -302,7 +302,7 @@ module tb_top;
 
     // Gauges as the register file reads them: encap words 13 and 14 (buffers
     // in use, open payloads) and decap word 0 (slots in use)
-    localparam ENCAP_WORDS = 17;
+    localparam ENCAP_WORDS = 18;
     localparam DECAP_WORDS = 4;
 
     reg [31:0] gauge_value [0:11];
