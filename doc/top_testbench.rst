@@ -242,10 +242,10 @@ test-top-short         short cases with stalls, errors, resets of every
                        clocks, minimum-size frames at line rate on every
                        port, every register word, and seven planted faults
                        (CI)
-test-top-line-rate     1,000 frames per inner port at 100 % load, frame
+test-top-line-rate     10,000 frames per inner port at 100 % load, frame
                        sizes 64 to 1,518 bytes, eight SAs per tunnel, channel
                        in order, inner receive clocks at or below tx_clk
-test-top-lossy         1,000 frames per inner port at 80 % load, window 8,
+test-top-lossy         10,000 frames per inner port at 80 % load, window 8,
                        eight SAs per tunnel, lossy channel
 test-top-trace-long    5,000 64-byte frames into every port at line rate,
                        every frame traced (190.5 MB/s of records) and read

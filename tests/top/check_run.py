@@ -24,6 +24,7 @@ CORE_PERIOD_PS = 20000
 DISTURBANCE_CYCLES = 4000
 ETHERTYPE_PAUSE = 0x8808
 OUTER_HEADER_BYTES = 46
+HEADERLESS_BYTES = 48
 ETHERNET_HEADER = 14
 GAP_SLACK_CYCLES = 100
 SLOT_LIMIT = decap.SLOTS - 1
@@ -536,6 +537,15 @@ def check_channel(run, tunnel, captured, records):
                 break
             if errored and record.status in (trace.STATUS_OUTER_ERROR,
                                              trace.STATUS_OUTER_MALFORMED):
+                break
+            # A frame cut inside its header names no SA, and is the first
+            # arrival left when the disturbance met it. With the closing
+            # word its length is at most six words.
+            if (record.status == trace.STATUS_OUTER_ERROR
+                    and (record.sa, record.sequence) == (0, 0)
+                    and record.length <= HEADERLESS_BYTES
+                    and run.near(port, record.timestamp)
+                    and run.near(port, sent)):
                 break
             if not run.near(port, record.timestamp) and \
                     not run.near(port, sent):
@@ -1115,6 +1125,14 @@ def check_plain(stimulus, capture):
     occupancy = check_occupancy(run, capture)
     if occupancy is not None:
         results.report("occupancy", occupancy)
+    for port in run.config.get("cut_in_header", []):
+        cut = [record for record in run.trace
+               if record.event == trace.EVENT_FRAME_RECEIVED
+               and record.port == port
+               and record.status == trace.STATUS_OUTER_ERROR
+               and (record.sa, record.sequence) == (0, 0)]
+        results.report("header cut %d" % port, [] if cut else [
+            "no record of status 0x15 without an SA on port %d" % port])
     if run.config["options"].get("no_exhaustion"):
         results.report("exhaustion", ["%s refused" % record.describe()
                                       for record in run.trace

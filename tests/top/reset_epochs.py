@@ -671,7 +671,9 @@ def check(module, stimulus, capture):
                             starts)
         records = [module.trace.Record.from_hex(line) for line in lines]
     except (module.FileError, KeyError, ValueError) as error:
-        results.report("files", [str(error)])
+        # The plain check has already failed on the same missing or bad file
+        if not results.failed:
+            results.report("files", [str(error)])
         return results
 
     if any(event["kind"] == "first" for event in config["events"]):
