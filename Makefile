@@ -19,6 +19,10 @@ FLOORPLAN ?= on
 # left edge, where router2 kept about 1,000 overused wires; HeAP spreads them
 # and the same netlist routes (record 2026-12-22-heap-placer)
 PLACER    ?= heap
+# At HeAP's default timing weight of 10, cells of one port bridge or lane
+# were spread up to 60 columns apart and tx_clk failed on single long hops;
+# at 25 seed 4 met every clock (record 2026-12-22-release-pnr-heap)
+PLACER_OPTIONS ?= $(if $(filter heap,$(PLACER)),--placer-heap-timingweight 25)
 ROUTER    ?= router2
 # router2's default weights let its overuse grow again after about 20
 # iterations on the full design; the alternate weights keep it falling, and
@@ -102,7 +106,7 @@ pack: $(FLOW)/pack/report.json
 # ---------------------------------------------------------------------------
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
+	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
 	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
 
 # nextpnr exits 1 on a timing or hold error after writing the routed design,
@@ -115,7 +119,7 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	status=0; FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
-	    --placer $(PLACER) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
+	    --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
 	echo $$status > $(FLOW)/seed$*/nextpnr.status; \
