@@ -21,7 +21,7 @@ FLOORPLAN ?= on
 PLACER    ?= heap
 # At HeAP's default timing weight of 10, cells of one port bridge or lane
 # were spread up to 60 columns apart and tx_clk failed on single long hops;
-# at 25 seed 4 met every clock (record 2026-12-22-release-pnr-heap)
+# at 25 seeds 1, 3 and 4 met every clock (record 2026-12-22-heap-timing-weight)
 PLACER_OPTIONS ?= $(if $(filter heap,$(PLACER)),--placer-heap-timingweight 25)
 ROUTER    ?= router2
 # router2's default weights let its overuse grow again after about 20
