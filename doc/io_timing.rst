@@ -212,12 +212,17 @@ Pin             Register             Reset        Loaded with
 ==============  ===================  ===========  ==========================
 usb_rd_n        OFS1P3BX             1 (preset)   next read strobe
 usb_wr_n        OFS1P3BX             1 (preset)   next write strobe
-usb_oe_n        OFS1P3BX             1 (preset)   next output enable
+usb_oe_n        fabric flip-flop     1 (preset)   next output enable
 usb_siwu_n      OFS1P3BX             1 (preset)   next send-immediate pulse
 usb_data out    OFS1P3DX per bit     0            next answer byte
 usb_data T      OFS1P3BX per bit     1, released  next drive, inverted
 usb_data in     IFS1P3DX per bit     0            pad, written one cycle later
 ==============  ===================  ===========  ==========================
+
+usb_oe_n is on T3, a bank 8 configuration pin whose tile has no I/O logic
+in the Trellis database, so ecppack refuses an I/O register there (commit
+e08f524 routed, but did not pack). Its register is a fabric flip-flop, and
+its clock-to-pin delay is taken from the routed design.
 
 The chip figures below are assumed, with values typical of a USB 2.0
 high-speed bridge chip in 245-style synchronous FIFO mode. The board and PLL

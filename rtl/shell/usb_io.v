@@ -31,13 +31,28 @@ module usb_io (
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : strobe_register
-            OFS1P3BX pin_register (
-                .SCLK (clk),
-                .SP   (1'b1),
-                .PD   (reset),
-                .D    (strobe_next[bit_index]),
-                .Q    (strobe_pin[bit_index])
-            );
+            if (bit_index == 1) begin : fabric
+                // usb_oe_n sits on T3, whose tile has no I/O logic in the
+                // Trellis database, so ecppack refuses an I/O register there
+                // and this one stays in the fabric
+                reg strobe_fabric;
+
+                always @(posedge clk or posedge reset)
+                    if (reset)
+                        strobe_fabric <= 1'b1;
+                    else
+                        strobe_fabric <= strobe_next[bit_index];
+
+                assign strobe_pin[bit_index] = strobe_fabric;
+            end else begin : io_cell
+                OFS1P3BX pin_register (
+                    .SCLK (clk),
+                    .SP   (1'b1),
+                    .PD   (reset),
+                    .D    (strobe_next[bit_index]),
+                    .Q    (strobe_pin[bit_index])
+                );
+            end
         end
     endgenerate
 
