@@ -238,16 +238,9 @@ chip_output_min        1.000    CLKOUT to chip output, fastest, assumed
 chip_output_max        7.150    CLKOUT to chip output, slowest, assumed
 board_delay            0.500    every bridge trace, assumed
 pll_phase_error        0.200    bridge PLL static phase error, assumed
-oreg_output            1.018    I/O output register, clock to buffer
-tsreg_output           0.763    I/O enable register, clock to buffer
-tsreg_tsdata_setup     0.155    I/O enable register data setup
-ireg_setup             0.317    I/O input register data setup
-ireg_hold              0.258    I/O input register data hold
 =====================  =======  ===============================================
 
-The last five figures are from the Trellis database (IOLOGIC modes OREG,
-TSREG and IREG, speed grade 8). The report check of section 7 does not yet
-compare them with the database.
+The I/O register figures of the bridge are those of section 2.
 
 5.2 Budget
 ----------
