@@ -22,7 +22,7 @@ TOP_BENCH = ["tests/top/tb_top.v", "tests/top/tb_rgmii_source.v", "tests/top/tb_
              "tests/top/tb_usb_host.v", "sim/sdram_model.v"]
 PRIMITIVES = ["sim/ecp5/%s.v" % name for name in (
     "BB", "DCCA", "DELAYG", "DP16KD", "EHXPLLL", "IDDRX1F", "IFS1P3DX", "ODDRX1F", "OFS1P3BX",
-    "OFS1P3DX")]
+    "OFS1P3DX")] + ["tests/release/models/TRELLIS_IO.v"]
 
 # Design warnings belong to lint, so they do not stop the bench builds
 VERILATOR = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--top-module", "tb_subsystem",

@@ -833,6 +833,12 @@ def expected_counters(run, tunnel, classify_records, encap_lane, dropped,
             figures["sa%d.w%d.high" % (index, word)] = getattr(statistics,
                                                                high)
             figures["sa%d.w%d.low" % (index, word)] = getattr(statistics, low)
+        # A frame cut inside its header is counted for no SA, and the model
+        # cannot tell where the cut fell, so a disturbed port's SA error
+        # counts are read but not compared
+        if run.disturbed(tunnel + 4):
+            figures.pop("sa%d.w7.high" % index)
+            figures.pop("sa%d.w7.low" % index)
     figures["t%d.DECAP_PACKETS_SENT" % tunnel] = sent
     figures["t%d.DECAP_PACKETS_LOST" % tunnel] = lost
     figures["t%d.DECAP_PAYLOADS_LOST" % tunnel] = declared
