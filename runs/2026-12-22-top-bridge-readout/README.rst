@@ -169,6 +169,15 @@ the RTL, with RECORDS_WRITTEN 214, but in many records a 16-bit half of a
 the record, and the checker fails on them. The timestamps are also 64
 cycles apart from the RTL run, which is a timing difference of its own.
 
+The whole script was then run once on commit 429a39c with
+``netlist_smoke.py --top-only`` and failed the same way::
+
+    FAIL top-level smoke on the netlist: FAIL tb_top:smoke: 12 passed,
+        28 failed; FAIL run: status error (114 s)
+    time top synthesis              357.8 s
+    time top netlist bench build    566.4 s
+    time top smoke on the netlist   114.3 s
+
 The readout FIFO is mapped to two 1024x18 blocks, which keep two entries in
 one row. Holding its even and odd entries in two 512x36 blocks left the
 records read back byte for byte the same, so that is not the cause, and the
