@@ -5,7 +5,7 @@
 TOP_BUILD := build/tb
 TOP_BENCH := tests/top/tb_top.v tests/top/tb_rgmii_source.v tests/top/tb_rgmii_sink.v \
              tests/top/tb_usb_host.v tests/top/tb_reset_watch.v sim/sdram_model.v
-TOP_JOBS  ?= 2
+TOP_JOBS  ?= 6
 
 # Bring-up stubs are never used here, so a missing unit fails the build
 TOP_STUBS ?= $(TOP_BUILD)/no_stubs
