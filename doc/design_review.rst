@@ -448,11 +448,13 @@ or not built.
      - error
      - 8.7, 10.2
      - The decap slot blocks are not in lane regions, and the drain is checked per lane only out of context.
-     - Holds. No seed of the current design routes, so no lane has an
-       in-context figure. flow/lane_slack.py writes the drain slack of every
-       lane on each routed seed, and the routed run will give it. Out of
-       context the lane reaches 59.84 MHz (edfe0d4, seed 1).
-     - release-pnr, lanes.txt per seed (not run)
+     - Holds in part. The slot blocks are bound beside their lane by the
+       block-RAM plan, not by regions (README known issue 27).
+       flow/lane_slack.py writes the setup, hold and drain slack of every
+       lane on each routed seed. Out of context the lane reaches 59.84 MHz
+       (edfe0d4, seed 1).
+     - release-pnr at e08f524, lanes.txt of four seeds: every decap lane
+       meets 50 MHz on seeds 1 and 4 (record 2026-12-22-release-pnr-final)
    * - R9
      - gap
      - 5.5, 8.5
@@ -498,16 +500,17 @@ or not built.
      - Holds. flow/check_timing.py now fails a run with any input under 0.1
        ns of hold slack (Clock and Reset Plan, section 5, item 7).
      - make flow-test at 5b112ac: an input with 0.064 ns of slack fails and
-       one with 0.114 ns passes. No routed run of the current design was
-       checked
+       one with 0.114 ns passes. On the four seeds of e08f524 no input is
+       inside the allowance
    * - R14
      - gap
      - Clock and Reset Plan 4
      - No crossing results exist for the primary-network change.
      - Holds. Record 2026-12-22-global-networks gives crossing results for
-       seeds 1 to 3 of commit 816b016. No seed of the current design routes,
-       so the routed run will give the crossings of the current design.
-     - release-pnr with check_crossings (not run)
+       seeds 1 to 3 of commit 816b016.
+     - release-pnr with check_crossings at e08f524: 2,581 paths, each in a
+       listed crossing and within its bound, on all four seeds (record
+       2026-12-22-release-pnr-final)
    * - R15
      - gap
      - Clock and Reset Plan 4.1, 7.3
