@@ -150,6 +150,29 @@ def test_channel_hold_past_end_released_in_order():
                                                   (1, "b", False)]
 
 
+def test_channel_hold_released_after_idle_time():
+    actions = [channel.parse_action(line) for line in
+               ("pass", "hold 12", "pass", "pass", "pass")]
+    ends = [0, 1000, 2000, 30000, 31000]
+    assert channel.apply(["a", "b", "c", "d", "e"], actions, ends) == [
+        (0, "a", False), (2, "c", False), (1, "b", False), (3, "d", False),
+        (4, "e", False)]
+
+
+def test_channel_hold_kept_below_idle_time():
+    actions = [channel.parse_action(line) for line in
+               ("hold 3", "pass", "pass", "pass", "pass")]
+    ends = [0, 19000, 38000, 57000, 76000]
+    assert [index for index, _, _ in channel.apply(
+        ["a", "b", "c", "d", "e"], actions, ends)] == [1, 2, 3, 0, 4]
+
+
+def test_channel_idle_time_at_release_is_undecided():
+    actions = [channel.parse_action("hold 5"), channel.parse_action("pass")]
+    with pytest.raises(channel.Undecided):
+        channel.apply(["a", "b"], actions, [0, channel.HOLD_RELEASE_CYCLES + 1])
+
+
 def test_channel_rejects_bad_lines():
     for line in ("hold", "hold 0", "swap", "pass 3"):
         with pytest.raises(ValueError):

@@ -76,6 +76,8 @@ SHORT = [
     ("exhaustion_no_gap", "--seed 29 --frames 30 --load 100 --sas 1 --rules 0 --window 15 "
      "--payload-size 512 --minimum 526 --maximum 526 --inner-pause 1000 "
      "--break-before 20:60000", "", None),
+    ("hold_released_on_idle", "--seed 31 --frames 40 --load 60 --sas 1 --rules 0 "
+     "--channel-actions pass*2;hold:30 --break-before 20:150000", "", None),
     ("rekey_under_traffic", "--seed 30 --frames 200 --load 50 --rekey-at 30000", "", None),
     ("rx_reset_mid_frame", "gen:rx_reset_mid_frame", "", None),
     ("core_reset_mid_traffic", "gen:core_reset_mid_traffic", "", None),
