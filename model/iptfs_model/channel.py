@@ -4,6 +4,17 @@
 
 ACTIONS = ("pass", "drop", "dup", "corrupt", "hold")
 
+# Idle time after which the benches send every held frame
+HOLD_RELEASE_CYCLES = 20000
+
+# An idle time this close to the release may fall on either side of it in a
+# bench, because the frame times are taken from the capture to a cycle
+RELEASE_MARGIN = 2
+
+
+class Undecided(ValueError):
+    pass
+
 
 def parse_action(line):
     words = line.split()
@@ -18,12 +29,26 @@ def parse_action(line):
     return (words[0], 0)
 
 
-def apply(frames, actions):
+def apply(frames, actions, ends=None):
     """Arrival order of frames after the channel, as (index, frame, corrupt)
-    tuples, where index is the frame's position in the sent order."""
+    tuples, where index is the frame's position in the sent order. With
+    ends, the core cycle at which each frame left the port, every held frame
+    also goes out once the port has sent nothing for HOLD_RELEASE_CYCLES."""
     arrivals = []
     held = []
     for index, frame in enumerate(frames):
+        if ends is not None and index > 0 and held:
+            idle = ends[index] - ends[index - 1]
+            if abs(idle - HOLD_RELEASE_CYCLES) <= RELEASE_MARGIN:
+                raise Undecided(
+                    "frame %d left %d cycles after the one before, too close "
+                    "to the hold release at %d to order" % (
+                        index, idle, HOLD_RELEASE_CYCLES))
+            if idle > HOLD_RELEASE_CYCLES:
+                arrivals += [(source, frame_held, False)
+                             for _, source, frame_held in held]
+                held = []
+
         action, count = actions[index] if index < len(actions) else ("pass", 0)
         if action == "pass":
             arrivals.append((index, frame, False))

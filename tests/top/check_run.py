@@ -27,6 +27,8 @@ OUTER_HEADER_BYTES = 46
 HEADERLESS_BYTES = 48
 ETHERNET_HEADER = 14
 GAP_SLACK_CYCLES = 100
+WIRE_BYTE_PS = 8000
+PREAMBLE_FCS_BYTES = 12
 SLOT_LIMIT = decap.SLOTS - 1
 SA_WINDOW = (0x4000, 0x8000)
 
@@ -520,9 +522,15 @@ def check_channel(run, tunnel, captured, records):
         arrivals = [(None, (data, errored or abort is not None, 0), False)
                     for data, errored, abort in run.outer[tunnel]]
     else:
-        arrivals = channel.apply([(frame["data"], frame["errored"],
-                                   run.cycle_of_ps(frame["time"]))
-                                  for frame in captured], run.channel[tunnel])
+        ends = [run.cycle_of_ps(frame["time"] + WIRE_BYTE_PS * (
+            len(frame["data"]) + PREAMBLE_FCS_BYTES)) for frame in captured]
+        try:
+            arrivals = channel.apply([(frame["data"], frame["errored"],
+                                       run.cycle_of_ps(frame["time"]))
+                                      for frame in captured],
+                                     run.channel[tunnel], ends)
+        except channel.Undecided as error:
+            return [str(error)], []
     paired = []
     index = 0
     for record in records:
