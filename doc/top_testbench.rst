@@ -292,6 +292,10 @@ tb_top:trace_line_rate_minimum  500 64-byte frames into every port at line
                                 back
 tb_top:host_protocol            every register word written and read back
                                 after the traffic (section 3.1)
+tb_top:hold_released_on_idle    an outer frame held for 30 frames and a
+                                break in the inner traffic, so that the
+                                held frame leaves on the 20,000-cycle idle
+                                release
 tb_top:planted_bit_error        one bit of the first frame on port 4
                                 flipped in the capture; check outer 0 must
                                 fail
