@@ -63,9 +63,12 @@ own count of a lost trace record::
 The others are the channel, decap, inner and loss checks of tunnels 1 to 3
 and the counter comparison. Every decap lane used all 16 slots (mean 14.1
 to 14.4). The inner ports delivered 1,284 to 1,390 frames at 9.6 to 10.0 %
-of line rate. The loss checks agree with the model on the first losses of
-each failing SA and differ later. README known issue 12 gives what is known
-of the cause.
+of line rate, because every tunnel ran out of decap slots (README known
+issue 31). Record 2026-12-22-lossy-hold-release traces eight of the eleven
+failures to the checker's channel model, which released a held frame later
+than both benches do, and the other three to the lost trace record (README
+known issue 12). With the corrected checker the kept capture fails three
+checks.
 
 4 Not checked
 =============
