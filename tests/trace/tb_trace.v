@@ -561,16 +561,23 @@ module tb_trace;
             bus_write   <= reg_write;
         end
 
-    // Read the whole ring back in commands of up to 512 records
+    // Read the whole ring back in commands of up to 512 records. No phase
+    // of the bench writes more than 32,768 records, so a drain that needs
+    // more commands has lost its framing and fails instead of running on.
     task drain;
         reg [31:0] pointers;
+        integer    commands;
         begin
             answer_records = 1;
-            while (answer_records != 0) begin
+            commands = 0;
+            while (answer_records != 0 && commands < 64) begin
                 readout(16'd512);
+                commands = commands + 1;
                 if (answer_status != 0)
                     answer_records = 0;
             end
+            if (answer_records != 0)
+                check(1'b0, "ring drained within 64 readout commands");
         end
     endtask
 
