@@ -298,6 +298,7 @@ module tb_trace;
     reg         bus_request_seen = 1'b0;
     integer     bus_requests = 0;
     integer     requests_before;
+    integer     wait_cycles;
 
     always @(posedge core_clk) begin
         reg_done <= reg_request && !bus_stall;
@@ -747,7 +748,13 @@ module tb_trace;
         fork
             host_access(1'b1, 16'h8124, 32'hC3C35A5A);
             begin
-                wait (reg_request);
+                // Bounded, so that a bridge that never raises the request
+                // fails the check below instead of stopping the bench
+                wait_cycles = 0;
+                while (!reg_request && wait_cycles < 20000) begin
+                    @(posedge core_clk);
+                    wait_cycles = wait_cycles + 1;
+                end
                 repeat (4) @(posedge core_clk);
                 core_reset <= 1'b1;
                 repeat (8) @(posedge core_clk);
