@@ -30,8 +30,11 @@ With the classifier blocks bound, the static placer still packed the inner
 port bridges and classifiers against the left edge at the full density of
 the device, and on the merged design router2 kept about 1,000 overused
 wires there. HeAP spreads them by its own density limit, and the same
-netlist routes (record 2026-12-22-heap-placer). Sections 3 and 4 describe
-runs with the static placer.
+netlist routes (record 2026-12-22-heap-placer). HeAP runs with a timing
+weight of 25 instead of 10, because at the default weight it spread the
+cells of one port bridge or lane over up to 60 columns and critical paths
+failed on single long hops (record 2026-12-22-heap-timing-weight). Sections
+3 and 4 describe runs with the static placer.
 
 2 Device grid
 =============
