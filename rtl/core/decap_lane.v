@@ -405,18 +405,27 @@ module decap_lane #(
     reg  [31:0]  packets_sent;
     reg  [31:0]  reads_corrected;
     reg  [31:0]  reads_uncorrectable;
+    // The drain's correction flags are registered before they enable the
+    // read counters, so the counters take them one cycle later and the
+    // syndrome tree no longer reaches 64 counter enables in its own cycle
+    reg          corrected_seen;
+    reg          uncorrectable_seen;
 
     always @(posedge clk) begin
         if (reset) begin
             packets_sent        <= 32'd0;
             reads_corrected     <= 32'd0;
             reads_uncorrectable <= 32'd0;
+            corrected_seen      <= 1'b0;
+            uncorrectable_seen  <= 1'b0;
         end else if (clock_enable) begin
+            corrected_seen     <= word_corrected;
+            uncorrectable_seen <= word_uncorrectable;
             if (frame_sent)
                 packets_sent <= packets_sent + 32'd1;
-            if (word_corrected)
+            if (corrected_seen)
                 reads_corrected <= reads_corrected + 32'd1;
-            if (word_uncorrectable)
+            if (uncorrectable_seen)
                 reads_uncorrectable <= reads_uncorrectable + 32'd1;
         end
     end

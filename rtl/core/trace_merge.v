@@ -53,7 +53,9 @@ module trace_merge #(
                 reg         read_index;
                 reg [1:0]   count;
 
-                wire accept = event_valid[source] && count != 2'd2;
+                // A full queue whose head is taken in this cycle accepts the
+                // event into the entry that the head frees
+                wire accept = event_valid[source] && (count != 2'd2 || take[source]);
 
                 always @(posedge clk) begin
                     if (clock_enable && accept && !write_index)
@@ -81,7 +83,7 @@ module trace_merge #(
 
                 assign waiting[source]         = count != 2'd0;
                 assign head[source*128 +: 128] = read_index ? entry_1 : entry_0;
-                assign dropped[source]         = event_valid[source] && count == 2'd2;
+                assign dropped[source]         = event_valid[source] && count == 2'd2 && !take[source];
                 assign last_entry[source]      = count == 2'd1;
             end else begin : one_entry
                 reg [127:0] entry;
