@@ -64,9 +64,11 @@ The tunnels take the block-RAM rows in the order of their inner receive
 pins from the top edge. Along each row the classifier and encap lane lie to
 the left, nearer the inner ports, and the decap lane to the right, nearer
 the outer ports. A port's receive and transmit FIFO blocks go to the end of
-the row nearest their pins, on the pins' side. The trace ring and host
-bridge take the top row, below the SDRAM pins, and the SA context and event
-counters the rows with the most sites left. A memory's blocks are laid
+the row nearest their pins, on the pins' side. The trace ring takes the top
+row, below the SDRAM pins. The host bridge's two blocks go to the end of the
+row nearest the USB bridge pins, on their side, and its logic is kept in a
+region beside those pins (section 4). The SA context and event counters take
+the rows with the most sites left. A memory's blocks are laid
 column by column, with the blocks of its rows side by side, so that the row
 select of each bit sees two neighbouring blocks. The plan for the pins of
 the constraints file is listed below (left to right, block counts in
@@ -76,12 +78,12 @@ parentheses).
 Row   Tunnel  Groups
 ====  ======  ===========================================================
 22    1       transmit 0, 1 (1 each), classifier (5), encap (18), trace
-              ring (6), host bridge (2), decap (16), transmit 4, 5
+              ring (6), decap (16), transmit 4, 5
 46    0       receive 0 to 3 (2 each), classifier (5), encap (18), decap
               (16), receive 4 to 7 (1 each)
 70    2       classifier (5), encap (18), SA context (8), decap (16)
-82    3       transmit 2, 3, classifier (5), encap (18), event counters
-              (1), decap (16), transmit 6, 7
+82    3       host bridge (2), transmit 2, 3, classifier (5), encap (18),
+              event counters (1), decap (16), transmit 6, 7
 ====  ======  ===========================================================
 
 The transmit FIFO of each port is written by the lane at 50 MHz and read by
@@ -127,6 +129,19 @@ path, so a region set by instance path held only part of a chain, and HeAP
 found no legal site for such a cell. The chains can be given whole to the
 region of their named cells, which removes that failure. HeAP then fails on
 free cells at the 83 % fill of the device instead.
+
+One region is used. The USB bridge chip's RXF# and TXE# decide the next
+read and write strobes in the cycle in which they arrive, so the path from
+those pads through the bus-phase logic to the strobe and data I/O registers
+must stay short. With the host bridge's blocks in the top row its logic
+gathered 70 rows from the pins, and the flags missed the bridge chip's setup
+through routes of 12.1 and 12.5 ns (record 2026-12-22-release-pnr-fa1f060).
+The logic cells of the host bridge and the fabric strobe register of usb_oe_n
+are therefore constrained to a rectangle of 24 columns by 16 rows that spans
+the USB strobe, flag and data pins and reaches up past the host blocks. The
+send-immediate register is left free, because its pin is on the opposite
+edge. The rectangle is written into floorplan.txt and outlined in the
+placement picture.
 
 A block bound before placement is a fixed cell in the global placement, and
 the nets to it pull its logic as any other fixed cell does, which is what

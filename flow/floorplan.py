@@ -25,6 +25,15 @@ SHARED_GROUPS = [
     ("sa",       "subsystem.sa.",        8),
     ("counters", "subsystem.counters.",  1),
 ]
+# The USB FIFO bridge pins whose registers decide the next strobe in the
+# cycle that RXF# or TXE# arrives (usb_siwu_n sits on the far edge and is
+# fed from a fabric register, so it is left out)
+BRIDGE_PINS = [f"{name}$tr_io" for name in ("usb_rxf_n", "usb_txe_n", "usb_rd_n", "usb_wr_n", "usb_oe_n")]
+# The host bridge logic and the fabric strobe register of usb_io, kept in a
+# region beside those pins; the send-immediate register stays free
+BRIDGE_CELLS = ("host.", "usb_pins.")
+BRIDGE_FREE = ("host.wake_pending",)
+BRIDGE_REGION = (24, 16)    # columns and rows of the region
 RECEIVE_FIFO = ("receive_{n}", "rgmii[{n}].bridge.receive_fifo.")
 TRANSMIT_FIFO = ("transmit_{n}", "rgmii[{n}].bridge.transmit_fifo.")
 
@@ -86,8 +95,14 @@ if mode != "networks":
 
     receive_pins = collections.defaultdict(list)
     transmit_pins = collections.defaultdict(list)
+    bridge_pins = []
+    data_pins = []
     blocks = []
     for cell_name, cell in ctx.cells:
+        if cell_name in BRIDGE_PINS:
+            bridge_pins.append(tuple(int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2]))
+        if cell_name.startswith("usb_pins.data_register[") and cell.type == "TRELLIS_IO":
+            data_pins.append(tuple(int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2]))
         for pins, prefix in ((receive_pins, "rgmii_rxd["), (transmit_pins, "rgmii_txd[")):
             if cell_name.startswith(prefix) and cell_name.endswith("$tr_io"):
                 port = int(cell_name[len(prefix):].split("]")[0]) // 4
@@ -98,6 +113,9 @@ if mode != "networks":
     for port in PORTS:
         if not receive_pins[port] or not transmit_pins[port]:
             raise RuntimeError(f"floorplan: no placed RGMII pins for port {port}")
+    if len(bridge_pins) != len(BRIDGE_PINS) or len(data_pins) != 8:
+        raise RuntimeError(f"floorplan: found {len(bridge_pins)} of the {len(BRIDGE_PINS)} placed USB bridge strobe "
+                           f"and flag pins and {len(data_pins)} of the 8 data pins")
 
     groups = collections.defaultdict(list)
     expected = {}
@@ -162,10 +180,19 @@ if mode != "networks":
         return sum(len(groups[name]) for name in names)
 
 
-    # The trace ring and host bridge go to the top row, below the SDRAM pins,
-    # and the other shared units to the row with the most sites left
+    # The trace ring goes to the top row, below the SDRAM pins. The host
+    # bridge goes to the end of the row nearest the USB bridge pins: in the
+    # top row its logic sat 70 rows from them, and RXF# and TXE# missed the
+    # bridge chip's setup through 12 ns routes (record
+    # 2026-12-22-release-pnr-fa1f060). The other shared units go to the row
+    # with the most sites left.
+    bridge_x, bridge_y = pin_centre(bridge_pins)
+    bridge_side = "left" if bridge_x - first_site < last_site - bridge_x else "right"
+    ends[(nearest_row(bridge_y), bridge_side)].insert(0, "host")
     for name, _, _ in SHARED_GROUPS:
-        row = ebr_rows[0] if name in ("ring", "host") else \
+        if name == "host":
+            continue
+        row = ebr_rows[0] if name == "ring" else \
             max(ebr_rows, key=lambda candidate: (len(sites_of_row[candidate]) - used(candidate), -candidate))
         middle[row].append(name)
 
@@ -203,6 +230,25 @@ if mode != "networks":
             for (cell_name, cell), (x, bel) in zip(sorted(groups[name], key=block_order), sites):
                 ctx.bindBel(bel, cell, STRENGTH_USER)
 
+    # The bridge region spans the strobe, flag and data pins and reaches up
+    # past the host blocks
+    columns, rows = BRIDGE_REGION
+    pin_xs = [x for x, _ in bridge_pins + data_pins]
+    pin_ys = [y for _, y in bridge_pins + data_pins]
+    left_edge = max(1, min(pin_xs) - 2) if bridge_side == "left" else max(pin_xs) - columns
+    top_edge = max(pin_ys) - rows if bridge_y > (ebr_rows[0] + ebr_rows[-1]) / 2 else min(pin_ys) + 1
+    bridge_box = (left_edge, top_edge, left_edge + columns - 1, top_edge + rows - 1)
+    bridge_cells = 0
+    if enabled:
+        ctx.createRectangularRegion("usb_bridge", *bridge_box)
+        for cell_name, cell in ctx.cells:
+            if cell_name.startswith(BRIDGE_CELLS) and not cell_name.startswith(BRIDGE_FREE) \
+                    and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+                ctx.constrainCellToRegion(cell_name, "usb_bridge")
+                bridge_cells += 1
+        if bridge_cells == 0:
+            raise RuntimeError("floorplan: no host bridge cell found for the USB bridge region")
+
 # ---------------------------------------------------------------------------
 # Record
 # ---------------------------------------------------------------------------
@@ -218,6 +264,8 @@ if mode != "networks":
         columns = [x for x, _ in sites]
         lines.append(f"{name:<11} {min(columns):>4}-{max(columns):<4} {row:>4}-{row:<4} "
                      f"{len(columns) if enabled else 0:>6}")
+    lines.append(f"{'usb_bridge':<11} {bridge_box[0]:>4}-{bridge_box[2]:<4} {bridge_box[1]:>4}-{bridge_box[3]:<4} "
+                 f"{bridge_cells:>6}  (logic cells in a region)")
 for line in lines:
     print(f"floorplan: {line}")
 record = os.environ.get("FLOORPLAN_RECORD")
