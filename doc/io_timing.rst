@@ -44,6 +44,7 @@ pio33_in_min           0.921    LVCMOS33 pad to fabric, fastest
 pio33_in_max           0.970    LVCMOS33 pad to fabric, slowest
 pio33_out_min          1.819    LVCMOS33 output buffer to pad, fastest
 pio33_out_max          2.193    LVCMOS33 output buffer to pad, slowest
+pio33_enable_min       2.113    LVCMOS33 output enable to pad, fastest
 pio33_enable_max       2.542    LVCMOS33 output enable to pad, slowest
 iddr_setup             0.305    IDDRX1F data setup to its clock
 iddr_hold              0.197    IDDRX1F data hold from its clock
@@ -93,9 +94,9 @@ phy_rx_delay_spread    0.200    spread of that delay, assumed
 phy_rx_skew            0.500    PHY data to clock skew before the delay,
                                 assumed
 board_skew             0.100    trace mismatch of clock and data, assumed
-clock_insertion_min    1.000    PCLKT pin buffer to I/O cell over the primary
+primary_insertion_min  1.000    DCCA input to I/O cell over the primary
                                 network, fastest, assumed
-clock_insertion_max    2.000    as above, slowest, assumed
+primary_insertion_max  2.000    as above, slowest, assumed
 general_clock_spread   0.300    shortening of a routed receive clock at the
                                 fast corner, assumed
 delay_tap              0.025    DELAYG step, assumed

@@ -30,6 +30,7 @@ DATABASE = {
     "pio33_in_max":        ("PIO:IOTYPE=LVCMOS33", "IOPath", "PAD", "PADDI", 2),
     "pio33_out_min":       ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDO", "PAD", 0),
     "pio33_out_max":       ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDO", "PAD", 2),
+    "pio33_enable_min":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDT", "PAD", 0),
     "pio33_enable_max":    ("PIO:IOTYPE=LVCMOS33", "IOPath", "PADDT", "PAD", 2),
     "iddr_setup":          ("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "setup", 2),
     "iddr_hold":           ("IOLOGIC:MODE=IDDRX1F", "SetupHold", "DI", "hold", 2),
@@ -137,11 +138,26 @@ class Design:
             raise CheckError("%s does not hold one top module" % routed_path)
         module = next(iter(modules.values()))
         self.cells = module.get("cells", {})
+        self.netnames = module.get("netnames", {})
         self.net_names = {}
-        for name, entry in module.get("netnames", {}).items():
+        for name, entry in self.netnames.items():
             for bit in entry.get("bits", []):
                 if isinstance(bit, int):
                     self.net_names.setdefault(bit, name)
+
+        # Pads by their package net, and the driver of every net
+        self.pads = {}
+        self.drivers = {}
+        for name, cell in self.cells.items():
+            connections = cell.get("connections", {})
+            if cell["type"] == "TRELLIS_IO":
+                for bit in connections.get("B", []):
+                    self.pads.setdefault(bit, []).append(name)
+            for port, bits in connections.items():
+                if cell.get("port_directions", {}).get(port) == "output":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.drivers[bit] = (name, port)
 
     def cell(self, name, kind):
         cell = self.cells.get(name)
@@ -151,12 +167,39 @@ class Design:
             raise CheckError("cell %s is %s, not %s" % (name, cell["type"], kind))
         return cell
 
+    def pad(self, pin):
+        """The I/O cell on the package net of a pin, whatever its name."""
+        bits = self.netnames.get(pin, {}).get("bits", [])
+        if len(bits) != 1 or not isinstance(bits[0], int):
+            raise CheckError("net %s missing from the routed design" % pin)
+        pads = self.pads.get(bits[0], [])
+        if len(pads) != 1:
+            raise CheckError("net %s reaches %d I/O cells, not one" % (pin, len(pads)))
+        return pads[0]
+
     def io_type(self, pin, expected):
-        cell = self.cell(pin + "$tr_io", "TRELLIS_IO")
-        standard = cell.get("attributes", {}).get("IO_TYPE")
+        pad = self.pad(pin)
+        standard = self.cells[pad].get("attributes", {}).get("IO_TYPE")
         if standard != expected:
             raise CheckError("%s is %s, the budget takes %s" % (pin, standard, expected))
-        return cell
+        return pad
+
+    def clock_source(self, cell_name):
+        """The pad that clocks a cell, and the DCCA between them if any."""
+        bits = self.cells[cell_name]["connections"].get("CLK", [])
+        driver = self.drivers.get(bits[0]) if bits else None
+        buffer = None
+        if driver is not None and self.cells[driver[0]]["type"] == "DCCA" and driver[1] == "CLKO":
+            buffer = driver[0]
+            bits = self.cells[buffer]["connections"].get("CLKI", [])
+            driver = self.drivers.get(bits[0]) if bits else None
+        if driver is None:
+            source = self.connection(buffer or cell_name, "CLKI" if buffer else "CLK") or "nothing"
+        elif self.cells[driver[0]]["type"] == "TRELLIS_IO" and driver[1] == "O":
+            source = driver[0]
+        else:
+            source = "%s.%s" % driver
+        return source, buffer
 
     def connection(self, cell_name, port):
         bits = self.cells[cell_name]["connections"].get(port, [])
@@ -164,8 +207,9 @@ class Design:
             return None
         return self.net_names.get(bits[0], "net %d" % bits[0])
 
-    def registers_from(self, net_name):
-        """Clocked cell inputs reached from a net through combinational cells."""
+    def registers_from(self, net):
+        """Clocked cell inputs reached from a net (name or bit) through
+        combinational cells."""
         if not hasattr(self, "sinks"):
             self.sinks = {}
             for name, cell in self.cells.items():
@@ -175,7 +219,10 @@ class Design:
                     for bit in bits:
                         if isinstance(bit, int):
                             self.sinks.setdefault(bit, []).append((name, port))
-        start = [bit for bit, name in self.net_names.items() if name == net_name]
+        if isinstance(net, int):
+            start = [net]
+        else:
+            start = [bit for bit, name in self.net_names.items() if name == net]
         found, seen, queue = set(), set(start), list(start)
         while queue:
             bit = queue.pop()
@@ -205,26 +252,33 @@ class Design:
             raise CheckError("no routed delay for %s.%s" % (cell, port))
         return self.delays[(cell, port)]
 
-    def io_register(self, pin, port, clock, period, figure):
-        """Margin of the fabric path into the output or enable register of a
-        pin's I/O cell, or None when the pin has no such register."""
-        iol = self.cells.get(pin + "$tr_io$IOL")
-        if iol is None or "OREG" not in iol["parameters"].get("MODE", ""):
+    def io_register(self, pad, port, clock, period, figure):
+        """Margin of the fabric path into the output or enable register of an
+        I/O cell, or None when the cell has no such register."""
+        iol = pad + "$IOL"
+        cell = self.cells.get(iol)
+        mode = "TSREG.OUTREGMODE" if port == "TSDATA0" else "OUTREG.OUTREGMODE"
+        if cell is None or cell["parameters"].get(mode) != "FF":
             return None
-        if clock not in (self.connection(pin + "$tr_io$IOL", "CLK") or ""):
-            raise CheckError("%s$tr_io$IOL is not clocked by %s" % (pin, clock))
-        net, _, late, _ = self.endpoint(pin + "$tr_io$IOL", port)
-        setup = figure["tsreg_setup" if port.startswith("TS") else "oreg_txdata_setup"]
-        return period - setup - late, "%s.%s arrives %.3f ns after the clock" % (pin, port, late)
+        if clock not in (self.connection(iol, "CLK") or ""):
+            raise CheckError("%s is not clocked by %s" % (iol, clock))
+        net, _, late, _ = self.endpoint(iol, port)
+        setup = figure["tsreg_setup" if port == "TSDATA0" else "oreg_txdata_setup"]
+        return period - setup - late, "%s.%s arrives %.3f ns after the clock" % (iol, port, late)
 
     def endpoint(self, cell_name, port):
-        """Earliest and latest arrival at a cell input, from its launching edge."""
+        """Earliest and latest arrival at a cell input, from its launching edge.
+
+        nextpnr lists a sink once for each launching clock but names only the
+        first launch of the net, so the extremes of every entry are taken."""
         found = [(net, endpoint) for net, endpoint in self.arrivals
                  if endpoint["cell"] == cell_name and endpoint["port"] == port]
         if not found:
             raise CheckError("no routed path ends at %s.%s" % (cell_name, port))
         net, endpoint = found[0]
-        return net, endpoint["delay"][0], endpoint["delay"][1], endpoint["event"]
+        early = min(entry["delay"][0] for _, entry in found)
+        late = max(entry["delay"][1] for _, entry in found)
+        return net, early, late, endpoint["event"]
 
 
 # ===========================================================================
@@ -287,52 +341,52 @@ def rgmii_receive(design, figure, results):
         pins = ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]
         worst_setup = worst_hold = None
         try:
+            clock_pad = design.io_type("rgmii_rxc[%d]" % port, "LVCMOS25")
             networks = set()
             for pin in pins:
-                iol = pin + "$tr_io$IOL"
-                design.io_type(pin, "LVCMOS25")
+                iol = design.io_type(pin, "LVCMOS25") + "$IOL"
                 cell = design.cell(iol, "IOLOGIC")
-                clock = design.connection(iol, "CLK") or ""
-                if "rgmii_rxc[%d]" % port not in clock:
-                    raise CheckError("%s is clocked by %s, not rgmii_rxc[%d]" % (iol, clock, port))
+                source, buffer = design.clock_source(iol)
+                if source != clock_pad:
+                    raise CheckError("%s is clocked%s from %s, not from the rgmii_rxc[%d] pad"
+                                     % (iol, " through " + buffer if buffer else "", source, port))
 
-                # A receive clock on a primary network or on general routing
-                if clock.startswith("$glbnet$"):
-                    routed_clock = None
+                # Through a DCCA onto a primary network, or on general routing
+                if buffer is not None:
                     networks.add("primary")
-                    clock_min = figure["pio25_in_min"] + figure["clock_insertion_min"]
-                    clock_max = figure["pio25_in_max"] + figure["clock_insertion_max"]
+                    routed_clock = design.route_delay(buffer, "CLKI")
+                    clock_min = figure["pio25_in_min"] + routed_clock + figure["primary_insertion_min"]
+                    clock_max = figure["pio25_in_max"] + routed_clock + figure["primary_insertion_max"]
                 else:
                     networks.add("general")
                     routed_clock = design.route_delay(iol, "CLK")
                     clock_min = figure["pio25_in_min"] + routed_clock - figure["general_clock_spread"]
                     clock_max = figure["pio25_in_max"] + routed_clock
+
                 # The report's arrival here holds the clock's own routed delay and a
                 # clock-to-output that nextpnr gives the pad path, so the data route
                 # is taken from the route delays instead.
                 net, _, _, _ = design.endpoint(iol, "DI")
                 if net["driver"] != iol or net["port"] != "INDD":
                     raise CheckError("%s.DI is not fed from its own pad" % iol)
-                route_min = route_max = design.route_delay(iol, "DI")
+                route = design.route_delay(iol, "PADDI") + design.route_delay(iol, "DI")
                 taps = int(cell["parameters"].get("DELAY.DEL_VALUE", "0"), 2)
                 delay = taps * figure["delay_tap"]
-                data_min = figure["pio25_in_min"] + route_min + delay
-                data_max = figure["pio25_in_max"] + route_max + delay
+                data_min = figure["pio25_in_min"] + route + delay
+                data_max = figure["pio25_in_max"] + route + delay
                 setup = window_setup - figure["iddr_setup"] - (data_max - clock_min)
                 hold = window_hold - figure["iddr_hold"] - (clock_max - data_min)
-                clock_text = "assumed" if routed_clock is None else "%.3f ns" % routed_clock
                 if worst_setup is None or setup < worst_setup[0]:
-                    worst_setup = (setup, pin, route_max, taps, clock_text)
+                    worst_setup = (setup, pin, route, taps, routed_clock)
                 if worst_hold is None or hold < worst_hold[0]:
-                    worst_hold = (hold, pin, route_min, taps, clock_text)
+                    worst_hold = (hold, pin, route, taps, routed_clock)
         except CheckError as error:
             results.problem(name, str(error))
             continue
         routing = "/".join(sorted(networks)) + " clock routing"
-        results.margin(name + " setup", worst_setup[0],
-                       "%s, data %.3f ns, %d delay taps, clock %s, %s" % (worst_setup[1:] + (routing,)))
-        results.margin(name + " hold", worst_hold[0],
-                       "%s, data %.3f ns, %d delay taps, clock %s, %s" % (worst_hold[1:] + (routing,)))
+        text = "%s, data %.3f ns, %d delay taps, clock route %.3f ns, %s"
+        results.margin(name + " setup", worst_setup[0], text % (worst_setup[1:] + (routing,)))
+        results.margin(name + " hold", worst_hold[0], text % (worst_hold[1:] + (routing,)))
 
 
 def rgmii_transmit(design, figure, results):
@@ -347,10 +401,10 @@ def rgmii_transmit(design, figure, results):
         worst = None
         try:
             for pin in pins:
-                iol = pin + "$tr_io$IOL"
-                pio = design.io_type(pin, "LVCMOS25")
+                pad = design.io_type(pin, "LVCMOS25")
+                iol = pad + "$IOL"
                 design.cell(iol, "IOLOGIC")
-                if pio["parameters"].get("DATAMUX_ODDR") != "IOLDO":
+                if design.cells[pad]["parameters"].get("DATAMUX_ODDR") != "IOLDO":
                     raise CheckError("%s is not driven by its I/O register" % pin)
                 clock = design.connection(iol, "CLK") or ""
                 if "clocks.tx_clk" not in clock:
@@ -383,18 +437,19 @@ def usb_bridge(design, figure, results):
     required = figure["usb_period"] - figure["chip_setup"]
 
     # Outputs and the data enables
-    for pins, port, buffer in ((USB_OUTPUTS, "I", "pio33_out_max"), (USB_ENABLES, "T", "pio33_enable_max")):
+    for pins, port, buffer in ((USB_OUTPUTS, "I", "pio33_out"), (USB_ENABLES, "T", "pio33_enable")):
         for pin in pins:
             name = "usb output %s%s" % (pin, " enable" if port == "T" else "")
             try:
-                cell = pin + "$tr_io"
-                design.io_type(pin, "LVCMOS33")
-                registered = design.io_register(pin, "TSDATA0" if port == "T" else "TXDATA0",
+                pad = design.io_type(pin, "LVCMOS33")
+                registered = design.io_register(pad, "TSDATA0" if port == "T" else "TXDATA0",
                                                 "clocks.usb_clk", figure["usb_period"], figure)
                 if registered is not None:
-                    early = late = figure["tsreg_output" if port == "T" else "oreg_output"]
+                    register_port = "IOLTO" if port == "T" else "IOLDO"
+                    early = late = (figure["tsreg_output" if port == "T" else "oreg_output"]
+                                    + design.route_delay(pad, register_port))
                 else:
-                    net, early, late, _ = design.endpoint(cell, port)
+                    net, early, late, _ = design.endpoint(pad, port)
                     if "clocks.usb_clk" not in net["event"]:
                         raise CheckError("launched by %s, not usb_clk" % net["event"])
             except CheckError as error:
@@ -402,20 +457,23 @@ def usb_bridge(design, figure, results):
                 continue
             if registered is not None:
                 results.margin(name + " register", registered[0], registered[1])
-            arrival = clock_max + late + figure[buffer] + figure["board_delay"]
-            hold = (clock_min + early + figure["pio33_out_min"] + figure["board_delay"]
+            arrival = clock_max + late + figure[buffer + "_max"] + figure["board_delay"]
+            hold = (clock_min + early + figure[buffer + "_min"] + figure["board_delay"]
                     - figure["chip_hold"])
             source = "I/O register %.3f ns" if registered is not None else "routed %.3f ns"
             results.margin(name + " setup", required - arrival, source % late)
             results.margin(name + " hold", hold, source % early)
 
-    # Inputs, each traced through the routed netlist to the registers it
-    # reaches. The arrival at a register is the latest from any source.
+    # RXF# and TXE#, each traced through the routed netlist to the registers
+    # it reaches. The arrival at a register is the latest from any source.
     for pin in USB_INPUTS:
+        if pin.startswith("usb_data"):
+            continue
         name = "usb input %s" % pin
         try:
-            design.io_type(pin, "LVCMOS33")
-            registers = design.registers_from(pin + "$TRELLIS_IO_IN")
+            pad = design.io_type(pin, "LVCMOS33")
+            bits = design.cells[pad]["connections"].get("O", [])
+            registers = design.registers_from(bits[0]) if bits else set()
             if not registers:
                 raise CheckError("reaches no register")
             early = late = None
@@ -437,6 +495,42 @@ def usb_bridge(design, figure, results):
         hold = (figure["board_delay"] + figure["chip_output_min"] + figure["pio33_in_min"]
                 + early[0] - clock_max - figure["slice_hold_max"])
         results.margin(name + " hold", hold, "routed %.3f ns to %s" % early)
+
+    # Data from the chip, caught by the input register of its I/O cell
+    for pin in USB_INPUTS:
+        if not pin.startswith("usb_data"):
+            continue
+        name = "usb input %s" % pin
+        try:
+            iol = design.io_type(pin, "LVCMOS33") + "$IOL"
+            cell = design.cell(iol, "SIOLOGIC")
+            output = design.connection(iol, "INFF")
+            if (cell["parameters"].get("FF.INREGMODE") != "FF" or output is None
+                    or "clocks.usb_clk" not in (design.connection(iol, "CLK") or "")):
+                raise CheckError("%s has no input register on usb_clk" % iol)
+            route = design.route_delay(iol, "PADDI")
+            route += int(cell["parameters"].get("DELAY.DEL_VALUE", "0"), 2) * figure["delay_tap"]
+            worst = None
+            for register in sorted(design.registers_from(cell["connections"]["INFF"][0])):
+                _, _, late, event = design.endpoint(*register)
+                if "clocks.usb_clk" not in event:
+                    raise CheckError("%s.%s takes the data on %s" % (register + (event,)))
+                if worst is None or late > worst[0]:
+                    worst = (late, "%s.%s" % register)
+            if worst is None:
+                raise CheckError("%s reaches no register" % output)
+        except CheckError as error:
+            results.problem(name, str(error))
+            continue
+        detail = "routed %.3f ns to %s" % (route, iol)
+        setup = (figure["usb_period"] + clock_min - figure["board_delay"] - figure["chip_output_max"]
+                 - figure["pio33_in_max"] - route - figure["ireg_setup"])
+        hold = (figure["board_delay"] + figure["chip_output_min"] + figure["pio33_in_min"] + route
+                - clock_max - figure["ireg_hold"])
+        results.margin(name + " setup", setup, detail)
+        results.margin(name + " hold", hold, detail)
+        results.margin(name + " register", figure["usb_period"] - figure["slice_setup_max"] - worst[0],
+                       "%s arrives %.3f ns after usb_clk" % (worst[1], worst[0]))
 
 
 def pll_phase(design, figure):
