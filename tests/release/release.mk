@@ -66,33 +66,23 @@ io-budget:
 	python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
 	    --routed $(RELEASE_CASES)/budget_routed.json \
 	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_passing.txt
-	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_missing_path_report.json \
+	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_faults_report.json \
 	    --routed $(RELEASE_CASES)/budget_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_missing_path.txt
-	grep -q 'FAIL rgmii receive port 1: no routed path' $(RELEASE)/io_budget_missing_path.txt
-	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_slow_output_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_slow_output.txt
-	grep -q 'FAIL usb output usb_wr_n setup' $(RELEASE)/io_budget_slow_output.txt
-	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_sdram_late_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_sdram_late.txt
-	grep -q 'FAIL sdram output registers' $(RELEASE)/io_budget_sdram_late.txt
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_report_faults.txt
+	grep -q 'FAIL rgmii receive port 1: no routed path' $(RELEASE)/io_budget_report_faults.txt
+	grep -q 'FAIL usb output usb_oe_n setup' $(RELEASE)/io_budget_report_faults.txt
+	grep -q 'FAIL usb output usb_siwu_n register' $(RELEASE)/io_budget_report_faults.txt
+	grep -q 'FAIL sdram output registers' $(RELEASE)/io_budget_report_faults.txt
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_report_faults.txt) -eq 4
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
-	    --routed $(RELEASE_CASES)/budget_general_clock_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_general_clock.txt
-	grep -q 'FAIL rgmii receive port 2 setup.*general clock routing' $(RELEASE)/io_budget_general_clock.txt
-	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
-	    --routed $(RELEASE_CASES)/budget_mdc_driven_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_mdc_driven.txt
-	grep -q 'FAIL mdio left' $(RELEASE)/io_budget_mdc_driven.txt
-	python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_usb_register_report.json \
-	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_usb_register.txt
-	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_usb_register_late_report.json \
-	    --routed $(RELEASE_CASES)/budget_usb_register_routed.json \
-	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_usb_register_late.txt
-	grep -q 'FAIL usb output usb_rd_n register' $(RELEASE)/io_budget_usb_register_late.txt
+	    --routed $(RELEASE_CASES)/budget_faults_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_faults_route_delays.json > $(RELEASE)/io_budget_netlist_faults.txt
+	grep -q 'FAIL rgmii receive port 2 setup.*general clock routing' $(RELEASE)/io_budget_netlist_faults.txt
+	grep -q 'FAIL rgmii receive port 3: .* from rgmii_rxc\[4\]' $(RELEASE)/io_budget_netlist_faults.txt
+	grep -q 'FAIL usb input usb_data\[3\]: .* no input register' $(RELEASE)/io_budget_netlist_faults.txt
+	grep -q 'FAIL usb output usb_data\[5\]: net usb_data\[5\] reaches 0 I/O cells' $(RELEASE)/io_budget_netlist_faults.txt
+	grep -q 'FAIL mdio left' $(RELEASE)/io_budget_netlist_faults.txt
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_netlist_faults.txt) -eq 7
 	python3 tests/release/io_budget.py --report $(FLOW)/seed$(SEED)/report.json --table $(RELEASE)/io_budget.rst \
 	    > $(RELEASE)/io_budget.txt; status=$$?; cat $(RELEASE)/io_budget.txt; exit $$status
 

@@ -1,239 +1,272 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# make_budget_cases.py  Routed-run inputs for the I/O budget check
+# make_budget_cases.py  Cut-down routed runs for the I/O budget check
 # ---------------------------------------------------------------------------
 
+import argparse
 import copy
 import json
 import pathlib
 
 HERE = pathlib.Path(__file__).resolve().parent
 
-TX_CLOCK = "$glbnet$clocks.tx_clk"
-USB_CLOCK = "$glbnet$clocks.usb_clk"
-SDRAM_CLOCK = "$glbnet$clocks.sdram_clk"
-SDRAM_SHIFT_CLOCK = "$glbnet$clocks.sdram_clk_shift"
-RECEIVE_TAPS = 62
+# Fields that the check reads, the rest of each cell is left out to keep the
+# cases small
+PAD_PORTS = {"B", "O", "I", "T", "IOLDO", "IOLTO"}
+LOGIC_PORTS = {"CLK", "DI", "INDD", "PADDI", "TXDATA0", "TXDATA1", "TSDATA0", "INFF", "IOLDO", "IOLTO"}
+BUFFER_PORTS = {"CLKI", "CLKO"}
+PARAMETERS = {"DIR", "DATAMUX_ODDR", "DATAMUX_OREG", "TRIMUX_TSREG", "MODE", "DELAY.DEL_VALUE",
+              "OUTREG.OUTREGMODE", "TSREG.OUTREGMODE", "FF.INREGMODE"}
+TIMED_PORTS = {"DI", "TXDATA0", "TXDATA1", "TSDATA0", "I", "T"}
+ROUTED_PORTS = {"PADDI", "DI", "CLKI", "IOLDO", "IOLTO"}
+
+PASSING_TAPS = 70
+PASSING_OUTPUT = [3.4, 3.5]
+PASSING_INPUT = 8.5
+GENERAL_CLOCK_PS = 1000
 
 
-def receive_clock(port):
-    return "$glbnet$rgmii_rxc[%d]$TRELLIS_IO_IN" % port
+# ===========================================================================
+# Cut-down design
+# ===========================================================================
+
+def load(path):
+    return json.loads(pathlib.Path(path).read_text())
 
 
-class Run:
-    def __init__(self):
-        self.cells = {}
-        self.netnames = {}
-        self.timings = []
-        self.bit = 100
+def register_closure(cells, start):
+    """Inputs reached from the start bits through LUTs, as the check walks
+    them, up to the first clocked cell on each branch."""
+    sinks = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        sinks.setdefault(bit, []).append((name, port))
+    reached, seen, queue = set(), set(start), list(start)
+    while queue:
+        bit = queue.pop()
+        for name, port in sinks.get(bit, []):
+            reached.add((name, port))
+            cell = cells[name]
+            if cell["type"] != "TRELLIS_COMB":
+                continue
+            for out_port, bits in cell["connections"].items():
+                if cell["port_directions"].get(out_port) == "output":
+                    for out_bit in bits:
+                        if isinstance(out_bit, int) and out_bit not in seen:
+                            seen.add(out_bit)
+                            queue.append(out_bit)
+    return reached
 
-    def net(self, name):
-        if name not in self.netnames:
-            self.bit += 1
-            self.netnames[name] = {"bits": [self.bit]}
-        return self.netnames[name]["bits"][0]
 
-    def cell(self, name, kind, parameters, ports):
-        standard = "LVCMOS25" if name.startswith("rgmii") else "LVCMOS33"
-        self.cells[name] = {
-            "type": kind,
-            "attributes": {"IO_TYPE": standard} if kind == "TRELLIS_IO" else {},
+def cut_down(report, routed, delays):
+    module = next(iter(routed["modules"].values()))
+    cells = module["cells"]
+
+    # Pads, their I/O logic, clock buffers and PLLs
+    ports = {}
+    for name, cell in cells.items():
+        kind = cell["type"]
+        if kind in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL"):
+            ports[name] = {"TRELLIS_IO": PAD_PORTS, "DCCA": BUFFER_PORTS, "EHXPLLL": set()}.get(kind, LOGIC_PORTS)
+
+    # Everything the input tracing walks through
+    start = []
+    for name in sorted(ports):
+        connections = cells[name]["connections"]
+        start += [bit for bit in connections.get("O", []) + connections.get("INFF", []) if isinstance(bit, int)]
+    reached = register_closure(cells, start)
+    for name, port in reached:
+        if cells[name]["type"] == "TRELLIS_COMB":
+            ports[name] = set(cells[name]["connections"])
+        else:
+            ports.setdefault(name, set()).add(port)
+
+    small = {}
+    for name in sorted(ports):
+        cell = cells[name]
+        kept = [port for port, bits in cell["connections"].items() if bits and port in ports[name]]
+        parameters = cell.get("parameters", {})
+        if cell["type"] != "EHXPLLL":
+            parameters = {key: value for key, value in parameters.items() if key in PARAMETERS}
+        small[name] = {
+            "type": cell["type"],
             "parameters": parameters,
-            "port_directions": {port: direction for port, (direction, _) in ports.items()},
-            "connections": {port: [self.net(net)] if net else []
-                            for port, (_, net) in ports.items()},
+            "attributes": {key: value for key, value in cell.get("attributes", {}).items() if key == "IO_TYPE"},
+            "port_directions": {port: cell["port_directions"][port] for port in kept},
+            "connections": {port: cell["connections"][port] for port in kept},
         }
 
-    def timing(self, net, driver, port, event, endpoints):
-        self.timings.append({
-            "net": net, "driver": driver, "port": port, "event": event,
-            "endpoints": [{"cell": cell, "port": sink, "event": sink_event, "delay": delay}
-                          for cell, sink, sink_event, delay in endpoints],
-        })
+    # First name of every kept bit, as the check names nets
+    bits = {bit for cell in small.values() for values in cell["connections"].values()
+            for bit in values if isinstance(bit, int)}
+    named, netnames = set(), {}
+    for name, entry in module["netnames"].items():
+        first = [bit for bit in entry.get("bits", []) if isinstance(bit, int) and bit in bits and bit not in named]
+        if first:
+            named.update(first)
+            netnames[name] = {"bits": entry["bits"]}
 
-    def files(self):
-        report = {"fmax": {}, "critical_paths": [], "utilization": {},
-                  "detailed_net_timings": self.timings}
-        routed = {"modules": {"top": {"cells": self.cells, "netnames": self.netnames}}}
-        return report, routed
+    timings = []
+    for net in report["detailed_net_timings"]:
+        endpoints = [endpoint for endpoint in net["endpoints"]
+                     if (endpoint["cell"], endpoint["port"]) in reached
+                     or (endpoint["cell"] in small and endpoint["port"] in TIMED_PORTS)]
+        if endpoints:
+            timings.append(dict(net, endpoints=endpoints, sources=[]))
+
+    nets = {}
+    for name, (driver, port, sinks) in delays["nets"].items():
+        sinks = [sink for sink in sinks if sink[0] in small
+                 and (sink[1] in ROUTED_PORTS or sink[1] == "CLK" and "INDD" in small[sink[0]]["connections"])]
+        if sinks:
+            nets[name] = [driver, port, sinks]
+
+    return ({"fmax": report.get("fmax", {}), "critical_paths": [], "utilization": {},
+             "detailed_net_timings": timings},
+            {"modules": {"top": {"cells": small, "netnames": netnames}}},
+            {"unit": delays["unit"], "nets": nets})
 
 
-def passing_run():
-    run = Run()
+# ===========================================================================
+# Edits
+# ===========================================================================
 
-    # RGMII receive pins, each captured in its own I/O cell
+def module_of(routed):
+    return routed["modules"]["top"]
+
+
+def net_bit(routed, name):
+    return module_of(routed)["netnames"][name]["bits"][0]
+
+
+def pad_of(routed, pin):
+    bit = net_bit(routed, pin)
+    return next(name for name, cell in module_of(routed)["cells"].items()
+                if cell["type"] == "TRELLIS_IO" and cell["connections"].get("B") == [bit])
+
+
+def new_net(routed, name):
+    module = module_of(routed)
+    bit = 1 + max(bit for entry in module["netnames"].values() for bit in entry["bits"] if isinstance(bit, int))
+    module["netnames"][name] = {"bits": [bit]}
+    return bit
+
+
+def endpoints_at(report, cell, port=None):
+    return [endpoint for net in report["detailed_net_timings"] for endpoint in net["endpoints"]
+            if endpoint["cell"] == cell and port in (None, endpoint["port"])]
+
+
+def receive_pins(port):
+    return ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]
+
+
+def registers_from_pad(routed, pin):
+    module = module_of(routed)
+    bits = module["cells"][pad_of(routed, pin)]["connections"]["O"]
+    return {name for name, _ in register_closure(module["cells"], bits)}
+
+
+def clear_known_misses(report, routed):
+    """Delay taps that centre the receive window, and the bridge paths that
+    miss on the routed design cut to lengths that meet their budgets."""
+    cells = module_of(routed)["cells"]
     for port in range(8):
-        pins = ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]
-        for pin in pins:
-            pad_net = pin + "$TRELLIS_IO_IN"
-            run.cell(pin + "$tr_io", "TRELLIS_IO", {"DIR": "INPUT"},
-                     {"O": ("output", None), "B": ("inout", pin)})
-            run.cell(pin + "$tr_io$IOL", "IOLOGIC",
-                     {"DELAY.DEL_VALUE": format(RECEIVE_TAPS, "032b")},
-                     {"CLK": ("input", receive_clock(port)), "INDD": ("output", pad_net),
-                      "DI": ("input", pad_net)})
-            run.timing(pad_net, pin + "$tr_io$IOL", "INDD", "posedge " + receive_clock(port),
-                       [(pin + "$tr_io$IOL", "DI", "posedge " + receive_clock(port), [0.6, 0.6])])
+        for pin in receive_pins(port):
+            parameters = cells[pad_of(routed, pin) + "$IOL"]["parameters"]
+            width = len(parameters["DELAY.DEL_VALUE"])
+            parameters["DELAY.DEL_VALUE"] = format(PASSING_TAPS, "0%db" % width)
 
-    # RGMII transmit pins, each from its own output register
-    for port in range(8):
-        pins = (["rgmii_txd[%d]" % (4 * port + bit) for bit in range(4)]
-                + ["rgmii_tx_ctl[%d]" % port, "rgmii_txc[%d]" % port])
-        for pin in pins:
-            clock_pin = pin.startswith("rgmii_txc")
-            first = "$PACKER_VCC_NET" if clock_pin else pin + "_rise"
-            second = "$PACKER_GND_NET" if clock_pin else pin + "_fall"
-            run.cell(pin + "$tr_io", "TRELLIS_IO", {"DIR": "OUTPUT", "DATAMUX_ODDR": "IOLDO"},
-                     {"IOLDO": ("input", pin + "$TRELLIS_IO_OUT"), "B": ("inout", pin)})
-            run.cell(pin + "$tr_io$IOL", "IOLOGIC", {"DELAY.DEL_VALUE": "0000000"},
-                     {"CLK": ("input", TX_CLOCK), "TXDATA0": ("input", first),
-                      "TXDATA1": ("input", second), "IOLDO": ("output", pin + "$TRELLIS_IO_OUT")})
-            if not clock_pin:
-                for net, sink in ((first, "TXDATA0"), (second, "TXDATA1")):
-                    run.timing(net, net + "_TRELLIS_FF_Q", "Q", "posedge " + TX_CLOCK,
-                               [(pin + "$tr_io$IOL", sink, "posedge " + TX_CLOCK, [2.9, 3.0])])
+    for endpoint in endpoints_at(report, pad_of(routed, "usb_oe_n"), "I"):
+        endpoint["delay"] = list(PASSING_OUTPUT)
 
-    # Bridge outputs from registers beside the pads, data enables included
-    for pin in ["usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n"] + ["usb_data[%d]" % b for b in range(8)]:
-        data = pin.startswith("usb_data")
-        ports = {"I": ("input", pin + "$TRELLIS_IO_OUT"), "B": ("inout", pin)}
-        if data:
-            ports["T"] = ("input", pin + "$enable")
-            ports["O"] = ("output", pin + "$TRELLIS_IO_IN")
-        run.cell(pin + "$tr_io", "TRELLIS_IO", {"DIR": "BIDIR" if data else "OUTPUT"}, ports)
-        run.timing(pin + "$TRELLIS_IO_OUT", "host." + pin + "_register", "Q", "posedge " + USB_CLOCK,
-                   [(pin + "$tr_io", "I", "<async>", [3.4, 3.5])])
-        if data:
-            run.timing(pin + "$enable", "host." + pin + "_enable", "Q", "posedge " + USB_CLOCK,
-                       [(pin + "$tr_io", "T", "<async>", [3.0, 3.1])])
-
-    # Bridge inputs, one through a LUT, the others straight to a register
-    for pin in ["usb_rxf_n", "usb_txe_n"] + ["usb_data[%d]" % b for b in range(8)]:
-        pad_net = pin + "$TRELLIS_IO_IN"
-        register = "host." + pin + "_sample"
-        if not pin.startswith("usb_data"):
-            run.cell(pin + "$tr_io", "TRELLIS_IO", {"DIR": "INPUT"},
-                     {"O": ("output", pad_net), "B": ("inout", pin)})
-        if pin == "usb_txe_n":
-            run.cell("host.txe_lut", "TRELLIS_COMB", {},
-                     {"A": ("input", pad_net), "F": ("output", "host.txe_gated")})
-            run.cell(register, "TRELLIS_FF", {}, {"DI": ("input", "host.txe_gated")})
-            run.timing("host.txe_gated", "host.txe_lut", "F", "<async>",
-                       [(register, "DI", "posedge " + USB_CLOCK, [2.0, 4.5])])
-        else:
-            run.cell(register, "TRELLIS_FF", {}, {"DI": ("input", pad_net)})
-            run.timing(pad_net, pin + "$tr_io", "O", "<async>",
-                       [(register, "DI", "posedge " + USB_CLOCK, [3.0, 3.0])])
-
-    # SDRAM clock forwarded on the shifted PLL output, every other pin registered
-    run.cell("clocks.main_pll", "EHXPLLL",
-             {"CLKI_DIV": format(1, "032b"), "CLKFB_DIV": format(5, "032b"), "CLKOP_DIV": format(4, "032b"),
-              "CLKOS_DIV": format(5, "032b"), "CLKOS_CPHASE": format(4, "032b"), "CLKOS_FPHASE": format(0, "032b"),
-              "CLKOS3_DIV": format(5, "032b"), "CLKOS3_CPHASE": format(7, "032b"),
-              "CLKOS3_FPHASE": format(0, "032b")}, {})
-    run.cell("sdram_clk$tr_io", "TRELLIS_IO", {"DIR": "OUTPUT"}, {"B": ("inout", "sdram_clk")})
-    run.cell("sdram_clk$tr_io$IOL", "SIOLOGIC", {"MODE": "IDDRX1_ODDRX1"},
-             {"CLK": ("input", SDRAM_SHIFT_CLOCK)})
-    for number in range(56):
-        pin = "sdram_pin%d$tr_io" % number
-        data = number < 32
-        run.cell(pin, "TRELLIS_IO", {"DIR": "BIDIR" if data else "OUTPUT"}, {"B": ("inout", pin)})
-        ports = {"CLK": ("input", SDRAM_CLOCK), "TXDATA0": ("input", pin + "_out")}
-        if data:
-            ports["INFF"] = ("output", pin + "_in")
-        run.cell(pin + "$IOL", "SIOLOGIC", {"MODE": "IREG_OREG" if data else "OREG"}, ports)
-        run.timing(pin + "_out", pin + "_out_register", "Q", "posedge " + SDRAM_CLOCK,
-                   [(pin + "$IOL", "TXDATA0", "posedge " + SDRAM_CLOCK, [1.9, 2.0])])
-        if data:
-            run.cell(pin + "_read", "TRELLIS_FF", {}, {"M": ("input", pin + "_in")})
-            run.timing(pin + "_in", pin + "$IOL", "INFF", "posedge " + SDRAM_CLOCK,
-                       [(pin + "_read", "M", "posedge " + SDRAM_CLOCK, [1.4, 1.5])])
-
-    # MDIO not fitted
-    for side in ("left", "right"):
-        run.cell("phy_mdc_%s$tr_io" % side, "TRELLIS_IO", {"DIR": "OUTPUT"},
-                 {"I": ("input", "$PACKER_GND_NET"), "B": ("inout", "phy_mdc_" + side)})
-        run.cell("phy_mdio_%s$tr_io" % side, "TRELLIS_IO", {"DIR": "INPUT"},
-                 {"O": ("output", "phy_mdio_%s$TRELLIS_IO_IN" % side), "B": ("inout", "phy_mdio_" + side)})
-    return run
+    for pin in ("usb_rxf_n", "usb_txe_n"):
+        for register in registers_from_pad(routed, pin):
+            for endpoint in endpoints_at(report, register):
+                endpoint["delay"] = [min(value, PASSING_INPUT) for value in endpoint["delay"]]
 
 
 def write(name, data):
     data = dict(data, generated_by="tests/cases/release/make_budget_cases.py")
-    (HERE / name).write_text(json.dumps(data, sort_keys=True) + "\n")
+    (HERE / name).write_text(json.dumps(data, sort_keys=True, separators=(",", ":")) + "\n")
 
 
 def main():
-    report, routed = passing_run().files()
+    parser = argparse.ArgumentParser(description="Write the I/O budget cases from a routed run.")
+    parser.add_argument("--report", required=True, help="nextpnr report with detailed net timings")
+    parser.add_argument("--routed", required=True, help="routed netlist")
+    parser.add_argument("--route-delays", required=True, help="route delay dump of flow/route_delays.py")
+    options = parser.parse_args()
+
+    report, routed, delays = cut_down(load(options.report), load(options.routed), load(options.route_delays))
+    clear_known_misses(report, routed)
     write("budget_routed.json", routed)
     write("budget_passing_report.json", report)
+    write("budget_route_delays.json", delays)
 
-    # Route delays of the receive pins, 0.1 ns pad to IDDRX1F and 0.3 ns of
-    # receive clock where it runs on general routing
-    sinks = []
-    for port in range(8):
-        for pin in ["rgmii_rxd[%d]" % (4 * port + bit) for bit in range(4)] + ["rgmii_rx_ctl[%d]" % port]:
-            sinks.append([pin + "$tr_io$IOL", "DI", 100])
-            sinks.append([pin + "$tr_io$IOL", "CLK", 300])
-    write("budget_route_delays.json", {"unit": "ps", "nets": {"receive_pins": ["pads", "O", sinks]}})
+    # Report faults, each on a row of its own
+    faults = copy.deepcopy(report)
 
-    # The receive path of one data pin is missing from the report
-    missing = copy.deepcopy(report)
-    missing["detailed_net_timings"] = [net for net in missing["detailed_net_timings"]
-                                       if net["net"] != "rgmii_rxd[5]$TRELLIS_IO_IN"]
-    write("budget_missing_path_report.json", missing)
+    # The receive path of rgmii_rxd[5] missing
+    iol = pad_of(routed, "rgmii_rxd[5]") + "$IOL"
+    faults["detailed_net_timings"] = [net for net in faults["detailed_net_timings"]
+                                      if not (net["driver"] == iol and net["port"] == "INDD")]
 
-    # WR# leaves 1.2 ns later than its budget allows
-    slow = copy.deepcopy(report)
-    for net in slow["detailed_net_timings"]:
-        if net["net"] == "usb_wr_n$TRELLIS_IO_OUT":
-            net["endpoints"][0]["delay"] = [5.4, 5.5]
-    write("budget_slow_output_report.json", slow)
+    # OE# from its fabric flip-flop, 2 ns later than the budget allows
+    for endpoint in endpoints_at(faults, pad_of(routed, "usb_oe_n"), "I"):
+        endpoint["delay"] = [value + 2.0 for value in PASSING_OUTPUT]
 
     # One SDRAM output register reached 10.5 ns after sdram_clk
-    late = copy.deepcopy(report)
-    for net in late["detailed_net_timings"]:
-        if net["net"] == "sdram_pin40$tr_io_out":
-            net["endpoints"][0]["delay"] = [10.4, 10.5]
-    write("budget_sdram_late_report.json", late)
+    for endpoint in endpoints_at(faults, pad_of(routed, "sdram_addr[3]") + "$IOL", "TXDATA0"):
+        endpoint["delay"] = [10.4, 10.5]
 
-    # Receive clock of port 2 moved to general routing
-    general = copy.deepcopy(routed)
-    cells = general["modules"]["top"]["cells"]
-    netnames = general["modules"]["top"]["netnames"]
-    netnames["rgmii_rxc[2]$TRELLIS_IO_IN"] = {"bits": [9999]}
-    for name, cell in cells.items():
-        if name.startswith(("rgmii_rxd[8]", "rgmii_rxd[9]", "rgmii_rxd[10]", "rgmii_rxd[11]",
-                            "rgmii_rx_ctl[2]")) and cell["type"] == "IOLOGIC":
-            cell["connections"]["CLK"] = [9999]
-    write("budget_general_clock_routed.json", general)
+    # SIWU#'s output register reached 16.7 ns after usb_clk. The RD# and WR#
+    # registers are also reached from the RXF# and TXE# pads, so a late
+    # arrival there would fail those rows as well.
+    for endpoint in endpoints_at(faults, pad_of(routed, "usb_siwu_n") + "$IOL", "TXDATA0"):
+        endpoint["delay"] = [16.6, 16.7]
+    write("budget_faults_report.json", faults)
 
-    # RD# from the output register of its I/O cell, arriving 14 ns after usb_clk
-    registered = copy.deepcopy(routed)
-    netnames = registered["modules"]["top"]["netnames"]
-    netnames["usb_rd_n_register_in"] = {"bits": [9997]}
-    netnames[USB_CLOCK] = netnames.get(USB_CLOCK, {"bits": [9996]})
-    registered["modules"]["top"]["cells"]["usb_rd_n$tr_io$IOL"] = {
-        "type": "SIOLOGIC", "attributes": {}, "parameters": {"MODE": "OREG"},
-        "port_directions": {"CLK": "input", "TXDATA0": "input"},
-        "connections": {"CLK": netnames[USB_CLOCK]["bits"], "TXDATA0": [9997]}}
-    write("budget_usb_register_routed.json", registered)
-    register_report = copy.deepcopy(report)
-    register_report["detailed_net_timings"].append({
-        "net": "usb_rd_n_register_in", "driver": "host.rd_n_next", "port": "F", "event": "posedge " + USB_CLOCK,
-        "endpoints": [{"cell": "usb_rd_n$tr_io$IOL", "port": "TXDATA0", "event": "posedge " + USB_CLOCK,
-                       "delay": [13.9, 14.0]}]})
-    write("budget_usb_register_report.json", register_report)
-    late_register = copy.deepcopy(register_report)
-    late_register["detailed_net_timings"][-1]["endpoints"][0]["delay"] = [16.6, 16.7]
-    write("budget_usb_register_late_report.json", late_register)
+    # Netlist faults, each on a row of its own
+    faults = copy.deepcopy(routed)
+    fault_delays = copy.deepcopy(delays)
+    cells = module_of(faults)["cells"]
+
+    # Receive clock of port 2 on general routing, straight from its pad
+    clock_pad = pad_of(faults, "rgmii_rxc[2]")
+    sinks = []
+    for pin in receive_pins(2):
+        iol = pad_of(faults, pin) + "$IOL"
+        cells[iol]["connections"]["CLK"] = list(cells[clock_pad]["connections"]["O"])
+        sinks.append([iol, "CLK", GENERAL_CLOCK_PS])
+    for net in fault_delays["nets"].values():
+        net[2] = [sink for sink in net[2] if sink[:2] not in [entry[:2] for entry in sinks]]
+        if net[:2] == [clock_pad, "O"]:
+            net[2] += sinks
+
+    # The DCCA of port 3 fed from the clock pad of port 4
+    other_pad = cells[pad_of(faults, "rgmii_rxc[4]")]["connections"]["O"]
+    buffer = cells[pad_of(faults, "rgmii_rxd[12]") + "$IOL"]["connections"]["CLK"]
+    for cell in cells.values():
+        if cell["type"] == "DCCA" and cell["connections"]["CLKO"] == buffer:
+            cell["connections"]["CLKI"] = list(other_pad)
+
+    # usb_data[3] without its input register
+    iol = cells[pad_of(faults, "usb_data[3]") + "$IOL"]
+    del iol["parameters"]["FF.INREGMODE"]
+    del iol["connections"]["INFF"]
+    del iol["port_directions"]["INFF"]
+
+    # The usb_data[5] package net on no pad
+    cells[pad_of(faults, "usb_data[5]")]["connections"]["B"] = [new_net(faults, "usb_data[5] moved")]
 
     # MDC driven from a register
-    driven = copy.deepcopy(routed)
-    driven["modules"]["top"]["netnames"]["mdc_register_q"] = {"bits": [9998]}
-    driven["modules"]["top"]["cells"]["phy_mdc_left$tr_io"]["connections"]["I"] = [9998]
-    write("budget_mdc_driven_routed.json", driven)
-
+    cells[pad_of(faults, "phy_mdc_left")]["connections"]["I"] = [new_net(faults, "mdc_register_q")]
+    write("budget_faults_routed.json", faults)
+    write("budget_faults_route_delays.json", fault_delays)
 
 if __name__ == "__main__":
     main()
