@@ -10,18 +10,22 @@ starts from the figures of the part at the other end of the board trace,
 adds the board, the device I/O cell and the routed delay inside the device,
 and gives the margin that is left at the pins. Delays are in nanoseconds. A
 figure taken from the other part, the board or the clock network is assumed,
-and is marked so in the tables. Every other figure comes from one of two
+and is marked so in the tables. Every other figure comes from one of three
 sources:
 
 * the Project Trellis timing database for speed grade 8, table of cell
   timings, entries for the cell types PIO (LVCMOS25 and LVCMOS33), IOLOGIC
-  (IDDRX1F, ODDRX1F and OREG modes) and SLOGICB, worst of the three corners,
+  (IDDRX1F, ODDRX1F, OREG, TSREG and IREG modes) and SLOGICB, worst of the
+  three corners,
 * the routed nextpnr report of the full design (``report.json`` of a seed
   run, with ``--detailed-timing-report``), which gives the earliest and latest
-  arrival at every cell input after the launching clock edge.
+  arrival at every register input after the launching clock edge,
+* the route delay dump of the same run (``route_delays.json``, written by
+  flow/route_delays.py from the routed netlist), which gives nextpnr's routed
+  delay into every cell input.
 
 nextpnr treats the ECP5 clock networks as ideal and the Trellis database has
-no figure for them, so the insertion delay of a primary clock is assumed.
+no figure for them, so the delay of a DCCA and a primary network is assumed.
 The figures are kept in the tables of this document and nowhere else.
 tests/release/io_budget.py reads them from here, checks the device figures
 against the Trellis database and recomputes every margin from a routed run.
@@ -71,17 +75,38 @@ delay, which is added below as an assumed figure.
 -------------
 
 Each PHY sends RXD and RX_CTL on both edges of RXC and delays RXC inside the
-PHY, so the clock arrives near the middle of the data eye. RXC enters on a
-PCLKT pin and reaches the I/O cells either over a primary clock network or
-over general routing. The check finds which one from the clock net of each
-routed I/O cell. nextpnr takes a primary network as ideal, so its insertion
-delay is assumed. On general routing the clock has a routed delay c to each
-I/O cell, which the check takes from nextpnr's route delay dump
-(flow/route_delays.py, the same dump as the crossing check uses). nextpnr
-gives one delay, at the slow corner, so the fast corner is taken as c less an
-assumed spread. Each data pin is captured in its own
-I/O cell by an IDDRX1F, after a DELAYG whose routed setting is read from the
-routed netlist.
+PHY, so the clock arrives near the middle of the data eye. Each data pin is
+captured in its own I/O cell by an IDDRX1F, after a DELAYG whose routed
+setting is read from the routed netlist. RXC enters on a PCLKT pin, passes
+the DCCA clocks.receive[n].buffer and reaches the I/O cells of its port as
+rx_clk[n] on a primary network.
+
+The check follows the clock input of each receive I/O cell back to its
+driver. When that is a DCCA, it follows the DCCA input on to its driver. The
+trace must end at the output of the rgmii_rxc[n] pad, and the check fails
+otherwise. A clock that reaches the I/O cells straight from the pad is on
+general routing and is timed with its routed delay c into each I/O cell. The
+clock path from the pad is made up as listed below.
+
+===========================  ===========================  =====================
+Part of the clock path       Figure                       Source
+===========================  ===========================  =====================
+pad buffer                   pio25_in_min, pio25_in_max   Trellis database
+pad to DCCA input            routed delay p               route delay dump
+DCCA and primary network     primary_insertion_min,       assumed
+                             primary_insertion_max
+pad to I/O cell, general     routed delay c, less         route delay dump,
+routing                      general_clock_spread at the  spread assumed
+                             fast corner
+===========================  ===========================  =====================
+
+nextpnr 0.11.1 gives the DCCA no delay from CLKI to CLKO, and its route
+delay dump gives 0 ps at every sink of rx_clk[n], because it does not model
+the global networks. The Trellis database has no entry for the DCCA or the
+networks. Both parts are therefore assumed, as one figure. The data route r
+is the sum of the two routed hops in the I/O cell, pad to PADDI and INDD to
+DI, from the same dump. nextpnr gives one delay per hop, at the slow corner,
+and it is used at both corners.
 
 The receive figures are listed below.
 
@@ -102,6 +127,10 @@ general_clock_spread   0.300    shortening of a routed receive clock at the
 delay_tap              0.025    DELAYG step, assumed
 =====================  =======  ===============================================
 
+The insertion figures are those first taken for the whole path from the pin
+buffer. They now start at the DCCA input, and the routed pad to DCCA delay is
+added to them.
+
 3.2 Budget
 ----------
 
@@ -111,18 +140,19 @@ hold window after it.
 * Setup window: 2.000 - 0.200 - 0.500 - 0.100 = 1.200 ns.
 * Hold window: 3.600 - 2.000 - 0.200 - 0.500 - 0.100 = 0.800 ns.
 
-Inside the device the data path is the pad buffer, the routed pad to
-IDDRX1F delay r and the DELAYG setting d. The clock path is the pad buffer
-and the clock insertion delay. r is taken from the route delay dump, because
+Inside the device the data path is the pad buffer, the routed data delay r
+and the DELAYG setting d. r is taken from the route delay dump, because
 nextpnr's arrival at the IDDRX1F input starts at the receive clock pin. It
 holds the clock's own routed delay and 0.5 ns of clock-to-output that nextpnr
 gives the pad path, which the pad buffer figure above already covers.
 
 * Data path: 0.826 + r + d to 0.876 + r + d.
-* Clock path on a primary network: 0.826 + 1.000 = 1.826 to 0.876 + 2.000 =
-  2.876.
-* Setup margin: 1.200 - 0.305 - (0.876 + r + d - 1.826) = 1.845 - r - d.
-* Hold margin: 0.800 - 0.197 - (2.876 - 0.826 - r - d) = r + d - 1.447.
+* Clock path on a primary network: 0.826 + p + 1.000 = 1.826 + p to 0.876 +
+  p + 2.000 = 2.876 + p.
+* Setup margin: 1.200 - 0.305 - (0.876 + r + d - 1.826 - p) = 1.845 + p - r
+  - d.
+* Hold margin: 0.800 - 0.197 - (2.876 + p - 0.826 - r - d) = r + d - p -
+  1.447.
 * Clock path on general routing: 0.826 + c - 0.300 to 0.876 + c, so the
   setup margin is 1.200 - 0.305 - (0.876 + r + d - 0.526 - c) = 0.545 - r -
   d + c and the hold margin 0.800 - 0.197 - (0.876 + c - 0.826 - r - d) =
@@ -139,12 +169,12 @@ and the same window is taken for the falling edge.
 The RTL asks for DEL_MODE SCLK_CENTERED, but the routed I/O cells hold
 DELAY.DEL_VALUE 0, so that preset does not reach the bitstream in this flow,
 and a data delay has to be set as USER_DEFINED with a DEL_VALUE. On a primary
-network a data delay between 1.347 ns and 1.745 ns closes both sides at r =
-0.100 ns, and 62 taps (1.550 ns) leave 0.195 ns of setup and 0.203 ns of hold
-margin. On general routing each pin needs its own delay, from 0 up to 0.545 +
-c - r, and at least c - r - 0.553. The delay tap and the clock insertion delay are both assumed, so the
-setting must be confirmed on the board. The routed figures are given in
-section 9.
+network the routed run of section 9 has r = 0.150 ns and p = 0.250 ns on
+every receive pin. A data delay between 1.547 ns and 1.945 ns then closes
+both sides, and 70 taps (1.750 ns) leave 0.195 ns of setup and 0.203 ns of
+hold margin. On general routing each pin needs its own delay, from 0 up to
+0.545 + c - r, and at least c - r - 0.553. The delay tap and the insertion
+delay are both assumed, so the setting must be confirmed on the board.
 
 4 RGMII transmit
 ================
@@ -192,17 +222,26 @@ arrangement.
 -------------
 
 The bridge chip drives a 60 MHz CLKOUT and samples and drives every bridge
-signal on its rising edge. An output whose I/O cell holds an output or enable
-register (OREG or TSREG mode) is launched from that register, and the check
-then takes the register's clock-to-output from the Trellis database in place
-of a routed delay and checks the fabric path into the register against the
-usb_clk period. An output without one is timed over its routed path. CLKOUT enters the bridge PLL, whose feedback is
+signal on its rising edge. CLKOUT enters the bridge PLL, whose feedback is
 taken from the usb_clk network, so the usb_clk registers see CLKOUT delayed
-by the pad buffer and the PLL phase error. Every device output (RD#, WR#,
-OE#, SIWU#, the data and the data enables) leaves from a register in its own
+by the pad buffer and the PLL phase error. Every device output but OE# (RD#,
+WR#, SIWU#, the data and the data enables) leaves from a register in its own
 I/O cell, and the data from the chip is caught by an input register in the
 same cell. RXF# and TXE# are used in the fabric in the cycle they arrive,
 because the write strobe and the byte for the next cycle depend on them.
+
+The data pins are bidirectional buffers instantiated in usb_io
+(usb_pins.data_register[n].buffer), so nextpnr gives their I/O cells those
+names and not the names of the cells that it inserts itself. The check
+therefore finds the pad of every pin by its package net (usb_data[n],
+usb_rd_n), and the I/O logic beside it by nextpnr's suffix $IOL. An output
+is taken as launched from an I/O register when the I/O logic has OUTREG (or
+TSREG for an enable) in FF mode. The check then takes the register's
+clock-to-output from the Trellis database, adds the routed hop a from the
+I/O logic to the pad, and checks the fabric path into the register against
+the usb_clk period. An output without such a register is timed over its
+routed path from usb_clk to the pad. A data pin must have its input register
+(FF.INREGMODE FF) on usb_clk, and the check fails otherwise.
 
 The pin registers of usb_io are listed below. Each is loaded every usb_clk
 cycle with the next value that host_bridge computes for its fabric copy, so
@@ -248,34 +287,48 @@ The I/O register figures of the bridge are those of section 2.
 
 Times are taken from a CLKOUT edge at the chip. The usb_clk registers are
 clocked 0.500 + 0.921 - 0.200 = 1.221 ns to 0.500 + 0.970 + 0.200 = 1.670 ns
-after it. The margins at the pins are fixed by the I/O cells and are listed
-below.
+after it. The margins at the pins are set by the I/O cells and two routed
+hops, a from the I/O logic to the pad and q from the pad to the input
+register, both from the route delay dump. They are listed below.
 
-==================  ================================================  =======
-Check               Arithmetic                                        Margin
-==================  ================================================  =======
-output setup        16.667 - 8.000 - (1.670 + 1.018 + 2.193 + 0.500)  3.286
-output hold         1.221 + 1.018 + 1.819 + 0.500 - 0.000             4.558
-enable setup        16.667 - 8.000 - (1.670 + 0.763 + 2.542 + 0.500)  3.192
-data input setup    16.667 + 1.221 - (0.500 + 7.150 + 0.970 + 0.317)  8.951
-data input hold     0.500 + 1.000 + 0.921 - (1.670 + 0.258)           0.493
-==================  ================================================  =======
+================  ==========================================================  ===========
+Check             Arithmetic                                                  Margin
+================  ==========================================================  ===========
+output setup      16.667 - 8.000 - (1.670 + 1.018 + a + 2.193 + 0.500)        3.286 - a
+output hold       1.221 + 1.018 + a + 1.819 + 0.500 - 0.000                   4.558 + a
+enable setup      16.667 - 8.000 - (1.670 + 0.763 + a + 2.542 + 0.500)        3.192 - a
+enable hold       1.221 + 0.763 + a + 2.113 + 0.500 - 0.000                   4.597 + a
+data input setup  16.667 + 1.221 - (0.500 + 7.150 + 0.970 + q + 0.317)        8.951 - q
+data input hold   0.500 + 1.000 + 0.921 + q - (1.670 + 0.258)                 0.493 + q
+================  ==========================================================  ===========
 
-Two fabric paths remain. The I/O registers must meet usb_clk at the I/O
+Three fabric paths remain. The I/O registers must meet usb_clk at the I/O
 cell, so the routed arrival at an output register may be at most
 16.667 - 0.113 = 16.554 ns and at an enable register 16.667 - 0.155 =
-16.512 ns. RXF# and TXE# pass the pad buffer and the fabric to registers
-in the slices and in the I/O cells. Their routed arrival b after the pad
-buffer must meet 0.500 + 7.150 + 0.970 + b + 0.287 <= 16.667 + 1.221, so b
-may be at most 8.981 ns, and their hold needs b of at least -0.519 ns.
+16.512 ns. The data caught by an input register must reach the registers it
+feeds within 16.667 - 0.287 = 16.380 ns. RXF# and TXE# pass the pad buffer
+and the fabric to registers in the slices and in the I/O cells. Their
+routed arrival b after the pad buffer must meet 0.500 + 7.150 + 0.970 + b +
+0.287 <= 16.667 + 1.221, so b may be at most 8.981 ns, and their hold needs
+b of at least -0.519 ns.
+
+nextpnr lists a register input once for each clock that launches a path to
+it, but its report names only the first launching clock of each net. The
+check therefore takes the earliest and the latest of all the entries of an
+input. At the bridge registers the later entry is the path from the RXF# or
+TXE# pad. The ``<async>`` to usb_clk critical path of the run in section 9
+starts at the TXE# pad and ends at the enable register of usb_data[7] after
+15.470 ns, which is the arrival taken for TXE# there. The same arrival is
+then also taken for the fabric path into the register, which is the safe
+side.
 
 5.3 Output registers
 --------------------
 
-With the outputs in I/O registers, a = 1.018 ns for data and the strobes and
-0.763 ns for the data enables, which leaves 3.286 and 3.192 ns of setup
-margin. The fabric path into the register must arrive within 16.667 - 0.113 =
-16.554 ns (16.512 ns for an enable register).
+With the outputs in I/O registers, the clock-to-output is 1.018 ns for data
+and the strobes and 0.763 ns for the data enables, which leaves 3.286 - a
+and 3.192 - a of setup margin. The fabric path into the register must arrive
+within 16.667 - 0.113 = 16.554 ns (16.512 ns for an enable register).
 
 The routed run of seed 1 (make pnr SEED=1 on the RTL of commit 7052517,
 with the checks run by hand because nextpnr stopped on tx_clk and on the
@@ -365,77 +418,119 @@ then needs a budget of its own.
 ==============
 
 tests/release/io_budget.py reads the figures of this document and a routed
-run (``report.json`` and ``routed.json`` of one seed folder) and prints one
-line per port and direction. It fails in any of these cases:
+run (``report.json``, ``routed.json`` and ``route_delays.json`` of one seed
+folder) and prints one line per port and direction. It fails in any of these
+cases:
 
 1. a figure of this document is missing, given twice or cannot be read,
 2. a device figure differs from the Trellis database, or the database cannot
    be read,
 3. a report, routed netlist or route delay dump is missing or cannot be
    parsed, the report has no detailed net timings, or the dump has no delay
-   for a receive pin that needs one,
-4. an RGMII data pin has no I/O cell, is not captured or launched in it, or
-   is clocked by another clock than its own RXC or tx_clk,
-5. a pin has another I/O standard than the one its budget takes (LVCMOS25
+   for a hop that a budget needs,
+4. the package net of a pin reaches no pad or more than one,
+5. an RGMII data pin is not captured or launched in its I/O cell, a receive
+   clock does not trace back to its own rgmii_rxc[n] pad, directly or
+   through one DCCA, or a transmit pin is clocked by another clock than
+   tx_clk,
+6. a pin has another I/O standard than the one its budget takes (LVCMOS25
    for RGMII, LVCMOS33 for the bridge),
-6. a routed path that a budget needs is missing (a receive pin without its
+7. a usb_data pin has no input register on usb_clk, or its input register
+   feeds no register,
+8. a routed path that a budget needs is missing (a receive pin without its
    pad to IDDRX1F path, an output or enable without a path from usb_clk, a
    bridge input without a path from its pad, an SDRAM register without its
    fabric path),
-7. the SDRAM clock is not forwarded from sdram_clk_shift through an ODDRX1F,
+9. the SDRAM clock is not forwarded from sdram_clk_shift through an ODDRX1F,
    the routed PLL settings cannot be read, fewer SDRAM pins than listed are
    routed, or an SDRAM pin has no output register or another clock,
-8. an MDIO pin is driven or sampled,
-9. any margin of sections 3 to 7 is negative.
+10. an MDIO pin is driven or sampled,
+11. any margin of sections 3 to 7 is negative.
 
 With ``--table`` the check also writes the worst margin of each interface
 and check as a table for a run record. ``make io-budget`` writes it to
-build/release/io_budget.rst. It runs the check on cases written by
-tests/cases/release/make_budget_cases.py and then on the committed seed. It
-must pass on the passing case and on a case with RD# in an I/O register, and
-must fail, with the expected line, on each of these: the receive path of
-rgmii_rxd[5] removed, WR# arriving late, an SDRAM output register reached
-late, the receive clock of port 2 on general routing, MDC driven from a
-register, and RD#'s I/O register reached late.
+build/release/io_budget.rst. It runs the check on three cases in
+tests/cases/release/ and then on the committed seed. The cases are cut down
+by make_budget_cases.py from a routed run to the cells, report entries and
+route delays that the check reads. The committed ones come from seed 1 of
+commit fa1f060. In the passing case the known misses of that run are
+cleared: every receive pin gets 70 delay taps, OE# reaches its pad 3.5 ns
+after usb_clk, and no path from the RXF# or TXE# pad arrives later than
+8.5 ns. The check must pass on it. The two fault cases each hold several
+faults on separate rows, and the check must fail each of them with its
+expected line and no other. The faults are listed below.
+
+==========================  =================================================
+Case                        Fault and expected line
+==========================  =================================================
+budget_faults_report        receive path of rgmii_rxd[5] removed (rgmii
+                            receive port 1), OE# 2 ns late at its pad (usb
+                            output usb_oe_n setup), SIWU# register reached
+                            after 16.7 ns (usb output usb_siwu_n register),
+                            an SDRAM output register reached after 10.5 ns
+                            (sdram output registers)
+budget_faults_routed        port 2 clocked from its pad on general routing
+                            with 1.0 ns of routed clock (rgmii receive port 2
+                            setup), the DCCA of port 3 fed from rgmii_rxc[4]
+                            (rgmii receive port 3), usb_data[3] without its
+                            input register (usb input usb_data[3]), the
+                            usb_data[5] net on no pad (three usb_data[5]
+                            lines), MDC driven from a register (mdio left)
+==========================  =================================================
+
+The SIWU# register carries the late-register fault because the RD# and WR#
+registers are also reached from the RXF# and TXE# pads, whose rows would
+then fail as well.
 
 9 Routed figures
 ================
 
-The check was run on seed 1 of the routed design at commit 4ec98d9
-(``python3 tests/release/io_budget.py --report
-build/flow/seed1/report.json``, with the commit's routed results and the
-route delays dumped from its routed netlist). It gives 76 passing and 24
+The check of commit 3abf4be was run on the routed results of seed 1 of
+commit fa1f060, the committed seed of record 2026-12-22-release-pnr-fa1f060
+(``python3 tests/release/io_budget.py`` with that run's ``report.json``,
+``routed.json`` and ``route_delays.json``). It gives 116 passing and 11
 failing lines, summarized below.
 
-=====================  =====================  ===========  ====================
-Interface              Check                  Worst ns     Cause
-=====================  =====================  ===========  ====================
-RGMII receive          setup                  0.645        --
-RGMII receive          hold                   -0.884       clock 1.537 ns late
-                                                           at rx_ctl[4], no
-                                                           data delay
-RGMII transmit         skew                   0.266        --
-RGMII transmit         register               5.993        --
-USB outputs            setup, strobes         -3.153       fabric registers
-USB outputs            setup, data            -8.342       answer memory to
-                                                           pad
-USB outputs            setup, enables         -4.990       fabric registers
-USB inputs             setup                  1.157        --
-USB inputs             hold                   1.525        --
-SDRAM                  write setup            4.847        --
-SDRAM                  write hold             1.101        --
-SDRAM                  read setup             0.777        --
-SDRAM                  read hold              3.721        --
-SDRAM                  register paths         4.732        --
-MDIO                   not fitted             --           --
-=====================  =====================  ===========  ====================
+================  ================  ========  =================================
+Interface         Check             Worst ns  Cause
+================  ================  ========  =================================
+RGMII receive     setup             1.945     --
+RGMII receive     hold              -1.547    0 delay taps on every pin, all
+                                              eight ports
+RGMII transmit    skew              0.266     --
+RGMII transmit    register          5.330     --
+USB outputs       register          1.187     --
+USB outputs       setup             -1.528    usb_oe_n from its fabric
+                                              flip-flop, 5.832 ns to the pad
+USB outputs       hold              4.658     --
+USB outputs       enable register   1.042     --
+USB outputs       enable setup      3.142     --
+USB outputs       enable hold       4.647     --
+USB inputs        setup             -6.489    usb_txe_n, 15.470 ns to the
+                                              usb_data[7] enable register
+                                              (usb_rxf_n -5.702, 14.683 ns to
+                                              the RD# register)
+USB inputs        hold              0.543     --
+USB inputs        register          12.176    --
+SDRAM             write setup       4.847     --
+SDRAM             write hold        1.101     --
+SDRAM             read setup        0.777     --
+SDRAM             read hold         3.721     --
+SDRAM             output registers  4.643     --
+SDRAM             input registers   7.006     --
+MDIO              not fitted        --        --
+================  ================  ========  =================================
 
-Every receive clock of that run is on general routing, and every data pin has
-0 delay taps. The receive clock reaches the I/O cells of its own port 0.200
-to 1.537 ns after its pad, and five of the eight ports miss hold (ports 1,
-3, 4, 6 and 7, by 0.031 to 0.884 ns). The routed PLL sets sdram_clk_shift 7.500 ns behind sdram_clk
-(CLKOS3_CPHASE 7, CLKOS3_FPHASE 6), the 270-degree setting of the Clock and
-Reset Plan (section 2), and not the 6.0 ns chosen in the Trace Capture and
-Readout document. The SDRAM margins above are for 7.500 ns. The assumed
-figures are marked in sections 3 to 6, and none of them has been measured on
-a board.
+Every receive clock of that run is on a primary network through its DCCA,
+and the routed pad to DCCA delay is 0.250 ns on every port. Every receive
+data pin has r = 0.150 ns and 0 delay taps, so every port misses hold by
+the same 1.547 ns and needs the data delay of section 3.2. The eleven
+failing lines are the eight receive holds and the setups of usb_oe_n,
+usb_rxf_n and usb_txe_n. Every usb_data pin has its three I/O registers.
+The routed hop a is 0.100 ns to the data output and 0.050 ns to the enable,
+and q is 0.050 ns. The routed PLL sets
+sdram_clk_shift 7.500 ns behind sdram_clk (CLKOS3_CPHASE 7, CLKOS3_FPHASE
+6), the 270-degree setting of the Clock and Reset Plan (section 2), and not
+the 6.0 ns chosen in the Trace Capture and Readout document. The SDRAM
+margins above are for 7.500 ns. The assumed figures are marked in sections 3
+to 6, and none of them has been measured on a board.
