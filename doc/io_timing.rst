@@ -289,7 +289,8 @@ Times are taken from a CLKOUT edge at the chip. The usb_clk registers are
 clocked 0.500 + 0.921 - 0.200 = 1.221 ns to 0.500 + 0.970 + 0.200 = 1.670 ns
 after it. The margins at the pins are set by the I/O cells and two routed
 hops, a from the I/O logic to the pad and q from the pad to the input
-register, both from the route delay dump. They are listed below.
+register, both from the route delay dump. The input delay setting of the I/O
+cell, if any, is added to q. The margins are listed below.
 
 ================  ==========================================================  ===========
 Check             Arithmetic                                                  Margin
@@ -467,6 +468,8 @@ budget_faults_report        receive path of rgmii_rxd[5] removed (rgmii
                             receive port 1), OE# 2 ns late at its pad (usb
                             output usb_oe_n setup), SIWU# register reached
                             after 16.7 ns (usb output usb_siwu_n register),
+                            the register behind the input register of
+                            usb_data[1] on core_clk (usb input usb_data[1]),
                             an SDRAM output register reached after 10.5 ns
                             (sdram output registers)
 budget_faults_routed        port 2 clocked from its pad on general routing
@@ -474,8 +477,10 @@ budget_faults_routed        port 2 clocked from its pad on general routing
                             setup), the DCCA of port 3 fed from rgmii_rxc[4]
                             (rgmii receive port 3), usb_data[3] without its
                             input register (usb input usb_data[3]), the
-                            usb_data[5] net on no pad (three usb_data[5]
-                            lines), MDC driven from a register (mdio left)
+                            input register of usb_data[6] feeding nothing
+                            (usb input usb_data[6]), the usb_data[5] net on
+                            no pad (three usb_data[5] lines), MDC driven from
+                            a register (mdio left)
 ==========================  =================================================
 
 The SIWU# register carries the late-register fault because the RD# and WR#

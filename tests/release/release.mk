@@ -73,7 +73,8 @@ io-budget:
 	grep -q 'FAIL usb output usb_oe_n setup' $(RELEASE)/io_budget_report_faults.txt
 	grep -q 'FAIL usb output usb_siwu_n register' $(RELEASE)/io_budget_report_faults.txt
 	grep -q 'FAIL sdram output registers' $(RELEASE)/io_budget_report_faults.txt
-	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_report_faults.txt) -eq 4
+	grep -q 'FAIL usb input usb_data\[1\]: .* takes the data on .*core_clk' $(RELEASE)/io_budget_report_faults.txt
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_report_faults.txt) -eq 5
 	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
 	    --routed $(RELEASE_CASES)/budget_faults_routed.json \
 	    --route-delays $(RELEASE_CASES)/budget_faults_route_delays.json > $(RELEASE)/io_budget_netlist_faults.txt
@@ -81,8 +82,9 @@ io-budget:
 	grep -q 'FAIL rgmii receive port 3: .* from rgmii_rxc\[4\]' $(RELEASE)/io_budget_netlist_faults.txt
 	grep -q 'FAIL usb input usb_data\[3\]: .* no input register' $(RELEASE)/io_budget_netlist_faults.txt
 	grep -q 'FAIL usb output usb_data\[5\]: net usb_data\[5\] reaches 0 I/O cells' $(RELEASE)/io_budget_netlist_faults.txt
+	grep -q 'FAIL usb input usb_data\[6\]: .* reaches no register' $(RELEASE)/io_budget_netlist_faults.txt
 	grep -q 'FAIL mdio left' $(RELEASE)/io_budget_netlist_faults.txt
-	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_netlist_faults.txt) -eq 7
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_netlist_faults.txt) -eq 8
 	python3 tests/release/io_budget.py --report $(FLOW)/seed$(SEED)/report.json --table $(RELEASE)/io_budget.rst \
 	    > $(RELEASE)/io_budget.txt; status=$$?; cat $(RELEASE)/io_budget.txt; exit $$status
 

@@ -228,6 +228,12 @@ def main():
     # arrival there would fail those rows as well.
     for endpoint in endpoints_at(faults, pad_of(routed, "usb_siwu_n") + "$IOL", "TXDATA0"):
         endpoint["delay"] = [16.6, 16.7]
+    # The register behind usb_data[1]'s input register clocked by core_clk
+    cells = module_of(routed)["cells"]
+    captured = cells[pad_of(routed, "usb_data[1]") + "$IOL"]["connections"]["INFF"]
+    for name, port in register_closure(cells, captured):
+        for endpoint in endpoints_at(faults, name, port):
+            endpoint["event"] = "posedge $glbnet$clocks.core_clk"
     write("budget_faults_report.json", faults)
 
     # Netlist faults, each on a row of its own
@@ -259,6 +265,9 @@ def main():
     del iol["parameters"]["FF.INREGMODE"]
     del iol["connections"]["INFF"]
     del iol["port_directions"]["INFF"]
+
+    # usb_data[6]'s input register feeding nothing
+    cells[pad_of(faults, "usb_data[6]") + "$IOL"]["connections"]["INFF"] = [new_net(faults, "usb_data[6] held")]
 
     # The usb_data[5] package net on no pad
     cells[pad_of(faults, "usb_data[5]")]["connections"]["B"] = [new_net(faults, "usb_data[5] moved")]
