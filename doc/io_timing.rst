@@ -92,7 +92,7 @@ clock path from the pad is made up as listed below.
 Part of the clock path       Figure                       Source
 ===========================  ===========================  =====================
 pad buffer                   pio25_in_min, pio25_in_max   Trellis database
-pad to DCCA input            routed delay p               route delay dump
+pad to DCCA input            routed delay g               route delay dump
 DCCA and primary network     primary_insertion_min,       assumed
                              primary_insertion_max
 pad to I/O cell, general     routed delay c, less         route delay dump,
@@ -127,9 +127,9 @@ general_clock_spread   0.300    shortening of a routed receive clock at the
 delay_tap              0.025    DELAYG step, assumed
 =====================  =======  ===============================================
 
-The insertion figures are those first taken for the whole path from the pin
-buffer. They now start at the DCCA input, and the routed pad to DCCA delay is
-added to them.
+The insertion figures were first taken for the whole path from the pin
+buffer. They are kept as they were and start at the DCCA input, so the routed
+pad to DCCA delay comes on top of them.
 
 3.2 Budget
 ----------
@@ -147,11 +147,11 @@ holds the clock's own routed delay and 0.5 ns of clock-to-output that nextpnr
 gives the pad path, which the pad buffer figure above already covers.
 
 * Data path: 0.826 + r + d to 0.876 + r + d.
-* Clock path on a primary network: 0.826 + p + 1.000 = 1.826 + p to 0.876 +
-  p + 2.000 = 2.876 + p.
-* Setup margin: 1.200 - 0.305 - (0.876 + r + d - 1.826 - p) = 1.845 + p - r
+* Clock path on a primary network: 0.826 + g + 1.000 = 1.826 + g to 0.876 +
+  g + 2.000 = 2.876 + g.
+* Setup margin: 1.200 - 0.305 - (0.876 + r + d - 1.826 - g) = 1.845 + g - r
   - d.
-* Hold margin: 0.800 - 0.197 - (2.876 + p - 0.826 - r - d) = r + d - p -
+* Hold margin: 0.800 - 0.197 - (2.876 + g - 0.826 - r - d) = r + d - g -
   1.447.
 * Clock path on general routing: 0.826 + c - 0.300 to 0.876 + c, so the
   setup margin is 1.200 - 0.305 - (0.876 + r + d - 0.526 - c) = 0.545 - r -
@@ -169,7 +169,7 @@ and the same window is taken for the falling edge.
 The RTL asks for DEL_MODE SCLK_CENTERED, but the routed I/O cells hold
 DELAY.DEL_VALUE 0, so that preset does not reach the bitstream in this flow,
 and a data delay has to be set as USER_DEFINED with a DEL_VALUE. On a primary
-network the routed run of section 9 has r = 0.150 ns and p = 0.250 ns on
+network the routed run of section 9 has r = 0.150 ns and g = 0.250 ns on
 every receive pin. A data delay between 1.547 ns and 1.945 ns then closes
 both sides, and 70 taps (1.750 ns) leave 0.195 ns of setup and 0.203 ns of
 hold margin. On general routing each pin needs its own delay, from 0 up to
