@@ -3,8 +3,8 @@
 // ---------------------------------------------------------------------------
 module rgmii_io #(
     parameter IO_REGISTERS   = 1,
-    parameter RX_DELAY_MODE  = "SCLK_CENTERED",
-    parameter RX_DELAY_VALUE = 0
+    parameter RX_DELAY_MODE  = "USER_DEFINED",
+    parameter RX_DELAY_VALUE = 70
 ) (
     input  wire       rgmii_rxc,
     input  wire [3:0] rgmii_rxd,
@@ -30,7 +30,10 @@ module rgmii_io #(
     // Receive
     // =======================================================================
     // The PHY delays RXC into the data eye, so the input delay only has to
-    // cancel the clock insertion delay of the primary clock network.
+    // cancel the clock insertion delay of the primary clock network. The
+    // SCLK_CENTERED preset does not reach the bitstream in this flow, so the
+    // 70 taps (1.75 ns) are set by hand. They centre the window on the
+    // assumed insertion delay and must be confirmed on the board.
     wire [4:0] rx_pins = {rgmii_rx_ctl, rgmii_rxd};
     wire [4:0] rx_rise;
     wire [4:0] rx_fall;
