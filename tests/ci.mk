@@ -16,9 +16,14 @@ ci:
 # Full-size release runs, outside CI
 # ---------------------------------------------------------------------------
 
-RELEASE_STEPS = model test-top-line-rate test-top-lossy test-top-trace-long test-subsystem-long \
-                test-wrapper-builds release-pnr release-checks:serial bitstream:serial
+# Place and route starts first, with its four seeds side by side, and the
+# two full-length top-level runs beside it
+RELEASE_STEPS = release-pnr test-top-line-rate test-top-lossy model test-top-trace-long \
+                test-subsystem-long test-wrapper-builds release-checks:serial bitstream:serial
 
 .PHONY: release
+# The benches that several steps share are built once before the steps start,
+# so that no two steps build them at the same time
 release:
-	python3 scripts/run_steps.py --jobs 3 --logs build/release-steps $(RELEASE_STEPS)
+	$(MAKE) --no-print-directory top-bench $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem
+	JOBS=4 python3 scripts/run_steps.py --jobs 3 --logs build/release-steps $(RELEASE_STEPS)
