@@ -13,7 +13,7 @@ module clock_plant (
     output wire       sdram_clk_shift,
     output wire       main_locked,
 
-    output wire       usb_clk,
+    output wire       usb_clk_global,
     output wire       usb_locked,
 
     output wire [7:0] rx_clk
@@ -93,8 +93,11 @@ module clock_plant (
     // Bridge PLL, 60 MHz in, VCO 600 MHz
     // -----------------------------------------------------------------------
 
-    // Feedback from the global CLKOP net removes the clock-tree insertion
-    // delay, so usb_clk at the flops is aligned with CLKOUT at the pin.
+    // The feedback is taken from the global network after the instantiated
+    // buffer, so the network's insertion delay is removed and usb_clk at the
+    // flops is aligned with CLKOUT at the pin. With the buffer left to
+    // nextpnr, CLKFB stayed on the PLL output ahead of it.
+    wire usb_clk;
     (* FREQUENCY_PIN_CLKI = "60" *)
     (* FREQUENCY_PIN_CLKOP = "60" *)
     (* ICP_CURRENT = "12" *)
@@ -119,7 +122,7 @@ module clock_plant (
         .CLKOP_FPHASE     (0)
     ) usb_pll (
         .CLKI         (usb_clkout),
-        .CLKFB        (usb_clk),
+        .CLKFB        (usb_clk_global),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
         .PHASEDIR     (1'b0),
@@ -140,6 +143,14 @@ module clock_plant (
         .INTLOCK      (),
         .REFCLK       (),
         .CLKINTFB     ()
+    );
+
+    // Its name sorts above the receive buffers, so it takes a network below 8,
+    // which the PLL load on its net needs
+    DCCA usb_buffer (
+        .CLKI (usb_clk),
+        .CE   (1'b1),
+        .CLKO (usb_clk_global)
     );
 
     // -----------------------------------------------------------------------

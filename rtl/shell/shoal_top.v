@@ -69,7 +69,7 @@ module shoal_top #(
         .core_clk        (core_clk),
         .sdram_clk_shift (sdram_clk_shift),
         .main_locked     (main_locked),
-        .usb_clk         (usb_clk),
+        .usb_clk_global  (usb_clk),
         .usb_locked      (usb_locked),
         .rx_clk          (rx_clk)
     );

@@ -118,7 +118,7 @@ module global_networks (
         .core_clk        (core_clk),
         .sdram_clk_shift (sdram_clk_shift),
         .main_locked     (main_locked),
-        .usb_clk         (usb_clk),
+        .usb_clk_global  (usb_clk),
         .usb_locked      (usb_locked),
         .rx_clk          (rx_clk)
     );
