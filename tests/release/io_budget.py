@@ -430,10 +430,50 @@ def rgmii_transmit(design, figure, results):
                        "%s arrives %.3f ns after tx_clk" % (worst[1], worst[0]))
 
 
-def usb_bridge(design, figure, results):
-    # Device clock at the registers, from the bridge clock edge at the chip
+def usb_clock(design, figure):
+    """usb_clk at its registers after the CLKOUT edge at the chip, and the
+    network that carries it."""
+    pll = design.cell("clocks.usb_pll", "EHXPLLL")
+    connections = pll.get("connections", {})
+    for port in ("CLKOP", "CLKFB"):
+        bits = connections.get(port, [])
+        if len(bits) != 1 or not isinstance(bits[0], int):
+            raise CheckError("clocks.usb_pll has no %s net" % port)
+    output = connections["CLKOP"][0]
+    feedback = connections["CLKFB"][0]
+    buffers = [name for name, cell in design.cells.items()
+               if cell["type"] == "DCCA" and cell.get("connections", {}).get("CLKI") == [output]]
+    if len(buffers) != 1:
+        raise CheckError("CLKOP of clocks.usb_pll drives %d DCCAs, not one" % len(buffers))
+    network_bits = design.cells[buffers[0]]["connections"].get("CLKO", [])
+    if len(network_bits) != 1 or not isinstance(network_bits[0], int):
+        raise CheckError("%s drives no network" % buffers[0])
+    network = design.net_names.get(network_bits[0], "net %d" % network_bits[0])
+
     clock_min = figure["board_delay"] + figure["pio33_in_min"] - figure["pll_phase_error"]
     clock_max = figure["board_delay"] + figure["pio33_in_max"] + figure["pll_phase_error"]
+
+    # Feedback from the network cancels its insertion delay, feedback taken
+    # ahead of the DCCA leaves the whole of it on the clock
+    if feedback == network_bits[0]:
+        case = "feedback from %s, insertion cancelled" % network
+    elif feedback == output:
+        clock_min += figure["primary_insertion_min"]
+        clock_max += figure["primary_insertion_max"]
+        case = "feedback ahead of %s, insertion not cancelled" % buffers[0]
+    else:
+        raise CheckError("CLKFB of clocks.usb_pll is on %s, neither CLKOP nor %s"
+                         % (design.net_names.get(feedback, "net %d" % feedback), network))
+    return clock_min, clock_max, network, "usb_clk %.3f to %.3f ns, %s" % (clock_min, clock_max, case)
+
+
+def usb_bridge(design, figure, results):
+    # Device clock at the registers, from the bridge clock edge at the chip
+    try:
+        clock_min, clock_max, network, clocking = usb_clock(design, figure)
+    except CheckError as error:
+        results.problem("usb bridge clock", str(error))
+        return
     required = figure["usb_period"] - figure["chip_setup"]
 
     # Outputs and the data enables
@@ -443,24 +483,24 @@ def usb_bridge(design, figure, results):
             try:
                 pad = design.io_type(pin, "LVCMOS33")
                 registered = design.io_register(pad, "TSDATA0" if port == "T" else "TXDATA0",
-                                                "clocks.usb_clk", figure["usb_period"], figure)
+                                                network, figure["usb_period"], figure)
                 if registered is not None:
                     register_port = "IOLTO" if port == "T" else "IOLDO"
                     early = late = (figure["tsreg_output" if port == "T" else "oreg_output"]
                                     + design.route_delay(pad, register_port))
                 else:
                     net, early, late, _ = design.endpoint(pad, port)
-                    if "clocks.usb_clk" not in net["event"]:
-                        raise CheckError("launched by %s, not usb_clk" % net["event"])
+                    if network not in net["event"]:
+                        raise CheckError("launched by %s, not %s" % (net["event"], network))
             except CheckError as error:
                 results.problem(name, str(error))
                 continue
             if registered is not None:
-                results.margin(name + " register", registered[0], registered[1])
+                results.margin(name + " register", registered[0], "%s, %s" % (registered[1], clocking))
             arrival = clock_max + late + figure[buffer + "_max"] + figure["board_delay"]
             hold = (clock_min + early + figure[buffer + "_min"] + figure["board_delay"]
                     - figure["chip_hold"])
-            source = "I/O register %.3f ns" if registered is not None else "routed %.3f ns"
+            source = ("I/O register %.3f ns, " if registered is not None else "routed %.3f ns, ") + clocking
             results.margin(name + " setup", required - arrival, source % late)
             results.margin(name + " hold", hold, source % early)
 
@@ -479,8 +519,8 @@ def usb_bridge(design, figure, results):
             early = late = None
             for cell, port in sorted(registers):
                 _, first, last, event = design.endpoint(cell, port)
-                if "clocks.usb_clk" not in event:
-                    raise CheckError("%s.%s is clocked by %s, not usb_clk" % (cell, port, event))
+                if network not in event:
+                    raise CheckError("%s.%s is clocked by %s, not %s" % (cell, port, event, network))
                 if late is None or last > late[0]:
                     late = (last, cell)
                 if early is None or first < early[0]:
@@ -491,10 +531,10 @@ def usb_bridge(design, figure, results):
         arrival = (figure["board_delay"] + figure["chip_output_max"] + figure["pio33_in_max"]
                    + late[0] + figure["slice_setup_max"])
         results.margin(name + " setup", figure["usb_period"] + clock_min - arrival,
-                       "routed %.3f ns to %s" % late)
+                       "routed %.3f ns to %s, " % late + clocking)
         hold = (figure["board_delay"] + figure["chip_output_min"] + figure["pio33_in_min"]
                 + early[0] - clock_max - figure["slice_hold_max"])
-        results.margin(name + " hold", hold, "routed %.3f ns to %s" % early)
+        results.margin(name + " hold", hold, "routed %.3f ns to %s, " % early + clocking)
 
     # Data from the chip, caught by the input register of its I/O cell
     for pin in USB_INPUTS:
@@ -506,14 +546,14 @@ def usb_bridge(design, figure, results):
             cell = design.cell(iol, "SIOLOGIC")
             output = design.connection(iol, "INFF")
             if (cell["parameters"].get("FF.INREGMODE") != "FF" or output is None
-                    or "clocks.usb_clk" not in (design.connection(iol, "CLK") or "")):
-                raise CheckError("%s has no input register on usb_clk" % iol)
+                    or design.connection(iol, "CLK") != network):
+                raise CheckError("%s has no input register on %s" % (iol, network))
             route = design.route_delay(iol, "PADDI")
             route += int(cell["parameters"].get("DELAY.DEL_VALUE", "0"), 2) * figure["delay_tap"]
             worst = None
             for register in sorted(design.registers_from(cell["connections"]["INFF"][0])):
                 _, _, late, event = design.endpoint(*register)
-                if "clocks.usb_clk" not in event:
+                if network not in event:
                     raise CheckError("%s.%s takes the data on %s" % (register + (event,)))
                 if worst is None or late > worst[0]:
                     worst = (late, "%s.%s" % register)
@@ -522,7 +562,7 @@ def usb_bridge(design, figure, results):
         except CheckError as error:
             results.problem(name, str(error))
             continue
-        detail = "routed %.3f ns to %s" % (route, iol)
+        detail = "routed %.3f ns to %s, %s" % (route, iol, clocking)
         setup = (figure["usb_period"] + clock_min - figure["board_delay"] - figure["chip_output_max"]
                  - figure["pio33_in_max"] - route - figure["ireg_setup"])
         hold = (figure["board_delay"] + figure["chip_output_min"] + figure["pio33_in_min"] + route
@@ -530,7 +570,7 @@ def usb_bridge(design, figure, results):
         results.margin(name + " setup", setup, detail)
         results.margin(name + " hold", hold, detail)
         results.margin(name + " register", figure["usb_period"] - figure["slice_setup_max"] - worst[0],
-                       "%s arrives %.3f ns after usb_clk" % (worst[1], worst[0]))
+                       "%s arrives %.3f ns after usb_clk, %s" % (worst[1], worst[0], clocking))
 
 
 def pll_phase(design, figure):

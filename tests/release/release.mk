@@ -64,10 +64,30 @@ coverage:
 io-budget:
 	mkdir -p $(RELEASE)
 	python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
-	    --routed $(RELEASE_CASES)/budget_routed.json \
+	    --routed $(RELEASE_CASES)/budget_feedback_routed.json \
 	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_passing.txt
-	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_faults_report.json \
+	grep -q 'PASS usb input usb_data\[0\] hold: .*feedback from .*usb_clk, insertion cancelled' $(RELEASE)/io_budget_passing.txt
+	! grep -q 'not cancelled' $(RELEASE)/io_budget_passing.txt
+	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
 	    --routed $(RELEASE_CASES)/budget_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_insertion.txt
+	grep -q 'FAIL usb output usb_oe_n setup: .*insertion not cancelled' $(RELEASE)/io_budget_insertion.txt
+	grep -q 'FAIL usb input usb_rxf_n hold: .*insertion not cancelled' $(RELEASE)/io_budget_insertion.txt
+	grep -q 'FAIL usb input usb_txe_n hold: .*insertion not cancelled' $(RELEASE)/io_budget_insertion.txt
+	test $$(grep -c 'FAIL usb input usb_data\[[0-7]\] hold: .*insertion not cancelled' $(RELEASE)/io_budget_insertion.txt) -eq 8
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_insertion.txt) -eq 11
+	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
+	    --routed $(RELEASE_CASES)/budget_no_feedback_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_no_feedback.txt
+	grep -q 'FAIL usb bridge clock: clocks.usb_pll has no CLKFB' $(RELEASE)/io_budget_no_feedback.txt
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_no_feedback.txt) -eq 1
+	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_passing_report.json \
+	    --routed $(RELEASE_CASES)/budget_no_buffer_routed.json \
+	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_no_buffer.txt
+	grep -q 'FAIL usb bridge clock: CLKOP of clocks.usb_pll drives 0 DCCAs' $(RELEASE)/io_budget_no_buffer.txt
+	test $$(grep -c '^FAIL' $(RELEASE)/io_budget_no_buffer.txt) -eq 1
+	! python3 tests/release/io_budget.py --report $(RELEASE_CASES)/budget_faults_report.json \
+	    --routed $(RELEASE_CASES)/budget_feedback_routed.json \
 	    --route-delays $(RELEASE_CASES)/budget_route_delays.json > $(RELEASE)/io_budget_report_faults.txt
 	grep -q 'FAIL rgmii receive port 1: no routed path' $(RELEASE)/io_budget_report_faults.txt
 	grep -q 'FAIL usb output usb_oe_n setup' $(RELEASE)/io_budget_report_faults.txt

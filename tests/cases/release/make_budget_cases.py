@@ -15,6 +15,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 PAD_PORTS = {"B", "O", "I", "T", "IOLDO", "IOLTO"}
 LOGIC_PORTS = {"CLK", "DI", "INDD", "PADDI", "TXDATA0", "TXDATA1", "TSDATA0", "INFF", "IOLDO", "IOLTO"}
 BUFFER_PORTS = {"CLKI", "CLKO"}
+PLL_PORTS = {"CLKI", "CLKOP", "CLKFB"}
 PARAMETERS = {"DIR", "DATAMUX_ODDR", "DATAMUX_OREG", "TRIMUX_TSREG", "MODE", "DELAY.DEL_VALUE",
               "OUTREG.OUTREGMODE", "TSREG.OUTREGMODE", "FF.INREGMODE"}
 TIMED_PORTS = {"DI", "TXDATA0", "TXDATA1", "TSDATA0", "I", "T"}
@@ -70,7 +71,7 @@ def cut_down(report, routed, delays):
     for name, cell in cells.items():
         kind = cell["type"]
         if kind in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL"):
-            ports[name] = {"TRELLIS_IO": PAD_PORTS, "DCCA": BUFFER_PORTS, "EHXPLLL": set()}.get(kind, LOGIC_PORTS)
+            ports[name] = {"TRELLIS_IO": PAD_PORTS, "DCCA": BUFFER_PORTS, "EHXPLLL": PLL_PORTS}.get(kind, LOGIC_PORTS)
 
     # Everything the input tracing walks through
     start = []
@@ -189,6 +190,15 @@ def clear_known_misses(report, routed):
                 endpoint["delay"] = [min(value, PASSING_INPUT) for value in endpoint["delay"]]
 
 
+def usb_network(routed):
+    """The DCCA that nextpnr put on the bridge PLL output, and its network."""
+    cells = module_of(routed)["cells"]
+    output = cells["clocks.usb_pll"]["connections"]["CLKOP"]
+    buffer = next(name for name, cell in cells.items()
+                  if cell["type"] == "DCCA" and cell["connections"]["CLKI"] == output)
+    return buffer, list(cells[buffer]["connections"]["CLKO"])
+
+
 def write(name, data):
     data = dict(data, generated_by="tests/cases/release/make_budget_cases.py")
     (HERE / name).write_text(json.dumps(data, sort_keys=True, separators=(",", ":")) + "\n")
@@ -206,6 +216,24 @@ def main():
     write("budget_routed.json", routed)
     write("budget_passing_report.json", report)
     write("budget_route_delays.json", delays)
+
+    # Bridge PLL feedback from the usb_clk network, the arrangement that the
+    # passing case and the fault cases are built on
+    buffer, network = usb_network(routed)
+    routed_as_run = routed
+    routed = copy.deepcopy(routed_as_run)
+    module_of(routed)["cells"]["clocks.usb_pll"]["connections"]["CLKFB"] = network
+    write("budget_feedback_routed.json", routed)
+
+    # Bridge PLL without its feedback, and without the DCCA on its output
+    faults = copy.deepcopy(routed_as_run)
+    pll = module_of(faults)["cells"]["clocks.usb_pll"]
+    del pll["connections"]["CLKFB"]
+    del pll["port_directions"]["CLKFB"]
+    write("budget_no_feedback_routed.json", faults)
+    faults = copy.deepcopy(routed_as_run)
+    del module_of(faults)["cells"][buffer]
+    write("budget_no_buffer_routed.json", faults)
 
     # Report faults, each on a row of its own
     faults = copy.deepcopy(report)
