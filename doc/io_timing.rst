@@ -222,13 +222,13 @@ arrangement.
 -------------
 
 The bridge chip drives a 60 MHz CLKOUT and samples and drives every bridge
-signal on its rising edge. CLKOUT enters the bridge PLL, whose feedback is
-taken from the usb_clk network, so the usb_clk registers see CLKOUT delayed
-by the pad buffer and the PLL phase error. Every device output but OE# (RD#,
-WR#, SIWU#, the data and the data enables) leaves from a register in its own
-I/O cell, and the data from the chip is caught by an input register in the
-same cell. RXF# and TXE# are used in the fabric in the cycle they arrive,
-because the write strobe and the byte for the next cycle depend on them.
+signal on its rising edge. CLKOUT enters on A19 and is the reference of the
+bridge PLL clocks.usb_pll, whose CLKOP is usb_clk. RD#, WR#, SIWU#, the data
+and the data enables leave from registers in their own I/O cells, and the
+data from the chip is caught by an input register in the same cell. OE#
+leaves from a fabric flip-flop. RXF# and TXE# are used in the fabric in the
+cycle they arrive, because the write strobe and the byte for the next cycle
+depend on them.
 
 The data pins are bidirectional buffers instantiated in usb_io
 (usb_pins.data_register[n].buffer), so nextpnr gives their I/O cells those
@@ -241,7 +241,7 @@ clock-to-output from the Trellis database, adds the routed hop a from the
 I/O logic to the pad, and checks the fabric path into the register against
 the usb_clk period. An output without such a register is timed over its
 routed path from usb_clk to the pad. A data pin must have its input register
-(FF.INREGMODE FF) on usb_clk, and the check fails otherwise.
+(FF.INREGMODE FF) on the usb_clk network, and the check fails otherwise.
 
 The pin registers of usb_io are listed below. Each is loaded every usb_clk
 cycle with the next value that host_bridge computes for its fabric copy, so
@@ -259,10 +259,11 @@ usb_data T      OFS1P3BX per bit     1, released  next drive, inverted
 usb_data in     IFS1P3DX per bit     0            pad, written one cycle later
 ==============  ===================  ===========  ==========================
 
-usb_oe_n is on T3, a bank 8 configuration pin whose tile has no I/O logic
-in the Trellis database, so ecppack refuses an I/O register there (commit
-e08f524 routed, but did not pack). Its register is a fabric flip-flop, and
-its clock-to-pin delay is taken from the routed design.
+usb_oe_n is on T3, a bank 8 configuration pin in an SPICB0 tile, which has
+no I/O logic in the Trellis database, so ecppack refuses an I/O register
+there (commit e08f524 routed, but did not pack). Its register is a fabric
+flip-flop, and its clock-to-output and route to the pad are taken from the
+routed design (section 5.4).
 
 The chip figures below are assumed, with values typical of a USB 2.0
 high-speed bridge chip in 245-style synchronous FIFO mode. The board and PLL
@@ -282,36 +283,106 @@ pll_phase_error        0.200    bridge PLL static phase error, assumed
 
 The I/O register figures of the bridge are those of section 2.
 
-5.2 Budget
+5.2 Clock at the registers
+--------------------------
+
+The bridge PLL runs with FEEDBK_PATH CLKOP, so it aligns the clock at its
+CLKFB pin with CLKOUT at its CLKI pin. In the routed design CLKFB is on clocks.usb_clk,
+the net driven straight from CLKOP. nextpnr puts its own DCCA
+($gbuf$clocks.usb_clk) on the same net, and every usb_clk register, in the
+fabric and in the I/O cells, is clocked from its output
+$glbnet$clocks.usb_clk. The feedback therefore bypasses the DCCA and the
+primary network. Their insertion delay is not cancelled and adds to usb_clk
+at every bridge register.
+
+The check decides this from the routed netlist. It finds clocks.usb_pll,
+the net on its CLKFB pin and the one DCCA that CLKOP drives. When CLKFB is on
+the output of that DCCA, the insertion is taken as cancelled. When CLKFB is
+on the CLKOP net, the insertion figures primary_insertion_min and
+primary_insertion_max of section 3.1 are added. The check fails when the
+PLL, its CLKFB net or the DCCA cannot be found, or when CLKFB is on any other
+net, and every USB result line names the case that applied.
+
+The usb_clk edge at the registers follows the CLKOUT edge at the chip by the
+parts listed below.
+
+========================  =======  =======  ===================================
+Part                      Min      Max      Source
+========================  =======  =======  ===================================
+board trace               0.500    0.500    board_delay, assumed
+pad buffer                0.921    0.970    Trellis database
+PLL phase error           -0.200   0.200    pll_phase_error, assumed
+DCCA and primary network  1.000    2.000    primary_insertion_min and
+                                            primary_insertion_max, assumed
+total as routed           2.221    3.670
+total with feedback from  1.221    1.670    network part cancelled
+the network
+========================  =======  =======  ===================================
+
+Three routed hops around the PLL are left out of the arrival. On seed 1 of
+commit fa1f060 the route delay dump gives 0.250 ns from the A19 pad to CLKI,
+0.696 ns from CLKOP to CLKFB and 0.150 ns from CLKOP to the DCCA. With the
+feedback taken ahead of the DCCA they would move usb_clk by 0.250 - 0.696 +
+0.150 = -0.296 ns, that is earlier. Leaving them out is the safe side for
+every hold and every output setup, and it overstates the input setup margins
+by 0.296 ns.
+
+5.3 Budget
 ----------
 
-Times are taken from a CLKOUT edge at the chip. The usb_clk registers are
-clocked 0.500 + 0.921 - 0.200 = 1.221 ns to 0.500 + 0.970 + 0.200 = 1.670 ns
-after it. The margins at the pins are set by the I/O cells and two routed
-hops, a from the I/O logic to the pad and q from the pad to the input
-register, both from the route delay dump. The input delay setting of the I/O
-cell, if any, is added to q. The margins are listed below.
+Times are taken from a CLKOUT edge at the chip, with the clock of the routed
+design, 2.221 ns to 3.670 ns. The margins at the pins are set by the I/O
+cells and two routed hops, a from the I/O logic to the pad and q from the
+pad to the input register, both from the route delay dump. The input delay
+setting of the I/O cell, if any, is added to q. The margins are listed
+below.
 
 ================  ==========================================================  ===========
 Check             Arithmetic                                                  Margin
 ================  ==========================================================  ===========
-output setup      16.667 - 8.000 - (1.670 + 1.018 + a + 2.193 + 0.500)        3.286 - a
-output hold       1.221 + 1.018 + a + 1.819 + 0.500 - 0.000                   4.558 + a
-enable setup      16.667 - 8.000 - (1.670 + 0.763 + a + 2.542 + 0.500)        3.192 - a
-enable hold       1.221 + 0.763 + a + 2.113 + 0.500 - 0.000                   4.597 + a
-data input setup  16.667 + 1.221 - (0.500 + 7.150 + 0.970 + q + 0.317)        8.951 - q
-data input hold   0.500 + 1.000 + 0.921 + q - (1.670 + 0.258)                 0.493 + q
+output setup      16.667 - 8.000 - (3.670 + 1.018 + a + 2.193 + 0.500)        1.286 - a
+output hold       2.221 + 1.018 + a + 1.819 + 0.500 - 0.000                   5.558 + a
+enable setup      16.667 - 8.000 - (3.670 + 0.763 + a + 2.542 + 0.500)        1.192 - a
+enable hold       2.221 + 0.763 + a + 2.113 + 0.500 - 0.000                   5.597 + a
+data input setup  16.667 + 2.221 - (0.500 + 7.150 + 0.970 + q + 0.317)        9.951 - q
+data input hold   0.500 + 1.000 + 0.921 + q - (3.670 + 0.258)                 q - 1.507
 ================  ==========================================================  ===========
 
-Three fabric paths remain. The I/O registers must meet usb_clk at the I/O
-cell, so the routed arrival at an output register may be at most
-16.667 - 0.113 = 16.554 ns and at an enable register 16.667 - 0.155 =
-16.512 ns. The data caught by an input register must reach the registers it
-feeds within 16.667 - 0.287 = 16.380 ns. RXF# and TXE# pass the pad buffer
-and the fabric to registers in the slices and in the I/O cells. Their
-routed arrival b after the pad buffer must meet 0.500 + 7.150 + 0.970 + b +
-0.287 <= 16.667 + 1.221, so b may be at most 8.981 ns, and their hold needs
-b of at least -0.519 ns.
+The data input hold needs q of at least 1.507 ns. The routed hop q is 0.050
+ns and the I/O cells of the usb_data pins hold no input delay, so the pins
+miss it (section 9). With the feedback taken from the network the clock is
+1.221 ns to 1.670 ns, and the same rows give 3.286 - a, 4.558 + a, 3.192 -
+a, 4.597 + a, 8.951 - q and 0.493 + q.
+
+5.4 Fabric paths
+----------------
+
+The I/O registers must meet usb_clk at the I/O cell, so the routed arrival
+at an output register may be at most 16.667 - 0.113 = 16.554 ns and at an
+enable register 16.667 - 0.155 = 16.512 ns. The data caught by an input
+register must reach the registers it feeds within 16.667 - 0.287 = 16.380
+ns. These limits are counted from the clock at the registers, so they do not
+depend on the insertion. The check reports them on a register row of each
+pin (for example usb output usb_data[1] register, usb output usb_data[7]
+enable register and usb input usb_data[3] register).
+
+OE# has no I/O register, so its whole path from usb_clk to the T3 pad is in
+the fabric. Its routed arrival t at the pad is nextpnr's arrival at the
+output buffer input, that is the slice clock-to-output plus the route. The
+chip setup then gives 16.667 - 8.000 - (3.670 + t + 2.193 + 0.500) >= 0, so
+t may be at most 2.304 ns (4.304 ns with the feedback from the network). The
+hold, 2.221 + t + 1.819 + 0.500 >= 0, holds for any t. The row usb output
+usb_oe_n setup checks t.
+
+RXF# and TXE# pass the pad buffer and the fabric to registers in the slices
+and in the I/O cells. They are limited by the setup and hold of those
+registers through the fabric path, and not by the bridge chip, which only
+drives them. Their routed arrival b after the pad buffer must meet 0.500 +
+7.150 + 0.970 + b + 0.287 <= 16.667 + 2.221, so b may be at most 9.981 ns,
+and their hold, 0.500 + 1.000 + 0.921 + b - (3.670 + 0.232) >= 0, needs b of
+at least 1.481 ns. With the feedback from the network the limits are 8.981
+ns and -0.519 ns. The rows usb input usb_rxf_n setup and hold, and usb input
+usb_txe_n setup and hold, check b.
 
 nextpnr lists a register input once for each clock that launches a path to
 it, but its report names only the first launching clock of each net. The
@@ -323,38 +394,31 @@ starts at the TXE# pad and ends at the enable register of usb_data[7] after
 then also taken for the fabric path into the register, which is the safe
 side.
 
-5.3 Output registers
---------------------
+5.5 Closing the insertion
+-------------------------
 
-With the outputs in I/O registers, the clock-to-output is 1.018 ns for data
-and the strobes and 0.763 ns for the data enables, which leaves 3.286 - a
-and 3.192 - a of setup margin. The fabric path into the register must arrive
-within 16.667 - 0.113 = 16.554 ns (16.512 ns for an enable register).
+The insertion that the feedback leaves out takes 2.000 ns from every output
+setup and every input hold. The design changes that would recover it are
+listed below. None of them has been made in the RTL or routed.
 
-The routed run of seed 1 (make pnr SEED=1 on the RTL of commit 7052517,
-with the checks run by hand because nextpnr stopped on tx_clk and on the
-receive hold) gives the latest arrivals at the pin registers listed below.
-They are read from the detailed net timings, because nextpnr's usb_clk
-figure (76.1 MHz) does not include the data inputs of the I/O registers.
+==========================  =====================================  ===================================
+Change                      Effect                                 Cost
+==========================  =====================================  ===================================
+CLKFB from the usb_clk      insertion cancelled, clock 1.221 to    a DCCA instantiated in the clock
+network                     1.670 ns, data input hold 0.493 + q    plant, whose output also drives
+                                                                   CLKFB
+usb_clk from a second PLL   clock earlier by the lead, for         a second PLL output and its
+output with a phase lead    example 1.667 ns (one VCO period at    constraint, and a lead that rests
+                            600 MHz), which leaves a data input    on the assumed insertion, so the
+                            hold of q + 0.160                      check must read the phase
+input delay on the          q grows by the delay, for example 70   only the usb_data holds close, and
+usb_data input registers    taps (1.750 ns at the assumed step)    the setup falls by the same amount
+==========================  =====================================  ===================================
 
-==========================  ==========  =======  ========  ======================
-Register input              Routed      Limit    Margin    Source
-==========================  ==========  =======  ========  ======================
-usb_data out (bit 0)        14.842      16.554   1.712     usb_clk
-usb_wr_n                    14.407      16.554   2.147     usb_clk
-usb_rd_n                    13.903      16.554   2.651     usb_clk
-usb_oe_n                    13.543      16.554   3.011     usb_clk
-usb_data enable (bit 6)     16.099      16.512   0.413     usb_clk
-usb_siwu_n                  9.661       9.155    -0.506    TXE# pad
-==========================  ==========  =======  ========  ======================
-
-The send-immediate pin sits on the top edge and TXE# on the bottom edge, so
-the path from the pad across the die to its register missed. The register
-is now loaded from a fabric register one clock later, and the enable and
-data paths no longer pass the response pointer compare. Neither change has
-been routed yet. The arrivals from RXF# and TXE# to the other registers are hidden in the
-report behind the later usb_clk arrivals at the same inputs, so their budget
-was not checked on that run.
+The Trellis database has a seven-bit DELAY.DEL_VALUE in the bottom-edge PIC
+tiles of the usb_data pins (EFB0_PICB0, EFB1_PICB1, EFB2_PICB0, EFB3_PICB1,
+PICB0 and PICB1 in row 95 of the LFE5U-85F). The tile of T3 (SPICB0) has
+none, so OE# cannot be helped this way.
 
 6 SDRAM
 =======
@@ -436,64 +500,82 @@ cases:
    tx_clk,
 6. a pin has another I/O standard than the one its budget takes (LVCMOS25
    for RGMII, LVCMOS33 for the bridge),
-7. a usb_data pin has no input register on usb_clk, or its input register
-   feeds no register,
-8. a routed path that a budget needs is missing (a receive pin without its
+7. the bridge PLL, its CLKFB net or the one DCCA on its CLKOP cannot be
+   found, or CLKFB is on another net than CLKOP or the DCCA output,
+8. a usb_data pin has no input register on the usb_clk network, or its input
+   register feeds no register,
+9. a routed path that a budget needs is missing (a receive pin without its
    pad to IDDRX1F path, an output or enable without a path from usb_clk, a
    bridge input without a path from its pad, an SDRAM register without its
    fabric path),
-9. the SDRAM clock is not forwarded from sdram_clk_shift through an ODDRX1F,
-   the routed PLL settings cannot be read, fewer SDRAM pins than listed are
-   routed, or an SDRAM pin has no output register or another clock,
-10. an MDIO pin is driven or sampled,
-11. any margin of sections 3 to 7 is negative.
+10. the SDRAM clock is not forwarded from sdram_clk_shift through an
+    ODDRX1F, the routed PLL settings cannot be read, fewer SDRAM pins than
+    listed are routed, or an SDRAM pin has no output register or another clock,
+11. an MDIO pin is driven or sampled,
+12. any margin of sections 3 to 7 is negative.
 
 With ``--table`` the check also writes the worst margin of each interface
 and check as a table for a run record. ``make io-budget`` writes it to
-build/release/io_budget.rst. It runs the check on three cases in
+build/release/io_budget.rst. It runs the check on six cases in
 tests/cases/release/ and then on the committed seed. The cases are cut down
 by make_budget_cases.py from a routed run to the cells, report entries and
 route delays that the check reads. The committed ones come from seed 1 of
-commit fa1f060. In the passing case the known misses of that run are
-cleared: every receive pin gets 70 delay taps, OE# reaches its pad 3.5 ns
-after usb_clk, and no path from the RXF# or TXE# pad arrives later than
-8.5 ns. The check must pass on it. The two fault cases each hold several
-faults on separate rows, and the check must fail each of them with its
-expected line and no other. The faults are listed below.
+commit fa1f060. In the passing report the known misses of that run that do
+not come from the clock are cleared: every receive pin gets 70 delay taps,
+OE# reaches its pad 3.5 ns after usb_clk, and no path from the RXF# or TXE#
+pad arrives later than 8.5 ns. The passing netlist (budget_feedback_routed)
+has the bridge PLL feedback moved onto $glbnet$clocks.usb_clk, so the
+insertion is cancelled. The check must pass on it with the passing report
+and name the cancelled insertion. Each of the other cases holds faults on
+separate rows, and the check must fail each of them with its expected lines
+and no other. The cases are listed below.
 
-==========================  =================================================
-Case                        Fault and expected line
-==========================  =================================================
-budget_faults_report        receive path of rgmii_rxd[5] removed (rgmii
-                            receive port 1), OE# 2 ns late at its pad (usb
-                            output usb_oe_n setup), SIWU# register reached
-                            after 16.7 ns (usb output usb_siwu_n register),
-                            the register behind the input register of
-                            usb_data[1] on core_clk (usb input usb_data[1]),
-                            an SDRAM output register reached after 10.5 ns
-                            (sdram output registers)
-budget_faults_routed        port 2 clocked from its pad on general routing
-                            with 1.0 ns of routed clock (rgmii receive port 2
-                            setup), the DCCA of port 3 fed from rgmii_rxc[4]
-                            (rgmii receive port 3), usb_data[3] without its
-                            input register (usb input usb_data[3]), the
-                            input register of usb_data[6] feeding nothing
-                            (usb input usb_data[6]), the usb_data[5] net on
-                            no pad (three usb_data[5] lines), MDC driven from
-                            a register (mdio left)
-==========================  =================================================
+==========================  ==============================  ==================================
+Report and netlist          Fault                           Expected failing lines
+==========================  ==============================  ==================================
+budget_passing_report with  bridge PLL feedback ahead of    usb output usb_oe_n setup, usb
+budget_routed               the DCCA, as in the routed run  input usb_rxf_n hold and usb_txe_n
+                                                            hold, usb input usb_data[n] hold
+                                                            for every n, each naming the
+                                                            insertion as not cancelled (11
+                                                            lines)
+budget_passing_report with  CLKFB of the bridge PLL         usb bridge clock
+budget_no_feedback_routed   unconnected
+budget_passing_report with  the DCCA on the bridge PLL      usb bridge clock
+budget_no_buffer_routed     output removed
+budget_faults_report with   receive path of rgmii_rxd[5]    rgmii receive port 1, usb output
+budget_feedback_routed      removed, OE# 2 ns late at its   usb_oe_n setup, usb output
+                            pad, SIWU# register reached     usb_siwu_n register, usb input
+                            after 16.7 ns, the register     usb_data[1], sdram output
+                            behind the input register of    registers
+                            usb_data[1] on core_clk, an
+                            SDRAM output register reached
+                            after 10.5 ns
+budget_passing_report with  port 2 clocked from its pad on  rgmii receive port 2 setup, rgmii
+budget_faults_routed        general routing with 1.0 ns of  receive port 3, usb input
+                            routed clock, the DCCA of port  usb_data[3], usb input
+                            3 fed from rgmii_rxc[4],        usb_data[6], three usb_data[5]
+                            usb_data[3] without its input   lines, mdio left
+                            register, the input register
+                            of usb_data[6] feeding
+                            nothing, the usb_data[5] net
+                            on no pad, MDC driven from a
+                            register
+==========================  ==============================  ==================================
 
-The SIWU# register carries the late-register fault because the RD# and WR#
-registers are also reached from the RXF# and TXE# pads, whose rows would
-then fail as well.
+The faults netlist is built on the passing netlist, so its bridge PLL takes
+the feedback from the network. The SIWU# register carries the late-register
+fault because the RD# and WR# registers are also reached from the RXF# and
+TXE# pads, whose rows would then fail as well. A bridge PLL missing from the
+netlist and a CLKFB on a third net are not planted.
 
 9 Routed figures
 ================
 
-The check of commit 3abf4be was run on the routed results of seed 1 of
+The check of commit 65007f4 was run on the routed results of seed 1 of
 commit fa1f060, the committed seed of record 2026-12-22-release-pnr-fa1f060
 (``python3 tests/release/io_budget.py`` with that run's ``report.json``,
-``routed.json`` and ``route_delays.json``). It gives 116 passing and 11
+``routed.json`` and ``route_delays.json``). It gives 106 passing and 21
 failing lines, summarized below.
 
 ================  ================  ========  =================================
@@ -505,17 +587,19 @@ RGMII receive     hold              -1.547    0 delay taps on every pin, all
 RGMII transmit    skew              0.266     --
 RGMII transmit    register          5.330     --
 USB outputs       register          1.187     --
-USB outputs       setup             -1.528    usb_oe_n from its fabric
+USB outputs       setup             -3.528    usb_oe_n from its fabric
                                               flip-flop, 5.832 ns to the pad
-USB outputs       hold              4.658     --
+USB outputs       hold              5.658     --
 USB outputs       enable register   1.042     --
-USB outputs       enable setup      3.142     --
-USB outputs       enable hold       4.647     --
-USB inputs        setup             -6.489    usb_txe_n, 15.470 ns to the
+USB outputs       enable setup      1.142     --
+USB outputs       enable hold       5.647     --
+USB inputs        setup             -5.489    usb_txe_n, 15.470 ns to the
                                               usb_data[7] enable register
-                                              (usb_rxf_n -5.702, 14.683 ns to
+                                              (usb_rxf_n -4.702, 14.683 ns to
                                               the RD# register)
-USB inputs        hold              0.543     --
+USB inputs        hold              -1.457    every usb_data pin, insertion
+                                              not cancelled (usb_txe_n -0.708,
+                                              usb_rxf_n -0.400)
 USB inputs        register          12.176    --
 SDRAM             write setup       4.847     --
 SDRAM             write hold        1.101     --
@@ -528,14 +612,45 @@ MDIO              not fitted        --        --
 
 Every receive clock of that run is on a primary network through its DCCA,
 and the routed pad to DCCA delay is 0.250 ns on every port. Every receive
-data pin has r = 0.150 ns and 0 delay taps, so every port misses hold by
-the same 1.547 ns and needs the data delay of section 3.2. The eleven
-failing lines are the eight receive holds and the setups of usb_oe_n,
-usb_rxf_n and usb_txe_n. Every usb_data pin has its three I/O registers.
-The routed hop a is 0.100 ns to the data output and 0.050 ns to the enable,
-and q is 0.050 ns. The routed PLL sets
-sdram_clk_shift 7.500 ns behind sdram_clk (CLKOS3_CPHASE 7, CLKOS3_FPHASE
-6), the 270-degree setting of the Clock and Reset Plan (section 2), and not
-the 6.0 ns chosen in the Trace Capture and Readout document. The SDRAM
-margins above are for 7.500 ns. The assumed figures are marked in sections 3
-to 6, and none of them has been measured on a board.
+data pin has r = 0.150 ns and 0 delay taps, so every port misses hold by the
+same 1.547 ns and needs the data delay of section 3.2. The bridge PLL takes
+its feedback ahead of the DCCA, so every USB line is computed with usb_clk
+at 2.221 ns to 3.670 ns. The 21 failing lines are the eight receive holds,
+the setup of usb_oe_n, the setups and holds of usb_rxf_n and usb_txe_n, and
+the eight usb_data input holds. Every usb_data pin has its three I/O
+registers. The routed hop a is 0.100 ns to the data output and 0.050 ns to
+the enable, and q is 0.050 ns.
+
+The USB lines of the same design are compared below with those of the check
+of commit 7e199ac, which took the insertion as cancelled. Each figure is the
+worst over the pins named.
+
+==========================  =========  =========
+Line                        7e199ac    65007f4
+==========================  =========  =========
+output setup, I/O register  3.186      1.186
+output hold, I/O register   4.658      5.658
+enable setup                3.142      1.142
+enable hold                 4.647      5.647
+usb_oe_n setup              -1.528     -3.528
+usb_oe_n hold               9.306      10.306
+usb_rxf_n setup             -5.702     -4.702
+usb_rxf_n hold              1.600      -0.400
+usb_txe_n setup             -6.489     -5.489
+usb_txe_n hold              1.292      -0.708
+usb_data input setup        8.901      9.901
+usb_data input hold         0.543      -1.457
+==========================  =========  =========
+
+The register lines (1.187, 1.042 and 12.176 ns) do not depend on the clock
+arrival and are the same in both. The insertion adds ten failing hold
+lines (RXF#, TXE# and the eight data inputs) to the misses that were already
+known, takes 2.0 ns more from OE#, and gives 1.0 ns back to the RXF# and
+TXE# setups.
+
+The routed main PLL sets sdram_clk_shift 7.500 ns behind sdram_clk
+(CLKOS3_CPHASE 7, CLKOS3_FPHASE 6), the 270-degree setting of the Clock and
+Reset Plan (section 2), and not the 6.0 ns chosen in the Trace Capture and
+Readout document. The SDRAM margins above are for 7.500 ns. The assumed
+figures are marked in sections 3 to 6, and none of them has been measured
+on a board.
