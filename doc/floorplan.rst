@@ -137,10 +137,12 @@ must stay short. With the host bridge's blocks in the top row its logic
 gathered 70 rows from the pins, and the flags missed the bridge chip's setup
 through routes of 12.1 and 12.5 ns (record 2026-12-22-release-pnr-fa1f060).
 The logic cells of the host bridge and the fabric strobe register of usb_oe_n
-are therefore constrained to a rectangle of 24 columns by 16 rows that spans
-the USB strobe, flag and data pins and reaches up past the host blocks. The
-send-immediate register is left free, because its pin is on the opposite
-edge. The rectangle is written into floorplan.txt and outlined in the
+are therefore constrained to a rectangle of 24 columns by 16 rows that starts
+two columns outside the strobe and flag pins (columns 11 to 34, rows 79 to
+94) and reaches up past block-RAM row 82. A rectangle that also spanned the
+data pins, from column 2, kept HeAP's legaliser busy for more than 30 minutes
+without an end, and was given up. The send-immediate register is left free,
+because its pin is on the opposite edge. The rectangle is written into floorplan.txt and outlined in the
 placement picture.
 
 A block bound before placement is a fixed cell in the global placement, and

@@ -96,13 +96,10 @@ if mode != "networks":
     receive_pins = collections.defaultdict(list)
     transmit_pins = collections.defaultdict(list)
     bridge_pins = []
-    data_pins = []
     blocks = []
     for cell_name, cell in ctx.cells:
         if cell_name in BRIDGE_PINS:
             bridge_pins.append(tuple(int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2]))
-        if cell_name.startswith("usb_pins.data_register[") and cell.type == "TRELLIS_IO":
-            data_pins.append(tuple(int(part[1:]) for part in cell.attrs["BEL"].split("/")[:2]))
         for pins, prefix in ((receive_pins, "rgmii_rxd["), (transmit_pins, "rgmii_txd[")):
             if cell_name.startswith(prefix) and cell_name.endswith("$tr_io"):
                 port = int(cell_name[len(prefix):].split("]")[0]) // 4
@@ -113,9 +110,9 @@ if mode != "networks":
     for port in PORTS:
         if not receive_pins[port] or not transmit_pins[port]:
             raise RuntimeError(f"floorplan: no placed RGMII pins for port {port}")
-    if len(bridge_pins) != len(BRIDGE_PINS) or len(data_pins) != 8:
-        raise RuntimeError(f"floorplan: found {len(bridge_pins)} of the {len(BRIDGE_PINS)} placed USB bridge strobe "
-                           f"and flag pins and {len(data_pins)} of the 8 data pins")
+    if len(bridge_pins) != len(BRIDGE_PINS):
+        raise RuntimeError(f"floorplan: found {len(bridge_pins)} of the {len(BRIDGE_PINS)} placed USB bridge "
+                           f"strobe and flag pins")
 
     groups = collections.defaultdict(list)
     expected = {}
@@ -230,11 +227,13 @@ if mode != "networks":
             for (cell_name, cell), (x, bel) in zip(sorted(groups[name], key=block_order), sites):
                 ctx.bindBel(bel, cell, STRENGTH_USER)
 
-    # The bridge region spans the strobe, flag and data pins and reaches up
-    # past the host blocks
+    # The bridge region starts two columns outside the strobe and flag pins
+    # and reaches up past the block-RAM row. Started at the data pins, two
+    # columns from the device edge, HeAP's legaliser did not finish in 30
+    # minutes.
     columns, rows = BRIDGE_REGION
-    pin_xs = [x for x, _ in bridge_pins + data_pins]
-    pin_ys = [y for _, y in bridge_pins + data_pins]
+    pin_xs = [x for x, _ in bridge_pins]
+    pin_ys = [y for _, y in bridge_pins]
     left_edge = max(1, min(pin_xs) - 2) if bridge_side == "left" else max(pin_xs) - columns
     top_edge = max(pin_ys) - rows if bridge_y > (ebr_rows[0] + ebr_rows[-1]) / 2 else min(pin_ys) + 1
     bridge_box = (left_edge, top_edge, left_edge + columns - 1, top_edge + rows - 1)
