@@ -140,7 +140,7 @@ The logic cells of the host bridge and the fabric strobe register of usb_oe_n
 are therefore constrained to a rectangle of 24 columns by 16 rows that starts
 two columns outside the strobe and flag pins (columns 11 to 34, rows 79 to
 94) and reaches up past block-RAM row 82. A rectangle that also spanned the
-data pins, from column 2, kept HeAP's legaliser busy for more than 30 minutes
+data pins, from column 2, kept HeAP's legaliser busy for more than 25 minutes
 without an end, and was given up. The send-immediate register is left free,
 because its pin is on the opposite edge. The rectangle is written into floorplan.txt and outlined in the
 placement picture.

@@ -229,7 +229,7 @@ if mode != "networks":
 
     # The bridge region starts two columns outside the strobe and flag pins
     # and reaches up past the block-RAM row. Started at the data pins, two
-    # columns from the device edge, HeAP's legaliser did not finish in 30
+    # columns from the device edge, HeAP's legaliser did not finish in 25
     # minutes.
     columns, rows = BRIDGE_REGION
     pin_xs = [x for x, _ in bridge_pins]
