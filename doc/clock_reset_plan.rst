@@ -36,8 +36,8 @@ sdram_clk         100 MHz    main PLL CLKOS                  clocks.sdram_clk   
                                                                                           SDRAM reset
 core_clk          50 MHz     main PLL CLKOS2                 clocks.core_clk              subsystem, FIFO core
                                                                                           sides, host bridge
-sdram_clk_shift   100 MHz    main PLL CLKOS3, 270 degrees    clocks.sdram_clk_shift       forwarded SDRAM clock
-usb_clk           60 MHz     bridge PLL CLKOP                clocks.usb_clk               host bridge
+sdram_clk_shift   100 MHz    main PLL CLKOS3, 216 degrees    clocks.sdram_clk_shift       forwarded SDRAM clock
+usb_clk           60 MHz     bridge PLL CLKOP, DCCA          clocks.usb_clk               host bridge
 usb_clkout        60 MHz     bridge chip, A19                usb_clkout                   bridge PLL only
 rx_clk[n]         125 MHz    PHY n RXC, PCLKT pin, DCCA      rgmii_rxc[n]                 pin capture and sample
                                                                                           buffer writes n,
@@ -152,10 +152,11 @@ main        CLKOP     125     4    3       0       0          feedback, CLKI_DIV
                                                               CLKFB_DIV 5
 main        CLKOS     100     5    4       0       0
 main        CLKOS2    50      10   9       0       0
-main        CLKOS3    100     5    7       6       270 (7.5   assumed, until the SDRAM
-                                                   ns)        budget fixes it
-bridge      CLKOP     60      10   9       0       0          feedback, CLKI_DIV 1,
-                                                              CLKFB_DIV 1
+main        CLKOS3    100     5    7       0       216 (6.0   centre of the SDRAM read
+                                                   ns)        window
+bridge      CLKOP     60      10   9       0       0          feedback through the
+                                                              usb_clk buffer, CLKI_DIV
+                                                              1, CLKFB_DIV 1
 ==========  ========  ======  ===  ======  ======  =========  ==========================
 
 The loop-filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8,
