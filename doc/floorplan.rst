@@ -33,8 +33,10 @@ wires there. HeAP spreads them by its own density limit, and the same
 netlist routes (record 2026-12-22-heap-placer). HeAP runs with a timing
 weight of 25 instead of 10, because at the default weight it spread the
 cells of one port bridge or lane over up to 60 columns and critical paths
-failed on single long hops (record 2026-12-22-heap-timing-weight). Sections
-3 and 4 describe runs with the static placer.
+failed on single long hops (record 2026-12-22-heap-timing-weight). The
+block-RAM plan of section 3 and the failed region attempts of section 4 were
+first run with the static placer. The plan is kept with HeAP, and the USB
+bridge region of section 4 is a HeAP result.
 
 2 Device grid
 =============
@@ -157,8 +159,9 @@ legalised (18.5 % and 19.4 % on the runs of record 2026-12-22-full-size).
 The netlist of commit 86d515e packs to 69,373 LUT cells and 1,048
 distributed-RAM write ports, which block 2,096 more LUTs, so 71,469 of the
 83,640 LUTs (85 %) are taken, and 193 of the 208 block RAMs. The static
-placer inserts no filler cells above its target fill of 70 %, so every part
-of the device is placed at about the same density.
+placer inserted no filler cells above its target fill of 70 %, so every part
+of the device was placed at about the same density. HeAP spreads the cells
+by its own density limit instead.
 
 6 Global networks
 =================

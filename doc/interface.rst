@@ -88,8 +88,14 @@ management data pins are released, so the PHYs keep their strapped settings.
 The PHY resets are driven by the reset controller and are asserted while the
 board reset is asserted.
 
-The SDRAM controller is not built. Its pins are held at a NOP with
-sdram_cke low, sdram_cs_n high, the data pins released and the masks set.
+While the sdram domain is in reset, the forwarded sdram_clk is held low,
+sdram_cke is low, the command pins carry a NOP and the data pins are
+released. The command pin registers have no reset of their own and take
+these values from the controller on the first sdram_clk edge of the reset,
+and the data enables are preset by the reset directly. The trace ring's
+local reset copy is released one sdram_clk cycle after the domain reset, and
+in that cycle the controller is still in its power-up wait with the pins as
+above.
 
 While the usb domain is in reset, usb_rd_n, usb_wr_n and usb_oe_n are held
 high and usb_data is released. While the transmit domain is in reset, every

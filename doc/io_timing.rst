@@ -263,7 +263,19 @@ usb_oe_n is on T3, a bank 8 configuration pin in an SPICB0 tile, which has
 no I/O logic in the Trellis database, so ecppack refuses an I/O register
 there (commit e08f524 routed, but did not pack). Its register is a fabric
 flip-flop, and its clock-to-output and route to the pad are taken from the
-routed design (section 5.4).
+routed design (section 5.4). Its preset is asynchronous, as those of the I/O
+registers are, so OE# goes high as soon as the usb domain enters reset, also
+when CLKOUT has stopped. The floorplan keeps it, with the host bridge logic,
+in a region beside the strobe and flag pins.
+
+The bus turns around through an idle cycle in each direction. After a write
+the device's data enables are released in the cycle that ends the write
+phase, and OE# is asserted no earlier than two usb_clk cycles later. After a
+read OE# is deasserted in the turnaround cycle, and the device drives the
+data again no earlier than the cycle after it. OE# leaves its fabric
+flip-flop up to 2.304 ns later than the enables leave their I/O registers
+(the usb_oe_n setup row), well inside the 16.667 ns of the idle cycle, so the
+device and the chip never drive the bus at once.
 
 The chip figures below are assumed, with values typical of a USB 2.0
 high-speed bridge chip in 245-style synchronous FIFO mode. The board and PLL

@@ -1348,7 +1348,8 @@ an inner load rho, the tunnel's payloads arrive every 2,144 / rho byte times.
 
 At 100 % load the inner transmitter has no spare time, because the decap lane
 rebuilds exactly the frames that its inner port received. Every drain stall
-leaves a backlog that never clears. A reorder of depth k leaves k payloads
+leaves a backlog that never clears, the one-cycle stall on a slot word with
+an ECC error (section 5.5) among them. A reorder of depth k leaves k payloads
 behind, and a lost payload leaves up to W. A receive clock 100 ppm above
 tx_clk brings 125 MB/s x 100 ppm = 12.5 KB/s more than the transmitter can
 send, one 2,044-byte slot every 164 ms, and 15 slots in 2.45 s. At 100 % load
@@ -1440,12 +1441,12 @@ Event counters              1      1            256 x 32            1       0
 total                                                               193     132
 ==========================  =====  ===========  ==================  ======  ========
 
-The device has 208 block RAMs in four rows of 52. Tunnel t is placed on row t
+The device has 208 block RAMs in four rows of 52. Each tunnel takes one row
 and needs 3 + 2 + 5 + 18 + 16 = 44 of its blocks. The shared units need 8 +
 2 + 6 + 1 = 17 blocks, placed in the 4 x 8 = 32 left over, so 15 blocks of
-the device stay free. Only the classifier rule blocks are bound to a row before
-placement, as given in the floorplan, and the other blocks take the sites
-that the placer gives them.
+the device stay free. Every block is bound to its site before placement.
+The order of the tunnels on the rows and the sites of each group are given
+in the floorplan.
 
 8.8 ECC logic
 -------------
@@ -1497,8 +1498,8 @@ The drain loop runs from the slot block's output through the row select of
 the 2048 x 9 blocks, the choice between the raw word and its registered
 copy, the parse and the drain decision into the drain's state registers
 (start, word, slot, mode, fetch, in_packet and the outcome strobes). Beside
-it the syndrome tree (an XOR of 21 to 29 bits per check bit), its zero test
-and the stall enable reach the clock enables of the same registers. The
+it the syndrome tree (an XOR of 22 to 29 bits per check bit, the stored
+check bit and 21 to 28 data bits), its zero test and the stall enable reach the clock enables of the same registers. The
 next read address is formed from those registers in the following cycle,
 on a separate and shorter path to the block's address inputs, so the
 correction no longer lies on the loop.
