@@ -625,3 +625,169 @@ or not built.
        section 8.11 those of the present lane. The first design's 42.3 MHz
        was taken before commit 7d6cfcb, and no record or seed of it was kept.
      - Wording
+
+1.5 Review of the changed clock plan
+------------------------------------
+
+The specification, the Clock and Reset Plan, the floorplan and the I/O
+Timing Budgets, as changed after the review of section 1.4 (HeAP placement,
+the ring's local reset copy, the fabric usb_oe_n register, the USB bridge
+region, the global network order and the drain's registered counter
+enables), were reviewed against the requirements by an engineer who had no
+part in the changes and read only the requirements and those documents. No
+RTL was read and no run was made for the review. Each finding was then
+checked against the documents, the RTL and the routed results, and the
+outcome is listed below with the case or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 14 35 20 18
+
+   * - No.
+     - Severity
+     - Section
+     - Finding
+     - Action
+     - Test or run
+   * - R26
+     - error
+     - I/O Timing 5.1, 5.2
+     - The bridge PLL's feedback is taken ahead of the usb_clk buffer, so the network's insertion delay is not cancelled, and the usb_data input hold is -0.5 to -1.5 ns.
+     - Holds. The routed netlist of fa1f060 had CLKFB on the PLL output ahead
+       of nextpnr's buffer. The buffer is now instantiated and CLKFB taken
+       from its output (commit 407720e), and the I/O budget check decides the
+       clock arrival from the routed feedback net (commit 65007f4).
+     - make io-budget on the release seed, with planted cases for the
+       feedback on the network, ahead of it and missing
+   * - R27
+     - error
+     - I/O Timing 3.2, 9
+     - With the receive clocks on primary networks and DEL_VALUE 0 every receive input misses hold by about 1.35 ns, and no document gives the delay set.
+     - Holds (-1.547 ns on every port of fa1f060 seed 1 with the routed pad to
+       buffer hop). The receive delays are set to 70 taps, USER_DEFINED
+       (commit aaa38ec), which centres the window on the assumed insertion.
+     - make io-budget receive rows on the release seed
+   * - R28
+     - error
+     - I/O Timing 5.1, 5.2
+     - The fabric usb_oe_n register has no stated limit, no routed figure and no planted late case.
+     - Holds. Section 5 now gives the limit (2.304 ns, 4.304 ns with the
+       insertion cancelled) and the row that checks it, and a planted late
+       OE# fails the check. The USB bridge region put the register 1.814 ns
+       from T3 (record 2026-12-22-usb-bridge-region).
+     - make io-budget row usb output usb_oe_n setup
+   * - R29
+     - gap
+     - 5.5, interface 4.4
+     - The ECC stall and its count are not limited to words the parse uses.
+     - Partly holds. A stall needs the drain in its run mode and no corrected
+       copy held, so a word re-read under a hold stalls and counts once, and
+       the drain does not stall while idle. A word read in the run mode that
+       the drain then discards (the read beside a jump) also stalls and is
+       counted, which the counters' definition (words that stalled the
+       drain) covers. The ASIC case of unwritten words past a payload's end
+       was not examined.
+     - test-decap-ecc compares every stall with the counter increments (stalls
+       121,621, counted 121,621, commit 462e626). Adjacent-word and
+       past-the-end cases not built
+   * - R30
+     - gap
+     - 5.5, 8.11
+     - The cycles that a jump costs are not stated, so the loop's cycle count cannot be checked from the documents.
+     - Holds as a gap in the documents. Not changed.
+     - Not built
+   * - R31
+     - gap
+     - 8.11
+     - The loop's whole-design margin and its figures predate HeAP and the registered counter enables.
+     - Holds. The loop path of each decap lane on every seed is in the lane
+       table of each release place and route record.
+     - make release-pnr lane tables
+   * - R32
+     - gap
+     - 5.5, 5.7, 8.5
+     - A length of 65,535 spans more payloads than a lane can hold, and the SA then waits for the gap timer while commits of every SA in the lane are refused.
+     - Holds as a gap. No upper length bound was added.
+     - Not built
+   * - R33
+     - gap
+     - I/O Timing 5.1
+     - The preset of the fabric usb_oe_n register is not stated to be asynchronous.
+     - Does not hold for the design, whose preset is asynchronous. Section 5.1
+       now says so.
+     - Wording
+   * - R34
+     - gap
+     - I/O Timing 5
+     - No rule covers the bus turnaround between the device's and the chip's drivers now that OE# comes from a fabric flip-flop.
+     - Holds as a gap in the documents. Section 5.1 now gives the idle cycle
+       in each direction and bounds OE# by its setup row.
+     - Wording; the turnaround is not checked by a test
+   * - R35
+     - gap
+     - Floorplan 4, I/O Timing 5
+     - No routed run with the bridge region is named, the carry chains of the region are not stated, and the flag limit is the FPGA register's setup.
+     - Holds. Record 2026-12-22-usb-bridge-region routes the region (the
+       carry chain feed cells stay free, and HeAP legalised the region in
+       its usual time). Section 5 of the I/O Timing Budgets now gives the
+       fabric limit of the flags.
+     - Record 2026-12-22-usb-bridge-region; make io-budget
+   * - R36
+     - gap
+     - Clock and Reset Plan 1.1, 4, 5
+     - The plan's routed evidence predates the changes under review.
+     - Holds. The crossing, hold and network results of the release place and
+       route replace them.
+     - make release-pnr crossing and hold checks
+   * - R37
+     - gap
+     - 7.4, 8.4
+     - After a core release a decap lane waits about 1,864 cycles more for its SA read, and the outer receive FIFO's outcome at line rate is not stated.
+     - Holds as a gap. Not examined.
+     - Not built
+   * - R38
+     - note
+     - 8.11
+     - The syndrome tree has 22 to 29 inputs, not 21 to 29.
+     - Holds. Section 8.11 now gives 22 to 29 with the check bit.
+     - Wording
+   * - R39
+     - note
+     - 8.7
+     - Section 8.7 says only the classifier blocks are bound and tunnel t is on row t.
+     - Holds. Section 8.7 now refers to the floorplan.
+     - Wording
+   * - R40
+     - note
+     - Floorplan 1, 5
+     - The floorplan still describes the static placer.
+     - Holds. Sections 1 and 5 now say which results are HeAP's.
+     - Wording
+   * - R41
+     - note
+     - Clock and Reset Plan 2
+     - The trace document sets the SDRAM clock phase to 6.0 ns, the routed PLL to 7.5 ns.
+     - Holds. The PLL now sets 6.0 ns (commit 74068c8), the centre of the read
+       window, and the plan's table follows.
+     - make io-budget SDRAM rows; the top-level cases run at 6.0 ns
+   * - R42
+     - note
+     - Interface 2.2
+     - The interface still says the SDRAM controller is not built.
+     - Holds. Section 2.2 now gives the pins during an sdram reset and the
+       ring copy's extra cycle.
+     - Wording
+   * - R43
+     - note
+     - 8.5
+     - The backlog sentence should cover the one-cycle ECC stall.
+     - Holds. Section 8.5 now names it.
+     - Wording
+   * - R44
+     - note
+     - Floorplan 3
+     - The readout FIFO stays in the top row, about 70 rows from the USB data registers.
+     - Holds. The usb_clk paths from the readout FIFO are timed by nextpnr
+       within the 60 MHz period (91.23 MHz in record
+       2026-12-22-usb-bridge-region).
+     - make release-pnr usb_clk figure

@@ -144,7 +144,10 @@ two columns outside the strobe and flag pins (columns 11 to 34, rows 79 to
 94) and reaches up past block-RAM row 82. A rectangle that also spanned the
 data pins, from column 2, kept HeAP's legaliser busy for more than 25 minutes
 without an end, and was given up. The send-immediate register is left free,
-because its pin is on the opposite edge. The rectangle is written into floorplan.txt and outlined in the
+because its pin is on the opposite edge. The feed cells that the packer adds
+to the bridge's carry chains are not named after it and stay free as well,
+and HeAP legalised the region in its usual time (record
+2026-12-22-usb-bridge-region). The rectangle is written into floorplan.txt and outlined in the
 placement picture.
 
 A block bound before placement is a fixed cell in the global placement, and
