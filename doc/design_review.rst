@@ -767,9 +767,13 @@ outcome is listed below with the case or run that covers it.
      - note
      - Clock and Reset Plan 2
      - The trace document sets the SDRAM clock phase to 6.0 ns, the routed PLL to 7.5 ns.
-     - Holds. The PLL now sets 6.0 ns (commit 74068c8), the centre of the read
-       window, and the plan's table follows.
-     - make io-budget SDRAM rows; the top-level cases run at 6.0 ns
+     - Holds. The PLL was set to the centred 6.0 ns (commit 74068c8), and
+       every short top-level case then read the trace back wrong, because
+       that bench has no pin delays. The phase stays at 7.5 ns, inside the
+       window with 0.78 ns of read setup, and the Clock and Reset Plan
+       (section 2) and the I/O Timing Budgets give the reason.
+     - make io-budget SDRAM rows at 7.5 ns; test-top-short failed at 74068c8
+       and passes at 462e626 (7.5 ns)
    * - R42
      - note
      - Interface 2.2

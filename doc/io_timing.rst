@@ -660,10 +660,10 @@ lines (RXF#, TXE# and the eight data inputs) to the misses that were already
 known, takes 2.0 ns more from OE#, and gives 1.0 ns back to the RXF# and
 TXE# setups.
 
-On that design the main PLL set sdram_clk_shift 7.500 ns behind sdram_clk
-(CLKOS3_CPHASE 7, CLKOS3_FPHASE 6), a placeholder, and the SDRAM margins
-above are for 7.500 ns. The design now sets the 6.0 ns chosen in the Trace
-Capture and Readout document (CLKOS3_FPHASE 0), and the check reads the
-phase from the routed PLL. The assumed
+The routed main PLL sets sdram_clk_shift 7.500 ns behind sdram_clk
+(CLKOS3_CPHASE 7, CLKOS3_FPHASE 6), and not the 6.0 ns centre chosen in the
+Trace Capture and Readout document, for the reason given in the Clock and
+Reset Plan (section 2). The SDRAM margins above are for 7.500 ns, and the
+check reads the phase from the routed PLL. The assumed
 figures are marked in sections 3 to 6, and none of them has been measured
 on a board.

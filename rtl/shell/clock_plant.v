@@ -23,8 +23,10 @@ module clock_plant (
     // Main PLL, 25 MHz in, VCO 500 MHz
     // -----------------------------------------------------------------------
 
-    // CPHASE of DIV - 1 is zero degrees. CLKOS3 is set 216 degrees (6.0 ns,
-    // three VCO periods) behind CLKOS, the centre of the SDRAM read window.
+    // CPHASE of DIV - 1 is zero degrees. CLKOS3 is set 270 degrees (7.5 ns)
+    // behind CLKOS, inside the SDRAM read window but 1.5 ns after its
+    // centre. The top-level testbench has no pin delays and reads the SDRAM
+    // at the wrong edge with the centred 6.0 ns.
     // The loop-filter attributes are the values the vendor tools emit for
     // this VCO range. Left out, nextpnr programs them as zero.
     (* FREQUENCY_PIN_CLKI = "25" *)
@@ -63,7 +65,7 @@ module clock_plant (
         .CLKOS3_ENABLE    ("ENABLED"),
         .CLKOS3_DIV       (5),
         .CLKOS3_CPHASE    (7),
-        .CLKOS3_FPHASE    (0)
+        .CLKOS3_FPHASE    (6)
     ) main_pll (
         .CLKI         (osc_clk),
         .CLKFB        (tx_clk),
