@@ -227,10 +227,12 @@ listed below.
        payload with nothing held above the head also never ran the gap
        timer.
      - serious
-     - A commit that would leave no slot free is refused with status 0x18
-       and leaves the window unchanged. The gap timer also runs while the
-       drain waits for a payload at or above the head (sections 5.4, 5.6
-       and 5.7).
+     - A commit that would leave no slot free is refused with status 0x18,
+       and the slot kept for the arriving frame is never given up. A refused
+       payload at the head or beyond the window moves the head and is
+       declared lost, and one inside the window above the head leaves it
+       unchanged. The gap timer also runs while the drain waits for a
+       payload at or above the head (sections 5.4, 5.6 and 5.7).
      - tests/cases/model/decap_exhaustion and decap_gap_split_packet.
        tb_top:exhaustion_no_gap and tb_top:gap_timer_split_packet pass.
    * - 4

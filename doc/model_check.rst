@@ -121,7 +121,7 @@ payload that it spans received
 no packet delivered after it was declared lost      yes       --
 head never moves backwards                          yes       yes
 drain reads only the data of the payload it owns    --        yes
-no read and write of one address in one cycle      --        yes
+no read and write of one address in one cycle       --        yes
 head in the lane equal to the true head, word 2     --        yes
 equal to it when the lane is idle
 no stuck state, quiescent lane settled every        yes       --
@@ -171,6 +171,10 @@ No.   Decision
       the successor link of a commit is seen by the drain in the next cycle.
 10    An idle drain may take any SA with a drainable payload, because the
       order across SAs is free.
+11    A refused payload beyond the window moves the head as a keep would,
+      and a refused payload that the head reaches is declared lost
+      (specification section 5.4). The window model carries this rule
+      (constant REFUSAL_MOVES) and the pipeline model does not.
 ====  =====================================================================
 
 4 Findings

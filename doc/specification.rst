@@ -320,8 +320,8 @@ Code  Event             Fields
 0x03  packet dropped    encap. Status gives the reason, length the IP length
 0x10  gap declared      decap gap timer. Seq is the first sequence number
                         declared lost, length the count
-0x11  window moved      decap beyond-window commit. Seq is the first sequence
-                        number declared lost, length the count
+0x11  window moved      decap beyond-window commit or refusal. Seq is the
+                        first sequence number declared lost, length the count
 0x12  slots exhausted   decap commit refused because no slot would stay free.
                         Seq is the refused payload
 0x13  window flushed    decap flush on link loss or SA disable. Seq is the new
@@ -744,7 +744,15 @@ seq >= head + W           kept (0x11). Every sequence number from the head
 
 After a keep, the head moves past every held sequence number contiguous with
 it. A kept payload whose commit would leave no slot free is refused instead
-(status 0x18), and the window is not changed.
+(status 0x18), and its data is discarded. The window then changes as if the
+payload had been kept and lost at once. A refused payload beyond the window
+moves the head to seq - W + 1 and declares lost every sequence number that it
+passes and that is not held. When the head then reaches the refused sequence
+number, through held payloads or because it was already at the head, that
+number is declared lost as well, and the head moves on past the held payloads
+above it. A refused payload inside the window and above the head leaves the
+window unchanged. The declarations of a refusal are written as one window
+record (event 0x11) after the refusal records.
 
 A 2,098-byte frame takes 839 core cycles to arrive, and the head can move
 meanwhile, which is why only the replay test is taken at the header.
@@ -834,10 +842,14 @@ new state in the next cycle.
 5.7 Slot exhaustion
 -------------------
 
-A commit that would leave no slot free is refused (section 5.4). Gap
-declarations then let the drain free slots. The refusal depends on drain
-timing, so it is written to the trace (event 0x12). The traffic under which
-this never happens is derived in section 8.5.
+A commit that would leave no slot free is refused (section 5.4). The refusal
+depends on drain timing, so it is written to the trace (event 0x12), and the
+window change that follows from it is the same as for any payload that was
+declared lost at arrival. A refusal at the head or beyond the window therefore
+ends the wait of its SA at once, and the drain frees the payloads that the SA
+held. A refused payload inside the window and above the head is declared lost
+later, by the beyond-window rule or the gap timer. The traffic under which
+no refusal happens is derived in section 8.5.
 
 5.8 Flush
 ---------
@@ -1735,9 +1747,12 @@ sequence_zero_refused          outer payload with sequence number 0            s
 replay_far_behind              head 0x80000010, replay of sequence number 5    status 0x14, head unchanged
 window_backlog                 W = 4, inner port paused, payload 14 arrives    payload 14 kept inside the window
                                while 10 is held
-exhaustion_no_gap              inner port paused, in-order payloads fill 15    status 0x18, window unchanged, traffic
-                               slots                                           resumes after the pause
+exhaustion_no_gap              inner port paused, in-order payloads fill 15    status 0x18, refused payload at the head
+                               slots                                           declared lost, traffic resumes after the
+                                                                               pause
 exhaustion_with_gap            directed exhaustion with a gap held             refusals and gap declarations allowed
+exhaustion_ends_stall          W = 15, one SA, payload n dropped, so payload   at most one refusal on each tunnel
+                               n+15 finds 15 slots held (subsystem bench)
 window15_reorder14_straddle    W = 15, reorder depth 14, a packet straddling   no exhaustion, packet delivered
                                into the delayed payload
 late_copy_races_gap_timer      late copy of the head payload arriving as the   one outcome, late or kept, slot freed
@@ -1833,5 +1848,6 @@ decap_replay_unsigned               replay far behind the head
 decap_window_backlog                head separate from the drain position
 decap_gap_split_packet              gap timer for a waiting split packet
 decap_exhaustion                    refusal when no slot would stay free
+decap_refusal_moves_window          refusals beyond the window and at the head
 decap_flush_link_down               flush on link down
 ==================================  ===============================================

@@ -346,7 +346,9 @@ class DecapLane:
                                violation="refused with fewer than 15 slots "
                                          "held")
             state.statistics.exhausted += 1
-            return Outcome(trace.STATUS_EXHAUSTED, sa=index, sequence=sequence)
+            moved = self.refusal_moves(state, sequence)
+            return Outcome(trace.STATUS_EXHAUSTED, sa=index, sequence=sequence,
+                           moved=moved)
         violation = None
         if self.refusal_required():
             violation = "kept with 15 slots held"
@@ -371,6 +373,28 @@ class DecapLane:
         state.advance()
         return Outcome(trace.STATUS_KEPT_BEYOND, sa=index, sequence=sequence,
                        moved=moved, violation=violation)
+
+    def refusal_moves(self, state, sequence):
+        """Window change of a refused payload. Beyond the window it moves
+        the window as a keep would, and once the head reaches it the refused
+        payload is declared lost, so the SA never waits for a payload that
+        the lane has discarded."""
+        head = state.entry.head
+        declared = []
+        if sequence >= head + state.entry.window:
+            declared += state.declare_lost(head, sequence - state.entry.window
+                                           + 1)
+            state.entry.head = sequence - state.entry.window + 1
+        while state.entry.head in state.held:
+            state.entry.head += 1
+        if state.entry.head == sequence:
+            declared += state.declare_lost(sequence, sequence + 1)
+            state.entry.head = sequence + 1
+        state.advance()
+        if not declared:
+            return None
+        state.moves.append((declared[0], len(declared)))
+        return (head, len(declared))
 
     # -----------------------------------------------------------------------
     # Timed decisions

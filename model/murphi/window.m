@@ -16,6 +16,10 @@ const
   -- that runs past it. With false the flush only declares the packet lost.
   FLUSH_LIMIT     : true;
 
+  -- A refusal moves the window as a keep would and declares the refused
+  -- payload lost once the head reaches it. With false it changes nothing.
+  REFUSAL_MOVES   : true;
+
 type
   sa_t      : scalarset(SA_COUNT);
   slot_t    : scalarset(SLOT_COUNT);
@@ -292,6 +296,18 @@ begin
   elsif held_count() = SLOT_COUNT - 1 then
     cover "slots exhausted" true;
     free_slot(k);
+    if REFUSAL_MOVES then
+      if n >= head[s] + WINDOW then
+        cover "refusal moves the window" true;
+        set_head(s, n - WINDOW + 1);
+      end;
+      advance_head(s);
+      if head[s] = n then
+        cover "refused payload declared lost" true;
+        set_head(s, n + 1);
+        advance_head(s);
+      end;
+    end;
   else
     assert !received[s][n] "payload kept twice";
     received[s][n] := true;

@@ -264,6 +264,8 @@ module decap_window #(
     reg  [31:0] engine_first_lost;
     reg         engine_stepped;
     reg         engine_held;        // entry held payloads when the op began
+    reg         engine_refused;
+    reg  [31:0] engine_refused_sequence;
 
     // ------------------------------------------------------------------------
     // Entry information port
@@ -413,6 +415,7 @@ module decap_window #(
     wire [32:0] window_less_one = {{28{window_minus[4]}}, window_minus};
     wire        commit_dup    = commit_inside && (duplicate_match != 16'd0);
     wire        commit_refuse = (held_count >= 5'd15);
+    wire        refuse_moves  = !commit_inside || (commit_delta == 33'd0);
 
     // Window slots of the header entry and of the engine entry that hold a
     // sequence number. The owner flags are registered, so neither search
@@ -570,11 +573,15 @@ module decap_window #(
 
     // Declare phase: step while the head lies below the target, or, for a gap,
     // while nothing is held at the head, or, for a flush, while payloads
-    // above the head remain.
-    wire        declare_more = (engine_op == OP_MOVE)  ? (engine_head < engine_target) :
+    // above the head remain. After a refusal the move also steps through held
+    // payloads up to the refused one and declares it.
+    wire        refused_reach = engine_refused && (engine_head <= {1'b0, engine_refused_sequence}) &&
+                                (held0_any || engine_head == {1'b0, engine_refused_sequence});
+    wire        declare_more = (engine_op == OP_MOVE)  ? (engine_head < engine_target || refused_reach) :
                                (engine_op == OP_GAP)   ? (!engine_stepped || (!held0_any && engine_window != 4'd0)) :
                                (engine_op == OP_FLUSH) ? (engine_window != 4'd0) : 1'b0;
-    wire        declare_jump = (engine_op == OP_MOVE) && (engine_window == 4'd0);
+    wire        declare_jump = (engine_op == OP_MOVE) && (engine_window == 4'd0) &&
+                               (engine_head < engine_target);
     wire        step_append  = engine_run && (engine_phase == PHASE_DECLARE || engine_phase == PHASE_ADVANCE) &&
                                held0_any && !(engine_phase == PHASE_DECLARE && !declare_more);
     wire        step_declare = engine_run && engine_phase == PHASE_DECLARE && declare_more &&
@@ -727,6 +734,8 @@ module decap_window #(
             engine_first_lost  <= 32'd0;
             engine_stepped     <= 1'b0;
             engine_held        <= 1'b0;
+            engine_refused     <= 1'b0;
+            engine_refused_sequence <= 32'd0;
             chain_changed      <= 1'b0;
             writing_entry      <= 4'd0;
             count_push         <= 1'b0;
@@ -947,6 +956,23 @@ module decap_window #(
                     engine_entry      <= header_entry;
                     engine_slot       <= frame_slot_q;
                     engine_held       <= 1'b1;
+                    engine_refused    <= 1'b0;
+                end
+
+                // A refused payload at the head or beyond the window still
+                // moves the head, or its SA would wait for it until the gap
+                // timer while its held payloads keep the slots full.
+                if (commit_status == STATUS_REFUSED && refuse_moves) begin
+                    engine_busy             <= 1'b1;
+                    engine_op               <= OP_MOVE;
+                    engine_phase            <= PHASE_DECLARE;
+                    engine_entry            <= header_entry;
+                    engine_slot             <= frame_slot_q;
+                    engine_held             <= 1'b0;
+                    engine_refused          <= 1'b1;
+                    engine_refused_sequence <= header_sequence;
+                    if (commit_inside)
+                        engine_target <= info_head;
                 end
             end else if (operation_go) begin
                 // Gap expiry or flush of one entry
@@ -955,6 +981,7 @@ module decap_window #(
                 engine_phase      <= PHASE_DECLARE;
                 engine_entry      <= operation_entry;
                 engine_held       <= held_entries[operation_entry];
+                engine_refused    <= 1'b0;
                 for (k = 0; k < 16; k = k + 1)
                     if (operation_select[k]) begin
                         if (operation_flush)
@@ -975,10 +1002,11 @@ module decap_window #(
                 case (engine_phase)
                     PHASE_DECLARE: begin
                         if (!declare_more && !(engine_op == OP_GAP && !engine_stepped)) begin
-                            engine_phase <= (engine_op == OP_MOVE) ? PHASE_INSERT : PHASE_ADVANCE;
+                            engine_phase <= (engine_op == OP_MOVE && !engine_refused) ? PHASE_INSERT :
+                                                                                     PHASE_ADVANCE;
                         end else if (step_jump) begin
                             engine_head  <= engine_target;
-                            engine_phase <= PHASE_INSERT;
+                            engine_phase <= engine_refused ? PHASE_DECLARE : PHASE_INSERT;
                         end
                     end
 

@@ -62,6 +62,12 @@ SHORT = [
                             "--window 15 --minimum 1518 --maximum 1518 "
                             "--gap-cycles 40000 --channel-actions "
                             "pass*10;drop"),
+    # Payload n+15 of the stalled SA arrives with 15 slots held and is
+    # refused, and the refusal must end the stall long before the gap timer
+    ("exhaustion_ends_stall", "--seed 41 --frames 60 --load 90 --sas 1 "
+                              "--rules 0 --window 15 --minimum 1518 "
+                              "--maximum 1518 --gap-cycles 100000 "
+                              "--channel-actions pass*10;drop"),
     ("rekey_under_traffic", "--seed 30 --frames 200 --load 50 "
                             "--rekey-at 30000"),
     ("dir:payload_512_straddle_error", None),
@@ -145,6 +151,13 @@ ZERO_COUNTERS = {
 }
 
 
+# Upper limits of tunnel counters, as counter name and the most it may read
+# on any tunnel
+COUNTER_LIMITS = {
+    "exhaustion_ends_stall": (("DECAP_EXHAUSTED", 1),),
+}
+
+
 # ---------------------------------------------------------------------------
 # One case
 # ---------------------------------------------------------------------------
@@ -220,6 +233,29 @@ def zero_counters(label, capture):
                 problems.append("%s not read back" % key)
             elif int(values[key], 0) != 0:
                 problems.append("%s = %d" % (key, int(values[key], 0)))
+    return "; ".join(problems) or None
+
+
+def counter_limits(label, capture):
+    limits = COUNTER_LIMITS.get(label, ())
+    if not limits:
+        return None
+    values = {}
+    path = capture / "counters.txt"
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2:
+                values[words[0]] = words[1]
+    problems = []
+    for tunnel in range(4):
+        for name, limit in limits:
+            key = "t%d.%s" % (tunnel, name)
+            if key not in values:
+                problems.append("%s not read back" % key)
+            elif int(values[key], 0) > limit:
+                problems.append("%s = %d, at most %d" % (
+                    key, int(values[key], 0), limit))
     return "; ".join(problems) or None
 
 
@@ -329,6 +365,7 @@ def run_case(name, options, binaries, build, timeout, compare=None):
         if problem:
             return label, problem
         problems = [check(stimulus, capture), zero_counters(label, capture),
+                    counter_limits(label, capture),
                     drain_beside_wait(label, capture)]
         if sweep:
             problems.append(gate_coverage(capture, GATE_CASES[label]))
