@@ -105,7 +105,10 @@ The findings of the review of the plan are listed below.
      - The slot budget is derived. Line-rate runs use an in-order channel
        with inner receive clocks at or below tx_clk, and lossy runs use 80 %
        load, a window of 8 and channel events at least 64 frames apart
-       (section 8.5).
+       (section 8.5). The budget first left out the payload that each SA
+       holds while its last packet waits for the next payload. Corrected, it
+       shows that a window of 8 with eight SAs exceeds the 15 slots, which
+       the lossy runs still use.
      - Section 8.5. The full-length subsystem line-rate and lossy runs pass
        (make test-subsystem-long). The top-level full-length runs are in the
        README status.

@@ -1358,6 +1358,15 @@ arriving frame. A payload of 2,044 data bytes takes the inner transmitter
 2,044 x 811 / 773 = 2,144 byte times (17.2 us, 858 core cycles) to send. At
 an inner load rho, the tunnel's payloads arrive every 2,144 / rho byte times.
 
+A packet is sent only when every payload that it spans is held (section 5.5),
+so each SA keeps its newest payload while the packet at its end waits for the
+next payload of the SA. Nearly every payload ends inside a packet, so with m
+SAs in turn the lane holds about m slots in steady traffic, and one more while
+the drain sends the rest of a payload whose packet has just been completed.
+The full-length line-rate run with eight SAs (commit 0b2314b, record
+2026-12-22-top-full-length-10000) held 9.2 to 9.6 slots on average and 12 at
+most, counting the slot of the arriving frame.
+
 At 100 % load the inner transmitter has no spare time, because the decap lane
 rebuilds exactly the frames that its inner port received. Every drain stall
 leaves a backlog that never clears. A reorder of depth k leaves k payloads
@@ -1366,33 +1375,35 @@ tx_clk brings 125 MB/s x 100 ppm = 12.5 KB/s more than the transmitter can
 send, one 2,044-byte slot every 164 ms, and 15 slots in 2.45 s. At 100 % load
 the slots therefore never run out only when the channel keeps order and loses
 nothing and every inner receive clock is at or below tx_clk. The line-rate
-runs are set up that way, and they hold two or three slots.
+runs are set up that way.
 
 With a lossy channel the load must leave time to clear each event. A dropped,
 corrupted or late payload n of SA s stalls the drain of s until payload n+W
 of s arrives (beyond-window) or the gap timer fires. With m SAs in turn that
 is min(m x W, G) tunnel payloads, where G = GAP_TIMER_CYCLES x rho / 858 is
-the gap timer in payload times (116.6 rho at the default). Meanwhile s holds at
-most W slots, and the other SAs keep draining with about two slots between
-them. When the stall ends the W held payloads of s become drainable at once.
-The transmitter gains 1/rho - 1 payloads of work on each arrival, so this
-backlog clears after W x rho / (1 - rho) further tunnel payloads. Slots never
-run out when
+the gap timer in payload times (116.6 rho at the default). Meanwhile s holds
+W slots: payload n-1, whose last packet runs into n, and payloads n+1 to
+n+W-1. Each of the other m - 1 SAs holds its newest payload, and the drain
+can hold one more. Payload n+W then needs one slot while one stays free. When
+the stall ends the W held payloads of s become drainable at once. The
+transmitter gains 1/rho - 1 payloads of work on each arrival, so this backlog
+clears after W x rho / (1 - rho) further tunnel payloads. Slots never run out
+when
 
-* W + 2 <= 15, and
+* W + (m - 1) + 1 + 1 <= 15, that is W + m <= 14, and
 * successive channel events on a tunnel are at least min(m x W, G) +
   W x rho / (1 - rho) tunnel payloads apart, and
 * a held (reordered) payload is released within G payload times, so that the
   gap timer never declares a merely delayed payload lost.
 
-The lossy-channel runs use rho = 80 %, W = 8, at most eight SAs per tunnel,
-at least 128 outer frames between channel events on a tunnel and hold depths
-of at most 16 frames. The arithmetic is listed below.
+The lossy-channel runs use rho = 80 %, W = 8, eight SAs per tunnel, at least
+128 outer frames between channel events on a tunnel and hold depths of at
+most 16 frames. The arithmetic is listed below.
 
 =====================================  ================================  ===========
 Condition                              Arithmetic                        Result
 =====================================  ================================  ===========
-peak slots held                        8 + 2                             10 <= 15
+slots held when payload n+W commits    8 + 7 + 1 + 1                     17 > 15
 gap timer in payload times             100,000 x 0.8 / 858               93.2
 stall                                  min(8 x 8, 93.2)                  64
 backlog clearing                       8 x 0.8 / 0.2                     32
@@ -1402,10 +1413,13 @@ longest hold                           16 x 858 / 0.8 cycles             17,160 
 clock drift, 100 ppm                   against 20 % spare                negligible
 =====================================  ================================  ===========
 
-Losses in these runs then come from the channel alone. A gap declared by the
-timer still covers only payloads that the channel dropped, and the model takes
-that decision from the trace. A directed case drives slot exhaustion on
-purpose (section 10).
+The first condition is not met, so a dropped payload in these runs can fill
+the lane, and their losses come from the channel and from slot exhaustion. A
+window of 6 with eight SAs, or a window of 8 with six SAs, meets it. A
+refusal declares the refused payload lost together with the gap that it
+closes (section 5.4), so an exhausted lane recovers at the next arrival of a
+stalled SA rather than at the gap timer. The model takes the refusals from
+the trace. A directed case drives slot exhaustion on purpose (section 10).
 
 8.6 SA context load
 -------------------

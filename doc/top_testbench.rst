@@ -247,6 +247,8 @@ test-top-line-rate     10,000 frames per inner port at 100 % load, frame
                        in order, inner receive clocks at or below tx_clk
 test-top-lossy         10,000 frames per inner port at 80 % load, window 8,
                        eight SAs per tunnel, lossy channel
+test-top-lossy-short   the first 500 frames of test-top-lossy, at most two
+                       slot exhaustion refusals on each tunnel
 test-top-trace-long    5,000 64-byte frames into every port at line rate,
                        every frame traced (190.5 MB/s of records) and read
                        back over the bridge
@@ -262,101 +264,101 @@ The short cases are listed below. Cases named after a directory take it from
 the subsystem cases, and the others are generated with the options shown in
 ``run_top.py``.
 
-==============================  =============================================
-Case                            Content
-==============================  =============================================
-tb_top:smoke                    30 frames per port at 50 %, USB stalls
-tb_top:errors_aborts_not_ip     bad FCS, aborts and non-IP inner frames
-tb_top:drifting_clocks          90 % load with offsets up to 100 ppm
-tb_top:lossy_short              lossy channel, USB stalls
-tb_top:outer_link_down_flush    two outer link losses
-tb_top:inner_rxc_stop_mid_frame receive clock of port 1 stopped for 500
-                                cycles
-tb_top:outer_rxc_stop_mid_frame receive clock of port 4 stopped for 500
-                                cycles
-tb_top:soft_resets_mid_traffic  receive clock stop, rx and tx soft resets
-tb_top:sequence_top             sequence numbers from 0xFFFFFFF8
-tb_top:sequence_zero_refused    first sequence number 0
-tb_top:payload_512              payload size 512
-tb_top:rollback_mid_word        one SA, 25 % errored inner frames
-tb_top:payload_512_straddle_…   subsystem case directory
-tb_top:write_enabled_sa_refused subsystem case directory
-tb_top:payload_size_504_refused subsystem case directory
-tb_top:host_flush               subsystem case directory
-tb_top:replay_far_behind        subsystem case directory
-tb_top:duplicate_late_replay    subsystem case directory
-tb_top:gap_timer_split_packet   subsystem case directory
-tb_top:trace_line_rate_minimum  500 64-byte frames into every port at line
-                                rate, the outer ones with a bad trailer
-                                (status 0x16), every frame traced and read
-                                back
-tb_top:host_protocol            every register word written and read back
-                                after the traffic (section 3.1)
-tb_top:hold_released_on_idle    an outer frame held for 30 frames and a
-                                break in the inner traffic, so that the
-                                held frame leaves on the 20,000-cycle idle
-                                release
-tb_top:planted_bit_error        one bit of the first frame on port 4
-                                flipped in the capture; check outer 0 must
-                                fail
-tb_top:planted_missing_clocks   clocks.txt removed; check files must fail
-tb_top:planted_trace_byte       a status bit of the 11th record read back
-                                flipped; check classify 1 must fail
-tb_top:planted_trace_lost       the 11th record read back dropped; check
-                                trace readout must fail
-tb_top:planted_counter          bit 0 of p0.RX_FRAMES flipped as it is read
-                                back; check counters must fail
-==============================  =============================================
+=================================  =============================================
+Case                               Content
+=================================  =============================================
+tb_top:smoke                       30 frames per port at 50 %, USB stalls
+tb_top:errors_aborts_not_ip        bad FCS, aborts and non-IP inner frames
+tb_top:drifting_clocks             90 % load with offsets up to 100 ppm
+tb_top:lossy_short                 lossy channel, USB stalls
+tb_top:outer_link_down_flush       two outer link losses
+tb_top:inner_rxc_stop_mid_frame    receive clock of port 1 stopped for 500
+                                   cycles
+tb_top:outer_rxc_stop_mid_frame    receive clock of port 4 stopped for 500
+                                   cycles
+tb_top:soft_resets_mid_traffic     receive clock stop, rx and tx soft resets
+tb_top:sequence_top                sequence numbers from 0xFFFFFFF8
+tb_top:sequence_zero_refused       first sequence number 0
+tb_top:payload_512                 payload size 512
+tb_top:rollback_mid_word           one SA, 25 % errored inner frames
+tb_top:payload_512_straddle_error  subsystem case directory
+tb_top:write_enabled_sa_refused    subsystem case directory
+tb_top:payload_size_504_refused    subsystem case directory
+tb_top:host_flush                  subsystem case directory
+tb_top:replay_far_behind           subsystem case directory
+tb_top:duplicate_late_replay       subsystem case directory
+tb_top:gap_timer_split_packet      subsystem case directory
+tb_top:trace_line_rate_minimum     500 64-byte frames into every port at line
+                                   rate, the outer ones with a bad trailer
+                                   (status 0x16), every frame traced and read
+                                   back
+tb_top:host_protocol               every register word written and read back
+                                   after the traffic (section 3.1)
+tb_top:hold_released_on_idle       an outer frame held for 30 frames and a
+                                   break in the inner traffic, so that the
+                                   held frame leaves on the 20,000-cycle idle
+                                   release
+tb_top:planted_bit_error           one bit of the first frame on port 4
+                                   flipped in the capture; check outer 0 must
+                                   fail
+tb_top:planted_missing_clocks      clocks.txt removed; check files must fail
+tb_top:planted_trace_byte          a status bit of the 11th record read back
+                                   flipped; check classify 1 must fail
+tb_top:planted_trace_lost          the 11th record read back dropped; check
+                                   trace readout must fail
+tb_top:planted_counter             bit 0 of p0.RX_FRAMES flipped as it is read
+                                   back; check counters must fail
+=================================  =============================================
 
 The reset, PLL, PAUSE and link-loss cases are listed below. Their stimulus is
 written by reset_cases.py, and each run is checked by the run checker with the
 checks that the case's config.json names (tests/top/README.rst, section 4).
 
-==============================  =============================================
-Case                            Content
-==============================  =============================================
-tb_top:rx_reset_mid_frame       rx soft reset of port 1 inside a long frame,
-                                RX_ABORTED 1 on port 1 and 0 elsewhere, then
-                                first-cycle frames after rx resets of ports
-                                5 and 1
-tb_top:core_reset_mid_traffic   core soft reset in traffic, reset values read
-                                after the SA clear, setup written again, the
-                                later traffic checked as its own epoch
-tb_top:core_reset_first_cycle   as above, with a frame on port 0 in the first
-                                receive clock after the core release
-tb_top:board_reset_mid_traffic  board_reset_n low for 50 osc_clk cycles in
-                                traffic, checked as a core reset
-tb_top:main_pll_unlock          main PLL input stopped for 400 ns in traffic,
-                                checked as a core reset
-tb_top:main_pll_receive_reset   as above, and every tx_clk copy of the
-                                receive resets asserted by the loss
-tb_top:bridge_pll_unlock        bridge PLL input stopped for 400 ns, a read
-                                sent during the loss, registers kept
-tb_top:sdram_reset_mid_traffic  sdram soft reset in traffic, traffic checked
-                                without disturbance, trace records accounted
-tb_top:usb_reset_mid_command    usb soft reset, then a read sent as soon as
-                                its answer arrives
-tb_top:usb_reset_first_cycle    usb soft reset, then a read sent 60 cycles
-                                later, which waits in the chip for the
-                                release
-tb_top:pause_obeyed             PAUSE of 200 quanta from the PHY of inner
-                                port 2 in traffic
-tb_top:inner_pause_headroom     16 SAs of each tunnel in turn with 64-byte
-                                frames at line rate, PHYs obeying PAUSE, no
-                                receive FIFO overflow
-tb_top:slow_sa_lossless         subsystem case directory
-tb_top:outer_rxc_loss_line_rate RXC of port 5 stopped for 12,000 cycles at
-                                line rate, gap timer 8,000
-tb_top:outer_link_loss_line_rate in-band link of port 6 down for 12,000
-                                cycles at line rate
-tb_top:inner_rxc_loss_line_rate RXC of port 2 stopped for 12,000 cycles
-tb_top:inner_link_loss_line_rate in-band link of port 1 down for 12,000
-                                cycles
-tb_top:planted_reset_transfer   usb_reset_mid_command with the rx_stream
-                                check planted; check assertions must fail
-tb_top:planted_epoch_bit_error  core_reset_mid_traffic with a bit of port 4
-                                flipped; check epoch 0 outer 0 must fail
-==============================  =============================================
+================================  =============================================
+Case                              Content
+================================  =============================================
+tb_top:rx_reset_mid_frame         rx soft reset of port 1 inside a long frame,
+                                  RX_ABORTED 1 on port 1 and 0 elsewhere, then
+                                  first-cycle frames after rx resets of ports
+                                  5 and 1
+tb_top:core_reset_mid_traffic     core soft reset in traffic, reset values read
+                                  after the SA clear, setup written again, the
+                                  later traffic checked as its own epoch
+tb_top:core_reset_first_cycle     as above, with a frame on port 0 in the first
+                                  receive clock after the core release
+tb_top:board_reset_mid_traffic    board_reset_n low for 50 osc_clk cycles in
+                                  traffic, checked as a core reset
+tb_top:main_pll_unlock            main PLL input stopped for 400 ns in traffic,
+                                  checked as a core reset
+tb_top:main_pll_receive_reset     as above, and every tx_clk copy of the
+                                  receive resets asserted by the loss
+tb_top:bridge_pll_unlock          bridge PLL input stopped for 400 ns, a read
+                                  sent during the loss, registers kept
+tb_top:sdram_reset_mid_traffic    sdram soft reset in traffic, traffic checked
+                                  without disturbance, trace records accounted
+tb_top:usb_reset_mid_command      usb soft reset, then a read sent as soon as
+                                  its answer arrives
+tb_top:usb_reset_first_cycle      usb soft reset, then a read sent 60 cycles
+                                  later, which waits in the chip for the
+                                  release
+tb_top:pause_obeyed               PAUSE of 200 quanta from the PHY of inner
+                                  port 2 in traffic
+tb_top:inner_pause_headroom       16 SAs of each tunnel in turn with 64-byte
+                                  frames at line rate, PHYs obeying PAUSE, no
+                                  receive FIFO overflow
+tb_top:slow_sa_lossless           subsystem case directory
+tb_top:outer_rxc_loss_line_rate   RXC of port 5 stopped for 12,000 cycles at
+                                  line rate, gap timer 8,000
+tb_top:outer_link_loss_line_rate  in-band link of port 6 down for 12,000
+                                  cycles at line rate
+tb_top:inner_rxc_loss_line_rate   RXC of port 2 stopped for 12,000 cycles
+tb_top:inner_link_loss_line_rate  in-band link of port 1 down for 12,000
+                                  cycles
+tb_top:planted_reset_transfer     usb_reset_mid_command with the rx_stream
+                                  check planted; check assertions must fail
+tb_top:planted_epoch_bit_error    core_reset_mid_traffic with a bit of port 4
+                                  flipped; check epoch 0 outer 0 must fail
+================================  =============================================
 
 3.1 Register and trace cases
 ----------------------------

@@ -325,6 +325,27 @@ def test_refusal_fails_when_exhaustion_is_excluded(tmp_path):
     assert status == 1 and "exhaustion" in failed_checks(lines)
 
 
+def test_refusals_over_limit_fail(tmp_path):
+    stimulus = tmp_path / "limited"
+    subprocess.run([sys.executable, str(GENERATOR), str(stimulus)]
+                   + CASE_OPTIONS["window_backlog"].split()
+                   + ["--max-refusals", "1"], check=True)
+    capture = tmp_path / "capture"
+    ideal_run.write_capture(stimulus, capture)
+    records = records_of(capture)
+    kept = [record for record in records
+            if record.event == trace.EVENT_FRAME_RECEIVED
+            and record.port == 4 and record.status == 0x10]
+    kept[-1].status = trace.STATUS_EXHAUSTED
+    write_records(capture, records)
+    status, lines = check(stimulus, capture)
+    assert "refusals" not in failed_checks(lines)
+    kept[-2].status = trace.STATUS_EXHAUSTED
+    write_records(capture, records)
+    status, lines = check(stimulus, capture)
+    assert status == 1 and "refusals" in failed_checks(lines)
+
+
 def test_gap_watch_needs_a_gap_after_the_timer():
     import check_run
     from iptfs_model import frames

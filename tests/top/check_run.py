@@ -1147,13 +1147,21 @@ def check_plain(stimulus, capture):
                and (record.sa, record.sequence) == (0, 0)]
         results.report("header cut %d" % port, [] if cut else [
             "no record of status 0x15 without an SA on port %d" % port])
+    refusals = [record for record in run.trace
+                if record.event == trace.EVENT_FRAME_RECEIVED
+                and record.status == trace.STATUS_EXHAUSTED]
     if run.config["options"].get("no_exhaustion"):
         results.report("exhaustion", ["%s refused" % record.describe()
-                                      for record in run.trace
-                                      if record.event ==
-                                      trace.EVENT_FRAME_RECEIVED
-                                      and record.status ==
-                                      trace.STATUS_EXHAUSTED])
+                                      for record in refusals])
+    limit = run.config["options"].get("max_refusals")
+    if limit is not None:
+        problems = []
+        for port in range(4, 8):
+            count = sum(1 for record in refusals if record.port == port)
+            if count > limit:
+                problems.append("%d refusals on port %d, at most %d" % (
+                    count, port, limit))
+        results.report("refusals", problems)
     return results
 
 

@@ -551,6 +551,9 @@ def main():
                         "and enabled")
     parser.add_argument("--no-exhaustion", action="store_true",
                         help="fail the run on any slot exhaustion refusal")
+    parser.add_argument("--max-refusals", type=int, default=None,
+                        help="most slot exhaustion refusals allowed on any "
+                        "one tunnel")
     parser.add_argument("--outer-minimum", type=int, default=0,
                         help="64-byte outer frames sent into every outer "
                         "port at line rate, in place of the channel")

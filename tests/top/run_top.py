@@ -125,12 +125,24 @@ LOSSY = [
               "pass*127;hold:6;pass*127;hold:12", "+max_cycles=12000000", None),
 ]
 
+# The first 500 frames of the lossy case. Its first dropped payload stalls an
+# SA of eight with W = 8, which fills the slots (specification section 8.5),
+# and a refusal must not keep the lane full after that.
+LOSSY_SHORT = [
+    ("lossy_first_drop", "--seed 102 --frames 500 --load 80 --window 8 --sas 8 "
+                         "--rules 8 --idle-cycles 50000 --gap-cycles 100000 "
+                         "--channel-period 640 --channel-actions pass*63;drop;"
+                         "pass*127;dup;pass*127;corrupt;pass*127;hold:6;pass*127;"
+                         "hold:12 --max-refusals 2", "+max_cycles=2000000", None),
+]
+
 TRACE_LONG = [
     ("trace_line_rate_minimum_long", TRACE_MINIMUM % (5000, 5000), "", None),
 ]
 
 SETS = {"short": (SHORT, 1800), "line-rate": (LINE_RATE, 6 * 3600),
-        "lossy": (LOSSY, 6 * 3600), "trace-long": (TRACE_LONG, 6 * 3600)}
+        "lossy": (LOSSY, 6 * 3600), "lossy-short": (LOSSY_SHORT, 3600),
+        "trace-long": (TRACE_LONG, 6 * 3600)}
 
 
 # ---------------------------------------------------------------------------

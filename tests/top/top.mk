@@ -15,7 +15,8 @@ TOP_RTL    = $(shell python3 flow/sources.py --sim --stubs $(TOP_STUBS) 2>/dev/n
 TOP_VERILATOR = verilator --binary --timing -j $(TOP_JOBS) --top-module tb_top \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Itests/top -O2 -CFLAGS -O1
 
-.PHONY: top-bench test-top-short test-top-line-rate test-top-lossy test-top-trace-long \
+.PHONY: top-bench test-top-short test-top-line-rate test-top-lossy test-top-lossy-short \
+        test-top-trace-long \
         coverage-top
 
 top-bench:
@@ -33,6 +34,10 @@ test-top-line-rate: top-bench
 
 test-top-lossy: top-bench
 	python3 tests/top/run_top.py lossy --simulator $(TOP_BUILD)/obj/tb_top --build $(TOP_BUILD)/lossy
+
+test-top-lossy-short: top-bench
+	python3 tests/top/run_top.py lossy-short --simulator $(TOP_BUILD)/obj/tb_top \
+	    --build $(TOP_BUILD)/lossy_short
 
 test-top-trace-long: top-bench
 	python3 tests/top/run_top.py trace-long --simulator $(TOP_BUILD)/obj/tb_top \
