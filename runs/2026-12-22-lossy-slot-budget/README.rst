@@ -104,17 +104,16 @@ with the model of 462e626. The window model with the refusal rule passed
 
 The checks run on the change were make test-subsystem-short (35 passed),
 make test-decap-ecc (pass, planted parse caught), make test-model, make lint,
-tb_top:lossy_first_drop and nine short top-level cases of the window and
-exhaustion rules (exhaustion_no_gap, exhaustion_with_gap,
-window15_reorder14_straddle, window_backlog, lossy_short,
-beyond_window_bad_fcs, late_copy_races_gap_timer, duplicate_late_replay and
-gap_timer_split_packet), all passing.
+tb_top:lossy_first_drop, every short top-level case (57 passed, no listed
+miss) and the subsystem long cases lossy and lossy_dense (1,000 frames per
+inner port, DECAP_EXHAUSTED 0 on every tunnel), all passing.
 
 4 Not run
 =========
 
-The full-length lossy run, the subsystem long runs, the rest of the short
-top-level cases, synthesis and place and route were not run with the change.
+The full-length lossy run, the subsystem long cases line_rate,
+drifting_clocks and eviction_long, synthesis and place and route were not
+run with the change.
 The pipeline model (model/murphi/pipeline.m) does not carry the refusal
 move. The lossy runs still use W = 8 with eight SAs, which the
 corrected budget does not allow, so their losses come from the channel and
