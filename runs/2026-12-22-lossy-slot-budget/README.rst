@@ -108,12 +108,27 @@ tb_top:lossy_first_drop, every short top-level case (57 passed, no listed
 miss) and the subsystem long cases lossy and lossy_dense (1,000 frames per
 inner port, DECAP_EXHAUSTED 0 on every tunnel), all passing.
 
+The decap lane was placed and routed out of context (``make ooc
+UNIT=decap_lane``, seed 1) before and after the change. Both miss the
+66.7 MHz margin on the same drain path from a slot block to in_packet, as
+README known issue 4 describes, and the refusal logic adds 137 LUTs to the
+lane.
+
+==================  ===========  ===========
+Figure              462e626      after
+==================  ===========  ===========
+core clock          61.72 MHz    62.69 MHz
+LUT4, decap_window  3,320        3,457
+LUT4, lane          5,204        5,341
+flip-flops, lane    2,384        2,417
+==================  ===========  ===========
+
 4 Not run
 =========
 
 The full-length lossy run, the subsystem long cases line_rate,
-drifting_clocks and eviction_long, synthesis and place and route were not
-run with the change.
+drifting_clocks and eviction_long, and synthesis, place and route of the
+whole design were not run with the change.
 The pipeline model (model/murphi/pipeline.m) does not carry the refusal
 move. The lossy runs still use W = 8 with eight SAs, which the
 corrected budget does not allow, so their losses come from the channel and
