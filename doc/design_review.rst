@@ -105,7 +105,10 @@ The findings of the review of the plan are listed below.
      - The slot budget is derived. Line-rate runs use an in-order channel
        with inner receive clocks at or below tx_clk, and lossy runs use 80 %
        load, a window of 8 and channel events at least 64 frames apart
-       (section 8.5).
+       (section 8.5). The budget first left out the payload that each SA
+       holds while its last packet waits for the next payload. Corrected, it
+       shows that a window of 8 with eight SAs exceeds the 15 slots, which
+       the lossy runs still use.
      - Section 8.5. The full-length subsystem line-rate and lossy runs pass
        (make test-subsystem-long). The top-level full-length runs are in the
        README status.
@@ -227,10 +230,12 @@ listed below.
        payload with nothing held above the head also never ran the gap
        timer.
      - serious
-     - A commit that would leave no slot free is refused with status 0x18
-       and leaves the window unchanged. The gap timer also runs while the
-       drain waits for a payload at or above the head (sections 5.4, 5.6
-       and 5.7).
+     - A commit that would leave no slot free is refused with status 0x18,
+       and the slot kept for the arriving frame is never given up. A refused
+       payload at the head or beyond the window moves the head and is
+       declared lost, and one inside the window above the head leaves it
+       unchanged. The gap timer also runs while the drain waits for a
+       payload at or above the head (sections 5.4, 5.6 and 5.7).
      - tests/cases/model/decap_exhaustion and decap_gap_split_packet.
        tb_top:exhaustion_no_gap and tb_top:gap_timer_split_packet pass.
    * - 4

@@ -320,8 +320,8 @@ Code  Event             Fields
 0x03  packet dropped    encap. Status gives the reason, length the IP length
 0x10  gap declared      decap gap timer. Seq is the first sequence number
                         declared lost, length the count
-0x11  window moved      decap beyond-window commit. Seq is the first sequence
-                        number declared lost, length the count
+0x11  window moved      decap beyond-window commit or refusal. Seq is the
+                        first sequence number declared lost, length the count
 0x12  slots exhausted   decap commit refused because no slot would stay free.
                         Seq is the refused payload
 0x13  window flushed    decap flush on link loss or SA disable. Seq is the new
@@ -744,7 +744,15 @@ seq >= head + W           kept (0x11). Every sequence number from the head
 
 After a keep, the head moves past every held sequence number contiguous with
 it. A kept payload whose commit would leave no slot free is refused instead
-(status 0x18), and the window is not changed.
+(status 0x18), and its data is discarded. The window then changes as if the
+payload had been kept and lost at once. A refused payload beyond the window
+moves the head to seq - W + 1 and declares lost every sequence number that it
+passes and that is not held. When the head then reaches the refused sequence
+number, through held payloads or because it was already at the head, that
+number is declared lost as well, and the head moves on past the held payloads
+above it. A refused payload inside the window and above the head leaves the
+window unchanged. The declarations of a refusal are written as one window
+record (event 0x11) after the refusal records.
 
 A 2,098-byte frame takes 839 core cycles to arrive, and the head can move
 meanwhile, which is why only the replay test is taken at the header.
@@ -834,10 +842,14 @@ new state in the next cycle.
 5.7 Slot exhaustion
 -------------------
 
-A commit that would leave no slot free is refused (section 5.4). Gap
-declarations then let the drain free slots. The refusal depends on drain
-timing, so it is written to the trace (event 0x12). The traffic under which
-this never happens is derived in section 8.5.
+A commit that would leave no slot free is refused (section 5.4). The refusal
+depends on drain timing, so it is written to the trace (event 0x12), and the
+window change that follows from it is the same as for any payload that was
+declared lost at arrival. A refusal at the head or beyond the window therefore
+ends the wait of its SA at once, and the drain frees the payloads that the SA
+held. A refused payload inside the window and above the head is declared lost
+later, by the beyond-window rule or the gap timer. The traffic under which
+no refusal happens is derived in section 8.5.
 
 5.8 Flush
 ---------
@@ -1346,6 +1358,15 @@ arriving frame. A payload of 2,044 data bytes takes the inner transmitter
 2,044 x 811 / 773 = 2,144 byte times (17.2 us, 858 core cycles) to send. At
 an inner load rho, the tunnel's payloads arrive every 2,144 / rho byte times.
 
+A packet is sent only when every payload that it spans is held (section 5.5),
+so each SA keeps its newest payload while the packet at its end waits for the
+next payload of the SA. Nearly every payload ends inside a packet, so with m
+SAs in turn the lane holds about m slots in steady traffic, and one more while
+the drain sends the rest of a payload whose packet has just been completed.
+The full-length line-rate run with eight SAs (commit 0b2314b, record
+2026-12-22-top-full-length-10000) held 9.2 to 9.6 slots on average and 12 at
+most, counting the slot of the arriving frame.
+
 At 100 % load the inner transmitter has no spare time, because the decap lane
 rebuilds exactly the frames that its inner port received. Every drain stall
 leaves a backlog that never clears, the one-cycle stall on a slot word with
@@ -1355,33 +1376,35 @@ tx_clk brings 125 MB/s x 100 ppm = 12.5 KB/s more than the transmitter can
 send, one 2,044-byte slot every 164 ms, and 15 slots in 2.45 s. At 100 % load
 the slots therefore never run out only when the channel keeps order and loses
 nothing and every inner receive clock is at or below tx_clk. The line-rate
-runs are set up that way, and they hold two or three slots.
+runs are set up that way.
 
 With a lossy channel the load must leave time to clear each event. A dropped,
 corrupted or late payload n of SA s stalls the drain of s until payload n+W
 of s arrives (beyond-window) or the gap timer fires. With m SAs in turn that
 is min(m x W, G) tunnel payloads, where G = GAP_TIMER_CYCLES x rho / 858 is
-the gap timer in payload times (116.6 rho at the default). Meanwhile s holds at
-most W slots, and the other SAs keep draining with about two slots between
-them. When the stall ends the W held payloads of s become drainable at once.
-The transmitter gains 1/rho - 1 payloads of work on each arrival, so this
-backlog clears after W x rho / (1 - rho) further tunnel payloads. Slots never
-run out when
+the gap timer in payload times (116.6 rho at the default). Meanwhile s holds
+W slots: payload n-1, whose last packet runs into n, and payloads n+1 to
+n+W-1. Each of the other m - 1 SAs holds its newest payload, and the drain
+can hold one more. Payload n+W then needs one slot while one stays free. When
+the stall ends the W held payloads of s become drainable at once. The
+transmitter gains 1/rho - 1 payloads of work on each arrival, so this backlog
+clears after W x rho / (1 - rho) further tunnel payloads. Slots never run out
+when
 
-* W + 2 <= 15, and
+* W + (m - 1) + 1 + 1 <= 15, that is W + m <= 14, and
 * successive channel events on a tunnel are at least min(m x W, G) +
   W x rho / (1 - rho) tunnel payloads apart, and
 * a held (reordered) payload is released within G payload times, so that the
   gap timer never declares a merely delayed payload lost.
 
-The lossy-channel runs use rho = 80 %, W = 8, at most eight SAs per tunnel,
-at least 128 outer frames between channel events on a tunnel and hold depths
-of at most 16 frames. The arithmetic is listed below.
+The lossy-channel runs use rho = 80 %, W = 8, eight SAs per tunnel, at least
+128 outer frames between channel events on a tunnel and hold depths of at
+most 16 frames. The arithmetic is listed below.
 
 =====================================  ================================  ===========
 Condition                              Arithmetic                        Result
 =====================================  ================================  ===========
-peak slots held                        8 + 2                             10 <= 15
+slots held when payload n+W commits    8 + 7 + 1 + 1                     17 > 15
 gap timer in payload times             100,000 x 0.8 / 858               93.2
 stall                                  min(8 x 8, 93.2)                  64
 backlog clearing                       8 x 0.8 / 0.2                     32
@@ -1391,10 +1414,13 @@ longest hold                           16 x 858 / 0.8 cycles             17,160 
 clock drift, 100 ppm                   against 20 % spare                negligible
 =====================================  ================================  ===========
 
-Losses in these runs then come from the channel alone. A gap declared by the
-timer still covers only payloads that the channel dropped, and the model takes
-that decision from the trace. A directed case drives slot exhaustion on
-purpose (section 10).
+The first condition is not met, so a dropped payload in these runs can fill
+the lane, and their losses come from the channel and from slot exhaustion. A
+window of 6 with eight SAs, or a window of 8 with six SAs, meets it. A
+refusal declares the refused payload lost together with the gap that it
+closes (section 5.4), so an exhausted lane recovers at the next arrival of a
+stalled SA rather than at the gap timer. The model takes the refusals from
+the trace. A directed case drives slot exhaustion on purpose (section 10).
 
 8.6 SA context load
 -------------------
@@ -1736,9 +1762,12 @@ sequence_zero_refused          outer payload with sequence number 0            s
 replay_far_behind              head 0x80000010, replay of sequence number 5    status 0x14, head unchanged
 window_backlog                 W = 4, inner port paused, payload 14 arrives    payload 14 kept inside the window
                                while 10 is held
-exhaustion_no_gap              inner port paused, in-order payloads fill 15    status 0x18, window unchanged, traffic
-                               slots                                           resumes after the pause
+exhaustion_no_gap              inner port paused, in-order payloads fill 15    status 0x18, refused payload at the head
+                               slots                                           declared lost, traffic resumes after the
+                                                                               pause
 exhaustion_with_gap            directed exhaustion with a gap held             refusals and gap declarations allowed
+exhaustion_ends_stall          W = 15, one SA, payload n dropped, so payload   at most one refusal on each tunnel
+                               n+15 finds 15 slots held (subsystem bench)
 window15_reorder14_straddle    W = 15, reorder depth 14, a packet straddling   no exhaustion, packet delivered
                                into the delayed payload
 late_copy_races_gap_timer      late copy of the head payload arriving as the   one outcome, late or kept, slot freed
@@ -1834,5 +1863,6 @@ decap_replay_unsigned               replay far behind the head
 decap_window_backlog                head separate from the drain position
 decap_gap_split_packet              gap timer for a waiting split packet
 decap_exhaustion                    refusal when no slot would stay free
+decap_refusal_moves_window          refusals beyond the window and at the head
 decap_flush_link_down               flush on link down
 ==================================  ===============================================
