@@ -203,9 +203,10 @@ synchronizer, for the part of its receive path that runs on tx_clk (section
 three tx_clk cycles after it. Because that part runs on a main PLL output,
 the main PLL is also a source of every rx_reset[n] (section 3.2).
 
-The trace ring and its SDRAM controller take their own copy of sdram_reset,
-asserted with it and released one sdram_clk cycle after it, so that the
-copy is placed among their loads. The SDRAM pin registers use sdram_reset
+The trace ring and its SDRAM controller take two copies of sdram_reset, one
+for the ring and its FIFOs and one for the controller, each asserted with it
+and released one sdram_clk cycle after it, so that each copy is placed among
+its own loads. The SDRAM pin registers use sdram_reset
 itself. The pins stay idle during that cycle, because the controller's
 outputs are still held in their reset state.
 
@@ -274,7 +275,7 @@ Reset                       Released after the hold drops
 core_reset                  2 core_clk cycles
 tx_reset                    2 tx_clk cycles
 sdram_reset                 2 sdram_clk cycles
-ring copy of sdram_reset    3 sdram_clk cycles
+ring and controller copies  3 sdram_clk cycles
 rx_reset[n]                 66 rx_clk[n] cycles
 tx_clk copy of rx_reset[n]  2 or 3 tx_clk cycles after rx_reset[n]
 ==========================  ========================================

@@ -69,13 +69,19 @@ module trace_buffer #(
     // from a copy of the domain reset that is placed among their own loads.
     // The shared release flop sits between the pins and the ring, and its
     // route alone took 6 ns of the 10 ns clock to the record FIFO's clear.
+    // The controller has a copy of its own, because from the ring's copy the
+    // route to its bank state took 6.7 ns (seed 1 of commit 407720e).
     (* keep *) reg ring_reset;
+    (* keep *) reg controller_reset;
 
     always @(posedge sdram_clk or posedge sdram_reset)
-        if (sdram_reset)
-            ring_reset <= 1'b1;
-        else
-            ring_reset <= 1'b0;
+        if (sdram_reset) begin
+            ring_reset       <= 1'b1;
+            controller_reset <= 1'b1;
+        end else begin
+            ring_reset       <= 1'b0;
+            controller_reset <= 1'b0;
+        end
 
     // =======================================================================
     // Record FIFO, core to SDRAM
@@ -168,7 +174,7 @@ module trace_buffer #(
         .REFRESH_CYCLES (REFRESH_CYCLES)
     ) controller (
         .clk             (sdram_clk),
-        .reset           (ring_reset),
+        .reset           (controller_reset),
         .request_valid   (offer),
         .request_ready   (request_ready),
         .request_write   (request_write),
