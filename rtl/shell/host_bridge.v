@@ -113,6 +113,25 @@ module host_bridge #(
     reg       next_valid;
     reg [8:0] next_byte;
 
+    // Both FIFOs map to 2048x9 blocks, which keep two entries in one row,
+    // and the block's result for a read of one entry while the other is
+    // written is not documented. Yosys delays the block's write by a clock
+    // and bypasses it in the fabric to keep the read-first order of the RTL,
+    // so a read waits while its row is written in this clock or the last.
+    reg                     command_written_last;
+    reg [POINTER_WIDTH-2:0] command_row_last;
+    reg                     response_written_last;
+    reg [POINTER_WIDTH-2:0] response_row_last;
+
+    wire command_row_written  =
+        (taken_held && command_read_pointer[POINTER_WIDTH-1:1] ==
+                       command_write_pointer[POINTER_WIDTH-1:1]) ||
+        (command_written_last && command_read_pointer[POINTER_WIDTH-1:1] == command_row_last);
+    wire response_row_written =
+        (response_push && response_read_pointer[POINTER_WIDTH-1:1] ==
+                          response_write_pointer[POINTER_WIDTH-1:1]) ||
+        (response_written_last && response_read_pointer[POINTER_WIDTH-1:1] == response_row_last);
+
     wire command_space = command_count < FIFO_DEPTH - 4;
     wire byte_taken    = !read_strobe_n && !usb_rxf_n;
     wire byte_given    = !write_strobe_n && !usb_txe_n;
@@ -122,7 +141,8 @@ module host_bridge #(
 
     wire response_load  = bus_state == BUS_WRITE && next_valid && (!out_valid || byte_given);
     wire out_valid_next = response_load || (out_valid && !byte_given);
-    wire next_fetch     = !response_empty && (!next_valid || response_load);
+    wire next_fetch     = !response_empty && !response_row_written &&
+                          (!next_valid || response_load);
 
     wire [7:0] out_byte_next = response_load ? next_byte[7:0] : out_byte;
     wire       out_last_next = response_load ? next_byte[8] : out_last;
@@ -189,6 +209,8 @@ module host_bridge #(
             out_byte               <= 8'd0;
             out_last               <= 1'b0;
             taken_held             <= 1'b0;
+            command_written_last   <= 1'b0;
+            command_row_last       <= 0;
             wake_pending           <= 1'b0;
             next_valid             <= 1'b0;
             command_write_pointer  <= 0;
@@ -206,6 +228,8 @@ module host_bridge #(
 
             // Bytes from the chip
             taken_held <= byte_taken;
+            command_written_last <= taken_held;
+            command_row_last     <= command_write_pointer[POINTER_WIDTH-1:1];
             if (taken_held) begin
                 command_memory[command_write_pointer[POINTER_WIDTH-1:0]] <= usb_data_held;
                 command_write_pointer <= command_write_pointer + 1'b1;
@@ -285,6 +309,8 @@ module host_bridge #(
             command_byte           <= 8'h00;
             response_write_pointer <= 0;
             response_push          <= 1'b0;
+            response_written_last  <= 1'b0;
+            response_row_last      <= 0;
             response_push_data     <= 9'd0;
             parse_state            <= PARSE_COMMAND;
             parse_command          <= 8'h00;
@@ -313,7 +339,8 @@ module host_bridge #(
 
             // Command byte prefetch
             if (command_pop || !command_byte_valid) begin
-                if (!command_empty && !(command_byte_valid && !command_pop)) begin
+                if (!command_empty && !command_row_written &&
+                    !(command_byte_valid && !command_pop)) begin
                     command_byte       <= command_memory[command_read_pointer[POINTER_WIDTH-1:0]];
                     command_byte_valid <= 1'b1;
                     command_read_pointer <= command_read_pointer + 1'b1;
@@ -323,6 +350,8 @@ module host_bridge #(
             end
 
             // Response push
+            response_written_last <= response_push;
+            response_row_last     <= response_write_pointer[POINTER_WIDTH-1:1];
             if (response_push) begin
                 response_memory[response_write_pointer[POINTER_WIDTH-1:0]] <= response_push_data;
                 response_write_pointer <= response_write_pointer + 1'b1;
@@ -495,6 +524,49 @@ module host_bridge #(
     end
 
 `ifndef SYNTHESIS
+    // A read of a FIFO shows as a step of its read pointer one clock later.
+    // Its row must not have been written in that clock or the one before.
+    reg                     checked_reset;
+    reg [POINTER_WIDTH:0]   command_read_before;
+    reg [1:0]               command_written_before;
+    reg [POINTER_WIDTH-1:0] command_write_before [0:1];
+    reg [POINTER_WIDTH:0]   response_read_before;
+    reg [1:0]               response_written_before;
+    reg [POINTER_WIDTH-1:0] response_write_before [0:1];
+    integer                 write_age;
+
+    always @(posedge usb_clk) begin
+        checked_reset           <= usb_reset;
+        command_read_before     <= command_read_pointer;
+        command_written_before  <= {command_written_before[0], taken_held};
+        command_write_before[0] <= command_write_pointer[POINTER_WIDTH-1:0];
+        command_write_before[1] <= command_write_before[0];
+        response_read_before     <= response_read_pointer;
+        response_written_before  <= {response_written_before[0], response_push};
+        response_write_before[0] <= response_write_pointer[POINTER_WIDTH-1:0];
+        response_write_before[1] <= response_write_before[0];
+        for (write_age = 0; write_age < 2; write_age = write_age + 1) begin
+            if (!usb_reset && !checked_reset && command_written_before[write_age] &&
+                command_read_pointer != command_read_before &&
+                command_read_before[POINTER_WIDTH-1:1] ==
+                command_write_before[write_age][POINTER_WIDTH-1:1]) begin
+                $display("ERROR: %m: command FIFO read of entry %0d meets the write of entry %0d at %0t",
+                         command_read_before[POINTER_WIDTH-1:0],
+                         command_write_before[write_age], $time);
+                $stop;
+            end
+            if (!usb_reset && !checked_reset && response_written_before[write_age] &&
+                response_read_pointer != response_read_before &&
+                response_read_before[POINTER_WIDTH-1:1] ==
+                response_write_before[write_age][POINTER_WIDTH-1:1]) begin
+                $display("ERROR: %m: response FIFO read of entry %0d meets the write of entry %0d at %0t",
+                         response_read_before[POINTER_WIDTH-1:0],
+                         response_write_before[write_age], $time);
+                $stop;
+            end
+        end
+    end
+
     // The core samples the request fields without a synchronizer. Synthesis
     // may duplicate that sample register into the register file and the
     // trace capture, so the rule is checked here for all of them: the
