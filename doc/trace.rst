@@ -499,7 +499,10 @@ and one register read (0xA2) through the bridge to a stub register bus and
 checks the address, data and status that cross. A third access is held open
 by the stub while the core is reset, and must reach the bus again after the
 release and be answered. A bridge whose core side ends that access at the
-reset instead must fail the check (make test-trace-in-flight). The SDRAM model checks every command
+reset instead must fail the check (make test-trace-in-flight). A bridge
+whose command and answer FIFO reads do not wait for a row being written
+must stop in the bridge's row check (make test-trace-rows, specification
+section 8.7). The SDRAM model checks every command
 against the timing parameters and the power-up sequence, the pin setup and
 hold times, bus contention and the refresh interval. The run is planted with
 one flipped SDRAM word first, and must fail. The 2 ms line-rate run of

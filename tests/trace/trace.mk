@@ -5,10 +5,11 @@
 TRACE_BUILD        := build/trace
 TRACE_RATE_MICRONS ?= 250
 
-.PHONY: test-trace test-trace-planted test-trace-crossing test-trace-in-flight test-trace-full ooc-trace
+.PHONY: test-trace test-trace-planted test-trace-crossing test-trace-in-flight test-trace-rows \
+        test-trace-full ooc-trace
 
 # Clean run, after the planted faults have been caught
-test-trace: test-trace-planted test-trace-crossing test-trace-in-flight
+test-trace: test-trace-planted test-trace-crossing test-trace-in-flight test-trace-rows
 	tests/trace/run_trace.sh $(TRACE_BUILD)/unit $(TRACE_RATE_MICRONS)
 
 # One word of the SDRAM flipped behind the controller must fail the
@@ -45,6 +46,20 @@ test-trace-in-flight:
 	if ! grep -q "FAIL access in flight" $(TRACE_BUILD)/in_flight/run/run.log; then \
 	    echo "trace: planted end of an access at a core reset not caught (exit $$status)"; exit 1; \
 	else echo "trace: planted end of an access at a core reset caught"; fi
+
+# A bridge whose FIFO reads do not wait for the row being written must stop
+# in the bridge's row check
+test-trace-rows:
+	mkdir -p $(TRACE_BUILD)/rows
+	sed -e 's/ !response_row_written &&//' -e 's/ !command_row_written &&//' \
+	    rtl/shell/host_bridge.v > $(TRACE_BUILD)/rows/host_bridge.v
+	! cmp -s rtl/shell/host_bridge.v $(TRACE_BUILD)/rows/host_bridge.v
+	TRACE_HOST_BRIDGE=$(CURDIR)/$(TRACE_BUILD)/rows/host_bridge.v \
+	    tests/trace/run_trace.sh $(TRACE_BUILD)/rows/run $(TRACE_RATE_MICRONS) +quick=1; \
+	status=$$?; \
+	if ! grep -q "FIFO read of entry .* meets the write of entry" $(TRACE_BUILD)/rows/run/run.log; then \
+	    echo "trace: planted bridge FIFO read in a written row not caught (exit $$status)"; exit 1; \
+	else echo "trace: planted bridge FIFO read in a written row caught"; fi
 
 # Long line-rate run, outside CI
 test-trace-full:
