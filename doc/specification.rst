@@ -1423,12 +1423,13 @@ the 512 x 36 shape. The FPGA wrapper stops the simulation when the rule is
 broken.
 
 The command and answer FIFOs of the host bridge are inferred by yosys into
-2048 x 9 blocks. Yosys delays the write of such a block by one clock and
-bypasses it in the fabric, to keep the read-first order of the RTL, so the
-block writes an entry one clock after the RTL does. A read of either FIFO
+2048 x 9 blocks. Where yosys cannot show that a read never meets a write to
+the same entry, it delays the block's write by one clock and bypasses it in
+the fabric to keep the read-first order of the RTL. A read of either FIFO
 therefore waits while its row is written in the same clock or was written in
-the clock before, and the bridge stops the simulation when a read meets such
-a write.
+the clock before, which holds for both forms, and the bridge stops the
+simulation when a read meets such a write. With these waits yosys maps both
+writes without the delay.
 
 ==========================  =====  ===========  ==================  ======  ========
 Unit                        Count  Each         Memory              Total   Estimate

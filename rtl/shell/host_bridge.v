@@ -115,9 +115,10 @@ module host_bridge #(
 
     // Both FIFOs map to 2048x9 blocks, which keep two entries in one row,
     // and the block's result for a read of one entry while the other is
-    // written is not documented. Yosys delays the block's write by a clock
-    // and bypasses it in the fabric to keep the read-first order of the RTL,
-    // so a read waits while its row is written in this clock or the last.
+    // written is not documented. Where yosys cannot show that a read never
+    // meets a write to its entry, it delays the block's write by a clock and
+    // bypasses it in the fabric. A read therefore waits while its row is
+    // written in this clock or the last, which covers both forms.
     reg                     command_written_last;
     reg [POINTER_WIDTH-2:0] command_row_last;
     reg                     response_written_last;
