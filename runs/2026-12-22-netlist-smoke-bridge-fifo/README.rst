@@ -94,18 +94,20 @@ LUT4                                51,836                  51,796
 TRELLIS_FF                          40,359                  40,324
 ==================================  ======================  ======================
 
-On the RTL of db3b52b ``make test-trace`` passed (43 passed, 0 failed, with
-the planted faults caught), and the top-level cases lossy_short,
-trace_line_rate_minimum, host_protocol, planted_trace_byte, planted_trace_lost
-and planted_counter passed.
+The netlist bench of db3b52b also passed trace_line_rate_minimum (4,067 of
+4,067 records read back, 251 s) and host_protocol (192 s), both 40 passed,
+0 failed. On the RTL of db3b52b ``make test-trace`` passed (43 passed, 0
+failed, with the planted faults caught) before test-trace-rows was added to
+it, test-trace-rows then caught its fault, and ``run_top.py short`` passed
+all 57 top-level cases with three jobs, the planted ones caught.
 
 4 Not run
 =========
 
-``make netlist-smoke`` as a whole, the subsystem netlist case, ``make ci``,
-the other top-level short cases and place and route were not run on the new
-RTL. The collision counts after the fix were not taken, and the netlist of
-462e626 was not run without the chip stalling. The 582 same-entry
+``make netlist-smoke`` as a whole, the subsystem netlist case, ``make ci``
+and place and route were not run on the new RTL. The collision counts after
+the fix were not taken, and the netlist of 462e626 was not run without the
+chip stalling. The 582 same-entry
 collisions of the event counter memory were not examined further than their
 addresses. The first record of the netlist run of 462e626 carries timestamp
 0x518c against 0x514a on the RTL, 66 core cycles later. The checker does not
