@@ -130,8 +130,10 @@ database does not give either. On a receive clock it is the delay of the
 DCCA and the network from the PCLKT pin to the IDDRX1F cells, which delays
 the capture clock against RXD and moves the receive window. The shoal-iptfs
 I/O Timing Budgets take it as 1.0 to 2.0 ns, assumed (section 3.1 of that
-document), and the receive rows have not been recomputed on a routed run
-with the receive clocks on primary networks. On core_reset it delays the
+document). With the receive clocks on primary networks the receive rows
+need the 70 input delay taps that the design sets, and on seed 1 of commit
+407720e they pass with 0.195 ns of setup and 0.203 ns of hold margin on
+those assumed figures (record 2026-12-22-release-pnr-407720e). On core_reset it delays the
 release at 20,097 LSR, 987 CE and 776 LUT inputs, whose recovery paths
 nextpnr therefore times as if the network took no time. No routed run has
 checked those paths with an added delay.

@@ -484,11 +484,12 @@ or not built.
      - Holds in part. The I/O Timing Budgets take the insertion delay of the
        PCLKT buffer, DCCA and primary network as 1.0 to 2.0 ns, assumed,
        because neither nextpnr nor the Trellis database gives one. The Clock
-       and Reset Plan now says so. The receive rows have not been recomputed
-       with the receive clocks on primary networks, which needs a routed run
-       of the current design.
-     - I/O budget row with the assumed insertion delay (make io-budget, not
-       run)
+       and Reset Plan now says so. The receive rows are computed with the
+       receive clocks on primary networks (commit 3abf4be). They found a
+       hold miss of 1.547 ns at DEL_VALUE 0, which the 70 delay taps of
+       commit aaa38ec close (finding R27).
+     - make io-budget receive rows, 0.195 ns setup and 0.203 ns hold on seed
+       1 of 407720e (record 2026-12-22-release-pnr-407720e)
    * - R12
      - gap
      - Clock and Reset Plan 1.1, 3, 5
