@@ -37,7 +37,7 @@ sdram_clk         100 MHz    main PLL CLKOS                  clocks.sdram_clk   
 core_clk          50 MHz     main PLL CLKOS2                 clocks.core_clk              subsystem, FIFO core
                                                                                           sides, host bridge
 sdram_clk_shift   100 MHz    main PLL CLKOS3, 270 degrees    clocks.sdram_clk_shift       forwarded SDRAM clock
-usb_clk           60 MHz     bridge PLL CLKOP, DCCA          clocks.usb_clk_global        host bridge
+usb_clk           60 MHz     bridge PLL CLKOP, DCCA          clocks.usb_clk               host bridge
 usb_clkout        60 MHz     bridge chip, A19                usb_clkout                   bridge PLL only
 rx_clk[n]         125 MHz    PHY n RXC, PCLKT pin, DCCA      rgmii_rxc[n]                 pin capture and sample
                                                                                           buffer writes n,

@@ -190,6 +190,25 @@ class Netlist:
             raise ValueError("routed netlist does not hold exactly one module")
         module = next(iter(modules.values()))
         self.cells = module["cells"]
+
+        # A clock buffer's output carries the clock of its input, so a clock
+        # whose plan net is the constrained net ahead of an instantiated
+        # buffer is also found on the buffer's own net
+        names_of_bit = defaultdict(list)
+        for name, info in module["netnames"].items():
+            for bit in info["bits"]:
+                if isinstance(bit, int):
+                    names_of_bit[bit].append(normalise(name))
+        for cell in self.cells.values():
+            if cell["type"] != "DCCA":
+                continue
+            source = cell["connections"].get("CLKI", [None])[0]
+            output = cell["connections"].get("CLKO", [None])[0]
+            clocks = [nets[name] for name in names_of_bit.get(source, []) if name in nets]
+            if clocks:
+                for name in names_of_bit.get(output, []):
+                    nets.setdefault(name, clocks[0])
+
         self.clock_of_bit = {}
         for name, info in module["netnames"].items():
             clock = nets.get(normalise(name))
