@@ -707,8 +707,9 @@ outcome is listed below with the case or run that covers it.
      - 8.11
      - The loop's whole-design margin and its figures predate HeAP and the registered counter enables.
      - Holds. The loop path of each decap lane on every seed is in the lane
-       table of each release place and route record.
-     - make release-pnr lane tables
+       table of each release place and route record. On seeds 2 to 4 of
+       commit 538b26f the drain loops keep 1.5 to 2.9 ns of decision slack.
+     - make release-pnr lane tables (record 2026-12-23-release-538b26f)
    * - R32
      - gap
      - 5.5, 5.7, 8.5
@@ -743,8 +744,12 @@ outcome is listed below with the case or run that covers it.
      - Clock and Reset Plan 1.1, 4, 5
      - The plan's routed evidence predates the changes under review.
      - Holds. The crossing, hold and network results of the release place and
-       route replace them.
-     - make release-pnr crossing and hold checks
+       route replace them: on seeds 2 to 4 of commit 538b26f every one of
+       2,581 crossing paths is within its bound and no hold input lies inside
+       the 0.1 ns allowance. The recovery of core_reset with the insertion
+       delay added is still not checked.
+     - make release-pnr crossing and hold checks (record
+       2026-12-23-release-538b26f)
    * - R37
      - gap
      - 7.4, 8.4
