@@ -8,9 +8,9 @@ FLOW       := build/flow
 OOC        := build/ooc
 DEVICE     := --85k --package CABGA381 --speed 8
 
-# Committed seed first, then the three other release seeds
+# Committed seed first, then the three other release seeds of 1 to 4
 SEED          ?= $(shell cat flow/seed)
-RELEASE_SEEDS := $(SEED) 2 3 4
+RELEASE_SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 JOBS          ?= 2
 
 # FLOORPLAN=off places without the classifier anchors, for diagnostic runs only
@@ -31,13 +31,18 @@ ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
 # A placement whose block-RAM overlap stops falling never ends (seed 2 of
 # commit c3a8c72), so every run is stopped and failed after this limit
 PNR_TIME_LIMIT ?= 3h
+# In the release the limit is two hours: the seeds that routed took about an
+# hour each with the release's other runs beside them (record
+# 2026-12-23-release-538b26f), and a seed whose router does not converge
+# must not hold up the release checks behind it
+RELEASE_PNR_TIME_LIMIT ?= 2h
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
 SIM_SOURCES := $(shell python3 flow/sources.py --sim 2>/dev/null)
 YOSYS_VERSION   := $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
-.PHONY: all help lint pins synth units pack pnr release-pnr bitstream ooc flow-test check-constraints clean FORCE
+.PHONY: all help lint pins synth units pack pnr release-pnr bitstream release-bitstream ooc flow-test check-constraints clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
 
@@ -157,7 +162,8 @@ pnr: $(FLOW)/seed$(SEED)/timing.ok
 
 release-pnr:
 	@if [ "$(FLOORPLAN)" != on ]; then echo "release-pnr: FAIL, the release runs with the floorplan"; exit 1; fi
-	-$(MAKE) --no-print-directory -k -j$(JOBS) $(foreach seed,$(RELEASE_SEEDS),$(FLOW)/seed$(seed)/timing.ok)
+	-$(MAKE) --no-print-directory -k -j$(JOBS) PNR_TIME_LIMIT=$(RELEASE_PNR_TIME_LIMIT) \
+	    $(foreach seed,$(RELEASE_SEEDS),$(FLOW)/seed$(seed)/timing.ok)
 	python3 flow/release_summary.py --flow $(FLOW) --committed $(SEED) --seeds "$(RELEASE_SEEDS)" \
 	    --output $(FLOW)/release_summary.txt
 
@@ -171,6 +177,13 @@ $(FLOW)/seed%/$(TOP).bit: $(FLOW)/seed%/timing.ok
 	python3 flow/check_bitstream.py $(FLOW)/seed$*/unpacked.config
 
 bitstream: $(FLOW)/seed$(SEED)/$(TOP).bit
+
+# The release packs the committed seed's routed design from release-pnr and
+# fails when that seed has no met result, instead of placing it again
+release-bitstream:
+	@test -f $(FLOW)/seed$(SEED)/timing.ok && test -f $(FLOW)/seed$(SEED)/$(TOP).config || \
+	    { echo "bitstream: FAIL, committed seed $(SEED) has no met routed result from release-pnr"; exit 1; }
+	$(MAKE) --no-print-directory $(FLOW)/seed$(SEED)/$(TOP).bit
 
 # ---------------------------------------------------------------------------
 # Out-of-context unit runs

@@ -19,7 +19,7 @@ ci:
 # Place and route starts first, with its four seeds side by side, and the
 # two full-length top-level runs beside it
 RELEASE_STEPS = release-pnr test-top-line-rate test-top-lossy model test-top-trace-long \
-                test-subsystem-long test-wrapper-builds release-checks:serial bitstream:serial
+                test-subsystem-long test-wrapper-builds release-checks:serial release-bitstream:serial
 
 .PHONY: release
 # The benches that several steps share are built once before the steps start,
