@@ -119,7 +119,7 @@ $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 # and fail it. Any other failure stops here.
 $(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
+	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
 	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
 	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
 	status=0; FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
@@ -150,8 +150,10 @@ $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	python3 flow/lane_slack.py --report $< --routed $(FLOW)/seed$*/routed.json \
 	    --route-delays $(FLOW)/seed$*/route_delays.json --output $(FLOW)/seed$*/lanes.txt \
 	    --rst $(FLOW)/seed$*/lanes.rst || status=1; \
+	python3 flow/reset_recovery.py --report $< --routed $(FLOW)/seed$*/routed.json \
+	    --route-delays $(FLOW)/seed$*/route_delays.json > $(FLOW)/seed$*/reset.txt || status=1; \
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    >> $(FLOW)/seed$*/timing.txt; \
+	    $(FLOW)/seed$*/reset.txt >> $(FLOW)/seed$*/timing.txt; \
 	if [ "$$(cat $(FLOW)/seed$*/nextpnr.status)" != 0 ]; then \
 	    echo "FAIL nextpnr exited with status $$(cat $(FLOW)/seed$*/nextpnr.status)" | tee -a $(FLOW)/seed$*/timing.txt; status=1; \
 	fi; \

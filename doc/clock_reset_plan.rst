@@ -135,8 +135,17 @@ need the 70 input delay taps that the design sets, and on seed 1 of commit
 407720e they pass with 0.195 ns of setup and 0.203 ns of hold margin on
 those assumed figures (record 2026-12-22-release-pnr-407720e). On core_reset it delays the
 release at 20,097 LSR, 987 CE and 776 LUT inputs, whose recovery paths
-nextpnr therefore times as if the network took no time. No routed run has
-checked those paths with an added delay.
+nextpnr therefore times as if the network took no time. The core_clk
+insertion is the same at the reset register and at the inputs it releases,
+so only the reset network's own insertion is missing. flow/reset_recovery.py
+adds it, at the 2.0 ns upper end of the assumed range, to every path from
+the reset register through core_reset_buffer to a core_clk input, and fails
+a seed on which any of them misses setup. Each place-and-route run calls it.
+Its arrivals without the insertion are checked against nextpnr's own at
+every input. The cone holds 31,656 inputs (23,289 LSR, 7,252 CE and 1,115
+data inputs behind logic). On seeds 2, 3 and 4 of commit 538b26f the worst
+keeps 4.350, 4.666 and 5.896 ns with the insertion. Hold only gains from a
+later release.
 
 2 PLL settings
 ==============

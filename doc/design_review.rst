@@ -494,11 +494,14 @@ or not built.
      - gap
      - Clock and Reset Plan 1.1, 3, 5
      - core_reset on a global net feeds 20,097 LSR, 987 CE and 776 LUT inputs with zero modelled delay, so its release paths are timed optimistically.
-     - Holds. The Clock and Reset Plan, section 1.1, now states that the
-       release paths of core_reset are timed with no network delay. The
-       routed run is to check them with an added insertion delay, which no
-       flow script does yet.
-     - check_timing with the global delay added (not built)
+     - Holds. The Clock and Reset Plan, section 1.1, states that nextpnr
+       times the release paths of core_reset with no network delay.
+       flow/reset_recovery.py now adds 2.0 ns of insertion to every path
+       from the reset register through its buffer and fails a seed on
+       which one misses setup. Every place-and-route run calls it.
+     - reset_recovery on seeds 2 to 4 of commit 538b26f: 31,656 inputs,
+       worst slack 4.350 ns with the insertion. With 7.0 ns it fails 50
+       inputs (seed 2)
    * - R13
      - note
      - Clock and Reset Plan 5
@@ -746,8 +749,9 @@ outcome is listed below with the case or run that covers it.
      - Holds. The crossing, hold and network results of the release place and
        route replace them: on seeds 2 to 4 of commit 538b26f every one of
        2,581 crossing paths is within its bound and no hold input lies inside
-       the 0.1 ns allowance. The recovery of core_reset with the insertion
-       delay added is still not checked.
+       the 0.1 ns allowance. The release of core_reset with 2.0 ns of
+       network insertion added keeps at least 4.350 ns of setup slack on
+       those seeds (R12).
      - make release-pnr crossing and hold checks (record
        2026-12-23-release-538b26f)
    * - R37

@@ -59,6 +59,7 @@ def main():
                 detail = f"{worst[1]} ({worst[2]} of {worst[3]}), {hold}"
             detail += f", crossings {last_result(os.path.join(folder, 'crossings.txt'))}"
             detail += f", lanes {last_result(os.path.join(folder, 'lanes.txt'))}"
+            detail += f", reset {last_result(os.path.join(folder, 'reset.txt'))}"
         elif os.path.exists(os.path.join(folder, "nextpnr.log")):
             with open(os.path.join(folder, "nextpnr.log")) as handle:
                 failing = [m.group(1) for m in FMAX.finditer(handle.read()) if m.group(3) == "FAIL"]
