@@ -107,6 +107,18 @@ expect fail lanes_no_routed      python3 flow/lane_slack.py --report $cases/lane
 expect fail lanes_no_delays      python3 flow/lane_slack.py --report $cases/lanes_good_report.json \
     --routed $cases/lanes_good_routed.json --route-delays $cases/absent.json
 
+# Release of core_reset with its network insertion
+reset() {
+    python3 flow/reset_recovery.py --report "$cases/reset_$1_report.json" --routed "$cases/reset_$1_routed.json" \
+        --route-delays "$cases/reset_$1_route_delays.json" "${@:2}"
+}
+expect pass reset_good           reset good
+expect fail reset_late           reset late
+expect fail reset_unbuffered     reset unbuffered
+expect fail reset_underreported  reset underreported
+expect fail reset_no_delays      python3 flow/reset_recovery.py --report $cases/reset_good_report.json \
+    --routed $cases/reset_good_routed.json --route-delays $cases/absent.json
+
 # Clock constraints against the plan
 clocks() {
     python3 flow/check_clocks.py --lpf "$cases/$1" --plan $cases/crossing_plan.rst
