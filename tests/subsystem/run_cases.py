@@ -91,6 +91,11 @@ SHORT = [
                              "pass*6;hold:10"),
     ("dir:gate_toggle_traffic", None),
     ("dir:gate_rekey_quiesce", None),
+    # Copies that reach the header test while the lane's head register is
+    # ahead of word 2 of the SA context, with a held payload in between
+    ("stale_head_replay", "--seed 42 --frames 40 --load 90 --sas 1 "
+                          "--minimum 1200 --maximum 1518 --channel-actions "
+                          "pass*3;dup;pass*3;hold:2;pass*2;dup;pass*2;dup"),
 ]
 
 LONG = [
@@ -139,6 +144,13 @@ GATE_CASES = {"gate_toggle_traffic": PHASE_ACCESSES,
 # the same lane waits for a payload, from the bench's drain lines
 WAIT_CASES = ("drain_one_sa_waiting",)
 DRAIN_LINE = re.compile(r"drain lane (\d): waits \d+ starts while an SA waits (\d+)$")
+
+# Cases in which every lane must have tested a header against its head
+# register while word 2 of the SA context held an older head that the frame
+# would have passed, from the bench's stale head lines
+STALE_CASES = ("stale_head_replay",)
+STALE_LINE = re.compile(r"stale head lane (\d): header tests \d+ below the register "
+                        r"and not below word 2 (\d+)$")
 
 # Pass conditions of the test plan beyond the run checker, as tunnel
 # counters that must read zero on every tunnel
@@ -276,6 +288,24 @@ def drain_beside_wait(label, capture):
     return None
 
 
+def stale_heads(label, capture):
+    """Every lane must have met a stale word 2 at a header test."""
+    if label not in STALE_CASES:
+        return None
+    path = capture / "simulation.log"
+    stale = {}
+    for line in path.read_text().splitlines() if path.is_file() else []:
+        match = STALE_LINE.match(line.strip())
+        if match:
+            stale[int(match.group(1))] = int(match.group(2))
+    if sorted(stale) != [0, 1, 2, 3]:
+        return "stale head lines for lanes %s in simulation.log" % sorted(stale)
+    missing = [lane for lane, count in sorted(stale.items()) if not count]
+    if missing:
+        return "no header test met a stale word 2 in lanes %s" % missing
+    return None
+
+
 def gate_closures(capture):
     """Gates that never closed or never woke, from the bench's gates.txt."""
     path = capture / "gates.txt"
@@ -366,7 +396,8 @@ def run_case(name, options, binaries, build, timeout, compare=None):
             return label, problem
         problems = [check(stimulus, capture), zero_counters(label, capture),
                     counter_limits(label, capture),
-                    drain_beside_wait(label, capture)]
+                    drain_beside_wait(label, capture),
+                    stale_heads(label, capture)]
         if sweep:
             problems.append(gate_coverage(capture, GATE_CASES[label]))
         return label, "; ".join(text for text in problems if text) or None

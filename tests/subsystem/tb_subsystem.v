@@ -148,6 +148,46 @@ module tb_subsystem #(
                          wait_lane, waits, starts);
         end
     endgenerate
+
+    // -----------------------------------------------------------------------
+    // Replay tests against a stale word 2
+    // -----------------------------------------------------------------------
+
+    // Head of every SA as last written to word 2 of the SA context
+    reg  [32:0] home_head [0:255];
+
+    always @(posedge clk)
+        if (subsystem.sa.store.write_enable && subsystem.sa.store.write_address[2:0] == 3'd2)
+            home_head[subsystem.sa.store.write_address[10:3]] <= subsystem.sa.store.write_data[32:0];
+
+    // Header tests whose sequence number lies below the lane's head register
+    // but not below word 2, so that a test against word 2 would pass the frame
+    genvar stale_lane;
+    generate
+        for (stale_lane = 0; stale_lane < 4; stale_lane = stale_lane + 1) begin : stale_monitor
+            integer tests = 0;
+            integer stale = 0;
+
+            wire        deciding = subsystem.decap[stale_lane].unit.clock_enable &&
+                                   subsystem.decap[stale_lane].unit.window.header_state == 3'd4 &&
+                                   !subsystem.decap[stale_lane].unit.window.engine_busy &&
+                                   subsystem.decap[stale_lane].unit.window.info_on_header;
+            wire [32:0] tested   = {1'b0, subsystem.decap[stale_lane].unit.window.header_sequence};
+            wire [32:0] register = subsystem.decap[stale_lane].unit.window.info_head;
+            wire [32:0] home     = home_head[subsystem.decap[stale_lane].unit.window.header_sa];
+
+            always @(posedge clk)
+                if (!reset && deciding) begin
+                    tests = tests + 1;
+                    if (tested < register && tested >= home)
+                        stale = stale + 1;
+                end
+
+            final
+                $display("stale head lane %0d: header tests %0d below the register and not below word 2 %0d",
+                         stale_lane, tests, stale);
+        end
+    endgenerate
 `endif
 
 `ifdef DECAP_ECC_INJECT
