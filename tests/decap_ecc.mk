@@ -22,8 +22,9 @@ endef
 # Each pattern of flips must leave every case passing, with each stalled
 # word counted once. Pattern 0 is bit 20 at addresses of 5 modulo 8, pattern
 # 1 a rotating data bit in every word, pattern 2 a check bit in every word.
-# The planted drain parses the word before correction without the stall, and
-# must fail.
+# The ecc set then flips two bits of one stored length field per run. The
+# planted drain parses the word before correction without the stall, and
+# must fail smoke and uncorrectable_length_0.
 DECAP_ECC_PATTERNS := 0 1 2
 DECAP_ECC_NEED     := stalls stalls,versions,lengths,ends stalls
 
@@ -39,6 +40,8 @@ test-decap-ecc:
 	    python3 tests/subsystem/check_decap_ecc.py $(DECAP_ECC_BUILD)/clean/pattern$$pattern --need $$1 || exit 1; \
 	    shift; \
 	done
+	python3 tests/subsystem/run_cases.py ecc $(DECAP_ECC_BUILD)/clean/tb_subsystem \
+	    --build $(DECAP_ECC_BUILD)/clean/uncorrectable --jobs 2
 	rm -rf $(DECAP_ECC_BUILD)/planted/rtl
 	mkdir -p $(DECAP_ECC_BUILD)/planted/rtl
 	sed 's/&& !fixed_valid && read_flagged;/\&\& 1'"'"'b0;/' rtl/core/decap_drain.v \
@@ -49,4 +52,8 @@ test-decap-ecc:
 	       --build $(DECAP_ECC_BUILD)/planted/runs --only smoke; then \
 	    echo "decap-ecc: FAIL, planted uncorrected parse not caught"; exit 1; \
 	else echo "decap-ecc: planted uncorrected parse caught"; fi
+	if python3 tests/subsystem/run_cases.py ecc $(DECAP_ECC_BUILD)/planted/tb_subsystem \
+	       --build $(DECAP_ECC_BUILD)/planted/runs --only uncorrectable_length_0; then \
+	    echo "decap-ecc: FAIL, planted parse of an uncorrectable word not caught"; exit 1; \
+	else echo "decap-ecc: planted parse of an uncorrectable word caught"; fi
 	@echo "decap-ecc: PASS"

@@ -121,7 +121,26 @@ WRAPPERS = [
     ("dir:gate_rekey_quiesce", None),
 ]
 
-SETS = {"short": SHORT, "long": LONG, "wrappers": WRAPPERS}
+# Runs of the bench built with DECAP_ECC_INJECT (make test-decap-ecc). Each
+# flips two bits of one stored length field in the lane that it names, at the
+# first packet start that fits after the lane has sent the given number of
+# packets. The last case's word lies in the last payload of its SA.
+UNCORRECTABLE = {"uncorrectable_length_%d" % lane: (lane, 4) for lane in range(4)}
+UNCORRECTABLE["uncorrectable_length_last"] = (2, 24)
+ECC = [(name, "--seed 43 --frames 40 --load 60") for name in UNCORRECTABLE]
+
+SETS = {"short": SHORT, "long": LONG, "wrappers": WRAPPERS, "ecc": ECC}
+
+# Cases with their own checker, simulator plusargs, and registers read back
+# beyond the generator's list
+UNCORRECTABLE_CHECKER = ROOT / "tests" / "subsystem" / "check_decap_uncorrectable.py"
+ECC_READBACK = ["t%d.DECAP_ECC_%s %04x" % (tunnel, name, 0x0400 + 0x100 * tunnel + offset)
+                for tunnel in range(4)
+                for name, offset in (("CORRECTED", 0xF8), ("UNCORRECTED", 0xFC))]
+CASE_CHECKERS = {name: UNCORRECTABLE_CHECKER for name in UNCORRECTABLE}
+CASE_PLUSARGS = {name: ["+decap_ecc_double=%d" % lane, "+decap_ecc_double_after=%d" % after]
+                 for name, (lane, after) in UNCORRECTABLE.items()}
+CASE_READBACK = {name: ECC_READBACK for name in UNCORRECTABLE}
 
 # Clock gate cases run with the bench's phase sweep. Each must show every
 # gate but the trace gate closed and woken, and the named register accesses
@@ -187,11 +206,15 @@ def stimulus_for(name, options, work):
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError("generator failed: %s" % result.stderr.strip())
+    extra = CASE_READBACK.get(name, [])
+    if extra:
+        with open(directory / "readback.txt", "a") as readback:
+            readback.write("\n".join(extra) + "\n")
     return directory
 
 
 def simulate(binary, stimulus, capture, timeout, hash_file=None,
-             sweep=False):
+             sweep=False, plusargs=()):
     if capture.exists():
         shutil.rmtree(capture)
     capture.mkdir(parents=True)
@@ -201,7 +224,7 @@ def simulate(binary, stimulus, capture, timeout, hash_file=None,
         command.append("+phase_sweep")
     if hash_file:
         command.append("+hash=%s" % hash_file)
-    command += PLUSARGS
+    command += PLUSARGS + list(plusargs)
     log = capture / "simulation.log"
     with open(log, "w") as output:
         try:
@@ -215,8 +238,8 @@ def simulate(binary, stimulus, capture, timeout, hash_file=None,
     return None
 
 
-def check(stimulus, capture):
-    result = subprocess.run([sys.executable, str(CHECKER), str(stimulus),
+def check(stimulus, capture, checker=CHECKER):
+    result = subprocess.run([sys.executable, str(checker), str(stimulus),
                              str(capture)], capture_output=True, text=True)
     (capture / "check.txt").write_text(result.stdout + result.stderr)
     if result.returncode == 0 and "0 failed" in result.stdout:
@@ -391,10 +414,11 @@ def run_case(name, options, binaries, build, timeout, compare=None):
     if len(binaries) == 1:
         capture = work / "capture"
         problem = simulate(binaries[0], stimulus, capture, timeout,
-                           sweep=sweep)
+                           sweep=sweep, plusargs=CASE_PLUSARGS.get(label, ()))
         if problem:
             return label, problem
-        problems = [check(stimulus, capture), zero_counters(label, capture),
+        problems = [check(stimulus, capture, CASE_CHECKERS.get(label, CHECKER)),
+                    zero_counters(label, capture),
                     counter_limits(label, capture),
                     drain_beside_wait(label, capture),
                     stale_heads(label, capture)]

@@ -258,6 +258,125 @@ module tb_subsystem #(
                          waits, versions, lengths, ends);
         end
     endgenerate
+
+    // -----------------------------------------------------------------------
+    // Uncorrectable length field
+    // -----------------------------------------------------------------------
+
+    // +decap_ecc_double=<lane> replaces the flip patterns by one stored
+    // double-bit error. Once the lane has sent +decap_ecc_double_after
+    // packets (4 by default), the next IPv4 packet start that lies two or
+    // more words ahead of the drain, in byte 1 to 4 of its word, and whose
+    // packet ends inside its slot gets the two low bits of its total length
+    // flipped. Every read of that word carries the flips until the slot word
+    // is written again.
+    integer     double_lane;
+    integer     double_after;
+    integer     double_sent = 0;
+    integer     double_stalls = 0;
+    integer     double_reads = 0;
+    reg         double_chosen = 1'b0;
+    reg         double_active = 1'b0;
+    reg  [11:0] double_address;
+    reg  [71:0] double_mask;
+    reg  [39:0] double_label;
+    reg  [10:0] double_start;
+    reg  [15:0] double_length;
+
+    initial begin
+        if (!$value$plusargs("decap_ecc_double=%d", double_lane))
+            double_lane = -1;
+        if (!$value$plusargs("decap_ecc_double_after=%d", double_after))
+            double_after = 4;
+    end
+
+    wire [3:0]  double_candidate;
+    wire [3:0]  double_sent_now;
+    wire [3:0]  double_written;
+    wire [3:0]  double_stalled;
+    wire [3:0]  double_flagged;
+    wire [3:0]  double_enabled;
+    wire [11:0] double_candidate_address [0:3];
+    wire [39:0] double_candidate_label [0:3];
+    wire [15:0] double_candidate_start [0:3];
+    wire [15:0] double_candidate_length [0:3];
+
+    genvar double_index;
+    generate
+        for (double_index = 0; double_index < 4; double_index = double_index + 1) begin : double_inject
+            always @(*)
+                if (double_lane >= 0)
+                    force subsystem.decap[double_index].unit.inject_mask =
+                        (double_lane == double_index && double_active &&
+                         subsystem.decap[double_index].unit.inject_address == double_address)
+                        ? double_mask : 72'd0;
+
+            wire        running   = subsystem.decap[double_index].unit.drain.mode == 2'd2 &&
+                                    !subsystem.decap[double_index].unit.drain.fetch &&
+                                    !subsystem.decap[double_index].unit.drain.first_word &&
+                                    !subsystem.decap[double_index].unit.drain.peek;
+            wire [3:0]  slot      = subsystem.decap[double_index].unit.drain.slot;
+            wire [15:0] start     = subsystem.decap[double_index].unit.drain.start;
+            wire [10:0] length    = subsystem.decap[double_index].unit.drain.length;
+            wire [7:0]  word      = subsystem.decap[double_index].unit.drain.word;
+            wire [2:0]  lane      = start[2:0];
+            wire [71:0] stored    = subsystem.decap[double_index].unit.slots.memory[{slot, start[10:3]}];
+            wire [3:0]  version   = stored[63 - 8*lane -: 4];
+            wire [15:0] ip_length = stored[47 - 8*lane -: 16];
+
+            assign double_candidate[double_index] =
+                running && lane >= 3'd1 && lane <= 3'd4 && start[15:11] == 5'd0 &&
+                start[10:3] >= word + 8'd2 && version == 4'd4 &&
+                start + ip_length + 16'd20 <= {5'd0, length};
+            assign double_candidate_address[double_index] = {slot, start[10:3]};
+            assign double_candidate_label[double_index]   =
+                subsystem.decap[double_index].unit.window.slot_label[slot];
+            assign double_candidate_start[double_index]   = start;
+            assign double_candidate_length[double_index]  = ip_length;
+            assign double_enabled[double_index]  = subsystem.decap[double_index].unit.clock_enable;
+            assign double_sent_now[double_index] = subsystem.decap[double_index].unit.sent_valid;
+            assign double_written[double_index]  =
+                subsystem.decap[double_index].unit.write_enable &&
+                subsystem.decap[double_index].unit.write_address == double_address;
+            assign double_stalled[double_index]  =
+                subsystem.decap[double_index].unit.inject_address == double_address &&
+                subsystem.decap[double_index].unit.drain.fix_needed;
+            assign double_flagged[double_index]  =
+                subsystem.decap[double_index].unit.drain.word_uncorrectable;
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (!reset && double_lane >= 0 && double_lane < 4 && double_enabled[double_lane]) begin
+            if (double_sent_now[double_lane])
+                double_sent = double_sent + 1;
+            if (!double_chosen && double_sent >= double_after && double_candidate[double_lane]) begin
+                double_chosen  <= 1'b1;
+                double_active  <= 1'b1;
+                double_address <= double_candidate_address[double_lane];
+                double_mask    <= 72'd3 << (32 - 8*double_candidate_start[double_lane][2:0]);
+                double_label   <= double_candidate_label[double_lane];
+                double_start   <= double_candidate_start[double_lane][10:0];
+                double_length  <= double_candidate_length[double_lane];
+            end
+            if (double_active && double_written[double_lane])
+                double_active <= 1'b0;
+            if (double_active && double_stalled[double_lane]) begin
+                double_stalls = double_stalls + 1;
+                if (double_flagged[double_lane])
+                    double_reads = double_reads + 1;
+            end
+        end
+
+    final
+        if (double_lane >= 0) begin
+            if (double_chosen)
+                $display("decap_ecc double lane %0d: sa %0d sequence %0d start %0d length %0d flipped %0d stalls %0d uncorrectable %0d",
+                         double_lane, double_label[39:32], double_label[31:0], double_start,
+                         double_length, double_length ^ 16'd3, double_stalls, double_reads);
+            else
+                $display("decap_ecc double lane %0d: no packet start chosen", double_lane);
+        end
 `endif
 
 endmodule
