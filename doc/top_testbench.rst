@@ -242,6 +242,9 @@ test-top-short         short cases with stalls, errors, resets of every
                        clocks, minimum-size frames at line rate on every
                        port, every register word, and seven planted faults
                        (CI)
+test-top-idle-close    idle_close alone (12 frames per port at 3 % load,
+                       ENCAP_IDLE_CYCLES 1,500), which takes over two
+                       minutes (CI, after the other steps)
 test-top-line-rate     10,000 frames per inner port at 100 % load, frame
                        sizes 64 to 1,518 bytes, eight SAs per tunnel, channel
                        in order, inner receive clocks at or below tx_clk
@@ -294,6 +297,10 @@ tb_top:trace_line_rate_minimum     500 64-byte frames into every port at line
                                    back
 tb_top:host_protocol               every register word written and read back
                                    after the traffic (section 3.1)
+tb_top:eviction_ninth_sa           nine SAs on every tunnel with
+                                   ENCAP_IDLE_CYCLES 20,000, so that open
+                                   payloads are evicted, ENCAP_CLOSED_EVICTED
+                                   above 0 on every tunnel
 tb_top:hold_released_on_idle       an outer frame held for 30 frames and a
                                    break in the inner traffic, so that the
                                    held frame leaves on the 20,000-cycle idle

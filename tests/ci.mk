@@ -3,10 +3,11 @@
 # ---------------------------------------------------------------------------
 
 # Steps run five at a time, longest first; packing reads the synthesis
-# netlist, so it runs after the others
+# netlist, so it runs after the others, and idle_close runs alone after
+# test-top-short, so that the two never build the top-level bench at once
 CI_STEPS = synth test-top-short test-faults units lint test-core-units test-decap-ecc \
            test-wrappers test-port-counters test-trace test-subsystem-short \
-           test-rgmii test-model check-constraints pack:serial
+           test-rgmii test-model check-constraints pack:serial test-top-idle-close:serial
 
 .PHONY: ci
 ci:

@@ -29,7 +29,8 @@ SHORT = [
     ("smoke", "--seed 1 --frames 40 --load 50"),
     ("smoke_errors", "--seed 2 --frames 40 --load 60 --errors 10 --not-ip 5"),
     ("lossy_short", "--seed 3 --frames 80 --load 80 --channel lossy"),
-    ("eviction_ninth_sa", "--seed 4 --frames 60 --load 40 --sas 9 --rules 9"),
+    ("eviction_ninth_sa", "--seed 4 --frames 60 --load 40 --sas 9 --rules 9 "
+                          "--idle-cycles 50000"),
     ("payload_512", "--seed 5 --frames 40 --load 50 --payload-size 512"),
     ("idle_close", "--seed 6 --frames 12 --load 3 --idle-cycles 1500"),
     ("outer_link_down_flush", "--seed 7 --frames 60 --load 60 --link-down 2"),
@@ -110,7 +111,8 @@ LONG = [
     ("lossy_dense", "--seed 105 --frames 1000 --load 80 --window 8 --sas 8 "
                     "--rules 8 --channel lossy --gap-cycles 100000"),
     ("drifting_clocks", "--seed 103 --frames 300 --load 90 --ppm 100"),
-    ("eviction_long", "--seed 104 --frames 400 --load 30 --sas 9 --rules 9"),
+    ("eviction_long", "--seed 104 --frames 400 --load 30 --sas 9 --rules 9 "
+                      "--idle-cycles 20000"),
 ]
 
 WRAPPERS = [
@@ -179,6 +181,15 @@ ZERO_COUNTERS = {
     "lossy": ("DECAP_EXHAUSTED",),
     "drain_two_sas_ready": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
     "drain_one_sa_waiting": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
+}
+
+
+# Tunnel counters that must read above zero on every tunnel, so that the
+# case reaches the closes that it is named after
+NONZERO_COUNTERS = {
+    "eviction_ninth_sa": ("ENCAP_CLOSED_EVICTED",),
+    "eviction_long": ("ENCAP_CLOSED_EVICTED",),
+    "idle_close": ("ENCAP_CLOSED_IDLE",),
 }
 
 
@@ -268,6 +279,28 @@ def zero_counters(label, capture):
                 problems.append("%s not read back" % key)
             elif int(values[key], 0) != 0:
                 problems.append("%s = %d" % (key, int(values[key], 0)))
+    return "; ".join(problems) or None
+
+
+def nonzero_counters(label, capture):
+    names = NONZERO_COUNTERS.get(label, ())
+    if not names:
+        return None
+    values = {}
+    path = capture / "counters.txt"
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2:
+                values[words[0]] = words[1]
+    problems = []
+    for tunnel in range(4):
+        for name in names:
+            key = "t%d.%s" % (tunnel, name)
+            if key not in values:
+                problems.append("%s not read back" % key)
+            elif int(values[key], 0) == 0:
+                problems.append("%s = 0" % key)
     return "; ".join(problems) or None
 
 
@@ -418,7 +451,7 @@ def run_case(name, options, binaries, build, timeout, compare=None):
         if problem:
             return label, problem
         problems = [check(stimulus, capture, CASE_CHECKERS.get(label, CHECKER)),
-                    zero_counters(label, capture),
+                    zero_counters(label, capture), nonzero_counters(label, capture),
                     counter_limits(label, capture),
                     drain_beside_wait(label, capture),
                     stale_heads(label, capture)]

@@ -79,6 +79,8 @@ SHORT = [
     ("hold_released_on_idle", "--seed 31 --frames 40 --load 60 --sas 1 --rules 0 "
      "--channel-actions pass*2;hold:30 --break-before 20:150000", "", None),
     ("rekey_under_traffic", "--seed 30 --frames 200 --load 50 --rekey-at 30000", "", None),
+    ("eviction_ninth_sa", "--seed 4 --frames 40 --load 40 --sas 9 --rules 9 --idle-cycles 20000",
+     "", None),
     ("rx_reset_mid_frame", "gen:rx_reset_mid_frame", "", None),
     ("core_reset_mid_traffic", "gen:core_reset_mid_traffic", "", None),
     ("core_reset_first_cycle", "gen:core_reset_first_cycle", "", None),
@@ -136,13 +138,26 @@ LOSSY_SHORT = [
                          "hold:12 --max-refusals 2", "+max_cycles=2000000", None),
 ]
 
+# Sparse traffic with a short idle time, over two minutes, so a target of
+# its own
+IDLE_CLOSE = [
+    ("idle_close", "--seed 6 --frames 12 --load 3 --idle-cycles 1500", "", None),
+]
+
 TRACE_LONG = [
     ("trace_line_rate_minimum_long", TRACE_MINIMUM % (5000, 5000), "", None),
 ]
 
+# Tunnel counters that must read above zero on every tunnel, so that the
+# case reaches the closes that it is named after
+NONZERO_COUNTERS = {
+    "eviction_ninth_sa": ("ENCAP_CLOSED_EVICTED",),
+    "idle_close": ("ENCAP_CLOSED_IDLE",),
+}
+
 SETS = {"short": (SHORT, 1800), "line-rate": (LINE_RATE, 6 * 3600),
         "lossy": (LOSSY, 6 * 3600), "lossy-short": (LOSSY_SHORT, 3600),
-        "trace-long": (TRACE_LONG, 6 * 3600)}
+        "trace-long": (TRACE_LONG, 6 * 3600), "idle-close": (IDLE_CLOSE, 1800)}
 
 
 # ---------------------------------------------------------------------------
@@ -221,6 +236,8 @@ def run_case(case, simulator, build, timeout, extra="", netlist=False):
     assertion = "info assertions not run on a netlist build" if netlist \
         else check_assertions(capture)
     lines.insert(max(0, len(lines) - 1), assertion)
+    if name in NONZERO_COUNTERS:
+        lines.insert(max(0, len(lines) - 1), nonzero_counters(name, capture))
     failing = [line for line in lines if line.startswith("FAIL ")]
 
     if planted is not None:
@@ -245,6 +262,29 @@ def timed_case(case, simulator, build, timeout, seconds, extra, netlist):
     result = run_case(case, simulator, build, timeout, extra, netlist)
     seconds[case[0]] = time.monotonic() - begin
     return result
+
+
+def nonzero_counters(name, capture):
+    """Result line of the counters that must have counted on every tunnel."""
+    values = {}
+    path = capture / "counters.txt"
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2:
+                values[words[0]] = words[1]
+    problems = []
+    for tunnel in range(4):
+        for counter in NONZERO_COUNTERS[name]:
+            key = "t%d.%s" % (tunnel, counter)
+            try:
+                if int(values[key], 0) == 0:
+                    problems.append("%s = 0" % key)
+            except (KeyError, ValueError):
+                problems.append("%s not read back" % key)
+    if problems:
+        return "FAIL closes: %s" % ", ".join(problems)
+    return "PASS closes"
 
 
 def check_assertions(capture):

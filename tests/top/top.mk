@@ -16,7 +16,7 @@ TOP_VERILATOR = verilator --binary --timing -j $(TOP_JOBS) --top-module tb_top \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Itests/top -O2 -CFLAGS -O1
 
 .PHONY: top-bench test-top-short test-top-line-rate test-top-lossy test-top-lossy-short \
-        test-top-trace-long \
+        test-top-trace-long test-top-idle-close \
         coverage-top
 
 top-bench:
@@ -28,6 +28,10 @@ top-bench:
 test-top-short: top-bench
 	python3 tests/top/run_top.py short --simulator $(TOP_BUILD)/obj/tb_top --build $(TOP_BUILD)/short \
 	    --jobs $(TOP_JOBS)
+
+test-top-idle-close: top-bench
+	python3 tests/top/run_top.py idle-close --simulator $(TOP_BUILD)/obj/tb_top \
+	    --build $(TOP_BUILD)/idle_close
 
 test-top-line-rate: top-bench
 	python3 tests/top/run_top.py line-rate --simulator $(TOP_BUILD)/obj/tb_top --build $(TOP_BUILD)/line_rate
