@@ -417,8 +417,13 @@ or not built.
        with error set, and that the model has no slot memory errors.
      - make test-decap-ecc pattern 2, a check bit flipped in every word,
        passes against the model at 5b112ac. Double-bit errors in a length
-       field: not built, because the model cannot predict the parse of an
-       uncorrectable word
+       field: uncorrectable_length_0 to _3 and _last in make test-decap-ecc
+       at 147a2ec, checked for the stall count, the error flag of both
+       packets in the word and the model's frames from the next payload on.
+       Four pass. uncorrectable_length_1 fails and is a listed miss (README
+       known issue 30), because a start misplaced by the flipped length
+       parsed a 47,148-byte length that the drain followed past the next
+       payload's block offset
    * - R5
      - error
      - 6.5, 5.5
@@ -598,9 +603,11 @@ or not built.
      - Holds. Section 5.3 now states that the replay test takes the head from
        the lane's head register when it holds one, and from word 2 only
        otherwise, which the RTL does.
-     - Directed stale-head case on the RTL (not built). The Murphi pipeline
-       model's counterexample runs on the reference model only (make
-       test-model)
+     - stale_head_replay in make test-subsystem-short, pass at 209ac39:
+       three copies per tunnel tested against a head register ahead of word
+       2 and dropped as replays (0x14). A lane that tests against its last
+       word 2 read fails it with 0x12 on every tunnel. The Murphi pipeline
+       model's counterexample runs on the reference model (make test-model)
    * - R22
      - note
      - Clock and Reset Plan 3.1

@@ -1769,6 +1769,9 @@ sequence_top                   sequence numbers preset near 0xFFFFFFFF on      s
                                both sides, through the stop and a rekey        0x100000000, later payloads replays
 sequence_zero_refused          outer payload with sequence number 0            status 0x19
 replay_far_behind              head 0x80000010, replay of sequence number 5    status 0x14, head unchanged
+stale_head_replay              one SA, copies right after their payloads, a    status 0x14 for every copy, and in each
+                               held payload, the lane's head register ahead    lane a copy tested while its head
+                               of word 2 (subsystem bench)                     register is ahead of word 2
 window_backlog                 W = 4, inner port paused, payload 14 arrives    payload 14 kept inside the window
                                while 10 is held
 exhaustion_no_gap              inner port paused, in-order payloads fill 15    status 0x18, refused payload at the head
@@ -1844,7 +1847,10 @@ wrapper comparison               the same traffic through the ASIC and FPGA SRAM
 synthesis report                 LUTs and block RAMs per unit against section 8.7 (make synth)
 out-of-context decap lane        drain-loop path at 66.7 MHz (make ooc UNIT=decap_lane)
 slot memory errors               data-bit and check-bit flips in every decap slot word, checked
-                                 against the model, each stall counted once (make test-decap-ecc)
+                                 against the model, each stall counted once, and one double-bit
+                                 error in a stored length field per run, checked for the stall
+                                 count, the error flag of the packets in the word and the model's
+                                 frames from the next payload on (make test-decap-ecc)
 RGMII port benches               PAUSE loop from the pins with RXC 100 ppm fast and slow, a
                                  9,000-byte frame and a long false carrier into the sample buffer,
                                  clock-loss detector at 125, 25 and 2.5 MHz (make test-rgmii)
