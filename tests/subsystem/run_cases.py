@@ -92,8 +92,9 @@ SHORT = [
                              "pass*6;hold:10"),
     ("dir:gate_toggle_traffic", None),
     ("dir:gate_rekey_quiesce", None),
-    # Copies that reach the header test while the lane's head register is
-    # ahead of word 2 of the SA context, with a held payload in between
+    # The copies of payloads 4, 11 and 14 reach the header test while the
+    # lane's head register is ahead of word 2 of the SA context, and
+    # payload 8 is held behind 9 and 10
     ("stale_head_replay", "--seed 42 --frames 40 --load 90 --sas 1 "
                           "--minimum 1200 --maximum 1518 --channel-actions "
                           "pass*3;dup;pass*3;hold:2;pass*2;dup;pass*2;dup"),

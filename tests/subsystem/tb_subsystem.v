@@ -274,7 +274,7 @@ module tb_subsystem #(
     integer     double_after;
     integer     double_sent = 0;
     integer     double_stalls = 0;
-    integer     double_reads = 0;
+    integer     double_uncorrectable = 0;
     reg         double_chosen = 1'b0;
     reg         double_active = 1'b0;
     reg  [11:0] double_address;
@@ -364,7 +364,7 @@ module tb_subsystem #(
             if (double_active && double_stalled[double_lane]) begin
                 double_stalls = double_stalls + 1;
                 if (double_flagged[double_lane])
-                    double_reads = double_reads + 1;
+                    double_uncorrectable = double_uncorrectable + 1;
             end
         end
 
@@ -373,7 +373,7 @@ module tb_subsystem #(
             if (double_chosen)
                 $display("decap_ecc double lane %0d: sa %0d sequence %0d start %0d length %0d flipped %0d stalls %0d uncorrectable %0d",
                          double_lane, double_label[39:32], double_label[31:0], double_start,
-                         double_length, double_length ^ 16'd3, double_stalls, double_reads);
+                         double_length, double_length ^ 16'd3, double_stalls, double_uncorrectable);
             else
                 $display("decap_ecc double lane %0d: no packet start chosen", double_lane);
         end
