@@ -29,7 +29,8 @@ SHORT = [
     ("smoke", "--seed 1 --frames 40 --load 50"),
     ("smoke_errors", "--seed 2 --frames 40 --load 60 --errors 10 --not-ip 5"),
     ("lossy_short", "--seed 3 --frames 80 --load 80 --channel lossy"),
-    ("eviction_ninth_sa", "--seed 4 --frames 60 --load 40 --sas 9 --rules 9"),
+    ("eviction_ninth_sa", "--seed 4 --frames 60 --load 40 --sas 9 --rules 9 "
+                          "--idle-cycles 50000"),
     ("payload_512", "--seed 5 --frames 40 --load 50 --payload-size 512"),
     ("idle_close", "--seed 6 --frames 12 --load 3 --idle-cycles 1500"),
     ("outer_link_down_flush", "--seed 7 --frames 60 --load 60 --link-down 2"),
@@ -91,6 +92,12 @@ SHORT = [
                              "pass*6;hold:10"),
     ("dir:gate_toggle_traffic", None),
     ("dir:gate_rekey_quiesce", None),
+    # The copies of payloads 4, 11 and 14 reach the header test while the
+    # lane's head register is ahead of word 2 of the SA context, and
+    # payload 8 is held behind 9 and 10
+    ("stale_head_replay", "--seed 42 --frames 40 --load 90 --sas 1 "
+                          "--minimum 1200 --maximum 1518 --channel-actions "
+                          "pass*3;dup;pass*3;hold:2;pass*2;dup;pass*2;dup"),
 ]
 
 LONG = [
@@ -105,7 +112,8 @@ LONG = [
     ("lossy_dense", "--seed 105 --frames 1000 --load 80 --window 8 --sas 8 "
                     "--rules 8 --channel lossy --gap-cycles 100000"),
     ("drifting_clocks", "--seed 103 --frames 300 --load 90 --ppm 100"),
-    ("eviction_long", "--seed 104 --frames 400 --load 30 --sas 9 --rules 9"),
+    ("eviction_long", "--seed 104 --frames 400 --load 30 --sas 9 --rules 9 "
+                      "--idle-cycles 20000"),
 ]
 
 WRAPPERS = [
@@ -116,7 +124,26 @@ WRAPPERS = [
     ("dir:gate_rekey_quiesce", None),
 ]
 
-SETS = {"short": SHORT, "long": LONG, "wrappers": WRAPPERS}
+# Runs of the bench built with DECAP_ECC_INJECT (make test-decap-ecc). Each
+# flips two bits of one stored length field in the lane that it names, at the
+# first packet start that fits after the lane has sent the given number of
+# packets. The last case's word lies in the last payload of its SA.
+UNCORRECTABLE = {"uncorrectable_length_%d" % lane: (lane, 4) for lane in range(4)}
+UNCORRECTABLE["uncorrectable_length_last"] = (2, 24)
+ECC = [(name, "--seed 43 --frames 40 --load 60") for name in UNCORRECTABLE]
+
+SETS = {"short": SHORT, "long": LONG, "wrappers": WRAPPERS, "ecc": ECC}
+
+# Cases with their own checker, simulator plusargs, and registers read back
+# beyond the generator's list
+UNCORRECTABLE_CHECKER = ROOT / "tests" / "subsystem" / "check_decap_uncorrectable.py"
+ECC_READBACK = ["t%d.DECAP_ECC_%s %04x" % (tunnel, name, 0x0400 + 0x100 * tunnel + offset)
+                for tunnel in range(4)
+                for name, offset in (("CORRECTED", 0xF8), ("UNCORRECTED", 0xFC))]
+CASE_CHECKERS = {name: UNCORRECTABLE_CHECKER for name in UNCORRECTABLE}
+CASE_PLUSARGS = {name: ["+decap_ecc_double=%d" % lane, "+decap_ecc_double_after=%d" % after]
+                 for name, (lane, after) in UNCORRECTABLE.items()}
+CASE_READBACK = {name: ECC_READBACK for name in UNCORRECTABLE}
 
 # Clock gate cases run with the bench's phase sweep. Each must show every
 # gate but the trace gate closed and woken, and the named register accesses
@@ -140,6 +167,13 @@ GATE_CASES = {"gate_toggle_traffic": PHASE_ACCESSES,
 WAIT_CASES = ("drain_one_sa_waiting",)
 DRAIN_LINE = re.compile(r"drain lane (\d): waits \d+ starts while an SA waits (\d+)$")
 
+# Cases in which every lane must have tested a header against its head
+# register while word 2 of the SA context held an older head that the frame
+# would have passed, from the bench's stale head lines
+STALE_CASES = ("stale_head_replay",)
+STALE_LINE = re.compile(r"stale head lane (\d): header tests \d+ below the register "
+                        r"and not below word 2 (\d+)$")
+
 # Pass conditions of the test plan beyond the run checker, as tunnel
 # counters that must read zero on every tunnel
 ZERO_COUNTERS = {
@@ -148,6 +182,15 @@ ZERO_COUNTERS = {
     "lossy": ("DECAP_EXHAUSTED",),
     "drain_two_sas_ready": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
     "drain_one_sa_waiting": ("DECAP_PACKETS_LOST", "DECAP_PAYLOADS_LOST"),
+}
+
+
+# Tunnel counters that must read above zero on every tunnel, so that the
+# case reaches the closes that it is named after
+NONZERO_COUNTERS = {
+    "eviction_ninth_sa": ("ENCAP_CLOSED_EVICTED",),
+    "eviction_long": ("ENCAP_CLOSED_EVICTED",),
+    "idle_close": ("ENCAP_CLOSED_IDLE",),
 }
 
 
@@ -175,11 +218,15 @@ def stimulus_for(name, options, work):
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError("generator failed: %s" % result.stderr.strip())
+    extra = CASE_READBACK.get(name, [])
+    if extra:
+        with open(directory / "readback.txt", "a") as readback:
+            readback.write("\n".join(extra) + "\n")
     return directory
 
 
 def simulate(binary, stimulus, capture, timeout, hash_file=None,
-             sweep=False):
+             sweep=False, plusargs=()):
     if capture.exists():
         shutil.rmtree(capture)
     capture.mkdir(parents=True)
@@ -189,7 +236,7 @@ def simulate(binary, stimulus, capture, timeout, hash_file=None,
         command.append("+phase_sweep")
     if hash_file:
         command.append("+hash=%s" % hash_file)
-    command += PLUSARGS
+    command += PLUSARGS + list(plusargs)
     log = capture / "simulation.log"
     with open(log, "w") as output:
         try:
@@ -203,8 +250,8 @@ def simulate(binary, stimulus, capture, timeout, hash_file=None,
     return None
 
 
-def check(stimulus, capture):
-    result = subprocess.run([sys.executable, str(CHECKER), str(stimulus),
+def check(stimulus, capture, checker=CHECKER):
+    result = subprocess.run([sys.executable, str(checker), str(stimulus),
                              str(capture)], capture_output=True, text=True)
     (capture / "check.txt").write_text(result.stdout + result.stderr)
     if result.returncode == 0 and "0 failed" in result.stdout:
@@ -233,6 +280,28 @@ def zero_counters(label, capture):
                 problems.append("%s not read back" % key)
             elif int(values[key], 0) != 0:
                 problems.append("%s = %d" % (key, int(values[key], 0)))
+    return "; ".join(problems) or None
+
+
+def nonzero_counters(label, capture):
+    names = NONZERO_COUNTERS.get(label, ())
+    if not names:
+        return None
+    values = {}
+    path = capture / "counters.txt"
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2:
+                values[words[0]] = words[1]
+    problems = []
+    for tunnel in range(4):
+        for name in names:
+            key = "t%d.%s" % (tunnel, name)
+            if key not in values:
+                problems.append("%s not read back" % key)
+            elif int(values[key], 0) == 0:
+                problems.append("%s = 0" % key)
     return "; ".join(problems) or None
 
 
@@ -273,6 +342,24 @@ def drain_beside_wait(label, capture):
         return "drain lines for %d lanes in simulation.log" % len(starts)
     if not sum(starts.values()):
         return "no drain run started while an SA waited"
+    return None
+
+
+def stale_heads(label, capture):
+    """Every lane must have met a stale word 2 at a header test."""
+    if label not in STALE_CASES:
+        return None
+    path = capture / "simulation.log"
+    stale = {}
+    for line in path.read_text().splitlines() if path.is_file() else []:
+        match = STALE_LINE.match(line.strip())
+        if match:
+            stale[int(match.group(1))] = int(match.group(2))
+    if sorted(stale) != [0, 1, 2, 3]:
+        return "stale head lines for lanes %s in simulation.log" % sorted(stale)
+    missing = [lane for lane, count in sorted(stale.items()) if not count]
+    if missing:
+        return "no header test met a stale word 2 in lanes %s" % missing
     return None
 
 
@@ -361,12 +448,14 @@ def run_case(name, options, binaries, build, timeout, compare=None):
     if len(binaries) == 1:
         capture = work / "capture"
         problem = simulate(binaries[0], stimulus, capture, timeout,
-                           sweep=sweep)
+                           sweep=sweep, plusargs=CASE_PLUSARGS.get(label, ()))
         if problem:
             return label, problem
-        problems = [check(stimulus, capture), zero_counters(label, capture),
+        problems = [check(stimulus, capture, CASE_CHECKERS.get(label, CHECKER)),
+                    zero_counters(label, capture), nonzero_counters(label, capture),
                     counter_limits(label, capture),
-                    drain_beside_wait(label, capture)]
+                    drain_beside_wait(label, capture),
+                    stale_heads(label, capture)]
         if sweep:
             problems.append(gate_coverage(capture, GATE_CASES[label]))
         return label, "; ".join(text for text in problems if text) or None
