@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# core_units.mk  SA context and classifier unit benches
+# core_units.mk  SA context, classifier and drain unit benches
 # ---------------------------------------------------------------------------
 
 UNITS_BUILD := build/mem/units
 
-.PHONY: test-sa-context test-inner-classifier test-core-units
+.PHONY: test-sa-context test-inner-classifier test-decap-drain test-core-units
 
-test-core-units: test-sa-context test-inner-classifier
+test-core-units: test-sa-context test-inner-classifier test-decap-drain
 
 # Both builds, then a planted fault that must be caught: the SA context
 # without its forwarding from the write stage, and the classifier without
@@ -32,3 +32,23 @@ test-inner-classifier:
 	if tests/unit/run_unit.sh tb_inner_classifier tests/unit/inner_classifier/tb_inner_classifier.v $(UNITS_BUILD)/classifier_planted asic \
 	    $(UNITS_BUILD)/planted/inner_classifier.v; then echo "inner_classifier: planted fault not caught"; exit 1; \
 	else echo "inner_classifier: planted fault caught"; fi
+
+# Both builds, then two planted copies that must fail: the bench expecting
+# one cycle more for every entry, and the drain checking the syndrome outside
+# its run mode, which stalls on the unwritten word read after a stop.
+test-decap-drain:
+	tests/unit/run_unit.sh tb_decap_drain tests/unit/decap_drain/tb_decap_drain.v $(UNITS_BUILD)/drain_asic asic rtl/core/decap_drain.v
+	tests/unit/run_unit.sh tb_decap_drain tests/unit/decap_drain/tb_decap_drain.v $(UNITS_BUILD)/drain_fpga fpga rtl/core/decap_drain.v
+	mkdir -p $(UNITS_BUILD)/planted
+	sed 's/localparam SKEW = 0;/localparam SKEW = 1;/' \
+	    tests/unit/decap_drain/tb_decap_drain.v > $(UNITS_BUILD)/planted/tb_decap_drain.v
+	! cmp -s tests/unit/decap_drain/tb_decap_drain.v $(UNITS_BUILD)/planted/tb_decap_drain.v
+	if tests/unit/run_unit.sh tb_decap_drain $(UNITS_BUILD)/planted/tb_decap_drain.v $(UNITS_BUILD)/drain_skew asic \
+	    rtl/core/decap_drain.v; then echo "decap_drain: entry count off by one not caught"; exit 1; \
+	else echo "decap_drain: entry count off by one caught"; fi
+	sed 's/wire        fix_needed = (mode == MODE_RUN) && !fixed_valid && read_flagged;/wire        fix_needed = !fixed_valid \&\& read_flagged;/' \
+	    rtl/core/decap_drain.v > $(UNITS_BUILD)/planted/decap_drain.v
+	! cmp -s rtl/core/decap_drain.v $(UNITS_BUILD)/planted/decap_drain.v
+	if tests/unit/run_unit.sh tb_decap_drain tests/unit/decap_drain/tb_decap_drain.v $(UNITS_BUILD)/drain_planted asic \
+	    $(UNITS_BUILD)/planted/decap_drain.v; then echo "decap_drain: planted check outside the run mode not caught"; exit 1; \
+	else echo "decap_drain: planted check outside the run mode caught"; fi
