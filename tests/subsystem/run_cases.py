@@ -31,6 +31,10 @@ SHORT = [
     ("lossy_short", "--seed 3 --frames 80 --load 80 --channel lossy"),
     ("eviction_ninth_sa", "--seed 4 --frames 60 --load 40 --sas 9 --rules 9"),
     ("payload_512", "--seed 5 --frames 40 --load 50 --payload-size 512"),
+    # Four 511-byte packets fill each payload, so the drain stops at the
+    # last word of nearly every slot and reads word 0 of the slot after it
+    ("payload_end_aligned", "--seed 42 --frames 60 --load 50 --sas 1 "
+                            "--minimum 529 --maximum 529"),
     ("idle_close", "--seed 6 --frames 12 --load 3 --idle-cycles 1500"),
     ("outer_link_down_flush", "--seed 7 --frames 60 --load 60 --link-down 2"),
     ("sequence_top", "--seed 8 --frames 40 --load 50 --first-sequence 0xFFFFFFF8"),

@@ -220,4 +220,159 @@ module tb_subsystem #(
     endgenerate
 `endif
 
+`ifdef DRAIN_ENTRY
+    // -----------------------------------------------------------------------
+    // Drain entries
+    // -----------------------------------------------------------------------
+
+    // Each lane compares the cycles from a stop of the drain to the next
+    // start, and from that start to the first word parsed, with the least
+    // counts of the specification's drain section. A start comes 2 cycles
+    // after the stop, or 3 plus 2 for each nonzero sent and lost tally when
+    // the run left counts. The first word comes 4 cycles after the start
+    // plus one for each held payload that follows it in the chain.
+    genvar entry_lane;
+    generate
+        for (entry_lane = 0; entry_lane < 4; entry_lane = entry_lane + 1) begin : entry_monitor
+            // Counts by cycles beyond the least, from -4 in entry 0 to 8 or
+            // more in entry 12
+            integer start_beyond [0:12];
+            integer word_beyond  [0:12];
+            integer now = 0;
+            integer stop_cycle = 0;
+            integer start_cycle = 0;
+            integer least_start = 0;
+            integer skipped = 0;
+            integer index;
+            reg     stopped = 1'b0;
+            reg     started = 1'b0;
+            reg     was_idle = 1'b1;
+
+            function integer bin;
+                input integer beyond;
+                bin = (beyond < -4) ? 0 : (beyond > 8) ? 12 : beyond + 4;
+            endfunction
+
+            initial
+                for (index = 0; index < 13; index = index + 1) begin
+                    start_beyond[index] = 0;
+                    word_beyond[index]  = 0;
+                end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    stopped  = 1'b0;
+                    started  = 1'b0;
+                    was_idle = 1'b1;
+                end else begin
+                    if (subsystem.decap[entry_lane].unit.drain.mode == 2'd0 && !was_idle) begin
+                        stopped     = 1'b1;
+                        stop_cycle  = now - 1;
+                        least_start = 2;
+                    end
+
+                    // The window's tallies include the outcomes of the stop
+                    // two cycles after it
+                    if (stopped && now == stop_cycle + 2)
+                        least_start = !subsystem.decap[entry_lane].unit.window.tally_valid ? 2 :
+                                      3 + 2 * ((subsystem.decap[entry_lane].unit.window.tally_sent != 16'd0) +
+                                               (subsystem.decap[entry_lane].unit.window.tally_lost != 16'd0));
+
+                    if (started) begin
+                        if (subsystem.decap[entry_lane].unit.drain.run) begin
+                            index = bin(now - start_cycle - 4 - subsystem.decap[entry_lane].unit.drain.chain_hops);
+                            word_beyond[index] = word_beyond[index] + 1;
+                            started = 1'b0;
+                        end else if (subsystem.decap[entry_lane].unit.drain.mode == 2'd0) begin
+                            skipped = skipped + 1;
+                            started = 1'b0;
+                        end
+                    end
+
+                    if (subsystem.decap[entry_lane].unit.drain.start_valid &&
+                        subsystem.decap[entry_lane].unit.drain.start_ready) begin
+                        if (stopped) begin
+                            index = bin(now - stop_cycle - least_start);
+                            start_beyond[index] = start_beyond[index] + 1;
+                        end
+                        stopped     = 1'b0;
+                        started     = 1'b1;
+                        start_cycle = now;
+                    end
+
+                    was_idle = (subsystem.decap[entry_lane].unit.drain.mode == 2'd0);
+                end
+                now = now + 1;
+            end
+
+            final begin
+                $write("drain entry lane %0d: starts", entry_lane);
+                for (index = 0; index < 13; index = index + 1)
+                    $write(" %0d", start_beyond[index]);
+                $write(" words");
+                for (index = 0; index < 13; index = index + 1)
+                    $write(" %0d", word_beyond[index]);
+                $display(" skipped %0d", skipped);
+            end
+        end
+    endgenerate
+`endif
+
+`ifdef SLOT_FILL
+    // -----------------------------------------------------------------------
+    // Unwritten slot words
+    // -----------------------------------------------------------------------
+
+    // Every slot word starts as +slot_fill=<72-bit hex>, as an ASIC macro
+    // may after power-up, and every successor pointer of the slot table,
+    // which has no reset, as +slot_next=<slot>. Each lane reports the reads
+    // of words not written since then, how many of those the drain checked
+    // because it was running when the word returned, its stalls and the
+    // words its counters counted.
+    genvar fill_lane;
+    generate
+        for (fill_lane = 0; fill_lane < 4; fill_lane = fill_lane + 1) begin : fill_monitor
+            reg  [71:0]   pattern;
+            reg  [3:0]    successor;
+            reg  [4095:0] written;
+            reg           pending;
+            integer       unwritten_reads = 0;
+            integer       unwritten_checked = 0;
+            integer       stalls = 0;
+            integer       index;
+
+            initial begin
+                if (!$value$plusargs("slot_fill=%h", pattern))
+                    pattern = 72'd0;
+                written = 4096'd0;
+                pending = 1'b0;
+                for (index = 0; index < 4096; index = index + 1)
+                    subsystem.decap[fill_lane].unit.slots.memory[index] = pattern;
+                if ($value$plusargs("slot_next=%d", successor))
+                    for (index = 0; index < 16; index = index + 1)
+                        subsystem.decap[fill_lane].unit.window.slot_next[index] = successor;
+            end
+
+            always @(posedge clk) begin
+                if (subsystem.decap[fill_lane].unit.slots.write_enable)
+                    written[subsystem.decap[fill_lane].unit.slots.write_address] <= 1'b1;
+                if (pending && subsystem.decap[fill_lane].unit.drain.mode == 2'd2)
+                    unwritten_checked = unwritten_checked + 1;
+                pending = subsystem.decap[fill_lane].unit.slots.read_enable &&
+                          !written[subsystem.decap[fill_lane].unit.slots.read_address];
+                if (pending)
+                    unwritten_reads = unwritten_reads + 1;
+                if (subsystem.decap[fill_lane].unit.drain.fix_needed)
+                    stalls = stalls + 1;
+            end
+
+            final
+                $display("slot_fill lane %0d: unwritten reads %0d checked %0d stalls %0d counted %0d",
+                         fill_lane, unwritten_reads, unwritten_checked, stalls,
+                         subsystem.decap[fill_lane].unit.reads_corrected +
+                         subsystem.decap[fill_lane].unit.reads_uncorrectable);
+        end
+    endgenerate
+`endif
+
 endmodule
