@@ -361,11 +361,14 @@ module tb_decap_drain;
             table_follow[k] = FOLLOW_LOST;
         end
 
-        // Slots 0, 1 and 2 are one SA's chain, slot 3 another SA
+        // Slots 0, 1 and 2 are one SA's chain, slot 3 another SA, and
+        // slots 4 and 5 a third
         table_next[0]   = 4'd1;
         table_follow[0] = FOLLOW_HELD;
         table_next[1]   = 4'd2;
         table_follow[1] = FOLLOW_HELD;
+        table_next[4]   = 4'd5;
+        table_follow[4] = FOLLOW_HELD;
 
         // Slot 0: a length read across two words at byte 167, and a packet
         // from byte 505 whose low length byte is word 0 of slot 1
@@ -398,6 +401,20 @@ module tb_decap_drain;
         put_ipv4(0, 504);
         put_pad(504, 512);
         write_slot(4'd3, -1);
+
+        // Slot 4: an IPv6 header from byte 503, whose length has its high
+        // byte in the last word and its low byte in word 0 of slot 5
+        clear_image;
+        put_ipv4(0, 503);
+        put_ipv6(503);
+        write_slot(4'd4, -1);
+
+        // Slot 5: the IPv6 packet ends at byte 35
+        clear_image;
+        image[0] = 8'h00;
+        put_ipv4(35, 469);
+        put_pad(504, 512);
+        write_slot(4'd5, -1);
 
         @(negedge clk);
         write_enable  = 1'b1;
@@ -435,6 +452,15 @@ module tb_decap_drain;
         expect_run(12'h300, 4 + SKEW, 1);
         expect_words(4'd3, 1, 63);
 
+        // Slot 4, entered with one held successor
+        expect_run(12'h400, 4 + 1 + SKEW, 1);
+        expect_words(4'd4, 1, 62);
+        expect_run(12'h43F, 2, 0);               // high length byte, held for the room
+        expect_run(12'h500, 2, 0);               // low length byte, held for the room
+        expect_run(12'h43E, 1, 0);               // back to the packet start
+        expect_words(4'd4, 63, 63);
+        expect_words(4'd5, 0, 63);               // start at word 4 after the walk
+
         repeat (4) @(negedge clk);
         reset = 1'b0;
         repeat (4) @(negedge clk);
@@ -446,6 +472,9 @@ module tb_decap_drain;
         repeat (10) @(negedge clk);
         enter(4'd3, 11'd0);
         wait_release(4'd3);
+        repeat (10) @(negedge clk);
+        enter(4'd4, 11'd0);
+        wait_release(4'd5);
         repeat (10) @(negedge clk);
 
         if (runs != expected) begin
