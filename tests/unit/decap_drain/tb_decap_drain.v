@@ -388,13 +388,14 @@ module tb_decap_drain;
         put_pad(504, 512);
         write_slot(4'd1, -1);
 
-        // Slot 2: an IPv6 header whose length lies in the next word
+        // Slot 2: an IPv6 header whose length lies in the next word, which
+        // has a data-bit error and is parsed twice
         clear_image;
         put_ipv4(0, 20);
         put_ipv6(20);
         put_ipv4(60, 444);
         put_pad(504, 512);
-        write_slot(4'd2, -1);
+        write_slot(4'd2, 3);
 
         // Slot 3: one packet and a pad block
         clear_image;
@@ -442,9 +443,10 @@ module tb_decap_drain;
         // Slot 2, entered alone
         expect_run(12'h200, 4 + SKEW, 1);
         expect_words(4'd2, 1, 2);
-        expect_run(12'h203, 2, 0);               // IPv6 length fetch
+        expect_run(12'h203, 2, 0);               // IPv6 length fetch, stalled while held
         expect_run(12'h202, 1, 0);
-        expect_words(4'd2, 3, 29);
+        expect_run(12'h203, 2, 0);               // stalled again
+        expect_words(4'd2, 4, 29);
         expect_run(12'h21E, 6, 0);               // realigner full for five cycles
         expect_words(4'd2, 31, 63);
 
@@ -481,8 +483,8 @@ module tb_decap_drain;
             $display("ERROR: %0d runs, expected %0d", runs, expected);
             errors = errors + 1;
         end
-        if (stalls != 1 || counted_corrected != 1 || counted_uncorrectable != 0) begin
-            $display("ERROR: stalls %0d, counted %0d corrected and %0d uncorrectable, expected 1, 1 and 0",
+        if (stalls != 3 || counted_corrected != 3 || counted_uncorrectable != 0) begin
+            $display("ERROR: stalls %0d, counted %0d corrected and %0d uncorrectable, expected 3, 3 and 0",
                      stalls, counted_corrected, counted_uncorrectable);
             errors = errors + 1;
         end
