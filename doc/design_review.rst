@@ -688,20 +688,37 @@ outcome is listed below with the case or run that covers it.
      - The ECC stall and its count are not limited to words the parse uses.
      - Partly holds. A stall needs the drain in its run mode and no corrected
        copy held, so a word re-read under a hold stalls and counts once, and
-       the drain does not stall while idle. A word read in the run mode that
-       the drain then discards (the read beside a jump) also stalls and is
-       counted, which the counters' definition (words that stalled the
-       drain) covers. The ASIC case of unwritten words past a payload's end
-       was not examined.
+       the drain does not stall while idle. A word that the drain parses
+       twice around a length fetch stalls and is counted each time, which the
+       counters' definition (words that stalled the drain) covers. The drain
+       reads past a payload's end only in the cycle in which it stops at the
+       last word of a slot, when it reads word 0 of the slot that the
+       successor pointer names. That pointer has no reset, so on the ASIC
+       the word can be one never written. The drain is idle when the word
+       returns, so the word neither stalls the loop nor counts, on either
+       build. Section 5.5 and section 4.4 of the Interface now say so. The
+       RTL is unchanged.
      - test-decap-ecc compares every stall with the counter increments (stalls
-       121,621, counted 121,621, commit 462e626). Adjacent-word and
-       past-the-end cases not built
+       121,621, counted 121,621, commit 462e626). make test-decap-unwritten
+       (slot words and successor pointers filled with errors, ASIC build)
+       finds 60 reads of unwritten words in payload_end_aligned with no stall
+       and no count, and its planted drain fails, at 028e8e5. make
+       test-decap-drain parses a word twice with a stall each time and reads
+       an unwritten slot after two stops, pass at 6c1933b
    * - R30
      - gap
      - 5.5, 8.11
      - The cycles that a jump costs are not stated, so the loop's cycle count cannot be checked from the documents.
-     - Holds as a gap in the documents. Not changed.
-     - Not built
+     - Holds as a gap in the documents. Section 5.5 now lists the cycles of
+       each drain step: one for a clean word, two for a stalled word, three
+       more for a length read from the next word, none for a move to the
+       next payload in mid-packet, 4 + h from a start to its first word (h
+       held payloads after it), and at least two from a stop to the window's
+       next start. The RTL is unchanged.
+     - make test-decap-drain, every word parsed in directed slots on both
+       builds, pass at 6c1933b, and a copy expecting one cycle more at each
+       entry fails. make test-drain-entry, no start or first word before its
+       count in six short subsystem cases, pass at 028e8e5
    * - R31
      - gap
      - 8.11

@@ -784,6 +784,60 @@ read latency and no output register. The next read address itself comes from
 registered state only. The parse uses the word as the memory gives it, and
 the SECDED syndrome is checked beside it. A clean word takes one cycle.
 
+The drain never skips a word inside a payload. Each packet start is parsed in
+the word that holds it, and an entry at a block offset or at a recorded
+resume point reads the word of that start first. A word that holds a packet
+start or the length of a packet (a decision word) is parsed only once the
+room from the start to the end of the chain of held payloads has settled.
+The room is unsettled in the cycle after a parsed decision word or a parsed
+last word of a slot, and after a move to the next payload until the walk of
+the new chain has ended. A decision word that meets an unsettled room is read
+again in the next cycle. The walk visits one payload per cycle, and a change
+of the lane's window restarts it. The window also holds a new start until the
+counts of the previous run have been passed to the SA context, which is
+delayed further by a commit, the end of a window update or a full count
+queue.
+
+The cycles of each drain step are listed below. Here h is the number of held
+payloads that follow the current one in its chain (0 to 14), j is the index
+of a word in its payload, and n is the number of nonzero counts among the
+packets sent and the packets lost that a run leaves.
+
+============================================  ============  ==============================
+Step                                          Cycles        Note
+============================================  ============  ==============================
+clean word                                    1
+word with a nonzero syndrome                  2             the word after it is read
+                                                            twice, and a stall in a cycle
+                                                            held for the room adds none
+realigner full                                1 per cycle   the word is read again
+packet start with its length in the same      0 more
+word
+length in the next word                       3 more        the next word is held once
+                                                            and parsed, then the start
+                                                            word is read again
+length in word 0 of the next payload          3 more        as above
+length split over the last word and word 0    5 more        both length words are held
+of the next payload                                         once
+move to the next payload in mid-packet        0 more        word 0 follows the last word
+decision word j after such a move             3 + h - j     when positive
+                                              more
+start taken to first word parsed              4 + h
+stop to the next start, no counts left        2
+stop to the next start, counts left           3 + 2n
+============================================  ============  ==============================
+
+These figures are the least counts. A change of the window restarts the walk
+and delays the next decision word or first word. A jump to another
+payload through a stop takes at least 6 + h cycles from the stopped word to
+the first word of the next payload, and 9 + h when the run sent packets and
+lost none. make test-decap-drain checks every word parsed in directed slots
+against the table on both builds, and passes at commit 6c1933b. make test-drain-entry checks that no start
+and no first word in six short subsystem cases comes before its count. At
+commit 028e8e5, 80 of 635 first words came at 4 + h cycles after the start
+and 544 came two cycles later. In smoke each of those followed a change of
+the window after the start.
+
 A word with a nonzero syndrome (a data-bit, check-bit or uncorrectable error)
 stalls the loop for one cycle. In that cycle the raw word has no effect:
 nothing is sent, queued, counted, freed or reported, no event is raised and
@@ -792,13 +846,33 @@ issued, and the decoder output of the word is registered. In the next cycle
 the word is parsed from that registered copy, the memory output is ignored,
 and the same read address is issued again, so the word after it is read twice
 and parsed once. The stalled word is counted once in DECAP_ECC_CORRECTED or
-DECAP_ECC_UNCORRECTED. The registered copy of a check-bit error is the data as
+DECAP_ECC_UNCORRECTED. A word that is parsed twice, as the start and length
+words of a length fetch are, stalls and is counted each time. The registered copy of a check-bit error is the data as
 read, and that of an uncorrectable word is the data as read with an error
 mark, so every packet with bytes in the word is sent with error set. A wrong
 version or length in an uncorrectable word is parsed as read, which can drop
 the rest of the payload as malformed or misplace the packet starts up to the
 next payload's block offset. The reference model has no slot memory errors, so
 only runs with correctable errors can be checked against it.
+
+The syndrome is checked only while the drain runs, on the word that the read
+of the previous cycle returns. The drain reads outside a payload in one case
+only. A stop at the last word of a slot (a packet that ends with the slot, or
+a pad block, wait, loss or malformed start in that word) still issues the read
+of word 0 of the slot that the successor pointer names. A slot without a held
+successor keeps the pointer of an earlier use, and after power-up the pointer
+can name any slot, because the slot table has no reset. That word can
+therefore be one that was never written. A stop anywhere else reads a word of
+the same payload. In both cases the drain is idle when the word
+returns, so the word is not parsed, does not stall the loop and is not
+counted, and the first word of the next entry is read after its start is
+taken. The outcome is the same on the ASIC build, whose macro holds
+arbitrary data in words never written, and on the FPGA build, whose block
+RAMs start at zero with a zero syndrome. make test-decap-unwritten starts
+every slot word with a data-bit or an uncorrectable error and every
+successor pointer at slot 15. At commit 028e8e5 it found 60 reads of
+unwritten words in payload_end_aligned, with no stall and no count in any
+case.
 
 The requirements ask for a single-cycle loop that also corrects the word. That
 target is not met. Three designs with the correction inside the loop were
@@ -1845,6 +1919,12 @@ synthesis report                 LUTs and block RAMs per unit against section 8.
 out-of-context decap lane        drain-loop path at 66.7 MHz (make ooc UNIT=decap_lane)
 slot memory errors               data-bit and check-bit flips in every decap slot word, checked
                                  against the model, each stall counted once (make test-decap-ecc)
+drain step cycles                every word parsed in directed slots against the table of section
+                                 5.5, on both builds (make test-decap-drain)
+drain entries                    no start or first word of the drain before its count in section 5.5
+                                 (make test-drain-entry)
+unwritten slot words             slot words and successor pointers filled with errors at time zero,
+                                 no stall and no count (make test-decap-unwritten)
 RGMII port benches               PAUSE loop from the pins with RXC 100 ppm fast and slow, a
                                  9,000-byte frame and a long false carrier into the sample buffer,
                                  clock-loss detector at 125, 25 and 2.5 MHz (make test-rgmii)
