@@ -84,6 +84,19 @@ test-rgmii:
 	if grep -q '^PASS' $(RGMII_BUILD)/planted/pll_loss.log; then \
 	    echo "rgmii PLL loss: planted fault not caught"; exit 1; \
 	else echo "rgmii PLL loss: planted fault caught"; fi
+	iverilog -g2005 -o $(RGMII_BUILD)/outer_release.vvp -s rgmii_outer_release_tb \
+	    tests/unit/rgmii/rgmii_outer_release_tb.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/outer_release.vvp > $(RGMII_BUILD)/outer_release.log
+	grep -q '^PASS' $(RGMII_BUILD)/outer_release.log
+	sed 's/phase_cycles\[0\]  = 30;   expect_drops\[0\]  = 2;/phase_cycles[0]  = 30;   expect_drops[0]  = 1;/' \
+	    tests/unit/rgmii/rgmii_outer_release_tb.v > $(RGMII_BUILD)/planted/rgmii_outer_release_tb.v
+	! cmp -s tests/unit/rgmii/rgmii_outer_release_tb.v $(RGMII_BUILD)/planted/rgmii_outer_release_tb.v
+	iverilog -g2005 -o $(RGMII_BUILD)/planted/outer_release.vvp -s rgmii_outer_release_tb \
+	    $(RGMII_BUILD)/planted/rgmii_outer_release_tb.v $(RGMII_RTL) $(RGMII_MODELS)
+	vvp -n $(RGMII_BUILD)/planted/outer_release.vvp +phases=1 > $(RGMII_BUILD)/planted/outer_release.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/outer_release.log; then \
+	    echo "rgmii outer release: expected drop count off by one not caught"; exit 1; \
+	else echo "rgmii outer release: expected drop count off by one caught"; fi
 
 # The ports have no I/O cells out of context, so fabric registers stand in
 # for the DDR and delay cells (IO_REGISTERS 0).
