@@ -1232,7 +1232,11 @@ dropped (status 0x04 or 0x05), because no SA is enabled. The classifiers
 and decap lanes take no port stream while the event counters clear their
 192 words after a core release (192 cycles, 3.84 us), so every record of a
 frame taken after the release is counted. The port receive FIFOs hold the
-frames meanwhile, below their PAUSE threshold.
+frames meanwhile, below their PAUSE threshold. A decap lane then takes the
+first outer frame into its free slot while the frame's SA read waits, and
+takes nothing more until that frame is dropped as an SA mismatch (status
+0x17) about 2,064 cycles after the release. At line rate the outer receive
+FIFO cannot hold what arrives meanwhile, and section 8.4 gives the outcome.
 
 After the host bridge answers a soft reset command it takes no byte from
 the bridge chip until the reset request's hold of 64 usb_clk cycles ends.
@@ -1420,9 +1424,45 @@ sees the mark, so a released frame does not underrun.
 
 An outer receive FIFO holds 2,048 bytes in one block RAM, which is less than
 this headroom and less than a 2,098-byte outer frame. PAUSE cannot protect
-it. It does not need to, because the decap lane takes every outer frame at up
-to 400 MB/s into the slot that is always kept free, and stops only for its
-header SA read of at most 15 cycles (38 bytes).
+it, so its XOFF level is half the FIFO. It does not need PAUSE in normal
+operation, because the decap lane takes every outer frame at up to 400 MB/s
+into the slot that is always kept free, and stops only for its header SA
+read of at most 15 cycles (38 bytes).
+
+After a core release the lane stops for much longer (section 7.4). It takes
+the first frame that starts after the release from cycle 192, and then
+nothing until about cycle 2,064. With back-to-back 2,098-byte frames, one
+every 847 cycles, the next frame fills the FIFO at 2.5 bytes per cycle. A
+frame's data can fill the FIFO only up to one word short of full, because
+its closing word must always fit. When the first frame starts less than about
+396 cycles after the release, the next frame reaches that limit before the
+lane resumes and is cut with an errored last word, which the lane drops with
+status 0x15. When it starts less than about 370 cycles after the release,
+the frame after that also finds the FIFO full at its start and is dropped
+whole. Each such frame counts once in RX_OVERFLOW_DROPS. The FIFO also passes
+its XOFF level when the first frame starts less than about 800 cycles after
+the release, and the port then sends an XOFF and an XON PAUSE frame, because
+PAUSE_ENABLE returns to 0xFF with the core. A far end that obeys the XOFF
+would hold back the frame after the cut one, which was not simulated. Every
+SA is disabled after a core release until the host writes it again, so these
+frames would be dropped with status 0x17 anyway, unless the host enables
+their SA within about 2,600 cycles (52 us) of the release.
+
+The outcomes of the RGMII bench rgmii_outer_release_tb (make test-rgmii at
+commit 901c401) are listed below. The bench drives an outer port with
+back-to-back frames and takes its stream as the lane does after a release,
+with the lane resuming at cycle 2,064. A lane that resumes later moves the
+limits by the same number of cycles.
+
+=====================  =================  =============  ==========
+Release to next frame  RX_OVERFLOW_DROPS  Frames taken   PAUSE_SENT
+start (cycles)                            with error
+=====================  =================  =============  ==========
+30 to 350              2                  1              2
+385                    1                  1              2
+420 to 780             0                  0              2
+830                    0                  0              0
+=====================  =================  =============  ==========
 
 8.5 Decap slot budget
 ---------------------
@@ -1927,7 +1967,8 @@ unwritten slot words             slot words and successor pointers filled with e
                                  no stall and no count (make test-decap-unwritten)
 RGMII port benches               PAUSE loop from the pins with RXC 100 ppm fast and slow, a
                                  9,000-byte frame and a long false carrier into the sample buffer,
-                                 clock-loss detector at 125, 25 and 2.5 MHz (make test-rgmii)
+                                 clock-loss detector at 125, 25 and 2.5 MHz, the outer receive FIFO
+                                 across a core release at line rate (make test-rgmii)
 four-state run                   Icarus run with no unknown control output after reset
 netlist smoke                    smoke on the synthesized netlist
 ===============================  ===================================================================
