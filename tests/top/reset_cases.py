@@ -30,6 +30,10 @@ CLEAR_WAIT = 2600
 RESETUP_WAIT = 2700
 TRAFFIC_BREAK = 12000
 
+# Outer frames across a core reset, and the traffic cycle of the reset write
+OUTER_RELEASE_FRAMES = 24
+OUTER_RELEASE_RESET = 5570
+
 RESET_BITS = {"core": 1 << 0, "tx": 1 << 1, "sdram": 1 << 2, "usb": 1 << 3}
 
 
@@ -351,6 +355,41 @@ def inner_pause_headroom(directory):
     stimulus.write()
 
 
+def core_reset_outer_line_rate(directory, honour):
+    """Back-to-back 2,098-byte frames into outer port 4 from the start of the
+    traffic, across a core reset. Their SA is never set up, so each is an SA
+    mismatch. After the release the decap lane holds the first frame until
+    the SA context clear ends, and the outer receive FIFO takes the next ones
+    meanwhile. The reset write is timed so that the first frame after the
+    release starts early enough for the FIFO to overflow."""
+    stimulus = Stimulus(directory, "--seed 43 --frames 20 --allow-pause " + BASE)
+    tunnel = stimulus.config["tunnels"][0]
+    used = {entry["index"] for entry in stimulus.config["encap_sas"] +
+            stimulus.config["decap_sas"]}
+    spi = 0x00ABCD00 | next(index for index in range(255, 0, -1) if index not in used)
+    lines = []
+    for number in range(OUTER_RELEASE_FRAMES):
+        frame = gen_stimulus.frames.outer_frame(
+            tunnel["outer_source_mac"], tunnel["outer_next_hop"], 0, 0, spi,
+            number + 1, 0, bytes(2044))
+        lines.append("12 %s" % frame.hex())
+    (directory / "outer0.txt").write_text("\n".join(lines) + "\n")
+    stimulus.soft_reset(OUTER_RELEASE_RESET, "core")
+    stimulus.core_epoch("core", OUTER_RELEASE_RESET)
+    stimulus.config["pause_sent"] = [4]
+    if honour:
+        stimulus.config["pause_obeyed"] = [4]
+    stimulus.write()
+
+
+def core_reset_outer_overflow(directory):
+    core_reset_outer_line_rate(directory, False)
+
+
+def core_reset_outer_pause(directory):
+    core_reset_outer_line_rate(directory, True)
+
+
 def link_loss(directory, seed, port, kind):
     stimulus = Stimulus(directory, "--seed %d --frames 110 --load 100 --sas 2 --rules 4 "
                         "--idle-cycles 3000 --gap-cycles 8000" % seed)
@@ -606,6 +645,7 @@ CASES = {builder.__name__: builder for builder in (
     rx_reset_mid_frame, core_reset_mid_traffic, core_reset_first_cycle, board_reset_mid_traffic, main_pll_unlock,
     main_pll_receive_reset, bridge_pll_unlock, sdram_reset_mid_traffic, usb_reset_mid_command,
     usb_reset_first_cycle, pause_obeyed, inner_pause_headroom,
+    core_reset_outer_overflow, core_reset_outer_pause,
     outer_rxc_loss_line_rate, outer_link_loss_line_rate, inner_rxc_loss_line_rate,
     inner_link_loss_line_rate, host_protocol)}
 

@@ -16,7 +16,7 @@ TOP_VERILATOR = verilator --binary --timing -j $(TOP_JOBS) --top-module tb_top \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Itests/top -O2 -CFLAGS -O1
 
 .PHONY: top-bench test-top-short test-top-line-rate test-top-lossy test-top-lossy-short \
-        test-top-trace-long \
+        test-top-trace-long test-top-outer-release \
         coverage-top
 
 top-bench:
@@ -42,6 +42,16 @@ test-top-lossy-short: top-bench
 test-top-trace-long: top-bench
 	python3 tests/top/run_top.py trace-long --simulator $(TOP_BUILD)/obj/tb_top \
 	    --build $(TOP_BUILD)/trace_long
+
+# Outer port 4 at line rate across a core reset. The run checker is not
+# applied, because its epochs do not carry the frames of outer<t>.txt. The
+# same captures checked against one more overflow drop must fail.
+test-top-outer-release: top-bench
+	python3 tests/top/outer_release.py --simulator $(TOP_BUILD)/obj/tb_top --build $(TOP_BUILD)/outer_release
+	if python3 tests/top/outer_release.py --simulator $(TOP_BUILD)/obj/tb_top \
+	       --build $(TOP_BUILD)/outer_release --check-only --skew 1; then \
+	    echo "outer release: one drop more not caught"; exit 1; \
+	else echo "outer release: one drop more caught"; fi
 
 # Line coverage of the RTL over the short cases
 coverage-top:
