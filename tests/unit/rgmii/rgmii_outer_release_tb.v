@@ -7,19 +7,20 @@ module rgmii_outer_release_tb;
 
     // The decap lane's intake after a core release: nothing during the event
     // counter clear, then the first frame whole, then nothing until that
-    // frame's SA read returns after the SA context clear (2,048 cycles and
-    // 16 for the read and the commit).
+    // frame's SA read returns after the SA context clear. The lane of the
+    // top-level case core_reset_outer_overflow commits the frame 2,056
+    // cycles after the release.
     localparam COUNTER_CLEAR = 192;
-    localparam COMMIT_AT     = 2064;
+    localparam COMMIT_AT     = 2056;
     localparam WATCH_CYCLES  = 4000;
     localparam FRAME_DATA    = 2094;
     localparam FRAME_NS      = 2118 * 8;
     localparam PHASES        = 12;
 
     // Cycles from the release to the next frame start, with the outcome
-    // derived for each: frames cut or dropped by the FIFO, and PAUSE frames
-    // sent. Phases within about 10 cycles of a change of outcome are left
-    // out, because the synchronizers move it by a few cycles.
+    // expected for each: frames cut or dropped by the FIFO, and PAUSE frames
+    // sent. The outcome changes at about 357, 377 and 784 cycles, and no
+    // phase is within 10 cycles of those.
     reg [31:0] phase_cycles [0:PHASES-1];
     reg [31:0] expect_drops [0:PHASES-1];
     reg [31:0] expect_pause [0:PHASES-1];
@@ -29,14 +30,14 @@ module rgmii_outer_release_tb;
         phase_cycles[1]  = 100;  expect_drops[1]  = 2; expect_pause[1]  = 2;
         phase_cycles[2]  = 200;  expect_drops[2]  = 2; expect_pause[2]  = 2;
         phase_cycles[3]  = 300;  expect_drops[3]  = 2; expect_pause[3]  = 2;
-        phase_cycles[4]  = 350;  expect_drops[4]  = 2; expect_pause[4]  = 2;
-        phase_cycles[5]  = 385;  expect_drops[5]  = 1; expect_pause[5]  = 2;
-        phase_cycles[6]  = 420;  expect_drops[6]  = 0; expect_pause[6]  = 2;
+        phase_cycles[4]  = 345;  expect_drops[4]  = 2; expect_pause[4]  = 2;
+        phase_cycles[5]  = 367;  expect_drops[5]  = 1; expect_pause[5]  = 2;
+        phase_cycles[6]  = 390;  expect_drops[6]  = 0; expect_pause[6]  = 2;
         phase_cycles[7]  = 500;  expect_drops[7]  = 0; expect_pause[7]  = 2;
         phase_cycles[8]  = 600;  expect_drops[8]  = 0; expect_pause[8]  = 2;
         phase_cycles[9]  = 700;  expect_drops[9]  = 0; expect_pause[9]  = 2;
-        phase_cycles[10] = 780;  expect_drops[10] = 0; expect_pause[10] = 2;
-        phase_cycles[11] = 830;  expect_drops[11] = 0; expect_pause[11] = 0;
+        phase_cycles[10] = 770;  expect_drops[10] = 0; expect_pause[10] = 2;
+        phase_cycles[11] = 810;  expect_drops[11] = 0; expect_pause[11] = 0;
     end
 
     // =======================================================================
