@@ -772,17 +772,20 @@ outcome is listed below with the case or run that covers it.
      - 7.4, 8.4
      - After a core release a decap lane waits about 1,864 cycles more for its SA read, and the outer receive FIFO's outcome at line rate is not stated.
      - Holds. The lane takes the first frame after the release and then
-       nothing until about cycle 2,064. At line rate the outer FIFO cuts the
-       next frame when the first starts less than about 396 cycles after the
-       release, and also drops the one after it below about 370, each
-       counted in RX_OVERFLOW_DROPS. The port sends XOFF and XON, because
-       PAUSE_ENABLE returns to 0xFF. The frames lost would be dropped as SA
-       mismatches anyway unless the host enables their SA within about
-       2,600 cycles. Sections 7.4 and 8.4 now say so. The RTL is unchanged.
+       nothing until its SA read returns, 2,056 cycles after the release. At
+       line rate the outer FIFO cuts the next frame when the first starts
+       less than about 377 cycles after the release, and also drops the one
+       after it below about 357, each counted in RX_OVERFLOW_DROPS. The port
+       sends XOFF and XON, because PAUSE_ENABLE returns to 0xFF, and a far
+       end that obeys them loses only the cut frame. The frames lost would
+       be dropped as SA mismatches anyway unless the host enables their SA
+       within about 2,600 cycles. Sections 7.4 and 8.4 now say so. The RTL
+       is unchanged.
      - make test-rgmii, rgmii_outer_release_tb over twelve release phases
-       with the lane's intake modelled, pass at 901c401, and a copy
-       expecting one drop fewer fails. The far end obeying PAUSE and the
-       whole subsystem at line rate across a core release were not run
+       with the lane's intake modelled, pass at 247d6c4, and a copy
+       expecting one drop fewer fails. make test-top-outer-release, the
+       whole design with the far end ignoring and obeying PAUSE, pass at
+       8ada5d1 (the run checker is not applied to it)
    * - R38
      - note
      - 8.11

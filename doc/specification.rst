@@ -1235,7 +1235,7 @@ frame taken after the release is counted. The port receive FIFOs hold the
 frames meanwhile, below their PAUSE threshold. A decap lane then takes the
 first outer frame into its free slot while the frame's SA read waits, and
 takes nothing more until that frame is dropped as an SA mismatch (status
-0x17) about 2,064 cycles after the release. At line rate the outer receive
+0x17) about 2,056 cycles after the release. At line rate the outer receive
 FIFO cannot hold what arrives meanwhile, and section 8.4 gives the outcome.
 
 After the host bridge answers a soft reset command it takes no byte from
@@ -1431,38 +1431,45 @@ read of at most 15 cycles (38 bytes).
 
 After a core release the lane stops for much longer (section 7.4). It takes
 the first frame that starts after the release from cycle 192, and then
-nothing until about cycle 2,064. With back-to-back 2,098-byte frames, one
-every 847 cycles, the next frame fills the FIFO at 2.5 bytes per cycle. A
-frame's data can fill the FIFO only up to one word short of full, because
-its closing word must always fit. When the first frame starts less than about
-396 cycles after the release, the next frame reaches that limit before the
+nothing until that frame's SA read returns, 2,056 cycles after the release
+in the top-level case below. With back-to-back 2,098-byte frames, one every
+847 cycles, the next frame fills the FIFO at 2.5 bytes per cycle. A frame's
+data can fill the FIFO only up to one word short of full, because its
+closing word must always fit. When the first frame starts less than about
+377 cycles after the release, the next frame reaches that limit before the
 lane resumes and is cut with an errored last word, which the lane drops with
-status 0x15. When it starts less than about 370 cycles after the release,
-the frame after that also finds the FIFO full at its start and is dropped
-whole. Each such frame counts once in RX_OVERFLOW_DROPS. The FIFO also passes
-its XOFF level when the first frame starts less than about 800 cycles after
-the release, and the port then sends an XOFF and an XON PAUSE frame, because
+status 0x15. Below about 357 cycles the frame after that also finds the FIFO
+full at its start and is dropped whole. Each such frame counts once in
+RX_OVERFLOW_DROPS. Below about 784 cycles the FIFO also passes its XOFF
+level, and the port then sends an XOFF and an XON PAUSE frame, because
 PAUSE_ENABLE returns to 0xFF with the core. A far end that obeys the XOFF
-would hold back the frame after the cut one, which was not simulated. Every
-SA is disabled after a core release until the host writes it again, so these
-frames would be dropped with status 0x17 anyway, unless the host enables
-their SA within about 2,600 cycles (52 us) of the release.
+holds back the frame after the cut one, so only the cut frame is lost.
+Every SA is disabled after a core release until the host writes it again,
+so these frames would be dropped with status 0x17 anyway, unless the host
+enables their SA within about 2,600 cycles (52 us) of the release.
 
 The outcomes of the RGMII bench rgmii_outer_release_tb (make test-rgmii at
-commit 901c401) are listed below. The bench drives an outer port with
-back-to-back frames and takes its stream as the lane does after a release,
-with the lane resuming at cycle 2,064. A lane that resumes later moves the
-limits by the same number of cycles.
+commit 247d6c4) are listed below. The bench drives an outer port with
+back-to-back frames that ignore PAUSE, and takes its stream as the lane does
+after a release, resuming at cycle 2,056. A lane that resumes later moves
+the limits by the same number of cycles.
 
 =====================  =================  =============  ==========
 Release to next frame  RX_OVERFLOW_DROPS  Frames taken   PAUSE_SENT
 start (cycles)                            with error
 =====================  =================  =============  ==========
-30 to 350              2                  1              2
-385                    1                  1              2
-420 to 780             0                  0              2
-830                    0                  0              0
+30 to 345              2                  1              2
+367                    1                  1              2
+390 to 770             0                  0              2
+810                    0                  0              0
 =====================  =================  =============  ==========
+
+make test-top-outer-release runs the whole design with the release 248
+cycles before a frame start (commit 8ada5d1). With a far end that ignores
+PAUSE it finds 2 overflow drops, and with one that obeys it 1, in both cases
+with 2 PAUSE frames, one errored frame and the lane's first record 2,056
+cycles after the release.
+
 
 8.5 Decap slot budget
 ---------------------
@@ -1965,6 +1972,9 @@ drain entries                    no start or first word of the drain before its 
                                  (make test-drain-entry)
 unwritten slot words             slot words and successor pointers filled with errors at time zero,
                                  no stall and no count (make test-decap-unwritten)
+outer release                    outer port 4 at line rate across a core reset on the whole design,
+                                 overflow drops and PAUSE frames of section 8.4
+                                 (make test-top-outer-release)
 RGMII port benches               PAUSE loop from the pins with RXC 100 ppm fast and slow, a
                                  9,000-byte frame and a long false carrier into the sample buffer,
                                  clock-loss detector at 125, 25 and 2.5 MHz, the outer receive FIFO
