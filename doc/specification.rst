@@ -859,7 +859,8 @@ The syndrome is checked only while the drain runs, on the word that the read
 of the previous cycle returns. The drain reads outside a payload in one case
 only. A stop at the last word of a slot (a packet that ends with the slot, or
 a pad block, wait, loss or malformed start in that word) still issues the read
-of word 0 of the slot that the successor pointer names. A slot without a held
+of word 0 of the slot that the successor pointer names, unless the stop
+follows a length read, which reads the start word again. A slot without a held
 successor keeps the pointer of an earlier use, and after power-up the pointer
 can name any slot, because the slot table has no reset. That word can
 therefore be one that was never written. A stop anywhere else reads a word of
