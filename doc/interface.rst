@@ -416,11 +416,11 @@ Offset   Name                      Source  Content
 Every tunnel counter and gauge is read-only with reset value 0. Offsets not
 listed are reserved and answer status 0x02. DECAP_ECC_CORRECTED and
 DECAP_ECC_UNCORRECTED count only words that the drain parses. The word that
-the drain reads in the cycle in which it stops, which can be word 0 of a slot
-that no payload has written since power-up, is never counted and never
-stalls the drain, on either build (the specification's drain section). A packet whose frame ends in
-error after it has been passed to the encap lane is counted both in
-INNER_ERRORED and in ENCAP_ROLLBACKS.
+the drain reads in the cycle in which it stops, which can be word 0 of a
+slot that no payload has written since power-up, is never counted and never
+stalls the drain, on either build (the specification's drain section). A
+packet whose frame ends in error after it has been passed to the encap lane
+is counted both in INNER_ERRORED and in ENCAP_ROLLBACKS.
 
 4.5 Classifier rules
 --------------------
