@@ -519,8 +519,11 @@ def check_channel(run, tunnel, captured, records):
     port = tunnel + 4
     problems = []
     if run.outer[tunnel] is not None:
-        arrivals = [(None, (data, errored or abort is not None, 0), False)
-                    for data, errored, abort in run.outer[tunnel]]
+        # An epoch after a core reset gives the cycle at which each ends
+        ends = run.config.get("outer_ends", {}).get(str(tunnel))
+        arrivals = [(None, (data, errored or abort is not None,
+                            ends[index] if ends else 0), False)
+                    for index, (data, errored, abort) in enumerate(run.outer[tunnel])]
     else:
         ends = [run.cycle_of_ps(frame["time"] + WIRE_BYTE_PS * (
             len(frame["data"]) + PREAMBLE_FCS_BYTES)) for frame in captured]

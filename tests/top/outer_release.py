@@ -39,6 +39,10 @@ OUTCOMES = [
 UNDECIDED = (357, 377, 784)
 UNDECIDED_MARGIN = 10
 
+# Frame of outer0.txt, counted from 0, whose sequence number the planted
+# check changes. It arrives after the setup that follows the reset.
+PLANTED_FRAME = 19
+
 # The lane takes nothing after its first frame until that frame's SA read
 # returns after the 2,048-cycle SA context clear
 RESUME_RANGE = (2048, 2080)
@@ -149,6 +153,41 @@ def main():
                 problems.append("%s: simulator exit %d" % (name, result.returncode))
                 continue
         problems += check_case(name, capture, "+honour_pause" in plusargs, options.skew)
+        checked = subprocess.run([sys.executable, str(run_top.CHECKER), "--top",
+                                  str(work / "stimulus"), str(capture)],
+                                 capture_output=True, text=True)
+        (work / "check.txt").write_text(checked.stdout + checked.stderr)
+        lines = checked.stdout.splitlines()
+        failing = [line for line in lines if line.startswith("FAIL ")]
+        print("%s: run checker %s" % (name, lines[-1] if lines else "gave no output"))
+        if checked.returncode != 0 or failing or not lines:
+            problems.append("%s: run checker, %s" % (name, failing[0] if failing else "no summary"))
+
+    # The run checker must fail when a frame after the reset carries another
+    # sequence number than the one that the design recorded
+    name = CASES[0][0]
+    stimulus = (options.build / name / "stimulus").resolve()
+    planted = (options.build / name / "planted_stimulus").resolve()
+    if stimulus.is_dir():
+        subprocess.run(["rm", "-rf", str(planted)], check=True)
+        subprocess.run(["cp", "-r", str(stimulus), str(planted)], check=True)
+        lines = (planted / "outer0.txt").read_text().splitlines()
+        gap, data = lines[PLANTED_FRAME].split()[:2]
+        frame = bytearray.fromhex(data)
+        frame[41] ^= 0x01
+        lines[PLANTED_FRAME] = "%s %s" % (gap, frame.hex())
+        (planted / "outer0.txt").write_text("\n".join(lines) + "\n")
+        checked = subprocess.run([sys.executable, str(run_top.CHECKER), "--top",
+                                  str(planted), str(options.build.resolve() / name / "capture")],
+                                 capture_output=True, text=True)
+        if checked.returncode == 0:
+            problems.append("%s: run checker passed a changed sequence number in frame %d"
+                            % (name, PLANTED_FRAME + 1))
+        else:
+            print("%s: run checker caught a changed sequence number in frame %d"
+                  % (name, PLANTED_FRAME + 1))
+    else:
+        problems.append("%s: no stimulus for the planted check" % name)
 
     for problem in problems:
         print("FAIL %s" % problem)

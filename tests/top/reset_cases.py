@@ -355,39 +355,39 @@ def inner_pause_headroom(directory):
     stimulus.write()
 
 
-def core_reset_outer_line_rate(directory, honour):
+def core_reset_outer_line_rate(directory):
     """Back-to-back 2,098-byte frames into outer port 4 from the start of the
-    traffic, across a core reset. Their SA is never set up, so each is an SA
-    mismatch. After the release the decap lane holds the first frame until
-    the SA context clear ends, and the outer receive FIFO takes the next ones
-    meanwhile. The reset write is timed so that the first frame after the
-    release starts early enough for the FIFO to overflow."""
+    traffic, across a core reset. Each has a trailer that is not 0x90, so it
+    is malformed while its SA is set up and an SA mismatch after the reset
+    until the setup is written again, and the window stays put. After the
+    release the decap lane holds the first frame until the SA context clear
+    ends, and the outer receive FIFO takes the next ones meanwhile. The reset
+    write is timed so that the first frame after the release starts early
+    enough for the FIFO to overflow."""
     stimulus = Stimulus(directory, "--seed 43 --frames 20 --allow-pause " + BASE)
     tunnel = stimulus.config["tunnels"][0]
-    used = {entry["index"] for entry in stimulus.config["encap_sas"] +
-            stimulus.config["decap_sas"]}
-    spi = 0x00ABCD00 | next(index for index in range(255, 0, -1) if index not in used)
+    entry = next(entry for entry in stimulus.config["decap_sas"] if entry["tunnel"] == 0)
     lines = []
     for number in range(OUTER_RELEASE_FRAMES):
-        frame = gen_stimulus.frames.outer_frame(
-            tunnel["outer_source_mac"], tunnel["outer_next_hop"], 0, 0, spi,
-            number + 1, 0, bytes(2044))
+        frame = bytearray(gen_stimulus.frames.outer_frame(
+            tunnel["outer_source_mac"], tunnel["outer_next_hop"], 0, 0, entry["spi"],
+            entry["head"] + number, 0, bytes(2044)))
+        frame[-1] = 0x00
         lines.append("12 %s" % frame.hex())
     (directory / "outer0.txt").write_text("\n".join(lines) + "\n")
     stimulus.soft_reset(OUTER_RELEASE_RESET, "core")
     stimulus.core_epoch("core", OUTER_RELEASE_RESET)
     stimulus.config["pause_sent"] = [4]
-    if honour:
-        stimulus.config["pause_obeyed"] = [4]
     stimulus.write()
 
 
 def core_reset_outer_overflow(directory):
-    core_reset_outer_line_rate(directory, False)
+    core_reset_outer_line_rate(directory)
 
 
+# The same stimulus, run with the PHY obeying PAUSE
 def core_reset_outer_pause(directory):
-    core_reset_outer_line_rate(directory, True)
+    core_reset_outer_line_rate(directory)
 
 
 def link_loss(directory, seed, port, kind):

@@ -13,6 +13,7 @@ SETUP_SETTLE = 300
 FIRST_FRAME_WINDOW = 6000
 WIRE_OVERHEAD = 8 + 4 + 12
 BYTE_PS = 8000
+OUTER_RECORD_CYCLES = 20
 
 # A stall of one payload time (858 cycles) costs about 7 points of a
 # 12,000-cycle window, and a rebuilt packet may wait up to one payload
@@ -237,6 +238,23 @@ def check_epochs(module, config, stimulus, capture, results):
     channels = [raw_lines(stimulus / ("channel%d.txt" % tunnel)) for tunnel in range(4)]
     transmitted = [raw_lines(capture / ("tx%d.txt" % port)) for port in range(8)]
 
+    # Frames sent into an outer port in place of its channel, with the trace
+    # cycle at which each ends. The first leaves at the start of the traffic.
+    outer = []
+    for tunnel in range(4):
+        path = stimulus / ("outer%d.txt" % tunnel)
+        if not path.is_file():
+            outer.append(None)
+            continue
+        lines = raw_lines(path)
+        frame_ends = []
+        position = 0
+        for index, line in enumerate(lines):
+            words = line.split()
+            position += (int(words[0]) if index else 0) + 8 + len(words[1]) // 2 + 4
+            frame_ends.append(start + position * BYTE_PS // CORE_PERIOD_PS)
+        outer.append((lines, frame_ends))
+
     # Setup written again: traffic of the next epoch is checked from there
     settled = []
     for entry in plan:
@@ -301,8 +319,35 @@ def check_epochs(module, config, stimulus, capture, results):
             (derived_stimulus / ("channel%d.txt" % tunnel)).write_text(
                 "".join(line + "\n" for line in channels[tunnel][before:]))
 
+        # Outer frames whose record can fall in the epoch. A frame that the
+        # port held back for PAUSE ends later than its nominal cycle, so an
+        # epoch after a reset starts at the frame of its first outer record.
+        outer_ends = {}
+        low = settled[epoch - 1] if epoch else 0
+        high = resets[epoch][0]["cycle"] if not last else 1 << 62
+        for tunnel in range(4):
+            if outer[tunnel] is None:
+                continue
+            lines, frame_ends = outer[tunnel]
+            chosen = [index for index, end in enumerate(frame_ends)
+                      if low <= end + OUTER_RECORD_CYCLES and end < high]
+            first = next((record for record in map(module.trace.Record.from_hex, kept)
+                          if record.port == tunnel + 4
+                          and record.event == EVENT_FRAME_RECEIVED), None)
+            if epoch and first is not None:
+                matching = [index for index, line in enumerate(lines)
+                            if bytes.fromhex(line.split()[1])[38:42]
+                            == first.sequence.to_bytes(4, "big")]
+                if matching:
+                    chosen = [index for index in range(matching[0], len(lines))
+                              if frame_ends[index] < high]
+            (derived_stimulus / ("outer%d.txt" % tunnel)).write_text(
+                "".join(lines[index] + "\n" for index in chosen))
+            outer_ends[str(tunnel)] = [frame_ends[index] for index in chosen]
+
         # Events of the epoch, and the next reset as an open disturbance
         derived = dict(config)
+        derived["outer_ends"] = outer_ends
         derived.pop("reset_plan")
         begin = settled[epoch - 1] if epoch else 0
         finish = resets[epoch][0]["cycle"] if not last else 1 << 62

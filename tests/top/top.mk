@@ -43,9 +43,9 @@ test-top-trace-long: top-bench
 	python3 tests/top/run_top.py trace-long --simulator $(TOP_BUILD)/obj/tb_top \
 	    --build $(TOP_BUILD)/trace_long
 
-# Outer port 4 at line rate across a core reset. The run checker is not
-# applied, because its epochs do not carry the frames of outer<t>.txt. The
-# same captures checked against one more overflow drop must fail.
+# Outer port 4 at line rate across a core reset, checked by the run checker
+# and against the overflow drops and PAUSE frames of the phase. The same
+# captures checked against one more overflow drop must fail.
 test-top-outer-release: top-bench
 	python3 tests/top/outer_release.py --simulator $(TOP_BUILD)/obj/tb_top --build $(TOP_BUILD)/outer_release
 	if python3 tests/top/outer_release.py --simulator $(TOP_BUILD)/obj/tb_top \
