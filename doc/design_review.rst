@@ -784,8 +784,8 @@ outcome is listed below with the case or run that covers it.
      - make test-rgmii, rgmii_outer_release_tb over twelve release phases
        with the lane's intake modelled, pass at 247d6c4, and a copy
        expecting one drop fewer fails. make test-top-outer-release, the
-       whole design with the far end ignoring and obeying PAUSE, pass at
-       8ada5d1 (the run checker is not applied to it)
+       whole design with the far end ignoring and obeying PAUSE, with the
+       run checker, pass at 4a724fa
    * - R38
      - note
      - 8.11

@@ -1466,10 +1466,10 @@ start (cycles)                            with error
 =====================  =================  =============  ==========
 
 make test-top-outer-release runs the whole design with the release 248
-cycles before a frame start (commit 8ada5d1). With a far end that ignores
-PAUSE it finds 2 overflow drops, and with one that obeys it 1, in both cases
-with 2 PAUSE frames, one errored frame and the lane's first record 2,056
-cycles after the release.
+cycles before a frame start, and both runs pass the run checker (commit
+4a724fa). With a far end that ignores PAUSE it finds 2 overflow drops, and
+with one that obeys it 1, in both cases with 2 PAUSE frames, one errored
+frame and the lane's first record 2,056 cycles after the release.
 
 
 8.5 Decap slot budget
