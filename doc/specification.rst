@@ -784,6 +784,60 @@ read latency and no output register. The next read address itself comes from
 registered state only. The parse uses the word as the memory gives it, and
 the SECDED syndrome is checked beside it. A clean word takes one cycle.
 
+The drain never skips a word inside a payload. Each packet start is parsed in
+the word that holds it, and an entry at a block offset or at a recorded
+resume point reads the word of that start first. A word that holds a packet
+start or the length of a packet (a decision word) is parsed only once the
+room from the start to the end of the chain of held payloads has settled.
+The room is unsettled in the cycle after a parsed decision word or a parsed
+last word of a slot, and after a move to the next payload until the walk of
+the new chain has ended. A decision word that meets an unsettled room is read
+again in the next cycle. The walk visits one payload per cycle, and a change
+of the lane's window restarts it. The window also holds a new start until the
+counts of the previous run have been passed to the SA context, which is
+delayed further by a commit, the end of a window update or a full count
+queue.
+
+The cycles of each drain step are listed below. Here h is the number of held
+payloads that follow the current one in its chain (0 to 14), j is the index
+of a word in its payload, and n is the number of nonzero counts among the
+packets sent and the packets lost that a run leaves.
+
+============================================  ============  ==============================
+Step                                          Cycles        Note
+============================================  ============  ==============================
+clean word                                    1
+word with a nonzero syndrome                  2             the word after it is read
+                                                            twice, and a stall in a cycle
+                                                            held for the room adds none
+realigner full                                1 per cycle   the word is read again
+packet start with its length in the same      0 more
+word
+length in the next word                       3 more        the next word is held once
+                                                            and parsed, then the start
+                                                            word is read again
+length in word 0 of the next payload          3 more        as above
+length split over the last word and word 0    5 more        both length words are held
+of the next payload                                         once
+move to the next payload in mid-packet        0 more        word 0 follows the last word
+decision word j after such a move             3 + h - j     when positive
+                                              more
+start taken to first word parsed              4 + h
+stop to the next start, no counts left        2
+stop to the next start, counts left           3 + 2n
+============================================  ============  ==============================
+
+These figures are the least counts. A change of the window restarts the walk
+and delays the next decision word or first word. A jump to another
+payload through a stop takes at least 6 + h cycles from the stopped word to
+the first word of the next payload, and 9 + h when the run sent packets and
+lost none. make test-decap-drain checks every word parsed in directed slots
+against the table on both builds, and passes at commit 6c1933b. make test-drain-entry checks that no start
+and no first word in six short subsystem cases comes before its count. At
+commit 028e8e5, 80 of 635 first words came at 4 + h cycles after the start
+and 544 came two cycles later. In smoke each of those followed a change of
+the window after the start.
+
 A word with a nonzero syndrome (a data-bit, check-bit or uncorrectable error)
 stalls the loop for one cycle. In that cycle the raw word has no effect:
 nothing is sent, queued, counted, freed or reported, no event is raised and
@@ -792,13 +846,34 @@ issued, and the decoder output of the word is registered. In the next cycle
 the word is parsed from that registered copy, the memory output is ignored,
 and the same read address is issued again, so the word after it is read twice
 and parsed once. The stalled word is counted once in DECAP_ECC_CORRECTED or
-DECAP_ECC_UNCORRECTED. The registered copy of a check-bit error is the data as
+DECAP_ECC_UNCORRECTED. A word that is parsed twice, as the start and length
+words of a length fetch are, stalls and is counted each time. The registered copy of a check-bit error is the data as
 read, and that of an uncorrectable word is the data as read with an error
 mark, so every packet with bytes in the word is sent with error set. A wrong
 version or length in an uncorrectable word is parsed as read, which can drop
 the rest of the payload as malformed or misplace the packet starts up to the
 next payload's block offset. The reference model has no slot memory errors, so
 only runs with correctable errors can be checked against it.
+
+The syndrome is checked only while the drain runs, on the word that the read
+of the previous cycle returns. The drain reads outside a payload in one case
+only. A stop at the last word of a slot (a packet that ends with the slot, or
+a pad block, wait, loss or malformed start in that word) still issues the read
+of word 0 of the slot that the successor pointer names, unless the stop
+follows a length read, which reads the start word again. A slot without a held
+successor keeps the pointer of an earlier use, and after power-up the pointer
+can name any slot, because the slot table has no reset. That word can
+therefore be one that was never written. A stop anywhere else reads a word of
+the same payload. In both cases the drain is idle when the word
+returns, so the word is not parsed, does not stall the loop and is not
+counted, and the first word of the next entry is read after its start is
+taken. The outcome is the same on the ASIC build, whose macro holds
+arbitrary data in words never written, and on the FPGA build, whose block
+RAMs start at zero with a zero syndrome. make test-decap-unwritten starts
+every slot word with a data-bit or an uncorrectable error and every
+successor pointer at slot 15. At commit 028e8e5 it found 60 reads of
+unwritten words in payload_end_aligned, with no stall and no count in any
+case.
 
 The requirements ask for a single-cycle loop that also corrects the word. That
 target is not met. Three designs with the correction inside the loop were
@@ -1158,7 +1233,11 @@ dropped (status 0x04 or 0x05), because no SA is enabled. The classifiers
 and decap lanes take no port stream while the event counters clear their
 192 words after a core release (192 cycles, 3.84 us), so every record of a
 frame taken after the release is counted. The port receive FIFOs hold the
-frames meanwhile, below their PAUSE threshold.
+frames meanwhile, below their PAUSE threshold. A decap lane then takes the
+first outer frame into its free slot while the frame's SA read waits, and
+takes nothing more until that frame is dropped as an SA mismatch (status
+0x17) about 2,056 cycles after the release. At line rate the outer receive
+FIFO cannot hold what arrives meanwhile, and section 8.4 gives the outcome.
 
 After the host bridge answers a soft reset command it takes no byte from
 the bridge chip until the reset request's hold of 64 usb_clk cycles ends.
@@ -1346,9 +1425,52 @@ sees the mark, so a released frame does not underrun.
 
 An outer receive FIFO holds 2,048 bytes in one block RAM, which is less than
 this headroom and less than a 2,098-byte outer frame. PAUSE cannot protect
-it. It does not need to, because the decap lane takes every outer frame at up
-to 400 MB/s into the slot that is always kept free, and stops only for its
-header SA read of at most 15 cycles (38 bytes).
+it, so its XOFF level is half the FIFO. It does not need PAUSE in normal
+operation, because the decap lane takes every outer frame at up to 400 MB/s
+into the slot that is always kept free, and stops only for its header SA
+read of at most 15 cycles (38 bytes).
+
+After a core release the lane stops for much longer (section 7.4). It takes
+the first frame that starts after the release from cycle 192, and then
+nothing until that frame's SA read returns, 2,056 cycles after the release
+in the top-level case below. With back-to-back 2,098-byte frames, one every
+847 cycles, the next frame fills the FIFO at 2.5 bytes per cycle. A frame's
+data can fill the FIFO only up to one word short of full, because its
+closing word must always fit. When the first frame starts less than about
+377 cycles after the release, the next frame reaches that limit before the
+lane resumes and is cut with an errored last word, which the lane drops with
+status 0x15. Below about 357 cycles the frame after that also finds the FIFO
+full at its start and is dropped whole. Each such frame counts once in
+RX_OVERFLOW_DROPS. Below about 784 cycles the FIFO also passes its XOFF
+level, and the port then sends an XOFF and an XON PAUSE frame, because
+PAUSE_ENABLE returns to 0xFF with the core. A far end that obeys the XOFF
+holds back the frame after the cut one, so only the cut frame is lost.
+Every SA is disabled after a core release until the host writes it again,
+so these frames would be dropped with status 0x17 anyway, unless the host
+enables their SA within about 2,600 cycles (52 us) of the release.
+
+The outcomes of the RGMII bench rgmii_outer_release_tb (make test-rgmii at
+commit 247d6c4) are listed below. The bench drives an outer port with
+back-to-back frames that ignore PAUSE, and takes its stream as the lane does
+after a release, resuming at cycle 2,056. A lane that resumes later moves
+the limits by the same number of cycles.
+
+=====================  =================  =============  ==========
+Release to next frame  RX_OVERFLOW_DROPS  Frames taken   PAUSE_SENT
+start (cycles)                            with error
+=====================  =================  =============  ==========
+30 to 345              2                  1              2
+367                    1                  1              2
+390 to 770             0                  0              2
+810                    0                  0              0
+=====================  =================  =============  ==========
+
+make test-top-outer-release runs the whole design with the release 248
+cycles before a frame start, and both runs pass the run checker (commit
+4a724fa). With a far end that ignores PAUSE it finds 2 overflow drops, and
+with one that obeys it 1, in both cases with 2 PAUSE frames, one errored
+frame and the lane's first record 2,056 cycles after the release.
+
 
 8.5 Decap slot budget
 ---------------------
@@ -1851,9 +1973,19 @@ slot memory errors               data-bit and check-bit flips in every decap slo
                                  error in a stored length field per run, checked for the stall
                                  count, the error flag of the packets in the word and the model's
                                  frames from the next payload on (make test-decap-ecc)
+drain step cycles                every word parsed in directed slots against the table of section
+                                 5.5, on both builds (make test-decap-drain)
+drain entries                    no start or first word of the drain before its count in section 5.5
+                                 (make test-drain-entry)
+unwritten slot words             slot words and successor pointers filled with errors at time zero,
+                                 no stall and no count (make test-decap-unwritten)
+outer release                    outer port 4 at line rate across a core reset on the whole design,
+                                 overflow drops and PAUSE frames of section 8.4
+                                 (make test-top-outer-release)
 RGMII port benches               PAUSE loop from the pins with RXC 100 ppm fast and slow, a
                                  9,000-byte frame and a long false carrier into the sample buffer,
-                                 clock-loss detector at 125, 25 and 2.5 MHz (make test-rgmii)
+                                 clock-loss detector at 125, 25 and 2.5 MHz, the outer receive FIFO
+                                 across a core release at line rate (make test-rgmii)
 four-state run                   Icarus run with no unknown control output after reset
 netlist smoke                    smoke on the synthesized netlist
 ===============================  ===================================================================
