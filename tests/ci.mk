@@ -7,7 +7,7 @@
 # test-top-short, so that the two never build the top-level bench at once
 CI_STEPS = synth test-top-short test-faults units lint test-core-units test-decap-ecc \
            test-wrappers test-port-counters test-trace test-subsystem-short \
-           test-rgmii test-model check-constraints pack:serial test-top-idle-close:serial
+           test-rgmii test-model check-constraints test-decap-probes pack:serial test-top-idle-close:serial
 
 .PHONY: ci
 ci:
@@ -20,7 +20,7 @@ ci:
 # Place and route starts first, with its four seeds side by side, and the
 # two full-length top-level runs beside it
 RELEASE_STEPS = release-pnr test-top-line-rate test-top-lossy model test-top-trace-long \
-                test-subsystem-long test-wrapper-builds release-checks:serial release-bitstream:serial
+                test-subsystem-long test-wrapper-builds test-top-outer-release release-checks:serial release-bitstream:serial
 
 .PHONY: release
 # The benches that several steps share are built once before the steps start,

@@ -115,3 +115,7 @@ test-drain-entry: $(PROBES_BUILD)/clean/tb_subsystem
 	    echo "drain-entry: FAIL, counts one cycle longer not caught"; exit 1; \
 	else echo "drain-entry: counts one cycle longer caught"; fi
 	@echo "drain-entry: PASS"
+
+# Both probe checks share one bench build, so CI runs them as one step
+.PHONY: test-decap-probes
+test-decap-probes: test-drain-entry test-decap-unwritten
