@@ -68,13 +68,27 @@ $(SUBSYS_BUILD)/planted_latch/tb_subsystem: $(SUBSYS_BENCH) $(SUBSYS_SOURCES) $(
 # Cases
 # ---------------------------------------------------------------------------
 
-.PHONY: test-subsystem-short test-subsystem-long test-wrapper-builds
+.PHONY: test-subsystem-short test-subsystem-long test-wrapper-builds test-counter-rows
 
 # The clock gate cases also run on the FPGA build and are compared with the
 # ASIC build cycle for cycle
-test-subsystem-short: $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem $(SUBSYS_CASES)
+test-subsystem-short: $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem $(SUBSYS_CASES) \
+                      test-counter-rows
 	$(SUBSYS_RUN) short $(SUBSYS_BUILD)/asic/tb_subsystem --build $(SUBSYS_BUILD)/short \
 	    --compare $(SUBSYS_BUILD)/fpga/tb_subsystem --planted-capture --planted-coverage
+
+# With two counter entries in a row, as a 2048x9 block holds them, this case
+# reads entry 45 while entry 44 is written, which the bench's row check must stop
+test-counter-rows: $(SUBSYS_BUILD)/asic/tb_subsystem
+	rm -rf $(SUBSYS_BUILD)/counter_rows
+	$(SUBSYS_RUN) short $(SUBSYS_BUILD)/asic/tb_subsystem --build $(SUBSYS_BUILD)/counter_rows \
+	    --only outer_rxc_stop_mid_frame --plusarg +counter_row_entries=2 \
+	    > $(SUBSYS_BUILD)/counter_rows.log; \
+	status=$$?; \
+	if ! grep -q "counter memory read of entry .* meets the write of entry" \
+	        $(SUBSYS_BUILD)/counter_rows/outer_rxc_stop_mid_frame/capture/simulation.log; then \
+	    echo "subsystem: counter read in a written row not caught (exit $$status)"; exit 1; \
+	else echo "subsystem: counter read in a written row caught"; fi
 
 test-subsystem-long: $(SUBSYS_BUILD)/asic/tb_subsystem
 	$(SUBSYS_RUN) long $(SUBSYS_BUILD)/asic/tb_subsystem --build $(SUBSYS_BUILD)/long \

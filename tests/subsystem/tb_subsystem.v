@@ -148,6 +148,90 @@ module tb_subsystem #(
                          wait_lane, waits, starts);
         end
     endgenerate
+
+    // -----------------------------------------------------------------------
+    // Event counter memory rows
+    // -----------------------------------------------------------------------
+
+    // Yosys maps the 256 x 32 counter memory to one 512x36 block, whose row
+    // holds one entry, and delays its write by a clock with a bypass in the
+    // fabric. A read whose data is used may therefore meet the row written
+    // in its own clock or the one before only on the same entry, and a
+    // counter read of the entry written in its own clock must take the
+    // forwarded value. +counter_row_entries=2 checks the 2048x9 row instead.
+    integer counter_row_entries = 1;
+    integer counter_same_now = 0;
+    integer counter_same_before = 0;
+    integer counter_host_same = 0;
+    integer counter_idle = 0;
+    reg       counter_write_before;
+    reg [7:0] counter_address_before;
+    reg       counter_forward_due;
+    reg [7:0] counter_read_entry;
+    reg       counter_read_used;
+    reg       counter_read_host;
+
+    initial begin
+        if (!$value$plusargs("counter_row_entries=%d", counter_row_entries))
+            counter_row_entries = 1;
+        counter_write_before = 1'b0;
+        counter_forward_due  = 1'b0;
+    end
+
+    task counter_row_meet;
+        input       write_valid;
+        input [7:0] write_entry;
+        input       same_clock;
+        begin
+            if (write_valid && counter_read_entry / counter_row_entries ==
+                               write_entry / counter_row_entries) begin
+                if (!counter_read_used) begin
+                    counter_idle = counter_idle + 1;
+                end else if (counter_read_entry != write_entry) begin
+                    $display("ERROR: counter memory read of entry %0d meets the write of entry %0d in its row",
+                             counter_read_entry, write_entry);
+                    $stop;
+                end else if (counter_read_host) begin
+                    counter_host_same = counter_host_same + 1;
+                end else if (same_clock) begin
+                    counter_same_now = counter_same_now + 1;
+                    counter_forward_due = 1'b1;
+                end else begin
+                    counter_same_before = counter_same_before + 1;
+                end
+            end
+        end
+    endtask
+
+    always @(posedge subsystem.counters.clk)
+        if (subsystem.counters.reset) begin
+            counter_write_before = 1'b0;
+            counter_forward_due  = 1'b0;
+        end else if (subsystem.counters.clock_enable) begin
+            if (counter_forward_due && (!subsystem.counters.update_valid ||
+                subsystem.counters.current_value != subsystem.counters.write_data)) begin
+                $display("ERROR: counter memory entry %0d read while written is not forwarded",
+                         subsystem.counters.update_address);
+                $stop;
+            end
+            counter_forward_due = 1'b0;
+
+            counter_read_entry = subsystem.counters.memory_read_address;
+            counter_read_host  = subsystem.counters.host_take;
+            counter_read_used  = subsystem.counters.record_counts ||
+                                 (subsystem.counters.host_take &&
+                                  subsystem.counters.lane_slot == 4'd15);
+            counter_row_meet(subsystem.counters.memory_write_enable,
+                             subsystem.counters.memory_write_address, 1'b1);
+            counter_row_meet(counter_write_before, counter_address_before, 1'b0);
+
+            counter_write_before   = subsystem.counters.memory_write_enable;
+            counter_address_before = subsystem.counters.memory_write_address;
+        end
+
+    final
+        $display("counter rows: used reads of the entry written in the same clock %0d, in the clock before %0d, by the host %0d, unused reads %0d",
+                 counter_same_now, counter_same_before, counter_host_same, counter_idle);
 `endif
 
 `ifdef DECAP_ECC_INJECT
