@@ -103,9 +103,13 @@ module EHXPLLL #(
         stable_edges = 0;
     end
 
+    // LOCK changes by a nonblocking assignment, so that a flop clocked by
+    // CLKI takes it one edge after it rises in every build. A blocking
+    // assignment races that flop, and the RTL and netlist benches resolved
+    // the race differently.
     always @(posedge CLKI or posedge RST) begin
         if (RST) begin
-            LOCK         = 1'b0;
+            LOCK         <= 1'b0;
             stable_edges = 0;
             last_edge    = -1.0;
         end else begin
@@ -120,7 +124,7 @@ module EHXPLLL #(
                 vco_period = input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
             end
             last_edge = $realtime;
-            LOCK = stable_edges >= LOCK_CYCLES;
+            LOCK <= stable_edges >= LOCK_CYCLES;
         end
     end
 
@@ -129,7 +133,7 @@ module EHXPLLL #(
         while (LOCK) begin
             #(2.0 * input_period);
             if ($realtime - last_edge > 1.5 * input_period) begin
-                LOCK = 1'b0;
+                LOCK <= 1'b0;
                 stable_edges = 0;
             end
         end

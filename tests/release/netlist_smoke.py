@@ -15,6 +15,7 @@ YOSYS_ECP5 = pathlib.Path("/usr/local/share/yosys/ecp5")
 BENCH = ["tests/subsystem/tb_subsystem.v", "tests/subsystem/tb_subsystem.cpp"]
 RUN_CASES = [sys.executable, "tests/subsystem/run_cases.py"]
 RUN_TOP = [sys.executable, "tests/top/run_top.py"]
+COUNTER_SHAPE_CASE = ROOT / "tests" / "cases" / "release" / "counter_memory_9bit.v"
 
 # The reset assertions read design signals by hierarchy and stay out of the
 # netlist build
@@ -23,6 +24,10 @@ TOP_BENCH = ["tests/top/tb_top.v", "tests/top/tb_rgmii_source.v", "tests/top/tb_
 PRIMITIVES = ["sim/ecp5/%s.v" % name for name in (
     "BB", "DCCA", "DELAYG", "DP16KD", "EHXPLLL", "IDDRX1F", "IFS1P3DX", "ODDRX1F", "OFS1P3BX",
     "OFS1P3DX")] + ["tests/release/models/TRELLIS_IO.v"]
+
+# RTL bench of the top-level comparison, as tests/top/top.mk builds it
+TOP_RTL_BENCH = TOP_BENCH + ["tests/top/tb_reset_watch.v"]
+CORE_PERIOD_PS = 20000
 
 # Design warnings belong to lint, so they do not stop the bench builds
 VERILATOR = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--top-module", "tb_subsystem",
@@ -62,10 +67,12 @@ def sources():
     return paths
 
 
-def top_smoke(build, timeout, times):
+def top_smoke(build, timeout, times, cycle_bound, jobs):
     """Synthesizes shoal_top with the short PHY reset of the bench, builds
     the top-level bench on its netlist and runs the smoke case, which reads
-    the trace and the counters back over the bridge pins."""
+    the trace and the counters back over the bridge pins. The case is also
+    run on the RTL bench, and the netlist's core release and trace
+    timestamps must lie within cycle_bound core cycles of the RTL's."""
     build.mkdir(parents=True, exist_ok=True)
     netlist = build / "shoal_top_netlist.v"
     try:
@@ -78,7 +85,10 @@ def top_smoke(build, timeout, times):
                         % (build / "shoal_top.json", netlist)],
                        build / "write_verilog.log", timeout)
         times.append(("top synthesis", seconds))
-        command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "tb_top",
+        problems = counter_memory_shape(netlist, "subsystem.counters")
+        if problems:
+            raise StepError("event counter memory shape: %s" % "; ".join(problems))
+        command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "tb_top",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-MODDUP",
                    "-DNETLIST", "-Itests/top", "-CFLAGS", "-O1", "-Mdir", str(build / "obj"),
                    "-o", "tb_top", "-I%s" % YOSYS_ECP5] + TOP_BENCH + [str(netlist)] + \
@@ -95,28 +105,176 @@ def top_smoke(build, timeout, times):
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     times.append(("top smoke on the netlist", time.time() - start))
     lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
-    if result.returncode == 0 and len(lines) == 1 and lines[0].startswith("PASS tb_top:smoke"):
+    passed = result.returncode == 0 and len(lines) == 1 and lines[0].startswith("PASS tb_top:smoke")
+    if passed:
         print("PASS top-level smoke on the netlist: %s" % lines[0][len("PASS tb_top:smoke: "):])
-        return True
-    print("FAIL top-level smoke on the netlist: %s" % ("; ".join(lines)
-                                                       or result.stderr.strip()[-300:]))
-    return False
+    else:
+        print("FAIL top-level smoke on the netlist: %s" % ("; ".join(lines)
+                                                           or result.stderr.strip()[-300:]))
+
+    # The same case on the RTL, for the core release and trace timestamps
+    try:
+        command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "tb_top",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Itests/top", "-O2",
+                   "-CFLAGS", "-O1", "-Mdir", str(build / "rtl_obj"), "-o", "tb_top"] + \
+            TOP_RTL_BENCH + rtl_sources()
+        times.append(("top RTL bench build", run(command, build / "rtl_build.log", timeout)))
+    except StepError as error:
+        print("FAIL netlist timing against the RTL: %s" % error)
+        return False
+    command = RUN_TOP + ["short", "--only", "smoke", "--simulator", str(build / "rtl_obj" / "tb_top"),
+                         "--build", str(build / "rtl_run"), "--jobs", "1", "--timeout", str(timeout)]
+    subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    problems, summary = compare_timing(build / "rtl_run" / "smoke" / "capture",
+                                       build / "run" / "smoke" / "capture", cycle_bound)
+    if problems:
+        print("FAIL netlist timing against the RTL: %s" % "; ".join(problems))
+        return False
+    print("PASS netlist timing against the RTL: %s" % summary)
+    return passed
+
+
+def rtl_sources():
+    result = subprocess.run([sys.executable, "flow/sources.py", "--sim", "--stubs",
+                             "build/tb/no_stubs"], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise StepError("flow/sources.py --sim failed: %s" % result.stderr.strip())
+    paths = result.stdout.split()
+    stubs = [path for path in paths if path.startswith("build/")]
+    if stubs:
+        raise StepError("bring-up stubs in the source list: %s" % " ".join(stubs))
+    return paths
+
+
+def counter_memory_shape(netlist, name):
+    """Problems with the block shape of the event counter memory. The
+    subsystem bench's row check takes each block row to hold one entry,
+    which holds for the 36-bit width and not for the 9-bit one."""
+    widths = {}
+    block = None
+    try:
+        with open(netlist) as handle:
+            for line in handle:
+                if line.startswith("  DP16KD #("):
+                    block = {}
+                elif block is not None and line.startswith("    .DATA_WIDTH_"):
+                    port = line[len("    .DATA_WIDTH_")]
+                    block[port] = line.split("(")[1].split(")")[0]
+                elif block is not None and line.startswith("  ) "):
+                    instance = line.split()[1].lstrip("\\")
+                    if instance.startswith(name + ".memory"):
+                        widths[instance] = block
+                    block = None
+    except OSError as error:
+        return ["%s: %s" % (netlist, error)]
+    if not widths:
+        return ["%s has no DP16KD of %s.memory" % (netlist, name)]
+    problems = []
+    for instance, ports in sorted(widths.items()):
+        values = sorted(set(value.split("'d")[-1] for value in ports.values()))
+        if sorted(ports) != ["A", "B"] or values != ["36"]:
+            problems.append("%s is %s bits wide, not 36" % (instance, "/".join(values) or "?"))
+    return problems
+
+
+def read_capture(capture):
+    """run.txt fields and trace records of one top-level run."""
+    run_path = capture / "run.txt"
+    trace_path = capture / "trace.txt"
+    for path in (run_path, trace_path):
+        if not path.is_file():
+            raise StepError("%s is missing" % path)
+    fields = {}
+    for line in run_path.read_text().splitlines():
+        words = line.split()
+        if len(words) != 2:
+            raise StepError("%s: cannot parse %r" % (run_path, line))
+        fields[words[0]] = words[1]
+    for name in ("origin_ps", "start", "status"):
+        if name not in fields:
+            raise StepError("%s has no %s" % (run_path, name))
+    if fields["status"] != "complete":
+        raise StepError("%s: status %s" % (run_path, fields["status"]))
+    records = []
+    for line in trace_path.read_text().splitlines():
+        word = line.strip()
+        if len(word) != 32 or any(character not in "0123456789abcdef" for character in word):
+            raise StepError("%s: cannot parse %r" % (trace_path, line))
+        records.append(word)
+    if not records:
+        raise StepError("%s holds no record" % trace_path)
+    return int(fields["origin_ps"]), int(fields["start"]), records
+
+
+def compare_timing(rtl_capture, netlist_capture, cycle_bound):
+    """Core release time and trace records of the netlist run against the
+    RTL run. Timestamps count core cycles from the core release, so both
+    may differ by at most cycle_bound cycles."""
+    try:
+        rtl_origin, rtl_start, rtl_records = read_capture(rtl_capture)
+        netlist_origin, netlist_start, netlist_records = read_capture(netlist_capture)
+    except (StepError, ValueError) as error:
+        return [str(error)], ""
+    problems = []
+    release_cycles = (netlist_origin - rtl_origin) / CORE_PERIOD_PS
+    if abs(release_cycles) > cycle_bound:
+        problems.append("core release at %d ps against %d ps on the RTL (%+g cycles)"
+                        % (netlist_origin, rtl_origin, release_cycles))
+    if abs(netlist_start - rtl_start) > cycle_bound:
+        problems.append("traffic starts in cycle %d against %d on the RTL"
+                        % (netlist_start, rtl_start))
+    if len(netlist_records) != len(rtl_records):
+        problems.append("%d trace records against %d on the RTL"
+                        % (len(netlist_records), len(rtl_records)))
+    worst = 0
+    for index, (rtl_record, netlist_record) in enumerate(zip(rtl_records, netlist_records)):
+        if rtl_record[8:] != netlist_record[8:]:
+            problems.append("trace record %d is %s against %s on the RTL"
+                            % (index, netlist_record, rtl_record))
+            break
+        difference = int(netlist_record[:8], 16) - int(rtl_record[:8], 16)
+        if abs(difference) > abs(worst):
+            worst = difference
+        if abs(difference) > cycle_bound and len(problems) < 4:
+            problems.append("trace record %d at timestamp 0x%s against 0x%s on the RTL (%+d cycles)"
+                            % (index, netlist_record[:8], rtl_record[:8], difference))
+    summary = ("core release at %d ps, first record at 0x%s, %d records, largest timestamp "
+               "difference %d cycles (bound %d)"
+               % (netlist_origin, netlist_records[0][:8], len(netlist_records), worst, cycle_bound))
+    return problems, summary
 
 
 def main():
     parser = argparse.ArgumentParser(description="Smoke case on the subsystem netlist.")
-    parser.add_argument("--build", type=pathlib.Path, required=True)
+    parser.add_argument("--build", type=pathlib.Path)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--top-only", action="store_true",
                         help="run the top-level smoke case on the shoal_top netlist alone")
+    parser.add_argument("--jobs", type=int, default=4,
+                        help="compiler jobs of each top-level bench build")
+    parser.add_argument("--cycle-bound", type=int, default=0,
+                        help="core cycles by which the netlist's timing may differ from the RTL's")
+    parser.add_argument("--compare", type=pathlib.Path, nargs=2, metavar=("RTL", "NETLIST"),
+                        help="compare the timing of two existing top-level smoke captures alone")
     options = parser.parse_args()
+    if options.compare:
+        problems, summary = compare_timing(options.compare[0], options.compare[1],
+                                           options.cycle_bound)
+        if problems:
+            print("FAIL netlist timing against the RTL: %s" % "; ".join(problems))
+            return 1
+        print("PASS netlist timing against the RTL: %s" % summary)
+        return 0
+    if options.build is None:
+        parser.error("--build is required")
     build = options.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     netlist = build / "iptfs_subsystem_netlist.v"
     times = []
     failed = 0
     if options.top_only:
-        passed = top_smoke(build / "top", options.timeout, times)
+        passed = top_smoke(build / "top", options.timeout, times, options.cycle_bound,
+                           options.jobs)
         for step, seconds in times:
             print("time %-24s %7.1f s" % (step, seconds))
         return 0 if passed else 1
@@ -131,6 +289,19 @@ def main():
                         % (build / "iptfs_subsystem.json", netlist)],
                        build / "write_verilog.log", options.timeout)
         times.append(("synthesis", seconds))
+
+        # The bench's counter row check holds for this block shape only
+        problems = counter_memory_shape(netlist, "counters")
+        planted = counter_memory_shape(COUNTER_SHAPE_CASE, "counters")
+        if problems:
+            failed += 1
+            print("FAIL event counter memory shape: %s" % "; ".join(problems))
+        elif len(planted) != 1:
+            failed += 1
+            print("FAIL event counter memory shape: %s gives %s"
+                  % (COUNTER_SHAPE_CASE.name, "; ".join(planted) or "no problem"))
+        else:
+            print("PASS event counter memory is 36 bits wide (9-bit case caught)")
 
         # The netlist bench with the cell library, then the RTL bench with
         # the same FPGA wrappers and primitive models
@@ -180,7 +351,7 @@ def main():
         print("FAIL netlist and RTL outputs: %s" % ("; ".join(lines) or result.stderr.strip()[-300:]))
 
     # Top-level smoke case through the pins of the shoal_top netlist
-    if not top_smoke(build / "top", options.timeout, times):
+    if not top_smoke(build / "top", options.timeout, times, options.cycle_bound, options.jobs):
         failed += 1
 
     for step, seconds in times:
