@@ -103,9 +103,10 @@ module EHXPLLL #(
         stable_edges = 0;
     end
 
-    // LOCK changes by a nonblocking assignment, so that a flop clocked by
-    // CLKI takes it one edge after it rises in every build. A blocking
-    // assignment races that flop, and the RTL and netlist benches resolved
+    // LOCK changes by nonblocking assignments, here and in the loss watch
+    // below, whose checks also fall on CLKI edges. A flop clocked by CLKI
+    // then takes each change one edge later in every build. A blocking
+    // assignment raced that flop, and the RTL and netlist benches resolved
     // the race differently.
     always @(posedge CLKI or posedge RST) begin
         if (RST) begin
