@@ -103,9 +103,14 @@ module EHXPLLL #(
         stable_edges = 0;
     end
 
+    // LOCK changes by nonblocking assignments, here and in the loss watch
+    // below, whose checks also fall on CLKI edges. A flop clocked by CLKI
+    // then takes each change one edge later in every build. A blocking
+    // assignment raced that flop, and the RTL and netlist benches resolved
+    // the race differently.
     always @(posedge CLKI or posedge RST) begin
         if (RST) begin
-            LOCK         = 1'b0;
+            LOCK         <= 1'b0;
             stable_edges = 0;
             last_edge    = -1.0;
         end else begin
@@ -120,7 +125,7 @@ module EHXPLLL #(
                 vco_period = input_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
             end
             last_edge = $realtime;
-            LOCK = stable_edges >= LOCK_CYCLES;
+            LOCK <= stable_edges >= LOCK_CYCLES;
         end
     end
 
@@ -129,7 +134,7 @@ module EHXPLLL #(
         while (LOCK) begin
             #(2.0 * input_period);
             if ($realtime - last_edge > 1.5 * input_period) begin
-                LOCK = 1'b0;
+                LOCK <= 1'b0;
                 stable_edges = 0;
             end
         end
