@@ -421,7 +421,7 @@ or not built.
        at 147a2ec, checked for the stall count, the error flag of both
        packets in the word and the model's frames from the next payload on.
        Four pass. uncorrectable_length_1 fails and is a listed miss (README
-       known issue 30), because a start misplaced by the flipped length
+       known issue 35), because a start misplaced by the flipped length
        parsed a 47,148-byte length that the drain followed past the next
        payload's block offset
    * - R5

@@ -166,6 +166,14 @@ placer inserted no filler cells above its target fill of 70 %, so every part
 of the device was placed at about the same density. HeAP spreads the cells
 by its own density limit instead.
 
+The release netlist (commit 918af37) packs to 73,929 LUT cells (88.4 %).
+HeAP fills the area of rows 72 to 92 around block-RAM row 82, from column
+45 to 58, to about 7 of the 8 LUTs of each tile on every seed, with
+the four encap lanes, the event counters and the SA context. On seed 1
+(7.42 LUTs per tile) router2 does not resolve the overuse there, while
+seeds 2 and 3 (6.88 and 7.25) route (record 2026-12-23-release-918af37,
+section 3). No region limits that area yet.
+
 6 Global networks
 =================
 
