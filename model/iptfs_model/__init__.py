@@ -2,4 +2,5 @@
 # __init__.py  IP-TFS reference model package
 # ---------------------------------------------------------------------------
 
-from . import channel, classifier, decap, encap, frames, trace  # noqa: F401
+from . import (channel, classifier, decap, drops, encap, frames,  # noqa: F401
+               trace)

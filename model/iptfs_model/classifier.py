@@ -52,6 +52,13 @@ class Classified:
     packet: bytes = None
     passed: bool = False
     length: int = None
+    known: bool = False
+
+    @property
+    def argument(self):
+        """Argument of the frame record. Bit 0 marks an errored frame
+        already passed to the lane, whose own record counts the drop."""
+        return int(self.status == trace.STATUS_INNER_ERROR and self.passed)
 
 
 def parse_cut_short(frame):
@@ -124,8 +131,15 @@ class Classifier:
 
     def accepts(self, sa):
         entry = self.sas.get(sa)
-        return (sa is not None and entry is not None and entry.enabled
-                and entry.tunnel == self.tunnel)
+        return self.knows(sa) and entry.enabled
+
+    def knows(self, sa):
+        """Word 0 of sa matches the tunnel and the encap direction,
+        enabled or not."""
+        entry = self.sas.get(sa)
+        return (sa is not None and entry is not None
+                and entry.tunnel == self.tunnel
+                and not getattr(entry, "decap", False))
 
     def cut_short(self, frame):
         """A frame whose IP length runs past its end reaches the lane with
@@ -137,7 +151,8 @@ class Classifier:
         sa = self.lookup(ipv6, destination, dscp)
         if not self.accepts(sa):
             return None
-        return Classified(trace.STATUS_MALFORMED, sa, present, True, length)
+        return Classified(trace.STATUS_MALFORMED, sa, present, True, length,
+                          known=True)
 
     def classify(self, frame, errored=False, abort=None):
         """Status of one received frame, and the packet passed to the lane.
@@ -152,19 +167,17 @@ class Classifier:
             sa = self.lookup(ipv6, destination, dscp)
             if sa is None:
                 status = trace.STATUS_NO_RULE
-            else:
-                entry = self.sas.get(sa)
-                if (entry is None or not entry.enabled
-                        or entry.tunnel != self.tunnel):
-                    status = trace.STATUS_SA_DISABLED
+            elif not self.accepts(sa):
+                status = trace.STATUS_SA_DISABLED
         else:
             sa = None
 
+        looked_up = abort is None or abort >= ABORT_PASSED_BYTES
+        known = looked_up and self.knows(sa)
         if errored or abort is not None:
-            passed = status == trace.STATUS_FORWARDED and (
-                abort is None or abort >= ABORT_PASSED_BYTES)
+            passed = status == trace.STATUS_FORWARDED and looked_up
             return Classified(trace.STATUS_INNER_ERROR, sa,
-                              packet if passed else None, passed)
+                              packet if passed else None, passed, known=known)
         if status != trace.STATUS_FORWARDED:
-            return Classified(status, sa)
-        return Classified(status, sa, packet, True)
+            return Classified(status, sa, known=known)
+        return Classified(status, sa, packet, True, known=True)

@@ -11,16 +11,24 @@ from .frames import (header_well_formed, inner_frame, ip_header_size,
 SLOTS = 16
 HEAD_LIMIT = 1 << 32
 
+# Drain length bounds
+IPV4_SHORTEST = 20
+IPV6_HEADER = 40
+LONGEST_PACKET = 1500
+
 STATISTIC_OF_STATUS = {
     trace.STATUS_LATE: "late",
     trace.STATUS_DUPLICATE: "duplicate",
     trace.STATUS_REPLAY: "replay",
     trace.STATUS_OUTER_ERROR: "errored",
+    trace.STATUS_OUTER_MALFORMED: "malformed",
 }
 
 
 @dataclass
 class DecapSA:
+    decap = True
+
     index: int
     spi: int
     head: int = 1
@@ -61,6 +69,7 @@ class Outcome:
     moved: tuple = None
     alternatives: tuple = ()
     violation: str = None
+    known: bool = True
 
     def allows(self, status):
         return status == self.status or status in self.alternatives
@@ -71,6 +80,15 @@ class PartialPacket:
     start: int
     buffer: bytearray = field(default_factory=bytearray)
     length: int = None
+    start_bytes: int = None
+
+
+@dataclass
+class PacketDrop:
+    """Inner packet dropped by the drain (event 0x15)."""
+    status: int
+    sequence: int
+    length: int = 0
 
 
 class SAState:
@@ -89,6 +107,7 @@ class SAState:
         self.frames = []
         self.packets = []
         self.lost_packets = []
+        self.dropped_packets = []
         self.moves = []
         self.gaps = []
         self.flushes = []
@@ -120,6 +139,22 @@ class SAState:
     # Drain
     # -----------------------------------------------------------------------
 
+    def _drop_packet(self, status, sequence, length):
+        self.dropped_packets.append(PacketDrop(status, sequence, length))
+        self.statistics.malformed += 1
+        self.partial = None
+        self.resync = True
+
+    def _successor_mismatch(self, payload):
+        """True when the packet that runs past the end of its start payload
+        has a length that disagrees with the block offset of payload, the
+        start's successor."""
+        partial = self.partial
+        if partial is None or partial.length is None \
+                or payload.sequence != partial.start + 1:
+            return False
+        return partial.length - partial.start_bytes != payload.block_offset
+
     def _lose_partial(self):
         self.lost_packets.append((self.partial.start,
                                   self.partial.length or 0))
@@ -140,6 +175,9 @@ class SAState:
             payload = self.held[sequence]
             data = payload.data
             position = 0
+            if self._successor_mismatch(payload):
+                self._drop_packet(trace.STATUS_LENGTH_MISMATCH,
+                                  self.partial.start, self.partial.length)
             if self.resync:
                 position = min(payload.block_offset, len(data))
                 self.resync = payload.block_offset >= len(data)
@@ -151,8 +189,8 @@ class SAState:
                         position = len(data)
                         break
                     if version not in (4, 6):
-                        self.statistics.malformed += 1
-                        self.resync = True
+                        self._drop_packet(trace.STATUS_START_MALFORMED,
+                                          sequence, 0)
                         break
                     self.partial = PartialPacket(start=sequence)
 
@@ -167,17 +205,30 @@ class SAState:
                 take = min(wanted, len(data) - position)
                 partial.buffer += data[position:position + take]
                 position += take
+                if sequence == partial.start:
+                    partial.start_bytes = len(partial.buffer)
 
                 if partial.length is None:
                     version = partial.buffer[0] >> 4
                     if len(partial.buffer) < ip_header_size(version):
                         continue
                     partial.length = ip_length_from_header(partial.buffer)
-                    if partial.length < ip_header_size(version):
-                        self.statistics.malformed += 1
-                        self.partial = None
-                        self.resync = True
+                    shortest = IPV4_SHORTEST if version == 4 else IPV6_HEADER
+                    if partial.length < shortest:
+                        self._drop_packet(trace.STATUS_START_MALFORMED,
+                                          partial.start, partial.length)
                         break
+                    if partial.length > LONGEST_PACKET:
+                        self._drop_packet(trace.STATUS_LENGTH_ABOVE_BOUND,
+                                          partial.start, partial.length)
+                        break
+                    # A length completed in the successor is checked there
+                    if self._successor_mismatch(payload):
+                        self._drop_packet(trace.STATUS_LENGTH_MISMATCH,
+                                          partial.start, partial.length)
+                        position = min(payload.block_offset, len(data))
+                        self.resync = payload.block_offset >= len(data)
+                        continue
                 if len(partial.buffer) == partial.length:
                     packet = bytes(partial.buffer)
                     self.packets.append(packet)
@@ -252,13 +303,17 @@ class DecapLane:
     def header(self, frame):
         fields = parse_outer_header(frame)
         if fields is None or not header_well_formed(fields):
-            return Outcome(trace.STATUS_OUTER_MALFORMED)
+            return Outcome(trace.STATUS_OUTER_MALFORMED, known=False)
         index = fields.spi & 0xFF
         entry = self.sas.get(index)
-        if (entry is None or not entry.enabled or entry.tunnel != self.tunnel
-                or entry.spi != fields.spi):
-            return Outcome(trace.STATUS_SA_MISMATCH, sa=index)
+        # The SA is known once the whole SPI, the tunnel and the direction
+        # match, whether or not it is enabled
+        known = (entry is not None and entry.tunnel == self.tunnel
+                 and entry.spi == fields.spi)
+        if not known or not entry.enabled:
+            return Outcome(trace.STATUS_SA_MISMATCH, sa=index, known=known)
         if fields.subtype != 0:
+            self.sa_state(index).statistics.malformed += 1
             return Outcome(trace.STATUS_OUTER_MALFORMED, sa=index)
         if fields.sequence == 0:
             return Outcome(trace.STATUS_SEQUENCE_ZERO, sa=index, sequence=0)
@@ -303,6 +358,7 @@ class DecapLane:
                            sequence=sequence)
         data = outer_data(frame)
         if data is None:
+            state.statistics.malformed += 1
             return Outcome(trace.STATUS_OUTER_MALFORMED, sa=index,
                            sequence=sequence)
         outcome = self.commit(state, sequence, fields.block_offset, data,
@@ -319,7 +375,7 @@ class DecapLane:
         """Follow the trace where the model allows two statuses."""
         if status == outcome.status or status not in outcome.alternatives:
             return
-        if outcome.sa in self.sas:
+        if outcome.known and outcome.sa in self.sas:
             statistics = self.sa_state(outcome.sa).statistics
             for code, change in ((outcome.status, -1), (status, 1)):
                 name = STATISTIC_OF_STATUS.get(code)

@@ -80,6 +80,20 @@ class PacketDrop:
 
 
 @dataclass
+class PayloadDiscard:
+    """Closed payload freed unsent while the outer link is down (event
+    0x04, status 0x07)."""
+    sa: int
+    sequence: int
+    length: int
+    buffer: int = None
+
+    def describe(self):
+        return "sa %d payload seq 0x%x of %d bytes discarded" % (
+            self.sa, self.sequence, self.length)
+
+
+@dataclass
 class Payload:
     sa: int
     data_size: int
@@ -103,7 +117,9 @@ class EncapLane:
         self.closes = []
         self.rekeys = []
         self.drops = []
+        self.discards = []
         self.packets_packed = {}
+        self.link_up = True
 
     # -----------------------------------------------------------------------
     # Queries
@@ -155,6 +171,31 @@ class EncapLane:
         payload = self.open.pop(sa)
         return self._close(payload, reason)
 
+    def discard(self, close, buffer=None):
+        """A closed payload freed unsent because the outer link is down.
+        Which closed payloads are still queued at that moment is a matter
+        of timing, so the caller names them."""
+        if close.dropped or close.sequence is None:
+            raise ValueError("only a payload that took a sequence number "
+                             "can be discarded: %s" % close.describe())
+        close.dropped = True
+        discard = PayloadDiscard(close.sa, close.sequence, close.length,
+                                 buffer)
+        self.discards.append(discard)
+        return discard
+
+    def link_down(self):
+        """Outer link lost: every open payload closes (reason 0x24) and is
+        discarded, and later packets drop with status 0x07."""
+        self.link_up = False
+        results = []
+        for sa in sorted(self.open):
+            close = self.close(sa, trace.CLOSE_LINK_DOWN)
+            results.append(close)
+            if not close.dropped:
+                results.append(self.discard(close))
+        return results
+
     def due(self, sa, now, idle_cycles, age_cycles):
         """Reason for which the open payload of sa is due to close at core
         cycle now, or None. Idle wins when both limits have passed, and a
@@ -200,6 +241,11 @@ class EncapLane:
             length = len(data)
         closes = []
         self.clock += 1
+
+        if not self.link_up:
+            drop = PacketDrop(sa, trace.STATUS_LINK_DOWN, length)
+            self.drops.append(drop)
+            return [drop]
 
         # A stopped SA is seen in word 2 when a payload would be opened, and
         # the packet is then dropped before any eviction.

@@ -11,11 +11,13 @@ from dataclasses import dataclass
 EVENT_FRAME_RECEIVED = 0x01
 EVENT_PAYLOAD_CLOSED = 0x02
 EVENT_PACKET_DROPPED = 0x03
+EVENT_PAYLOAD_DISCARDED = 0x04
 EVENT_GAP_DECLARED = 0x10
 EVENT_WINDOW_MOVED = 0x11
 EVENT_SLOTS_EXHAUSTED = 0x12
 EVENT_WINDOW_FLUSHED = 0x13
 EVENT_PACKET_LOST = 0x14
+EVENT_DECAP_PACKET_DROPPED = 0x15
 EVENT_REKEY_NEEDED = 0x20
 EVENT_SA_QUIESCED = 0x21
 EVENT_RECORDS_LOST = 0x3F
@@ -42,6 +44,9 @@ STATUS_OUTER_MALFORMED = 0x16
 STATUS_SA_MISMATCH = 0x17
 STATUS_EXHAUSTED = 0x18
 STATUS_SEQUENCE_ZERO = 0x19
+STATUS_START_MALFORMED = 0x1A
+STATUS_LENGTH_MISMATCH = 0x1B
+STATUS_LENGTH_ABOVE_BOUND = 0x1C
 
 CLOSE_FULL = 0x20
 CLOSE_IDLE = 0x21
@@ -57,6 +62,15 @@ TIMED_CLOSES = (CLOSE_IDLE, CLOSE_FLUSH, CLOSE_LINK_DOWN, CLOSE_DISABLE,
 
 PORT_NONE = 15
 
+# Events whose count runs past 16 bits keep count bits 31:16 in the argument
+COUNT_EVENTS = (EVENT_GAP_DECLARED, EVENT_WINDOW_MOVED, EVENT_WINDOW_FLUSHED)
+
+
+def split_count(count):
+    """Length and argument fields of a 32-bit count."""
+    count &= 0xFFFFFFFF
+    return count & 0xFFFF, count >> 16
+
 
 @dataclass
 class Record:
@@ -68,6 +82,12 @@ class Record:
     sequence: int
     length: int
     argument: int
+    known: bool = False
+
+    @property
+    def count(self):
+        """32-bit count of a gap, window-moved or flush record."""
+        return self.length | self.argument << 16
 
     @classmethod
     def from_int(cls, value):
@@ -78,7 +98,8 @@ class Record:
                    port=(value >> 68) & 0xF,
                    sequence=(value >> 32) & 0xFFFFFFFF,
                    length=(value >> 16) & 0xFFFF,
-                   argument=value & 0xFFFF)
+                   argument=value & 0xFFFF,
+                   known=bool((value >> 64) & 1))
 
     @classmethod
     def from_hex(cls, text):
@@ -93,6 +114,7 @@ class Record:
                 | (self.status & 0xFF) << 80
                 | (self.sa & 0xFF) << 72
                 | (self.port & 0xF) << 68
+                | int(bool(self.known)) << 64
                 | (self.sequence & 0xFFFFFFFF) << 32
                 | (self.length & 0xFFFF) << 16
                 | (self.argument & 0xFFFF))
@@ -108,6 +130,14 @@ class Record:
 
 
 def record(event, status=0, sa=0, port=PORT_NONE, sequence=0, length=0,
-           argument=0, timestamp=0):
+           argument=0, timestamp=0, known=False):
     return Record(timestamp, event, status, sa, port, sequence, length,
-                  argument)
+                  argument, known)
+
+
+def count_record(event, sa, port, sequence, count, timestamp=0):
+    """Gap, window-moved or flush record of a decap SA with its count
+    split over the length and argument fields."""
+    length, argument = split_count(count)
+    return Record(timestamp, event, 0, sa, port, sequence, length, argument,
+                  True)
