@@ -44,7 +44,8 @@ Encap lane                                    encap_lane           4      subsys
 Decap lane                                    decap_lane           4      subsystem
 Register file                                 register_file        1      subsystem
 Trace capture                                 trace_capture        1      subsystem
-SRAM wrapper with SECDED                      sram_1r1w_ecc        5      both builds
+Drop counters                                 drop_counters        1      subsystem
+SRAM wrapper with SECDED                      sram_1r1w_ecc        6      both builds
 Clock gate, clock divider                     clock_gate,          6, 1   both builds
                                               clock_divider
 ============================================  ===================  =====  ==========
@@ -295,7 +296,8 @@ Bits       Width  Field
 87:80      8      status or reason
 79:72      8      SA
 71:68      4      port (0 to 7), 15 if none
-67:64      4      reserved, 0
+67:65      3      reserved, 0
+64         1      SA known
 63:32      32     sequence number
 31:16      16     length or count
 15:0       16     argument
@@ -305,6 +307,20 @@ The event types are listed below. Fields that an event does not name are
 zero. The port is the receiving port for event 0x01, port t+4 for every other
 event of lane t, and 15 for event 0x3F. The SA of an inner frame that no SA
 was found for is 0.
+
+Bit 64 (SA known) is set when the record belongs to an SA that the unit has
+matched against its SA context entry, and only such records are counted per
+SA (section 11). The classifier sets it on a frame record once word 0 of the
+SA has been read and has matched the classifier's tunnel and the encap
+direction, whether or not the SA is enabled. The encap lane sets it on every
+record that it writes for an SA. The decap lane sets it on a frame record
+once the whole SPI, the tunnel and the direction of SA SPI[7:0] have
+matched word 0, whether or not the SA is enabled, and on every other record
+that it writes. Bit 64 is therefore clear on the frame record of a frame cut
+before its SPI, of a non-ESP or malformed outer frame, of a foreign SPI and
+of an inner frame with no rule, not IP, malformed or of another tunnel or
+direction. The rekey record of the SA context has bit 64 clear. Trace
+capture keeps the bit through its queues.
 
 ====  ================  ==========================================================
 Code  Event             Fields
@@ -318,22 +334,40 @@ Code  Event             Fields
                         assigned sequence number, length the data bytes before
                         padding, argument the buffer index
 0x03  packet dropped    encap. Status gives the reason, length the IP length
+0x04  payload           encap transmitter, a closed payload freed without
+      discarded         being sent while the outer link is down. Status
+                        0x07, seq its sequence number, length the data bytes,
+                        argument the buffer index
 0x10  gap declared      decap gap timer. Seq is the first sequence number
-                        declared lost, length the count
+                        declared lost, length and argument the count
 0x11  window moved      decap beyond-window commit or refusal. Seq is the
-                        first sequence number declared lost, length the count
+                        first sequence number declared lost, length and
+                        argument the count
 0x12  slots exhausted   decap commit refused because no slot would stay free.
                         Seq is the refused payload
 0x13  window flushed    decap flush on link loss or SA disable. Seq is the new
-                        head, length the count declared lost
+                        head, length and argument the count declared lost
 0x14  packet lost       decap inner packet lost across a gap. Seq is the
                         payload where it began, length its IP length if known,
                         else 0
+0x15  packet dropped    decap drain. Status 0x1A, 0x1B or 0x1C, seq the
+      (decap)           payload where the packet began, length the IP length
+                        as read, 0 if it was not read
 0x20  rekey needed      encap SA reached sequence number 0xFFFFFFFF; status
                         0x06 and seq 0xFFFFFFFF
 0x21  SA quiesced       lane acknowledged a disable
 0x3F  records lost      trace capture overflow, length the count lost
 ====  ================  ==========================================================
+
+A count can exceed 16 bits after a long outage, so events 0x10, 0x11 and
+0x13 carry count bits 15:0 in bits 31:16 and count bits 31:16 in bits 15:0.
+Every counter that adds a count (DECAP_PAYLOADS_LOST, SA context word 4 and
+the drop counters) adds the whole 32-bit count. For example, a jump of
+70,006 sequence numbers gives length 0x1176 and argument 0x0001.
+
+An inner frame record with status 0x01 has argument bit 0 set when the
+classifier had already passed the frame to the encap lane, whose
+packet-dropped record then counts the drop.
 
 Event 0x14 is written only for a packet whose start the drain has read. Its
 length is 0 when the packet's length field had not been read when the packet
@@ -367,6 +401,9 @@ Code  Meaning
 0x17  outer SA mismatch (SPI, disabled, tunnel or direction)
 0x18  outer payload refused, slots exhausted
 0x19  outer sequence number 0
+0x1A  inner packet start malformed in the drain (section 5.5)
+0x1B  inner packet length inconsistent with the successor's block offset
+0x1C  inner packet length above 1,500 bytes
 0x20  payload closed full
 0x21  payload closed by the idle timer
 0x22  payload closed by eviction
@@ -391,7 +428,7 @@ Nibble   Block       Length
 0x4      IPv4        total length, bytes 2 and 3 of the block
 0x6      IPv6        payload length (bytes 4 and 5) plus 40
 0x0      pad         to the end of the payload
-other    malformed   the rest of the payload is dropped (section 5.5)
+other    malformed   the rest of the payload is dropped, status 0x1A
 =======  ==========  ===================================================
 
 The length field of a packet can lie in the next payload when the packet
@@ -518,6 +555,12 @@ Word  Half                     Encap SA                    Decap SA
 7     63:32 / 31:0             reserved                    malformed / errored frames
 ====  =======================  ==========================  ============================
 
+Payloads declared lost add the 32-bit count of their window record. The
+malformed half of word 7 counts outer frames dropped with status 0x16 after
+the SA became known and inner packets dropped by the drain (statuses 0x1A,
+0x1B and 0x1C). The errored half counts every frame record with status 0x15
+and bit 64 set. Section 11.4 relates these halves to the drop counters.
+
 3.5 Reset and clear
 -------------------
 
@@ -642,7 +685,9 @@ written to the buffer.
 
 While the outer link is down, open payloads are closed (reason 0x24), closed
 payloads are freed without being sent and counted, and new packets are dropped
-with status 0x07.
+with status 0x07. Each freed payload gives an event 0x04 record. The
+transmitter frees the next payload only after that record has been taken by
+the lane's event port.
 
 4.6 Sequence numbers
 --------------------
@@ -764,10 +809,35 @@ A held payload of SA s is drainable when its sequence number is below the head
 of s and it is the lowest held payload of s. The order of draining across SAs
 is free, and within one SA it follows the sequence number. A payload entered
 from the start resumes at its block offset. At each packet start the lane reads
-the IP version and length. A pad block (version 0) ends the payload. Another
-version than 4 or 6, an IPv4 total length below 20 or an IPv6 length that
-would end the packet before its 40-byte header, drops the rest of the
-payload and counts it malformed. The
+the IP version and length. A pad block (version 0) ends the payload. The
+drain drops a packet at its start in the cases below, writes event 0x15 with
+the status given, and counts it in the malformed half of SA context word 7.
+
+* Another version than 4 or 6, an IPv4 total length below 20 or an IPv6
+  length that would end the packet inside its 40-byte header (status 0x1A).
+  The rest of the payload is dropped.
+* An IPv4 total length above 1,500, or an IPv6 payload length plus 40 above
+  1,500 (status 0x1C). The rest of the payload is dropped at once, and the
+  drain resumes at the block offset of the next payload. The SA therefore
+  never holds its slots for a length that no payload chain can carry.
+
+A packet that runs past the end of the payload it starts in, with r > 0
+bytes still to come at that end, is consistent only when r equals the block
+offset of the successor payload (the next sequence number of the SA),
+because the encap lane writes every block offset of one packet from the
+same count. When the successor is held and r differs from its block offset
+(r above it is an overrun, r below it would end the packet inside the
+successor before its block offset), the packet is not sent. It is dropped
+with status 0x1B, and the drain resumes at the successor's block offset. A
+successor whose block offset is at or beyond its data length holds no
+packet start, so the drain then goes on to the block offset of the payload
+after it, as after a lost packet. When the length field of the packet lies
+in the successor, r is taken as the IP length less the bytes of the packet
+in its first payload, and the test is made once the length has been read.
+Only the successor's block offset is compared. A packet that ends exactly
+at the end of its payload is not checked.
+
+The
 lane sends a packet only when every payload that it spans is held. When a
 payload that it spans is below the head and not held, it has been declared
 lost, so the packet is lost (event 0x14) and draining resumes at the block
@@ -850,9 +920,13 @@ DECAP_ECC_UNCORRECTED. A word that is parsed twice, as the start and length
 words of a length fetch are, stalls and is counted each time. The registered copy of a check-bit error is the data as
 read, and that of an uncorrectable word is the data as read with an error
 mark, so every packet with bytes in the word is sent with error set. A wrong
-version or length in an uncorrectable word is parsed as read, which can drop
-the rest of the payload as malformed or misplace the packet starts up to the
-next payload's block offset. The reference model has no slot memory errors, so
+version or length in an uncorrectable word is parsed as read. It can drop
+the packet with status 0x1A or 0x1C, and a wrong length of a packet that
+runs into the next payload is caught against that payload's block offset
+and dropped with status 0x1B, where release 1.0 misplaced the packet starts
+up to the next payload's block offset. A wrong length of a packet that ends
+inside its own payload still misplaces the following starts of that
+payload. The reference model has no slot memory errors, so
 only runs with correctable errors can be checked against it.
 
 The syndrome is checked only while the drain runs, on the word that the read
@@ -1595,12 +1669,13 @@ Host bridge                 1      2            command, answer     2       2
 Trace capture               1      6            record and          6       6
                                                 readout FIFOs
 Event counters              1      1            256 x 32            1       0
-total                                                               193     132
+Drop counters               1      8            2,048 x 72          8       0
+total                                                               201     132
 ==========================  =====  ===========  ==================  ======  ========
 
 The device has 208 block RAMs in four rows of 52. Each tunnel takes one row
 and needs 3 + 2 + 5 + 18 + 16 = 44 of its blocks. The shared units need 8 +
-2 + 6 + 1 = 17 blocks, placed in the 4 x 8 = 32 left over, so 15 blocks of
+2 + 6 + 1 + 8 = 25 blocks, placed in the 4 x 8 = 32 left over, so 7 blocks of
 the device stay free. Every block is bound to its site before placement.
 The order of the tunnels on the rows and the sites of each group are given
 in the floorplan.
@@ -1609,10 +1684,11 @@ in the floorplan.
 -------------
 
 One SECDED encoder and decoder pair costs about 245 LUTs. There is one pair
-per memory, nine in all (four encap lanes, four decap lanes and the SA
-context), which is 9 x 245 = 2,205 LUTs of the 3,000-LUT estimate for the
-wrapper set. The clock gates and the divider take most of the remaining 795
-in the ASIC build and almost none in the FPGA build, where they are enables.
+per memory, ten in all (four encap lanes, four decap lanes, the SA context
+and the drop counters), which is 10 x 245 = 2,450 LUTs of the 3,000-LUT
+estimate for the wrapper set. The clock gates and the divider take most of
+the remaining 550 in the ASIC build and almost none in the FPGA build, where
+they are enables.
 A pair per 2 KB buffer, 72 encap and 64 decap buffers, would have cost
 about 136 x 245 = 33,320 LUTs.
 
@@ -1727,9 +1803,9 @@ Figure                         Estimate         Kept        Arithmetic
 encap block RAMs per lane      8                18          section 8.2
 classifier block RAMs          1                5           section 8.3
 inner port bridge block RAMs   2                3           section 8.4
-block RAMs in total            132 of 208       192 of 208  section 8.7
+block RAMs in total            132 of 208       201 of 208  section 8.7
 pins                           about 175        176         section 8.9
-ECC wrapper LUTs               3,000            2,205 for   section 8.8
+ECC wrapper LUTs               3,000            2,450 for   section 8.8
                                                 the pairs
 =============================  ===============  ==========  ==================
 
@@ -2013,3 +2089,277 @@ decap_exhaustion                    refusal when no slot would stay free
 decap_refusal_moves_window          refusals beyond the window and at the head
 decap_flush_link_down               flush on link down
 ==================================  ===============================================
+
+
+11 Per-SA drop-reason counters
+==============================
+
+11.1 Counting
+-------------
+
+Every drop of a frame, packet or payload of a known SA already produces a
+trace record that carries the SA, the event type and the status. The unit
+drop_counters sits on the merged record stream, the same stream that feeds
+the tunnel counters, and keeps one 32-bit counter per SA and reason. An SA
+has one direction, so an encap SA uses reason indexes 0 to 15 and a decap SA
+indexes 16 to 31, and counter slot r mod 16 of the SA holds reason r. Only
+records with bit 64 set (section 2.5) and a port other than 15 are counted.
+A counted record adds the 32-bit count of events 0x10, 0x11 and 0x13, and 1
+for every other event. A record with count 0 changes nothing. Counters wrap
+at 2^32.
+
+11.2 Reason table
+-----------------
+
+The reasons are listed below with the one record that counts each. No other
+record is counted. In particular, statuses 0x00, 0x02, 0x03, 0x04, 0x10 and
+0x11 of event 0x01, every event 0x02, event 0x12, event 0x21 and event 0x3F
+are never counted, and indexes 6 to 15 and 29 to 31 stay 0.
+
+=====  ======================================  =========================================
+Index  Reason                                  Counting record
+=====  ======================================  =========================================
+0      inner packet errored or rolled back     event 0x03 status 0x01 (encap lane), or
+                                               event 0x01 status 0x01 with argument bit
+                                               0 clear (classifier, frame not passed on)
+1      SA disabled                             event 0x01 status 0x05 (classifier), or
+                                               event 0x03 status 0x05 (encap lane)
+2      SA stopped                              event 0x03 status 0x06
+3      outer link down                         event 0x03 status 0x07
+4      payload discarded, link down            event 0x04 status 0x07
+5      payload freed, SA stopped               event 0x20 status 0x06 (encap lane)
+16     sequence numbers declared lost          events 0x10, 0x11 and 0x13, adding the
+                                               count
+17     inner packet lost across a gap          event 0x14
+18     payload late                            event 0x01 status 0x12
+19     payload duplicate                       event 0x01 status 0x13
+20     payload replay                          event 0x01 status 0x14
+21     outer frame error                       event 0x01 status 0x15
+22     outer frame malformed                   event 0x01 status 0x16
+23     SA disabled (SPI, tunnel and            event 0x01 status 0x17
+       direction matched)
+24     payload refused, slots exhausted        event 0x01 status 0x18
+25     sequence number 0                       event 0x01 status 0x19
+26     packet start malformed                  event 0x15 status 0x1A
+27     packet length against block offset      event 0x15 status 0x1B
+28     packet length above the bound           event 0x15 status 0x1C
+=====  ======================================  =========================================
+
+An errored inner frame that the classifier has passed on is counted once, by
+the lane's packet-dropped record, and its frame record carries argument bit
+0 = 1. An inner frame whose IP length runs past its end is passed on and
+reported with status 0x03. The lane rolls it back with status 0x01, which
+counts it at index 0. A packet that the lane drops for a disabled or stopped
+SA or a lost link is reported with that status even when it ends in error,
+so it is counted once. A refusal is counted at index 24 by its frame record.
+Its event 0x12 is not counted, and the sequence numbers that its window
+record declares lost are counted at index 16. A refused payload whose number
+is declared lost, at the refusal or later by the gap timer, is therefore
+also counted at index 16, because index 16 counts sequence numbers and must
+equal SA context word 4. The SA context writes its own event 0x20 record
+when an SA takes sequence number 0xFFFFFFFF, with the port of the
+requesting lane. That payload is sent, so the record has bit 64 clear and is
+not counted.
+
+Some losses have no counting record. A packet sent with error set because a
+slot or buffer word was uncorrectable, the packets inside a payload that is
+discarded or freed stopped (counted as one payload), the tail of a packet
+that began in a lost payload, frames dropped by the port bridges and
+everything discarded by a core reset are not counted per SA.
+
+11.3 SA context equalities
+--------------------------
+
+Every top-level run reads every counter of every SA at its end and compares
+the counters of each decap SA with SA context words 4 to 7 by the equalities
+below, modulo 2^32. The host rewrites words 3 to 7 at a rekey while the
+counters keep counting, so for a rekeyed SA the growth of each counter since
+the rekey is compared.
+
+====  =======  ======================================  =========================
+Word  Half     Content                                 Equals
+====  =======  ======================================  =========================
+4     63:32    payloads declared lost                  index 16
+4     31:0     late                                    index 18
+5     63:32    duplicates                              index 19
+5     31:0     replays                                 index 20
+6     63:32    slots exhausted                         index 24
+6     31:0     packets lost                            index 17
+7     63:32    malformed                               indexes 22 + 26 + 27 + 28
+7     31:0     errored frames                          index 21
+====  =======  ======================================  =========================
+
+Word 3 of a decap SA counts payloads kept and packets sent, which are not
+drops. The encap words have no equality. Word 3 low adds every packet
+dropped by the lane (statuses 0x01, 0x05, 0x06 and 0x07) and the packets of
+each payload freed stopped, while indexes 0 and 1 also count classifier
+drops and index 5 counts payloads. The top-level checker compares the encap
+counters with the reference model alone.
+
+Release 1.0 counted two of these halves differently, and the decap lane
+must change to meet the table. Its commit counted no status 0x16 frame in
+word 7, so frames with a bad trailer, length or AGGFRAG sub-type after the
+SA was known now count in the malformed half. It counted an errored frame in
+word 7 only when the header had passed or found a replay or sequence
+number 0, so errored frames of a disabled SA or with a bad sub-type now count
+in the errored half as well.
+
+11.4 Counter memory and update
+------------------------------
+
+The counters are held in one 2,048 x 72 memory behind sram_1r1w_ecc (eight
+512 x 36 blocks on the FPGA build, one macro on the ASIC build). Word
+address SA x 8 + slot[3:1] holds the even slot in bits 31:0 and the odd slot
+in bits 63:32, with 8 SECDED check bits (section 2.2).
+
+A counted record reads its word in the cycle it arrives, adds in the next
+cycle and writes the word back. A record for the same word in the following
+cycles takes the value in flight instead of the memory's, so consecutive
+records of one SA are never lost. The record stream leaves drop_counters
+delayed by a fixed D = 3 core cycles on both builds, together with the
+registered result of the counter trigger, and trace capture applies its
+filters and triggers to that delayed stream. Timestamps are taken before
+the delay, so the stored trace differs from release 1.0 only in latency.
+
+The ECC outcomes of an update are listed below.
+
+=====================  ==========================================================
+Word read              Outcome
+=====================  ==========================================================
+clean                  the count is added
+correctable            the corrected word is used and written back corrected,
+                       DROP_ECC_CORRECTED counts once
+uncorrectable          both counters of the word restart, the counted one from
+                       the count being added and the other from 0, and
+                       DROP_ECC_UNCORRECTED counts once
+=====================  ==========================================================
+
+A word taken from the value in flight is not decoded again and counts
+nothing. The outcome of a host read of a bad word is given in the interface
+document.
+
+11.5 Reset clear
+----------------
+
+After a core release the memory is cleared from the release cycle, one word
+a cycle from address 0 up, 2,048 cycles in all, while traffic runs. The lanes
+take their streams after 192 cycles, and holding them for the whole clear
+would put about 5 KB into every inner receive FIFO and send PAUSE on every
+core reset. The clear pointer p is the next word to be cleared. The rules
+are:
+
+* A word at or above p reads as zero, for an update and for a host read, so
+  neither build ever returns power-up contents or a count from before the
+  reset.
+* An update's write-back takes the write port ahead of the clear, and p then
+  waits for a free cycle.
+* A word that an update has written while it was at or above p is never
+  cleared afterwards, so no update during the clear is lost. drop_counters
+  records such words and the clear passes them without writing.
+* A host clear of one SA during the reset clear is answered 0x00 and does
+  nothing.
+
+The clear ends when p reaches 2,048. It takes at most 2,048 cycles plus one
+cycle for every update write-back that meets it.
+
+11.6 Host access
+----------------
+
+The host reads one counter per register access at 0xC000 + 64 x SA + 4 x
+slot and clears the 16 counters of one SA with DROP_COUNTER_CLEAR (interface
+document). A host read uses the memory read port only in a cycle in which
+no record needs it, and its answer passes from the memory output through one
+register to the register bus answer register, so no wide multiplexer joins
+the bus. The wait of a read is bounded by the longest run of cycles that
+carry records.
+
+The merge passes at most one record a cycle, and what it passes beyond the
+long-run record rate must have been held in its queues, which hold 148
+records (section 11.8). The long-run rate at line rate is derived below.
+
+==============================  ========================================  =========
+Source                          Arithmetic                                Records a
+                                                                          cycle
+==============================  ========================================  =========
+inner port and its encap lane   frame record, and at most two closes or   0.089
+                                a drop, per 64-byte frame (33.6 cycles)
+outer port and its decap lane   frame, exhaustion, window and gap         0.129
+                                records and 25 drain records per
+                                512-byte payload (225 cycles)
+four tunnels                    4 x (0.089 + 0.129)                       0.873
+==============================  ========================================  =========
+
+A run of records therefore lasts at most 148 / (1 - 0.873) = 1,165 cycles,
+and a host read waits at most 1,165 + D cycles (23.4 us) for the read port.
+The merge model's longest run is 162 cycles, with two outer links lost at
+once (section 11.8).
+
+11.7 Counter trigger
+--------------------
+
+Trace capture can start or stop on a counter instead of an event match. The
+trigger selects one SA or every SA, a 32-bit mask of reason indexes (encap
+reasons in bits 15:0, decap reasons in bits 31:16) and a threshold T. It
+matches the record whose update takes a selected counter from below T to T
+or above, computed on 33 bits so that a wrap past 2^32 does not match. With
+T = 1 it matches the first drop of that kind, and T = 0 never matches. The
+registers and the trigger rule are given in shoal-iptfs Trace Capture and
+Readout, sections 2.2 and 3.
+
+11.8 Merge queues
+-----------------
+
+Trace capture keeps one queue per event source and merges them round robin,
+one record a cycle (sources 0 to 3 the classifiers, 4 to 7 the encap lanes,
+8 to 11 the decap lanes, 12 the SA context). The grant is registered, so an
+event that finds 12 other sources waiting ahead of it is taken 14 cycles
+after it is raised, and a source that stays busy is served once every 13
+cycles. The queues must hold what a source raises while it waits, and
+MERGE_LOST must stay 0.
+
+The events of each source and their least spacing in the RTL are listed
+below with the largest burst in one round of 14 cycles. The merge model of
+the reference model (make test-model) runs the queues and round robin of
+trace_merge cycle by cycle against these patterns.
+
+=============  ================================  ========================  =====  =====
+Source         Events                            Least spacing             Burst  Depth
+=============  ================================  ========================  =====  =====
+classifier     0x01                              8 cycles (60-byte frame   2      4
+                                                 from a backlog, no rule
+                                                 search)
+encap lane     0x02, 0x03, 0x04, 0x20, 0x21      close 15, drop 8,         14     16
+                                                 discard 1 (up to 18
+                                                 queued payloads)
+decap lane     0x01, 0x10 to 0x15, 0x21          commit record pair 1,     5      16
+                                                 window run 4, drain 6,
+                                                 flush 4 per SA (up to
+                                                 15 SAs)
+SA context     0x20                              15 for each encap lane    4      4
+=============  ================================  ========================  =====  =====
+
+The peaks found by the merge model with these depths are listed below. The
+release 1.0 depths (1, 2 and 1) lose the window record of a refusal while
+every source waits, as the first row shows.
+
+=============================================  ===============  =====================
+Case                                           Release 1.0      Depths 4, 16, 16, 4
+=============================================  ===============  =====================
+refusal in one decap lane, every source busy   1 lost           peak 3, none lost
+refusal in every decap lane, every source      27 lost          peak 8 (decap), 4 (SA
+busy, four SA stops                                             context), none lost
+as above, every classifier draining a          --               peak 3 (classifier),
+backlog of 64-byte frames                                       none lost
+one outer link lost at line rate               --               peak 14 (encap), 7
+                                                                (decap), none lost
+two outer links lost at once                   --               peak 16, none lost
+four outer links lost at once                  --               51 lost
+=============================================  ===============  =====================
+
+The four lanes of a loss of every outer link at once (for example one
+SOFT_RESET write to all four outer receive domains) raise about 380 records
+in 150 cycles, which no queue of this size absorbs. MERGE_LOST then counts
+the loss, the run fails, and the drop counters miss the lost records. This
+case is a known limit. A 16-entry queue of 128 bits is 32 DPR16X4 cells on
+the FPGA build, about the logic of the two-entry register queue of release
+1.0.
