@@ -180,7 +180,8 @@ stalls the command stream, and no command or answer is lost.
 
 Every register is 32 bits wide and is addressed by its byte address. Bits not
 shown in a register table read as zero and ignore writes. Counters are 32-bit,
-wrap modulo 2^32, are read-only and are cleared only by a core reset. Gauges
+wrap modulo 2^32, are read-only and are cleared only by a core reset,
+except the drop counters, which the host can also clear (section 4.8). Gauges
 show a present count and are also read-only. The regions of the address space
 are listed below.
 
@@ -197,7 +198,9 @@ Address          Region                                 Section
 0x1000..0x3FFF   none
 0x4000..0x7FFF   word w of SA s at 0x4000 + 64 s + 8 w  4.6
 0x8000..0x80FF   trace control                          4.7
-0x8100..0xFFFF   none
+0x8100..0xBFFF   none
+0xC000..0xFFFF   drop counter slot k of SA s at         4.8
+                 0xC000 + 64 s + 4 k (k = 0..15)
 ===============  =====================================  ==============
 
 The access types used in the tables are RO (read-only), RW (read and write)
@@ -208,30 +211,36 @@ and WP (write pulse: a bit written as 1 acts once and reads as 0).
 
 The global registers are listed below.
 
-=======  ==================  ======  ===========  ========================================
-Offset   Name                Access  Reset        Content
-=======  ==================  ======  ===========  ========================================
-0x0000   ID                  RO      0x53484F4C   design identifier
-0x0004   VERSION             RO      0x00010000   major version in 31:16, minor in 15:0
-0x0008   SOFT_RESET          WP      0            domain resets, fields below
-0x000C   STATUS              RO      --           clock and link status, fields below
-0x0010   SCRATCH             RW      0            free for the host
-0x0014   ENCAP_IDLE_CYCLES   RW      50,000       23:0 idle time of an open payload in
-                                                  core cycles, 0 turns the idle timer off
-0x0018   GAP_TIMER_CYCLES    RW      100,000      23:0 gap timer in core cycles, a write of
-                                                  0 is refused
-0x001C   FLUSH               WP      0            bit t flushes encap lane t
-0x0020   PAUSE_ENABLE        RW      0xFF         bit n lets port n send and obey PAUSE
-0x0024   REFUSED_SA_WRITES   RO      0            counter of SA context writes answered
-                                                  0x01
-0x0028   SA_ECC_CORRECTED    RO      0            counter of corrected SA context reads
-0x002C   SA_ECC_UNCORRECTED  RO      0            counter of uncorrectable SA context
-                                                  reads
-0x0030   ENCAP_AGE_CYCLES    RW      60,000       23:0 age limit of an open payload in
-                                                  core cycles, 0 turns the age close off
-0x0034   CLOCK_GATE_ENABLE   RW      0            4:0 gate g may close when idle
-0x0038   CLOCK_GATE_STATUS   RO      0            5:0 gate g is closed
-=======  ==================  ======  ===========  ========================================
+=======  ====================  ======  ===========  ========================================
+Offset   Name                  Access  Reset        Content
+=======  ====================  ======  ===========  ========================================
+0x0000   ID                    RO      0x53484F4C   design identifier
+0x0004   VERSION               RO      0x00010000   major version in 31:16, minor in 15:0
+0x0008   SOFT_RESET            WP      0            domain resets, fields below
+0x000C   STATUS                RO      --           clock and link status, fields below
+0x0010   SCRATCH               RW      0            free for the host
+0x0014   ENCAP_IDLE_CYCLES     RW      50,000       23:0 idle time of an open payload in
+                                                    core cycles, 0 turns the idle timer off
+0x0018   GAP_TIMER_CYCLES      RW      100,000      23:0 gap timer in core cycles, a write of
+                                                    0 is refused
+0x001C   FLUSH                 WP      0            bit t flushes encap lane t
+0x0020   PAUSE_ENABLE          RW      0xFF         bit n lets port n send and obey PAUSE
+0x0024   REFUSED_SA_WRITES     RO      0            counter of SA context writes answered
+                                                    0x01
+0x0028   SA_ECC_CORRECTED      RO      0            counter of corrected SA context reads
+0x002C   SA_ECC_UNCORRECTED    RO      0            counter of uncorrectable SA context
+                                                    reads
+0x0030   ENCAP_AGE_CYCLES      RW      60,000       23:0 age limit of an open payload in
+                                                    core cycles, 0 turns the age close off
+0x0034   CLOCK_GATE_ENABLE     RW      0            4:0 gate g may close when idle
+0x0038   CLOCK_GATE_STATUS     RO      0            5:0 gate g is closed
+0x003C   DROP_COUNTER_CLEAR    WP      0            7:0 SA whose 16 drop counters are
+                                                    zeroed (section 4.8)
+0x0040   DROP_ECC_CORRECTED    RO      0            counter of corrected drop counter
+                                                    words
+0x0044   DROP_ECC_UNCORRECTED  RO      0            counter of uncorrectable drop counter
+                                                    words
+=======  ====================  ======  ===========  ========================================
 
 The reset values are 0x0000C350 for ENCAP_IDLE_CYCLES (1 ms), 0x000186A0
 for GAP_TIMER_CYCLES (2 ms) and 0x0000EA60 for ENCAP_AGE_CYCLES (1.2 ms).
@@ -406,7 +415,8 @@ Offset   Name                      Source  Content
 0xEC     DECAP_PACKETS_SENT        decap   inner frames given to port t
 0xF0     DECAP_PACKETS_LOST        decap   inner packets lost across a gap (event 0x14)
 0xF4     DECAP_PAYLOADS_LOST       decap   sequence numbers declared lost (events 0x10,
-                                           0x11 and 0x13)
+                                           0x11 and 0x13), adding the 32-bit count of
+                                           length and argument
 0xF8     DECAP_ECC_CORRECTED       decap   slot words that stalled the drain with a
                                            correctable error, once per stall
 0xFC     DECAP_ECC_UNCORRECTED     decap   slot words that stalled the drain with an
@@ -420,7 +430,9 @@ the drain reads in the cycle in which it stops, which can be word 0 of a
 slot that no payload has written since power-up, is never counted and never
 stalls the drain, on either build (the specification's drain section). A
 packet whose frame ends in error after it has been passed to the encap lane
-is counted both in INNER_ERRORED and in ENCAP_ROLLBACKS.
+is counted both in INNER_ERRORED and in ENCAP_ROLLBACKS. Its frame record
+has argument bit 0 set, and the drop counters count it once, from the
+lane's record.
 
 4.5 Classifier rules
 --------------------
@@ -506,6 +518,45 @@ m = min(count, records in the ring) records, oldest first, or status 0x01 and
 m = 0 while the SDRAM is not initialised or the sdram domain is in reset.
 Records leave the ring as they are read, and a readout never passes the ring
 write pointer.
+
+4.8 Drop counters
+-----------------
+
+Each SA has 16 drop counters, one per reason, which count the trace records
+of its drops by the reason table of the specification's drop-reason counter
+section. Slot k of an encap SA holds reason k, and slot k of a decap SA
+holds reason 16 + k. Every counter is 32 bits, read-only, wraps modulo 2^32
+and is zeroed by a core reset and by DROP_COUNTER_CLEAR. The window is read
+one counter per access. The accesses are listed below.
+
+===================  ==========  ============================================
+Address              Operation   Effect
+===================  ==========  ============================================
+0xC000 + 64 s + 4 k  read        returns slot k of SA s, answered 0x00
+0xC000 + 64 s + 4 k  write       refused, answered 0x01, nothing changes
+0x003C               write       zeroes the 16 counters of SA (value) 7:0,
+                                 answered 0x00
+===================  ==========  ============================================
+
+A counter read returns the corrected value of a word with a correctable
+error and counts it in DROP_ECC_CORRECTED. A word with an uncorrectable
+error is returned as read and counted in DROP_ECC_UNCORRECTED, and its next
+update restarts both of its counters. A read of a word at or above the reset
+clear pointer returns 0. A read waits for a cycle in which no record needs
+the counter memory, at most 1,165 cycles plus the counter pipeline (the
+specification's host access section), and then finishes like any other
+register access.
+
+After a core release the counters are cleared one word a cycle for 2,048
+cycles while records are counted. The rules of that clear are given in the
+specification's reset clear section. A counter read in this time returns 0
+for a word not yet cleared unless the word has been updated since the
+release, and then returns the count since the release. A write of
+DROP_COUNTER_CLEAR in this time is answered 0x00 and does nothing.
+
+A write of DROP_COUNTER_CLEAR zeroes the eight words of the SA in eight
+consecutive cycles in which no record needs the write port. The access
+finishes when the last word is written.
 
 
 5 Resets seen by the host
@@ -601,4 +652,16 @@ behind a register               before the reset takes effect (section 4.2).
 Commands sent back to back      Executed in order. A read after a write of the
                                 same address returns the written value, or
                                 the value after the write's side effect.
+Drop counter read and a         The read returns the value before the update
+record for the same counter     of that record. A later read returns it
+in one cycle                    after the update.
+Drop counter clear and a        The clear wins for the whole SA. The update
+record for the same SA in       of that record is lost, and records of the SA
+one cycle                       after that cycle are counted from 0.
+Drop counter clear during the   Answered 0x00 and does nothing, because every
+reset clear                     word not yet cleared already reads 0.
+Drop counter read during the    Returns 0 for a word at or above the clear
+reset clear                     pointer not updated since the release, else
+                                the count since the release. Never a count
+                                from before the reset or power-up contents.
 ==============================  =============================================
