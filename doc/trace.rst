@@ -7,10 +7,14 @@ shoal-iptfs Trace Capture and Readout
 
 Every unit event becomes a 128-bit trace record in trace capture (format in
 the specification's trace record section). The merged record stream
-(``trace_valid``, ``trace_record``) feeds the tunnel counters and the
-testbenches unfiltered. Behind it, trace capture filters the records by port,
-event type and SA, applies the start and stop triggers and offers the
-surviving records to the trace buffer in the shell.
+(``trace_valid``, ``trace_record``) feeds the tunnel counters, the drop
+counters and the testbenches unfiltered. The drop counters return the stream
+delayed by a fixed three core cycles on both builds, with the result of the
+counter trigger registered beside each record. Trace capture filters that
+delayed stream by port, event type and SA, applies the start and stop
+triggers and offers the surviving records to the trace buffer in the shell.
+The timestamp is taken in the merge, so the delay changes no stored
+record.
 
 The trace buffer carries the records from core_clk to sdram_clk through a
 128-bit asynchronous FIFO of 512 records in four block RAMs, and writes them
@@ -60,6 +64,21 @@ armed state when the start trigger is enabled, else the triggered state.
 
 A trigger matches a record whose event type equals the trigger's type and
 whose status and SA equal the trigger's values in every bit set in its mask.
+When bit 30 of START_TRIGGER or STOP_TRIGGER is set, that trigger uses the
+counter trigger instead of the event match.
+
+The counter trigger matches a record whose update takes a selected counter
+from a value below the threshold T to T or above. A counter is selected when
+its SA is COUNTER_TRIGGER_SA[7:0], or any SA when bit 8 is set, and bit r of
+COUNTER_TRIGGER_MASK is set for its reason index r (encap reasons in bits
+15:0, decap reasons in bits 31:16). The test is old < T <= old + count on 33
+bits, so an update that wraps past 2^32 does not match, and T = 0 never
+matches. A record that is not counted never matches. For example, with
+every SA selected, mask bit 19 and T = 1, the first duplicate of any decap
+SA matches, and an encap drop of index 3 does not. The match is registered
+with the delayed record, so the trigger position is exact and the same on
+both builds.
+
 Triggers look at every record, whether or not the filters pass it. The state
 changes are listed below.
 
@@ -86,7 +105,7 @@ triggers are not evaluated.
 --------------
 
 The filter and trigger results are registered with the record, so the store
-path runs one core cycle behind the unfiltered stream. Every cycle at most one
+path runs one core cycle behind the delayed stream, four behind the merge. Every cycle at most one
 record is offered to the trace FIFO, and it is taken or dropped at once,
 because the unfiltered stream never waits. A dropped record is counted in
 RECORDS_LOST and in a pending count. The pending count is written as one
@@ -151,38 +170,48 @@ The trace registers occupy 0x8000 to 0x80FF and are listed below. The offsets
 are from 0x8000. Offsets not listed and unaligned addresses answer status
 0x02, and a write to a read-only register answers 0x01 and changes nothing.
 
-======  ===================  ======  ==========  ===========================================
-Offset  Name                 Access  Reset       Content
-======  ===================  ======  ==========  ===========================================
-0x00    CONTROL              RW, WP  0x00000001  bit 0 ENABLE (RW), bit 1 ARM (WP), bit 2
-                                                 CLEAR (WP)
-0x04    STATUS               RO      --          bit 0 armed, 1 triggered or post-trigger,
-                                                 2 stopped, 3 ring ready, 4 ring full,
-                                                 5 ARM or CLEAR not yet in the FIFO
-0x08    PORT_ENABLE          RW      0x0000FFFF  bit p passes port p
-0x10    EVENT_ENABLE_LOW     RW      0xFFFFFFFF  bit c passes event code c (0 to 31)
-0x14    EVENT_ENABLE_HIGH    RW      0xFFFFFFFF  bit c passes event code c + 32
-0x18    START_TRIGGER        RW      0           bit 31 enable, 23:16 event type, 15:8
-                                                 status, 7:0 SA
-0x1C    START_MASK           RW      0           15:8 status bits compared, 7:0 SA bits
-                                                 compared
-0x20    STOP_TRIGGER         RW      0           as START_TRIGGER
-0x24    STOP_MASK            RW      0           as START_MASK
-0x28    PRE_TRIGGER_COUNT    RW      0           22:0 pre-trigger records kept
-0x2C    POST_TRIGGER_COUNT   RW      0           23:0 records stored after the stop record
-0x30    RECORDS_WRITTEN      RO      0           records taken by the trace FIFO, records-
-                                                 lost records included
-0x34    RECORDS_LOST         RO      0           records that passed the filters and were
-                                                 lost: dropped at the FIFO, or in the FIFO
-                                                 when the sdram domain reset
-0x38    MERGE_LOST           RO      0           events lost in the merge queues
-0x40    SA_ENABLE_0          RW      0xFFFFFFFF  bit k passes SA 32 n + k, for SA_ENABLE_n
-...     ...                                      at 0x40 + 4 n, n = 0 to 7
-0x5C    SA_ENABLE_7          RW      0xFFFFFFFF
-0x60    WRITE_POINTER        RO      0           22:0 ring write pointer in records, bit 22
-                                                 the wrap
-0x64    READ_POINTER         RO      0           22:0 ring read pointer in records
-======  ===================  ======  ==========  ===========================================
+======  =========================  ======  ==========  ===========================================
+Offset  Name                       Access  Reset       Content
+======  =========================  ======  ==========  ===========================================
+0x00    CONTROL                    RW, WP  0x00000001  bit 0 ENABLE (RW), bit 1 ARM (WP), bit 2
+                                                       CLEAR (WP)
+0x04    STATUS                     RO      --          bit 0 armed, 1 triggered or post-trigger,
+                                                       2 stopped, 3 ring ready, 4 ring full,
+                                                       5 ARM or CLEAR not yet in the FIFO
+0x08    PORT_ENABLE                RW      0x0000FFFF  bit p passes port p
+0x10    EVENT_ENABLE_LOW           RW      0xFFFFFFFF  bit c passes event code c (0 to 31)
+0x14    EVENT_ENABLE_HIGH          RW      0xFFFFFFFF  bit c passes event code c + 32
+0x18    START_TRIGGER              RW      0           bit 31 enable, bit 30 counter trigger,
+                                                       23:16 event type, 15:8 status, 7:0 SA
+                                                       (write mask 0xC0FFFFFF)
+0x1C    START_MASK                 RW      0           15:8 status bits compared, 7:0 SA bits
+                                                       compared
+0x20    STOP_TRIGGER               RW      0           as START_TRIGGER
+0x24    STOP_MASK                  RW      0           as START_MASK
+0x28    PRE_TRIGGER_COUNT          RW      0           22:0 pre-trigger records kept
+0x2C    POST_TRIGGER_COUNT         RW      0           23:0 records stored after the stop record
+0x30    RECORDS_WRITTEN            RO      0           records taken by the trace FIFO, records-
+                                                       lost records included
+0x34    RECORDS_LOST               RO      0           records that passed the filters and were
+                                                       lost: dropped at the FIFO, or in the FIFO
+                                                       when the sdram domain reset
+0x38    MERGE_LOST                 RO      0           events lost in the merge queues, any
+                                                       nonzero value fails a run
+0x40    SA_ENABLE_0                RW      0xFFFFFFFF  bit k passes SA 32 n + k, for SA_ENABLE_n
+...     ...                                            at 0x40 + 4 n, n = 0 to 7
+0x5C    SA_ENABLE_7                RW      0xFFFFFFFF
+0x60    WRITE_POINTER              RO      0           22:0 ring write pointer in records, bit 22
+                                                       the wrap
+0x64    READ_POINTER               RO      0           22:0 ring read pointer in records
+0x68    COUNTER_TRIGGER_SA         RW      0           bit 8 every SA, 7:0 SA
+0x6C    COUNTER_TRIGGER_MASK       RW      0           bit r selects reason index r
+0x70    COUNTER_TRIGGER_THRESHOLD  RW      1           31:0 threshold T
+======  =========================  ======  ==========  ===========================================
+
+The merge keeps four entries for each classifier and for the SA context and
+sixteen for each encap and decap lane, the depths derived in the
+specification's merge queue section. Bit 64 of a record is kept through the
+queues.
 
 ARM and CLEAR both empty the ring. CLEAR also zeroes RECORDS_WRITTEN,
 RECORDS_LOST and the pending loss count, and leaves the state unchanged.
