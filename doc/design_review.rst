@@ -847,3 +847,107 @@ outcome is listed below with the case or run that covers it.
        within the 60 MHz period (91.23 MHz in record
        2026-12-22-usb-bridge-region).
      - make release-pnr usb_clk figure
+
+1.6 Review of the per-SA drop-reason counters
+---------------------------------------------
+
+The plan of the per-SA drop-reason counters and their trace trigger was
+reviewed before design work by a reviewer who had only the requirements, the
+plan and the documents of release 1.0. Each finding was checked against the
+specification, the interface document and the merge RTL, and the plan was
+fixed as stated. Section numbers refer to the specification. A test marked
+"not yet built" does not exist yet, and its row stays open until it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An inner frame classified to SA 17 and passed on ends with a bad FCS.
+       The classifier writes a frame record with status 0x01 and the encap
+       lane a packet-dropped record with reason 0x01, so one packet counts
+       twice. A refusal of payload n gives a status 0x18 frame record, an
+       event 0x12 record and a window-moved record that counts n again.
+     - serious
+     - Each dropped object is counted at one record (section 11.2). The
+       frame record of a frame already passed on has argument bit 0 set and
+       is not counted. Event 0x12 is not counted. Sequence numbers declared
+       lost count only from gap, window-moved and flush records, at index
+       16, so a refused payload counts once as refused and, when its number
+       is declared lost, once under index 16, which must equal SA context
+       word 4.
+     - Model unit tests test_errored_forwarded_frame_counts_once and
+       test_refusal_counts_once pass. Top-level cases with one errored
+       forwarded frame and one refusal, and the comparison of the counters
+       with SA context words 4 to 7 in every run, not yet built.
+   * - D2
+     - An outer receive clock stops after 40 bytes. The frame record has
+       status 0x15 and SA 0, so SA 0 gains a drop that it never had, and an
+       encap SA 0 would take a decap reason. A stale SPI after a rekey gives
+       the same record as a disabled SA.
+     - serious
+     - Record bit 64 is SA known (section 2.5). The classifier sets it after
+       word 0 has matched tunnel and direction, the decap lane after SPI,
+       tunnel and direction have matched. The merge keeps it and only such
+       records are counted.
+     - Model unit tests test_cut_frame_counts_nothing,
+       test_non_esp_frame_counts_nothing and
+       test_stale_spi_counts_nothing_and_disabled_sa_counts pass. Top-level
+       cases with a cut outer frame, a non-ESP outer frame and a stale SPI,
+       not yet built.
+   * - D3
+     - The host reads the counter of SA 255 in the first cycles after a core
+       release. The clear has reached about word 4, so the read returns the
+       count from before the reset, or on the ASIC build the macro's
+       power-up contents. Holding the lane streams for the 2,048-cycle clear
+       would put about 5 KB into every inner receive FIFO and send PAUSE.
+     - serious
+     - The clear runs from the release cycle under traffic. Words at or
+       above the clear pointer read as zero, an update's write-back goes
+       ahead of the clear, a word updated ahead of the pointer is never
+       cleared afterwards, and a host clear during the clear does nothing
+       (section 11.5).
+     - A top-level case that reads the last SA's counters in the first cycle
+       after a core release and drops traffic on it during the clear, on
+       both builds, not yet built.
+   * - D4
+     - A refusal gives three records within one round of the merge's 13
+       sources. A decap lane's two-entry queue is full when the third
+       arrives, so the window-moved record is dropped and MERGE_LOST
+       becomes 1.
+     - serious
+     - Section 11.8 derives each source's burst and sizes the queues at
+       four entries for each classifier and the SA context and sixteen for
+       each lane. MERGE_LOST nonzero fails every run. A loss of all four
+       outer links at once still overflows the lane queues, a known limit.
+       This replaces row 3 of section 1.3.
+     - Model unit tests in test_merge.py pass, and the release depths lose
+       the record there. A directed top-level case with a refusal while all
+       13 sources are busy, and the full-length lossy run, each with
+       MERGE_LOST 0, not yet built.
+   * - D5
+     - The host triggers on every SA, reason index 3, threshold 1, meaning a
+       decap reason. An outer link drops, an encap SA's index 3 (outer link
+       down) goes from 0 to 1, and the trigger matches it.
+     - serious
+     - The reason mask is 32 bits, encap reasons in bits 15:0 and decap
+       reasons in bits 31:16 (Trace Capture and Readout, section 2.2).
+     - A trigger case on every SA with encap drops of the same low index
+       present and not matched, not yet built.
+   * - D6
+     - One SA at 59,018 payloads a second through a 1.2 s outage arrives
+       more than 65,536 sequence numbers beyond the window. The count does
+       not fit the 16-bit count field of the window-moved record, so the
+       counters that add the record take a wrapped value while SA context
+       word 4 adds the full count.
+     - minor
+     - Count bits 31:16 go in the argument of events 0x10, 0x11 and 0x13,
+       and every counter adds the 32-bit count (section 2.5).
+     - Model unit tests test_count_split_above_65536 and
+       test_jump_beyond_65536_counts_the_whole_count pass. A top-level case
+       with a jump of more than 65,536 sequence numbers, not yet built.
