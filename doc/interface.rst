@@ -543,7 +543,7 @@ error and counts it in DROP_ECC_CORRECTED. A word with an uncorrectable
 error is returned as read and counted in DROP_ECC_UNCORRECTED, and its next
 update restarts both of its counters. A read of a word at or above the reset
 clear pointer returns 0. A read waits for a cycle in which no record needs
-the counter memory, at most 1,165 cycles plus the counter pipeline (the
+the counter memory, at most 1,162 cycles plus the counter pipeline (the
 specification's host access section), and then finishes like any other
 register access.
 

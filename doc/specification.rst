@@ -2289,8 +2289,8 @@ outer port and its decap lane   frame, exhaustion, window and gap         0.129
 four tunnels                    4 x (0.089 + 0.129)                       0.873
 ==============================  ========================================  =========
 
-A run of records therefore lasts at most 148 / (1 - 0.873) = 1,165 cycles,
-and a host read waits at most 1,165 + D cycles (23.4 us) for the read port.
+A run of records therefore lasts at most 148 / (1 - 0.8727) = 1,162 cycles,
+and a host read waits at most 1,162 + D cycles (23.3 us) for the read port.
 The merge model's longest run is 162 cycles, with two outer links lost at
 once (section 11.8).
 

@@ -16,10 +16,11 @@ def run(arrivals, depths, cycles=None):
     """Runs the merge of trace_merge.v with record_ready always high.
 
     arrivals maps a source to the cycles in which it raises an event, at
-    most one a cycle. Returns (lost, peak): the events each source lost and
-    the most entries each source held. A one-entry queue refuses an event
-    in the cycle its entry is taken, as the RTL does, and a deeper queue
-    accepts it."""
+    most one a cycle. Returns (lost, peak, busy): the events each source
+    lost, the most entries each source held and the longest run of
+    consecutive cycles in which a record was taken. A one-entry queue
+    refuses an event in the cycle its entry is taken, as the RTL does, and a
+    deeper queue accepts it."""
     events = [sorted(set(arrivals.get(source, ()))) for source in
               range(SOURCES)]
     if cycles is None:
@@ -31,9 +32,13 @@ def run(arrivals, depths, cycles=None):
     peak = [0] * SOURCES
     grant = None
     last_grant = SOURCES - 1
+    busy = 0
+    longest_busy = 0
 
     for cycle in range(cycles):
         take = grant
+        busy = busy + 1 if take is not None else 0
+        longest_busy = max(longest_busy, busy)
         eligible = [source for source in range(SOURCES)
                     if count[source] and not (take == source
                                               and count[source] == 1)]
@@ -58,7 +63,7 @@ def run(arrivals, depths, cycles=None):
         grant = choice
         if choice is not None:
             last_grant = choice
-    return lost, peak
+    return lost, peak, longest_busy
 
 
 def spaced(first, spacing, number):

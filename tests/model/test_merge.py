@@ -14,9 +14,9 @@ def every_source_once():
 def test_release_queue_loses_the_window_record_of_a_refusal():
     arrivals = every_source_once()
     arrivals[8] = [0, 1, 3]
-    lost, peak = merge.run(arrivals, merge.RELEASE_DEPTHS)
+    lost, peak, busy = merge.run(arrivals, merge.RELEASE_DEPTHS)
     assert lost[8] == 1 and sum(lost) == 1
-    lost, peak = merge.run(arrivals, DEPTHS)
+    lost, peak, busy = merge.run(arrivals, DEPTHS)
     assert sum(lost) == 0 and peak[8] == 3
 
 
@@ -26,15 +26,15 @@ def test_refusal_in_every_decap_lane_with_every_source_busy():
     arrivals.update({source: merge.decap_refusal()
                      for source in merge.DECAP_LANES})
     arrivals[merge.SA_CONTEXT] = merge.sa_context_stops()
-    lost, peak = merge.run(arrivals, merge.RELEASE_DEPTHS)
+    lost, peak, busy = merge.run(arrivals, merge.RELEASE_DEPTHS)
     assert lost[8:12] == [6, 6, 6, 6] and lost[12] == 3
-    lost, peak = merge.run(arrivals, DEPTHS)
+    lost, peak, busy = merge.run(arrivals, DEPTHS)
     assert sum(lost) == 0
     assert peak[8:12] == [8, 8, 8, 8] and peak[12] == 4
 
     arrivals.update({source: merge.classifier_backlog()
                      for source in merge.CLASSIFIERS})
-    lost, peak = merge.run(arrivals, DEPTHS)
+    lost, peak, busy = merge.run(arrivals, DEPTHS)
     assert sum(lost) == 0 and max(peak[0:4]) == 3
 
 
@@ -48,17 +48,28 @@ def link_loss(tunnels):
     return merge.run(arrivals, DEPTHS)
 
 
+def test_host_read_wait_bound():
+    # Queue capacity over the spare share of the long-run record rate
+    capacity = sum(DEPTHS)
+    rate = 4 * (3 / 33.6) + 4 * ((4 + 25) / 225)
+    assert capacity == 148
+    assert round(rate, 3) == 0.873
+    assert int(capacity / (1 - rate)) == 1162
+
+
 def test_one_and_two_outer_links_lost_at_once():
-    lost, peak = link_loss([0])
+    lost, peak, busy = link_loss([0])
     assert sum(lost) == 0 and (peak[4], peak[8]) == (14, 7)
-    lost, peak = link_loss([0, 1])
+    lost, peak, busy = link_loss([0, 1])
     assert sum(lost) == 0 and max(peak) == 16
+    # Longest run of records, which a host counter read waits out
+    assert busy == 162
 
 
 def test_four_outer_links_lost_at_once_overflow():
     # The four lanes then raise about 380 records in 150 cycles, which
     # the merge, at one record a cycle, cannot pass in time
-    lost, peak = link_loss([0, 1, 2, 3])
+    lost, peak, busy = link_loss([0, 1, 2, 3])
     assert lost[4:12] == [7, 7, 7, 7, 5, 6, 6, 6]
 
 
