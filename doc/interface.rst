@@ -554,9 +554,11 @@ for a word not yet cleared unless the word has been updated since the
 release, and then returns the count since the release. A write of
 DROP_COUNTER_CLEAR in this time is answered 0x00 and does nothing.
 
-A write of DROP_COUNTER_CLEAR zeroes the eight words of the SA in eight
-consecutive cycles in which no record needs the write port. The access
-finishes when the last word is written.
+A write of DROP_COUNTER_CLEAR takes effect in one core cycle, the clear
+cycle. Counts of the SA from before that cycle are discarded, a record of the
+SA in that cycle is lost, and records after it count from 0. The eight words
+of the SA are written in the following cycles in which no update needs the
+write port, and the access finishes when the last word is written.
 
 
 5 Resets seen by the host

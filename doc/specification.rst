@@ -318,8 +318,10 @@ once the whole SPI, the tunnel and the direction of SA SPI[7:0] have
 matched word 0, whether or not the SA is enabled, and on every other record
 that it writes. Bit 64 is therefore clear on the frame record of a frame cut
 before its SPI, of a non-ESP or malformed outer frame, of a foreign SPI and
-of an inner frame with no rule, not IP, malformed or of another tunnel or
-direction. The rekey record of the SA context has bit 64 clear. Trace
+of an inner frame with no rule, not IP, with a malformed header or of another
+tunnel or direction. An inner frame whose IP length runs past its end is
+found malformed only after its SA has been read, so its status 0x03 record
+has bit 64 set. The rekey record of the SA context has bit 64 clear. Trace
 capture keeps the bit through its queues.
 
 ====  ================  ==========================================================
