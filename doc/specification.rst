@@ -2039,7 +2039,9 @@ The runs below cover what the top-level cases do not.
 ===============================  ===================================================================
 Run                              Content
 ===============================  ===================================================================
-model unit tests                 hand-worked cases through the reference model (make test-model)
+model unit tests                 hand-worked cases through the reference model, every row of the
+                                 drop-reason table and the merge queue patterns of section 11.8
+                                 (make test-model)
 protocol model check             the Murphi models outside CI (make model), and their counterexamples
                                  as case files in tests/cases/model_check/
 wrapper comparison               the same traffic through the ASIC and FPGA SRAM wrappers, compared
