@@ -2335,7 +2335,7 @@ classifier     0x01                              8 cycles (60-byte frame   2    
 encap lane     0x02, 0x03, 0x04, 0x20, 0x21      close 15, drop 8,         14     16
                                                  discard 1 (up to 18
                                                  queued payloads)
-decap lane     0x01, 0x10 to 0x15, 0x21          commit record pair 1,     5      16
+decap lane     0x01, 0x10 to 0x15, 0x21          commit record pair 1,     7      16
                                                  window run 4, drain 6,
                                                  flush 4 per SA (up to
                                                  15 SAs)
