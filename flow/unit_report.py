@@ -10,7 +10,8 @@ import sys
 # Units reported on their own line, by module name
 UNITS = ["rgmii_port", "host_bridge", "reset_controller", "clock_plant",
          "iptfs_subsystem", "sa_context", "inner_classifier", "encap_lane",
-         "decap_lane", "register_file", "trace_capture", "sram_1r1w_ecc",
+         "decap_lane", "register_file", "trace_capture", "drop_counters",
+         "sram_1r1w_ecc",
          "sdram_controller"]
 
 

@@ -447,14 +447,19 @@ module iptfs_subsystem (
     // Register bus split
     // -----------------------------------------------------------------------
 
-    // Trace control (0x8000 to 0x80FF) is answered by trace capture, every
-    // other address by the register file. The target is held from the rise
-    // of reg_request until both targets have dropped done, so a new address
-    // never switches the answer of an access still in its handshake.
+    // Trace control (0x8000 to 0x80FF) is answered by trace capture, the
+    // drop counters (0xC000 to 0xFFFF) by their own unit, every other address
+    // by the register file. The target is held from the rise of reg_request
+    // until every target has dropped done, so a new address never switches
+    // the answer of an access still in its handshake. Every answer is a
+    // register, so the choice below is the only logic in front of the bridge.
     wire        address_is_trace = reg_address[15:8] == 8'h80;
+    wire        address_is_drop  = reg_address[15:14] == 2'b11;
     reg         target_held;
     reg         target_trace;
+    reg         target_drop;
     wire        select_trace = target_held ? target_trace : address_is_trace;
+    wire        select_drop  = target_held ? target_drop  : address_is_drop;
 
     wire        file_done;
     wire [7:0]  file_status;
@@ -462,22 +467,30 @@ module iptfs_subsystem (
     wire        trace_reg_done;
     wire [7:0]  trace_reg_status;
     wire [31:0] trace_reg_read_data;
+    wire        drop_reg_done;
+    wire [7:0]  drop_reg_status;
+    wire [31:0] drop_reg_read_data;
 
     always @(posedge clk) begin
         if (reset) begin
             target_held  <= 1'b0;
             target_trace <= 1'b0;
+            target_drop  <= 1'b0;
         end else if (reg_request && !target_held) begin
             target_held  <= 1'b1;
             target_trace <= address_is_trace;
-        end else if (!reg_request && !file_done && !trace_reg_done) begin
+            target_drop  <= address_is_drop;
+        end else if (!reg_request && !file_done && !trace_reg_done && !drop_reg_done) begin
             target_held  <= 1'b0;
         end
     end
 
-    assign reg_done      = select_trace ? trace_reg_done      : file_done;
-    assign reg_status    = select_trace ? trace_reg_status    : file_status;
-    assign reg_read_data = select_trace ? trace_reg_read_data : file_read_data;
+    assign reg_done      = select_trace ? trace_reg_done      :
+                           select_drop  ? drop_reg_done       : file_done;
+    assign reg_status    = select_trace ? trace_reg_status    :
+                           select_drop  ? drop_reg_status     : file_status;
+    assign reg_read_data = select_trace ? trace_reg_read_data :
+                           select_drop  ? drop_reg_read_data  : file_read_data;
 
     // -----------------------------------------------------------------------
     // Register file
@@ -487,6 +500,11 @@ module iptfs_subsystem (
     wire [7:0]  counter_read_index;
     wire        counter_read_done;
     wire [31:0] counter_read_data;
+    wire        drop_clear_request;
+    wire [7:0]  drop_clear_sa;
+    wire        drop_clear_done;
+    wire [31:0] drop_ecc_corrected;
+    wire [31:0] drop_ecc_uncorrected;
 
     register_file registers (
         .clk                  (clk),
@@ -494,7 +512,7 @@ module iptfs_subsystem (
         .divided_clk          (register_clk),
         .divided_enable       (register_phase),
         .divided_phase        (register_phase),
-        .reg_request          (reg_request && !select_trace),
+        .reg_request          (reg_request && !select_trace && !select_drop),
         .reg_write            (reg_write),
         .reg_address          (reg_address),
         .reg_write_data       (reg_write_data),
@@ -534,6 +552,8 @@ module iptfs_subsystem (
         .refused_sa_writes    (sa_counters[0*32 +: 32]),
         .sa_ecc_corrected     (sa_counters[1*32 +: 32]),
         .sa_ecc_uncorrected   (sa_counters[2*32 +: 32]),
+        .drop_ecc_corrected   (drop_ecc_corrected),
+        .drop_ecc_uncorrected (drop_ecc_uncorrected),
         .port_counter_request (port_counter_request),
         .port_counter_index   (port_counter_index),
         .port_counter_done    (port_counter_done),
@@ -541,17 +561,26 @@ module iptfs_subsystem (
         .counter_read_request (counter_read_request),
         .counter_read_index   (counter_read_index),
         .counter_read_done    (counter_read_done),
-        .counter_read_data    (counter_read_data)
+        .counter_read_data    (counter_read_data),
+        .drop_clear_request   (drop_clear_request),
+        .drop_clear_sa        (drop_clear_sa),
+        .drop_clear_done      (drop_clear_done)
     );
 
     // -----------------------------------------------------------------------
-    // Trace capture and tunnel counters
+    // Trace capture, tunnel counters and drop counters
     // -----------------------------------------------------------------------
 
     wire         trace_valid;
     wire [127:0] trace_record;
     wire [31:0]  timestamp;
     wire [31:0]  records_lost;
+    wire         delayed_valid;
+    wire [127:0] delayed_record;
+    wire         counter_match;
+    wire [8:0]   counter_trigger_sa;
+    wire [31:0]  counter_trigger_mask;
+    wire [31:0]  counter_trigger_threshold;
 
     trace_capture #(
         .SOURCES (REQUESTERS)
@@ -566,6 +595,12 @@ module iptfs_subsystem (
         .trace_ready          (1'b1),
         .timestamp            (timestamp),
         .records_lost         (records_lost),
+        .delayed_valid        (delayed_valid),
+        .delayed_record       (delayed_record),
+        .counter_match        (counter_match),
+        .counter_trigger_sa        (counter_trigger_sa),
+        .counter_trigger_mask      (counter_trigger_mask),
+        .counter_trigger_threshold (counter_trigger_threshold),
         .trace_reg_request    (reg_request && select_trace),
         .trace_reg_write      (reg_write),
         .trace_reg_address    (reg_address[7:0]),
@@ -600,6 +635,35 @@ module iptfs_subsystem (
         .read_data     (counter_read_data),
         .clearing      (counters_clearing)
     );
+
+    // The drop counter clear runs under traffic, so its status is not used
+    /* verilator lint_off PINCONNECTEMPTY */
+    drop_counters drops (
+        .clk               (gated_clk[5]),
+        .reset             (reset),
+        .clock_enable      (gated_enable[5]),
+        .record_valid      (trace_valid),
+        .record            (trace_record),
+        .delayed_valid     (delayed_valid),
+        .delayed_record    (delayed_record),
+        .counter_match     (counter_match),
+        .trigger_sa        (counter_trigger_sa),
+        .trigger_mask      (counter_trigger_mask),
+        .trigger_threshold (counter_trigger_threshold),
+        .reg_request       (reg_request && select_drop),
+        .reg_write         (reg_write),
+        .reg_address       (reg_address[13:0]),
+        .reg_done          (drop_reg_done),
+        .reg_status        (drop_reg_status),
+        .reg_read_data     (drop_reg_read_data),
+        .clear_request     (drop_clear_request),
+        .clear_sa          (drop_clear_sa),
+        .clear_done        (drop_clear_done),
+        .clearing          (),
+        .ecc_corrected     (drop_ecc_corrected),
+        .ecc_uncorrected   (drop_ecc_uncorrected)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire status_unused = (|timestamp) | (|records_lost);

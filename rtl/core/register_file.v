@@ -60,6 +60,8 @@ module register_file (
     input  wire [31:0]       refused_sa_writes,
     input  wire [31:0]       sa_ecc_corrected,
     input  wire [31:0]       sa_ecc_uncorrected,
+    input  wire [31:0]       drop_ecc_corrected,
+    input  wire [31:0]       drop_ecc_uncorrected,
 
     // Port counters, four-phase read
     output reg  [7:0]        port_counter_request,
@@ -71,7 +73,12 @@ module register_file (
     output reg               counter_read_request,
     output reg  [7:0]        counter_read_index,
     input  wire              counter_read_done,
-    input  wire [31:0]       counter_read_data
+    input  wire [31:0]       counter_read_data,
+
+    // Drop counter clear of one SA, four-phase
+    output reg               drop_clear_request,
+    output reg  [7:0]        drop_clear_sa,
+    input  wire              drop_clear_done
 );
 
     localparam [7:0] STATUS_DONE       = 8'h00;
@@ -82,7 +89,7 @@ module register_file (
     localparam [2:0] OP_WRITE = 3'd1;
 
     localparam [31:0] DESIGN_ID      = 32'h53484F4C;
-    localparam [31:0] DESIGN_VERSION = 32'h00010000;
+    localparam [31:0] DESIGN_VERSION = 32'h00010001;
 
     // =======================================================================
     // Registers
@@ -156,6 +163,7 @@ module register_file (
     localparam [2:0] ACCESS_DONE     = 3'd4;
     localparam [2:0] ACCESS_COUNTER  = 3'd5;
     localparam [2:0] ACCESS_PORT     = 3'd6;
+    localparam [2:0] ACCESS_CLEAR    = 3'd7;
 
     reg [2:0]  access_state;
     reg        sa_pending;
@@ -239,6 +247,8 @@ module register_file (
             sa_write_value    <= 64'd0;
             counter_read_request <= 1'b0;
             counter_read_index   <= 8'd0;
+            drop_clear_request   <= 1'b0;
+            drop_clear_sa        <= 8'd0;
             port_counter_request <= 8'd0;
             port_counter_index   <= 4'd0;
             port_read_port       <= 3'd0;
@@ -296,6 +306,15 @@ module register_file (
                                        else reg_read_data <= {27'd0, clock_gate_enable};
                                 8'h38: if (reg_write) reg_status <= STATUS_REFUSED;
                                        else reg_read_data <= {26'd0, clock_gate_closed};
+                                8'h3C: if (reg_write) begin
+                                           drop_clear_request <= 1'b1;
+                                           drop_clear_sa      <= reg_write_data[7:0];
+                                           access_state       <= ACCESS_CLEAR;
+                                       end
+                                8'h40: if (reg_write) reg_status <= STATUS_REFUSED;
+                                       else reg_read_data <= drop_ecc_corrected;
+                                8'h44: if (reg_write) reg_status <= STATUS_REFUSED;
+                                       else reg_read_data <= drop_ecc_uncorrected;
                                 default: reg_status <= STATUS_NO_SUCH;
                             endcase
                         end else if (in_port) begin
@@ -399,6 +418,13 @@ module register_file (
                         reg_read_data        <= counter_read_data;
                     end
                     if (!counter_read_request && !counter_read_done)
+                        access_state <= ACCESS_DONE;
+                end
+
+                ACCESS_CLEAR: begin
+                    if (drop_clear_done)
+                        drop_clear_request <= 1'b0;
+                    if (!drop_clear_request && !drop_clear_done)
                         access_state <= ACCESS_DONE;
                 end
 

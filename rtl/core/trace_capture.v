@@ -19,6 +19,14 @@ module trace_capture #(
     output reg  [31:0]           timestamp,
     output wire [31:0]           records_lost,
 
+    // Merged stream after the drop counters, with the counter trigger
+    input  wire                  delayed_valid,
+    input  wire [127:0]          delayed_record,
+    input  wire                  counter_match,
+    output reg  [8:0]            counter_trigger_sa,
+    output reg  [31:0]           counter_trigger_mask,
+    output reg  [31:0]           counter_trigger_threshold,
+
     // Trace registers, four-phase
     input  wire                  trace_reg_request,
     input  wire                  trace_reg_write,
@@ -132,32 +140,37 @@ module trace_capture #(
             sa_enable_written[register_offset[4:2]] <= 1'b1;
     end
 
-    wire [31:0] sa_enable_tap_word  = sa_enable_tap[trace_record[79:77]];
+    wire [31:0] sa_enable_tap_word  = sa_enable_tap[delayed_record[79:77]];
     wire [31:0] sa_enable_host_word = sa_enable_host[register_offset[4:2]] |
                                       {32{!sa_enable_written[register_offset[4:2]]}};
-    wire        sa_enabled          = sa_enable_tap_word[trace_record[76:72]] ||
-                                      !sa_enable_written[trace_record[79:77]];
+    wire        sa_enabled          = sa_enable_tap_word[delayed_record[76:72]] ||
+                                      !sa_enable_written[delayed_record[79:77]];
 
     // =======================================================================
     // Record tap: filters and triggers
     // =======================================================================
-    // The filter and trigger results are registered with the record, so the
-    // store path runs one clock behind the unfiltered stream.
-    wire        tap_in     = trace_valid && trace_ready;
-    wire [7:0]  tap_type   = trace_record[95:88];
-    wire [7:0]  tap_status = trace_record[87:80];
-    wire [7:0]  tap_sa     = trace_record[79:72];
-    wire [3:0]  tap_port   = trace_record[71:68];
+    // The tap sees the stream after the drop counter pipeline, so that the
+    // counter trigger is known with its record. The filter and trigger
+    // results are registered with the record, one more clock.
+    wire        tap_in     = delayed_valid;
+    wire [7:0]  tap_type   = delayed_record[95:88];
+    wire [7:0]  tap_status = delayed_record[87:80];
+    wire [7:0]  tap_sa     = delayed_record[79:72];
+    wire [3:0]  tap_port   = delayed_record[71:68];
 
     wire tap_passes_in = tap_type == EVENT_RECORDS_LOST ||
                          (port_enable[tap_port] && tap_type[7:6] == 2'b00 &&
                           event_enable[tap_type[5:0]] && sa_enabled);
-    wire start_match_in = start_trigger[31] && tap_type == start_trigger[23:16] &&
-                          ((tap_status ^ start_trigger[15:8]) & start_mask[15:8]) == 8'd0 &&
-                          ((tap_sa ^ start_trigger[7:0]) & start_mask[7:0]) == 8'd0;
-    wire stop_match_in  = stop_trigger[31] && tap_type == stop_trigger[23:16] &&
-                          ((tap_status ^ stop_trigger[15:8]) & stop_mask[15:8]) == 8'd0 &&
-                          ((tap_sa ^ stop_trigger[7:0]) & stop_mask[7:0]) == 8'd0;
+    wire start_event_match = tap_type == start_trigger[23:16] &&
+                             ((tap_status ^ start_trigger[15:8]) & start_mask[15:8]) == 8'd0 &&
+                             ((tap_sa ^ start_trigger[7:0]) & start_mask[7:0]) == 8'd0;
+    wire stop_event_match  = tap_type == stop_trigger[23:16] &&
+                             ((tap_status ^ stop_trigger[15:8]) & stop_mask[15:8]) == 8'd0 &&
+                             ((tap_sa ^ stop_trigger[7:0]) & stop_mask[7:0]) == 8'd0;
+
+    // Bit 30 of a trigger selects the counter trigger
+    wire start_match_in = start_trigger[31] && (start_trigger[30] ? counter_match : start_event_match);
+    wire stop_match_in  = stop_trigger[31] && (stop_trigger[30] ? counter_match : stop_event_match);
 
     reg         tap;
     reg [127:0] tap_record;
@@ -174,7 +187,7 @@ module trace_capture #(
             stop_match  <= 1'b0;
         end else if (clock_enable) begin
             tap         <= tap_in;
-            tap_record  <= trace_record;
+            tap_record  <= delayed_record;
             tap_passes  <= tap_passes_in;
             start_match <= start_match_in;
             stop_match  <= stop_match_in;
@@ -238,6 +251,9 @@ module trace_capture #(
             start_mask         <= 16'd0;
             stop_trigger       <= 32'd0;
             stop_mask          <= 16'd0;
+            counter_trigger_sa        <= 9'd0;
+            counter_trigger_mask      <= 32'd0;
+            counter_trigger_threshold <= 32'd1;
             pre_trigger_count  <= 23'd0;
             post_trigger_count <= 24'd0;
             records_written    <= 32'd0;
@@ -342,11 +358,11 @@ module trace_capture #(
                                else trace_reg_read_data <= event_enable[31:0];
                         8'h14: if (trace_reg_write) event_enable[63:32] <= trace_reg_write_data;
                                else trace_reg_read_data <= event_enable[63:32];
-                        8'h18: if (trace_reg_write) start_trigger <= trace_reg_write_data & 32'h80FFFFFF;
+                        8'h18: if (trace_reg_write) start_trigger <= trace_reg_write_data & 32'hC0FFFFFF;
                                else trace_reg_read_data <= start_trigger;
                         8'h1C: if (trace_reg_write) start_mask <= trace_reg_write_data[15:0];
                                else trace_reg_read_data <= {16'd0, start_mask};
-                        8'h20: if (trace_reg_write) stop_trigger <= trace_reg_write_data & 32'h80FFFFFF;
+                        8'h20: if (trace_reg_write) stop_trigger <= trace_reg_write_data & 32'hC0FFFFFF;
                                else trace_reg_read_data <= stop_trigger;
                         8'h24: if (trace_reg_write) stop_mask <= trace_reg_write_data[15:0];
                                else trace_reg_read_data <= {16'd0, stop_mask};
@@ -364,6 +380,12 @@ module trace_capture #(
                                else trace_reg_read_data <= {9'd0, ring_write_pointer};
                         8'h64: if (trace_reg_write) trace_reg_status <= STATUS_REFUSED;
                                else trace_reg_read_data <= {9'd0, ring_read_pointer};
+                        8'h68: if (trace_reg_write) counter_trigger_sa <= trace_reg_write_data[8:0];
+                               else trace_reg_read_data <= {23'd0, counter_trigger_sa};
+                        8'h6C: if (trace_reg_write) counter_trigger_mask <= trace_reg_write_data;
+                               else trace_reg_read_data <= counter_trigger_mask;
+                        8'h70: if (trace_reg_write) counter_trigger_threshold <= trace_reg_write_data;
+                               else trace_reg_read_data <= counter_trigger_threshold;
                         default: trace_reg_status <= STATUS_NO_SUCH;
                     endcase
                 end

@@ -4,8 +4,9 @@
 
 module trace_merge #(
     parameter SOURCES = 13,
-    // Sources that can raise events on consecutive cycles get two entries
-    parameter [SOURCES-1:0] DEEP = 13'b0_1111_1111_0000
+    // Queue entries per source, four bits each: classifiers 1, encap lanes
+    // 2, decap lanes 4, SA context 1
+    parameter [SOURCES*4-1:0] DEPTHS = {4'd1, {4{4'd4}}, {4{4'd2}}, {4{4'd1}}}
 ) (
     input  wire                  clk,
     input  wire                  reset,
@@ -41,50 +42,57 @@ module trace_merge #(
     genvar source;
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : queue
-            // Bits 67:64 of a record are reserved as zero, so they are not
-            // stored.
-            wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 4'd0,
-                                     event_record[source*96 +: 64]};
+            localparam [3:0]   SIZE       = DEPTHS[source*4 +: 4];
+            localparam integer INDEX_BITS = SIZE > 4'd4 ? 3 : SIZE > 4'd2 ? 2 : 1;
+            localparam [INDEX_BITS-1:0] LAST = SIZE[INDEX_BITS-1:0] - 1'b1;
 
-            if (DEEP[source]) begin : two_entries
-                reg [127:0] entry_0;
-                reg [127:0] entry_1;
-                reg         write_index;
-                reg         read_index;
-                reg [1:0]   count;
+            // Bit 64 is SA known and bits 67:65 are reserved as zero, so
+            // they are not stored
+            wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 3'd0,
+                                     event_record[source*96+64], event_record[source*96 +: 64]};
+
+            if (SIZE > 4'd1) begin : entries
+                reg [127:0] entry [0:SIZE-1];
+                reg [INDEX_BITS-1:0] write_index;
+                reg [INDEX_BITS-1:0] read_index;
+                reg [3:0]            count;
 
                 // A full queue whose head is taken in this cycle accepts the
                 // event into the entry that the head frees
-                wire accept = event_valid[source] && (count != 2'd2 || take[source]);
+                wire full   = count == SIZE;
+                wire accept = event_valid[source] && (!full || take[source]);
+
+                wire [INDEX_BITS-1:0] write_next = write_index == LAST ? {INDEX_BITS{1'b0}}
+                                                                       : write_index + 1'b1;
+                wire [INDEX_BITS-1:0] read_next  = read_index == LAST ? {INDEX_BITS{1'b0}}
+                                                                      : read_index + 1'b1;
 
                 always @(posedge clk) begin
-                    if (clock_enable && accept && !write_index)
-                        entry_0 <= arriving;
-                    if (clock_enable && accept && write_index)
-                        entry_1 <= arriving;
+                    if (clock_enable && accept)
+                        entry[write_index] <= arriving;
                 end
 
                 always @(posedge clk) begin
                     if (reset) begin
-                        write_index <= 1'b0;
-                        read_index  <= 1'b0;
-                        count       <= 2'd0;
+                        write_index <= {INDEX_BITS{1'b0}};
+                        read_index  <= {INDEX_BITS{1'b0}};
+                        count       <= 4'd0;
                     end else if (clock_enable) begin
                         if (accept)
-                            write_index <= !write_index;
+                            write_index <= write_next;
                         if (take[source])
-                            read_index <= !read_index;
+                            read_index <= read_next;
                         if (accept && !take[source])
-                            count <= count + 1'b1;
+                            count <= count + 4'd1;
                         else if (take[source] && !accept)
-                            count <= count - 1'b1;
+                            count <= count - 4'd1;
                     end
                 end
 
-                assign waiting[source]         = count != 2'd0;
-                assign head[source*128 +: 128] = read_index ? entry_1 : entry_0;
-                assign dropped[source]         = event_valid[source] && count == 2'd2 && !take[source];
-                assign last_entry[source]      = count == 2'd1;
+                assign waiting[source]         = count != 4'd0;
+                assign head[source*128 +: 128] = entry[read_index];
+                assign dropped[source]         = event_valid[source] && full && !take[source];
+                assign last_entry[source]      = count == 4'd1;
             end else begin : one_entry
                 reg [127:0] entry;
                 reg         full;
