@@ -11,8 +11,7 @@ import sys
 UNITS = ["rgmii_port", "host_bridge", "reset_controller", "clock_plant",
          "iptfs_subsystem", "sa_context", "inner_classifier", "encap_lane",
          "decap_lane", "register_file", "trace_capture", "drop_counters",
-         "sram_1r1w_ecc",
-         "sdram_controller"]
+         "sram_1r1w_ecc", "sdram_controller"]
 
 
 def base_module(name):

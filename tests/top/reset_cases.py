@@ -429,7 +429,7 @@ def inner_link_loss_line_rate(directory):
 GLOBAL_WORDS = [
     # address, name, access, reset or kept value, bits that can be written
     (0x0000, "ID", "RO", gen_stimulus.ID_VALUE, 0),
-    (0x0004, "VERSION", "RO", 0x00010000, 0),
+    (0x0004, "VERSION", "RO", 0x00010001, 0),
     (0x000C, "STATUS", "RO", 0x0000FF03, 0),
     (0x0010, "SCRATCH", "RW", 0, 0xFFFFFFFF),
     (0x0014, "ENCAP_IDLE_CYCLES", "RW", None, 0x00FFFFFF),
@@ -439,18 +439,23 @@ GLOBAL_WORDS = [
     (0x002C, "SA_ECC_UNCORRECTED", "RO", 0, 0),
     (0x0030, "ENCAP_AGE_CYCLES", "RW", 0x0000EA60, 0x00FFFFFF),
     (0x0034, "CLOCK_GATE_ENABLE", "RW", 0, 0x1F),
+    (0x0040, "DROP_ECC_CORRECTED", "RO", 0, 0),
+    (0x0044, "DROP_ECC_UNCORRECTED", "RO", 0, 0),
 ]
 
 TRACE_WORDS = [
     (0x8008, "PORT_ENABLE", 0x0000FFFF, 0x0000FFFF),
     (0x8010, "EVENT_ENABLE_LOW", 0xFFFFFFFF, 0xFFFFFFFF),
     (0x8014, "EVENT_ENABLE_HIGH", 0xFFFFFFFF, 0xFFFFFFFF),
-    (0x8018, "START_TRIGGER", 0, 0x80FFFFFF),
+    (0x8018, "START_TRIGGER", 0, 0xC0FFFFFF),
     (0x801C, "START_MASK", 0, 0x0000FFFF),
-    (0x8020, "STOP_TRIGGER", 0, 0x80FFFFFF),
+    (0x8020, "STOP_TRIGGER", 0, 0xC0FFFFFF),
     (0x8024, "STOP_MASK", 0, 0x0000FFFF),
     (0x8028, "PRE_TRIGGER_COUNT", 0, 0x007FFFFF),
     (0x802C, "POST_TRIGGER_COUNT", 0, 0x00FFFFFF),
+    (0x8068, "COUNTER_TRIGGER_SA", 0, 0x000001FF),
+    (0x806C, "COUNTER_TRIGGER_MASK", 0, 0xFFFFFFFF),
+    (0x8070, "COUNTER_TRIGGER_THRESHOLD", 1, 0xFFFFFFFF),
 ] + [(0x8040 + 4 * n, "SA_ENABLE_%d" % n, 0xFFFFFFFF, 0xFFFFFFFF) for n in range(8)]
 
 TRACE_READ_ONLY = [0x8004, 0x8030, 0x8034, 0x8038, 0x8060, 0x8064]
@@ -458,8 +463,9 @@ TRACE_READ_ONLY = [0x8004, 0x8030, 0x8034, 0x8038, 0x8060, 0x8064]
 # Values that differ in every byte and in both halves
 PATTERNS = (0xA5C3E10F, 0x5A3C1EF0)
 
-UNMAPPED = [0x0001, 0x0003, 0x003C, 0x00FC, 0x0138, 0x02FC, 0x0300, 0x03FC, 0x0414, 0x045C,
-            0x04B0, 0x0814, 0x081C, 0x1000, 0x3FFC, 0x8003, 0x803C, 0x8068, 0x8100, 0xFFFC]
+UNMAPPED = [0x0001, 0x0003, 0x0048, 0x00FC, 0x0138, 0x02FC, 0x0300, 0x03FC, 0x0414, 0x045C,
+            0x04B0, 0x0814, 0x081C, 0x1000, 0x3FFC, 0x8003, 0x803C, 0x8074, 0x8100, 0xBFFC,
+            0xC002]
 
 FREE_SAS = (200, 201, 202, 203)
 
@@ -509,6 +515,8 @@ def host_protocol(directory):
     lines.append(gen_stimulus.read(0x0018, options["gap_cycles"]))
     lines.append(gen_stimulus.write(0x001C, 0))
     lines.append(gen_stimulus.read(0x001C, 0))
+    lines.append(gen_stimulus.write(0x003C, FREE_SAS[3]))
+    lines.append(gen_stimulus.read(0x003C, 0))
     lines.append(gen_stimulus.read(0x0008, 0))
     lines.append(read_any(0x0038))
 
@@ -627,6 +635,12 @@ def host_protocol(directory):
     for address in TRACE_READ_ONLY:
         lines.append(read_any(address))
         lines.append(write_status(address, 0, 0x01))
+
+    # Drop counters of a free SA read zero and refuse a write
+    for slot in (0, 15):
+        address = 0xC000 + 64 * FREE_SAS[3] + 4 * slot
+        lines.append(gen_stimulus.read(address, 0))
+        lines.append(write_status(address, 0x12345678, 0x01))
 
     # Addresses outside the map, and an unknown command byte
     for address in UNMAPPED:

@@ -22,6 +22,9 @@ mkdir -p "$output" || exit 1
 iverilog -g2005 -s tb_trace -Ptb_trace.RATE_MICRONS="$rate" -o "$output/tb_trace.vvp" \
     "$root/tests/trace/tb_trace.v" \
     "$root/rtl/core/trace_capture.v" "$root/rtl/core/trace_merge.v" \
+    "$root/rtl/core/drop_counters.v" "$root/rtl/common/sram_1r1w_ecc.v" \
+    "$root/rtl/common/secded_encode.v" "$root/rtl/common/secded_decode.v" \
+    "$root/rtl/asic/sram_macro_1r1w.v" \
     "${TRACE_HOST_BRIDGE:-$root/rtl/shell/host_bridge.v}" \
     "$root/rtl/shell/usb_io.v" \
     "$root/rtl/shell/trace_buffer.v" \

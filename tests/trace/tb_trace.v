@@ -44,6 +44,12 @@ module tb_trace;
     wire [127:0]          trace_record;
     wire [31:0]           timestamp;
     wire [31:0]           merge_lost;
+    wire                  delayed_valid;
+    wire [127:0]          delayed_record;
+    wire                  counter_match;
+    wire [8:0]            counter_trigger_sa;
+    wire [31:0]           counter_trigger_mask;
+    wire [31:0]           counter_trigger_threshold;
 
     reg                   trace_reg_request;
     reg                   trace_reg_write;
@@ -77,6 +83,12 @@ module tb_trace;
         .trace_ready          (1'b1),
         .timestamp            (timestamp),
         .records_lost         (merge_lost),
+        .delayed_valid        (delayed_valid),
+        .delayed_record       (delayed_record),
+        .counter_match        (counter_match),
+        .counter_trigger_sa        (counter_trigger_sa),
+        .counter_trigger_mask      (counter_trigger_mask),
+        .counter_trigger_threshold (counter_trigger_threshold),
         .trace_reg_request    (trace_reg_request),
         .trace_reg_write      (trace_reg_write),
         .trace_reg_address    (trace_reg_address),
@@ -94,6 +106,34 @@ module tb_trace;
         .ring_read_pointer    (ring_read_pointer),
         .ring_ready           (ring_ready),
         .ring_full            (ring_full)
+    );
+
+    // The tap takes the stream through the drop counter pipeline, as in the
+    // subsystem; the counters themselves are not read here
+    drop_counters counters (
+        .clk               (core_clk),
+        .reset             (core_reset),
+        .clock_enable      (1'b1),
+        .record_valid      (trace_valid),
+        .record            (trace_record),
+        .delayed_valid     (delayed_valid),
+        .delayed_record    (delayed_record),
+        .counter_match     (counter_match),
+        .trigger_sa        (counter_trigger_sa),
+        .trigger_mask      (counter_trigger_mask),
+        .trigger_threshold (counter_trigger_threshold),
+        .reg_request       (1'b0),
+        .reg_write         (1'b0),
+        .reg_address       (14'd0),
+        .reg_done          (),
+        .reg_status        (),
+        .reg_read_data     (),
+        .clear_request     (1'b0),
+        .clear_sa          (8'd0),
+        .clear_done        (),
+        .clearing          (),
+        .ecc_corrected     (),
+        .ecc_uncorrected   ()
     );
 
     // =======================================================================
