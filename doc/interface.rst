@@ -601,4 +601,27 @@ behind a register               before the reset takes effect (section 4.2).
 Commands sent back to back      Executed in order. A read after a write of the
                                 same address returns the written value, or
                                 the value after the write's side effect.
+Drop counter read while         The read enters the counter pipeline in the
+records count it                first cycle in which no record is counted, and
+                                its answer holds every record that reached
+                                the counters before that cycle and none after
+                                it. A record in the same cycle goes first.
+DROP_COUNTER_CLEAR while        The SA's eight words are cleared in word order,
+records count on the SA         each in a cycle in which no record is counted.
+                                A record that reached the counters before the
+                                clear of its word is erased with it, a later
+                                one counts from zero. The write is answered
+                                after the eighth clear, so a later read sees
+                                the cleared words.
+Drop counter access during      Every word at or above the clear pointer reads
+the reset clear                 as zero. DROP_COUNTER_CLEAR is answered 0x00
+                                and does nothing.
+Record during the reset clear   A record for a word below the pointer counts
+                                normally and holds the clear for one cycle. A
+                                record for the word at the pointer counts from
+                                zero and its write moves the pointer on. A
+                                record for a word above the pointer would be
+                                zeroed by the clear later. None arrives, since
+                                the SA context grants no lookup during its own
+                                clear of the same length.
 ==============================  =============================================

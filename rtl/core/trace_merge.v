@@ -4,9 +4,11 @@
 
 module trace_merge #(
     parameter SOURCES = 13,
-    // Queue entries per source, four bits each: classifiers 1, encap lanes
-    // 2, decap lanes 4, SA context 1
-    parameter [SOURCES*4-1:0] DEPTHS = {4'd1, {4{4'd4}}, {4{4'd2}}, {4{4'd1}}}
+    // Queue entries per source, four bits each: classifiers 1, encap and
+    // decap lanes 4, SA context 1. An encap lane can raise three events in
+    // three cycles (a stopped SA's close and rekey records around a packet
+    // drop), which a two-entry queue loses when the merge is busy.
+    parameter [SOURCES*4-1:0] DEPTHS = {4'd1, {8{4'd4}}, {4{4'd1}}}
 ) (
     input  wire                  clk,
     input  wire                  reset,
