@@ -231,7 +231,8 @@ module drop_counters (
                       update_half ? {new_count[31:0], base_word[31:0]} :
                                     {base_word[63:32], new_count[31:0]};
 
-    // Wrap past 2^32 is not a crossing
+    // The sum is kept to 33 bits, so an update that passes the threshold and
+    // wraps past 2^32 still matches, and a wrapped low value never does
     wire threshold_crossed = trigger_threshold != 32'd0 && old_count < trigger_threshold &&
                              {1'b0, trigger_threshold} <= new_count;
 
