@@ -33,8 +33,9 @@ module trace_merge #(
     // Per-source queues
     // =======================================================================
     // An event carries the cycle it was raised in, so merge delay does not
-    // move it in time. Entries are plain registers: distributed RAM would
-    // cost more slices than it saves here.
+    // move it in time. A one-entry queue is a plain register. Deeper queues
+    // map to distributed RAM, which at four entries takes 32 DPR16X4 cells
+    // against 500 flip-flops and a 125-bit read mux.
     wire [SOURCES-1:0]     waiting;
     wire [SOURCES*128-1:0] head;
     wire [SOURCES-1:0]     dropped;
