@@ -540,8 +540,8 @@ Address              Operation   Effect
 
 A counter read returns the corrected value of a word with a correctable
 error and counts it in DROP_ECC_CORRECTED. A word with an uncorrectable
-error is returned as read and counted in DROP_ECC_UNCORRECTED, and its next
-update restarts both of its counters. A read of a word at or above the reset
+error returns 0 and is counted in DROP_ECC_UNCORRECTED, and its next update
+restarts both of its counters from the count it adds. A read of a word at or above the reset
 clear pointer returns 0. A read waits for a cycle in which no record needs
 the counter memory, at most 1,162 cycles plus the counter pipeline (the
 specification's host access section), and then finishes like any other
@@ -654,16 +654,27 @@ behind a register               before the reset takes effect (section 4.2).
 Commands sent back to back      Executed in order. A read after a write of the
                                 same address returns the written value, or
                                 the value after the write's side effect.
-Drop counter read and a         The read returns the value before the update
-record for the same counter     of that record. A later read returns it
-in one cycle                    after the update.
-Drop counter clear and a        The clear wins for the whole SA. The update
-record for the same SA in       of that record is lost, and records of the SA
-one cycle                       after that cycle are counted from 0.
-Drop counter clear during the   Answered 0x00 and does nothing, because every
-reset clear                     word not yet cleared already reads 0.
-Drop counter read during the    Returns 0 for a word at or above the clear
-reset clear                     pointer not updated since the release, else
-                                the count since the release. Never a count
-                                from before the reset or power-up contents.
+Drop counter read while         The read enters the counter pipeline in the
+records count it                first cycle in which no record is counted, and
+                                its answer holds every record that reached
+                                the counters before that cycle and none after
+                                it. A record in the same cycle goes first.
+DROP_COUNTER_CLEAR while        The SA's eight words are cleared in word order,
+records count on the SA         each in a cycle in which no record is counted.
+                                A record that reached the counters before the
+                                clear of its word is erased with it, a later
+                                one counts from zero. The write is answered
+                                after the eighth clear, so a later read sees
+                                the cleared words.
+Drop counter access during      Every word at or above the clear pointer reads
+the reset clear                 as zero. DROP_COUNTER_CLEAR is answered 0x00
+                                and does nothing.
+Record during the reset clear   A record for a word below the pointer counts
+                                normally and holds the clear for one cycle. A
+                                record for the word at the pointer counts from
+                                zero and its write moves the pointer on. A
+                                record for a word above the pointer would be
+                                zeroed by the clear later. None arrives, since
+                                the SA context grants no lookup during its own
+                                clear of the same length.
 ==============================  =============================================

@@ -2257,9 +2257,11 @@ are:
   reset.
 * An update's write-back takes the write port ahead of the clear, and p then
   waits for a free cycle.
-* A word that an update has written while it was at or above p is never
-  cleared afterwards, so no update during the clear is lost. drop_counters
-  records such words and the clear passes them without writing.
+* No update can reach a word at or above p. A record carries SA known only
+  after its SA's word 0 has been read, and the SA context grants no lookup
+  during its own reset clear, which starts in the same cycle and lasts as
+  long. Such an update would be zeroed when the clear reaches its word, and
+  the simulation model of drop_counters stops with an error if one occurs.
 * A host clear of one SA during the reset clear is answered 0x00 and does
   nothing.
 
