@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------------------
-# core_units.mk  SA context, classifier and drain unit benches
+# core_units.mk  SA context, classifier, drain and drop counter benches
 # ---------------------------------------------------------------------------
 
 UNITS_BUILD := build/mem/units
 
-.PHONY: test-sa-context test-inner-classifier test-decap-drain test-core-units
+.PHONY: test-sa-context test-inner-classifier test-decap-drain test-drop-counters test-core-units
 
-test-core-units: test-sa-context test-inner-classifier test-decap-drain
+test-core-units: test-sa-context test-inner-classifier test-decap-drain test-drop-counters
 
 # Both builds, then a planted fault that must be caught: the SA context
 # without its forwarding from the write stage, and the classifier without
@@ -52,3 +52,8 @@ test-decap-drain:
 	if tests/unit/run_unit.sh tb_decap_drain tests/unit/decap_drain/tb_decap_drain.v $(UNITS_BUILD)/drain_planted asic \
 	    $(UNITS_BUILD)/planted/decap_drain.v; then echo "decap_drain: planted check outside the run mode not caught"; exit 1; \
 	else echo "decap_drain: planted check outside the run mode caught"; fi
+
+# Both builds against the bench's reference, their outputs compared cycle
+# for cycle, with the listed misses of tests/known_misses.txt
+test-drop-counters:
+	tests/unit/drop_counters/run_drop_counters.sh $(UNITS_BUILD)/drop_counters
