@@ -386,6 +386,35 @@ module tb_drop_counters;
         end
     endtask
 
+    // Access that must be refused with the given status and read data 0
+    task window_access;
+        input        write;
+        input [13:0] address;
+        input [7:0]  status;
+        integer      wait_cycles;
+        begin
+            reg_address = address;
+            reg_write   = write;
+            reg_request = 1'b1;
+            wait_cycles = 0;
+            next;
+            while (!reg_done && wait_cycles < 5000) begin
+                next;
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!reg_done || reg_status !== status || reg_read_data !== 32'd0) begin
+                fail("counter window access answer");
+                if (errors <= 30)
+                    $display("      write %b address %h: status %h data %h, expected status %h",
+                             write, address, reg_status, reg_read_data, status);
+            end
+            reg_request = 1'b0;
+            reg_write   = 1'b0;
+            while (reg_done)
+                next;
+        end
+    endtask
+
     // Read one counter with no record in flight and expect an exact value
     task expect_counter;
         input [7:0]  sa;
@@ -783,6 +812,15 @@ module tb_drop_counters;
         expect_counter(8'd41, 4'd3, 32'd0);
 
         report_case("same_cycle");
+
+        // Writes and unaligned reads of the counter window
+        send_count(8'h10, 8'd45, 32'd9);
+        idle(6);
+        window_access(1'b1, {8'd45, 4'd0, 2'b00}, 8'h01);
+        window_access(1'b0, {8'd45, 4'd0, 2'b10}, 8'h02);
+        window_access(1'b1, {8'd45, 4'd0, 2'b01}, 8'h02);
+        expect_counter(8'd45, 4'd0, 32'd9);
+        report_case("window_access");
 
         // Read wait under a continuous counted stream
         longest_wait = 0;
