@@ -10,7 +10,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 import known_misses  # noqa: E402
 
 CASES = ["reset_clear", "reason_table", "sa_clear", "back_to_back", "count_wrap",
-         "same_cycle", "window_access", "read_wait", "ecc", "trigger", "random", "clear_above_pointer"]
+         "same_cycle_read", "same_cycle_clear", "window_access", "read_wait", "ecc",
+         "ecc_read", "trigger", "random", "clear_above_pointer"]
 
 if len(sys.argv) < 2:
     sys.exit("usage: check_cases.py LOG...")

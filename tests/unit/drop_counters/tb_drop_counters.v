@@ -9,8 +9,8 @@ module tb_drop_counters;
     // Register stages from record to delayed record and trigger bit
     localparam DELAY = 3;
 
-    // Longest wait of a host read in core cycles, request to answer
-    localparam READ_WAIT_BOUND = 16;
+    // Longest run of cycles that carry records
+    localparam LONGEST_RUN = 1165;
 
     localparam SOAK_CYCLES = 60000;
 
@@ -161,6 +161,23 @@ module tb_drop_counters;
     reg  [31:0]  watch_values [0:1023];
     integer      watch_count = 0;
 
+    reg          clear_request_before = 1'b0;
+    reg          reg_request_before = 1'b0;
+    reg          free_cycle;
+    reg  [7:0]   clear_target = 8'd0;
+    reg  [2:0]   clear_word = 3'd0;
+    integer      clear_words_left = 0;
+    reg          read_waiting = 1'b0;
+    reg          read_taken = 1'b0;
+    reg  [11:0]  read_counter = 12'd0;
+    reg  [31:0]  read_expected = 32'd0;
+    reg          clearing_before = 1'b1;
+    reg          release_pending = 1'b1;
+    reg          in_reset_clear = 1'b1;
+    integer      release_cycle = 0;
+    integer      clear_records = 0;
+    integer      clear_length = 0;
+
     reg  [37:0]  decoded;
     reg  [11:0]  counter_index;
     reg  [10:0]  word;
@@ -191,6 +208,15 @@ module tb_drop_counters;
                 injected[index] = 2'd0;
             expect_corrected   = 32'd0;
             expect_uncorrected = 32'd0;
+            release_pending    = 1'b1;
+            in_reset_clear     = 1'b1;
+            clear_records      = 0;
+            clear_request_before = 1'b0;
+            reg_request_before = 1'b0;
+            clearing_before    = 1'b1;
+            clear_words_left   = 0;
+            read_waiting       = 1'b0;
+            read_taken         = 1'b0;
         end else begin
             // Input of this edge
             predicted_match = 1'b0;
@@ -217,6 +243,50 @@ module tb_drop_counters;
                 if (predicted_match)
                     matches_expected = matches_expected + 1;
             end
+            // Host clear and host read take the cycles in which no record
+            // counts, the clear first. A clear erases its words in order, and
+            // a read returns the counter as of the cycle it enters. Neither
+            // can use the cycle in which its request arrives.
+            free_cycle = !(record_valid && counts(record));
+            if (clear_words_left > 0 && free_cycle) begin
+                reference[{clear_target, clear_word, 1'b0}] = 32'd0;
+                reference[{clear_target, clear_word, 1'b1}] = 32'd0;
+                clear_word       = clear_word + 3'd1;
+                clear_words_left = clear_words_left - 1;
+                free_cycle       = 1'b0;
+            end
+            if (clear_request && !clear_request_before && !clearing_before) begin
+                clear_target     = clear_sa;
+                clear_word       = 3'd0;
+                clear_words_left = 8;
+            end
+            if (read_waiting && free_cycle) begin
+                read_expected = reference[read_counter];
+                read_waiting  = 1'b0;
+                read_taken    = 1'b1;
+            end
+            if (reg_request && !reg_request_before && !reg_write && reg_address[1:0] == 2'b00) begin
+                read_counter = reg_address[13:2];
+                read_waiting = 1'b1;
+                read_taken   = 1'b0;
+            end
+
+            // Reset clear length
+            if (release_pending) begin
+                release_cycle   = cycle;
+                release_pending = 1'b0;
+            end
+            if (in_reset_clear && record_valid && counts(record))
+                clear_records = clear_records + 1;
+            if (in_reset_clear && !clearing) begin
+                in_reset_clear = 1'b0;
+                clear_length   = cycle - release_cycle + 1;
+                if (clear_length > 2048 + clear_records || (clear_records == 0 && clear_length != 2048)) begin
+                    fail("reset clear length");
+                    $display("      %0d cycles with %0d counted records", clear_length, clear_records);
+                end
+            end
+
             if (watch_active && reference[watch_index] != watch_values[watch_count - 1] &&
                 watch_count < 1024) begin
                 watch_values[watch_count] = reference[watch_index];
@@ -231,6 +301,9 @@ module tb_drop_counters;
             line_valid[0]  = record_valid;
             line_record[0] = record;
             line_match[0]  = record_valid && predicted_match;
+            clear_request_before = clear_request;
+            reg_request_before   = reg_request;
+            clearing_before      = clearing;
 
             // Outputs of this edge
             if (delayed_valid !== line_valid[DELAY-1])
@@ -342,8 +415,9 @@ module tb_drop_counters;
     integer     read_wait;
     integer     longest_wait = 0;
     reg         read_found;
+    reg         read_raw = 1'b0;
 
-    task host_read;
+    task host_read_start;
         input [7:0] sa;
         input [3:0] slot;
         begin
@@ -354,7 +428,23 @@ module tb_drop_counters;
             watch_values[0] = reference[{sa, slot}];
             watch_count  = 1;
             watch_active = 1'b1;
-            read_wait    = 0;
+        end
+    endtask
+
+    task host_read;
+        input [7:0] sa;
+        input [3:0] slot;
+        begin
+            host_read_start(sa, slot);
+            host_read_finish(sa, slot);
+        end
+    endtask
+
+    task host_read_finish;
+        input [7:0] sa;
+        input [3:0] slot;
+        begin
+            read_wait = 0;
             next;
             read_wait = 1;
             while (!reg_done && read_wait < 5000) begin
@@ -372,13 +462,20 @@ module tb_drop_counters;
                     read_found = 1'b1;
             if (!reg_done) begin
                 fail("host read not answered");
+            end else if (!read_taken) begin
+                fail("host read answered before a free cycle");
             end else if (read_status !== 8'h00) begin
                 fail("host read answered with a nonzero status");
-            end else if (!read_found) begin
+            end else if (!read_found && !read_raw) begin
                 fail("host read value is none of the counter's values");
                 if (errors <= 30)
                     $display("      SA %0d slot %0d read %h, reference %h", sa, slot, read_value,
                              reference[{sa, slot}]);
+            end else if (read_value !== read_expected && !read_raw) begin
+                fail("host read value differs from the counter in its cycle");
+                if (errors <= 30)
+                    $display("      SA %0d slot %0d read %h, expected %h", sa, slot, read_value,
+                             read_expected);
             end
             reg_request = 1'b0;
             while (reg_done)
@@ -447,18 +544,23 @@ module tb_drop_counters;
         end
     endtask
 
-    // Host clear of one SA. The counters are zeroed in the reference when
-    // the answer comes, unless the request met the reset clear.
+    // Host clear of one SA. The reference is cleared by the checker in the
+    // cycle the request arrives.
     reg clear_effect;
 
-    task host_clear;
+    task host_clear_start;
         input [7:0] sa;
-        integer     wait_cycles;
         begin
             clear_sa      = sa;
             clear_request = 1'b1;
             clear_effect  = !clearing;
-            wait_cycles   = 0;
+        end
+    endtask
+
+    task host_clear_finish;
+        integer wait_cycles;
+        begin
+            wait_cycles = 0;
             next;
             while (!clear_done && wait_cycles < 5000) begin
                 next;
@@ -466,12 +568,17 @@ module tb_drop_counters;
             end
             if (!clear_done)
                 fail("host clear not answered");
-            if (clear_effect)
-                for (index = 0; index < 16; index = index + 1)
-                    reference[{sa, index[3:0]}] = 32'd0;
             clear_request = 1'b0;
             while (clear_done)
                 next;
+        end
+    endtask
+
+    task host_clear;
+        input [7:0] sa;
+        begin
+            host_clear_start(sa);
+            host_clear_finish;
         end
     endtask
 
@@ -562,9 +669,7 @@ module tb_drop_counters;
     // ------------------------------------------------------------------------
 
     integer kind, status, sa, slot, spacing, pattern, step, count, position;
-    integer first_errors, stream_cycles;
-    reg     avoid_active = 1'b0;
-    reg [7:0] avoid_sa = 8'd0;
+    integer first_errors, stream_cycles, quiet_wait;
     reg [31:0] amount, total;
     reg [15:0] pair;
     reg        random_known;
@@ -784,34 +889,64 @@ module tb_drop_counters;
         // Host access against records
         // ====================================================================
         // A read requested in the cycle of a record on the same counter
+        // returns the value after that record
         send_count(8'h10, 8'd40, 32'd10);
         idle(6);
+        host_read_start(8'd40, 4'd0);
         record_valid = 1'b1;
         record = make_record(8'h10, 8'h00, 8'd40, 4'd5, 1'b1, 16'd7, 16'd0, 32'd1, 32'd1);
-        reg_address = {8'd40, 4'd0, 2'b00};
-        reg_request = 1'b1;
         next;
         record_valid = 1'b0;
-        host_read(8'd40, 4'd0);
-        if (read_value !== 32'd17)
-            fail("read meeting a record does not include it");
+        host_read_finish(8'd40, 4'd0);
+        if (read_value !== 32'd17) begin
+            fail("read meeting a record in its cycle");
+            $display("      SA 40 slot 0 read %0d, expected 17", read_value);
+        end
+        expect_counter(8'd40, 4'd0, 32'd17);
+        host_clear(8'd40);
+        idle(2);
+        report_case("same_cycle_read");
 
-        // A clear requested in the cycle of a record on the same SA
+        // A clear requested in the cycle of a record on the same SA erases
+        // it. Of the records that follow, those counted before their word is
+        // cleared are erased and the rest count from 0.
         send_count(8'h10, 8'd41, 32'd10);
         send(8'h03, 8'h07, 8'd41, 4'd5, 1'b1, 16'd0, 16'd0);
+        send(8'h14, 8'h00, 8'd41, 4'd5, 1'b1, 16'd0, 16'd0);
+        send(8'h01, 8'h16, 8'd41, 4'd5, 1'b1, 16'd0, 16'd0);
         idle(6);
+        host_clear_start(8'd41);
         record_valid = 1'b1;
         record = make_record(8'h10, 8'h00, 8'd41, 4'd5, 1'b1, 16'd7, 16'd0, 32'd1, 32'd1);
-        clear_sa = 8'd41;
-        clear_request = 1'b1;
+        next;
+        record = make_record(8'h14, 8'h00, 8'd41, 4'd5, 1'b1, 16'd0, 16'd0, 32'd2, 32'd2);
         next;
         record_valid = 1'b0;
-        host_clear(8'd41);
+        next;
+        record_valid = 1'b1;
+        record = make_record(8'h11, 8'h00, 8'd41, 4'd5, 1'b1, 16'd5, 16'd0, 32'd3, 32'd3);
+        next;
+        record = make_record(8'h01, 8'h16, 8'd41, 4'd5, 1'b1, 16'd0, 16'd0, 32'd4, 32'd4);
+        next;
+        record_valid = 1'b0;
+        next;
+        next;
+        next;
+        record_valid = 1'b1;
+        record = make_record(8'h01, 8'h16, 8'd41, 4'd5, 1'b1, 16'd0, 16'd0, 32'd5, 32'd5);
+        next;
+        record_valid = 1'b0;
+        host_clear_finish;
         idle(6);
-        expect_counter(8'd41, 4'd0, 32'd0);
+        expect_counter(8'd41, 4'd0, 32'd5);
+        expect_counter(8'd41, 4'd1, 32'd0);
         expect_counter(8'd41, 4'd3, 32'd0);
+        expect_counter(8'd41, 4'd6, 32'd1);
 
-        report_case("same_cycle");
+        // Later cases start from equal counters whatever the outcome
+        host_clear(8'd41);
+        idle(2);
+        report_case("same_cycle_clear");
 
         // Writes and unaligned reads of the counter window
         send_count(8'h10, 8'd45, 32'd9);
@@ -822,11 +957,14 @@ module tb_drop_counters;
         expect_counter(8'd45, 4'd0, 32'd9);
         report_case("window_access");
 
-        // Read wait under a continuous counted stream
+        // Read wait under the longest run of counted records, with reads
+        // requested from its first cycle
+        host_read(8'd42, 4'd1);
+        quiet_wait = read_wait;
         longest_wait = 0;
         fork
             begin
-                for (stream_cycles = 0; stream_cycles < 400; stream_cycles = stream_cycles + 1) begin
+                for (stream_cycles = 0; stream_cycles < LONGEST_RUN; stream_cycles = stream_cycles + 1) begin
                     record_valid = 1'b1;
                     record = make_record(8'h14, 8'h00, 8'd42 + (stream_cycles % 3), 4'd5, 1'b1,
                                          16'd0, 16'd0, stream_cycles, stream_cycles);
@@ -835,15 +973,14 @@ module tb_drop_counters;
                 record_valid = 1'b0;
             end
             begin
-                idle(5);
-                for (count = 0; count < 8; count = count + 1)
+                for (count = 0; count < 4; count = count + 1)
                     host_read(8'd42 + (count % 3), 4'd1);
             end
         join
-        if (longest_wait > READ_WAIT_BOUND) begin
-            fail("host read wait above the bound under a continuous stream");
-            $display("      longest wait %0d cycles", longest_wait);
-        end
+        $display("drop_counters: read wait %0d cycles unloaded, %0d under a run of %0d records",
+                 quiet_wait, longest_wait, LONGEST_RUN);
+        if (longest_wait > LONGEST_RUN + DELAY + quiet_wait)
+            fail("host read wait above the bound");
         idle(6);
         compare_sa(8'd42);
         compare_sa(8'd43);
@@ -906,6 +1043,64 @@ module tb_drop_counters;
         if (expect_corrected != 32'd3 || expect_uncorrected != 32'd2)
             fail("injections did not all land");
         report_case("ecc");
+
+        // Host reads of a correctable word: corrected value, counted each
+        // time, and the next update writes the word back corrected
+        send(8'h03, 8'h06, 8'd52, 4'd4, 1'b1, 16'd0, 16'd0);
+        send(8'h03, 8'h06, 8'd52, 4'd4, 1'b1, 16'd0, 16'd0);
+        idle(8);
+        arm_injection({8'd52, 3'd1}, 72'd1 << 33, 2'd1);
+        send(8'h03, 8'h06, 8'd52, 4'd4, 1'b1, 16'd0, 16'd0);
+        idle(8);
+        expect_counter(8'd52, 4'd3, 32'd0);
+        expect_corrected = expect_corrected + 1;
+        expect_counter(8'd52, 4'd3, 32'd0);
+        expect_corrected = expect_corrected + 1;
+        expect_counter(8'd52, 4'd2, 32'd3);
+        expect_corrected = expect_corrected + 1;
+        idle(2);
+        check_ecc_counts;
+        send(8'h03, 8'h07, 8'd52, 4'd4, 1'b1, 16'd0, 16'd0);
+        idle(8);
+        expect_counter(8'd52, 4'd2, 32'd3);
+        expect_counter(8'd52, 4'd3, 32'd1);
+        idle(2);
+        check_ecc_counts;
+
+        // Host reads of an uncorrectable word return it as read, counted,
+        // and the next update restarts both counters
+        send_count(8'h10, 8'd53, 32'h100);
+        send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
+        send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
+        send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
+        send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
+        idle(8);
+        arm_injection({8'd53, 3'd0}, (72'd1 << 3) | (72'd1 << 40), 2'd2);
+        send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
+        idle(8);
+        read_raw = 1'b1;
+        host_read(8'd53, 4'd0);
+        expect_uncorrected = expect_uncorrected + 1;
+        if (read_value !== 32'h108) begin
+            fail("uncorrectable word not returned as read");
+            $display("      SA 53 slot 0 read %h, stored %h", read_value, 32'h108);
+        end
+        host_read(8'd53, 4'd1);
+        expect_uncorrected = expect_uncorrected + 1;
+        if (read_value !== 32'h105) begin
+            fail("uncorrectable word not returned as read");
+            $display("      SA 53 slot 1 read %h, stored %h", read_value, 32'h105);
+        end
+        read_raw = 1'b0;
+        idle(2);
+        check_ecc_counts;
+        send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
+        idle(8);
+        expect_counter(8'd53, 4'd0, 32'd0);
+        expect_counter(8'd53, 4'd1, 32'd1);
+        idle(2);
+        check_ecc_counts;
+        report_case("ecc_read");
 
         // ====================================================================
         // Counter trigger
@@ -996,8 +1191,6 @@ module tb_drop_counters;
                         random_known = ({$random(seed)} % 16) != 0;
                         random_port  = (({$random(seed)} % 32) == 0) ? 4'd15 : {$random(seed)} % 8;
                         sa           = {$random(seed)} % 8;
-                        if (avoid_active && sa == avoid_sa)
-                            sa = (sa + 1) % 8;
                         amount       = ({$random(seed)} % 8 == 0) ? $random(seed) : {$random(seed)} % 4;
                         record_valid = 1'b1;
                         record = make_record(pair[15:8], pair[7:0], sa, random_port, random_known,
@@ -1011,13 +1204,8 @@ module tb_drop_counters;
             end
             begin
                 for (count = 0; count < 2000; count = count + 1) begin
-                    if (count % 50 == 49) begin
-                        avoid_sa     = {$random(seed)} % 8;
-                        avoid_active = 1'b1;
-                        idle(DELAY + 3);
-                        host_clear(avoid_sa);
-                        avoid_active = 1'b0;
-                    end
+                    if (count % 50 == 49)
+                        host_clear({$random(seed)} % 8);
                     host_read({$random(seed)} % 8, {$random(seed)} % 16);
                     idle({$random(seed)} % 4);
                 end
