@@ -155,12 +155,6 @@ module tb_drop_counters;
     integer      matches_expected = 0;
     integer      stage, index;
 
-    // Host read window: every value the read counter takes while it waits
-    reg          watch_active = 1'b0;
-    reg  [11:0]  watch_index = 12'd0;
-    reg  [31:0]  watch_values [0:1023];
-    integer      watch_count = 0;
-
     reg          clear_request_before = 1'b0;
     reg          reg_request_before = 1'b0;
     reg          free_cycle;
@@ -251,6 +245,7 @@ module tb_drop_counters;
             if (clear_words_left > 0 && free_cycle) begin
                 reference[{clear_target, clear_word, 1'b0}] = 32'd0;
                 reference[{clear_target, clear_word, 1'b1}] = 32'd0;
+                injected[{clear_target, clear_word}] = 2'd0;
                 clear_word       = clear_word + 3'd1;
                 clear_words_left = clear_words_left - 1;
                 free_cycle       = 1'b0;
@@ -285,12 +280,6 @@ module tb_drop_counters;
                     fail("reset clear length");
                     $display("      %0d cycles with %0d counted records", clear_length, clear_records);
                 end
-            end
-
-            if (watch_active && reference[watch_index] != watch_values[watch_count - 1] &&
-                watch_count < 1024) begin
-                watch_values[watch_count] = reference[watch_index];
-                watch_count = watch_count + 1;
             end
 
             for (stage = DELAY - 1; stage > 0; stage = stage - 1) begin
@@ -408,13 +397,12 @@ module tb_drop_counters;
         end
     endtask
 
-    // Host read of one counter. The answer must be one of the values the
-    // counter held between the request and the answer.
+    // Host read of one counter, checked against the reference value of the
+    // cycle in which the read enters
     reg  [31:0] read_value;
     reg  [7:0]  read_status;
     integer     read_wait;
     integer     longest_wait = 0;
-    reg         read_found;
     reg         read_raw = 1'b0;
 
     task host_read_start;
@@ -424,10 +412,6 @@ module tb_drop_counters;
             reg_address  = {sa, slot, 2'b00};
             reg_write    = 1'b0;
             reg_request  = 1'b1;
-            watch_index  = {sa, slot};
-            watch_values[0] = reference[{sa, slot}];
-            watch_count  = 1;
-            watch_active = 1'b1;
         end
     endtask
 
@@ -451,26 +435,16 @@ module tb_drop_counters;
                 next;
                 read_wait = read_wait + 1;
             end
-            watch_active = 1'b0;
             read_value   = reg_read_data;
             read_status  = reg_status;
             if (read_wait > longest_wait)
                 longest_wait = read_wait;
-            read_found = 1'b0;
-            for (index = 0; index < watch_count; index = index + 1)
-                if (watch_values[index] === read_value)
-                    read_found = 1'b1;
             if (!reg_done) begin
                 fail("host read not answered");
             end else if (!read_taken) begin
                 fail("host read answered before a free cycle");
             end else if (read_status !== 8'h00) begin
                 fail("host read answered with a nonzero status");
-            end else if (!read_found && !read_raw) begin
-                fail("host read value is none of the counter's values");
-                if (errors <= 30)
-                    $display("      SA %0d slot %0d read %h, reference %h", sa, slot, read_value,
-                             reference[{sa, slot}]);
             end else if (read_value !== read_expected && !read_raw) begin
                 fail("host read value differs from the counter in its cycle");
                 if (errors <= 30)
@@ -670,7 +644,7 @@ module tb_drop_counters;
 
     integer kind, status, sa, slot, spacing, pattern, step, count, position;
     integer first_errors, stream_cycles, quiet_wait;
-    reg [31:0] amount, total;
+    reg [31:0] amount;
     reg [15:0] pair;
     reg        random_known;
     reg [3:0]  random_port;
@@ -798,7 +772,9 @@ module tb_drop_counters;
         compare_sa(8'd77);
         report_case("reason_table");
 
-        // Host clear of every SA
+        // ====================================================================
+        // SA clears
+        // ====================================================================
         for (sa = 0; sa < 256; sa = sa + 1)
             host_clear(sa);
         idle(2);
@@ -815,7 +791,6 @@ module tb_drop_counters;
         // two SAs, two words of one SA, and A A B A
         for (spacing = 0; spacing <= 4; spacing = spacing + 1) begin
             for (pattern = 0; pattern < 5; pattern = pattern + 1) begin
-                total = 32'd0;
                 set_trigger(9'h100, 32'h00070000, reference[{8'd10 + pattern, 4'd0}] + 32'd4 + spacing);
                 idle(2);
                 for (step = 0; step < 8; step = step + 1) begin
