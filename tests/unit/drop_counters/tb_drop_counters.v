@@ -1190,6 +1190,8 @@ module tb_drop_counters;
         compare_all;
         check_ecc_counts;
         report_case("random");
+        $display("drop_counters: %0d cycles, %0d counted records, %0d trigger matches, ECC %0d corrected %0d uncorrectable, %0d errors",
+                 cycle, records_counted, matches_expected, ecc_corrected, ecc_uncorrected, errors);
 
         // ====================================================================
         // Records above the clear pointer
@@ -1217,8 +1219,6 @@ module tb_drop_counters;
         // ====================================================================
         // End
         // ====================================================================
-        $display("drop_counters: %0d cycles, %0d counted records, %0d trigger matches, longest read wait %0d, ECC %0d corrected %0d uncorrectable, %0d errors",
-                 cycle, records_counted, matches_expected, longest_wait, ecc_corrected, ecc_uncorrected, errors);
         $fclose(trace);
         if (errors != 0)
             $display("RESULT FAIL");
