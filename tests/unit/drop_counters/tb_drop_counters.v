@@ -1042,8 +1042,8 @@ module tb_drop_counters;
         idle(2);
         check_ecc_counts;
 
-        // Host reads of an uncorrectable word return it as read, counted,
-        // and the next update restarts both counters
+        // Host reads of an uncorrectable word return 0, counted, and the
+        // next update restarts both counters
         send_count(8'h10, 8'd53, 32'h100);
         send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
         send(8'h14, 8'h00, 8'd53, 4'd5, 1'b1, 16'd0, 16'd0);
@@ -1056,14 +1056,14 @@ module tb_drop_counters;
         read_raw = 1'b1;
         host_read(8'd53, 4'd0);
         expect_uncorrected = expect_uncorrected + 1;
-        if (read_value !== 32'h108) begin
-            fail("uncorrectable word not returned as read");
+        if (read_value !== 32'h0) begin
+            fail("uncorrectable word not read as 0");
             $display("      SA 53 slot 0 read %h, stored %h", read_value, 32'h108);
         end
         host_read(8'd53, 4'd1);
         expect_uncorrected = expect_uncorrected + 1;
-        if (read_value !== 32'h105) begin
-            fail("uncorrectable word not returned as read");
+        if (read_value !== 32'h0) begin
+            fail("uncorrectable word not read as 0");
             $display("      SA 53 slot 1 read %h, stored %h", read_value, 32'h105);
         end
         read_raw = 1'b0;
