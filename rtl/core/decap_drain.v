@@ -16,6 +16,7 @@ module decap_drain (
     // Slot metadata, slot k in bits [k*W +: W]
     input  wire [10:0]  walk_length,
     input  wire [3:0]   walk_next,
+    input  wire [10:0]  walk_offset,
     output wire [3:0]   skip_address,
     input  wire [3:0]   skip_next,
     output wire [3:0]   follow_slot,
@@ -50,6 +51,7 @@ module decap_drain (
     output reg  [15:0]  lost_length,
     output reg          sent_valid,
     output reg          malformed_valid,
+    output reg  [1:0]   malformed_reason,
 
     // Segments to the realigner
     output wire         segment_valid,
@@ -71,6 +73,13 @@ module decap_drain (
     localparam [1:0] MODE_SKIP = 2'd3;
 
     localparam [15:0] IPV4_MINIMUM = 16'd20;
+    localparam [15:0] IPV4_MAXIMUM = 16'd1500;
+    localparam [15:0] IPV6_MAXIMUM = 16'd1460;
+
+    // Drop reasons of a packet start, as offsets from status 0x1A
+    localparam [1:0] REASON_MALFORMED = 2'd0;
+    localparam [1:0] REASON_OFFSET    = 2'd1;
+    localparam [1:0] REASON_LARGE     = 2'd2;
 
     // ------------------------------------------------------------------------
     // State
@@ -109,13 +118,20 @@ module decap_drain (
     reg  [3:0]  skip_left;
     reg  [3:0]  successor;
     reg  [10:0] successor_length;
+    reg  [10:0] successor_offset;
     reg  [1:0]  follow;
 
-    // Room from the next packet start to the chain end, also less the
-    // 40 bytes of an IPv6 header, and the start moved past such a header
-    reg  [15:0] room;
-    reg  [15:0] room_ipv6;
-    reg         room_ipv6_valid;
+    // Lengths that a packet from the next start may have. It may end in
+    // the current payload (limit), or run on with exactly the successor's
+    // block offset left (target), and both are capped at the largest
+    // packet. The IPv6 forms are less its 40-byte header.
+    reg  [15:0] limit;
+    reg  [15:0] limit_ipv6;
+    reg         limit_ipv6_valid;
+    reg  [15:0] target;
+    reg  [15:0] target_ipv6;
+    reg         target_fits;
+    reg         target_ipv6_fits;
     reg         room_ready;
     reg  [15:0] start_ipv6;
     reg  [15:0] start_rebased;
@@ -198,21 +214,29 @@ module decap_drain (
     reg  [7:0]  lane_ipv6;
     reg  [4:0]  ipv4_valid_at;
     reg  [4:0]  ipv4_fits_at;
+    reg  [4:0]  ipv4_match_at;
+    reg  [4:0]  ipv4_large_at;
     reg  [2:0]  ipv6_fits_at;
+    reg  [2:0]  ipv6_match_at;
+    reg  [2:0]  ipv6_large_at;
     reg  [3:0]  pair_valid_at;
     reg  [3:0]  pair_fits_at;
     reg  [15:0] pair;
     integer     lane;
 
-    wire        fetch_bound_valid = !fetch_ipv6 || room_ipv6_valid;
+    wire        fetch_bound_valid = !fetch_ipv6 || limit_ipv6_valid;
 
-    // Lengths at bytes 0 to 3 are tested against the fetch bound during a
-    // fetch and against the room otherwise, so one comparison serves both.
-    // A length fits when the bound is not below it. That is written as a
-    // less-than, which maps to the carry chain alone, because a
+    // Lengths at bytes 0 to 3 are tested against the fetch bounds during a
+    // fetch and against the IPv4 bounds otherwise, so one comparison serves
+    // both. A length fits when the bound is not below it. That is written as
+    // a less-than, which maps to the carry chain alone, because a
     // less-or-equal adds a 16-bit equality test in LUTs beside the chain.
-    wire [15:0] low_bound         = (fetch && fetch_ipv6) ? room_ipv6 : room;
+    wire        low_ipv6   = fetch && fetch_ipv6;
+    wire [15:0] low_limit  = low_ipv6 ? limit_ipv6 : limit;
+    wire [15:0] low_target = low_ipv6 ? target_ipv6 : target;
     reg  [3:0]  low_fits_at;
+    reg  [3:0]  low_match_at;
+    reg  [3:0]  low_large_at;
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
@@ -222,16 +246,22 @@ module decap_drain (
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
-            low_fits_at[lane] = !(low_bound < pair);
+            low_fits_at[lane]  = !(low_limit < pair);
+            low_match_at[lane] = (pair == low_target);
+            low_large_at[lane] = low_ipv6 ? (pair > IPV6_MAXIMUM) : (pair > IPV4_MAXIMUM);
         end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
             ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
-            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(room < pair);
+            ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(limit < pair);
+            ipv4_match_at[lane] = (lane < 2) ? low_match_at[lane + 2] : (pair == target);
+            ipv4_large_at[lane] = (lane < 2) ? low_large_at[lane + 2] : (pair > IPV4_MAXIMUM);
         end
         for (lane = 0; lane < 3; lane = lane + 1) begin
             pair = word_data[31 - 8*lane -: 16];
-            ipv6_fits_at[lane]  = room_ipv6_valid && !(room_ipv6 < pair);
+            ipv6_fits_at[lane]  = limit_ipv6_valid && !(limit_ipv6 < pair);
+            ipv6_match_at[lane] = (pair == target_ipv6);
+            ipv6_large_at[lane] = (pair > IPV6_MAXIMUM);
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
@@ -242,7 +272,9 @@ module decap_drain (
 
     wire [15:0] joined        = {fetch_high, word_data[63:56]};
     wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
-    wire        joined_fits   = fetch_bound_valid && !(low_bound < joined);
+    wire        joined_fits   = fetch_bound_valid && !(low_limit < joined);
+    wire        joined_match  = (joined == low_target);
+    wire        joined_large  = fetch_ipv6 ? (joined > IPV6_MAXIMUM) : (joined > IPV4_MAXIMUM);
 
     // One-hot lanes, and per lane whether the whole length is in the word
     wire [7:0]  start_select = 8'd1 << start_lane;
@@ -250,26 +282,81 @@ module decap_drain (
     wire [7:0]  ipv4_whole   = last_word ? 8'b0000_0001 : 8'b0001_1111;
     wire [7:0]  ipv6_whole   = last_word ? 8'b0000_0000 : 8'b0000_0111;
 
-    // Outcome of a packet start at each lane, then selected
+    // Outcome of a packet start at each lane, then selected. A length is
+    // sent when it ends in the payload, or runs on with exactly the held
+    // successor's block offset left. Otherwise it is dropped when it is
+    // above the largest packet or the successor is held, and else lost or
+    // waited on. The register terms are folded in ahead of the select.
+    wire        held = (follow == FOLLOW_HELD);
+
+    function [2:0] outcome;
+        input fits;
+        input match;
+        input above;
+        input match_fits;
+        begin
+            outcome[0] = fits || (match && match_fits);
+            outcome[1] = above || (!fits && !match && held);
+            outcome[2] = !above && !fits && (match ? !match_fits : !held);
+        end
+    endfunction
+
+    reg  [2:0]  ipv4_outcome [0:4];
+    reg  [2:0]  ipv6_outcome [0:2];
+    reg  [7:0]  send_at;
+    reg  [7:0]  drop_at;
+    reg  [7:0]  short_at;
+    reg  [7:0]  large_at;
+
     wire [7:0]  known_ipv4   = lane_ipv4 & ipv4_whole;
     wire [7:0]  known_ipv6   = lane_ipv6 & ipv6_whole;
-    wire [7:0]  send_at      = (known_ipv4 & {3'd0, ipv4_valid_at & ipv4_fits_at}) |
-                               (known_ipv6 & {5'd0, ipv6_fits_at});
     wire [7:0]  invalid_at   = known_ipv4 & {3'd0, ~ipv4_valid_at};
-    wire [7:0]  short_at     = (known_ipv4 & {3'd0, ipv4_valid_at & ~ipv4_fits_at}) |
-                               (known_ipv6 & {5'd0, ~ipv6_fits_at});
     wire [7:0]  deferred_at  = (lane_ipv4 & ~ipv4_whole) | (lane_ipv6 & ~ipv6_whole);
     wire [7:0]  stop_at      = lane_pad | ~(lane_pad | lane_ipv4 | lane_ipv6) | invalid_at;
 
-    wire        version_ipv6 = |(start_select & lane_ipv6);
+    always @(*) begin
+        for (lane = 0; lane < 5; lane = lane + 1)
+            ipv4_outcome[lane] = outcome(ipv4_fits_at[lane], ipv4_match_at[lane], ipv4_large_at[lane],
+                                         target_fits);
+        for (lane = 0; lane < 3; lane = lane + 1)
+            ipv6_outcome[lane] = outcome(ipv6_fits_at[lane], ipv6_match_at[lane], ipv6_large_at[lane],
+                                         target_ipv6_fits);
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            send_at[lane]  = 1'b0;
+            drop_at[lane]  = 1'b0;
+            short_at[lane] = 1'b0;
+            large_at[lane] = 1'b0;
+            if (lane < 5 && known_ipv4[lane] && ipv4_valid_at[lane]) begin
+                send_at[lane]  = ipv4_outcome[lane][0];
+                drop_at[lane]  = ipv4_outcome[lane][1];
+                short_at[lane] = ipv4_outcome[lane][2];
+                large_at[lane] = ipv4_large_at[lane];
+            end
+            if (lane < 3 && known_ipv6[lane]) begin
+                send_at[lane]  = ipv6_outcome[lane][0];
+                drop_at[lane]  = ipv6_outcome[lane][1];
+                short_at[lane] = ipv6_outcome[lane][2];
+                large_at[lane] = ipv6_large_at[lane];
+            end
+        end
+    end
+
+    wire        version_ipv6   = |(start_select & lane_ipv6);
+    wire        version_known  = |(start_select & (lane_ipv4 | lane_ipv6));
     wire        start_send     = |(start_select & send_at);
+    wire        start_drop     = |(start_select & drop_at);
     wire        start_short    = |(start_select & short_at);
+    wire        start_large    = |(start_select & large_at);
     wire        start_deferred = |(start_select & deferred_at);
     wire        start_stop     = |(start_select & stop_at);
     wire        start_pad      = |(start_select & lane_pad);
 
     wire        fetch_valid  = fetch_have_high ? joined_valid : |(fetch_select & pair_valid_at);
     wire        fetch_fits   = fetch_have_high ? joined_fits  : |(fetch_select & pair_fits_at);
+    wire        fetch_match  = fetch_have_high ? joined_match : |(fetch_select & low_match_at);
+    wire        fetch_large  = fetch_have_high ? joined_large : |(fetch_select & low_large_at);
+    wire [2:0]  fetch_result = outcome(fetch_fits, fetch_match, fetch_large,
+                                       fetch_ipv6 ? target_ipv6_fits : target_fits);
 
     // Length value for the start update, through a byte rotator off the
     // decision path
@@ -296,9 +383,12 @@ module decap_drain (
     wire        fetch_decide      = fetch && fetch_complete;
     wire        parse_known       = parse_here && start_send;
     wire        parse_deferred    = parse_here && start_deferred;
-    wire        decide_send       = parse_known || (fetch_decide && fetch_valid && fetch_fits);
-    wire        decide_short      = (parse_here && start_short) || (fetch_decide && fetch_valid && !fetch_fits);
+    wire        decide_send       = parse_known || (fetch_decide && fetch_valid && fetch_result[0]);
     wire        decide_malformed  = (parse_here && start_stop && !start_pad) || (fetch_decide && !fetch_valid);
+    wire        decide_over       = (parse_here && start_drop) || (fetch_decide && fetch_valid && fetch_result[1]);
+    wire        decide_short      = (parse_here && start_short) || (fetch_decide && fetch_valid && fetch_result[2]);
+    wire        decide_large      = fetch ? fetch_large : start_large;
+    wire        decide_drop       = decide_malformed || decide_over;
     wire        decide_lost       = decide_short && (chain_end == FOLLOW_LOST);
     wire        decide_wait       = decide_short && (chain_end != FOLLOW_LOST);
 
@@ -321,7 +411,7 @@ module decap_drain (
 
     // The slot ends with this word
     wire        body_slot_end = body_last && last_word && (end_lane == 4'd4);
-    wire        slot_done     = body_slot_end || (parse_here && start_stop) || decide_malformed;
+    wire        slot_done     = body_slot_end || (parse_here && start_stop) || decide_drop;
 
     wire        word_error = fixed_valid && fixed_error;
 
@@ -407,6 +497,7 @@ module decap_drain (
             lost_length     <= 16'd0;
             sent_valid      <= 1'b0;
             malformed_valid <= 1'b0;
+            malformed_reason <= REASON_MALFORMED;
         end else if (clock_enable) begin
             release_valid   <= 1'b0;
             wait_valid      <= 1'b0;
@@ -421,7 +512,9 @@ module decap_drain (
             wait_position   <= start[10:0];
             wait_block      <= !chain_changed;
             lost_slot       <= slot;
-            lost_length     <= fetch_lost ? 16'd0 : packet_length;
+            lost_length     <= (fetch_lost || (!fetch && !version_known)) ? 16'd0 : packet_length;
+            malformed_reason <= decide_malformed ? REASON_MALFORMED :
+                                decide_large     ? REASON_LARGE : REASON_OFFSET;
 
             if (read_enable)
                 address <= next_address;
@@ -511,7 +604,7 @@ module decap_drain (
                         if (decide_lost || fetch_lost)
                             lost_valid <= 1'b1;
 
-                        if (decide_malformed)
+                        if (decide_drop)
                             malformed_valid <= 1'b1;
 
                         // Move to the successor in mid-packet
@@ -570,6 +663,7 @@ module decap_drain (
             chain_hops       <= 4'd0;
             successor        <= 4'd0;
             successor_length <= 11'd0;
+            successor_offset <= 11'd0;
             follow           <= FOLLOW_LOST;
             length           <= 11'd0;
         end else if (clock_enable) begin
@@ -585,8 +679,10 @@ module decap_drain (
                     successor <= walk_next;
                     follow    <= walk_follow;
                 end
-                if (walk_hops == 4'd1)
+                if (walk_hops == 4'd1) begin
                     successor_length <= walk_length;
+                    successor_offset <= walk_offset;
+                end
 
                 if (walk_follow == FOLLOW_HELD && walk_hops != 4'd15) begin
                     walk_slot  <= walk_next;
@@ -629,22 +725,35 @@ module decap_drain (
     // Room for the next packet
     // ------------------------------------------------------------------------
 
-    wire [15:0] room_next = chain_total - start;
+    wire [15:0] room_next   = chain_total - start;
+    wire [15:0] limit_next  = {5'd0, length} - start;
+    wire [15:0] target_next = limit_next + {5'd0, successor_offset};
+    wire        limit_large = (limit_next > IPV4_MAXIMUM);
+    wire        target_held = (follow == FOLLOW_HELD) && !(target_next > IPV4_MAXIMUM) &&
+                              !(room_next < target_next);
 
     always @(posedge clk) begin
         if (reset) begin
-            room            <= 16'd0;
-            room_ipv6       <= 16'd0;
-            room_ipv6_valid <= 1'b0;
+            limit            <= 16'd0;
+            limit_ipv6       <= 16'd0;
+            limit_ipv6_valid <= 1'b0;
+            target           <= 16'd0;
+            target_ipv6      <= 16'd0;
+            target_fits      <= 1'b0;
+            target_ipv6_fits <= 1'b0;
             room_ready      <= 1'b0;
             start_ipv6      <= 16'd0;
             start_rebased   <= 16'd0;
             start_ipv6_rebased <= 16'd0;
             moved           <= 1'b0;
         end else if (clock_enable) begin
-            room            <= room_next;
-            room_ipv6       <= room_next - 16'd40;
-            room_ipv6_valid <= (room_next >= 16'd40);
+            limit            <= limit_large ? IPV4_MAXIMUM : limit_next;
+            limit_ipv6       <= limit_large ? IPV6_MAXIMUM : limit_next - 16'd40;
+            limit_ipv6_valid <= (limit_next >= 16'd40);
+            target           <= target_next;
+            target_ipv6      <= target_next - 16'd40;
+            target_fits      <= target_held;
+            target_ipv6_fits <= target_held && (target_next >= 16'd40);
             start_ipv6      <= start + 16'd40;
             start_rebased   <= start - {5'd0, length};
             start_ipv6_rebased <= start + 16'd40 - {5'd0, length};

@@ -239,6 +239,7 @@ module decap_lane #(
 
     wire [10:0]  walk_length;
     wire [3:0]   walk_next;
+    wire [10:0]  walk_offset;
     wire [3:0]   skip_address;
     wire [3:0]   skip_next;
     wire [3:0]   follow_slot;
@@ -259,6 +260,7 @@ module decap_lane #(
     wire [15:0]  lost_length;
     wire         sent_valid;
     wire         malformed_valid;
+    wire [1:0]   malformed_reason;
     wire [4:0]   slots_in_use;
 
     decap_window #(
@@ -305,6 +307,7 @@ module decap_lane #(
         .requests_idle    (requests_idle),
         .walk_length      (walk_length),
         .walk_next        (walk_next),
+        .walk_offset      (walk_offset),
         .skip_address     (skip_address),
         .skip_next        (skip_next),
         .follow_slot      (follow_slot),
@@ -325,6 +328,7 @@ module decap_lane #(
         .lost_length      (lost_length),
         .sent_valid       (sent_valid),
         .malformed_valid  (malformed_valid),
+        .malformed_reason (malformed_reason),
         .event_valid      (event_valid),
         .event_record     (event_record),
         .slots_in_use     (slots_in_use)
@@ -347,6 +351,7 @@ module decap_lane #(
         .clock_enable       (clock_enable),
         .walk_length        (walk_length),
         .walk_next          (walk_next),
+        .walk_offset        (walk_offset),
         .skip_address       (skip_address),
         .skip_next          (skip_next),
         .follow_slot        (follow_slot),
@@ -375,6 +380,7 @@ module decap_lane #(
         .lost_length        (lost_length),
         .sent_valid         (sent_valid),
         .malformed_valid    (malformed_valid),
+        .malformed_reason   (malformed_reason),
         .segment_valid      (segment_valid),
         .segment            (segment),
         .segment_full       (segment_full)

@@ -61,6 +61,7 @@ module decap_window #(
     // Drain
     output wire [10:0]  walk_length,
     output wire [3:0]   walk_next,
+    output wire [10:0]  walk_offset,
     input  wire [3:0]   skip_address,
     output wire [3:0]   skip_next,
     input  wire [3:0]   follow_slot,
@@ -81,6 +82,7 @@ module decap_window #(
     input  wire [15:0]  lost_length,
     input  wire         sent_valid,
     input  wire         malformed_valid,
+    input  wire [1:0]   malformed_reason,
 
     // Events
     output reg          event_valid,
@@ -108,6 +110,7 @@ module decap_window #(
     localparam [7:0] EVENT_REFUSED  = 8'h12;
     localparam [7:0] EVENT_FLUSHED  = 8'h13;
     localparam [7:0] EVENT_LOST     = 8'h14;
+    localparam [7:0] EVENT_DROPPED  = 8'h15;
     localparam [7:0] EVENT_QUIESCED = 8'h21;
 
     localparam [7:0] STATUS_KEPT      = 8'h10;
@@ -120,6 +123,7 @@ module decap_window #(
     localparam [7:0] STATUS_MISMATCH  = 8'h17;
     localparam [7:0] STATUS_REFUSED   = 8'h18;
     localparam [7:0] STATUS_ZERO      = 8'h19;
+    localparam [7:0] STATUS_START     = 8'h1A;
 
     localparam [3:0] PORT = TUNNEL + 4;
 
@@ -163,7 +167,10 @@ module decap_window #(
     reg  [15:0] slot_first;
     reg  [15:0] slot_blocked;
 
-    // SA and sequence number, and resume position, read one slot at a time
+    // SA and sequence number, and resume position, read one slot at a time.
+    // The resume position of a slot never entered is its block offset, held
+    // up to 2,047, and a position at or beyond the data length frees the
+    // slot at its entry.
     reg  [39:0] slot_label  [0:15];
     reg  [10:0] slot_resume [0:15];
 
@@ -211,6 +218,7 @@ module decap_window #(
 
     assign walk_length = slot_length[follow_slot];
     assign walk_next   = slot_next[follow_slot];
+    assign walk_offset = slot_resume[follow_slot];
     assign skip_next   = slot_next[skip_address];
 
     genvar g;
@@ -222,6 +230,7 @@ module decap_window #(
     reg  [2:0]  header_state;
     reg  [7:0]  header_status;      // 0 while the frame may still commit
     reg         header_sa_known;
+    reg         header_matched;     // SPI, tunnel and direction matched word 0
     reg  [7:0]  header_sa;
     reg  [31:0] header_spi;
     reg  [31:0] header_sequence;
@@ -397,8 +406,9 @@ module decap_window #(
     assign read_sa    = header_sa;
     assign read_word  = (header_state == HEADER_WORD0) ? 3'd0 : 3'd2;
 
-    wire        word0_good = read_data[63] && read_data[62] && (read_data[61:60] == TUNNEL[1:0]) &&
-                             (read_data[31:0] == header_spi);
+    wire        word0_match = read_data[62] && (read_data[61:60] == TUNNEL[1:0]) &&
+                              (read_data[31:0] == header_spi);
+    wire        word0_good  = read_data[63] && word0_match;
 
     // ------------------------------------------------------------------------
     // Commit decision against the head of this cycle
@@ -444,6 +454,8 @@ module decap_window #(
     // Control events: frame received, refusals and window records, two deep
     reg  [1:0]  control_count;
     reg  [71:0] control_event;
+    reg         control_known;
+    reg  [15:0] control_argument;
     reg         drain_event_valid;
     reg  [71:0] drain_event;
 
@@ -525,6 +537,7 @@ module decap_window #(
 
     wire        header_ready = (header_state == HEADER_DONE) || !end_header_seen_q;
     wire        sa_known     = end_header_seen_q && header_sa_known;
+    wire        sa_matched   = end_header_seen_q && header_matched;
     wire        commit_go    = end_pending && header_ready && !engine_busy && events_room &&
                                (info_on_header || !header_uses_info) &&
                                count_room && !count_push && !wait_valid;
@@ -648,6 +661,9 @@ module decap_window #(
     reg  [71:0] finish_event;
     reg         finish_event_valid;
 
+    // Counts above 16 bits carry their high half in the argument
+    wire [15:0] finish_argument = engine_lost[31:16];
+
     always @(*) begin
         finish_event_valid = 1'b0;
         finish_event       = 72'd0;
@@ -706,6 +722,7 @@ module decap_window #(
             header_state       <= HEADER_IDLE;
             header_status      <= 8'd0;
             header_sa_known    <= 1'b0;
+            header_matched     <= 1'b0;
             header_sa          <= 8'd0;
             header_spi         <= 32'd0;
             header_sequence    <= 32'd0;
@@ -815,6 +832,7 @@ module decap_window #(
                         header_length      <= data_length;
                         header_subtype_bad <= subtype_bad;
                         header_sa_known    <= !header_malformed;
+                        header_matched     <= 1'b0;
                         if (header_malformed) begin
                             header_status <= STATUS_MALFORMED;
                             header_state  <= HEADER_DONE;
@@ -831,6 +849,7 @@ module decap_window #(
 
                 HEADER_WORD0: begin
                     if (read_done) begin
+                        header_matched <= word0_match;
                         if (word0_good) begin
                             header_state <= HEADER_WORD2;
                         end else begin
@@ -860,7 +879,8 @@ module decap_window #(
 
                 HEADER_TEST: begin
                     if (!engine_busy && info_on_header) begin
-                        header_state <= HEADER_DONE;
+                        header_state   <= HEADER_DONE;
+                        header_matched <= (info_spi == header_spi[31:8]);
                         if (entry_disabled[header_entry] || info_spi != header_spi[31:8])
                             header_status <= STATUS_MISMATCH;
                         else if (header_subtype_bad)
@@ -947,8 +967,8 @@ module decap_window #(
                             slot_linked[k] <= 1'b0;
                         end
                     slot_label[frame_slot_q]  <= {header_sa, header_sequence};
-                    slot_resume[frame_slot_q] <= (header_offset >= {5'd0, header_length}) ?
-                                                 header_length : header_offset[10:0];
+                    slot_resume[frame_slot_q] <= (header_offset[15:11] != 5'd0) ? 11'h7FF :
+                                                 header_offset[10:0];
 
                     engine_busy       <= 1'b1;
                     engine_op         <= commit_inside ? OP_KEEP : OP_MOVE;
@@ -1162,6 +1182,12 @@ module decap_window #(
                 drain_event       <= {EVENT_LOST, 8'd0, lost_label[39:32], lost_label[31:0], lost_length};
             end
 
+            if (malformed_valid) begin
+                drain_event_valid <= 1'b1;
+                drain_event       <= {EVENT_DROPPED, STATUS_START + {6'd0, malformed_reason},
+                                      lost_label[39:32], lost_label[31:0], lost_length};
+            end
+
             // Drain counts go to the SA context once the drain is idle
             if (tally_valid && start_ready && !(lost_valid || sent_valid || malformed_valid) &&
                 !commit_go && !(engine_run && engine_phase == PHASE_FINISH) && count_room && !count_push) begin
@@ -1282,13 +1308,15 @@ module decap_window #(
             // ----------------------------------------------------------------
 
             event_valid <= 1'b0;
+            // Drain records always belong to a known SA
             if (drain_event_valid) begin
                 event_valid       <= 1'b1;
-                event_record      <= {drain_event[71:48], PORT, 4'd0, drain_event[47:0], 16'd0};
-                drain_event_valid <= lost_valid;
+                event_record      <= {drain_event[71:48], PORT, 4'd1, drain_event[47:0], 16'd0};
+                drain_event_valid <= lost_valid || malformed_valid;
             end else if (control_count != 2'd0) begin
                 event_valid      <= 1'b1;
-                event_record     <= {control_event[71:48], PORT, 4'd0, control_event[47:0], 16'd0};
+                event_record     <= {control_event[71:48], PORT, 3'd0, control_known, control_event[47:0],
+                                     control_argument};
                 control_count    <= control_count - 2'd1;
             end
         end
@@ -1308,9 +1336,12 @@ module decap_window #(
     wire        event_shift   = !drain_event_valid && control_count != 2'd0;
     wire        event_load    = event_commit || event_finish || event_quiesce;
 
+    // A refusal record also keeps the SA known bit of its frame record
     always @(posedge clk) begin
         if (reset) begin
-            control_event <= 72'd0;
+            control_event    <= 72'd0;
+            control_known    <= 1'b0;
+            control_argument <= 16'd0;
         end else if (clock_enable) begin
             if (event_load || event_shift) begin
                 control_event[71:56] <= event_commit  ? {EVENT_FRAME, commit_status} :
@@ -1318,8 +1349,10 @@ module decap_window #(
                                         event_quiesce ? {EVENT_QUIESCED, 8'd0} : {EVENT_REFUSED, 8'd0};
                 control_event[15:0]  <= event_commit ? frame_length_q :
                                         event_finish ? finish_event[15:0] : 16'd0;
+                control_argument     <= event_finish ? finish_argument : 16'd0;
             end
             if (event_load) begin
+                control_known        <= (event_commit && sa_matched) || event_finish || event_quiesce;
                 control_event[55:48] <= ({8{event_commit && sa_known}} & header_sa) |
                                         ({8{event_finish}} & finish_event[55:48]) |
                                         ({8{event_quiesce}} & quiesce_head);
@@ -1382,14 +1415,15 @@ module decap_window #(
             STATUS_DUPLICATE,
             STATUS_REPLAY:              counted_word = 3'd5;
             STATUS_REFUSED:             counted_word = 3'd6;
+            STATUS_MALFORMED:           counted_word = sa_matched ? 3'd7 : 3'd0;
             STATUS_ERROR:               counted_word = (header_status == 8'd0 ||
                                                         header_status == STATUS_REPLAY ||
                                                         header_status == STATUS_ZERO) ? 3'd7 : 3'd0;
             default:                    counted_word = 3'd0;
         endcase
         case (commit_status)
-            STATUS_KEPT, STATUS_BEYOND,
-            STATUS_DUPLICATE, STATUS_REFUSED: counted_data = {32'd1, 32'd0};
+            STATUS_KEPT, STATUS_BEYOND, STATUS_DUPLICATE,
+            STATUS_REFUSED, STATUS_MALFORMED: counted_data = {32'd1, 32'd0};
             default:                          counted_data = {32'd0, 32'd1};
         endcase
     end

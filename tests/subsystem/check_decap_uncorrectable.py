@@ -17,6 +17,8 @@ FIELDS = ("lane", "sa", "sequence", "start", "length", "flipped", "stalls",
           "uncorrectable")
 OUTER_DATA = 46
 OUTER_OVERHEAD = 36
+EVENT_START_DROPPED = 0x15
+START_STATUSES = (0x1A, 0x1B, 0x1C)
 
 
 def read_injection(capture):
@@ -208,6 +210,27 @@ def main():
     plans = []
     inner = check_run.check_inner
     counters = check_run.expected_counters
+    owner = check_run.lane_of_record
+
+    # The start parsed from the flipped length may be dropped, once, in the
+    # payload that holds the word. Any other dropped start fails the run.
+    dropped = [record for record in run.trace if record.event == EVENT_START_DROPPED]
+    problems = []
+    for record in dropped:
+        if (record.sa, record.sequence, record.port, record.argument) != \
+                (injection["sa"], injection["sequence"], tunnel + 4, 0) or \
+                record.status not in START_STATUSES:
+            problems.append("unexpected %s" % record.describe())
+    if len(dropped) > 1:
+        problems.append("%d dropped starts, at most 1 expected" % len(dropped))
+    for record in dropped:
+        print("uncorrectable: %s" % record.describe())
+    results.report("dropped starts", problems)
+
+    def lane_with_drops(run, record):
+        if record.event == EVENT_START_DROPPED:
+            return ("dropped", record.port)
+        return owner(run, record)
 
     def disturbed_inner(run, number, lane):
         if number != tunnel:
@@ -231,6 +254,7 @@ def main():
 
     check_run.check_inner = disturbed_inner
     check_run.expected_counters = disturbed_counters
+    check_run.lane_of_record = lane_with_drops
     try:
         plain = check_run.check(options.stimulus, options.capture)
     except Exception as error:  # a crash is a failed check, never a pass
