@@ -503,10 +503,91 @@ def gate_rekey_quiesce():
     return case.write("SA disables at closed encap lane gates")
 
 
+# ---------------------------------------------------------------------------
+# Inner lengths rewritten on the outer channel
+# ---------------------------------------------------------------------------
+
+LENGTH_CASE = "--seed 44 --frames 40 --load 60 --sas 1"
+LARGEST_PACKET = 1500
+
+
+def payload_starts(frame):
+    """Sequence number, data blocks and (start, IP version, IP length) of
+    every packet start of an outer frame, from its block offset on."""
+    total = int.from_bytes(frame[16:18], "big")
+    data = frame[46:46 + total - 36]
+    position = int.from_bytes(frame[44:46], "big")
+    starts = []
+    while position + 6 <= len(data) and data[position] >> 4 in (4, 6):
+        version = data[position] >> 4
+        if version == 4:
+            length = int.from_bytes(data[position + 2:position + 4], "big")
+        else:
+            length = int.from_bytes(data[position + 4:position + 6], "big") + 40
+        starts.append((position, version, length))
+        position += length
+    return int.from_bytes(frame[38:42], "big"), data, starts
+
+
+def spanning_start(frames, margin):
+    """First payload from the third on whose last packet start is IPv4,
+    runs into the next payload with more than margin bytes left, and can
+    grow by margin within the largest packet."""
+    for number in range(2, len(frames) - 1):
+        sequence, data, starts = payload_starts(frames[number])
+        following = int.from_bytes(frames[number + 1][44:46], "big")
+        if not starts:
+            continue
+        position, version, length = starts[-1]
+        left = position + length - len(data)
+        if version == 4 and left == following and left > margin and \
+                length + margin <= LARGEST_PACKET:
+            return sequence, len(starts) - 1, length
+    raise RuntimeError("no payload with a spanning IPv4 start")
+
+
+def length_case(name, describe, rewrite):
+    case = Case(name, LENGTH_CASE)
+    lines = []
+    for tunnel, frames in enumerate(case.model_outer_frames()):
+        sequence, start, length = rewrite(frames)
+        lines.append("%d %d %d %d" % (tunnel, sequence, start, length))
+    case.files["lengths.txt"] = "\n".join(lines) + "\n"
+    return case.write(describe)
+
+
+def length_overrun():
+    def rewrite(frames):
+        sequence, start, length = spanning_start(frames, 8)
+        return sequence, start, length + 8
+    return length_case("length_overrun", "spanning packet 8 bytes longer than "
+                       "the block offset after it", rewrite)
+
+
+def length_early_end():
+    def rewrite(frames):
+        sequence, start, length = spanning_start(frames, 8)
+        return sequence, start, length - 8
+    return length_case("length_early_end", "spanning packet ending 8 bytes "
+                       "before the block offset after it", rewrite)
+
+
+def length_above_bound():
+    def rewrite(frames):
+        for frame in frames[2:-1]:
+            sequence, data, starts = payload_starts(frame)
+            if len(starts) >= 2:
+                return sequence, 0, 1600
+        raise RuntimeError("no payload with two packet starts")
+    return length_case("length_above_bound", "first packet start of a payload "
+                       "with a length of 1,600", rewrite)
+
+
 CASES = [payload_512_straddle_error, write_enabled_sa_refused, host_flush,
          replay_far_behind, duplicate_late_replay, gap_timer_split_packet,
          payload_size_504_refused, slow_sa_lossless, gate_toggle_traffic,
-         gate_rekey_quiesce, outer_rxc_stop_in_header]
+         gate_rekey_quiesce, outer_rxc_stop_in_header, length_overrun,
+         length_early_end, length_above_bound]
 
 
 def main():

@@ -102,6 +102,10 @@ SHORT = [
     ("stale_head_replay", "--seed 42 --frames 40 --load 90 --sas 1 "
                           "--minimum 1200 --maximum 1518 --channel-actions "
                           "pass*3;dup;pass*3;hold:2;pass*2;dup;pass*2;dup"),
+    # One inner length per tunnel rewritten on the channel (lengths.txt)
+    ("dir:length_overrun", None),
+    ("dir:length_early_end", None),
+    ("dir:length_above_bound", None),
 ]
 
 LONG = [
@@ -145,6 +149,9 @@ ECC_READBACK = ["t%d.DECAP_ECC_%s %04x" % (tunnel, name, 0x0400 + 0x100 * tunnel
                 for tunnel in range(4)
                 for name, offset in (("CORRECTED", 0xF8), ("UNCORRECTED", 0xFC))]
 CASE_CHECKERS = {name: UNCORRECTABLE_CHECKER for name in UNCORRECTABLE}
+LENGTH_CASES = ("length_overrun", "length_early_end", "length_above_bound")
+CASE_CHECKERS.update({name: ROOT / "tests" / "subsystem" / "check_decap_lengths.py"
+                      for name in LENGTH_CASES})
 CASE_PLUSARGS = {name: ["+decap_ecc_double=%d" % lane, "+decap_ecc_double_after=%d" % after]
                  for name, (lane, after) in UNCORRECTABLE.items()}
 CASE_READBACK = {name: ECC_READBACK for name in UNCORRECTABLE}

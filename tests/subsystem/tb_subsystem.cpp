@@ -538,6 +538,49 @@ struct Channel {
     size_t  index = 0;
     int64_t last_sent = 0;
 
+    // Inner length rewrites from lengths.txt: sequence number, packet start
+    // counted from the block offset, new IP length
+    struct Rewrite {
+        uint32_t sequence;
+        int      start;
+        int      length;
+        bool     done;
+    };
+    std::vector<Rewrite> rewrites;
+
+    // The FCS is modelled as a flag, so a rewritten frame stays valid
+    void rewrite(std::vector<uint8_t> &data)
+    {
+        if (data.size() < 46 || data[23] != 50)
+            return;
+        uint32_t sequence = (uint32_t)data[38] << 24 | data[39] << 16 | data[40] << 8 | data[41];
+        for (auto &entry : rewrites) {
+            if (entry.done || entry.sequence != sequence)
+                continue;
+            entry.done = true;
+            int total = data[16] << 8 | data[17];
+            int end = total - 36;
+            int position = data[44] << 8 | data[45];
+            int number = 0;
+            while (position + 6 <= end && (data[46 + position] >> 4) != 0) {
+                uint8_t *block = &data[46 + position];
+                bool ipv6 = (block[0] >> 4) == 6;
+                uint8_t *field = ipv6 ? block + 4 : block + 2;
+                int length = (field[0] << 8 | field[1]) + (ipv6 ? 40 : 0);
+                if (number == entry.start) {
+                    int stored = entry.length - (ipv6 ? 40 : 0);
+                    field[0] = (uint8_t)(stored >> 8);
+                    field[1] = (uint8_t)stored;
+                    printf("outer_length tunnel %d: sa %d sequence %u start %d length %d to %d\n",
+                           tunnel, data[37], sequence, position, length, entry.length);
+                    break;
+                }
+                position += length;
+                number++;
+            }
+        }
+    }
+
     struct Held {
         size_t               release;
         std::vector<uint8_t> data;
@@ -550,8 +593,10 @@ struct Channel {
         receiver->source.push_back(RxFrame{data, MINIMUM_GAP, error, -1});
     }
 
-    void frame_sent(const std::vector<uint8_t> &data, bool error)
+    void frame_sent(const std::vector<uint8_t> &sent, bool error)
     {
+        std::vector<uint8_t> data = sent;
+        rewrite(data);
         size_t number = index++;
         last_sent = cycle;
         std::string action = "pass";
@@ -789,6 +834,18 @@ struct Bench {
                 else
                     fail(where + ": unknown action");
             }
+        }
+
+        for (auto &line : file_lines(stimulus + "/lengths.txt", false)) {
+            std::string where = "lengths.txt: " + line;
+            auto words = words_of(line);
+            if (words.size() != 4)
+                fail(where + ": needs tunnel, sequence, start and length");
+            int tunnel = (int)number(words[0], where);
+            if (tunnel < 0 || tunnel >= TUNNELS)
+                fail(where + ": no such tunnel");
+            channel[tunnel].rewrites.push_back({(uint32_t)number(words[1], where), (int)number(words[2], where),
+                                                (int)number(words[3], where), false});
         }
 
         int64_t last_time = 0;
