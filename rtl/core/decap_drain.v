@@ -226,6 +226,24 @@ module decap_drain (
 
     wire        fetch_bound_valid = !fetch_ipv6 || limit_ipv6_valid;
 
+    // Tests against a constant bound are written bit by bit, because yosys
+    // maps a comparison with a constant to a full carry chain
+    function above;
+        input [15:0] value;
+        input [15:0] bound;
+        integer bit_index;
+        reg     equal;
+        begin
+            above = 1'b0;
+            equal = 1'b1;
+            for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1) begin
+                if (!bound[bit_index])
+                    above = above | (equal & value[bit_index]);
+                equal = equal & (value[bit_index] == bound[bit_index]);
+            end
+        end
+    endfunction
+
     // Lengths at bytes 0 to 3 are tested against the fetch bounds during a
     // fetch and against the IPv4 bounds otherwise, so one comparison serves
     // both. A length fits when the bound is not below it. That is written as
@@ -248,20 +266,20 @@ module decap_drain (
             pair = word_data[63 - 8*lane -: 16];
             low_fits_at[lane]  = !(low_limit < pair);
             low_match_at[lane] = (pair == low_target);
-            low_large_at[lane] = low_ipv6 ? (pair > IPV6_MAXIMUM) : (pair > IPV4_MAXIMUM);
+            low_large_at[lane] = low_ipv6 ? above(pair, IPV6_MAXIMUM) : above(pair, IPV4_MAXIMUM);
         end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
             ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
             ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(limit < pair);
             ipv4_match_at[lane] = (lane < 2) ? low_match_at[lane + 2] : (pair == target);
-            ipv4_large_at[lane] = (lane < 2) ? low_large_at[lane + 2] : (pair > IPV4_MAXIMUM);
+            ipv4_large_at[lane] = (lane < 2) ? low_large_at[lane + 2] : above(pair, IPV4_MAXIMUM);
         end
         for (lane = 0; lane < 3; lane = lane + 1) begin
             pair = word_data[31 - 8*lane -: 16];
             ipv6_fits_at[lane]  = limit_ipv6_valid && !(limit_ipv6 < pair);
             ipv6_match_at[lane] = (pair == target_ipv6);
-            ipv6_large_at[lane] = (pair > IPV6_MAXIMUM);
+            ipv6_large_at[lane] = above(pair, IPV6_MAXIMUM);
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
@@ -274,7 +292,7 @@ module decap_drain (
     wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
     wire        joined_fits   = fetch_bound_valid && !(low_limit < joined);
     wire        joined_match  = (joined == low_target);
-    wire        joined_large  = fetch_ipv6 ? (joined > IPV6_MAXIMUM) : (joined > IPV4_MAXIMUM);
+    wire        joined_large  = fetch_ipv6 ? above(joined, IPV6_MAXIMUM) : above(joined, IPV4_MAXIMUM);
 
     // One-hot lanes, and per lane whether the whole length is in the word
     wire [7:0]  start_select = 8'd1 << start_lane;
@@ -292,12 +310,12 @@ module decap_drain (
     function [2:0] outcome;
         input fits;
         input match;
-        input above;
+        input beyond;
         input match_fits;
         begin
             outcome[0] = fits || (match && match_fits);
-            outcome[1] = above || (!fits && !match && held);
-            outcome[2] = !above && !fits && (match ? !match_fits : !held);
+            outcome[1] = beyond || (!fits && !match && held);
+            outcome[2] = !beyond && !fits && (match ? !match_fits : !held);
         end
     endfunction
 
@@ -728,8 +746,8 @@ module decap_drain (
     wire [15:0] room_next   = chain_total - start;
     wire [15:0] limit_next  = {5'd0, length} - start;
     wire [15:0] target_next = limit_next + {5'd0, successor_offset};
-    wire        limit_large = (limit_next > IPV4_MAXIMUM);
-    wire        target_held = (follow == FOLLOW_HELD) && !(target_next > IPV4_MAXIMUM) &&
+    wire        limit_large = above(limit_next, IPV4_MAXIMUM);
+    wire        target_held = (follow == FOLLOW_HELD) && !above(target_next, IPV4_MAXIMUM) &&
                               !(room_next < target_next);
 
     always @(posedge clk) begin
@@ -741,26 +759,26 @@ module decap_drain (
             target_ipv6      <= 16'd0;
             target_fits      <= 1'b0;
             target_ipv6_fits <= 1'b0;
-            room_ready      <= 1'b0;
-            start_ipv6      <= 16'd0;
-            start_rebased   <= 16'd0;
+            room_ready         <= 1'b0;
+            start_ipv6         <= 16'd0;
+            start_rebased      <= 16'd0;
             start_ipv6_rebased <= 16'd0;
-            moved           <= 1'b0;
+            moved              <= 1'b0;
         end else if (clock_enable) begin
             limit            <= limit_large ? IPV4_MAXIMUM : limit_next;
             limit_ipv6       <= limit_large ? IPV6_MAXIMUM : limit_next - 16'd40;
-            limit_ipv6_valid <= (limit_next >= 16'd40);
+            limit_ipv6_valid <= above(limit_next, 16'd39);
             target           <= target_next;
             target_ipv6      <= target_next - 16'd40;
             target_fits      <= target_held;
-            target_ipv6_fits <= target_held && (target_next >= 16'd40);
-            start_ipv6      <= start + 16'd40;
-            start_rebased   <= start - {5'd0, length};
+            target_ipv6_fits <= target_held && above(target_next, 16'd39);
+            start_ipv6         <= start + 16'd40;
+            start_rebased      <= start - {5'd0, length};
             start_ipv6_rebased <= start + 16'd40 - {5'd0, length};
-            moved           <= to_successor;
+            moved              <= to_successor;
             // Room is taken as unsettled after every decision word
-            room_ready      <= chain_ready && !walk_restart && !(run && (decision_word || last_word)) &&
-                               !moved && (mode != MODE_IDLE);
+            room_ready         <= chain_ready && !walk_restart && !(run && (decision_word || last_word)) &&
+                                  !moved && (mode != MODE_IDLE);
         end
     end
 

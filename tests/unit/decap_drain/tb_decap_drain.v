@@ -78,6 +78,7 @@ module tb_decap_drain;
     reg  [10:0]  table_length [0:15];
     reg  [3:0]   table_next   [0:15];
     reg  [1:0]   table_follow [0:15];
+    reg  [10:0]  table_offset [0:15];
 
     wire [3:0]   skip_address;
     wire [3:0]   follow_slot;
@@ -110,6 +111,7 @@ module tb_decap_drain;
         .clock_enable       (1'b1),
         .walk_length        (table_length[follow_slot]),
         .walk_next          (table_next[follow_slot]),
+        .walk_offset        (table_offset[follow_slot]),
         .skip_address       (skip_address),
         .skip_next          (table_next[skip_address]),
         .follow_slot        (follow_slot),
@@ -359,6 +361,7 @@ module tb_decap_drain;
             table_length[k] = 11'd508;
             table_next[k]   = UNWRITTEN_SLOT;
             table_follow[k] = FOLLOW_LOST;
+            table_offset[k] = 11'd0;
         end
 
         // Slots 0, 1 and 2 are one SA's chain, slot 3 another SA, and
@@ -369,6 +372,10 @@ module tb_decap_drain;
         table_follow[1] = FOLLOW_HELD;
         table_next[4]   = 4'd5;
         table_follow[4] = FOLLOW_HELD;
+
+        // Block offsets of the slots that a packet runs into
+        table_offset[1] = 11'd17;
+        table_offset[5] = 11'd35;
 
         // Slot 0: a length read across two words at byte 167, and a packet
         // from byte 505 whose low length byte is word 0 of slot 1
