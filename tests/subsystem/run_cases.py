@@ -356,6 +356,24 @@ def drain_beside_wait(label, capture):
     return None
 
 
+KNOWN_LINE = re.compile(r"decap known lane (\d): records with SA known (\d+) without (\d+) "
+                        r"wrong (\d+)$")
+
+
+def sa_known(label, capture):
+    """Every decap lane reports its records' SA known bits, none wrong."""
+    path = capture / "simulation.log"
+    lanes = {}
+    for line in path.read_text().splitlines() if path.is_file() else []:
+        match = KNOWN_LINE.match(line.strip())
+        if match:
+            lanes[match.group(1)] = int(match.group(4))
+    if len(lanes) != 4:
+        return "SA known lines for %d lanes in simulation.log" % len(lanes)
+    wrong = sum(lanes.values())
+    return "%d decap records with a wrong SA known bit" % wrong if wrong else None
+
+
 def stale_heads(label, capture):
     """Every lane must have met a stale word 2 at a header test."""
     if label not in STALE_CASES:
@@ -466,7 +484,7 @@ def run_case(name, options, binaries, build, timeout, compare=None):
                     zero_counters(label, capture), nonzero_counters(label, capture),
                     counter_limits(label, capture),
                     drain_beside_wait(label, capture),
-                    stale_heads(label, capture)]
+                    stale_heads(label, capture), sa_known(label, capture)]
         if sweep:
             problems.append(gate_coverage(capture, GATE_CASES[label]))
         return label, "; ".join(text for text in problems if text) or None

@@ -150,6 +150,45 @@ module tb_subsystem #(
     endgenerate
 
     // -----------------------------------------------------------------------
+    // SA known bit of the decap lane records
+    // -----------------------------------------------------------------------
+
+    // Window, packet and quiesce records, and frame records past the SA
+    // tests, must carry bit 64. A frame cut in its header must not.
+    genvar known_lane;
+    generate
+        for (known_lane = 0; known_lane < 4; known_lane = known_lane + 1) begin : known_monitor
+            integer known = 0;
+            integer unknown = 0;
+            integer wrong = 0;
+
+            wire        valid  = subsystem.decap[known_lane].unit.event_valid;
+            wire [95:0] record = subsystem.decap[known_lane].unit.event_record;
+            wire [7:0]  event_type = record[95:88];
+            wire [7:0]  status = record[87:80];
+            wire        frame_counted = (status >= 8'h10 && status <= 8'h14) || status == 8'h18 ||
+                                        status == 8'h19;
+
+            always @(posedge clk)
+                if (!reset && valid) begin
+                    if (record[64])
+                        known = known + 1;
+                    else
+                        unknown = unknown + 1;
+                    if (event_type == 8'h01 ? (frame_counted && !record[64]) ||
+                                              (record[64] && (status == 8'h15 || status == 8'h16) &&
+                                               record[79:72] == 8'd0 && record[63:32] == 32'd0)
+                                            : (event_type != 8'h12 && !record[64]))
+                        wrong = wrong + 1;
+                end
+
+            final
+                $display("decap known lane %0d: records with SA known %0d without %0d wrong %0d",
+                         known_lane, known, unknown, wrong);
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
     // Replay tests against a stale word 2
     // -----------------------------------------------------------------------
 
