@@ -387,6 +387,7 @@ module inner_classifier #(
     reg  [7:0]   lookup_sa;
     reg  [10:0]  lookup_length;
     reg          lookup_waiting;
+    reg          lookup_known;
 
     wire         decision_full;
     reg          decision_push;
@@ -400,7 +401,10 @@ module inner_classifier #(
     assign sa_req_data = 64'd0;
     assign sa_req_mask = 64'd0;
 
-    wire sa_usable = sa_rsp_data[63] && !sa_rsp_data[62] && (sa_rsp_data[61:60] == TUNNEL_BITS);
+    // An SA is known once word 0 names this tunnel and the encap direction,
+    // enabled or not
+    wire sa_known  = !sa_rsp_data[62] && (sa_rsp_data[61:60] == TUNNEL_BITS);
+    wire sa_usable = sa_rsp_data[63] && sa_known;
 
     // The answer is kept in lookup_status, so a full decision queue never
     // loses a response strobe.
@@ -421,6 +425,7 @@ module inner_classifier #(
                     lookup_status <= search_status;
                     lookup_sa     <= (search_status == STATUS_FORWARDED) ? match_sa : 8'd0;
                     lookup_length <= search_length;
+                    lookup_known  <= 1'b0;
                     sa_req_valid  <= (search_status == STATUS_FORWARDED);
                 end
 
@@ -432,6 +437,7 @@ module inner_classifier #(
                 if (lookup_waiting && sa_rsp_valid) begin
                     lookup_waiting <= 1'b0;
                     lookup_status  <= sa_usable ? STATUS_FORWARDED : STATUS_SA_REFUSED;
+                    lookup_known   <= sa_known;
                 end
 
                 if (decision_push)
@@ -444,13 +450,13 @@ module inner_classifier #(
     // Decision queue
     // ------------------------------------------------------------------------
 
-    reg  [26:0]  decision_memory [0:3];
+    reg  [27:0]  decision_memory [0:3];
     reg  [1:0]   decision_write_pointer;
     reg  [1:0]   decision_read_pointer;
     reg  [2:0]   decision_count;
     wire         decision_pop;
 
-    wire [26:0]  decision_head   = decision_memory[decision_read_pointer];
+    wire [27:0]  decision_head   = decision_memory[decision_read_pointer];
     assign       decision_full   = (decision_count == 3'd4);
 
     // Only the word 0 fields checked above are used. A read is never refused,
@@ -461,7 +467,7 @@ module inner_classifier #(
 
     always @(posedge clk) begin
         if (clock_enable && decision_push)
-            decision_memory[decision_write_pointer] <= {decision_status, lookup_sa, lookup_length};
+            decision_memory[decision_write_pointer] <= {lookup_known, decision_status, lookup_sa, lookup_length};
     end
 
     always @(posedge clk) begin
@@ -485,6 +491,7 @@ module inner_classifier #(
     // ------------------------------------------------------------------------
 
     reg          frame_active;
+    reg          frame_known;
     reg  [7:0]   frame_status;
     reg  [7:0]   frame_sa;
     reg  [10:0]  frame_length;
@@ -524,6 +531,11 @@ module inner_classifier #(
                                  short_frame ? STATUS_MALFORMED : STATUS_FORWARDED;
     wire [15:0]  frame_bytes   = {frame_word, 3'd0} + {12'd0, head_count};
 
+    // An errored frame of a forwarded packet has already reached the encap
+    // lane, whose packet-dropped record counts the drop. Argument bit 0 marks
+    // it so that the frame record is not counted as well.
+    wire         passed_on     = forward && head_error;
+
     always @(posedge clk) begin
         if (clock_enable) begin
             if (reset) begin
@@ -539,6 +551,7 @@ module inner_classifier #(
                 // Frame start
                 if (decision_pop) begin
                     frame_active <= 1'b1;
+                    frame_known  <= decision_head[27];
                     frame_status <= decision_head[26:19];
                     frame_sa     <= decision_head[18:11];
                     frame_length <= decision_head[10:0];
@@ -609,8 +622,8 @@ module inner_classifier #(
                     if (head_last) begin
                         frame_active <= 1'b0;
                         event_valid  <= 1'b1;
-                        event_record <= {EVENT_FRAME, report_status, frame_sa, PORT_NUMBER, 4'd0,
-                                         32'd0, frame_bytes, 16'd0};
+                        event_record <= {EVENT_FRAME, report_status, frame_sa, PORT_NUMBER, 3'd0,
+                                         frame_known, 32'd0, frame_bytes, 15'd0, passed_on};
                     end
                 end
             end

@@ -139,6 +139,8 @@ module tb_inner_classifier;
     reg [7:0] event_status [0:4095];
     integer   event_length [0:4095];
     reg [7:0] event_sa [0:4095];
+    reg       event_known [0:4095];
+    reg       event_passed [0:4095];
     integer   event_head, event_tail;
 
     integer   packets_seen, events_seen;
@@ -198,6 +200,8 @@ module tb_inner_classifier;
         end
     endtask
 
+    // SA known and passed on follow from the status, except where
+    // expect_marks sets them for the last event
     task expect_event;
         input [7:0] status;
         input [7:0] sa;
@@ -205,7 +209,18 @@ module tb_inner_classifier;
             event_status[event_tail] = status;
             event_length[event_tail] = frame_length;
             event_sa[event_tail]     = sa;
+            event_known[event_tail]  = (status == 8'h00 || status == 8'h01);
+            event_passed[event_tail] = (status == 8'h01);
             event_tail = event_tail + 1;
+        end
+    endtask
+
+    task expect_marks;
+        input known;
+        input passed;
+        begin
+            event_known[event_tail - 1]  = known;
+            event_passed[event_tail - 1] = passed;
         end
     endtask
 
@@ -317,10 +332,12 @@ module tb_inner_classifier;
             end else begin
                 if (event_record[95:88] !== 8'h01 || event_record[87:80] !== event_status[event_head] ||
                     event_record[31:16] !== event_length[event_head] || event_record[79:72] !== event_sa[event_head] ||
-                    event_record[71:68] !== TUNNEL) begin
+                    event_record[71:68] !== TUNNEL || event_record[67:64] !== {3'd0, event_known[event_head]} ||
+                    event_record[63:32] !== 32'd0 || event_record[15:0] !== {15'd0, event_passed[event_head]}) begin
                     errors = errors + 1;
-                    $display("FAIL %0t: event %0d is %h, expected status %h length %0d SA %0d", $time, event_head,
-                             event_record, event_status[event_head], event_length[event_head], event_sa[event_head]);
+                    $display("FAIL %0t: event %0d is %h, expected status %h length %0d SA %0d known %b passed %b",
+                             $time, event_head, event_record, event_status[event_head], event_length[event_head],
+                             event_sa[event_head], event_known[event_head], event_passed[event_head]);
                 end
                 event_head = event_head + 1;
             end
@@ -381,13 +398,17 @@ module tb_inner_classifier;
         build_frame(4, 18, 0, {32'h0A010203, 96'd0}, 0);   expect_event(8'h03, 0);    send_frame(0);
 
         // Length beyond the frame and frame errors end the packet with error
-        build_frame(4, 1400, -200, {32'h0A010203, 96'd0}, 0); expect_packet(1400, 55, 1); expect_event(8'h03, 55); send_frame(0);
+        build_frame(4, 1400, -200, {32'h0A010203, 96'd0}, 0); expect_packet(1400, 55, 1); expect_event(8'h03, 55);
+        expect_marks(1'b1, 1'b0); send_frame(0);
         build_frame(4, 500, 0, {32'h0A010203, 96'd0}, 0);  expect_packet(500, 55, 1); expect_event(8'h01, 55); send_frame(1);
         build_frame(4, 20, 0, {32'h0A010203, 96'd0}, 0);   expect_packet(20, 55, 1);  expect_event(8'h01, 55); send_frame(1);
 
         // SA disabled, decap and on another tunnel
         write_rule(3, 1'b0, 1'b0, 6'd0, 8'd8, 8'd77, {8'd77, 120'd0});
-        build_frame(4, 200, 0, {32'h4D000000, 96'd0}, 0);  expect_event(8'h05, 77);   send_frame(0);
+        build_frame(4, 200, 0, {32'h4D000000, 96'd0}, 0);  expect_event(8'h05, 77);   expect_marks(1'b1, 1'b0);
+        send_frame(0);
+        build_frame(4, 90, 0, {32'h4D000000, 96'd0}, 0);   expect_event(8'h01, 77);   expect_marks(1'b1, 1'b0);
+        send_frame(1);
         write_rule(3, 1'b0, 1'b0, 6'd0, 8'd8, 8'd78, {8'd77, 120'd0});
         build_frame(4, 200, 0, {32'h4D000000, 96'd0}, 0);  expect_event(8'h05, 78);   send_frame(0);
         write_rule(3, 1'b0, 1'b0, 6'd0, 8'd8, 8'd79, {8'd77, 120'd0});
@@ -442,7 +463,7 @@ module tb_inner_classifier;
                  packets_seen, expect_tail, events_seen, event_tail, counters[31:0], counters[63:32],
                  counters[95:64], counters[127:96], counters[159:128], counters[191:160], errors);
         if (errors == 0 && packets_seen == expect_tail && events_seen == event_tail &&
-            counters[31:0] == RATE_FRAMES + 9 && counters[63:32] == 2 && counters[95:64] == 1 &&
+            counters[31:0] == RATE_FRAMES + 9 && counters[63:32] == 3 && counters[95:64] == 1 &&
             counters[127:96] == 2 && counters[159:128] == 1 && counters[191:160] == 3)
             $display("RESULT PASS");
         else
