@@ -21,7 +21,7 @@ module encap_closer (
     input  wire [63:0]  sa_response_data,
 
     output wire         transmit_push,
-    output wire [152:0] transmit_entry,
+    output wire [160:0] transmit_entry,
     input  wire         transmit_full,
 
     output wire         event_request,
@@ -150,9 +150,9 @@ module encap_closer (
     assign idle = (state == C_IDLE) && close_empty && !waiting && !event_pending &&
                   (free_onehot == 18'd0) && !close_done && !sequence_taken;
 
-    // Entry: buffer, size in words, data length, sequence number, SPI, addresses
+    // Entry: SA, buffer, size in words, data length, sequence number, SPI, addresses
     assign transmit_push  = (state == C_PUSH) && !transmit_full && !event_pending;
-    assign transmit_entry = {buffer, size_words, data_length, sequence_number, spi, addresses};
+    assign transmit_entry = {sa, buffer, size_words, data_length, sequence_number, spi, addresses};
 
     assign event_request  = event_pending;
     assign event_type     = rekey_event ? EVENT_REKEY_NEEDED : EVENT_PAYLOAD_CLOSED;

@@ -83,11 +83,15 @@ module encap_lane #(
 
     localparam [3:0] OUTER_PORT = TUNNEL + 4;
 
-    localparam [7:0] EVENT_PACKET_DROPPED = 8'h03,
-                     EVENT_SA_QUIESCED    = 8'h21,
-                     STATUS_ERROR         = 8'h01,
-                     STATUS_STOPPED       = 8'h06,
-                     STATUS_LINK_DOWN     = 8'h07;
+    localparam [7:0] EVENT_PACKET_DROPPED    = 8'h03,
+                     EVENT_PAYLOAD_DISCARDED = 8'h04,
+                     EVENT_SA_QUIESCED       = 8'h21,
+                     STATUS_ERROR            = 8'h01,
+                     STATUS_STOPPED          = 8'h06,
+                     STATUS_LINK_DOWN        = 8'h07;
+
+    // Every record of the lane names its SA, so bits 67:64 are SA known
+    localparam [3:0] SA_KNOWN = 4'b0001;
 
     localparam [2:0] OP_READ = 3'd0,
                      OP_ADD  = 3'd2;
@@ -130,7 +134,7 @@ module encap_lane #(
     wire [7:0]   closer_sa;
     wire [63:0]  closer_data;
     wire         transmit_push;
-    wire [152:0] transmit_entry;
+    wire [160:0] transmit_entry;
     wire         transmit_full;
     wire         closer_event_request;
     wire [7:0]   closer_event_type;
@@ -144,6 +148,11 @@ module encap_lane #(
 
     wire         payload_sent;
     wire         payload_discarded;
+    wire         discard_hold;
+    wire [7:0]   discard_sa;
+    wire [31:0]  discard_sequence;
+    wire [10:0]  discard_length;
+    wire [4:0]   discard_buffer;
     wire         ecc_corrected;
     wire         ecc_uncorrectable;
     wire         packer_idle;
@@ -260,6 +269,11 @@ module encap_lane #(
         .free_onehot               (free_by_transmitter),
         .payload_sent              (payload_sent),
         .payload_discarded         (payload_discarded),
+        .discard_hold              (discard_hold),
+        .discard_sa                (discard_sa),
+        .discard_sequence          (discard_sequence),
+        .discard_length            (discard_length),
+        .discard_buffer            (discard_buffer),
         .ecc_corrected             (ecc_corrected),
         .ecc_uncorrectable         (ecc_uncorrectable),
         .idle                      (transmitter_idle)
@@ -360,6 +374,7 @@ module encap_lane #(
 
     // Drops of one SA are summed into one counter update
     reg        drop_event_pending;
+    reg        discard_event_pending;
     reg [7:0]  drop_event_sa;
     reg [7:0]  drop_event_status;
     reg [10:0] drop_event_length;
@@ -413,7 +428,7 @@ module encap_lane #(
 
     wire quiesce_complete = (quiesce_phase == Q_TRANSMITTER) &&
                             (transmit_done_count == quiesce_mark) &&
-                            !drop_pending && !drop_event_pending &&
+                            !drop_pending && !drop_event_pending && !discard_event_pending &&
                             (requester_state == R_IDLE) && !quiesce_event_pending;
 
     always @(posedge clk) begin
@@ -467,8 +482,14 @@ module encap_lane #(
     // Events
     // -----------------------------------------------------------------------
 
+    // Closer events cannot wait, then drops, discards and the quiesce
+    // acknowledge in that order
     wire drop_event_taken    = drop_event_pending && !closer_event_request;
-    wire quiesce_event_taken = quiesce_event_pending && !closer_event_request && !drop_event_pending;
+    wire discard_event_taken = discard_event_pending && !closer_event_request && !drop_event_pending;
+    wire quiesce_event_taken = quiesce_event_pending && !closer_event_request && !drop_event_pending &&
+                               !discard_event_pending;
+
+    assign discard_hold = payload_discarded || discard_event_pending;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -476,6 +497,7 @@ module encap_lane #(
             drop_event_sa         <= 8'd0;
             drop_event_status     <= 8'd0;
             drop_event_length     <= 11'd0;
+            discard_event_pending <= 1'b0;
             quiesce_event_pending <= 1'b0;
             quiesce_event_sa      <= 8'd0;
             event_valid           <= 1'b0;
@@ -490,6 +512,11 @@ module encap_lane #(
                 drop_event_pending <= 1'b0;
             end
 
+            if (payload_discarded)
+                discard_event_pending <= 1'b1;
+            else if (discard_event_taken)
+                discard_event_pending <= 1'b0;
+
             if (quiesce_request)
                 quiesce_event_sa <= quiesce_sa;
             if (quiesce_complete)
@@ -497,17 +524,22 @@ module encap_lane #(
             else if (quiesce_event_taken)
                 quiesce_event_pending <= 1'b0;
 
-            event_valid <= closer_event_request || drop_event_pending || quiesce_event_pending;
+            event_valid <= closer_event_request || drop_event_pending || discard_event_pending ||
+                           quiesce_event_pending;
             if (closer_event_request)
                 event_record <= {closer_event_type, closer_event_status, closer_event_sa,
-                                 OUTER_PORT, 4'd0, closer_event_sequence, closer_event_length,
+                                 OUTER_PORT, SA_KNOWN, closer_event_sequence, closer_event_length,
                                  closer_event_argument};
             else if (drop_event_pending)
                 event_record <= {EVENT_PACKET_DROPPED, drop_event_status, drop_event_sa,
-                                 OUTER_PORT, 4'd0, 32'd0, 5'd0, drop_event_length, 16'd0};
+                                 OUTER_PORT, SA_KNOWN, 32'd0, 5'd0, drop_event_length, 16'd0};
+            else if (discard_event_pending)
+                event_record <= {EVENT_PAYLOAD_DISCARDED, STATUS_LINK_DOWN, discard_sa,
+                                 OUTER_PORT, SA_KNOWN, discard_sequence, 5'd0, discard_length,
+                                 11'd0, discard_buffer};
             else if (quiesce_event_pending)
                 event_record <= {EVENT_SA_QUIESCED, 8'd0, quiesce_event_sa,
-                                 OUTER_PORT, 4'd0, 32'd0, 16'd0, 16'd0};
+                                 OUTER_PORT, SA_KNOWN, 32'd0, 16'd0, 16'd0};
         end
     end
 
@@ -563,7 +595,8 @@ module encap_lane #(
     // loses no count, event or acknowledge
     assign idle = packer_idle && closer_idle && transmitter_idle && !in_valid &&
                   (requester_state == R_IDLE) && !sa_req_valid && !drop_pending &&
-                  !drop_event_pending && !quiesce_event_pending && (quiesce_phase == Q_IDLE) &&
+                  !drop_event_pending && !discard_event_pending && !quiesce_event_pending &&
+                  (quiesce_phase == Q_IDLE) &&
                   !quiesce_done && !event_valid;
 
     genvar g;

@@ -12,7 +12,7 @@ module encap_transmitter (
     input  wire [47:0]  outer_destination_mac,
 
     input  wire         push,
-    input  wire [152:0] push_entry,
+    input  wire [160:0] push_entry,
     output wire         full,
 
     output wire         memory_read_enable,
@@ -31,6 +31,11 @@ module encap_transmitter (
     output reg  [17:0]  free_onehot,
     output reg          payload_sent,
     output reg          payload_discarded,
+    input  wire         discard_hold,
+    output wire [7:0]   discard_sa,
+    output wire [31:0]  discard_sequence,
+    output wire [10:0]  discard_length,
+    output wire [4:0]   discard_buffer,
     output reg          ecc_corrected,
     output reg          ecc_uncorrectable,
     output wire         idle
@@ -50,12 +55,14 @@ module encap_transmitter (
     // Closed payload queue
     // -----------------------------------------------------------------------
 
-    wire [152:0] head;
+    // The next payload waits while the record of a discarded one is pending,
+    // which keeps the discard fields below steady until the lane takes them.
+    wire [160:0] head;
     wire         empty;
-    wire         pop = (state == T_IDLE) && !empty;
+    wire         pop = (state == T_IDLE) && !empty && !discard_hold;
 
     encap_fifo #(
-        .WIDTH         (153),
+        .WIDTH         (161),
         .POINTER_WIDTH (4)
     ) transmit_queue (
         .clk          (clk),
@@ -73,8 +80,10 @@ module encap_transmitter (
     // Frame fields
     // -----------------------------------------------------------------------
 
+    reg [7:0]  sa;
     reg [4:0]  buffer;
     reg [8:0]  size_words;
+    reg [10:0] data_length;
     reg [11:0] fill;
     reg [15:0] sequence_high;
     reg [31:0] spi;
@@ -198,6 +207,13 @@ module encap_transmitter (
                   !out_valid && (free_onehot == 18'd0) && !payload_sent && !payload_discarded &&
                   !ecc_corrected && !ecc_uncorrectable;
 
+    // Fields of the payload last taken, which for a discard the lane reads
+    // as they stand
+    assign discard_sa       = sa;
+    assign discard_sequence = {sequence_high, carry};
+    assign discard_length   = data_length;
+    assign discard_buffer   = buffer;
+
     // -----------------------------------------------------------------------
     // Control
     // -----------------------------------------------------------------------
@@ -205,8 +221,10 @@ module encap_transmitter (
     always @(posedge clk) begin
         if (reset) begin
             state              <= T_IDLE;
+            sa                 <= 8'd0;
             buffer             <= 5'd0;
             size_words         <= 9'd0;
+            data_length        <= 11'd0;
             fill               <= 12'd0;
             sequence_high      <= 16'd0;
             spi                <= 32'd0;
@@ -297,8 +315,10 @@ module encap_transmitter (
             case (state)
 
                 T_IDLE: begin
-                    if (!empty) begin
-                        {buffer, size_words} <= head[152:139];
+                    if (pop) begin
+                        {sa, buffer}         <= head[160:148];
+                        size_words           <= head[147:139];
+                        data_length          <= head[138:128];
                         fill                 <= {1'b0, head[138:128]} + 12'd4;
                         sequence_high        <= head[127:112];
                         spi                  <= head[95:64];
