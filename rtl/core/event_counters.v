@@ -40,14 +40,15 @@ module event_counters (
     wire [7:0]  record_type   = record[95:88];
     wire [7:0]  record_status = record[87:80];
     wire [3:0]  record_port   = record[71:68];
-    wire [15:0] record_count  = record[31:16];
+    // Count bits 31:16 of the lost-payload events ride in the argument
+    wire [31:0] record_count  = {record[15:0], record[31:16]};
 
     reg [5:0]  word;
-    reg [15:0] increment;
+    reg [31:0] increment;
 
     always @(*) begin
         word      = NO_WORD;
-        increment = 16'd1;
+        increment = 32'd1;
         case (record_type)
             EVENT_FRAME_RECEIVED:
                 if (record_status <= 8'h05)
@@ -86,7 +87,7 @@ module event_counters (
 
     reg        update_valid;
     reg [7:0]  update_address;
-    reg [15:0] update_increment;
+    reg [31:0] update_increment;
     reg        write_valid;
     reg [7:0]  write_address;
     reg [31:0] write_data;
@@ -99,7 +100,7 @@ module event_counters (
     wire [7:0]  record_address = {record_tunnel, 5'd0} + {1'b0, record_tunnel, 4'd0} + {2'd0, word};
     wire [31:0] current_value  = (write_valid && write_address == update_address) ?
                                  write_data : memory_data;
-    wire [31:0] updated_value  = current_value + {16'd0, update_increment};
+    wire [31:0] updated_value  = current_value + update_increment;
 
     wire host_take = !clearing && !record_counts && read_request && !host_pending && !read_done;
 
@@ -142,9 +143,16 @@ module event_counters (
     end
     // Lane words are chosen by a registered one-hot select, as an AND-OR
     // over the 44 values, which costs fewer LUTs than a binary mux tree.
+    // Each tunnel's eleven values are reduced into a register of their own
+    // and joined with the memory word one cycle later, so that no wide
+    // AND-OR reaches the register bus answer, and the tunnel terms can be
+    // placed beside their lanes.
     reg [43:0] lane_select;
     reg [43:0] answer_select;
     reg        answer_memory;
+    reg        answer_ready;
+    reg [31:0] memory_answer;
+    reg [31:0] tunnel_answer [0:3];
 
     integer tunnel;
     integer slot;
@@ -155,14 +163,22 @@ module event_counters (
                                                 lane_slot == slot[3:0];
     end
 
-    reg [31:0] answer_lane_value;
+    reg [31:0] tunnel_value [0:3];
+    integer    group;
     integer    lane;
     always @(*) begin
-        answer_lane_value = answer_memory ? memory_data : 32'd0;
-        for (lane = 0; lane < 44; lane = lane + 1)
-            answer_lane_value = answer_lane_value |
-                                (lane_values[lane*32 +: 32] & {32{answer_select[lane]}});
+        for (group = 0; group < 4; group = group + 1) begin
+            tunnel_value[group] = 32'd0;
+            for (lane = 0; lane < 11; lane = lane + 1)
+                tunnel_value[group] = tunnel_value[group] |
+                                      (lane_values[(group*11 + lane)*32 +: 32] &
+                                       {32{answer_select[group*11 + lane]}});
+        end
     end
+
+    integer     term;
+    wire [31:0] answer_value = memory_answer | tunnel_answer[0] | tunnel_answer[1] |
+                               tunnel_answer[2] | tunnel_answer[3];
 
     always @(posedge clk) begin
         if (reset) begin
@@ -170,7 +186,7 @@ module event_counters (
             clear_address    <= 8'd0;
             update_valid     <= 1'b0;
             update_address   <= 8'd0;
-            update_increment <= 16'd0;
+            update_increment <= 32'd0;
             write_valid      <= 1'b0;
             write_address    <= 8'd0;
             write_data       <= 32'd0;
@@ -178,6 +194,10 @@ module event_counters (
             host_read        <= 1'b0;
             answer_select    <= 44'd0;
             answer_memory    <= 1'b1;
+            answer_ready     <= 1'b0;
+            memory_answer    <= 32'd0;
+            for (term = 0; term < 4; term = term + 1)
+                tunnel_answer[term] <= 32'd0;
             read_done        <= 1'b0;
             read_data        <= 32'd0;
         end else if (clock_enable) begin
@@ -207,10 +227,16 @@ module event_counters (
                 write_data    <= updated_value;
             end
 
-            // Host answer
+            // Host answer, memory word and tunnel terms first
+            answer_ready <= host_read;
             if (host_read) begin
+                memory_answer <= answer_memory ? memory_data : 32'd0;
+                for (term = 0; term < 4; term = term + 1)
+                    tunnel_answer[term] <= tunnel_value[term];
+            end
+            if (answer_ready) begin
                 read_done <= 1'b1;
-                read_data <= answer_lane_value;
+                read_data <= answer_value;
             end
             if (read_done && !read_request) begin
                 read_done    <= 1'b0;
