@@ -452,6 +452,32 @@ def check_rekeys(tunnel, lane, records):
     return problems
 
 
+# Payload discarded: a closed payload freed unsent while the outer link is down
+EVENT_PAYLOAD_DISCARDED = 0x04
+
+
+def check_discards(tunnel, records):
+    """Every discard record repeats the SA, sequence number, data length
+    and buffer of a payload-closed record of the lane that came before it
+    and was not discarded already."""
+    problems = []
+    closed = collections.Counter()
+    for record in records:
+        key = (record.sa, record.sequence, record.length, record.argument)
+        if record.event == trace.EVENT_PAYLOAD_CLOSED:
+            closed[key] += 1
+            continue
+        if (record.port, record.status) != (tunnel + 4, trace.STATUS_LINK_DOWN):
+            problems.append("%s: a discard record carries port %d and "
+                            "status 0x07" % (record.describe(), tunnel + 4))
+        elif closed[key] == 0:
+            problems.append("%s: no payload closed with these fields" %
+                            record.describe())
+        else:
+            closed[key] -= 1
+    return problems
+
+
 def without_pause(frames):
     return [frame for frame in frames if len(frame["data"]) < 14
             or int.from_bytes(frame["data"][12:14], "big") != ETHERTYPE_PAUSE]
@@ -1035,7 +1061,7 @@ def lane_of_record(run, record):
             return ("decap", record.port - TUNNELS)
         return None
     if event in (trace.EVENT_PAYLOAD_CLOSED, trace.EVENT_PACKET_DROPPED,
-                 trace.EVENT_REKEY_NEEDED):
+                 trace.EVENT_REKEY_NEEDED, EVENT_PAYLOAD_DISCARDED):
         entry = run.setup.encap_entries.get(record.sa)
         return None if entry is None else ("encap", entry["tunnel"])
     if event in (trace.EVENT_GAP_DECLARED, trace.EVENT_WINDOW_MOVED,
@@ -1093,10 +1119,15 @@ def check_plain(stimulus, capture):
 
         encap_stream = streams.get(("encap", tunnel), [])
         encap_records = [record for record in encap_stream
-                         if record.event != trace.EVENT_REKEY_NEEDED]
+                         if record.event not in (trace.EVENT_REKEY_NEEDED,
+                                                 EVENT_PAYLOAD_DISCARDED)]
         problems, encap_lane, dropped = check_encap(run, tunnel, packets,
                                                     encap_records)
         results.report("encap %d" % tunnel, problems)
+        results.report("discard %d" % tunnel, check_discards(
+            tunnel, [record for record in encap_stream
+                     if record.event in (trace.EVENT_PAYLOAD_CLOSED,
+                                         EVENT_PAYLOAD_DISCARDED)]))
         results.report("rekey %d" % tunnel, check_rekeys(
             tunnel, encap_lane, [record for record in encap_stream
                                  if record.event ==
