@@ -60,7 +60,7 @@ def test_ideal_capture_passes(ideal):
     status, lines = check(ideal / "stimulus", ideal / "capture")
     assert status == 0, lines
     assert lines[-1].endswith(" passed, 0 failed")
-    assert int(lines[-1].split()[0]) == 38
+    assert int(lines[-1].split()[0]) == 42
 
 
 def records_of(capture):
