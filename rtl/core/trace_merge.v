@@ -4,11 +4,10 @@
 
 module trace_merge #(
     parameter SOURCES = 13,
-    // Queue entries per source, four bits each: classifiers 1, encap and
-    // decap lanes 4, SA context 1. An encap lane can raise three events in
-    // three cycles (a stopped SA's close and rekey records around a packet
-    // drop), which a two-entry queue loses when the merge is busy.
-    parameter [SOURCES*4-1:0] DEPTHS = {4'd1, {8{4'd4}}, {4{4'd1}}}
+    // Queue entries per source, five bits each: classifiers 4, encap and
+    // decap lanes 16, SA context 4, from the largest burst of each source
+    // in one round of the merge
+    parameter [SOURCES*5-1:0] DEPTHS = {5'd4, {8{5'd16}}, {4{5'd4}}}
 ) (
     input  wire                  clk,
     input  wire                  reset,
@@ -45,8 +44,8 @@ module trace_merge #(
     genvar source;
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : queue
-            localparam [3:0]   SIZE       = DEPTHS[source*4 +: 4];
-            localparam integer INDEX_BITS = SIZE > 4'd4 ? 3 : SIZE > 4'd2 ? 2 : 1;
+            localparam [4:0]   SIZE       = DEPTHS[source*5 +: 5];
+            localparam integer INDEX_BITS = SIZE > 5'd8 ? 4 : SIZE > 5'd4 ? 3 : SIZE > 5'd2 ? 2 : 1;
             localparam [INDEX_BITS-1:0] LAST = SIZE[INDEX_BITS-1:0] - 1'b1;
 
             // Bit 64 is SA known and bits 67:65 are reserved as zero, so
@@ -54,11 +53,11 @@ module trace_merge #(
             wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 3'd0,
                                      event_record[source*96+64], event_record[source*96 +: 64]};
 
-            if (SIZE > 4'd1) begin : entries
+            if (SIZE > 5'd1) begin : entries
                 reg [127:0] entry [0:SIZE-1];
                 reg [INDEX_BITS-1:0] write_index;
                 reg [INDEX_BITS-1:0] read_index;
-                reg [3:0]            count;
+                reg [4:0]            count;
 
                 // A full queue whose head is taken in this cycle accepts the
                 // event into the entry that the head frees
@@ -79,23 +78,23 @@ module trace_merge #(
                     if (reset) begin
                         write_index <= {INDEX_BITS{1'b0}};
                         read_index  <= {INDEX_BITS{1'b0}};
-                        count       <= 4'd0;
+                        count       <= 5'd0;
                     end else if (clock_enable) begin
                         if (accept)
                             write_index <= write_next;
                         if (take[source])
                             read_index <= read_next;
                         if (accept && !take[source])
-                            count <= count + 4'd1;
+                            count <= count + 5'd1;
                         else if (take[source] && !accept)
-                            count <= count - 4'd1;
+                            count <= count - 5'd1;
                     end
                 end
 
-                assign waiting[source]         = count != 4'd0;
+                assign waiting[source]         = count != 5'd0;
                 assign head[source*128 +: 128] = entry[read_index];
                 assign dropped[source]         = event_valid[source] && full && !take[source];
-                assign last_entry[source]      = count == 4'd1;
+                assign last_entry[source]      = count == 5'd1;
             end else begin : one_entry
                 reg [127:0] entry;
                 reg         full;
