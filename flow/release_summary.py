@@ -8,7 +8,8 @@ import os
 import re
 import sys
 
-FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+# timeout(1) exits 124 when it stops nextpnr, and 137 when it has to kill it
+STOPPED = {"124", "137"}
 CLOCK_ROW = re.compile(r"^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+(PASS|FAIL)")
 
 
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--committed", required=True)
     parser.add_argument("--seeds", required=True, help="space-separated seeds, committed one included")
+    parser.add_argument("--limit", default="its", help="time limit of one seed, for the summary")
     parser.add_argument("--output", help="write the summary here as well")
     args = parser.parse_args()
 
@@ -41,7 +43,6 @@ def main():
         role = "committed" if seed == args.committed else "other"
         summary = os.path.join(folder, "timing.txt")
         ok = os.path.exists(os.path.join(folder, "timing.ok"))
-        detail = "no timing summary, see nextpnr.log"
         if os.path.exists(summary):
             worst = None
             hold = ""
@@ -60,10 +61,20 @@ def main():
             detail += f", crossings {last_result(os.path.join(folder, 'crossings.txt'))}"
             detail += f", lanes {last_result(os.path.join(folder, 'lanes.txt'))}"
             detail += f", reset {last_result(os.path.join(folder, 'reset.txt'))}"
-        elif os.path.exists(os.path.join(folder, "nextpnr.log")):
-            with open(os.path.join(folder, "nextpnr.log")) as handle:
-                failing = [m.group(1) for m in FMAX.finditer(handle.read()) if m.group(3) == "FAIL"]
-            detail = f"nextpnr stopped, failing clocks: {', '.join(failing) or 'none reported'}"
+        else:
+            # A seed without a routed result gives no figures, in particular
+            # none of the placer's estimates from its log
+            try:
+                with open(os.path.join(folder, "nextpnr.status")) as handle:
+                    status = handle.read().strip()
+            except OSError:
+                status = None
+            if status in STOPPED:
+                detail = f"stopped at {args.limit} time limit, no routed result"
+            elif status is not None:
+                detail = f"nextpnr exited with status {status}, no routed result"
+            else:
+                detail = "not run"
         passed[seed] = ok
         lines.append(f"{seed:>6}  {role:<9}  {'PASS' if ok else 'FAIL':<6}  {detail}")
 
