@@ -42,7 +42,7 @@ SIM_SOURCES := $(shell python3 flow/sources.py --sim 2>/dev/null)
 YOSYS_VERSION   := $(shell yosys -V 2>/dev/null)
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
-.PHONY: all help lint pins synth units pack pnr release-pnr bitstream release-bitstream ooc flow-test check-constraints clean FORCE
+.PHONY: all help lint pins synth units units-compare pack pnr release-pnr bitstream release-bitstream ooc flow-test check-constraints clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
 
@@ -91,6 +91,27 @@ synth: $(FLOW)/$(TOP).json
 
 units: $(FLOW)/units.txt
 	cat $(FLOW)/units.txt
+
+# Unit sizes against release 1.0, whose sources are taken from git and
+# synthesized with the scripts and tools of this checkout
+UNITS_BASELINE ?= 918af37
+BASELINE       := $(FLOW)/units-$(UNITS_BASELINE)
+
+$(BASELINE)/units.hash: FORCE
+	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(UNITS_BASELINE)" flow/synth_units.tcl flow/unit_report.py
+
+$(BASELINE)/units.txt: $(BASELINE)/units.hash
+	rm -rf $(BASELINE)/tree && mkdir -p $(BASELINE)/tree
+	git archive -o $(BASELINE)/tree.tar $(UNITS_BASELINE) rtl flow/sources.py
+	tar -xf $(BASELINE)/tree.tar -C $(BASELINE)/tree
+	cd $(BASELINE)/tree && SYNTH_TOP=$(TOP) SYNTH_OUT=.. SYNTH_SOURCES="$$(python3 flow/sources.py)" \
+	    yosys -q -l ../synth_units.log -c $(CURDIR)/flow/synth_units.tcl
+	python3 flow/unit_report.py $(BASELINE)/hierarchy_stat.json > $@.new
+	mv $@.new $@
+
+units-compare: $(FLOW)/units.txt $(BASELINE)/units.txt
+	python3 flow/unit_compare.py $(BASELINE)/units.txt $(FLOW)/units.txt --before-name $(UNITS_BASELINE) \
+	    --after-name "$$(git rev-parse --short HEAD)" --output $(FLOW)/units_compare.txt
 
 # ---------------------------------------------------------------------------
 # Packing check
@@ -167,7 +188,7 @@ release-pnr:
 	-$(MAKE) --no-print-directory -k -j$(JOBS) PNR_TIME_LIMIT=$(RELEASE_PNR_TIME_LIMIT) \
 	    $(foreach seed,$(RELEASE_SEEDS),$(FLOW)/seed$(seed)/timing.ok)
 	python3 flow/release_summary.py --flow $(FLOW) --committed $(SEED) --seeds "$(RELEASE_SEEDS)" \
-	    --output $(FLOW)/release_summary.txt
+	    --limit "the $(RELEASE_PNR_TIME_LIMIT)" --output $(FLOW)/release_summary.txt
 
 # ---------------------------------------------------------------------------
 # Bitstream

@@ -5,13 +5,18 @@
 
 import argparse
 import json
+import re
 import sys
 
 # Units reported on their own line, by module name
 UNITS = ["rgmii_port", "host_bridge", "reset_controller", "clock_plant",
          "iptfs_subsystem", "sa_context", "inner_classifier", "encap_lane",
          "decap_lane", "register_file", "trace_capture", "sram_1r1w_ecc",
-         "sdram_controller"]
+         "sdram_controller", "event_counters", "drop_counters"]
+
+# Units reported per instance as well, lanes by their TUNNEL parameter
+INSTANCE_UNITS = ["encap_lane", "decap_lane", "drop_counters", "trace_capture"]
+TUNNEL = re.compile(r"\\TUNNEL=s32'([01]+)")
 
 
 def base_module(name):
@@ -87,6 +92,20 @@ def main():
 
     walk(args.top, 1)
 
+    # One row per instance of the units that the release compares
+    rows = []
+    for unit in INSTANCE_UNITS:
+        modules_of_unit = sorted(name for name in names if base_module(name) == unit)
+        for name in modules_of_unit:
+            label = unit
+            if len(modules_of_unit) > 1:
+                tunnel = TUNNEL.search(name)
+                if tunnel is None:
+                    print(f"unit_report: FAIL, cannot tell the instances of {unit} apart ({name})")
+                    return 1
+                label = f"{unit}[{int(tunnel.group(1), 2)}]"
+            rows.append((label, total(name)))
+
     print(f"{'Unit':<20} {'Count':>5} {'LUT each':>9} {'FF each':>8} {'EBR each':>9} {'LUT total':>10} {'EBR total':>10}")
     for unit in UNITS:
         if unit not in instances:
@@ -97,6 +116,12 @@ def main():
               f"{entry['EBR'] // count:>9} {entry['LUT']:>10} {entry['EBR']:>10}")
     print(f"{args.top:<20} {1:>5} {grand['LUT']:>9} {grand['FF']:>8} {grand['EBR']:>9} "
           f"{grand['LUT']:>10} {grand['EBR']:>10}")
+    print()
+    print(f"{'Instance':<20} {'LUT':>9} {'FF':>8} {'EBR':>9}")
+    for label, counts in sorted(rows):
+        print(f"{label:<20} {counts['LUT']:>9} {counts['FF']:>8} {counts['EBR']:>9}")
+    print(f"{args.top:<20} {grand['LUT']:>9} {grand['FF']:>8} {grand['EBR']:>9}")
+    print()
     print(f"device LFE5U-85F: {grand['LUT']} of 83640 LUTs ({100.0 * grand['LUT'] / 83640:.1f} %), "
           f"{grand['EBR']} of 208 EBRs, {grand['DSP']} DSP cells")
     return 0
