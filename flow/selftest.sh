@@ -142,6 +142,41 @@ expect fail bitstream_few_pios   python3 flow/check_bitstream.py $cases/unpacked
 # Release summary over the seeds
 expect pass summary_met           python3 flow/release_summary.py --flow $cases/summary_met --committed 1 --seeds "1 2"
 expect fail summary_missed        python3 flow/release_summary.py --flow $cases/summary_missed --committed 1 --seeds "1 2"
+expect fail summary_stopped       python3 flow/release_summary.py --flow $cases/summary_stopped --committed 1 --seeds "1 2"
+
+# A stopped seed is reported without the placer's clock estimates
+stopped_seed() {
+    local text
+    text=$(python3 flow/release_summary.py --flow $cases/summary_stopped --committed 1 --seeds "1 2" --limit "the 2h")
+    grep -q "FAIL    stopped at the 2h time limit, no routed result" <<<"$text" && ! grep -q "49.37" <<<"$text"
+}
+expect pass summary_stopped_no_figures stopped_seed
+
+# Release steps stopped by their limit fail and give no figures, and no
+# process of theirs is left
+stopped_step() {
+    local logs=/tmp/run_steps_$$ text status
+    text=$(python3 scripts/run_steps.py --makefile $cases/steps.mk --logs $logs quick "$@")
+    status=$?
+    rm -rf $logs
+    [ $status -ne 0 ] && grep -q "STOPPED at its limit of 2 s" <<<"$text" && ! grep -q "47 of 58" <<<"$text" &&
+        ! pgrep -f "^sleep 600$" >/dev/null
+}
+expect pass steps_stopped          stopped_step slow@2
+expect pass steps_stopped_serial   stopped_step slow@2:serial
+expect pass steps_within_limit     python3 scripts/run_steps.py --makefile $cases/steps.mk --logs /tmp/run_steps_$$ quick@60
+expect fail steps_no_limit_value   python3 scripts/run_steps.py --makefile $cases/steps.mk --logs /tmp/run_steps_$$ quick@
+rm -rf /tmp/run_steps_$$
+
+# Unit sizes against release 1.0
+units() {
+    python3 flow/unit_compare.py $cases/units_before.txt "$cases/units_$1.txt"
+}
+expect pass units_tenth            units after_good
+expect fail units_over_tenth       units after_grown
+expect fail units_no_counters      units after_no_counters
+expect fail units_old_report       units no_instances
+expect fail units_absent           units absent
 
 # Router settings
 expect pass route_settings_top    python3 flow/route_settings.py $cases/netlist_top.json /tmp/route_settings_$$.json
