@@ -17,14 +17,40 @@ ci:
 # Full-size release runs, outside CI
 # ---------------------------------------------------------------------------
 
-# Place and route starts first, with its four seeds side by side, and the
-# two full-length top-level runs beside it
-RELEASE_STEPS = release-pnr test-top-line-rate test-top-lossy model test-top-trace-long \
-                test-subsystem-long test-wrapper-builds test-top-outer-release release-checks:serial release-bitstream:serial
+# Place and route and every step that needs no routed result run side by
+# side, six at a time, longest first. The I/O budget and the bitstream read
+# the routed committed seed, so they run after them. The core count, the
+# measured times and the margins are derived in Release Checks, section 6.
+RELEASE_PARALLEL = release-pnr netlist-smoke-top coverage netlist-smoke-subsystem test-top-lossy \
+                   test-top-line-rate test-wrapper-builds test-top-trace-long units-compare \
+                   test-top-outer-release model four-state test-subsystem-long
+RELEASE_SERIAL   = io-budget release-bitstream
+RELEASE_COVERAGE_JOBS := 4
+
+# Limits in seconds; a step stopped by its limit fails
+LIMIT_release-pnr             := 8400
+LIMIT_netlist-smoke-top       := 3900
+LIMIT_coverage                := 6600
+LIMIT_netlist-smoke-subsystem := 3000
+LIMIT_test-top-lossy          := 4200
+LIMIT_test-top-line-rate      := 3300
+LIMIT_test-wrapper-builds     := 1200
+LIMIT_test-top-trace-long     := 900
+LIMIT_units-compare           := 1500
+LIMIT_test-top-outer-release  := 1800
+LIMIT_model                   := 600
+LIMIT_four-state              := 900
+LIMIT_test-subsystem-long     := 300
+LIMIT_io-budget               := 600
+LIMIT_release-bitstream       := 300
+RELEASE_BENCH_LIMIT           := 1200
 
 .PHONY: release
 # The benches that several steps share are built once before the steps start,
 # so that no two steps build them at the same time
 release:
-	$(MAKE) --no-print-directory top-bench $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem
-	JOBS=4 python3 scripts/run_steps.py --jobs 3 --logs build/release-steps $(RELEASE_STEPS)
+	timeout $(RELEASE_BENCH_LIMIT) $(MAKE) --no-print-directory -j3 \
+	    top-bench $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem
+	JOBS=4 COVERAGE_JOBS=$(RELEASE_COVERAGE_JOBS) python3 scripts/run_steps.py --jobs 6 --logs build/release-steps \
+	    $(foreach step,$(RELEASE_PARALLEL),$(step)@$(LIMIT_$(step))) \
+	    $(foreach step,$(RELEASE_SERIAL),$(step)@$(LIMIT_$(step)):serial)

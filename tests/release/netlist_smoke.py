@@ -250,6 +250,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--top-only", action="store_true",
                         help="run the top-level smoke case on the shoal_top netlist alone")
+    parser.add_argument("--subsystem-only", action="store_true",
+                        help="run the subsystem netlist checks alone, without the top-level smoke case")
     parser.add_argument("--jobs", type=int, default=4,
                         help="compiler jobs of each top-level bench build")
     parser.add_argument("--cycle-bound", type=int, default=0,
@@ -351,7 +353,8 @@ def main():
         print("FAIL netlist and RTL outputs: %s" % ("; ".join(lines) or result.stderr.strip()[-300:]))
 
     # Top-level smoke case through the pins of the shoal_top netlist
-    if not top_smoke(build / "top", options.timeout, times, options.cycle_bound, options.jobs):
+    if not options.subsystem_only and \
+            not top_smoke(build / "top", options.timeout, times, options.cycle_bound, options.jobs):
         failed += 1
 
     for step, seconds in times:

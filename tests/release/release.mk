@@ -4,12 +4,12 @@
 
 RELEASE       := build/release
 RELEASE_CASES := tests/cases/release
-RELEASE_CHECKS = four-state netlist-smoke coverage io-budget
+RELEASE_CHECKS = four-state netlist-smoke-subsystem netlist-smoke-top coverage units-compare io-budget
 
-# Per-check limit in seconds; a check that runs past it fails
-RELEASE_TIMEOUT ?= 5400
+# Simulations run side by side by the coverage check
+COVERAGE_JOBS ?= 2
 
-.PHONY: release-checks four-state netlist-smoke coverage io-budget
+.PHONY: release-checks four-state netlist-smoke netlist-smoke-subsystem netlist-smoke-top coverage io-budget
 
 # ---------------------------------------------------------------------------
 # Four-state idle run of shoal_top, then the copy without the bridge reset
@@ -24,8 +24,14 @@ four-state:
 # Smoke case on the synthesized subsystem netlist against the RTL
 # ---------------------------------------------------------------------------
 
-netlist-smoke:
-	python3 tests/release/netlist_smoke.py --build $(RELEASE)/netlist
+# The subsystem and top-level parts share no files and run as two steps
+netlist-smoke: netlist-smoke-subsystem netlist-smoke-top
+
+netlist-smoke-subsystem:
+	python3 tests/release/netlist_smoke.py --build $(RELEASE)/netlist --subsystem-only
+
+netlist-smoke-top:
+	python3 tests/release/netlist_smoke.py --build $(RELEASE)/netlist --top-only
 
 # ---------------------------------------------------------------------------
 # Line coverage of the cases that CI runs, subsystem and top-level benches
@@ -44,12 +50,12 @@ coverage:
 	    tests/release/coverage_writer.v > $(RELEASE)/coverage/subsystem/build.log 2>&1 \
 	    || { grep -E '%Error' $(RELEASE)/coverage/subsystem/build.log | head -20; exit 1; }
 	-python3 tests/subsystem/run_cases.py short $(RELEASE)/coverage/subsystem/tb_subsystem \
-	    --build $(RELEASE)/coverage/subsystem/run > $(RELEASE)/coverage/subsystem/cases.txt
+	    --build $(RELEASE)/coverage/subsystem/run --jobs $(COVERAGE_JOBS) > $(RELEASE)/coverage/subsystem/cases.txt
 	$(TOP_VERILATOR) --coverage-line -Mdir $(RELEASE)/coverage/top/obj -o tb_top \
 	    $(TOP_BENCH) $(TOP_RTL) > $(RELEASE)/coverage/top/build.log 2>&1 \
 	    || { grep -E '%Error' $(RELEASE)/coverage/top/build.log | head -20; exit 1; }
 	-python3 tests/top/run_top.py short --simulator $(RELEASE)/coverage/top/obj/tb_top \
-	    --build $(RELEASE)/coverage/top/run --jobs 2 > $(RELEASE)/coverage/top/cases.txt
+	    --build $(RELEASE)/coverage/top/run --jobs $(COVERAGE_JOBS) > $(RELEASE)/coverage/top/cases.txt
 	! python3 tests/release/coverage_report.py $(RELEASE)/coverage/empty \
 	    --output $(RELEASE)/coverage/empty_report
 	python3 tests/release/coverage_report.py $(RELEASE)/coverage/subsystem/run \
@@ -112,16 +118,9 @@ io-budget:
 # All release checks, one line each
 # ---------------------------------------------------------------------------
 
+# The checks side by side, each within its release limit; io-budget needs
+# the routed committed seed and runs last
 release-checks:
-	@mkdir -p $(RELEASE)
-	@passed=0; failed=0; \
-	for check in $(RELEASE_CHECKS); do \
-	    if timeout $(RELEASE_TIMEOUT) $(MAKE) --no-print-directory $$check \
-	           > $(RELEASE)/$$check.log 2>&1; then \
-	        echo "PASS $$check"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$check (log in $(RELEASE)/$$check.log)"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	python3 scripts/run_steps.py --jobs 4 --logs $(RELEASE)/steps \
+	    $(foreach check,$(filter-out io-budget,$(RELEASE_CHECKS)),$(check)@$(LIMIT_$(check))) \
+	    io-budget@$(LIMIT_io-budget):serial
