@@ -11,8 +11,8 @@ import sys
 # Units reported on their own line, by module name
 UNITS = ["rgmii_port", "host_bridge", "reset_controller", "clock_plant",
          "iptfs_subsystem", "sa_context", "inner_classifier", "encap_lane",
-         "decap_lane", "register_file", "trace_capture", "sram_1r1w_ecc",
-         "sdram_controller", "event_counters", "drop_counters"]
+         "decap_lane", "register_file", "trace_capture", "drop_counters",
+         "event_counters", "sram_1r1w_ecc", "sdram_controller"]
 
 # Units reported per instance as well, lanes by their TUNNEL parameter
 INSTANCE_UNITS = ["encap_lane", "decap_lane", "drop_counters", "trace_capture"]
