@@ -24,7 +24,10 @@ SHARED_GROUPS = [
     ("host",     "host.",                2),
     ("sa",       "subsystem.sa.",        8),
     ("counters", "subsystem.counters.",  1),
+    ("drops",    "subsystem.drops.",     8),
 ]
+# The drop counter memory is placed as two halves of one block column each
+DROP_HALVES = ("drops_0", "drops_1")
 # The USB FIFO bridge pins whose registers decide the next strobe in the
 # cycle that RXF# or TXE# arrives (usb_siwu_n sits on the far edge and is
 # fed from a fabric register, so it is left out)
@@ -115,7 +118,6 @@ if mode != "networks":
                            f"strobe and flag pins")
 
     groups = collections.defaultdict(list)
-    expected = {}
     patterns = [(name.format(t=t), prefix.format(t=t), count) for t in TUNNELS
                 for name, prefix, count in LANE_GROUPS] + SHARED_GROUPS
     patterns += [(name.format(n=n), prefix.format(n=n), None) for n in PORTS
@@ -124,13 +126,21 @@ if mode != "networks":
         for name, prefix, count in patterns:
             if cell_name.startswith(prefix):
                 groups[name].append((cell_name, cell))
-                expected[name] = count
                 break
         else:
             raise RuntimeError(f"floorplan: block {cell_name} belongs to no group of the plan")
-    for name, count in expected.items():
+    for name, prefix, count in patterns:
         if count is not None and len(groups[name]) != count:
-            raise RuntimeError(f"floorplan: {name} has {len(groups[name])} blocks, expected {count}")
+            raise RuntimeError(f"floorplan: {name} ({prefix}) has {len(groups[name])} blocks, expected {count}")
+
+    for cell_name, cell in groups.pop("drops"):
+        half = 0 if "block_column[0]" in cell_name else 1 if "block_column[1]" in cell_name else None
+        if half is None:
+            raise RuntimeError(f"floorplan: drop counter block {cell_name} is in neither block column")
+        groups[DROP_HALVES[half]].append((cell_name, cell))
+    for name in DROP_HALVES:
+        if len(groups[name]) != 4:
+            raise RuntimeError(f"floorplan: {name} has {len(groups[name])} blocks, expected 4")
 
 # ---------------------------------------------------------------------------
 # Plan
@@ -181,17 +191,32 @@ if mode != "networks":
     # bridge goes to the end of the row nearest the USB bridge pins: in the
     # top row its logic sat 70 rows from them, and RXF# and TXE# missed the
     # bridge chip's setup through 12 ns routes (record
-    # 2026-12-22-release-pnr-fa1f060). The other shared units go to the row
-    # with the most sites left.
+    # 2026-12-22-release-pnr-fa1f060).
     bridge_x, bridge_y = pin_centre(bridge_pins)
     bridge_side = "left" if bridge_x - first_site < last_site - bridge_x else "right"
     ends[(nearest_row(bridge_y), bridge_side)].insert(0, "host")
-    for name, _, _ in SHARED_GROUPS:
-        if name == "host":
-            continue
-        row = ebr_rows[0] if name == "ring" else \
-            max(ebr_rows, key=lambda candidate: (len(sites_of_row[candidate]) - used(candidate), -candidate))
-        middle[row].append(name)
+    middle[ebr_rows[0]].append("ring")
+
+    # The event counters sit beside the ring, next to trace capture, which
+    # feeds them the merged records. In the row of the last tunnel their
+    # answer multiplexer held the most overused wires of seed 1 of release
+    # 1.0 (record 2026-12-23-release-918af37, section 3).
+    middle[ebr_rows[0]].append("counters")
+
+
+    def sites_left(row):
+        return len(sites_of_row[row]) - used(row)
+
+
+    # The SA context takes the row with the most sites left. No row then has
+    # eight sites for the drop counters, so their two block columns go to the
+    # two rows with the most sites left, at the end away from the inner ports
+    # and inside the port FIFOs, where they stay out of the encap lanes and
+    # the SA context.
+    middle[max(ebr_rows, key=lambda row: (sites_left(row), -row))].append("sa")
+    drop_rows = sorted(sorted(ebr_rows, key=lambda row: (sites_left(row), -row), reverse=True)[:2])
+    for row, half in zip(drop_rows, DROP_HALVES):
+        ends[(row, "right")].insert(0, half)
 
     placed = {}
     for row in ebr_rows:
