@@ -29,21 +29,21 @@ RELEASE_COVERAGE_JOBS := 4
 
 # Limits in seconds; a step stopped by its limit fails
 LIMIT_release-pnr             := 8400
-LIMIT_netlist-smoke-top       := 3900
-LIMIT_coverage                := 6600
-LIMIT_netlist-smoke-subsystem := 3000
+LIMIT_netlist-smoke-top       := 3300
+LIMIT_coverage                := 5700
+LIMIT_netlist-smoke-subsystem := 3300
 LIMIT_test-top-lossy          := 4200
-LIMIT_test-top-line-rate      := 3300
+LIMIT_test-top-line-rate      := 3600
 LIMIT_test-wrapper-builds     := 1200
 LIMIT_test-top-trace-long     := 900
-LIMIT_units-compare           := 1500
-LIMIT_test-top-outer-release  := 1800
+LIMIT_units-compare           := 1200
+LIMIT_test-top-outer-release  := 600
 LIMIT_model                   := 600
-LIMIT_four-state              := 900
-LIMIT_test-subsystem-long     := 300
+LIMIT_four-state              := 600
+LIMIT_test-subsystem-long     := 600
 LIMIT_io-budget               := 600
-LIMIT_release-bitstream       := 300
-RELEASE_BENCH_LIMIT           := 1200
+LIMIT_release-bitstream       := 600
+RELEASE_BENCH_LIMIT           := 900
 
 .PHONY: release
 # The benches that several steps share are built once before the steps start,

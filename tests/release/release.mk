@@ -115,7 +115,7 @@ io-budget:
 	    > $(RELEASE)/io_budget.txt; status=$$?; cat $(RELEASE)/io_budget.txt; exit $$status
 
 # ---------------------------------------------------------------------------
-# All release checks, one line each
+# All release checks
 # ---------------------------------------------------------------------------
 
 # The checks side by side, each within its release limit; io-budget needs
