@@ -179,6 +179,15 @@ module tb_drop_counters;
     reg  [32:0]  new_count;
     reg          predicted_match;
 
+    // A host access left unanswered ends the run at once, because every
+    // later access would wait out its own limit and the run its time-out
+    task stop_unanswered;
+        begin
+            $display("ERROR: cycle %0d: host access unanswered after 5,000 cycles, run stopped", cycle);
+            $finish;
+        end
+    endtask
+
     task fail;
         input [8*80-1:0] text;
         begin
@@ -441,6 +450,7 @@ module tb_drop_counters;
                 longest_wait = read_wait;
             if (!reg_done) begin
                 fail("host read not answered");
+                stop_unanswered;
             end else if (!read_taken) begin
                 fail("host read answered before a free cycle");
             end else if (read_status !== 8'h00) begin
@@ -473,6 +483,8 @@ module tb_drop_counters;
                 next;
                 wait_cycles = wait_cycles + 1;
             end
+            if (!reg_done)
+                stop_unanswered;
             if (!reg_done || reg_status !== status || reg_read_data !== 32'd0) begin
                 fail("counter window access answer");
                 if (errors <= 30)
@@ -540,8 +552,10 @@ module tb_drop_counters;
                 next;
                 wait_cycles = wait_cycles + 1;
             end
-            if (!clear_done)
+            if (!clear_done) begin
                 fail("host clear not answered");
+                stop_unanswered;
+            end
             clear_request = 1'b0;
             while (clear_done)
                 next;
