@@ -62,6 +62,9 @@ module sdram_model #(
 
     integer cycle;
     integer errors;
+    integer restarts;
+    reg     cke_was_high;
+    reg [511:0] first_error;
     integer refreshes;
     integer activates;
     integer reads;
@@ -119,6 +122,9 @@ module sdram_model #(
         init_refreshes      = 0;
         cycle               = 0;
         errors              = 0;
+        restarts            = 0;
+        cke_was_high        = 1'b0;
+        first_error         = "";
         refreshes           = 0;
         activates           = 0;
         reads               = 0;
@@ -137,8 +143,10 @@ module sdram_model #(
         input [8*64-1:0] message;
         begin
             errors = errors + 1;
+            if (errors == 1)
+                first_error = message;
             if (errors <= 20)
-                $display("sdram_model: ERROR at %0t ns: %0s", $realtime, message);
+                $display("sdram_model: ERROR at %0.3f ns: %0s", $realtime, message);
         end
     endtask
 
@@ -183,6 +191,13 @@ module sdram_model #(
         if (first_clock < 0.0)
             first_clock = $realtime;
         cycle = cycle + 1;
+
+        // The controller uses no power-down mode and lowers CKE only in its
+        // reset, so a falling CKE starts a new power-up sequence. The ring
+        // is discarded with the reset, so open rows and bursts end here.
+        if (cke === 1'b0 && cke_was_high)
+            restart;
+        cke_was_high = cke === 1'b1;
 
         if ($realtime - input_changed < T_IS)
             fail("setup time on a control or address pin");
@@ -410,13 +425,16 @@ module sdram_model #(
         peek = memory[word_address];
     endfunction
 
-    // The controller restarts its power-up sequence after its own reset, so
-    // the checks of the sequence restart with it. Rows left open by the reset
-    // are closed here, because the ring is discarded with the reset.
+    // =======================================================================
+    // New power-up sequence
+    // =======================================================================
+    // The power-up wait is counted again from the falling CKE.
     task restart;
         begin
             for (index = 0; index < 4; index = index + 1)
                 bank_active[index] = 1'b0;
+            for (index = 0; index < 8; index = index + 1)
+                read_queue_valid[index] = 1'b0;
             first_clock         = $realtime;
             last_refresh        = -1.0;
             mode_set            = 1'b0;
@@ -424,13 +442,14 @@ module sdram_model #(
             init_refreshes      = 0;
             burst_read          = 1'b0;
             burst_write         = 1'b0;
+            restarts            = restarts + 1;
         end
     endtask
 
     task report;
         begin
-            $display("sdram_model: %0d activates, %0d reads, %0d writes, %0d refreshes, longest refresh gap %0.1f ns, %0d errors",
-                     activates, reads, writes, refreshes, longest_refresh_gap, errors);
+            $display("sdram_model: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d restarts, longest refresh gap %0.1f ns, %0d errors",
+                     activates, reads, writes, refreshes, restarts, longest_refresh_gap, errors);
         end
     endtask
 

@@ -418,6 +418,26 @@ module tb_top;
     end
 
     // -----------------------------------------------------------------------
+    // SDRAM protocol result
+    // -----------------------------------------------------------------------
+
+    integer sdram_file;
+
+    task write_sdram;
+        begin
+            sdram.report;
+            $sformat(file_name, "%0s/sdram.txt", capture);
+            sdram_file = $fopen(file_name, "w");
+            $fwrite(sdram_file, "restarts %0d\n", sdram.restarts);
+            $fwrite(sdram_file, "refreshes %0d\n", sdram.refreshes);
+            $fwrite(sdram_file, "errors %0d\n", sdram.errors);
+            if (sdram.errors != 0)
+                $fwrite(sdram_file, "first_error %0s\n", sdram.first_error);
+            $fclose(sdram_file);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
     // End of run
     // -----------------------------------------------------------------------
 
@@ -434,6 +454,7 @@ module tb_top;
         input [8*16-1:0] status;
         begin
             write_occupancy;
+            write_sdram;
             $sformat(file_name, "%0s/pause.txt", capture);
             pause_file = $fopen(file_name, "w");
             for (scan = 0; scan < 8; scan = scan + 1)

@@ -980,7 +980,6 @@ module tb_trace;
         generating = 1'b1;
         #(10000.0);
         @(posedge sdram_clk) sdram_reset <= 1'b1;
-        device.restart;
         index = seen_count;
         #(3000.0);
         check(seen_count > index, "core stream runs while the SDRAM domain is in reset");
