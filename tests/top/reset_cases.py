@@ -23,6 +23,7 @@ ENCAP_IDLE_RESET = 0x0000C350
 GAP_TIMER_RESET = 0x000186A0
 PAUSE_ENABLE = 0x0020
 SCRATCH = 0x0010
+FLUSH = 0x001C
 
 # The SA context clear takes 2,048 cycles after a core release, and the
 # release itself comes about 150 cycles after the write
@@ -298,9 +299,34 @@ def bridge_pll_unlock(directory):
 
 
 def sdram_reset_mid_traffic(directory):
+    """An sdram soft reset in traffic. The twin stimulus in twin/ writes
+    SCRATCH in place of the reset, with the same bus timing, so that its run
+    gives the records that the ring loses and the lanes' streams that the
+    reset must leave alone."""
     stimulus = Stimulus(directory, "--seed 46 --frames 60 " + BASE)
-    stimulus.soft_reset(int(stimulus.duration() * 0.4), "sdram")
+    time = int(stimulus.duration() * 0.4)
+    stimulus.soft_reset(time, "sdram")
     stimulus.write()
+    write_twin(stimulus, time)
+
+
+def write_twin(stimulus, time):
+    twin = stimulus.directory / "twin"
+    twin.mkdir()
+    for name in ["inner%d.txt" % port for port in range(4)] + \
+            ["channel%d.txt" % tunnel for tunnel in range(4)] + ["clocks.txt", "readback.txt"]:
+        (twin / name).write_text(stimulus.text(name))
+    reset = "@%d %s" % (time, gen_stimulus.write(gen_stimulus.SOFT_RESET, RESET_BITS["sdram"]))
+    scratch = "@%d %s" % (time, gen_stimulus.write(SCRATCH, 0x5DA5E7))
+    lines = stimulus.text("host.txt").splitlines()
+    replaced = [scratch if line.split("#")[0].strip() == reset else line for line in lines]
+    if replaced == lines:
+        raise RuntimeError("the sdram reset write was not found in host.txt")
+    (twin / "host.txt").write_text("\n".join(replaced) + "\n")
+    config = json.loads(stimulus.text("config.json"))
+    config["events"] = [event for event in config["events"]
+                        if not (event["kind"] == "soft_reset" and event["domain"] == "sdram")]
+    (twin / "config.json").write_text(json.dumps(config, indent=1) + "\n")
 
 
 def usb_reset_mid_command(directory):
@@ -340,7 +366,7 @@ def pause_obeyed(directory):
     stimulus.write()
 
 
-def inner_pause_headroom(directory):
+def inner_pause_headroom(directory, offset=None):
     """Sixteen SAs of tunnel 0 in turn with 64-byte frames at line rate:
     every packet evicts a payload, so the outer port cannot keep up, the
     encap buffers fill and inner port 0 must send PAUSE. The PHY obeys it
@@ -348,10 +374,42 @@ def inner_pause_headroom(directory):
     stimulus = Stimulus(directory, "--seed 56 --frames 400 --load 100 --minimum 64 "
                         "--maximum 64 --sas 16 --rules 16 --round-robin --allow-pause "
                         "--idle-cycles 3000")
+    if offset is not None:
+        stimulus.offsets = [line for line in stimulus.offsets
+                            if int(line.split()[1]) >= 4]
+        stimulus.offsets += ["ppm %d %d" % (port, offset) for port in range(4)]
     stimulus.config["pause_sent"] = [0]
+    stimulus.config["pause_levels"] = [0, 1, 2, 3]
     for port in range(4):
         stimulus.expect_register("p%d.RX_OVERFLOW_DROPS" % port,
                                  port_register(port, 0x18), 0)
+    stimulus.write()
+
+
+def inner_pause_headroom_fast(directory):
+    """As inner_pause_headroom, with every inner receive clock 100 ppm above
+    tx_clk, which keeps the sample buffers at their fullest."""
+    inner_pause_headroom(directory, offset=100)
+
+
+def counter_forwarding(directory):
+    """Eight SAs on every tunnel, whose first six payloads the channels hold
+    back, so that every decap lane holds later payloads of six SAs. The
+    in-band link of all four outer ports then drops in the same cycle, and
+    the four lanes flush their windows together. Their flush records queue
+    up in the merge, and the lane left last sends two of them on
+    consecutive cycles, so that the second update of its
+    DECAP_PAYLOADS_LOST word takes the value in flight."""
+    stimulus = Stimulus(directory, "--seed 57 --frames 120 --load 60 --sas 8 --rules 8 "
+                        "--gap-cycles 100000 --channel-actions pass*2;hold:9 "
+                        "--channel-period 3")
+    for share in (0.5, 0.75):
+        begin = int(stimulus.duration() * share)
+        for port in range(4, 8):
+            for time, state in ((begin, "down"), (begin + 3000, "up")):
+                stimulus.clock_event(time, "link %d %s" % (port, state),
+                                     dict(kind="link", port=port, state=state))
+    stimulus.config["counter_forwarding"] = True
     stimulus.write()
 
 
@@ -644,7 +702,7 @@ def host_protocol(directory):
 CASES = {builder.__name__: builder for builder in (
     rx_reset_mid_frame, core_reset_mid_traffic, core_reset_first_cycle, board_reset_mid_traffic, main_pll_unlock,
     main_pll_receive_reset, bridge_pll_unlock, sdram_reset_mid_traffic, usb_reset_mid_command,
-    usb_reset_first_cycle, pause_obeyed, inner_pause_headroom,
+    usb_reset_first_cycle, pause_obeyed, inner_pause_headroom, inner_pause_headroom_fast, counter_forwarding,
     core_reset_outer_overflow, core_reset_outer_pause,
     outer_rxc_loss_line_rate, outer_link_loss_line_rate, inner_rxc_loss_line_rate,
     inner_link_loss_line_rate, host_protocol)}

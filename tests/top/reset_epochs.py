@@ -190,6 +190,12 @@ def sdram_losses(config):
 READOUT_MARGIN = 50
 MERGE_SKEW = 64
 
+# SDRAM power-up after an sdram release, 200 us and the command sequence,
+# in core cycles and in sdram_clk cycles
+POWER_UP_CYCLES = 10010
+SDRAM_READY_CYCLES = 20020
+SDRAM_PROMPT = 4
+
 
 def readout_cut(capture, start, time):
     """Run cycle up to which every record was read back before the ring
@@ -514,75 +520,116 @@ def check_trace_readout(module, config, capture, records, starts, results):
     results.report("trace readout", problems)
 
 
-def check_sdram_cut(module, config, stimulus, capture, results):
-    """An sdram reset empties the ring and drops the records offered until
-    the SDRAM is ready again. The run is checked against the model up to
-    the reset, with the reset as a disturbance of every port that never
-    ends, and the records read after it are checked for their units."""
-    run = module.parse_pairs(capture / "run.txt")
-    start = int(run["start"][0])
-    origin_ps = int(run["origin_ps"][0])
-    reset = min(event["time"] for event in sdram_losses(config))
-    cut = readout_cut(capture, start, reset)
-    cut_ps = origin_ps + cut * CORE_PERIOD_PS
-    records = raw_lines(capture / "trace.txt")
-    before = [line for line in records if int(line.strip()[:8], 16) < cut]
-    after = records[len(before):]
+def prefixed(module, label, function, *arguments):
+    """Runs a check with its result lines prefixed by a label."""
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        derived_results = function(*arguments)
+    for line in output.getvalue().splitlines():
+        word, _, rest = line.partition(" ")
+        print("%s %s %s" % (word, label, rest))
+    return derived_results
 
-    folder = capture / "before_sdram_reset"
+
+def check_sdram_cut(module, config, stimulus, capture, results):
+    """An sdram reset alone leaves the lanes alone. The twin run, with a
+    SCRATCH write in place of the reset, is checked against the model in
+    full. This run's packet streams and counters are then checked against
+    the model with the twin's trace, which holds the timed decisions that
+    the ring lost, and its trace must be the twin's less the records that
+    the ring lost, with the records-lost record first after the restart."""
+    twin_stimulus = stimulus / "twin"
+    twin_capture = capture / "twin"
+    if not (twin_stimulus / "config.json").is_file() or not (twin_capture / "run.txt").is_file():
+        results.report("twin", ["the twin run of the sdram reset case is missing"])
+        return
+    twin_results = prefixed(module, "twin", check, module, twin_stimulus, twin_capture)
+    results.passed += twin_results.passed
+    results.failed += twin_results.failed
+
+    # This run's streams and counters, with the twin's trace
+    folder = capture / "lanes"
     if folder.exists():
         shutil.rmtree(folder)
     derived_stimulus = folder / "stimulus"
     derived_capture = folder / "capture"
-    derived_stimulus.mkdir(parents=True)
-    derived_capture.mkdir()
-    (derived_capture / "trace.txt").write_text("".join(line + "\n" for line in before))
-    for port in range(8):
-        lines = [line for line in raw_lines(capture / ("tx%d.txt" % port))
-                 if int(line.split()[0]) < cut_ps]
-        (derived_capture / ("tx%d.txt" % port)).write_text("".join(line + "\n"
-                                                                  for line in lines))
-    for name in ["inner%d.txt" % port for port in range(4)] + \
-            ["channel%d.txt" % tunnel for tunnel in range(4)] + ["host.txt", "clocks.txt"]:
-        shutil.copy(stimulus / name, derived_stimulus / name)
-    for name in ("host_log.txt", "pause.txt", "occupancy.txt"):
-        if (capture / name).exists():
-            shutil.copy(capture / name, derived_capture / name)
-    derived = dict(config)
-    derived["events"] = [event for event in config["events"] if start + event["time"] < cut]
-    derived["events"].append(dict(kind="core_reset", time=cut - start))
-    derived["epoch"] = 0
-    (derived_stimulus / "config.json").write_text(json.dumps(derived))
-    (derived_stimulus / "readback.txt").write_text("")
-    (derived_capture / "counters.txt").write_text("")
-    (derived_capture / "run.txt").write_text(
-        "origin_ps %d\nstart %d\nend %d\nstatus %s\n" % (origin_ps, start, cut - start,
-                                                         " ".join(run["status"])))
+    shutil.copytree(stimulus, derived_stimulus, ignore=shutil.ignore_patterns("twin"))
+    shutil.copytree(capture, derived_capture,
+                    ignore=shutil.ignore_patterns("twin", "lanes", "epoch*"))
+    shutil.copy(twin_capture / "trace.txt", derived_capture / "trace.txt")
+    lane_results = prefixed(module, "lanes", module.check_plain, derived_stimulus,
+                            derived_capture)
+    results.passed += lane_results.passed
+    results.failed += lane_results.failed
 
-    output = io.StringIO()
-    with contextlib.redirect_stdout(output):
-        derived_results = module.check_plain(derived_stimulus, derived_capture)
-    for line in output.getvalue().splitlines():
-        word, _, rest = line.partition(" ")
-        print("%s before sdram reset %s" % (word, rest))
-    results.passed += derived_results.passed
-    results.failed += derived_results.failed
-
-    # Records after the restart
+    # Trace against the twin's. Records read back before the reset must be
+    # the twin's, and the ring may lose only what it held at the reset and
+    # what it counts while the SDRAM restarts, which the records-lost record
+    # reports first after the restart when any were counted.
+    run = module.parse_pairs(capture / "run.txt")
+    start = int(run["start"][0])
+    reset = min(event["time"] for event in sdram_losses(config))
+    cut = readout_cut(capture, start, reset)
+    log = ResetLog(module, capture)
+    sdram = [entry for entry in log.transitions
+             if entry["domain"] == "sdram" and entry["cycle"] >= start + reset]
+    asserted = sdram[0]["cycle"] if sdram else start + reset
+    released = sdram[1]["cycle"] if len(sdram) > 1 else asserted
+    ready = released + POWER_UP_CYCLES + MERGE_SKEW
+    records = raw_lines(capture / "trace.txt")
+    twin = raw_lines(twin_capture / "trace.txt")
+    counted = counter_values(module, capture).get("trace.RECORDS_LOST")
     problems = []
-    setup = module.RunSetup(config)
-    holder = type("Setup", (), {"setup": setup})()
-    highest = cut
-    for text in after:
-        record = module.trace.Record.from_hex(text)
-        if record.timestamp + MERGE_SKEW < highest:
-            problems.append("%s out of order" % record.describe())
-        highest = max(highest, record.timestamp)
-        if record.event != EVENT_RECORDS_LOST and module.lane_of_record(holder, record) is None:
-            problems.append("record not from a known unit: %s" % record.describe())
-    print("info trace: %d records before the last readout at cycle %d ahead of the sdram "
-          "reset at cycle %d, %d after" % (len(before), cut, start + reset, len(after)))
-    results.report("after sdram reset", problems)
+    kept = 0
+    while kept < min(len(records), len(twin)) and records[kept] == twin[kept]:
+        kept += 1
+    after = kept
+    first = module.trace.Record.from_hex(records[kept]) if kept < len(records) else None
+    if first is not None and first.event == EVENT_RECORDS_LOST:
+        after += 1
+        if first.length != counted:
+            problems.append("records-lost record counts %d, RECORDS_LOST %s"
+                            % (first.length, counted))
+    elif counted:
+        problems.append("RECORDS_LOST %d, and the first record after the restart is %s"
+                        % (counted, "missing" if first is None else first.describe()))
+    tail = records[after:]
+    resumed = len(twin) - len(tail)
+    if resumed < kept or twin[resumed:] != tail:
+        problems.append("records after the restart differ from the twin's")
+    missing = [module.trace.Record.from_hex(text) for text in twin[kept:max(kept, resumed)]]
+    late = [record for record in missing if record.timestamp > asserted + MERGE_SKEW]
+    if missing and missing[0].timestamp < cut:
+        problems.append("%s missing, read back before the reset" % missing[0].describe())
+    if missing and missing[-1].timestamp > ready:
+        problems.append("%s missing, written after the ring was ready at cycle %d"
+                        % (missing[-1].describe(), ready))
+    if len(late) > (counted or 0) or (counted or 0) > len(missing):
+        problems.append("%d records missing, %d of them written after the reset, %s counted "
+                        "lost" % (len(missing), len(late), counted))
+    print("info trace: %d records equal the twin's up to the last readout at cycle %d, "
+          "%d lost with the ring (%s counted), %d equal after the restart"
+          % (kept, cut, len(missing), counted, len(tail)))
+    results.report("ring loss", problems)
+
+
+def check_sdram_model(module, capture, results):
+    """The SDRAM model's protocol checks, with one power-up sequence
+    accepted after every reset of the controller."""
+    try:
+        values = module.parse_pairs(capture / "sdram.txt")
+        errors = int(values["errors"][0])
+        restarts = int(values["restarts"][0])
+    except (module.FileError, KeyError, ValueError) as error:
+        results.report("sdram protocol", ["sdram.txt: %s" % (error or "incomplete")])
+        return
+    print("info sdram: %d power-up sequences after resets, %d protocol errors"
+          % (restarts, errors))
+    problems = []
+    if errors:
+        first = " ".join(values.get("first_error", ["(not given)"]))
+        problems.append("%d protocol errors, first: %s" % (errors, first))
+    results.report("sdram protocol", problems)
 
 
 def check_pause_obeyed(config, log, capture, results):
@@ -618,6 +665,129 @@ def check_pause_sent(module, config, capture, results):
         if counts[str(port)][0] == "0":
             problems.append("port %d sent no PAUSE" % port)
     results.report("pause sent", problems)
+
+
+# Receive FIFO levels of an inner port in words (specification section 8.4).
+# The XOFF request is decided at a fill of 125 words. The read side sees the
+# first words of a frame together once its type field has shown that it is
+# not a PAUSE frame, so the fill can pass the level by FIRST_WORDS. The read
+# side takes one word a cycle, so the XON level of 62 is left at 61 exactly.
+XOFF_FILL = 125
+FIRST_WORDS = 2
+XON_FILL = 62
+HEADROOM_WORDS = 896
+SAMPLE_BUFFER_PEAK = 10
+QUANTA_XOFF = "ffff"
+QUANTA_XON = "0000"
+
+
+def check_pause_levels(config, capture, results):
+    """PAUSE requests of the inner ports at the levels that the
+    specification derives, seen at the receive FIFO and at the pins."""
+    levels = {}
+    problems = []
+    for line in raw_lines(capture / "assertions.txt"):
+        words = line.split()
+        if words[0] != "pause_level":
+            continue
+        try:
+            levels[int(words[1])] = dict(
+                xoff=int(words[3]), xoff_low=int(words[4]), xoff_high=int(words[5]),
+                xon=int(words[7]), xon_low=int(words[8]), xon_high=int(words[9]),
+                peak=int(words[11]), sample_peak=int(words[13]))
+        except (IndexError, ValueError):
+            problems.append("assertions.txt: %s not understood" % line)
+    for port in config["pause_levels"]:
+        level = levels.get(port)
+        if level is None:
+            problems.append("no PAUSE levels of port %d in assertions.txt" % port)
+            continue
+        frames = [line.split()[1].lower() for line in raw_lines(capture / ("tx%d.txt" % port))
+                  if pause_line(line)]
+        quanta = [frame[32:36] for frame in frames]
+        wanted = [QUANTA_XOFF if index % 2 == 0 else QUANTA_XON for index in range(len(quanta))]
+        print("info pause port %d: %d XOFF at fill %d to %d, %d XON at fill %d to %d, FIFO "
+              "peak %d words, sample buffer peak %d" % (
+                  port, level["xoff"], level["xoff_low"], level["xoff_high"], level["xon"],
+                  level["xon_low"], level["xon_high"], level["peak"], level["sample_peak"]))
+        if level["xoff"] == 0:
+            problems.append("port %d never requested XOFF" % port)
+        elif not XOFF_FILL <= level["xoff_low"] <= level["xoff_high"] <= XOFF_FILL + FIRST_WORDS:
+            problems.append("port %d requested XOFF at fills %d to %d, level %d"
+                            % (port, level["xoff_low"], level["xoff_high"], XOFF_FILL))
+        if level["xon"] != level["xoff"]:
+            problems.append("port %d requested XOFF %d times and XON %d times"
+                            % (port, level["xoff"], level["xon"]))
+        elif level["xon"] and not level["xon_low"] == level["xon_high"] == XON_FILL - 1:
+            problems.append("port %d requested XON at fills %d to %d, level %d"
+                            % (port, level["xon_low"], level["xon_high"], XON_FILL))
+        if level["peak"] > XOFF_FILL + HEADROOM_WORDS:
+            problems.append("port %d receive FIFO reached %d words, headroom ends at %d"
+                            % (port, level["peak"], XOFF_FILL + HEADROOM_WORDS))
+        if level["sample_peak"] > SAMPLE_BUFFER_PEAK:
+            problems.append("port %d sample buffer reached %d entries"
+                            % (port, level["sample_peak"]))
+        if quanta != wanted or len(quanta) != level["xoff"] + level["xon"]:
+            problems.append("port %d sent PAUSE quanta %s, expected %d frames alternating "
+                            "0x%s and 0x%s" % (port, " ".join(quanta[:6]),
+                                               level["xoff"] + level["xon"], QUANTA_XOFF,
+                                               QUANTA_XON))
+    results.report("pause levels", problems)
+
+
+# Waits after a release, in cycles of the port's own clock: the SA context
+# clear (specification section 7.4), the event counter clear and the SDRAM
+# power-up of 20,000 cycles with its PRECHARGE ALL, two AUTO REFRESH and LOAD
+# MODE REGISTER (Trace Capture and Readout, section 6.1). A transfer that
+# was waiting when its wait ended must be taken within PROMPT cycles.
+FIRST_WAITS = {"sa_request": (2048, 0), "trace_store": (192, None),
+               "sdram_request": (SDRAM_READY_CYCLES, SDRAM_PROMPT)}
+
+
+def check_first_transfers(capture, results):
+    """The first SA context grant, trace record stored and SDRAM request
+    after every release come at the end of their wait, never before it."""
+    problems = []
+    seen = {name: 0 for name in FIRST_WAITS}
+    for line in raw_lines(capture / "assertions.txt"):
+        words = line.split()
+        if words[0] != "release":
+            continue
+        try:
+            name, number = words[1], int(words[2])
+            ready, waiting, first = int(words[4]), int(words[6]), int(words[8])
+            wait, prompt = FIRST_WAITS[name]
+        except (IndexError, ValueError, KeyError):
+            problems.append("assertions.txt: %s not understood" % line)
+            continue
+        seen[name] += 1
+        where = "%s after release %d" % (name, number)
+        if first >= 0 and (ready < 0 or first < ready):
+            problems.append("%s at cycle %d, before its wait ended (%d)" % (where, first, ready))
+        elif ready >= 0 and ready != wait:
+            problems.append("%s: wait ended at cycle %d, expected %d" % (where, ready, wait))
+        elif waiting and prompt is not None and first >= 0 and first > ready + prompt:
+            problems.append("%s at cycle %d, waiting since %d" % (where, first, ready))
+        elif waiting and prompt is not None and first < 0:
+            problems.append("%s: a transfer waited at cycle %d and was never taken"
+                            % (where, ready))
+    for name, count in seen.items():
+        if not count:
+            problems.append("no release of %s in assertions.txt" % name)
+    results.report("first transfers", problems)
+
+
+def check_counter_forwarding(capture, results):
+    """The case must reach the event counters' forwarding of an update to
+    the word being written."""
+    counts = [line.split() for line in raw_lines(capture / "assertions.txt")
+              if line.startswith("counter_forwarding ")]
+    if len(counts) != 1 or not counts[0][1].isdigit():
+        results.report("counter forwarding", ["assertions.txt has no counter_forwarding line"])
+        return
+    print("info counter forwarding: %s updates took the value in flight" % counts[0][1])
+    results.report("counter forwarding", [] if int(counts[0][1]) else
+                   ["no counter update took the value in flight"])
 
 
 def check_registers(module, config, capture, results):
@@ -730,12 +900,21 @@ def check(module, stimulus, capture):
         check_receive_reset(config, log, results)
     if module.TOP_BENCH:
         check_trace_readout(module, config, capture, records, starts, results)
+        check_sdram_model(module, capture, results)
     if config.get("expect_registers"):
         check_registers(module, config, capture, results)
     if config.get("pause_obeyed"):
         check_pause_obeyed(config, log, capture, results)
     if config.get("pause_sent"):
         check_pause_sent(module, config, capture, results)
+    if config.get("pause_levels"):
+        check_pause_levels(config, capture, results)
+    if module.TOP_BENCH and (config.get("reset_plan") or sdram_losses(config)
+                             or any(event["kind"] == "soft_reset"
+                                    for event in config["events"])):
+        check_first_transfers(capture, results)
+    if config.get("counter_forwarding"):
+        check_counter_forwarding(capture, results)
     if config.get("rate_windows"):
         check_rates(config, capture, timeline, start, results)
     return results

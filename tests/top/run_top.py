@@ -93,6 +93,8 @@ SHORT = [
     ("usb_reset_first_cycle", "gen:usb_reset_first_cycle", "", None),
     ("pause_obeyed", "gen:pause_obeyed", "", None),
     ("inner_pause_headroom", "gen:inner_pause_headroom", "+honour_pause", None),
+    ("inner_pause_headroom_fast", "gen:inner_pause_headroom_fast", "+honour_pause", None),
+    ("counter_forwarding", "gen:counter_forwarding", "", None),
     ("slow_sa_lossless", "dir:slow_sa_lossless", "", None),
     ("outer_rxc_loss_line_rate", "gen:outer_rxc_loss_line_rate", "", None),
     ("outer_link_loss_line_rate", "gen:outer_link_loss_line_rate", "", None),
@@ -172,6 +174,8 @@ def make_stimulus(options, work):
     sys.path.insert(0, str(GENERATOR.parent))
     import readback_list
     readback_list.complete(directory)
+    if (directory / "twin").is_dir():
+        readback_list.complete(directory / "twin")
     for word in options.split():
         if word.startswith("remove:"):
             (directory / word[7:]).unlink()
@@ -226,6 +230,9 @@ def run_case(case, simulator, build, timeout, extra="", netlist=False):
         return name, False, "simulation ran past %d s" % timeout, []
     except OSError as error:
         return name, False, "simulator did not start: %s" % error, []
+    problem = run_twin(command, stimulus, capture, timeout, work)
+    if problem:
+        return name, False, problem, []
 
     check = subprocess.run([sys.executable, str(CHECKER), "--top", str(stimulus), str(capture)],
                            capture_output=True, text=True)
@@ -255,6 +262,24 @@ def run_case(case, simulator, build, timeout, extra="", netlist=False):
         detail = failing[0] if failing else summary
         return name, False, "%s; %s" % (summary, detail), lines
     return name, True, summary, lines
+
+
+def run_twin(command, stimulus, capture, timeout, work):
+    """A case whose stimulus holds twin/ is run a second time on it, into
+    capture/twin, for the checker to compare the two runs."""
+    twin = stimulus / "twin"
+    if not twin.is_dir():
+        return None
+    (capture / "twin").mkdir()
+    command = [command[0], "+stimulus=%s" % twin, "+capture=%s" % (capture / "twin")] + \
+        command[3:]
+    try:
+        with open(work / "twin.log", "w") as log:
+            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
+                           cwd=work)
+    except subprocess.TimeoutExpired:
+        return "twin simulation ran past %d s" % timeout
+    return None
 
 
 def timed_case(case, simulator, build, timeout, seconds, extra, netlist):

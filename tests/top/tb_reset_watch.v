@@ -43,7 +43,15 @@ module tb_reset_watch;
     final begin
         $display("tb_top: at the end sources busy %b, sinks active %b, host done %b",
                  tb_top.source_busy, tb_top.sink_active, tb_top.commands_done);
+        write_pause_levels;
+        if (sa_first.pending)
+            sa_first.emit;
+        if (store_first.pending)
+            store_first.emit;
+        if (sdram_first.pending)
+            sdram_first.emit;
         if (checks_file != 0) begin
+            $fwrite(checks_file, "counter_forwarding %0d\n", forwarded);
             $fwrite(checks_file, "violations %0d\n", violations);
             $fclose(checks_file);
         end
@@ -474,6 +482,201 @@ module tb_reset_watch;
 
         if (tb_top.dut.sdram_reset)
             sdram_wait = 0;
+    end
+
+    // -----------------------------------------------------------------------
+    // Receive FIFO fill at each PAUSE decision of an inner port
+    // -----------------------------------------------------------------------
+
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : pause_level
+            integer xoff_count;
+            integer xoff_low;
+            integer xoff_high;
+            integer xon_count;
+            integer xon_low;
+            integer xon_high;
+            integer fill_peak;
+            integer sample_peak;
+            integer fill;
+            integer fill_before;
+            reg     level_before;
+
+            initial begin
+                xoff_count   = 0;
+                xoff_low     = 1 << 30;
+                xoff_high    = 0;
+                xon_count    = 0;
+                xon_low      = 1 << 30;
+                xon_high     = 0;
+                fill_peak    = 0;
+                sample_peak  = 0;
+                fill_before  = 0;
+                level_before = 1'b0;
+            end
+
+            // A change of the XOFF level is logged with the fill that the
+            // level register sampled, one cycle before the change shows
+            always @(posedge tb_top.dut.core_clk) begin
+                fill = tb_top.dut.rgmii[port].bridge.rx_read_fill;
+                if (!tb_top.dut.core_reset && tb_top.dut.rgmii[port].bridge.pause_enable) begin
+                    if (fill > fill_peak)
+                        fill_peak = fill;
+                    if (!level_before && tb_top.dut.rgmii[port].bridge.xoff_level) begin
+                        xoff_count = xoff_count + 1;
+                        if (fill_before < xoff_low)  xoff_low  = fill_before;
+                        if (fill_before > xoff_high) xoff_high = fill_before;
+                    end
+                    if (level_before && !tb_top.dut.rgmii[port].bridge.xoff_level) begin
+                        xon_count = xon_count + 1;
+                        if (fill_before < xon_low)  xon_low  = fill_before;
+                        if (fill_before > xon_high) xon_high = fill_before;
+                    end
+                end
+                fill_before  = fill;
+                level_before = tb_top.dut.rgmii[port].bridge.xoff_level;
+            end
+
+            always @(posedge tb_top.rgmii_rxc[port])
+                if (!tb_top.dut.rx_reset[port]
+                    && tb_top.dut.rgmii[port].bridge.sample_buffer.write_fill > sample_peak)
+                    sample_peak = tb_top.dut.rgmii[port].bridge.sample_buffer.write_fill;
+        end
+    endgenerate
+
+    task write_pause_levels;
+        begin
+            if (checks_file != 0) begin
+                $fwrite(checks_file, "pause_level 0 xoff %0d %0d %0d xon %0d %0d %0d peak %0d sample_peak %0d\n",
+                        pause_level[0].xoff_count, pause_level[0].xoff_low, pause_level[0].xoff_high,
+                        pause_level[0].xon_count, pause_level[0].xon_low, pause_level[0].xon_high,
+                        pause_level[0].fill_peak, pause_level[0].sample_peak);
+                $fwrite(checks_file, "pause_level 1 xoff %0d %0d %0d xon %0d %0d %0d peak %0d sample_peak %0d\n",
+                        pause_level[1].xoff_count, pause_level[1].xoff_low, pause_level[1].xoff_high,
+                        pause_level[1].xon_count, pause_level[1].xon_low, pause_level[1].xon_high,
+                        pause_level[1].fill_peak, pause_level[1].sample_peak);
+                $fwrite(checks_file, "pause_level 2 xoff %0d %0d %0d xon %0d %0d %0d peak %0d sample_peak %0d\n",
+                        pause_level[2].xoff_count, pause_level[2].xoff_low, pause_level[2].xoff_high,
+                        pause_level[2].xon_count, pause_level[2].xon_low, pause_level[2].xon_high,
+                        pause_level[2].fill_peak, pause_level[2].sample_peak);
+                $fwrite(checks_file, "pause_level 3 xoff %0d %0d %0d xon %0d %0d %0d peak %0d sample_peak %0d\n",
+                        pause_level[3].xoff_count, pause_level[3].xoff_low, pause_level[3].xoff_high,
+                        pause_level[3].xon_count, pause_level[3].xon_low, pause_level[3].xon_high,
+                        pause_level[3].fill_peak, pause_level[3].sample_peak);
+            end
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // First transfer after each release, against the end of its wait
+    // -----------------------------------------------------------------------
+
+    tb_first_transfer #(.NAME("sa_request")) sa_first (
+        .clk      (tb_top.dut.core_clk),
+        .reset    (tb_top.dut.core_reset),
+        .ready    (!tb_top.dut.subsystem.sa.clear_active),
+        .waiting  (tb_top.dut.subsystem.sa_req_valid != 0),
+        .transfer ((tb_top.dut.subsystem.sa_req_valid & tb_top.dut.subsystem.sa_req_ready) != 0)
+    );
+
+    tb_first_transfer #(.NAME("trace_store")) store_first (
+        .clk      (tb_top.dut.core_clk),
+        .reset    (tb_top.dut.core_reset),
+        .ready    (!tb_top.dut.subsystem.counters.clearing),
+        .waiting  (tb_top.dut.rx_valid != 8'd0),
+        .transfer (tb_top.dut.store_valid && tb_top.dut.store_ready)
+    );
+
+    tb_first_transfer #(.NAME("sdram_request")) sdram_first (
+        .clk      (tb_top.dut.sdram_controller_clk),
+        .reset    (tb_top.dut.sdram_reset),
+        .ready    (tb_top.dut.ring.initialised),
+        .waiting  (tb_top.dut.ring.record_valid),
+        .transfer (tb_top.dut.ring.offer && tb_top.dut.ring.request_ready)
+    );
+
+    // -----------------------------------------------------------------------
+    // Event counter updates that take the value in flight
+    // -----------------------------------------------------------------------
+
+    integer forwarded;
+
+    initial forwarded = 0;
+
+    always @(posedge tb_top.dut.core_clk)
+        if (tb_top.dut.subsystem.counters.clock_enable
+            && tb_top.dut.subsystem.counters.update_valid
+            && tb_top.dut.subsystem.counters.write_valid
+            && tb_top.dut.subsystem.counters.write_address
+               == tb_top.dut.subsystem.counters.update_address)
+            forwarded = forwarded + 1;
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Wait and first transfer of one port after each release
+// ---------------------------------------------------------------------------
+
+// Writes one line per release to assertions.txt: the cycles of the port's
+// clock from the release to the end of its wait (ready) and to its first
+// transfer, and whether a transfer was waiting when the wait ended. A
+// release with no transfer before the next reset or the end gives -1, and
+// the watch's final block writes the line of a release still open.
+module tb_first_transfer #(
+    parameter [8*16-1:0] NAME = "port"
+) (
+    input wire clk,
+    input wire reset,
+    input wire ready,
+    input wire waiting,
+    input wire transfer
+);
+
+    integer number;
+    integer since;
+    integer ready_at;
+    integer first_at;
+    reg     waited;
+    reg     pending;
+
+    initial begin
+        number  = 0;
+        since   = -1;
+        pending = 1'b0;
+    end
+
+    task emit;
+        begin
+            if (tb_top.watch.checks_file != 0)
+                $fwrite(tb_top.watch.checks_file, "release %0s %0d ready %0d waiting %0d first %0d\n",
+                        NAME, number, ready_at, waited, first_at);
+            pending = 1'b0;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (reset) begin
+            if (pending)
+                emit;
+            since    = 0;
+            ready_at = -1;
+            first_at = -1;
+            waited   = 1'b0;
+        end else if (since >= 0) begin
+            if (since == 0) begin
+                number  = number + 1;
+                pending = 1'b1;
+            end
+            if (pending && ready_at < 0 && ready) begin
+                ready_at = since;
+                waited   = waiting;
+            end
+            if (pending && transfer) begin
+                first_at = since;
+                emit;
+            end
+            since = since + 1;
+        end
     end
 
 endmodule
