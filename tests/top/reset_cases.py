@@ -393,22 +393,16 @@ def inner_pause_headroom_fast(directory):
 
 
 def counter_forwarding(directory):
-    """Eight SAs on every tunnel, whose first six payloads the channels hold
-    back, so that every decap lane holds later payloads of six SAs. The
-    in-band link of all four outer ports then drops in the same cycle, and
-    the four lanes flush their windows together. Their flush records queue
-    up in the merge, and the lane left last sends two of them on
-    consecutive cycles, so that the second update of its
-    DECAP_PAYLOADS_LOST word takes the value in flight."""
-    stimulus = Stimulus(directory, "--seed 57 --frames 120 --load 60 --sas 8 --rules 8 "
-                        "--gap-cycles 100000 --channel-actions pass*2;hold:9 "
-                        "--channel-period 3")
-    for share in (0.5, 0.75):
-        begin = int(stimulus.duration() * share)
-        for port in range(4, 8):
-            for time, state in ((begin, "down"), (begin + 3000, "up")):
-                stimulus.clock_event(time, "link %d %s" % (port, state),
-                                     dict(kind="link", port=port, state=state))
+    """Eight SAs on every tunnel and a FLUSH of all four encap lanes at once,
+    seven times in traffic, so that the close records of the four lanes meet
+    in the merge. The case must see an event counter update take the value
+    in flight, which needs two counted records for one counter word on
+    consecutive cycles."""
+    stimulus = Stimulus(directory, "--seed 57 --frames 80 --load 60 --sas 8 --rules 8 "
+                        "--idle-cycles 20000")
+    duration = stimulus.duration()
+    for step in range(1, 8):
+        stimulus.command(int(duration * step / 8), gen_stimulus.write(FLUSH, 0xF), "flush")
     stimulus.config["counter_forwarding"] = True
     stimulus.write()
 
