@@ -265,7 +265,8 @@ listed below.
      - Inner receive FIFOs have two blocks (4 KB), and PAUSE is requested
        while less than 3,576 bytes are free (section 8.4).
      - make test-rgmii checks PAUSE sent and released at the derived levels.
-       tb_top:inner_pause_headroom is not yet built.
+       tb_top:inner_pause_headroom and inner_pause_headroom_fast check them
+       through the pins.
 
 1.3 Changes found in the work
 -----------------------------
@@ -554,7 +555,8 @@ or not built.
        tx_clk, pass at 5b112ac (44 and 40 byte times). It fails with the
        former threshold. tb_top:inner_pause_headroom (RXC at nominal, 106
        PAUSE frames, no overflow) and core_reset_first_cycle pass at 5b112ac.
-       inner_pause_headroom with RXC at +100 ppm: not run
+       tb_top:inner_pause_headroom_fast (every inner RXC at +100 ppm) passes:
+       no overflow, XOFF at 125 words, XON at 61, sample buffers at most 9
    * - R17
      - note
      - Clock and Reset Plan 1.1, 8.7

@@ -30,8 +30,9 @@ tb_usb_host.v          bridge chip model, host command stream, trace readout
 tb_text.vh             line reading, parsing and the FCS function
 tb_reset_watch.v       PLL loss events, frames held for the first cycle
                        after a release, PAUSE obeyed by the PHY models, the
-                       reset log and the reset assertions (bound into
-                       tb_top)
+                       reset log, the reset assertions, the waits after a
+                       release, the PAUSE levels and the event counter
+                       forwarding count (bound into tb_top)
 reset_cases.py         stimulus of the reset, PLL, PAUSE, link-loss and
                        host protocol cases
 readback_list.py       every counter of the register map, added to the
@@ -133,8 +134,10 @@ core            The ring is kept. Records still in the core side of the
                 may miss its last records, and the model's closes and drops
                 left over at its end are not required. Timestamps restart at
                 0, and a fall of more than 64 cycles starts an epoch.
-sdram, board,   The ring is emptied. The run is checked against the model up
-main PLL        to the last poll before the reset that emptied the ring (an
+sdram           The ring is emptied. The run is compared with its twin run,
+                as given below.
+board, main     The ring is emptied. The run is checked against the model up
+PLL             to the last poll before the reset that emptied the ring (an
                 answer with fewer records than asked for), less 50 cycles.
                 RECORDS_LOST must equal the counts of the records-lost
                 records read back.
@@ -143,10 +146,23 @@ PLL             answer is cut and every record is read back.
 tx, rx          no effect on the trace
 ==============  ==============================================================
 
-After a reset of the sdram domain alone the run is not checked against the
-model past that poll, because the model cannot follow the lanes across the
-records that the reset discards. The records read after it must come from
-known units, in timestamp order.
+A reset of the sdram domain alone leaves every lane running, so its case
+(sdram_reset_mid_traffic) is run twice. The twin stimulus in twin/ writes
+SCRATCH at the time of the reset write, which keeps the register bus timing,
+and the twin run is checked against the model in full. The run itself is
+then checked as follows.
+
+* Its transmit captures, counters and frame records are checked against the
+  model with the twin's trace in place of its own, because the twin's trace
+  holds the timed closes and drops that the ring lost.
+* Its trace equals the twin's up to the first record that the ring lost.
+  The records-lost record comes next when RECORDS_LOST is not zero, with
+  that count, and the remaining records equal the twin's last records.
+* The twin's records that are missing were written between the last poll
+  that emptied the ring (less 50 cycles) and the end of the SDRAM power-up,
+  10,010 core cycles after the release. At most RECORDS_LOST of them were
+  written more than 64 cycles after the reset asserted, and RECORDS_LOST is
+  at most their number.
 
 2.5 Monitors and end of run
 ---------------------------
@@ -227,6 +243,84 @@ it take the rest of a frame open at a tx reset. The power-on reset is not
 excluded. With ``+plant_reset_check=<k>`` the k-th check of the table (from
 0, with host_read and host_write as one) sees its reset asserted over the
 whole traffic phase, which the case planted_reset_transfer uses.
+
+2.8 Waits after a release
+-------------------------
+
+The watch also writes one line per release of the core and sdram domains
+with the cycles of the port's own clock from the release to the end of its
+wait, to its first transfer, and whether a transfer was waiting when the
+wait ended. The checker requires every first transfer at or after the end
+of its wait, the wait itself as listed below, and a waiting transfer taken
+within the prompt figure. The power-on release is checked as well.
+
+=============  ===================  ==========  ======  ==============================
+Transfer       Wait                 Clock       Cycles  Waiting transfer taken within
+=============  ===================  ==========  ======  ==============================
+sa_request     SA context clear     core_clk    2,048   0 cycles
+trace_store    event counter clear  core_clk    192     not checked
+sdram_request  SDRAM power-up       sdram_clk   20,020  4 cycles
+=============  ===================  ==========  ======  ==============================
+
+The power-up takes 20,000 cycles of wait, then PRECHARGE ALL, two AUTO
+REFRESH and LOAD MODE REGISTER at their spacings (2, 7, 7 and 2 cycles), and
+two more cycles until the ring sees the controller ready. A waiting record
+is raised to the controller in the next cycle, the decision waits one cycle,
+and the burst is accepted after the ACTIVE and T_RCD, 4 cycles after the
+end of the wait. After an sdram reset alone the first record stored is
+checked by the twin comparison of section 2.4.
+
+2.9 PAUSE levels
+----------------
+
+For inner ports 0 to 3 the watch logs the receive FIFO fill that each
+change of the XOFF level was decided on, the highest fill and the highest
+sample buffer fill. In the cases that list pause_levels the checker
+requires the figures below, and every PAUSE frame that the port sends must
+alternate XOFF (quanta 0xFFFF) and XON (quanta 0), one for each decision.
+
+==========================  ===========  ===========================================
+Figure                      Limit        Source
+==========================  ===========  ===========================================
+fill at XOFF                125 to 127   specification section 8.4, with up to two
+                                         words published together after a frame's
+                                         type field
+fill at XON                 61           half the XOFF level, one word read a cycle
+highest FIFO fill           1,021        XOFF level and the 896 words that section
+                                         8.4 lets arrive after it
+highest sample buffer fill  10           Clock and Reset Plan, section 4.1
+==========================  ===========  ===========================================
+
+2.10 SDRAM model
+----------------
+
+The SDRAM model checks every command against its timing parameters and the
+power-up sequence, the pin setup and hold times and the refresh interval.
+The controller has no power-down mode and lowers CKE only while it is in
+reset, so the model takes a falling CKE as the start of a new power-up
+sequence. It closes every row, drops its bursts and read data, and counts
+the power-up wait from that edge. The bench writes the model's restarts and
+errors to sdram.txt, and a run with any error fails.
+
+Before this rule the model printed three messages in the short cases, all
+after the controller's own reset and none from a fault of the controller.
+They are listed below with the runs that printed them.
+
+=====================================  =====================================  =========================================
+Message                                Cases                                  Cause
+=====================================  =====================================  =========================================
+refresh stopped                        board_reset_mid_traffic,               no refresh from the reset until the new
+                                       main_pll_unlock,                       sequence, which the model did not accept
+                                       main_pll_receive_reset,
+                                       sdram_reset_mid_traffic
+bank open beyond tRAS maximum          board_reset_mid_traffic,               rows left open by the reset stay open
+                                       sdram_reset_mid_traffic                through the 200 us wait
+refresh interval exceeded              all four above                         first AUTO REFRESH of the new sequence
+                                                                              measured from the last one before the
+                                                                              reset
+=====================================  =====================================  =========================================
+
+The other messages of the model were never printed. Each stays an error.
 
 3 Runs
 ======
@@ -341,8 +435,8 @@ tb_top:main_pll_receive_reset     as above, and every tx_clk copy of the
                                   receive resets asserted by the loss
 tb_top:bridge_pll_unlock          bridge PLL input stopped for 400 ns, a read
                                   sent during the loss, registers kept
-tb_top:sdram_reset_mid_traffic    sdram soft reset in traffic, traffic checked
-                                  without disturbance, trace records accounted
+tb_top:sdram_reset_mid_traffic    sdram soft reset in traffic, run twice and
+                                  checked against its twin (section 2.4)
 tb_top:usb_reset_mid_command      usb soft reset, then a read sent as soon as
                                   its answer arrives
 tb_top:usb_reset_first_cycle      usb soft reset, then a read sent 60 cycles
@@ -352,7 +446,14 @@ tb_top:pause_obeyed               PAUSE of 200 quanta from the PHY of inner
                                   port 2 in traffic
 tb_top:inner_pause_headroom       16 SAs of each tunnel in turn with 64-byte
                                   frames at line rate, PHYs obeying PAUSE, no
-                                  receive FIFO overflow
+                                  receive FIFO overflow, PAUSE levels of
+                                  section 2.9
+tb_top:inner_pause_headroom_fast  as above, with every inner receive clock
+                                  100 ppm above tx_clk
+tb_top:counter_forwarding         eight SAs per tunnel and a FLUSH of all four
+                                  encap lanes, seven times in traffic, and at
+                                  least one event counter update that takes
+                                  the value in flight (a listed miss)
 tb_top:slow_sa_lossless           subsystem case directory
 tb_top:outer_rxc_loss_line_rate   RXC of port 5 stopped for 12,000 cycles at
                                   line rate, gap timer 8,000
@@ -423,14 +524,16 @@ gives it.
 
 The testbench does not model the PHY management interface, RGMII setup and
 hold margins, or any speed other than 1 Gb/s. The host never polls the
-ring across a usb reset, so an answer cut by one is not exercised, and the
-lanes are not checked against the model past a reset of the sdram domain
-alone (section 2.4). The occupancy gauges are read inside the design, so
-the netlist build has no occupancy check. A mid-frame clock stop depends on
-the seed, and only the log
-shows whether a frame was cut. A first-cycle access is forced only for a
-receive frame and, through the bridge chip, for a host command. For trace
-records, SDRAM requests and lane requests the log gives the cycles from each
-release to the first transfer, which are not checked. PAUSE frames are never
-looped through the channel, and the SDRAM model's protocol errors are
-printed in the log but do not fail a run.
+ring across a usb reset, so an answer cut by one is not exercised. The
+occupancy gauges are read inside the design, so the netlist build has no
+occupancy check. A mid-frame clock stop depends on the seed, and only the
+log shows whether a frame was cut. A first-cycle access is forced only for
+a receive frame and, through the bridge chip, for a host command. PAUSE
+frames are never looped through the channel.
+
+The PAUSE cases fill the receive FIFO to 156 words at most, because the PHY
+models react at once and send 64-byte frames, so the 896 words of headroom
+are not approached at the top level. The loop from the pins to the PAUSE
+decision is measured on the RGMII bench only. No case reaches the event
+counters' forwarding of an update to the word being written
+(counter_forwarding is a listed miss).
