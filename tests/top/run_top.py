@@ -31,6 +31,10 @@ TRACE_MINIMUM = "--seed 60 --frames %d --load 100 --minimum 64 --maximum 64 --sa
 # directory of tests/cases/subsystem), simulator plusargs, and the check that
 # must fail when the case plants a fault (None when the run must pass).
 SHORT = [
+    # The longest cases first, so that the pool does not end on them
+    ("inner_pause_headroom", "gen:inner_pause_headroom", "+honour_pause", None),
+    ("inner_pause_headroom_fast", "gen:inner_pause_headroom_fast", "+honour_pause", None),
+    ("slow_sa_lossless", "dir:slow_sa_lossless", "", None),
     ("smoke", "--seed 1 --frames 30 --load 50", "+usb_stall=16", None),
     ("errors_aborts_not_ip", "--seed 2 --frames 30 --load 60 --errors 10 --not-ip 5",
      "", None),
@@ -92,10 +96,7 @@ SHORT = [
     ("usb_reset_mid_command", "gen:usb_reset_mid_command", "", None),
     ("usb_reset_first_cycle", "gen:usb_reset_first_cycle", "", None),
     ("pause_obeyed", "gen:pause_obeyed", "", None),
-    ("inner_pause_headroom", "gen:inner_pause_headroom", "+honour_pause", None),
-    ("inner_pause_headroom_fast", "gen:inner_pause_headroom_fast", "+honour_pause", None),
     ("counter_forwarding", "gen:counter_forwarding", "", None),
-    ("slow_sa_lossless", "dir:slow_sa_lossless", "", None),
     ("outer_rxc_loss_line_rate", "gen:outer_rxc_loss_line_rate", "", None),
     ("outer_link_loss_line_rate", "gen:outer_link_loss_line_rate", "", None),
     ("inner_rxc_loss_line_rate", "gen:inner_rxc_loss_line_rate", "", None),
