@@ -197,23 +197,19 @@ if mode != "networks":
     ends[(nearest_row(bridge_y), bridge_side)].insert(0, "host")
     middle[ebr_rows[0]].append("ring")
 
-    # The event counters sit beside the ring, next to trace capture, which
-    # feeds them the merged records. In the row of the last tunnel their
-    # answer multiplexer held the most overused wires of seed 1 of release
-    # 1.0 (record 2026-12-23-release-918af37, section 3).
-    middle[ebr_rows[0]].append("counters")
-
 
     def sites_left(row):
         return len(sites_of_row[row]) - used(row)
 
 
-    # The SA context takes the row with the most sites left. No row then has
+    # The SA context takes the row with the most sites left and the event
+    # counters the bottom row, as in release 1.0. No row then has
     # eight sites for the drop counters, so their two block columns go to the
     # two rows with the most sites left, at the end away from the inner ports
     # and inside the port FIFOs, where they stay out of the encap lanes and
     # the SA context.
     middle[max(ebr_rows, key=lambda row: (sites_left(row), -row))].append("sa")
+    middle[ebr_rows[-1]].append("counters")
     drop_rows = sorted(sorted(ebr_rows, key=lambda row: (sites_left(row), -row), reverse=True)[:2])
     for row, half in zip(drop_rows, DROP_HALVES):
         ends[(row, "right")].insert(0, half)
