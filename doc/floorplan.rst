@@ -67,26 +67,29 @@ pins from the top edge. Along each row the classifier and encap lane lie to
 the left, nearer the inner ports, and the decap lane to the right, nearer
 the outer ports. A port's receive and transmit FIFO blocks go to the end of
 the row nearest their pins, on the pins' side. The trace ring takes the top
-row, below the SDRAM pins. The host bridge's two blocks go to the end of the
-row nearest the USB bridge pins, on their side, and its logic is kept in a
-region beside those pins (section 4). The SA context and event counters take
-the rows with the most sites left. A memory's blocks are laid
-column by column, with the blocks of its rows side by side, so that the row
-select of each bit sees two neighbouring blocks. The plan for the pins of
-the constraints file is listed below (left to right, block counts in
-parentheses).
+row, below the SDRAM pins, and the event counters take the bottom row.
+The host bridge's two blocks go to the end of the row nearest the USB bridge
+pins, on their side, and its logic is kept in a region beside those pins
+(section 4). The SA context takes the row with the most sites left, and the
+drop counters take the two rows with the most sites left after it
+(section 5.2). A memory's blocks are laid column by column, with the blocks
+of its rows side by side, so that the row select of each bit sees
+neighbouring blocks. The plan for the pins of the constraints file is
+listed below (left to right, block counts in parentheses).
 
-====  ======  ===========================================================
-Row   Tunnel  Groups
-====  ======  ===========================================================
-22    1       transmit 0, 1 (1 each), classifier (5), encap (18), trace
+====  ======  ===========================================================  ======
+Row   Tunnel  Groups                                                       Blocks
+====  ======  ===========================================================  ======
+22    1       transmit 0, 1 (1 each), classifier (5), encap (18), trace    49
               ring (6), decap (16), transmit 4, 5
-46    0       receive 0 to 3 (2 each), classifier (5), encap (18), decap
+46    0       receive 0 to 3 (2 each), classifier (5), encap (18), decap   51
               (16), receive 4 to 7 (1 each)
-70    2       classifier (5), encap (18), SA context (8), decap (16)
-82    3       host bridge (2), transmit 2, 3, classifier (5), encap (18),
-              event counters (1), decap (16), transmit 6, 7
-====  ======  ===========================================================
+70    2       classifier (5), encap (18), SA context (8), decap (16),      51
+              drop counters block column 0 (4)
+82    3       host bridge (2), transmit 2, 3, classifier (5), encap (18),  50
+              event counters (1), decap (16), drop counters block column
+              1 (4), transmit 6, 7
+====  ======  ===========================================================  ======
 
 The transmit FIFO of each port is written by the lane at 50 MHz and read by
 the transmit MAC beside the port's transmit pins at 125 MHz. Left free, it
@@ -159,6 +162,9 @@ legalised (18.5 % and 19.4 % on the runs of record 2026-12-22-full-size).
 5 Capacity
 ==========
 
+5.1 Logic
+---------
+
 The netlist of commit 86d515e packs to 69,373 LUT cells and 1,048
 distributed-RAM write ports, which block 2,096 more LUTs, so 71,469 of the
 83,640 LUTs (85 %) are taken, and 193 of the 208 block RAMs. The static
@@ -166,13 +172,78 @@ placer inserted no filler cells above its target fill of 70 %, so every part
 of the device was placed at about the same density. HeAP spreads the cells
 by its own density limit instead.
 
-The release netlist (commit 918af37) packs to 73,929 LUT cells (88.4 %).
+The fill of the releases is listed below. The netlist with the drop
+counters is that of commit 80ad5d7, before the decap lane changes.
+
+=======================  ===============  =========  =============  ==========
+Netlist                  LUT cells        RAM write  LUTs taken     Block RAMs
+                                          ports
+=======================  ===============  =========  =============  ==========
+release 1.0 (918af37)    73,929 (88.4 %)  1,100      76,129 (91 %)  193
+drop counters (80ad5d7)  76,707 (91.7 %)  1,356      79,419 (95 %)  201
+=======================  ===============  =========  =============  ==========
+
+At 95 % the legaliser of HeAP is sensitive to where the blocks are bound.
+On seed 1 of this netlist one iteration of its global placement normally
+takes 10 to 110 s. With the event counters' block beside the trace ring in
+row 22 the third iteration had not ended after 45 minutes, at the end of
+row 46 the fourth not after 23 minutes, and beside the SA context in row 70
+the eleventh not after 17 minutes, and the runs were stopped. The plan of
+section 3 legalises in its usual time (section 5.4).
+
+5.2 Block-RAM sites
+-------------------
+
+Each row has 52 sites. The sites that each row keeps after its tunnel's 39
+blocks, its port FIFOs and the units that are tied to one row (the trace
+ring below the SDRAM pins and the host bridge beside the USB bridge pins)
+are listed below.
+
+====  ======  ===========  =====  =============  ==========
+Row   Tunnel  Port FIFOs   Tied   Sites left     After plan
+====  ======  ===========  =====  =============  ==========
+22    1       4            6      3              3
+46    0       12           0      1              1
+70    2       0            0      13             1
+82    3       4            2      7              2
+====  ======  ===========  =====  =============  ==========
+
+The SA context (8), the event counters (1) and the drop counters (8) share
+the 24 sites left. The SA context takes row 70 and the event counters stay
+in row 82, which leaves 5 and 6 sites there and no row with 8. The drop
+counter memory (2,048 x 72, four block rows by two block columns) is
+therefore split by block column, column 0 at the outer-port end of row 70
+and column 1 at the same end of row 82, inside the transmit FIFOs of ports
+6 and 7. Each bit's row select then still sees the four blocks of its
+column side by side, and only the SECDED decode, whose result is
+registered, joins the two halves across the 12 tile rows between them.
+Moving a transmit FIFO of row 82 to row 70 would have left eight sites in
+row 82, but it would put up to 12 more rows into the tx_clk read path of the
+FIFO, and tx_clk keeps 0.25 ns on seed 3. The SA context is not split,
+because every lane reads it on its critical paths.
+
+5.3 The bottom rows
+-------------------
+
 HeAP fills the area of rows 72 to 92 around block-RAM row 82, from column
-45 to 58, to about 7 of the 8 LUTs of each tile on every seed, with
-the four encap lanes, the event counters and the SA context. On seed 1
-(7.42 LUTs per tile) router2 does not resolve the overuse there, while
-seeds 2 and 3 (6.88 and 7.25) route (record 2026-12-23-release-918af37,
-section 3). No region limits that area yet.
+45 to 58, to about 7 of the 8 LUTs of each tile on every seed of release
+1.0. On seed 1 (7.42 LUTs per tile) router2 does not resolve the overuse
+there, on the event counters' answer multiplexer, encap lanes 2 and 3 and
+the SA context, while seeds 2 and 3 (6.88 and 7.25) route (record
+2026-12-23-release-918af37, section 3). flow/box_density.py gives the same
+7.42 from a placement of that netlist on seed 1 with this floorplan, and
+places the event counters' logic at column 47, row 86 (median), far from
+both trace capture (row 9), which feeds them records, and the register file
+(row 63), which takes their answers.
+
+The event counters' block was therefore first bound beside the trace ring
+in row 22, and then at the end of row 46 and beside the SA context in row
+70. None of the three legalised on seed 1 (section 5.1), so the event
+counters stay in row 82, and the drop counters are kept out of the area at
+the outer-port ends. The drop counters answer the register bus from a
+register. The event counters' answer multiplexer, whose nets overused the
+most wires, is the same in the measured netlist as in release 1.0. The
+placement of seed 1 before and after is listed in section 5.4.
 
 6 Global networks
 =================
