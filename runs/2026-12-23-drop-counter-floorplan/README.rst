@@ -31,7 +31,7 @@ row 22, beside the trace ring   third iteration still running after 45     stopp
 row 46, outer-port end          fourth iteration running after 23 minutes  stopped
 row 70, beside the SA context   eleventh iteration running after 17        stopped
                                 minutes
-row 82, as in release 1.0       placed in 1,774 s, then routed             kept
+row 82, as in release 1.0       placed in 1,774 s                          kept
 ==============================  =========================================  =========
 
 The placement estimate of the kept run reads::
@@ -47,19 +47,29 @@ The placer's tx_clk estimate of release 1.0 seed 1 failed in the same way
 =========
 
 router2 on the kept placement is compared below with release 1.0 seed 1
-(overused wires).
+(overused wires). The run was ended from outside by SIGTERM at 18:52 UTC,
+after iteration 92 and 3,755 s in all (exit status 143), together with the
+place-only run of this plan that had been started beside it.
 
 =========  ============  ============
 Iteration  918af37       80ad5d7
 =========  ============  ============
 50         2,722         4,619
+75         --            2,679
+92         --            2,188
+100        852           --
+173        273 (least)   --
 =========  ============  ============
+
+The new netlist leaves more overuse at every iteration that both runs
+reached. At 95 % of the LUTs taken, against 91 %, the fill is the likely
+cause rather than the split memory, whose halves sit outside the congested
+area, but no heatmap was written to show where the overuse lies.
 
 4 Not checked
 =============
 
-The kept run was still routing when this record was written, so its routed
-timing, the crossing, lane and reset checks and the LUT fill of the
-congested area after routing are not in it. Seeds 2, 3 and 4 of the new
-netlist were not run. The positions of the event counters that did not
-legalise were tried on seed 1 only.
+Routing did not finish, so the routed timing, the crossing, lane and reset
+checks and the LUT fill of the congested area after routing were not
+obtained. Seeds 2, 3 and 4 of the new netlist were not run. The positions of
+the event counters that did not legalise were tried on seed 1 only.
