@@ -27,7 +27,8 @@ LANE_COUNTERS = dict(gen_stimulus.TUNNEL_COUNTERS, **{
 
 GLOBAL_COUNTERS = {
     "REFUSED_SA_WRITES": 0x0024, "SA_ECC_CORRECTED": 0x0028,
-    "SA_ECC_UNCORRECTED": 0x002C,
+    "SA_ECC_UNCORRECTED": 0x002C, "DROP_ECC_CORRECTED": 0x0040,
+    "DROP_ECC_UNCORRECTED": 0x0044,
 }
 
 TRACE_COUNTERS = {
@@ -37,6 +38,19 @@ TRACE_COUNTERS = {
 # Counter words of the SA context entry
 ENCAP_WORDS = (3, 4, 5)
 DECAP_WORDS = (3, 4, 5, 6, 7)
+
+# Drop-reason counters, 16 per SA, for every SA whether set up or not
+SAS = 256
+DROP_SLOTS = 16
+DROP_BASE = 0xC000
+
+
+def drop_name(sa, slot):
+    return "sa%d.drop%d" % (sa, slot)
+
+
+def drop_address(sa, slot):
+    return DROP_BASE + 64 * sa + 4 * slot
 
 
 def port_register(port, offset):
@@ -65,6 +79,9 @@ def lines(config):
                 # high half
                 result.append(("sa%d.w%d.low" % (entry["index"], word), address))
                 result.append(("sa%d.w%d.high" % (entry["index"], word), address + 4))
+    for sa in range(SAS):
+        for slot in range(DROP_SLOTS):
+            result.append((drop_name(sa, slot), drop_address(sa, slot)))
     return result
 
 

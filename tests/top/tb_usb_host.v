@@ -437,6 +437,46 @@ module tb_usb_host (
     integer         counters_file;
     reg [8*32-1:0]  name;
 
+    // Read-back commands go out several at a time, because a lone read
+    // waits about 90 bridge clocks for its answer and the read-back list
+    // holds over 4,000 registers
+    localparam      READBACK_BATCH = 12;
+
+    reg [8*32-1:0]  batch_name    [0:READBACK_BATCH-1];
+    reg [15:0]      batch_address [0:READBACK_BATCH-1];
+    integer         batch_count;
+    integer         batch_index;
+    integer         batch_base;
+
+    task readback_batch;
+        begin
+            command_length = 0;
+            for (batch_index = 0; batch_index < batch_count; batch_index = batch_index + 1) begin
+                command[command_length]     = 8'hA2;
+                command[command_length + 1] = batch_address[batch_index][15:8];
+                command[command_length + 2] = batch_address[batch_index][7:0];
+                command_length = command_length + 3;
+            end
+            exchange;
+            for (batch_index = 0; batch_index < batch_count; batch_index = batch_index + 1) begin
+                batch_base = 5 * batch_index;
+                if (received >= batch_base + 5) begin
+                    if (batch_address[batch_index] == plant_counter)
+                        answer[batch_base + 4] = answer[batch_base + 4] ^ 8'h01;
+                    $fwrite(counters_file, "%0s 0x%02x%02x%02x%02x", batch_name[batch_index],
+                            answer[batch_base + 1], answer[batch_base + 2],
+                            answer[batch_base + 3], answer[batch_base + 4]);
+                    if (answer[batch_base] != 8'h00)
+                        $fwrite(counters_file, " !%02x", answer[batch_base]);
+                    $fwrite(counters_file, "\n");
+                end else begin
+                    fail("read-back not answered");
+                end
+            end
+            batch_count = 0;
+        end
+    endtask
+
     initial begin
         setup_done    = 1'b0;
         commands_done = 1'b0;
@@ -578,42 +618,34 @@ module tb_usb_host (
         if (readback_file == 0)
             fail("readback.txt missing");
         found = 0;
+        batch_count = 0;
         if (readback_file != 0)
             text_read(readback_file, found);
-        while (found) begin
-            text_token(name);
-            text_skip_blanks;
-            if (text_char(text_position) == "0" && (text_char(text_position+1) == "x"
-                                                    || text_char(text_position+1) == "X"))
-                text_position = text_position + 2;
-            number = 0;
-            ok     = 0;
-            while (hex_digit(text_char(text_position)) >= 0) begin
-                number = number * 16 + hex_digit(text_char(text_position));
-                text_position = text_position + 1;
-                ok = 1;
+        while (found || batch_count > 0) begin
+            if (found) begin
+                text_token(name);
+                text_skip_blanks;
+                if (text_char(text_position) == "0" && (text_char(text_position+1) == "x"
+                                                        || text_char(text_position+1) == "X"))
+                    text_position = text_position + 2;
+                number = 0;
+                ok     = 0;
+                while (hex_digit(text_char(text_position)) >= 0) begin
+                    number = number * 16 + hex_digit(text_char(text_position));
+                    text_position = text_position + 1;
+                    ok = 1;
+                end
+                if (!text_at_end(0))
+                    ok = 0;
+                if (!ok)
+                    fail("readback.txt: bad address");
+                batch_name[batch_count]    = name;
+                batch_address[batch_count] = number[15:0];
+                batch_count = batch_count + 1;
+                text_read(readback_file, found);
             end
-            if (!text_at_end(0))
-                ok = 0;
-            if (!ok)
-                fail("readback.txt: bad address");
-            command[0]     = 8'hA2;
-            command[1]     = number[15:8];
-            command[2]     = number[7:0];
-            command_length = 3;
-            exchange;
-            if (received == 5 && number[15:0] == plant_counter)
-                answer[4] = answer[4] ^ 8'h01;
-            if (received == 5) begin
-                $fwrite(counters_file, "%0s 0x%02x%02x%02x%02x", name, answer[1], answer[2],
-                        answer[3], answer[4]);
-                if (answer[0] != 8'h00)
-                    $fwrite(counters_file, " !%02x", answer[0]);
-                $fwrite(counters_file, "\n");
-            end else begin
-                fail("read-back not answered");
-            end
-            text_read(readback_file, found);
+            if (batch_count == READBACK_BATCH || (!found && batch_count > 0))
+                readback_batch;
         end
         if (counters_file != 0)
             $fclose(counters_file);
