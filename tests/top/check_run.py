@@ -16,6 +16,7 @@ from iptfs_model import classifier as classify_module  # noqa: E402
 from iptfs_model.setup import RunSetup, decap_sa, encap_sa  # noqa: E402
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import drop_checks  # noqa: E402
 import reset_epochs  # noqa: E402
 
 TUNNELS = 4
@@ -1035,12 +1036,12 @@ def lane_of_record(run, record):
             return ("decap", record.port - TUNNELS)
         return None
     if event in (trace.EVENT_PAYLOAD_CLOSED, trace.EVENT_PACKET_DROPPED,
-                 trace.EVENT_REKEY_NEEDED):
+                 trace.EVENT_REKEY_NEEDED, drop_checks.PAYLOAD_DISCARDED):
         entry = run.setup.encap_entries.get(record.sa)
         return None if entry is None else ("encap", entry["tunnel"])
     if event in (trace.EVENT_GAP_DECLARED, trace.EVENT_WINDOW_MOVED,
                  trace.EVENT_SLOTS_EXHAUSTED, trace.EVENT_WINDOW_FLUSHED,
-                 trace.EVENT_PACKET_LOST):
+                 trace.EVENT_PACKET_LOST, drop_checks.DECAP_PACKET_DROPPED):
         entry = run.setup.decap_entries.get(record.sa)
         return None if entry is None else ("decap", entry["tunnel"])
     if event == trace.EVENT_SA_QUIESCED:
@@ -1063,6 +1064,12 @@ def check_plain(stimulus, capture):
         results.report("files", [str(error)])
         return results
     results.report("files", [])
+    if run.config.get("counter_trigger"):
+        results.report("run", [] if run.run["status"] == ["complete"]
+                       else ["status %s" % " ".join(run.run["status"])])
+        results.report("host", check_host(run))
+        drop_checks.check_trigger(sys.modules[__name__], run, stimulus, capture, results)
+        return results
     results.report("run", [] if run.run["status"] == ["complete"]
                    else ["status %s" % " ".join(run.run["status"])])
     results.report("host", check_host(run))
@@ -1086,6 +1093,7 @@ def check_plain(stimulus, capture):
     results.report("trace", unknown)
 
     figures = {}
+    drop_figures = drop_checks.ModelFigures()
     for tunnel in range(TUNNELS):
         classify_records = streams.get(("classify", tunnel), [])
         problems, packets = check_classify(run, tunnel, classify_records)
@@ -1093,7 +1101,8 @@ def check_plain(stimulus, capture):
 
         encap_stream = streams.get(("encap", tunnel), [])
         encap_records = [record for record in encap_stream
-                         if record.event != trace.EVENT_REKEY_NEEDED]
+                         if record.event not in (trace.EVENT_REKEY_NEEDED,
+                                                 drop_checks.PAYLOAD_DISCARDED)]
         problems, encap_lane, dropped = check_encap(run, tunnel, packets,
                                                     encap_records)
         results.report("encap %d" % tunnel, problems)
@@ -1127,12 +1136,18 @@ def check_plain(stimulus, capture):
         figures.update(expected_counters(run, tunnel, classify_records,
                                          encap_lane, dropped, decap_result,
                                          decap_lane))
+        drop_figures.add_tunnel(run, tunnel, encap_lane, decap_result,
+                                decap_lane)
 
     try:
         figures.update(port_figures(run, capture))
     except FileError as error:
         results.report("port counters", [str(error)])
     results.report("counters", check_counters(run, figures))
+    try:
+        drop_checks.check_counters(run, capture, drop_figures, results)
+    except (OSError, ValueError) as error:
+        results.report("drop counters", [str(error)])
     if TOP_BENCH and run.config.get("epoch") is None:
         try:
             results.report("frame records", check_frame_records(run, capture))

@@ -113,6 +113,8 @@ SHORT = [
     ("planted_trace_lost", "--seed 1 --frames 10 --load 50", "+plant_trace_lost=10",
      "trace readout"),
     ("planted_counter", "--seed 1 --frames 10 --load 50", "+plant_counter=0108", "counters"),
+    ("planted_drop_counter", "--seed 1 --frames 10 --load 50", "+plant_counter=e00c",
+     "drop counters trace"),
 ]
 
 LINE_RATE = [
