@@ -112,7 +112,7 @@ def parse_channel(path):
     actions = []
     for number, text in lines_of(path):
         try:
-            actions.append(channel.parse_action(text))
+            actions.append(drop_checks.parse_channel_action(channel, text))
         except ValueError as error:
             raise FileError("%s line %d: %s" % (path.name, number, error)) \
                 from None
@@ -529,10 +529,10 @@ def check_channel(run, tunnel, captured, records):
         ends = [run.cycle_of_ps(frame["time"] + WIRE_BYTE_PS * (
             len(frame["data"]) + PREAMBLE_FCS_BYTES)) for frame in captured]
         try:
-            arrivals = channel.apply([(frame["data"], frame["errored"],
-                                       run.cycle_of_ps(frame["time"]))
-                                      for frame in captured],
-                                     run.channel[tunnel], ends)
+            arrivals = drop_checks.apply_channel(
+                channel, [(frame["data"], frame["errored"],
+                           run.cycle_of_ps(frame["time"]))
+                          for frame in captured], run.channel[tunnel], ends)
         except channel.Undecided as error:
             return [str(error)], []
     paired = []
@@ -625,6 +625,12 @@ class GapWatch:
         return None
 
 
+def count_of(record):
+    """Payload count of a gap, window-moved or flush record, whose bits
+    31:16 are in the argument field."""
+    return record.length | record.argument << 16
+
+
 def check_decap(run, tunnel, paired, records):
     result = DecapResult()
     settings = run.setup.tunnels[tunnel]
@@ -668,13 +674,13 @@ def check_decap(run, tunnel, paired, records):
                 result.problems.append("%s: %s" % (where, outcome.violation))
             result.outcomes.append(outcome)
         elif record.event == trace.EVENT_GAP_DECLARED:
-            answer = lane.gap(record.sa, record.sequence, record.length)
+            answer = lane.gap(record.sa, record.sequence, count_of(record))
             if answer is not None:
                 result.problems.append("%s: %s" % (where, answer))
                 return result, lane
         elif record.event == trace.EVENT_WINDOW_FLUSHED:
             answer = lane.flush(record.sa)
-            if answer != (record.sequence, record.length):
+            if answer != (record.sequence, count_of(record)):
                 result.problems.append("%s: model flush gives %s" % (
                     where, answer))
                 return result, lane
@@ -683,7 +689,7 @@ def check_decap(run, tunnel, paired, records):
             lane.rekey(record.sa, rekeyed.pop(record.sa))
         elif record.event == trace.EVENT_WINDOW_MOVED:
             result.moves.setdefault(record.sa, []).append(
-                (record.sequence, record.length))
+                (record.sequence, count_of(record)))
         elif record.event == trace.EVENT_PACKET_LOST:
             result.lost.setdefault(record.sa, []).append(
                 (record.sequence, record.length))
@@ -1064,11 +1070,11 @@ def check_plain(stimulus, capture):
         results.report("files", [str(error)])
         return results
     results.report("files", [])
-    if run.config.get("counter_trigger"):
+    if run.config.get("counter_trigger") and not drop_checks.check_trigger(
+            sys.modules[__name__], run, stimulus, capture, results):
         results.report("run", [] if run.run["status"] == ["complete"]
                        else ["status %s" % " ".join(run.run["status"])])
         results.report("host", check_host(run))
-        drop_checks.check_trigger(sys.modules[__name__], run, stimulus, capture, results)
         return results
     results.report("run", [] if run.run["status"] == ["complete"]
                    else ["status %s" % " ".join(run.run["status"])])

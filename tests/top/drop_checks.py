@@ -6,11 +6,9 @@ import collections
 import pathlib
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-import readback_list  # noqa: E402
-
-SAS = readback_list.SAS
-SLOTS = readback_list.DROP_SLOTS
+SAS = 256
+SLOTS = 16
+DROP_BASE = 0xC000
 PORT_NONE = 15
 WRAP = 1 << 32
 
@@ -52,6 +50,56 @@ COUNTER_TRIGGER_THRESHOLD = 0x70
 TRIGGER_ENABLE = 1 << 31
 TRIGGER_COUNTER = 1 << 30
 EVERY_SA = 1 << 8
+
+
+def drop_name(sa, slot):
+    return "sa%d.drop%d" % (sa, slot)
+
+
+def drop_address(sa, slot):
+    return DROP_BASE + 64 * sa + 4 * slot
+
+
+# ---------------------------------------------------------------------------
+# Channel rewrite of frame bytes
+# ---------------------------------------------------------------------------
+
+def parse_poke(line):
+    """poke <offset> <hex>: the frame passes with its bytes from the offset
+    replaced, and the PHY model sends it with a good FCS."""
+    words = line.split()
+    if len(words) != 3 or words[0] != "poke" or not words[1].isdigit():
+        raise ValueError("poke needs an offset and hex bytes: %r" % line)
+    try:
+        data = bytes.fromhex(words[2])
+    except ValueError:
+        raise ValueError("poke needs hex bytes: %r" % line) from None
+    if not data:
+        raise ValueError("poke needs hex bytes: %r" % line)
+    return ("poke", (int(words[1]), data))
+
+
+def parse_channel_action(channel, line):
+    if line.split()[0] == "poke":
+        return parse_poke(line)
+    return channel.parse_action(line)
+
+
+def apply_channel(channel, frames, actions, ends=None):
+    """channel.apply with every poke taken as a pass of the rewritten frame."""
+    frames = list(frames)
+    plain = []
+    for index, action in enumerate(actions):
+        if action[0] == "poke" and index < len(frames):
+            offset, data = action[1]
+            frame = frames[index]
+            patched = bytearray(frame[0])
+            patched[offset:offset + len(data)] = data
+            frames[index] = (bytes(patched),) + tuple(frame[1:])
+            plain.append(("pass", 0))
+        else:
+            plain.append(("pass", 0) if action[0] == "poke" else action)
+    return channel.apply(frames, plain, ends)
 
 
 # ---------------------------------------------------------------------------
@@ -136,7 +184,7 @@ def read_counters(run):
     problems = []
     for sa in range(SAS):
         for slot in range(SLOTS):
-            name = readback_list.drop_name(sa, slot)
+            name = drop_name(sa, slot)
             words = run.counters.get(name)
             if words is None:
                 problems.append("%s was not read back" % name)
@@ -206,7 +254,7 @@ class ModelFigures:
 # ---------------------------------------------------------------------------
 
 def trace_complete(run):
-    return not run.config.get("counter_trigger")
+    return not run.config.get("counter_trigger") or run.config.get("trigger_silent")
 
 
 def check_counters(run, capture, model, results):
@@ -284,12 +332,52 @@ def check_counters(run, capture, model, results):
                 name, int(words[0], 0), lane_drops))
     results.report("drop counters words", problems)
 
+    check_case(run, values, trace_values(capture), results)
+
     problems = []
     for name in ("g.DROP_ECC_CORRECTED", "g.DROP_ECC_UNCORRECTED"):
         words = run.counters.get(name)
         if words is None or len(words) > 1 or int(words[0], 0) != 0:
             problems.append("%s reads %s, 0 expected" % (name, words))
     results.report("drop counters ecc", problems)
+
+
+def check_case(run, values, records, results):
+    """Figures that a directed case states: its nonzero counters, SAs that
+    must count nothing, and an outer port whose frames name no SA."""
+    expected = run.config.get("expect_drops")
+    if expected is not None:
+        wanted = {counter_key(sa, reason): value for sa, reason, value in expected}
+        problems = ["SA %d slot %d = %d, case expects %d" % (sa, slot, value,
+                                                            wanted.get((sa, slot), 0))
+                    for (sa, slot), value in sorted(values.items())
+                    if value != wanted.get((sa, slot), 0)]
+        results.report("drop counters case", problems)
+    nonzero = run.config.get("expect_nonzero")
+    if nonzero:
+        results.report("drop counters counted", [
+            "SA %d reason %d = 0" % (sa, reason) for sa, reason in nonzero
+            if not values[counter_key(sa, reason)]])
+    zero = run.config.get("expect_zero_sas")
+    if zero:
+        results.report("drop counters unchanged", [
+            "SA %d slot %d = %d" % (sa, slot, values[(sa, slot)])
+            for sa in zero for slot in range(SLOTS) if values[(sa, slot)]])
+    port = run.config.get("unknown_port")
+    if port is not None:
+        problems = []
+        seen = collections.Counter()
+        for value in records:
+            record = fields(value)
+            if record["event"] == FRAME_RECEIVED and record["port"] == port and \
+                    record["status"] in (0x15, 0x16, 0x17):
+                seen[record["status"]] += 1
+                if record["known"]:
+                    problems.append("%s carries SA known" % describe(value))
+        for status in (0x15, 0x16, 0x17):
+            if not seen[status]:
+                problems.append("port %d has no record of status 0x%02x" % (port, status))
+        results.report("sa unknown", problems)
 
 
 # ---------------------------------------------------------------------------
@@ -372,10 +460,10 @@ def predicted_start(module, run, setting):
         captured = module.without_pause(run.tx[tunnel + 4])
         ends = [run.cycle_of_ps(frame["time"] + module.WIRE_BYTE_PS * (
             len(frame["data"]) + module.PREAMBLE_FCS_BYTES)) for frame in captured]
-        arrivals = module.channel.apply([(frame["data"], frame["errored"],
-                                          run.cycle_of_ps(frame["time"]))
-                                         for frame in captured],
-                                        run.channel[tunnel], ends)
+        arrivals = apply_channel(module.channel, [(frame["data"], frame["errored"],
+                                                   run.cycle_of_ps(frame["time"]))
+                                                  for frame in captured],
+                                 run.channel[tunnel], ends)
         settings = run.setup.tunnels[tunnel]
         lane = module.decap.DecapLane(tunnel, run.setup.decap_sas(),
                                       settings["inner_source_mac"], settings["inner_peer"])
@@ -398,17 +486,30 @@ def predicted_start(module, run, setting):
 def check_trigger(module, run, stimulus, capture, results):
     """A run with the counter trigger armed. A stop trigger keeps every
     record up to the stop record, so the run is checked against the model
-    up to it. A start trigger keeps the records from the start record on,
-    which the model checks of the units cannot replay."""
+    up to it. A stop trigger that never matches leaves the whole trace,
+    and returns True so that every check of a plain run follows. A start
+    trigger keeps the records from the start record on, which the model
+    checks of the units cannot replay."""
     setting = run.config["counter_trigger"]
     values = trace_values(capture)
     problems = []
     if setting["use"] == "stop":
         index = first_crossing(setting, values)
         if index is None:
-            problems.append("no record of the %d read back takes a selected counter to "
-                            "%d" % (len(values), setting["threshold"]))
-        elif index != len(values) - 1:
+            counters, missing = read_counters(run)
+            problems += missing
+            for (sa, slot), value in sorted(counters.items()):
+                direction = direction_of(run, sa)
+                reason = slot + (16 if direction == "decap" else 0)
+                if selected(setting, sa, reason) and direction is not None and \
+                        value >= setting["threshold"] > 0:
+                    problems.append("SA %d reason %d reached %d, and no stored record "
+                                    "matched" % (sa, reason, value))
+            print("info trigger: no match in %d records" % len(values))
+            results.report("counter trigger", problems)
+            run.config["trigger_silent"] = True
+            return True
+        if index != len(values) - 1:
             problems.append("trace stops %d records after the matching record %s" % (
                 len(values) - 1 - index, describe(values[index])))
         else:
@@ -453,6 +554,7 @@ def check_trigger(module, run, stimulus, capture, results):
                     print("info trigger: start record %s" % describe(values[0]))
     results.report("counter trigger", problems)
     check_counters(run, capture, ModelFigures(), results)
+    return False
 
 
 def check_before_stop(module, run, stimulus, capture, values, results):

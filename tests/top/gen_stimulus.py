@@ -15,6 +15,9 @@ from iptfs_model import channel, frames  # noqa: E402
 from iptfs_model.classifier import Rule  # noqa: E402
 from iptfs_model.setup import inner_port_mac  # noqa: E402
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import drop_checks  # noqa: E402
+
 TUNNELS = 4
 PORTS = 8
 BYTE_TIME_CYCLES = 0.4
@@ -109,6 +112,8 @@ def build_setup(options, generator):
         encap_indices = [32 * tunnel + index for index in range(options.sas)]
         decap_indices = [128 + 32 * tunnel + index
                          for index in range(options.sas)]
+        if options.last_decap_sa and tunnel == TUNNELS - 1:
+            decap_indices[0] = 255
         for encap_index, decap_index in zip(encap_indices, decap_indices):
             spi = ((0x100 * (tunnel + 1) + encap_index) << 8) | decap_index
             source_ip = 0xC0A80000 | (tunnel << 8) | 1
@@ -120,7 +125,8 @@ def build_setup(options, generator):
                 next_sequence=options.first_sequence))
             decap_entries.append(dict(
                 index=decap_index, spi=spi, tunnel=tunnel,
-                head=options.first_sequence, window=options.window))
+                head=options.first_sequence if options.decap_head is None
+                else options.decap_head, window=options.window))
 
         rules = []
         for number in range(options.rules):
@@ -300,7 +306,9 @@ def inner_frames(options, tunnel, settings, generator):
         gap = 12 + round(wire * (100 - options.load) / options.load)
         gap += breaks.get(serial, 0)
         flags = []
-        if generator.random() < options.errors / 100:
+        if serial in options.bad_frames:
+            flags.append("E")
+        elif generator.random() < options.errors / 100:
             if generator.random() < 0.5 or without_fcs <= 129:
                 flags.append("E")
             else:
@@ -315,9 +323,11 @@ def inner_frames(options, tunnel, settings, generator):
 # Channel, clocks and resets
 # ---------------------------------------------------------------------------
 
-def channel_lines(options, count, generator):
+def channel_lines(options, count, generator, tunnel):
     lines = []
     script = options.channel_actions
+    if options.channel_tunnels is not None and tunnel not in options.channel_tunnels:
+        script = []
     for number in range(count):
         if script and (options.channel_period or number < len(script)):
             step = number % (options.channel_period or len(script))
@@ -346,6 +356,10 @@ def channel_lines(options, count, generator):
 
 def timed_events(options, duration, generator):
     events = []
+    for port, time in options.link_down_at:
+        events.append(dict(time=time, kind="link", port=port, state="down"))
+        events.append(dict(time=time + 4000, kind="link", port=port,
+                           state="up"))
     for _ in range(options.link_down):
         port = generator.randrange(4, 8)
         time = generator.randrange(duration // 5, duration * 4 // 5)
@@ -460,7 +474,8 @@ def action_list(text):
         if not action:
             continue
         try:
-            channel.parse_action(action)
+            drop_checks.parse_poke(action) if action.startswith("poke") \
+                else channel.parse_action(action)
         except ValueError as error:
             raise argparse.ArgumentTypeError(str(error))
         if count and not count.isdigit():
@@ -479,10 +494,83 @@ def break_list(text):
     return pairs
 
 
+def frame_list(text):
+    if not all(word.isdigit() for word in text.split(",")):
+        raise argparse.ArgumentTypeError("numbers joined by commas")
+    return [int(word) for word in text.split(",")]
+
+
+def drop_trigger(text):
+    try:
+        return drop_checks.parse_trigger(text)
+    except ValueError as error:
+        raise argparse.ArgumentTypeError(str(error))
+
+
+def expected_drops(text):
+    if text == "none":
+        return []
+    result = []
+    for word in text.split(","):
+        parts = word.split(":")
+        if len(parts) != 3 or not all(part.isdigit() for part in parts):
+            raise argparse.ArgumentTypeError("drops are SA:REASON:VALUE")
+        result.append([int(part) for part in parts])
+    return result
+
+
 def soft_reset_bit(domain):
     if domain == "tx":
         return 1 << 1
     return 1 << (4 + int(domain[2:]))
+
+
+# ---------------------------------------------------------------------------
+# Outer frames that name no SA
+# ---------------------------------------------------------------------------
+
+PROBE_GAP_BYTES = 2000
+STALE_MARGIN_CYCLES = 10000
+
+
+def outer_probe(options, output, tunnels, decap_entries, rekeys):
+    """Frames for port t+4 in place of its channel: three good payloads,
+    a non-ESP frame, a frame cut inside its header, and after the rekey a
+    payload with the old SPI and one with the new. Returns the cycle at
+    which the last one ends."""
+    tunnel = options.outer_probe
+    entry = next(entry for entry in decap_entries if entry["tunnel"] == tunnel)
+    settings = tunnels[tunnel]
+
+    def payload(spi, sequence):
+        return frames.outer_frame(settings["outer_source_mac"],
+                                  settings["outer_next_hop"], 0, 0, spi,
+                                  sequence, 0, bytes(10))
+
+    arp = (settings["outer_source_mac"].to_bytes(6, "big")
+           + settings["outer_next_hop"].to_bytes(6, "big") + b"\x08\x06"
+           + bytes(46))
+    lines = ["12 %s" % payload(entry["spi"], sequence).hex()
+             for sequence in (entry["head"], entry["head"] + 1,
+                              entry["head"] + 2)]
+    lines.append("%d %s" % (PROBE_GAP_BYTES, arp.hex()))
+    lines.append("%d %s X30" % (PROBE_GAP_BYTES,
+                                payload(entry["spi"], entry["head"] + 3).hex()))
+    cycles = sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                 for line in lines) * BYTE_TIME_CYCLES
+    plan = next((plan for plan in rekeys if plan["tunnel"] == tunnel), None)
+    if plan is not None:
+        wait = plan["enable"] + STALE_MARGIN_CYCLES - cycles
+        lines.append("%d %s" % (max(12, int(wait / BYTE_TIME_CYCLES)),
+                                payload(entry["spi"], entry["head"] + 3).hex()))
+        lines.append("%d %s" % (PROBE_GAP_BYTES,
+                                payload(plan["decap"]["spi"], 1).hex()))
+        lines.append("%d %s" % (PROBE_GAP_BYTES,
+                                payload(plan["decap"]["spi"], 2).hex()))
+        cycles = sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                     for line in lines) * BYTE_TIME_CYCLES
+    (output / ("outer%d.txt" % tunnel)).write_text("\n".join(lines) + "\n")
+    return int(cycles)
 
 
 # ---------------------------------------------------------------------------
@@ -557,6 +645,35 @@ def main():
     parser.add_argument("--outer-minimum", type=int, default=0,
                         help="64-byte outer frames sent into every outer "
                         "port at line rate, in place of the channel")
+    parser.add_argument("--counter-trigger", type=drop_trigger, default=None,
+                        help="counter trigger armed as the start or stop "
+                        "trigger, as stop:128:0x80000:1 or start:all:0x80000:3")
+    parser.add_argument("--channel-tunnels", type=tunnel_list, default=None,
+                        help="tunnels whose channel takes --channel-actions, "
+                        "as 0,2 (every tunnel when not given)")
+    parser.add_argument("--bad-frames", type=frame_list, default=[],
+                        help="frames of every inner port sent with a bad FCS, "
+                        "as 3,9")
+    parser.add_argument("--decap-head", type=lambda text: int(text, 0),
+                        default=None, help="first head of every decap SA, "
+                        "in place of --first-sequence")
+    parser.add_argument("--last-decap-sa", action="store_true",
+                        help="the first decap SA of tunnel 3 is SA 255")
+    parser.add_argument("--outer-probe", type=int, default=None,
+                        help="port t+4 receives outer%%d.txt of good, "
+                        "non-ESP, cut and stale-SPI frames in place of its "
+                        "channel")
+    parser.add_argument("--expect-drops", type=expected_drops, default=None,
+                        help="every nonzero drop counter, as SA:REASON:VALUE "
+                        "joined by commas, or none")
+    parser.add_argument("--link-down-at", type=break_list, default=[],
+                        help="outer link down for 4,000 cycles, as PORT:CYCLE "
+                        "joined by commas")
+    parser.add_argument("--expect-nonzero", type=break_list, default=[],
+                        help="drop counters that must count, as SA:REASON "
+                        "joined by commas")
+    parser.add_argument("--expect-zero-sas", type=frame_list, default=[],
+                        help="SAs whose drop counters must all read 0")
     options = parser.parse_args()
 
     if not 64 <= options.minimum <= options.maximum <= 1518:
@@ -585,6 +702,8 @@ def main():
 
     tunnels, encap_entries, decap_entries = build_setup(options, generator)
     host = setup_commands(options, tunnels, encap_entries, decap_entries)
+    if options.counter_trigger:
+        host += drop_checks.trigger_commands(options.counter_trigger, write)
 
     # Inner traffic
     duration = 0
@@ -597,7 +716,7 @@ def main():
         data_size = options.payload_size - 4
         estimate = ip_bytes // data_size + options.frames // 4 + 16
         (output / ("channel%d.txt" % tunnel)).write_text(
-            "\n".join(channel_lines(options, estimate, generator)) + "\n")
+            "\n".join(channel_lines(options, estimate, generator, tunnel)) + "\n")
 
     # Minimum-size outer frames, each with a trailer that is not 0x90, so
     # that every one is traced as malformed and the window stays put
@@ -619,6 +738,14 @@ def main():
 
     # Clocks and timed events
     events = timed_events(options, max(duration, 10000), generator)
+    rekeys = []
+    rekey_lines = []
+    if options.rekey_at is not None:
+        rekeys, rekey_lines = rekey_commands(options, encap_entries,
+                                             decap_entries)
+    if options.outer_probe is not None:
+        duration = max(duration, outer_probe(
+            options, output, tunnels, decap_entries, rekeys))
     clocks = []
     for port in range(PORTS):
         line_rate = port < 4 and options.load >= 100 or \
@@ -640,10 +767,7 @@ def main():
             timed.append((event["time"], write(
                 SOFT_RESET, soft_reset_bit(event["domain"]), event["time"])
                 + "  # reset %s" % event["domain"]))
-    rekeys = []
-    if options.rekey_at is not None:
-        rekeys, lines = rekey_commands(options, encap_entries, decap_entries)
-        timed += lines
+    timed += rekey_lines
     host += [line for _, line in sorted(timed, key=lambda item: item[0])]
     (output / "clocks.txt").write_text("\n".join(clocks) + "\n")
     (output / "host.txt").write_text("\n".join(host) + "\n")
@@ -668,6 +792,16 @@ def main():
                   idle_cycles=options.idle_cycles,
                   gap_cycles=options.gap_cycles, events=events,
                   rekeys=rekeys, duration_estimate=duration)
+    if options.counter_trigger:
+        config["counter_trigger"] = options.counter_trigger
+    if options.expect_drops is not None:
+        config["expect_drops"] = options.expect_drops
+    if options.expect_nonzero:
+        config["expect_nonzero"] = options.expect_nonzero
+    if options.expect_zero_sas:
+        config["expect_zero_sas"] = options.expect_zero_sas
+    if options.outer_probe is not None:
+        config["unknown_port"] = options.outer_probe + 4
     (output / "config.json").write_text(json.dumps(config, indent=1) + "\n")
 
 

@@ -7,6 +7,7 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import drop_checks  # noqa: E402
 import gen_stimulus  # noqa: E402
 
 PORTS = 8
@@ -39,19 +40,6 @@ TRACE_COUNTERS = {
 ENCAP_WORDS = (3, 4, 5)
 DECAP_WORDS = (3, 4, 5, 6, 7)
 
-# Drop-reason counters, 16 per SA, for every SA whether set up or not
-SAS = 256
-DROP_SLOTS = 16
-DROP_BASE = 0xC000
-
-
-def drop_name(sa, slot):
-    return "sa%d.drop%d" % (sa, slot)
-
-
-def drop_address(sa, slot):
-    return DROP_BASE + 64 * sa + 4 * slot
-
 
 def port_register(port, offset):
     return 0x0100 + 0x40 * port + offset
@@ -79,9 +67,10 @@ def lines(config):
                 # high half
                 result.append(("sa%d.w%d.low" % (entry["index"], word), address))
                 result.append(("sa%d.w%d.high" % (entry["index"], word), address + 4))
-    for sa in range(SAS):
-        for slot in range(DROP_SLOTS):
-            result.append((drop_name(sa, slot), drop_address(sa, slot)))
+    # Drop-reason counters of every SA, whether set up or not
+    for sa in range(drop_checks.SAS):
+        for slot in range(drop_checks.SLOTS):
+            result.append((drop_checks.drop_name(sa, slot), drop_checks.drop_address(sa, slot)))
     return result
 
 

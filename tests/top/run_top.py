@@ -117,16 +117,64 @@ SHORT = [
      "drop counters trace"),
 ]
 
+# Drop-reason counters and their trigger. The exhaustion cases hold every
+# payload behind a paused inner transmitter, so payload 16 is refused at the
+# head with 15 slots held.
+EXHAUSTION_ONE = "--sas 1 --rules 0 --window 15 --payload-size 512 --minimum 526 " \
+    "--maximum 526 --inner-pause 1000"
+ONE_PAYLOAD_PACKETS = "--sas 1 --rules 0 --payload-size 512 --minimum 526 --maximum 526"
+
+
+def each_tunnel(*entries):
+    return ",".join("%d:%d:%d" % (sa + 32 * tunnel, reason, value)
+                    for tunnel in range(4) for sa, reason, value in entries)
+
+
+DROPS = [
+    ("drop_errored_and_refusal", "--seed 32 --frames 17 --load 100 --bad-frames 3 "
+     + EXHAUSTION_ONE + " --expect-drops " + each_tunnel((0, 0, 1), (128, 16, 1),
+                                                         (128, 24, 1)), "", None),
+    ("drop_sa_unknown", "--seed 33 --frames 60 --load 40 --sas 1 --rekey-at 8000 "
+     "--outer-probe 1 --expect-zero-sas 160", "", None),
+    ("drop_counters_core_release", "drop:counters_after_core_release", "", None),
+    ("drop_refusal_merge_busy", "--seed 34 --frames 24 --load 100 --errors 20 "
+     + EXHAUSTION_ONE, "", None),
+    ("drop_trigger_decap_not_encap", "--seed 35 --frames 40 --load 60 --sas 1 "
+     "--link-down-at 5:3000 --channel-actions pass*9;dup --channel-tunnels 0 "
+     "--counter-trigger start:all:0x80000:1 --expect-nonzero 32:3", "", None),
+    ("drop_window_jump_32_bit", "--seed 36 --frames 30 --load 50 --sas 1 "
+     "--first-sequence 0x20000 --decap-head 1", "", None),
+    ("drop_trigger_one_sa", "--seed 37 --frames 30 --load 50 --sas 1 "
+     "--channel-actions pass*4;dup --channel-tunnels 0 "
+     "--counter-trigger stop:128:0x80000:1", "", None),
+    ("drop_trigger_threshold_3", "--seed 38 --frames 40 --load 50 --sas 1 "
+     "--channel-actions pass*3;dup;pass*2;dup;pass*2;dup;pass;dup --channel-tunnels 0 "
+     "--counter-trigger start:128:0x80000:3", "", None),
+    ("drop_trigger_every_sa_mask", "--seed 39 --frames 40 --load 50 --sas 2 "
+     "--channel-actions pass*3;hold:2;pass*3;dup;pass*3;drop;pass*3;dup "
+     "--counter-trigger stop:all:0x1f0000:2", "", None),
+    ("drop_length_above_bound", "--seed 40 --frames 20 --load 50 " + ONE_PAYLOAD_PACKETS
+     + " --channel-actions pass*4;poke:48:05dd --channel-tunnels 0 --expect-drops 128:28:1",
+     "", None),
+    ("drop_length_against_offset", "--seed 41 --frames 20 --load 50 " + ONE_PAYLOAD_PACKETS
+     + " --channel-actions pass*4;poke:48:0258 --channel-tunnels 0 "
+     "--expect-drops 128:27:1", "", None),
+]
+
+SHORT += DROPS
+
 LINE_RATE = [
     ("line_rate", "--seed 101 --frames 10000 --load 100 --sas 8 --rules 8 "
-                  "--idle-cycles 50000 --gap-cycles 100000", "+max_cycles=12000000", None),
+                  "--idle-cycles 50000 --gap-cycles 100000 "
+                  "--counter-trigger stop:all:0x1000000:1", "+max_cycles=12000000", None),
 ]
 
 LOSSY = [
     ("lossy", "--seed 102 --frames 10000 --load 80 --window 8 --sas 8 --rules 8 "
               "--idle-cycles 50000 --gap-cycles 100000 --channel-period 640 "
               "--channel-actions pass*63;drop;pass*127;dup;pass*127;corrupt;"
-              "pass*127;hold:6;pass*127;hold:12", "+max_cycles=12000000", None),
+              "pass*127;hold:6;pass*127;hold:12 --counter-trigger stop:all:0x10000:4",
+     "+max_cycles=12000000", None),
 ]
 
 # The first 500 frames of the lossy case. Its first dropped payload stalls an
@@ -189,6 +237,12 @@ def write_stimulus(options, work):
         sys.path.insert(0, str(GENERATOR.parent))
         import reset_cases
         reset_cases.build(options[4:], directory)
+        return directory
+    if options.startswith("drop:"):
+        directory.mkdir(parents=True)
+        sys.path.insert(0, str(GENERATOR.parent))
+        import drop_cases
+        drop_cases.build(options[5:], directory)
         return directory
     if options.startswith("dir:"):
         source = DIRECTORY_CASES / options[4:]
@@ -264,6 +318,14 @@ def timed_case(case, simulator, build, timeout, seconds, extra, netlist):
     result = run_case(case, simulator, build, timeout, extra, netlist)
     seconds[case[0]] = time.monotonic() - begin
     return result
+
+
+def shortened(options, frames):
+    words = options.split()
+    if "--frames" not in words or options.startswith(("gen:", "dir:", "drop:")):
+        raise SystemExit("--frames applies to generator options only")
+    words[words.index("--frames") + 1] = str(frames)
+    return " ".join(words)
 
 
 def nonzero_counters(name, capture):
@@ -370,9 +432,15 @@ def main():
                         help="the simulator is built on the synthesized netlist")
     parser.add_argument("--timeout", type=int, default=None,
                         help="seconds per case, in place of the set's limit")
+    parser.add_argument("--frames", type=int, default=None,
+                        help="frames per inner port in place of the cases' "
+                        "own, to try a long set shortened")
     arguments = parser.parse_args()
 
     cases, timeout = SETS[arguments.set]
+    if arguments.frames is not None:
+        cases = [(name, shortened(options, arguments.frames), plusargs, planted)
+                 for name, options, plusargs, planted in cases]
     timeout = arguments.timeout or timeout
     if arguments.only:
         cases = [case for case in cases if case[0] in arguments.only]

@@ -166,6 +166,7 @@ module tb_rgmii_source #(
     integer copy;
     integer slot;
     integer released;
+    integer poke_count;
 
     initial begin
         queue_head        = 0;
@@ -280,6 +281,19 @@ module tb_rgmii_source #(
             end else if (token == "corrupt") begin
                 copy_sent(1'b1, slot);
                 if (slot >= 0) queue_push(slot);
+                release_held(1'b0);
+            end else if (token == "poke") begin
+                text_number(number, ok);
+                text_hex(poke_count);
+                if (!ok || number < 0 || poke_count < 1)
+                    fail("channel file: bad poke");
+                copy_sent(1'b0, slot);
+                if (slot >= 0) begin
+                    for (copy = 0; copy < poke_count; copy = copy + 1)
+                        if (number + copy < slot_length[slot])
+                            slot_byte[slot*SLOT_BYTES + number + copy] = text_bytes[copy];
+                    queue_push(slot);
+                end
                 release_held(1'b0);
             end else if (token == "hold") begin
                 text_number(number, ok);
