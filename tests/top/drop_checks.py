@@ -254,6 +254,8 @@ class ModelFigures:
 # ---------------------------------------------------------------------------
 
 def trace_complete(run):
+    if run.config.get("trace_partial"):
+        return False
     return not run.config.get("counter_trigger") or run.config.get("trigger_silent")
 
 
@@ -340,6 +342,19 @@ def check_counters(run, capture, model, results):
         if words is None or len(words) > 1 or int(words[0], 0) != 0:
             problems.append("%s reads %s, 0 expected" % (name, words))
     results.report("drop counters ecc", problems)
+
+
+def check_after_ring_loss(module, stimulus, capture, results):
+    """A reset of the sdram domain alone discards records but not counts, so
+    the counters of the whole run are held against the records read back
+    as a lower bound, and against the SA context words."""
+    try:
+        run = module.Run(stimulus, capture)
+    except (module.FileError, KeyError, ValueError) as error:
+        results.report("drop counters", [str(error)])
+        return
+    run.config["trace_partial"] = True
+    check_counters(run, capture, ModelFigures(), results)
 
 
 def check_case(run, values, records, results):

@@ -382,8 +382,13 @@ def check_epochs(module, config, stimulus, capture, results):
                         key = "t%d.%s" % (record.port % 4, name)
                         if key in values:
                             values[key] -= 1
+            # A read answered with an error keeps its status, so that the
+            # epoch check fails it as the plain check would
+            statuses = {name: " " + words[1] for name, words in
+                        module.parse_pairs(capture / "counters.txt").items() if len(words) > 1}
             (derived_capture / "counters.txt").write_text("".join(
-                "%s 0x%08x\n" % (name, value & 0xFFFFFFFF) for name, value in values.items()))
+                "%s 0x%08x%s\n" % (name, value & 0xFFFFFFFF, statuses.get(name, ""))
+                for name, value in values.items()))
         else:
             (derived_stimulus / "readback.txt").write_text("")
             (derived_capture / "counters.txt").write_text("")
@@ -701,6 +706,7 @@ def check(module, stimulus, capture):
                 return results
         elif sdram_losses(config):
             check_sdram_cut(module, config, stimulus, capture, results)
+            module.drop_checks.check_after_ring_loss(module, stimulus, capture, results)
         else:
             plain = module.check_plain(stimulus, capture)
             results.passed += plain.passed
