@@ -409,6 +409,11 @@ def check_classify(run, port, records):
                                         length=result.length))
         elif result.passed:
             packets.append(encap.Packet(result.sa, result.packet))
+        if (not errored and abort is None and record.known != result.known
+                and not run.near(port, record.timestamp)):
+            problems.append("%s: SA known %d, model %d" % (
+                record.describe(), record.known, result.known))
+            return problems, packets
         index += 1
     # Frames after the last record may meet a reset that never ends here
     last = records[-1].timestamp if records else 0
@@ -586,6 +591,7 @@ class DecapResult:
         self.problems = []
         self.moves = {}
         self.lost = {}
+        self.drain_drops = {}
         self.exhausted = []
         self.refusals = []
         self.outcomes = []
@@ -670,6 +676,10 @@ def check_decap(run, tunnel, paired, records):
                     where, outcome.status))
                 return result, lane
             lane.take_alternative(outcome, record.status)
+            if record.known != outcome.known and not errored:
+                result.problems.append("%s: SA known %d, model %d" % (
+                    where, record.known, outcome.known))
+                return result, lane
             if outcome.violation:
                 result.problems.append("%s: %s" % (where, outcome.violation))
             result.outcomes.append(outcome)
@@ -693,6 +703,9 @@ def check_decap(run, tunnel, paired, records):
         elif record.event == trace.EVENT_PACKET_LOST:
             result.lost.setdefault(record.sa, []).append(
                 (record.sequence, record.length))
+        elif record.event == trace.EVENT_DECAP_PACKET_DROPPED:
+            result.drain_drops.setdefault(record.sa, []).append(
+                (record.status, record.sequence, record.length))
         elif record.event == trace.EVENT_SLOTS_EXHAUSTED:
             result.exhausted.append((record.sa, record.sequence))
 
@@ -789,6 +802,11 @@ def check_losses(run, tunnel, result, lane):
             problems.append("SA %d packets lost %s, model %s" % (
                 index, result.lost.get(index, [])[:4],
                 state.lost_packets[:4]))
+        dropped = [(drop.status, drop.sequence, drop.length)
+                   for drop in state.dropped_packets]
+        if result.drain_drops.get(index, []) != dropped:
+            problems.append("SA %d packets dropped in the drain %s, model %s" % (
+                index, result.drain_drops.get(index, [])[:4], dropped[:4]))
         if result.moves.get(index, []) != state.moves:
             problems.append("SA %d window moves %s, model %s" % (
                 index, result.moves.get(index, [])[:4], state.moves[:4]))

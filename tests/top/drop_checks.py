@@ -247,6 +247,19 @@ class ModelFigures:
             self.add(index, 25, sum(1 for outcome in decap_result.outcomes
                                     if outcome.sa == index
                                     and outcome.status == 0x19))
+            for drop in state.dropped_packets:
+                self.add(index, DECAP_DROP_REASONS[drop.status], 1)
+            for reason in DECAP_DROP_REASONS.values():
+                self.add(index, reason, 0)
+
+            # A frame cut inside its header on a disturbed port may or may
+            # not have reached the SA test
+            statuses = (0x17,) if run.disturbed(tunnel + 4) else (0x15, 0x16, 0x17)
+            for status in statuses:
+                self.add(index, DECAP_FRAME_REASONS[status], sum(
+                    1 for outcome in decap_result.outcomes
+                    if outcome.sa == index and outcome.known
+                    and outcome.status == status))
 
 
 # ---------------------------------------------------------------------------
