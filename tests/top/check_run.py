@@ -371,7 +371,7 @@ def check_classify(run, port, records):
                     and result.status == trace.STATUS_FORWARDED
                     and run.disabled(result.sa, record.timestamp)):
                 result = classify_module.Classified(
-                    trace.STATUS_SA_DISABLED, result.sa)
+                    trace.STATUS_SA_DISABLED, result.sa, known=result.known)
             if errored or abort is not None:
                 clean = classifier.classify(received)
                 if (record.status == clean.status

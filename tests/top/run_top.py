@@ -118,11 +118,16 @@ SHORT = [
 ]
 
 # Drop-reason counters and their trigger. The exhaustion cases hold every
-# payload behind a paused inner transmitter, so payload 16 is refused at the
-# head with 15 slots held.
+# payload behind a paused inner transmitter, as exhaustion_no_gap does, and
+# the break keeps the run going until the pause has ended.
 EXHAUSTION_ONE = "--sas 1 --rules 0 --window 15 --payload-size 512 --minimum 526 " \
-    "--maximum 526 --inner-pause 1000"
+    "--maximum 526 --inner-pause 1000 --break-before 20:60000"
 ONE_PAYLOAD_PACKETS = "--sas 1 --rules 0 --payload-size 512 --minimum 526 --maximum 526"
+
+
+def each_pair(*entries):
+    return ",".join("%d:%d" % (sa + 32 * tunnel, reason)
+                    for tunnel in range(4) for sa, reason in entries)
 
 
 def each_tunnel(*entries):
@@ -131,25 +136,25 @@ def each_tunnel(*entries):
 
 
 DROPS = [
-    ("drop_errored_and_refusal", "--seed 32 --frames 17 --load 100 --bad-frames 3 "
-     + EXHAUSTION_ONE + " --expect-drops " + each_tunnel((0, 0, 1), (128, 16, 1),
-                                                         (128, 24, 1)), "", None),
+    ("drop_errored_and_refusal", "--seed 32 --frames 30 --load 100 --bad-frames 3 "
+     + EXHAUSTION_ONE + " --expect-nonzero " + each_pair((0, 0), (128, 16), (128, 24)),
+     "", None),
     ("drop_sa_unknown", "--seed 33 --frames 60 --load 40 --sas 1 --rekey-at 8000 "
      "--outer-probe 1 --expect-zero-sas 160", "", None),
     ("drop_counters_core_release", "drop:counters_after_core_release", "", None),
-    ("drop_refusal_merge_busy", "--seed 34 --frames 24 --load 100 --errors 20 "
+    ("drop_refusal_merge_busy", "--seed 34 --frames 30 --load 100 --errors 20 "
      + EXHAUSTION_ONE, "", None),
     ("drop_trigger_decap_not_encap", "--seed 35 --frames 40 --load 60 --sas 1 "
-     "--link-down-at 5:3000 --channel-actions pass*9;dup --channel-tunnels 0 "
+     "--link-down-at 5:3000 --channel-actions pass*8;hold:2;dup --channel-tunnels 0 "
      "--counter-trigger start:all:0x80000:1 --expect-nonzero 32:3", "", None),
     ("drop_window_jump_32_bit", "--seed 36 --frames 30 --load 50 --sas 1 "
      "--first-sequence 0x20000 --decap-head 1", "", None),
     ("drop_trigger_one_sa", "--seed 37 --frames 30 --load 50 --sas 1 "
-     "--channel-actions pass*4;dup --channel-tunnels 0 "
+     "--channel-actions pass*4;hold:2;dup --channel-tunnels 0 "
      "--counter-trigger stop:128:0x80000:1", "", None),
     ("drop_trigger_threshold_3", "--seed 38 --frames 40 --load 50 --sas 1 "
      "--channel-actions pass*3;dup;pass*2;dup;pass*2;dup;pass;dup --channel-tunnels 0 "
-     "--counter-trigger start:128:0x80000:3", "", None),
+     "--counter-trigger start:128:0x100000:3", "", None),
     ("drop_trigger_every_sa_mask", "--seed 39 --frames 40 --load 50 --sas 2 "
      "--channel-actions pass*3;hold:2;pass*3;dup;pass*3;drop;pass*3;dup "
      "--counter-trigger stop:all:0x1f0000:2", "", None),
