@@ -247,9 +247,13 @@ test-top-idle-close    idle_close alone (12 frames per port at 3 % load,
                        minutes (CI, after the other steps)
 test-top-line-rate     10,000 frames per inner port at 100 % load, frame
                        sizes 64 to 1,518 bytes, eight SAs per tunnel, channel
-                       in order, inner receive clocks at or below tx_clk
+                       in order, inner receive clocks at or below tx_clk,
+                       stop trigger on reason 24 (refused) of every SA at
+                       threshold 1, which must never match
 test-top-lossy         10,000 frames per inner port at 80 % load, window 8,
-                       eight SAs per tunnel, lossy channel
+                       eight SAs per tunnel, lossy channel, stop trigger on
+                       reason 16 (payloads declared lost) of every SA at
+                       threshold 4
 test-top-lossy-short   the first 500 frames of test-top-lossy, at most two
                        slot exhaustion refusals on each tunnel
 test-top-trace-long    5,000 64-byte frames into every port at line rate,
@@ -261,7 +265,13 @@ coverage-top           the short cases built with line coverage, reported
 
 The full-length targets also print, per port, the frames and bytes sent and
 the share of line rate while sending, the PAUSE frames per port and the
-occupancy figures.
+occupancy figures. ``run_top.py <set> --frames N`` runs a generated set with
+N frames per inner port, which tries a full-length set's setup in minutes.
+
+Every run reads the 4,096 drop-reason counters over the bridge at its end,
+which takes about 82,000 core cycles (20 cycles per register read) and adds
+about 40 s to each case. The drop-reason counter and counter trigger cases of
+the short set are listed in the run files' README (section 6.1).
 
 The short cases are listed below. Cases named after a directory take it from
 the subsystem cases, and the others are generated with the options shown in
@@ -315,6 +325,9 @@ tb_top:planted_trace_lost          the 11th record read back dropped; check
                                    trace readout must fail
 tb_top:planted_counter             bit 0 of p0.RX_FRAMES flipped as it is read
                                    back; check counters must fail
+tb_top:planted_drop_counter        bit 0 of the counter of SA 128 reason 19
+                                   flipped as it is read back; check drop
+                                   counters trace must fail
 =================================  =============================================
 
 The reset, PLL, PAUSE and link-loss cases are listed below. Their stimulus is
