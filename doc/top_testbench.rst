@@ -240,7 +240,8 @@ Target                 Cases
 test-top-short         short cases with stalls, errors, resets of every
                        domain, PLL losses, link loss, PAUSE and drifting
                        clocks, minimum-size frames at line rate on every
-                       port, every register word, and seven planted faults
+                       port, every register word, the drop-reason counter
+                       and counter trigger cases, and eight planted faults
                        (CI)
 test-top-idle-close    idle_close alone (12 frames per port at 3 % load,
                        ENCAP_IDLE_CYCLES 1,500), which takes over two
