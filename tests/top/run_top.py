@@ -125,20 +125,15 @@ EXHAUSTION_ONE = "--sas 1 --rules 0 --window 15 --payload-size 512 --minimum 526
 ONE_PAYLOAD_PACKETS = "--sas 1 --rules 0 --payload-size 512 --minimum 526 --maximum 526"
 
 
-def each_pair(*entries):
-    return ",".join("%d:%d" % (sa + 32 * tunnel, reason)
-                    for tunnel in range(4) for sa, reason in entries)
-
-
 def each_tunnel(*entries):
     return ",".join("%d:%d:%d" % (sa + 32 * tunnel, reason, value)
                     for tunnel in range(4) for sa, reason, value in entries)
 
 
 DROPS = [
-    ("drop_errored_and_refusal", "--seed 32 --frames 30 --load 100 --bad-frames 3 "
-     + EXHAUSTION_ONE + " --expect-nonzero " + each_pair((0, 0), (128, 16), (128, 24)),
-     "", None),
+    ("drop_errored_and_refusal", "--seed 29 --frames 30 --load 100 --bad-frames 25 "
+     + EXHAUSTION_ONE + " --expect-drops " + each_tunnel((0, 0, 1), (128, 16, 1),
+                                                         (128, 24, 1)), "", None),
     ("drop_sa_unknown", "--seed 33 --frames 60 --load 40 --sas 1 --rekey-at 8000 "
      "--outer-probe 1 --expect-zero-sas 160", "", None),
     ("drop_counters_core_release", "drop:counters_after_core_release", "", None),
