@@ -397,8 +397,11 @@ def check_case(run, values, records, results):
         seen = collections.Counter()
         for value in records:
             record = fields(value)
-            if record["event"] == FRAME_RECEIVED and record["port"] == port and \
-                    record["status"] in (0x15, 0x16, 0x17):
+            # The non-ESP and the cut frame name no SA, and the stale SPI
+            # gives status 0x17
+            probe = record["status"] == 0x17 or (
+                record["status"] in (0x15, 0x16) and (record["sa"], record["sequence"]) == (0, 0))
+            if record["event"] == FRAME_RECEIVED and record["port"] == port and probe:
                 seen[record["status"]] += 1
                 if record["known"]:
                     problems.append("%s carries SA known" % describe(value))

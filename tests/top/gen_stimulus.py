@@ -545,7 +545,7 @@ def outer_probe(options, output, tunnels, decap_entries, rekeys):
     def payload(spi, sequence):
         return frames.outer_frame(settings["outer_source_mac"],
                                   settings["outer_next_hop"], 0, 0, spi,
-                                  sequence, 0, bytes(10))
+                                  sequence, 0, bytes(2044))
 
     arp = (settings["outer_source_mac"].to_bytes(6, "big")
            + settings["outer_next_hop"].to_bytes(6, "big") + b"\x08\x06"

@@ -510,7 +510,12 @@ def check_trace_readout(module, config, capture, records, starts, results):
         problems.append("MERGE_LOST %d" % merge_lost)
     if lost != reported:
         problems.append("RECORDS_LOST %d, records-lost records report %d" % (lost, reported))
-    if losses:
+    trigger = config.get("counter_trigger")
+    if trigger and trigger["use"] == "start":
+        # Pre-trigger records are taken by the FIFO and then discarded
+        if len(last) > written:
+            problems.append("%d records read back, %d written" % (len(last), written))
+    elif losses:
         # Records in the ring at an sdram reset are discarded uncounted
         if len(last) > written:
             problems.append("%d records read back, %d written" % (len(last), written))

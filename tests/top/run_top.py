@@ -145,8 +145,8 @@ DROPS = [
     ("drop_window_jump_32_bit", "--seed 36 --frames 30 --load 50 --sas 1 "
      "--first-sequence 0x20000 --decap-head 1", "", None),
     ("drop_trigger_one_sa", "--seed 37 --frames 30 --load 50 --sas 1 "
-     "--channel-actions pass*4;hold:2;dup --channel-tunnels 0 "
-     "--counter-trigger stop:128:0x80000:1", "", None),
+     "--channel-actions pass*4;dup --channel-tunnels 0 "
+     "--counter-trigger stop:128:0x100000:1", "", None),
     ("drop_trigger_threshold_3", "--seed 38 --frames 40 --load 50 --sas 1 "
      "--channel-actions pass*3;dup;pass*2;dup;pass*2;dup;pass;dup --channel-tunnels 0 "
      "--counter-trigger start:128:0x100000:3", "", None),
