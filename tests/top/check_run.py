@@ -527,7 +527,9 @@ def check_channel(run, tunnel, captured, records):
     if run.outer[tunnel] is not None:
         # An epoch after a core reset gives the cycle at which each ends
         ends = run.config.get("outer_ends", {}).get(str(tunnel))
-        arrivals = [(None, (data, errored or abort is not None,
+        # A frame ended with RX_ER reaches the lane only up to the abort
+        arrivals = [(None, (data if abort is None else data[:abort],
+                            errored or abort is not None,
                             ends[index] if ends else 0), False)
                     for index, (data, errored, abort) in enumerate(run.outer[tunnel])]
     else:

@@ -134,7 +134,7 @@ DROPS = [
     ("drop_errored_and_refusal", "--seed 29 --frames 30 --load 100 --bad-frames 25 "
      + EXHAUSTION_ONE + " --expect-drops " + each_tunnel((0, 0, 1), (128, 16, 1),
                                                          (128, 24, 1)), "", None),
-    ("drop_sa_unknown", "--seed 33 --frames 60 --load 40 --sas 1 --rekey-at 8000 "
+    ("drop_sa_unknown", "--seed 33 --frames 130 --load 40 --sas 1 --rekey-at 8000 "
      "--outer-probe 1 --expect-zero-sas 160", "", None),
     ("drop_counters_core_release", "drop:counters_after_core_release", "", None),
     ("drop_refusal_merge_busy", "--seed 34 --frames 30 --load 100 --errors 20 "
