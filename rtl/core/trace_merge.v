@@ -4,8 +4,10 @@
 
 module trace_merge #(
     parameter SOURCES = 13,
-    // Sources that can raise events on consecutive cycles get two entries
-    parameter [SOURCES-1:0] DEEP = 13'b0_1111_1111_0000
+    // Queue entries per source, five bits each: classifiers 4, encap and
+    // decap lanes 16, SA context 4, from the largest burst of each source
+    // in one round of the merge
+    parameter [SOURCES*5-1:0] DEPTHS = {5'd4, {8{5'd16}}, {4{5'd4}}}
 ) (
     input  wire                  clk,
     input  wire                  reset,
@@ -30,8 +32,9 @@ module trace_merge #(
     // Per-source queues
     // =======================================================================
     // An event carries the cycle it was raised in, so merge delay does not
-    // move it in time. Entries are plain registers: distributed RAM would
-    // cost more slices than it saves here.
+    // move it in time. A one-entry queue is a plain register. Deeper queues
+    // map to distributed RAM, which at four entries takes 32 DPR16X4 cells
+    // against 500 flip-flops and a 125-bit read mux.
     wire [SOURCES-1:0]     waiting;
     wire [SOURCES*128-1:0] head;
     wire [SOURCES-1:0]     dropped;
@@ -41,50 +44,57 @@ module trace_merge #(
     genvar source;
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : queue
-            // Bits 67:64 of a record are reserved as zero, so they are not
-            // stored.
-            wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 4'd0,
-                                     event_record[source*96 +: 64]};
+            localparam [4:0]   SIZE       = DEPTHS[source*5 +: 5];
+            localparam integer INDEX_BITS = SIZE > 5'd8 ? 4 : SIZE > 5'd4 ? 3 : SIZE > 5'd2 ? 2 : 1;
+            localparam [INDEX_BITS-1:0] LAST = SIZE[INDEX_BITS-1:0] - 1'b1;
 
-            if (DEEP[source]) begin : two_entries
-                reg [127:0] entry_0;
-                reg [127:0] entry_1;
-                reg         write_index;
-                reg         read_index;
-                reg [1:0]   count;
+            // Bit 64 is SA known and bits 67:65 are reserved as zero, so
+            // they are not stored
+            wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 3'd0,
+                                     event_record[source*96+64], event_record[source*96 +: 64]};
+
+            if (SIZE > 5'd1) begin : entries
+                reg [127:0] entry [0:SIZE-1];
+                reg [INDEX_BITS-1:0] write_index;
+                reg [INDEX_BITS-1:0] read_index;
+                reg [4:0]            count;
 
                 // A full queue whose head is taken in this cycle accepts the
                 // event into the entry that the head frees
-                wire accept = event_valid[source] && (count != 2'd2 || take[source]);
+                wire full   = count == SIZE;
+                wire accept = event_valid[source] && (!full || take[source]);
+
+                wire [INDEX_BITS-1:0] write_next = write_index == LAST ? {INDEX_BITS{1'b0}}
+                                                                       : write_index + 1'b1;
+                wire [INDEX_BITS-1:0] read_next  = read_index == LAST ? {INDEX_BITS{1'b0}}
+                                                                      : read_index + 1'b1;
 
                 always @(posedge clk) begin
-                    if (clock_enable && accept && !write_index)
-                        entry_0 <= arriving;
-                    if (clock_enable && accept && write_index)
-                        entry_1 <= arriving;
+                    if (clock_enable && accept)
+                        entry[write_index] <= arriving;
                 end
 
                 always @(posedge clk) begin
                     if (reset) begin
-                        write_index <= 1'b0;
-                        read_index  <= 1'b0;
-                        count       <= 2'd0;
+                        write_index <= {INDEX_BITS{1'b0}};
+                        read_index  <= {INDEX_BITS{1'b0}};
+                        count       <= 5'd0;
                     end else if (clock_enable) begin
                         if (accept)
-                            write_index <= !write_index;
+                            write_index <= write_next;
                         if (take[source])
-                            read_index <= !read_index;
+                            read_index <= read_next;
                         if (accept && !take[source])
-                            count <= count + 1'b1;
+                            count <= count + 5'd1;
                         else if (take[source] && !accept)
-                            count <= count - 1'b1;
+                            count <= count - 5'd1;
                     end
                 end
 
-                assign waiting[source]         = count != 2'd0;
-                assign head[source*128 +: 128] = read_index ? entry_1 : entry_0;
-                assign dropped[source]         = event_valid[source] && count == 2'd2 && !take[source];
-                assign last_entry[source]      = count == 2'd1;
+                assign waiting[source]         = count != 5'd0;
+                assign head[source*128 +: 128] = entry[read_index];
+                assign dropped[source]         = event_valid[source] && full && !take[source];
+                assign last_entry[source]      = count == 5'd1;
             end else begin : one_entry
                 reg [127:0] entry;
                 reg         full;

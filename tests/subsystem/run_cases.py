@@ -102,6 +102,10 @@ SHORT = [
     ("stale_head_replay", "--seed 42 --frames 40 --load 90 --sas 1 "
                           "--minimum 1200 --maximum 1518 --channel-actions "
                           "pass*3;dup;pass*3;hold:2;pass*2;dup;pass*2;dup"),
+    # One inner length per tunnel rewritten on the channel (lengths.txt)
+    ("dir:length_overrun", None),
+    ("dir:length_early_end", None),
+    ("dir:length_above_bound", None),
 ]
 
 LONG = [
@@ -145,6 +149,9 @@ ECC_READBACK = ["t%d.DECAP_ECC_%s %04x" % (tunnel, name, 0x0400 + 0x100 * tunnel
                 for tunnel in range(4)
                 for name, offset in (("CORRECTED", 0xF8), ("UNCORRECTED", 0xFC))]
 CASE_CHECKERS = {name: UNCORRECTABLE_CHECKER for name in UNCORRECTABLE}
+LENGTH_CASES = ("length_overrun", "length_early_end", "length_above_bound")
+CASE_CHECKERS.update({name: ROOT / "tests" / "subsystem" / "check_decap_lengths.py"
+                      for name in LENGTH_CASES})
 CASE_PLUSARGS = {name: ["+decap_ecc_double=%d" % lane, "+decap_ecc_double_after=%d" % after]
                  for name, (lane, after) in UNCORRECTABLE.items()}
 CASE_READBACK = {name: ECC_READBACK for name in UNCORRECTABLE}
@@ -349,6 +356,24 @@ def drain_beside_wait(label, capture):
     return None
 
 
+KNOWN_LINE = re.compile(r"decap known lane (\d): records with SA known (\d+) without (\d+) "
+                        r"wrong (\d+)$")
+
+
+def sa_known(label, capture):
+    """Every decap lane reports its records' SA known bits, none wrong."""
+    path = capture / "simulation.log"
+    lanes = {}
+    for line in path.read_text().splitlines() if path.is_file() else []:
+        match = KNOWN_LINE.match(line.strip())
+        if match:
+            lanes[match.group(1)] = int(match.group(4))
+    if len(lanes) != 4:
+        return "SA known lines for %d lanes in simulation.log" % len(lanes)
+    wrong = sum(lanes.values())
+    return "%d decap records with a wrong SA known bit" % wrong if wrong else None
+
+
 def stale_heads(label, capture):
     """Every lane must have met a stale word 2 at a header test."""
     if label not in STALE_CASES:
@@ -459,7 +484,7 @@ def run_case(name, options, binaries, build, timeout, compare=None):
                     zero_counters(label, capture), nonzero_counters(label, capture),
                     counter_limits(label, capture),
                     drain_beside_wait(label, capture),
-                    stale_heads(label, capture)]
+                    stale_heads(label, capture), sa_known(label, capture)]
         if sweep:
             problems.append(gate_coverage(capture, GATE_CASES[label]))
         return label, "; ".join(text for text in problems if text) or None

@@ -23,6 +23,7 @@ ENCAP_IDLE_RESET = 0x0000C350
 GAP_TIMER_RESET = 0x000186A0
 PAUSE_ENABLE = 0x0020
 SCRATCH = 0x0010
+FLUSH = 0x001C
 
 # The SA context clear takes 2,048 cycles after a core release, and the
 # release itself comes about 150 cycles after the write
@@ -298,9 +299,34 @@ def bridge_pll_unlock(directory):
 
 
 def sdram_reset_mid_traffic(directory):
+    """An sdram soft reset in traffic. The twin stimulus in twin/ writes
+    SCRATCH in place of the reset, with the same bus timing, so that its run
+    gives the records that the ring loses and the lanes' streams that the
+    reset must leave alone."""
     stimulus = Stimulus(directory, "--seed 46 --frames 60 " + BASE)
-    stimulus.soft_reset(int(stimulus.duration() * 0.4), "sdram")
+    time = int(stimulus.duration() * 0.4)
+    stimulus.soft_reset(time, "sdram")
     stimulus.write()
+    write_twin(stimulus, time)
+
+
+def write_twin(stimulus, time):
+    twin = stimulus.directory / "twin"
+    twin.mkdir()
+    for name in ["inner%d.txt" % port for port in range(4)] + \
+            ["channel%d.txt" % tunnel for tunnel in range(4)] + ["clocks.txt", "readback.txt"]:
+        (twin / name).write_text(stimulus.text(name))
+    reset = "@%d %s" % (time, gen_stimulus.write(gen_stimulus.SOFT_RESET, RESET_BITS["sdram"]))
+    scratch = "@%d %s" % (time, gen_stimulus.write(SCRATCH, 0x5DA5E7))
+    lines = stimulus.text("host.txt").splitlines()
+    replaced = [scratch if line.split("#")[0].strip() == reset else line for line in lines]
+    if replaced == lines:
+        raise RuntimeError("the sdram reset write was not found in host.txt")
+    (twin / "host.txt").write_text("\n".join(replaced) + "\n")
+    config = json.loads(stimulus.text("config.json"))
+    config["events"] = [event for event in config["events"]
+                        if not (event["kind"] == "soft_reset" and event["domain"] == "sdram")]
+    (twin / "config.json").write_text(json.dumps(config, indent=1) + "\n")
 
 
 def usb_reset_mid_command(directory):
@@ -340,7 +366,7 @@ def pause_obeyed(directory):
     stimulus.write()
 
 
-def inner_pause_headroom(directory):
+def inner_pause_headroom(directory, offset=None):
     """Sixteen SAs of tunnel 0 in turn with 64-byte frames at line rate:
     every packet evicts a payload, so the outer port cannot keep up, the
     encap buffers fill and inner port 0 must send PAUSE. The PHY obeys it
@@ -348,10 +374,36 @@ def inner_pause_headroom(directory):
     stimulus = Stimulus(directory, "--seed 56 --frames 400 --load 100 --minimum 64 "
                         "--maximum 64 --sas 16 --rules 16 --round-robin --allow-pause "
                         "--idle-cycles 3000")
+    if offset is not None:
+        stimulus.offsets = [line for line in stimulus.offsets
+                            if int(line.split()[1]) >= 4]
+        stimulus.offsets += ["ppm %d %d" % (port, offset) for port in range(4)]
     stimulus.config["pause_sent"] = [0]
+    stimulus.config["pause_levels"] = [0, 1, 2, 3]
     for port in range(4):
         stimulus.expect_register("p%d.RX_OVERFLOW_DROPS" % port,
                                  port_register(port, 0x18), 0)
+    stimulus.write()
+
+
+def inner_pause_headroom_fast(directory):
+    """As inner_pause_headroom, with every inner receive clock 100 ppm above
+    tx_clk, which keeps the sample buffers at their fullest."""
+    inner_pause_headroom(directory, offset=100)
+
+
+def counter_forwarding(directory):
+    """Eight SAs on every tunnel and a FLUSH of all four encap lanes at once,
+    seven times in traffic, so that the close records of the four lanes meet
+    in the merge. The case must see an event counter update take the value
+    in flight, which needs two counted records for one counter word on
+    consecutive cycles."""
+    stimulus = Stimulus(directory, "--seed 57 --frames 80 --load 60 --sas 8 --rules 8 "
+                        "--idle-cycles 20000")
+    duration = stimulus.duration()
+    for step in range(1, 8):
+        stimulus.command(int(duration * step / 8), gen_stimulus.write(FLUSH, 0xF), "flush")
+    stimulus.config["counter_forwarding"] = True
     stimulus.write()
 
 
@@ -429,7 +481,7 @@ def inner_link_loss_line_rate(directory):
 GLOBAL_WORDS = [
     # address, name, access, reset or kept value, bits that can be written
     (0x0000, "ID", "RO", gen_stimulus.ID_VALUE, 0),
-    (0x0004, "VERSION", "RO", 0x00010000, 0),
+    (0x0004, "VERSION", "RO", 0x00010001, 0),
     (0x000C, "STATUS", "RO", 0x0000FF03, 0),
     (0x0010, "SCRATCH", "RW", 0, 0xFFFFFFFF),
     (0x0014, "ENCAP_IDLE_CYCLES", "RW", None, 0x00FFFFFF),
@@ -439,18 +491,23 @@ GLOBAL_WORDS = [
     (0x002C, "SA_ECC_UNCORRECTED", "RO", 0, 0),
     (0x0030, "ENCAP_AGE_CYCLES", "RW", 0x0000EA60, 0x00FFFFFF),
     (0x0034, "CLOCK_GATE_ENABLE", "RW", 0, 0x1F),
+    (0x0040, "DROP_ECC_CORRECTED", "RO", 0, 0),
+    (0x0044, "DROP_ECC_UNCORRECTED", "RO", 0, 0),
 ]
 
 TRACE_WORDS = [
     (0x8008, "PORT_ENABLE", 0x0000FFFF, 0x0000FFFF),
     (0x8010, "EVENT_ENABLE_LOW", 0xFFFFFFFF, 0xFFFFFFFF),
     (0x8014, "EVENT_ENABLE_HIGH", 0xFFFFFFFF, 0xFFFFFFFF),
-    (0x8018, "START_TRIGGER", 0, 0x80FFFFFF),
+    (0x8018, "START_TRIGGER", 0, 0xC0FFFFFF),
     (0x801C, "START_MASK", 0, 0x0000FFFF),
-    (0x8020, "STOP_TRIGGER", 0, 0x80FFFFFF),
+    (0x8020, "STOP_TRIGGER", 0, 0xC0FFFFFF),
     (0x8024, "STOP_MASK", 0, 0x0000FFFF),
     (0x8028, "PRE_TRIGGER_COUNT", 0, 0x007FFFFF),
     (0x802C, "POST_TRIGGER_COUNT", 0, 0x00FFFFFF),
+    (0x8068, "COUNTER_TRIGGER_SA", 0, 0x000001FF),
+    (0x806C, "COUNTER_TRIGGER_MASK", 0, 0xFFFFFFFF),
+    (0x8070, "COUNTER_TRIGGER_THRESHOLD", 1, 0xFFFFFFFF),
 ] + [(0x8040 + 4 * n, "SA_ENABLE_%d" % n, 0xFFFFFFFF, 0xFFFFFFFF) for n in range(8)]
 
 TRACE_READ_ONLY = [0x8004, 0x8030, 0x8034, 0x8038, 0x8060, 0x8064]
@@ -458,8 +515,9 @@ TRACE_READ_ONLY = [0x8004, 0x8030, 0x8034, 0x8038, 0x8060, 0x8064]
 # Values that differ in every byte and in both halves
 PATTERNS = (0xA5C3E10F, 0x5A3C1EF0)
 
-UNMAPPED = [0x0001, 0x0003, 0x003C, 0x00FC, 0x0138, 0x02FC, 0x0300, 0x03FC, 0x0414, 0x045C,
-            0x04B0, 0x0814, 0x081C, 0x1000, 0x3FFC, 0x8003, 0x803C, 0x8068, 0x8100, 0xFFFC]
+UNMAPPED = [0x0001, 0x0003, 0x0048, 0x00FC, 0x0138, 0x02FC, 0x0300, 0x03FC, 0x0414, 0x045C,
+            0x04B0, 0x0814, 0x081C, 0x1000, 0x3FFC, 0x8003, 0x803C, 0x8074, 0x8100, 0xBFFC,
+            0xC002]
 
 FREE_SAS = (200, 201, 202, 203)
 
@@ -509,6 +567,8 @@ def host_protocol(directory):
     lines.append(gen_stimulus.read(0x0018, options["gap_cycles"]))
     lines.append(gen_stimulus.write(0x001C, 0))
     lines.append(gen_stimulus.read(0x001C, 0))
+    lines.append(gen_stimulus.write(0x003C, FREE_SAS[3]))
+    lines.append(gen_stimulus.read(0x003C, 0))
     lines.append(gen_stimulus.read(0x0008, 0))
     lines.append(read_any(0x0038))
 
@@ -628,6 +688,12 @@ def host_protocol(directory):
         lines.append(read_any(address))
         lines.append(write_status(address, 0, 0x01))
 
+    # Drop counters of a free SA read zero and refuse a write
+    for slot in (0, 15):
+        address = 0xC000 + 64 * FREE_SAS[3] + 4 * slot
+        lines.append(gen_stimulus.read(address, 0))
+        lines.append(write_status(address, 0x12345678, 0x01))
+
     # Addresses outside the map, and an unknown command byte
     for address in UNMAPPED:
         lines.append(answer(address, 0x02))
@@ -644,7 +710,7 @@ def host_protocol(directory):
 CASES = {builder.__name__: builder for builder in (
     rx_reset_mid_frame, core_reset_mid_traffic, core_reset_first_cycle, board_reset_mid_traffic, main_pll_unlock,
     main_pll_receive_reset, bridge_pll_unlock, sdram_reset_mid_traffic, usb_reset_mid_command,
-    usb_reset_first_cycle, pause_obeyed, inner_pause_headroom,
+    usb_reset_first_cycle, pause_obeyed, inner_pause_headroom, inner_pause_headroom_fast, counter_forwarding,
     core_reset_outer_overflow, core_reset_outer_pause,
     outer_rxc_loss_line_rate, outer_link_loss_line_rate, inner_rxc_loss_line_rate,
     inner_link_loss_line_rate, host_protocol)}
