@@ -74,7 +74,10 @@ checks::
 4 Not run
 =========
 
-The short set was not run again as a whole after the fixes, and it was not
-run on main. The full-length line-rate and lossy runs were only tried with
-300 frames per inner port. No update can meet the counter clear through the
+The short set was not run again as a whole after the fixes. After the
+merge of main at cf561f4, smoke, drop_trigger_one_sa and
+drop_length_against_offset passed (49, 52 and 50 checks), and nothing else
+was run on that commit. The full-length line-rate and lossy runs were only tried with
+300 frames per inner port (``--frames 300``), where both passed 49 checks in
+271 s and 303 s and neither stop trigger matched. No update can meet the counter clear through the
 pins, because no record is SA known until the SA context clear has ended.
