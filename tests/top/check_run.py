@@ -16,6 +16,7 @@ from iptfs_model import classifier as classify_module  # noqa: E402
 from iptfs_model.setup import RunSetup, decap_sa, encap_sa  # noqa: E402
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import drop_checks  # noqa: E402
 import reset_epochs  # noqa: E402
 
 TUNNELS = 4
@@ -111,7 +112,7 @@ def parse_channel(path):
     actions = []
     for number, text in lines_of(path):
         try:
-            actions.append(channel.parse_action(text))
+            actions.append(drop_checks.parse_channel_action(channel, text))
         except ValueError as error:
             raise FileError("%s line %d: %s" % (path.name, number, error)) \
                 from None
@@ -370,7 +371,7 @@ def check_classify(run, port, records):
                     and result.status == trace.STATUS_FORWARDED
                     and run.disabled(result.sa, record.timestamp)):
                 result = classify_module.Classified(
-                    trace.STATUS_SA_DISABLED, result.sa)
+                    trace.STATUS_SA_DISABLED, result.sa, known=result.known)
             if errored or abort is not None:
                 clean = classifier.classify(received)
                 if (record.status == clean.status
@@ -408,6 +409,11 @@ def check_classify(run, port, records):
                                         length=result.length))
         elif result.passed:
             packets.append(encap.Packet(result.sa, result.packet))
+        if (not errored and abort is None and record.known != result.known
+                and not run.near(port, record.timestamp)):
+            problems.append("%s: SA known %d, model %d" % (
+                record.describe(), record.known, result.known))
+            return problems, packets
         index += 1
     # Frames after the last record may meet a reset that never ends here
     last = records[-1].timestamp if records else 0
@@ -547,17 +553,19 @@ def check_channel(run, tunnel, captured, records):
     if run.outer[tunnel] is not None:
         # An epoch after a core reset gives the cycle at which each ends
         ends = run.config.get("outer_ends", {}).get(str(tunnel))
-        arrivals = [(None, (data, errored or abort is not None,
+        # A frame ended with RX_ER reaches the lane only up to the abort
+        arrivals = [(None, (data if abort is None else data[:abort],
+                            errored or abort is not None,
                             ends[index] if ends else 0), False)
                     for index, (data, errored, abort) in enumerate(run.outer[tunnel])]
     else:
         ends = [run.cycle_of_ps(frame["time"] + WIRE_BYTE_PS * (
             len(frame["data"]) + PREAMBLE_FCS_BYTES)) for frame in captured]
         try:
-            arrivals = channel.apply([(frame["data"], frame["errored"],
-                                       run.cycle_of_ps(frame["time"]))
-                                      for frame in captured],
-                                     run.channel[tunnel], ends)
+            arrivals = drop_checks.apply_channel(
+                channel, [(frame["data"], frame["errored"],
+                           run.cycle_of_ps(frame["time"]))
+                          for frame in captured], run.channel[tunnel], ends)
         except channel.Undecided as error:
             return [str(error)], []
     paired = []
@@ -611,6 +619,7 @@ class DecapResult:
         self.problems = []
         self.moves = {}
         self.lost = {}
+        self.drain_drops = {}
         self.exhausted = []
         self.refusals = []
         self.outcomes = []
@@ -648,6 +657,12 @@ class GapWatch:
                         "to %d without a gap declaration" % (
                             index, self.heads[index], begin, cycle))
         return None
+
+
+def count_of(record):
+    """Payload count of a gap, window-moved or flush record, whose bits
+    31:16 are in the argument field."""
+    return record.length | record.argument << 16
 
 
 def check_decap(run, tunnel, paired, records):
@@ -689,17 +704,21 @@ def check_decap(run, tunnel, paired, records):
                     where, outcome.status))
                 return result, lane
             lane.take_alternative(outcome, record.status)
+            if record.known != outcome.known and not errored:
+                result.problems.append("%s: SA known %d, model %d" % (
+                    where, record.known, outcome.known))
+                return result, lane
             if outcome.violation:
                 result.problems.append("%s: %s" % (where, outcome.violation))
             result.outcomes.append(outcome)
         elif record.event == trace.EVENT_GAP_DECLARED:
-            answer = lane.gap(record.sa, record.sequence, record.length)
+            answer = lane.gap(record.sa, record.sequence, count_of(record))
             if answer is not None:
                 result.problems.append("%s: %s" % (where, answer))
                 return result, lane
         elif record.event == trace.EVENT_WINDOW_FLUSHED:
             answer = lane.flush(record.sa)
-            if answer != (record.sequence, record.length):
+            if answer != (record.sequence, count_of(record)):
                 result.problems.append("%s: model flush gives %s" % (
                     where, answer))
                 return result, lane
@@ -708,10 +727,13 @@ def check_decap(run, tunnel, paired, records):
             lane.rekey(record.sa, rekeyed.pop(record.sa))
         elif record.event == trace.EVENT_WINDOW_MOVED:
             result.moves.setdefault(record.sa, []).append(
-                (record.sequence, record.length))
+                (record.sequence, count_of(record)))
         elif record.event == trace.EVENT_PACKET_LOST:
             result.lost.setdefault(record.sa, []).append(
                 (record.sequence, record.length))
+        elif record.event == trace.EVENT_DECAP_PACKET_DROPPED:
+            result.drain_drops.setdefault(record.sa, []).append(
+                (record.status, record.sequence, record.length))
         elif record.event == trace.EVENT_SLOTS_EXHAUSTED:
             result.exhausted.append((record.sa, record.sequence))
 
@@ -808,6 +830,11 @@ def check_losses(run, tunnel, result, lane):
             problems.append("SA %d packets lost %s, model %s" % (
                 index, result.lost.get(index, [])[:4],
                 state.lost_packets[:4]))
+        dropped = [(drop.status, drop.sequence, drop.length)
+                   for drop in state.dropped_packets]
+        if result.drain_drops.get(index, []) != dropped:
+            problems.append("SA %d packets dropped in the drain %s, model %s" % (
+                index, result.drain_drops.get(index, [])[:4], dropped[:4]))
         if result.moves.get(index, []) != state.moves:
             problems.append("SA %d window moves %s, model %s" % (
                 index, result.moves.get(index, [])[:4], state.moves[:4]))
@@ -1066,7 +1093,7 @@ def lane_of_record(run, record):
         return None if entry is None else ("encap", entry["tunnel"])
     if event in (trace.EVENT_GAP_DECLARED, trace.EVENT_WINDOW_MOVED,
                  trace.EVENT_SLOTS_EXHAUSTED, trace.EVENT_WINDOW_FLUSHED,
-                 trace.EVENT_PACKET_LOST):
+                 trace.EVENT_PACKET_LOST, drop_checks.DECAP_PACKET_DROPPED):
         entry = run.setup.decap_entries.get(record.sa)
         return None if entry is None else ("decap", entry["tunnel"])
     if event == trace.EVENT_SA_QUIESCED:
@@ -1089,6 +1116,12 @@ def check_plain(stimulus, capture):
         results.report("files", [str(error)])
         return results
     results.report("files", [])
+    if run.config.get("counter_trigger") and not drop_checks.check_trigger(
+            sys.modules[__name__], run, stimulus, capture, results):
+        results.report("run", [] if run.run["status"] == ["complete"]
+                       else ["status %s" % " ".join(run.run["status"])])
+        results.report("host", check_host(run))
+        return results
     results.report("run", [] if run.run["status"] == ["complete"]
                    else ["status %s" % " ".join(run.run["status"])])
     results.report("host", check_host(run))
@@ -1112,6 +1145,7 @@ def check_plain(stimulus, capture):
     results.report("trace", unknown)
 
     figures = {}
+    drop_figures = drop_checks.ModelFigures()
     for tunnel in range(TUNNELS):
         classify_records = streams.get(("classify", tunnel), [])
         problems, packets = check_classify(run, tunnel, classify_records)
@@ -1158,12 +1192,18 @@ def check_plain(stimulus, capture):
         figures.update(expected_counters(run, tunnel, classify_records,
                                          encap_lane, dropped, decap_result,
                                          decap_lane))
+        drop_figures.add_tunnel(run, tunnel, encap_lane, decap_result,
+                                decap_lane)
 
     try:
         figures.update(port_figures(run, capture))
     except FileError as error:
         results.report("port counters", [str(error)])
     results.report("counters", check_counters(run, figures))
+    try:
+        drop_checks.check_counters(run, capture, drop_figures, results)
+    except (OSError, ValueError) as error:
+        results.report("drop counters", [str(error)])
     if TOP_BENCH and run.config.get("epoch") is None:
         try:
             results.report("frame records", check_frame_records(run, capture))

@@ -7,6 +7,7 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import drop_checks  # noqa: E402
 import gen_stimulus  # noqa: E402
 
 PORTS = 8
@@ -27,7 +28,8 @@ LANE_COUNTERS = dict(gen_stimulus.TUNNEL_COUNTERS, **{
 
 GLOBAL_COUNTERS = {
     "REFUSED_SA_WRITES": 0x0024, "SA_ECC_CORRECTED": 0x0028,
-    "SA_ECC_UNCORRECTED": 0x002C,
+    "SA_ECC_UNCORRECTED": 0x002C, "DROP_ECC_CORRECTED": 0x0040,
+    "DROP_ECC_UNCORRECTED": 0x0044,
 }
 
 TRACE_COUNTERS = {
@@ -65,6 +67,10 @@ def lines(config):
                 # high half
                 result.append(("sa%d.w%d.low" % (entry["index"], word), address))
                 result.append(("sa%d.w%d.high" % (entry["index"], word), address + 4))
+    # Drop-reason counters of every SA, whether set up or not
+    for sa in range(drop_checks.SAS):
+        for slot in range(drop_checks.SLOTS):
+            result.append((drop_checks.drop_name(sa, slot), drop_checks.drop_address(sa, slot)))
     return result
 
 

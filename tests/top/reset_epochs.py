@@ -388,8 +388,13 @@ def check_epochs(module, config, stimulus, capture, results):
                         key = "t%d.%s" % (record.port % 4, name)
                         if key in values:
                             values[key] -= 1
+            # A read answered with an error keeps its status, so that the
+            # epoch check fails it as the plain check would
+            statuses = {name: " " + words[1] for name, words in
+                        module.parse_pairs(capture / "counters.txt").items() if len(words) > 1}
             (derived_capture / "counters.txt").write_text("".join(
-                "%s 0x%08x\n" % (name, value & 0xFFFFFFFF) for name, value in values.items()))
+                "%s 0x%08x%s\n" % (name, value & 0xFFFFFFFF, statuses.get(name, ""))
+                for name, value in values.items()))
         else:
             (derived_stimulus / "readback.txt").write_text("")
             (derived_capture / "counters.txt").write_text("")
@@ -511,7 +516,12 @@ def check_trace_readout(module, config, capture, records, starts, results):
         problems.append("MERGE_LOST %d" % merge_lost)
     if lost != reported:
         problems.append("RECORDS_LOST %d, records-lost records report %d" % (lost, reported))
-    if losses:
+    trigger = config.get("counter_trigger")
+    if trigger and trigger["use"] == "start":
+        # Pre-trigger records are taken by the FIFO and then discarded
+        if len(last) > written:
+            problems.append("%d records read back, %d written" % (len(last), written))
+    elif losses:
         # Records in the ring at an sdram reset are discarded uncounted
         if len(last) > written:
             problems.append("%d records read back, %d written" % (len(last), written))
