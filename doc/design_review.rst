@@ -421,10 +421,12 @@ or not built.
        field: uncorrectable_length_0 to _3 and _last in make test-decap-ecc
        at 147a2ec, checked for the stall count, the error flag of both
        packets in the word and the model's frames from the next payload on.
-       Four pass. uncorrectable_length_1 fails and is a listed miss (README
-       known issue 35), because a start misplaced by the flipped length
-       parsed a 47,148-byte length that the drain followed past the next
-       payload's block offset
+       Four pass at 147a2ec. uncorrectable_length_1 failed there, because a
+       start misplaced by the flipped length parsed a 47,148-byte length
+       that the drain followed past the next payload's block offset. Since
+       the drain drops a packet whose remaining bytes differ from its
+       successor's block offset (status 0x1B, section 5.5), all five pass
+       (make test-decap-ecc at 85498f7)
    * - R5
      - error
      - 6.5, 5.5
@@ -460,7 +462,7 @@ or not built.
      - 8.7, 10.2
      - The decap slot blocks are not in lane regions, and the drain is checked per lane only out of context.
      - Holds in part. The slot blocks are bound beside their lane by the
-       block-RAM plan, not by regions (README known issue 27).
+       block-RAM plan, not by regions (README known issue 25).
        flow/lane_slack.py writes the setup, hold and drain slack of every
        lane on each routed seed. Out of context the lane reaches 59.84 MHz
        (edfe0d4, seed 1).
@@ -743,8 +745,12 @@ outcome is listed below with the case or run that covers it.
      - gap
      - 5.5, 5.7, 8.5
      - A length of 65,535 spans more payloads than a lane can hold, and the SA then waits for the gap timer while commits of every SA in the lane are refused.
-     - Holds as a gap. No upper length bound was added.
-     - Not built
+     - Holds. A length above 1,500 bytes now drops the rest of its payload
+       at once with status 0x1C, and the drain resumes at the next payload's
+       block offset (section 5.5).
+     - Subsystem length_above_bound and tb_top:drop_length_above_bound pass
+       (make test-subsystem-short at 85498f7, make test-top-short at
+       6d3a9db)
    * - R33
      - gap
      - I/O Timing 5.1
@@ -857,8 +863,7 @@ The plan of the per-SA drop-reason counters and their trace trigger was
 reviewed before design work by a reviewer who had only the requirements, the
 plan and the documents of release 1.0. Each finding was checked against the
 specification, the interface document and the merge RTL, and the plan was
-fixed as stated. Section numbers refer to the specification. A test marked
-"not yet built" does not exist yet, and its row stays open until it passes.
+fixed as stated. Section numbers refer to the specification.
 
 .. list-table::
    :header-rows: 1
@@ -884,9 +889,11 @@ fixed as stated. Section numbers refer to the specification. A test marked
        is declared lost, once under index 16, which must equal SA context
        word 4.
      - Model unit tests test_errored_forwarded_frame_counts_once and
-       test_refusal_counts_once pass. Top-level cases with one errored
-       forwarded frame and one refusal, and the comparison of the counters
-       with SA context words 4 to 7 in every run, not yet built.
+       test_refusal_counts_once pass. tb_top:drop_errored_and_refusal passes
+       (make test-top-short at 6d3a9db): the errored forwarded frame raises
+       reason 0 by one and the refusal reason 24 by one. Every top-level run
+       compares each counter with the trace, the model and SA context words
+       4 to 7.
    * - D2
      - An outer receive clock stops after 40 bytes. The frame record has
        status 0x15 and SA 0, so SA 0 gains a drop that it never had, and an
@@ -899,9 +906,10 @@ fixed as stated. Section numbers refer to the specification. A test marked
        records are counted.
      - Model unit tests test_cut_frame_counts_nothing,
        test_non_esp_frame_counts_nothing and
-       test_stale_spi_counts_nothing_and_disabled_sa_counts pass. Top-level
-       cases with a cut outer frame, a non-ESP outer frame and a stale SPI,
-       not yet built.
+       test_stale_spi_counts_nothing_and_disabled_sa_counts pass.
+       tb_top:drop_sa_unknown, with a cut outer frame, a non-ESP outer frame
+       and a stale SPI after a rekey, passes with no per-SA counter changed
+       by them (make test-top-short at 6d3a9db).
    * - D3
      - The host reads the counter of SA 255 in the first cycles after a core
        release. The clear has reached about word 4, so the read returns the
@@ -911,12 +919,18 @@ fixed as stated. Section numbers refer to the specification. A test marked
      - serious
      - The clear runs from the release cycle under traffic. Words at or
        above the clear pointer read as zero, an update's write-back goes
-       ahead of the clear, a word updated ahead of the pointer is never
-       cleared afterwards, and a host clear during the clear does nothing
-       (section 11.5).
-     - A top-level case that reads the last SA's counters in the first cycle
-       after a core release and drops traffic on it during the clear, on
-       both builds, not yet built.
+       ahead of the clear, and a host clear during the clear does nothing
+       (section 11.5). No record carries SA known before the SA context's
+       own clear of the same length ends, so no update reaches a word above
+       the pointer.
+     - Partly covered. make test-drop-counters reads SA 255 in the release
+       cycle on both builds and passes its reset_clear case; its
+       clear_above_pointer case is a listed miss, because the unit would
+       lose such an update. tb_top:drop_counters_core_release reads the 16
+       counters of SA 255 queued behind the core reset write (all 0) and
+       counts drops on SA 255 in both epochs, without checking the cycle of
+       each answer. Drops during the clear cannot be made through the pins
+       (README known issue 12).
    * - D4
      - A refusal gives three records within one round of the merge's 13
        sources. A decap lane's two-entry queue is full when the third
@@ -929,9 +943,11 @@ fixed as stated. Section numbers refer to the specification. A test marked
        outer links at once still overflows the lane queues, a known limit.
        This replaces row 3 of section 1.3.
      - Model unit tests in test_merge.py pass, and the release depths lose
-       the record there. A directed top-level case with a refusal while all
-       13 sources are busy, and the full-length lossy run, each with
-       MERGE_LOST 0, not yet built.
+       the record there. tb_top:drop_refusal_merge_busy refuses payloads on
+       all four tunnels in one cycle in line-rate traffic with MERGE_LOST 0
+       (make test-top-short at 6d3a9db), without proof that all 13 sources
+       are busy in one round. The full-length lossy run with the counters ran
+       shortened to 300 frames only (README known issues 3 and 12).
    * - D5
      - The host triggers on every SA, reason index 3, threshold 1, meaning a
        decap reason. An outer link drops, an encap SA's index 3 (outer link
@@ -939,8 +955,9 @@ fixed as stated. Section numbers refer to the specification. A test marked
      - serious
      - The reason mask is 32 bits, encap reasons in bits 15:0 and decap
        reasons in bits 31:16 (Trace Capture and Readout, section 2.2).
-     - A trigger case on every SA with encap drops of the same low index
-       present and not matched, not yet built.
+     - tb_top:drop_trigger_decap_not_encap passes (make test-top-short at
+       6d3a9db), and the trigger case of make test-drop-counters matches
+       mask bits 19 and 21 and not encap indexes 3 and 5.
    * - D6
      - One SA at 59,018 payloads a second through a 1.2 s outage arrives
        more than 65,536 sequence numbers beyond the window. The count does
@@ -951,5 +968,7 @@ fixed as stated. Section numbers refer to the specification. A test marked
      - Count bits 31:16 go in the argument of events 0x10, 0x11 and 0x13,
        and every counter adds the 32-bit count (section 2.5).
      - Model unit tests test_count_split_above_65536 and
-       test_jump_beyond_65536_counts_the_whole_count pass. A top-level case
-       with a jump of more than 65,536 sequence numbers, not yet built.
+       test_jump_beyond_65536_counts_the_whole_count pass.
+       tb_top:drop_window_jump_32_bit passes (make test-top-short at
+       6d3a9db), and make test-drop-counters adds counts above 65,535 and
+       wraps a counter past 2^32.
