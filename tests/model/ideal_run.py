@@ -63,7 +63,7 @@ def write_capture(stimulus, capture):
             result = classifier.classify(frame, errored, abort)
             length = len(frame) if abort is None else abort
             emit(trace.EVENT_FRAME_RECEIVED, status=result.status,
-                 port=tunnel, length=length)
+                 port=tunnel, length=length, known=result.known)
             statuses.append(result.status)
             if result.passed:
                 data = result.packet
@@ -133,7 +133,7 @@ def write_capture(stimulus, capture):
             emit(trace.EVENT_FRAME_RECEIVED, status=outcome.status,
                  port=tunnel + 4, sa=outcome.sa or 0,
                  sequence=int.from_bytes(frame[38:42], "big"),
-                 length=len(frame))
+                 length=len(frame), known=outcome.known)
         while waiting():
             declare(waiting()[0])
 

@@ -1200,10 +1200,12 @@ def check_plain(stimulus, capture):
     except FileError as error:
         results.report("port counters", [str(error)])
     results.report("counters", check_counters(run, figures))
-    try:
-        drop_checks.check_counters(run, capture, drop_figures, results)
-    except (OSError, ValueError) as error:
-        results.report("drop counters", [str(error)])
+    # Only the top-level bench reads the drop counters back
+    if TOP_BENCH:
+        try:
+            drop_checks.check_counters(run, capture, drop_figures, results)
+        except (OSError, ValueError) as error:
+            results.report("drop counters", [str(error)])
     if TOP_BENCH and run.config.get("epoch") is None:
         try:
             results.report("frame records", check_frame_records(run, capture))
