@@ -342,7 +342,7 @@ module tb_drop_counters;
     end
 
     // ------------------------------------------------------------------------
-    // Stimulus helpers
+    // Stimulus tasks
     // ------------------------------------------------------------------------
     // Every stimulus change is made 2 ns after a rising edge.
 
