@@ -15,7 +15,9 @@ from routed_timing import RoutedTiming, TimingError  # noqa: E402
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 CLOCK = "clocks.core_clk"
-LANES = [("decap", index) for index in range(4)] + [("encap", index) for index in range(4)]
+LANES = [(f"decap {index}", f"subsystem.decap[{index}].") for index in range(4)] + \
+        [(f"encap {index}", f"subsystem.encap[{index}].") for index in range(4)] + \
+        [("drops", "subsystem.drops.")]
 
 # nextpnr cell port to the pin names of the Trellis database
 FAMILIES = {
@@ -134,18 +136,17 @@ def main():
     say("")
     say(f"{'Lane':<9} {'Inputs':>6} {'Setup':>9} {'MHz':>7} {'Hold':>8}  Worst setup input (slacks in ns)")
     rows = {}
-    for kind, index in LANES:
-        prefix = f"subsystem.{kind}[{index}]."
+    for label, prefix in LANES:
         inside = {key: value for key, value in slacks.items() if key[0].startswith(prefix)}
         if not inside:
-            failures.append(f"{kind} lane {index} has no timed input")
-            say(f"{kind} {index:<3} {0:>6} {'--':>9} {'--':>7} {'--':>8}  FAIL no timed input")
+            failures.append(f"{label} has no timed input")
+            say(f"{label:<9} {0:>6} {'--':>9} {'--':>7} {'--':>8}  FAIL no timed input")
             continue
         setup_key = min(inside, key=lambda key: inside[key][0])
         hold_key = min(inside, key=lambda key: inside[key][1])
-        rows[(kind, index)] = (inside[setup_key][0], inside[hold_key][1])
+        rows[label] = (inside[setup_key][0], inside[hold_key][1])
         frequency = 1000.0 / (period - inside[setup_key][0])
-        say(f"{kind} {index:<3} {len(inside):>6} {inside[setup_key][0]:>9.3f} {frequency:>7.1f} "
+        say(f"{label:<9} {len(inside):>6} {inside[setup_key][0]:>9.3f} {frequency:>7.1f} "
             f"{inside[hold_key][1]:>8.3f}  "
             f"{setup_key[0][len(prefix):]}.{setup_key[1]}")
 
@@ -222,7 +223,7 @@ def main():
     if failures:
         say(f"lane_slack: FAIL, {'; '.join(failures)}")
     else:
-        say(f"lane_slack: PASS, {len(rows)} lanes, worst core_clk setup slack {worst_all:.3f} ns as in the report")
+        say(f"lane_slack: PASS, {len(rows)} lanes and units, worst core_clk setup slack {worst_all:.3f} ns as in the report")
     if args.output:
         os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
         with open(args.output, "w") as handle:
@@ -236,12 +237,13 @@ def write_rst(path, rows, drains, period):
     """Slack table in the layout of the run records."""
     rule = "=======  =======  =====  =======  ========  ======  =======\n"
     text = rule + "Lane     Setup    MHz    Hold     Decision  Levels  Address\n" + rule
-    for (kind, index), (setup, hold) in sorted(rows.items()):
-        drain = drains.get(index) if kind == "decap" else None
+    for label, (setup, hold) in rows.items():
+        kind, _, index = label.partition(" ")
+        drain = drains.get(int(index)) if kind == "decap" else None
         decision = f"{drain[0]:.3f}" if drain else "--"
         levels = str(drain[1]) if drain else "--"
         address = f"{drain[2]:.3f}" if drain else "--"
-        text += (f"{kind} {index}  {setup:<7.3f}  {1000.0 / (period - setup):<5.1f}  {hold:<7.3f}  "
+        text += (f"{label:<7}  {setup:<7.3f}  {1000.0 / (period - setup):<5.1f}  {hold:<7.3f}  "
                  f"{decision:<8}  {levels:<6}  {address}\n")
     text += rule
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
