@@ -2366,6 +2366,38 @@ The four lanes of a loss of every outer link at once (for example one
 SOFT_RESET write to all four outer receive domains) raise about 380 records
 in 150 cycles, which no queue of this size absorbs. MERGE_LOST then counts
 the loss, the run fails, and the drop counters miss the lost records. This
-case is a known limit. A 16-entry queue of 128 bits is 32 DPR16X4 cells on
-the FPGA build, about the logic of the two-entry register queue of release
-1.0.
+case is a known limit.
+
+An entry holds only the event bits that its source can change, and the low
+eight bits of the timestamp. A bit is left out only where the source's RTL
+drives the same value in every event it raises, and the merge puts that
+value back at the head, so the merged stream is the same as with full
+128-bit entries. The stored bits of each source (record bit numbers as in
+section 2.5) are listed below, with the DPR16X4 cells of one queue on the
+FPGA build.
+
+============  ==============================  ==================================  =====  ========
+Source        Stored event bits               Fixed value of the other bits       Bits   DPR16X4
+============  ==============================  ==================================  =====  ========
+classifier t  82:72, 64, 31:16, 0             type 0x01, port t                   37     10
+encap lane t  93, 90:88, 85, 82:72, 63:32,    port t + 4, SA known set            72     18
+              26:16, 4:0
+decap lane t  93:92, 90:88, 84:72, 64:0       port t + 4                          91     23
+SA context    79:72, 71, 69:68                type 0x20, status 0x06, port bit    19     5
+                                              2 set, seq 0xFFFFFFFF
+============  ==============================  ==================================  =====  ========
+
+Bits not named in the fixed value are 0. The bits counted include the eight
+timestamp bits. A simulation check in trace_merge stops the run on any
+event whose unstored bits differ from the fixed value.
+
+Timestamp bits 31:8 are rebuilt when an entry is taken, from the current
+timestamp, less one when the stored low bits are above the current low
+bits. This is exact while every entry is taken within 256 cycles of its
+event. trace_ready is tied high, so the merge takes a record in every cycle
+that has one. A waiting source is then chosen again within 13 cycles of its
+last choice, and its head is taken one cycle after it is chosen. The last
+of 16 entries is therefore taken at most 13 x 16 + 1 = 209 cycles after its
+event. The merge queue bench measures 208 cycles with every source busy,
+and a simulation check in trace_merge stops the run when a head is taken
+256 or more cycles after its event.

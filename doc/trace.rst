@@ -211,7 +211,11 @@ Offset  Name                       Access  Reset       Content
 The merge keeps four entries for each classifier and for the SA context and
 sixteen for each encap and decap lane, the depths derived in the
 specification's merge queue section. Bit 64 of a record is kept through the
-queues.
+queues. An entry holds only the bits that its source can change and the low
+eight timestamp bits. The merge rebuilds the other bits from values fixed
+per source and the high timestamp bits from the current timestamp, which
+needs trace_ready held high, as the subsystem holds it. The stored bits and
+the bound on the age of an entry are given in the same section.
 
 ARM and CLEAR both empty the ring. CLEAR also zeroes RECORDS_WRITTEN,
 RECORDS_LOST and the pending loss count, and leaves the state unchanged.
@@ -538,7 +542,21 @@ one flipped SDRAM word first, and must fail. The 2 ms line-rate run of
 section 7 is make test-trace-full, outside CI.
 
 The bench drives the trace registers directly and not through the register
-file, and a usb reset during an answer is not exercised.
+file, and a usb reset during an answer is not exercised. It runs trace_capture
+with eight sources and full-width queue entries apart from the timestamp.
+
+The merge queue bench (make test-trace-merge) runs two trace_merge units on
+the same 13 event streams in Icarus, one with full-width entries and one
+with the stored bits and eight timestamp bits of the subsystem, and requires
+their record, record valid and MERGE_LOST outputs to be equal in every
+cycle. The sources change rate every 3,000 cycles, from idle to one event a
+cycle, with every source busy in every fourth phase, the clock enable low in
+about one cycle of eight in some phases and a reset in mid-traffic. The
+oldest head taken must be within 20 cycles of the bound of 209 and not above
+it. Four planted runs must each fail with their own message: an event with a
+port bit off its fixed value, an output stall of 400 cycles, seven
+timestamp bits, and one stored bit changed at the input of the packed unit
+only.
 
 The register request crosses from usb_clk to core_clk without a synchronizer
 on its fields, which the usb side holds from the rising request until it

@@ -582,8 +582,44 @@ module iptfs_subsystem (
     wire [31:0]  counter_trigger_mask;
     wire [31:0]  counter_trigger_threshold;
 
+    // Merge queue contents
+    // A queue stores only the event bits that its source can change. The
+    // others are the same in every event of the source: the lane's port, the
+    // reserved bits, SA known where a source always sets or clears it, and
+    // the type and status bits that none of its codes use. The SA context
+    // port is 4 to 7 or 15, so its bit 2 is always set.
+    localparam [95:0] CLASSIFIER_STORED = {8'h00, 8'h07, 8'hFF, 4'h0, 4'h1, 32'h00000000, 16'hFFFF, 16'h0001};
+    localparam [95:0] ENCAP_STORED      = {8'h27, 8'h27, 8'hFF, 4'h0, 4'h0, 32'hFFFFFFFF, 16'h07FF, 16'h001F};
+    localparam [95:0] DECAP_STORED      = {8'h37, 8'h1F, 8'hFF, 4'h0, 4'h1, 32'hFFFFFFFF, 16'hFFFF, 16'hFFFF};
+    localparam [95:0] SA_CONTEXT_STORED = {8'h00, 8'h00, 8'hFF, 4'hB, 4'h0, 32'h00000000, 16'h0000, 16'h0000};
+
+    localparam [REQUESTERS*96-1:0] TRACE_STORED = {SA_CONTEXT_STORED, {4{DECAP_STORED}},
+                                                   {4{ENCAP_STORED}}, {4{CLASSIFIER_STORED}}};
+
+    localparam [REQUESTERS*96-1:0] TRACE_FIXED = {
+        {8'h20, 8'h06, 8'h00, 4'h4, 4'h0, 32'hFFFFFFFF, 16'h0000, 16'h0000},    // SA context
+        {8'h00, 8'h00, 8'h00, 4'h7, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // decap lane 3
+        {8'h00, 8'h00, 8'h00, 4'h6, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // decap lane 2
+        {8'h00, 8'h00, 8'h00, 4'h5, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // decap lane 1
+        {8'h00, 8'h00, 8'h00, 4'h4, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // decap lane 0
+        {8'h00, 8'h00, 8'h00, 4'h7, 4'h1, 32'h00000000, 16'h0000, 16'h0000},    // encap lane 3
+        {8'h00, 8'h00, 8'h00, 4'h6, 4'h1, 32'h00000000, 16'h0000, 16'h0000},    // encap lane 2
+        {8'h00, 8'h00, 8'h00, 4'h5, 4'h1, 32'h00000000, 16'h0000, 16'h0000},    // encap lane 1
+        {8'h00, 8'h00, 8'h00, 4'h4, 4'h1, 32'h00000000, 16'h0000, 16'h0000},    // encap lane 0
+        {8'h01, 8'h00, 8'h00, 4'h3, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // classifier 3
+        {8'h01, 8'h00, 8'h00, 4'h2, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // classifier 2
+        {8'h01, 8'h00, 8'h00, 4'h1, 4'h0, 32'h00000000, 16'h0000, 16'h0000},    // classifier 1
+        {8'h01, 8'h00, 8'h00, 4'h0, 4'h0, 32'h00000000, 16'h0000, 16'h0000}     // classifier 0
+    };
+
+    // Only the low eight timestamp bits are queued. With trace_ready tied
+    // high a waiting source is chosen again within 13 cycles, so the last of
+    // 16 entries is taken at most 13 x 16 + 1 = 209 cycles after its event.
     trace_capture #(
-        .SOURCES (REQUESTERS)
+        .SOURCES        (REQUESTERS),
+        .STORED         (TRACE_STORED),
+        .FIXED          (TRACE_FIXED),
+        .TIMESTAMP_BITS (8)
     ) trace (
         .clk                  (gated_clk[5]),
         .reset                (reset),

@@ -3,7 +3,11 @@
 // ---------------------------------------------------------------------------
 
 module trace_capture #(
-    parameter SOURCES = 13
+    parameter SOURCES = 13,
+    // Merge queue contents, as in trace_merge
+    parameter [SOURCES*96-1:0] STORED = {SOURCES{96'hFFFFFFF1FFFFFFFFFFFFFFFF}},
+    parameter [SOURCES*96-1:0] FIXED  = {SOURCES*96{1'b0}},
+    parameter TIMESTAMP_BITS = 32
 ) (
     input  wire                  clk,
     input  wire                  reset,
@@ -61,7 +65,10 @@ module trace_capture #(
 
     // Event queues and merge
     trace_merge #(
-        .SOURCES      (SOURCES)
+        .SOURCES        (SOURCES),
+        .STORED         (STORED),
+        .FIXED          (FIXED),
+        .TIMESTAMP_BITS (TIMESTAMP_BITS)
     ) merge (
         .clk          (clk),
         .reset        (reset),

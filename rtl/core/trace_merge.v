@@ -7,7 +7,12 @@ module trace_merge #(
     // Queue entries per source, five bits each: classifiers 4, encap and
     // decap lanes 16, SA context 4, from the largest burst of each source
     // in one round of the merge
-    parameter [SOURCES*5-1:0] DEPTHS = {5'd4, {8{5'd16}}, {4{5'd4}}}
+    parameter [SOURCES*5-1:0] DEPTHS = {5'd4, {8{5'd16}}, {4{5'd4}}},
+    // Event bits stored per source, and the value of the bits left out
+    parameter [SOURCES*96-1:0] STORED = {SOURCES{96'hFFFFFFF1FFFFFFFFFFFFFFFF}},
+    parameter [SOURCES*96-1:0] FIXED  = {SOURCES*96{1'b0}},
+    // Low timestamp bits stored with an event, 32 for all
+    parameter TIMESTAMP_BITS = 32
 ) (
     input  wire                  clk,
     input  wire                  reset,
@@ -28,33 +33,65 @@ module trace_merge #(
 
     localparam [7:0] EVENT_RECORDS_LOST = 8'h3F;
 
+    localparam HEAD_BITS = 96 + TIMESTAMP_BITS;
+
+    // Stored bits of a mask below a bit position
+    function integer stored_below;
+        input [95:0]  mask;
+        input integer position;
+        integer       bit_index;
+        begin
+            stored_below = 0;
+            for (bit_index = 0; bit_index < position; bit_index = bit_index + 1)
+                if (mask[bit_index])
+                    stored_below = stored_below + 1;
+        end
+    endfunction
+
     // =======================================================================
     // Per-source queues
     // =======================================================================
     // An event carries the cycle it was raised in, so merge delay does not
     // move it in time. A one-entry queue is a plain register. Deeper queues
-    // map to distributed RAM, which at four entries takes 32 DPR16X4 cells
-    // against 500 flip-flops and a 125-bit read mux.
-    wire [SOURCES-1:0]     waiting;
-    wire [SOURCES*128-1:0] head;
-    wire [SOURCES-1:0]     dropped;
-    wire [SOURCES-1:0]     last_entry;
-    reg  [SOURCES-1:0]     take;
+    // map to distributed RAM, four bits of an entry per DPR16X4 cell. An
+    // entry holds only the bits of its source's STORED mask and the low
+    // timestamp bits, and the head is rebuilt with the FIXED bits.
+    wire [SOURCES-1:0]           waiting;
+    wire [SOURCES*HEAD_BITS-1:0] head;
+    wire [SOURCES-1:0]           dropped;
+    wire [SOURCES-1:0]           last_entry;
+    reg  [SOURCES-1:0]           take;
 
     genvar source;
+    genvar field_bit;
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : queue
             localparam [4:0]   SIZE       = DEPTHS[source*5 +: 5];
             localparam integer INDEX_BITS = SIZE > 5'd8 ? 4 : SIZE > 5'd4 ? 3 : SIZE > 5'd2 ? 2 : 1;
             localparam [INDEX_BITS-1:0] LAST = SIZE[INDEX_BITS-1:0] - 1'b1;
+            localparam [95:0]  KEEP       = STORED[source*96 +: 96];
+            localparam [95:0]  VALUE      = FIXED[source*96 +: 96];
+            localparam integer WIDTH      = stored_below(KEEP, 96) + TIMESTAMP_BITS;
 
-            // Bit 64 is SA known and bits 67:65 are reserved as zero, so
-            // they are not stored
-            wire [127:0] arriving = {timestamp, event_record[source*96+68 +: 28], 3'd0,
-                                     event_record[source*96+64], event_record[source*96 +: 64]};
+            // Pack and unpack
+            wire [WIDTH-1:0] arriving;
+            wire [WIDTH-1:0] stored_head;
+
+            assign arriving[WIDTH-1 -: TIMESTAMP_BITS] = timestamp[TIMESTAMP_BITS-1:0];
+            assign head[source*HEAD_BITS + 96 +: TIMESTAMP_BITS] = stored_head[WIDTH-1 -: TIMESTAMP_BITS];
+
+            for (field_bit = 0; field_bit < 96; field_bit = field_bit + 1) begin : field
+                if (KEEP[field_bit]) begin : stored
+                    localparam integer POSITION = stored_below(KEEP, field_bit);
+                    assign arriving[POSITION] = event_record[source*96 + field_bit];
+                    assign head[source*HEAD_BITS + field_bit] = stored_head[POSITION];
+                end else begin : fixed
+                    assign head[source*HEAD_BITS + field_bit] = VALUE[field_bit];
+                end
+            end
 
             if (SIZE > 5'd1) begin : entries
-                reg [127:0] entry [0:SIZE-1];
+                reg [WIDTH-1:0]      entry [0:SIZE-1];
                 reg [INDEX_BITS-1:0] write_index;
                 reg [INDEX_BITS-1:0] read_index;
                 reg [4:0]            count;
@@ -91,13 +128,31 @@ module trace_merge #(
                     end
                 end
 
-                assign waiting[source]         = count != 5'd0;
-                assign head[source*128 +: 128] = entry[read_index];
-                assign dropped[source]         = event_valid[source] && full && !take[source];
-                assign last_entry[source]      = count == 5'd1;
+                assign waiting[source]    = count != 5'd0;
+                assign stored_head        = entry[read_index];
+                assign dropped[source]    = event_valid[source] && full && !take[source];
+                assign last_entry[source] = count == 5'd1;
+
+`ifndef SYNTHESIS
+                reg [31:0] raised_at [0:SIZE-1];
+
+                always @(posedge clk) begin
+                    if (clock_enable && accept)
+                        raised_at[write_index] <= timestamp;
+                end
+
+                always @(posedge clk) begin
+                    if (!reset && clock_enable && take[source] &&
+                        TIMESTAMP_BITS < 32 && timestamp - raised_at[read_index] >= 32'd1 << TIMESTAMP_BITS) begin
+                        $display("ERROR: %m: head raised at %0d taken at %0d, beyond %0d timestamp bits",
+                                 raised_at[read_index], timestamp, TIMESTAMP_BITS);
+                        $stop;
+                    end
+                end
+`endif
             end else begin : one_entry
-                reg [127:0] entry;
-                reg         full;
+                reg [WIDTH-1:0] entry;
+                reg             full;
 
                 always @(posedge clk) begin
                     if (clock_enable && event_valid[source] && !full)
@@ -115,11 +170,42 @@ module trace_merge #(
                     end
                 end
 
-                assign waiting[source]         = full;
-                assign head[source*128 +: 128] = entry;
-                assign dropped[source]         = event_valid[source] && full;
-                assign last_entry[source]      = 1'b1;
+                assign waiting[source]    = full;
+                assign stored_head        = entry;
+                assign dropped[source]    = event_valid[source] && full;
+                assign last_entry[source] = 1'b1;
+
+`ifndef SYNTHESIS
+                reg [31:0] raised_at;
+
+                always @(posedge clk) begin
+                    if (clock_enable && event_valid[source] && !full)
+                        raised_at <= timestamp;
+                end
+
+                always @(posedge clk) begin
+                    if (!reset && clock_enable && take[source] &&
+                        TIMESTAMP_BITS < 32 && timestamp - raised_at >= 32'd1 << TIMESTAMP_BITS) begin
+                        $display("ERROR: %m: head raised at %0d taken at %0d, beyond %0d timestamp bits",
+                                 raised_at, timestamp, TIMESTAMP_BITS);
+                        $stop;
+                    end
+                end
+`endif
             end
+
+`ifndef SYNTHESIS
+            // A bit left out of the queue must carry its fixed value
+            always @(posedge clk) begin
+                if (!reset && clock_enable && event_valid[source] &&
+                    ((event_record[source*96 +: 96] ^ VALUE) & ~KEEP) != 96'd0) begin
+                    $display("ERROR: %m: event %h of source %0d differs from %h in unstored bits %h",
+                             event_record[source*96 +: 96], source, VALUE,
+                             (event_record[source*96 +: 96] ^ VALUE) & ~KEEP);
+                    $stop;
+                end
+            end
+`endif
         end
     endgenerate
 
@@ -147,13 +233,32 @@ module trace_merge #(
     wire [SOURCES-1:0] lower_first = eligible & (~eligible + 1'b1);
     wire [SOURCES-1:0] choice      = (upper != 0) ? upper_first : lower_first;
 
-    reg [127:0] selected;
+    reg [HEAD_BITS-1:0] selected;
     integer index;
     always @(*) begin
-        selected = 128'd0;
+        selected = {HEAD_BITS{1'b0}};
         for (index = 0; index < SOURCES; index = index + 1)
-            selected = selected | (head[index*128 +: 128] & {128{grant[index]}});
+            selected = selected | (head[index*HEAD_BITS +: HEAD_BITS] & {HEAD_BITS{grant[index]}});
     end
+
+    // Timestamp rebuild
+    // The high timestamp bits are taken from the current time, one less when
+    // the low bits have wrapped since the event. This holds while every head
+    // is taken within 2^TIMESTAMP_BITS cycles, which needs record_ready high.
+    wire [127:0] selected_record;
+
+    generate
+        if (TIMESTAMP_BITS < 32) begin : rebuild
+            wire [TIMESTAMP_BITS-1:0]  raised_low  = selected[96 +: TIMESTAMP_BITS];
+            wire                       wrapped     = raised_low > timestamp[TIMESTAMP_BITS-1:0];
+            wire [31-TIMESTAMP_BITS:0] raised_high = timestamp[31:TIMESTAMP_BITS] -
+                                                     {{(31-TIMESTAMP_BITS){1'b0}}, wrapped};
+
+            assign selected_record = {raised_high, selected};
+        end else begin : whole
+            assign selected_record = selected;
+        end
+    endgenerate
 
     // Losses this cycle
     reg [4:0] dropped_count;
@@ -186,7 +291,7 @@ module trace_merge #(
             end
             if (output_free && grant != 0) begin
                 record_valid <= 1'b1;
-                record       <= selected;
+                record       <= selected_record;
             end else if (send_lost) begin
                 record_valid <= 1'b1;
                 record       <= {timestamp, EVENT_RECORDS_LOST, 8'h00, 8'h00, 4'hF, 4'h0,

@@ -71,7 +71,8 @@ module tb_trace;
     wire                  ring_full;
 
     trace_capture #(
-        .SOURCES (SOURCES)
+        .SOURCES        (SOURCES),
+        .TIMESTAMP_BITS (8)
     ) capture (
         .clk                  (core_clk),
         .reset                (core_reset),

@@ -6,10 +6,11 @@ TRACE_BUILD        := build/trace
 TRACE_RATE_MICRONS ?= 250
 
 .PHONY: test-trace test-trace-planted test-trace-crossing test-trace-in-flight test-trace-rows \
-        test-trace-full ooc-trace
+        test-trace-merge test-trace-merge-planted test-trace-full ooc-trace
 
 # Clean run, after the planted faults have been caught
-test-trace: test-trace-planted test-trace-crossing test-trace-in-flight test-trace-rows
+test-trace: test-trace-planted test-trace-crossing test-trace-in-flight test-trace-rows \
+            test-trace-merge
 	tests/trace/run_trace.sh $(TRACE_BUILD)/unit $(TRACE_RATE_MICRONS)
 
 # One word of the SDRAM flipped behind the controller must fail the
@@ -60,6 +61,28 @@ test-trace-rows:
 	if ! grep -q "FIFO read of entry .* meets the write of entry" $(TRACE_BUILD)/rows/run/run.log; then \
 	    echo "trace: planted bridge FIFO read in a written row not caught (exit $$status)"; exit 1; \
 	else echo "trace: planted bridge FIFO read in a written row caught"; fi
+
+# Packed merge queues equal to full-width ones, cycle for cycle
+test-trace-merge: test-trace-merge-planted
+	tests/trace/run_trace_merge.sh $(TRACE_BUILD)/merge/clean 8
+
+# An unstored bit off its fixed value, a head kept past the timestamp bits
+# by an output stall or by a narrow timestamp, and an input difference must
+# each fail the run with its own message
+test-trace-merge-planted:
+	tests/trace/run_trace_merge.sh $(TRACE_BUILD)/merge/mask 8 +plant=1; \
+	if [ $$? -eq 0 ] || ! grep -q "differs from .* in unstored bits" $(TRACE_BUILD)/merge/mask/run.log; then \
+	    echo "trace_merge: planted unstored bit not caught"; exit 1; fi
+	tests/trace/run_trace_merge.sh $(TRACE_BUILD)/merge/stall 8 +plant=2; \
+	if [ $$? -eq 0 ] || ! grep -q "beyond 8 timestamp bits" $(TRACE_BUILD)/merge/stall/run.log; then \
+	    echo "trace_merge: planted output stall not caught"; exit 1; fi
+	tests/trace/run_trace_merge.sh $(TRACE_BUILD)/merge/narrow 7; \
+	if [ $$? -eq 0 ] || ! grep -q "beyond 7 timestamp bits" $(TRACE_BUILD)/merge/narrow/run.log; then \
+	    echo "trace_merge: planted narrow timestamp not caught"; exit 1; fi
+	tests/trace/run_trace_merge.sh $(TRACE_BUILD)/merge/difference 8 +plant=3; \
+	if [ $$? -eq 0 ] || ! grep -q "^mismatch cycle" $(TRACE_BUILD)/merge/difference/run.log; then \
+	    echo "trace_merge: planted input difference not caught"; exit 1; fi
+	@echo "trace_merge: planted faults caught"
 
 # Long line-rate run, outside CI
 test-trace-full:
