@@ -149,8 +149,9 @@ module decap_drain (
     wire [15:0] word_end    = word_base + {12'd0, word_top};
     wire [3:0]  end_lane    = start[3:0] - word_base[3:0];
     wire [2:0]  start_lane  = end_lane[2:0];
-    wire        start_here  = (start < word_end);
-    wire        ends_here   = in_packet && !(word_end < start);
+    wire [16:0] end_distance = {1'b0, word_end} - {1'b0, start};
+    wire        start_here  = !end_distance[16] && (end_distance[15:0] != 16'd0);
+    wire        ends_here   = in_packet && !end_distance[16];
 
     // A new packet starts inside this word
     wire        parse_here  = !first_word && !fetch && start_here;
@@ -270,7 +271,7 @@ module decap_drain (
         end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
-            ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
+            ipv4_valid_at[lane] = above(pair, IPV4_MINIMUM - 16'd1);
             ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(limit < pair);
             ipv4_match_at[lane] = (lane < 2) ? low_match_at[lane + 2] : (pair == target);
             ipv4_large_at[lane] = (lane < 2) ? low_large_at[lane + 2] : above(pair, IPV4_MAXIMUM);
@@ -283,13 +284,13 @@ module decap_drain (
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
-            pair_valid_at[lane] = fetch_ipv6 || (pair >= IPV4_MINIMUM);
+            pair_valid_at[lane] = fetch_ipv6 || above(pair, IPV4_MINIMUM - 16'd1);
             pair_fits_at[lane]  = fetch_bound_valid && low_fits_at[lane];
         end
     end
 
     wire [15:0] joined        = {fetch_high, word_data[63:56]};
-    wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
+    wire        joined_valid  = fetch_ipv6 || above(joined, IPV4_MINIMUM - 16'd1);
     wire        joined_fits   = fetch_bound_valid && !(low_limit < joined);
     wire        joined_match  = (joined == low_target);
     wire        joined_large  = fetch_ipv6 ? above(joined, IPV6_MAXIMUM) : above(joined, IPV4_MAXIMUM);
@@ -339,24 +340,24 @@ module decap_drain (
         for (lane = 0; lane < 3; lane = lane + 1)
             ipv6_outcome[lane] = outcome(ipv6_fits_at[lane], ipv6_match_at[lane], ipv6_large_at[lane],
                                          target_ipv6_fits);
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            send_at[lane]  = 1'b0;
-            drop_at[lane]  = 1'b0;
-            short_at[lane] = 1'b0;
-            large_at[lane] = 1'b0;
-            if (lane < 5 && known_ipv4[lane] && ipv4_valid_at[lane]) begin
+        send_at  = 8'd0;
+        drop_at  = 8'd0;
+        short_at = 8'd0;
+        large_at = 8'd0;
+        for (lane = 0; lane < 5; lane = lane + 1)
+            if (known_ipv4[lane] && ipv4_valid_at[lane]) begin
                 send_at[lane]  = ipv4_outcome[lane][0];
                 drop_at[lane]  = ipv4_outcome[lane][1];
                 short_at[lane] = ipv4_outcome[lane][2];
                 large_at[lane] = ipv4_large_at[lane];
             end
-            if (lane < 3 && known_ipv6[lane]) begin
+        for (lane = 0; lane < 3; lane = lane + 1)
+            if (known_ipv6[lane]) begin
                 send_at[lane]  = ipv6_outcome[lane][0];
                 drop_at[lane]  = ipv6_outcome[lane][1];
                 short_at[lane] = ipv6_outcome[lane][2];
                 large_at[lane] = ipv6_large_at[lane];
             end
-        end
     end
 
     wire        version_ipv6   = |(start_select & lane_ipv6);
@@ -593,7 +594,7 @@ module decap_drain (
                                 fetch_ipv6      <= version_ipv6;
                                 fetch_have_high <= high_here;
                                 fetch_high      <= version_ipv6 ? parsed[31:24] : parsed[47:40];
-                                fetch_position  <= start + (version_ipv6 ? 16'd4 : 16'd2) + {15'd0, high_here};
+                                fetch_position  <= start + {13'd0, version_ipv6, !version_ipv6, high_here};
                             end else begin
                                 // Only the high byte fits in the last word
                                 fetch_have_high <= 1'b1;

@@ -198,7 +198,8 @@ module decap_lane #(
     wire         count_push;
     wire [7:0]   count_sa;
     wire [2:0]   count_word;
-    wire [63:0]  count_data;
+    wire         count_high;
+    wire [31:0]  count_value;
     wire         count_room;
     wire         requests_idle;
 
@@ -219,7 +220,8 @@ module decap_lane #(
         .count_push      (count_push),
         .count_sa        (count_sa),
         .count_word      (count_word),
-        .count_data      (count_data),
+        .count_high      (count_high),
+        .count_value     (count_value),
         .count_room      (count_room),
         .idle            (requests_idle),
         .sa_req_valid    (sa_req_valid),
@@ -302,7 +304,8 @@ module decap_lane #(
         .count_push       (count_push),
         .count_sa         (count_sa),
         .count_word       (count_word),
-        .count_data       (count_data),
+        .count_high       (count_high),
+        .count_value      (count_value),
         .count_room       (count_room),
         .requests_idle    (requests_idle),
         .walk_length      (walk_length),

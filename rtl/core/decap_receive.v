@@ -59,15 +59,41 @@ module decap_receive (
 
     assign in_ready = !frame_hold;
 
-    // Payload size P from the IPv4 total length, 512 to 2,048 in steps of 8
-    wire [15:0] payload_size  = total_length - 16'd32;
-    wire        size_valid    = (payload_size >= 16'd512) && (payload_size <= 16'd2048) &&
-                                (payload_size[2:0] == 3'd0);
-    wire [8:0]  slot_words    = payload_size[11:3];
+    // Tests against a constant bound are written bit by bit, because yosys
+    // maps a comparison with a constant to a full carry chain
+    function above;
+        input [15:0] value;
+        input [15:0] bound;
+        integer bit_index;
+        reg     equal;
+        begin
+            above = 1'b0;
+            equal = 1'b1;
+            for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1) begin
+                if (!bound[bit_index])
+                    above = above | (equal & value[bit_index]);
+                equal = equal & (value[bit_index] == bound[bit_index]);
+            end
+        end
+    endfunction
+
+    // Payload size P from the IPv4 total length less 32, 512 to 2,048 in
+    // steps of 8. The range is tested on the total length itself, which
+    // keeps the subtraction off the test, and a total length below 32 fails
+    // it as the wrapped size did.
+    wire        size_valid    = above(total_length, 16'd543) && !above(total_length, 16'd2080) &&
+                                (total_length[2:0] == 3'd0);
+    wire [8:0]  slot_words    = total_length[11:3] - 9'd4;
+    wire [10:0] slot_length   = total_length[10:0] - 11'd36;
 
     // Frame length in bytes, with 0 standing for 8 bytes in a last word
     wire [3:0]  last_bytes    = (in_bytes == 3'd0) ? 4'd8 : {1'b0, in_bytes};
     wire [15:0] length_now    = {4'd0, word, 3'd0} + {12'd0, last_bytes};
+    wire        header_in     = (word >= 9'd6) || (word == 9'd5 && last_bytes >= 4'd6);
+
+    // Slot words are frame words 6 on
+    wire [8:0]  slot_word     = word - 9'd6;
+    wire        in_slot       = (word >= 9'd6) && (slot_word < slot_words);
 
     // Trailer of a payload size that is a multiple of 8: pad 1 2, pad
     // length 2, next header 144, in bytes 2 to 5 of a 6-byte last word
@@ -128,7 +154,7 @@ module decap_receive (
                         header_malformed <= type_bad;
                         header_valid     <= !(in_last && in_error);
                         length_bad       <= !size_valid;
-                        data_length      <= payload_size[10:0] - 11'd4;
+                        data_length      <= slot_length;
                         frame_slot       <= arrival_slot;
                     end
                     default: ;
@@ -136,18 +162,16 @@ module decap_receive (
 
                 // Slot word j holds data bytes 8j to 8j+7, which are frame
                 // bytes 46+8j to 53+8j
-                if (word >= 9'd6) begin
-                    if (!length_bad && (word - 9'd6) < slot_words) begin
-                        write_enable  <= 1'b1;
-                        write_address <= {frame_slot, word[7:0] - 8'd6};
-                        write_data    <= {prior, in_data[63:16]};
-                    end
+                if (in_slot && !length_bad) begin
+                    write_enable  <= 1'b1;
+                    write_address <= {frame_slot, slot_word[7:0]};
+                    write_data    <= {prior, in_data[63:16]};
                 end
 
                 if (in_last) begin
                     end_valid        <= 1'b1;
                     end_error        <= in_error;
-                    end_header_seen  <= (length_now >= 16'd46) && !(in_error && word == 9'd5);
+                    end_header_seen  <= header_in && !(in_error && word == 9'd5);
                     end_inconsistent <= (word < 9'd6) || length_bad || overrun ||
                                         (length_now != total_length + 16'd14) || !trailer_good;
                     frame_length     <= length_now;
@@ -155,7 +179,7 @@ module decap_receive (
                     type_bad         <= 1'b0;
                     length_bad       <= 1'b0;
                     overrun          <= 1'b0;
-                end else if (word >= 9'd6 && (word - 9'd6) >= slot_words) begin
+                end else if (word >= 9'd6 && !in_slot) begin
                     overrun <= 1'b1;
                 end
             end

@@ -27,7 +27,8 @@ module decap_requester (
     input  wire         count_push,
     input  wire [7:0]   count_sa,
     input  wire [2:0]   count_word,
-    input  wire [63:0]  count_data,
+    input  wire         count_high,
+    input  wire [31:0]  count_value,
     output wire         count_room,
     output wire         idle,
 
@@ -55,7 +56,9 @@ module decap_requester (
     // Counter queue
     // ------------------------------------------------------------------------
 
-    reg  [74:0] queue [0:15];
+    // An addition touches one half of its word, so an entry keeps the half
+    // and its 32-bit value instead of the whole data word
+    reg  [43:0] queue [0:15];
     reg  [3:0]  write_pointer;
     reg  [3:0]  read_pointer;
     reg  [4:0]  count;
@@ -63,10 +66,12 @@ module decap_requester (
 
     always @(posedge clk) begin
         if (clock_enable && count_push)
-            queue[write_pointer] <= {count_sa, count_word, count_data};
+            queue[write_pointer] <= {count_sa, count_word, count_high, count_value};
     end
 
-    wire [74:0] queue_head = queue[read_pointer];
+    wire [43:0] queue_head = queue[read_pointer];
+    wire        head_high  = queue_head[32];
+    wire [31:0] head_value = queue_head[31:0];
 
     // Two entries of room, because a source pushes at most two additions
     // for one decision
@@ -134,9 +139,9 @@ module decap_requester (
                 sa_req_valid <= 1'b1;
                 kind         <= KIND_ADD;
                 sa_req_op    <= OP_ADD;
-                sa_req_sa    <= queue_head[74:67];
-                sa_req_word  <= queue_head[66:64];
-                sa_req_data  <= queue_head[63:0];
+                sa_req_sa    <= queue_head[43:36];
+                sa_req_word  <= queue_head[35:33];
+                sa_req_data  <= head_high ? {head_value, 32'd0} : {32'd0, head_value};
                 sa_req_mask  <= 64'd0;
             end else if (sa_req_valid && sa_req_ready) begin
                 sa_req_valid <= 1'b0;

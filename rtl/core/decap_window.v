@@ -54,7 +54,8 @@ module decap_window #(
     output reg          count_push,
     output reg  [7:0]   count_sa,
     output reg  [2:0]   count_word,
-    output reg  [63:0]  count_data,
+    output reg          count_high,
+    output reg  [31:0]  count_value,
     input  wire         count_room,
     input  wire         requests_idle,
 
@@ -148,7 +149,7 @@ module decap_window #(
     reg  [3:0]  free_slot;
     reg  [7:0]  commit_status;
     reg  [2:0]  counted_word;
-    reg  [63:0] counted_data;
+    reg         counted_high;
 
     // ------------------------------------------------------------------------
     // Slot table
@@ -275,6 +276,7 @@ module decap_window #(
     reg         engine_held;        // entry held payloads when the op began
     reg         engine_refused;
     reg  [31:0] engine_refused_sequence;
+    reg         engine_passed;      // head has stepped past the refused sequence number
 
     // ------------------------------------------------------------------------
     // Entry information port
@@ -588,8 +590,11 @@ module decap_window #(
     // while nothing is held at the head, or, for a flush, while payloads
     // above the head remain. After a refusal the move also steps through held
     // payloads up to the refused one and declares it.
-    wire        refused_reach = engine_refused && (engine_head <= {1'b0, engine_refused_sequence}) &&
-                                (held0_any || engine_head == {1'b0, engine_refused_sequence});
+    // The head starts at or below the refused sequence number and a jump
+    // never passes it, because the window is at least 1, so a flag set on
+    // the step from it stands for the compare of the two.
+    wire        head_at_refused = (engine_head == {1'b0, engine_refused_sequence});
+    wire        refused_reach = engine_refused && !engine_passed && (held0_any || head_at_refused);
     wire        declare_more = (engine_op == OP_MOVE)  ? (engine_head < engine_target || refused_reach) :
                                (engine_op == OP_GAP)   ? (!engine_stepped || (!held0_any && engine_window != 4'd0)) :
                                (engine_op == OP_FLUSH) ? (engine_window != 4'd0) : 1'b0;
@@ -753,12 +758,14 @@ module decap_window #(
             engine_held        <= 1'b0;
             engine_refused     <= 1'b0;
             engine_refused_sequence <= 32'd0;
+            engine_passed      <= 1'b0;
             chain_changed      <= 1'b0;
             writing_entry      <= 4'd0;
             count_push         <= 1'b0;
             count_sa           <= 8'd0;
             count_word         <= 3'd0;
-            count_data         <= 64'd0;
+            count_high         <= 1'b0;
+            count_value        <= 32'd0;
             control_count      <= 2'd0;
             drain_event_valid  <= 1'b0;
             drain_event        <= 72'd0;
@@ -908,8 +915,8 @@ module decap_window #(
                         entry_dirty[k]    <= 1'b0;
                     end
                 entry_sa[allocate_choice]       <= header_sa;
-                entry_label[allocate_choice]    <= header_sa;
                 entry_head[allocate_choice]     <= header_head;
+                entry_label[allocate_choice]    <= header_sa;
                 entry_meta[allocate_choice]     <= {header_window, header_spi[31:8]};
             end
 
@@ -927,6 +934,7 @@ module decap_window #(
                 engine_declared   <= 1'b0;
                 engine_first_lost <= info_head[31:0];
                 engine_stepped    <= 1'b0;
+                engine_passed     <= 1'b0;
             end
 
             if (commit_go) begin
@@ -944,7 +952,8 @@ module decap_window #(
                     count_push <= 1'b1;
                     count_sa   <= header_sa;
                     count_word <= counted_word;
-                    count_data <= counted_data;
+                    count_high  <= counted_high;
+                    count_value <= 32'd1;
                 end
 
                 // A refusal record follows its frame record, with the same SA and sequence number
@@ -1055,7 +1064,8 @@ module decap_window #(
                                 count_push <= 1'b1;
                                 count_sa   <= entry_label[engine_entry];
                                 count_word <= 3'd4;
-                                count_data <= {engine_lost[31:0], 32'd0};
+                                count_high  <= 1'b1;
+                                count_value <= engine_lost[31:0];
                             end
                         end
                     end
@@ -1063,6 +1073,8 @@ module decap_window #(
 
                 if (step_shift) begin
                     engine_stepped <= 1'b1;
+                    if (head_at_refused)
+                        engine_passed <= 1'b1;
                     engine_head    <= engine_head + 33'd1;
                     for (k = 0; k < 16; k = k + 1)
                         if (engine_select[k])
@@ -1195,15 +1207,18 @@ module decap_window #(
                 count_sa   <= tally_sa;
                 if (tally_sent != 16'd0) begin
                     count_word <= 3'd3;
-                    count_data <= {48'd0, tally_sent};
+                    count_high  <= 1'b0;
+                    count_value <= {16'd0, tally_sent};
                     tally_sent <= 16'd0;
                 end else if (tally_lost != 16'd0) begin
                     count_word <= 3'd6;
-                    count_data <= {48'd0, tally_lost};
+                    count_high  <= 1'b0;
+                    count_value <= {16'd0, tally_lost};
                     tally_lost <= 16'd0;
                 end else begin
                     count_word      <= 3'd7;
-                    count_data      <= {16'd0, tally_malformed, 32'd0};
+                    count_high      <= 1'b1;
+                    count_value     <= {16'd0, tally_malformed};
                     tally_malformed <= 16'd0;
                     tally_valid     <= 1'b0;
                 end
@@ -1423,8 +1438,8 @@ module decap_window #(
         endcase
         case (commit_status)
             STATUS_KEPT, STATUS_BEYOND, STATUS_DUPLICATE,
-            STATUS_REFUSED, STATUS_MALFORMED: counted_data = {32'd1, 32'd0};
-            default:                          counted_data = {32'd0, 32'd1};
+            STATUS_REFUSED, STATUS_MALFORMED: counted_high = 1'b1;
+            default:                          counted_high = 1'b0;
         endcase
     end
 
