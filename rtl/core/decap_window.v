@@ -204,7 +204,7 @@ module decap_window #(
     reg  [32:0] entry_head   [0:15];
     reg  [7:0]  entry_label  [0:15];
     reg  [27:0] entry_meta   [0:15];
-    reg  [23:0] entry_since  [0:15];
+    reg  [19:0] entry_since  [0:15];   // arming time, bits 23:4
 
     // ------------------------------------------------------------------------
     // Drain buses
@@ -292,9 +292,12 @@ module decap_window #(
     wire        header_uses_info = (header_state == HEADER_TEST) ||
                                    (end_pending && header_state == HEADER_DONE && header_status == 8'd0);
 
-    // Gap and flush requests
-    reg  [3:0]  scan;
+    // Gap and flush requests. The scan index is the low four bits of now,
+    // and an entry is armed only at its own index, so the low bits of its
+    // arming time are always its index and are not kept.
     reg  [23:0] now;
+    wire [3:0]  scan = now[3:0];
+    wire [19:0] waited = now[23:4] - entry_since[scan];
     wire [15:0] held_entries;
     wire [15:0] gap_condition;
     reg  [15:0] gap_due;
@@ -480,29 +483,21 @@ module decap_window #(
     reg  [2:0]  quiesce_count;
     wire [7:0]  quiesce_head = quiesce_queue[0];
     reg  [15:0] quiesce_match;
-    reg         quiesce_entry_found;
-    reg  [3:0]  quiesce_entry;
 
     // One search serves the new request and the queue head. The queue head
     // is only cleared in a cycle without a request.
     wire [7:0]  quiesce_key = quiesce_request ? quiesce_sa : quiesce_head;
 
+    // An SA has at most one entry, because an entry is allocated only for
+    // an SA that the header search missed, so the match is one-hot and
+    // selects the entry without an encoder.
     always @(*) begin : quiesce_search
         integer k;
         for (k = 0; k < 16; k = k + 1)
             quiesce_match[k] = entry_valid[k] && (entry_sa[k] == quiesce_key);
-        quiesce_entry_found = 1'b0;
-        quiesce_entry       = 4'd0;
-        for (k = 15; k >= 0; k = k - 1) begin
-            if (quiesce_match[k]) begin
-                quiesce_entry_found = 1'b1;
-                quiesce_entry       = k[3:0];
-            end
-        end
     end
     wire        quiesce_clear = (quiesce_count != 3'd0) &&
-                                (!quiesce_entry_found ||
-                                 entry_settled[quiesce_entry]) &&
+                                !(|(quiesce_match & ~entry_settled)) &&
                                 !(header_state != HEADER_IDLE && header_sa == quiesce_head) &&
                                 requests_idle && !tally_valid && !count_push && events_room;
 
@@ -640,7 +635,6 @@ module decap_window #(
     wire [15:0] writeback_select     = one_hot(writeback_choice);
     wire [15:0] writing_select       = one_hot(writing_entry);
     wire [15:0] scan_select          = one_hot(scan);
-    wire [15:0] quiesce_select       = one_hot(quiesce_entry);
 
     // Owner flags of the window searches
     always @(posedge clk) begin : owner_flags
@@ -719,7 +713,6 @@ module decap_window #(
             entry_armed        <= 16'd0;
             entry_flush        <= 16'd0;
             gap_due            <= 16'd0;
-            scan               <= 4'd0;
             now                <= 24'd0;
             arrival_slot       <= 4'd0;
             held_count         <= 5'd0;
@@ -1249,7 +1242,6 @@ module decap_window #(
             // Gap timer, one entry checked per cycle
             // ----------------------------------------------------------------
 
-            scan <= scan + 4'd1;
             for (k = 0; k < 16; k = k + 1)
                 if (!gap_condition[k]) begin
                     entry_armed[k] <= 1'b0;
@@ -1260,8 +1252,8 @@ module decap_window #(
                     for (k = 0; k < 16; k = k + 1)
                         if (scan_select[k])
                             entry_armed[k] <= 1'b1;
-                    entry_since[scan] <= now;
-                end else if (now - entry_since[scan] >= gap_cycles &&
+                    entry_since[scan] <= now[23:4];
+                end else if ({waited, 4'd0} >= gap_cycles &&
                              !(operation_go && operation_entry == scan)) begin
                     for (k = 0; k < 16; k = k + 1)
                         if (scan_select[k])
@@ -1308,13 +1300,11 @@ module decap_window #(
                 for (k = 0; k < 3; k = k + 1)
                     quiesce_queue[k] <= quiesce_queue[k + 1];
                 quiesce_count <= quiesce_count - 3'd1;
-                if (quiesce_entry_found) begin
-                    for (k = 0; k < 16; k = k + 1)
-                        if (quiesce_select[k]) begin
-                            entry_valid[k] <= 1'b0;
-                            entry_disabled[k] <= 1'b0;
-                        end
-                end
+                for (k = 0; k < 16; k = k + 1)
+                    if (quiesce_match[k]) begin
+                        entry_valid[k] <= 1'b0;
+                        entry_disabled[k] <= 1'b0;
+                    end
                 control_count    <= 2'd1;
             end
 
