@@ -385,9 +385,10 @@ module decap_drain (
     wire [63:16] parsed     = rotation[2] ? {rotate_two[31:0], rotate_two[63:48]} : rotate_two[63:16];
 
     wire [15:0] fetched_length = fetch_have_high ? {fetch_high, parsed[63:56]} : parsed[63:48];
-    wire [15:0] fetched_packet = fetch_ipv6 ? fetched_length + 16'd40 : fetched_length;
-    wire [15:0] ipv6_packet    = parsed[31:16] + 16'd40;
-    wire [15:0] packet_length  = fetch ? fetched_packet : (version_ipv6 ? ipv6_packet : parsed[47:32]);
+    // Packet length of the events, with one adder for the IPv6 header
+    wire [15:0] header_length  = fetch ? fetched_length : (version_ipv6 ? parsed[31:16] : parsed[47:32]);
+    wire        header_ipv6    = fetch ? fetch_ipv6 : version_ipv6;
+    wire [15:0] packet_length  = header_length + (header_ipv6 ? 16'd40 : 16'd0);
 
     // Start sums for each header kind, selected by the version afterwards,
     // which keeps the version test off the adders
