@@ -271,7 +271,7 @@ module decap_drain (
         end
         for (lane = 0; lane < 5; lane = lane + 1) begin
             pair = word_data[47 - 8*lane -: 16];
-            ipv4_valid_at[lane] = above(pair, IPV4_MINIMUM - 16'd1);
+            ipv4_valid_at[lane] = (pair >= IPV4_MINIMUM);
             ipv4_fits_at[lane]  = (lane < 2) ? low_fits_at[lane + 2] : !(limit < pair);
             ipv4_match_at[lane] = (lane < 2) ? low_match_at[lane + 2] : (pair == target);
             ipv4_large_at[lane] = (lane < 2) ? low_large_at[lane + 2] : above(pair, IPV4_MAXIMUM);
@@ -284,13 +284,13 @@ module decap_drain (
         end
         for (lane = 0; lane < 4; lane = lane + 1) begin
             pair = word_data[63 - 8*lane -: 16];
-            pair_valid_at[lane] = fetch_ipv6 || above(pair, IPV4_MINIMUM - 16'd1);
+            pair_valid_at[lane] = fetch_ipv6 || (pair >= IPV4_MINIMUM);
             pair_fits_at[lane]  = fetch_bound_valid && low_fits_at[lane];
         end
     end
 
     wire [15:0] joined        = {fetch_high, word_data[63:56]};
-    wire        joined_valid  = fetch_ipv6 || above(joined, IPV4_MINIMUM - 16'd1);
+    wire        joined_valid  = fetch_ipv6 || (joined >= IPV4_MINIMUM);
     wire        joined_fits   = fetch_bound_valid && !(low_limit < joined);
     wire        joined_match  = (joined == low_target);
     wire        joined_large  = fetch_ipv6 ? above(joined, IPV6_MAXIMUM) : above(joined, IPV4_MAXIMUM);
