@@ -142,7 +142,9 @@ make test-core-units            dea8874   pass, with the listed
                                           faults caught
 make test-subsystem-short       dea8874   40 passed, ASIC and FPGA builds
                                           equal on the clock gate cases
-make test-top-short TOP_JOBS=3  dea8874   running when this record was written
+make test-top-short TOP_JOBS=3  dea8874   42 cases passed and none failed
+                                          when this record was written, the
+                                          rest of the set still running
 make test-decap-ecc             032462f   pass, both planted parses caught
 make test-decap-probes          032462f   pass, 80 first words at the
                                           least count and 555 later
