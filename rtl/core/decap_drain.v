@@ -149,8 +149,9 @@ module decap_drain (
     wire [15:0] word_end    = word_base + {12'd0, word_top};
     wire [3:0]  end_lane    = start[3:0] - word_base[3:0];
     wire [2:0]  start_lane  = end_lane[2:0];
-    wire        start_here  = (start < word_end);
-    wire        ends_here   = in_packet && !(word_end < start);
+    wire [16:0] end_distance = {1'b0, word_end} - {1'b0, start};
+    wire        start_here  = !end_distance[16] && (end_distance[15:0] != 16'd0);
+    wire        ends_here   = in_packet && !end_distance[16];
 
     // A new packet starts inside this word
     wire        parse_here  = !first_word && !fetch && start_here;
@@ -339,24 +340,24 @@ module decap_drain (
         for (lane = 0; lane < 3; lane = lane + 1)
             ipv6_outcome[lane] = outcome(ipv6_fits_at[lane], ipv6_match_at[lane], ipv6_large_at[lane],
                                          target_ipv6_fits);
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            send_at[lane]  = 1'b0;
-            drop_at[lane]  = 1'b0;
-            short_at[lane] = 1'b0;
-            large_at[lane] = 1'b0;
-            if (lane < 5 && known_ipv4[lane] && ipv4_valid_at[lane]) begin
+        send_at  = 8'd0;
+        drop_at  = 8'd0;
+        short_at = 8'd0;
+        large_at = 8'd0;
+        for (lane = 0; lane < 5; lane = lane + 1)
+            if (known_ipv4[lane] && ipv4_valid_at[lane]) begin
                 send_at[lane]  = ipv4_outcome[lane][0];
                 drop_at[lane]  = ipv4_outcome[lane][1];
                 short_at[lane] = ipv4_outcome[lane][2];
                 large_at[lane] = ipv4_large_at[lane];
             end
-            if (lane < 3 && known_ipv6[lane]) begin
+        for (lane = 0; lane < 3; lane = lane + 1)
+            if (known_ipv6[lane]) begin
                 send_at[lane]  = ipv6_outcome[lane][0];
                 drop_at[lane]  = ipv6_outcome[lane][1];
                 short_at[lane] = ipv6_outcome[lane][2];
                 large_at[lane] = ipv6_large_at[lane];
             end
-        end
     end
 
     wire        version_ipv6   = |(start_select & lane_ipv6);
@@ -384,9 +385,10 @@ module decap_drain (
     wire [63:16] parsed     = rotation[2] ? {rotate_two[31:0], rotate_two[63:48]} : rotate_two[63:16];
 
     wire [15:0] fetched_length = fetch_have_high ? {fetch_high, parsed[63:56]} : parsed[63:48];
-    wire [15:0] fetched_packet = fetch_ipv6 ? fetched_length + 16'd40 : fetched_length;
-    wire [15:0] ipv6_packet    = parsed[31:16] + 16'd40;
-    wire [15:0] packet_length  = fetch ? fetched_packet : (version_ipv6 ? ipv6_packet : parsed[47:32]);
+    // Packet length of the events, with one adder for the IPv6 header
+    wire [15:0] header_length  = fetch ? fetched_length : (version_ipv6 ? parsed[31:16] : parsed[47:32]);
+    wire        header_ipv6    = fetch ? fetch_ipv6 : version_ipv6;
+    wire [15:0] packet_length  = header_length + (header_ipv6 ? 16'd40 : 16'd0);
 
     // Start sums for each header kind, selected by the version afterwards,
     // which keeps the version test off the adders
@@ -593,7 +595,7 @@ module decap_drain (
                                 fetch_ipv6      <= version_ipv6;
                                 fetch_have_high <= high_here;
                                 fetch_high      <= version_ipv6 ? parsed[31:24] : parsed[47:40];
-                                fetch_position  <= start + (version_ipv6 ? 16'd4 : 16'd2) + {15'd0, high_here};
+                                fetch_position  <= start + {13'd0, version_ipv6, !version_ipv6, high_here};
                             end else begin
                                 // Only the high byte fits in the last word
                                 fetch_have_high <= 1'b1;

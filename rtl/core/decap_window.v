@@ -54,7 +54,8 @@ module decap_window #(
     output reg          count_push,
     output reg  [7:0]   count_sa,
     output reg  [2:0]   count_word,
-    output reg  [63:0]  count_data,
+    output reg          count_high,
+    output reg  [31:0]  count_value,
     input  wire         count_room,
     input  wire         requests_idle,
 
@@ -148,7 +149,7 @@ module decap_window #(
     reg  [3:0]  free_slot;
     reg  [7:0]  commit_status;
     reg  [2:0]  counted_word;
-    reg  [63:0] counted_data;
+    reg         counted_high;
 
     // ------------------------------------------------------------------------
     // Slot table
@@ -203,7 +204,7 @@ module decap_window #(
     reg  [32:0] entry_head   [0:15];
     reg  [7:0]  entry_label  [0:15];
     reg  [27:0] entry_meta   [0:15];
-    reg  [23:0] entry_since  [0:15];
+    reg  [19:0] entry_since  [0:15];   // arming time, bits 23:4
 
     // ------------------------------------------------------------------------
     // Drain buses
@@ -275,6 +276,7 @@ module decap_window #(
     reg         engine_held;        // entry held payloads when the op began
     reg         engine_refused;
     reg  [31:0] engine_refused_sequence;
+    reg         engine_passed;      // head has stepped past the refused sequence number
 
     // ------------------------------------------------------------------------
     // Entry information port
@@ -290,9 +292,12 @@ module decap_window #(
     wire        header_uses_info = (header_state == HEADER_TEST) ||
                                    (end_pending && header_state == HEADER_DONE && header_status == 8'd0);
 
-    // Gap and flush requests
-    reg  [3:0]  scan;
+    // Gap and flush requests. The scan index is the low four bits of now,
+    // and an entry is armed only at its own index, so the low bits of its
+    // arming time are always its index and are not kept.
     reg  [23:0] now;
+    wire [3:0]  scan = now[3:0];
+    wire [19:0] waited = now[23:4] - entry_since[scan];
     wire [15:0] held_entries;
     wire [15:0] gap_condition;
     reg  [15:0] gap_due;
@@ -478,29 +483,21 @@ module decap_window #(
     reg  [2:0]  quiesce_count;
     wire [7:0]  quiesce_head = quiesce_queue[0];
     reg  [15:0] quiesce_match;
-    reg         quiesce_entry_found;
-    reg  [3:0]  quiesce_entry;
 
     // One search serves the new request and the queue head. The queue head
     // is only cleared in a cycle without a request.
     wire [7:0]  quiesce_key = quiesce_request ? quiesce_sa : quiesce_head;
 
+    // An SA has at most one entry, because an entry is allocated only for
+    // an SA that the header search missed, so the match is one-hot and
+    // selects the entry without an encoder.
     always @(*) begin : quiesce_search
         integer k;
         for (k = 0; k < 16; k = k + 1)
             quiesce_match[k] = entry_valid[k] && (entry_sa[k] == quiesce_key);
-        quiesce_entry_found = 1'b0;
-        quiesce_entry       = 4'd0;
-        for (k = 15; k >= 0; k = k - 1) begin
-            if (quiesce_match[k]) begin
-                quiesce_entry_found = 1'b1;
-                quiesce_entry       = k[3:0];
-            end
-        end
     end
     wire        quiesce_clear = (quiesce_count != 3'd0) &&
-                                (!quiesce_entry_found ||
-                                 entry_settled[quiesce_entry]) &&
+                                !(|(quiesce_match & ~entry_settled)) &&
                                 !(header_state != HEADER_IDLE && header_sa == quiesce_head) &&
                                 requests_idle && !tally_valid && !count_push && events_room;
 
@@ -588,8 +585,11 @@ module decap_window #(
     // while nothing is held at the head, or, for a flush, while payloads
     // above the head remain. After a refusal the move also steps through held
     // payloads up to the refused one and declares it.
-    wire        refused_reach = engine_refused && (engine_head <= {1'b0, engine_refused_sequence}) &&
-                                (held0_any || engine_head == {1'b0, engine_refused_sequence});
+    // The head starts at or below the refused sequence number and a jump
+    // never passes it, because the window is at least 1, so a flag set on
+    // the step from it stands for the compare of the two.
+    wire        head_at_refused = (engine_head == {1'b0, engine_refused_sequence});
+    wire        refused_reach = engine_refused && !engine_passed && (held0_any || head_at_refused);
     wire        declare_more = (engine_op == OP_MOVE)  ? (engine_head < engine_target || refused_reach) :
                                (engine_op == OP_GAP)   ? (!engine_stepped || (!held0_any && engine_window != 4'd0)) :
                                (engine_op == OP_FLUSH) ? (engine_window != 4'd0) : 1'b0;
@@ -635,7 +635,6 @@ module decap_window #(
     wire [15:0] writeback_select     = one_hot(writeback_choice);
     wire [15:0] writing_select       = one_hot(writing_entry);
     wire [15:0] scan_select          = one_hot(scan);
-    wire [15:0] quiesce_select       = one_hot(quiesce_entry);
 
     // Owner flags of the window searches
     always @(posedge clk) begin : owner_flags
@@ -714,7 +713,6 @@ module decap_window #(
             entry_armed        <= 16'd0;
             entry_flush        <= 16'd0;
             gap_due            <= 16'd0;
-            scan               <= 4'd0;
             now                <= 24'd0;
             arrival_slot       <= 4'd0;
             held_count         <= 5'd0;
@@ -753,12 +751,14 @@ module decap_window #(
             engine_held        <= 1'b0;
             engine_refused     <= 1'b0;
             engine_refused_sequence <= 32'd0;
+            engine_passed      <= 1'b0;
             chain_changed      <= 1'b0;
             writing_entry      <= 4'd0;
             count_push         <= 1'b0;
             count_sa           <= 8'd0;
             count_word         <= 3'd0;
-            count_data         <= 64'd0;
+            count_high         <= 1'b0;
+            count_value        <= 32'd0;
             control_count      <= 2'd0;
             drain_event_valid  <= 1'b0;
             drain_event        <= 72'd0;
@@ -908,8 +908,8 @@ module decap_window #(
                         entry_dirty[k]    <= 1'b0;
                     end
                 entry_sa[allocate_choice]       <= header_sa;
-                entry_label[allocate_choice]    <= header_sa;
                 entry_head[allocate_choice]     <= header_head;
+                entry_label[allocate_choice]    <= header_sa;
                 entry_meta[allocate_choice]     <= {header_window, header_spi[31:8]};
             end
 
@@ -927,6 +927,7 @@ module decap_window #(
                 engine_declared   <= 1'b0;
                 engine_first_lost <= info_head[31:0];
                 engine_stepped    <= 1'b0;
+                engine_passed     <= 1'b0;
             end
 
             if (commit_go) begin
@@ -944,7 +945,8 @@ module decap_window #(
                     count_push <= 1'b1;
                     count_sa   <= header_sa;
                     count_word <= counted_word;
-                    count_data <= counted_data;
+                    count_high  <= counted_high;
+                    count_value <= 32'd1;
                 end
 
                 // A refusal record follows its frame record, with the same SA and sequence number
@@ -1055,7 +1057,8 @@ module decap_window #(
                                 count_push <= 1'b1;
                                 count_sa   <= entry_label[engine_entry];
                                 count_word <= 3'd4;
-                                count_data <= {engine_lost[31:0], 32'd0};
+                                count_high  <= 1'b1;
+                                count_value <= engine_lost[31:0];
                             end
                         end
                     end
@@ -1063,6 +1066,8 @@ module decap_window #(
 
                 if (step_shift) begin
                     engine_stepped <= 1'b1;
+                    if (head_at_refused)
+                        engine_passed <= 1'b1;
                     engine_head    <= engine_head + 33'd1;
                     for (k = 0; k < 16; k = k + 1)
                         if (engine_select[k])
@@ -1195,15 +1200,18 @@ module decap_window #(
                 count_sa   <= tally_sa;
                 if (tally_sent != 16'd0) begin
                     count_word <= 3'd3;
-                    count_data <= {48'd0, tally_sent};
+                    count_high  <= 1'b0;
+                    count_value <= {16'd0, tally_sent};
                     tally_sent <= 16'd0;
                 end else if (tally_lost != 16'd0) begin
                     count_word <= 3'd6;
-                    count_data <= {48'd0, tally_lost};
+                    count_high  <= 1'b0;
+                    count_value <= {16'd0, tally_lost};
                     tally_lost <= 16'd0;
                 end else begin
                     count_word      <= 3'd7;
-                    count_data      <= {16'd0, tally_malformed, 32'd0};
+                    count_high      <= 1'b1;
+                    count_value     <= {16'd0, tally_malformed};
                     tally_malformed <= 16'd0;
                     tally_valid     <= 1'b0;
                 end
@@ -1234,7 +1242,6 @@ module decap_window #(
             // Gap timer, one entry checked per cycle
             // ----------------------------------------------------------------
 
-            scan <= scan + 4'd1;
             for (k = 0; k < 16; k = k + 1)
                 if (!gap_condition[k]) begin
                     entry_armed[k] <= 1'b0;
@@ -1245,8 +1252,8 @@ module decap_window #(
                     for (k = 0; k < 16; k = k + 1)
                         if (scan_select[k])
                             entry_armed[k] <= 1'b1;
-                    entry_since[scan] <= now;
-                end else if (now - entry_since[scan] >= gap_cycles &&
+                    entry_since[scan] <= now[23:4];
+                end else if ({waited, 4'd0} >= gap_cycles &&
                              !(operation_go && operation_entry == scan)) begin
                     for (k = 0; k < 16; k = k + 1)
                         if (scan_select[k])
@@ -1293,13 +1300,11 @@ module decap_window #(
                 for (k = 0; k < 3; k = k + 1)
                     quiesce_queue[k] <= quiesce_queue[k + 1];
                 quiesce_count <= quiesce_count - 3'd1;
-                if (quiesce_entry_found) begin
-                    for (k = 0; k < 16; k = k + 1)
-                        if (quiesce_select[k]) begin
-                            entry_valid[k] <= 1'b0;
-                            entry_disabled[k] <= 1'b0;
-                        end
-                end
+                for (k = 0; k < 16; k = k + 1)
+                    if (quiesce_match[k]) begin
+                        entry_valid[k] <= 1'b0;
+                        entry_disabled[k] <= 1'b0;
+                    end
                 control_count    <= 2'd1;
             end
 
@@ -1423,8 +1428,8 @@ module decap_window #(
         endcase
         case (commit_status)
             STATUS_KEPT, STATUS_BEYOND, STATUS_DUPLICATE,
-            STATUS_REFUSED, STATUS_MALFORMED: counted_data = {32'd1, 32'd0};
-            default:                          counted_data = {32'd0, 32'd1};
+            STATUS_REFUSED, STATUS_MALFORMED: counted_high = 1'b1;
+            default:                          counted_high = 1'b0;
         endcase
     end
 
