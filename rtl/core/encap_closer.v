@@ -8,7 +8,7 @@ module encap_closer (
     input  wire         clock_enable,
 
     input  wire         close_push,
-    input  wire [43:0]  close_entry,
+    input  wire [42:0]  close_entry,
     output wire         close_full,
 
     output wire         sa_request,
@@ -18,10 +18,11 @@ module encap_closer (
     output reg  [63:0]  sa_data,
     input  wire         sa_accept,
     input  wire         sa_response,
-    input  wire [63:0]  sa_response_data,
+    input  wire [31:0]  sa_response_sequence,
+    input  wire         sa_response_stopped,
 
     output wire         transmit_push,
-    output wire [160:0] transmit_entry,
+    output wire [63:0]  transmit_entry,
     input  wire         transmit_full,
 
     output wire         event_request,
@@ -39,22 +40,19 @@ module encap_closer (
     output wire         idle
 );
 
-    localparam [2:0] OP_READ     = 3'd0,
-                     OP_ADD      = 3'd2,
+    localparam [2:0] OP_ADD      = 3'd2,
                      OP_NEXT_SEQ = 3'd3;
 
     localparam [3:0] C_IDLE         = 4'd0,
                      C_SEQUENCE     = 4'd1,
-                     C_SPI          = 4'd2,
-                     C_ADDRESSES    = 4'd3,
-                     C_PUSH         = 4'd4,
-                     C_ADD_PACKETS  = 4'd5,
-                     C_ADD_PAYLOADS = 4'd6,
-                     C_ADD_BYTES    = 4'd7,
-                     C_STOP         = 4'd8,
-                     C_STOP_ADD     = 4'd9,
-                     C_DONE         = 4'd10,
-                     C_STOP_REKEY   = 4'd11;
+                     C_PUSH         = 4'd2,
+                     C_ADD_PACKETS  = 4'd3,
+                     C_ADD_PAYLOADS = 4'd4,
+                     C_ADD_BYTES    = 4'd5,
+                     C_STOP         = 4'd6,
+                     C_STOP_ADD     = 4'd7,
+                     C_DONE         = 4'd8,
+                     C_STOP_REKEY   = 4'd9;
 
     localparam [7:0] EVENT_PAYLOAD_CLOSED = 8'h02,
                      EVENT_REKEY_NEEDED   = 8'h20,
@@ -70,11 +68,9 @@ module encap_closer (
     reg [7:0]  sa;
     reg [2:0]  reason;
     reg [10:0] data_length;
-    reg [8:0]  size_words;
+    reg [7:0]  size_words;
     reg [7:0]  packets;
     reg [31:0] sequence_number;
-    reg [31:0] spi;
-    reg [63:0] addresses;
     reg        event_pending;
     reg        rekey_event;
 
@@ -82,12 +78,12 @@ module encap_closer (
     // Close queue
     // -----------------------------------------------------------------------
 
-    wire [43:0] close_head;
+    wire [42:0] close_head;
     wire        close_empty;
     wire        close_pop = (state == C_IDLE) && !close_empty;
 
     encap_fifo #(
-        .WIDTH         (44),
+        .WIDTH         (43),
         .POINTER_WIDTH (4)
     ) close_queue (
         .clk          (clk),
@@ -101,12 +97,11 @@ module encap_closer (
         .full         (close_full)
     );
 
-    wire [10:0] pad_length = {size_words[7:0] - 8'd1, 3'b100} - data_length;
+    wire [10:0] pad_length = {size_words - 8'd1, 3'b100} - data_length;
     wire        closed_early = (reason != 3'd0);
 
     assign sa_index = sa;
-    assign sa_request = !waiting && (state == C_SEQUENCE || state == C_SPI ||
-                                     state == C_ADDRESSES || state == C_ADD_PACKETS ||
+    assign sa_request = !waiting && (state == C_SEQUENCE || state == C_ADD_PACKETS ||
                                      state == C_ADD_PAYLOADS || state == C_ADD_BYTES ||
                                      state == C_STOP_ADD);
 
@@ -118,16 +113,6 @@ module encap_closer (
             C_SEQUENCE: begin
                 sa_operation = OP_NEXT_SEQ;
                 sa_word      = 3'd2;
-                sa_data      = 64'd0;
-            end
-            C_SPI: begin
-                sa_operation = OP_READ;
-                sa_word      = 3'd0;
-                sa_data      = 64'd0;
-            end
-            C_ADDRESSES: begin
-                sa_operation = OP_READ;
-                sa_word      = 3'd1;
                 sa_data      = 64'd0;
             end
             C_ADD_PAYLOADS: begin
@@ -150,9 +135,10 @@ module encap_closer (
     assign idle = (state == C_IDLE) && close_empty && !waiting && !event_pending &&
                   (free_onehot == 18'd0) && !close_done && !sequence_taken;
 
-    // Entry: SA, buffer, size in words, data length, sequence number, SPI, addresses
+    // Entry: SA, buffer, size in words modulo 256, data length, sequence
+    // number. The transmitter reads the SPI and addresses itself.
     assign transmit_push  = (state == C_PUSH) && !transmit_full && !event_pending;
-    assign transmit_entry = {sa, buffer, size_words, data_length, sequence_number, spi, addresses};
+    assign transmit_entry = {sa, buffer, size_words, data_length, sequence_number};
 
     assign event_request  = event_pending;
     assign event_type     = rekey_event ? EVENT_REKEY_NEEDED : EVENT_PAYLOAD_CLOSED;
@@ -170,11 +156,9 @@ module encap_closer (
             sa              <= 8'd0;
             reason          <= 3'd0;
             data_length     <= 11'd0;
-            size_words      <= 9'd0;
+            size_words      <= 8'd0;
             packets         <= 8'd0;
             sequence_number <= 32'd0;
-            spi             <= 32'd0;
-            addresses       <= 64'd0;
             event_pending   <= 1'b0;
             rekey_event     <= 1'b0;
             free_onehot     <= 18'd0;
@@ -204,24 +188,8 @@ module encap_closer (
                     if (waiting && sa_response) begin
                         waiting         <= 1'b0;
                         sequence_taken  <= 1'b1;
-                        sequence_number <= sa_response_data[63:32];
-                        state           <= sa_response_data[31] ? C_STOP : C_SPI;
-                    end
-                end
-
-                C_SPI: begin
-                    if (waiting && sa_response) begin
-                        waiting <= 1'b0;
-                        spi     <= sa_response_data[31:0];
-                        state   <= C_ADDRESSES;
-                    end
-                end
-
-                C_ADDRESSES: begin
-                    if (waiting && sa_response) begin
-                        waiting   <= 1'b0;
-                        addresses <= sa_response_data;
-                        state     <= C_PUSH;
+                        sequence_number <= sa_response_sequence;
+                        state           <= sa_response_stopped ? C_STOP : C_PUSH;
                     end
                 end
 

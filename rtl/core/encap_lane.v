@@ -120,7 +120,7 @@ module encap_lane #(
     wire [10:0]  drop_length;
     wire         drop_ready;
     wire         close_push;
-    wire [43:0]  close_entry;
+    wire [42:0]  close_entry;
     wire         close_full;
     wire [17:0]  free_by_transmitter;
     wire [17:0]  free_by_closer;
@@ -134,7 +134,7 @@ module encap_lane #(
     wire [7:0]   closer_sa;
     wire [63:0]  closer_data;
     wire         transmit_push;
-    wire [160:0] transmit_entry;
+    wire [63:0]  transmit_entry;
     wire         transmit_full;
     wire         closer_event_request;
     wire [7:0]   closer_event_type;
@@ -164,6 +164,10 @@ module encap_lane #(
     wire         state_accept;
     wire         drop_accept;
     wire         closer_accept;
+    wire         transmitter_request;
+    wire         transmitter_word;
+    wire [7:0]   transmitter_sa;
+    wire         transmitter_accept;
     wire         response;
 
     encap_packer packer (
@@ -214,35 +218,36 @@ module encap_lane #(
     );
 
     encap_closer closer (
-        .clk              (clk),
-        .reset            (reset),
-        .clock_enable     (clock_enable),
-        .close_push       (close_push),
-        .close_entry      (close_entry),
-        .close_full       (close_full),
-        .sa_request       (closer_request),
-        .sa_operation     (closer_operation),
-        .sa_word          (closer_word),
-        .sa_index         (closer_sa),
-        .sa_data          (closer_data),
-        .sa_accept        (closer_accept),
-        .sa_response      (response && owner == 2'd2),
-        .sa_response_data (sa_rsp_data),
-        .transmit_push    (transmit_push),
-        .transmit_entry   (transmit_entry),
-        .transmit_full    (transmit_full),
-        .event_request    (closer_event_request),
-        .event_type       (closer_event_type),
-        .event_status     (closer_event_status),
-        .event_sa         (closer_event_sa),
-        .event_sequence   (closer_event_sequence),
-        .event_length     (closer_event_length),
-        .event_argument   (closer_event_argument),
-        .event_taken      (closer_event_request),
-        .free_onehot      (free_by_closer),
-        .close_done       (close_done),
-        .sequence_taken   (sequence_taken),
-        .idle             (closer_idle)
+        .clk                  (clk),
+        .reset                (reset),
+        .clock_enable         (clock_enable),
+        .close_push           (close_push),
+        .close_entry          (close_entry),
+        .close_full           (close_full),
+        .sa_request           (closer_request),
+        .sa_operation         (closer_operation),
+        .sa_word              (closer_word),
+        .sa_index             (closer_sa),
+        .sa_data              (closer_data),
+        .sa_accept            (closer_accept),
+        .sa_response          (response && owner == 2'd2),
+        .sa_response_sequence (sa_rsp_data[63:32]),
+        .sa_response_stopped  (sa_rsp_data[31]),
+        .transmit_push        (transmit_push),
+        .transmit_entry       (transmit_entry),
+        .transmit_full        (transmit_full),
+        .event_request        (closer_event_request),
+        .event_type           (closer_event_type),
+        .event_status         (closer_event_status),
+        .event_sa             (closer_event_sa),
+        .event_sequence       (closer_event_sequence),
+        .event_length         (closer_event_length),
+        .event_argument       (closer_event_argument),
+        .event_taken          (closer_event_request),
+        .free_onehot          (free_by_closer),
+        .close_done           (close_done),
+        .sequence_taken       (sequence_taken),
+        .idle                 (closer_idle)
     );
 
     encap_transmitter transmitter (
@@ -255,6 +260,12 @@ module encap_lane #(
         .push                      (transmit_push),
         .push_entry                (transmit_entry),
         .full                      (transmit_full),
+        .sa_request                (transmitter_request),
+        .sa_word                   (transmitter_word),
+        .sa_index                  (transmitter_sa),
+        .sa_accept                 (transmitter_accept),
+        .sa_response               (response && owner == 2'd3),
+        .sa_response_data          (sa_rsp_data),
         .memory_read_enable        (memory_read_enable),
         .memory_read_address       (memory_read_address),
         .memory_read_data          (memory_read_data),
@@ -300,7 +311,8 @@ module encap_lane #(
     // -----------------------------------------------------------------------
 
     // Clients in priority order: SA state read at open, dropped-packet
-    // counter, closer. Only one request is outstanding at a time.
+    // counter, transmitter header read, closer. Only one request is
+    // outstanding at a time.
     localparam [1:0] R_IDLE  = 2'd0,
                      R_ISSUE = 2'd1,
                      R_WAIT  = 2'd2;
@@ -311,8 +323,10 @@ module encap_lane #(
 
     assign state_accept  = (requester_state == R_IDLE) && state_request;
     assign drop_accept   = (requester_state == R_IDLE) && !state_request && drop_pending;
+    assign transmitter_accept = (requester_state == R_IDLE) && !state_request && !drop_pending &&
+                                transmitter_request;
     assign closer_accept = (requester_state == R_IDLE) && !state_request && !drop_pending &&
-                           closer_request;
+                           !transmitter_request && closer_request;
     // The SA context answers a request several cycles after granting it,
     // never in the grant cycle, so the grant is kept off the response path.
     assign response      = sa_rsp_valid && (requester_state == R_WAIT);
@@ -342,6 +356,12 @@ module encap_lane #(
                         sa_req_sa   <= drop_pending_sa;
                         sa_req_word <= 3'd3;
                         sa_req_data <= {48'd0, drop_pending_count};
+                    end else if (transmitter_request) begin
+                        owner       <= 2'd3;
+                        sa_req_op   <= OP_READ;
+                        sa_req_sa   <= transmitter_sa;
+                        sa_req_word <= {2'b00, transmitter_word};
+                        sa_req_data <= 64'd0;
                     end else begin
                         owner       <= 2'd2;
                         sa_req_op   <= closer_operation;
@@ -349,7 +369,7 @@ module encap_lane #(
                         sa_req_word <= closer_word;
                         sa_req_data <= closer_data;
                     end
-                    if (state_accept || drop_accept || closer_accept) begin
+                    if (state_accept || drop_accept || transmitter_accept || closer_accept) begin
                         sa_req_valid    <= 1'b1;
                         requester_state <= R_ISSUE;
                     end
@@ -547,7 +567,7 @@ module encap_lane #(
     // Lane counters
     // -----------------------------------------------------------------------
 
-    wire [2:0] close_reason = close_entry[30:28];
+    wire [2:0] close_reason = close_entry[29:27];
     wire       drop_counted = drop_event_taken;
 
     reg [COUNTERS-1:0] counter_step;

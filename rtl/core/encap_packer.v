@@ -45,7 +45,7 @@ module encap_packer (
     output reg  [63:0] memory_write_data,
 
     output reg         close_push,
-    output reg  [43:0] close_entry,
+    output reg  [42:0] close_entry,
     input  wire        close_full,
 
     input  wire [17:0] free_by_transmitter,
@@ -322,7 +322,8 @@ module encap_packer (
     // Close queue entries
     // -----------------------------------------------------------------------
 
-    // Entry: buffer, SA, reason, data length, size in words, packets ended.
+    // Entry: buffer, SA, reason, data length, size in words modulo 256,
+    // packets ended.
     // From lookup to the last close of a packet the slot record and SA
     // match the current packet, and its buffer is the current one until
     // the first split.
@@ -370,7 +371,7 @@ module encap_packer (
             end
         endcase
         close_entry = {entry_buffer, slot_sa_memory[slot_index], entry_reason, entry_length,
-                       slot_size, entry_packets};
+                       slot_size[7:0], entry_packets};
         if (close_full)
             close_push = 1'b0;
     end

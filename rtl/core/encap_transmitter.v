@@ -12,8 +12,15 @@ module encap_transmitter (
     input  wire [47:0]  outer_destination_mac,
 
     input  wire         push,
-    input  wire [160:0] push_entry,
+    input  wire [63:0]  push_entry,
     output wire         full,
+
+    output wire         sa_request,
+    output wire         sa_word,
+    output wire [7:0]   sa_index,
+    input  wire         sa_accept,
+    input  wire         sa_response,
+    input  wire [63:0]  sa_response_data,
 
     output wire         memory_read_enable,
     output wire [12:0]  memory_read_address,
@@ -50,19 +57,26 @@ module encap_transmitter (
     localparam [31:0] TRAILER             = 32'h0102_0290;
 
     reg [1:0]  state;
+    reg [2:0]  word_index;
 
     // -----------------------------------------------------------------------
     // Closed payload queue
     // -----------------------------------------------------------------------
 
-    // The next payload waits while the record of a discarded one is pending,
-    // which keeps the discard fields below steady until the lane takes them.
-    wire [160:0] head;
-    wire         empty;
-    wire         pop = (state == T_IDLE) && !empty && !discard_hold;
+    // Entry: SA, buffer, size in words modulo 256, data length, sequence
+    // number. The next payload waits while the record of a discarded one is
+    // pending, which keeps the discard fields below steady until the lane
+    // takes them.
+    wire [63:0] head;
+    wire        empty;
+    reg         header_fetched;
+    reg         fetch_word;
+    reg         fetch_waiting;
+    wire        pop = (state == T_IDLE) && !empty && !discard_hold && !fetch_waiting &&
+                      (header_fetched || !outer_link_up);
 
     encap_fifo #(
-        .WIDTH         (161),
+        .WIDTH         (64),
         .POINTER_WIDTH (4)
     ) transmit_queue (
         .clk          (clk),
@@ -75,6 +89,21 @@ module encap_transmitter (
         .empty        (empty),
         .full         (full)
     );
+
+    // -----------------------------------------------------------------------
+    // SA words 0 and 1 of the queue head
+    // -----------------------------------------------------------------------
+
+    // The SPI and addresses are read while the previous frame sends its data
+    // words, because the header registers are free from then on. The host
+    // rewrites them only after a quiesce, which waits for every queued
+    // payload of the SA, so the values read here are those of the close.
+    wire fetch_allowed = (state == T_IDLE) || (state == T_SEND && word_index == 3'd5);
+
+    assign sa_request = !empty && !header_fetched && !fetch_waiting && outer_link_up &&
+                        fetch_allowed;
+    assign sa_word    = fetch_word;
+    assign sa_index   = head[63:56];
 
     // -----------------------------------------------------------------------
     // Frame fields
@@ -143,7 +172,6 @@ module encap_transmitter (
     // Output words
     // -----------------------------------------------------------------------
 
-    reg [2:0]  word_index;
     reg [15:0] carry;
     reg        uncorrectable_seen;
 
@@ -230,6 +258,9 @@ module encap_transmitter (
             spi                <= 32'd0;
             source_ip          <= 32'd0;
             destination_ip     <= 32'd0;
+            header_fetched     <= 1'b0;
+            fetch_word         <= 1'b0;
+            fetch_waiting      <= 1'b0;
             read_index         <= 9'd0;
             inflight           <= 1'b0;
             inflight_mask      <= 8'd0;
@@ -259,6 +290,21 @@ module encap_transmitter (
             payload_discarded <= 1'b0;
             ecc_corrected     <= 1'b0;
             ecc_uncorrectable <= 1'b0;
+
+            // SA words of the queue head
+            if (sa_request && sa_accept)
+                fetch_waiting <= 1'b1;
+            if (fetch_waiting && sa_response) begin
+                fetch_waiting <= 1'b0;
+                fetch_word    <= !fetch_word;
+                if (fetch_word) begin
+                    source_ip      <= sa_response_data[63:32];
+                    destination_ip <= sa_response_data[31:0];
+                    header_fetched <= 1'b1;
+                end else begin
+                    spi <= sa_response_data[31:0];
+                end
+            end
 
             // Buffer reads and returns
             inflight <= memory_read_enable;
@@ -315,23 +361,23 @@ module encap_transmitter (
             case (state)
 
                 T_IDLE: begin
+                    // Sizes are 64 to 256 words, so 0 modulo 256 stands for 256
                     if (pop) begin
-                        {sa, buffer}         <= head[160:148];
-                        size_words           <= head[147:139];
-                        data_length          <= head[138:128];
-                        fill                 <= {1'b0, head[138:128]} + 12'd4;
-                        sequence_high        <= head[127:112];
-                        spi                  <= head[95:64];
-                        source_ip            <= head[63:32];
-                        destination_ip       <= head[31:0];
+                        {sa, buffer}         <= head[63:51];
+                        size_words           <= {head[50:43] == 8'd0, head[50:43]};
+                        data_length          <= head[42:32];
+                        fill                 <= {1'b0, head[42:32]} + 12'd4;
+                        sequence_high        <= head[31:16];
                         read_index           <= 9'd0;
                         word_index           <= 3'd0;
-                        carry                <= head[111:96];
+                        carry                <= head[15:0];
                         uncorrectable_seen   <= 1'b0;
+                        header_fetched       <= 1'b0;
+                        fetch_word           <= 1'b0;
                         if (outer_link_up) begin
                             state <= T_SUM;
                         end else begin
-                            free_onehot       <= 18'd1 << head[152:148];
+                            free_onehot       <= 18'd1 << head[55:51];
                             payload_discarded <= 1'b1;
                         end
                     end
