@@ -152,10 +152,10 @@ module encap_packer (
     reg [7:0]  slot_expired;
     reg [7:0]  slot_aged;
     reg [7:0]  slot_sa     [0:7];
-    reg [33:0] slot_record [0:7];
+    reg [31:0] slot_record [0:7];
     reg [24:0] slot_stamp  [0:7];
     reg [24:0] slot_opened [0:7];
-    reg [63:0] slot_hold   [0:7];
+    reg [63:8] slot_hold   [0:7];
     // Slot SAs again, read at slot_index for close entries without a wide mux
     reg [7:0]  slot_sa_memory [0:7];
     reg [2:0]  slot_index;
@@ -169,7 +169,8 @@ module encap_packer (
     reg [8:0]  cur_size;
     reg [4:0]  cur_buffer;
     reg [11:0] position;
-    reg [63:0] hold;
+    reg [63:8] hold_bytes;
+    wire [63:0] hold = {hold_bytes, 8'd0};
     reg [10:0] remaining;
     reg [2:0]  split_count;
     reg [4:0]  middle_buffer [0:3];
@@ -217,13 +218,15 @@ module encap_packer (
 
     wire [7:0] quiesce_match = sa_match;
 
-    // Record: buffer, write position, size in words, packets ended
-    wire [33:0] record_read   = slot_record[slot_index];
-    wire [4:0]  slot_buffer   = record_read[33:29];
-    wire [11:0] slot_position = record_read[28:17];
-    wire [8:0]  slot_size     = record_read[16:8];
+    // Record: buffer, write position, size in words modulo 256, packets
+    // ended. A recorded payload is never full, so its position is below
+    // 2,048, and sizes are 64 to 256 words, so a size of 0 stands for 256.
+    wire [31:0] record_read   = slot_record[slot_index];
+    wire [4:0]  slot_buffer   = record_read[31:27];
+    wire [11:0] slot_position = {1'b0, record_read[26:16]};
+    wire [8:0]  slot_size     = {record_read[15:8] == 8'd0, record_read[15:8]};
     wire [7:0]  slot_packets  = record_read[7:0];
-    wire [63:0] hold_read     = slot_hold[slot_index];
+    wire [63:0] hold_read     = {slot_hold[slot_index], 8'd0};
 
     wire [7:0] expired_valid = slot_valid & slot_expired;
     wire [7:0] aged_valid    = slot_valid & slot_aged;
@@ -234,29 +237,27 @@ module encap_packer (
     reg [2:0] idle_close_slot;
     reg [2:0] idle_close_reason;
 
+    // The candidates of the first class that has one, then its lowest slot
+    reg [7:0] idle_candidates;
+
     always @* begin
-        idle_close        = 1'b0;
-        idle_close_slot   = lowest8(slot_valid);
-        idle_close_reason = REASON_LINK_DOWN;
-        if (!outer_link_up && |slot_valid) begin
-            idle_close = 1'b1;
+        idle_candidates   = aged_valid;
+        idle_close_reason = REASON_AGE;
+        if (!outer_link_up) begin
+            idle_candidates   = slot_valid;
+            idle_close_reason = REASON_LINK_DOWN;
         end else if (|flush_valid) begin
-            idle_close        = 1'b1;
-            idle_close_slot   = lowest8(flush_valid);
+            idle_candidates   = flush_valid;
             idle_close_reason = REASON_FLUSH;
         end else if (quiesce_pending && |quiesce_match) begin
-            idle_close        = 1'b1;
-            idle_close_slot   = lowest8(quiesce_match);
+            idle_candidates   = quiesce_match;
             idle_close_reason = REASON_DISABLE;
         end else if (|expired_valid) begin
-            idle_close        = 1'b1;
-            idle_close_slot   = lowest8(expired_valid);
+            idle_candidates   = expired_valid;
             idle_close_reason = REASON_IDLE;
-        end else if (|aged_valid) begin
-            idle_close        = 1'b1;
-            idle_close_slot   = lowest8(aged_valid);
-            idle_close_reason = REASON_AGE;
         end
+        idle_close      = |idle_candidates;
+        idle_close_slot = lowest8(idle_candidates);
     end
 
     // -----------------------------------------------------------------------
@@ -311,8 +312,11 @@ module encap_packer (
     assign drop_status  = drop_status_code;
     assign drop_length  = cur_length;
 
-    wire [8:0] size_clamped = (state_size_words < SIZE_WORDS_MIN) ? SIZE_WORDS_MIN :
-                              (state_size_words > SIZE_WORDS_MAX) ? SIZE_WORDS_MAX : state_size_words;
+    // Below 64 is bits 8:6 clear and above 256 is bit 8 with any lower bit
+    wire       size_small   = (state_size_words[8:6] == 3'd0);
+    wire       size_large   = state_size_words[8] && (state_size_words[7:0] != 8'd0);
+    wire [8:0] size_clamped = size_small ? SIZE_WORDS_MIN :
+                              size_large ? SIZE_WORDS_MAX : state_size_words;
 
     // Modulo 2,048, so that P = 2,048 gives 2,044
     wire [10:0] full_length = {cur_size[7:0] - 8'd1, 3'b100};
@@ -479,19 +483,19 @@ module encap_packer (
     wire commit_last = (state == S_END_LAST) && !stream_full;
 
     reg        record_write;
-    reg [33:0] record_data;
+    reg [31:0] record_data;
     always @* begin
         record_write = do_open || commit_end || commit_last;
         if (do_open)
-            record_data = {free_lowest, 12'd4, open_size, 8'd0};
+            record_data = {free_lowest, 11'd4, open_size[7:0], 8'd0};
         else if (commit_end)
-            record_data = {cur_buffer, position, slot_size, slot_packets + 8'd1};
+            record_data = {cur_buffer, position[10:0], slot_size[7:0], slot_packets + 8'd1};
         else
-            record_data = {cur_buffer, position, slot_size, 8'd1};
+            record_data = {cur_buffer, position[10:0], slot_size[7:0], 8'd1};
     end
 
     wire        hold_write = do_open || commit_end || commit_last;
-    wire [63:0] hold_data  = hold;
+    wire [63:8] hold_data  = hold_bytes;
     wire        stamp_write = do_open || commit_end || commit_last ||
                               ((state == S_END) && end_error && split_count == 3'd0);
 
@@ -520,41 +524,43 @@ module encap_packer (
 
     // Cleared bytes use the flip-flop reset, which leaves one data input
     // per bit. The partial word of a new slot is cleared at lookup, so it
-    // is already zero when the slot is opened and saved.
+    // is already zero when the slot is opened and saved. Bits 7:0 are the
+    // last byte of a word, which is never below the write offset, so they
+    // are not stored and read as zero.
 
     // Lookup and close take the saved word, a split its header word and a
     // merge the rotated input
     wire        in_stream   = (state == S_STREAM);
     wire [63:0] stream_word = !in_stream ? hold_read : stream_full ? split_word : merge_rotated;
 
-    reg [7:0]  hold_load;
-    reg [7:0]  hold_clear;
-    wire [63:0] hold_next = {(in_stream && stream_full && split_complete) ? hold[31:0] :
-                             stream_word[63:32], stream_word[31:0]};
+    reg  [7:1]  hold_load;
+    reg  [7:1]  hold_clear;
+    wire [63:8] hold_next = {(in_stream && stream_full && split_complete) ? hold[31:0] :
+                             stream_word[63:32], stream_word[31:8]};
 
     always @* begin
-        hold_load  = 8'h00;
-        hold_clear = 8'h00;
+        hold_load  = 7'h00;
+        hold_clear = 7'h00;
         if (state == S_LOOKUP) begin
-            hold_load  = do_hit ? 8'hFF : 8'h00;
-            hold_clear = do_hit ? 8'h00 : 8'hFF;
+            hold_load  = do_hit ? 7'h7F : 7'h00;
+            hold_clear = do_hit ? 7'h00 : 7'h7F;
         end else if (do_split) begin
-            hold_load  = split_complete ? 8'hF0 : 8'hFF;
-            hold_clear = split_complete ? 8'h0F : 8'h00;
+            hold_load  = split_complete ? 7'h78 : 7'h7F;
+            hold_clear = split_complete ? 7'h07 : 7'h00;
         end else if (do_merge) begin
-            hold_load  = merge_complete ? keep_bytes : ~keep_bytes;
-            hold_clear = merge_complete ? ~keep_bytes : 8'h00;
+            hold_load  = merge_complete ? keep_bytes[7:1] : ~keep_bytes[7:1];
+            hold_clear = merge_complete ? ~keep_bytes[7:1] : 7'h00;
         end
     end
 
     genvar h;
     generate
-        for (h = 0; h < 8; h = h + 1) begin : hold_byte
+        for (h = 1; h < 8; h = h + 1) begin : hold_byte
             always @(posedge clk) begin
                 if (reset || (clock_enable && hold_clear[h]))
-                    hold[8*h +: 8] <= 8'd0;
+                    hold_bytes[8*h +: 8] <= 8'd0;
                 else if (clock_enable && hold_load[h])
-                    hold[8*h +: 8] <= hold_next[8*h +: 8];
+                    hold_bytes[8*h +: 8] <= hold_next[8*h +: 8];
             end
         end
     endgenerate
