@@ -120,7 +120,7 @@ module encap_transmitter (
     reg [31:0] destination_ip;
     reg [18:0] checksum_sum;
 
-    wire [15:0] total_length = {4'd0, size_words, 3'b000} + 16'd32;
+    wire [15:0] total_length = {4'd0, size_words + 9'd4, 3'b000};
     wire [16:0] fold_once    = {1'b0, checksum_sum[15:0]} + {14'd0, checksum_sum[18:16]};
     wire [15:0] fold_twice   = fold_once[15:0] + {15'd0, fold_once[16]};
     wire [15:0] checksum     = ~fold_twice;
