@@ -8,9 +8,10 @@ RGMII_RTL     := rtl/shell/rgmii_port.v rtl/shell/rgmii_io.v rtl/shell/rgmii_rx_
                  rtl/shell/rgmii_tx_mac.v rtl/shell/pause_control.v rtl/shell/crc32_d8.v \
                  rtl/shell/async_fifo.v rtl/shell/cdc_bit_sync.v rtl/shell/cdc_handshake.v \
                  rtl/shell/cdc_stat_counter.v rtl/shell/port_counter_bank.v \
-                 rtl/shell/reset_release.v
+                 rtl/shell/reset_release.v rtl/shell/cycle_timer.v
 RGMII_MODELS  := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
-RGMII_CLOCK_RTL := rtl/shell/reset_controller.v rtl/shell/cdc_bit_sync.v rtl/shell/reset_release.v
+RGMII_CLOCK_RTL := rtl/shell/reset_controller.v rtl/shell/cdc_bit_sync.v rtl/shell/reset_release.v \
+                   rtl/shell/cycle_timer.v
 RGMII_SEED    ?= 1
 
 .PHONY: test-rgmii ooc-rgmii

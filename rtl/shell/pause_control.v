@@ -23,9 +23,18 @@ module pause_control #(
     // =======================================================================
     // While XOFF stands it is sent again every 2^REFRESH_BITS clocks, well
     // inside the 65535 quanta (4,194,240 clocks) that it asks for.
-    reg                    xoff_sent;
-    reg [REFRESH_BITS-1:0] refresh_count;
-    reg                    refresh_due;
+    reg  xoff_sent;
+    reg  refresh_due;
+    wire refresh_end;
+
+    // The timer only runs once a PAUSE has started, which restarts it, so
+    // it needs no reset
+    cycle_timer #(.CYCLES((1 << REFRESH_BITS) - 1)) refresh_timer (
+        .clk     (tx_clk),
+        .restart (send_started),
+        .enable  (xoff_sent),
+        .done    (refresh_end)
+    );
 
     assign send_request = xoff_request ? (~xoff_sent | refresh_due) : xoff_sent;
     assign send_quanta  = xoff_request ? 16'hFFFF : 16'h0000;
@@ -37,18 +46,9 @@ module pause_control #(
         end else if (send_started) begin
             xoff_sent   <= send_was_xoff;
             refresh_due <= 1'b0;
-        end else if (xoff_sent && &refresh_count) begin
+        end else if (xoff_sent && refresh_end) begin
             refresh_due <= 1'b1;
         end
-    end
-
-    // The count only runs once a PAUSE has started, which clears it, so it
-    // needs no reset
-    always @(posedge tx_clk) begin
-        if (send_started)
-            refresh_count <= {REFRESH_BITS{1'b0}};
-        else if (xoff_sent)
-            refresh_count <= refresh_count + 1'b1;
     end
 
     // =======================================================================

@@ -51,13 +51,10 @@ module reset_controller #(
     // PLL lock filters
     // -----------------------------------------------------------------------
 
-    localparam LOCK_BITS = $clog2(LOCK_STABLE_CYCLES + 1);
-    localparam [LOCK_BITS-1:0] LOCK_LAST = LOCK_STABLE_CYCLES;
-
     reg [1:0] main_lock_sync;
     reg [1:0] usb_lock_sync;
-    reg [LOCK_BITS-1:0] main_lock_count;
-    reg [LOCK_BITS-1:0] usb_lock_count;
+    wire      main_stable;
+    wire      usb_stable;
 
     always @(posedge osc_clk or posedge board_reset)
         if (board_reset) begin
@@ -68,22 +65,22 @@ module reset_controller #(
             usb_lock_sync  <= {usb_lock_sync[0], usb_locked};
         end
 
-    // The counts clear synchronously only. The board reset clears the lock
-    // synchronizers, which then clear the counts on the following clocks.
-    always @(posedge osc_clk) begin
-        if (!main_lock_sync[1])
-            main_lock_count <= {LOCK_BITS{1'b0}};
-        else if (main_lock_count != LOCK_LAST)
-            main_lock_count <= main_lock_count + 1'b1;
+    // The timers restart synchronously only. The board reset clears the
+    // lock synchronizers, which then restart the timers on the following
+    // clocks.
+    cycle_timer #(.CYCLES(LOCK_STABLE_CYCLES)) main_lock_timer (
+        .clk     (osc_clk),
+        .restart (!main_lock_sync[1]),
+        .enable  (1'b1),
+        .done    (main_stable)
+    );
 
-        if (!usb_lock_sync[1])
-            usb_lock_count <= {LOCK_BITS{1'b0}};
-        else if (usb_lock_count != LOCK_LAST)
-            usb_lock_count <= usb_lock_count + 1'b1;
-    end
-
-    wire main_stable = main_lock_count == LOCK_LAST;
-    wire usb_stable  = usb_lock_count == LOCK_LAST;
+    cycle_timer #(.CYCLES(LOCK_STABLE_CYCLES)) usb_lock_timer (
+        .clk     (osc_clk),
+        .restart (!usb_lock_sync[1]),
+        .enable  (1'b1),
+        .done    (usb_stable)
+    );
 
     // -----------------------------------------------------------------------
     // Soft reset requests, core_clk to osc_clk
@@ -104,9 +101,6 @@ module reset_controller #(
     // Receive clock-loss detectors
     // -----------------------------------------------------------------------
 
-    localparam LOSS_BITS = $clog2(LOSS_CYCLES + 1);
-    localparam [LOSS_BITS-1:0] LOSS_LAST = LOSS_CYCLES;
-
     wire [7:0] clock_lost;
 
     genvar port;
@@ -116,8 +110,8 @@ module reset_controller #(
             (* keep *) reg toggle_meta;
             reg toggle_sync;
             reg toggle_seen;
-            reg [LOSS_BITS-1:0] silent_count;
             reg lost;
+            wire silent;
 
             // Bit 3 of the divider holds each level for 64 ns at 125 MHz,
             // longer than one osc_clk period, so no level is missed. The
@@ -142,17 +136,18 @@ module reset_controller #(
 
                     if (toggle_sync != toggle_seen)
                         lost <= 1'b0;
-                    else if (silent_count == LOSS_LAST)
+                    else if (silent)
                         lost <= 1'b1;
                 end
 
-            // No reset, because lost is set until the first change clears
-            // the count
-            always @(posedge osc_clk)
-                if (toggle_sync != toggle_seen)
-                    silent_count <= {LOSS_BITS{1'b0}};
-                else if (silent_count != LOSS_LAST)
-                    silent_count <= silent_count + 1'b1;
+            // No reset, because lost is set until the first change restarts
+            // the timer
+            cycle_timer #(.CYCLES(LOSS_CYCLES)) silence (
+                .clk     (osc_clk),
+                .restart (toggle_sync != toggle_seen),
+                .enable  (1'b1),
+                .done    (silent)
+            );
 
             assign clock_lost[port] = lost;
         end
@@ -172,32 +167,30 @@ module reset_controller #(
     assign hold_source[3]    = !usb_stable  || soft_sync[3];
     assign hold_source[11:4] = soft_sync[11:4] | clock_lost | {8{!main_stable}};
 
-    localparam HOLD_BITS = $clog2(HOLD_CYCLES + 1);
-    localparam [HOLD_BITS-1:0] HOLD_LAST = HOLD_CYCLES;
-
     wire [11:0] hold;
 
     genvar domain;
     generate
         for (domain = 0; domain < 12; domain = domain + 1) begin : stretch
-            reg [HOLD_BITS-1:0] count;
-            reg active;
+            reg  active;
+            wire held;
 
             always @(posedge osc_clk or posedge board_reset)
                 if (board_reset)
                     active <= 1'b1;
                 else if (hold_source[domain])
                     active <= 1'b1;
-                else if (count == HOLD_LAST)
+                else if (held)
                     active <= 1'b0;
 
             // Every source is asserted in the first clock after the board
-            // reset, so the count needs no reset of its own
-            always @(posedge osc_clk)
-                if (hold_source[domain])
-                    count <= {HOLD_BITS{1'b0}};
-                else if (count != HOLD_LAST)
-                    count <= count + 1'b1;
+            // reset, so the timer needs no reset of its own
+            cycle_timer #(.CYCLES(HOLD_CYCLES)) timer (
+                .clk     (osc_clk),
+                .restart (hold_source[domain]),
+                .enable  (1'b1),
+                .done    (held)
+            );
 
             assign hold[domain] = active;
         end
@@ -233,15 +226,12 @@ module reset_controller #(
 
     // Receive domains release a fixed count of rx_clk cycles after the hold
     // drops, so a returning clock has settled before the MAC runs.
-    localparam RX_COUNT_BITS = $clog2(RX_RELEASE_CYCLES + 1);
-    localparam [RX_COUNT_BITS-1:0] RX_LAST = RX_RELEASE_CYCLES;
-
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : rx_domain
             wire sync_reset;
-            reg [RX_COUNT_BITS-1:0] settle_count;
-            reg settled_reset;
+            wire settled;
+            reg  settled_reset;
 
             reset_release release_sync (
                 .clk      (rx_clk[lane]),
@@ -254,16 +244,17 @@ module reset_controller #(
                     settled_reset <= 1'b1;
                 else if (sync_reset)
                     settled_reset <= 1'b1;
-                else if (settle_count == RX_LAST)
+                else if (settled)
                     settled_reset <= 1'b0;
 
-            // The hold sets sync_reset, which clears the count on the two
+            // The hold sets sync_reset, which restarts the timer on the two
             // clocks before it falls
-            always @(posedge rx_clk[lane])
-                if (sync_reset)
-                    settle_count <= {RX_COUNT_BITS{1'b0}};
-                else if (settle_count != RX_LAST)
-                    settle_count <= settle_count + 1'b1;
+            cycle_timer #(.CYCLES(RX_RELEASE_CYCLES)) settle (
+                .clk     (rx_clk[lane]),
+                .restart (sync_reset),
+                .enable  (1'b1),
+                .done    (settled)
+            );
 
             assign rx_reset[lane] = settled_reset;
         end
@@ -273,18 +264,21 @@ module reset_controller #(
     // PHY reset
     // -----------------------------------------------------------------------
 
-    localparam PHY_BITS = $clog2(PHY_RESET_CYCLES + 1);
-    localparam [PHY_BITS-1:0] PHY_LAST = PHY_RESET_CYCLES;
+    // The board reset lasts at least one osc_clk edge, so the timer can
+    // take it as a synchronous restart
+    wire phy_reset_done;
 
-    reg [PHY_BITS-1:0] phy_count;
+    cycle_timer #(.CYCLES(PHY_RESET_CYCLES)) phy_timer (
+        .clk     (osc_clk),
+        .restart (board_reset),
+        .enable  (1'b1),
+        .done    (phy_reset_done)
+    );
+
     always @(posedge osc_clk or posedge board_reset)
-        if (board_reset) begin
-            phy_count   <= {PHY_BITS{1'b0}};
+        if (board_reset)
             phy_reset_n <= 1'b0;
-        end else if (phy_count != PHY_LAST) begin
-            phy_count   <= phy_count + 1'b1;
-        end else begin
+        else if (phy_reset_done)
             phy_reset_n <= 1'b1;
-        end
 
 endmodule
