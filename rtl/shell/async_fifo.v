@@ -26,6 +26,7 @@ module async_fifo #(
     output wire                  rd_mark_pending,
     input  wire                  rd_mark_take,
     output wire [ADDR_WIDTH:0]   rd_fill,
+    output wire [ADDR_WIDTH:0]   rd_words,
     output wire                  rd_hold
 );
 
@@ -87,7 +88,7 @@ module async_fifo #(
     reg  [POINTER_WIDTH-1:0] read_pointer;
     reg  [POINTER_WIDTH-1:0] read_pointer_gray;
     reg  [POINTER_WIDTH-1:0] read_mark_gray;
-    reg  [POINTER_WIDTH-1:0] read_mark_count;
+    reg  [POINTER_WIDTH-1:0] read_mark_next;
     reg  [POINTER_WIDTH-1:0] write_gray_stage1;
     reg  [POINTER_WIDTH-1:0] write_gray_stage2;
     reg  [POINTER_WIDTH-1:0] write_gray_folded;
@@ -278,6 +279,7 @@ module async_fifo #(
     assign rd_valid        = output_valid;
     assign rd_data         = output_data;
     assign rd_fill         = read_words + {{ADDR_WIDTH{1'b0}}, output_valid};
+    assign rd_words        = read_words;
     assign rd_mark_pending = ~rd_hold & mark_waiting;
 
     // Block RAM output register, so no reset
@@ -306,7 +308,7 @@ module async_fifo #(
             write_pointer_seen <= {POINTER_WIDTH{1'b0}};
             read_pointer_gray  <= {POINTER_WIDTH{1'b0}};
             read_open          <= 1'b0;
-            read_mark_count    <= {POINTER_WIDTH{1'b0}};
+            read_mark_next     <= {{ADDR_WIDTH{1'b0}}, 1'b1};
             read_mark_gray     <= {POINTER_WIDTH{1'b0}};
             read_mark_gray_following <= {{ADDR_WIDTH{1'b0}}, 1'b1};
             write_gray_stage1  <= {POINTER_WIDTH{1'b0}};
@@ -326,9 +328,9 @@ module async_fifo #(
             mark_waiting <= mark_take ? (mark_gray_stage2 != read_mark_gray_following)
                                       : (mark_gray_stage2 != read_mark_gray);
             if (mark_take) begin
-                read_mark_count          <= read_mark_count + 1'b1;
+                read_mark_next           <= read_mark_next + 1'b1;
                 read_mark_gray           <= read_mark_gray_following;
-                read_mark_gray_following <= to_gray(read_mark_count + {{(POINTER_WIDTH-2){1'b0}}, 2'd2});
+                read_mark_gray_following <= to_gray(read_mark_next + 1'b1);
             end
 
             // Write pointer and mark crossing and decode

@@ -213,6 +213,7 @@ module rgmii_port #(
     wire [35:0]            rx_read_data;
     wire                   rx_read_ready;
     wire [RX_ADDR_WIDTH:0] rx_read_fill;
+    wire [RX_ADDR_WIDTH:0] rx_read_words;
     wire                   rx_read_hold;
     wire                   rx_read_mark_pending;
 
@@ -238,6 +239,7 @@ module rgmii_port #(
         .rd_mark_pending (rx_read_mark_pending),
         .rd_mark_take    (1'b0),
         .rd_fill         (rx_read_fill),
+        .rd_words        (rx_read_words),
         .rd_hold         (rx_read_hold)
     );
 
@@ -382,14 +384,39 @@ module rgmii_port #(
     wire        core_pause_valid;
     wire [15:0] core_pause_quanta;
 
+    // The thresholds are taken on the FIFO fill, the stored words plus the
+    // output register. Both compares are made on the stored words against
+    // constants, so they map to a few LUTs and the fill needs no adder.
+    function at_least;
+        input [RX_ADDR_WIDTH:0] value;
+        input [RX_ADDR_WIDTH:0] limit;
+        integer i;
+        reg     above;
+        reg     equal;
+        begin
+            above = 1'b0;
+            equal = 1'b1;
+            for (i = RX_ADDR_WIDTH; i >= 0; i = i - 1) begin
+                above = above | (equal & value[i] & ~limit[i]);
+                equal = equal & (value[i] == limit[i]);
+            end
+            at_least = above | equal;
+        end
+    endfunction
+
+    wire fill_at_xoff = at_least(rx_read_words, XOFF_FILL)
+                      | (rx_read_valid & at_least(rx_read_words, XOFF_FILL - 1'b1));
+    wire fill_at_xon  = at_least(rx_read_words, XON_FILL)
+                      | (rx_read_valid & at_least(rx_read_words, XON_FILL - 1'b1));
+
     always @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin
             xoff_level <= 1'b0;
         end else if (!pause_enable) begin
             xoff_level <= 1'b0;
-        end else if (rx_read_fill >= XOFF_FILL) begin
+        end else if (fill_at_xoff) begin
             xoff_level <= 1'b1;
-        end else if (rx_read_fill < XON_FILL) begin
+        end else if (!fill_at_xon) begin
             xoff_level <= 1'b0;
         end
     end
@@ -604,6 +631,7 @@ module rgmii_port #(
         .rd_mark_pending (tx_read_mark_pending),
         .rd_mark_take    (tx_read_mark_take),
         .rd_fill         (tx_read_fill),
+        .rd_words        (),
         .rd_hold         (tx_read_hold)
     );
 
@@ -685,7 +713,7 @@ module rgmii_port #(
     // FIFO and handshake outputs that this port does not need
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, rx_write_ready, rx_read_mark_pending, settings_ready,
-                    tx_write_free, tx_read_fill};
+                    tx_write_free, tx_read_fill, rx_read_fill};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
