@@ -152,7 +152,7 @@ module rgmii_rx_mac #(
             room_for_data <= 1'b0;
             room_for_last <= 1'b0;
         end else begin
-            room_for_data <= (fifo_free > {{ADDR_WIDTH{1'b0}}, 1'b1});
+            room_for_data <= |fifo_free[ADDR_WIDTH:1];
             room_for_last <= (fifo_free != {(ADDR_WIDTH+1){1'b0}});
         end
     end
@@ -282,8 +282,9 @@ module rgmii_rx_mac #(
     // FIFO writes, PAUSE and events
     // =======================================================================
     // Octets of good frames are counted out one per clock. The count is
-    // topped up on the clock after a good frame and drained on the others,
-    // and octets_busy is registered, so that each clock runs one adder.
+    // topped up on the clock after a good frame and drained on the others.
+    // Both go through one adder, the drain adding all ones, and octets_busy
+    // is registered, so the adder input is one LUT from the flops.
     reg octets_busy;
 
     wire type_is_control = type_high_match & (byte_in == CONTROL_TYPE[7:0]);
@@ -318,10 +319,7 @@ module rgmii_rx_mac #(
             // Octet count
             event_octet <= octets_busy & ~event_frame;
             octets_busy <= event_frame | (|octets_pending[11:1]);
-            if (event_frame)
-                octets_pending <= octets_pending + byte_count;
-            else
-                octets_pending <= octets_pending - {11'd0, octets_busy};
+            octets_pending <= octets_pending + (event_frame ? byte_count : {12{octets_busy}});
 
             // Word for the FIFO, loaded on every clock and qualified by
             // fifo_valid, so that it has no enable

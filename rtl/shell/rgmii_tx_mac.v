@@ -126,12 +126,14 @@ module rgmii_tx_mac (
 
     // Octets of good data frames are counted out one per clock. The count
     // is topped up by the length plus one on the clock after a good frame
-    // and drained on the others, and octets_busy is registered, so that
-    // each clock runs one adder. The low bits of 1 in octets_topped add the
-    // one as a carry.
+    // and drained on the others. Both go through one adder, the drain adding
+    // all ones. The low bits of octets_step make the carry into bit 0, which
+    // adds the one of the top-up and nothing for the drain.
     reg         octets_busy;
+    wire        octets_carry = event_frame;
+    wire [11:0] octets_added = event_frame ? frame_length : {12{octets_busy}};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] octets_topped = {octets_pending, 1'b1} + {frame_length, 1'b1};
+    wire [12:0] octets_step  = {octets_pending, octets_carry} + {octets_added, octets_carry};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire start_control = pause_request;
@@ -175,10 +177,7 @@ module rgmii_tx_mac (
             // Octet count
             event_octet <= octets_busy & ~event_frame;
             octets_busy <= event_frame | (|octets_pending[11:1]);
-            if (event_frame)
-                octets_pending <= octets_topped[12:1];
-            else
-                octets_pending <= octets_pending - {11'd0, octets_busy};
+            octets_pending <= octets_step[12:1];
 
             // Word buffer. Words of a frame being discarded also pass through
             // it, so that the block RAM output only ever feeds a register.
