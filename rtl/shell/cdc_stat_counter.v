@@ -11,32 +11,44 @@ module cdc_stat_counter #(
     input  wire             dst_clk,
     input  wire             dst_reset,
     input  wire             dst_enable,
-    output reg  [WIDTH-1:0] dst_count
+    output reg  [WIDTH-1:0] dst_gray
 );
-
-    function [WIDTH-1:0] to_binary;
-        input [WIDTH-1:0] gray;
-        integer i;
-        begin
-            to_binary[WIDTH-1] = gray[WIDTH-1];
-            for (i = WIDTH - 2; i >= 0; i = i - 1)
-                to_binary[i] = to_binary[i+1] ^ gray[i];
-        end
-    endfunction
 
     // =======================================================================
     // Source count
     // =======================================================================
-    reg [WIDTH-1:0] source_count;
+    // The count is kept in gray code only, with its parity in a flop of its
+    // own. At even parity bit 0 changes, and at odd parity the bit above the
+    // lowest one, or the top bit when the lowest one is in either of the two
+    // top places. This needs no carry chain.
     reg [WIDTH-1:0] source_gray;
+    reg             source_parity;
+
+    // Written as an exclusive or of each bit with its change, because a
+    // conditional inversion is mapped as an enable and an inverter per bit
+    function [WIDTH-1:0] gray_step;
+        input [WIDTH-1:0] gray;
+        input             parity;
+        integer i;
+        reg     below_zero;
+        begin
+            below_zero   = 1'b1;
+            gray_step[0] = gray[0] ^ ~parity;
+            for (i = 1; i < WIDTH; i = i + 1) begin
+                if (i >= 2)
+                    below_zero = below_zero & ~gray[i-2];
+                gray_step[i] = gray[i] ^ (parity & below_zero & (gray[i-1] | (i == WIDTH - 1)));
+            end
+        end
+    endfunction
 
     always @(posedge src_clk or posedge src_reset) begin
         if (src_reset) begin
-            source_count <= {WIDTH{1'b0}};
-            source_gray  <= {WIDTH{1'b0}};
+            source_gray   <= {WIDTH{1'b0}};
+            source_parity <= 1'b0;
         end else if (src_event) begin
-            source_count <= source_count + 1'b1;
-            source_gray  <= (source_count + 1'b1) ^ ((source_count + 1'b1) >> 1);
+            source_gray   <= gray_step(source_gray, source_parity);
+            source_parity <= ~source_parity;
         end
     end
 
@@ -45,7 +57,8 @@ module cdc_stat_counter #(
     // =======================================================================
     // Three stages rather than two, so the FIFO hold that follows a source
     // reset always clears dst_enable before the count's return to zero
-    // reaches dst_count.
+    // reaches dst_gray. The count stays in gray code, so that its user can
+    // decode it after selecting one of several.
     reg [WIDTH-1:0] sync_stage1;
     reg [WIDTH-1:0] sync_stage2;
     reg [WIDTH-1:0] sync_stage3;
@@ -55,13 +68,13 @@ module cdc_stat_counter #(
             sync_stage1 <= {WIDTH{1'b0}};
             sync_stage2 <= {WIDTH{1'b0}};
             sync_stage3 <= {WIDTH{1'b0}};
-            dst_count   <= {WIDTH{1'b0}};
+            dst_gray    <= {WIDTH{1'b0}};
         end else begin
             sync_stage1 <= source_gray;
             sync_stage2 <= sync_stage1;
             sync_stage3 <= sync_stage2;
             if (dst_enable)
-                dst_count <= to_binary(sync_stage3);
+                dst_gray <= sync_stage3;
         end
     end
 

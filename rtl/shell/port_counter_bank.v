@@ -193,6 +193,19 @@ module port_counter_bank (
     // =======================================================================
     // Counts
     // =======================================================================
+    // Every count is held in gray code and decoded once, after the visit
+    // selects it. A count zero-extended in gray code decodes to the same
+    // count zero-extended.
+    function [COUNT_WIDTH-1:0] to_binary;
+        input [COUNT_WIDTH-1:0] gray;
+        integer i;
+        begin
+            to_binary[COUNT_WIDTH-1] = gray[COUNT_WIDTH-1];
+            for (i = COUNT_WIDTH - 2; i >= 0; i = i - 1)
+                to_binary[i] = to_binary[i+1] ^ gray[i];
+        end
+    endfunction
+
     wire [COUNT_WIDTH-1:0] held [0:15];
     wire [15:0]            rebase;
 
@@ -217,7 +230,7 @@ module port_counter_bank (
                         events_seen <= events_seen + 1'b1;
                 end
 
-                assign count = events_seen;
+                assign count = events_seen ^ (events_seen >> 1);
             end else if (SIDE == SIDE_RX) begin : from_rx
                 cdc_stat_counter #(.WIDTH(WIDTH)) crossing (
                     .src_clk    (rx_clk),
@@ -226,7 +239,7 @@ module port_counter_bank (
                     .dst_clk    (core_clk),
                     .dst_reset  (core_reset),
                     .dst_enable (~side_frozen[SIDE_RX]),
-                    .dst_count  (count)
+                    .dst_gray   (count)
                 );
             end else begin : from_tx
                 cdc_stat_counter #(.WIDTH(WIDTH)) crossing (
@@ -236,7 +249,7 @@ module port_counter_bank (
                     .dst_clk    (core_clk),
                     .dst_reset  (core_reset),
                     .dst_enable (~side_frozen[SIDE_TX]),
-                    .dst_count  (count)
+                    .dst_gray   (count)
                 );
             end
 
@@ -282,7 +295,7 @@ module port_counter_bank (
 
     always @(posedge core_clk) begin
         stage_index <= visit_index;
-        stage_held  <= held[visit_index];
+        stage_held  <= to_binary(held[visit_index]);
         stage_mask  <= width_mask(visit_index);
 
         if (rebase[visit_index])

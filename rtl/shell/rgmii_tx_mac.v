@@ -127,13 +127,12 @@ module rgmii_tx_mac (
     // Octets of good data frames are counted out one per clock. The count
     // is topped up by the length plus one on the clock after a good frame
     // and drained on the others. Both go through one adder, the drain adding
-    // all ones. The low bits of octets_step make the carry into bit 0, which
-    // adds the one of the top-up and nothing for the drain.
+    // all ones. The low bits of event_frame in octets_step add the one of
+    // the top-up as a carry.
     reg         octets_busy;
-    wire        octets_carry = event_frame;
     wire [11:0] octets_added = event_frame ? frame_length : {12{octets_busy}};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [12:0] octets_step  = {octets_pending, octets_carry} + {octets_added, octets_carry};
+    wire [12:0] octets_step  = {octets_pending, event_frame} + {octets_added, event_frame};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire start_control = pause_request;
