@@ -18,37 +18,38 @@ module cycle_timer #(
     // final state is not passed through earlier.
     localparam WIDTH = (CYCLES < 2) ? 2 : $clog2(CYCLES + 2);
 
-    function [WIDTH-1:0] polynomial;
+    function [23:0] polynomial;
         input integer width;
         case (width)
-            2:       polynomial = 'h3;
-            3:       polynomial = 'h5;
-            4:       polynomial = 'h9;
-            5:       polynomial = 'h9;
-            6:       polynomial = 'h21;
-            7:       polynomial = 'h41;
-            8:       polynomial = 'h71;
-            9:       polynomial = 'h21;
-            10:      polynomial = 'h81;
-            11:      polynomial = 'h201;
-            12:      polynomial = 'h53;
-            13:      polynomial = 'h1b;
-            14:      polynomial = 'h2b;
-            15:      polynomial = 'h4001;
-            16:      polynomial = 'ha011;
-            17:      polynomial = 'h4001;
-            18:      polynomial = 'h801;
-            19:      polynomial = 'h47;
-            20:      polynomial = 'h20001;
-            21:      polynomial = 'h80001;
-            22:      polynomial = 'h200001;
-            23:      polynomial = 'h40001;
-            default: polynomial = 'hc20001;
+            2:       polynomial = 24'h3;
+            3:       polynomial = 24'h5;
+            4:       polynomial = 24'h9;
+            5:       polynomial = 24'h9;
+            6:       polynomial = 24'h21;
+            7:       polynomial = 24'h41;
+            8:       polynomial = 24'h71;
+            9:       polynomial = 24'h21;
+            10:      polynomial = 24'h81;
+            11:      polynomial = 24'h201;
+            12:      polynomial = 24'h53;
+            13:      polynomial = 24'h1b;
+            14:      polynomial = 24'h2b;
+            15:      polynomial = 24'h4001;
+            16:      polynomial = 24'ha011;
+            17:      polynomial = 24'h4001;
+            18:      polynomial = 24'h801;
+            19:      polynomial = 24'h47;
+            20:      polynomial = 24'h20001;
+            21:      polynomial = 24'h80001;
+            22:      polynomial = 24'h200001;
+            23:      polynomial = 24'h40001;
+            default: polynomial = 24'hc20001;
         endcase
     endfunction
 
-    localparam [WIDTH-1:0] TAPS  = polynomial(WIDTH);
-    localparam [WIDTH-1:0] START = 1;
+    localparam [23:0]      ALL_TAPS = polynomial(WIDTH);
+    localparam [WIDTH-1:0] TAPS     = ALL_TAPS[WIDTH-1:0];
+    localparam [WIDTH-1:0] START    = 1;
 
     function [WIDTH-1:0] advance;
         input [WIDTH-1:0] state;
@@ -82,7 +83,7 @@ module cycle_timer #(
             power  = 2;
             result = START;
             for (i = 0; i < 31; i = i + 1) begin
-                if ((exponent >> i) & 1)
+                if (exponent[i])
                     result = times_modulo(result, power);
                 power = times_modulo(power, power);
             end
