@@ -120,6 +120,7 @@ ooc-rgmii: $(RGMII_BUILD)/report_inner.json $(RGMII_BUILD)/report_outer.json
 	for variant in inner outer; do \
 	    python3 flow/check_timing.py --report $(RGMII_BUILD)/report_$$variant.json \
 	        --routed $(RGMII_BUILD)/routed_$$variant.json \
+	        --log $(RGMII_BUILD)/nextpnr_$$variant.log \
 	        $(RGMII_CLOCKS) \
 	        --summary $(RGMII_BUILD)/timing_$$variant.txt || exit 1; \
 	done
