@@ -111,8 +111,10 @@ Place and route of the whole design, and therefore the crossing check, were
 not run on this netlist. No crossing was added or removed, and the capture
 cells keep their names.
 
-The project's checks were run on the final commit of these changes with the
-results listed below.
+The project's checks were run on commits 2a2267e to 3eaa01f, with the
+results listed below. The commits between them change only the widths of the
+cycle timer's polynomial constants and the ooc-rgmii target, and the
+comparisons with the old units were run again after the first.
 
 ==============================  ==============================================
 Check                           Result
