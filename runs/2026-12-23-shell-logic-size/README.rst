@@ -130,5 +130,6 @@ make synth pack                 packs, 78,797 COMB cells
 make ooc-rgmii                  passes on both variants
 fault table                     every row plants on its line, row 3 caught by
                                 check-constraints; the other rows were not run
-make test-top-short             see below
+make test-top-short             71 passed, 0 failed, 1 listed miss
+                                (counter_forwarding), at three jobs
 ==============================  ==============================================
