@@ -7,35 +7,44 @@ module secded_encode (
     output wire [7:0]  check
 );
 
-    assign check[0]       = data[0] ^ data[1] ^ data[2] ^ data[4] ^ data[5] ^ data[7] ^ data[10] ^ data[11] ^
-                           data[13] ^ data[16] ^ data[20] ^ data[21] ^ data[23] ^ data[26] ^ data[30] ^ data[35] ^
-                           data[36] ^ data[38] ^ data[41] ^ data[45] ^ data[50] ^ data[56] ^ data[57] ^ data[58] ^
-                           data[59] ^ data[60] ^ data[62] ^ data[63];
-    assign check[1]       = data[0] ^ data[1] ^ data[3] ^ data[4] ^ data[6] ^ data[8] ^ data[10] ^ data[12] ^
-                           data[14] ^ data[17] ^ data[20] ^ data[22] ^ data[24] ^ data[27] ^ data[31] ^ data[35] ^
-                           data[37] ^ data[39] ^ data[42] ^ data[46] ^ data[51] ^ data[56] ^ data[57] ^ data[58] ^
-                           data[59] ^ data[61] ^ data[62] ^ data[63];
-    assign check[2]       = data[0] ^ data[2] ^ data[3] ^ data[5] ^ data[6] ^ data[9] ^ data[11] ^ data[12] ^
-                           data[15] ^ data[18] ^ data[21] ^ data[22] ^ data[25] ^ data[28] ^ data[32] ^ data[36] ^
-                           data[37] ^ data[40] ^ data[43] ^ data[47] ^ data[52] ^ data[56] ^ data[57] ^ data[58] ^
-                           data[60] ^ data[61] ^ data[62] ^ data[63];
-    assign check[3]       = data[1] ^ data[2] ^ data[3] ^ data[7] ^ data[8] ^ data[9] ^ data[13] ^ data[14] ^
-                           data[15] ^ data[19] ^ data[23] ^ data[24] ^ data[25] ^ data[29] ^ data[33] ^ data[38] ^
-                           data[39] ^ data[40] ^ data[44] ^ data[48] ^ data[53] ^ data[56] ^ data[57] ^ data[59] ^
-                           data[60] ^ data[61] ^ data[62];
-    assign check[4]       = data[4] ^ data[5] ^ data[6] ^ data[7] ^ data[8] ^ data[9] ^ data[16] ^ data[17] ^
-                           data[18] ^ data[19] ^ data[26] ^ data[27] ^ data[28] ^ data[29] ^ data[34] ^ data[41] ^
-                           data[42] ^ data[43] ^ data[44] ^ data[49] ^ data[54] ^ data[56] ^ data[58] ^ data[59] ^
-                           data[60] ^ data[61] ^ data[63];
-    assign check[5]       = data[10] ^ data[11] ^ data[12] ^ data[13] ^ data[14] ^ data[15] ^ data[16] ^ data[17] ^
-                           data[18] ^ data[19] ^ data[30] ^ data[31] ^ data[32] ^ data[33] ^ data[34] ^ data[45] ^
-                           data[46] ^ data[47] ^ data[48] ^ data[49] ^ data[55] ^ data[57] ^ data[58] ^ data[59] ^
-                           data[60] ^ data[61];
+    // Shared groups
+    wire [16:0] group;
+
+    assign group[0]  = data[0] ^ data[56] ^ data[57] ^ data[58];
+    assign group[1]  = data[19] ^ data[59] ^ data[60] ^ data[61];
+    assign group[2]  = data[1] ^ data[4] ^ data[10] ^ data[20];
+    assign group[3]  = data[35] ^ data[59] ^ data[62] ^ data[63];
+    assign group[4]  = data[2] ^ data[5] ^ data[11] ^ data[21];
+    assign group[5]  = data[36] ^ data[60] ^ group[0] ^ group[4];
+    assign group[6]  = data[7] ^ data[13] ^ data[23] ^ data[38];
+    assign group[7]  = data[3] ^ data[6] ^ data[12] ^ data[22];
+    assign group[8]  = data[8] ^ data[14] ^ data[24] ^ data[39];
+    assign group[9]  = data[37] ^ data[42] ^ data[46] ^ data[51];
+    assign group[10] = data[9] ^ data[15] ^ data[25] ^ data[40];
+    assign group[11] = data[18] ^ data[28] ^ data[43] ^ data[63];
+    assign group[12] = data[29] ^ data[44] ^ data[56] ^ group[1];
+    assign group[13] = data[16] ^ data[17] ^ data[34] ^ data[49];
+    assign group[14] = data[30] ^ data[31] ^ data[32] ^ data[33];
+    assign group[15] = data[45] ^ data[47] ^ data[48] ^ data[55];
+    assign group[16] = data[50] ^ data[52] ^ data[53] ^ data[54];
+
+    // Check bits
+    assign check[0]       = data[16] ^ data[26] ^ data[30] ^ data[41] ^ data[45] ^ data[50] ^ group[2] ^ group[3] ^
+                           group[5] ^ group[6];
+    assign check[1]       = data[17] ^ data[27] ^ data[31] ^ data[61] ^ group[0] ^ group[2] ^ group[3] ^ group[7] ^
+                           group[8] ^ group[9];
+    assign check[2]       = data[32] ^ data[37] ^ data[47] ^ data[52] ^ data[61] ^ data[62] ^ group[5] ^ group[7] ^
+                           group[10] ^ group[11];
+    assign check[3]       = data[1] ^ data[2] ^ data[3] ^ data[33] ^ data[48] ^ data[53] ^ data[57] ^ data[62] ^
+                           group[6] ^ group[8] ^ group[10] ^ group[12];
+    assign check[4]       = data[4] ^ data[5] ^ data[6] ^ data[7] ^ data[8] ^ data[9] ^ data[26] ^ data[27] ^
+                           data[41] ^ data[42] ^ data[54] ^ data[58] ^ group[11] ^ group[12] ^ group[13];
+    assign check[5]       = data[10] ^ data[11] ^ data[12] ^ data[13] ^ data[14] ^ data[15] ^ data[18] ^ data[46] ^
+                           data[57] ^ data[58] ^ group[1] ^ group[13] ^ group[14] ^ group[15];
     assign check[6]       = data[20] ^ data[21] ^ data[22] ^ data[23] ^ data[24] ^ data[25] ^ data[26] ^ data[27] ^
-                           data[28] ^ data[29] ^ data[30] ^ data[31] ^ data[32] ^ data[33] ^ data[34] ^ data[50] ^
-                           data[51] ^ data[52] ^ data[53] ^ data[54] ^ data[55] ^ data[62] ^ data[63];
-    assign check[7]       = data[35] ^ data[36] ^ data[37] ^ data[38] ^ data[39] ^ data[40] ^ data[41] ^ data[42] ^
-                           data[43] ^ data[44] ^ data[45] ^ data[46] ^ data[47] ^ data[48] ^ data[49] ^ data[50] ^
-                           data[51] ^ data[52] ^ data[53] ^ data[54] ^ data[55];
+                           data[28] ^ data[29] ^ data[34] ^ data[51] ^ data[55] ^ data[62] ^ data[63] ^ group[14] ^
+                           group[16];
+    assign check[7]       = data[35] ^ data[36] ^ data[38] ^ data[39] ^ data[40] ^ data[41] ^ data[43] ^ data[44] ^
+                           data[49] ^ group[9] ^ group[15] ^ group[16];
 
 endmodule

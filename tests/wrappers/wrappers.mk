@@ -15,7 +15,7 @@ test-wrappers: test-wrappers-planted
 # live read address must fail the comparison of the two builds.
 test-wrappers-planted:
 	mkdir -p $(WRAPPERS_BUILD)/planted
-	sed '/assign check\[0\]/s/ ^ data\[1\]//' rtl/common/secded_encode.v > $(WRAPPERS_BUILD)/planted/secded_encode.v
+	sed '/assign check\[0\]/s/ ^ data\[26\]//' rtl/common/secded_encode.v > $(WRAPPERS_BUILD)/planted/secded_encode.v
 	! cmp -s rtl/common/secded_encode.v $(WRAPPERS_BUILD)/planted/secded_encode.v
 	sed 's/{PADDED{read_row_hot\[select_row\]}}/{PADDED{read_row_hot_next[select_row]}}/' rtl/fpga/sram_macro_1r1w.v > $(WRAPPERS_BUILD)/planted/sram_macro_1r1w.v
 	! cmp -s rtl/fpga/sram_macro_1r1w.v $(WRAPPERS_BUILD)/planted/sram_macro_1r1w.v
