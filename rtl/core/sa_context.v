@@ -279,6 +279,10 @@ module sa_context (
     wire        sequence_end  = (old_value[63:32] == 32'hFFFFFFFF);
     wire        stopping      = (compute_op == OP_NEXT_SEQ) && !old_value[BIT_STOPPED] && sequence_end;
 
+    // A next-sequence operation is given an operand of one in its high word
+    // at the grant, so that it shares the high-word adder of OP_ADD
+    wire [31:0] high_sum      = old_value[63:32] + compute_operand[63:32];
+
     reg  [63:0] new_value;
 
     always @(*) begin
@@ -297,7 +301,7 @@ module sa_context (
                         new_value = merged;
                 end
                 OP_ADD: begin
-                    new_value[63:32] = old_value[63:32] + compute_operand[63:32];
+                    new_value[63:32] = high_sum;
                     new_value[31:0]  = old_value[31:0]  + compute_operand[31:0];
                 end
                 OP_NEXT_SEQ: begin
@@ -306,7 +310,7 @@ module sa_context (
                         if (sequence_end)
                             new_value[BIT_STOPPED] = 1'b1;
                         else
-                            new_value[63:32] = old_value[63:32] + 32'd1;
+                            new_value[63:32] = high_sum;
                     end
                 end
                 default: new_value = old_value;
@@ -344,7 +348,7 @@ module sa_context (
                     read_port     <= grant_index;
                     read_op       <= grant_op;
                     read_address  <= {grant_sa, grant_word};
-                    read_operand  <= grant_data;
+                    read_operand  <= (grant_op == OP_NEXT_SEQ) ? 64'h00000001_00000000 : grant_data;
                     read_mask     <= grant_mask;
                     if (|grant)
                         above_mask <= above_grant;
