@@ -335,11 +335,11 @@ work.
        unit bench stopped on such a read once the store took that shape.
      - serious
      - The 2048 x 9 shape is used only for the slot and payload memories,
-       which never read a buffer while it is written. The SA context keeps
-       512 x 36 blocks (section 8.7), and the FPGA wrapper stops the
-       simulation on the case.
-     - make test-wrappers with the encap shape, make test-core-units and
-       tb_top:write_enabled_sa_refused pass.
+       which never read a buffer while it is written. The SA context and
+       drop counter memories take 1024 x 18 blocks, one word to a row
+       (section 8.7), and the FPGA wrapper stops the simulation on the case.
+     - make test-wrappers with the encap and shared-row shapes, make
+       test-core-units and tb_top:write_enabled_sa_refused pass.
    * - 6
      - The four classifiers gather beside the inner receive pins, and that
        area holds 68 % of router2's overuse in 4 % of the device.

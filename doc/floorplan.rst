@@ -85,10 +85,10 @@ Row   Tunnel  Groups                                                       Block
 46    0       receive 0 to 3 (2 each), classifier (5), encap (18), decap   51
               (16), receive 4 to 7 (1 each)
 70    2       classifier (5), encap (18), SA context (8), decap (16),      51
-              drop counters block column 0 (4)
+              drop counters block columns 0 and 1 (4)
 82    3       host bridge (2), transmit 2, 3, classifier (5), encap (18),  50
-              event counters (1), decap (16), drop counters block column
-              1 (4), transmit 6, 7
+              event counters (1), decap (16), drop counters block columns
+              2 and 3 (4), transmit 6, 7
 ====  ======  ===========================================================  ======
 
 The transmit FIFO of each port is written by the lane at 50 MHz and read by
@@ -211,12 +211,13 @@ Row   Tunnel  Port FIFOs   Tied   Sites left     After plan
 The SA context (8), the event counters (1) and the drop counters (8) share
 the 24 sites left. The SA context takes row 70 and the event counters stay
 in row 82, which leaves 5 and 6 sites there and no row with 8. The drop
-counter memory (2,048 x 72, four block rows by two block columns) is
-therefore split by block column, column 0 at the outer-port end of row 70
-and column 1 at the same end of row 82, inside the transmit FIFOs of ports
-6 and 7. Each bit's row select then still sees the four blocks of its
-column side by side, and only the SECDED decode, whose result is
-registered, joins the two halves across the 12 tile rows between them.
+counter memory (2,048 x 72 in 1024x18 blocks, two block rows by four block
+columns) is therefore split by block column, columns 0 and 1 (bits 35:0) at
+the outer-port end of row 70 and columns 2 and 3 (bits 71:36) at the same
+end of row 82, inside the transmit FIFOs of ports 6 and 7. Each bit's row
+select then still sees the two blocks of its column side by side, and only
+the SECDED decode, whose result is registered, joins the two halves across
+the 12 tile rows between them.
 Moving a transmit FIFO of row 82 to row 70 would have left eight sites in
 row 82, but it would put up to 12 more rows into the tx_clk read path of the
 FIFO, and tx_clk keeps 0.25 ns on seed 3. The SA context is not split,

@@ -1642,10 +1642,11 @@ so the count is the same, and the decap slot memory needs a two-way row
 select instead of an eight-way one. A 2048 x 9 block keeps two words in one
 row of its array, so a read must never address the other word of a row that
 is written in the same cycle. The slot and payload memories meet this because
-a slot or buffer is never read while it is written. The SA context can read
-and write neighbouring words in consecutive operations, so its memory keeps
-the 512 x 36 shape. The FPGA wrapper stops the simulation when the rule is
-broken.
+a slot or buffer is never read while it is written. The SA context and the
+drop counters can read and write neighbouring words in the same cycle, so
+their memories are built of 1024 x 18 blocks, which keep one word in a row,
+as two rows of 1,024 words with a two-way row select. The FPGA wrapper stops
+the simulation when the rule is broken.
 
 The command and answer FIFOs of the host bridge are inferred by yosys into
 2048 x 9 blocks. Where yosys cannot show that a read never meets a write to
@@ -1685,14 +1686,15 @@ in the floorplan.
 8.8 ECC logic
 -------------
 
-One SECDED encoder and decoder pair costs about 245 LUTs. There is one pair
-per memory, ten in all (four encap lanes, four decap lanes, the SA context
-and the drop counters), which is 10 x 245 = 2,450 LUTs of the 3,000-LUT
-estimate for the wrapper set. The clock gates and the divider take most of
-the remaining 550 in the ASIC build and almost none in the FPGA build, where
-they are enables.
+One SECDED encoder and decoder pair costs about 240 LUTs (55 for the
+encoder and 185 for the decoder, synthesized alone), because the check bits
+share four-bit XOR groups of the data. There is one pair per memory, ten in
+all (four encap lanes, four decap lanes, the SA context and the drop
+counters), which is 10 x 240 = 2,400 LUTs of the 3,000-LUT estimate for the
+wrapper set. The clock gates and the divider take most of the remaining 600
+in the ASIC build and almost none in the FPGA build, where they are enables.
 A pair per 2 KB buffer, 72 encap and 64 decap buffers, would have cost
-about 136 x 245 = 33,320 LUTs.
+about 136 x 240 = 32,640 LUTs.
 
 8.9 Pins
 --------

@@ -133,11 +133,13 @@ if mode != "networks":
         if count is not None and len(groups[name]) != count:
             raise RuntimeError(f"floorplan: {name} ({prefix}) has {len(groups[name])} blocks, expected {count}")
 
+    # Two block rows by four 18-bit block columns, split into bits 35:0 and 71:36
     for cell_name, cell in groups.pop("drops"):
-        half = 0 if "block_column[0]" in cell_name else 1 if "block_column[1]" in cell_name else None
-        if half is None:
-            raise RuntimeError(f"floorplan: drop counter block {cell_name} is in neither block column")
-        groups[DROP_HALVES[half]].append((cell_name, cell))
+        start = cell_name.find("block_column[")
+        column = int(cell_name[start + len("block_column["):].split("]")[0]) if start >= 0 else None
+        if column not in (0, 1, 2, 3):
+            raise RuntimeError(f"floorplan: drop counter block {cell_name} is in none of the four block columns")
+        groups[DROP_HALVES[column // 2]].append((cell_name, cell))
     for name in DROP_HALVES:
         if len(groups[name]) != 4:
             raise RuntimeError(f"floorplan: {name} has {len(groups[name])} blocks, expected 4")

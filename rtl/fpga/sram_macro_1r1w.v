@@ -24,14 +24,20 @@ module sram_macro_1r1w #(
     // Whole 2,048-word rows use 2048x9 blocks and the rest 512x36 blocks.
     // For widths that are a multiple of 36 both shapes hold 18 Kbit of data
     // per block, so the block count is unchanged, and a 4,096-word memory
-    // needs a two-way row select instead of an eight-way one.
+    // needs a two-way row select instead of an eight-way one. A memory with
+    // shared rows cannot take 2048x9 blocks, which keep two words in one row
+    // of their array, so whole 1,024-word rows of it use 1024x18 blocks, one
+    // word to a row, and halve its row select in the same way.
 
     localparam NARROW      = (WIDTH % 36 == 0) && (DEPTH >= 2048) && !SHARED_ROWS;
+    localparam MIDDLE      = !NARROW && (WIDTH % 18 == 0) && (DEPTH % 1024 == 0);
     localparam DEEP_ROWS   = NARROW ? DEPTH / 2048 : 0;
     localparam DEEP_WORDS  = DEEP_ROWS * 2048;
-    localparam WIDE_ROWS   = (DEPTH - DEEP_WORDS + 511) / 512;
-    localparam ROWS        = DEEP_ROWS + WIDE_ROWS;
+    localparam MIDDLE_ROWS = MIDDLE ? DEPTH / 1024 : 0;
+    localparam WIDE_ROWS   = MIDDLE ? 0 : (DEPTH - DEEP_WORDS + 511) / 512;
+    localparam ROWS        = DEEP_ROWS + MIDDLE_ROWS + WIDE_ROWS;
     localparam NARROW_COLUMNS = WIDTH / 9;
+    localparam MIDDLE_COLUMNS = WIDTH / 18;
     localparam COLUMNS     = (WIDTH + 35) / 36;
     localparam PADDED      = COLUMNS * 36;
     localparam HIGH_BITS   = (ADDRESS_WIDTH > 9) ? ADDRESS_WIDTH - 9 : 1;
@@ -75,6 +81,9 @@ module sram_macro_1r1w #(
             if (row < DEEP_ROWS) begin : deep_select
                 assign write_row_hot[row]     = (write_unit >> 2) == row;
                 assign read_row_hot_next[row] = (read_unit >> 2) == row;
+            end else if (MIDDLE) begin : middle_select
+                assign write_row_hot[row]     = (write_unit >> 1) == row;
+                assign read_row_hot_next[row] = (read_unit >> 1) == row;
             end else begin : wide_select
                 localparam integer UNIT_INDEX = DEEP_ROWS * 3 + row;
                 localparam [HIGH_BITS-1:0] UNIT = UNIT_INDEX[HIGH_BITS-1:0];
@@ -159,6 +168,82 @@ module sram_macro_1r1w #(
                 end
 
                 if (PADDED > WIDTH) begin : deep_padding
+                    assign row_data[row*PADDED + WIDTH +: PADDED - WIDTH] = {(PADDED - WIDTH){1'b0}};
+                end
+            end else if (MIDDLE) begin : middle
+                for (column = 0; column < MIDDLE_COLUMNS; column = column + 1) begin : block_column
+                    wire [17:0] block_in = padded_data[column*18 +: 18];
+                    wire [17:0] block_out;
+                    // Port A only writes
+                    /* verilator lint_off UNUSEDSIGNAL */
+                    wire [17:0] write_side;
+                    /* verilator lint_on UNUSEDSIGNAL */
+
+                    DP16KD #(
+                        .DATA_WIDTH_A        (18),
+                        .DATA_WIDTH_B        (18),
+                        .REGMODE_A           ("NOREG"),
+                        .REGMODE_B           ("NOREG"),
+                        .RESETMODE           ("SYNC"),
+                        .ASYNC_RESET_RELEASE ("SYNC"),
+                        .CSDECODE_A          ("0b000"),
+                        .CSDECODE_B          ("0b000"),
+                        .WRITEMODE_A         ("NORMAL"),
+                        .WRITEMODE_B         ("NORMAL"),
+                        .GSR                 ("DISABLED")
+                    ) block (
+                        .CLKA  (clk),
+                        .CEA   (row_write),
+                        .OCEA  (1'b1),
+                        .WEA   (1'b1),
+                        .RSTA  (1'b0),
+                        .CSA2  (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+                        .ADA13 (write_padded[9]), .ADA12 (write_padded[8]), .ADA11 (write_padded[7]),
+                        .ADA10 (write_padded[6]), .ADA9  (write_padded[5]), .ADA8  (write_padded[4]),
+                        .ADA7  (write_padded[3]), .ADA6  (write_padded[2]), .ADA5  (write_padded[1]),
+                        .ADA4  (write_padded[0]),
+                        .ADA3  (1'b0), .ADA2 (1'b0), .ADA1 (1'b1), .ADA0 (1'b1),
+                        .DIA17 (block_in[17]), .DIA16 (block_in[16]), .DIA15 (block_in[15]),
+                        .DIA14 (block_in[14]), .DIA13 (block_in[13]), .DIA12 (block_in[12]),
+                        .DIA11 (block_in[11]), .DIA10 (block_in[10]), .DIA9  (block_in[9]),
+                        .DIA8  (block_in[8]),  .DIA7  (block_in[7]),  .DIA6  (block_in[6]),
+                        .DIA5  (block_in[5]),  .DIA4  (block_in[4]),  .DIA3  (block_in[3]),
+                        .DIA2  (block_in[2]),  .DIA1  (block_in[1]),  .DIA0  (block_in[0]),
+                        .DOA17 (write_side[17]), .DOA16 (write_side[16]), .DOA15 (write_side[15]),
+                        .DOA14 (write_side[14]), .DOA13 (write_side[13]), .DOA12 (write_side[12]),
+                        .DOA11 (write_side[11]), .DOA10 (write_side[10]), .DOA9  (write_side[9]),
+                        .DOA8  (write_side[8]),  .DOA7  (write_side[7]),  .DOA6  (write_side[6]),
+                        .DOA5  (write_side[5]),  .DOA4  (write_side[4]),  .DOA3  (write_side[3]),
+                        .DOA2  (write_side[2]),  .DOA1  (write_side[1]),  .DOA0  (write_side[0]),
+                        .CLKB  (clk),
+                        .CEB   (row_read),
+                        .OCEB  (1'b1),
+                        .WEB   (1'b0),
+                        .RSTB  (1'b0),
+                        .CSB2  (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+                        .ADB13 (read_padded[9]), .ADB12 (read_padded[8]), .ADB11 (read_padded[7]),
+                        .ADB10 (read_padded[6]), .ADB9  (read_padded[5]), .ADB8  (read_padded[4]),
+                        .ADB7  (read_padded[3]), .ADB6  (read_padded[2]), .ADB5  (read_padded[1]),
+                        .ADB4  (read_padded[0]),
+                        .ADB3  (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+                        .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0),
+                        .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+                        .DIB11 (1'b0), .DIB10 (1'b0), .DIB9  (1'b0),
+                        .DIB8  (1'b0), .DIB7  (1'b0), .DIB6  (1'b0),
+                        .DIB5  (1'b0), .DIB4  (1'b0), .DIB3  (1'b0),
+                        .DIB2  (1'b0), .DIB1  (1'b0), .DIB0  (1'b0),
+                        .DOB17 (block_out[17]), .DOB16 (block_out[16]), .DOB15 (block_out[15]),
+                        .DOB14 (block_out[14]), .DOB13 (block_out[13]), .DOB12 (block_out[12]),
+                        .DOB11 (block_out[11]), .DOB10 (block_out[10]), .DOB9  (block_out[9]),
+                        .DOB8  (block_out[8]),  .DOB7  (block_out[7]),  .DOB6  (block_out[6]),
+                        .DOB5  (block_out[5]),  .DOB4  (block_out[4]),  .DOB3  (block_out[3]),
+                        .DOB2  (block_out[2]),  .DOB1  (block_out[1]),  .DOB0  (block_out[0])
+                    );
+
+                    assign row_data[row*PADDED + column*18 +: 18] = block_out;
+                end
+
+                if (PADDED > WIDTH) begin : middle_padding
                     assign row_data[row*PADDED + WIDTH +: PADDED - WIDTH] = {(PADDED - WIDTH){1'b0}};
                 end
             end else begin : wide

@@ -5,6 +5,7 @@
 
 # Usage: run_wrappers.sh OUTPUT_DIR [ENCODER_FILE [FPGA_MACRO_FILE]]
 # The optional files replace the repository copies, for planted-fault runs.
+# WRAPPER_SHAPE=shared runs a 2,048-word memory with shared rows instead.
 
 set -u
 
@@ -17,6 +18,12 @@ for tool in iverilog vvp timeout python3; do
     command -v $tool >/dev/null 2>&1 || { echo "wrappers: $tool not found"; exit 1; }
 done
 
+case ${WRAPPER_SHAPE:-default} in
+    default) shape="" ;;
+    shared)  shape="-Ptb_wrappers.DEPTH=2048 -Ptb_wrappers.ADDRESS_WIDTH=11 -Ptb_wrappers.SHARED_ROWS=1" ;;
+    *)       echo "wrappers: unknown shape $WRAPPER_SHAPE"; exit 1 ;;
+esac
+
 mkdir -p "$output" || exit 1
 status=0
 
@@ -28,7 +35,7 @@ for build in asic fpga; do
         sources="$fpga_macro $root/rtl/fpga/clock_gate.v $root/rtl/fpga/clock_divider.v $root/sim/ecp5/DP16KD.v"
     fi
 
-    iverilog -g2005 -DSRAM_ECC_INJECT -s tb_wrappers -o "$output/$build.vvp" \
+    iverilog -g2005 -DSRAM_ECC_INJECT $shape -s tb_wrappers -o "$output/$build.vvp" \
         "$root/tests/wrappers/tb_wrappers.v" "$encoder" "$root/rtl/common/secded_decode.v" \
         "$root/rtl/common/sram_1r1w_ecc.v" $sources || { echo "wrappers: $build does not compile"; exit 1; }
 

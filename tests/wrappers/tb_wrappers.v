@@ -6,9 +6,11 @@
 
 module tb_wrappers;
 
-    // Two 2048x9 rows and one 512x36 row in the FPGA build
-    localparam DEPTH         = 4608;
-    localparam ADDRESS_WIDTH = 13;
+    // Two 2048x9 rows and one 512x36 row in the FPGA build, or two 1024x18
+    // rows with shared rows at a depth of 2,048
+    parameter  DEPTH         = 4608;
+    parameter  ADDRESS_WIDTH = 13;
+    parameter  SHARED_ROWS   = 0;
     localparam CYCLES        = 20000;
     localparam INJECTIONS    = 400;
 
@@ -36,7 +38,8 @@ module tb_wrappers;
 
     sram_1r1w_ecc #(
         .DEPTH         (DEPTH),
-        .ADDRESS_WIDTH (ADDRESS_WIDTH)
+        .ADDRESS_WIDTH (ADDRESS_WIDTH),
+        .SHARED_ROWS   (SHARED_ROWS)
     ) memory (
         .clk                (clk),
         .write_enable       (write_enable),
@@ -208,10 +211,17 @@ module tb_wrappers;
             memory.inject_mask = 72'd0;
 `endif
 
-            // The FPGA blocks hold two words a row, so a write never shares
-            // the row of the read
-            if (read_enable && write_enable && (read_address >> 1) == (write_address >> 1))
+            // The 2048x9 blocks hold two words a row, so a write never shares
+            // the row of the read there. With shared rows only the word
+            // itself is kept apart, and the neighbour is written half the time.
+            if (SHARED_ROWS) begin
+                if (read_enable && write_enable && read_address == write_address)
+                    write_address = (write_address + 1) % DEPTH;
+                else if (read_enable && write_enable && ($random(seed) & 1))
+                    write_address = read_address ^ 1;
+            end else if (read_enable && write_enable && (read_address >> 1) == (write_address >> 1)) begin
                 write_address = (write_address + 2) % DEPTH;
+            end
 
             if (read_enable) begin
                 expect_valid = 1'b1;
