@@ -2047,7 +2047,9 @@ model unit tests                 hand-worked cases through the reference model, 
 protocol model check             the Murphi models outside CI (make model), and their counterexamples
                                  as case files in tests/cases/model_check/
 wrapper comparison               the same traffic through the ASIC and FPGA SRAM wrappers, compared
-                                 cycle for cycle, single and double bit errors (make test-wrappers)
+                                 cycle for cycle, single and double bit errors, in the encap lane's
+                                 shape and in a shared-row shape of 2,048 words whose reads meet
+                                 writes of the next word (make test-wrappers)
 synthesis report                 LUTs and block RAMs per unit against section 8.7 (make synth)
 out-of-context decap lane        drain-loop path at 66.7 MHz (make ooc UNIT=decap_lane)
 slot memory errors               data-bit and check-bit flips in every decap slot word, checked
