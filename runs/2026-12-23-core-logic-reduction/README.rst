@@ -68,6 +68,21 @@ block RAMs                    201       201           201
 flip-flops after packing      39,946    --            39,942
 ============================  ========  ============  ========
 
+The per-unit report of ``make units`` (hierarchical, a DPR16X4 counted as two
+LUTs) changes as listed below. The classifier, register file and event
+counters are unchanged.
+
+==================  ========  ========
+Unit, LUTs each     1793f6e   after
+==================  ========  ========
+sa_context          3,122     2,877
+drop_counters       1,345     1,146
+sram_1r1w_ecc       465       367
+encap_lane          3,875     3,827
+decap_lane          7,075     7,027
+shoal_top           77,365    76,537
+==================  ========  ========
+
 The packing log of the last column shows::
 
     Info:         TRELLIS_COMB:   79566/  83640    95%
@@ -77,7 +92,6 @@ The packing log of the last column shows::
 
 Place and route was not run, so the timing of the decap drain loop through
 the new decoder was not measured. The decoder's longest LUT path in yosys
-``ltp`` is 8 cells before and after. ``make units`` was not rerun on the
-final commit. Moving a classifier FIFO into two block RAMs was examined and
+``ltp`` is 8 cells before and after. Moving a classifier FIFO into two block RAMs was examined and
 not made: the block-RAM rows of tunnels 0 and 2 keep one site each, and the
 cycle-exact head of the FIFO needs a 69-bit bypass beside the block.
