@@ -87,7 +87,20 @@ The packing log of the last column shows::
 
     Info:         TRELLIS_COMB:   79566/  83640    95%
 
-4 Not done
+4 Tests
+=======
+
+make lint, make test-core-units (SA context, classifier, drain and drop
+counter benches on both builds, planted faults caught, the listed
+clear_above_pointer miss), make test-wrappers (both shapes and three
+planted faults caught), make test-decap-ecc and make test-subsystem-short
+(40 of 40) pass. The planted-fault rows 1 and 3 to 7 were each caught by
+their checks, and row 2 was not run. The 72 cases of make test-top-short
+were run in three parts on the same bench build (two jobs, then one job for
+cases 52 to 72 and for 52 to 55), and every case passes except the listed
+tb_top:counter_forwarding miss.
+
+5 Not done
 ==========
 
 Place and route was not run, so the timing of the decap drain loop through
