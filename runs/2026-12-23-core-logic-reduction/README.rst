@@ -97,7 +97,7 @@ planted faults caught), make test-decap-ecc and make test-subsystem-short
 (40 of 40) pass. The planted-fault rows 1 and 3 to 7 were each caught by
 their checks, and row 2 was not run. The 72 cases of make test-top-short
 were run in three parts on the same bench build (two jobs, then one job for
-cases 52 to 72 and for 52 to 55), and every case passes except the listed
+cases 56 to 72 and for 52 to 55), and every case passes except the listed
 tb_top:counter_forwarding miss.
 
 5 Not done
