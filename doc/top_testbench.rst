@@ -369,7 +369,8 @@ about 40 s to each case. The drop-reason counter and counter trigger cases of
 the short set are listed in the run files' README (section 6.1).
 
 The short cases are listed below. Cases named after a directory take it from
-the subsystem cases, and the others are generated with the options shown in
+the subsystem cases, or from tests/cases/top when it holds a directory of
+that name, and the others are generated with the options shown in
 ``run_top.py``.
 
 =================================  =============================================

@@ -7,6 +7,8 @@ ETHERTYPE_IPV6 = 0x86DD
 ESP_HEADER_OFFSET = 34
 DATA_OFFSET = 46
 TRAILER = bytes([0x01, 0x02, 0x02, 0x90])
+SMALLEST_PAYLOAD = 512
+LARGEST_PAYLOAD = 2048
 MINIMUM_FRAME = 60
 
 
@@ -88,23 +90,26 @@ def header_well_formed(fields):
     return True
 
 
+def payload_size_valid(size):
+    return SMALLEST_PAYLOAD <= size <= LARGEST_PAYLOAD and size % 8 == 0
+
+
 def outer_data(frame):
     """Data blocks of a good outer frame, or None when the length or the
     trailer is inconsistent."""
     fields = parse_outer_header(frame)
-    if fields is None or len(frame) < DATA_OFFSET + 2:
+    if fields is None or len(frame) < DATA_OFFSET + len(TRAILER):
         return None
     if fields.total_length != len(frame) - 14:
         return None
-    if frame[-1] != 0x90:
+
+    # The lane takes P from the IPv4 total length and has no other size, so
+    # a P outside the SA sizes is malformed even with a good trailer
+    if not payload_size_valid(fields.total_length - 32):
         return None
-    pad_length = frame[-2]
-    end = len(frame) - 2 - pad_length
-    if end < DATA_OFFSET:
+    if frame[-len(TRAILER):] != TRAILER:
         return None
-    if frame[end:len(frame) - 2] != bytes(range(1, pad_length + 1)):
-        return None
-    return bytes(frame[DATA_OFFSET:end])
+    return bytes(frame[DATA_OFFSET:len(frame) - len(TRAILER)])
 
 
 # ---------------------------------------------------------------------------

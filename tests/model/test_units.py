@@ -411,6 +411,26 @@ def test_spi_mismatch_and_malformed():
     assert lane.receive(outer(0x00000101, 1)).status == 0x10
 
 
+def test_payload_size_outside_the_sa_sizes_is_malformed():
+    # Ten data bytes with a good trailer give P = 14, as the old outer probe
+    # of the top-level bench sent them
+    lane = DecapLane(0, {1: DecapSA(1, 0x00000101)})
+    for size in (10, 500, 1022, 2045, 2052):
+        outcome = lane.receive(outer(0x00000101, 1, size))
+        assert (outcome.status, outcome.sa, outcome.known) == (0x16, 1, True)
+    assert lane.statistics(1).malformed == 5
+    assert lane.receive(outer(0x00000101, 1, 2044)).status == 0x10
+    assert lane.receive(outer(0x00000101, 2, 508)).status == 0x10
+
+
+def test_trailer_must_carry_two_padding_bytes():
+    lane = DecapLane(0, {1: DecapSA(1, 0x00000101)})
+    frame = bytearray(outer(0x00000101, 1, 508))
+    frame[-8:] = bytes([1, 2, 3, 4, 5, 6, 6, 0x90])
+    assert lane.receive(bytes(frame)).status == 0x16
+    assert lane.receive(outer(0x00000101, 1, 508)).status == 0x10
+
+
 def test_decap_rekey_starts_a_new_window_and_keeps_the_frames():
     lane = DecapLane(0, {1: DecapSA(1, 0x00000101, window=4)})
     packet = frames.ipv4_packet(1, 2, bytes(488))

@@ -574,6 +574,41 @@ def outer_probe(options, output, tunnels, decap_entries, rekeys):
 
 
 # ---------------------------------------------------------------------------
+# Outer payload sizes
+# ---------------------------------------------------------------------------
+
+# Data bytes of each payload, with None for a P = 512 frame whose trailer
+# carries six padding bytes. A malformed payload takes the sequence number of
+# the good one after it, because it never moves the window.
+OUTER_SIZES = (2044, 10, 2044, 500, 1022, 2044, None, 2043, 2044)
+SIX_PAD_TRAILER = bytes([1, 2, 3, 4, 5, 6, 6, 0x90])
+
+
+def outer_sizes(options, output, tunnels, decap_entries):
+    """Frames for port t+4 in place of its channel: full-size payloads with
+    malformed ones between them whose IPv4 total length gives a P outside
+    the SA sizes or whose trailer is not the fixed one. Returns the cycle at
+    which the last one ends."""
+    tunnel = options.outer_sizes
+    entry = next(entry for entry in decap_entries if entry["tunnel"] == tunnel)
+    settings = tunnels[tunnel]
+    sequence = entry["head"]
+    lines = []
+    for size in OUTER_SIZES:
+        frame = bytearray(frames.outer_frame(
+            settings["outer_source_mac"], settings["outer_next_hop"], 0, 0,
+            entry["spi"], sequence, 0, bytes(508 if size is None else size)))
+        if size is None:
+            frame[-len(SIX_PAD_TRAILER):] = SIX_PAD_TRAILER
+        elif frames.payload_size_valid(size + 4):
+            sequence += 1
+        lines.append("%d %s" % (PROBE_GAP_BYTES, frame.hex()))
+    (output / ("outer%d.txt" % tunnel)).write_text("\n".join(lines) + "\n")
+    return int(sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                   for line in lines) * BYTE_TIME_CYCLES)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -663,6 +698,10 @@ def main():
                         help="port t+4 receives outer%%d.txt of good, "
                         "non-ESP, cut and stale-SPI frames in place of its "
                         "channel")
+    parser.add_argument("--outer-sizes", type=int, default=None,
+                        help="port t+4 receives outer%%d.txt of full-size "
+                        "payloads and payloads of sizes that no SA takes, in "
+                        "place of its channel")
     parser.add_argument("--expect-drops", type=expected_drops, default=None,
                         help="every nonzero drop counter, as SA:REASON:VALUE "
                         "joined by commas, or none")
@@ -746,6 +785,11 @@ def main():
     if options.outer_probe is not None:
         duration = max(duration, outer_probe(
             options, output, tunnels, decap_entries, rekeys))
+    if options.outer_sizes is not None:
+        if options.outer_probe == options.outer_sizes:
+            parser.error("--outer-sizes and --outer-probe feed the same file")
+        duration = max(duration, outer_sizes(options, output, tunnels,
+                                             decap_entries))
     clocks = []
     for port in range(PORTS):
         line_rate = port < 4 and options.load >= 100 or \

@@ -15,6 +15,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = ROOT / "tests" / "top" / "gen_stimulus.py"
 CHECKER = ROOT / "tests" / "top" / "check_run.py"
 DIRECTORY_CASES = ROOT / "tests" / "cases" / "subsystem"
+TOP_CASES = ROOT / "tests" / "cases" / "top"
 
 LINE_RATE_BYTES_PER_PS = 1.0 / 8000.0
 WIRE_OVERHEAD = 4 + 8 + 12
@@ -28,8 +29,9 @@ TRACE_MINIMUM = "--seed 60 --frames %d --load 100 --minimum 64 --maximum 64 --sa
     "--rules 8 --outer-minimum %d"
 
 # Each case gives its stimulus (generator options, or dir:<name> for a
-# directory of tests/cases/subsystem), simulator plusargs, and the check that
-# must fail when the case plants a fault (None when the run must pass).
+# directory of tests/cases/top or else tests/cases/subsystem), simulator
+# plusargs, and the check that must fail when the case plants a fault (None
+# when the run must pass).
 SHORT = [
     # The longest cases first, so that the pool does not end on them
     ("inner_pause_headroom", "gen:inner_pause_headroom", "+honour_pause", None),
@@ -159,6 +161,7 @@ DROPS = [
     ("drop_length_above_bound", "--seed 40 --frames 20 --load 50 " + ONE_PAYLOAD_PACKETS
      + " --channel-actions pass*4;poke:48:05dd --channel-tunnels 0 --expect-drops 128:28:1",
      "", None),
+    ("drop_outer_payload_sizes", "dir:drop_outer_payload_sizes", "", None),
     ("drop_length_against_offset", "--seed 41 --frames 20 --load 50 " + ONE_PAYLOAD_PACKETS
      + " --channel-actions pass*4;poke:48:0258 --channel-tunnels 0 "
      "--expect-drops 128:27:1", "", None),
@@ -250,7 +253,9 @@ def write_stimulus(options, work):
         drop_cases.build(options[5:], directory)
         return directory
     if options.startswith("dir:"):
-        source = DIRECTORY_CASES / options[4:]
+        source = TOP_CASES / options[4:]
+        if not source.is_dir():
+            source = DIRECTORY_CASES / options[4:]
         if not source.is_dir():
             raise RuntimeError("case directory %s is missing" % source)
         shutil.copytree(source, directory)
