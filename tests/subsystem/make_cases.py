@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import collections
 import json
 import pathlib
 import shutil
@@ -399,13 +400,43 @@ def scratch(value, time):
             read_command(SCRATCH, word_answer(value), time)]
 
 
+# Errored inner frames of the gate case, in the second and third bursts, and
+# the encap reasons that its counter trigger selects (0, 1 and 3)
+GATE_BAD_FRAMES = "18,23,28,35,40,45"
+GATE_TRIGGER_MASK = 0x0000000B
+
+
+def gate_trigger(arguments):
+    """Stop trigger on the encap SA of tunnel 0 that the most errored frames
+    classify to, at its last one, so the trigger fires late in the third
+    burst and the trace before it is checked in full."""
+    import check_run
+    from iptfs_model.setup import RunSetup
+    probe = Case("gate_toggle_traffic", arguments)
+    classifier = RunSetup(probe.config).classifier(0)
+    counts = collections.Counter()
+    with tempfile.TemporaryDirectory() as folder:
+        path = pathlib.Path(folder) / "inner0.txt"
+        path.write_text(probe.files["inner0.txt"])
+        for frame, errored, abort in check_run.parse_inner(path):
+            result = classifier.classify(frame, errored, abort)
+            if errored and result.known:
+                counts[result.sa] += 1
+    sa, count = max(sorted(counts.items()), key=lambda item: item[1])
+    if count < 2:
+        raise SystemExit("gate_toggle_traffic: SA %d takes %d errored frames, "
+                         "the trigger needs a threshold above 1" % (sa, count))
+    return "stop:%d:0x%x:%d" % (sa, GATE_TRIGGER_MASK, count)
+
+
 def gate_toggle_traffic():
     # Three bursts with two quiet spans between them. CLOCK_GATE_ENABLE is
     # rewritten in traffic and in the quiet spans, where every gate closes
     # and the next burst, a host SA read and a link change meet closed gates.
-    case = Case("gate_toggle_traffic",
-                "--seed 41 --frames 48 --load 40 --idle-cycles 1500 "
-                "--gap-cycles 10000")
+    arguments = ("--seed 41 --frames 48 --load 40 --idle-cycles 1500 "
+                 "--gap-cycles 10000 --bad-frames " + GATE_BAD_FRAMES)
+    case = Case("gate_toggle_traffic", arguments + " --counter-trigger "
+                + gate_trigger(arguments))
     (first, second), end = align_breaks(case, [16, 32], 12000)
     encap = case.config["encap_sas"][0]
     lines = []

@@ -567,6 +567,49 @@ def planted_coverage(build, results, binaries):
     return None
 
 
+TRIGGER_CASE = "gate_toggle_traffic"
+THRESHOLD_ADDRESS = 0x8070
+
+
+def planted_trigger(build, binaries, timeout):
+    """The second build run on the clock gate case with its counter trigger
+    threshold raised by one must differ from the first build's run, so the
+    comparison sees the trigger's result. The planted run never stops its
+    trace, where the clean run stops at the matching record."""
+    work = build / TRIGGER_CASE
+    reference = work / ("%s.hash" % binaries[0].parent.name)
+    if not reference.is_file():
+        return "not run, because %s has no hash of the first build" % TRIGGER_CASE
+    stimulus = work / "stimulus_planted_trigger"
+    if stimulus.exists():
+        shutil.rmtree(stimulus)
+    shutil.copytree(CASES / TRIGGER_CASE, stimulus)
+    prefix = "A1 %02X %02X " % (THRESHOLD_ADDRESS >> 8, THRESHOLD_ADDRESS & 0xFF)
+    lines = (stimulus / "host.txt").read_text().splitlines()
+    changed = 0
+    for number, line in enumerate(lines):
+        if line.startswith(prefix):
+            words = line.split()
+            value = int("".join(words[3:7]), 16) + 1
+            words[3:7] = ["%02X" % byte for byte in value.to_bytes(4, "big")]
+            lines[number] = " ".join(words)
+            changed += 1
+    if changed != 1:
+        return "%d threshold writes in host.txt, one expected" % changed
+    (stimulus / "host.txt").write_text("\n".join(lines) + "\n")
+    hash_file = work / "planted_trigger.hash"
+    problem = simulate(binaries[1], stimulus, work / "capture_planted_trigger",
+                       timeout, hash_file, sweep=True)
+    if problem:
+        return "planted run: %s" % problem
+    difference, both = first_difference(reference, hash_file)
+    if difference is None:
+        return "threshold raised by one, and the outputs stayed equal"
+    print("info planted_trigger: outputs differ first in cycle %d%s" % (
+        difference, "" if both else ", where one run ended"))
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run subsystem cases.")
     parser.add_argument("set", choices=sorted(SETS))
@@ -585,6 +628,10 @@ def main():
     parser.add_argument("--planted-coverage", action="store_true",
                         help="also check that the gate and phase checks "
                         "fail on smoke")
+    parser.add_argument("--planted-trigger", action="store_true",
+                        help="also check that the comparison of the clock "
+                        "gate case fails with the second build's counter "
+                        "trigger threshold raised by one")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="added to every simulation command, for "
                         "example +decap_ecc_pattern=1")
@@ -648,6 +695,21 @@ def main():
             passed += 1
             print("PASS planted_coverage: smoke fails the gate and phase "
                   "checks")
+    if options.planted_trigger:
+        if not options.compare and len(options.binary) < 2:
+            problem = "not run, because no second build was given"
+        elif results.get(TRIGGER_CASE, "not run") is not None:
+            problem = "not run, because %s failed or was left out" % TRIGGER_CASE
+        else:
+            second = options.compare or options.binary[1]
+            problem = planted_trigger(options.build, [options.binary[0], second],
+                                      options.timeout)
+        if problem:
+            failed += 1
+            print("FAIL planted_trigger: %s" % problem)
+        else:
+            passed += 1
+            print("PASS planted_trigger: raised threshold caught by the comparison")
     if listed:
         print("%d listed misses (tests/known_misses.txt)" % listed)
     print("%d passed, %d failed" % (passed, failed))

@@ -71,11 +71,13 @@ $(SUBSYS_BUILD)/planted_latch/tb_subsystem: $(SUBSYS_BENCH) $(SUBSYS_SOURCES) $(
 .PHONY: test-subsystem-short test-subsystem-long test-wrapper-builds test-counter-rows
 
 # The clock gate cases also run on the FPGA build and are compared with the
-# ASIC build cycle for cycle
+# ASIC build cycle for cycle, and the comparison must catch a counter trigger
+# threshold raised by one on the FPGA run
 test-subsystem-short: $(SUBSYS_BUILD)/asic/tb_subsystem $(SUBSYS_BUILD)/fpga/tb_subsystem $(SUBSYS_CASES) \
                       test-counter-rows
 	$(SUBSYS_RUN) short $(SUBSYS_BUILD)/asic/tb_subsystem --build $(SUBSYS_BUILD)/short \
-	    --compare $(SUBSYS_BUILD)/fpga/tb_subsystem --planted-capture --planted-coverage
+	    --compare $(SUBSYS_BUILD)/fpga/tb_subsystem --planted-capture --planted-coverage \
+	    --planted-trigger
 
 # With two counter entries in a row, as a 2048x9 block holds them, this case
 # reads entry 45 while entry 44 is written, which the bench's row check must stop

@@ -503,7 +503,8 @@ def check_trigger(module, run, stimulus, capture, results):
     """A run with the counter trigger armed. A stop trigger keeps every
     record up to the stop record, so the run is checked against the model
     up to it. A stop trigger that never matches leaves the whole trace,
-    and returns True so that every check of a plain run follows. A start
+    and returns True so that every check of a plain run follows, except on
+    the subsystem bench, where it fails. A start
     trigger keeps the records from the start record on, which the model
     checks of the units cannot replay."""
     setting = run.config["counter_trigger"]
@@ -511,6 +512,12 @@ def check_trigger(module, run, stimulus, capture, results):
     problems = []
     if setting["use"] == "stop":
         index = first_crossing(setting, values)
+        if index is None and not module.TOP_BENCH:
+            # The subsystem bench reads no counter back, so only a stop
+            # seen in the trace can be checked
+            results.report("counter trigger", [
+                "no stored record matched in %d records" % len(values)])
+            return False
         if index is None:
             counters, missing = read_counters(run)
             problems += missing
@@ -569,7 +576,8 @@ def check_trigger(module, run, stimulus, capture, results):
                 else:
                     print("info trigger: start record %s" % describe(values[0]))
     results.report("counter trigger", problems)
-    check_counters(run, capture, ModelFigures(), results)
+    if module.TOP_BENCH:
+        check_counters(run, capture, ModelFigures(), results)
     return False
 
 
