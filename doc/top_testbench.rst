@@ -534,6 +534,39 @@ every record that RECORDS_WRITTEN counts, with RECORDS_LOST and MERGE_LOST
 at 0, one frame record for every frame sent, and every record as the model
 gives it.
 
+3.2 Errored frames in SA context word 7
+---------------------------------------
+
+Every run compares the counter words of each decap SA that was not rekeyed
+with the drop counters that keep the same count (check drop counters words
+of the run files' README, section 4.3). The errored half of word 7 (bits
+31:0) is compared with reason 21 as a whole. The specification counts in
+that half every frame record with status 0x15 and SA known, which is
+exactly the counting record of reason 21 (sections 3.4 and 11.3 of the
+specification), so no subset of reason 21 has to be taken. The record of a
+frame that ends with error before its SPI has been matched carries no SA
+known and counts in neither.
+
+The decap lane counts an errored frame in word 7 only when its header test
+passed or found a replay or sequence number 0. An errored frame that has
+matched its SA but carries AGGFRAG sub-type 1, or belongs to a disabled SA,
+is traced with status 0x15 and SA known and counts at reason 21, while word
+7 does not count it. No case sent such a frame until drop_errored_subtype,
+which sends one on SA 160 among full-size payloads, together with a
+malformed frame of sub-type 1 and an errored frame whose header passed. The
+case is listed in tests/known_misses.txt, because its run fails in the two
+checks below.
+
+=====================  ==================================================
+Check                  Failure
+=====================  ==================================================
+counters               sa160.w7.low = 1, model 2
+drop counters words    sa160.w7.low = 1, drop counters 21 give 2
+=====================  ==================================================
+
+The errored frame of a disabled SA is not sent by any case, because every
+SA is enabled at its setup and the words of a rekeyed SA are not compared.
+
 4 Limits
 ========
 

@@ -608,6 +608,34 @@ def outer_sizes(options, output, tunnels, decap_entries):
                    for line in lines) * BYTE_TIME_CYCLES)
 
 
+# Errored and malformed payloads of one SA as (sequence offset, AGGFRAG
+# sub-type, flags). The errored frame with a bad sub-type has passed the SPI
+# test, so its record is SA known and counts in the errored half of word 7.
+OUTER_ERRORED = ((0, 0, ""), (1, 1, "E"), (1, 0, ""), (2, 1, ""),
+                 (2, 0, "E"), (2, 0, ""), (3, 0, ""))
+
+
+def outer_errored(options, output, tunnels, decap_entries):
+    """Frames for port t+4 in place of its channel: full-size payloads, one
+    errored frame and one malformed frame with AGGFRAG sub-type 1, and one
+    errored frame whose header passed. Returns the cycle at which the last
+    one ends."""
+    tunnel = options.outer_errored
+    entry = next(entry for entry in decap_entries if entry["tunnel"] == tunnel)
+    settings = tunnels[tunnel]
+    lines = []
+    for offset, subtype, flags in OUTER_ERRORED:
+        frame = bytearray(frames.outer_frame(
+            settings["outer_source_mac"], settings["outer_next_hop"], 0, 0,
+            entry["spi"], entry["head"] + offset, 0, bytes(2044)))
+        frame[frames.DATA_OFFSET - 4] = subtype
+        lines.append(" ".join(["%d" % PROBE_GAP_BYTES, frame.hex()]
+                              + flags.split()))
+    (output / ("outer%d.txt" % tunnel)).write_text("\n".join(lines) + "\n")
+    return int(sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                   for line in lines) * BYTE_TIME_CYCLES)
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -702,6 +730,10 @@ def main():
                         help="port t+4 receives outer%%d.txt of full-size "
                         "payloads and payloads of sizes that no SA takes, in "
                         "place of its channel")
+    parser.add_argument("--outer-errored", type=int, default=None,
+                        help="port t+4 receives outer%%d.txt of full-size "
+                        "payloads with errored and bad sub-type frames "
+                        "among them, in place of its channel")
     parser.add_argument("--expect-drops", type=expected_drops, default=None,
                         help="every nonzero drop counter, as SA:REASON:VALUE "
                         "joined by commas, or none")
@@ -790,6 +822,11 @@ def main():
             parser.error("--outer-sizes and --outer-probe feed the same file")
         duration = max(duration, outer_sizes(options, output, tunnels,
                                              decap_entries))
+    if options.outer_errored is not None:
+        if options.outer_errored in (options.outer_probe, options.outer_sizes):
+            parser.error("--outer-errored shares its file with another option")
+        duration = max(duration, outer_errored(options, output, tunnels,
+                                               decap_entries))
     clocks = []
     for port in range(PORTS):
         line_rate = port < 4 and options.load >= 100 or \

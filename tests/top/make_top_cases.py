@@ -25,7 +25,17 @@ def drop_outer_payload_sizes():
     return case.write("payload sizes that no SA takes", OUTPUT, GENERATOR)
 
 
-CASES = [drop_outer_payload_sizes]
+def drop_errored_subtype():
+    # Port 5 takes full-size payloads of SA 160 with an errored frame of
+    # sub-type 1, a good frame of sub-type 1 and an errored good frame
+    case = make_cases.Case("drop_errored_subtype",
+                           "--seed 46 --frames 20 --load 40 --sas 1 "
+                           "--outer-errored 1 --expect-drops 160:21:2,160:22:1")
+    return case.write("errored and malformed frames of one SA", OUTPUT,
+                      GENERATOR)
+
+
+CASES = [drop_outer_payload_sizes, drop_errored_subtype]
 
 
 def main():

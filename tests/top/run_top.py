@@ -162,6 +162,7 @@ DROPS = [
      + " --channel-actions pass*4;poke:48:05dd --channel-tunnels 0 --expect-drops 128:28:1",
      "", None),
     ("drop_outer_payload_sizes", "dir:drop_outer_payload_sizes", "", None),
+    ("drop_errored_subtype", "dir:drop_errored_subtype", "", None),
     ("drop_length_against_offset", "--seed 41 --frames 20 --load 50 " + ONE_PAYLOAD_PACKETS
      + " --channel-actions pass*4;poke:48:0258 --channel-tunnels 0 "
      "--expect-drops 128:27:1", "", None),
