@@ -28,11 +28,12 @@ tb_rgmii_sink.v        PHY transmit capture of one port and its frame check
 tb_usb_host.v          bridge chip model, host command stream, trace readout
                        and register read-back
 tb_text.vh             line reading, parsing and the FCS function
-tb_reset_watch.v       PLL loss events, frames held for the first cycle
-                       after a release, PAUSE obeyed by the PHY models, the
+tb_reset_watch.v       PLL loss events, frames and host commands held for
+                       a release, PAUSE obeyed by the PHY models, the
                        reset log, the reset assertions, the waits after a
-                       release, the PAUSE levels and the event counter
-                       forwarding count (bound into tb_top)
+                       release, the counter reads after a release, the
+                       PAUSE levels and the event counter forwarding count
+                       (bound into tb_top)
 reset_cases.py         stimulus of the reset, PLL, PAUSE, link-loss and
                        host protocol cases
 readback_list.py       every counter of the register map, added to the
@@ -206,6 +207,12 @@ after it. The log records the held frame, and the check requires its record.
 A held outer frame waits in the channel queue, so its hold starts earlier to
 make sure that a frame is waiting.
 
+A host command can be held in the same way (``first host`` and ``first
+host_assert`` of clocks.txt). The watch then keeps the host's next timed
+command until the named domain's reset has asserted, or until it has also
+been released, and the host sends it at once after that. Section 2.11
+gives the use.
+
 With ``+honour_pause`` each PHY model obeys the PAUSE frames that its port
 sends. It finishes the frame on the wire, starts no frame until the quanta
 have run out, and ends the wait at once on a zero quanta. The wait is polled
@@ -321,6 +328,50 @@ refresh interval exceeded              all four above                         fi
 =====================================  =====================================  =========================================
 
 The other messages of the model were never printed. Each stays an error.
+
+2.11 Counter reads after a release
+----------------------------------
+
+Each reset case reads a drop counter over the bridge as soon after the
+release as the pins allow, and host.txt gives the answer that the interface
+document (section 5) requires. The counter is reason 0 of encap SA 0, which
+counts frame 2 of inner port 0, sent with a bad FCS before the reset
+(SA 255 slot 0 in drop_counters_core_release). A reset that clears the core
+domain must answer 0, and every other reset must answer the count of 1.
+
+The watch numbers the releases of every domain in traffic and logs, for
+each, the core cycles from the release to the first drop counter read on
+the register bus. A request already held at the release counts from its
+first cycle. Check counter reads requires a read after every release of
+the domains that the case names, within the bound given below. How early a
+read can come depends on where the register path waits, as the table
+shows.
+
+=========================  ==========  =========================================  ======  =====  ========
+Case                       Domain      Read                                       Answer  Bound  Measured
+=========================  ==========  =========================================  ======  =====  ========
+core_reset_mid_traffic,    core        sent once the core reset has asserted,     0       4      3
+drop_counters_core_release             held by the host bridge until the release
+main_pll_unlock,           core        sent once the core reset has asserted,     0       4      3
+main_pll_receive_reset                 taken by the usb side, held in the host
+                                       bridge
+board_reset_mid_traffic    core        sent once the core reset has asserted,     0       20     11
+                                       waits in the chip for the usb release
+usb_reset_first_cycle      usb         waits in the chip for the release          1       20     12
+bridge_pll_unlock          usb         waits in the chip for the release          1       20     12
+sdram_reset_mid_traffic    sdram       sent when the host sees the release        1       20     12
+counter_read_each_release  tx, rx0 to  sent when the host sees the release        1       20     12 to 13
+                           rx7
+=========================  ==========  =========================================  ======  =====  ========
+
+The bounds are core cycles. A held request crosses the core synchronizer in
+3 cycles, and a 3-byte read passes the chip and the usb side of the host
+bridge in 11 to 13. No register access waits for the tx, sdram or rx
+domains, so the host sends the read when it sees the release, and the read
+reaches the register file 12 to 13 cycles later. The measured figures are
+those of the runs at the commit that added the reads. The check was shown
+to fail by tests/model/test_check_run.py, on a read one cycle beyond its
+bound, on a release without a read and on a domain without a release.
 
 3 Runs
 ======
@@ -457,6 +508,10 @@ tb_top:usb_reset_mid_command      usb soft reset, then a read sent as soon as
 tb_top:usb_reset_first_cycle      usb soft reset, then a read sent 60 cycles
                                   later, which waits in the chip for the
                                   release
+tb_top:counter_read_each_release  tx and rx 4, 0, 5, 1, 6, 2, 7 and 3 soft
+                                  resets in turn, each next frame of the port
+                                  held for its release, and a drop counter
+                                  read after every release (section 2.11)
 tb_top:pause_obeyed               PAUSE of 200 quanta from the PHY of inner
                                   port 2 in traffic
 tb_top:inner_pause_headroom       16 SAs of each tunnel in turn with 64-byte
@@ -576,8 +631,10 @@ ring across a usb reset, so an answer cut by one is not exercised. The
 occupancy gauges are read inside the design, so the netlist build has no
 occupancy check. A mid-frame clock stop depends on the seed, and only the
 log shows whether a frame was cut. A first-cycle access is forced only for
-a receive frame and, through the bridge chip, for a host command. PAUSE
-frames are never looped through the channel.
+a receive frame and, through the bridge chip, for a host command. A drop
+counter read after a tx, sdram or rx release reaches the register file 12
+to 13 cycles after it, because the register path does not wait for those
+domains (section 2.11). PAUSE frames are never looped through the channel.
 
 The PAUSE cases fill the receive FIFO to 156 words at most, because the PHY
 models react at once and send 64-byte frames, so the 896 words of headroom

@@ -367,3 +367,24 @@ def test_gap_watch_needs_a_gap_after_the_timer():
     watch = check_run.GapWatch(Timer())
     watch.update(lane, 500)
     assert watch.late(100000) is None
+
+
+def counter_read_results(tmp_path, lines, bounds):
+    sys.path.insert(0, str(ROOT / "tests" / "top"))
+    import check_run
+    import reset_epochs
+    (tmp_path / "assertions.txt").write_text("\n".join(lines) + "\n")
+    results = check_run.Results()
+    reset_epochs.check_counter_reads(dict(counter_reads=bounds), tmp_path, results)
+    return results
+
+
+def test_counter_read_after_each_release(tmp_path):
+    lines = ["counter_release 1 1", "counter_read 1 1 12 c000",
+             "counter_release 5 1", "counter_read 5 1 20 c000",
+             "counter_release 0 1", "counter_read 0 1 3 ffc0"]
+    assert counter_read_results(tmp_path, lines, {"tx": 20, "rx1": 20,
+                                                  "core": 4}).failed == 0
+    assert counter_read_results(tmp_path, lines, {"rx1": 19}).failed == 1
+    assert counter_read_results(tmp_path, lines[:3], {"rx1": 20}).failed == 1
+    assert counter_read_results(tmp_path, lines, {"usb": 20}).failed == 1

@@ -299,7 +299,7 @@ class Run:
                 # Checked up to the reset here, and past it by reset_epochs
                 for port in range(PORTS):
                     windows[port].append((time, 1 << 40))
-            elif kind in ("pll", "first"):
+            elif kind in ("pll", "first", "host_hold"):
                 pass
             else:
                 raise FileError("event %s is not supported by the checker"

@@ -15,16 +15,18 @@ LAST_SA = 255
 
 
 def counters_after_core_release(directory):
-    """Every counter of SA 255 is read by commands queued behind the core
-    reset write, so the first is answered in the first cycles after the
-    release and must read 0. SA 255 is the decap SA of tunnel 3 and counts
+    """Every counter of SA 255 is read by commands sent once the core reset
+    has asserted, so the first reaches the register file in the first
+    cycles after the release and must read 0. SA 255 is the decap SA of tunnel 3 and counts
     duplicates before the reset and again from its setup on."""
     stimulus = reset_cases.Stimulus(
         directory, "--seed 44 --frames 70 --load 60 --sas 1 --rules 2 --last-decap-sa "
         "--channel-actions pass;pass;dup --channel-period 3")
     time = int(stimulus.duration() * 0.4)
     stimulus.soft_reset(time, "core")
-    for slot in range(drop_checks.SLOTS):
+    stimulus.counter_read(time, "core", 0, reset_cases.HELD_CYCLES, hold="assert",
+                          sa=LAST_SA, slot=0)
+    for slot in range(1, drop_checks.SLOTS):
         stimulus.read_expect(time, drop_checks.drop_address(LAST_SA, slot), 0)
     stimulus.core_epoch("core", time)
     stimulus.config["first_read_sa"] = LAST_SA

@@ -13,6 +13,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = ROOT / "tests" / "top" / "gen_stimulus.py"
 sys.path.insert(0, str(ROOT / "tests" / "top"))
 
+import drop_checks  # noqa: E402
 import gen_stimulus  # noqa: E402
 
 BYTE_CYCLES = gen_stimulus.BYTE_TIME_CYCLES
@@ -36,6 +37,21 @@ OUTER_RELEASE_FRAMES = 24
 OUTER_RELEASE_RESET = 5570
 
 RESET_BITS = {"core": 1 << 0, "tx": 1 << 1, "sdram": 1 << 2, "usb": 1 << 3}
+
+# Drop counter read after a release: reason 0 of encap SA 0, which counts
+# frame 2 of inner port 0, sent with a bad FCS
+BAD_FRAME = " --bad-frames 2"
+COUNTER_SA = 0
+COUNTER_SLOT = 0
+
+# Core cycles from a release to the read's register request: a request held
+# in the host bridge across the release, a command waiting in the bridge
+# chip, and a command that the host sends when it sees the release. A held
+# request crosses the core synchronizer in 3 cycles, and the 3-byte read
+# through the chip and the usb side took 11 to 13.
+HELD_CYCLES = 4
+CHIP_CYCLES = 20
+HOST_CYCLES = 20
 
 
 def port_register(port, offset):
@@ -180,6 +196,22 @@ class Stimulus:
         self.clock_event(time, "first %s %d" % (domain, port),
                          dict(kind="first", port=port, domain=domain))
 
+    def counter_read(self, time, domain, value, bound, hold=None, sa=COUNTER_SA,
+                     slot=COUNTER_SLOT):
+        """A drop counter read that reaches the register file within bound
+        core cycles of the domain's next release. With hold "release" the
+        host sends it when it sees the release, since no register access
+        waits for the tx, sdram or rx domains. With hold "assert" it sends
+        it once the reset has asserted, so the host bridge holds it."""
+        if hold:
+            bit = RESET_BITS[domain].bit_length() - 1 if domain in RESET_BITS \
+                else 4 + int(domain[2:])
+            word = "host" if hold == "release" else "host_assert"
+            self.clock_event(time, "first %s %d" % (word, bit),
+                             dict(kind="host_hold", domain=domain, hold=hold))
+        self.read_expect(time, drop_checks.drop_address(sa, slot), value)
+        self.config.setdefault("counter_reads", {})[domain] = bound
+
     def expect_register(self, name, address, value):
         self.readback.append("%s %04x" % (name, address))
         self.config["expect_registers"][name] = value
@@ -250,9 +282,10 @@ def rx_reset_mid_frame(directory):
 
 
 def core_reset_mid_traffic(directory):
-    stimulus = Stimulus(directory, "--seed 42 --frames 70 " + BASE)
+    stimulus = Stimulus(directory, "--seed 42 --frames 70 " + BASE + BAD_FRAME)
     time = int(stimulus.duration() * 0.4)
     stimulus.soft_reset(time, "core")
+    stimulus.counter_read(time, "core", 0, HELD_CYCLES, hold="assert")
     stimulus.core_epoch("core", time)
     stimulus.write()
 
@@ -267,16 +300,25 @@ def core_reset_first_cycle(directory):
 
 
 def board_reset_mid_traffic(directory):
-    stimulus = Stimulus(directory, "--seed 43 --frames 70 " + BASE)
+    stimulus = Stimulus(directory, "--seed 43 --frames 70 " + BASE + BAD_FRAME)
     time = int(stimulus.duration() * 0.4)
     stimulus.clock_event(time, "reset pin 50", dict(kind="board_reset", length=50))
+
+    # Sent once the reset has asserted, so it waits in the chip for the usb
+    # release and in the host bridge for the core release
+    stimulus.counter_read(time, "core", 0, CHIP_CYCLES, hold="assert")
     stimulus.core_epoch("board", time)
     stimulus.write()
 
 
 def main_pll_unlock(directory, receive_reset=False):
-    stimulus = Stimulus(directory, "--seed 44 --frames 70 " + BASE)
+    stimulus = Stimulus(directory, "--seed 44 --frames 70 " + BASE + BAD_FRAME)
     time = int(stimulus.duration() * 0.4)
+
+    # Sent once the core reset has asserted, so the usb side takes it during
+    # the loss and holds it until the core release. The hold is armed ahead
+    # of the loss, which the watch carries out for 400 ns before its next event.
+    stimulus.counter_read(time, "core", 0, HELD_CYCLES, hold="assert")
     stimulus.clock_event(time, "pll main 400", dict(kind="pll", pll="main", length=400))
     stimulus.core_epoch("main_pll", time)
     stimulus.config["require_receive_reset"] = receive_reset
@@ -288,11 +330,12 @@ def main_pll_receive_reset(directory):
 
 
 def bridge_pll_unlock(directory):
-    stimulus = Stimulus(directory, "--seed 45 --frames 50 " + BASE)
+    stimulus = Stimulus(directory, "--seed 45 --frames 50 " + BASE + BAD_FRAME)
     time = int(stimulus.duration() * 0.4)
     stimulus.clock_event(time, "pll bridge 400", dict(kind="pll", pll="bridge", length=400))
 
     # Sent during the loss, so it waits in the chip until the release
+    stimulus.counter_read(time + 10, "usb", 1, CHIP_CYCLES)
     stimulus.command(time + 10, gen_stimulus.read(gen_stimulus.ID, gen_stimulus.ID_VALUE))
     stimulus.kept_values(time + 10)
     stimulus.write()
@@ -303,9 +346,10 @@ def sdram_reset_mid_traffic(directory):
     SCRATCH in place of the reset, with the same bus timing, so that its run
     gives the records that the ring loses and the lanes' streams that the
     reset must leave alone."""
-    stimulus = Stimulus(directory, "--seed 46 --frames 60 " + BASE)
+    stimulus = Stimulus(directory, "--seed 46 --frames 60 " + BASE + BAD_FRAME)
     time = int(stimulus.duration() * 0.4)
     stimulus.soft_reset(time, "sdram")
+    stimulus.counter_read(time, "sdram", 1, HOST_CYCLES, hold="release")
     stimulus.write()
     write_twin(stimulus, time)
 
@@ -314,8 +358,13 @@ def write_twin(stimulus, time):
     twin = stimulus.directory / "twin"
     twin.mkdir()
     for name in ["inner%d.txt" % port for port in range(4)] + \
-            ["channel%d.txt" % tunnel for tunnel in range(4)] + ["clocks.txt", "readback.txt"]:
+            ["channel%d.txt" % tunnel for tunnel in range(4)] + ["readback.txt"]:
         (twin / name).write_text(stimulus.text(name))
+
+    # The twin has no sdram release for the host to wait for
+    clocks = [line for line in stimulus.text("clocks.txt").splitlines()
+              if " first host" not in line]
+    (twin / "clocks.txt").write_text("\n".join(clocks) + "\n")
     reset = "@%d %s" % (time, gen_stimulus.write(gen_stimulus.SOFT_RESET, RESET_BITS["sdram"]))
     scratch = "@%d %s" % (time, gen_stimulus.write(SCRATCH, 0x5DA5E7))
     lines = stimulus.text("host.txt").splitlines()
@@ -325,7 +374,9 @@ def write_twin(stimulus, time):
     (twin / "host.txt").write_text("\n".join(replaced) + "\n")
     config = json.loads(stimulus.text("config.json"))
     config["events"] = [event for event in config["events"]
-                        if not (event["kind"] == "soft_reset" and event["domain"] == "sdram")]
+                        if not (event["kind"] == "soft_reset" and event["domain"] == "sdram")
+                        and event["kind"] != "host_hold"]
+    config.pop("counter_reads", None)
     (twin / "config.json").write_text(json.dumps(config, indent=1) + "\n")
 
 
@@ -343,15 +394,39 @@ def usb_reset_mid_command(directory):
 
 
 def usb_reset_first_cycle(directory):
-    stimulus = Stimulus(directory, "--seed 49 --frames 50 " + BASE)
+    stimulus = Stimulus(directory, "--seed 49 --frames 50 " + BASE + BAD_FRAME)
     time = int(stimulus.duration() * 0.4)
     stimulus.command(time, gen_stimulus.write(SCRATCH, 0x5A5A1234))
     stimulus.soft_reset(time, "usb")
 
     # The reset asserts about 30 cycles after the write and lasts about 80,
-    # so this read waits in the chip for the first usb_clk cycle after it
+    # so these reads wait in the chip for the first usb_clk cycle after it
+    stimulus.counter_read(time + 60, "usb", 1, CHIP_CYCLES)
     stimulus.command(time + 60, gen_stimulus.read(SCRATCH, 0x5A5A1234))
     stimulus.kept_values(time + 60)
+    stimulus.write()
+
+
+def counter_read_each_release(directory):
+    """tx and every rx domain reset in turn, each followed by a drop counter
+    read that the host sends when it sees the release. Every next frame of a
+    port waits for the release of its rx domain, so that no inner frame is
+    cut and reason 0 of SA 0 keeps its count of 1."""
+    stimulus = Stimulus(directory, "--seed 50 --frames 70 " + BASE + BAD_FRAME)
+    duration = stimulus.duration()
+    steps = ["tx"] + ["rx%d" % port for port in (4, 0, 5, 1, 6, 2, 7, 3)]
+    for step, domain in enumerate(steps):
+        target = duration * (0.15 + 0.7 * step / len(steps))
+        if domain == "tx":
+            time = int(target)
+        elif int(domain[2:]) < 4:
+            time = frame_boundary(stimulus, int(domain[2:]), target)
+            stimulus.hold_first(time, int(domain[2:]), "rx")
+        else:
+            time = int(target)
+            stimulus.hold_first(time - 3000, int(domain[2:]), "rx")
+        stimulus.soft_reset(time, domain)
+        stimulus.counter_read(time, domain, 1, HOST_CYCLES, hold="release")
     stimulus.write()
 
 
@@ -710,7 +785,7 @@ def host_protocol(directory):
 CASES = {builder.__name__: builder for builder in (
     rx_reset_mid_frame, core_reset_mid_traffic, core_reset_first_cycle, board_reset_mid_traffic, main_pll_unlock,
     main_pll_receive_reset, bridge_pll_unlock, sdram_reset_mid_traffic, usb_reset_mid_command,
-    usb_reset_first_cycle, pause_obeyed, inner_pause_headroom, inner_pause_headroom_fast, counter_forwarding,
+    usb_reset_first_cycle, counter_read_each_release, pause_obeyed, inner_pause_headroom, inner_pause_headroom_fast, counter_forwarding,
     core_reset_outer_overflow, core_reset_outer_pause,
     outer_rxc_loss_line_rate, outer_link_loss_line_rate, inner_rxc_loss_line_rate,
     inner_link_loss_line_rate, host_protocol)}

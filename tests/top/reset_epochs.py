@@ -787,6 +787,41 @@ def check_first_transfers(capture, results):
     results.report("first transfers", problems)
 
 
+COUNTER_DOMAINS = ["core", "tx", "sdram", "usb"] + ["rx%d" % port for port in range(8)]
+
+
+def check_counter_reads(config, capture, results):
+    """Every release in traffic of a domain that the case names is followed
+    by a drop counter read within the case's bound, in core cycles. The
+    answer itself is checked against host.txt."""
+    releases = {}
+    reads = {}
+    problems = []
+    for line in raw_lines(capture / "assertions.txt"):
+        words = line.split()
+        try:
+            if words[0] == "counter_release":
+                releases.setdefault(COUNTER_DOMAINS[int(words[1])], []).append(int(words[2]))
+            elif words[0] == "counter_read":
+                reads[(COUNTER_DOMAINS[int(words[1])], int(words[2]))] = int(words[3])
+        except (IndexError, ValueError):
+            problems.append("assertions.txt: %s not understood" % line)
+    for domain, bound in sorted(config["counter_reads"].items()):
+        if not releases.get(domain):
+            problems.append("no release of %s in traffic" % domain)
+        for number in releases.get(domain, []):
+            cycles = reads.get((domain, number))
+            if cycles is None:
+                problems.append("no counter read after release %d of %s" % (number, domain))
+            elif cycles > bound:
+                problems.append("counter read %d cycles after release %d of %s, at most %d"
+                                % (cycles, number, domain, bound))
+            else:
+                print("info counter read: %d cycles after release %d of %s"
+                      % (cycles, number, domain))
+    results.report("counter reads", problems)
+
+
 def check_counter_forwarding(capture, results):
     """The case must reach the event counters' forwarding of an update to
     the word being written."""
@@ -860,7 +895,7 @@ def check(module, stimulus, capture):
     except (OSError, ValueError):
         return module.check_plain(stimulus, capture)
     needs_log = bool(config.get("reset_plan")) or config.get("require_receive_reset") \
-        or config.get("pause_obeyed") or sdram_losses(config) \
+        or config.get("pause_obeyed") or sdram_losses(config) or config.get("counter_reads") \
         or any(event["kind"] in ("first", "pll", "board_reset") for event in config["events"])
     if not needs_log:
         results = module.Results()
@@ -925,6 +960,8 @@ def check(module, stimulus, capture):
         check_first_transfers(capture, results)
     if config.get("counter_forwarding"):
         check_counter_forwarding(capture, results)
+    if module.TOP_BENCH and config.get("counter_reads"):
+        check_counter_reads(config, capture, results)
     if config.get("rate_windows"):
         check_rates(config, capture, timeline, start, results)
     return results

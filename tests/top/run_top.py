@@ -97,6 +97,7 @@ SHORT = [
     ("sdram_reset_mid_traffic", "gen:sdram_reset_mid_traffic", "", None),
     ("usb_reset_mid_command", "gen:usb_reset_mid_command", "", None),
     ("usb_reset_first_cycle", "gen:usb_reset_first_cycle", "", None),
+    ("counter_read_each_release", "gen:counter_read_each_release", "", None),
     ("pause_obeyed", "gen:pause_obeyed", "", None),
     ("counter_forwarding", "gen:counter_forwarding", "", None),
     ("outer_rxc_loss_line_rate", "gen:outer_rxc_loss_line_rate", "", None),

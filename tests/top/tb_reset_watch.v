@@ -15,6 +15,8 @@ module tb_reset_watch;
     localparam EVENT_BRIDGE_PLL = 1;
     localparam EVENT_FIRST_RX   = 2;
     localparam EVENT_FIRST_CORE = 3;
+    localparam EVENT_FIRST_HOST = 4;
+    localparam EVENT_HOST_ASSERT = 5;
 
     reg [8*256-1:0] stimulus;
     reg [8*256-1:0] capture;
@@ -125,7 +127,10 @@ module tb_reset_watch;
                         text_token(kind);
                         text_number(value, ok);
                         event_cycle[event_count] = number;
-                        event_kind[event_count]  = kind == "core" ? EVENT_FIRST_CORE : EVENT_FIRST_RX;
+                        event_kind[event_count]  = kind == "core" ? EVENT_FIRST_CORE :
+                                                   kind == "host" ? EVENT_FIRST_HOST :
+                                                   kind == "host_assert" ? EVENT_HOST_ASSERT :
+                                                   EVENT_FIRST_RX;
                         event_value[event_count] = value;
                         event_count = event_count + 1;
                     end
@@ -154,6 +159,11 @@ module tb_reset_watch;
                 force tb_top.dut.clocks.usb_pll.CLKI = 1'b0;
                 #(event_value[event_index] * 1.0);
                 release tb_top.dut.clocks.usb_pll.CLKI;
+            end
+            EVENT_FIRST_HOST, EVENT_HOST_ASSERT: begin
+                host_domain  = event_value[event_index];
+                host_release = event_kind[event_index] == EVENT_FIRST_HOST;
+                host_hold    = 1'b1;
             end
             default: begin
                 hold_core[event_value[event_index]]  = event_kind[event_index] == EVENT_FIRST_CORE;
@@ -214,6 +224,81 @@ module tb_reset_watch;
                             hold_core[port] ? "core" : "rx", tb_top.core_cycle,
                             $realtime * 1000.0, length);
                 hold_armed[port] = 1'b0;
+            end
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Host command held for a release, and counter reads after each release
+    // -----------------------------------------------------------------------
+
+    // Domains in the bit order of SOFT_RESET: core, tx, sdram, usb, rx 0 to 7
+    localparam DOMAINS = 12;
+
+    wire [DOMAINS-1:0] domain_reset = {tb_top.dut.rx_reset, tb_top.dut.usb_reset,
+                                       tb_top.dut.sdram_reset, tb_top.dut.tx_reset,
+                                       tb_top.dut.core_reset};
+
+    integer host_domain;
+    reg     host_release;
+    reg     host_hold;
+
+    initial begin
+        host_domain  = 0;
+        host_release = 1'b0;
+        host_hold    = 1'b0;
+    end
+
+    // The host sends its next timed command once the domain's reset has
+    // asserted, or once it has also been released, because a register
+    // access never waits for the tx, sdram or rx domains
+    always @(posedge host_hold) begin
+        tb_top.host.hold_commands = 1'b1;
+        if (!domain_reset[host_domain])
+            @(posedge domain_reset[host_domain]);
+        if (host_release)
+            @(negedge domain_reset[host_domain]);
+        tb_top.host.hold_commands = 1'b0;
+        host_hold = 1'b0;
+    end
+
+    // Each release in traffic is numbered per domain, and the first read of
+    // a drop counter after it is logged with the core cycles since the
+    // release. A request held across the release counts from its first cycle.
+    wire counter_read = tb_top.dut.reg_request && !tb_top.dut.reg_write
+                        && tb_top.dut.reg_address[15:14] == 2'b11;
+
+    genvar domain;
+    generate
+        for (domain = 0; domain < DOMAINS; domain = domain + 1) begin : counter_after
+            reg     reset_seen;
+            reg     armed;
+            integer releases;
+            integer cycles;
+
+            initial begin
+                reset_seen = 1'b0;
+                armed      = 1'b0;
+                releases   = 0;
+                cycles     = 0;
+            end
+
+            always @(posedge tb_top.dut.core_clk) begin
+                if (reset_seen && !domain_reset[domain] && tb_top.traffic) begin
+                    releases = releases + 1;
+                    armed    = 1'b1;
+                    cycles   = 0;
+                    if (checks_file != 0)
+                        $fwrite(checks_file, "counter_release %0d %0d\n", domain, releases);
+                end
+                if (armed && counter_read) begin
+                    if (checks_file != 0)
+                        $fwrite(checks_file, "counter_read %0d %0d %0d %04x\n", domain, releases,
+                                cycles, tb_top.dut.reg_address);
+                    armed = 1'b0;
+                end
+                cycles     = cycles + 1;
+                reset_seen = domain_reset[domain];
             end
         end
     endgenerate

@@ -130,6 +130,11 @@ module tb_usb_host (
     reg [63:0] sent_cycle;
     integer    mismatches;
 
+    // Set by the reset watch while a command waits for a release
+    reg        hold_commands;
+
+    initial hold_commands = 1'b0;
+
     task fail;
         input [8*64-1:0] message;
         begin
@@ -557,6 +562,8 @@ module tb_usb_host (
             end
             while (timed && traffic_cycle < send_time)
                 poll_or_wait(send_time);
+            while (hold_commands)
+                @(posedge usb_clkout);
             for (index = 0; index < line_length; index = index + 1)
                 command[index] = line_command[index];
             command_length = line_length;
