@@ -574,6 +574,69 @@ def outer_probe(options, output, tunnels, decap_entries, rekeys):
 
 
 # ---------------------------------------------------------------------------
+# Outer payload sizes
+# ---------------------------------------------------------------------------
+
+# Data bytes of each payload, with None for a P = 512 frame whose trailer
+# carries six padding bytes. A malformed payload takes the sequence number of
+# the good one after it, because it never moves the window.
+OUTER_SIZES = (2044, 10, 2044, 500, 1022, 2044, None, 2043, 2044)
+SIX_PAD_TRAILER = bytes([1, 2, 3, 4, 5, 6, 6, 0x90])
+
+
+def outer_sizes(options, output, tunnels, decap_entries):
+    """Frames for port t+4 in place of its channel: full-size payloads with
+    malformed ones between them whose IPv4 total length gives a P outside
+    the SA sizes or whose trailer is not the fixed one. Returns the cycle at
+    which the last one ends."""
+    tunnel = options.outer_sizes
+    entry = next(entry for entry in decap_entries if entry["tunnel"] == tunnel)
+    settings = tunnels[tunnel]
+    sequence = entry["head"]
+    lines = []
+    for size in OUTER_SIZES:
+        frame = bytearray(frames.outer_frame(
+            settings["outer_source_mac"], settings["outer_next_hop"], 0, 0,
+            entry["spi"], sequence, 0, bytes(508 if size is None else size)))
+        if size is None:
+            frame[-len(SIX_PAD_TRAILER):] = SIX_PAD_TRAILER
+        elif frames.payload_size_valid(size + 4):
+            sequence += 1
+        lines.append("%d %s" % (PROBE_GAP_BYTES, frame.hex()))
+    (output / ("outer%d.txt" % tunnel)).write_text("\n".join(lines) + "\n")
+    return int(sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                   for line in lines) * BYTE_TIME_CYCLES)
+
+
+# Errored and malformed payloads of one SA as (sequence offset, AGGFRAG
+# sub-type, flags). The errored frame with a bad sub-type has passed the SPI
+# test, so its record is SA known and counts in the errored half of word 7.
+OUTER_ERRORED = ((0, 0, ""), (1, 1, "E"), (1, 0, ""), (2, 1, ""),
+                 (2, 0, "E"), (2, 0, ""), (3, 0, ""))
+
+
+def outer_errored(options, output, tunnels, decap_entries):
+    """Frames for port t+4 in place of its channel: full-size payloads, one
+    errored frame and one malformed frame with AGGFRAG sub-type 1, and one
+    errored frame whose header passed. Returns the cycle at which the last
+    one ends."""
+    tunnel = options.outer_errored
+    entry = next(entry for entry in decap_entries if entry["tunnel"] == tunnel)
+    settings = tunnels[tunnel]
+    lines = []
+    for offset, subtype, flags in OUTER_ERRORED:
+        frame = bytearray(frames.outer_frame(
+            settings["outer_source_mac"], settings["outer_next_hop"], 0, 0,
+            entry["spi"], entry["head"] + offset, 0, bytes(2044)))
+        frame[frames.DATA_OFFSET - 4] = subtype
+        lines.append(" ".join(["%d" % PROBE_GAP_BYTES, frame.hex()]
+                              + flags.split()))
+    (output / ("outer%d.txt" % tunnel)).write_text("\n".join(lines) + "\n")
+    return int(sum(int(line.split()[0]) + 8 + len(line.split()[1]) // 2 + 4
+                   for line in lines) * BYTE_TIME_CYCLES)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -663,6 +726,14 @@ def main():
                         help="port t+4 receives outer%%d.txt of good, "
                         "non-ESP, cut and stale-SPI frames in place of its "
                         "channel")
+    parser.add_argument("--outer-sizes", type=int, default=None,
+                        help="port t+4 receives outer%%d.txt of full-size "
+                        "payloads and payloads of sizes that no SA takes, in "
+                        "place of its channel")
+    parser.add_argument("--outer-errored", type=int, default=None,
+                        help="port t+4 receives outer%%d.txt of full-size "
+                        "payloads with errored and bad sub-type frames "
+                        "among them, in place of its channel")
     parser.add_argument("--expect-drops", type=expected_drops, default=None,
                         help="every nonzero drop counter, as SA:REASON:VALUE "
                         "joined by commas, or none")
@@ -746,6 +817,16 @@ def main():
     if options.outer_probe is not None:
         duration = max(duration, outer_probe(
             options, output, tunnels, decap_entries, rekeys))
+    if options.outer_sizes is not None:
+        if options.outer_probe == options.outer_sizes:
+            parser.error("--outer-sizes and --outer-probe feed the same file")
+        duration = max(duration, outer_sizes(options, output, tunnels,
+                                             decap_entries))
+    if options.outer_errored is not None:
+        if options.outer_errored in (options.outer_probe, options.outer_sizes):
+            parser.error("--outer-errored shares its file with another option")
+        duration = max(duration, outer_errored(options, output, tunnels,
+                                               decap_entries))
     clocks = []
     for port in range(PORTS):
         line_rate = port < 4 and options.load >= 100 or \
