@@ -6,8 +6,10 @@
 import argparse
 import os
 import pathlib
+import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -28,6 +30,11 @@ PRIMITIVES = ["sim/ecp5/%s.v" % name for name in (
 # RTL bench of the top-level comparison, as tests/top/top.mk builds it
 TOP_RTL_BENCH = TOP_BENCH + ["tests/top/tb_reset_watch.v"]
 CORE_PERIOD_PS = 20000
+
+# Top-level cases run on both builds: the smoke case, and the counter
+# trigger stopping the trace on the first replay of SA 128 (reason 20)
+TOP_CASES = ["smoke", "drop_trigger_one_sa"]
+TRIGGER_CASE = "drop_trigger_one_sa"
 
 # Design warnings belong to lint, so they do not stop the bench builds
 VERILATOR = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--top-module", "tb_subsystem",
@@ -69,11 +76,16 @@ def sources():
 
 def top_smoke(build, timeout, times, cycle_bound, jobs):
     """Synthesizes shoal_top with the short PHY reset of the bench, builds
-    the top-level bench on its netlist and runs the smoke case, which reads
-    the trace and the counters back over the bridge pins. The case is also
-    run on the RTL bench, and the netlist's core release and trace
-    timestamps must lie within cycle_bound core cycles of the RTL's."""
+    the top-level bench on its netlist and runs the top-level cases on it,
+    which read the trace and the counters back over the bridge pins. The
+    cases also run on the RTL bench, built beside the synthesis, and the
+    netlist's core release and trace records must lie within cycle_bound
+    core cycles of the RTL's."""
     build.mkdir(parents=True, exist_ok=True)
+    rtl_result = {}
+    rtl_thread = threading.Thread(target=top_rtl_runs,
+                                  args=(build, timeout, jobs, rtl_result))
+    rtl_thread.start()
     netlist = build / "shoal_top_netlist.v"
     try:
         environment = dict(os.environ, SYNTH_TOP="shoal_top", SYNTH_OUT=str(build),
@@ -95,43 +107,102 @@ def top_smoke(build, timeout, times, cycle_bound, jobs):
             PRIMITIVES + ["-v", str(YOSYS_ECP5 / "cells_sim.v")]
         times.append(("top netlist bench build", run(command, build / "build.log", timeout)))
     except StepError as error:
-        print("FAIL top-level smoke on the netlist: %s" % error)
+        print("FAIL top-level cases on the netlist: %s" % error)
+        rtl_thread.join()
         return False
 
-    command = RUN_TOP + ["short", "--only", "smoke", "--netlist", "--simulator",
-                         str(build / "obj" / "tb_top"), "--build", str(build / "run"),
-                         "--jobs", "1", "--timeout", str(timeout)]
+    # Both cases side by side on the netlist
     start = time.time()
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    times.append(("top smoke on the netlist", time.time() - start))
-    lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
-    passed = result.returncode == 0 and len(lines) == 1 and lines[0].startswith("PASS tb_top:smoke")
-    if passed:
-        print("PASS top-level smoke on the netlist: %s" % lines[0][len("PASS tb_top:smoke: "):])
-    else:
-        print("FAIL top-level smoke on the netlist: %s" % ("; ".join(lines)
-                                                           or result.stderr.strip()[-300:]))
+    netlist_results = top_cases(build / "obj" / "tb_top", build / "run", timeout, True)
+    times.append(("top cases on the netlist", time.time() - start))
+    rtl_thread.join()
+    times += rtl_result.get("times", [])
+    if "error" in rtl_result:
+        print("FAIL top-level cases on the RTL: %s" % rtl_result["error"])
+        return False
 
-    # The same case on the RTL, for the core release and trace timestamps
+    passed = True
+    for case in TOP_CASES:
+        for label, results in (("netlist", netlist_results), ("RTL", rtl_result["results"])):
+            line = results.get(case)
+            if line and line.startswith("PASS tb_top:%s: " % case):
+                print("PASS top-level %s on the %s: %s"
+                      % (case, label, line[len("PASS tb_top:%s: " % case):]))
+            else:
+                print("FAIL top-level %s on the %s: %s"
+                      % (case, label, line or results.get("", "no result")))
+                passed = False
+
+        problems, summary = compare_timing(build / "rtl_run" / case / "capture",
+                                           build / "run" / case / "capture", cycle_bound)
+        if problems:
+            print("FAIL netlist %s against the RTL: %s" % (case, "; ".join(problems)))
+            passed = False
+        else:
+            print("PASS netlist %s against the RTL: %s" % (case, summary))
+
+    # The trigger case against an RTL trace that stops one record early,
+    # as a trigger that matched on the record before, must fail
+    try:
+        wrong = early_stop_copy(build / "rtl_run" / TRIGGER_CASE / "capture",
+                                build / "early_stop")
+    except (StepError, OSError) as error:
+        print("FAIL early stop expectation: %s" % error)
+        return False
+    problems, _ = compare_timing(wrong, build / "run" / TRIGGER_CASE / "capture", cycle_bound)
+    if problems:
+        print("PASS early stop expectation caught: %s" % problems[0])
+    else:
+        print("FAIL early stop expectation: the comparison passed")
+        passed = False
+    return passed
+
+
+def top_rtl_runs(build, timeout, jobs, result):
+    """RTL bench build and its runs of the top-level cases, in a thread."""
     try:
         command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "tb_top",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Itests/top", "-O2",
                    "-CFLAGS", "-O1", "-Mdir", str(build / "rtl_obj"), "-o", "tb_top"] + \
             TOP_RTL_BENCH + rtl_sources()
-        times.append(("top RTL bench build", run(command, build / "rtl_build.log", timeout)))
+        result["times"] = [("top RTL bench build", run(command, build / "rtl_build.log", timeout))]
+        start = time.time()
+        result["results"] = top_cases(build / "rtl_obj" / "tb_top", build / "rtl_run", timeout,
+                                      False)
+        result["times"].append(("top cases on the RTL", time.time() - start))
     except StepError as error:
-        print("FAIL netlist timing against the RTL: %s" % error)
-        return False
-    command = RUN_TOP + ["short", "--only", "smoke", "--simulator", str(build / "rtl_obj" / "tb_top"),
-                         "--build", str(build / "rtl_run"), "--jobs", "1", "--timeout", str(timeout)]
-    subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    problems, summary = compare_timing(build / "rtl_run" / "smoke" / "capture",
-                                       build / "run" / "smoke" / "capture", cycle_bound)
-    if problems:
-        print("FAIL netlist timing against the RTL: %s" % "; ".join(problems))
-        return False
-    print("PASS netlist timing against the RTL: %s" % summary)
-    return passed
+        result["error"] = str(error)
+
+
+def top_cases(simulator, folder, timeout, netlist):
+    """Result line of each top-level case, by case name."""
+    command = RUN_TOP + ["short", "--only"] + TOP_CASES + ["--simulator", str(simulator),
+                                                           "--build", str(folder), "--jobs",
+                                                           str(len(TOP_CASES)), "--timeout",
+                                                           str(timeout)]
+    if netlist:
+        command.append("--netlist")
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    results = {"": result.stderr.strip()[-300:]}
+    for line in result.stdout.splitlines():
+        for case in TOP_CASES:
+            if line.startswith(("PASS tb_top:%s: " % case, "FAIL tb_top:%s: " % case)):
+                results[case] = line
+    return results
+
+
+def early_stop_copy(capture, folder):
+    """Copy of a stop-trigger capture without its last record, the stop
+    record."""
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree(capture, folder)
+    trace = folder / "trace.txt"
+    records = trace.read_text().splitlines()
+    if len(records) < 2:
+        raise StepError("%s holds %d records" % (capture / "trace.txt", len(records)))
+    trace.write_text("\n".join(records[:-1]) + "\n")
+    return folder
 
 
 def rtl_sources():
@@ -249,7 +320,7 @@ def main():
     parser.add_argument("--build", type=pathlib.Path)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--top-only", action="store_true",
-                        help="run the top-level smoke case on the shoal_top netlist alone")
+                        help="run the top-level cases on the shoal_top netlist alone")
     parser.add_argument("--subsystem-only", action="store_true",
                         help="run the subsystem netlist checks alone, without the top-level smoke case")
     parser.add_argument("--jobs", type=int, default=4,
