@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--compiled", nargs="*", default=[], type=pathlib.Path,
                         help="Verilator dependency files (*__ver.d) naming the compiled sources")
     parser.add_argument("--target", type=float, default=90.0)
+    parser.add_argument("--uncovered", nargs="*", default=[],
+                        help="RTL files whose uncovered lines are listed in uncovered.txt")
     options = parser.parse_args()
 
     # Coverage files, each from one finished case
@@ -165,6 +167,21 @@ def main():
     report.append("runs merged: %d" % len(data_files))
     report.append("target: %.0f %% of the lines of the RTL, every file measured" % options.target)
     (options.output / "coverage.txt").write_text("\n".join(report) + "\n")
+
+    # Uncovered lines of chosen files, with the hit state of each point
+    listing = []
+    for name in options.uncovered:
+        if name not in files:
+            listing.append("%s: not measured" % name)
+            continue
+        text = (ROOT / name).read_text(errors="replace").splitlines()
+        for line, hits in sorted(files[name].items()):
+            if not all(hits):
+                marks = "".join("+" if hit else "-" for hit in hits)
+                source = text[line - 1].strip() if line <= len(text) else ""
+                listing.append("%s:%d %s %s" % (name, line, marks, source))
+    if options.uncovered:
+        (options.output / "uncovered.txt").write_text("\n".join(listing) + "\n")
     print("\n".join(report))
 
     failed = False

@@ -9,7 +9,8 @@ RELEASE_CHECKS = four-state netlist-smoke-subsystem netlist-smoke-top coverage u
 # Simulations run side by side by the coverage check
 COVERAGE_JOBS ?= 2
 
-.PHONY: release-checks four-state netlist-smoke netlist-smoke-subsystem netlist-smoke-top coverage io-budget
+.PHONY: release-checks four-state netlist-smoke netlist-smoke-subsystem netlist-smoke-top coverage io-budget \
+        coverage-part-top coverage-part-subsystem coverage-part-unit
 
 # ---------------------------------------------------------------------------
 # Four-state idle run of shoal_top, then the copy without the bridge reset
@@ -39,10 +40,31 @@ netlist-smoke-top:
 
 # The case runners fail on any failing case. Coverage is still taken from
 # every case that wrote its file, and the case results are kept beside it.
-# The top-level bench is built with the commands of tests/top/top.mk.
+# The three benches build and run side by side, because the top-level
+# cases alone take most of the step's limit.
 coverage:
 	rm -rf $(RELEASE)/coverage
-	mkdir -p $(RELEASE)/coverage/subsystem $(RELEASE)/coverage/top
+	$(MAKE) --no-print-directory -j3 coverage-part-top coverage-part-subsystem coverage-part-unit
+	! python3 tests/release/coverage_report.py $(RELEASE)/coverage/empty \
+	    --output $(RELEASE)/coverage/empty_report
+	python3 tests/release/coverage_report.py $(RELEASE)/coverage/subsystem/run \
+	    $(RELEASE)/coverage/top/run $(RELEASE)/coverage/unit --output $(RELEASE)/coverage/report \
+	    --compiled $(RELEASE)/coverage/subsystem/obj/Vtb_subsystem__ver.d \
+	    $(RELEASE)/coverage/top/obj/Vtb_top__ver.d \
+	    $(RELEASE)/coverage/unit/asic/obj/Vtb_drop_counters__ver.d \
+	    --uncovered rtl/core/drop_counters.v rtl/core/trace_capture.v rtl/core/trace_merge.v
+
+# The top-level bench is built with the commands of tests/top/top.mk
+coverage-part-top:
+	mkdir -p $(RELEASE)/coverage/top
+	$(TOP_VERILATOR) --coverage-line -Mdir $(RELEASE)/coverage/top/obj -o tb_top \
+	    $(TOP_BENCH) $(TOP_RTL) > $(RELEASE)/coverage/top/build.log 2>&1 \
+	    || { grep -E '%Error' $(RELEASE)/coverage/top/build.log | head -20; exit 1; }
+	-python3 tests/top/run_top.py short --simulator $(RELEASE)/coverage/top/obj/tb_top \
+	    --build $(RELEASE)/coverage/top/run --jobs $(COVERAGE_JOBS) > $(RELEASE)/coverage/top/cases.txt
+
+coverage-part-subsystem:
+	mkdir -p $(RELEASE)/coverage/subsystem
 	verilator --cc --exe --build -j 2 --top-module tb_subsystem -Wno-fatal -Wno-lint -Wno-style \
 	    -O3 -CFLAGS -O2 --coverage-line -Mdir $(RELEASE)/coverage/subsystem/obj -o ../tb_subsystem \
 	    -y rtl/core -y rtl/common -y rtl/asic \
@@ -51,17 +73,30 @@ coverage:
 	    || { grep -E '%Error' $(RELEASE)/coverage/subsystem/build.log | head -20; exit 1; }
 	-python3 tests/subsystem/run_cases.py short $(RELEASE)/coverage/subsystem/tb_subsystem \
 	    --build $(RELEASE)/coverage/subsystem/run --jobs $(COVERAGE_JOBS) > $(RELEASE)/coverage/subsystem/cases.txt
-	$(TOP_VERILATOR) --coverage-line -Mdir $(RELEASE)/coverage/top/obj -o tb_top \
-	    $(TOP_BENCH) $(TOP_RTL) > $(RELEASE)/coverage/top/build.log 2>&1 \
-	    || { grep -E '%Error' $(RELEASE)/coverage/top/build.log | head -20; exit 1; }
-	-python3 tests/top/run_top.py short --simulator $(RELEASE)/coverage/top/obj/tb_top \
-	    --build $(RELEASE)/coverage/top/run --jobs $(COVERAGE_JOBS) > $(RELEASE)/coverage/top/cases.txt
-	! python3 tests/release/coverage_report.py $(RELEASE)/coverage/empty \
-	    --output $(RELEASE)/coverage/empty_report
-	python3 tests/release/coverage_report.py $(RELEASE)/coverage/subsystem/run \
-	    $(RELEASE)/coverage/top/run --output $(RELEASE)/coverage/report \
-	    --compiled $(RELEASE)/coverage/subsystem/obj/Vtb_subsystem__ver.d \
-	    $(RELEASE)/coverage/top/obj/Vtb_top__ver.d
+
+# Drop counter unit bench, both builds as tests/core_units.mk runs them. The
+# listed miss drop_counters:clear_above_pointer ends in the unit's own $stop,
+# which Verilator turns into an abort without coverage, so the unit runs
+# with an error limit above the two stops of that case.
+COVERAGE_UNIT      = tests/unit/drop_counters/tb_drop_counters.v rtl/core/drop_counters.v \
+                     rtl/common/secded_encode.v rtl/common/secded_decode.v rtl/common/sram_1r1w_ecc.v
+COVERAGE_UNIT_asic = rtl/asic/sram_macro_1r1w.v
+COVERAGE_UNIT_fpga = rtl/fpga/sram_macro_1r1w.v sim/ecp5/DP16KD.v
+
+coverage-part-unit:
+	for build in asic fpga; do \
+	    macro="$(COVERAGE_UNIT_asic)"; [ $$build = asic ] || macro="$(COVERAGE_UNIT_fpga)"; \
+	    mkdir -p $(RELEASE)/coverage/unit/$$build; \
+	    verilator --binary --timing -j 2 --top-module tb_drop_counters -Wno-fatal -Wno-lint -Wno-style \
+	        -Wno-ZERODLY -O3 -CFLAGS -O2 --coverage-line -DSRAM_ECC_INJECT \
+	        -Mdir $(RELEASE)/coverage/unit/$$build/obj -o tb_drop_counters \
+	        $(COVERAGE_UNIT) $$macro > $(RELEASE)/coverage/unit/$$build/build.log 2>&1 \
+	        || { grep -E '%Error' $(RELEASE)/coverage/unit/$$build/build.log | head -20; exit 1; }; \
+	    (cd $(RELEASE)/coverage/unit/$$build && timeout 900 ./obj/tb_drop_counters +trace=trace.txt \
+	        +verilator+error+limit+10 > $$build.log 2>&1); \
+	done
+	-python3 tests/unit/drop_counters/check_cases.py $(RELEASE)/coverage/unit/asic/asic.log \
+	    $(RELEASE)/coverage/unit/fpga/fpga.log > $(RELEASE)/coverage/unit/cases.txt
 
 # ---------------------------------------------------------------------------
 # I/O budgets on the written cases, then on the routed committed seed

@@ -11,7 +11,7 @@ import known_misses  # noqa: E402
 
 CASES = ["reset_clear", "reason_table", "sa_clear", "back_to_back", "count_wrap",
          "same_cycle_read", "same_cycle_clear", "window_access", "read_wait", "ecc",
-         "ecc_read", "trigger", "random", "clear_above_pointer"]
+         "ecc_read", "trigger", "random", "gated_cycles", "clear_above_pointer"]
 
 if len(sys.argv) < 2:
     sys.exit("usage: check_cases.py LOG...")

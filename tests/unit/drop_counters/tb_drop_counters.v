@@ -14,10 +14,13 @@ module tb_drop_counters;
 
     localparam SOAK_CYCLES = 60000;
 
+    localparam GATED_CYCLES = 4000;
+
     reg clk = 1'b0;
     always #10 clk = ~clk;
 
     reg          reset             = 1'b1;
+    reg          clock_enable      = 1'b1;
     reg          record_valid      = 1'b0;
     reg  [127:0] record            = 128'd0;
     reg  [8:0]   trigger_sa        = 9'd0;
@@ -42,7 +45,7 @@ module tb_drop_counters;
     drop_counters dut (
         .clk               (clk),
         .reset             (reset),
-        .clock_enable      (1'b1),
+        .clock_enable      (clock_enable),
         .record_valid      (record_valid),
         .record            (record),
         .delayed_valid     (delayed_valid),
@@ -149,6 +152,11 @@ module tb_drop_counters;
     reg  [127:0] line_record [0:DELAY-1];
     reg          line_match  [0:DELAY-1];
 
+    wire [255:0] outputs = {delayed_valid, counter_match, reg_done, clear_done, clearing,
+                            reg_status, reg_read_data, ecc_corrected, ecc_uncorrected,
+                            delayed_record};
+    reg  [255:0] gated_outputs = 256'd0;
+
     integer      errors = 0;
     integer      cycle = 0;
     integer      records_counted = 0;
@@ -220,6 +228,10 @@ module tb_drop_counters;
             clear_words_left   = 0;
             read_waiting       = 1'b0;
             read_taken         = 1'b0;
+        end else if (!clock_enable) begin
+            // A gated edge is no cycle of the unit, so nothing moves
+            if (outputs !== gated_outputs)
+                fail("outputs changed in a gated cycle");
         end else begin
             // Input of this edge
             predicted_match = 1'b0;
@@ -302,6 +314,7 @@ module tb_drop_counters;
             clear_request_before = clear_request;
             reg_request_before   = reg_request;
             clearing_before      = clearing;
+            gated_outputs        = outputs;
 
             // Outputs of this edge
             if (delayed_valid !== line_valid[DELAY-1])
@@ -323,9 +336,6 @@ module tb_drop_counters;
     integer       trace;
     reg [8*256-1:0] trace_name;
     reg [255:0]   last_outputs = 256'd0;
-    wire [255:0]  outputs = {delayed_valid, counter_match, reg_done, clear_done, clearing,
-                             reg_status, reg_read_data, ecc_corrected, ecc_uncorrected,
-                             delayed_record};
 
     initial begin
         if (!$value$plusargs("trace=%s", trace_name))
@@ -608,6 +618,19 @@ module tb_drop_counters;
         pairs[32] = 16'h1200; pairs[33] = 16'h2100; pairs[34] = 16'h3F00; pairs[35] = 16'h0300;
         pairs[36] = 16'h0400; pairs[37] = 16'h2000; pairs[38] = 16'h1500; pairs[39] = 16'h011A;
         pairs[40] = 16'h0121; pairs[41] = 16'h0106; pairs[42] = 16'h0107; pairs[43] = 16'h0302;
+    end
+
+    // ------------------------------------------------------------------------
+    // Clock enable
+    // ------------------------------------------------------------------------
+    // Its own seed keeps the stimulus of the other cases unchanged
+
+    reg     gating    = 1'b0;
+    integer gate_seed = 5;
+
+    always @(posedge clk) begin
+        #2;
+        clock_enable = !gating || ({$random(gate_seed)} % 3 != 0);
     end
 
     // ------------------------------------------------------------------------
@@ -1206,6 +1229,48 @@ module tb_drop_counters;
         report_case("random");
         $display("drop_counters: %0d cycles, %0d counted records, %0d trigger matches, ECC %0d corrected %0d uncorrectable, %0d errors",
                  cycle, records_counted, matches_expected, ecc_corrected, ecc_uncorrected, errors);
+
+        // ====================================================================
+        // Gated cycles
+        // ====================================================================
+        // The enable is dropped on about one edge in three under records,
+        // host reads and clears, with the trigger armed on every SA
+        set_trigger(9'h100, 32'hFFFFFFFF, 32'd2);
+        idle(2);
+        gating = 1'b1;
+        fork
+            begin
+                for (step = 0; step < GATED_CYCLES; step = step + 1) begin
+                    if ({$random(seed)} % 3 != 0) begin
+                        pair         = pairs[{$random(seed)} % PAIRS];
+                        sa           = 8 + {$random(seed)} % 4;
+                        amount       = {$random(seed)} % 4;
+                        record_valid = 1'b1;
+                        record = make_record(pair[15:8], pair[7:0], sa, 4'd5, 1'b1,
+                                             amount[15:0], amount[31:16], $random(seed), step);
+                    end else begin
+                        record_valid = 1'b0;
+                    end
+                    next;
+                end
+                record_valid = 1'b0;
+            end
+            begin
+                for (count = 0; count < 200; count = count + 1) begin
+                    if (count % 40 == 39)
+                        host_clear(8 + {$random(seed)} % 4);
+                    host_read(8 + {$random(seed)} % 4, {$random(seed)} % 16);
+                    idle({$random(seed)} % 4);
+                end
+            end
+        join
+        gating = 1'b0;
+        idle(8);
+        for (sa = 8; sa < 12; sa = sa + 1)
+            compare_sa(sa);
+        check_ecc_counts;
+        set_trigger(9'd0, 32'd0, 32'd1);
+        report_case("gated_cycles");
 
         // ====================================================================
         // Records above the clear pointer
