@@ -54,11 +54,15 @@ coverage:
 	    $(RELEASE)/coverage/unit/asic/obj/Vtb_drop_counters__ver.d \
 	    --uncovered rtl/core/drop_counters.v rtl/core/trace_capture.v rtl/core/trace_merge.v
 
+# Counting the lines of the benches and models slowed the top-level smoke
+# case from 109 s to 164 s, so only the RTL is counted
+COVERAGE_OFF = tests/release/coverage.vlt
+
 # The top-level bench is built with the commands of tests/top/top.mk
 coverage-part-top:
 	mkdir -p $(RELEASE)/coverage/top
 	$(TOP_VERILATOR) --coverage-line -Mdir $(RELEASE)/coverage/top/obj -o tb_top \
-	    $(TOP_BENCH) $(TOP_RTL) > $(RELEASE)/coverage/top/build.log 2>&1 \
+	    $(COVERAGE_OFF) $(TOP_BENCH) $(TOP_RTL) > $(RELEASE)/coverage/top/build.log 2>&1 \
 	    || { grep -E '%Error' $(RELEASE)/coverage/top/build.log | head -20; exit 1; }
 	-python3 tests/top/run_top.py short --simulator $(RELEASE)/coverage/top/obj/tb_top \
 	    --build $(RELEASE)/coverage/top/run --jobs $(COVERAGE_JOBS) > $(RELEASE)/coverage/top/cases.txt
@@ -68,7 +72,7 @@ coverage-part-subsystem:
 	verilator --cc --exe --build -j 2 --top-module tb_subsystem -Wno-fatal -Wno-lint -Wno-style \
 	    -O3 -CFLAGS -O2 --coverage-line -Mdir $(RELEASE)/coverage/subsystem/obj -o ../tb_subsystem \
 	    -y rtl/core -y rtl/common -y rtl/asic \
-	    tests/subsystem/tb_subsystem.v tests/subsystem/tb_subsystem.cpp \
+	    $(COVERAGE_OFF) tests/subsystem/tb_subsystem.v tests/subsystem/tb_subsystem.cpp \
 	    tests/release/coverage_writer.v > $(RELEASE)/coverage/subsystem/build.log 2>&1 \
 	    || { grep -E '%Error' $(RELEASE)/coverage/subsystem/build.log | head -20; exit 1; }
 	-python3 tests/subsystem/run_cases.py short $(RELEASE)/coverage/subsystem/tb_subsystem \
@@ -90,7 +94,7 @@ coverage-part-unit:
 	    verilator --binary --timing -j 2 --top-module tb_drop_counters -Wno-fatal -Wno-lint -Wno-style \
 	        -Wno-ZERODLY -O3 -CFLAGS -O2 --coverage-line -DSRAM_ECC_INJECT \
 	        -Mdir $(RELEASE)/coverage/unit/$$build/obj -o tb_drop_counters \
-	        $(COVERAGE_UNIT) $$macro > $(RELEASE)/coverage/unit/$$build/build.log 2>&1 \
+	        $(COVERAGE_OFF) $(COVERAGE_UNIT) $$macro > $(RELEASE)/coverage/unit/$$build/build.log 2>&1 \
 	        || { grep -E '%Error' $(RELEASE)/coverage/unit/$$build/build.log | head -20; exit 1; }; \
 	    (cd $(RELEASE)/coverage/unit/$$build && timeout 900 ./obj/tb_drop_counters +trace=trace.txt \
 	        +verilator+error+limit+10 > $$build.log 2>&1); \
