@@ -602,22 +602,12 @@ specification), so no subset of reason 21 has to be taken. The record of a
 frame that ends with error before its SPI has been matched carries no SA
 known and counts in neither.
 
-The decap lane counts an errored frame in word 7 only when its header test
-passed or found a replay or sequence number 0. An errored frame that has
-matched its SA but carries AGGFRAG sub-type 1, or belongs to a disabled SA,
-is traced with status 0x15 and SA known and counts at reason 21, while word
-7 does not count it. No case sent such a frame until drop_errored_subtype,
-which sends one on SA 160 among full-size payloads, together with a
-malformed frame of sub-type 1 and an errored frame whose header passed. The
-case is listed in tests/known_misses.txt, because its run fails in the two
-checks below.
-
-=====================  ==================================================
-Check                  Failure
-=====================  ==================================================
-counters               sa160.w7.low = 1, model 2
-drop counters words    sa160.w7.low = 1, drop counters 21 give 2
-=====================  ==================================================
+The decap lane counts an errored frame in word 7 once its SA has matched,
+whether its header test then passed, found a replay or sequence number 0,
+found the SA disabled or found AGGFRAG sub-type 1. The case
+drop_errored_subtype sends such a frame on SA 160 among full-size payloads,
+together with a malformed frame of sub-type 1 and an errored frame whose
+header passed, and word 7 low must equal reason 21 and the model (2).
 
 The errored frame of a disabled SA is not sent by any case, because every
 SA is enabled at its setup and the words of a rekeyed SA are not compared.

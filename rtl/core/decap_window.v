@@ -1420,10 +1420,8 @@ module decap_window #(
             STATUS_DUPLICATE,
             STATUS_REPLAY:              counted_word = 3'd5;
             STATUS_REFUSED:             counted_word = 3'd6;
-            STATUS_MALFORMED:           counted_word = sa_matched ? 3'd7 : 3'd0;
-            STATUS_ERROR:               counted_word = (header_status == 8'd0 ||
-                                                        header_status == STATUS_REPLAY ||
-                                                        header_status == STATUS_ZERO) ? 3'd7 : 3'd0;
+            STATUS_MALFORMED,
+            STATUS_ERROR:               counted_word = sa_matched ? 3'd7 : 3'd0;
             default:                    counted_word = 3'd0;
         endcase
         case (commit_status)
