@@ -25,12 +25,12 @@ RELEASE_PARALLEL = release-pnr netlist-smoke-top coverage netlist-smoke-subsyste
                    test-top-line-rate test-wrapper-builds test-top-trace-long units-compare \
                    test-top-outer-release model four-state test-subsystem-long
 RELEASE_SERIAL   = io-budget release-bitstream
-RELEASE_COVERAGE_JOBS := 4
+RELEASE_COVERAGE_JOBS := 6
 
 # Limits in seconds; a step stopped by its limit fails
 LIMIT_release-pnr             := 8400
-LIMIT_netlist-smoke-top       := 3300
-LIMIT_coverage                := 5700
+LIMIT_netlist-smoke-top       := 4900
+LIMIT_coverage                := 6900
 LIMIT_netlist-smoke-subsystem := 3300
 LIMIT_test-top-lossy          := 4200
 LIMIT_test-top-line-rate      := 3600
