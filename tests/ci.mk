@@ -4,14 +4,15 @@
 
 # Steps run five at a time, longest first; packing reads the synthesis
 # netlist, so it runs after the others, and idle_close runs alone after
-# test-top-short, so that the two never build the top-level bench at once
+# test-top-short, so that the two never build the top-level bench at once.
+# The short top-level cases, the longest step, run eight at a time.
 CI_STEPS = synth test-top-short test-faults units lint test-core-units test-decap-ecc \
            test-wrappers test-port-counters test-trace test-subsystem-short \
            test-rgmii test-model check-constraints test-decap-probes pack:serial test-top-idle-close:serial
 
 .PHONY: ci
 ci:
-	python3 scripts/run_steps.py --jobs 5 $(CI_STEPS)
+	TOP_JOBS=8 python3 scripts/run_steps.py --jobs 5 $(CI_STEPS)
 
 # ---------------------------------------------------------------------------
 # Full-size release runs, outside CI
