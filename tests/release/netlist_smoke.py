@@ -397,9 +397,12 @@ def main():
 
     # The smoke case and its own checker, on each build
     for folder in ("rtl", "netlist"):
+        # The netlist bench has no internal probes, so the SA known bits
+        # are checked on the RTL run and by the cycle comparison below
         command = RUN_CASES + ["short", str(build / folder / "tb_subsystem"), "--only", "smoke",
                                "--build", str(build / folder / "run"),
-                               "--timeout", str(options.timeout)]
+                               "--timeout", str(options.timeout)] + \
+            (["--no-probes"] if folder == "netlist" else [])
         start = time.time()
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         times.append(("smoke on the %s" % ("RTL" if folder == "rtl" else "netlist"),

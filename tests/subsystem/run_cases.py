@@ -18,6 +18,8 @@ CASES = ROOT / "tests" / "cases" / "subsystem"
 
 # Given to every simulation, set by --plusarg
 PLUSARGS = []
+# Cleared for a bench built without its internal probes (a netlist)
+PROBES = [True]
 
 # ---------------------------------------------------------------------------
 # Case lists
@@ -362,6 +364,8 @@ KNOWN_LINE = re.compile(r"decap known lane (\d): records with SA known (\d+) wit
 
 def sa_known(label, capture):
     """Every decap lane reports its records' SA known bits, none wrong."""
+    if not PROBES[0]:
+        return None
     path = capture / "simulation.log"
     lanes = {}
     for line in path.read_text().splitlines() if path.is_file() else []:
@@ -632,11 +636,18 @@ def main():
                         help="also check that the comparison of the clock "
                         "gate case fails with the second build's counter "
                         "trigger threshold raised by one")
+    parser.add_argument("--no-probes", action="store_true",
+                        help="the bench was built with NO_GATE_PROBES, so the "
+                        "SA known check, which reads the lanes' records inside "
+                        "the subsystem, is not run")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="added to every simulation command, for "
                         "example +decap_ecc_pattern=1")
     options = parser.parse_args()
     PLUSARGS.extend(options.plusarg)
+    if options.no_probes:
+        PROBES[0] = False
+        print("info SA known check not run: bench built without internal probes")
 
     for binary in options.binary + ([options.compare] if options.compare
                                     else []):
