@@ -4,9 +4,9 @@
 
 UNITS_BUILD := build/mem/units
 
-.PHONY: test-sa-context test-inner-classifier test-decap-drain test-drop-counters test-core-units
+.PHONY: test-sa-context test-inner-classifier test-decap-drain test-drop-counters test-quiesce-mark test-core-units
 
-test-core-units: test-sa-context test-inner-classifier test-decap-drain test-drop-counters
+test-core-units: test-sa-context test-inner-classifier test-decap-drain test-drop-counters test-quiesce-mark
 
 # Both builds, then a planted fault that must be caught: the SA context
 # without its forwarding from the write stage, and the classifier without
@@ -57,3 +57,21 @@ test-decap-drain:
 # for cycle, with the listed misses of tests/known_misses.txt
 test-drop-counters:
 	tests/unit/drop_counters/run_drop_counters.sh $(UNITS_BUILD)/drop_counters
+
+# Encap quiesce whose transmit-done count passes its mark while the
+# requester waits, then a planted copy that completes on the equality alone
+# and must never raise quiesce_done
+QUIESCE_PLANTED := $(UNITS_BUILD)/quiesce_planted
+
+test-quiesce-mark:
+	mkdir -p $(UNITS_BUILD)
+	sh tests/cases/quiesce_mark/run.sh $(CURDIR) $(UNITS_BUILD)/quiesce > $(UNITS_BUILD)/quiesce.log 2>&1 || true
+	grep -q "^PASS: quiesce_done raised" $(UNITS_BUILD)/quiesce.log
+	rm -rf $(QUIESCE_PLANTED) && mkdir -p $(QUIESCE_PLANTED)
+	cp -r rtl $(QUIESCE_PLANTED)/rtl
+	sed 's/(transmit_done_count == quiesce_mark || quiesce_reached) \&\&/(transmit_done_count == quiesce_mark) \&\&/' \
+	    rtl/core/encap_lane.v > $(QUIESCE_PLANTED)/rtl/core/encap_lane.v
+	! cmp -s rtl/core/encap_lane.v $(QUIESCE_PLANTED)/rtl/core/encap_lane.v
+	sh tests/cases/quiesce_mark/run.sh $(QUIESCE_PLANTED) $(QUIESCE_PLANTED)/sim > $(UNITS_BUILD)/quiesce_planted.log 2>&1 || true
+	grep -q "^FAIL: quiesce_done never raised" $(UNITS_BUILD)/quiesce_planted.log
+	@echo "quiesce mark: passes, planted equality-only completion caught"

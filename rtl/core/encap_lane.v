@@ -441,13 +441,16 @@ module encap_lane #(
     reg [7:0] transmit_done_count;
     reg [1:0] quiesce_phase;
     reg [7:0] quiesce_mark;
+    reg       quiesce_reached;
     reg [7:0] quiesce_event_sa;
     reg       quiesce_event_pending;
 
     assign sequence_pending = (close_push_count != sequence_count);
 
+    // The done count can pass the mark while the requester or a record is
+    // busy, so reaching it is kept until the other conditions hold
     wire quiesce_complete = (quiesce_phase == Q_TRANSMITTER) &&
-                            (transmit_done_count == quiesce_mark) &&
+                            (transmit_done_count == quiesce_mark || quiesce_reached) &&
                             !drop_pending && !drop_event_pending && !discard_event_pending &&
                             (requester_state == R_IDLE) && !quiesce_event_pending;
 
@@ -460,6 +463,7 @@ module encap_lane #(
             transmit_done_count <= 8'd0;
             quiesce_phase       <= Q_IDLE;
             quiesce_mark        <= 8'd0;
+            quiesce_reached     <= 1'b0;
             quiesce_done        <= 1'b0;
         end else if (clock_enable) begin
             quiesce_done <= 1'b0;
@@ -477,11 +481,14 @@ module encap_lane #(
             case (quiesce_phase)
                 Q_CLOSER: begin
                     if (close_done_count == quiesce_mark) begin
-                        quiesce_mark  <= transmit_push_count;
-                        quiesce_phase <= Q_TRANSMITTER;
+                        quiesce_mark    <= transmit_push_count;
+                        quiesce_reached <= 1'b0;
+                        quiesce_phase   <= Q_TRANSMITTER;
                     end
                 end
                 Q_TRANSMITTER: begin
+                    if (transmit_done_count == quiesce_mark)
+                        quiesce_reached <= 1'b1;
                     if (quiesce_complete) begin
                         quiesce_done  <= 1'b1;
                         quiesce_phase <= Q_IDLE;
