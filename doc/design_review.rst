@@ -972,3 +972,43 @@ fixed as stated. Section numbers refer to the specification.
        tb_top:drop_window_jump_32_bit passes (make test-top-short at
        6d3a9db), and make test-drop-counters adds counts above 65,535 and
        wraps a counter past 2^32.
+
+1.7 Review of the logic reductions
+----------------------------------
+
+The changes that cut the design from 80,532 to 74,175 LUT cells (record
+2026-12-24-design-size-reduction) were reviewed against the specification,
+the interface document and the RTL of commit 1793f6e by working corner cases
+through them: resets and clock-enable gaps in mid-operation, wrap-around,
+full queues, simultaneous events, host rewrites of SA words between close
+and send, shared block-RAM rows and the cycle timers' periods. The merge
+queues' timestamp rebuild and age bound, the decap lane's narrower queue
+entries and shared compares, the transmitter's reads of SA words 0 and 1,
+the SECDED groups (proved equal to the old encoder and decoder), the cycle
+timers, the gray-coded port counts and the 1024 x 18 block wiring were
+found sound. One fault was found, and it was already in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the outer link down, the transmitter discards queued payloads
+       one every three cycles against a quiesce mark of 2. The done count
+       equals the mark in cycles 11 to 13 only, while a discard record is
+       pending and then the requester waits on a closer read. The next
+       discard passes the mark, and the quiesce completes only after 256
+       more payloads, never if traffic stops, so no quiesced bit, no event
+       0x21 and no closed lane gate.
+     - serious
+     - The lane keeps a flag once the done count has reached the mark in
+       the transmitter phase, and completes on it with the other
+       conditions (commit ca99935, after commit 78623c8 of the release run).
+     - make test-quiesce-mark (in test-core-units) passes and catches a
+       copy that completes on the equality alone. The release run did
+       not include the fix.
