@@ -388,3 +388,22 @@ def test_counter_read_after_each_release(tmp_path):
     assert counter_read_results(tmp_path, lines, {"rx1": 19}).failed == 1
     assert counter_read_results(tmp_path, lines[:3], {"rx1": 20}).failed == 1
     assert counter_read_results(tmp_path, lines, {"usb": 20}).failed == 1
+
+
+def test_tail_discount_counts_known_sa():
+    sys.path.insert(0, str(ROOT / "tests" / "top"))
+    import reset_epochs
+    values = {"t0.DECAP_MALFORMED": 8, "t0.DECAP_SA_MISMATCH": 6,
+              "t0.DECAP_ERRORED": 1, "t1.INNER_SA_REFUSED": 2,
+              "sa128.w7.high": 8, "sa128.w7.low": 0, "sa128.drop6": 8,
+              "sa128.drop5": 0, "sa128.drop7": 0, "sa3.drop1": 2}
+    tail = [trace.record(0x01, 0x17, 128, 4, 8),
+            trace.record(0x01, 0x15, 128, 4, 9),
+            trace.record(0x01, 0x16, 128, 4, 0x11, known=True),
+            trace.record(0x01, 0x05, 3, 1, known=True)]
+    left = reset_epochs.discount_tail(values, tail)
+    assert left == {"t0.DECAP_MALFORMED": 7, "t0.DECAP_SA_MISMATCH": 5,
+                    "t0.DECAP_ERRORED": 0, "t1.INNER_SA_REFUSED": 1,
+                    "sa128.w7.high": 7, "sa128.w7.low": 0, "sa128.drop6": 7,
+                    "sa128.drop5": 0, "sa128.drop7": 0, "sa3.drop1": 1}
+    assert values["sa128.drop6"] == 8

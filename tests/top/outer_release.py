@@ -43,6 +43,9 @@ UNDECIDED_MARGIN = 10
 # check changes. It arrives after the setup that follows the reset.
 PLANTED_FRAME = 19
 
+# Malformed counts of SA 128, raised together in a copy of the capture
+PLANTED_COUNTERS = ("sa128.w7.high", "sa128.drop6")
+
 # The lane takes nothing after its first frame until that frame's SA read
 # returns after the 2,048-cycle SA context clear
 RESUME_RANGE = (2048, 2080)
@@ -188,6 +191,31 @@ def main():
                   % (name, PLANTED_FRAME + 1))
     else:
         problems.append("%s: no stimulus for the planted check" % name)
+
+    # The frames before the setup are taken off the counters, so one more
+    # malformed frame of SA 128 must still fail the run checker
+    capture = (options.build / name / "capture").resolve()
+    counted = (options.build / name / "planted_capture").resolve()
+    if stimulus.is_dir() and (capture / "counters.txt").is_file():
+        subprocess.run(["rm", "-rf", str(counted)], check=True)
+        subprocess.run(["cp", "-r", str(capture), str(counted)], check=True)
+        lines = []
+        for line in (counted / "counters.txt").read_text().splitlines():
+            words = line.split()
+            if words and words[0] in PLANTED_COUNTERS:
+                words[1] = "0x%08x" % ((int(words[1], 16) + 1) & 0xFFFFFFFF)
+                line = " ".join(words)
+            lines.append(line)
+        (counted / "counters.txt").write_text("\n".join(lines) + "\n")
+        checked = subprocess.run([sys.executable, str(run_top.CHECKER), "--top",
+                                  str(stimulus), str(counted)],
+                                 capture_output=True, text=True)
+        if checked.returncode == 0:
+            problems.append("%s: run checker passed one more malformed frame of SA 128" % name)
+        else:
+            print("%s: run checker caught one more malformed frame of SA 128" % name)
+    else:
+        problems.append("%s: no capture for the planted counter check" % name)
 
     for problem in problems:
         print("FAIL %s" % problem)

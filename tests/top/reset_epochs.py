@@ -8,6 +8,8 @@ import json
 import pathlib
 import shutil
 
+import drop_checks
+
 CORE_PERIOD_PS = 20000
 SETUP_SETTLE = 300
 FIRST_FRAME_WINDOW = 6000
@@ -380,14 +382,7 @@ def check_epochs(module, config, stimulus, capture, results):
         # them, less what the frames before its setup counted
         if last:
             shutil.copy(stimulus / "readback.txt", derived_stimulus / "readback.txt")
-            values = counter_values(module, capture)
-            for (inner_port, status), name in TAIL_COUNTERS.items():
-                for record in tail:
-                    if record.event == EVENT_FRAME_RECEIVED and record.status == status \
-                            and (record.port < 4) == inner_port:
-                        key = "t%d.%s" % (record.port % 4, name)
-                        if key in values:
-                            values[key] -= 1
+            values = discount_tail(counter_values(module, capture), tail)
             # A read answered with an error keeps its status, so that the
             # epoch check fails it as the plain check would
             statuses = {name: " " + words[1] for name, words in
@@ -435,6 +430,34 @@ def check_epochs(module, config, stimulus, capture, results):
         print("info reset %d: core in reset at cycle %d, released at %d, %d records before "
               "the setup at cycle %d" % (number, asserted["cycle"], released["cycle"],
                                          len(tail), settled[number - 1]))
+
+
+def discount_tail(values, tail):
+    """Counters read back at the end, less what the frame records before
+    the last setup added to them."""
+    values = dict(values)
+    for record in tail:
+        if record.event != EVENT_FRAME_RECEIVED:
+            continue
+        name = TAIL_COUNTERS.get((record.port < 4, record.status))
+        key = "t%d.%s" % (record.port % 4, name)
+        if name and key in values:
+            values[key] -= 1
+
+        # A frame of an SA already written again by the setup carries SA
+        # known, so its drop counter and SA context word count it as well
+        counted = drop_checks.reason_of(record.to_int())
+        if counted is None:
+            continue
+        reason, count = counted
+        names = [drop_checks.drop_name(record.sa, reason % drop_checks.SLOTS)]
+        names += ["sa%d.w%d.%s" % (record.sa, word, half)
+                  for (word, half), reasons in drop_checks.DECAP_WORD_REASONS.items()
+                  if reason in reasons]
+        for name in names:
+            if name in values:
+                values[name] -= count
+    return values
 
 
 def pause_line(line):
