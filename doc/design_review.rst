@@ -462,7 +462,7 @@ or not built.
      - 8.7, 10.2
      - The decap slot blocks are not in lane regions, and the drain is checked per lane only out of context.
      - Holds in part. The slot blocks are bound beside their lane by the
-       block-RAM plan, not by regions (README known issue 25).
+       block-RAM plan, not by regions (README known issue 23).
        flow/lane_slack.py writes the setup, hold and drain slack of every
        lane on each routed seed. Out of context the lane reaches 59.84 MHz
        (edfe0d4, seed 1).
@@ -929,8 +929,9 @@ fixed as stated. Section numbers refer to the specification.
        lose such an update. tb_top:drop_counters_core_release reads the 16
        counters of SA 255 queued behind the core reset write (all 0) and
        counts drops on SA 255 in both epochs, without checking the cycle of
-       each answer. Drops during the clear cannot be made through the pins
-       (README known issue 12).
+       each answer. Every top-level reset case reads a counter right after
+       its release (Top-Level Testbench, section 2.11). Drops during the
+       clear cannot be made through the pins (README known issue 12).
    * - D4
      - A refusal gives three records within one round of the merge's 13
        sources. A decap lane's two-entry queue is full when the third
@@ -946,8 +947,10 @@ fixed as stated. Section numbers refer to the specification.
        the record there. tb_top:drop_refusal_merge_busy refuses payloads on
        all four tunnels in one cycle in line-rate traffic with MERGE_LOST 0
        (make test-top-short at 6d3a9db), without proof that all 13 sources
-       are busy in one round. The full-length lossy run with the counters ran
-       shortened to 300 frames only (README known issues 3 and 12).
+       are busy in one round. The full-length lossy and line-rate runs
+       with the counters read back and the trigger armed pass with
+       MERGE_LOST 0 (make release at 78623c8, record
+       2026-12-24-release-78623c8).
    * - D5
      - The host triggers on every SA, reason index 3, threshold 1, meaning a
        decap reason. An outer link drops, an encap SA's index 3 (outer link
