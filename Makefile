@@ -26,7 +26,7 @@ PLACER_OPTIONS ?= $(if $(filter heap,$(PLACER)),--placer-heap-timingweight 25)
 ROUTER    ?= router2
 # router2's default weights let its overuse grow again after about 20
 # iterations on the full design; the alternate weights keep it falling, and
-# flow/route_settings.py lets their congestion weight grow so that it ends
+# flow/route_settings.py sets how their congestion weight changes
 ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
 # A placement whose block-RAM overlap stops falling never ends (seed 2 of
 # commit c3a8c72), so every run is stopped and failed after this limit

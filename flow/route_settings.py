@@ -10,11 +10,15 @@ import sys
 # nextpnr takes router2's weights only from the settings of the top module,
 # so they are added to a copy of the synthesised netlist.
 #
-# With the alternate weights the present-congestion weight stays at 5.0. On
-# the full design the overuse then hovered between about 20 and 500 wires
-# for over 1,000 iterations on four placements, and reached zero on a fifth
-# only after 2,354 iterations (83 minutes). Letting the weight grow by 0.05
-# an iteration routed the anchored placement of seed 1 in 346 iterations.
+# router2 multiplies its present-congestion weight by currCongWeightMult
+# after every iteration. The alternate weights start it at 5.0, so 0.05
+# lets it fall to nothing within a few iterations and leaves the history
+# cost alone. On the full design the overuse then hovered between about 20
+# and 500 wires for over 1,000 iterations on four placements with the
+# alternate multiplier of 0, and 0.05 routed the anchored placement of seed
+# 1 in 346 iterations. A multiplier of 1.05 routed two seeds in about 250
+# iterations but lost 10 MHz on core_clk and 29 MHz on tx_clk on one of
+# them (record 2026-12-24-route-weight), so 0.05 is kept.
 SETTINGS = {
     "router2/currCongWeightMult": "0.050000",
 }
