@@ -235,6 +235,11 @@ module decap_window #(
     reg  [7:0]  header_sa;
     reg  [31:0] header_spi;
     reg  [31:0] header_sequence;
+    // Second copy of the sequence number's low bits for the slot search and
+    // the slot write, held inverted so that synthesis keeps it apart: the
+    // slot logic and the commit adder then each have a copy of their own
+    // that placement can put beside them.
+    reg  [3:0]  header_slot_sequence_n;
     reg  [15:0] header_offset;
     reg  [10:0] header_length;
     reg         header_subtype_bad;
@@ -446,7 +451,7 @@ module decap_window #(
         integer k;
         for (k = 0; k < 16; k = k + 1) begin
             duplicate_match[k] = (slot_state[k] == SLOT_WINDOW) && header_owner[k] &&
-                                 (slot_sequence[k] == header_sequence[3:0]);
+                                 (slot_sequence[k] == ~header_slot_sequence_n);
             engine_match[k]    = (slot_state[k] == SLOT_WINDOW) && engine_owner[k] &&
                                  (slot_sequence[k] == engine_head[3:0]);
         end
@@ -724,6 +729,7 @@ module decap_window #(
             header_sa          <= 8'd0;
             header_spi         <= 32'd0;
             header_sequence    <= 32'd0;
+            header_slot_sequence_n <= 4'hF;
             header_offset      <= 16'd0;
             header_length      <= 11'd0;
             header_subtype_bad <= 1'b0;
@@ -828,6 +834,7 @@ module decap_window #(
                         header_spi         <= spi;
                         header_sa          <= spi[7:0];
                         header_sequence    <= sequence_number;
+                        header_slot_sequence_n <= ~sequence_number[3:0];
                         header_offset      <= block_offset;
                         header_length      <= data_length;
                         header_subtype_bad <= subtype_bad;
@@ -961,7 +968,7 @@ module decap_window #(
                     for (k = 0; k < 16; k = k + 1)
                         if (frame_select[k])
                             slot_blocked[k] <= entry_blocked[header_entry];
-                    slot_sequence[frame_slot_q] <= header_sequence[3:0];
+                    slot_sequence[frame_slot_q] <= ~header_slot_sequence_n;
                     slot_length[frame_slot_q] <= header_length;
                     for (k = 0; k < 16; k = k + 1)
                         if (frame_select[k]) begin

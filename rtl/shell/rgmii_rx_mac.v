@@ -112,7 +112,7 @@ module rgmii_rx_mac #(
     reg        crc_match;
     reg [31:0] delay_line;
     reg [3:0]  delay_fill;
-    reg [31:0] pack_word;
+    reg [23:0] pack_word;      // last three bytes; the fourth goes straight to pending_word
     reg [1:0]  pack_count;
     reg [31:0] pending_word;
     reg        pending_valid;
@@ -193,18 +193,25 @@ module rgmii_rx_mac #(
         end
     end
 
-    // The first byte of a word clears the rest of it, and a frame always
-    // starts a new word, so the packing word needs no reset. The hold test is
-    // left out of the enable for the same reason as above.
+    // Bytes shift into the packing word from the right, so that its 24 flops
+    // share one enable and need no reset or byte decode; the closing word
+    // left-aligns a part word below. A frame always starts a new word, and
+    // the hold test is left out of the enable for the same reason as above.
     always @(posedge clk) begin
-        if (byte_exits) begin
-            case (pack_count)
-                2'd0:    pack_word <= {exit_byte, 24'd0};
-                2'd1:    pack_word[23:16] <= exit_byte;
-                2'd2:    pack_word[15:8]  <= exit_byte;
-                default: pack_word[7:0]   <= exit_byte;
-            endcase
-        end
+        if (byte_exits)
+            pack_word <= {pack_word[15:0], exit_byte};
+    end
+
+    // Part word of the closing word, first byte in bits 31:24 and the unused
+    // bytes zero
+    reg [31:0] pack_aligned;
+
+    always @(*) begin
+        case (pack_count)
+            2'd1:    pack_aligned = {pack_word[7:0], 24'd0};
+            2'd2:    pack_aligned = {pack_word[15:0], 16'd0};
+            default: pack_aligned = {pack_word[23:0], 8'd0};
+        endcase
     end
 
     // =======================================================================
@@ -263,7 +270,7 @@ module rgmii_rx_mac #(
             if (byte_exits) begin
                 pack_count <= pack_count + 2'd1;
                 if (pack_count == 2'd3) begin
-                    pending_word  <= {pack_word[31:8], exit_byte};
+                    pending_word  <= {pack_word[23:0], exit_byte};
                     pending_valid <= 1'b1;
                 end else if (pack_count == 2'd0) begin
                     pending_valid <= 1'b0;
@@ -325,7 +332,7 @@ module rgmii_rx_mac #(
             // fifo_valid, so that it has no enable
             if (state[END])
                 fifo_data <= (pack_count != 2'd0)
-                             ? {1'b1, frame_error, pack_count, pack_word}
+                             ? {1'b1, frame_error, pack_count, pack_aligned}
                              : {1'b1, frame_error, 2'd0, pending_word};
             else
                 fifo_data <= {~room_for_data, ~room_for_data, 2'd0, pending_word};
