@@ -276,16 +276,28 @@ module inner_classifier #(
     reg  [127:0] search_destination;
     reg  [10:0]  search_length;
     reg          search_all_read;
+    reg          read_valid;
+    reg  [3:0]   read_index;
     reg          compare_valid;
     reg  [3:0]   compare_index;
+    reg          compare_written;
+    reg  [152:0] compare_rule;      // rule bits 159:135 and 127:0
     reg          match_found;
     reg  [7:0]   match_sa;
+
+    // The rule read from the memory is registered before it is compared, so
+    // that the compare starts from flops and not from the block RAM's output.
+    // The written flag is taken in the same cycle as the rule, as the compare
+    // took it before the register was added: a rule written in the cycle
+    // after its read is not seen by that compare.
+    wire [24:0]  compare_fields = compare_rule[152:128];
+    wire [127:0] compare_address = compare_rule[127:0];
 
     // Prefix mask from the rule's length, IPv4 limited to 32 bits. Bit i of
     // the mask (from the top) is set when the length exceeds i, taken as whole
     // bytes below the length plus a partial byte, so that no comparator chain
     // is built for each of the 128 bits.
-    wire [7:0]   prefix_length = rule[150:143];
+    wire [7:0]   prefix_length = compare_fields[15:8];     // rule bits 150:143
     reg  [15:0]  whole_bytes;
     reg  [7:0]   partial_bits;
     reg  [127:0] prefix_mask;
@@ -309,10 +321,12 @@ module inner_classifier #(
                  ((prefix_length[7:3] == bit_number[7:3]) && partial_bits[7 - bit_number % 8]));
     end
 
-    wire rule_match = compare_valid && rule_written[compare_index] && rule[159] &&
-                      (rule[158] == search_ipv6) &&
-                      (((rule[127:0] ^ search_destination) & prefix_mask) == 128'd0) &&
-                      (!rule[157] || (rule[156:151] == search_dscp));
+    // compare_fields bit k is rule bit 135 + k
+    wire rule_match = compare_valid && compare_written && compare_fields[24] &&
+                      (compare_fields[23] == search_ipv6) &&
+                      (((compare_address ^ search_destination) & prefix_mask) == 128'd0) &&
+                      (!compare_fields[22] || (compare_fields[21:16] == search_dscp));
+    wire [7:0] compare_sa = compare_fields[7:0];               // rule bits 142:135
 
     // Search result and SA stage handoff
     reg          lookup_valid;
@@ -329,10 +343,15 @@ module inner_classifier #(
             if (reset) begin
                 search_busy   <= 1'b0;
                 search_done   <= 1'b0;
+                read_valid    <= 1'b0;
                 compare_valid <= 1'b0;
             end else begin
-                compare_valid <= issue_read;
-                compare_index <= search_index;
+                read_valid      <= issue_read;
+                read_index      <= search_index;
+                compare_valid   <= read_valid;
+                compare_index   <= read_index;
+                compare_written <= rule_written[read_index];
+                compare_rule    <= {rule[159:135], rule[127:0]};
 
                 if (search_take) begin
                     search_status      <= key_status;
@@ -357,7 +376,7 @@ module inner_classifier #(
 
                 if (rule_match && !match_found) begin
                     match_found <= 1'b1;
-                    match_sa    <= rule[142:135];
+                    match_sa    <= compare_sa;
                 end
 
                 // Last compare of the sixteen
@@ -369,7 +388,7 @@ module inner_classifier #(
                         if (!default_sa_enable)
                             search_status <= STATUS_NO_RULE;
                     end else if (rule_match && !match_found) begin
-                        match_sa <= rule[142:135];
+                        match_sa <= compare_sa;
                     end
                 end
 
