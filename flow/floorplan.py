@@ -221,19 +221,14 @@ if mode != "networks":
         sites = sorted(sites_of_row[row])
         if used(row) > len(sites):
             raise RuntimeError(f"floorplan: row {row} needs {used(row)} block-RAM sites of {len(sites)}")
-        # The two bottom rows are 12 rows apart, where the others are 24, so
-        # lanes laid in the same order stack both decap lanes in one column
-        # span with half the rows of logic around them. On seed 2 of commit
-        # 415c41d router2's overuse at iteration 111 lay mostly in columns
-        # 70 to 109 and rows 60 to 89, where flow/box_density.py counts 7.96
-        # LUTs in each logic tile of 8, 8,112 of them decap lanes 2 and 3,
-        # against 7.14 over the device (record 2026-12-24-bottom-rows). The bottom row is laid mirrored,
-        # decap lane first, so that each decap lane has the smaller classifier
-        # and encap lane of the other tunnel beside it.
-        if row == ebr_rows[-1]:
-            left = ends[(row, "left")] + tail[row] + middle[row]
-        else:
-            left = ends[(row, "left")] + middle[row] + tail[row]
+        # The two bottom rows are 12 rows apart, where the others are 24, and
+        # both decap lanes lie in one column span there, at 7.96 LUTs per
+        # logic tile of 8 against 7.14 over the device on seed 2 of commit
+        # 415c41d. Laying the bottom row mirrored, decap lane first, raised
+        # the least overuse that router2 reached on seeds 1 to 4 from 0 to
+        # 1,070 wires to 3,274 to 4,324, so the rows keep one order (record
+        # 2026-12-24-bottom-rows).
+        left = ends[(row, "left")] + middle[row] + tail[row]
         right = list(reversed(ends[(row, "right")]))
         position = 0
         for name in left:
