@@ -246,6 +246,20 @@ register. The event counters' answer multiplexer, whose nets overused the
 most wires, is the same in the measured netlist as in release 1.0. The
 placement of seed 1 before and after is listed in section 5.4.
 
+With the drop counters the bottom rows are fuller still. On seed 2 of
+commit 415c41d flow/box_density.py counts 7.96 LUTs per logic tile in
+columns 70 to 109, rows 60 to 89, 8,112 of them in decap lanes 2 and 3,
+against 7.14 over the device and 7.02 above row 58, and router2's overuse
+lies mostly in that area (record 2026-12-24-bottom-rows). Rows 70 and 82
+are 12 tile rows apart where the other rows are 24, so tunnels 2 and 3
+have half the rows of logic of tunnels 0 and 1, and they share them with
+the SA context, the counters, the host bridge and the register file. A
+plan that laid row 82 mirrored, decap lane 3 first, moved the fill to the
+inner-port end, where classifier 3 and encap lane 3 stayed near their
+connections, and raised router2's least overuse on four seeds, so the rows
+keep one order. Moving shared logic with its blocks to the top rows, for
+example the SA context in place of the trace ring, is not tried.
+
 6 Global networks
 =================
 
