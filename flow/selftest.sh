@@ -155,12 +155,19 @@ expect pass summary_stopped_no_figures stopped_seed
 # Release steps stopped by their limit fail and give no figures, and no
 # process of theirs is left
 stopped_step() {
-    local logs=/tmp/run_steps_$$ text status
-    text=$(python3 scripts/run_steps.py --makefile $cases/steps.mk --logs $logs quick "$@")
+    local logs=/tmp/run_steps_$$ pid_file=/tmp/run_steps_$$.pid text status pid start=$SECONDS
+    rm -f $pid_file
+    text=$(STEP_PID_FILE=$pid_file python3 ${RUN_STEPS:-scripts/run_steps.py} \
+        --makefile $cases/steps.mk --logs $logs quick "$@")
     status=$?
+    # A stopped step returns within the kill waits, well before its sleep of
+    # 200 s ends by itself
+    [ $((SECONDS - start)) -lt 100 ] || return 1
     rm -rf $logs
+    pid=$(cat $pid_file 2>/dev/null)
+    rm -f $pid_file
     [ $status -ne 0 ] && grep -q "STOPPED at its limit of 2 s" <<<"$text" && ! grep -q "47 of 58" <<<"$text" &&
-        ! pgrep -f "^sleep 600$" >/dev/null
+        [ -n "$pid" ] && ! kill -0 "$pid" 2>/dev/null
 }
 expect pass steps_stopped          stopped_step slow@2
 expect pass steps_stopped_serial   stopped_step slow@2:serial
