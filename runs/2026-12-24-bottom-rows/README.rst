@@ -129,8 +129,52 @@ block-RAM rows give tunnels 2 and 3 half the rows of the others. Moving
 about 3,000 LUTs of shared logic to the top rows (for example the SA
 context's eight blocks in place of the trace ring's six) was not tried.
 
-5 Not done
+5 Last round, commit 1c67584
+============================
+
+The netlist of 1c67584 (the three RTL changes, the bottom row in one order,
+74,650 LUT cells placed, 39,898 flip-flops) was placed and routed with the
+present-congestion multiplier at 1.0 on seeds 1 to 8 and at 1.01 on seeds
+1, 2, 3, 4, 6 and 7. A multiplier of 1.01 lets the weight grow about tenfold
+by iteration 230, where seed 6 at 1.0 had stalled at 18 to 55 overused
+wires for some 60 iterations before its overuse grew again; it was chosen
+for that reason, not from a sweep. Seed 5 at 1.0 did not leave HeAP's
+second iteration in 43 minutes and was stopped.
+
+====  ========  ======================  ==========  ==========  ============
+Seed  Setting   Router                  core_clk    tx_clk      Other checks
+                                        MHz         MHz
+====  ========  ======================  ==========  ==========  ============
+8     1.0       routed, iter 176,       50.88       124.22      pass
+                448 s
+4     1.01      routed, iter 179,       51.44       115.86      pass
+                406 s
+====  ========  ======================  ==========  ==========  ============
+
+On both routed seeds the hold check passes (worst slack 0.342 ns, no
+violation), the crossing check finds 2,581 paths within their bounds, the
+lane table and the reset release check pass, and sdram_clk, usb_clk,
+osc_clk and the receive clocks pass. core_clk passes, and its worst path
+on both seeds starts at a block-RAM output of decap lane 3's slot memory,
+not in the classifier or the header engine. The tx_clk worst path has left the
+receive MAC: on both seeds it is the transmit side's PAUSE logic of an
+inner port (port 3 on seed 8, port 1 on seed 4), flow_control into a
+transmitter enable, with one route of 4.56 ns across 8 tile rows on seed 8
+and 7.52 ns of routing in all on seed 4, which is a detour around
+congestion rather than distance.
+
+Every other seed reached a least overuse of 18 to 1,456 wires (1.0) or 97
+to 1,271 wires (1.01) and then grew past 2,600 (1.0) or 18,000 (1.01)
+wires, and was stopped by hand. placement_1c67584_seed8.png is the routed
+placement of seed 8.
+
+6 Not done
 ==========
 
-No seed met every clock, so release 1.1 is not made. See section 6 for the
-last round.
+No seed met every clock, so release 1.1 is not made and make release was
+not run again. The flow keeps the committed multiplier of 0.05: neither
+1.0 nor 1.01 routed more than one seed of eight or six, and 0.05 routed
+none of six on 415c41d. The transmit PAUSE path of the inner ports, the
+fill of the bottom rows and the router's stalls near zero overuse are
+open; moving shared logic to the top rows and a tx_clk register stage on
+the PAUSE enable were not tried.
