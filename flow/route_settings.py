@@ -18,9 +18,14 @@ import sys
 # alternate multiplier of 0, and 0.05 routed the anchored placement of seed
 # 1 in 346 iterations. A multiplier of 1.05 routed two seeds in about 250
 # iterations but lost 10 MHz on core_clk and 29 MHz on tx_clk on one of
-# them (record 2026-12-24-route-weight), so 0.05 is kept.
+# them (record 2026-12-24-route-weight). With the drop counters in the
+# design, 0.05 routed none of six seeds of 415c41d, which all grew again
+# from a least overuse of 235 to 1,020 wires, and 1.0, which keeps the
+# present-congestion weight at its starting value, routed two of twelve
+# seeds of 415c41d and 1c67584 (record 2026-12-24-bottom-rows), so 1.0 is
+# taken.
 SETTINGS = {
-    "router2/currCongWeightMult": "0.050000",
+    "router2/currCongWeightMult": "1.000000",
 }
 
 

@@ -91,17 +91,28 @@ module cycle_timer #(
         end
     endfunction
 
-    localparam [WIDTH-1:0] FINAL = power_of_x(CYCLES);
+    // The final state is x^CYCLES. done is a flop that rises with the step
+    // into it, so that it feeds the step enable and its users without the
+    // wide compare in front. The step is a bijection, so the step out of
+    // x^(CYCLES-1) is the only one into the final state, and START is not
+    // the final state since CYCLES is at least 1; done therefore equals
+    // (state == x^CYCLES) from the first restart on. The timer bench checks
+    // that done rises after exactly CYCLES enabled clocks.
+    localparam [WIDTH-1:0] BEFORE_FINAL = power_of_x(CYCLES - 1);
 
     reg [WIDTH-1:0] state;
+    reg             done_flag;
 
     always @(posedge clk) begin
-        if (restart)
-            state <= START;
-        else if (enable && !done)
-            state <= advance(state);
+        if (restart) begin
+            state     <= START;
+            done_flag <= 1'b0;
+        end else if (enable && !done_flag) begin
+            state     <= advance(state);
+            done_flag <= (state == BEFORE_FINAL);
+        end
     end
 
-    assign done = (state == FINAL);
+    assign done = done_flag;
 
 endmodule

@@ -90,6 +90,15 @@ module rgmii_tx_mac (
 
     assign fifo_ready = fifo_valid & ~fifo_hold & (take_first | take_next | take_discard);
 
+    // The word buffer loads on every clock in which the sequencer would take
+    // a word, whether the FIFO offers one or not, so that its 36 enables see
+    // only the sequencer's own flops and not the FIFO's valid and hold. The
+    // buffer is dead on each such clock: take_first wants it empty, the
+    // step for take_next sends its last lane, and take_discard drops it;
+    // current_valid alone says whether the loaded word is one.
+    wire        word_load     = take_first | take_discard
+                              | ((state == STATE_DATA) & current_valid & lane_final & ~current_last);
+
     reg  [7:0]  word_byte;
     always @(*) begin
         case (lane)
@@ -180,10 +189,12 @@ module rgmii_tx_mac (
 
             // Word buffer. Words of a frame being discarded also pass through
             // it, so that the block RAM output only ever feeds a register.
+            if (word_load)
+                current_word <= fifo_data;
+
             if (fifo_hold) begin
                 current_valid <= 1'b0;
             end else if (fifo_ready) begin
-                current_word  <= fifo_data;
                 current_valid <= 1'b1;
             end else if ((sending && lane_final) || take_discard) begin
                 current_valid <= 1'b0;
