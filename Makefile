@@ -28,6 +28,12 @@ ROUTER    ?= router2
 # iterations on the full design; the alternate weights keep it falling, and
 # flow/route_settings.py sets how their congestion weight changes
 ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
+# router2 scales an arc's congestion costs by one minus the square of its
+# criticality, down to 0.05, so the near-critical arcs of every clock pair
+# take overused wires at almost no cost and the overuse of the full design
+# grew again on most seeds. ROUTE_TIMING=off routes the timing-driven
+# placement with congestion and delay costs alone.
+ROUTE_TIMING ?= off
 # A placement whose block-RAM overlap stops falling never ends (seed 2 of
 # commit c3a8c72), so every run is stopped and failed after this limit
 PNR_TIME_LIMIT ?= 3h
@@ -44,7 +50,7 @@ NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
 .PHONY: all help lint pins synth units units-compare pack pnr release-pnr bitstream release-bitstream ooc flow-test check-constraints clean FORCE
 .DELETE_ON_ERROR:
-.PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
+.PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/placed.json $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
 
 all: lint synth units pack
 
@@ -132,20 +138,30 @@ pack: $(FLOW)/pack/report.json
 # ---------------------------------------------------------------------------
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
+	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(ROUTER_OPTIONS) route timing $(ROUTE_TIMING) $(NEXTPNR_VERSION)" \
 	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
+
+# Placement and routing run as two nextpnr processes, so that the router
+# can run without timing while the placer keeps it (ROUTE_TIMING below).
+$(FLOW)/seed%/placed.json: $(FLOW)/seed%/inputs.hash
+	rm -f $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/place.log
+	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
+	    --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py --no-route \
+	    --write $(FLOW)/seed$*/placed.json.new --log $(FLOW)/seed$*/place.log -q
+	mv $(FLOW)/seed$*/placed.json.new $@
 
 # nextpnr exits 1 on a timing or hold error after writing the routed design,
 # so a completed run keeps its report and the checks of timing.ok still run
 # and fail it. Any other failure stops here.
-$(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
+$(FLOW)/seed%/report.json: $(FLOW)/seed%/placed.json
 	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
 	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
 	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
-	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
-	status=0; FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
+	python3 flow/route_settings.py --timing $(ROUTE_TIMING) $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/$(TOP)_route.json
+	status=0; \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
-	    --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
+	    --no-pack --no-place --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
 	echo $$status > $(FLOW)/seed$*/nextpnr.status; \

@@ -186,9 +186,17 @@ expect fail units_old_report       units no_instances
 expect fail units_absent           units absent
 
 # Router settings
-expect pass route_settings_top    python3 flow/route_settings.py $cases/netlist_top.json /tmp/route_settings_$$.json
-expect fail route_settings_no_top python3 flow/route_settings.py $cases/netlist_no_top.json /tmp/route_settings_$$.json
-expect fail route_settings_absent python3 flow/route_settings.py $cases/absent.json /tmp/route_settings_$$.json
+route_untimed() {
+    python3 flow/route_settings.py --timing $1 $cases/netlist_placed.json /tmp/route_settings_$$.json &&
+    python3 -c 'import json, sys; settings = json.load(open(sys.argv[1]))["modules"]["shoal_top"]["settings"]
+sys.exit(0 if int(settings["timing_driven"], 2) == 0 and "router2/currCongWeightMult" in settings else 1)' /tmp/route_settings_$$.json
+}
+expect pass route_settings_untimed   route_untimed off
+expect fail route_settings_timed     route_untimed on
+expect fail route_settings_unplaced  python3 flow/route_settings.py --timing off $cases/netlist_top.json /tmp/route_settings_$$.json
+expect fail route_settings_no_top    python3 flow/route_settings.py --timing off $cases/netlist_no_top.json /tmp/route_settings_$$.json
+expect fail route_settings_no_choice python3 flow/route_settings.py $cases/netlist_placed.json /tmp/route_settings_$$.json
+expect fail route_settings_absent    python3 flow/route_settings.py --timing off $cases/absent.json /tmp/route_settings_$$.json
 rm -f /tmp/route_settings_$$.json
 
 echo "$passed passed, $failed failed"
