@@ -50,7 +50,7 @@ NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
 .PHONY: all help lint pins synth units units-compare pack pnr release-pnr bitstream release-bitstream ooc flow-test check-constraints clean FORCE
 .DELETE_ON_ERROR:
-.PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/placed.json $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
+.PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/placed.json $(FLOW)/seed%/route.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
 
 all: lint synth units pack
 
@@ -138,8 +138,13 @@ pack: $(FLOW)/pack/report.json
 # ---------------------------------------------------------------------------
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
-	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(ROUTER_OPTIONS) route timing $(ROUTE_TIMING) $(NEXTPNR_VERSION)" \
-	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
+	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
+	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py
+
+# The routing run is redone when the placement or a routing input changes
+$(FLOW)/seed%/route.hash: $(FLOW)/seed%/placed.json FORCE
+	@python3 flow/stamp.py $@ --text "seed $* $(ROUTER) $(ROUTER_OPTIONS) route timing $(ROUTE_TIMING) $(NEXTPNR_VERSION)" \
+	    $(FLOW)/seed$*/placed.json $(LPF) flow/route_settings.py flow/lut_rules.py
 
 # Placement and routing run as two nextpnr processes, so that the router
 # can run without timing while the placer keeps it (ROUTE_TIMING below).
@@ -154,14 +159,14 @@ $(FLOW)/seed%/placed.json: $(FLOW)/seed%/inputs.hash
 # nextpnr exits 1 on a timing or hold error after writing the routed design,
 # so a completed run keeps its report and the checks of timing.ok still run
 # and fail it. Any other failure stops here.
-$(FLOW)/seed%/report.json: $(FLOW)/seed%/placed.json
+$(FLOW)/seed%/report.json: $(FLOW)/seed%/route.hash
 	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
+	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/lutperm.txt $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
 	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
 	python3 flow/route_settings.py --timing $(ROUTE_TIMING) $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/$(TOP)_route.json
 	status=0; \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
-	    --no-pack --no-place --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
+	    --no-pack --no-place --pre-route flow/lut_rules.py --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
 	echo $$status > $(FLOW)/seed$*/nextpnr.status; \
@@ -189,8 +194,9 @@ $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	    --rst $(FLOW)/seed$*/lanes.rst || status=1; \
 	python3 flow/reset_recovery.py --report $< --routed $(FLOW)/seed$*/routed.json \
 	    --route-delays $(FLOW)/seed$*/route_delays.json > $(FLOW)/seed$*/reset.txt || status=1; \
+	python3 flow/check_lutperm.py $(FLOW)/seed$*/routed.json --summary $(FLOW)/seed$*/lutperm.txt || status=1; \
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/reset.txt >> $(FLOW)/seed$*/timing.txt; \
+	    $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/lutperm.txt >> $(FLOW)/seed$*/timing.txt; \
 	if [ "$$(cat $(FLOW)/seed$*/nextpnr.status)" != 0 ]; then \
 	    echo "FAIL nextpnr exited with status $$(cat $(FLOW)/seed$*/nextpnr.status)" | tee -a $(FLOW)/seed$*/timing.txt; status=1; \
 	fi; \

@@ -61,6 +61,7 @@ def main():
             detail += f", crossings {last_result(os.path.join(folder, 'crossings.txt'))}"
             detail += f", lanes {last_result(os.path.join(folder, 'lanes.txt'))}"
             detail += f", reset {last_result(os.path.join(folder, 'reset.txt'))}"
+            detail += f", LUT permutations {last_result(os.path.join(folder, 'lutperm.txt'))}"
         else:
             # A seed without a routed result gives no figures, in particular
             # none of the placer's estimates from its log
@@ -69,10 +70,13 @@ def main():
                     status = handle.read().strip()
             except OSError:
                 status = None
+            placed = os.path.exists(os.path.join(folder, "placed.json"))
             if status in STOPPED:
-                detail = f"stopped at {args.limit} time limit, no routed result"
+                detail = f"routing stopped at {args.limit} time limit, no routed result"
             elif status is not None:
                 detail = f"nextpnr exited with status {status}, no routed result"
+            elif not placed and os.path.exists(os.path.join(folder, "place.log")):
+                detail = "placement stopped or failed, no placed result"
             else:
                 detail = "not run"
         passed[seed] = ok

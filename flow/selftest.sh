@@ -148,7 +148,7 @@ expect fail summary_stopped       python3 flow/release_summary.py --flow $cases/
 stopped_seed() {
     local text
     text=$(python3 flow/release_summary.py --flow $cases/summary_stopped --committed 1 --seeds "1 2" --limit "the 2h")
-    grep -q "FAIL    stopped at the 2h time limit, no routed result" <<<"$text" && ! grep -q "49.37" <<<"$text"
+    grep -q "FAIL    routing stopped at the 2h time limit, no routed result" <<<"$text" && ! grep -q "49.37" <<<"$text"
 }
 expect pass summary_stopped_no_figures stopped_seed
 
@@ -198,6 +198,19 @@ expect fail route_settings_no_top    python3 flow/route_settings.py --timing off
 expect fail route_settings_no_choice python3 flow/route_settings.py $cases/netlist_placed.json /tmp/route_settings_$$.json
 expect fail route_settings_absent    python3 flow/route_settings.py --timing off $cases/absent.json /tmp/route_settings_$$.json
 rm -f /tmp/route_settings_$$.json
+
+# LUT input permutations of a routed netlist against the slice modes
+lutperm() {
+    python3 flow/check_lutperm.py "$cases/$1"
+}
+expect pass lutperm_good          lutperm lutperm_good.json
+expect fail lutperm_ram           lutperm lutperm_ram.json
+expect fail lutperm_carry_cross   lutperm lutperm_carry_cross.json
+expect fail lutperm_empty_slice   lutperm lutperm_empty_slice.json
+expect fail lutperm_unrouted      lutperm lutperm_unrouted.json
+expect fail lutperm_malformed     lutperm lutperm_malformed.json
+expect fail lutperm_unplaced      lutperm lutperm_unplaced.json
+expect fail lutperm_absent        lutperm absent.json
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
