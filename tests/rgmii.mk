@@ -98,6 +98,16 @@ test-rgmii:
 	if grep -q '^PASS' $(RGMII_BUILD)/planted/outer_release.log; then \
 	    echo "rgmii outer release: expected drop count off by one not caught"; exit 1; \
 	else echo "rgmii outer release: expected drop count off by one caught"; fi
+	iverilog -g2005 -o $(RGMII_BUILD)/cycle_timer.vvp -s cycle_timer_tb \
+	    tests/unit/rgmii/cycle_timer_tb.v rtl/shell/cycle_timer.v
+	vvp -n $(RGMII_BUILD)/cycle_timer.vvp > $(RGMII_BUILD)/cycle_timer.log
+	grep -q '^PASS' $(RGMII_BUILD)/cycle_timer.log
+	iverilog -g2005 -DPLANTED_OFF_BY_ONE -o $(RGMII_BUILD)/planted/cycle_timer.vvp -s cycle_timer_tb \
+	    tests/unit/rgmii/cycle_timer_tb.v rtl/shell/cycle_timer.v
+	vvp -n $(RGMII_BUILD)/planted/cycle_timer.vvp > $(RGMII_BUILD)/planted/cycle_timer.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/cycle_timer.log; then \
+	    echo "cycle timer: expected length off by one not caught"; exit 1; \
+	else echo "cycle timer: expected length off by one caught"; fi
 
 # The ports have no I/O cells out of context, so fabric registers stand in
 # for the DDR and delay cells (IO_REGISTERS 0).
