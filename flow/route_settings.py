@@ -10,20 +10,16 @@ import sys
 # nextpnr takes router2's weights only from the settings of the top module,
 # so they are added to a copy of the synthesised netlist.
 #
-# router2 multiplies its present-congestion weight by currCongWeightMult
-# after every iteration. The alternate weights start it at 5.0, so 0.05
-# lets it fall to nothing within a few iterations and leaves the history
-# cost alone. On the full design the overuse then hovered between about 20
-# and 500 wires for over 1,000 iterations on four placements with the
-# alternate multiplier of 0, and 0.05 routed the anchored placement of seed
-# 1 in 346 iterations. A multiplier of 1.05 routed two seeds in about 250
-# iterations but lost 10 MHz on core_clk and 29 MHz on tx_clk on one of
-# them (record 2026-12-24-route-weight). With the drop counters in the
-# design, 0.05 routed none of six seeds of 415c41d, which all grew again
-# from a least overuse of 235 to 1,020 wires, and 1.0, which keeps the
-# present-congestion weight at its starting value, routed two of twelve
-# seeds of 415c41d and 1c67584 (record 2026-12-24-bottom-rows), so 1.0 is
-# taken.
+# router2 adds currCongWeightMult to its present-congestion weight after
+# every iteration, which starts at 5.0 with the alternate weights (router2.cc
+# of the nextpnr source, read at commit 071bfd7). Earlier records took the
+# setting for a factor. The figures stand as measured: 0.05 routed the
+# anchored placement of seed 1 in 346 iterations before the drop counters,
+# 1.05 routed two seeds in about 250 iterations (record
+# 2026-12-24-route-weight), and with the drop counters 0.05 routed none of
+# six seeds of 415c41d while 1.0 routed two of twelve of 415c41d and 1c67584
+# (record 2026-12-24-bottom-rows), so 1.0 is taken. On 92532dc it routed
+# none of seven (record 2026-12-24-transmit-enable).
 SETTINGS = {
     "router2/currCongWeightMult": "1.000000",
 }
