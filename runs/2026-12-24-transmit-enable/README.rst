@@ -101,8 +101,16 @@ timing_driven 0 and the router settings, routing with --no-pack
 --no-place) was tried on a small design, where it routes and reports
 timing. On the full design its first run routed with router1, because the
 placed netlist carried the placement run's router setting, and failed in
-router1. A second placement with router2 on the command line was started
-and had not finished when this record was written. The two-process flow is
+router1. A second placement with router2 on the command line placed seed
+1, and router2 without timing stopped in its first iteration on a short
+arc:
+
+::
+
+  ERROR: Failed to route arc 8.0 of net 'subsystem.classify[0].unit.fifo_pop',
+  from X27/Y33/F5_SLICE to X27/Y35/D5_SLICE.
+
+The cause was not found in the time left. The two-process flow is
 therefore not part of the committed flow.
 
 5 Not done
