@@ -19,7 +19,8 @@ import sys
 # 1.05 routed two seeds in about 250 iterations (record
 # 2026-12-24-route-weight), and with the drop counters 0.05 routed none of
 # six seeds of 415c41d while 1.0 routed two of twelve of 415c41d and 1c67584
-# (record 2026-12-24-bottom-rows), so 1.0 is taken.
+# (record 2026-12-24-bottom-rows), so 1.0 is taken. On 92532dc it routed
+# none of seven (record 2026-12-24-transmit-enable).
 SETTINGS = {
     "router2/currCongWeightMult": "1.000000",
 }
