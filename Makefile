@@ -28,12 +28,14 @@ ROUTER    ?= router2
 # iterations on the full design; the alternate weights keep it falling, and
 # flow/route_settings.py sets how their congestion weight changes
 ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
-# router2 scales an arc's congestion costs by one minus the square of its
-# criticality, down to 0.05, so the near-critical arcs of every clock pair
-# take overused wires at almost no cost and the overuse of the full design
-# grew again on most seeds. ROUTE_TIMING=off routes the timing-driven
-# placement with congestion and delay costs alone.
-ROUTE_TIMING ?= off
+# Placement and routing run as two nextpnr processes, so that one placement
+# can be routed again with other router settings. ROUTE_TIMING=off routes the
+# timing-driven placement with congestion and delay costs alone, without
+# router2's scaling of an arc's congestion cost by one minus the square of
+# its criticality. Untimed routing of four placements of 92532dc fell faster
+# but turned at the same overuse as timed routing (record
+# 2026-12-24-two-process-route), so routing stays timing-driven.
+ROUTE_TIMING ?= on
 # A placement whose block-RAM overlap stops falling never ends (seed 2 of
 # commit c3a8c72), so every run is stopped and failed after this limit
 PNR_TIME_LIMIT ?= 3h
@@ -146,8 +148,8 @@ $(FLOW)/seed%/route.hash: $(FLOW)/seed%/placed.json FORCE
 	@python3 flow/stamp.py $@ --text "seed $* $(ROUTER) $(ROUTER_OPTIONS) route timing $(ROUTE_TIMING) $(NEXTPNR_VERSION)" \
 	    $(FLOW)/seed$*/placed.json $(LPF) flow/route_settings.py flow/lut_rules.py
 
-# Placement and routing run as two nextpnr processes, so that the router
-# can run without timing while the placer keeps it (ROUTE_TIMING below).
+# Placement writes the placed netlist; routing reads a copy of it with the
+# router settings of flow/route_settings.py (ROUTE_TIMING above).
 $(FLOW)/seed%/placed.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/place.log
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
