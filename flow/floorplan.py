@@ -227,7 +227,14 @@ if mode != "networks":
         # 415c41d. Laying the bottom row mirrored, decap lane first, raised
         # the least overuse that router2 reached on seeds 1 to 4 from 0 to
         # 1,070 wires to 3,274 to 4,324, so the rows keep one order (record
-        # 2026-12-24-bottom-rows).
+        # 2026-12-24-bottom-rows). On 92532dc the four decap lanes fill
+        # columns 72 to 111 at 8.00 LUTs per tile from the top row to the
+        # bottom. Laying the encap and decap blocks of each row alternately
+        # raised HeAP's legalised wirelength by about 15 % and router2's least
+        # overuse to about 15,000 wires on three seeds, and laying the decap
+        # lane first in rows 46 and 82 left it at 2,757 and 3,842 wires on
+        # two, against 1,180 to 3,627 on five placements of this
+        # order (record 2026-12-24-two-process-route).
         left = ends[(row, "left")] + middle[row] + tail[row]
         right = list(reversed(ends[(row, "right")]))
         position = 0
