@@ -21,8 +21,17 @@ import sys
 # six seeds of 415c41d while 1.0 routed two of twelve of 415c41d and 1c67584
 # (record 2026-12-24-bottom-rows), so 1.0 is taken. On 92532dc it routed
 # none of seven (record 2026-12-24-transmit-enable).
+#
+# router2 routes an arc inside its net's box plus a margin of 3 tiles, and
+# the lane band of the design is full from the top row to the bottom. With
+# a margin of 8 the least overuse fell on all six placements of 92532dc
+# routed both ways (1,626 to 3,631 wires against 2,428 to 4,019), though
+# none converged (record 2026-12-24-two-process-route). nextpnr reads a
+# setting of 0s and 1s alone as a bit vector, so no value may be one.
 SETTINGS = {
     "router2/currCongWeightMult": "1.000000",
+    "router2/bbMargin/x": "8",
+    "router2/bbMargin/y": "8",
 }
 
 

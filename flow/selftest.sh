@@ -189,7 +189,8 @@ expect fail units_absent           units absent
 route_untimed() {
     python3 flow/route_settings.py --timing $1 $cases/netlist_placed.json /tmp/route_settings_$$.json &&
     python3 -c 'import json, sys; settings = json.load(open(sys.argv[1]))["modules"]["shoal_top"]["settings"]
-sys.exit(0 if int(settings["timing_driven"], 2) == 0 and "router2/currCongWeightMult" in settings else 1)' /tmp/route_settings_$$.json
+sys.exit(0 if int(settings["timing_driven"], 2) == 0 and "router2/currCongWeightMult" in settings
+         and settings.get("router2/bbMargin/x") == settings.get("router2/bbMargin/y") == "8" else 1)' /tmp/route_settings_$$.json
 }
 expect pass route_settings_untimed   route_untimed off
 expect fail route_settings_timed     route_untimed on
