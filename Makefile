@@ -42,7 +42,9 @@ PNR_TIME_LIMIT ?= 3h
 # In the release the limit is two hours: the seeds that routed took about an
 # hour each with the release's other runs beside them (record
 # 2026-12-23-release-538b26f), and a seed whose router does not converge
-# must not hold up the release checks behind it
+# must not hold up the release checks behind it. The limit applies to the
+# placement run and to the routing run each; the release step's own limit
+# (tests/ci.mk, 8,400 s) bounds the two together.
 RELEASE_PNR_TIME_LIMIT ?= 2h
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
