@@ -258,7 +258,21 @@ plan that laid row 82 mirrored, decap lane 3 first, moved the fill to the
 inner-port end, where classifier 3 and encap lane 3 stayed near their
 connections, and raised router2's least overuse on four seeds, so the rows
 keep one order. Moving shared logic with its blocks to the top rows, for
-example the SA context in place of the trace ring, is not tried.
+example the SA context in place of the trace ring, was tried later: one seed had no legal
+placement, and the two seeds that reached the router did not route (record
+2026-12-24-transmit-enable).
+
+On 92532dc the fill is set by the decap lanes more than by the bottom rows:
+the four lanes' blocks lie in columns 69 to 109 of their rows, one lane
+above the other, and columns 72 to 111 hold 8.00 LUTs per logic tile from
+the top row to the bottom, against 5 to 6 in the ten columns at each edge.
+Two plans that spread the decap lanes were placed (record
+2026-12-24-two-process-route). Laying each row's encap and decap blocks
+alternately over one span raised HeAP's legalised wirelength by about 15 %
+and router2's least overuse to about 15,000 wires. Laying the decap lane
+before the encap lane in rows 46 and 82 gave 2,757 and 3,842 wires on two
+seeds, against 1,180 to 4,019 on the committed order. Neither routed, and
+the committed order stays.
 
 6 Global networks
 =================
