@@ -28,13 +28,23 @@ ROUTER    ?= router2
 # iterations on the full design; the alternate weights keep it falling, and
 # flow/route_settings.py sets how their congestion weight changes
 ROUTER_OPTIONS := $(if $(filter router2,$(ROUTER)),--router2-alt-weights)
+# Placement and routing run as two nextpnr processes, so that one placement
+# can be routed again with other router settings. ROUTE_TIMING=off routes the
+# timing-driven placement with congestion and delay costs alone, without
+# router2's scaling of an arc's congestion cost by one minus the square of
+# its criticality. Untimed routing of four placements of 92532dc fell faster
+# but turned at the same overuse as timed routing (record
+# 2026-12-24-two-process-route), so routing stays timing-driven.
+ROUTE_TIMING ?= on
 # A placement whose block-RAM overlap stops falling never ends (seed 2 of
 # commit c3a8c72), so every run is stopped and failed after this limit
 PNR_TIME_LIMIT ?= 3h
 # In the release the limit is two hours: the seeds that routed took about an
 # hour each with the release's other runs beside them (record
 # 2026-12-23-release-538b26f), and a seed whose router does not converge
-# must not hold up the release checks behind it
+# must not hold up the release checks behind it. The limit applies to the
+# placement run and to the routing run each; the release step's own limit
+# (tests/ci.mk, 8,400 s) bounds the two together.
 RELEASE_PNR_TIME_LIMIT ?= 2h
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
@@ -44,7 +54,7 @@ NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
 .PHONY: all help lint pins synth units units-compare pack pnr release-pnr bitstream release-bitstream ooc flow-test check-constraints clean FORCE
 .DELETE_ON_ERROR:
-.PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
+.PRECIOUS: $(FLOW)/seed%/inputs.hash $(FLOW)/seed%/placed.json $(FLOW)/seed%/route.hash $(FLOW)/seed%/report.json $(FLOW)/seed%/timing.ok
 
 all: lint synth units pack
 
@@ -133,19 +143,34 @@ pack: $(FLOW)/pack/report.json
 
 $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 	@python3 flow/stamp.py $@ --text "seed $* floorplan $(FLOORPLAN) placer $(PLACER) $(PLACER_OPTIONS) $(ROUTER) $(ROUTER_OPTIONS) $(NEXTPNR_VERSION)" \
-	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py flow/route_settings.py
+	    $(FLOW)/$(TOP).json $(LPF) flow/floorplan.py
+
+# The routing run is redone when the placement or a routing input changes
+$(FLOW)/seed%/route.hash: $(FLOW)/seed%/placed.json FORCE
+	@python3 flow/stamp.py $@ --text "seed $* $(ROUTER) $(ROUTER_OPTIONS) route timing $(ROUTE_TIMING) $(NEXTPNR_VERSION)" \
+	    $(FLOW)/seed$*/placed.json $(LPF) flow/route_settings.py flow/lut_rules.py
+
+# Placement writes the placed netlist; routing reads a copy of it with the
+# router settings of flow/route_settings.py (ROUTE_TIMING above).
+$(FLOW)/seed%/placed.json: $(FLOW)/seed%/inputs.hash
+	rm -f $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/place.log
+	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
+	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
+	    --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py --no-route \
+	    --write $(FLOW)/seed$*/placed.json.new --log $(FLOW)/seed$*/place.log -q
+	mv $(FLOW)/seed$*/placed.json.new $@
 
 # nextpnr exits 1 on a timing or hold error after writing the routed design,
 # so a completed run keeps its report and the checks of timing.ok still run
 # and fail it. Any other failure stops here.
-$(FLOW)/seed%/report.json: $(FLOW)/seed%/inputs.hash
+$(FLOW)/seed%/report.json: $(FLOW)/seed%/route.hash
 	rm -f $(FLOW)/seed$*/timing.ok $(FLOW)/seed$*/timing.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
+	    $(FLOW)/seed$*/lanes.rst $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/lutperm.txt $(FLOW)/seed$*/route_delays.json $(FLOW)/seed$*/routed.json \
 	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
-	python3 flow/route_settings.py $(FLOW)/$(TOP).json $(FLOW)/seed$*/$(TOP)_route.json
-	status=0; FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
+	python3 flow/route_settings.py --timing $(ROUTE_TIMING) $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/$(TOP)_route.json
+	status=0; \
 	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
-	    --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* --pre-place flow/floorplan.py \
+	    --no-pack --no-place --pre-route flow/lut_rules.py --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
 	echo $$status > $(FLOW)/seed$*/nextpnr.status; \
@@ -173,8 +198,9 @@ $(FLOW)/seed%/timing.ok: $(FLOW)/seed%/report.json
 	    --rst $(FLOW)/seed$*/lanes.rst || status=1; \
 	python3 flow/reset_recovery.py --report $< --routed $(FLOW)/seed$*/routed.json \
 	    --route-delays $(FLOW)/seed$*/route_delays.json > $(FLOW)/seed$*/reset.txt || status=1; \
+	python3 flow/check_lutperm.py $(FLOW)/seed$*/routed.json --summary $(FLOW)/seed$*/lutperm.txt || status=1; \
 	cat $(FLOW)/seed$*/floorplan.txt $(FLOW)/seed$*/crossings.txt $(FLOW)/seed$*/lanes.txt \
-	    $(FLOW)/seed$*/reset.txt >> $(FLOW)/seed$*/timing.txt; \
+	    $(FLOW)/seed$*/reset.txt $(FLOW)/seed$*/lutperm.txt >> $(FLOW)/seed$*/timing.txt; \
 	if [ "$$(cat $(FLOW)/seed$*/nextpnr.status)" != 0 ]; then \
 	    echo "FAIL nextpnr exited with status $$(cat $(FLOW)/seed$*/nextpnr.status)" | tee -a $(FLOW)/seed$*/timing.txt; status=1; \
 	fi; \

@@ -148,7 +148,7 @@ expect fail summary_stopped       python3 flow/release_summary.py --flow $cases/
 stopped_seed() {
     local text
     text=$(python3 flow/release_summary.py --flow $cases/summary_stopped --committed 1 --seeds "1 2" --limit "the 2h")
-    grep -q "FAIL    stopped at the 2h time limit, no routed result" <<<"$text" && ! grep -q "49.37" <<<"$text"
+    grep -q "FAIL    routing stopped at the 2h time limit, no routed result" <<<"$text" && ! grep -q "49.37" <<<"$text"
 }
 expect pass summary_stopped_no_figures stopped_seed
 
@@ -186,10 +186,32 @@ expect fail units_old_report       units no_instances
 expect fail units_absent           units absent
 
 # Router settings
-expect pass route_settings_top    python3 flow/route_settings.py $cases/netlist_top.json /tmp/route_settings_$$.json
-expect fail route_settings_no_top python3 flow/route_settings.py $cases/netlist_no_top.json /tmp/route_settings_$$.json
-expect fail route_settings_absent python3 flow/route_settings.py $cases/absent.json /tmp/route_settings_$$.json
+route_untimed() {
+    python3 flow/route_settings.py --timing $1 $cases/netlist_placed.json /tmp/route_settings_$$.json &&
+    python3 -c 'import json, sys; settings = json.load(open(sys.argv[1]))["modules"]["shoal_top"]["settings"]
+sys.exit(0 if int(settings["timing_driven"], 2) == 0 and "router2/currCongWeightMult" in settings
+         and settings.get("router2/bbMargin/x") == settings.get("router2/bbMargin/y") == "8" else 1)' /tmp/route_settings_$$.json
+}
+expect pass route_settings_untimed   route_untimed off
+expect fail route_settings_timed     route_untimed on
+expect fail route_settings_unplaced  python3 flow/route_settings.py --timing off $cases/netlist_top.json /tmp/route_settings_$$.json
+expect fail route_settings_no_top    python3 flow/route_settings.py --timing off $cases/netlist_no_top.json /tmp/route_settings_$$.json
+expect fail route_settings_no_choice python3 flow/route_settings.py $cases/netlist_placed.json /tmp/route_settings_$$.json
+expect fail route_settings_absent    python3 flow/route_settings.py --timing off $cases/absent.json /tmp/route_settings_$$.json
 rm -f /tmp/route_settings_$$.json
+
+# LUT input permutations of a routed netlist against the slice modes
+lutperm() {
+    python3 flow/check_lutperm.py "$cases/$1"
+}
+expect pass lutperm_good          lutperm lutperm_good.json
+expect fail lutperm_ram           lutperm lutperm_ram.json
+expect fail lutperm_carry_cross   lutperm lutperm_carry_cross.json
+expect fail lutperm_empty_slice   lutperm lutperm_empty_slice.json
+expect fail lutperm_unrouted      lutperm lutperm_unrouted.json
+expect fail lutperm_malformed     lutperm lutperm_malformed.json
+expect fail lutperm_unplaced      lutperm lutperm_unplaced.json
+expect fail lutperm_absent        lutperm absent.json
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
