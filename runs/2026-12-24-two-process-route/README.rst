@@ -178,7 +178,35 @@ A margin of 8 lowered the least overuse on all six placements routed both
 ways, by 10 to 44 %, and none converged. The route settings take the
 margin of 8 (flow/route_settings.py), with the multiplier of 1.0.
 
-7 Not done
+7 Eight more seeds with the committed settings
+==============================================
+
+Seeds 10 to 17 were placed and routed with the committed flow as merged
+(timing-driven routing, multiplier 1.0, margin 8), eight side by side.
+Seed 10 came closest of any placement of 92532dc: its overuse held between
+262 and 330 wires from iteration 60 to 95 and then grew.
+
+====  ===================  ===================
+Seed  Least overuse        Last read
+      (wires, iteration)   (wires, iteration)
+====  ===================  ===================
+10    262 at 72            18,627 at 129
+11    2,496 at 28          15,339 at 56
+12    1,634 at 36          15,144 at 63
+13    2,519 at 28          18,202 at 54
+14    3,717 at 28          15,695 at 46
+15    3,590 at 27          20,364 at 49
+16    4,107 at 26          11,683 at 44
+17    3,950 at 24          17,199 at 44
+====  ===================  ===================
+
+Seed 10's placement was routed again with a multiplier of 0.5, so that the
+present-congestion weight rises half as fast through the range in which
+the overuse had held. It reached 493 wires at iteration 79 and grew from
+iteration 88, to 6,857 at iteration 128. Picture of seed 10's placement:
+committed-seed10.png.
+
+8 Not done
 ==========
 
 No placement of 92532dc routed, so the transmit enable changes still have
