@@ -213,6 +213,9 @@ No placement of 92532dc routed, so the transmit enable changes still have
 no routed tx_clk figure, release 1.1 is not made and make release was not
 run. The two-process flow's timing-driven routing was compared with the
 one-process flow only through the overuse of different seeds, not on one
-placement. No congestion map was made of these runs. The LUT count was not
+placement. No routed result came out of the two-process flow, so its
+checks after routing, the new permutation check among them, have run only
+on their self-test cases and, for the permutation check, on the
+one-process seed 8 of 1c67584. No congestion map was made of these runs. The LUT count was not
 reduced; the decap lanes hold 27,574 of the design's 73,491 LUTs (make
 units at 92532dc).
