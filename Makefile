@@ -79,20 +79,22 @@ lint: pins
 # ---------------------------------------------------------------------------
 
 $(FLOW)/synth.hash: FORCE
-	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(SOURCES)" $(SOURCES) flow/synth.tcl
+	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(SOURCES)" $(SOURCES) flow/synth.tcl flow/map_luts.tcl flow/check_mapping.py
 
 $(FLOW)/units.hash: FORCE
-	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(SOURCES)" $(SOURCES) flow/synth_units.tcl
+	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(SOURCES)" $(SOURCES) flow/synth_units.tcl flow/map_luts.tcl flow/check_mapping.py
 
 $(FLOW)/$(TOP).json: $(FLOW)/synth.hash
 	@python3 flow/sources.py >/dev/null
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(FLOW) SYNTH_SOURCES="$(SOURCES)" \
 	    yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl
+	python3 flow/check_mapping.py $(FLOW)/synth.log --summary $(FLOW)/mapping.txt || { rm -f $@; exit 1; }
 
 $(FLOW)/units.txt: $(FLOW)/units.hash
 	@python3 flow/sources.py >/dev/null
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(FLOW) SYNTH_SOURCES="$(SOURCES)" \
 	    yosys -q -l $(FLOW)/synth_units.log -c flow/synth_units.tcl
+	python3 flow/check_mapping.py $(FLOW)/synth_units.log
 	python3 flow/unit_report.py $(FLOW)/hierarchy_stat.json > $@.new
 	mv $@.new $@
 
@@ -108,7 +110,7 @@ UNITS_BASELINE ?= 918af37
 BASELINE       := $(FLOW)/units-$(UNITS_BASELINE)
 
 $(BASELINE)/units.hash: FORCE
-	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(UNITS_BASELINE)" flow/synth_units.tcl flow/unit_report.py
+	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(UNITS_BASELINE)" flow/synth_units.tcl flow/map_luts.tcl flow/check_mapping.py flow/unit_report.py
 
 $(BASELINE)/units.txt: $(BASELINE)/units.hash
 	rm -rf $(BASELINE)/tree && mkdir -p $(BASELINE)/tree
@@ -116,6 +118,7 @@ $(BASELINE)/units.txt: $(BASELINE)/units.hash
 	tar -xf $(BASELINE)/tree.tar -C $(BASELINE)/tree
 	cd $(BASELINE)/tree && SYNTH_TOP=$(TOP) SYNTH_OUT=.. SYNTH_SOURCES="$$(python3 flow/sources.py)" \
 	    yosys -q -l ../synth_units.log -c $(CURDIR)/flow/synth_units.tcl
+	python3 flow/check_mapping.py $(BASELINE)/synth_units.log
 	python3 flow/unit_report.py $(BASELINE)/hierarchy_stat.json > $@.new
 	mv $@.new $@
 
@@ -242,11 +245,12 @@ UNIT ?= decap_lane
 
 $(OOC)/$(UNIT)/synth.hash: FORCE
 	@python3 flow/stamp.py $@ --text "$(YOSYS_VERSION) $(NEXTPNR_VERSION) $(UNIT)" \
-	    $(SOURCES) flow/synth_ooc.tcl flow/ooc_clocks.py
+	    $(SOURCES) flow/synth_ooc.tcl flow/map_luts.tcl flow/check_mapping.py flow/ooc_clocks.py
 
 $(OOC)/$(UNIT)/$(UNIT).json: $(OOC)/$(UNIT)/synth.hash
 	SYNTH_TOP=$(UNIT) SYNTH_OUT=$(OOC)/$(UNIT) SYNTH_SOURCES="$(SOURCES)" \
 	    yosys -q -l $(OOC)/$(UNIT)/synth.log -c flow/synth_ooc.tcl
+	python3 flow/check_mapping.py $(OOC)/$(UNIT)/synth.log || { rm -f $@; exit 1; }
 
 $(OOC)/$(UNIT)/report.json: $(OOC)/$(UNIT)/$(UNIT).json
 	OOC_UNIT=$(UNIT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $< \

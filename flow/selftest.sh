@@ -213,5 +213,16 @@ expect fail lutperm_malformed     lutperm lutperm_malformed.json
 expect fail lutperm_unplaced      lutperm lutperm_unplaced.json
 expect fail lutperm_absent        lutperm absent.json
 
+# LUT mapping equivalence in a synthesis log
+mapping() {
+    python3 flow/check_mapping.py "$cases/$1"
+}
+expect pass mapping_good            mapping mapping_good.txt
+expect fail mapping_not_equivalent  mapping mapping_not_equivalent.txt
+expect fail mapping_unanswered      mapping mapping_unanswered.txt
+expect fail mapping_unfinished      mapping mapping_unfinished.txt
+expect fail mapping_no_check        mapping mapping_no_check.txt
+expect fail mapping_absent          mapping absent.txt
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -36,7 +36,10 @@ hierarchy -check -top $top {*}$parameters
 # their source and stay modules of their own in the netlist, which nextpnr
 # flattens on reading.
 setattr -mod -set keep_hierarchy 1 reset_release
-synth_ecp5 -nowidelut -top $top
+source [file join [file dirname [info script]] map_luts.tcl]
+synth_ecp5 -nowidelut -top $top -run :map_luts
+map_luts $top $delay_modules
+synth_ecp5 -nowidelut -top $top -run map_cells:
 setattr -mod -unset keep_hierarchy reset_release
 flatten
 hierarchy -top $top

@@ -22,6 +22,9 @@ hierarchy -check -top $top
 
 # Each unit is optimised without its neighbours, so these counts run about
 # 5 % above the flat netlist that is placed and routed
-synth_ecp5 -nowidelut -noflatten -top $top
+source [file join [file dirname [info script]] map_luts.tcl]
+synth_ecp5 -nowidelut -noflatten -top $top -run :map_luts
+map_luts $top $delay_modules
+synth_ecp5 -nowidelut -noflatten -top $top -run map_cells:
 tee -q -o $out/hierarchy_stat.txt stat -top $top
 tee -q -o $out/hierarchy_stat.json stat -json -top $top

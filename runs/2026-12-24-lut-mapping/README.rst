@@ -1,0 +1,91 @@
+===========================================
+LUT mapping with abc9's longer scripts
+===========================================
+
+1 Starting point
+================
+
+No placement of commit 92532dc routed: its four decap lanes fill columns 72
+to 111 at 8.00 LUTs per tile from the top block-RAM row to the bottom, and
+router2's overuse on 27 placements fell to a least value of 262 to 15,000
+wires and then grew (record 2026-12-24-two-process-route). The design packed
+to 74,742 LUT cells (89.4 %), against 73,929 (88.4 %) for release 1.0, of
+which three of four seeds routed.
+
+synth_ecp5 of Yosys 0.69 is a wrapper of synth_lattice and maps LUTs with
+``abc9 -maxlut 4 -W 300`` and abc9's default script, one delay-oriented
+mapping with area recovery. The options -abc2 and -noabc9 of older
+versions are no longer read and gave the same netlist. abc9 also carries
+longer scripts, which are selected through Yosys' scratchpad
+(``abc9.script``).
+
+2 Scripts compared
+==================
+
+Each script mapped the netlist of commit cf79cb4 after synth_ecp5 had run
+up to its map_luts step, so every other step is the same. The figures are
+abc9's own: its delay estimate of each module (ps, with 300 ps per wire) and
+its LUT count, from the synthesis logs. Ranges cover the instances of one
+module; the flat top is everything outside the modules that keep their
+hierarchy.
+
+===================  ===========================  ===========================  ===========================
+Module               default script               flow3                        flow
+===================  ===========================  ===========================  ===========================
+flat top             6,378 ps, 26,219 LUTs        5,729 ps, 25,691             5,996 ps, 25,188
+decap window (4)     6,368-6,571, 3,390-3,436     5,065-5,154, 3,345-3,404     6,804-9,074, 3,182-3,367
+decap drain (4)      6,304, 1,213                 5,773, 1,207                 5,970, 1,215
+RGMII port (8)       2,949, 1,138-1,151           2,612-2,741, 1,122-1,138     2,711-2,914, 1,110-1,132
+whole design LUT4    54,100                       53,312                       52,033
+whole design CCU2C   5,235                        5,250                        5,226
+===================  ===========================  ===========================  ===========================
+
+The decap drain's figures are those of its one module; nextpnr flattens it
+into each lane. flow3 is below the default script on both figures in every
+module. flow gives the fewest LUTs, and is below the default on delay in
+every module but the decap windows, where it is up to 42 % above it. The
+decap window holds the slot table and the counter pushes, whose worst
+core_clk setup slack on the last routed seed (seed 8 of 1c67584, a copy of
+flow/lane_slack.py with one row per decap unit, run by hand) was 1.311 to
+4.748 ns. A delay 42 % above the default script's could take that back, so
+the windows stay on flow3. The drain loop's decision is the design's
+tightest core_clk path (0.346 to 1.649 ns on the same seed), and flow3's
+drain estimate is the lowest of the three, so the drain is on flow3 too.
+
+The area script (``abc9.script.default.area``), flow2 and flow with a delay
+target (``abc9 -D``) were tried on one decap lane alone: the area script
+raised the window's delay estimate to 12,537 ps, flow2 cut fewer LUTs than
+flow, and the delay target bounds only flow's first mapping, so its later
+rounds still rose to 8,538 to 8,776 ps.
+
+3 Mapping in the flow
+=====================
+
+flow/map_luts.tcl runs after synth_ecp5's steps up to map_luts. It saves
+the design, maps it with flow3, saves that result, maps the saved design
+again with flow, and replaces the decap window and drain modules with
+their flow3 results. synth_ecp5 then runs from its map_cells step. The full
+synthesis (make synth), the per-unit report (both the checkout and the
+release 1.0 baseline) and the out-of-context units use it. Synthesis now
+takes about 11 minutes, against about 6.
+
+ABC ends each module's mapping with its combinational equivalence check
+(&verify). flow/check_mapping.py fails a synthesis unless the log holds at
+least one check, every check answers "Networks are equivalent." and the log
+ends its script. It passed on the synthesis of the default script (15 of 15
+mappings) and of this flow (30 of 30, make synth at commit cf79cb4 with
+this change), and its six self-test cases, five of them bad logs, give the
+expected result (flow/selftest.sh, 86 of 86 cases).
+
+The packed design (make pack on the same netlist):
+
+============================  ===============  ===============  ===============
+Resource                      918af37          92532dc          this change
+============================  ===============  ===============  ===============
+LUT cells                     73,929 (88.4 %)  74,742 (89.4 %)  73,171 (87.5 %)
+logic LUT4                    --               54,100           52,555
+CCU2C                         --               5,235            5,226
+distributed-RAM write ports   1,100            1,181            1,181
+flip-flops                    40,318           39,940           39,937
+block RAMs                    193 of 208       201 of 208       201 of 208
+============================  ===============  ===============  ===============
