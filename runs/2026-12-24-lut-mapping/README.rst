@@ -89,3 +89,63 @@ distributed-RAM write ports   1,100            1,181            1,181
 flip-flops                    40,318           39,940           39,937
 block RAMs                    193 of 208       201 of 208       201 of 208
 ============================  ===============  ===============  ===============
+
+4 Place and route on eight seeds
+================================
+
+Seeds 1 to 8 were placed and routed with the committed flow (make -k -j8
+build/flow/seedN/timing.ok, two-process flow, router2 margin 8 and
+multiplier 1.0) on the netlist of section 3, with the netlist smoke test,
+the packing check and the per-unit report beside them. The routing runs
+were stopped by hand once their overuse had grown to more than five times
+its least value.
+
+====  ==============  ===================  ===================
+Seed  HeAP time (s)   Least overuse        Last read
+                      (wires, iteration)   (wires, iteration)
+====  ==============  ===================  ===================
+1     1,482           447 at 46            5,175 at 82
+2     1,538           411 at 56            6,658 at 90
+3     1,165           688 at 38            10,549 at 80
+4     1,269           606 at 49            10,947 at 86
+5     1,377           460 at 50            8,849 at 87
+6     1,721           939 at 40            7,486 at 70
+7     1,358           1,496 at 40          12,094 at 68
+8     1,303           1,690 at 34          11,026 at 65
+====  ==============  ===================  ===================
+
+No seed routed. The least overuse of the eight, 411 to 1,690 wires, lies
+below the 1,090 to 4,296 of the seven committed-floorplan placements of
+92532dc routed with the same multiplier and a margin of 3, and within the
+262 to 4,107 of seeds 10 to 17 of 92532dc with the same settings (records
+2026-12-24-transmit-enable and 2026-12-24-two-process-route). The growth
+after the least value is the same as on 92532dc.
+
+5 Where the overuse lies
+========================
+
+The placement of seed 2 was routed again with router2's congestion
+heatmap (setting router2/heatmap, same seed and settings); its overuse
+figures matched the first run at every iteration read (427, 455, 411 and
+429 wires at iterations 54 to 57). At its least value, iteration 56, the
+heatmap holds 822 units of overuse:
+
+* 78 % in rows 70 to 89 and 92 % in columns 70 to 109, one area between
+  the block-RAM rows of tunnels 2 and 3 (picture
+  congestion-seed2-iteration56.png, 6 pixels per tile, the same frame as
+  the placement picture committed-seed2.png);
+* by net, 450 on decap lane 3 (drain 181, realign 64, window 62, slot
+  memory and its read data 107) and 120 on decap lane 2; no encap lane,
+  classifier or the SA context holds more than 6.
+
+flow/box_density.py on the same placement gives 7.95 LUTs per logic tile
+of 8 in columns 70 to 105, rows 68 to 92 (decap lane 3 4,314 LUTs, decap
+lane 2 1,731), 7.65 in the same columns in rows 2 to 45 (decap lanes 0 and
+1), and 5.84 and 6.16 in the edge columns 2 to 21 and 112 to 124.
+
+The cause is the space between the block-RAM rows. The logic rows of the
+device (Floorplan, section 2) give tunnels 1 and 0, in rows 22 and 46,
+19 + 22 + 11 = 52 logic rows, and tunnels 2 and 3, in rows 70 and 82, which
+are 12 apart, 11 + 11 + 11 = 33. Both bottom decap lanes lie in one column
+span, with the SA context, the event counters, both halves of the drop
+counters and the USB bridge region in the same rows.
