@@ -151,10 +151,13 @@ $(FLOW)/seed%/inputs.hash: $(FLOW)/$(TOP).json FORCE
 # The routing run is redone when the placement or a routing input changes
 $(FLOW)/seed%/route.hash: $(FLOW)/seed%/placed.json FORCE
 	@python3 flow/stamp.py $@ --text "seed $* $(ROUTER) $(ROUTER_OPTIONS) route timing $(ROUTE_TIMING) $(NEXTPNR_VERSION)" \
-	    $(FLOW)/seed$*/placed.json $(LPF) flow/route_settings.py flow/lut_rules.py
+	    $(FLOW)/seed$*/placed.json $(LPF) flow/route_settings.py flow/route_clocks.py flow/lut_rules.py
 
 # Placement writes the placed netlist; routing reads a copy of it with the
-# router settings of flow/route_settings.py (ROUTE_TIMING above).
+# router settings of flow/route_settings.py (ROUTE_TIMING above). The routing
+# run does not pack, so flow/route_clocks.py applies the LPF's clock
+# constraints again; without it every clock was routed against nextpnr's
+# default of 12 MHz (record 2026-12-24-lut-mapping).
 $(FLOW)/seed%/placed.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/place.log
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \
@@ -172,8 +175,9 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/route.hash
 	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
 	python3 flow/route_settings.py --timing $(ROUTE_TIMING) $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/$(TOP)_route.json
 	status=0; \
-	timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
-	    --no-pack --no-place --pre-route flow/lut_rules.py --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
+	ROUTE_LPF=$(LPF) timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
+	    --no-pack --no-place --pre-route flow/route_clocks.py --pre-route flow/lut_rules.py \
+	    --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
 	    --textcfg $(FLOW)/seed$*/$(TOP).config --log $(FLOW)/seed$*/nextpnr.log -q || status=$$?; \
 	echo $$status > $(FLOW)/seed$*/nextpnr.status; \

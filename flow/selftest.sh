@@ -68,6 +68,32 @@ expect fail networks_replay_starved  replay starved -DSTARVED
 expect fail networks_replay_promoted replay promoted -DPROMOTED
 rm -f /tmp/global_networks_$$_*.json
 
+# Clock constraints of a routing run that reads a placed netlist
+# (flow/route_clocks.py): the test design is placed once, then routed with
+# the script and each LPF, and once without the script, which takes the
+# clock at nextpnr's default of 12 MHz
+rc_dir=/tmp/route_clocks_$$
+rc_place() {
+    mkdir -p $rc_dir &&
+    TMPDIR=/tmp yosys -q -p "read_verilog $cases/route_clocks.v; synth_ecp5 -nowidelut -top route_clocks; \
+        write_json $rc_dir/design.json" &&
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $rc_dir/design.json --lpf $cases/route_clocks_good.lpf \
+        --no-route --write $rc_dir/placed.json -q --log $rc_dir/place.log
+}
+rc_route() {
+    local lpf=$1 script=$2
+    rm -f $rc_dir/report.json
+    ROUTE_LPF=$cases/$lpf nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $rc_dir/placed.json \
+        --no-pack --no-place $script --report $rc_dir/report.json -q --log $rc_dir/route.log &&
+    python3 $cases/route_clocks_check.py $rc_dir/report.json 50
+}
+expect pass route_clocks_place    rc_place
+expect pass route_clocks_good     rc_route route_clocks_good.lpf "--pre-route flow/route_clocks.py"
+expect fail route_clocks_none     rc_route route_clocks_good.lpf ""
+expect fail route_clocks_missing  rc_route route_clocks_missing.lpf "--pre-route flow/route_clocks.py"
+expect fail route_clocks_no_freq  rc_route route_clocks_none.lpf "--pre-route flow/route_clocks.py"
+rm -rf $rc_dir
+
 # Crossing checker
 crossings() {
     python3 flow/check_crossings.py --report "$cases/$1" --routed $cases/crossing_routed.json \
