@@ -156,8 +156,11 @@ $(FLOW)/seed%/route.hash: $(FLOW)/seed%/placed.json FORCE
 # Placement writes the placed netlist; routing reads a copy of it with the
 # router settings of flow/route_settings.py (ROUTE_TIMING above). The routing
 # run does not pack, so flow/route_clocks.py applies the LPF's clock
-# constraints again; without it every clock was routed against nextpnr's
-# default of 12 MHz (record 2026-12-24-lut-mapping).
+# constraints again; without it nextpnr timed every clock of the routed
+# design at its default of 12 MHz. router2 weighs an arc by its delay
+# against its clock pair's longest path, not by the period, so a placement
+# of seed 1 routed the same wires in every iteration with and without it
+# (record 2026-12-24-lut-mapping).
 $(FLOW)/seed%/placed.json: $(FLOW)/seed%/inputs.hash
 	rm -f $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/place.log
 	FLOORPLAN=$(FLOORPLAN) FLOORPLAN_RECORD=$(FLOW)/seed$*/floorplan.txt \

@@ -5,9 +5,9 @@
 
 # nextpnr applies FREQUENCY constraints to the nets that the LPF names and
 # carries them onto the global networks while it packs. A routing run that
-# reads a placed netlist does not pack, so without this script every clock
-# of it is taken at nextpnr's default of 12 MHz and the router weighs every
-# arc against that. The script reads the LPF named by ROUTE_LPF, constrains
+# reads a placed netlist does not pack, so without this script nextpnr times
+# every clock of it at its default of 12 MHz, in its report, its exit status
+# and its timing-driven ripup. The script reads the LPF named by ROUTE_LPF, constrains
 # each named net (or the net driven by each named port's I/O buffer), and
 # follows every clock buffer (DCCA) from it to the net that it drives. A
 # constraint that finds no net stops the run.
