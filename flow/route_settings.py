@@ -35,6 +35,51 @@ SETTINGS = {
 }
 
 
+# nextpnr routes the global networks at the start of the routing run, one
+# clock buffer (DCCA) after another in the order of its cell store, and a
+# buffer with a load other than a clock pin can take only networks 0 to 7.
+# A buffer that finds them taken is skipped without a message and its clock
+# is routed on general wires. In the placement run the buffers that nextpnr
+# inserts come first; read back from a placed netlist the store runs in
+# descending order of cell name, and the eight receive clocks, which have
+# only clock loads, took networks 2 to 9 before core_clk, tx_clk, sdram_clk
+# and osc_clk, which were then routed on general wires (record
+# 2026-12-24-lut-mapping). The buffers are therefore renamed so that those
+# with other loads come first in that order. flow/check_timing.py fails a
+# routed design with a clock buffer off the global networks.
+CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK"),
+              ("DCUA", "CH0_FF_RXI_CLK"), ("DCUA", "CH1_FF_RXI_CLK"), ("DCUA", "CH0_FF_TXI_CLK"),
+              ("DCUA", "CH1_FF_TXI_CLK")}
+BUFFER_PREFIX = "$route_dcca"
+
+
+def order_clock_buffers(module):
+    """Rename the DCCA cells so that descending name order puts the buffers with fabric loads first."""
+    cells = module["cells"]
+    buffers = [name for name, cell in cells.items() if cell.get("type") == "DCCA"]
+    if any(name.startswith(BUFFER_PREFIX) for name in buffers):
+        raise ValueError("clock buffers already renamed")
+    users = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                continue
+            for bit in bits:
+                users.setdefault(bit, []).append((cell.get("type"), port))
+    ranked = []
+    for name in buffers:
+        output = cells[name]["connections"].get("CLKO", [])
+        loads = [user for bit in output for user in users.get(bit, [])]
+        fabric = any(user not in CLOCK_PINS for user in loads)
+        ranked.append((0 if fabric else 1, name))
+    ranked.sort()
+    renamed = {}
+    for rank, (_, name) in enumerate(ranked):
+        renamed[name] = f"{BUFFER_PREFIX}{99 - rank:02d}${name}"
+    module["cells"] = {renamed.get(name, name): cell for name, cell in cells.items()}
+    return [(renamed[name], fabric == 0) for fabric, name in ranked]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Add router settings to a nextpnr input netlist")
     parser.add_argument("--timing", choices=("on", "off"), required=True,
@@ -60,12 +105,21 @@ def main():
         print(f"route_settings: FAIL, {args.netlist} is not a placed design")
         return 1
     settings.update(SETTINGS)
+    try:
+        buffers = order_clock_buffers(tops[0])
+    except (KeyError, ValueError) as error:
+        print(f"route_settings: FAIL, clock buffers of {args.netlist}: {error}")
+        return 1
     settings["timing_driven"] = format(1 if args.timing == "on" else 0, "032b")
 
     with open(args.output, "w") as handle:
         json.dump(design, handle)
     print("route_settings: " + ", ".join(f"{name} = {value}" for name, value in SETTINGS.items())
           + f", timing-driven routing {args.timing}")
+    for name, fabric in buffers:
+        print(f"route_settings: clock buffer {name}{' (fabric loads)' if fabric else ''}")
+    if not buffers:
+        print(f"route_settings: no clock buffer in {args.netlist}, none renamed")
     return 0
 
 

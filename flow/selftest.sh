@@ -94,6 +94,17 @@ expect fail route_clocks_missing  rc_route route_clocks_missing.lpf "--pre-route
 expect fail route_clocks_no_freq  rc_route route_clocks_none.lpf "--pre-route flow/route_clocks.py"
 rm -rf $rc_dir
 
+# Clock buffer order of the routing copy (flow/route_settings.py): the
+# buffer with a logic load must come first in descending name order; the
+# input netlist itself has the other order
+rs_route() {
+    python3 flow/route_settings.py --timing on $cases/route_settings_buffers.json /tmp/route_settings_$$.json &&
+    python3 $cases/route_settings_check.py /tmp/route_settings_$$.json
+}
+expect pass route_settings_order     rs_route
+expect fail route_settings_unordered python3 $cases/route_settings_check.py $cases/route_settings_buffers.json
+rm -f /tmp/route_settings_$$.json
+
 # Crossing checker
 crossings() {
     python3 flow/check_crossings.py --report "$cases/$1" --routed $cases/crossing_routed.json \
