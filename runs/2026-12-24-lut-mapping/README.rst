@@ -149,3 +149,51 @@ device (Floorplan, section 2) give tunnels 1 and 0, in rows 22 and 46,
 are 12 apart, 11 + 11 + 11 = 33. Both bottom decap lanes lie in one column
 span, with the SA context, the event counters, both halves of the drop
 counters and the USB bridge region in the same rows.
+
+6 Two faults of the routing run
+===============================
+
+The first placements that routed (section 7) showed two faults of the
+two-process flow, which no routing run had reached before.
+
+* **Clock constraints.** flow/check_timing.py failed every clock of the
+  first routed result with "constrained at 12.00 MHz". nextpnr applies the
+  LPF's FREQUENCY constraints while it packs and carries them onto the
+  global nets it inserts; the routing run reads a placed netlist and does
+  not pack, so every clock was timed at nextpnr's default of 12 MHz, and
+  nextpnr's own report passed core_clk at 44.68 MHz. flow/route_clocks.py,
+  a second pre-route script, reads the LPF, constrains each named net or
+  the net of each named port's I/O buffer, and follows every DCCA to the
+  net it drives (29 nets from 15 constraints). Routed again with it, the
+  same placement (section 7, plan B, seed 1) gave the same overuse at every
+  iteration and the same wires, and nextpnr then failed core_clk at 50 MHz:
+  router2 weighs an arc by its delay against its clock pair's longest path,
+  not against the period, so the constraints change the report, the exit
+  status and the check, not the routing. Its self-test places a small
+  design once and routes it with the script and three LPFs, and once
+  without the script, which the check fails at 12 MHz (flow/selftest.sh,
+  five cases).
+* **Global networks.** The same check found core_clk, tx_clk, sdram_clk and
+  osc_clk "routed on networks none". nextpnr routes the global networks at
+  the start of routing, one DCCA after another in the order of its cell
+  store, and a DCCA with a load other than a clock pin can take only
+  networks 0 to 7; one that finds them taken is skipped without a message
+  and its clock goes to general routing. Read back from a placed netlist,
+  the store runs in descending order of cell name: core_reset and the USB
+  clock took networks 0 and 1, the eight receive clocks, which have only
+  clock loads, took 2 to 9, and the four clocks with block-RAM or logic
+  loads were routed on general wires. flow/route_settings.py now renames
+  the DCCAs of the routing copy so that those with other loads come first
+  in that order; the routing log then gives core_clk network 0, sdram_clk
+  1, tx_clk 2, osc_clk 3, the USB clock 4, core_reset 5, sdram_clk_shift 6
+  and the receive clocks 7 to 14. Two self-test cases check the order.
+  On the placement of plan R, seed 3, the overuse with the clocks on their
+  networks was within 5 % of the earlier run at iterations 5 to 12 (18,051
+  against 18,489 at iteration 5, 5,324 against 5,683 at 12), with about
+  72,000 more wires counted, those of the global networks.
+
+Every routing result of the two-process flow before these fixes, those of
+record 2026-12-24-two-process-route and of sections 4 and 5 here, had the
+four clocks on general wires. Its overuse figures stand as measured; the
+timing of the two routed results of section 7 is not a valid figure for
+the device, because their clocks were not on the global networks.
