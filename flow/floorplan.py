@@ -204,14 +204,19 @@ if mode != "networks":
         return len(sites_of_row[row]) - used(row)
 
 
-    # The SA context takes the row with the most sites left and the event
-    # counters the bottom row, as in release 1.0. No row then has
-    # eight sites for the drop counters, so their two block columns go to the
-    # two rows with the most sites left, at the end away from the inner ports
-    # and inside the port FIFOs, where they stay out of the encap lanes and
-    # the SA context.
+    # The SA context takes the row with the most sites left. The event
+    # counters go to the top row, between the trace ring and the decap lane:
+    # in the bottom row, as in release 1.0, their logic sat in the area
+    # between block-RAM rows 70 and 82 that held most of router2's overuse.
+    # With the counters in the top row more seeds of the mapped netlist
+    # routed than with them in the bottom row, and seed 3 met every clock
+    # (record 2026-12-24-lut-mapping, routing with the clocks on their
+    # global networks). No row then has eight sites for the drop counters, so their
+    # two block columns go to the two rows with the most sites left, at the
+    # end away from the inner ports and inside the port FIFOs, where they
+    # stay out of the encap lanes and the SA context.
     middle[max(ebr_rows, key=lambda row: (sites_left(row), -row))].append("sa")
-    middle[ebr_rows[-1]].append("counters")
+    middle[ebr_rows[0]].append("counters")
     drop_rows = sorted(sorted(ebr_rows, key=lambda row: (sites_left(row), -row), reverse=True)[:2])
     for row, half in zip(drop_rows, DROP_HALVES):
         ends[(row, "right")].insert(0, half)

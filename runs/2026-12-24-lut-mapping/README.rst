@@ -197,3 +197,81 @@ record 2026-12-24-two-process-route and of sections 4 and 5 here, had the
 four clocks on general wires. Its overuse figures stand as measured; the
 timing of the two routed results of section 7 is not a valid figure for
 the device, because their clocks were not on the global networks.
+
+7 Block-RAM plans
+=================
+
+Five plans were placed on the netlist of section 3 with the options of
+make pnr, each from a copy of flow/floorplan.py changed as listed, and
+routed with the routing steps of the flow. The names are this record's.
+
+====  ==========================================================================
+Plan  Change to the committed block-RAM plan
+====  ==========================================================================
+B     the event counters' block to the top row, between the trace ring and
+      decap lane 1 (the committed plan from this record on)
+P     in the bottom row the decap lane between the classifier and the encap
+      lane, so that it lies under encap lane 2 and not under decap lane 2
+PB    P and B together
+S     SA context and event counters to the top row, trace ring to row 70
+SP    S and P together
+R     decap lanes by the logic rows around each block-RAM row: decap lanes 1
+      and 2 in the top row, 0 and 3 in row 46, encap lanes 2 and 1 with the
+      SA context in row 70, encap lanes 3 and 0 in row 82, the event
+      counters in the top row
+====  ==========================================================================
+
+Routed with the clocks off their global networks (before section 6), P, PB,
+S and SP reached a least overuse of 666 to 1,922 wires on five placements
+and grew, as the committed plan did. Routed with the clocks on their global
+networks, the committed plan, B and R gave the following (least overuse of
+a run that did not converge, and each routed run's core_clk and tx_clk
+from nextpnr's report with the LPF's clocks; every other clock passed):
+
+==========  ====  ==========================================================
+Plan        Seed  Result
+==========  ====  ==========================================================
+committed   1     least 70 at 92, 6,646 at 157, stopped
+committed   2     least 133 at 67, 7,732 at 125, stopped
+committed   3     routed at 243: core_clk 46.49 MHz (FAIL), tx_clk 136.82
+committed   4     least 376 at 58, 8,859 at 105, stopped
+committed   5     routed at 327: core_clk 49.34 (FAIL), tx_clk 105.00 (FAIL)
+committed   6     least 509 at 53, 3,385 at 78, stopped
+committed   7     least 707 at 44, 4,619 at 77, stopped
+committed   8     least 1,279 at 35, 4,167 at 60, stopped
+B           1     routed at 191: core_clk 51.29, tx_clk 119.40 (FAIL)
+B           2     least 244 at 64, 11,755 at 127, stopped
+B           3     routed at 254: core_clk 50.64, tx_clk 145.52, every clock met
+B           4     routed at 473: core_clk 45.58 (FAIL), tx_clk 139.70
+B           5     routed at 140: core_clk 51.44, tx_clk 128.52, every clock met
+R           3     routed at 140: core_clk 49.44 (FAIL), tx_clk 136.50
+R           4     routed at 190: core_clk 49.12 (FAIL), tx_clk 121.82 (FAIL)
+R           6     routed at 131: core_clk 49.56 (FAIL), tx_clk 140.04
+==========  ====  ==========================================================
+
+Placements of R on seeds 1, 2 and 5 stayed for more than 30 minutes in one
+iteration of HeAP's legaliser and were stopped by hand. The worst core_clk
+paths of R run from a slot block through the drain loop of decap lanes 0
+and 1, which R moves to the middle of their rows. The worst tx_clk paths
+of the routed runs lie in the port bridges, on logic that the placer drew
+toward the core: port 7's PAUSE settings register to its flow control (B
+seed 1, 6.18 ns of route from (115,80) to (83,81)), port 7's transmitter
+to its flow control (committed seed 5, two routes of 3.81 and 3.23 ns
+around (80,92)), port 3's receive sample path to a byte register at
+(36,21) (R seed 4), and port 3's transmit reset release flop (R seed 3
+before section 6, 8.41 ns of route from (32,38) to (12,75)).
+
+B is committed. Its two seeds with every clock met pass the flow's checks
+run by hand on the routing result (below), and make
+build/flow/seedN/timing.ok repeats seeds 3 and 5 from the committed files
+(section 8).
+
+Two other changes were tried and taken back. A region of 6 by 12 tiles
+around each port's transmit pins for its transmit reset release flops left
+every placement without a legal site for a release flop ("Unable to find
+legal placement for cell rgmii[0].tx_release.stage_TRELLIS_FF_Q", eight
+placements). HeAP's --placer-heap-beta 0.8 gave the same placement as the
+default of 0.9 at every iteration read on seed 1. Mapping every module with
+flow (section 2), decap windows included, gave 52,033 LUT4s and a least
+overuse of 656 wires on seed 1 with the clocks off their networks, no
+better than section 4.
