@@ -275,3 +275,45 @@ default of 0.9 at every iteration read on seed 1. Mapping every module with
 flow (section 2), decap windows included, gave 52,033 LUT4s and a least
 overuse of 656 wires on seed 1 with the clocks off their networks, no
 better than section 4.
+
+8 The committed plan through make
+=================================
+
+``make -k -j2 build/flow/seed3/timing.ok build/flow/seed5/timing.ok`` at
+commit 3ce3869 (synthesis, placement with the committed plan, routing with
+the fixes of section 6, and the checks of timing.ok) repeated the routing
+of section 7 exactly: seed 3 routed at iteration 254 and seed 5 at 140, with
+the same clock figures. Excerpts of the flow's checks:
+
+::
+
+  seed 3  clocks.core_clk   50.00  50.64  0.254  PASS
+          clocks.tx_clk    125.00 145.52  1.128  PASS
+          check_timing: PASS
+          hold: 102436 endpoints, worst slack 0.342 ns, 0 violations
+          check_crossings: PASS, 2581 crossing paths in 235 listed crossings
+          reset_recovery: PASS, 33001 inputs, worst slack 5.870 ns with 2.00 ns insertion
+          lut permutations: PASS, 123060 in logic slices, 7277 pair swaps in carry slices
+          lane_slack: FAIL, the routed delays give another arrival than nextpnr at 7946 of 111052 inputs
+  seed 5  clocks.core_clk   50.00  51.44  0.560  PASS
+          clocks.tx_clk    125.00 128.52  0.219  PASS
+          check_timing: PASS; check_crossings: PASS; reset_recovery: PASS (6.130 ns)
+          lut permutations: PASS
+          lane_slack: FAIL, the routed delays give another arrival than nextpnr at 8393 of 111052 inputs
+
+timing.ok is therefore not made for either seed: flow/lane_slack.py's own
+cross-check fails. nextpnr's arrival is 0.005 to 1.001 ns later than the
+one it computes from the routed delays, at flip-flop data, enable and
+reset inputs and at block-RAM and distributed-RAM write inputs (seed 3, by
+a copy of the script that lists each difference). The same check fails on
+every routed result of the two-process flow, with and without the global
+network fix; the cause is not found, and no lane table is given for
+these seeds.
+
+The picture plan-b-seed3.png shows the placement of seed 3. CI passed from
+fresh clones with an empty HOME at e73201d (17 of 17 steps in 2,532 s,
+beside up to fourteen place-and-route runs) and at 3ce3869 (17 of 17 in
+1,872 s, beside two place-and-route runs and the other CI run); the
+synthesis step took 877 s against about 360 s before the new mapping. The
+committed seed in flow/seed stays 2, which did not route, and make release
+has not run.
