@@ -215,14 +215,15 @@ The global registers are listed below.
 Offset   Name                  Access  Reset        Content
 =======  ====================  ======  ===========  ========================================
 0x0000   ID                    RO      0x53484F4C   design identifier
-0x0004   VERSION               RO      0x00010000   major version in 31:16, minor in 15:0
+0x0004   VERSION               RO      0x00010001   major version in 31:16, minor in 15:0
 0x0008   SOFT_RESET            WP      0            domain resets, fields below
 0x000C   STATUS                RO      --           clock and link status, fields below
 0x0010   SCRATCH               RW      0            free for the host
 0x0014   ENCAP_IDLE_CYCLES     RW      50,000       23:0 idle time of an open payload in
                                                     core cycles, 0 turns the idle timer off
 0x0018   GAP_TIMER_CYCLES      RW      100,000      23:0 gap timer in core cycles, a write of
-                                                    0 is refused
+                                                    0 is refused, above 0xFFFFF0 it never
+                                                    expires
 0x001C   FLUSH                 WP      0            bit t flushes encap lane t
 0x0020   PAUSE_ENABLE          RW      0xFF         bit n lets port n send and obey PAUSE
 0x0024   REFUSED_SA_WRITES     RO      0            counter of SA context writes answered
@@ -349,8 +350,12 @@ Offset   Name                  Access  Reset        Content
 The maximum frame is 1,518 bytes on inner ports and 2,098 bytes on outer
 ports, both counted from the destination address to the FCS. A bad frame is
 counted in exactly one error counter, the first that applies in the order
-RX_ABORTED, RX_OVERFLOW_DROPS, RX_LENGTH_ERRORS, RX_FCS_ERRORS. A received
-PAUSE frame is counted only in PAUSE_RECEIVED.
+RX_ABORTED, RX_OVERFLOW_DROPS, RX_LENGTH_ERRORS, RX_FCS_ERRORS.
+
+The receive MAC takes every frame whatever its destination address. A frame
+of type 0x8808 is never passed on. It is obeyed as PAUSE when its opcode is
+1 and the port's bit of PAUSE_ENABLE is set, and is then counted only in
+PAUSE_RECEIVED.
 
 4.4 Tunnel registers
 --------------------
@@ -424,15 +429,19 @@ Offset   Name                      Source  Content
 =======  ========================  ======  ======================================================
 
 Every tunnel counter and gauge is read-only with reset value 0. Offsets not
-listed are reserved and answer status 0x02. DECAP_ECC_CORRECTED and
-DECAP_ECC_UNCORRECTED count only words that the drain parses. The word that
-the drain reads in the cycle in which it stops, which can be word 0 of a
-slot that no payload has written since power-up, is never counted and never
-stalls the drain, on either build (the specification's drain section). A
-packet whose frame ends in error after it has been passed to the encap lane
-is counted both in INNER_ERRORED and in ENCAP_ROLLBACKS. Its frame record
-has argument bit 0 set, and the drop counters count it once, from the
-lane's record.
+listed are reserved and answer status 0x02. ENCAP_PACKETS counts a packet
+when it ends whole in the lane, also when its payload is later freed at a
+stopped SA. The packed half of SA context word 3 counts the packets of a
+payload when the payload is closed, and those of a payload freed at a
+stopped SA go to the dropped half instead, so the two packed counts differ
+after a stop. DECAP_ECC_CORRECTED and DECAP_ECC_UNCORRECTED count only
+words that the drain parses. The word that the drain reads in the cycle in
+which it stops, which can be word 0 of a slot that no payload has written
+since power-up, is never counted and never stalls the drain, on either
+build (the specification's drain section). A packet whose frame ends in
+error after it has been passed to the encap lane is counted both in
+INNER_ERRORED and in ENCAP_ROLLBACKS. Its frame record has argument bit 0
+set, and the drop counters count it once, from the lane's record.
 
 4.5 Classifier rules
 --------------------

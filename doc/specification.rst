@@ -330,8 +330,11 @@ Code  Event             Fields
 0x01  frame received    one for every frame received on every port, written by
                         the inner classifier or the decap lane when the frame
                         ends. Status gives the outcome (section 2.6), length
-                        the frame length without FCS, seq the ESP sequence
-                        number on an outer port
+                        the frame length without FCS. On an outer port SA is
+                        SPI[7:0] and seq the ESP sequence number once the
+                        Ethernet type and IPv4 header tests (section 5.3)
+                        have passed, whether or not SA known is set, and both
+                        are 0 before that
 0x02  payload closed    encap. Status gives the reason (section 2.6), seq the
                         assigned sequence number, length the data bytes before
                         padding, argument the buffer index
@@ -602,8 +605,9 @@ drops the frame with status 0x05 unless the SA is enabled, encap and on the
 classifier's tunnel. Frames of another type are dropped with status 0x02. An
 IPv4 header with version not 4, IHL below 5 or a total length below 20 or
 beyond the frame, and an IPv6 header whose length runs beyond the frame, are
-dropped with status 0x03. A frame that ends with error after it has been
-passed to the encap lane ends the packet with error (rollback in the lane).
+dropped with status 0x03. A frame that ends with error gets status 0x01
+whatever its other tests give. When it has already been passed to the encap
+lane, it ends the packet with error (rollback in the lane).
 
 A prefix length beyond the address width compares the whole address. Bits
 134:128 of a rule are unused. After the release of core reset every rule is
@@ -676,7 +680,8 @@ that held that byte is restored from the copy the lane kept when the packet
 began. Payloads opened for the packet's continuation are freed. A payload that
 the packet filled is closed with its tail from the packet's first byte turned
 into padding (reason 0x26). When the packet began at data byte 0 of that
-payload it is still closed and sent as all padding.
+payload it is still closed and sent as all padding. The packet-dropped
+record (reason 0x01) is written before that payload-closed record.
 
 The kept copy matters because the word in which a packet begins can also
 hold the end of the previous packet, and that word may already have been
@@ -698,9 +703,11 @@ A payload takes its sequence number when it is closed, so the numbers of one
 SA rise in the order in which its payloads leave. When OP_NEXT_SEQ returns
 0xFFFFFFFF that payload is sent, and the SA is then stopped. The next close of
 the SA finds it stopped, frees the payload, counts its packets as dropped and
-raises event 0x20. A later packet of the SA finds stopped set in word 2 when
-it would open a payload and is dropped with status 0x06. A stopped SA runs
-again only after a rekey.
+raises event 0x20. Its payload-closed record, with its close reason and
+sequence number 0xFFFFFFFF, is still written before event 0x20, and the
+ENCAP_CLOSED counter of that reason counts it. A later packet of the SA
+finds stopped set in word 2 when it would open a payload and is dropped
+with status 0x06. A stopped SA runs again only after a rekey.
 
 4.7 Payload size
 ----------------
@@ -790,14 +797,17 @@ seq >= head + W           kept (0x11). Every sequence number from the head
 ========================  ==================================================
 
 After a keep, the head moves past every held sequence number contiguous with
-it. A kept payload whose commit would leave no slot free is refused instead
-(status 0x18), and its data is discarded. The window then changes as if the
-payload had been kept and lost at once. A refused payload beyond the window
-moves the head to seq - W + 1 and declares lost every sequence number that it
-passes and that is not held. When the head then reaches the refused sequence
-number, through held payloads or because it was already at the head, that
-number is declared lost as well, and the head moves on past the held payloads
-above it. A refused payload inside the window and above the head leaves the
+it. A beyond-window commit writes its window record (event 0x11) only when
+it declares at least one sequence number lost, and a beyond-window keep
+writes it after its frame record, as a refusal does. A kept payload whose
+commit would leave no slot free is refused instead (status 0x18), and its
+data is discarded. The window then changes as if the payload had been kept
+and lost at once. A refused payload beyond the window moves the head to
+seq - W + 1 and declares lost every sequence number that it passes and that
+is not held. When the head then reaches the refused sequence number,
+through held payloads or because it was already at the head, that number is
+declared lost as well, and the head moves on past the held payloads above
+it. A refused payload inside the window and above the head leaves the
 window unchanged. The declarations of a refusal are written as one window
 record (event 0x11) after the refusal records.
 
@@ -815,13 +825,14 @@ the IP version and length. A pad block (version 0) ends the payload. The
 drain drops a packet at its start in the cases below, writes event 0x15 with
 the status given, and counts it in the malformed half of SA context word 7.
 
-* Another version than 4 or 6, an IPv4 total length below 20 or an IPv6
-  length that would end the packet inside its 40-byte header (status 0x1A).
-  The rest of the payload is dropped.
+* Another version than 4 or 6, or an IPv4 total length below 20 (status
+  0x1A). The rest of the payload is dropped.
 * An IPv4 total length above 1,500, or an IPv6 payload length plus 40 above
   1,500 (status 0x1C). The rest of the payload is dropped at once, and the
   drain resumes at the block offset of the next payload. The SA therefore
-  never holds its slots for a length that no payload chain can carry.
+  never holds its slots for a length that no payload chain can carry. The
+  IPv6 sum is taken without wrap, so a payload length of 0xFFFF gives status
+  0x1C, and event 0x15 carries the sum modulo 2^16.
 
 A packet that runs past the end of the payload it starts in, with r > 0
 bytes still to come at that end, is consistent only when r equals the block
@@ -990,6 +1001,22 @@ update is made per SA and cycle: when a commit and a gap expiry fall on one
 SA in one cycle, the commit is taken and the expiry is decided again from the
 new state in the next cycle.
 
+The lane tests the timer of each of its 16 SA entries once in 16 cycles, so
+it finds an expiry at most 30 cycles after GAP_TIMER_CYCLES have passed, up
+to 15 cycles to the first test and 15 to round the timer up to a multiple
+of 16. The timer counts steps of 16 cycles in 20 bits, so a
+GAP_TIMER_CYCLES above 0xFFFFF0 never expires. The declaration then waits
+for the lane's window engine and record slot, which serve a frame's header
+and commit, a flush, a quiesce record and the expiries of lower-numbered
+entries first. With none of these pending and room in the lane's SA context
+count queue, the record leaves the lane at most 11 + W cycles after the
+test, plus one cycle for each slot of the SA that the drain frees
+meanwhile, and so at most GAP_TIMER_CYCLES + 71 cycles after the condition
+first holds. The 11 + W cycles are counted from the RTL as 3 to
+start the engine, one for each sequence number declared or held payload
+appended (W at most), 3 to finish, 2 to write the record and one each for
+two counter updates and a drain record in the way.
+
 5.7 Slot exhaustion
 -------------------
 
@@ -1013,12 +1040,12 @@ highest held payload is lost. The highest held payload is recorded as the
 SA's flush limit. The drain loses a packet that runs past the limit at once,
 without waiting for the next payload, and resumes at the block offset of the
 next held payload. The limit is cleared when the drain frees the payload at
-the limit. The held payloads then drain. The flush is
-written to the trace (event 0x13). After the link returns, a payload that
-lands at least W above the head resynchronises the window through the
-beyond-window rule. A payload that lands inside the window waits for the
-gap timer to declare the payloads that the far end freed while the link was
-down.
+the limit. The held payloads then drain. The flush writes one record (event
+0x13) for every SA that holds a payload, with count 0 when it declares
+none. After the link returns, a payload that lands at least W above the
+head resynchronises the window through the beyond-window rule. A payload
+that lands inside the window waits for the gap timer to declare the payloads
+that the far end freed while the link was down.
 
 The records of one lane are written in the order in which their decisions
 take effect, so a gap declaration and a commit taken in one cycle appear in
@@ -1166,7 +1193,28 @@ while reg_request is high, and reg_status and reg_read_data are stable while
 reg_done is high. An access to the SA context window finishes only after the
 SA context clear has ended. Strobes that the
 register file sends to full-rate units (rule writes, flush requests) are one
-core cycle wide, aligned to the divided clock's phase.
+core cycle wide, aligned to the divided clock's phase. At this bus, address
+0x0008 (SOFT_RESET) reads 0, and a write is answered 0x00 and does nothing,
+because the host bridge acts on SOFT_RESET itself.
+
+The register file reads the MAC counters of the port bridges over the port
+counter bus below, with the same four-phase handshake and directions. One
+request bit is set at a time, and a bridge answers at the next visit of the
+counter, within 12 core cycles.
+
+=====================  =====  =====  ==========================================
+Signal                 Dir    Width  Meaning
+=====================  =====  =====  ==========================================
+port_counter_request   out    8      bit n reads a counter of port n, held
+                                     until port_counter_done bit n rises
+port_counter_index     out    4      counter k, port register 0x08 + 4k, held
+                                     until port_counter_done bit n rises
+port_counter_done      in     8      bit n set when the read of port n has
+                                     finished, held until port_counter_request
+                                     bit n falls
+port_counter_data      in     256    counter of port n in bits 32n+31:32n,
+                                     held while port_counter_done bit n is high
+=====================  =====  =====  ==========================================
 
 
 7 Resets
@@ -1437,7 +1485,10 @@ bytes (LOOP_BYTES) to it for the request loop below, so XOFF is requested
 when more than 496 bytes (124 words) are held. At line rate the
 classifier holds back about 132 bytes (section 8.3), so PAUSE is sent only
 when the encap lane stops taking packets, for example when it has no free
-buffer.
+buffer. While the XOFF level holds, the port sends XOFF again once 2^21
+tx_clk cycles (16.8 ms) have passed since the last PAUSE frame started,
+inside the 65,535 quanta (33.6 ms) that it asks for, and PAUSE_SENT counts
+each one.
 
 The request is raised from the fill that the core side sees, which trails
 the bytes at the pins. The stages from the receive MAC's decision to write a

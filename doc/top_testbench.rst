@@ -285,6 +285,8 @@ change of the XOFF level was decided on, the highest fill and the highest
 sample buffer fill. In the cases that list pause_levels the checker
 requires the figures below, and every PAUSE frame that the port sends must
 alternate XOFF (quanta 0xFFFF) and XON (quanta 0), one for each decision.
+That rule holds only for XOFF levels shorter than 2^21 tx_clk cycles
+(16.8 ms), because a longer one is sent again (specification section 8.4).
 
 ==========================  ===========  ===========================================
 Figure                      Limit        Source
@@ -347,22 +349,22 @@ the domains that the case names, within the bound given below. How early a
 read can come depends on where the register path waits, as the table
 shows.
 
-=========================  ==========  =========================================  ======  =====  ========
-Case                       Domain      Read                                       Answer  Bound  Measured
-=========================  ==========  =========================================  ======  =====  ========
-core_reset_mid_traffic,    core        sent once the core reset has asserted,     0       4      3
-drop_counters_core_release             held by the host bridge until the release
-main_pll_unlock,           core        sent once the core reset has asserted,     0       4      3
-main_pll_receive_reset                 taken by the usb side, held in the host
-                                       bridge
-board_reset_mid_traffic    core        sent once the core reset has asserted,     0       20     11
-                                       waits in the chip for the usb release
-usb_reset_first_cycle      usb         waits in the chip for the release          1       20     12
-bridge_pll_unlock          usb         waits in the chip for the release          1       20     12
-sdram_reset_mid_traffic    sdram       sent when the host sees the release        1       20     12
-counter_read_each_release  tx, rx0 to  sent when the host sees the release        1       20     12 to 13
-                           rx7
-=========================  ==========  =========================================  ======  =====  ========
+==========================  ==========  =========================================  ======  =====  ========
+Case                        Domain      Read                                       Answer  Bound  Measured
+==========================  ==========  =========================================  ======  =====  ========
+core_reset_mid_traffic,     core        sent once the core reset has asserted,     0       4      3
+drop_counters_core_release              held by the host bridge until the release
+main_pll_unlock,            core        sent once the core reset has asserted,     0       4      3
+main_pll_receive_reset                  taken by the usb side, held in the host
+                                        bridge
+board_reset_mid_traffic     core        sent once the core reset has asserted,     0       20     11
+                                        waits in the chip for the usb release
+usb_reset_first_cycle       usb         waits in the chip for the release          1       20     12
+bridge_pll_unlock           usb         waits in the chip for the release          1       20     12
+sdram_reset_mid_traffic     sdram       sent when the host sees the release        1       20     12
+counter_read_each_release   tx, rx0 to  sent when the host sees the release        1       20     12 to 13
+                            rx7
+==========================  ==========  =========================================  ======  =====  ========
 
 The bounds are core cycles. A held request crosses the core synchronizer in
 3 cycles, and a 3-byte read passes the chip and the usb side of the host

@@ -110,7 +110,8 @@ record is offered to the trace FIFO, and it is taken or dropped at once,
 because the unfiltered stream never waits. A dropped record is counted in
 RECORDS_LOST and in a pending count. The pending count is written as one
 records-lost record (event 0x3F, port 15, length = count, at most 0xFFFF) in
-the first cycle that has no other record to offer.
+the first cycle that has no other record to offer. A records-lost record
+that the FIFO refuses is offered again and is not counted in RECORDS_LOST.
 
 ARM and CLEAR reach the ring as a command in the FIFO, in order with the
 records. A record tapped before the command is offered before it, and one
