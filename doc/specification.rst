@@ -1011,11 +1011,11 @@ and commit, a flush, a quiesce record and the expiries of lower-numbered
 entries first. With none of these pending and room in the lane's SA context
 count queue, the record leaves the lane at most 11 + W cycles after the
 test, plus one cycle for each slot of the SA that the drain frees
-meanwhile, and so at most GAP_TIMER_CYCLES + 71 cycles after the condition
-first holds. The 11 + W cycles are counted from the RTL as 3 to
-start the engine, one for each sequence number declared or held payload
-appended (W at most), 3 to finish, 2 to write the record and one each for
-two counter updates and a drain record in the way.
+meanwhile (at most W). With W = 15 that is at most GAP_TIMER_CYCLES + 71
+cycles after the condition first holds. The 11 + W cycles are 3 to start
+the engine, one for each sequence number declared or held payload appended
+(W at most), 3 to finish, 2 to write the record and one each for two
+counter updates and a drain record in the way.
 
 5.7 Slot exhaustion
 -------------------
