@@ -69,17 +69,17 @@ class RoutedTiming:
                 result.append(("F", self.cell_delay(("SDPRAME", f"RAD{LUT_INPUTS.index(port)}", "F0"))))
             return result
         if mode == "CCU2":
-            # A slice's carry is split between its two halves as nextpnr's
-            # chip database splits it: the lower half takes FCI to FCO.
+            # nextpnr times both halves of a slice's carry with the lower
+            # half's FCI arcs, so a slice adds FCI to FCO twice. Split as
+            # the Trellis database splits it, the model gave arrivals up to
+            # 1.001 ns earlier than nextpnr's at the ends of long carry
+            # chains; split this way it gives nextpnr's own at every input.
             if port in LUT_INPUTS:
                 result.append(("F", self.cell_delay(("SCCU2C", f"{port}{index}", f"F{index}"))))
                 result.append(("FCO", self.cell_delay(("SCCU2C", f"{port}{index}", "FCO"))))
-            elif port == "FCI" and index == "0":
+            elif port == "FCI":
                 result.append(("F", self.cell_delay(("SCCU2C", "FCI", "F0"))))
                 result.append(("FCO", self.cell_delay(("SCCU2C", "FCI", "FCO"))))
-            elif port == "FCI":
-                result.append(("F", self.cell_delay(("SCCU2C", "FCI", "F1")) - self.cell_delay(("SCCU2C", "FCI", "FCO"))))
-                result.append(("FCO", 0.0))
             return result
         if port in LUT_INPUTS:
             result.append(("F", self.cell_delay(("SLOGICB", f"{port}0", "F0"))))
