@@ -39,13 +39,15 @@ ROUTE_TIMING ?= on
 # A placement whose block-RAM overlap stops falling never ends (seed 2 of
 # commit c3a8c72), so every run is stopped and failed after this limit
 PNR_TIME_LIMIT ?= 3h
-# In the release the limit is two hours: the seeds that routed took about an
-# hour each with the release's other runs beside them (record
-# 2026-12-23-release-538b26f), and a seed whose router does not converge
-# must not hold up the release checks behind it. The limit applies to the
-# placement run and to the routing run each; the release step's own limit
-# (tests/ci.mk, 8,400 s) bounds the two together.
-RELEASE_PNR_TIME_LIMIT ?= 2h
+ROUTE_TIME_LIMIT ?= $(PNR_TIME_LIMIT)
+# In the release, placement is stopped after 90 minutes and routing after
+# 40. Seed 3 of 9a39af6 took 53 minutes to place and 15 to route on a
+# machine with three other jobs (record 2026-12-25-release-1.1), and a seed
+# whose placer stalls or whose router does not converge must not hold up
+# the release checks behind it. The release step's own limit (tests/ci.mk)
+# bounds synthesis and both runs together.
+RELEASE_PNR_TIME_LIMIT   ?= 90m
+RELEASE_ROUTE_TIME_LIMIT ?= 40m
 
 SOURCES     := $(shell python3 flow/sources.py 2>/dev/null)
 SIM_SOURCES := $(shell python3 flow/sources.py --sim 2>/dev/null)
@@ -178,7 +180,7 @@ $(FLOW)/seed%/report.json: $(FLOW)/seed%/route.hash
 	    $(FLOW)/seed$*/$(TOP).config $(FLOW)/seed$*/nextpnr.status $(FLOW)/seed$*/failed_report.json $@
 	python3 flow/route_settings.py --timing $(ROUTE_TIMING) $(FLOW)/seed$*/placed.json $(FLOW)/seed$*/$(TOP)_route.json
 	status=0; \
-	ROUTE_LPF=$(LPF) timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
+	ROUTE_LPF=$(LPF) timeout $(ROUTE_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(FLOW)/seed$*/$(TOP)_route.json --lpf $(LPF) \
 	    --no-pack --no-place --pre-route flow/route_clocks.py --pre-route flow/lut_rules.py \
 	    --router $(ROUTER) $(ROUTER_OPTIONS) --seed $* \
 	    --report $@ --detailed-timing-report --write $(FLOW)/seed$*/routed.json \
@@ -222,9 +224,10 @@ pnr: $(FLOW)/seed$(SEED)/timing.ok
 release-pnr:
 	@if [ "$(FLOORPLAN)" != on ]; then echo "release-pnr: FAIL, the release runs with the floorplan"; exit 1; fi
 	-$(MAKE) --no-print-directory -k -j$(JOBS) PNR_TIME_LIMIT=$(RELEASE_PNR_TIME_LIMIT) \
+	    ROUTE_TIME_LIMIT=$(RELEASE_ROUTE_TIME_LIMIT) \
 	    $(foreach seed,$(RELEASE_SEEDS),$(FLOW)/seed$(seed)/timing.ok)
 	python3 flow/release_summary.py --flow $(FLOW) --committed $(SEED) --seeds "$(RELEASE_SEEDS)" \
-	    --limit "the $(RELEASE_PNR_TIME_LIMIT)" --output $(FLOW)/release_summary.txt
+	    --limit "the $(RELEASE_ROUTE_TIME_LIMIT)" --output $(FLOW)/release_summary.txt
 
 # ---------------------------------------------------------------------------
 # Bitstream

@@ -29,7 +29,7 @@ RELEASE_SERIAL   = io-budget release-bitstream
 RELEASE_COVERAGE_JOBS := 6
 
 # Limits in seconds; a step stopped by its limit fails
-LIMIT_release-pnr             := 8400
+LIMIT_release-pnr             := 11000
 LIMIT_netlist-smoke-top       := 4900
 LIMIT_coverage                := 6900
 LIMIT_netlist-smoke-subsystem := 3300
