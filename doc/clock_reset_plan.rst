@@ -141,11 +141,20 @@ so only the reset network's own insertion is missing. flow/reset_recovery.py
 adds it, at the 2.0 ns upper end of the assumed range, to every path from
 the reset register through core_reset_buffer to a core_clk input, and fails
 a seed on which any of them misses setup. Each place-and-route run calls it.
-Its arrivals without the insertion are checked against nextpnr's own at
-every input. The cone holds 31,656 inputs (23,289 LSR, 7,252 CE and 1,115
-data inputs behind logic). On seeds 2, 3 and 4 of commit 538b26f the worst
-keeps 4.350, 4.666 and 5.896 ns with the insertion. Hold only gains from a
-later release.
+Its arrival follows the reset paths alone, from the routed delay of every
+net and the cell delays that nextpnr uses. The same model is also followed
+from every core_clk register, and at every input of the cone that arrival
+must equal nextpnr's own within 2 ps, later or earlier. An input that
+another clock also reaches is listed by nextpnr with the latest arrival of
+all, so there the model may only be earlier. The check fails on a
+difference, on an input with no arrival in the report, and on a negative
+slack.
+
+On seed 3 of commit 9a39af6 the cone holds 33,001 inputs (23,705 LSR, 8,184
+CE and 1,112 data inputs behind logic), and the model gives nextpnr's
+arrival at every one. The worst keeps 5.870 ns with the insertion, at the M
+input of subsystem.registers.next_hop[1]. Hold only gains from a later
+release.
 
 2 PLL settings
 ==============
@@ -616,19 +625,35 @@ time between failures of 1,000 years (3.2e10 s) then needs
 e^(t/0.05 ns) >= 3.2e10 x 1e-10 x 1.25e8 x 1e6 = 3.9e14, that is t >= 1.7 ns,
 and 2 ns is required of every synchronizer. The check finds the stage pairs
 among the listed cells by their connection and prints the resolution time
-of each row. The synchronizers are listed below.
+of each row.
 
-==========  ==============================================  ==========
-Clock       Synchronizer cells                              Resolution
-==========  ==============================================  ==========
-tx_clk      rgmii[n].bridge.receive_release.*               2 ns
-rx_clk[n]   resets.rx_domain[n].release_sync.*              2 ns
-tx_clk      rgmii[n].tx_release.*                           2 ns
-core_clk    resets.core_release.*                           2 ns
-tx_clk      resets.tx_release.*                             2 ns
-sdram_clk   resets.sdram_release.*                          2 ns
-usb_clk     resets.usb_release.*                            2 ns
-==========  ==============================================  ==========
+The check also finds every two-flop release of the routed netlist by its
+form, whether listed or not. Its first stage is a flip-flop that is set or
+cleared asynchronously (SRMODE ASYNC) from a net that a register of another
+clock or a pin drives, and that loads a constant (nextpnr ties a constant
+data input to $PACKER_GND or $PACKER_VCC). Its second stage is a flip-flop
+of the same clock that takes the first stage's output directly. The run
+fails when a release found in this way is not a pair of a listed row, has
+no routed path from its first stage to its second, or has no second stage.
+The resolution time of every release is printed, one line each. The
+two-flop synchronizers of data (gray pointers, levels and toggles) are not
+measured for resolution. The synchronizers are listed below.
+
+===============  ==================================================  ==========
+Clock            Synchronizer cells                                  Resolution
+===============  ==================================================  ==========
+tx_clk           rgmii[n].bridge.receive_release.*                   2 ns
+rx_clk[n]        resets.rx_domain[n].release_sync.*                  2 ns
+tx_clk           rgmii[n].tx_release.*                               2 ns
+tx_clk           rgmii[n].bridge.counter_bank.rx_count_release.*     2 ns
+tx_clk           rgmii[n].bridge.counter_bank.tx_count_release.*     2 ns
+core_clk         resets.core_release.*                               2 ns
+tx_clk           resets.tx_release.*                                 2 ns
+sdram_clk        resets.sdram_release.*                              2 ns
+usb_clk          resets.usb_release.*                                2 ns
+sdram_clk_shift  sdram_pins.clock_run*                               2 ns
+osc_clk          resets.board_*                                      2 ns
+===============  ==================================================  ==========
 
 5 Timing checks
 ===============

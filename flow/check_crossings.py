@@ -496,6 +496,20 @@ def check_memories(memories, netlist, paths, setups, ram_setup, write_to_read, t
     return results
 
 
+def stage_resolution(paths, periods, setups, timing, clock, first, second, port):
+    """Stage delay and resolution time of one pair, or the reason for none."""
+    found = paths.get((second, port, clock, clock))
+    if found is None:
+        return None, f"{second}.{port} has no routed path from {first}"
+    if clock not in periods:
+        return None, f"clock {clock} has no period in the clock table"
+    first_clock = timing.route.get((first, "CLK"), 0.0)
+    second_clock = timing.route.get((second, "CLK"), 0.0)
+    stage = found[0] - first_clock
+    resolution = periods[clock] - stage - setups["TRELLIS_FF"] + second_clock - first_clock
+    return (stage, resolution), None
+
+
 def check_synchronizers(synchronizers, netlist, paths, periods, setups, timing):
     """Delay from the first stage to the second, which sets the time left
     for a metastable first stage to resolve. The report's arrival includes
@@ -505,31 +519,102 @@ def check_synchronizers(synchronizers, netlist, paths, periods, setups, timing):
     for row in synchronizers:
         stages = {name for name, cell in netlist.cells.items()
                   if cell["type"] == "TRELLIS_FF" and row["cells"].match(name)}
-        result = dict(row, pairs=0, worst=None, problem=None)
+        result = dict(row, pairs=0, worst=None, problem=None, measured=[])
         for name in sorted(stages):
             for port in ("DI", "M"):
                 bit = netlist.bit(name, port)
                 driver = netlist.drivers.get(bit) if bit is not None else None
                 if driver is None or driver[0] not in stages:
                     continue
-                found = paths.get((name, port, row["clock"], row["clock"]))
-                if found is None:
-                    result["problem"] = f"{name}.{port} has no routed path from {driver[0]}"
+                figures, problem = stage_resolution(paths, periods, setups, timing,
+                                                    row["clock"], driver[0], name, port)
+                if problem:
+                    result["problem"] = problem
                     break
-                if row["clock"] not in periods:
-                    result["problem"] = f"clock {row['clock']} has no period in the clock table"
-                    break
-                first_clock = timing.route.get((driver[0], "CLK"), 0.0)
-                second_clock = timing.route.get((name, "CLK"), 0.0)
-                stage = found[0] - first_clock
-                resolution = periods[row["clock"]] - stage - setups["TRELLIS_FF"] + second_clock - first_clock
+                stage, resolution = figures
                 result["pairs"] += 1
+                result["measured"].append((driver[0], name, stage, resolution))
                 if result["worst"] is None or resolution < result["resolution"]:
                     result["worst"] = (stage, f"{name}.{port}")
                     result["resolution"] = resolution
         if not result["problem"] and result["pairs"] == 0:
             result["problem"] = "no pair of stages found"
         results.append(result)
+    return results
+
+
+def constant(netlist, cell, port):
+    """True for an input tied to a constant, as nextpnr ties one to the
+    output of a LUT without inputs ($PACKER_GND, $PACKER_VCC)."""
+    bits = netlist.cells[cell]["connections"].get(port, [])
+    if not bits:
+        return False
+    if not isinstance(bits[0], int):
+        return bits[0] in ("0", "1")
+    driver = netlist.drivers.get(bits[0])
+    if driver is None:
+        return False
+    source = netlist.cells[driver[0]]
+    if source["type"] in ("GND", "VCC"):
+        return True
+    return source["type"] == "TRELLIS_COMB" and not any(
+        source["connections"].get(name) for name, direction in source["port_directions"].items()
+        if direction == "input")
+
+
+def find_releases(netlist):
+    """Every register that is set or cleared asynchronously from a net that
+    another clock or a pin drives, and that loads a constant, with the
+    registers of its own clock that take its output straight in."""
+    releases = []
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or cell["parameters"].get("SRMODE") != "ASYNC":
+            continue
+        hold = netlist.bit(name, "LSR")
+        if hold is None or constant(netlist, name, "LSR"):
+            continue
+        data = [port for port in ("DI", "M") if cell["connections"].get(port)]
+        if not data or not all(constant(netlist, name, port) for port in data):
+            continue
+        clock = netlist.clock(name, "CLK")
+        sources = netlist.launches(hold)
+        if sources == {clock}:
+            continue
+        seconds = [(sink, port) for sink, port in netlist.sinks.get(netlist.bit(name, "Q"), [])
+                   if port in ("DI", "M") and netlist.cells[sink]["type"] == "TRELLIS_FF"
+                   and netlist.clock(sink, "CLK") == clock]
+        source_text = ", ".join(sorted(str(source) for source in sources)) or "a pin"
+        releases.append((name, clock, source_text, seconds))
+    return releases
+
+
+def check_releases(releases, sync_results, netlist, paths, periods, setups, timing):
+    """Each release found in the netlist must be a pair of one listed row."""
+    listed = {}
+    for result in sync_results:
+        for first, second, stage, resolution in result["measured"]:
+            listed[(first, second)] = (result, stage, resolution)
+    results = []
+    for first, clock, sources, seconds in releases:
+        if not seconds:
+            results.append(dict(first=first, second="--", clock=clock, sources=sources, figures=None,
+                                row=None, problem=f"no second stage on {clock}"))
+            continue
+        for second, port in seconds:
+            entry = dict(first=first, second=second, clock=clock, sources=sources, figures=None,
+                         row=None, problem=None)
+            if (first, second) in listed:
+                row, stage, resolution = listed[(first, second)]
+                entry.update(figures=(stage, resolution), row=row)
+            else:
+                entry["figures"], problem = stage_resolution(paths, periods, setups, timing,
+                                                             clock, first, second, port)
+                rows = [result for result in sync_results
+                        if result["clock"] == clock and result["cells"].match(first)
+                        and result["cells"].match(second)]
+                entry["problem"] = problem or ("not measured, " + rows[0]["problem"] if rows
+                                               else "listed in no synchronizer row")
+            results.append(entry)
     return results
 
 
@@ -581,6 +666,8 @@ def main():
         print(f"check_crossings: FAIL, {error}")
         return 1
     sync_results = check_synchronizers(synchronizers, netlist, paths, periods, setups, timing)
+    release_results = check_releases(find_releases(netlist), sync_results, netlist, paths, periods,
+                                     setups, timing)
 
     lines = []
     failures = []
@@ -643,7 +730,7 @@ def main():
 
     # Release synchronizer stages
     say("")
-    say(f"{'Clock':<11} {'Synchronizer cells':<46} {'Pairs':>5} {'Stage ns':>8} {'Resolve ns':>10} "
+    say(f"{'Clock':<15} {'Synchronizer cells':<50} {'Pairs':>5} {'Stage ns':>8} {'Resolve ns':>10} "
         f"{'Bound':>6}  Result")
     for result in sync_results:
         worst = f"{result['worst'][0]:.3f}" if result["worst"] else "--"
@@ -656,8 +743,27 @@ def main():
             verdict = f"FAIL at {result['worst'][1]}"
             failures.append(f"synchronizer {result['cell_text']} resolves in {resolve} ns, under "
                             f"{result['bound']:.1f} ns")
-        say(f"{result['clock']:<11} {result['cell_text'][:46]:<46} {result['pairs']:>5} {worst:>8} "
+        say(f"{result['clock']:<15} {result['cell_text'][:50]:<50} {result['pairs']:>5} {worst:>8} "
             f"{resolve:>10} {result['bound']:>6.1f}  {verdict}")
+
+    # Every two-flop release of the netlist
+    say("")
+    say(f"{'Clock':<15} {'First stage':<60} {'Released from':<13} {'Stage ns':>8} {'Resolve ns':>10} "
+        f"{'Bound':>6}  Result")
+    for entry in release_results:
+        stage = f"{entry['figures'][0]:.3f}" if entry["figures"] else "--"
+        resolve = f"{entry['figures'][1]:.3f}" if entry["figures"] else "--"
+        bound = f"{entry['row']['bound']:>6.1f}" if entry["row"] else f"{'--':>6}"
+        verdict = "PASS"
+        if entry["problem"]:
+            verdict = f"FAIL {entry['problem']}"
+            failures.append(f"release {entry['first']}: {entry['problem']}")
+        elif entry["figures"][1] < entry["row"]["bound"]:
+            verdict = "FAIL"
+        say(f"{str(entry['clock']):<15} {entry['first'][:60]:<60} {entry['sources'][:13]:<13} {stage:>8} "
+            f"{resolve:>10} {bound}  {verdict}")
+    if not release_results:
+        say("no two-flop release found")
 
     for problem in problems[:20]:
         say(f"unattributed input: {problem}")
@@ -669,7 +775,8 @@ def main():
             + (f" and {len(failures) - 6} more" if len(failures) > 6 else ""))
     else:
         say(f"check_crossings: PASS, {measured} crossing paths in {len(rows)} listed crossings, "
-            f"{len(ram_results)} RAM crossings and {len(sync_results)} synchronizers, every one within its bound")
+            f"{len(ram_results)} RAM crossings, {len(sync_results)} synchronizer rows and "
+            f"{len(release_results)} two-flop releases, every one listed and within its bound")
     if args.summary:
         os.makedirs(os.path.dirname(args.summary) or ".", exist_ok=True)
         with open(args.summary, "w") as handle:

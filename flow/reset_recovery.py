@@ -9,7 +9,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_crossings import Netlist, normalise  # noqa: E402
+from check_crossings import Netlist, arrivals, normalise  # noqa: E402
 from lane_slack import LaneError, constraints, pin_limits  # noqa: E402
 from routed_timing import TIMING_DB, RoutedTiming, TimingError  # noqa: E402
 
@@ -60,23 +60,42 @@ def main():
         print(f"reset_recovery: FAIL, {buffer[0]} is not fed by a core_clk register ({source})")
         return 1
 
-    # Arrivals with and without the insertion, from the register through the buffer
+    # Arrivals without the insertion, from the register through the buffer
     try:
         start = timing.clock_to_output(*source)
         buffer_input = start + timing.route[(buffer[0], "CLKI")]
-        results = {}
-        for insertion in (0.0, args.insertion):
-            results[insertion], _ = timing.forward({(buffer[0], "CLKO"): buffer_input + insertion})
+        modelled, _ = timing.forward({(buffer[0], "CLKO"): buffer_input})
     except (KeyError, TimingError) as error:
         print(f"reset_recovery: FAIL, {error}")
         return 1
 
-    # Setup slack at every clocked input of the release cone
+    # The same model from every core_clk register, and nextpnr's arrivals
+    starts = {}
+    for name, cell in netlist.cells.items():
+        for port, port_bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "output" or not port_bits or not isinstance(port_bits[0], int):
+                continue
+            if (cell["type"] == "TRELLIS_FF" or (cell["type"] == "DP16KD" and port.startswith("DO"))) \
+                    and netlist.launches(port_bits[0]) == frozenset({CLOCK}):
+                starts[(name, port)] = timing.clock_to_output(name, port)
+    try:
+        every_path, _ = timing.forward(starts)
+    except (KeyError, TimingError) as error:
+        print(f"reset_recovery: FAIL, {error}")
+        return 1
+    paths, problems = arrivals(report, {CLOCK: CLOCK}, netlist)
+    if problems:
+        print(f"reset_recovery: FAIL, {len(problems)} report inputs not matched to the routed netlist: {problems[0]}")
+        return 1
+    reported = {(cell, port): (late, shared) for (cell, port, launch, capture), (late, _, shared, _) in paths.items()
+                if launch == CLOCK and capture == CLOCK}
+
+    # Clocked core_clk inputs of the release cone
     failures = []
-    slacks = {}
+    setups = {}
     others = set()
     try:
-        for (cell, port), time in results[args.insertion].items():
+        for (cell, port) in modelled:
             kind = netlist.cells[cell]["type"]
             if kind not in ("TRELLIS_FF", "DP16KD") or port in CLOCK_PINS:
                 continue
@@ -85,50 +104,60 @@ def main():
             if capture != CLOCK:
                 others.add(capture)
                 continue
-            setup = pin_limits(table, kind, port)[0]
-            slacks[(cell, port)] = (period - setup - results[0.0][(cell, port)],
-                                    period - setup - time)
+            setups[(cell, port)] = pin_limits(table, kind, port)[0]
     except LaneError as error:
         print(f"reset_recovery: FAIL, {error}")
         return 1
-    if not slacks:
+    if not setups:
         failures.append(f"{args.net} reaches no core_clk input")
 
-    # Without the insertion no arrival may be later than nextpnr's own
-    reported = {}
-    for entry in report.get("detailed_net_timings", []):
-        for endpoint in entry["endpoints"]:
-            key = (endpoint["cell"], endpoint["port"])
-            reported[key] = max(reported.get(key, -1.0), max(endpoint["delay"]))
-    compared = [key for key in slacks if key in reported]
-    later = [key for key in compared if results[0.0][key] > reported[key] + 0.002]
-    if not compared:
-        failures.append("the report has no detailed net timings")
-    elif later:
-        failures.append(f"{len(later)} inputs arrive later than nextpnr reports, first {later[0][0]}.{later[0][1]}")
+    # The slack is taken on the model's arrival along the reset paths alone.
+    # The model is trusted there only where, followed from every core_clk
+    # register, it gives nextpnr's own arrival, later or earlier. An input
+    # that another clock also reaches is listed once with the latest of
+    # all, so there the model may only be earlier.
+    unreported = [key for key in setups if key not in reported]
+    differing = [key for key in setups if key in reported and not reported[key][1] and
+                 abs(every_path[key] - reported[key][0]) > 0.002]
+    model_later = [key for key in setups if key in reported and reported[key][1] and
+                   every_path[key] > reported[key][0] + 0.002]
+    shared = sum(1 for key in setups if key in reported and reported[key][1])
+    if unreported:
+        failures.append(f"{len(unreported)} inputs have no core_clk arrival in the report, first "
+                        f"{unreported[0][0]}.{unreported[0][1]}")
+    if differing:
+        gap = max(differing, key=lambda key: abs(every_path[key] - reported[key][0]))
+        failures.append(f"the model gives another arrival than nextpnr at {len(differing)} inputs, worst "
+                        f"{gap[0]}.{gap[1]} ({every_path[gap]:.3f} against {reported[gap][0]:.3f} ns)")
+    if model_later:
+        failures.append(f"{len(model_later)} inputs that other clocks also reach arrive later in the model "
+                        f"than nextpnr reports, first {model_later[0][0]}.{model_later[0][1]}")
+    slacks = {key: period - setups[key] - modelled[key] - args.insertion for key in setups}
 
     kinds = {}
-    for cell, port in slacks:
+    for cell, port in setups:
         label = "LSR" if port == "LSR" else "CE" if port == "CE" else "data"
         kinds[label] = kinds.get(label, 0) + 1
     print(f"Release of {args.net} from {source[0]} through {buffer[0]}, core_clk {period:.1f} ns, "
           f"network insertion {args.insertion:.2f} ns assumed")
     print("inputs: " + ", ".join(f"{count} {label}" for label, count in sorted(kinds.items())) +
-          f", {len(compared)} of them compared with nextpnr's arrivals")
+          f", {len(setups) - len(unreported) - shared} of them compared with nextpnr's arrival both ways, "
+          f"{shared} reached by other clocks too and compared one way")
     if others:
         print("not timed here, other capture clocks: " + ", ".join(sorted(str(name) for name in others)))
     if slacks:
-        worst = min(slacks, key=lambda key: slacks[key][1])
-        print(f"worst input {worst[0]}.{worst[1]}: slack {slacks[worst][0]:.3f} ns without the insertion, "
-              f"{slacks[worst][1]:.3f} ns with it (nextpnr's latest arrival there "
-              f"{reported.get(worst, float('nan')):.3f} ns)")
-        if slacks[worst][1] < 0.0:
-            failures.append(f"{sum(1 for value in slacks.values() if value[1] < 0.0)} inputs miss setup "
-                            f"with the insertion, worst {slacks[worst][1]:.3f} ns")
+        worst = min(slacks, key=slacks.get)
+        print(f"worst input {worst[0]}.{worst[1]}: reset path arrival {modelled[worst]:.3f} ns "
+              f"(latest of every path {every_path[worst]:.3f} ns, nextpnr "
+              f"{reported.get(worst, (float('nan'),))[0]:.3f} ns), slack "
+              f"{slacks[worst] + args.insertion:.3f} ns without the insertion, {slacks[worst]:.3f} ns with it")
+        if slacks[worst] < 0.0:
+            failures.append(f"{sum(1 for value in slacks.values() if value < 0.0)} inputs miss setup "
+                            f"with the insertion, worst {slacks[worst]:.3f} ns")
     if failures:
         print(f"reset_recovery: FAIL, {'; '.join(failures)}")
         return 1
-    print(f"reset_recovery: PASS, {len(slacks)} inputs, worst slack {slacks[worst][1]:.3f} ns "
+    print(f"reset_recovery: PASS, {len(slacks)} inputs, worst slack {slacks[worst]:.3f} ns "
           f"with {args.insertion:.2f} ns insertion")
     return 0
 

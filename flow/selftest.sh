@@ -130,6 +130,23 @@ expect fail crossings_no_delays       python3 flow/check_crossings.py --report $
 expect fail crossings_no_ram_table    python3 flow/check_crossings.py --report $cases/crossings_good.json \
     --routed $cases/crossing_routed.json --route-delays $cases/crossing_route_delays.json --plan $cases/timing.lpf
 
+# Crossing checker, two-flop releases found in the netlist: each must fail
+# for its own reason
+release() {
+    local reason=$1 text status
+    shift
+    text=$(python3 flow/check_crossings.py --plan $cases/crossing_plan.rst "$@")
+    status=$?
+    grep -q "$reason" <<<"$text" || return 0
+    return $status
+}
+expect fail crossings_release_unlisted   release "counter.hold_release.stage_TRELLIS_FF_Q .*FAIL listed in no synchronizer row" \
+    --report $cases/crossings_release_unlisted.json --routed $cases/crossing_routed_release.json \
+    --route-delays $cases/crossing_route_delays_release.json
+expect fail crossings_release_unmeasured release "release.stage_TRELLIS_FF_Q .*FAIL release.reset_TRELLIS_FF_Q.M has no routed path" \
+    --report $cases/crossings_release_unmeasured.json --routed $cases/crossing_routed.json \
+    --route-delays $cases/crossing_route_delays.json
+
 # Lane slack table
 lanes() {
     python3 flow/lane_slack.py --report "$cases/lanes_$1_report.json" --routed "$cases/lanes_$2_routed.json" \
@@ -153,6 +170,16 @@ expect pass reset_good           reset good
 expect fail reset_late           reset late
 expect fail reset_unbuffered     reset unbuffered
 expect fail reset_underreported  reset underreported
+expect fail reset_reported_later reset reported_later
+expect fail reset_reported_late  reset reported_late
+expect fail reset_unreported     reset unreported
+expect pass reset_other_path     reset other_path
+
+# The output says how the arrivals were compared
+reset_arrival_named() {
+    reset good | grep -q "2 of them compared with nextpnr's arrival both ways"
+}
+expect pass reset_arrival_named  reset_arrival_named
 expect fail reset_no_delays      python3 flow/reset_recovery.py --report $cases/reset_good_report.json \
     --routed $cases/reset_good_routed.json --route-delays $cases/absent.json
 

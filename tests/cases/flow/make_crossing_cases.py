@@ -20,14 +20,17 @@ def net(name, driver, clock, endpoints, port="Q"):
 
 
 def report(level=3.0, pointer=4.0, extra=False, pointer_path=True, mixed=False,
-           ram_write=3.0, ram_read=6.0, stage=0.7):
+           ram_write=3.0, ram_read=6.0, stage=0.7, counter_release=False):
     launch_a = [endpoint("sync.stage_TRELLIS_FF_Q", "clk_b", level),
                 endpoint("ff_c", "clk_a", 2.0)]
     if extra:
         launch_a.append(endpoint("other.meta_TRELLIS_FF_Q", "clk_b", 1.0))
     nets = [net("q_a", "ff_a", "clk_a", launch_a)]
+    launch_b = [endpoint("release.stage_TRELLIS_FF_Q", "clk_a", 2.5, "LSR"),
+                endpoint("release.reset_TRELLIS_FF_Q", "clk_a", 2.5, "LSR")]
     if pointer_path:
-        nets.append(net("q_b", "ff_b", "clk_b", [endpoint("fifo.gray_stage1_TRELLIS_FF_Q", "clk_a", pointer)]))
+        launch_b.insert(0, endpoint("fifo.gray_stage1_TRELLIS_FF_Q", "clk_a", pointer))
+    nets.append(net("q_b", "ff_b", "clk_b", launch_b))
 
     # One input reached from both clocks, listed under the launch of clk_b only
     if mixed:
@@ -41,14 +44,18 @@ def report(level=3.0, pointer=4.0, extra=False, pointer_path=True, mixed=False,
     nets.append(net("ram_out", "ram.samples$DPRAM_COMB0", "clk_b", [endpoint("ram_capture", "clk_b", ram_read)],
                     port="F"))
 
-    # Release synchronizer on clk_a
-    nets.append(net("release_stage", "release.stage_TRELLIS_FF_Q", "clk_a",
-                    [endpoint("release.reset_TRELLIS_FF_Q", "clk_a", stage)]))
+    # Release synchronizer on clk_a, and one on clk_b that the plan omits
+    if stage is not None:
+        nets.append(net("release_stage", "release.stage_TRELLIS_FF_Q", "clk_a",
+                        [endpoint("release.reset_TRELLIS_FF_Q", "clk_a", stage)]))
+    if counter_release:
+        nets.append(net("counter_stage", "counter.hold_release.stage_TRELLIS_FF_Q", "clk_b",
+                        [endpoint("counter.hold_release.reset_TRELLIS_FF_Q", "clk_b", 0.7)]))
     return {"comment": NOTE, "fmax": {}, "critical_paths": [], "utilization": {},
             "detailed_net_timings": nets}
 
 
-def routed():
+def routed(counter_release=False):
     """Netlist of the self-test design, with the cells that the reports name."""
     bits = {}
 
@@ -84,8 +91,19 @@ def routed():
          {"WCK": "$glbnet$clk_a", "WD": "ram_data", "WRE": "ram_enable", "A": "read_address"},
          {"F": "ram_out"}, {"MODE": "DPRAM"})
     register("ram_capture", "$glbnet$clk_b", "ram_out", "capture_q")
-    register("release.stage_TRELLIS_FF_Q", "$glbnet$clk_a", "constant_zero", "release_stage")
-    register("release.reset_TRELLIS_FF_Q", "$glbnet$clk_a", "release_stage", "release_q")
+    # Releases set asynchronously from another clock, loading a constant as
+    # nextpnr ties one
+    cell("$PACKER_GND", "TRELLIS_COMB", {}, {"F": "$PACKER_GND_NET"}, {"MODE": "LOGIC"})
+    asynchronous = {"SRMODE": "ASYNC", "REGSET": "SET"}
+    cell("release.stage_TRELLIS_FF_Q", "TRELLIS_FF", {"CLK": "$glbnet$clk_a", "LSR": "q_b", "DI": "$PACKER_GND_NET"},
+         {"Q": "release_stage"}, asynchronous)
+    cell("release.reset_TRELLIS_FF_Q", "TRELLIS_FF", {"CLK": "$glbnet$clk_a", "LSR": "q_b", "M": "release_stage"},
+         {"Q": "release_q"}, asynchronous)
+    if counter_release:
+        cell("counter.hold_release.stage_TRELLIS_FF_Q", "TRELLIS_FF",
+             {"CLK": "$glbnet$clk_b", "LSR": "q_a", "DI": "$PACKER_GND_NET"}, {"Q": "counter_stage"}, asynchronous)
+        cell("counter.hold_release.reset_TRELLIS_FF_Q", "TRELLIS_FF",
+             {"CLK": "$glbnet$clk_b", "LSR": "q_a", "M": "counter_stage"}, {"Q": "counter_reset"}, asynchronous)
     netnames = {name: {"bits": [value]} for name, value in bits.items()}
     return {"comment": NOTE, "modules": {"top": {"netnames": netnames, "cells": cells}}}
 
@@ -117,9 +135,13 @@ CASES = {
     "crossings_ram_write_late.json":  report(ram_write=9.9),
     "crossings_ram_write_hold.json":  report(ram_write=0.4),
     "crossings_slow_stage.json":      report(stage=8.5),
+    "crossings_release_unlisted.json":   report(counter_release=True),
+    "crossings_release_unmeasured.json": report(stage=None),
     "crossing_routed.json":           routed(),
     "crossing_route_delays.json":     route_delays(routed()),
     "crossing_route_delays_slow_read.json": route_delays(routed(), slow={("ram_capture", "M")}),
+    "crossing_routed_release.json":       routed(counter_release=True),
+    "crossing_route_delays_release.json": route_delays(routed(counter_release=True)),
 }
 
 LPFS = {

@@ -15,9 +15,10 @@ CLOCK_TO_OUTPUT = 0.395
 LUT = 0.180
 
 
-def design(buffered=True, gate_route=1.2, slow_report=0.0):
+def design(buffered=True, gate_route=1.2, slow_report=0.0, late_report=0.0, reported=True, other_route=None):
     """A reset register drives core_reset through a DCCA to the LSR of one
-    register and, through a LUT, to the data input of another."""
+    register and, through a LUT, to the data input of another. With
+    other_route, a second core_clk register reaches the LUT as well."""
     bits = {}
     cells = {}
     timings = []
@@ -54,13 +55,24 @@ def design(buffered=True, gate_route=1.2, slow_report=0.0):
         start = CLOCK_TO_OUTPUT
         driver = ("resets.core_release.reset", "Q")
     cell("subsystem.held", "TRELLIS_FF", {"CLK": CLOCK, "LSR": reset}, {"Q": "held_q"})
-    cell("subsystem.gate", "TRELLIS_COMB", {"A": reset}, {"F": "gate_f"}, {"MODE": "LOGIC"})
+    gate_inputs = {"A": reset}
+    if other_route is not None:
+        gate_inputs["B"] = "other_q"
+    cell("subsystem.gate", "TRELLIS_COMB", gate_inputs, {"F": "gate_f"}, {"MODE": "LOGIC"})
     cell("subsystem.gated", "TRELLIS_FF", {"CLK": CLOCK, "DI": "gate_f"}, {"Q": "gated_q"})
     timing(reset, *driver, [("subsystem.held", "LSR", 0.0, round(start, 3)),
                             ("subsystem.gate", "A", gate_route, round(start + gate_route, 3))])
-    after_gate = start + gate_route + LUT + 0.5
+    gate_input = start + gate_route
+    if other_route is not None:
+        cell("subsystem.other", "TRELLIS_FF", {"CLK": CLOCK}, {"Q": "other_q"})
+        timing("other_q", "subsystem.other", "Q",
+               [("subsystem.gate", "B", other_route, round(CLOCK_TO_OUTPUT + other_route, 3))])
+        gate_input = max(gate_input, CLOCK_TO_OUTPUT + other_route)
+    after_gate = gate_input + LUT + 0.5
     timing("gate_f", "subsystem.gate", "F",
-           [("subsystem.gated", "DI", 0.5, round(after_gate - slow_report, 3))])
+           [("subsystem.gated", "DI", 0.5, round(after_gate - slow_report + late_report, 3))])
+    if not reported:
+        timings.pop()
 
     report = {"comment": NOTE, "fmax": {CLOCK: {"achieved": 60.0, "constraint": 50}},
               "critical_paths": [], "utilization": {}, "detailed_net_timings": timings}
@@ -75,6 +87,10 @@ def main():
         "reset_late": design(gate_route=17.0),
         "reset_unbuffered": design(buffered=False),
         "reset_underreported": design(slow_report=0.3),
+        "reset_reported_later": design(late_report=0.5),
+        "reset_other_path": design(other_route=12.0),
+        "reset_reported_late": design(late_report=15.0),
+        "reset_unreported": design(reported=False),
     }
     for name, files in cases.items():
         for suffix, content in zip(("report", "routed", "route_delays"), files):
