@@ -1870,29 +1870,25 @@ ECC wrapper LUTs               3,000            2,450 for   section 8.8
 Each port bridge keeps its twelve 32-bit totals in a distributed RAM and adds
 one counter's increment per core cycle, so every counter is visited once in
 12 core cycles (240 ns). An increment is the difference of two source counts
-taken at two visits, so a source count must not wrap within the span between
-them. That span is 240 ns in normal operation. After a freeze of the counts
-of one side, which lasts at least 12 cycles, the first visit counts from the
-reset of the source count. That reset ends no earlier than 12 cycles before
-the freeze ends, and the visit comes within the next 12 cycles, so the span
-is at most 24 cycles (480 ns).
+taken at two visits, so a source count must not wrap within the 240 ns
+between them. The source counts restart from zero at a core reset only, and
+a lone receive or transmit reset leaves them running, so no span is longer.
 
 A span of T holds at most the whole part of T / P plus 2 events of period P,
 one for the alignment of the span and one for a sample that resolves to the
 older count. A clock 100 ppm fast adds less than 0.01 event. The widths follow
-in the table below. Core-domain counts are never frozen and need no sampling
-margin.
+in the table below. Core-domain counts need no sampling margin.
 
-=================  =======  ======  ======  =====  =====  ==================================
-Events             Period   240 ns  480 ns  Width  Limit  Counters
-=================  =======  ======  ======  =====  =====  ==================================
-octets             8 ns     32      62      7      127    RX_OCTETS, TX_OCTETS
-runts, cut frames  24 ns    12      22      5      31     RX_LENGTH_ERRORS, RX_OVERFLOW_DROPS
-frames             672 ns   2       3       3      7      RX_FRAMES, RX_FCS_ERRORS,
-                                                          TX_FRAMES, TX_UNDERRUNS, PAUSE_SENT
-core events        40 ns    6       --      3      7      RX_ABORTED, TX_DROPPED,
-                                                          PAUSE_RECEIVED
-=================  =======  ======  ======  =====  =====  ==================================
+=================  =======  ======  =====  =====  ==================================
+Events             Period   240 ns  Width  Limit  Counters
+=================  =======  ======  =====  =====  ==================================
+octets             8 ns     32      7      127    RX_OCTETS, TX_OCTETS
+runts, cut frames  24 ns    12      5      31     RX_LENGTH_ERRORS, RX_OVERFLOW_DROPS
+frames             672 ns   2       3      7      RX_FRAMES, RX_FCS_ERRORS,
+                                                  TX_FRAMES, TX_UNDERRUNS, PAUSE_SENT
+core events        40 ns    6       3      7      RX_ABORTED, TX_DROPPED,
+                                                  PAUSE_RECEIVED
+=================  =======  ======  =====  =====  ==================================
 
 The receive MAC needs three samples from one frame start to the next (the SFD,
 the end and the status), and it takes at most one sample per tx_clk cycle,

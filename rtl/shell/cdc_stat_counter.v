@@ -10,7 +10,6 @@ module cdc_stat_counter #(
 
     input  wire             dst_clk,
     input  wire             dst_reset,
-    input  wire             dst_enable,
     output reg  [WIDTH-1:0] dst_gray
 );
 
@@ -55,26 +54,17 @@ module cdc_stat_counter #(
     // =======================================================================
     // Destination count
     // =======================================================================
-    // Three stages rather than two, so the FIFO hold that follows a source
-    // reset always clears dst_enable before the count's return to zero
-    // reaches dst_gray. The count stays in gray code, so that its user can
-    // decode it after selecting one of several.
+    // The count stays in gray code, so that its user can decode it after
+    // selecting one of several.
     reg [WIDTH-1:0] sync_stage1;
-    reg [WIDTH-1:0] sync_stage2;
-    reg [WIDTH-1:0] sync_stage3;
 
     always @(posedge dst_clk or posedge dst_reset) begin
         if (dst_reset) begin
             sync_stage1 <= {WIDTH{1'b0}};
-            sync_stage2 <= {WIDTH{1'b0}};
-            sync_stage3 <= {WIDTH{1'b0}};
             dst_gray    <= {WIDTH{1'b0}};
         end else begin
             sync_stage1 <= source_gray;
-            sync_stage2 <= sync_stage1;
-            sync_stage3 <= sync_stage2;
-            if (dst_enable)
-                dst_gray <= sync_stage3;
+            dst_gray    <= sync_stage1;
         end
     end
 

@@ -3,17 +3,13 @@
 // ---------------------------------------------------------------------------
 module port_counter_bank (
     input  wire        rx_clk,
-    input  wire        rx_reset,
     input  wire [4:0]  rx_events,
     input  wire        tx_clk,
-    input  wire        tx_reset,
     input  wire [3:0]  tx_events,
 
     input  wire        core_clk,
     input  wire        core_reset,
     input  wire [2:0]  core_events,
-    input  wire        rx_hold,
-    input  wire        tx_hold,
 
     input  wire        read_request,
     input  wire [3:0]  read_index,
@@ -40,7 +36,6 @@ module port_counter_bank (
     //   10  PAUSE_SENT         tx_events[3]     3
     //   11  PAUSE_RECEIVED     core_events[2]   3
     localparam       COUNTERS    = 12;
-    localparam [3:0] ROUND       = COUNTERS;
     localparam [3:0] LAST_INDEX  = COUNTERS - 1;
     localparam       COUNT_WIDTH = 7;
 
@@ -115,13 +110,13 @@ module port_counter_bank (
     end
 
     // =======================================================================
-    // Freeze per side
+    // Source counts
     // =======================================================================
-    // The source counts restart from zero at every reset of their domain
-    // and at a core reset. While a side's FIFO holds, its counts are not
-    // taken in, and the visits add what was seen before the hold. A freeze
-    // lasts at least one round, so every counter of the side is visited in
-    // it. The first visit after the freeze then counts from zero.
+    // The source counts restart from zero at a core reset only. A lone
+    // receive or transmit reset leaves them running, so the totals never
+    // see a count fall back to zero. The MAC clears its event outputs
+    // asynchronously at such a reset, so each event is retimed once before
+    // it reaches the gray count and its parity.
     wire rx_core_reset;
     wire tx_core_reset;
 
@@ -137,58 +132,20 @@ module port_counter_bank (
         .reset (tx_core_reset)
     );
 
-    // Each side takes its source reset from one local flop, released one
-    // clock after the later of its two resets. Taken straight from the OR,
-    // the port's transmit release flop reached the crossings through a LUT
-    // and up to 7 ns of routing on the full device.
-    wire rx_source_hold = rx_reset | rx_core_reset;
-    wire tx_source_hold = tx_reset | tx_core_reset;
-    reg  rx_source_reset;
-    reg  tx_source_reset;
+    reg [4:0] rx_events_taken;
+    reg [3:0] tx_events_taken;
 
-    always @(posedge rx_clk or posedge rx_source_hold)
-        if (rx_source_hold)
-            rx_source_reset <= 1'b1;
+    always @(posedge rx_clk or posedge rx_core_reset)
+        if (rx_core_reset)
+            rx_events_taken <= 5'd0;
         else
-            rx_source_reset <= 1'b0;
+            rx_events_taken <= rx_events;
 
-    always @(posedge tx_clk or posedge tx_source_hold)
-        if (tx_source_hold)
-            tx_source_reset <= 1'b1;
+    always @(posedge tx_clk or posedge tx_core_reset)
+        if (tx_core_reset)
+            tx_events_taken <= 4'd0;
         else
-            tx_source_reset <= 1'b0;
-
-    wire [2:1] side_hold = {tx_hold, rx_hold};
-    wire [2:0] side_frozen;
-    reg  [2:0] side_frozen_previous;
-    wire [2:0] side_thawing = ~side_frozen & side_frozen_previous;
-
-    genvar side;
-    generate
-        for (side = SIDE_RX; side <= SIDE_TX; side = side + 1) begin : freeze
-            reg [3:0] remaining;
-
-            always @(posedge core_clk or posedge core_reset) begin
-                if (core_reset)
-                    remaining <= ROUND;
-                else if (side_hold[side] && !side_frozen_previous[side])
-                    remaining <= ROUND;
-                else if (remaining != 4'd0)
-                    remaining <= remaining - 4'd1;
-            end
-
-            assign side_frozen[side] = side_hold[side] | (remaining != 4'd0);
-        end
-    endgenerate
-
-    assign side_frozen[SIDE_CORE] = 1'b0;
-
-    always @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)
-            side_frozen_previous <= 3'b110;
-        else
-            side_frozen_previous <= side_frozen;
-    end
+            tx_events_taken <= tx_events;
 
     // =======================================================================
     // Counts
@@ -234,29 +191,25 @@ module port_counter_bank (
             end else if (SIDE == SIDE_RX) begin : from_rx
                 cdc_stat_counter #(.WIDTH(WIDTH)) crossing (
                     .src_clk    (rx_clk),
-                    .src_reset  (rx_source_reset),
-                    .src_event  (rx_events[BIT]),
+                    .src_reset  (rx_core_reset),
+                    .src_event  (rx_events_taken[BIT]),
                     .dst_clk    (core_clk),
                     .dst_reset  (core_reset),
-                    .dst_enable (~side_frozen[SIDE_RX]),
                     .dst_gray   (count)
                 );
             end else begin : from_tx
                 cdc_stat_counter #(.WIDTH(WIDTH)) crossing (
                     .src_clk    (tx_clk),
-                    .src_reset  (tx_source_reset),
-                    .src_event  (tx_events[BIT]),
+                    .src_reset  (tx_core_reset),
+                    .src_event  (tx_events_taken[BIT]),
                     .dst_clk    (core_clk),
                     .dst_reset  (core_reset),
-                    .dst_enable (~side_frozen[SIDE_TX]),
                     .dst_gray   (count)
                 );
             end
 
             always @(posedge core_clk or posedge core_reset) begin
                 if (core_reset)
-                    rebase_pending <= 1'b1;
-                else if (side_thawing[SIDE])
                     rebase_pending <= 1'b1;
                 else if (visit_index == INDEX)
                     rebase_pending <= 1'b0;

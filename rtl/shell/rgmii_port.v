@@ -689,21 +689,15 @@ module rgmii_port #(
     // =======================================================================
     // Counters (core_clk)
     // =======================================================================
-    // Counts from a side that is in reset, or whose FIFO handshake is still
-    // running, are not added, so a reset never shows as a jump.
     port_counter_bank counter_bank (
         .rx_clk        (tx_clk),
-        .rx_reset      (receive_reset),
         .rx_events     ({rx_event_overflow, rx_event_length_error, rx_event_fcs_error,
                          rx_event_octet, rx_event_frame}),
         .tx_clk        (tx_clk),
-        .tx_reset      (tx_reset),
         .tx_events     ({tx_event_pause, tx_event_bad_fcs, tx_event_octet, tx_event_frame}),
         .core_clk      (core_clk),
         .core_reset    (core_reset),
         .core_events   ({core_pause_valid & pause_enable, tx_drop_event, rx_abort_event}),
-        .rx_hold       (rx_read_hold),
-        .tx_hold       (tx_write_hold),
         .read_request  (counter_request),
         .read_index    (counter_index),
         .read_done     (counter_done),

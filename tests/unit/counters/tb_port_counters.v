@@ -252,16 +252,20 @@ module tb_port_counters;
 
             port_counter_bank bank (
                 .rx_clk       (rx_clk[port]),
+`ifdef BANK_RESET_PORTS
                 .rx_reset     (rx_reset[port]),
+                .tx_reset     (tx_reset[port]),
+`endif
                 .rx_events    (rx_events),
                 .tx_clk       (tx_clk),
-                .tx_reset     (tx_reset[port]),
                 .tx_events    (tx_events),
                 .core_clk     (core_clk),
                 .core_reset   (core_reset),
                 .core_events  (core_events),
+`ifdef BANK_HOLD_PORTS
                 .rx_hold      (rx_hold),
                 .tx_hold      (tx_hold),
+`endif
                 .read_request (port_counter_request[port]),
                 .read_index   (port_counter_index),
                 .read_done    (port_counter_done[port]),
