@@ -22,6 +22,10 @@ RGMII_CLOCKS  := --expect rx_clk=166.7 --expect tx_clk=166.7 --expect core_clk=6
 
 test-rgmii:
 	mkdir -p $(RGMII_BUILD)/planted
+	iverilog -g2005 -o $(RGMII_BUILD)/transmit_fifo_mark.vvp -s transmit_fifo_mark_tb \
+	    tests/unit/rgmii/transmit_fifo_mark_tb.v rtl/shell/async_fifo.v rtl/shell/cdc_bit_sync.v
+	vvp -n $(RGMII_BUILD)/transmit_fifo_mark.vvp > $(RGMII_BUILD)/transmit_fifo_mark.log
+	grep -q '^PASS' $(RGMII_BUILD)/transmit_fifo_mark.log
 	iverilog -g2005 -o $(RGMII_BUILD)/smoke.vvp -s rgmii_port_tb \
 	    tests/unit/rgmii/rgmii_port_tb.v $(RGMII_RTL) $(RGMII_MODELS)
 	vvp -n $(RGMII_BUILD)/smoke.vvp > $(RGMII_BUILD)/smoke.log
