@@ -113,8 +113,9 @@ module iptfs_subsystem (
     wire [REQUESTERS*96-1:0]   event_record;
 
     wire [7:0]                 quiesce_request;
-    wire [7:0]                 quiesce_sa;
+    wire [63:0]                quiesce_sa;
     wire [7:0]                 quiesce_done;
+    wire                       quiesce_outstanding;
 
     wire [23:0]                encap_idle_cycles;
     wire [23:0]                encap_age_cycles;
@@ -257,7 +258,7 @@ module iptfs_subsystem (
                 .age_cycles            (encap_age_cycles),
                 .flush_request         (flush_request[tunnel]),
                 .quiesce_request       (encap_quiesce[tunnel]),
-                .quiesce_sa            (quiesce_sa),
+                .quiesce_sa            (quiesce_sa[8*tunnel +: 8]),
                 .quiesce_done          (quiesce_done[tunnel]),
                 .sa_req_valid          (sa_req_valid[tunnel+4]),
                 .sa_req_ready          (sa_req_ready[tunnel+4]),
@@ -300,7 +301,7 @@ module iptfs_subsystem (
                 .inner_destination_mac (inner_peer[48*tunnel +: 48]),
                 .gap_cycles            (gap_timer_cycles),
                 .quiesce_request       (quiesce_request[tunnel+4]),
-                .quiesce_sa            (quiesce_sa),
+                .quiesce_sa            (quiesce_sa[8*(tunnel+4) +: 8]),
                 .quiesce_done          (quiesce_done[tunnel+4]),
                 .sa_req_valid          (sa_req_valid[tunnel+8]),
                 .sa_req_ready          (sa_req_ready[tunnel+8]),
@@ -326,25 +327,26 @@ module iptfs_subsystem (
     wire [95:0] sa_counters;
 
     sa_context sa (
-        .clk             (gated_clk[4]),
-        .reset           (reset),
-        .clock_enable    (gated_enable[4]),
-        .req_valid       (sa_req_valid),
-        .req_ready       (sa_grant),
-        .req_op          (sa_req_op),
-        .req_sa          (sa_req_sa),
-        .req_word        (sa_req_word),
-        .req_data        (sa_req_data),
-        .req_mask        (sa_req_mask),
-        .rsp_valid       (sa_rsp_valid),
-        .rsp_data        (sa_rsp_data),
-        .rsp_refused     (sa_rsp_refused),
-        .quiesce_request (quiesce_request),
-        .quiesce_sa      (quiesce_sa),
-        .quiesce_done    (quiesce_done),
-        .counters        (sa_counters),
-        .event_valid     (event_valid[12]),
-        .event_record    (event_record[96*12 +: 96])
+        .clk                 (gated_clk[4]),
+        .reset               (reset),
+        .clock_enable        (gated_enable[4]),
+        .req_valid           (sa_req_valid),
+        .req_ready           (sa_grant),
+        .req_op              (sa_req_op),
+        .req_sa              (sa_req_sa),
+        .req_word            (sa_req_word),
+        .req_data            (sa_req_data),
+        .req_mask            (sa_req_mask),
+        .rsp_valid           (sa_rsp_valid),
+        .rsp_data            (sa_rsp_data),
+        .rsp_refused         (sa_rsp_refused),
+        .quiesce_request     (quiesce_request),
+        .quiesce_sa          (quiesce_sa),
+        .quiesce_done        (quiesce_done),
+        .quiesce_outstanding (quiesce_outstanding),
+        .counters            (sa_counters),
+        .event_valid         (event_valid[12]),
+        .event_record        (event_record[96*12 +: 96])
     );
 
     // -----------------------------------------------------------------------
@@ -357,7 +359,8 @@ module iptfs_subsystem (
     assign sa_req_ready = sa_grant & {REQUESTERS{gate_open[4]}};
 
     // Encap lanes: a quiesce strobe that meets a closed gate is held until
-    // the lane runs, because the SA context keeps quiesce_sa until done
+    // the lane runs, because the SA context keeps the lane's quiesce_sa
+    // until done
     reg  [3:0] quiesce_held;
     wire [3:0] encap_wake = packet_valid | quiesce_request[3:0] | quiesce_held;
 
@@ -368,13 +371,12 @@ module iptfs_subsystem (
     localparam SA_QUIET_CYCLES = 4'd8;
     localparam SA_CLEAR_CYCLES = 12'd2056;
 
-    reg        quiesce_waiting;
     reg [3:0]  sa_quiet;
     reg [11:0] sa_clear_wait;
 
     wire sa_wake     = |sa_req_valid;
     wire sa_activity = sa_wake || (|sa_rsp_valid) || (|quiesce_request) || (|quiesce_done) ||
-                       event_valid[12] || quiesce_waiting;
+                       event_valid[12] || quiesce_outstanding;
     wire sa_idle     = (sa_quiet == SA_QUIET_CYCLES) && (sa_clear_wait == SA_CLEAR_CYCLES) &&
                        !sa_activity;
 
@@ -382,7 +384,6 @@ module iptfs_subsystem (
         if (reset) begin
             gate_open       <= 6'b111111;
             quiesce_held    <= 4'd0;
-            quiesce_waiting <= 1'b0;
             sa_quiet        <= 4'd0;
             sa_clear_wait   <= 12'd0;
         end else begin
@@ -393,11 +394,6 @@ module iptfs_subsystem (
             gate_open[5]   <= 1'b1;
 
             quiesce_held <= (quiesce_held | quiesce_request[3:0]) & ~gate_open[3:0];
-
-            if (|quiesce_request)
-                quiesce_waiting <= 1'b1;
-            else if (|quiesce_done)
-                quiesce_waiting <= 1'b0;
 
             if (sa_activity)
                 sa_quiet <= 4'd0;

@@ -19,10 +19,11 @@ module sa_context (
     output wire [831:0] rsp_data,
     output wire [12:0]  rsp_refused,
 
-    // Quiesce handshake with the lanes
+    // Quiesce handshake, lane n in bit n and in bits n*8+7 : n*8 of quiesce_sa
     output reg  [7:0]   quiesce_request,
-    output reg  [7:0]   quiesce_sa,
+    output wire [63:0]  quiesce_sa,
     input  wire [7:0]   quiesce_done,
+    output wire         quiesce_outstanding,
 
     output wire [95:0]  counters,
 
@@ -83,40 +84,38 @@ module sa_context (
     wire accepting = !reset && !clear_active;
 
     // ------------------------------------------------------------------------
-    // Quiesce tracking
+    // Quiesce state
     // ------------------------------------------------------------------------
 
-    reg        quiesce_pending;
-    reg [2:0]  quiesce_lane;
-    reg [7:0]  quiesce_pending_sa;
+    // Each lane has one quiesce outstanding at most, for lane_sa, from its
+    // request until the internal word 0 write after its acknowledge is
+    // issued. A disable waits in waiting_entry, with the lane of the SA at
+    // the disable, until the scanner finds that lane free.
+    reg  [7:0] lane_busy;
+    reg  [7:0] lane_acked;
+    reg  [7:0] lane_cancelled;
+    reg  [7:0] lane_hold;
+    reg  [7:0] lane_sa      [0:7];
+    reg  [7:0] lane_sa_copy [0:7];
+    reg  [3:0] waiting_entry [0:255];
+    reg  [8:0] waiting_count;
+    reg  [7:0] scan_pointer;
+    reg        scan_checked;
+
+    // Internal word 0 write, which takes the next slot when pending
     reg        internal_pending;
+    reg  [2:0] internal_lane;
+    wire [7:0] quiesce_pending_sa;
 
     // ------------------------------------------------------------------------
     // Arbiter
     // ------------------------------------------------------------------------
 
-    wire [PORTS-1:0] eligible;
-    wire             host_word0_write = (req_op[HOST_PORT*3 +: 3] == OP_WRITE) &&
-                                        (req_word[HOST_PORT*3 +: 3] == 3'd0);
-
-    // A host write to word 0 waits while a quiesce is outstanding, because
-    // one quiesce at a time is tracked.
-    generate
-        for (port = 0; port < PORTS; port = port + 1) begin : eligibility
-            if (port == HOST_PORT) begin : host
-                assign eligible[port] = req_valid[port] &&
-                                        !(host_word0_write && (quiesce_pending || internal_pending));
-            end else begin : lane
-                assign eligible[port] = req_valid[port];
-            end
-        end
-    endgenerate
-
     // The ports above the last grant are held as a mask, set from the grant
     // itself, so that no subtraction sits in front of the grant.
     reg  [PORTS-1:0] above_mask;
-    wire [PORTS-1:0] eligible_above = eligible & above_mask;
-    wire [PORTS-1:0] pick_from      = (|eligible_above) ? eligible_above : eligible;
+    wire [PORTS-1:0] valid_above    = req_valid & above_mask;
+    wire [PORTS-1:0] pick_from      = (|valid_above) ? valid_above : req_valid;
     wire [PORTS-1:0] lowest         = pick_from & (~pick_from + 13'd1);
     wire [PORTS-1:0] grant          = (accepting && !internal_pending) ? lowest : {PORTS{1'b0}};
 
@@ -130,6 +129,9 @@ module sa_context (
     end
 
     assign req_ready = grant;
+
+    wire host_word0_granted = grant[HOST_PORT] && (req_op[HOST_PORT*3 +: 3] == OP_WRITE) &&
+                              (req_word[HOST_PORT*3 +: 3] == 3'd0);
 
     // Granted request
     reg [3:0]  grant_index;
@@ -169,6 +171,7 @@ module sa_context (
     reg [10:0] read_address;
     reg [63:0] read_operand;
     reg [63:0] read_mask;
+    reg        read_host_word0;
 
     // Decode stage
     reg        decode_valid;
@@ -178,6 +181,7 @@ module sa_context (
     reg [10:0] decode_address;
     reg [63:0] decode_operand;
     reg [63:0] decode_mask;
+    reg        decode_host_word0;
     reg        decode_after_write;
     reg        decode_forwarded;
     reg [63:0] decode_forward_data;
@@ -190,6 +194,7 @@ module sa_context (
     reg [10:0] compute_address;
     reg [63:0] compute_operand;
     reg [63:0] compute_mask;
+    reg        compute_host_word0;
     reg        compute_chained;
     reg [63:0] compute_decoded;
     reg        compute_use_earlier;
@@ -201,6 +206,8 @@ module sa_context (
     reg        write_valid;
     reg [10:0] write_address;
     reg [63:0] write_value;
+    reg        write_disabling;
+    reg        write_enabling;
 
     // ------------------------------------------------------------------------
     // Memory
@@ -269,7 +276,8 @@ module sa_context (
     wire        refused       = host_write &&
                                 (word_zero ? (old_value[BIT_ENABLED] && (|field_change))
                                            : enabled_shadow_bit);
-    wire        quiesce_now   = host_write && word_zero && disabling;
+    wire        quiesce_now   = host_write && word_zero && !refused && disabling;
+    wire        enable_now    = host_write && word_zero && !refused && enable_change && !disabling;
 
     // Host writes to word 0 keep quiesced, and clear it on either enable change
     wire [63:0] host_word0    = {merged[63:BIT_QUIESCED+1],
@@ -332,24 +340,31 @@ module sa_context (
                 compute_corrected     <= 1'b0;
                 compute_uncorrectable <= 1'b0;
                 write_valid   <= 1'b0;
+                read_host_word0    <= 1'b0;
+                decode_host_word0  <= 1'b0;
+                compute_host_word0 <= 1'b0;
+                write_disabling    <= 1'b0;
+                write_enabling     <= 1'b0;
             end else begin
                 // Grant
                 if (internal_pending && accepting) begin
-                    read_valid    <= 1'b1;
-                    read_internal <= 1'b1;
-                    read_port     <= 4'd0;
-                    read_op       <= OP_READ;
-                    read_address  <= {quiesce_pending_sa, 3'd0};
-                    read_operand  <= 64'd0;
-                    read_mask     <= 64'd0;
+                    read_valid      <= 1'b1;
+                    read_internal   <= 1'b1;
+                    read_port       <= 4'd0;
+                    read_op         <= OP_READ;
+                    read_address    <= {quiesce_pending_sa, 3'd0};
+                    read_operand    <= 64'd0;
+                    read_mask       <= 64'd0;
+                    read_host_word0 <= 1'b0;
                 end else begin
-                    read_valid    <= |grant;
-                    read_internal <= 1'b0;
-                    read_port     <= grant_index;
-                    read_op       <= grant_op;
-                    read_address  <= {grant_sa, grant_word};
-                    read_operand  <= (grant_op == OP_NEXT_SEQ) ? 64'h00000001_00000000 : grant_data;
-                    read_mask     <= grant_mask;
+                    read_valid      <= |grant;
+                    read_internal   <= 1'b0;
+                    read_port       <= grant_index;
+                    read_op         <= grant_op;
+                    read_address    <= {grant_sa, grant_word};
+                    read_operand    <= (grant_op == OP_NEXT_SEQ) ? 64'h00000001_00000000 : grant_data;
+                    read_mask       <= grant_mask;
+                    read_host_word0 <= host_word0_granted;
                     if (|grant)
                         above_mask <= above_grant;
                 end
@@ -362,6 +377,7 @@ module sa_context (
                 decode_address      <= read_address;
                 decode_operand      <= read_operand;
                 decode_mask         <= read_mask;
+                decode_host_word0   <= read_host_word0;
                 decode_after_write  <= compute_valid && (compute_address == read_address);
                 decode_forwarded    <= read_collides;
                 decode_forward_data <= write_value;
@@ -374,6 +390,7 @@ module sa_context (
                 compute_address  <= decode_address;
                 compute_operand  <= decode_operand;
                 compute_mask     <= decode_mask;
+                compute_host_word0 <= decode_host_word0;
                 compute_chained  <= compute_valid && (compute_address == decode_address);
                 compute_decoded  <= memory_data;
                 compute_earlier  <= earlier_value;
@@ -384,9 +401,11 @@ module sa_context (
                 compute_uncorrectable <= decode_valid && from_memory && memory_uncorrectable;
 
                 // Compute to write, every operation writes its word back
-                write_valid   <= compute_valid;
-                write_address <= compute_address;
-                write_value   <= new_value;
+                write_valid     <= compute_valid;
+                write_address   <= compute_address;
+                write_value     <= new_value;
+                write_disabling <= compute_valid && quiesce_now;
+                write_enabling  <= compute_valid && enable_now;
             end
         end
     end
@@ -443,28 +462,143 @@ module sa_context (
     // Quiesce
     // ------------------------------------------------------------------------
 
-    wire [2:0] disable_lane = {old_value[BIT_DIRECTION], old_value[61:60]};
+    // Disables and enables act from the write stage, in the cycle of their
+    // response. Every disable is parked in waiting_entry, and the scanner
+    // sends it to its lane. The scanner stands still from the grant of a host
+    // write of word 0 to its write stage, so that it never sends a disable
+    // that an enable granted before it drops.
+    wire       write_event = write_disabling || write_enabling;
+    wire [7:0] write_sa    = write_address[10:3];
+    wire [2:0] write_lane  = {write_value[BIT_DIRECTION], write_value[61:60]};
+    wire [7:0] match_sa    = write_event ? write_sa : scan_pointer;
+
+    // Lanes holding the SA of the compute stage or of the scanner, a cycle
+    // later, so that an enable finds them in its write stage
+    wire [7:0] hold_sa = compute_host_word0 ? compute_sa : scan_pointer;
+    integer    lane;
+
+    always @(posedge clk) begin
+        if (clock_enable) begin
+            for (lane = 0; lane < 8; lane = lane + 1)
+                lane_hold[lane] <= lane_busy[lane] && (lane_sa[lane] == hold_sa);
+        end
+    end
+
+    // Scanner, one entry in two cycles: the hold check, then the decision.
+    // An SA is never sent while a lane still holds it.
+    wire       host_word0_busy = read_host_word0 || decode_host_word0 || compute_host_word0;
+    wire [3:0] entry           = waiting_entry[match_sa];
+    wire [2:0] entry_lane      = entry[2:0];
+    wire       scan_allowed    = (waiting_count != 9'd0) && !write_event && !host_word0_busy;
+    wire       scan_decide     = scan_allowed && scan_checked;
+    wire       scan_issue      = scan_decide && entry[3] && !lane_busy[entry_lane] && !(|lane_hold);
+    wire       entry_dropped   = write_enabling && entry[3];
+
+    // Waiting disables. The reset clear zeroes them through the scan
+    // pointer, and an enable drops the SA's waiting disable.
+    always @(posedge clk) begin
+        if (clock_enable && (clear_active || write_event || scan_issue))
+            waiting_entry[match_sa] <= write_disabling ? {1'b1, write_lane} : 4'd0;
+    end
+
+    // A disable parked into an empty set starts the scan at its own SA
+    always @(posedge clk) begin
+        if (clock_enable) begin
+            if (reset) begin
+                waiting_count  <= 9'd0;
+                scan_pointer   <= 8'd0;
+                scan_checked   <= 1'b0;
+            end else begin
+                if (write_disabling || scan_issue || entry_dropped)
+                    waiting_count <= waiting_count + {{8{!write_disabling}}, 1'b1};
+
+                if (write_disabling && waiting_count == 9'd0)
+                    scan_pointer <= write_sa;
+                else if (clear_active || scan_decide)
+                    scan_pointer <= scan_pointer + 8'd1;
+
+                scan_checked <= scan_allowed && !scan_checked;
+            end
+        end
+    end
+
+    // Lanes. An enable cancels the quiesce of its SA, so that the acknowledge
+    // of a quiesce overtaken by an enable and a new disable sets nothing.
+    wire       internal_issue = internal_pending && accepting;
+    wire [7:0] internal_taken = internal_issue ? (8'd1 << internal_lane) : 8'd0;
+    wire [7:0] cancel_hit     = write_enabling ? (lane_hold & lane_busy) : 8'd0;
+    wire [7:0] issue_taken    = scan_issue ? (8'd1 << entry_lane) : 8'd0;
+    wire [7:0] acked_next     = (lane_acked | (lane_busy & ~lane_cancelled & quiesce_done)) &
+                                ~internal_taken & ~cancel_hit;
 
     always @(posedge clk) begin
         if (clock_enable) begin
             if (reset) begin
-                quiesce_request  <= 8'd0;
-                quiesce_pending  <= 1'b0;
+                lane_busy       <= 8'd0;
+                lane_acked      <= 8'd0;
+                lane_cancelled  <= 8'd0;
+                quiesce_request <= 8'd0;
+            end else begin
+                quiesce_request <= issue_taken;
+                for (lane = 0; lane < 8; lane = lane + 1) begin
+                    if (internal_taken[lane] ||
+                        (cancel_hit[lane] && (lane_acked[lane] || quiesce_done[lane])) ||
+                        (lane_busy[lane] && lane_cancelled[lane] && quiesce_done[lane])) begin
+                        lane_busy[lane]      <= 1'b0;
+                        lane_acked[lane]     <= 1'b0;
+                        lane_cancelled[lane] <= 1'b0;
+                    end else if (cancel_hit[lane]) begin
+                        lane_cancelled[lane] <= 1'b1;
+                    end else if (lane_busy[lane] && quiesce_done[lane]) begin
+                        lane_acked[lane] <= 1'b1;
+                    end else if (issue_taken[lane]) begin
+                        lane_busy[lane] <= 1'b1;
+                        lane_sa[lane]   <= scan_pointer;
+                    end
+                end
+            end
+        end
+    end
+
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : lane_sa_bus
+            assign quiesce_sa[port*8 +: 8] = lane_sa[port];
+        end
+    endgenerate
+
+    assign quiesce_outstanding = (|lane_busy) || (waiting_count != 9'd0);
+
+    // Internal word 0 write, one per acknowledge. It sets quiesced only if
+    // the SA is still disabled when it computes. A host enable and a new
+    // disable of the SA cannot both be granted ahead of it, because the host
+    // port has one request outstanding at most, and the enable cancels the
+    // lane in the cycle of its response. The SA is read from a copy of
+    // lane_sa in a small memory, which takes fewer LUTs than an eight-way
+    // multiplexer.
+    reg  [2:0] next_lane;
+    integer    pick;
+
+    always @(*) begin
+        next_lane = 3'd0;
+        for (pick = 7; pick >= 0; pick = pick - 1)
+            if (acked_next[pick])
+                next_lane = pick[2:0];
+    end
+
+    always @(posedge clk) begin
+        if (clock_enable && scan_issue)
+            lane_sa_copy[entry_lane] <= scan_pointer;
+    end
+
+    assign quiesce_pending_sa = lane_sa_copy[internal_lane];
+
+    always @(posedge clk) begin
+        if (clock_enable) begin
+            if (reset) begin
                 internal_pending <= 1'b0;
             end else begin
-                quiesce_request <= 8'd0;
-                if (compute_valid && quiesce_now) begin
-                    quiesce_request[disable_lane] <= 1'b1;
-                    quiesce_sa         <= compute_sa;
-                    quiesce_lane       <= disable_lane;
-                    quiesce_pending_sa <= compute_sa;
-                    quiesce_pending    <= 1'b1;
-                end else if (quiesce_pending && quiesce_done[quiesce_lane]) begin
-                    quiesce_pending  <= 1'b0;
-                    internal_pending <= 1'b1;
-                end else if (internal_pending && accepting) begin
-                    internal_pending <= 1'b0;
-                end
+                internal_pending <= |acked_next;
+                internal_lane    <= next_lane;
             end
         end
     end

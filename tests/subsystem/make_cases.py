@@ -535,6 +535,147 @@ def gate_rekey_quiesce():
 
 
 # ---------------------------------------------------------------------------
+# Disables beside a stalled lane
+# ---------------------------------------------------------------------------
+
+STALL_CASE = ("--seed 45 --frames 4 --load 30 --sas 2 --rules 0 "
+              "--payload-size 512 --idle-cycles 1500 --gap-cycles 10000")
+STALL_DISABLE = 6000
+STALL_RELEASE = 30000
+QUIESCED = 1 << 26
+
+
+def renumber(case, encap, decap):
+    """Gives the SAs of each tunnel the indices listed for it, with the SPIs,
+    default SAs, setup commands and read-back list that follow from them."""
+    for entries, indices in ((case.config["encap_sas"], encap),
+                             (case.config["decap_sas"], decap)):
+        for entry in entries:
+            tunnel = entry["tunnel"]
+            number = [item for item in entries
+                      if item["tunnel"] == tunnel].index(entry)
+            entry["index"] = indices[tunnel][number]
+    for encap_entry, decap_entry in zip(case.config["encap_sas"],
+                                        case.config["decap_sas"]):
+        spi = ((0x100 * (encap_entry["tunnel"] + 1) + encap_entry["index"])
+               << 8) | decap_entry["index"]
+        encap_entry["spi"] = decap_entry["spi"] = spi
+    for tunnel, settings in enumerate(case.config["tunnels"]):
+        settings["default_sa"] = encap[tunnel][0]
+    case.setup_lines()
+    readback = [line for line in case.lines("readback.txt")
+                if not line.startswith("sa")]
+    for entry in case.config["decap_sas"]:
+        for word in (3, 4, 5, 6):
+            address = gen_stimulus.sa_register(entry["index"], word)
+            readback.append("sa%d.w%d.low %04x" % (entry["index"], word,
+                                                   address))
+            readback.append("sa%d.w%d.high %04x" % (entry["index"], word,
+                                                    address + 4))
+    case.set_lines("readback.txt", readback)
+
+
+def sa_entry(case, index):
+    return next(entry for entry in case.config["encap_sas"]
+                + case.config["decap_sas"] if entry["index"] == index)
+
+
+def word0_high(case, index):
+    entry = sa_entry(case, index)
+    direction = int(entry in case.config["decap_sas"])
+    return direction << 30 | entry["tunnel"] << 28
+
+
+def disable(case, index, time):
+    base = gen_stimulus.sa_register(index, 0)
+    return [write_command(base, sa_entry(case, index)["spi"], "00", time),
+            write_command(base + 4, word0_high(case, index), "00", time)]
+
+
+def word0_read(case, index, quiesced, time):
+    base = gen_stimulus.sa_register(index, 0)
+    high = word0_high(case, index) | (QUIESCED if quiesced else 0)
+    return [read_command(base, word_answer(sa_entry(case, index)["spi"]),
+                         time),
+            read_command(base + 4, word_answer(high), time)]
+
+
+def stall_case(name, port, encap, decap):
+    """Four 700-byte packets on each of tunnels 0 and 1 and none on the
+    others, with tx_ready of the port held low until STALL_RELEASE."""
+    case = Case(name, STALL_CASE)
+    renumber(case, encap, decap)
+    for tunnel in range(4):
+        lines = ["12 %s" % ipv4_frame(tunnel, 700, serial).hex()
+                 for serial in range(1, 5)] if tunnel < 2 else []
+        case.set_lines("inner%d.txt" % tunnel, lines)
+    case.files["tx_ready.txt"] = "@0 %d low\n@%d %d high\n" % (
+        port, STALL_RELEASE, port)
+    return case
+
+
+def check_stall(case, tunnel):
+    """The frames of the stalled tunnel end and its lane closes its last
+    payload on idle well before the disables."""
+    times = frame_times(case.lines("inner%d.txt" % tunnel))
+    closed = times[-1][1] + case.config["idle_cycles"]
+    if closed + 1000 > STALL_DISABLE:
+        raise SystemExit("%s: last payload closes at cycle %d, too close to "
+                         "the disables" % (case.name, closed))
+
+
+def disable_beside_stalled_outer():
+    # Port 4 holds tx_ready low, so encap lane 0 keeps the closed payloads
+    # of SA 150 and cannot acknowledge its disable until port 4 sends again.
+    # Lane 1 is idle when SA 160 is disabled, and SA 151 of lane 0 has no
+    # payload at all.
+    case = stall_case("disable_beside_stalled_outer", 4,
+                      encap=[[150, 151], [160, 161], [64, 65], [96, 97]],
+                      decap=[[128, 129], [176, 177], [192, 193], [224, 225]])
+    check_stall(case, 0)
+    time = STALL_DISABLE
+    lines = disable(case, 150, time) + disable(case, 160, time)
+    lines += disable(case, 151, time)
+    lines += word0_read(case, 160, True, time + 2000)
+    lines += word0_read(case, 150, False, time + 2000)
+    lines += scratch(0x150160, time + 2000)
+    lines += word0_read(case, 150, False, STALL_RELEASE - 1000)
+    lines += word0_read(case, 150, True, STALL_RELEASE + 10000)
+    lines += word0_read(case, 151, True, STALL_RELEASE + 10000)
+    merge_timed(case, lines)
+    return case.write("encap SA disables beside a stalled outer port")
+
+
+def disable_beside_stalled_inner():
+    # Inner port 0 holds tx_ready low, so decap lane 0 keeps the slots of
+    # SA 128 and cannot acknowledge its disable until port 0 sends again.
+    # Lane 1 has drained when SA 160 is disabled, and SA 129 of lane 0
+    # holds no slot. The last payload of tunnel 0 is dropped, so the model,
+    # which drains at once, also holds the SA's last packet at the disable
+    # and gives the flush record that the lane writes.
+    case = stall_case("disable_beside_stalled_inner", 0,
+                      encap=[[0, 1], [32, 33], [64, 65], [96, 97]],
+                      decap=[[128, 129], [160, 161], [192, 193], [224, 225]])
+    check_stall(case, 0)
+    sent = case.model_outer_frames()[0]
+    if int.from_bytes(sent[-1][44:46], "big") == 0:
+        raise SystemExit("disable_beside_stalled_inner: the last payload of "
+                         "tunnel 0 has block offset 0")
+    case.set_lines("channel0.txt", ["pass"] * (len(sent) - 1) + ["drop"])
+    time = STALL_DISABLE
+    lines = disable(case, 128, time) + disable(case, 160, time)
+    lines += disable(case, 129, time)
+    lines += word0_read(case, 160, True, time + 2000)
+    lines += word0_read(case, 128, False, time + 2000)
+    lines += scratch(0x128160, time + 2000)
+    lines += word0_read(case, 128, False, STALL_RELEASE - 1000)
+    lines += word0_read(case, 128, True, STALL_RELEASE + 10000)
+    lines += word0_read(case, 129, True, STALL_RELEASE + 10000)
+    merge_timed(case, lines)
+    return case.write("decap SA disables beside a stalled inner port")
+
+
+# ---------------------------------------------------------------------------
 # Inner lengths rewritten on the outer channel
 # ---------------------------------------------------------------------------
 
@@ -618,7 +759,8 @@ CASES = [payload_512_straddle_error, write_enabled_sa_refused, host_flush,
          replay_far_behind, duplicate_late_replay, gap_timer_split_packet,
          payload_size_504_refused, slow_sa_lossless, gate_toggle_traffic,
          gate_rekey_quiesce, outer_rxc_stop_in_header, length_overrun,
-         length_early_end, length_above_bound]
+         length_early_end, length_above_bound, disable_beside_stalled_outer,
+         disable_beside_stalled_inner]
 
 
 def main():

@@ -108,6 +108,10 @@ SHORT = [
     ("dir:length_overrun", None),
     ("dir:length_early_end", None),
     ("dir:length_above_bound", None),
+    # tx_ready of one port held low while an SA of its lane is disabled,
+    # and the SAs of other lanes disabled behind it
+    ("dir:disable_beside_stalled_outer", None),
+    ("dir:disable_beside_stalled_inner", None),
 ]
 
 LONG = [
@@ -157,6 +161,11 @@ CASE_CHECKERS.update({name: ROOT / "tests" / "subsystem" / "check_decap_lengths.
 CASE_PLUSARGS = {name: ["+decap_ecc_double=%d" % lane, "+decap_ecc_double_after=%d" % after]
                  for name, (lane, after) in UNCORRECTABLE.items()}
 CASE_READBACK = {name: ECC_READBACK for name in UNCORRECTABLE}
+
+# Cases in which no timed host command may wait on a lane. An access that
+# waits on nothing is answered about 20 cycles after its command.
+ANSWER_CASES = ("disable_beside_stalled_outer", "disable_beside_stalled_inner")
+CASE_PLUSARGS.update({name: ["+answer_limit=300"] for name in ANSWER_CASES})
 
 # Clock gate cases run with the bench's phase sweep. Each must show every
 # gate but the trace gate closed and woken, and the named register accesses

@@ -709,6 +709,19 @@ struct Bench {
     std::vector<Event> events;
     size_t             next_event = 0;
 
+    // tx_ready held low from tx_ready.txt, as a paused port does
+    struct ReadyEvent {
+        int64_t time;
+        int     port;
+        bool    low;
+    };
+    std::vector<ReadyEvent> ready_events;
+    size_t   next_ready_event = 0;
+    uint32_t tx_held = 0;
+
+    // Longest wait for the answer of a timed host command (+answer_limit)
+    int64_t answer_limit = 0;
+
     std::vector<HostLine> host;
     size_t  first_timed;
     size_t  next_line = 0;
@@ -881,6 +894,21 @@ struct Bench {
             events.push_back(event);
         }
 
+        for (auto &line : file_lines(stimulus + "/tx_ready.txt", false)) {
+            std::string where = "tx_ready.txt: " + line;
+            auto words = words_of(line);
+            if (words.size() != 3 || words[0][0] != '@' || (words[2] != "low" && words[2] != "high"))
+                fail(where + ": needs @<cycle> <port> low|high");
+            ReadyEvent event{number(words[0].substr(1), where), (int)number(words[1], where),
+                             words[2] == "low"};
+            if (event.port < 0 || event.port >= PORTS)
+                fail(where + ": no such port");
+            if (!ready_events.empty() && event.time < ready_events.back().time)
+                fail(where + ": events out of time order");
+            last_time = std::max(last_time, event.time);
+            ready_events.push_back(event);
+        }
+
         first_timed = (size_t)-1;
         for (auto &line : file_lines(stimulus + "/host.txt")) {
             std::string where = "host.txt: " + line;
@@ -958,6 +986,20 @@ struct Bench {
                 // Board reset seen by the subsystem as a core reset
                 start_core_reset(event.length * 2);
             }
+        }
+    }
+
+    void apply_ready_events()
+    {
+        while (traffic_start >= 0 && next_ready_event < ready_events.size()
+               && ready_events[next_ready_event].time <= traffic_time()) {
+            ReadyEvent &event = ready_events[next_ready_event++];
+            if (event.low)
+                tx_held |= 1u << event.port;
+            else
+                tx_held &= ~(1u << event.port);
+            fprintf(stderr, "tb_subsystem: cycle %lld port %d tx_ready %s\n",
+                    (long long)traffic_time(), event.port, event.low ? "held low" : "released");
         }
     }
 
@@ -1079,6 +1121,25 @@ struct Bench {
         commands_logged++;
     }
 
+    // A timed command must be answered within the limit, so a register
+    // access that waits on a lane stops the run
+    void watch_answer()
+    {
+        if (!answer_limit || !line_busy || next_line < first_timed || cycle - line_sent <= answer_limit)
+            return;
+        std::string bytes;
+        char pair[4];
+        for (uint8_t value : host[next_line].bytes) {
+            snprintf(pair, sizeof pair, " %02X", value);
+            bytes += pair;
+        }
+        char text[160];
+        snprintf(text, sizeof text, "cycle %lld host command %zu (%s) sent at cycle %lld not answered "
+                 "within %lld cycles", (long long)traffic_time(), next_line + 1, bytes.c_str() + 1,
+                 (long long)(line_sent - traffic_start), (long long)answer_limit);
+        fail(text);
+    }
+
     // Host lines in order, each sent once the previous one is answered
     void step_host(bool in_reset)
     {
@@ -1154,7 +1215,8 @@ struct Bench {
 
     bool settled() const
     {
-        if (traffic_start < 0 || next_line < host.size() || line_busy || next_event < events.size())
+        if (traffic_start < 0 || next_line < host.size() || line_busy || next_event < events.size()
+            || next_ready_event < ready_events.size())
             return false;
         for (int port = 0; port < PORTS; port++) {
             if (!rx[port].idle() || !tx[port].idle())
@@ -1301,7 +1363,7 @@ struct Bench {
 
         uint32_t ready = 0, link = 0, stopped = 0;
         for (int port = 0; port < PORTS; port++) {
-            ready |= (uint32_t)(!in_reset && tx[port].ready()) << port;
+            ready |= (uint32_t)(!in_reset && tx[port].ready() && !(tx_held >> port & 1)) << port;
             link |= (uint32_t)rx[port].link_up() << port;
             stopped |= (uint32_t)!rx[port].clock_running << port;
         }
@@ -1419,6 +1481,8 @@ struct Bench {
 
         step_bus(done, status, read_data);
         apply_events();
+        apply_ready_events();
+        watch_answer();
         if (reading_back)
             step_readback();
         else {
@@ -1486,7 +1550,7 @@ int main(int argc, char **argv)
     value = context->commandArgsPlusMatch("stimulus=");
     if (!value || !*value)
         fail("usage: tb_subsystem +stimulus=DIR +capture=DIR [+hash=FILE | +observed=FILE] "
-             "[+timeout=CYCLES] [+phase_sweep]");
+             "[+timeout=CYCLES] [+phase_sweep] [+answer_limit=CYCLES]");
     bench.stimulus = std::string(value).substr(strlen("+stimulus="));
     value = context->commandArgsPlusMatch("capture=");
     if (!value || !*value)
@@ -1513,6 +1577,9 @@ int main(int argc, char **argv)
     }
     value = context->commandArgsPlusMatch("phase_sweep");
     bench.phase_sweep = value && *value;
+    value = context->commandArgsPlusMatch("answer_limit=");
+    if (value && *value)
+        bench.answer_limit = number(std::string(value).substr(strlen("+answer_limit=")), "+answer_limit");
     value = context->commandArgsPlusMatch("timeout=");
     if (value && *value)
         bench.timeout = number(std::string(value).substr(strlen("+timeout=")), "+timeout");

@@ -23,7 +23,7 @@ module tb_sa_context;
     wire [831:0] rsp_data;
     wire [12:0]  rsp_refused;
     wire [7:0]   quiesce_request;
-    wire [7:0]   quiesce_sa;
+    wire [63:0]  quiesce_sa;
     reg  [7:0]   quiesce_done = 8'd0;
     wire [95:0]  counters;
     wire         event_valid;
