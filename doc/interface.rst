@@ -627,7 +627,12 @@ Host disables an SA while a     The lanes finish the operation they have
 lane uses it                    outstanding, then quiesce the SA and
                                 acknowledge. Quiesced is set only after the
                                 lane of the SA's tunnel and direction has
-                                acknowledged.
+                                acknowledged. The disable is answered at once
+                                and never waits on another SA's quiesce.
+Second disable on a lane that   Answered at once. Its request is sent when
+is still quiescing              the lane has acknowledged the first.
+Enable of an SA whose quiesce   The request is dropped or cancelled, and
+is outstanding                  quiesced stays clear.
 Counter read while it counts    The value is a snapshot taken in one core
                                 cycle, before or after an increment in that
                                 cycle, order free. The same holds for gauges.

@@ -119,9 +119,10 @@ Gate  Unit stopped    Idle condition                              Wake request
                       classifier t
 4     SA context      the reset clear has ended (2,056 cycles     request offered on any of the
                       after the release), no quiesce is           13 requester ports
-                      outstanding, and for the last 8 cycles
-                      no request, response, quiesce request,
-                      quiesce acknowledge or rekey event
+                      outstanding (quiesce_outstanding low),
+                      and for the last 8 cycles no request,
+                      response, quiesce request, quiesce
+                      acknowledge or rekey event
 5     trace capture   never                                       --
 ====  ==============  ==========================================  ==============================
 
@@ -136,8 +137,9 @@ meets. The requester is held meanwhile as follows:
   subsystem ANDs each grant with gate_open, and it is granted one cycle later
   at the earliest.
 * A quiesce strobe for a stopped encap lane is held in the subsystem and
-  given to the lane in its first running cycle. The SA context keeps
-  quiesce_sa until quiesce_done, so the SA index is still valid.
+  given to the lane in its first running cycle. The SA context keeps the
+  lane's byte of quiesce_sa until the lane's quiesce_done, so the SA index
+  is still valid.
 * A flush strobe for a stopped encap lane is dropped, because a lane with no
   open payload has nothing to flush. A change of the outer link has no effect
   on an idle lane.
@@ -145,7 +147,8 @@ meets. The requester is held meanwhile as follows:
 The 8-cycle quiet time of the SA context covers its pipeline, in which a
 granted request writes its word and updates its counters four cycles after
 the grant, and the internal word 0 write that follows a quiesce acknowledge
-ends five cycles after it.
+ends four cycles after its issue. quiesce_outstanding stays high until that
+write is issued.
 
 Gating never changes the content or order of a frame, trace record, counter
 or register value. It can delay them by the wake latency, so a run with
@@ -514,8 +517,9 @@ Requests are granted round robin, one per cycle. Operations on one word take
 effect in grant order, and a response always reflects every earlier granted
 operation. Two requests on one SA in one cycle are served in round-robin
 order, so the order is free between requesters but exact per grant. A
-request waits for at most twelve grants to other ports, because each port
-has at most one request outstanding.
+request waits for at most twelve grants to other ports and the internal word
+0 writes of up to eight quiesce acknowledges, because each port has at most
+one request outstanding.
 
 3.3 Disable, quiesce and rekey
 ------------------------------
@@ -523,10 +527,12 @@ has at most one request outstanding.
 The host never rewrites a live SA. A host write (port 12) to word 1 to 7 of an
 enabled SA, or a write to word 0 that keeps enabled set while changing any
 other field, is refused, counted and answered with rsp_refused. A host write
-that clears enabled sends a quiesce request with the SA index to the lane of
-the SA's tunnel and direction. The encap lane closes the SA's open payload
+that clears enabled is answered at once and queues a quiesce request for the
+lane of the SA's tunnel and direction at that write. A later rewrite of word
+0 does not move the request. The encap lane closes the SA's open payload
 (reason 0x25), the decap lane flushes the SA's window (section 5.8), and the
-lane then raises quiesce_done. The SA context then sets quiesced. A host write
+lane then raises quiesce_done. The SA context then sets quiesced with an
+internal write of word 0, only if the SA is still disabled. A host write
 that sets enabled clears quiesced. While an SA is disabled, classifiers drop
 its packets (status 0x05) and the decap lane drops its payloads (status
 0x17). The host sequence and the register file's own checks on an enabling
@@ -543,6 +549,17 @@ status 0x05 when the SA is not enabled, so that a packet classified before
 the disable cannot open a payload after it. The decap lane frees a frame of
 a disabled SA at commit with status 0x17, and raises quiesce_done only when
 no slot and no arriving frame belongs to the SA.
+
+Each lane has one quiesce request outstanding at most, and no SA is sent to
+a lane while a lane still holds a request for it. A request that cannot
+leave waits in the SA context, so a disable never waits on a lane, and a
+lane that cannot finish delays only its own requests. Waiting requests are
+sent by a scan over the SA indexes that passes every index once in 512
+cycles, plus up to five cycles for each host write of word 0, and a request
+leaves when the scan passes it with its lane free. Requests for one lane
+therefore leave in scan order. An enable drops the SA's waiting request and
+cancels one already sent, whose acknowledge then sets nothing. A refused
+write sends no request.
 
 3.4 Counters
 ------------
@@ -1144,9 +1161,12 @@ counters                  out    --      decap counters and gauges
 --------------
 
 The SA context carries thirteen requester ports as flattened buses (port n in
-bits n*W+W-1 : n*W of each bus), quiesce_request[7:0] (bit t for encap lane t,
-bit t+4 for decap lane t) with one quiesce_sa[7:0], quiesce_done[7:0], a
-refused-write counter and a rekey event port. Its req_ready is a
+bits n*W+W-1 : n*W of each bus), quiesce_request[7:0] and quiesce_done[7:0]
+(bit t for encap lane t, bit t+4 for decap lane t), quiesce_sa[63:0] (bits
+8n+7 : 8n for lane n, held from the request to the lane's quiesce_done),
+quiesce_outstanding (high while a request waits, is unacknowledged or its
+internal write is not yet issued, section 1.4), a refused-write counter and
+a rekey event port. Its req_ready is a
 combinational grant, which the subsystem ANDs with the gate's enable before
 it reaches the requesters (section 1.4).
 
