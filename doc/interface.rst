@@ -324,7 +324,8 @@ Offset   Name                  Access  Reset        Content
 0x00     STATION_ADDRESS_LOW   RW      n            address bits 31:0 (bytes 2 to 5)
 0x04     STATION_ADDRESS_HIGH  RW      0x00000200   15:0 address bits 47:32 (bytes 0
                                                     and 1, byte 0 in 15:8)
-0x08     RX_FRAMES             RO      0            frames received whole and good
+0x08     RX_FRAMES             RO      0            frames received whole and good, type
+                                                    0x8808 excluded
 0x0C     RX_OCTETS             RO      0            octets of those frames, destination
                                                     address to FCS
 0x10     RX_FCS_ERRORS         RO      0            frames with a bad FCS or RX_ER
@@ -353,9 +354,13 @@ counted in exactly one error counter, the first that applies in the order
 RX_ABORTED, RX_OVERFLOW_DROPS, RX_LENGTH_ERRORS, RX_FCS_ERRORS.
 
 The receive MAC takes every frame whatever its destination address. A frame
-of type 0x8808 is never passed on. It is obeyed as PAUSE when its opcode is
-1 and the port's bit of PAUSE_ENABLE is set, and is then counted only in
-PAUSE_RECEIVED.
+of type 0x8808 is never passed on, and is not counted in RX_FRAMES or
+RX_OCTETS whatever its opcode. It is obeyed as PAUSE when its opcode is 1
+and the port's bit of PAUSE_ENABLE is set, and is then counted in
+PAUSE_RECEIVED. A good frame of type 0x8808 that is not obeyed, such as one
+with opcode 2 or a PAUSE frame while the port's bit of PAUSE_ENABLE is
+clear, is counted in no register. One with a bad FCS or length is counted
+as an error like any other frame.
 
 4.4 Tunnel registers
 --------------------
