@@ -475,9 +475,9 @@ module sa_context (
     // Lanes holding the SA of the compute stage or of the scanner, a cycle
     // later, so that an enable finds them in its write stage
     wire [7:0] hold_sa = compute_host_word0 ? compute_sa : scan_pointer;
-    integer    lane;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : hold_check
+        integer lane;
         if (clock_enable) begin
             for (lane = 0; lane < 8; lane = lane + 1)
                 lane_hold[lane] <= lane_busy[lane] && (lane_sa[lane] == hold_sa);
@@ -531,7 +531,8 @@ module sa_context (
     wire [7:0] acked_next     = (lane_acked | (lane_busy & ~lane_cancelled & quiesce_done)) &
                                 ~internal_taken & ~cancel_hit;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : lane_state
+        integer lane;
         if (clock_enable) begin
             if (reset) begin
                 lane_busy       <= 8'd0;
