@@ -8,9 +8,10 @@ FLOW       := build/flow
 OOC        := build/ooc
 DEVICE     := --85k --package CABGA381 --speed 8
 
-# Committed seed first, then the three other release seeds of 1 to 4
+# Committed seed first, then three others, the first three of 1 to 4 that
+# are not the committed seed
 SEED          ?= $(shell cat flow/seed)
-RELEASE_SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
+RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 JOBS          ?= 2
 
 # FLOORPLAN=off places without the classifier anchors, for diagnostic runs only
