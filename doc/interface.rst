@@ -222,8 +222,7 @@ Offset   Name                  Access  Reset        Content
 0x0014   ENCAP_IDLE_CYCLES     RW      50,000       23:0 idle time of an open payload in
                                                     core cycles, 0 turns the idle timer off
 0x0018   GAP_TIMER_CYCLES      RW      100,000      23:0 gap timer in core cycles, a write of
-                                                    0 is refused, above 0xFFFFF0 it never
-                                                    expires
+                                                    0 is refused
 0x001C   FLUSH                 WP      0            bit t flushes encap lane t
 0x0020   PAUSE_ENABLE          RW      0xFF         bit n lets port n send and obey PAUSE
 0x0024   REFUSED_SA_WRITES     RO      0            counter of SA context writes answered

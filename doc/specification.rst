@@ -1018,21 +1018,21 @@ update is made per SA and cycle: when a commit and a gap expiry fall on one
 SA in one cycle, the commit is taken and the expiry is decided again from the
 new state in the next cycle.
 
-The lane tests the timer of each of its 16 SA entries once in 16 cycles, so
-it finds an expiry at most 30 cycles after GAP_TIMER_CYCLES have passed, up
-to 15 cycles to the first test and 15 to round the timer up to a multiple
-of 16. The timer counts steps of 16 cycles in 20 bits, so a
-GAP_TIMER_CYCLES above 0xFFFFF0 never expires. The declaration then waits
-for the lane's window engine and record slot, which serve a frame's header
-and commit, a flush, a quiesce record and the expiries of lower-numbered
-entries first. With none of these pending and room in the lane's SA context
-count queue, the record leaves the lane at most 11 + W cycles after the
-test, plus one cycle for each slot of the SA that the drain frees
-meanwhile (at most W). With W = 15 that is at most GAP_TIMER_CYCLES + 71
-cycles after the condition first holds. The 11 + W cycles are 3 to start
-the engine, one for each sequence number declared or held payload appended
-(W at most), 3 to finish, 2 to write the record and one each for two
-counter updates and a drain record in the way.
+The lane tests the timer of each of its 16 SA entries once in 16 cycles, so it
+finds an expiry at most 30 cycles after GAP_TIMER_CYCLES have passed, up to 15
+cycles to the first test and 15 to round the timer up to a multiple of 16. The
+timer counts steps of 16 cycles in 21 bits, one more than the register needs,
+so it reaches every value of GAP_TIMER_CYCLES before it wraps. The declaration
+then waits for the lane's window engine and record slot, which serve a frame's
+header and commit, a flush, a quiesce record and the expiries of
+lower-numbered entries first. With none of these pending and room in the
+lane's SA context count queue, the record leaves the lane at most 11 + W
+cycles after the test, plus one cycle for each slot of the SA that the drain
+frees meanwhile (at most W). With W = 15 that is at most GAP_TIMER_CYCLES + 71
+cycles after the condition first holds. The 11 + W cycles are 3 to start the
+engine, one for each sequence number declared or held payload appended (W at
+most), 3 to finish, 2 to write the record and one each for two counter updates
+and a drain record in the way.
 
 5.7 Slot exhaustion
 -------------------

@@ -204,7 +204,7 @@ module decap_window #(
     reg  [32:0] entry_head   [0:15];
     reg  [7:0]  entry_label  [0:15];
     reg  [27:0] entry_meta   [0:15];
-    reg  [19:0] entry_since  [0:15];   // arming time, bits 23:4
+    reg  [20:0] entry_since  [0:15];   // arming time, bits 24:4
 
     // ------------------------------------------------------------------------
     // Drain buses
@@ -299,10 +299,12 @@ module decap_window #(
 
     // Gap and flush requests. The scan index is the low four bits of now,
     // and an entry is armed only at its own index, so the low bits of its
-    // arming time are always its index and are not kept.
-    reg  [23:0] now;
+    // arming time are always its index and are not kept. The time is one
+    // bit wider than gap_cycles, so that every register value is reached
+    // before the difference wraps, about 0.67 s after arming.
+    reg  [24:0] now;
     wire [3:0]  scan = now[3:0];
-    wire [19:0] waited = now[23:4] - entry_since[scan];
+    wire [20:0] waited = now[24:4] - entry_since[scan];
     wire [15:0] held_entries;
     wire [15:0] gap_condition;
     reg  [15:0] gap_due;
@@ -718,7 +720,7 @@ module decap_window #(
             entry_armed        <= 16'd0;
             entry_flush        <= 16'd0;
             gap_due            <= 16'd0;
-            now                <= 24'd0;
+            now                <= 25'd0;
             arrival_slot       <= 4'd0;
             held_count         <= 5'd0;
             slots_in_use       <= 5'd0;
@@ -791,7 +793,7 @@ module decap_window #(
             chain_changed <= 1'b0;
             count_push    <= 1'b0;
             quiesce_done  <= 1'b0;
-            now           <= now + 24'd1;
+            now           <= now + 25'd1;
             link_was_up   <= outer_link_up;
 
             operation_flush  <= flush_any;
@@ -1259,8 +1261,8 @@ module decap_window #(
                     for (k = 0; k < 16; k = k + 1)
                         if (scan_select[k])
                             entry_armed[k] <= 1'b1;
-                    entry_since[scan] <= now[23:4];
-                end else if ({waited, 4'd0} >= gap_cycles &&
+                    entry_since[scan] <= now[24:4];
+                end else if ({waited, 4'd0} >= {1'b0, gap_cycles} &&
                              !(operation_go && operation_entry == scan)) begin
                     for (k = 0; k < 16; k = k + 1)
                         if (scan_select[k])

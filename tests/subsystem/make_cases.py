@@ -229,6 +229,53 @@ def gap_timer_split_packet():
     return case.write("last payload of a split packet dropped")
 
 
+GAP_TIMER = 0x0018
+GAP_TIMER_LONGEST = 0xFFFFFF
+
+
+def gap_timer_longest():
+    # Two packets fill each 2,044-byte data area exactly, so payload 1
+    # drains to its end and the timer starts only when payload 3 is kept
+    # above the hole at 2
+    case = Case("gap_timer_longest",
+                "--seed 46 --frames 6 --load 30 --sas 1 --rules 0 --window 4 "
+                "--idle-cycles 2000 --gap-cycles %d" % GAP_TIMER_LONGEST)
+    for tunnel in range(4):
+        lengths = (800 + 40 * tunnel, 1244 - 40 * tunnel)
+        lines = ["12 %s" % ipv4_frame(tunnel, lengths[serial % 2],
+                                      serial + 1).hex()
+                 for serial in range(6)]
+        case.set_lines("inner%d.txt" % tunnel, lines)
+
+    sent = case.model_outer_frames()
+    for tunnel in range(4):
+        offsets = [int.from_bytes(frame[44:46], "big")
+                   for frame in sent[tunnel]]
+        if offsets != [0, 0, 0]:
+            raise SystemExit("gap_timer_longest: tunnel %d sends block "
+                             "offsets %s, three payloads of whole packets "
+                             "expected" % (tunnel, offsets))
+        case.set_lines("channel%d.txt" % tunnel, ["pass", "drop", "pass"])
+
+    # The bench settles for GAP_TIMER_CYCLES after the last transfer, which
+    # is the declared payload's last packet. The register is therefore set
+    # to 10,000 once every hole is long declared, which halves the run.
+    last_end = max(frame_times(case.lines("inner%d.txt" % tunnel))[-1][1]
+                   for tunnel in range(4))
+    rewrite = int(last_end) + GAP_TIMER_LONGEST + 20000
+    merge_timed(case, [
+        read_command(GAP_TIMER, word_answer(GAP_TIMER_LONGEST), 0),
+        write_command(GAP_TIMER, 10000, "00", rewrite)])
+    case.append("readback.txt", ["GAP_TIMER_CYCLES 0018"])
+    expected = {"GAP_TIMER_CYCLES": 10000}
+    for tunnel in range(4):
+        expected.update({"t%d.DECAP_PAYLOADS_LOST" % tunnel: 1,
+                         "t%d.DECAP_PACKETS_LOST" % tunnel: 0,
+                         "t%d.DECAP_PACKETS_SENT" % tunnel: 4})
+    case.config["expect_registers"] = expected
+    return case.write("payload 2 lost at the longest gap timer")
+
+
 def payload_size_504_refused():
     case = Case("payload_size_504_refused", "--seed 37 --frames 20 --load 40")
     index = 20
@@ -757,10 +804,10 @@ def length_above_bound():
 
 CASES = [payload_512_straddle_error, write_enabled_sa_refused, host_flush,
          replay_far_behind, duplicate_late_replay, gap_timer_split_packet,
-         payload_size_504_refused, slow_sa_lossless, gate_toggle_traffic,
-         gate_rekey_quiesce, outer_rxc_stop_in_header, length_overrun,
-         length_early_end, length_above_bound, disable_beside_stalled_outer,
-         disable_beside_stalled_inner]
+         gap_timer_longest, payload_size_504_refused, slow_sa_lossless,
+         gate_toggle_traffic, gate_rekey_quiesce, outer_rxc_stop_in_header,
+         length_overrun, length_early_end, length_above_bound,
+         disable_beside_stalled_outer, disable_beside_stalled_inner]
 
 
 def main():

@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import pathlib
 import re
 import shutil
@@ -15,6 +16,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = ROOT / "tests" / "top" / "gen_stimulus.py"
 CHECKER = ROOT / "tests" / "top" / "check_run.py"
 CASES = ROOT / "tests" / "cases" / "subsystem"
+
+sys.path.insert(0, str(ROOT / "model"))
+from iptfs_model import trace  # noqa: E402
 
 # Given to every simulation, set by --plusarg
 PLUSARGS = []
@@ -128,6 +132,8 @@ LONG = [
     ("drifting_clocks", "--seed 103 --frames 300 --load 90 --ppm 100"),
     ("eviction_long", "--seed 104 --frames 400 --load 30 --sas 9 --rules 9 "
                       "--idle-cycles 20000"),
+    # GAP_TIMER_CYCLES at 0xFFFFFF, about 17 million cycles of simulation
+    ("dir:gap_timer_longest", None),
 ]
 
 WRAPPERS = [
@@ -221,6 +227,15 @@ NONZERO_COUNTERS = {
 COUNTER_LIMITS = {
     "exhaustion_ends_stall": (("DECAP_EXHAUSTED", 1),),
 }
+
+
+# Cases in which each decap SA keeps one payload above a hole and then
+# receives nothing, so its one gap record must follow the frame record of
+# that payload by GAP_TIMER_CYCLES, plus at most the specification's bound
+# at W = 15. The bench's own time-out leaves no room for the gap timer.
+GAP_BOUND_CASES = ("gap_timer_longest",)
+GAP_BOUND_CYCLES = 71
+CASE_PLUSARGS["gap_timer_longest"] = ["+timeout=20000000"]
 
 
 # ---------------------------------------------------------------------------
@@ -347,6 +362,49 @@ def counter_limits(label, capture):
             elif int(values[key], 0) > limit:
                 problems.append("%s = %d, at most %d" % (
                     key, int(values[key], 0), limit))
+    return "; ".join(problems) or None
+
+
+def gap_bound(label, stimulus, capture):
+    """Each decap SA declares its hole once, within the bound after the
+    frame record of the payload held above it."""
+    if label not in GAP_BOUND_CASES:
+        return None
+    config = json.loads((stimulus / "config.json").read_text())
+    gap_cycles = config["gap_cycles"]
+    path = capture / "trace.txt"
+    records = [trace.Record.from_hex(line) for line in
+               (path.read_text().splitlines() if path.is_file() else [])
+               if line.strip()]
+    problems = []
+    for entry in config["decap_sas"]:
+        index = entry["index"]
+        kept = [record for record in records
+                if record.event == trace.EVENT_FRAME_RECEIVED
+                and record.port == entry["tunnel"] + 4 and record.sa == index
+                and record.status in (trace.STATUS_KEPT,
+                                      trace.STATUS_KEPT_BEYOND)]
+        gaps = [record for record in records
+                if record.event == trace.EVENT_GAP_DECLARED
+                and record.sa == index]
+        if not kept:
+            problems.append("SA %d kept no payload" % index)
+            continue
+        if len(gaps) != 1:
+            problems.append("SA %d has %d gap records, one expected" % (
+                index, len(gaps)))
+            continue
+        held = max(kept, key=lambda record: record.sequence)
+        delay = gaps[0].timestamp - held.timestamp
+        print("info %s: SA %d gap record at cycle %d, GAP_TIMER_CYCLES + %d "
+              "after payload %d was kept" % (
+                  label, index, gaps[0].timestamp, delay - gap_cycles,
+                  held.sequence), flush=True)
+        if not gap_cycles <= delay <= gap_cycles + GAP_BOUND_CYCLES:
+            problems.append("SA %d gap record %d cycles after payload %d, "
+                            "%d to %d expected" % (
+                                index, delay, held.sequence, gap_cycles,
+                                gap_cycles + GAP_BOUND_CYCLES))
     return "; ".join(problems) or None
 
 
@@ -496,6 +554,7 @@ def run_case(name, options, binaries, build, timeout, compare=None):
         problems = [check(stimulus, capture, CASE_CHECKERS.get(label, CHECKER)),
                     zero_counters(label, capture), nonzero_counters(label, capture),
                     counter_limits(label, capture),
+                    gap_bound(label, stimulus, capture),
                     drain_beside_wait(label, capture),
                     stale_heads(label, capture), sa_known(label, capture)]
         if sweep:
