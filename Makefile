@@ -14,7 +14,8 @@ SEED          ?= $(shell cat flow/seed)
 RELEASE_SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4))
 JOBS          ?= 2
 
-# FLOORPLAN=off places without the classifier anchors, for diagnostic runs only
+# FLOORPLAN=off places without the classifier anchors and FLOORPLAN=lanes adds
+# decap lane regions, for diagnostic runs only
 FLOORPLAN ?= on
 # The static placer packs the inner port bridges and classifiers against the
 # left edge, where router2 kept about 1,000 overused wires; HeAP spreads them

@@ -153,6 +153,18 @@ and HeAP legalised the region in its usual time (record
 2026-12-22-usb-bridge-region). The rectangle is written into floorplan.txt and outlined in the
 placement picture.
 
+Regions for the four decap lanes alone were tried with HeAP on the netlist
+of commit 0e08121 (``FLOORPLAN=lanes``, a diagnostic mode that the release
+refuses). Each lane's logic was kept in a band of rows around its block-RAM
+row, from eight columns left of its blocks to the right edge, with the bands
+overlapping by six rows, and carry chains went whole to the region of their
+named cells. The bands held 46 to 60 % of their LUTs in the lane's own
+cells. HeAP's legalised wirelength was 831,000 to 949,000 against 662,000
+to 703,000 without the regions at the same iterations, and on all three
+seeds one iteration of the legaliser then did not end within 13 to 25
+minutes, where an iteration takes at most 4 minutes without them (record
+2026-12-25-closure-0e08121). The mode is kept for diagnostic runs.
+
 A block bound before placement is a fixed cell in the global placement, and
 the nets to it pull its logic as any other fixed cell does, which is what
 the plan of section 3 uses. With part of the blocks bound, the free blocks

@@ -5,10 +5,12 @@
 import collections
 import os
 
-# FLOORPLAN=off leaves every cell free, for diagnostic runs only.
+# FLOORPLAN=off leaves every cell free, and FLOORPLAN=lanes adds regions for
+# the decap lanes' logic, for diagnostic runs only.
 # FLOORPLAN=networks replays the global networks alone, for test designs.
 mode = os.environ.get("FLOORPLAN", "on")
-enabled = mode == "on"
+lane_regions = mode == "lanes"
+enabled = mode in ("on", "lanes")
 
 TUNNELS = range(4)
 PORTS = range(8)
@@ -290,6 +292,63 @@ if mode != "networks":
         if bridge_cells == 0:
             raise RuntimeError("floorplan: no host bridge cell found for the USB bridge region")
 
+    # FLOORPLAN=lanes also keeps the logic of each decap lane in a band of
+    # rows around its block-RAM row, from eight columns left of its blocks
+    # to the right edge. The bands overlap their neighbours by six rows.
+    # Carry chains go whole to the region of their named cells, because the
+    # feed cells that the packer adds match no instance path.
+    lane_boxes = {}
+    if lane_regions:
+        bounds = [2] + [(upper + lower) // 2 for upper, lower in zip(ebr_rows, ebr_rows[1:])] + [93]
+        parent = {}
+
+        def find(name):
+            while parent.get(name, name) != name:
+                name = parent[name]
+            return name
+
+        for cell_name, cell in ctx.cells:
+            if cell.type != "TRELLIS_COMB":
+                continue
+            for port in ("FCI", "FCO"):
+                if port not in cell.ports or cell.ports[port].net is None:
+                    continue
+                net = cell.ports[port].net
+                if net.driver.cell is None:
+                    continue
+                root_a, root_b = find(cell_name), find(net.driver.cell.name)
+                if root_a != root_b:
+                    parent[root_a] = root_b
+        lane_of_chain = {}
+        for cell_name, cell in ctx.cells:
+            for tunnel in TUNNELS:
+                if cell.type == "TRELLIS_COMB" and cell_name.startswith(f"subsystem.decap[{tunnel}]."):
+                    lane_of_chain[find(cell_name)] = tunnel
+        for tunnel in TUNNELS:
+            row, sites = placed[f"decap_{tunnel}"]
+            index = ebr_rows.index(row)
+            left = min(x for x, _ in sites) - 8
+            top = max(2, bounds[index] - 6)
+            bottom = min(93, bounds[index + 1] + 6)
+            lane_boxes[tunnel] = (left, top, 124, bottom)
+            ctx.createRectangularRegion(f"decap_lane_{tunnel}", *lane_boxes[tunnel])
+        lane_cells = collections.Counter()
+        for cell_name, cell in ctx.cells:
+            if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+                continue
+            tunnel = None
+            for candidate in TUNNELS:
+                if cell_name.startswith(f"subsystem.decap[{candidate}]."):
+                    tunnel = candidate
+            if tunnel is None and find(cell_name) in lane_of_chain:
+                tunnel = lane_of_chain[find(cell_name)]
+            if tunnel is not None:
+                ctx.constrainCellToRegion(cell_name, f"decap_lane_{tunnel}")
+                lane_cells[tunnel] += 1
+        for tunnel in TUNNELS:
+            if lane_cells[tunnel] == 0:
+                raise RuntimeError(f"floorplan: no cell found for decap lane {tunnel}")
+
 # ---------------------------------------------------------------------------
 # Record
 # ---------------------------------------------------------------------------
@@ -307,6 +366,9 @@ if mode != "networks":
                      f"{len(columns) if enabled else 0:>6}")
     lines.append(f"{'usb_bridge':<11} {bridge_box[0]:>4}-{bridge_box[2]:<4} {bridge_box[1]:>4}-{bridge_box[3]:<4} "
                  f"{bridge_cells:>6}  (logic cells in a region)")
+    for tunnel, box in sorted(lane_boxes.items()):
+        lines.append(f"{'decap_' + str(tunnel):<11} {box[0]:>4}-{box[2]:<4} {box[1]:>4}-{box[3]:<4} "
+                     f"{lane_cells[tunnel]:>6}  (logic cells in a region)")
 for line in lines:
     print(f"floorplan: {line}")
 record = os.environ.get("FLOORPLAN_RECORD")
