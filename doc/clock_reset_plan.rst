@@ -150,10 +150,11 @@ all, so there the model may only be earlier. The check fails on a
 difference, on an input with no arrival in the report, and on a negative
 slack.
 
-On seed 3 of commit 9a39af6 the cone holds 33,001 inputs (23,705 LSR, 8,184
-CE and 1,112 data inputs behind logic), and the model gives nextpnr's
-arrival at every one. The worst keeps 5.870 ns with the insertion, at the M
-input of subsystem.registers.next_hop[1]. Hold only gains from a later
+On the committed seed 3 of commit 0e08121 the cone holds 32,449 inputs
+(23,053 LSR, 8,279 CE and 1,117 data inputs behind logic), and the model
+gives nextpnr's arrival at every one. The worst keeps 5.787 ns with the
+insertion, at the LSR input of a slot entry register of decap lane 0's
+window (record 2026-12-25-closure-0e08121). Hold only gains from a later
 release.
 
 2 PLL settings
