@@ -315,7 +315,9 @@ the main PLL is unlocked.
 
 The registers of port n at 0x0100 + 0x40 n are listed below. The station
 address is the source address of the frames that the port sends, PAUSE
-frames included. Its reset value is 02-00-00-00-00-0n.
+frames included. Its reset value is 02-00-00-00-00-0n. A write that reaches
+the port while it sends a PAUSE frame can leave that frame with bytes of
+both addresses.
 
 =======  ====================  ======  ===========  ======================================
 Offset   Name                  Access  Reset        Content

@@ -8,7 +8,8 @@
 # The short top-level cases, the longest step, run eight at a time.
 CI_STEPS = synth test-top-short test-faults units lint test-core-units test-decap-ecc \
            test-wrappers test-port-counters test-trace test-subsystem-short \
-           test-rgmii test-model check-constraints test-decap-probes pack:serial test-top-idle-close:serial
+           test-rgmii test-model check-constraints test-decap-probes test-paths pack:serial \
+           test-top-idle-close:serial
 
 .PHONY: ci
 ci:

@@ -112,6 +112,28 @@ test-rgmii:
 	if grep -q '^PASS' $(RGMII_BUILD)/planted/cycle_timer.log; then \
 	    echo "cycle timer: expected length off by one not caught"; exit 1; \
 	else echo "cycle timer: expected length off by one caught"; fi
+	# Transmit MAC in lockstep with its version before the PAUSE byte lookup
+	# was registered, and a changed PAUSE constant that must be caught
+	mkdir -p $(RGMII_BUILD)/lockstep
+	git show 1ee3c29:rtl/shell/rgmii_tx_mac.v > $(RGMII_BUILD)/lockstep/rgmii_tx_mac_1ee3c29.v
+	sed 's/^module rgmii_tx_mac (/module rgmii_tx_mac_previous (/' \
+	    $(RGMII_BUILD)/lockstep/rgmii_tx_mac_1ee3c29.v > $(RGMII_BUILD)/lockstep/rgmii_tx_mac_previous.v
+	! cmp -s $(RGMII_BUILD)/lockstep/rgmii_tx_mac_1ee3c29.v $(RGMII_BUILD)/lockstep/rgmii_tx_mac_previous.v
+	grep -q '^module rgmii_tx_mac_previous (' $(RGMII_BUILD)/lockstep/rgmii_tx_mac_previous.v
+	iverilog -g2005 -o $(RGMII_BUILD)/lockstep/tx_mac_lockstep.vvp -s tx_mac_lockstep_tb \
+	    tests/unit/rgmii/tx_mac_lockstep_tb.v rtl/shell/rgmii_tx_mac.v \
+	    $(RGMII_BUILD)/lockstep/rgmii_tx_mac_previous.v rtl/shell/crc32_d8.v
+	vvp -n $(RGMII_BUILD)/lockstep/tx_mac_lockstep.vvp > $(RGMII_BUILD)/lockstep/tx_mac_lockstep.log
+	grep -q '^PASS' $(RGMII_BUILD)/lockstep/tx_mac_lockstep.log
+	sed 's/= 8'"'"'hC2;/= 8'"'"'hC3;/' rtl/shell/rgmii_tx_mac.v > $(RGMII_BUILD)/planted/rgmii_tx_mac.v
+	! cmp -s rtl/shell/rgmii_tx_mac.v $(RGMII_BUILD)/planted/rgmii_tx_mac.v
+	iverilog -g2005 -o $(RGMII_BUILD)/planted/tx_mac_lockstep.vvp -s tx_mac_lockstep_tb \
+	    tests/unit/rgmii/tx_mac_lockstep_tb.v $(RGMII_BUILD)/planted/rgmii_tx_mac.v \
+	    $(RGMII_BUILD)/lockstep/rgmii_tx_mac_previous.v rtl/shell/crc32_d8.v
+	vvp -n $(RGMII_BUILD)/planted/tx_mac_lockstep.vvp > $(RGMII_BUILD)/planted/tx_mac_lockstep.log
+	if grep -q '^PASS' $(RGMII_BUILD)/planted/tx_mac_lockstep.log; then \
+	    echo "tx MAC lockstep: planted fault not caught"; exit 1; \
+	else echo "tx MAC lockstep: planted fault caught"; fi
 
 # The ports have no I/O cells out of context, so fabric registers stand in
 # for the DDR and delay cells (IO_REGISTERS 0).

@@ -109,9 +109,12 @@ module host_bridge #(
     // bridge reset instead of being discarded by it
     reg       reads_held;
 
-    // Response prefetch, the block RAM's output register
+    // Response prefetch, the block RAM's output register, and a spare
+    // entry between it and the output byte
     reg       next_valid;
     reg [8:0] next_byte;
+    reg       spare_valid;
+    reg [8:0] spare_byte;
 
     // Both FIFOs map to 2048x9 blocks, which keep two entries in one row,
     // and the block's result for a read of one entry while the other is
@@ -136,17 +139,24 @@ module host_bridge #(
     wire command_space = command_count < FIFO_DEPTH - 4;
     wire byte_taken    = !read_strobe_n && !usb_rxf_n;
     wire byte_given    = !write_strobe_n && !usb_txe_n;
-    // The prefetch register follows the response FIFO within a clock, so
+    // The prefetch registers follow the response FIFO within a clock, so
     // the pointer compare stays off the paths to the pin registers
-    wire want_write    = out_valid || next_valid;
+    wire want_write    = out_valid || spare_valid || next_valid;
 
-    wire response_load  = bus_state == BUS_WRITE && next_valid && (!out_valid || byte_given);
+    // The block RAM is read whenever the spare or the prefetch register is
+    // free, so that TXE# reaches only fabric registers beside its pin and
+    // not the enable of a block that may sit at the end of its row. The
+    // spare takes the prefetched byte when the output register does not.
+    wire response_load  = bus_state == BUS_WRITE && (spare_valid || next_valid) &&
+                          (!out_valid || byte_given);
     wire out_valid_next = response_load || (out_valid && !byte_given);
-    wire next_fetch     = !response_empty && !response_row_written &&
-                          (!next_valid || response_load);
+    wire next_fetch     = !response_empty && !response_row_written && !(next_valid && spare_valid);
+    wire spare_load     = next_valid && (spare_valid ? response_load : !response_load);
+    wire next_leaves    = next_valid && (response_load || !spare_valid);
 
-    wire [7:0] out_byte_next = response_load ? next_byte[7:0] : out_byte;
-    wire       out_last_next = response_load ? next_byte[8] : out_last;
+    wire [8:0] load_byte     = spare_valid ? spare_byte : next_byte;
+    wire [7:0] out_byte_next = response_load ? load_byte[7:0] : out_byte;
+    wire       out_last_next = response_load ? load_byte[8] : out_last;
 
     // The send-immediate pin is on the far side of the die from TXE#, so
     // its pulse is taken from a fabric register one clock later
@@ -214,6 +224,7 @@ module host_bridge #(
             command_row_last       <= 0;
             wake_pending           <= 1'b0;
             next_valid             <= 1'b0;
+            spare_valid            <= 1'b0;
             command_write_pointer  <= 0;
             response_read_pointer  <= 0;
         end else begin
@@ -237,11 +248,16 @@ module host_bridge #(
             end
 
             // Bytes to the chip
+            if (spare_load) begin
+                spare_valid <= 1'b1;
+                spare_byte  <= next_byte;
+            end else if (response_load)
+                spare_valid <= 1'b0;
             if (next_fetch) begin
                 next_byte             <= response_memory[response_read_pointer[POINTER_WIDTH-1:0]];
                 next_valid            <= 1'b1;
                 response_read_pointer <= response_read_pointer + 1'b1;
-            end else if (response_load) begin
+            end else if (next_leaves) begin
                 next_valid <= 1'b0;
             end
         end
@@ -471,7 +487,8 @@ module host_bridge #(
                 if (reset_hold == 8'd1)
                     soft_reset_request <= 12'd0;
             end else if (reset_pending != 12'd0 && parse_state == PARSE_COMMAND &&
-                         response_empty && !response_push && !next_valid && !out_valid) begin
+                         response_empty && !response_push && !next_valid && !spare_valid &&
+                         !out_valid) begin
                 soft_reset_request <= reset_pending;
                 reset_pending      <= 12'd0;
                 reset_hold         <= RESET_HOLD_CYCLES[7:0];

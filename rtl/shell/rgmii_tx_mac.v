@@ -109,9 +109,16 @@ module rgmii_tx_mac (
         endcase
     end
 
+    // PAUSE frame bytes, looked up one clock ahead of the sequencer so that
+    // the lookup is off the paths into next_byte. The step is one ahead of
+    // body_count in STATE_CONTROL and zero before it.
+    reg  [4:0]  control_step;
+    reg  [7:0]  control_next;
+    wire        control_ahead = (state == STATE_CONTROL) | ((state == STATE_PREAMBLE) & (step == 4'd7));
+
     reg  [7:0]  control_byte;
     always @(*) begin
-        case (body_count[4:0])
+        case (control_step)
             5'd0:    control_byte = 8'h01;
             5'd1:    control_byte = 8'h80;
             5'd2:    control_byte = 8'hC2;
@@ -131,6 +138,16 @@ module rgmii_tx_mac (
             5'd16:   control_byte = control_quanta[15:8];
             default: control_byte = control_quanta[7:0];
         endcase
+    end
+
+    always @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            control_step <= 5'd0;
+            control_next <= 8'h01;
+        end else begin
+            control_step <= control_ahead ? control_step + 5'd1 : 5'd0;
+            control_next <= control_byte;
+        end
     end
 
     // Octets of good data frames are counted out one per clock. The count
@@ -276,7 +293,7 @@ module rgmii_tx_mac (
             STATE_CONTROL: begin
                 next_enable <= 1'b1;
                 next_kind   <= KIND_BODY;
-                next_byte   <= control_byte;
+                next_byte   <= control_next;
                 body_count  <= body_count + 6'd1;
                 if (body_count == 6'd17)
                     state <= STATE_PAD;
