@@ -66,13 +66,15 @@ The tunnels take the block-RAM rows in the order of their inner receive
 pins from the top edge. Along each row the classifier and encap lane lie to
 the left, nearer the inner ports, and the decap lane to the right, nearer
 the outer ports. A port's receive and transmit FIFO blocks go to the end of
-the row nearest their pins, on the pins' side. The trace ring takes the top
-row, below the SDRAM pins, and the event counters take the bottom row.
-The host bridge's two blocks go to the end of the row nearest the USB bridge
-pins, on their side, and its logic is kept in a region beside those pins
-(section 4). The SA context takes the row with the most sites left, and the
-drop counters take the two rows with the most sites left after it
-(section 5.2). A memory's blocks are laid column by column, with the blocks
+the row nearest their pins, on the pins' side. The trace ring and the event
+counters take the top row, below the SDRAM pins. The host bridge's two
+blocks go to the end of the row nearest the USB bridge pins, on their side,
+and its logic is kept in a region beside those pins (section 4). The SA
+context takes the row with the most sites left, and the drop counters take
+the two rows with the most sites left after it (section 5.2). In the upper
+of those two rows the drop counter blocks lie ahead of the decap lane,
+which moves that lane to the outer-port end of its row (section 5.3). A
+memory's blocks are laid column by column, with the blocks
 of its rows side by side, so that the row select of each bit sees
 neighbouring blocks. The plan for the pins of the constraints file is
 listed below (left to right, block counts in parentheses).
@@ -80,15 +82,15 @@ listed below (left to right, block counts in parentheses).
 ====  ======  ===========================================================  ======
 Row   Tunnel  Groups                                                       Blocks
 ====  ======  ===========================================================  ======
-22    1       transmit 0, 1 (1 each), classifier (5), encap (18), trace    49
-              ring (6), decap (16), transmit 4, 5
+22    1       transmit 0, 1 (1 each), classifier (5), encap (18), trace    50
+              ring (6), event counters (1), decap (16), transmit 4, 5
 46    0       receive 0 to 3 (2 each), classifier (5), encap (18), decap   51
               (16), receive 4 to 7 (1 each)
-70    2       classifier (5), encap (18), SA context (8), decap (16),      51
-              drop counters block columns 0 and 1 (4)
-82    3       host bridge (2), transmit 2, 3, classifier (5), encap (18),  50
-              event counters (1), decap (16), drop counters block columns
-              2 and 3 (4), transmit 6, 7
+70    2       classifier (5), encap (18), SA context (8), drop counters    51
+              block columns 0 and 1 (4), decap (16)
+82    3       host bridge (2), transmit 2, 3, classifier (5), encap (18),  49
+              decap (16), drop counters block columns 2 and 3 (4),
+              transmit 6, 7
 ====  ======  ===========================================================  ======
 
 The transmit FIFO of each port is written by the lane at 50 MHz and read by
@@ -165,6 +167,15 @@ seeds one iteration of the legaliser then did not end within 13 to 25
 minutes, where an iteration takes at most 4 minutes without them (record
 2026-12-25-closure-0e08121). The mode is kept for diagnostic runs.
 
+Regions for the transmit MACs and PAUSE control of the ports were tried
+once, out of the flow, on the same netlist with seed 1. Each pair of ports
+whose transmit pins share a device corner had a region 14 columns wide at
+that edge, from four rows beyond the pins to four rows beyond the row of
+their transmit FIFO blocks (about 1,350 cells in each region), with carry
+chains whole. HeAP did not end its first iteration within 10 minutes, where
+it takes under a minute without the regions, and the attempt was given up
+(record 2026-12-26-release-signoff).
+
 A block bound before placement is a fixed cell in the global placement, and
 the nets to it pull its logic as any other fixed cell does, which is what
 the plan of section 3 uses. With part of the blocks bound, the free blocks
@@ -214,19 +225,20 @@ are listed below.
 ====  ======  ===========  =====  =============  ==========
 Row   Tunnel  Port FIFOs   Tied   Sites left     After plan
 ====  ======  ===========  =====  =============  ==========
-22    1       4            6      3              3
+22    1       4            6      3              2
 46    0       12           0      1              1
 70    2       0            0      13             1
-82    3       4            2      7              2
+82    3       4            2      7              3
 ====  ======  ===========  =====  =============  ==========
 
 The SA context (8), the event counters (1) and the drop counters (8) share
-the 24 sites left. The SA context takes row 70 and the event counters stay
-in row 82, which leaves 5 and 6 sites there and no row with 8. The drop
-counter memory (2,048 x 72 in 1024x18 blocks, two block rows by four block
-columns) is therefore split by block column, columns 0 and 1 (bits 35:0) at
-the outer-port end of row 70 and columns 2 and 3 (bits 71:36) at the same
-end of row 82, inside the transmit FIFOs of ports 6 and 7. Each bit's row
+the 24 sites left. The SA context takes row 70 and the event counters take
+row 22, which leaves 5 sites in row 70, 7 in row 82 and no row with 8. The
+drop counter memory (2,048 x 72 in 1024x18 blocks, two block rows by four
+block columns) is therefore split by block column, columns 0 and 1 (bits
+35:0) between the SA context and decap lane 2 in row 70 and columns 2 and 3
+(bits 71:36) at the outer-port end of row 82, inside the transmit FIFOs of
+ports 6 and 7. Each bit's row
 select then still sees the two blocks of its column side by side, and only
 the SECDED decode, whose result is registered, joins the two halves across
 the 12 tile rows between them.

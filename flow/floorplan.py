@@ -220,8 +220,13 @@ if mode != "networks":
     middle[max(ebr_rows, key=lambda row: (sites_left(row), -row))].append("sa")
     middle[ebr_rows[0]].append("counters")
     drop_rows = sorted(sorted(ebr_rows, key=lambda row: (sites_left(row), -row), reverse=True)[:2])
+    # The upper half goes ahead of its row's decap lane, which moves that
+    # lane to the row end and staggers the two decap lanes of the bottom rows
     for row, half in zip(drop_rows, DROP_HALVES):
-        ends[(row, "right")].insert(0, half)
+        if row == drop_rows[0]:
+            middle[row].append(half)
+        else:
+            ends[(row, "right")].insert(0, half)
 
     placed = {}
     for row in ebr_rows:
