@@ -150,11 +150,11 @@ all, so there the model may only be earlier. The check fails on a
 difference, on an input with no arrival in the report, and on a negative
 slack.
 
-On the committed seed 3 of commit 0e08121 the cone holds 32,449 inputs
-(23,053 LSR, 8,279 CE and 1,117 data inputs behind logic), and the model
-gives nextpnr's arrival at every one. The worst keeps 5.787 ns with the
-insertion, at the LSR input of a slot entry register of decap lane 0's
-window (record 2026-12-25-closure-0e08121). Hold only gains from a later
+On the committed seed 5 of release 1.1 the cone holds 32,455 inputs
+(23,056 LSR, 8,282 CE and 1,117 data inputs behind logic), and the model
+gives nextpnr's arrival at every one. The worst keeps 6.167 ns with the
+insertion, at the CE input of a slot state register of decap lane 0's
+window (record 2026-12-26-release-signoff). Hold only gains from a later
 release.
 
 2 PLL settings

@@ -298,6 +298,17 @@ before the encap lane in rows 46 and 82 gave 2,757 and 3,842 wires on two
 seeds, against 1,180 to 4,019 on the committed order. Neither routed, and
 the committed order stays.
 
+On the netlist of 0e08121 router2's overuse lay mostly on decap lane 3,
+in columns 64 to 96 below row 70, where decap lane 2's blocks in columns
+75 to 109 of row 70 overlapped those of lane 3 in columns 64 to 100 of row
+82 over 26 columns (record 2026-12-25-closure-0e08121). The plan therefore
+lays drop counter block columns 0 and 1 ahead of decap lane 2 in row 70,
+which moves the lane to columns 84 to 118 and leaves 17 columns of
+overlap. On the netlist of c0fdf6e, seeds 1 to 7 of both plans were
+placed side by side. Five of each routed, and three of the new plan's
+(seeds 1, 2 and 5) met every clock against one of the old plan's (record
+2026-12-26-release-signoff, section 3).
+
 6 Global networks
 =================
 

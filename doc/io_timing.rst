@@ -400,7 +400,7 @@ nextpnr lists a register input once for each clock that launches a path to
 it, but its report names only the first launching clock of each net. The
 check therefore takes the earliest and the latest of all the entries of an
 input. At the bridge registers the later entry is the path from the RXF# or
-TXE# pad. The ``<async>`` to usb_clk critical path of the run in section 9
+TXE# pad. The ``<async>`` to usb_clk critical path of the run in section 9.1
 starts at the TXE# pad and ends at the enable register of usb_data[7] after
 15.470 ns, which is the arrival taken for TXE# there. The same arrival is
 then also taken for the fabric path into the register, which is the safe
@@ -584,11 +584,11 @@ netlist and a CLKFB on a third net are not planted.
 9 Routed figures
 ================
 
-The check was run on the committed seed 2 of release 1.0 (``make release``
-at commit 918af37, record 2026-12-23-release-918af37). It passes all 127
-lines, and its worst figure of each check is listed below in ns. Seeds 3
-and 4 of the same netlist also pass all 127 lines (record
-2026-12-23-release-538b26f, same netlist).
+The check was run on the committed seed 5 of release 1.1 (``make release``
+at commit 8e99dce, record 2026-12-26-release-signoff). It passes all 127
+lines, and its worst figure of each check is listed below in ns. Seeds 1
+and 2 of the same netlist also pass all 127 lines (by hand on the routed
+results of the same record, section 3).
 
 ================  ========================  =========  ========================================
 Interface         Check                     Worst ns   Where
@@ -596,22 +596,22 @@ Interface         Check                     Worst ns   Where
 RGMII receive     setup                     0.195      rgmii receive port 0 setup
 RGMII receive     hold                      0.203      rgmii receive port 0 hold
 RGMII transmit    skew                      0.266      rgmii transmit port 0 skew
-RGMII transmit    register                  5.803      rgmii transmit port 4 register
-USB outputs       register                  7.977      usb output usb_siwu_n register
+RGMII transmit    register                  5.838      rgmii transmit port 0 register
+USB outputs       register                  7.938      usb output usb_siwu_n register
 USB outputs       setup                     2.944      usb output usb_oe_n setup
 USB outputs       hold                      4.658      usb output usb_rd_n hold
-USB outputs       enable register           11.802     usb output usb_data[2] enable register
+USB outputs       enable register           8.906      usb output usb_data[0] enable register
 USB outputs       enable setup              3.142      usb output usb_data[0] enable setup
 USB outputs       enable hold               4.647      usb output usb_data[0] enable hold
-USB inputs        setup                     1.529      usb input usb_rxf_n setup
+USB inputs        setup                     0.581      usb input usb_rxf_n setup
 USB inputs        hold                      0.543      usb input usb_data[0] hold
-USB inputs        register                  14.235     usb input usb_data[2] register
+USB inputs        register                  14.189     usb input usb_data[2] register
 SDRAM             write setup               4.847      sdram write setup
 SDRAM             write hold                1.101      sdram write hold
 SDRAM             read setup                0.777      sdram read setup
 SDRAM             read hold                 3.721      sdram read hold
-SDRAM             output registers          4.797      sdram output registers
-SDRAM             input registers           6.730      sdram input registers
+SDRAM             output registers          4.848      sdram output registers
+SDRAM             input registers           6.736      sdram input registers
 MDIO left         not fitted                --         MDC constant, MDIO released
 MDIO right        not fitted                --         MDC constant, MDIO released
 ================  ========================  =========  ========================================
@@ -622,7 +622,10 @@ setup and 0.203 ns of hold on the assumed insertion of section 3.2. The
 bridge PLL takes its feedback from the usb_clk buffer, so its insertion is
 cancelled, and the usb_data inputs keep 0.543 ns of hold. usb_oe_n comes
 from its fabric register in the USB bridge region and keeps 2.944 ns of
-setup. RXF# and TXE# keep 1.529 ns.
+setup. RXF# and TXE# keep 0.581 ns, their worst routed arrival being 8.400
+ns at a fabric register of the bus phases in the bridge region. TXE#
+reaches no block-RAM input, because the response FIFO's block is read
+whenever the bridge's spare or prefetch register is free.
 
 9.1 Before the fixes
 --------------------
